@@ -1,0 +1,448 @@
+==============================================================================
+Hoopoe-FSYNC Interface Specification
+==============================================================================
+
+.. sectnum::
+   :depth: 3
+
+This document gives what is seen at the ports and registers of
+``hoopoe_fsync``. The function behind them is given in the Hoopoe-FSYNC
+specification.
+
+==============================================================================
+Ports
+==============================================================================
+
+Every port has a flop next to it. Inputs are registered in their first cycle,
+and outputs are driven from flops. Where a registered ready is needed, a skid
+buffer sits behind it. Widths are in bits. The port lists below are complete.
+
+Clocks and resets
+=================
+
+The following table gives the clock and reset ports.
+
+===============  ===  =====  =============  ==================================================
+Name             Dir  Width  Clock          Description
+===============  ===  =====  =============  ==================================================
+``core_clk``     in   1                     core PLL, west edge south of the keep-out
+``rx_clk``       in   1                     MAC clock, north edge
+``ref_clk``      in   1                     PTP block clock, east edge
+``cfg_clk``      in   1                     register fabric clock, east edge
+``scan_clk``     in   1                     test controller, west edge beside ``core_clk``
+``core_rst_n``   in   1      async assert   core domain reset, active low
+``rx_rst_n``     in   1      async assert   rx domain reset, active low
+``ref_rst_n``    in   1      async assert   ref domain reset, active low
+``cfg_rst_n``    in   1      async assert   cfg domain reset, active low
+===============  ===  =====  =============  ==================================================
+
+Ingress stream
+==============
+
+The ingress is an AXI4-Stream slave on the north edge. The following table
+gives its ports.
+
+===============  ===  =====  ==========  =====================================================
+Name             Dir  Width  Clock       Description
+===============  ===  =====  ==========  =====================================================
+``rx_tdata``     in   256    rx_clk      slice data, byte 0 in bits [7:0]
+``rx_tkeep``     in   32     rx_clk      byte enables
+``rx_tlast``     in   1      rx_clk      last beat of a slice
+``rx_tvalid``    in   1      rx_clk      beat valid
+``rx_tdest``     in   5      rx_clk      flow number
+``rx_tuser``     in   2      rx_clk      [0] first slice of a frame, [1] last slice of a frame
+``rx_tready``    out  1      rx_clk      beat accepted when high with ``rx_tvalid``, registered
+===============  ===  =====  ==========  =====================================================
+
+Memory port
+===========
+
+The memory port is an AXI4 master on the south edge, connected to the adjacent
+NoC router. Addresses are byte addresses. The following table gives its ports.
+
+================  ===  =====  ==========  ==================================================
+Name              Dir  Width  Clock       Description
+================  ===  =====  ==========  ==================================================
+``mem_awaddr``    out  40     core_clk    write burst address, 32-byte aligned
+``mem_awlen``     out  8      core_clk    beats less one, 0 to 15
+``mem_awvalid``   out  1      core_clk    write address valid
+``mem_awready``   in   1      core_clk    write address ready
+``mem_wdata``     out  256    core_clk    write data
+``mem_wstrb``     out  32     core_clk    write strobes
+``mem_wlast``     out  1      core_clk    last beat of a write burst
+``mem_wvalid``    out  1      core_clk    write data valid
+``mem_wready``    in   1      core_clk    write data ready
+``mem_bresp``     in   2      core_clk    write response, any value but OKAY is an error
+``mem_bvalid``    in   1      core_clk    write response valid
+``mem_bready``    out  1      core_clk    write response ready, registered
+``mem_araddr``    out  40     core_clk    read burst address, 32-byte aligned
+``mem_arlen``     out  8      core_clk    beats less one, 0 to 15
+``mem_arvalid``   out  1      core_clk    read address valid
+``mem_arready``   in   1      core_clk    read address ready
+``mem_rdata``     in   256    core_clk    read data
+``mem_rresp``     in   2      core_clk    read response, any value but OKAY is an error
+``mem_rlast``     in   1      core_clk    last beat of a read burst
+``mem_rvalid``    in   1      core_clk    read data valid
+``mem_rready``    out  1      core_clk    read data ready, registered
+================  ===  =====  ==========  ==================================================
+
+Egress stream
+=============
+
+The egress is an AXI4-Stream master on the east edge. The following table
+gives its ports.
+
+===============  ===  =====  ==========  ===========================================================
+Name             Dir  Width  Clock       Description
+===============  ===  =====  ==========  ===========================================================
+``tx_tdata``     out  256    core_clk    slice data, byte 0 in bits [7:0]
+``tx_tkeep``     out  32     core_clk    byte enables
+``tx_tlast``     out  1      core_clk    last beat of a slice
+``tx_tvalid``    out  1      core_clk    beat valid
+``tx_tdest``     out  5      core_clk    flow number
+``tx_tuser``     out  3      core_clk    [0] first slice of a frame, [1] last slice, [2] repeat
+``tx_tready``    in   1      core_clk    beat accepted when high with ``tx_tvalid``
+===============  ===  =====  ==========  ===========================================================
+
+Station time and register port
+==============================
+
+Station time and the register port enter on the east edge. The following
+table gives their ports.
+
+===============  ===  =====  ==========  ==================================================
+Name             Dir  Width  Clock       Description
+===============  ===  =====  ==========  ==================================================
+``st_time``      in   64     ref_clk     station time in nanoseconds
+``reg_req``      in   1      cfg_clk     request
+``reg_we``       in   1      cfg_clk     write when high, read when low
+``reg_addr``     in   16     cfg_clk     byte address, bits [1:0] ignored
+``reg_wdata``    in   32     cfg_clk     write data
+``reg_ack``      out  1      cfg_clk     acknowledge, one cycle per request, registered
+``reg_rdata``    out  32     cfg_clk     read data, valid with ``reg_ack``, registered
+===============  ===  =====  ==========  ==================================================
+
+Test
+====
+
+The test ports are on the west edge. The following table gives them.
+
+===============  ===  =====  ==========  ==================================================
+Name             Dir  Width  Clock       Description
+===============  ===  =====  ==========  ==================================================
+``test_mode``    in   1      static      high in ``shift`` and ``capture``
+``scan_en``      in   1      scan_clk    high in ``shift``
+``scan_in``      in   16     scan_clk    scan chain inputs
+``scan_out``     out  16     scan_clk    scan chain outputs, tied low in the RTL and driven
+                                         by the chains after stitching
+===============  ===  =====  ==========  ==================================================
+
+==============================================================================
+Ingress Rules
+==============================================================================
+
+A beat is accepted in a cycle with ``rx_tvalid`` and ``rx_tready`` both high.
+A slice is one packet, through the beat with ``rx_tlast``. ``rx_tdest`` and
+``rx_tuser`` are taken from the first beat of the slice. ``rx_tkeep`` must be
+all ones on every beat except the last, and on the last beat it must hold 1 to
+32 ones contiguous from byte 0.
+
+A slice with any of the following faults is a protocol error:
+
+* ``rx_tdest`` changes before ``rx_tlast``,
+* ``rx_tkeep`` breaks the rule above,
+* the flow number is not below ``NUM_FLOWS``,
+* the slice reaches beat 8192 without ``rx_tlast``,
+* the slice is not marked as a frame's first slice and its flow has no frame
+  being filled.
+
+A protocol error drops the slice and the frame it belongs to, and is counted in
+``CNT_PROTOCOL_ERRORS``. The rest of the packet is discarded through
+``rx_tlast``. Slices of the flow are then discarded up to the next slice marked
+as a frame's first.
+
+``rx_tready`` is low while the rx or core domain is in reset, while the
+crossing buffer is full, and after an rx reset until the writer has finished
+the bursts that it had issued. After an rx reset the ingress discards every
+beat through the first ``rx_tlast``. A slice that starts in the first cycle
+after the reset is lost in this way too, and the discard is not counted.
+
+A frame is stored when it has 1 to 64 slices, the first marked with
+``rx_tuser[0]`` and the last with ``rx_tuser[1]``. A slice may carry both
+marks. A new first slice of a flow before the last slice of its open frame
+drops the open frame and starts a new one.
+
+==============================================================================
+Memory Port Rules
+==============================================================================
+
+Write bursts
+============
+
+A write burst holds one part of one slice. It ends at the slice's last beat,
+after 16 beats, or at a 4 KB address boundary, and never crosses 4 KB. It
+carries only beats that hold data. ``mem_wstrb`` is all ones on every beat
+except the slice's last, where it covers the slice's bytes from byte 0. Write
+data follows the order of the addresses, and ``mem_awvalid`` for a burst is
+raised only when all its beats are held in the block. Every slice starts at a
+64-byte unit boundary of its flow's ring.
+
+After an rx reset the writer completes every burst that it has issued, with
+``mem_wstrb`` zero on each beat that no longer has data, and collects every
+write response before it writes new slices.
+
+Read bursts
+===========
+
+A read burst reads one part of one slice, splits at 4 KB and at 16 beats, and
+never crosses 4 KB. ``mem_arvalid`` is raised only when the read buffer has
+room for every beat outstanding, so ``mem_rready`` stays high in normal
+operation. Read data must return in order.
+
+Responses
+=========
+
+A response other than OKAY on ``mem_bresp`` or ``mem_rresp`` is counted in
+``CNT_MEM_ERRORS`` and sets the sticky bit of its kind in ``CORE_STATUS``. A
+write error does not stop the frame from becoming READY. Read data with an
+error response is still sent.
+
+Fixed fields
+============
+
+The block drives only the AXI4 fields in the port table. The router ties the
+other fields of this master to fixed values. The following table gives them.
+
+========================  ================  ===============================================
+Field                     Value             Reason
+========================  ================  ===============================================
+AWID, ARID                0                 one ID, so writes and reads complete in order
+AWSIZE, ARSIZE            0b101             32 bytes, every beat is full width
+AWBURST, ARBURST          0b01 (INCR)       bursts cover consecutive units
+AWLOCK, ARLOCK            0 (normal)        no exclusive access is used
+AWCACHE, ARCACHE          chip's choice     the block does not depend on them
+AWPROT, ARPROT            chip's choice     the block does not depend on them
+AWQOS, ARQOS, AxREGION    chip's choice     the block does not depend on them
+========================  ================  ===============================================
+
+``BID`` and ``RID`` are not ports. The router must return responses to this
+master in order, which a single ID gives in AXI4.
+
+==============================================================================
+Egress Rules
+==============================================================================
+
+Each slice leaves as one packet, through the beat with ``tx_tlast``.
+``tx_tdest`` is the flow number. ``tx_tuser[0]`` is high on every beat of the
+frame's first slice, ``tx_tuser[1]`` on every beat of its last slice, and
+``tx_tuser[2]`` on every beat of a repeated frame. ``tx_tkeep`` is all ones on
+every beat except the slice's last, where it covers the slice's bytes from
+byte 0. The slices of a frame leave in order, and one frame is sent complete
+before the next begins. Frames leave in the order of their ticks.
+
+A core reset can end a packet without ``tx_tlast``, so the egress receiver
+must be reset with ``core_rst_n``.
+
+==============================================================================
+Register Port
+==============================================================================
+
+Protocol
+========
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` and holds them until it samples ``reg_ack`` high. The transfer
+completes in that cycle. ``reg_ack`` is high for exactly one cycle per request,
+and ``reg_rdata`` is valid in that cycle (0 for a write). The requester may
+raise ``reg_req`` again in the next cycle. Only one request is in progress at a
+time.
+
+Every request is answered, also while the core is in reset. A cfg reset ends
+any request in progress without an acknowledge. A register in the cfg domain
+answers 2 ``cfg_clk`` cycles after the request is raised. A register in the
+core domain answers after the request and acknowledge handshake with the core,
+about 6 to 8 ``cfg_clk`` cycles.
+
+Register map
+============
+
+Registers are 32-bit words at byte addresses. The following table gives the
+map. Access RW1C means that a write of 1 clears the bit. "cfg" registers are
+held in the register block, "core" registers in the core domain.
+
+=================  =======================  ======  ======  ====================
+Address            Name                     Access  Domain  Reset value
+=================  =======================  ======  ======  ====================
+0x0000             ``ID``                   RO      cfg     0x4653_5943
+0x0004             ``CONFIG``               RO      cfg     ``NUM_FLOWS``
+0x0008             ``ERROR``                RW1C    cfg     0
+0x0010             ``RING_BASE_LO``         RW      core    0
+0x0014             ``RING_BASE_HI``         RW      core    0
+0x0018             ``RING_SIZE``            RW      core    13
+0x0020             ``FLOW_ENABLE``          RW      core    0
+0x0024             ``CORE_STATUS``          RO      core    0
+0x0040             ``CNT_SLICES``           RO      core    0
+0x0044             ``CNT_FRAMES_READY``     RO      core    0
+0x0048             ``CNT_FRAMES_DROPPED``   RO      core    0
+0x004C             ``CNT_FRAMES_SENT``      RO      core    0
+0x0050             ``CNT_REPEATS``          RO      core    0
+0x0054             ``CNT_TICKS_LATE``       RO      core    0
+0x0058             ``CNT_PROTOCOL_ERRORS``  RO      core    0
+0x005C             ``CNT_MEM_ERRORS``       RO      core    0
+0x0080 + 4 f       ``FLOW_STATUS[f]``       RO      core    0
+0x1000 + 16 f      ``CTX_PERIOD_LO[f]``     WO      cfg     none (macro)
+0x1000 + 16 f + 4  ``CTX_PERIOD_HI[f]``     WO      cfg     none (macro)
+0x1000 + 16 f + 8  ``CTX_PHASE[f]``         WO      cfg     none (macro)
+0x1000 + 16 f + C  ``CTX_GUARD[f]``         WO      cfg     none (macro)
+=================  =======================  ======  ======  ====================
+
+f is the flow number, 0 to ``NUM_FLOWS`` less one. Reads of write-only and
+unmapped addresses return 0. An unmapped address also sets
+``ERROR.bad_address``, and context words of flows not below ``NUM_FLOWS`` are
+unmapped. Writes to read-only registers are ignored. The ``ERROR``, ``ID`` and
+``CONFIG`` registers and the context words are in the cfg domain. The core
+registers (0x0010 to 0x00FC) are reset by the core reset only, except
+``FLOW_ENABLE``, which the cfg reset clears as well.
+
+Fields
+======
+
+The following table gives the fields of every register that has more than one.
+Bits not listed read 0.
+
+=======================  ========  ==================================================================
+Register                 Bits      Field
+=======================  ========  ==================================================================
+``ID``                   [31:0]    0x4653_5943 ("FSYC")
+``CONFIG``               [5:0]     ``NUM_FLOWS``
+``ERROR``                [0]       ``ctx_refused``: a context write was refused
+``ERROR``                [1]       ``core_reset_access``: a core register was accessed in core reset
+``ERROR``                [2]       ``bad_address``: an unmapped address was accessed
+``RING_BASE_LO``         [31:6]    window base byte address [31:6], bits [5:0] read 0
+``RING_BASE_HI``         [7:0]     window base byte address [39:32]
+``RING_SIZE``            [4:0]     log2 of the ring size in 64-byte units, 13 to 21, other values
+                                   are clamped to that range when written
+``FLOW_ENABLE``          [31:0]    one bit a flow, bits not below ``NUM_FLOWS`` read 0 and are
+                                   ignored
+``CORE_STATUS``          [0]       station time valid in the core
+``CORE_STATUS``          [1]       memory write error seen, sticky, write 1 to clear
+``CORE_STATUS``          [2]       memory read error seen, sticky, write 1 to clear
+``FLOW_STATUS[f]``       [2:0]     state of slot 0 (0 FREE, 1 FILLING, 2 READY, 3 CHOSEN, 4 SENT)
+``FLOW_STATUS[f]``       [5:3]     state of slot 1
+``FLOW_STATUS[f]``       [8:6]     state of slot 2
+``FLOW_STATUS[f]``       [11:9]    state of slot 3
+``FLOW_STATUS[f]``       [12]      send queued
+``FLOW_STATUS[f]``       [13]      send active
+``CTX_PERIOD_LO[f]``     [31:0]    output period bits [31:0]
+``CTX_PERIOD_HI[f]``     [13:0]    output period bits [45:32]
+``CTX_PHASE[f]``         [29:0]    tick phase in ns, ticks fall at phase + k x period
+``CTX_GUARD[f]``         [15:0]    guard band in units of 128 ns (0 to 8.39 ms)
+=======================  ========  ==================================================================
+
+``CORE_STATUS`` bits 1 and 2 are the only writable bits of a core status
+register. The output period is unsigned fixed point with 30 integer and 16
+fraction bits of a nanosecond. Its valid range is 1 us to 1.07 s.
+
+Counters
+========
+
+The counters are 32 bits wide, wrap, and are reset by the core reset only. The
+following table gives what each counts.
+
+==========================  ===================================================================
+Counter                     Counts
+==========================  ===================================================================
+``CNT_SLICES``              slices accepted by the writer
+``CNT_FRAMES_READY``        frames that became READY
+``CNT_FRAMES_DROPPED``      frames dropped while filling, incoming frames dropped for lack of
+                            room, and frames freed without being sent
+``CNT_FRAMES_SENT``         sends completed, new and repeat
+``CNT_REPEATS``             repeat sends chosen
+``CNT_TICKS_LATE``          ticks skipped because the flow's send was active
+``CNT_PROTOCOL_ERRORS``     slices with a protocol error
+``CNT_MEM_ERRORS``          write and read responses other than OKAY
+==========================  ===================================================================
+
+Flow context
+============
+
+The flow context of flow f is one 92-bit row, held in two 32x46 macros at row
+f. Macro A holds the output period in bits [45:0]. Macro B holds the tick phase
+in bits [29:0] and the guard band in bits [45:30]. Each context word is written
+through the macros' bit masks, so it changes only its own bits. The macros
+have no reset, so every word of a flow must be written before the flow is
+first enabled.
+
+A context write is refused when the flow's enable bit is set, and after a cfg
+reset until the core has acknowledged that reset. A refused write changes
+nothing, is acknowledged as usual and sets ``ERROR.ctx_refused``. A write to
+``FLOW_ENABLE`` is acknowledged only after the core has applied the new
+enables. The core never reads the row of a disabled flow.
+
+==============================================================================
+Behaviour in Reset
+==============================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+following table gives the ports during each reset.
+
+==============  =============================================================================
+Reset           Ports
+==============  =============================================================================
+``core_rst_n``  ``rx_tready`` low, every ``mem_*`` and ``tx_*`` valid and ready output low,
+                a request to a core register answered with 0 and ``ERROR.core_reset_access``
+                set, cfg registers answered as usual
+``rx_rst_n``    ``rx_tready`` low, and low after the reset until the writer has finished its
+                bursts, memory and egress ports working
+``ref_rst_n``   no tick evaluated, ``CORE_STATUS[0]`` low until the first new transfer
+``cfg_rst_n``   no acknowledge, every flow disabled, context writes refused until the core has
+                acknowledged the reset
+==============  =============================================================================
+
+A request to a cfg register in the first cycle after a cfg reset ends is
+answered as usual. A beat offered in the first cycle after an rx reset ends is
+discarded through the first ``rx_tlast`` as given above. The minimum length of
+each reset is 100 ns, derived in the specification.
+
+==============================================================================
+Requests That Meet
+==============================================================================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+=====================================  ========================================================================
+Meeting                                Outcome
+=====================================  ========================================================================
+same-flow slices back to back          The second slice's start decision uses the write pointer that the
+                                       first slice's last beat produced. One-beat slices of one flow at one
+                                       beat per cycle are stored at consecutive units, unless the room rules
+                                       move the start. No cycle is lost.
+index read against a queued write      The read wins the bank and the write waits in the queue. The walk
+                                       reads only CHOSEN frames, whose entries are all in the macro, and the
+                                       writer writes only rows of FILLING slots, so a read and a write never
+                                       meet on one row. The order is free.
+tick read against a walk read          The tick read wins bank 0 and the walk read waits one cycle.
+tick against a frame completing        The tick sees the slot states of its decision cycle. A frame that
+                                       becomes READY in that cycle or later is not seen by that tick and
+                                       counts from the flow's next tick, if eligible then.
+register write against a core read     A context write to an enabled flow is refused, and the core reads
+of one flow context row                only rows of enabled flows, so the two never meet.
+slot freed while a send refers to it   Never happens. A slot with a queued or active send is CHOSEN, and a
+                                       CHOSEN slot is freed only when a newer choice replaces its queued
+                                       send, before any read of it. The slot of an active send becomes SENT
+                                       after the send's last read-data beat.
+tick against the writer's room-making  The tick is applied first. The writer's request is then checked
+in one cycle                           against the state that the tick left, and is applied only if it is
+                                       still allowed. Otherwise the writer checks again in a later cycle.
+tick against a send ending             The tick is applied first. It finds the send active and is counted as
+                                       late, and the send then ends.
+context write against a FLOW_ENABLE    Requests are served one at a time. A ``FLOW_ENABLE`` write is
+change                                 acknowledged only after the core has applied it, so a context write
+                                       that follows sees the new enables and is refused exactly when its
+                                       flow is enabled. A context write that precedes an enable is in the
+                                       macro before the core can read the row.
+counter read against an increment      The read returns the counter as it stood when the core sampled the
+                                       request. The increment shows at the next read.
+``ERROR`` set against its clear        The set wins, and the bit stays set.
+=====================================  ========================================================================

@@ -1,0 +1,822 @@
+==============================================================================
+Hoopoe-FSYNC Frame Synchronizer Specification
+==============================================================================
+
+.. sectnum::
+   :depth: 3
+
+==============================================================================
+Design
+==============================================================================
+
+Hoopoe-FSYNC is the compressed-domain frame synchronizer of the IP video
+gateway. The gateway holds four instances, one for each 200 GbE ingest port.
+Each instance receives the coded slices of up to 32 mezzanine-compressed flows,
+stores them in DRAM in 64-byte units and retimes every flow to station time.
+At each flow's output frame tick it sends the newest complete coded frame,
+repeats the last one, or drops the oldest. Frames are only ever cut at coded
+frame boundaries, and the block keeps coded slices, never pixels.
+
+The block is one flat hard macro named ``hoopoe_fsync`` in ASAP7. It contains
+twelve SRAM macros and about 50,000 standard cells, and it runs at 1.0625 GHz
+at the slow corner (SS, 0.63 V, 100 C).
+
+The number of flows is the top-level parameter ``NUM_FLOWS``, from 24 to 32.
+It is 32 until the first synthesis and is then set to the value whose cell
+count comes nearest 50,000. Its final value is to be set after the first
+synthesis. The memories keep their full size at every value, and flow numbers
+are always 5 bits wide.
+
+Data flow
+=========
+
+Slices arrive as AXI4-Stream packets on the north edge in the rx domain. Each
+beat enters a two-clock crossing buffer. In the core domain the writer packs
+the slices of each flow into that flow's ring of 64-byte units in DRAM, writes
+them over the AXI4 memory port on the south edge, and records an index entry
+for every slice. When a frame is complete, its slot is marked READY and the
+timestamp locked loop stamps its completion time.
+
+The tick evaluator visits one flow per core cycle. On a tick it picks a frame
+and places the flow in the send queue. The reader walks the chosen frame's
+index, reads the slices back over the memory port, and sends each slice as one
+egress packet on the east edge. Station time and the register port also enter
+on the east edge. The core clock enters on the west edge beside the PLL
+keep-out.
+
+Units
+=====
+
+Each unit is one module in its own file. The following table lists them with
+their clocks and storage.
+
+=================  ==========  ===================================================  ==========================
+Unit               Clock       Function                                             Storage
+=================  ==========  ===================================================  ==========================
+``fsync_ingress``  rx          stream slave, input registers, slice checks          flops
+``fsync_xbuf``     rx, core    crossing buffer, Gray pointers, sideband FIFO        4 x 128x64, flops
+``fsync_writer``   core        slice writer, allocator, AXI4 write channels         flops
+``fsync_slots``    core        slot table, write and read pointers, slice counts    flops
+``fsync_index``    core        slice index banks, bank arbiter, write queue         4 x 2048x39
+``fsync_tll``      core        time-shared timestamp locked loop                    flops
+``fsync_sched``    core        tick evaluator, frame choice, send queue             2 x 32x46 (read side)
+``fsync_reader``   core        index walk, AXI4 read channels, read buffer, egress  2 x 256x256
+``fsync_time``     ref, core   station time transfer                                flops
+``fsync_regs``     cfg, core   register port, control, status, context writes       flops
+``fsync_occ``      core or rx  on-chip clock controller (OCC A on core, B on rx)    flops
+=================  ==========  ===================================================  ==========================
+
+Every macro and special cell sits behind a wrapper. The wrappers are
+``fsync_sram_2048x39``, ``fsync_sram_256x256``, ``fsync_rf_128x64``,
+``fsync_rf_32x46``, ``fsync_clk_gate``, ``fsync_clk_mux``, ``fsync_sync`` (bit
+synchronizer) and ``fsync_rst_sync`` (reset synchronizer).
+
+Throughput
+==========
+
+The block sustains one beat per rx cycle in and one beat per core cycle out.
+The following table gives the rates that follow from the 256-bit beat.
+
+=========================  =============  ===========
+Path                       Clock          Rate
+=========================  =============  ===========
+ingress stream             781.25 MHz     200 Gb/s
+writer and memory writes   1.0625 GHz     272 Gb/s
+memory reads and egress    1.0625 GHz     272 Gb/s
+=========================  =============  ===========
+
+The testbench's sustained workload measures three figures. ``rx_beat_permille``
+counts rx beats accepted per 1000 rx cycles with ``rx_tvalid`` held high, over
+a window of whole frames that are all stored. ``tx_beat_permille`` counts
+egress beats per 1000 core cycles from the first egress beat of a busy period
+to its last, while frames stay queued and ``tx_tready`` is high.
+``tick_read_cycles`` is the largest uncontended tick-to-first-read count of the
+pipeline table below. The specification's limits are 1000, 1000 and at most 7.
+The memory behaviour that the first two assume is given in the integration
+notes.
+
+==============================================================================
+Pipeline
+==============================================================================
+
+Two latencies are fixed by the architecture and set the shape of the core
+pipeline.
+
+Allocator loop
+==============
+
+Slices of one flow can arrive back to back, down to one beat each. The
+allocator therefore adds a slice's length in units to the flow's write pointer
+at the slice's last beat, and makes the next slice's start decision from the
+result, in one core cycle. The loop holds one add, one compare and a two-way
+select. The pointer of the last updated flow is kept in a bypass register, and
+the 32-way selection of the pointer of the next flow runs one cycle ahead,
+outside the loop. The loop is estimated at about 575 ps of the 941 ps period,
+to be confirmed by the first synthesis.
+
+Tick to first read
+==================
+
+An output tick must reach its first memory read within 7 core cycles when
+nothing contends, which puts the flow context read and the index read in
+series. The following table gives the pipeline. Each row is the core clock
+edge at which the named register is loaded, counted from the edge that loads
+the context read address.
+
+====  ===================================================================================
+Edge  Register loaded
+====  ===================================================================================
+0     context read address (position counter)
+1     none, the 32x46 macros sample the address and the row follows about 240 ps later
+2     tick decision, slot choice and index address of slice 0, from the raw row and the slot table
+3     none, the 2048x39 macro samples the address
+4     index entry
+5     burst address and length, split at 4 KB and 16 beats
+6     ``mem_arvalid`` and the first read address
+====  ===================================================================================
+
+``tick_read_cycles`` counts the edges from edge 0 to the edge that raises
+``mem_arvalid``. It is 6 against the limit of 7. It is measured on ticks that
+find the send queue empty, the reader idle and index bank 0 free.
+
+Logic acts on a raw SRAM output only at edges 2 and 4, where the derated
+clock-to-output of about 240 ps is shown to fit. Every SRAM input comes from a
+flop placed within reach of the macro's pins, with room for the hold buffers
+that the fakeram inputs need (about 50 ps at every corner). The TLL arithmetic
+is pipelined as deep as it needs, because it handles one event per frame. The
+register block and the station time paths are slow.
+
+==============================================================================
+Memories
+==============================================================================
+
+The block contains twelve SRAM macros of four kinds. The following table gives
+each, with its clocks and organisation.
+
+================  ==================  =====  =====  =====  ==================================================
+Function          Macro               Count  Write  Read   Organisation
+================  ==================  =====  =====  =====  ==================================================
+slice index       fakeram7_2048x39    4      core   core   bank = slice mod 4, row = {flow, slot, slice / 4}
+crossing buffer   fakeregfile_128x64  4      rx     core   128 beats, 64 data bits of each beat per macro
+read buffer       fakeram7_256x256    2      core   core   beats alternate banks, one 512-beat buffer
+flow context      fakeregfile_32x46   2      cfg    core   one row per flow, 92 bits over both macros
+================  ==================  =====  =====  =====  ==================================================
+
+The fakeram macros are single-port. On a clock edge with the chip enable high
+they write the row if the write enable is high, and the output takes the row's
+old value. The output is not valid after an edge without a read, so the design
+never uses it then. The fakeregfile macros write on the write clock through a
+bit mask and read on the read clock, holding the output until the next read.
+A read of a row that the other clock writes at the same moment is undefined,
+and the design never makes one. The simulations use the project's own models
+of all four macros, because the kit's fakeram model ORs a write into the row
+and its fakeregfile models have other ports.
+
+The kit's fakeram and fakeregfile Liberty views are typical only. Sign-off
+derates them by 10%, and every figure that rests on them in this
+specification is an estimate.
+
+==============================================================================
+Write Side
+==============================================================================
+
+Ingress and crossing buffer
+===========================
+
+The ingress registers every ``rx_t*`` input, checks each slice and writes one
+entry per beat into the crossing buffer. A slice is one packet. The slice rules
+and the protocol errors are given in the interface specification. After a
+protocol error the ingress discards the rest of the packet and passes an abort
+marker, a sideband-only entry that ends the open slice in error.
+
+The crossing buffer holds 128 entries. The 256 data bits of an entry are split
+over the four 128x64 macros, and its 16-bit sideband is kept in flops. The
+sideband holds the flow number, the first-beat and last-beat marks of the
+slice, the frame's first and last slice marks, the byte count of the last beat
+less one, and the abort mark. The write and read pointers cross in Gray code
+through two-flop synchronizers, and an entry is read only after the
+synchronized write pointer has passed it.
+
+Ring addressing
+===============
+
+Each flow owns a ring of 64-byte units in DRAM. The ring size R is
+2^RING_SIZE units, with RING_SIZE from 13 to 21, so a ring holds 512 KiB to
+128 MiB. Flow f's ring starts at byte address RING_BASE + f x R x 64 on the
+40-bit memory address. The window therefore spans 32 rings whatever
+``NUM_FLOWS`` is. The minimum of 2^13 units is twice the largest slice
+reservation, so a ring holds one whole largest slice and room for the next
+start.
+
+Every index entry holds the slice's unit offset within its ring (21 bits) and
+its byte length (18 bits). A slice holds at most 8191 beats (262,112 bytes),
+and a frame holds at most 64 slices, so a frame is at most about 16 MiB.
+
+Room rules
+==========
+
+The allocator keeps a write pointer (wp) and a read pointer (rp) for every
+flow. wp is 22 bits wide so that it can hold R itself. rp is the start unit of
+the oldest slot of the flow that is not FREE. The live data of the flow lies in
+[rp, wp), wrapped at R. wp equals rp only when the flow holds no live data.
+
+The writer cannot know a slice's length before its first burst leaves, because
+the crossing buffer is shorter than the largest slice. Every slice start
+therefore reserves one largest slice (4096 units) ahead of the pointer, and the
+decision is made at the slice's first beat, before its first burst:
+
+1. The candidate start c is wp when wp + 4096 <= R, and 0 otherwise.
+2. When the slice starts a frame and the flow holds no other live frame, c is
+   taken.
+3. Otherwise the region [c, c + 4096) must stay short of the live data. When
+   rp <= wp, c = wp is always allowed and c = 0 needs 4096 < rp. When rp > wp
+   (live data wrapped), c = wp needs wp + 4096 < rp, and c = 0 is never
+   allowed. The strict compare leaves at least one unit between wp and rp.
+4. When the check fails, the allocator makes room and checks again. When no
+   room can be made, the incoming frame is dropped.
+
+At the slice's last beat wp becomes c + ceil(bytes / 64), and the next start
+decision uses that value.
+
+A frame's first slice also needs a FREE slot. When all four slots are taken,
+the allocator makes room in the same way.
+
+Making room frees the oldest slot of the flow that is not FREE, and only that
+slot, in either of two cases:
+
+* it is READY and is not the newest READY frame, or
+* it is SENT, no send of the flow is queued or active, and at least two newer
+  frames of the flow are READY.
+
+Both count as dropped frames. The check is then made again. When the oldest
+slot is in any other state, the incoming frame is dropped. Freeing any slot
+other than the oldest would not move rp, so it would lose a frame and gain no
+room.
+
+Write bursts
+============
+
+The writer reads the sideband up to 16 entries ahead of the data, so it knows
+each burst's length before it issues the address. A write burst ends at the
+slice's last beat, after 16 beats, or at a 4 KB address boundary, whichever
+comes first. It carries only beats that hold data, and its address is issued
+only when all its beats are in the crossing buffer. Every write strobe is set
+except on the slice's last beat, whose strobes are contiguous from byte 0.
+Every write uses one AXI ID, so writes complete in order.
+
+Slice index
+===========
+
+Each slice has one index entry: the unit offset in bits [38:18] and the byte
+length in bits [17:0]. Entries are spread over the four banks by slice number
+(bank = slice mod 4), and the row is {flow[4:0], slot[1:0], slice / 4}, which
+gives 64 slices a frame. Reads always win a bank. The writer's entries wait in
+an 8-entry queue, and a write waits while a read holds its bank.
+
+Frame slots
+===========
+
+Each flow has four frame slots. ``fsync_slots`` alone writes the slot table,
+the pointers, the per-slot slice counts and the per-slot count of outstanding
+write responses. Within one cycle it applies the scheduler's tick request
+first, then the reader's requests, then the writer's, each against the state
+that the earlier ones left.
+
+The following table gives the slot states.
+
+=======  =====  ==========================================================
+State    Code   Meaning
+=======  =====  ==========================================================
+FREE     0      holds no frame
+FILLING  1      a frame is being written
+READY    2      complete, stamped, not chosen
+CHOSEN   3      chosen by a tick, its send is queued or active
+SENT     4      sent, the flow's last chosen frame, kept for a repeat
+=======  =====  ==========================================================
+
+Each flow also keeps a send record (none, queued or active, with its slot and
+repeat mark) and the slot of its last chosen frame. The following table gives
+every transition.
+
+================  ==============================================================  ============
+Transition        Cause                                                           Counted as
+================  ==============================================================  ============
+FREE to FILLING   first slice of a frame, after the room rules                    none
+FILLING to READY  stamp accepted by the TLL, see below                            frame ready
+FILLING to FREE   frame dropped while filling                                     frame dropped
+READY to CHOSEN   chosen by a tick                                                none
+READY to FREE     older than the frame that a tick chooses                        frame dropped
+READY to FREE     freed by the room rules                                         frame dropped
+CHOSEN to SENT    last read-data beat of the send received                        frame sent
+CHOSEN to FREE    queued send replaced by a newer choice                          frame dropped
+SENT to CHOSEN    repeat chosen by a tick                                         repeat
+SENT to FREE      a tick chooses a new frame                                      none
+SENT to FREE      freed by the room rules                                         frame dropped
+================  ==============================================================  ============
+
+A frame becomes READY when its last slice has ended, its last index entry is in
+the macro, and its slot has no outstanding write response. The slot then asks
+the TLL for a stamp, and it becomes READY in the cycle that the TLL accepts.
+
+A FILLING frame is dropped when a first slice of a new frame arrives before its
+last slice, on a protocol error or abort, on a 65th slice, on an rx reset, and
+when a slice cannot get room. The drop returns wp to the frame's start unit and
+frees the slot at once. The slot keeps its count of outstanding write
+responses, so a new frame can fill it at once but cannot become READY until
+the late responses of the dropped frame are in. All writes use one AXI ID, so
+the dropped frame's late writes land before the new frame's writes to the same
+units.
+
+A slice without the first-slice mark for a flow that has no FILLING frame is
+a protocol error. After a drop, the flow's slices are discarded up to the next
+first slice.
+
+A slot whose send is queued or active is CHOSEN, and no rule frees a CHOSEN
+slot except the replacement of a queued send, which has no read in flight. A
+slot is therefore never freed before the last read-data beat of every send
+that refers to it.
+
+==============================================================================
+Ticks
+==============================================================================
+
+Station time
+============
+
+The ref side samples ``st_time`` at its port register, holds it and toggles a
+flag. The core side synchronizes the toggle, loads the held value into its
+64-bit copy of station time and toggles an acknowledge back, after which the
+ref side samples again. The core copy is marked valid after the first transfer
+since a core or ref reset. It moves in steps of a few ref cycles and lags
+station time by up to about 40 ns. No tick is evaluated while the core copy is
+not valid.
+
+Tick evaluator
+==============
+
+The evaluator steps a free-running 5-bit position counter once per core
+cycle, so every flow is visited once in 32 core cycles (30.1 ns) whatever
+``NUM_FLOWS`` is. A position that is not below ``NUM_FLOWS``, or whose flow is
+disabled, reads nothing and does nothing.
+
+Each flow keeps its next tick time in flops, with 64 integer and 16 fraction
+bits of a nanosecond. The output period in the flow context has 16 fraction
+bits as well, so a rate such as 59.94 Hz (16,683,333.33 ns) does not drift. A
+visit compares the core copy of station time with the next tick time:
+
+* On the first visit after the flow is enabled, or when the core copy has
+  passed the next tick time by a whole period or more, or when the next tick
+  time lies more than two periods ahead of it, the flow is realigned. The next
+  tick time becomes the first time phase + k x period strictly after the core
+  copy. A serial divider computes it over many cycles, and the flow is not
+  ticked meanwhile. Missed ticks are not replayed.
+* Otherwise, when the core copy has reached the next tick time, the visit is a
+  tick at tick time T (the integer part of the next tick time), and the next
+  tick time advances by one period.
+
+A tick is decided up to one visit interval and the station time lag after its
+station time.
+
+Tick decisions
+==============
+
+On a tick the scheduler reads the flow's slots and send record and takes
+exactly one of the following decisions.
+
+=========  ================================================  ================================================
+Decision   Condition                                         Action
+=========  ================================================  ================================================
+new        an eligible READY frame exists, no send active    newest eligible frame to CHOSEN, older READY
+                                                             frames and the previous last chosen frame freed,
+                                                             queued send now refers to it, or a send queued
+repeat     no eligible READY frame, no send pending, last    last chosen frame SENT to CHOSEN, a repeat send
+           chosen frame SENT                                 queued
+hold       no eligible READY frame, send queued              nothing changes
+late       send active                                       counted as a late tick, nothing changes
+=========  ================================================  ================================================
+
+A replaced queued send keeps its place in the send queue. A flow therefore has
+at most one send queued or active, and a held egress can neither reverse the
+order of frames nor fill the queue.
+
+Eligibility and the TLL
+=======================
+
+The TLL is shared by all flows and handles one event per frame. It stamps the
+core copy of station time s in the cycle that it accepts a frame, and keeps for
+each flow a filtered frame period P, a filtered completion time F and a count
+of frames seen.
+
+* On the first READY frame after the flow is enabled, F = s and P is unknown.
+* On the second, P = s - F and F = s.
+* After that, the predicted completion is F + P and the error is e = s - (F + P).
+  F becomes F + P + e / 8 and P becomes P + e / 32.
+* When the error exceeds half a period, the source is taken to have stepped and
+  the loop restarts from the second step.
+
+The frame's eligibility stamp is its filtered completion F. A READY frame is
+eligible at tick time T when its stamp plus the flow's guard band is not later
+than T. A frame is not eligible until its stamp is written. The guard band
+keeps a frame that completes close to a tick, with jitter, on the same side of
+that tick at every period, so repeat and drop do not alternate.
+
+==============================================================================
+Send Queue and Egress
+==============================================================================
+
+The send queue is a FIFO of flow numbers, 32 entries deep, in tick order. A
+flow enters it when a tick queues a send and the flow has none pending. The
+reader takes the flows in order. Its send becomes active when the reader takes
+it, and the reader's index walk and read requests then run ahead across frame
+boundaries while the egress sends one frame at a time.
+
+Each read burst starts at RING_BASE + f x R x 64 + offset x 64, and bursts are
+split at 4 KB and at 16 beats. Reads use one AXI ID and return in order. A
+read address is issued only when the read buffer has room for every beat
+outstanding. Returned beats alternate between the two 256x256 banks, so at
+full rate each single-port bank takes one write and one read in every two
+cycles, and a two-beat write skid settles a collision on one bank. The two
+banks act as one 512-beat buffer, which covers up to 512 cycles of memory
+latency at full egress rate.
+
+Each slice leaves as one egress packet. The send is done, and the slot goes
+from CHOSEN to SENT, when the frame's last read-data beat has been received.
+
+The egress serves frames in tick order. When ticks of many flows fall
+together, the last flow's frame waits for every frame queued before it. With
+aligned ticks at 60 Hz, 32 flows sharing the 200 Gb/s input bring frames of
+about 13 MB, and 31 of them take about 12 ms at the egress rate of 34 GB/s. The
+last flow's frame therefore starts up to about 12 ms after its tick. In
+general, a frame starts after its tick by at most the total size of the frames
+queued ahead of it divided by the egress rate, plus the memory latency.
+
+==============================================================================
+Clocking and Modes
+==============================================================================
+
+Clocks
+======
+
+Every clock is created on its port under the port's name. The following table
+gives the clocks.
+
+============  =========  ===========  ===================================  ================================
+Clock         Side       Period (ns)  Source                               Reaches
+============  =========  ===========  ===================================  ================================
+``core_clk``  west       0.941176     core PLL, through OCC A              core domain
+``rx_clk``    north      1.28         MAC, through OCC B                   rx domain
+``ref_clk``   east       6.4          PTP block, through a test mux        station time registers
+``cfg_clk``   east       10           register fabric, through a test mux  register block, context writes
+``scan_clk``  west       10           test controller                      every domain in shift, ref and
+                                                                           cfg domains in capture
+============  =========  ===========  ===================================  ================================
+
+The four functional clocks are asynchronous to one another. In capture,
+``core_clk``, ``rx_clk`` and ``scan_clk`` are asynchronous to one another.
+The setup uncertainty is 28 ps on ``core_clk``, 38 ps on ``rx_clk`` and 3% of
+the period on the others. The hold uncertainty is 8 ps on every clock.
+
+Crossings
+=========
+
+Every crossing between clock domains is one of the following.
+
+=======================  ===========  ==============================================================
+Crossing                 Domains      Method
+=======================  ===========  ==============================================================
+crossing buffer          rx to core   Gray pointers through two-flop synchronizers, entries qualified
+station time             ref to core  held data qualified by a synchronized toggle, toggled back
+register handshake       cfg to core  request and acknowledge with held data in both directions
+flow context             cfg to core  macro written on cfg_clk, read on core_clk under the enable rule
+resets                   all          ``fsync_rst_sync`` and synchronized peer copies
+=======================  ===========  ==============================================================
+
+The flow context crossing is safe because the core never reads the row of a
+disabled flow and a context write to an enabled flow is refused. The rules are
+given with the register map in the interface specification.
+
+Modes
+=====
+
+The three modes are set by the ports ``test_mode`` and ``scan_en``. The
+following table gives their case values and the clocks of each register
+group.
+
+===========  =============  ===========  ================================  ================
+Mode         ``test_mode``  ``scan_en``  core and rx registers             ref and cfg
+===========  =============  ===========  ================================  ================
+``func``     0              0            ``core_clk``, ``rx_clk``          ``ref_clk``,
+                                                                           ``cfg_clk``
+``shift``    1              1            ``scan_clk`` through the OCCs     ``scan_clk``
+``capture``  1              0            two pulses of ``core_clk`` and    ``scan_clk``
+                                         of ``rx_clk``
+===========  =============  ===========  ================================  ================
+
+In capture, the crossings between core and rx are synchronized and not timed.
+
+OCC behaviour
+=============
+
+Each OCC passes its PLL clock through a clock gate (``fsync_clk_gate``) and
+then a glitch-free clock mux (``fsync_clk_mux``) whose other input is
+``scan_clk``. The mux select is ``test_mode`` and ``scan_en`` taken straight
+from the ports, so that case analysis selects the clock of each mode. In
+``func`` the gate is open. In ``capture`` the fall of ``scan_en`` is
+synchronized in the PLL domain by two flops, the gate then opens for exactly
+two full PLL cycles, and it stays closed until ``scan_en`` rises and falls
+again. Each capture therefore gives exactly two full-width pulses of the PLL
+clock, and no pulse appears in shift or at a mode change.
+
+The OCC's control flops run on the raw PLL clock in every mode, so
+``core_clk`` and ``rx_clk`` run in all three modes. The control flops are
+reset while the synchronized ``test_mode`` is low and are not on scan chains.
+The ref and cfg domains each have a clock mux that selects ``scan_clk`` when
+``test_mode`` is high. The tester's rules for the OCC are given in the
+integration notes.
+
+==============================================================================
+Resets
+==============================================================================
+
+Each domain has its own active-low reset port (``core_rst_n``, ``rx_rst_n``,
+``ref_rst_n``, ``cfg_rst_n``). A reset is asserted asynchronously and released
+through ``fsync_rst_sync`` on the second edge of its clock. The core reset then
+passes a two-stage pipelined tree. Functional flops have synchronous
+active-high resets, because no ASAP7 scan flop has an asynchronous reset. The
+macros have no reset. In test modes every reset synchronizer is bypassed to its
+port. Releases may come in any order and at any time.
+
+Minimum length
+==============
+
+A reset must be seen at an active edge by every flop behind it, in every
+domain that it reaches. The deepest path is three edges long (the two stages
+of the core reset tree and the flop they clear), and a clock's first edge after
+the assertion can come one period later, so four periods of the slowest clock
+reached cover every reset with the synchronizers and handshakes behind it. The
+specification sets one minimum of 100 ns for every reset, which is at least
+ten periods of the slowest clock reached. The following table gives the clocks
+that each reset reaches.
+
+==============  ==============================================  ==============  ================
+Reset           Domains cleared                                 Slowest clock   Periods in 100 ns
+==============  ==============================================  ==============  ================
+``core_rst_n``  core, and the peer side of every core crossing  ``cfg_clk``     10
+``rx_rst_n``    rx, and the core side of the crossing buffer    ``rx_clk``      78
+``ref_rst_n``   ref, and the core copy's valid flag             ``ref_clk``     15
+``cfg_rst_n``   cfg, and the core's flow enables                ``cfg_clk``     10
+==============  ==============================================  ==============  ================
+
+Reset of one domain alone
+=========================
+
+A reset of one domain clears that domain and the crossing logic on both sides
+of each of its crossings, so that pointers and handshakes restart together. No
+port accepts a transfer while the logic behind it is in reset.
+
+A **core reset** clears the core domain, the core side of every crossing and,
+through synchronized copies, the rx side of the crossing buffer, the ref side
+of the station time transfer and the cfg side of the register handshake.
+``rx_tready`` is low, and the memory and egress ports are idle. The register
+port still answers every request, and a request to a core register returns 0
+and sets ``ERROR.core_reset_access``. Every frame in the block is lost, and
+the counters restart from 0. The memory-side router and the egress receiver
+must be reset with ``core_rst_n``, because AXI4 and AXI4-Stream give a master
+no way to abandon a burst or a packet.
+
+An **rx reset** clears the ingress and the rx side of the crossing buffer at
+once. The writer keeps its burst state. It completes every burst already
+issued with beats whose strobes are all zero, collects every write response,
+and drops the FILLING frame that the cut slice belongs to. Only then is the
+core side of the crossing buffer released and new slices accepted, and
+``rx_tready`` stays low until then. After the reset the ingress discards every
+beat up to and including the first ``rx_tlast``, because the tail of a slice
+cut by the reset cannot be told from a whole slice. A slice that starts in the
+first cycle after the reset is therefore lost too. Ticks and sends go on.
+
+A **ref reset** clears the ref side of the station time transfer and the core
+copy's valid flag. No tick is evaluated until the first transfer after the
+reset, and every enabled flow is then realigned as on its first visit.
+
+A **cfg reset** clears the register block, any request in progress (it gets no
+acknowledge), and the cfg side of the handshake and of the context write path.
+The core clears all its flow enables, so a cfg reset stops every flow, and it
+acknowledges through the handshake. Every context write is refused until that
+acknowledge. The ring base and size are kept.
+
+==============================================================================
+Floorplan
+==============================================================================
+
+Outline
+=======
+
+The die is a rectangle 1.25 times as wide as tall. Its size is fixed at RTL
+freeze so that the synthesized cell area plus the macro area is 54% of the
+core area less the keep-out. The following table gives the derivation from
+the plan's estimate of the cell area. The outline is to be set after the first
+synthesis.
+
+================================  ==============
+Item                              Value
+================================  ==============
+standard-cell area (estimate)     8,000 um2
+macro area                        20,462 um2
+area at 54% utilization           52,707 um2
+core PLL keep-out                 2,400 um2
+core area                         55,107 um2
+outline at 1.25:1                 262 x 210 um
+================================  ==============
+
+The macro area adds 4 x 20.33 x 166.6 um (index), 2 x 33.25 x 84.0 um (read
+buffer), 4 x 8.36 x 33.6 um (crossing buffer) and 2 x 6.08 x 16.8 um (flow
+context).
+
+The core PLL keep-out is 40 um deep and 60 um tall, centered on the west edge.
+It holds no cells and no routing on M1 to M7. Only the M8 and M9 grid crosses
+it. Signals are routed on M1 to M7, and M8 and M9 carry power.
+
+Macro placement
+===============
+
+Data moves north to south on the write side and south to east on the read
+side, and the macros are placed along that flow. Every macro of the kit has
+all its pins on one edge, the west edge in orientation R0. The following table
+gives their places.
+
+================  ======  ===========  ==========================================================
+Macros            Count   Orientation  Place
+================  ======  ===========  ==========================================================
+slice index       4       R180         side by side against the north edge, just east of the
+                                       keep-out, x from about 42 to 152 um, pins facing east
+crossing buffer   4       R180         under the north pins east of the index band, rx logic
+                                       between them and the pins
+flow context      2       R180         beside the scheduler in the middle of the east region
+read buffer       2       R180         near the south-east corner, pins facing east
+================  ======  ===========  ==========================================================
+
+The four index macros form a band about 110 um wide. Each is followed on its
+east side by a pin channel of about 7 um that holds that bank's address and
+data flops and the hold buffers of its inputs. R180 puts each index macro's
+clock pin at its south end, near the clock trunk. The band uses the edge that
+the keep-out already spoils, and leaves a strip about 43 um tall beneath it and
+the whole region east of it for the logic that serves the pins. The writer and
+slot table lie in the middle of the east region, the scheduler and the flow
+context beside them. The memory write logic uses the strip under the band, near
+the south pins. The register block and station time logic sit by their east
+pins. The east region holds about 16,000 um2 of free area for the cells, so its
+density is checked from the first placement.
+
+Pins
+====
+
+Each interface has its pins on the side of its neighbour. The following table
+gives the pin count of each side.
+
+=====  ===================================================================  =====
+Side   Ports                                                                Pins
+=====  ===================================================================  =====
+north  ingress stream, ``rx_clk``, ``rx_rst_n``                             300
+south  memory port                                                          656
+east   egress stream, station time, register port, ``ref_clk``,             450
+       ``cfg_clk``, ``ref_rst_n``, ``cfg_rst_n``
+west   ``core_clk`` just south of the keep-out, ``scan_clk`` beside it,     37
+       ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+=====  ===================================================================  =====
+
+Clock structure
+===============
+
+``core_clk`` enters on the west edge just south of the keep-out, and OCC A
+stands at its pin. A trunk of large buffers runs east through the strip under
+the index band on M6, with double width and double spacing. It taps the index
+banks' clock pins on the way and ends at a tap near the centre of the east
+region, where the tree begins. ``scan_clk`` enters beside ``core_clk``, so its
+shift-mode path through OCC A has the same length. OCC B stands at the
+``rx_clk`` pin on the north edge, and ``scan_clk`` reaches it over a buffered
+route.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails under the cell rows and M5 and M6 straps. M6 and
+M8 both run east to west, so M7 straps are placed under the M8 grid to join M6
+to M8. M8 and M9 straps carry the block's supply pins. Vias above M6 use the
+cut pitches that the kit's rules need. Each macro is reached by M5 straps over
+its M4 supply pins.
+
+==============================================================================
+Budgets
+==============================================================================
+
+Clock insertion
+===============
+
+The specification's limits for ``core_clk`` and ``rx_clk`` in every mode are
+80 ps of skew and 350 ps of insertion delay from the port to a flop through
+the OCC. The following table shares the insertion delay of ``core_clk`` at SS
+with the 5% late derate. The same budget holds for the path of ``scan_clk``
+through OCC A in shift, and covers ``rx_clk`` and the ``scan_clk`` route to
+OCC B.
+
+===========================  ======
+Stage                        Budget
+===========================  ======
+port buffer                  20 ps
+OCC A (clock gate and mux)   80 ps
+trunk, about 240 um          70 ps
+tree below the tap           140 ps
+margin                       40 ps
+total                        350 ps
+===========================  ======
+
+Clock buffers and the OCC cells may be SLVT to meet it. The budget is checked
+at trial placement and after the clock tree is built.
+
+Ports
+=====
+
+Every port has a flop next to it, and budgets count from the mean clock
+arrival at the port registers. Minimum input delay and output hold are 0 ps.
+Every port is driven by a BUFx2_ASAP7_75t_R and loaded with 5 fF. The
+following table gives what is left inside the block for each budgeted port,
+after the external delay and the setup uncertainty.
+
+==============================  ==========  ===========  ===========  ===========
+Ports                           Clock       Period (ps)  External     Inside
+==============================  ==========  ===========  ===========  ===========
+``rx_t*`` inputs                rx_clk      1280         560          682
+``rx_tready``                   rx_clk      1280         620          622
+``mem_*`` inputs and outputs    core_clk    941          380          533
+``tx_t*`` outputs               core_clk    941          500          413
+``tx_tready``                   core_clk    941          470          443
+``st_time``                     ref_clk     6400         3000         3208
+``reg_*`` inputs and outputs    cfg_clk     10000        4000         5700
+==============================  ==========  ===========  ===========  ===========
+
+These budgets bind in ``func`` and ``capture``. In ``capture`` the ``st_time``
+and ``reg_*`` ports are timed on ``scan_clk``. The scan ports, and the
+functional ports in ``shift``, carry the project's own budgets, set in the
+sign-off configuration.
+
+Power and IR drop
+=================
+
+The specification's static IR-drop limit is 3% of the supply on each rail. It
+is computed with 3.0 mW for each 2048x39 or 256x256 macro and 1.0 mW for each
+128x64 or 32x46 macro, 24 mW for the twelve macros, plus the standard cells at
+the activity of the sustained workload. The macro figures rest on typical-only
+views and are estimates.
+
+Cells and thresholds
+====================
+
+SLVT cells are at most 35% of all cells. LVT is used first, and SLVT only
+where a path needs it. The following table gives the first estimates, which
+the first synthesis replaces. The measured figures are to be set after the
+first synthesis.
+
+=========================  ===========================================================
+Item                       Estimate
+=========================  ===========================================================
+cells at 32 flows          48,000 to 55,000, of which about 30,000 per-flow state and
+                           its selects
+flops                      about 11,000
+standard-cell area         about 8,000 um2
+macro area                 20,462 um2
+macro power                24 mW
+=========================  ===========================================================
+
+==============================================================================
+Test
+==============================================================================
+
+Scan chains
+===========
+
+Scan flops are swapped in and stitched on the placed database by the project's
+own script, because the flow's scan commands do not serve ASAP7. There are 16
+chains (``scan_in[15:0]`` to ``scan_out[15:0]``), ordered by placement. No
+chain ends on the first stage of a synchronizer. The core and rx chains each
+stay in one domain and are balanced within 10%. The ref and cfg registers
+share one chain, with a lockup latch where it passes from one domain to the
+other. That chain holds too few flops to be balanced (about 130 ref flops
+against about 700 a chain) and is exempt from the balance rule. The OCC
+control flops and the reset synchronizers are left off the chains. Clock gates
+take ``scan_en`` on their test enable.
+
+Simulations
+===========
+
+The project's own scripts run three simulations on the netlist:
+
+* a scan shift simulation through every chain,
+* a four-state simulation in which no control output is unknown after reset,
+* a simulation through shift, capture and back to shift, in which each OCC
+  gives exactly two full-width pulses per capture and none during shift or at a
+  mode change.
+
+The testbench is self-checking and is written from this specification and the
+interface specification. One of its runs is the sustained workload that
+measures the throughput figures and gives the activity for power.

@@ -1,0 +1,229 @@
+// ============================================================================
+// fsync_ingress.sv
+// Ingress stream slave and slice checks
+// ============================================================================
+
+module fsync_ingress #(
+  parameter int NUM_FLOWS = 32
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         core_rst,
+
+  // ingress stream
+  input  logic [255:0] rx_tdata,
+  input  logic [31:0]  rx_tkeep,
+  input  logic         rx_tlast,
+  input  logic         rx_tvalid,
+  input  logic [4:0]   rx_tdest,
+  input  logic [1:0]   rx_tuser,
+  output logic         rx_tready,
+
+  // crossing buffer write
+  output logic         xb_wr_valid,
+  input  logic         xb_wr_ready,
+  output logic [255:0] xb_wr_data,
+  output logic [15:0]  xb_wr_side
+);
+
+  import fsync_pkg::*;
+
+  localparam int QUEUE_DEPTH = 3;
+
+  logic clear;
+
+  assign clear = rst || core_rst;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic [31:0]  in_keep;
+  logic         in_last;
+  logic [4:0]   in_dest;
+  logic [1:0]   in_user;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= rx_tvalid && rx_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= rx_tdata;
+    in_keep <= rx_tkeep;
+    in_last <= rx_tlast;
+    in_dest <= rx_tdest;
+    in_user <= rx_tuser;
+  end
+
+  // ==========================================================================
+  // Slice checks
+  // ==========================================================================
+
+  logic        in_slice;
+  logic        discard;
+  logic [12:0] beat_count;
+  logic [4:0]  slice_flow;
+  logic        slice_frame_first;
+  logic        slice_frame_last;
+
+  logic        first_beat;
+  logic [4:0]  beat_flow;
+  logic        beat_frame_first;
+  logic        beat_frame_last;
+  logic        keep_full;
+  logic        keep_contiguous;
+  logic [4:0]  last_bytes_m1;
+  logic        error_dest;
+  logic        error_flow;
+  logic        error_keep;
+  logic        error_size;
+  logic        beat_error;
+  logic        beat_live;
+  logic        push;
+  logic [15:0] push_side;
+
+  assign first_beat       = !in_slice;
+  assign beat_flow        = first_beat ? in_dest : slice_flow;
+  assign beat_frame_first = first_beat ? in_user[0] : slice_frame_first;
+  assign beat_frame_last  = first_beat ? in_user[1] : slice_frame_last;
+
+  // keep is all ones, or ones from byte 0 upwards on the last beat
+  assign keep_full       = &in_keep;
+  assign keep_contiguous = in_keep[0] && ((in_keep[31:1] & ~in_keep[30:0]) == 31'd0);
+
+  always_comb begin
+    last_bytes_m1 = 5'd0;
+    for (int i = 1; i < 32; i++) begin
+      if (in_keep[i]) begin
+        last_bytes_m1 = 5'(i);
+      end
+    end
+  end
+
+  assign error_dest = !first_beat && in_dest != slice_flow;
+  assign error_flow = first_beat && {1'b0, in_dest} >= 6'(NUM_FLOWS);
+  assign error_keep = in_last ? !keep_contiguous : !keep_full;
+  assign error_size = beat_count == 13'(MAX_SLICE_BEATS);
+  assign beat_error = error_dest || error_flow || error_keep || error_size;
+
+  // A beat with an error is replaced by one abort entry, and the rest of
+  // its packet is discarded.
+  assign beat_live = in_valid && !discard;
+  assign push      = beat_live;
+
+  always_comb begin
+    push_side                                   = 16'd0;
+    push_side[SIDE_FLOW +: FLOW_BITS]           = beat_flow;
+    push_side[SIDE_SOF]                         = first_beat;
+    push_side[SIDE_EOF]                         = in_last && !beat_error;
+    push_side[SIDE_FRAME_FIRST]                 = beat_frame_first;
+    push_side[SIDE_FRAME_LAST]                  = beat_frame_last;
+    push_side[SIDE_BYTES +: 5]                  = last_bytes_m1;
+    push_side[SIDE_ABORT]                       = beat_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      in_slice   <= 1'b0;
+      discard    <= 1'b1;
+      beat_count <= '0;
+    end else if (in_valid && discard) begin
+      discard <= !in_last;
+    end else if (beat_live && beat_error) begin
+      in_slice   <= 1'b0;
+      discard    <= !in_last;
+      beat_count <= '0;
+    end else if (beat_live) begin
+      in_slice   <= !in_last;
+      beat_count <= in_last ? 13'd0 : beat_count + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_live && first_beat) begin
+      slice_flow        <= in_dest;
+      slice_frame_first <= in_user[0];
+      slice_frame_last  <= in_user[1];
+    end
+  end
+
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+
+  // Entry 0 drives the crossing buffer. Three entries cover the beat in the
+  // port registers and the one accepted while rx_tready is still high.
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [255:0]           queue_data [QUEUE_DEPTH];
+  logic [15:0]            queue_side [QUEUE_DEPTH];
+  logic                   pop;
+  logic [1:0]             fill;
+  logic [2:0]             fill_next;
+
+  assign pop = queue_valid[0] && xb_wr_ready;
+
+  always_comb begin
+    fill = 2'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      fill = fill + 2'(queue_valid[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_valid <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (pop) begin
+          queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[(i + 1) % QUEUE_DEPTH] || (push && queue_valid[i]) : push && queue_valid[i];
+        end else begin
+          queue_valid[i] <= queue_valid[i] || (push && (i == 0 || queue_valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (pop) begin
+        if (push && queue_valid[i] && (i == QUEUE_DEPTH - 1 || !queue_valid[(i + 1) % QUEUE_DEPTH])) begin
+          queue_data[i] <= in_data;
+          queue_side[i] <= push_side;
+        end else if (i < QUEUE_DEPTH - 1) begin
+          queue_data[i] <= queue_data[(i + 1) % QUEUE_DEPTH];
+          queue_side[i] <= queue_side[(i + 1) % QUEUE_DEPTH];
+        end
+      end else if (push && !queue_valid[i] && (i == 0 || queue_valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH])) begin
+        queue_data[i] <= in_data;
+        queue_side[i] <= push_side;
+      end
+    end
+  end
+
+  assign xb_wr_valid = queue_valid[0];
+  assign xb_wr_data  = queue_data[0];
+  assign xb_wr_side  = queue_side[0];
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  // Counted as if the port-register beat is kept and another beat arrives
+  // while this ready is high, because rx_tvalid is not looked at here.
+  assign fill_next = 3'(fill) + 3'(in_valid) - 3'(pop);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rx_tready <= 1'b0;
+    end else begin
+      rx_tready <= xb_wr_ready && (fill_next + 3'(rx_tready) < 3'(QUEUE_DEPTH));
+    end
+  end
+
+endmodule

@@ -1,0 +1,563 @@
+// ============================================================================
+// fsync_sched.sv
+// Tick evaluator, frame choice and send queue
+// ============================================================================
+
+module fsync_sched #(
+  parameter int NUM_FLOWS  = 32,
+  parameter int STAMP_BITS = 25
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // context write port, cfg clock
+  input  logic                      cfg_clk,
+  input  logic                      ctx_wen,
+  input  logic [4:0]                ctx_waddr,
+  input  logic [91:0]               ctx_wdata,
+  input  logic [91:0]               ctx_wmask,
+
+  // settings and station time
+  input  logic [31:0]               cr_flow_enable,
+  input  logic [63:0]               core_time,
+  input  logic                      core_time_valid,
+
+  // slot table view and tick request
+  output logic [4:0]                tk_view_flow,
+  input  logic [11:0]               tk_view_state,
+  input  logic [7:0]                tk_view_rank,
+  input  logic [1:0]                tk_view_send,
+  input  logic                      tk_view_last_valid,
+  input  logic [1:0]                tk_view_last_slot,
+  output logic                      tk_req_valid,
+  output logic [4:0]                tk_req_flow,
+  output logic [1:0]                tk_req_kind,
+  output logic [1:0]                tk_req_slot,
+  output logic [3:0]                tk_req_drop,
+
+  // eligibility stamps
+  output logic [4:0]                tll_view_flow,
+  input  logic [4*STAMP_BITS-1:0]   tll_elig_stamp,
+  input  logic [3:0]                tll_stamp_valid,
+  input  logic [3:0]                tll_elig_sticky,
+  output logic                      elig_set_valid,
+  output logic [4:0]                elig_set_flow,
+  output logic [3:0]                elig_set_mask,
+
+  // tick read of slice 0
+  output logic                      idx_tk_valid,
+  output logic [10:0]               idx_tk_row,
+
+  // send queue and hints to the reader
+  output logic                      sq_valid,
+  output logic [4:0]                sq_flow,
+  input  logic                      sq_pop,
+  output logic                      visit_valid,
+  output logic [4:0]                visit_flow,
+  output logic                      tick_read_maybe,
+  output logic                      tkr_valid,
+  output logic [4:0]                tkr_flow,
+  output logic [1:0]                tkr_slot,
+
+  // events
+  output logic                      ev_tick_late
+);
+
+  import fsync_pkg::*;
+
+  localparam int NT_BITS = 80;
+
+  // ==========================================================================
+  // Flow context macros
+  // ==========================================================================
+
+  // The write inputs are re-registered on cfg_clk beside the macros. They
+  // need no reset because they follow the register block within one cycle.
+  logic        ctx_wen_q;
+  logic [4:0]  ctx_waddr_q;
+  logic [91:0] ctx_wdata_q;
+  logic [91:0] ctx_wmask_q;
+
+  always_ff @(posedge cfg_clk) begin
+    ctx_wen_q   <= ctx_wen;
+    ctx_waddr_q <= ctx_waddr;
+    ctx_wdata_q <= ctx_wdata;
+    ctx_wmask_q <= ctx_wmask;
+  end
+
+  logic        ctx_ren;
+  logic [4:0]  ctx_raddr;
+  logic [45:0] ctx_a_rdata;
+  logic [45:0] ctx_b_rdata;
+
+  fsync_rf_32x46 u_ctx_a (
+    .wclk  (cfg_clk),
+    .wen   (ctx_wen_q),
+    .waddr (ctx_waddr_q),
+    .wdata (ctx_wdata_q[45:0]),
+    .wmask (ctx_wmask_q[45:0]),
+    .rclk  (clk),
+    .ren   (ctx_ren),
+    .raddr (ctx_raddr),
+    .rdata (ctx_a_rdata)
+  );
+
+  fsync_rf_32x46 u_ctx_b (
+    .wclk  (cfg_clk),
+    .wen   (ctx_wen_q),
+    .waddr (ctx_waddr_q),
+    .wdata (ctx_wdata_q[91:46]),
+    .wmask (ctx_wmask_q[91:46]),
+    .rclk  (clk),
+    .ren   (ctx_ren),
+    .raddr (ctx_raddr),
+    .rdata (ctx_b_rdata)
+  );
+
+  // ==========================================================================
+  // Per-flow state
+  // ==========================================================================
+
+  logic [NT_BITS-1:0] next_tick [NUM_FLOWS];
+  logic [NUM_FLOWS-1:0] aligned;
+
+  logic               nt_write;
+  logic [4:0]         nt_write_flow;
+  logic [NT_BITS-1:0] nt_write_data;
+  logic               align_set;
+  logic [4:0]         align_set_flow;
+  logic               align_clear;
+  logic [4:0]         align_clear_flow;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      if (nt_write && nt_write_flow == 5'(f)) begin
+        next_tick[f] <= nt_write_data;
+      end
+    end
+  end
+
+  // A flow is realigned on its first visit after enable and after station
+  // time comes back from a ref reset.
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      if (rst || !cr_flow_enable[f] || !core_time_valid) begin
+        aligned[f] <= 1'b0;
+      end else if (align_set && align_set_flow == 5'(f)) begin
+        aligned[f] <= 1'b1;
+      end else if (align_clear && align_clear_flow == 5'(f)) begin
+        aligned[f] <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Edge 0: context read address
+  // ==========================================================================
+
+  logic [4:0]         position;
+  logic               position_live;
+  logic               s0_valid;
+  logic [4:0]         s0_flow;
+  logic               s0_aligned;
+  logic [NT_BITS-1:0] s0_next_tick;
+
+  assign position_live = (32'(position) < NUM_FLOWS) && cr_flow_enable[position] && core_time_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position <= '0;
+      ctx_ren  <= 1'b0;
+      s0_valid <= 1'b0;
+    end else begin
+      position <= position + 5'd1;
+      ctx_ren  <= position_live;
+      s0_valid <= position_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_raddr <= position;
+    s0_flow   <= position;
+    if (32'(position) < NUM_FLOWS) begin
+      s0_aligned   <= aligned[position];
+      s0_next_tick <= next_tick[position];
+    end else begin
+      s0_aligned   <= 1'b0;
+      s0_next_tick <= '0;
+    end
+  end
+
+  assign tll_view_flow = s0_flow;
+
+  // ==========================================================================
+  // Edge 1: time differences and stamp differences
+  // ==========================================================================
+
+  logic [NT_BITS:0]   time_ahead;
+  logic [NT_BITS-1:0] time_behind;
+  logic               s1_valid;
+  logic [4:0]         s1_flow;
+  logic               s1_aligned;
+  logic               s1_due;
+  logic [45:0]        s1_ahead;
+  logic               s1_ahead_big;
+  logic [46:0]        s1_behind;
+  logic               s1_behind_big;
+  logic [NT_BITS-1:0] s1_next_tick;
+  logic [STAMP_BITS-1:0] tick_stamp;
+  logic [STAMP_BITS-1:0] s1_stamp_gap [4];
+  logic [3:0]         s1_stamp_valid;
+  logic [3:0]         s1_sticky;
+
+  assign time_ahead  = {1'b0, core_time, 16'd0} - {1'b0, s0_next_tick};
+  assign time_behind = s0_next_tick - {core_time, 16'd0};
+  assign tick_stamp  = s0_next_tick[23 +: STAMP_BITS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid && core_time_valid && cr_flow_enable[s0_flow];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_flow       <= s0_flow;
+    s1_aligned    <= s0_aligned;
+    s1_due        <= !time_ahead[NT_BITS];
+    s1_ahead      <= time_ahead[45:0];
+    s1_ahead_big  <= |time_ahead[NT_BITS-1:46];
+    s1_behind     <= time_behind[46:0];
+    s1_behind_big <= |time_behind[NT_BITS-1:47];
+    s1_next_tick  <= s0_next_tick;
+    for (int s = 0; s < 4; s++) begin
+      s1_stamp_gap[s] <= tick_stamp - tll_elig_stamp[s*STAMP_BITS +: STAMP_BITS];
+    end
+    s1_stamp_valid <= tll_stamp_valid;
+    s1_sticky      <= tll_elig_sticky;
+  end
+
+  assign tk_view_flow    = s1_flow;
+  assign visit_valid     = s1_valid;
+  assign visit_flow      = s1_flow;
+  assign tick_read_maybe = s1_valid && s1_aligned && s1_due;
+
+  // ==========================================================================
+  // Edge 2: tick decision from the raw context word
+  // ==========================================================================
+
+  logic [45:0] period;
+  logic [15:0] guard;
+  logic        step_ahead;
+  logic        step_behind;
+  logic        need_align;
+  logic        tick;
+  logic [3:0]  eligible;
+  logic [3:0]  ready;
+  logic [3:0]  candidate;
+  logic [3:0]  chosen;
+  logic [3:0]  older;
+  logic [1:0]  chosen_slot;
+  logic [1:0]  read_slot;
+  logic        any_candidate;
+  logic        repeat_ok;
+  logic        send_none;
+  logic        send_active;
+  logic        newer [4][4];
+  logic [2:0]  last_state;
+
+  assign period = ctx_a_rdata;
+  assign guard  = ctx_b_rdata[45:30];
+
+  // station time steps
+  assign step_ahead  = s1_due && (s1_ahead_big || s1_ahead >= period);
+  assign step_behind = !s1_due && (s1_behind_big || s1_behind > {period, 1'b0});
+  assign need_align  = s1_valid && (!s1_aligned || step_ahead || step_behind);
+  assign tick        = s1_valid && s1_aligned && s1_due && !step_ahead;
+
+  // eligibility, sticky once seen
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      eligible[s] = s1_stamp_valid[s] && (s1_sticky[s] || (!s1_stamp_gap[s][STAMP_BITS-1] &&
+                    s1_stamp_gap[s][STAMP_BITS-2:0] >= (STAMP_BITS-1)'(guard)));
+      ready[s]    = tk_view_state[3*s +: 3] == SLOT_READY;
+    end
+  end
+
+  assign candidate = ready & eligible;
+
+  // newest eligible READY frame, older READY frames dropped
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        newer[t][s] = (t != s) && (tk_view_rank[2*t +: 2] > tk_view_rank[2*s +: 2]);
+      end
+    end
+    chosen_slot = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      chosen[s] = candidate[s];
+      older[s]  = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        if (candidate[t] && newer[t][s]) begin
+          chosen[s] = 1'b0;
+        end
+        if (ready[s] && candidate[t] && newer[t][s]) begin
+          older[s] = 1'b1;
+        end
+      end
+      if (chosen[s]) begin
+        chosen_slot = 2'(s);
+      end
+    end
+  end
+
+  assign any_candidate = |candidate;
+  assign send_none     = tk_view_send == SEND_NONE;
+  assign send_active   = tk_view_send == SEND_ACTIVE;
+  assign last_state    = tk_view_state[3*tk_view_last_slot +: 3];
+  assign repeat_ok     = send_none && tk_view_last_valid && last_state == SLOT_SENT;
+  assign read_slot     = any_candidate ? chosen_slot : tk_view_last_slot;
+
+  // tick request to the slot table and tick read of slice 0
+  assign tk_req_valid = tick && !send_active && (any_candidate || repeat_ok);
+  assign tk_req_flow  = s1_flow;
+  assign tk_req_kind  = any_candidate ? TICK_NEW : TICK_REPEAT;
+  assign tk_req_slot  = chosen_slot;
+  assign tk_req_drop  = any_candidate ? older : 4'd0;
+
+  assign idx_tk_valid = tk_req_valid;
+  assign idx_tk_row   = {s1_flow, read_slot, 4'd0};
+
+  // ==========================================================================
+  // Edge 2 registers
+  // ==========================================================================
+
+  logic               s2_tick;
+  logic               s2_align;
+  logic               s2_step;
+  logic [4:0]         s2_flow;
+  logic [NT_BITS-1:0] s2_next_tick;
+  logic [45:0]        s2_period;
+  logic [29:0]        s2_phase;
+  logic               push;
+  logic [4:0]         push_flow;
+  logic               tkr_valid_early;
+  logic [4:0]         tkr_flow_early;
+  logic [1:0]         tkr_slot_early;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_tick         <= 1'b0;
+      s2_align        <= 1'b0;
+      s2_step         <= 1'b0;
+      push            <= 1'b0;
+      tkr_valid_early <= 1'b0;
+      tkr_valid       <= 1'b0;
+      ev_tick_late    <= 1'b0;
+      elig_set_valid  <= 1'b0;
+    end else begin
+      s2_tick         <= tick;
+      s2_align        <= need_align;
+      s2_step         <= s1_valid && s1_aligned && (step_ahead || step_behind);
+      push            <= tk_req_valid && send_none;
+      tkr_valid_early <= tk_req_valid;
+      tkr_valid       <= tkr_valid_early;
+      ev_tick_late    <= tick && send_active;
+      elig_set_valid  <= s1_valid && s1_aligned && !step_ahead && !step_behind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_flow        <= s1_flow;
+    s2_next_tick   <= s1_next_tick;
+    s2_period      <= period;
+    s2_phase       <= ctx_b_rdata[29:0];
+    push_flow      <= s1_flow;
+    tkr_flow_early <= s1_flow;
+    tkr_slot_early <= read_slot;
+    tkr_flow       <= tkr_flow_early;
+    tkr_slot       <= tkr_slot_early;
+    elig_set_flow  <= s1_flow;
+    elig_set_mask  <= eligible & ~s1_sticky;
+  end
+
+  // ==========================================================================
+  // Realignment
+  // ==========================================================================
+
+  // Remainder of (core_time - phase) by the period, one quotient bit a
+  // cycle. The next tick is the first phase + k * period after core_time.
+  typedef enum logic [2:0] {
+    DIV_IDLE,
+    DIV_LOAD,
+    DIV_ABS,
+    DIV_RUN,
+    DIV_BASE,
+    DIV_SUM,
+    DIV_WRITE
+  } div_state_t;
+
+  div_state_t         div_state;
+  logic [4:0]         div_flow;
+  logic [6:0]         div_count;
+  logic [45:0]        div_period;
+  logic [29:0]        div_phase;
+  logic [63:0]        div_time;
+  logic [64:0]        div_offset;
+  logic               div_negative;
+  logic [79:0]        div_dividend;
+  logic [46:0]        div_rem;
+  logic [46:0]        div_shifted;
+  logic [47:0]        div_trial;
+  logic [46:0]        div_base;
+  logic [NT_BITS-1:0] div_result;
+  logic               div_abort;
+  logic               div_start;
+
+  assign div_start   = s2_align && div_state == DIV_IDLE;
+  assign div_abort   = !cr_flow_enable[div_flow] || !core_time_valid;
+  assign div_shifted = {div_rem[45:0], div_dividend[79]};
+  assign div_trial   = {1'b0, div_shifted} - {2'b0, div_period};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      div_state <= DIV_IDLE;
+    end else if (div_state != DIV_IDLE && div_abort) begin
+      div_state <= DIV_IDLE;
+    end else begin
+      case (div_state)
+        DIV_IDLE: begin
+          if (div_start) begin
+            div_state <= DIV_LOAD;
+          end
+        end
+        DIV_LOAD: begin
+          div_state <= DIV_ABS;
+        end
+        DIV_ABS: begin
+          div_state <= DIV_RUN;
+        end
+        DIV_RUN: begin
+          if (div_count == 7'd79) begin
+            div_state <= DIV_BASE;
+          end
+        end
+        DIV_BASE: begin
+          div_state <= DIV_SUM;
+        end
+        DIV_SUM: begin
+          div_state <= DIV_WRITE;
+        end
+        DIV_WRITE: begin
+          if (!s2_tick) begin
+            div_state <= DIV_IDLE;
+          end
+        end
+        default: begin
+          div_state <= DIV_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (div_state)
+      DIV_IDLE: begin
+        div_flow   <= s2_flow;
+        div_period <= s2_period;
+        div_phase  <= s2_phase;
+      end
+      DIV_LOAD: begin
+        div_time   <= core_time;
+        div_offset <= {1'b0, core_time} - {35'd0, div_phase};
+      end
+      DIV_ABS: begin
+        div_negative <= div_offset[64];
+        div_dividend <= div_offset[64] ? {-div_offset[63:0], 16'd0} : {div_offset[63:0], 16'd0};
+        div_rem      <= '0;
+        div_count    <= '0;
+      end
+      DIV_RUN: begin
+        div_dividend <= {div_dividend[78:0], 1'b0};
+        div_count    <= div_count + 7'd1;
+        if (div_trial[47]) begin
+          div_rem <= div_shifted;
+        end else begin
+          div_rem <= div_trial[46:0];
+        end
+      end
+      DIV_BASE: begin
+        if (!div_negative) begin
+          div_base <= {1'b0, div_period} - div_rem;
+        end else if (div_rem == '0) begin
+          div_base <= {1'b0, div_period};
+        end else begin
+          div_base <= div_rem;
+        end
+      end
+      DIV_SUM: begin
+        div_result <= {div_time, 16'd0} + {33'd0, div_base};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Next tick writes
+  // ==========================================================================
+
+  // A tick advances its flow at edge 3. The divider waits for a cycle in
+  // which no tick writes, so the array has one write port.
+  assign nt_write         = s2_tick || (div_state == DIV_WRITE && !div_abort);
+  assign nt_write_flow    = s2_tick ? s2_flow : div_flow;
+  assign nt_write_data    = s2_tick ? s2_next_tick + {34'd0, s2_period} : div_result;
+  assign align_set        = div_state == DIV_WRITE && !s2_tick && !div_abort;
+  assign align_set_flow   = div_flow;
+  assign align_clear      = s2_step;
+  assign align_clear_flow = s2_flow;
+
+  // ==========================================================================
+  // Send queue
+  // ==========================================================================
+
+  logic [4:0] queue [32];
+  logic [4:0] queue_head;
+  logic [4:0] queue_tail;
+  logic [5:0] queue_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        queue_tail <= queue_tail + 5'd1;
+      end
+      if (sq_pop) begin
+        queue_head <= queue_head + 5'd1;
+      end
+      queue_count <= queue_count + 6'(push) - 6'(sq_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_tail] <= push_flow;
+    end
+  end
+
+  assign sq_valid = queue_count != 6'd0;
+  assign sq_flow  = queue[queue_head];
+
+  // each flow holds at most one queued or active send
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && queue_count == 6'd32));
+      assert (!(sq_pop && !sq_valid));
+    end
+  end
+
+endmodule

@@ -84,7 +84,6 @@ module fsync_ingress #(
   logic        error_keep;
   logic        error_size;
   logic        beat_error;
-  logic        beat_live;
   logic        push;
   logic [15:0] push_side;
 
@@ -93,7 +92,7 @@ module fsync_ingress #(
   assign beat_frame_first = first_beat ? in_user[0] : slice_frame_first;
   assign beat_frame_last  = first_beat ? in_user[1] : slice_frame_last;
 
-  // keep is all ones, or ones from byte 0 upwards on the last beat
+  // keep rule
   assign keep_full       = &in_keep;
   assign keep_contiguous = in_keep[0] && ((in_keep[31:1] & ~in_keep[30:0]) == 31'd0);
 
@@ -106,28 +105,31 @@ module fsync_ingress #(
     end
   end
 
+  // protocol errors
   assign error_dest = !first_beat && in_dest != slice_flow;
   assign error_flow = first_beat && {1'b0, in_dest} >= 6'(NUM_FLOWS);
   assign error_keep = in_last ? !keep_contiguous : !keep_full;
   assign error_size = beat_count == 13'(MAX_SLICE_BEATS);
   assign beat_error = error_dest || error_flow || error_keep || error_size;
 
-  // A beat with an error is replaced by one abort entry, and the rest of
-  // its packet is discarded.
-  assign beat_live = in_valid && !discard;
-  assign push      = beat_live;
+  // A beat with an error goes out as the abort entry of its slice, and the
+  // rest of the packet is discarded.
+  assign push = in_valid && !discard;
 
   always_comb begin
-    push_side                                   = 16'd0;
-    push_side[SIDE_FLOW +: FLOW_BITS]           = beat_flow;
-    push_side[SIDE_SOF]                         = first_beat;
-    push_side[SIDE_EOF]                         = in_last && !beat_error;
-    push_side[SIDE_FRAME_FIRST]                 = beat_frame_first;
-    push_side[SIDE_FRAME_LAST]                  = beat_frame_last;
-    push_side[SIDE_BYTES +: 5]                  = last_bytes_m1;
-    push_side[SIDE_ABORT]                       = beat_error;
+    push_side                         = 16'd0;
+    push_side[SIDE_FLOW +: FLOW_BITS] = beat_flow;
+    push_side[SIDE_SOF]               = first_beat;
+    push_side[SIDE_EOF]               = in_last && !beat_error;
+    push_side[SIDE_FRAME_FIRST]       = beat_frame_first;
+    push_side[SIDE_FRAME_LAST]        = beat_frame_last;
+    push_side[SIDE_BYTES +: 5]        = last_bytes_m1;
+    push_side[SIDE_ABORT]             = beat_error;
+    push_side[SIDE_BAD_FLOW]          = error_flow;
   end
 
+  // The discard state starts set, so the tail of a slice cut by a reset is
+  // dropped through its rx_tlast.
   always_ff @(posedge clk) begin
     if (clear) begin
       in_slice   <= 1'b0;
@@ -135,18 +137,18 @@ module fsync_ingress #(
       beat_count <= '0;
     end else if (in_valid && discard) begin
       discard <= !in_last;
-    end else if (beat_live && beat_error) begin
+    end else if (push && beat_error) begin
       in_slice   <= 1'b0;
       discard    <= !in_last;
       beat_count <= '0;
-    end else if (beat_live) begin
+    end else if (push) begin
       in_slice   <= !in_last;
       beat_count <= in_last ? 13'd0 : beat_count + 13'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_live && first_beat) begin
+    if (push && first_beat) begin
       slice_flow        <= in_dest;
       slice_frame_first <= in_user[0];
       slice_frame_last  <= in_user[1];
@@ -157,51 +159,38 @@ module fsync_ingress #(
   // Output queue
   // ==========================================================================
 
-  // Entry 0 drives the crossing buffer. Three entries cover the beat in the
-  // port registers and the one accepted while rx_tready is still high.
+  // Entry 0 drives the crossing buffer from flops. Three entries hold the
+  // beat in the port registers and the one accepted while rx_tready falls.
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [255:0]           queue_data [QUEUE_DEPTH];
   logic [15:0]            queue_side [QUEUE_DEPTH];
   logic                   pop;
-  logic [1:0]             fill;
-  logic [2:0]             fill_next;
+  logic [QUEUE_DEPTH-1:0] kept_valid;
+  logic [QUEUE_DEPTH-1:0] push_slot;
 
   assign pop = queue_valid[0] && xb_wr_ready;
 
-  always_comb begin
-    fill = 2'd0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      fill = fill + 2'(queue_valid[i]);
-    end
-  end
+  // The queue fills from entry 0 upwards, so a shifted valid vector marks
+  // what stays and its lowest clear bit takes the new beat.
+  assign kept_valid = pop ? (queue_valid >> 1) : queue_valid;
+  assign push_slot  = push ? (kept_valid + QUEUE_DEPTH'(1)) & ~kept_valid : '0;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       queue_valid <= '0;
     end else begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (pop) begin
-          queue_valid[i] <= (i < QUEUE_DEPTH - 1) ? queue_valid[(i + 1) % QUEUE_DEPTH] || (push && queue_valid[i]) : push && queue_valid[i];
-        end else begin
-          queue_valid[i] <= queue_valid[i] || (push && (i == 0 || queue_valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]));
-        end
-      end
+      queue_valid <= kept_valid | push_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (pop) begin
-        if (push && queue_valid[i] && (i == QUEUE_DEPTH - 1 || !queue_valid[(i + 1) % QUEUE_DEPTH])) begin
-          queue_data[i] <= in_data;
-          queue_side[i] <= push_side;
-        end else if (i < QUEUE_DEPTH - 1) begin
-          queue_data[i] <= queue_data[(i + 1) % QUEUE_DEPTH];
-          queue_side[i] <= queue_side[(i + 1) % QUEUE_DEPTH];
-        end
-      end else if (push && !queue_valid[i] && (i == 0 || queue_valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH])) begin
+      if (push_slot[i]) begin
         queue_data[i] <= in_data;
         queue_side[i] <= push_side;
+      end else if (pop && i < QUEUE_DEPTH - 1) begin
+        queue_data[i] <= queue_data[(i + 1) % QUEUE_DEPTH];
+        queue_side[i] <= queue_side[(i + 1) % QUEUE_DEPTH];
       end
     end
   end
@@ -214,8 +203,18 @@ module fsync_ingress #(
   // Ready
   // ==========================================================================
 
-  // Counted as if the port-register beat is kept and another beat arrives
-  // while this ready is high, because rx_tvalid is not looked at here.
+  // Room is counted for the beat in the port registers and for one more
+  // beat accepted in the cycle that rx_tready is already high.
+  logic [1:0] fill;
+  logic [2:0] fill_next;
+
+  always_comb begin
+    fill = 2'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      fill = fill + 2'(queue_valid[i]);
+    end
+  end
+
   assign fill_next = 3'(fill) + 3'(in_valid) - 3'(pop);
 
   always_ff @(posedge clk) begin

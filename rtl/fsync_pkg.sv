@@ -40,6 +40,7 @@ package fsync_pkg;
   localparam int SIDE_FRAME_LAST  = 8;
   localparam int SIDE_BYTES       = 9;
   localparam int SIDE_ABORT       = 14;
+  localparam int SIDE_BAD_FLOW    = 15;
   localparam int SIDE_BITS        = 16;
 
   // register map
@@ -52,6 +53,7 @@ package fsync_pkg;
   localparam logic [15:0] REG_FLOW_ENABLE    = 16'h0020;
   localparam logic [15:0] REG_CORE_STATUS    = 16'h0024;
   localparam logic [15:0] REG_CNT_BASE       = 16'h0040;
+  localparam int          NUM_COUNTERS       = 8;
   localparam logic [15:0] REG_FLOW_STATUS    = 16'h0080;
   localparam logic [15:0] REG_CTX_BASE       = 16'h1000;
   localparam logic [31:0] ID_VALUE           = 32'h4653_5943;

@@ -13,13 +13,10 @@ module fsync_reader #(
   input  logic [39:6]   cr_ring_base,
   input  logic [4:0]    cr_ring_log2,
 
-  // send queue and hints from the scheduler
+  // send queue and tick reads from the scheduler
   input  logic          sq_valid,
   input  logic [4:0]    sq_flow,
   output logic          sq_pop,
-  input  logic          visit_valid,
-  input  logic [4:0]    visit_flow,
-  input  logic          tick_read_maybe,
   input  logic          tkr_valid,
   input  logic [4:0]    tkr_flow,
   input  logic [1:0]    tkr_slot,
@@ -28,7 +25,6 @@ module fsync_reader #(
   output logic [4:0]    rd_view_flow,
   input  logic [1:0]    rd_view_slot,
   input  logic          rd_view_repeat,
-  input  logic [20:0]   rd_view_start,
   input  logic [6:0]    rd_view_slices,
   output logic          rd_start_valid,
   output logic [4:0]    rd_start_flow,
@@ -67,8 +63,679 @@ module fsync_reader #(
 
   // events
   output logic          ev_frame_sent,
-  output logic          ev_repeat,
   output logic          ev_mem_rerr
 );
+
+  localparam int ENTRY_DEPTH = 8;
+  localparam int META_DEPTH  = 64;
+  localparam int BUFFER_BEATS = 512;
+  localparam int OUT_DEPTH   = 5;
+
+  // Tags that travel with a slice: flow, repeat, first and last slice of the frame.
+  typedef struct packed {
+    logic [4:0] flow;
+    logic       repeat_send;
+    logic       first;
+    logic       last;
+  } slice_tag_t;
+
+  // What the egress and the read-data side need of one burst.
+  typedef struct packed {
+    slice_tag_t tag;
+    logic [3:0] beats;
+    logic       slice_end;
+    logic [4:0] last_bytes;
+  } burst_meta_t;
+
+  // What one egress beat carries besides its data.
+  typedef struct packed {
+    logic [4:0] flow;
+    logic [2:0] user;
+    logic       last;
+    logic [4:0] bytes;
+  } beat_meta_t;
+
+  // ==========================================================================
+  // Send intake and index walk
+  // ==========================================================================
+
+  logic             walk_busy;
+  logic [4:0]       walk_flow;
+  logic [1:0]       walk_slot;
+  logic             walk_repeat;
+  logic [6:0]       walk_slices;
+  logic [6:0]       walk_next;
+  logic             walk_issue;
+  logic             walk_accept;
+  logic [2:0]       walk_pipe_valid;
+  slice_tag_t       walk_pipe_tag [3];
+  logic [3:0]       entry_reserved;
+  logic [3:0]       entry_count;
+  logic             entry_push;
+  logic             entry_pop;
+  logic             gen_idle;
+
+  logic             tkr_hold_valid;
+  logic [4:0]       tkr_hold_flow;
+  logic [1:0]       tkr_hold_slot;
+  logic             tick_take;
+  logic             tick_entry;
+  slice_tag_t       tick_tag;
+  logic             pipe_empty;
+
+  // A tick read of the popped send may stand for the walk read of slice 0,
+  // but only while nothing is ahead of it, so that entries stay in order.
+  assign pipe_empty  = !walk_busy && !idx_wk_valid && walk_pipe_valid == 3'd0 &&
+                       entry_count == 4'd0 && gen_idle && !tick_entry;
+  assign sq_pop      = sq_valid && !walk_busy;
+  assign tick_take   = tkr_hold_valid && tkr_hold_flow == sq_flow && tkr_hold_slot == rd_view_slot &&
+                       pipe_empty;
+
+  assign rd_view_flow   = sq_flow;
+  assign rd_start_valid = sq_pop;
+  assign rd_start_flow  = sq_flow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tkr_hold_valid <= 1'b0;
+      tick_entry     <= 1'b0;
+    end else begin
+      tkr_hold_valid <= tkr_valid;
+      tick_entry     <= sq_pop && tick_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tkr_hold_flow  <= tkr_flow;
+    tkr_hold_slot  <= tkr_slot;
+    tick_tag.flow        <= sq_flow;
+    tick_tag.repeat_send <= rd_view_repeat;
+    tick_tag.first       <= 1'b1;
+    tick_tag.last        <= rd_view_slices <= 7'd1;
+  end
+
+  // Room in the entry FIFO is reserved for every read in flight.
+  assign entry_reserved = entry_count + 4'(walk_pipe_valid[0]) + 4'(walk_pipe_valid[1]) +
+                          4'(walk_pipe_valid[2]) + 4'(idx_wk_valid) + 4'(tick_entry);
+  assign walk_accept    = idx_wk_valid && idx_wk_ready;
+  assign walk_issue     = walk_busy && (!idx_wk_valid || walk_accept) &&
+                          entry_reserved < 4'(ENTRY_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_busy    <= 1'b0;
+      idx_wk_valid <= 1'b0;
+    end else begin
+      if (sq_pop) begin
+        walk_busy <= !(tick_take && rd_view_slices <= 7'd1);
+      end else if (walk_issue && walk_next == walk_slices - 7'd1) begin
+        walk_busy <= 1'b0;
+      end
+      if (walk_issue) begin
+        idx_wk_valid <= 1'b1;
+      end else if (walk_accept) begin
+        idx_wk_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sq_pop) begin
+      walk_flow   <= sq_flow;
+      walk_slot   <= rd_view_slot;
+      walk_repeat <= rd_view_repeat;
+      walk_slices <= rd_view_slices;
+      walk_next   <= tick_take ? 7'd1 : 7'd0;
+    end else if (walk_issue) begin
+      walk_next <= walk_next + 7'd1;
+    end
+  end
+
+  slice_tag_t walk_tag;
+
+  always_ff @(posedge clk) begin
+    if (walk_issue) begin
+      idx_wk_bank          <= walk_next[1:0];
+      idx_wk_row           <= {walk_flow, walk_slot, walk_next[5:2]};
+      walk_tag.flow        <= walk_flow;
+      walk_tag.repeat_send <= walk_repeat;
+      walk_tag.first       <= walk_next == 7'd0;
+      walk_tag.last        <= walk_next == walk_slices - 7'd1;
+    end
+  end
+
+  // The index answers an accepted read three cycles later, in order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_pipe_valid <= '0;
+    end else begin
+      walk_pipe_valid <= {walk_pipe_valid[1:0], walk_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_pipe_tag[0] <= walk_tag;
+    walk_pipe_tag[1] <= walk_pipe_tag[0];
+    walk_pipe_tag[2] <= walk_pipe_tag[1];
+  end
+
+  // ==========================================================================
+  // Entry FIFO
+  // ==========================================================================
+
+  logic [38:0] entry_data [ENTRY_DEPTH];
+  slice_tag_t  entry_tag  [ENTRY_DEPTH];
+  logic [2:0]  entry_wr;
+  logic [2:0]  entry_rd;
+
+  assign entry_push = walk_pipe_valid[2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_wr    <= '0;
+      entry_rd    <= '0;
+      entry_count <= '0;
+    end else begin
+      if (entry_push) begin
+        entry_wr <= entry_wr + 3'd1;
+      end
+      if (entry_pop) begin
+        entry_rd <= entry_rd + 3'd1;
+      end
+      entry_count <= entry_count + 4'(entry_push) - 4'(entry_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_push) begin
+      entry_data[entry_wr] <= idx_wk_data;
+      entry_tag[entry_wr]  <= walk_pipe_tag[2];
+    end
+  end
+
+  // ==========================================================================
+  // Burst generator
+  // ==========================================================================
+
+  logic        gen_busy;
+  logic [39:5] gen_addr;
+  logic [12:0] gen_left;
+  logic [4:0]  gen_last_bytes;
+  slice_tag_t  gen_tag;
+  logic        gen_load;
+  logic [38:0] load_entry;
+  slice_tag_t  load_tag;
+  logic [25:0] load_unit;
+  logic [39:5] load_addr;
+  logic [12:0] load_beats;
+  logic [39:5] cur_addr;
+  logic [12:0] cur_left;
+  logic [4:0]  cur_last_bytes;
+  slice_tag_t  cur_tag;
+  logic [7:0]  to_boundary;
+  logic [4:0]  burst_beats;
+  logic        burst_go;
+  logic        bq_room;
+
+  assign gen_idle   = !gen_busy;
+  assign load_entry = tick_entry ? idx_tk_data : entry_data[entry_rd];
+  assign load_tag   = tick_entry ? tick_tag : entry_tag[entry_rd];
+  assign gen_load   = !gen_busy && (tick_entry || entry_count != 4'd0);
+  assign entry_pop  = gen_load && !tick_entry;
+
+  // flow and unit offset, as a unit number within the window
+  always_comb begin
+    load_unit = 26'(load_entry[38:18]);
+    for (int r = 13; r <= 21; r++) begin
+      if (cr_ring_log2 == 5'(r)) begin
+        load_unit = load_unit | (26'(load_tag.flow) << r);
+      end
+    end
+  end
+
+  assign load_addr  = {cr_ring_base + 34'(load_unit), 1'b0};
+  assign load_beats = 13'((19'(load_entry[17:0]) + 19'd31) >> 5);
+
+  assign cur_addr       = gen_busy ? gen_addr : load_addr;
+  assign cur_left       = gen_busy ? gen_left : load_beats;
+  assign cur_last_bytes = gen_busy ? gen_last_bytes : 5'(load_entry[17:0] - 18'd1);
+  assign cur_tag        = gen_busy ? gen_tag : load_tag;
+
+  // split at 16 beats and at the 4 KB boundary
+  always_comb begin
+    to_boundary = 8'd128 - {1'b0, cur_addr[11:5]};
+    burst_beats = 5'd16;
+    if (cur_left < 13'(burst_beats)) begin
+      burst_beats = 5'(cur_left);
+    end
+    if (to_boundary < 8'(burst_beats)) begin
+      burst_beats = 5'(to_boundary);
+    end
+  end
+
+  assign burst_go = (gen_busy || gen_load) && bq_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gen_busy <= 1'b0;
+    end else if (burst_go) begin
+      gen_busy <= cur_left != 13'(burst_beats);
+    end else if (gen_load) begin
+      gen_busy <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_go) begin
+      gen_addr <= cur_addr + 35'(burst_beats);
+      gen_left <= cur_left - 13'(burst_beats);
+    end else if (gen_load) begin
+      gen_addr <= cur_addr;
+      gen_left <= cur_left;
+    end
+    if (gen_load) begin
+      gen_last_bytes <= cur_last_bytes;
+      gen_tag        <= cur_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Burst queue and read address channel
+  // ==========================================================================
+
+  logic [39:5]   bq_addr [2];
+  burst_meta_t   bq_meta [2];
+  logic          bq_wr;
+  logic          bq_rd;
+  logic [1:0]    bq_count;
+  logic          bq_pop;
+  logic [9:0]    buffer_used;
+  logic [6:0]    meta_wr;
+  logic [6:0]    meta_rside;
+  logic [6:0]    meta_egress;
+  logic          meta_room;
+  logic          credit_ok;
+  logic          ar_free;
+  logic          read_go;
+  burst_meta_t   new_meta;
+
+  assign bq_room = bq_count != 2'd2;
+
+  always_comb begin
+    new_meta.tag        = cur_tag;
+    new_meta.beats      = 4'(burst_beats - 5'd1);
+    new_meta.slice_end  = cur_left == 13'(burst_beats);
+    new_meta.last_bytes = cur_last_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bq_wr    <= 1'b0;
+      bq_rd    <= 1'b0;
+      bq_count <= '0;
+    end else begin
+      if (burst_go) begin
+        bq_wr <= !bq_wr;
+      end
+      if (bq_pop) begin
+        bq_rd <= !bq_rd;
+      end
+      bq_count <= bq_count + 2'(burst_go) - 2'(bq_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_go) begin
+      bq_addr[bq_wr] <= cur_addr;
+      bq_meta[bq_wr] <= new_meta;
+    end
+  end
+
+  // Read only when the buffer has room for every beat outstanding.
+  assign meta_room = (meta_wr - meta_egress) != 7'(META_DEPTH);
+  assign credit_ok = 32'(buffer_used) + 32'(bq_meta[bq_rd].beats) + 1 <= BUFFER_BEATS;
+  assign ar_free   = !mem_arvalid || mem_arready;
+  assign bq_pop    = bq_count != 2'd0 && ar_free && credit_ok && meta_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_arvalid <= 1'b0;
+    end else if (ar_free) begin
+      mem_arvalid <= bq_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bq_pop) begin
+      mem_araddr <= {bq_addr[bq_rd], 5'd0};
+      mem_arlen  <= 8'(bq_meta[bq_rd].beats);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_used <= '0;
+    end else begin
+      buffer_used <= buffer_used + (bq_pop ? 10'(bq_meta[bq_rd].beats) + 10'd1 : 10'd0) - 10'(read_go);
+    end
+  end
+
+  // ==========================================================================
+  // Burst records
+  // ==========================================================================
+
+  // Written at the address, read by the data side for the send's end and by
+  // the egress for packet marks.
+  burst_meta_t meta [META_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (bq_pop) begin
+      meta[meta_wr[5:0]] <= bq_meta[bq_rd];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_wr <= '0;
+    end else if (bq_pop) begin
+      meta_wr <= meta_wr + 7'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Read data port and send completion
+  // ==========================================================================
+
+  logic         r_valid;
+  logic [255:0] r_data;
+  logic         r_last;
+  logic [1:0]   r_resp;
+  logic [9:0]   r_index;
+  logic         rside_end;
+  logic [4:0]   rside_flow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_rready <= 1'b0;
+      r_valid    <= 1'b0;
+      r_index    <= '0;
+    end else begin
+      mem_rready <= 1'b1;
+      r_valid    <= mem_rvalid && mem_rready;
+      if (r_valid) begin
+        r_index <= r_index + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_data <= mem_rdata;
+    r_last <= mem_rlast;
+    r_resp <= mem_rresp;
+  end
+
+  // A send is done after the last beat of its last burst has arrived.
+  assign rside_end  = meta[meta_rside[5:0]].slice_end && meta[meta_rside[5:0]].tag.last;
+  assign rside_flow = meta[meta_rside[5:0]].tag.flow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_rside    <= '0;
+      rd_done_valid <= 1'b0;
+      ev_mem_rerr   <= 1'b0;
+    end else begin
+      if (r_valid && r_last) begin
+        meta_rside <= meta_rside + 7'd1;
+      end
+      rd_done_valid <= r_valid && r_last && rside_end;
+      ev_mem_rerr   <= r_valid && r_resp != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_done_flow <= rside_flow;
+  end
+
+  assign ev_frame_sent = rd_done_valid;
+
+  // ==========================================================================
+  // Read buffer banks
+  // ==========================================================================
+
+  // Beat n lives in bank n[0] at row n[8:1]. The egress read wins a bank, and
+  // a beat that loses waits one cycle in its bank's write register, because
+  // the next read always goes to the other bank.
+  logic         bank_ce      [2];
+  logic         bank_we      [2];
+  logic [7:0]   bank_addr    [2];
+  logic [255:0] bank_wdata   [2];
+  logic [255:0] bank_rdata   [2];
+  logic         bank_pending [2];
+  logic [7:0]   pending_addr [2];
+  logic [9:0]   read_ptr;
+  logic [9:0]   written;
+  logic         read_bank;
+  logic [1:0]   write_ops;
+  logic         new_write    [2];
+  logic         bank_read    [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    fsync_sram_256x256 u_buffer (
+      .clk   (clk),
+      .ce    (bank_ce[b]),
+      .we    (bank_we[b]),
+      .addr  (bank_addr[b]),
+      .wdata (bank_wdata[b]),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  assign read_bank = read_ptr[0];
+
+  always_comb begin
+    write_ops = '0;
+    for (int b = 0; b < 2; b++) begin
+      bank_read[b] = read_go && read_bank == 1'(b);
+      new_write[b] = r_valid && r_index[0] == 1'(b);
+      if (!bank_read[b] && (bank_pending[b] || new_write[b])) begin
+        write_ops = write_ops + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst) begin
+        bank_ce[b]      <= 1'b0;
+        bank_we[b]      <= 1'b0;
+        bank_pending[b] <= 1'b0;
+      end else if (bank_read[b]) begin
+        bank_ce[b]      <= 1'b1;
+        bank_we[b]      <= 1'b0;
+        bank_pending[b] <= bank_pending[b] || new_write[b];
+      end else begin
+        bank_ce[b]      <= bank_pending[b] || new_write[b];
+        bank_we[b]      <= bank_pending[b] || new_write[b];
+        bank_pending[b] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (new_write[b]) begin
+        bank_wdata[b]   <= r_data;
+        pending_addr[b] <= r_index[8:1];
+      end
+      if (bank_read[b]) begin
+        bank_addr[b] <= read_ptr[8:1];
+      end else if (bank_pending[b]) begin
+        bank_addr[b] <= pending_addr[b];
+      end else begin
+        bank_addr[b] <= r_index[8:1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= '0;
+    end else begin
+      written <= written + 10'(write_ops);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 2; b++) begin
+        assert (!(bank_pending[b] && new_write[b]));
+        assert (!(bank_pending[b] && bank_read[b]));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Egress reads
+  // ==========================================================================
+
+  logic [2:0]   out_count;
+  logic [3:0]   egress_beat;
+  burst_meta_t  egress_meta;
+  beat_meta_t   read_meta;
+  logic         tx_take;
+  logic [1:0]   rp_valid;
+  logic [1:0]   rp_bank;
+  beat_meta_t   rp_meta [2];
+  logic         d_valid;
+  logic [255:0] d_data;
+  beat_meta_t   d_meta;
+
+  assign tx_take     = tx_tvalid && tx_tready;
+  assign egress_meta = meta[meta_egress[5:0]];
+  assign read_go     = read_ptr != written && out_count < 3'(OUT_DEPTH);
+
+  always_comb begin
+    read_meta.flow  = egress_meta.tag.flow;
+    read_meta.user  = {egress_meta.tag.repeat_send, egress_meta.tag.last, egress_meta.tag.first};
+    read_meta.last  = egress_meta.slice_end && egress_beat == egress_meta.beats;
+    read_meta.bytes = read_meta.last ? egress_meta.last_bytes : 5'd31;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_ptr    <= '0;
+      egress_beat <= '0;
+      meta_egress <= '0;
+      out_count   <= '0;
+    end else begin
+      if (read_go) begin
+        read_ptr <= read_ptr + 10'd1;
+        if (egress_beat == egress_meta.beats) begin
+          egress_beat <= '0;
+          meta_egress <= meta_egress + 7'd1;
+        end else begin
+          egress_beat <= egress_beat + 4'd1;
+        end
+      end
+      out_count <= out_count + 3'(read_go) - 3'(tx_take);
+    end
+  end
+
+  // bank registers, macro, then the data register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rp_valid <= '0;
+      d_valid  <= 1'b0;
+    end else begin
+      rp_valid <= {rp_valid[0], read_go};
+      d_valid  <= rp_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rp_bank    <= {rp_bank[0], read_bank};
+    rp_meta[0] <= read_meta;
+    rp_meta[1] <= rp_meta[0];
+    d_meta     <= rp_meta[1];
+    d_data     <= rp_bank[1] ? bank_rdata[1] : bank_rdata[0];
+  end
+
+  // ==========================================================================
+  // Output FIFO and egress port
+  // ==========================================================================
+
+  localparam int FIFO_DEPTH = OUT_DEPTH - 1;
+
+  logic [255:0] fifo_data [FIFO_DEPTH];
+  beat_meta_t   fifo_meta [FIFO_DEPTH];
+  logic [1:0]   fifo_wr;
+  logic [1:0]   fifo_rd;
+  logic [2:0]   fifo_count;
+  logic         port_load;
+  logic         fifo_pop;
+  logic         fifo_push;
+  logic [255:0] next_data;
+  beat_meta_t   next_meta;
+
+  assign port_load = !tx_tvalid || tx_tready;
+  assign fifo_pop  = port_load && fifo_count != 3'd0;
+  assign fifo_push = d_valid && !(port_load && fifo_count == 3'd0);
+  assign next_data = fifo_count != 3'd0 ? fifo_data[fifo_rd] : d_data;
+  assign next_meta = fifo_count != 3'd0 ? fifo_meta[fifo_rd] : d_meta;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_wr    <= '0;
+      fifo_rd    <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (fifo_push) begin
+        fifo_wr <= fifo_wr + 2'd1;
+      end
+      if (fifo_pop) begin
+        fifo_rd <= fifo_rd + 2'd1;
+      end
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_data[fifo_wr] <= d_data;
+      fifo_meta[fifo_wr] <= d_meta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_tvalid <= 1'b0;
+    end else if (port_load) begin
+      tx_tvalid <= fifo_count != 3'd0 || d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      tx_tdata <= next_data;
+      tx_tdest <= next_meta.flow;
+      tx_tuser <= next_meta.user;
+      tx_tlast <= next_meta.last;
+      tx_tkeep <= 32'hFFFF_FFFF >> (5'd31 - next_meta.bytes);
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(sq_pop && 32'(sq_flow) >= NUM_FLOWS));
+      assert (!(tick_entry && !idx_tk_data_valid));
+      assert (walk_pipe_valid[2] == idx_wk_data_valid);
+      assert (!(fifo_push && fifo_count == 3'(FIFO_DEPTH)));
+      assert (!(r_valid && r_index - read_ptr >= 10'(BUFFER_BEATS)));
+    end
+  end
 
 endmodule

@@ -12,6 +12,7 @@ module fsync_sched #(
 
   // context write port, cfg clock
   input  logic                      cfg_clk,
+  input  logic                      cfg_rst,
   input  logic                      ctx_wen,
   input  logic [4:0]                ctx_waddr,
   input  logic [91:0]               ctx_wdata,
@@ -23,6 +24,7 @@ module fsync_sched #(
   input  logic                      core_time_valid,
 
   // slot table view and tick request
+  output logic                      tk_view_valid,
   output logic [4:0]                tk_view_flow,
   input  logic [11:0]               tk_view_state,
   input  logic [7:0]                tk_view_rank,
@@ -37,7 +39,7 @@ module fsync_sched #(
 
   // eligibility stamps
   output logic [4:0]                tll_view_flow,
-  input  logic [4*STAMP_BITS-1:0]   tll_elig_stamp,
+  input  logic [STAMP_BITS-1:0]     tll_elig_stamp,
   input  logic [3:0]                tll_stamp_valid,
   input  logic [3:0]                tll_elig_sticky,
   output logic                      elig_set_valid,
@@ -45,6 +47,7 @@ module fsync_sched #(
   output logic [3:0]                elig_set_mask,
 
   // tick read of slice 0
+  output logic                      idx_tk_claim,
   output logic                      idx_tk_valid,
   output logic [10:0]               idx_tk_row,
 
@@ -52,34 +55,42 @@ module fsync_sched #(
   output logic                      sq_valid,
   output logic [4:0]                sq_flow,
   input  logic                      sq_pop,
-  output logic                      visit_valid,
-  output logic [4:0]                visit_flow,
-  output logic                      tick_read_maybe,
   output logic                      tkr_valid,
   output logic [4:0]                tkr_flow,
   output logic [1:0]                tkr_slot,
 
   // events
-  output logic                      ev_tick_late
+  output logic                      ev_tick_late,
+  output logic                      ev_repeat
 );
 
   import fsync_pkg::*;
 
-  localparam int NT_BITS = 80;
+  // Next tick times hold 34 integer bits of a nanosecond, modulo 2^34 ns.
+  // Every compare with station time is then exact while the two lie within
+  // 8.5 s, which the time jump check below keeps true.
+  localparam int NT_BITS = 50;
 
   // ==========================================================================
   // Flow context macros
   // ==========================================================================
 
-  // The write inputs are re-registered on cfg_clk beside the macros. They
-  // need no reset because they follow the register block within one cycle.
+  // The write port is registered again on cfg_clk so that every macro input
+  // comes from a flop placed beside the macro.
   logic        ctx_wen_q;
   logic [4:0]  ctx_waddr_q;
   logic [91:0] ctx_wdata_q;
   logic [91:0] ctx_wmask_q;
 
   always_ff @(posedge cfg_clk) begin
-    ctx_wen_q   <= ctx_wen;
+    if (cfg_rst) begin
+      ctx_wen_q <= 1'b0;
+    end else begin
+      ctx_wen_q <= ctx_wen;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
     ctx_waddr_q <= ctx_waddr;
     ctx_wdata_q <= ctx_wdata;
     ctx_wmask_q <= ctx_wmask;
@@ -115,19 +126,41 @@ module fsync_sched #(
   );
 
   // ==========================================================================
+  // Station time jumps
+  // ==========================================================================
+
+  // A step that moves time bits [63:31] by anything but 0 or +1 could alias
+  // in the 34-bit tick times, so it realigns every flow.
+  logic [63:31] time_high;
+  logic         time_jump;
+
+  always_ff @(posedge clk) begin
+    time_high <= core_time[63:31];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_jump <= 1'b0;
+    end else begin
+      time_jump <= core_time_valid && core_time[63:31] != time_high &&
+                   core_time[63:31] != time_high + 33'd1;
+    end
+  end
+
+  // ==========================================================================
   // Per-flow state
   // ==========================================================================
 
-  logic [NT_BITS-1:0] next_tick [NUM_FLOWS];
+  logic [NT_BITS-1:0]   next_tick [NUM_FLOWS];
   logic [NUM_FLOWS-1:0] aligned;
 
-  logic               nt_write;
-  logic [4:0]         nt_write_flow;
-  logic [NT_BITS-1:0] nt_write_data;
-  logic               align_set;
-  logic [4:0]         align_set_flow;
-  logic               align_clear;
-  logic [4:0]         align_clear_flow;
+  logic                 nt_write;
+  logic [4:0]           nt_write_flow;
+  logic [NT_BITS-1:0]   nt_write_data;
+  logic                 align_set;
+  logic [4:0]           align_set_flow;
+  logic                 align_clear;
+  logic [4:0]           align_clear_flow;
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
@@ -137,11 +170,11 @@ module fsync_sched #(
     end
   end
 
-  // A flow is realigned on its first visit after enable and after station
-  // time comes back from a ref reset.
+  // A disabled flow, and every flow while station time is not valid, is
+  // realigned at its next visit.
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
-      if (rst || !cr_flow_enable[f] || !core_time_valid) begin
+      if (rst || !cr_flow_enable[f] || !core_time_valid || time_jump) begin
         aligned[f] <= 1'b0;
       end else if (align_set && align_set_flow == 5'(f)) begin
         aligned[f] <= 1'b1;
@@ -152,7 +185,7 @@ module fsync_sched #(
   end
 
   // ==========================================================================
-  // Edge 0: context read address
+  // Edge 0: position and context read address
   // ==========================================================================
 
   logic [4:0]         position;
@@ -162,6 +195,7 @@ module fsync_sched #(
   logic               s0_aligned;
   logic [NT_BITS-1:0] s0_next_tick;
 
+  // The core never reads the context row of a disabled flow.
   assign position_live = (32'(position) < NUM_FLOWS) && cr_flow_enable[position] && core_time_valid;
 
   always_ff @(posedge clk) begin
@@ -188,63 +222,60 @@ module fsync_sched #(
     end
   end
 
-  assign tll_view_flow = s0_flow;
+  assign tll_view_flow = position;
+  assign tk_view_valid = s0_valid;
+  assign tk_view_flow  = s0_flow;
 
   // ==========================================================================
-  // Edge 1: time differences and stamp differences
+  // Edge 1: time differences and stamp gaps
   // ==========================================================================
 
-  logic [NT_BITS:0]   time_ahead;
-  logic [NT_BITS-1:0] time_behind;
-  logic               s1_valid;
-  logic [4:0]         s1_flow;
-  logic               s1_aligned;
-  logic               s1_due;
-  logic [45:0]        s1_ahead;
-  logic               s1_ahead_big;
-  logic [46:0]        s1_behind;
-  logic               s1_behind_big;
-  logic [NT_BITS-1:0] s1_next_tick;
+  logic [NT_BITS-1:0]    time_ahead;
+  logic [NT_BITS-1:0]    time_behind;
   logic [STAMP_BITS-1:0] tick_stamp;
-  logic [STAMP_BITS-1:0] s1_stamp_gap [4];
-  logic [3:0]         s1_stamp_valid;
-  logic [3:0]         s1_sticky;
+  logic                  s1_valid;
+  logic [4:0]            s1_flow;
+  logic                  s1_aligned;
+  logic                  s1_due;
+  logic [45:0]           s1_ahead;
+  logic                  s1_ahead_big;
+  logic [46:0]           s1_behind;
+  logic                  s1_behind_big;
+  logic [NT_BITS-1:0]    s1_next_tick;
+  logic [STAMP_BITS-1:0] s1_stamp_gap;
+  logic [3:0]            s1_stamp_valid;
+  logic [3:0]            s1_sticky;
 
-  assign time_ahead  = {1'b0, core_time, 16'd0} - {1'b0, s0_next_tick};
-  assign time_behind = s0_next_tick - {core_time, 16'd0};
+  assign time_ahead  = {core_time[33:0], 16'd0} - s0_next_tick;
+  assign time_behind = s0_next_tick - {core_time[33:0], 16'd0};
   assign tick_stamp  = s0_next_tick[23 +: STAMP_BITS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
+      s1_valid     <= 1'b0;
+      idx_tk_claim <= 1'b0;
     end else begin
-      s1_valid <= s0_valid && core_time_valid && cr_flow_enable[s0_flow];
+      s1_valid     <= s0_valid && core_time_valid && cr_flow_enable[s0_flow];
+      idx_tk_claim <= s0_valid && s0_aligned && !time_ahead[NT_BITS-1];
     end
   end
 
   always_ff @(posedge clk) begin
     s1_flow       <= s0_flow;
     s1_aligned    <= s0_aligned;
-    s1_due        <= !time_ahead[NT_BITS];
+    s1_due        <= !time_ahead[NT_BITS-1];
     s1_ahead      <= time_ahead[45:0];
-    s1_ahead_big  <= |time_ahead[NT_BITS-1:46];
+    s1_ahead_big  <= |time_ahead[NT_BITS-2:46];
     s1_behind     <= time_behind[46:0];
     s1_behind_big <= |time_behind[NT_BITS-1:47];
     s1_next_tick  <= s0_next_tick;
-    for (int s = 0; s < 4; s++) begin
-      s1_stamp_gap[s] <= tick_stamp - tll_elig_stamp[s*STAMP_BITS +: STAMP_BITS];
-    end
+    s1_stamp_gap   <= tick_stamp - tll_elig_stamp;
     s1_stamp_valid <= tll_stamp_valid;
     s1_sticky      <= tll_elig_sticky;
   end
 
-  assign tk_view_flow    = s1_flow;
-  assign visit_valid     = s1_valid;
-  assign visit_flow      = s1_flow;
-  assign tick_read_maybe = s1_valid && s1_aligned && s1_due;
-
   // ==========================================================================
-  // Edge 2: tick decision from the raw context word
+  // Cycle 1: tick decision from the raw context row
   // ==========================================================================
 
   logic [45:0] period;
@@ -253,6 +284,7 @@ module fsync_sched #(
   logic        step_behind;
   logic        need_align;
   logic        tick;
+  logic        latest_ok;
   logic [3:0]  eligible;
   logic [3:0]  ready;
   logic [3:0]  candidate;
@@ -266,6 +298,7 @@ module fsync_sched #(
   logic        send_active;
   logic        newer [4][4];
   logic [2:0]  last_state;
+  logic        request;
 
   assign period = ctx_a_rdata;
   assign guard  = ctx_b_rdata[45:30];
@@ -276,18 +309,21 @@ module fsync_sched #(
   assign need_align  = s1_valid && (!s1_aligned || step_ahead || step_behind);
   assign tick        = s1_valid && s1_aligned && s1_due && !step_ahead;
 
-  // eligibility, sticky once seen
+  // The stamp is that of the newest stamped frame. An older stamped frame
+  // completed earlier, so it is eligible whenever the newest one is.
+  // Stamps and tick times are compared in 128 ns units, modulo 2^32 ns.
+  assign latest_ok = !s1_stamp_gap[STAMP_BITS-1] && s1_stamp_gap[STAMP_BITS-2:0] >= (STAMP_BITS-1)'(guard);
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      eligible[s] = s1_stamp_valid[s] && (s1_sticky[s] || (!s1_stamp_gap[s][STAMP_BITS-1] &&
-                    s1_stamp_gap[s][STAMP_BITS-2:0] >= (STAMP_BITS-1)'(guard)));
       ready[s]    = tk_view_state[3*s +: 3] == SLOT_READY;
+      eligible[s] = ready[s] && s1_stamp_valid[s] && (s1_sticky[s] || latest_ok);
     end
   end
 
-  assign candidate = ready & eligible;
+  assign candidate = eligible;
 
-  // newest eligible READY frame, older READY frames dropped
+  // newest eligible frame, every older READY frame dropped
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       for (int s = 0; s < 4; s++) begin
@@ -301,9 +337,7 @@ module fsync_sched #(
       for (int t = 0; t < 4; t++) begin
         if (candidate[t] && newer[t][s]) begin
           chosen[s] = 1'b0;
-        end
-        if (ready[s] && candidate[t] && newer[t][s]) begin
-          older[s] = 1'b1;
+          older[s]  = ready[s];
         end
       end
       if (chosen[s]) begin
@@ -318,21 +352,17 @@ module fsync_sched #(
   assign last_state    = tk_view_state[3*tk_view_last_slot +: 3];
   assign repeat_ok     = send_none && tk_view_last_valid && last_state == SLOT_SENT;
   assign read_slot     = any_candidate ? chosen_slot : tk_view_last_slot;
+  assign request       = tick && !send_active && (any_candidate || repeat_ok);
 
-  // tick request to the slot table and tick read of slice 0
-  assign tk_req_valid = tick && !send_active && (any_candidate || repeat_ok);
-  assign tk_req_flow  = s1_flow;
-  assign tk_req_kind  = any_candidate ? TICK_NEW : TICK_REPEAT;
-  assign tk_req_slot  = chosen_slot;
-  assign tk_req_drop  = any_candidate ? older : 4'd0;
-
-  assign idx_tk_valid = tk_req_valid;
+  // tick read of slice 0, registered by the index at edge 2
+  assign idx_tk_valid = request && idx_tk_claim;
   assign idx_tk_row   = {s1_flow, read_slot, 4'd0};
 
   // ==========================================================================
-  // Edge 2 registers
+  // Edge 2: tick request and its side effects
   // ==========================================================================
 
+  logic               s2_valid;
   logic               s2_tick;
   logic               s2_align;
   logic               s2_step;
@@ -342,44 +372,47 @@ module fsync_sched #(
   logic [29:0]        s2_phase;
   logic               push;
   logic [4:0]         push_flow;
-  logic               tkr_valid_early;
-  logic [4:0]         tkr_flow_early;
-  logic [1:0]         tkr_slot_early;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s2_tick         <= 1'b0;
-      s2_align        <= 1'b0;
-      s2_step         <= 1'b0;
-      push            <= 1'b0;
-      tkr_valid_early <= 1'b0;
-      tkr_valid       <= 1'b0;
-      ev_tick_late    <= 1'b0;
-      elig_set_valid  <= 1'b0;
+      s2_valid       <= 1'b0;
+      s2_tick        <= 1'b0;
+      s2_align       <= 1'b0;
+      s2_step        <= 1'b0;
+      tk_req_valid   <= 1'b0;
+      push           <= 1'b0;
+      tkr_valid      <= 1'b0;
+      ev_tick_late   <= 1'b0;
+      ev_repeat      <= 1'b0;
+      elig_set_valid <= 1'b0;
     end else begin
-      s2_tick         <= tick;
-      s2_align        <= need_align;
-      s2_step         <= s1_valid && s1_aligned && (step_ahead || step_behind);
-      push            <= tk_req_valid && send_none;
-      tkr_valid_early <= tk_req_valid;
-      tkr_valid       <= tkr_valid_early;
-      ev_tick_late    <= tick && send_active;
-      elig_set_valid  <= s1_valid && s1_aligned && !step_ahead && !step_behind;
+      s2_valid       <= s1_valid;
+      s2_tick        <= tick;
+      s2_align       <= need_align;
+      s2_step        <= s1_valid && s1_aligned && (step_ahead || step_behind);
+      tk_req_valid   <= request;
+      push           <= request && send_none;
+      tkr_valid      <= request;
+      ev_tick_late   <= tick && send_active;
+      ev_repeat      <= request && !any_candidate;
+      elig_set_valid <= s1_valid && s1_aligned && !step_ahead && !step_behind;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_flow        <= s1_flow;
-    s2_next_tick   <= s1_next_tick;
-    s2_period      <= period;
-    s2_phase       <= ctx_b_rdata[29:0];
-    push_flow      <= s1_flow;
-    tkr_flow_early <= s1_flow;
-    tkr_slot_early <= read_slot;
-    tkr_flow       <= tkr_flow_early;
-    tkr_slot       <= tkr_slot_early;
-    elig_set_flow  <= s1_flow;
-    elig_set_mask  <= eligible & ~s1_sticky;
+    s2_flow       <= s1_flow;
+    s2_next_tick  <= s1_next_tick;
+    s2_period     <= period;
+    s2_phase      <= ctx_b_rdata[29:0];
+    tk_req_flow   <= s1_flow;
+    tk_req_kind   <= any_candidate ? TICK_NEW : TICK_REPEAT;
+    tk_req_slot   <= read_slot;
+    tk_req_drop   <= any_candidate ? older : 4'd0;
+    push_flow     <= s1_flow;
+    tkr_flow      <= s1_flow;
+    tkr_slot      <= read_slot;
+    elig_set_flow <= s1_flow;
+    elig_set_mask <= eligible & ~s1_sticky;
   end
 
   // ==========================================================================
@@ -403,7 +436,7 @@ module fsync_sched #(
   logic [6:0]         div_count;
   logic [45:0]        div_period;
   logic [29:0]        div_phase;
-  logic [63:0]        div_time;
+  logic [33:0]        div_time;
   logic [64:0]        div_offset;
   logic               div_negative;
   logic [79:0]        div_dividend;
@@ -416,7 +449,7 @@ module fsync_sched #(
   logic               div_start;
 
   assign div_start   = s2_align && div_state == DIV_IDLE;
-  assign div_abort   = !cr_flow_enable[div_flow] || !core_time_valid;
+  assign div_abort   = !cr_flow_enable[div_flow] || !core_time_valid || time_jump;
   assign div_shifted = {div_rem[45:0], div_dividend[79]};
   assign div_trial   = {1'b0, div_shifted} - {2'b0, div_period};
 
@@ -469,7 +502,7 @@ module fsync_sched #(
         div_phase  <= s2_phase;
       end
       DIV_LOAD: begin
-        div_time   <= core_time;
+        div_time   <= core_time[33:0];
         div_offset <= {1'b0, core_time} - {35'd0, div_phase};
       end
       DIV_ABS: begin
@@ -497,7 +530,7 @@ module fsync_sched #(
         end
       end
       DIV_SUM: begin
-        div_result <= {div_time, 16'd0} + {33'd0, div_base};
+        div_result <= {div_time, 16'd0} + NT_BITS'(div_base);
       end
       default: begin
       end
@@ -512,7 +545,7 @@ module fsync_sched #(
   // which no tick writes, so the array has one write port.
   assign nt_write         = s2_tick || (div_state == DIV_WRITE && !div_abort);
   assign nt_write_flow    = s2_tick ? s2_flow : div_flow;
-  assign nt_write_data    = s2_tick ? s2_next_tick + {34'd0, s2_period} : div_result;
+  assign nt_write_data    = s2_tick ? s2_next_tick + NT_BITS'(s2_period) : div_result;
   assign align_set        = div_state == DIV_WRITE && !s2_tick && !div_abort;
   assign align_set_flow   = div_flow;
   assign align_clear      = s2_step;
@@ -526,6 +559,8 @@ module fsync_sched #(
   logic [4:0] queue_head;
   logic [4:0] queue_tail;
   logic [5:0] queue_count;
+  logic [4:0] head_flow;
+  logic       head_in_visit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -549,8 +584,14 @@ module fsync_sched #(
     end
   end
 
-  assign sq_valid = queue_count != 6'd0;
-  assign sq_flow  = queue[queue_head];
+  // The head waits while its flow is between its view and its tick request,
+  // so that a send never starts under a tick decision in flight.
+  assign head_flow     = queue[queue_head];
+  assign head_in_visit = (s0_valid && s0_flow == head_flow) ||
+                         (s1_valid && s1_flow == head_flow) ||
+                         (s2_valid && s2_flow == head_flow);
+  assign sq_valid      = queue_count != 6'd0 && !head_in_visit;
+  assign sq_flow       = head_flow;
 
   // each flow holds at most one queued or active send
   always_ff @(posedge clk) begin

@@ -1,0 +1,203 @@
+# ============================================================================
+# Makefile
+# Flow, check and sign-off targets of hoopoe_fsync
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 6
+NUM_FLOWS    ?= 32
+FLOW_VARIANT ?= base
+
+# Yosys's abc hangs with a long TMPDIR.
+export TMPDIR := /tmp
+
+# ============================================================================
+# Paths
+# ============================================================================
+
+WORK_HOME := $(abspath build/flow)
+RESULTS   := $(WORK_HOME)/results/asap7/hoopoe_fsync/$(FLOW_VARIANT)
+LOGS      := $(WORK_HOME)/logs/asap7/hoopoe_fsync/$(FLOW_VARIANT)
+REPORTS   := $(WORK_HOME)/reports/asap7/hoopoe_fsync/$(FLOW_VARIANT)
+STAMPS    := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+FUNC_SDC  := constraints/hoopoe_fsync_func.sdc
+FLOW_SDC  := $(abspath $(firstword $(wildcard $(FUNC_SDC)) build/F/bringup.sdc))
+
+# ============================================================================
+# Flow settings given on the command line
+# ============================================================================
+
+# The platform overwrites DONT_USE_CELLS, so the list is passed here. DFFHQx4
+# and DFFLQx4 have no scan twin, SDF* are swapped in after synthesis, and SLVT
+# and RVT are kept out until the second repair pass.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                  DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
+                  *_ASAP7_75t_SL *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(abspath flow/config.mk) \
+         WORK_HOME=$(WORK_HOME) \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(NUM_CORES) \
+         NUM_FLOWS=$(NUM_FLOWS) \
+         SDC_FILE=$(FLOW_SDC) \
+         DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage reruns when the hash of its input files and settings changes, so a
+# fresh checkout with new file dates reuses build/. Each stamp holds the
+# previous stage's stamp, so a change reruns every later stage.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.mk $(FLOW_SDC)
+FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.mk flow/stage_floorplan.tcl \
+                    flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post.tcl \
+                    flow/scan_stitch.tcl
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(NUM_FLOWS) $(DONT_USE_CELLS) $(FLOW_HOME))
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call content_stamp,$(PLACE_INPUTS))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	rm -f $@
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	grep -A40 "Number of cells" $(REPORTS)/synth_stat.txt | head -5 || true
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/stage_floorplan.tcl) RUN_LOG_NAME_STEM=2_floorplan
+	test -f $@
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Pins are placed with the floorplan, so the flow's pin placement is skipped.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	rm -f $@
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	rm -f $@
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: global-place place
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+MODES := func shift capture
+
+.PHONY: ci-flow
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	@failed=""; \
+	for mode in $(MODES); do \
+	  $(call ORFS_RUN,scripts/check_flow.tcl,check_flow_$$mode) \
+	    FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_CHECK_MODE=$$mode \
+	    FSYNC_CHECK_SDC=$(abspath constraints)/hoopoe_fsync_$$mode.sdc \
+	    || failed="$$failed $$mode"; \
+	done; \
+	grep -h "^figure" $(LOGS)/check_flow_*.log || true; \
+	if [ -n "$$failed" ]; then echo "ci-flow failed in:$$failed"; exit 1; fi
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan) \
+	  FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb
+
+# Each case spoils one property of the placed design in memory, and the
+# check must reject it.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_bad_*.tcl))
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	@test -n "$(FLOORPLAN_CASES)"
+	@for case in $(FLOORPLAN_CASES); do \
+	  if $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_selftest) \
+	       FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb \
+	       FSYNC_CHECK_SPOIL=$(abspath $$case) >/dev/null 2>&1; then \
+	    echo "check-floorplan passed a bad input: $$case"; exit 1; \
+	  else \
+	    echo "rejected as expected: $$case"; \
+	  fi; \
+	done
+	@if $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_selftest) \
+	     FSYNC_CHECK_DB=$(RESULTS)/missing.odb FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb >/dev/null 2>&1; then \
+	  echo "check-floorplan passed a missing database"; exit 1; \
+	else \
+	  echo "rejected as expected: missing database"; \
+	fi
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: bench early signoff
+bench:
+	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench --out build/signoff-bench
+
+early: $(CHECK_DB)
+	signoff run signoff/hoopoe_fsync.toml --early $(CHECK_DB) --out build/signoff-early
+
+signoff:
+	signoff run signoff/hoopoe_fsync.toml --out build/signoff
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS := bench ci-flow early check-floorplan
+
+.PHONY: ci
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi

@@ -1,0 +1,277 @@
+==============================================================================
+Hoopoe-FSYNC Integration Notes
+==============================================================================
+
+.. sectnum::
+   :depth: 2
+
+==============================================================================
+Block
+==============================================================================
+
+``hoopoe_fsync`` is one flat hard macro in ASAP7, placed once for each 200 GbE
+ingest port of the gateway. Its ports lie on the side of their neighbour: the
+ingress stream from the MAC on the north edge, the memory port to the adjacent
+NoC router on the south edge, and the egress stream, station time and register
+port on the east edge. The core clock enters on the west edge just south of a
+keep-out, 40 um deep and 60 um tall and centred on that edge, which is kept
+free for the core PLL. The keep-out holds no cells of the block and no routing
+on M1 to M7. The block routes its signals on M1 to M7, and its power grid on
+M8 and M9 crosses the whole outline, keep-out included. The pin sides and the
+port budgets are given in the specification (sections Pins and Ports), and the
+ports and registers in the interface specification.
+
+==============================================================================
+Clocks
+==============================================================================
+
+The block needs five clocks. The following table gives their sources and the
+modes in which each must run.
+
+============  =========================  ==========  ============================================
+Clock         Source                     Frequency   Must run
+============  =========================  ==========  ============================================
+``core_clk``  core PLL, west edge        1.0625 GHz  in every mode
+``rx_clk``    MAC, north edge            781.25 MHz  in every mode
+``ref_clk``   PTP block, east edge       156.25 MHz  in ``func``
+``cfg_clk``   register fabric, east edge 100 MHz     in ``func``
+``scan_clk``  test controller, west edge 100 MHz     in ``shift`` and ``capture``
+============  =========================  ==========  ============================================
+
+The four functional clocks are asynchronous to one another, and no phase or
+ratio between them is assumed. ``core_clk`` and ``rx_clk`` must run in the test
+modes too, because the clock controllers take their capture pulses from them
+and synchronize ``scan_en`` on them. In the test modes ``ref_clk`` and
+``cfg_clk`` are replaced by ``scan_clk`` inside the block and may stop.
+
+==============================================================================
+Resets
+==============================================================================
+
+Each domain has its own active-low reset. A reset may be asserted at any time
+without a clock, and is released inside the block on its own clock, so the
+resets can be released in any order. The following table gives each reset with
+what must be reset together with it outside the block.
+
+==============  ==========  =========================================================
+Reset           Clock       Reset with it outside the block
+==============  ==========  =========================================================
+``core_rst_n``  core_clk    the router's port to this block and the egress receiver
+``rx_rst_n``    rx_clk      nothing
+``ref_rst_n``   ref_clk     nothing
+``cfg_rst_n``   cfg_clk     the request logic of the register fabric
+==============  ==========  =========================================================
+
+Every reset must be held low for at least 100 ns. The specification derives
+this length (section Minimum length) and gives what a reset of one domain alone
+does. The router and the egress receiver must be reset with ``core_rst_n``,
+because a core reset can end a write or read burst or an egress packet part way,
+and AXI4 and AXI4-Stream give a master no way to abandon one. The register
+fabric must drop a request in progress when ``cfg_rst_n`` is asserted, because
+that request will never be acknowledged.
+
+A reset of one domain alone has these effects that software and the
+neighbouring blocks can see:
+
+* A core reset loses every stored frame and restarts the counters.
+* An rx reset loses the frame being received on each flow that had a slice cut
+  by it, and the first slice offered after it.
+* A ref reset holds every tick until station time has crossed into the core
+  again.
+* A cfg reset disables every flow. The ring base and size are kept.
+
+In ``shift`` and ``capture`` the reset synchronizers are bypassed, so the reset
+ports act directly. After any test the four resets must be applied before
+functional use, because scan leaves every register with arbitrary contents.
+
+==============================================================================
+Memory Port
+==============================================================================
+
+AXI4 connection
+===============
+
+The block is an AXI4 master with a single ID. It drives only the fields in the
+port table of the interface specification, and the router must tie the other
+fields of this master as that document gives (section Fixed fields). The router
+must return write responses and read data in order. Bursts are INCR, of 1 to 16
+full-width beats, and never cross a 4 KB boundary. The block raises
+``mem_arvalid`` only when it has room for every beat outstanding, so it holds
+``mem_rready`` high in normal operation.
+
+Address window
+==============
+
+The block reads and writes only inside one window of 32 rings, whatever
+``NUM_FLOWS`` is. The window starts at ``RING_BASE`` (64-byte aligned) and
+holds 32 x 2^RING_SIZE x 64 bytes, from 16 MiB (``RING_SIZE`` 13) to 4 GiB
+(``RING_SIZE`` 21). The chip must reserve the whole window for the block.
+
+A flow never runs out of room while its ring holds four of its largest frames
+and 512 KiB more. The 512 KiB are two slice reservations of 4096 units, one
+ahead of the write pointer and one that can stay unused at the end of the ring
+when the pointer wraps. For example, 32 flows at 60 Hz on a full 200 Gb/s port
+bring frames of about 13 MB, which need ``RING_SIZE`` 20 (64 MiB a ring) and a
+2 GiB window.
+
+Throughput assumptions
+======================
+
+The two throughput figures of the specification hold only when the memory
+behaves as the following table gives. Ingress at the full rx rate is 25 GB/s,
+and egress at the full core rate is 34 GB/s.
+
+======================  ==================================================  =================================================
+Item                    Assumption                                          Reason
+======================  ==================================================  =================================================
+write rate              one beat accepted per rx cycle on average, which    the writer passes the ingress rate on
+                        is 73.5% of core cycles
+write addresses         one burst accepted per rx cycle                     back-to-back one-beat slices make one burst each
+write stall             ``mem_awready`` or ``mem_wready`` low for at most   the crossing buffer holds 128 beats (164 ns of
+                        about 140 ns at a time with the ingress at full     input), less up to 16 beats of a burst that
+                        rate                                                waits for its last beat
+read rate               one beat returned per core cycle during a send      the egress sends one beat per core cycle
+read latency            at most 512 core cycles (482 ns) from the read      the read buffer holds 512 beats, so at a latency
+                        address to its first data beat                      of L cycles the egress runs at 512/L of full rate
+reads with writes       both rates at the same time                         ingress and egress share the port
+======================  ==================================================  =================================================
+
+After a write stall the crossing buffer empties only at the difference between
+the two rates, about 0.28 beats a nanosecond, so long stalls must be rare
+enough to keep the average write rate above.
+
+==============================================================================
+Egress Stream
+==============================================================================
+
+The egress receiver must take one beat per core cycle for the egress figure to
+hold. When it holds ``tx_tready`` low, ticks that find their flow's send still
+active are counted in ``CNT_TICKS_LATE`` and frames keep their order.
+
+Frames leave in the order of their ticks. When the ticks of many flows fall
+together, a frame waits for every frame queued before it. The specification
+gives the bound (section Send Queue and Egress), which is about 12 ms for the
+last of 32 flows at 60 Hz with aligned ticks. Flows whose ticks are spread over
+the frame period by their ``CTX_PHASE`` wait less.
+
+==============================================================================
+Station Time
+==============================================================================
+
+``st_time`` is the station time in nanoseconds on ``ref_clk``, and is sampled
+at its port register. It should advance steadily, by one ``ref_clk`` period a
+cycle. A step of more than one output period realigns every enabled flow to its
+phase without replaying the missed ticks. ``CORE_STATUS[0]`` shows whether the
+core holds a valid copy of station time, and no flow ticks while it is low.
+
+==============================================================================
+Register Programming
+==============================================================================
+
+Start-up
+========
+
+The flow context macros have no reset, so every context word of a flow must be
+written before the flow is first enabled. The following sequence brings up the
+block after reset:
+
+1. Read ``ID`` (0x4653_5943) and ``CONFIG`` (``NUM_FLOWS``).
+2. With ``FLOW_ENABLE`` at 0, write ``RING_BASE_LO``, ``RING_BASE_HI`` and
+   ``RING_SIZE``.
+3. For each flow to be used, write ``CTX_PERIOD_LO``, ``CTX_PERIOD_HI``,
+   ``CTX_PHASE`` and ``CTX_GUARD``.
+4. Set the flows' bits in ``FLOW_ENABLE``. The write is acknowledged only after
+   the core has applied the new enables.
+5. Read ``ERROR``. A set bit shows a refused context write or a bad address,
+   and is cleared by writing 1 to it.
+6. Send each flow's slices, starting with a frame's first slice.
+
+The output period is a fixed-point number of nanoseconds with 16 fraction bits.
+The following table gives the context words of an example flow at 59.94 Hz
+(16,683,333.33 ns), with phase 0 and a guard band of 0.5 ms.
+
+=====================  ===============  ==========================================
+Register               Value            Meaning
+=====================  ===============  ==========================================
+``CTX_PERIOD_LO[f]``   0x9145_5555      period x 2^16, bits [31:0]
+``CTX_PERIOD_HI[f]``   0x0000_00FE      period x 2^16, bits [45:32]
+``CTX_PHASE[f]``       0x0000_0000      ticks at 0 + k x period
+``CTX_GUARD[f]``       0x0000_0F42      3906 x 128 ns
+=====================  ===============  ==========================================
+
+Changes in operation
+====================
+
+A context word of an enabled flow cannot be written. To change a flow's
+period, phase or guard band, clear its enable bit, write the new context and
+set the bit again. The first visit after the enable aligns the flow's ticks to
+the new phase, and the timestamp loop starts again from the next frame.
+
+A cfg reset disables every flow, and context writes are refused until the core
+has acknowledged the reset. The ring base and size are kept, so the flows are
+brought back from step 3.
+
+==============================================================================
+Test
+==============================================================================
+
+The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+shifted on ``scan_clk``. ``test_mode`` is high for a whole test, and ``scan_en``
+selects ``shift`` (high) or ``capture`` (low). Each clock controller passes
+exactly two pulses of its PLL clock in each capture, timed from the fall of
+``scan_en``. Its clock mux takes ``test_mode`` and ``scan_en`` straight from
+the ports, without synchronization. The tester must therefore keep the rules in
+the following table. The times count periods of ``rx_clk``, the slower of the
+two PLL clocks.
+
+=====================================================  =========================================================
+Rule                                                   Reason
+=====================================================  =========================================================
+``scan_clk`` is low whenever ``test_mode`` or          the mux select changes at once, and both mux inputs
+``scan_en`` changes                                    must be low when it does
+enter a test with ``scan_en`` low, and raise           the gate on the PLL clock closes only when the
+``scan_en`` at least 4 periods (5.2 ns) after          synchronized ``test_mode`` is high, and until then
+``test_mode``                                          the PLL clock still runs
+hold ``scan_en`` low for at least 7 periods (9 ns)     the fall of ``scan_en`` passes two synchronizer
+in each capture                                        stages and two registers before the two pulses
+hold ``scan_en`` high for at least 4 periods (5.2 ns)  the next fall is seen only after the rise has
+between captures                                       crossed the synchronizer
+leave a test by lowering ``test_mode``, then           a fall of ``scan_en`` with ``test_mode`` high
+``scan_en``                                            starts a capture
+=====================================================  =========================================================
+
+The ref and cfg registers capture on ``scan_clk``, so each capture window also
+holds one ``scan_clk`` pulse for them. The chain lengths are set when the
+chains are stitched on the placed design.
+
+==============================================================================
+Power
+==============================================================================
+
+The block's supply pins are its M8 and M9 straps, which the chip grid joins.
+The static IR-drop limit of 3% of the supply on each rail is the block's own
+share, measured from those pins. The chip grid adds its own drop in series, so
+the chip's budget must leave the block that 3%. The twelve macros are taken as
+24 mW in total, a figure that rests on typical-only views and is an estimate.
+
+==============================================================================
+Hand-off Views
+==============================================================================
+
+The Makefile builds the hand-off views from the final routed database. None has
+been built yet. The following table gives the views.
+
+==========  =================  ============================================================
+View        Format             Contents
+==========  =================  ============================================================
+layout      GDS                the whole block, macros included
+abstract    LEF                outline, pins, the keep-out and routing obstructions on M1
+                               to M7
+timing      Liberty            port timing of the block in each mode
+netlist     Verilog            the final netlist, with the scan chains
+parasitics  SPEF               the extracted parasitics of the final layout
+timing      SDC                the constraints of ``func``, ``shift`` and ``capture``
+==========  =================  ============================================================
+
+Timing figures in these views rest partly on the typical-only SRAM views and
+are estimates.

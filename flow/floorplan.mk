@@ -1,0 +1,22 @@
+# ============================================================================
+# floorplan.mk
+# Floorplan, macro, pin and power grid settings
+# ============================================================================
+
+# outline: (cells + macros) / (core - keep-out) at synthesis
+export FSYNC_UTILIZATION = 54
+export FSYNC_ASPECT      = 1.25
+
+# core PLL keep-out on the west edge, depth and height in um
+export FSYNC_KEEPOUT     = 40 60
+
+export FSYNC_SCAN_CHAINS = 16
+
+export FSYNC_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FSYNC_PINS_TCL      = $(FLOW_DIR)/pins.tcl
+export FSYNC_MACROS_TCL    = $(FLOW_DIR)/macros.tcl
+export FSYNC_SCAN_SWAP_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,110 @@
+# ============================================================================
+# macros.tcl
+# Placement of the twelve SRAM macros
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+lassign $::env(FSYNC_KEEPOUT) keepout_depth keepout_height
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Every macro is turned R180, so its pins face east. The lower-left corner is
+# put on the site grid, and then moved down until the M4 signal pins sit on
+# M4 tracks, which keeps every pin reachable without jogs.
+proc place_on_grid {inst x y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set core  [$block getCoreArea]
+  set site_width 54
+  set x_dbu [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / $site_width) * $site_width}]
+  set y_dbu [expr {round($y * $dbu)}]
+  $inst setOrient R180
+  $inst setLocation $x_dbu $y_dbu
+
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set track_origin [lindex [$grid getGridY] 0]
+  set track_pitch  [expr {[lindex [$grid getGridY] 1] - $track_origin}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+      set shift [expr {($pin_y - $track_origin) % $track_pitch}]
+      $inst setLocation $x_dbu [expr {$y_dbu - $shift}]
+      break
+    }
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- slice index
+# Four banks side by side against the north edge, east of the keep-out. The
+# channel east of each bank holds its pin flops and hold buffers.
+set index_x       [expr {$keepout_depth + 2.0}]
+set index_channel 7.0
+foreach inst [macros_of fakeram7_2048x39] {
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  place_on_grid $inst $index_x [expr {$core_top - $height}]
+  set index_x [expr {$index_x + $width + $index_channel}]
+}
+set band_east $index_x
+set band_bottom [expr {double([[[lindex [macros_of fakeram7_2048x39] 0] getBBox] yMin]) / $dbu}]
+
+# ---------------------------------------------------------------- crossing buffer
+# One row under the north pins east of the band, with the ingress registers
+# between the macros and the pins.
+set xbuf_macros [macros_of fakeregfile_128x64]
+set xbuf_top    [expr {$core_top - 30.0}]
+set xbuf_width  [expr {double([[[lindex $xbuf_macros 0] getMaster] getWidth]) / $dbu}]
+set xbuf_x      [expr {$band_east + 14.0}]
+set xbuf_pitch  [expr {($core_right - 14.0 - $xbuf_width - $xbuf_x) / ([llength $xbuf_macros] - 1)}]
+foreach inst $xbuf_macros {
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  place_on_grid $inst $xbuf_x [expr {$xbuf_top - $height}]
+  set xbuf_x [expr {$xbuf_x + $xbuf_pitch}]
+}
+
+# ---------------------------------------------------------------- read buffer
+# Both banks near the south-east corner, with the egress registers between
+# the east bank and the east pins and the memory read registers beneath.
+set rbuf_channel 20.0
+set rbuf_bottom  [expr {$core_bottom + 15.0}]
+set rbuf_right   [expr {$core_right - 20.0}]
+foreach inst [lreverse [macros_of fakeram7_256x256]] {
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  place_on_grid $inst [expr {$rbuf_right - $width}] $rbuf_bottom
+  set rbuf_right [expr {$rbuf_right - $width - $rbuf_channel}]
+}
+
+# ---------------------------------------------------------------- flow context
+# Side by side in the middle of the east region, beside the scheduler.
+set context_x [expr {($band_east + $core_right) / 2.0 - 10.0}]
+set context_y [expr {($core_top + $core_bottom) / 2.0}]
+foreach inst [macros_of fakeregfile_32x46] {
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  place_on_grid $inst $context_x $context_y
+  set context_x [expr {$context_x + $width + 14.0}]
+}
+
+# ---------------------------------------------------------------- halos
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst 2000 2000 2000 2000
+    puts [format "macros: %-40s %-20s %s (%.2f %.2f)" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getOrient] [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}]]
+  }
+}

@@ -1,0 +1,1472 @@
+// ============================================================================
+// fsync_tb.sv
+// Self-checking top-level testbench of hoopoe_fsync
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module fsync_tb;
+
+  import fsync_model_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real RX_PERIOD   = 1.28;
+  localparam real REF_PERIOD  = 6.4;
+  localparam real CFG_PERIOD  = 10.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real RESET_NS    = 100.0;
+
+  real    core_period = 0.941176;
+  string  test_name = "basic";
+  int     seed = 1;
+  real    watchdog_us = 400.0;
+  int     failures;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         core_clk = 1'b0;
+  logic         rx_clk = 1'b0;
+  logic         ref_clk = 1'b0;
+  logic         cfg_clk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         rx_rst_n = 1'b0;
+  logic         ref_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+
+  logic [255:0] rx_tdata = '0;
+  logic [31:0]  rx_tkeep = '0;
+  logic         rx_tlast = 1'b0;
+  logic         rx_tvalid = 1'b0;
+  logic [4:0]   rx_tdest = '0;
+  logic [1:0]   rx_tuser = '0;
+  logic         rx_tready;
+
+  logic [39:0]  mem_awaddr;
+  logic [7:0]   mem_awlen;
+  logic         mem_awvalid;
+  logic         mem_awready = 1'b0;
+  logic [255:0] mem_wdata;
+  logic [31:0]  mem_wstrb;
+  logic         mem_wlast;
+  logic         mem_wvalid;
+  logic         mem_wready = 1'b0;
+  logic [1:0]   mem_bresp = '0;
+  logic         mem_bvalid = 1'b0;
+  logic         mem_bready;
+  logic [39:0]  mem_araddr;
+  logic [7:0]   mem_arlen;
+  logic         mem_arvalid;
+  logic         mem_arready = 1'b0;
+  logic [255:0] mem_rdata = '0;
+  logic [1:0]   mem_rresp = '0;
+  logic         mem_rlast = 1'b0;
+  logic         mem_rvalid = 1'b0;
+  logic         mem_rready;
+
+  logic [255:0] tx_tdata;
+  logic [31:0]  tx_tkeep;
+  logic         tx_tlast;
+  logic         tx_tvalid;
+  logic [4:0]   tx_tdest;
+  logic [2:0]   tx_tuser;
+  logic         tx_tready = 1'b0;
+
+  logic [63:0]  st_time = '0;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  hoopoe_fsync dut (
+    .core_clk    (core_clk),
+    .rx_clk      (rx_clk),
+    .ref_clk     (ref_clk),
+    .cfg_clk     (cfg_clk),
+    .scan_clk    (scan_clk),
+    .core_rst_n  (core_rst_n),
+    .rx_rst_n    (rx_rst_n),
+    .ref_rst_n   (ref_rst_n),
+    .cfg_rst_n   (cfg_rst_n),
+    .rx_tdata    (rx_tdata),
+    .rx_tkeep    (rx_tkeep),
+    .rx_tlast    (rx_tlast),
+    .rx_tvalid   (rx_tvalid),
+    .rx_tdest    (rx_tdest),
+    .rx_tuser    (rx_tuser),
+    .rx_tready   (rx_tready),
+    .mem_awaddr  (mem_awaddr),
+    .mem_awlen   (mem_awlen),
+    .mem_awvalid (mem_awvalid),
+    .mem_awready (mem_awready),
+    .mem_wdata   (mem_wdata),
+    .mem_wstrb   (mem_wstrb),
+    .mem_wlast   (mem_wlast),
+    .mem_wvalid  (mem_wvalid),
+    .mem_wready  (mem_wready),
+    .mem_bresp   (mem_bresp),
+    .mem_bvalid  (mem_bvalid),
+    .mem_bready  (mem_bready),
+    .mem_araddr  (mem_araddr),
+    .mem_arlen   (mem_arlen),
+    .mem_arvalid (mem_arvalid),
+    .mem_arready (mem_arready),
+    .mem_rdata   (mem_rdata),
+    .mem_rresp   (mem_rresp),
+    .mem_rlast   (mem_rlast),
+    .mem_rvalid  (mem_rvalid),
+    .mem_rready  (mem_rready),
+    .tx_tdata    (tx_tdata),
+    .tx_tkeep    (tx_tkeep),
+    .tx_tlast    (tx_tlast),
+    .tx_tvalid   (tx_tvalid),
+    .tx_tdest    (tx_tdest),
+    .tx_tuser    (tx_tuser),
+    .tx_tready   (tx_tready),
+    .st_time     (st_time),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Reporting and random numbers
+  // ==========================================================================
+
+  fsync_model model;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 60) $display("[%0t] CHECK FAIL: %s", $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s", $time, message);
+  endfunction
+
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return random_range(0, 999) < permille;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.3;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.1;
+    forever #(RX_PERIOD / 2.0) rx_clk = ~rx_clk;
+  end
+
+  initial begin
+    #0.7;
+    forever #(REF_PERIOD / 2.0) ref_clk = ~ref_clk;
+  end
+
+  initial begin
+    #1.1;
+    forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    #2.3;
+    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  end
+
+  longint core_cycle;
+  longint rx_cycle;
+
+  always @(posedge rx_clk) rx_cycle <= rx_cycle + 1;
+
+  // ==========================================================================
+  // Register driver
+  // ==========================================================================
+
+  localparam int REG_TIMEOUT = 64;
+
+  bit     reg_lock;
+  int     reg_cycles_max_cfg;
+  int     reg_cycles_max_core;
+  bit     reg_timed_out;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output int cycles);
+    while (reg_lock) @(posedge cfg_clk);
+    reg_lock = 1;
+    reg_timed_out = 0;
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    cycles = 0;
+    read_data = '0;
+    forever begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (reg_ack) begin
+        read_data = reg_rdata;
+        break;
+      end
+      if (cycles > REG_TIMEOUT || !cfg_rst_n) begin
+        reg_timed_out = 1;
+        break;
+      end
+    end
+    reg_req <= 1'b0;
+    reg_lock = 0;
+  endtask
+
+  function automatic bit cfg_register(logic [15:0] address);
+    return address < 16'h0010 || address >= 16'h1000;
+  endfunction
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    int cycles;
+    reg_access(1'b1, address, data, ignored, cycles);
+    if (reg_timed_out) fail($sformatf("register write 0x%04x not acknowledged", address));
+    if (ignored != 0) fail($sformatf("register write 0x%04x returned read data 0x%08x", address, ignored));
+    if (cfg_register(address)) begin
+      if (cycles > reg_cycles_max_cfg) reg_cycles_max_cfg = cycles;
+    end else if (cycles > reg_cycles_max_core) begin
+      reg_cycles_max_core = cycles;
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    int cycles;
+    reg_access(1'b0, address, '0, data, cycles);
+    if (reg_timed_out) fail($sformatf("register read 0x%04x not acknowledged", address));
+    if (cfg_register(address)) begin
+      if (cycles > reg_cycles_max_cfg) reg_cycles_max_cfg = cycles;
+    end else if (cycles > reg_cycles_max_core) begin
+      reg_cycles_max_core = cycles;
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s: register 0x%04x reads 0x%08x, expected 0x%08x", what, address, value, expected));
+  endtask
+
+  // ==========================================================================
+  // Station time
+  // ==========================================================================
+
+  longint station_ps = 64'd1_000_000_000_000;
+  bit     station_run = 1'b1;
+  longint station_sampled;
+  longint station_seen;
+
+  typedef struct {
+    longint core_edge;
+    int     flows[$];
+  } tick_event_t;
+
+  tick_event_t tick_events[$];
+
+  // The value driven here is sampled by the port register at the next ref
+  // edge, so the model sees each value at that edge.
+  always @(posedge ref_clk) begin
+    tick_event_t event_record;
+    station_sampled = st_time;
+    if (ref_rst_n && core_rst_n && station_sampled != station_seen) begin
+      station_seen = station_sampled;
+      void'(model.station(station_sampled));
+      if (model.tick_flows.size() > 0) begin
+        event_record.core_edge = core_cycle;
+        event_record.flows = {};
+        while (model.tick_flows.size() > 0) begin
+          int flow = model.tick_flows.pop_front();
+          decision_t decision = model.tick_decisions.pop_front();
+          if (decision == DECIDE_NEW || decision == DECIDE_REPEAT) event_record.flows.push_back(flow);
+        end
+        if (event_record.flows.size() > 0) tick_events.push_back(event_record);
+      end
+    end
+    if (station_run) station_ps += 64'd6400;
+    st_time <= 64'(station_ps / 1000);
+  end
+
+  function automatic longint station_now();
+    return station_ps / 1000;
+  endfunction
+
+  // Places station time at a value and holds it there.
+  task automatic station_hold(longint value_ns, int hold_ref_cycles);
+    station_run = 1'b0;
+    station_ps = value_ns * 1000;
+    repeat (hold_ref_cycles) @(posedge ref_clk);
+  endtask
+
+  // ==========================================================================
+  // Memory slave
+  // ==========================================================================
+
+  // write expectation per slice, in the order the writer takes them
+  typedef struct {
+    int  flow;
+    int  uid;
+    int  slice;
+    int  unit;
+    int  bytes;
+    int  beats;
+    int  issued;
+    bit  may_cut;
+    bit  cut;
+    bit  frame_last;
+  } wslice_t;
+
+  typedef struct {
+    longint address;
+    int     beats;
+    int     flow;
+    int     uid;
+    int     slice;
+    int     first_beat;
+    int     slice_beats;
+    int     slice_bytes;
+    bit     exact;
+    bit     cut;
+    bit     frame_last_beat;
+    longint due;
+  } burst_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0]  strb;
+    logic         last;
+  } wbeat_t;
+
+  logic [255:0] memory[longint];
+  int           word_busy[longint];
+  int           read_busy[longint];
+  int           uid_pending[int];
+  bit           uid_written[int];
+
+  wslice_t      wexp[$];
+  burst_t       aw_queue[$];
+  wbeat_t       w_queue[$];
+  burst_t       b_queue[$];
+  burst_t       ar_queue[$];
+  burst_t       r_burst;
+  bit           r_active;
+  int           r_beat;
+
+  int           mem_read_latency_min = 20;
+  int           mem_read_latency_max = 60;
+  int           mem_write_latency_min = 10;
+  int           mem_write_latency_max = 60;
+  int           mem_r_gap_permille;
+  int           mem_b_gap_permille;
+  int           mem_aw_stall_permille;
+  int           mem_w_stall_permille;
+  int           mem_ar_stall_permille;
+  int           mem_bresp_error_once;
+  int           mem_rresp_error_once;
+  bit           mem_b_hold;
+  bit           write_exact = 1'b1;
+  int           reads_outstanding;
+  longint       writes_total;
+  longint       reads_total;
+  longint       last_b_core_edge;
+  int           b_outstanding;
+
+  function automatic longint word_of(longint address);
+    return address >>> 5;
+  endfunction
+
+  function automatic int flow_of_address(longint address);
+    longint offset = address - model.ring_base;
+    if (offset < 0) return -1;
+    return int'(offset >>> (model.ring_log2 + 6));
+  endfunction
+
+  // checks common to both channels
+  function automatic bit burst_legal(longint address, int beats, string channel);
+    int     flow = flow_of_address(address);
+    longint ring_end;
+    bit     legal = 1;
+    if (address[4:0] != 0) begin
+      fail($sformatf("%s address 0x%010x not 32-byte aligned", channel, address));
+      legal = 0;
+    end
+    if (beats > 16) begin
+      fail($sformatf("%s burst of %0d beats", channel, beats));
+      legal = 0;
+    end
+    if ((address >>> 12) != ((address + beats * 32 - 1) >>> 12)) begin
+      fail($sformatf("%s burst at 0x%010x of %0d beats crosses 4 KB", channel, address, beats));
+      legal = 0;
+    end
+    if (flow < 0 || flow >= model.num_flows) begin
+      fail($sformatf("%s burst at 0x%010x outside every ring", channel, address));
+      return 0;
+    end
+    ring_end = model.ring_start(flow) + longint'(model.ring_units()) * 64;
+    if (address + beats * 32 > ring_end) begin
+      fail($sformatf("%s burst at 0x%010x of %0d beats passes the end of flow %0d's ring", channel, address, beats, flow));
+      legal = 0;
+    end
+    return legal;
+  endfunction
+
+  // Matches a write burst to the slice it must belong to.
+  function automatic void write_associate(ref burst_t burst);
+    burst.exact = 0;
+    burst.uid = -1;
+    while (wexp.size() > 0) begin
+      wslice_t head = wexp[0];
+      longint expected = model.ring_start(head.flow) + longint'(head.unit) * 64 + longint'(head.issued) * 32;
+      if (burst.address == expected) begin
+        int remaining = head.beats - head.issued;
+        longint boundary = ((burst.address >>> 12) + 1) <<< 12;
+        int to_boundary = int'((boundary - burst.address) / 32);
+        int expected_beats = remaining;
+        if (expected_beats > 16) expected_beats = 16;
+        if (expected_beats > to_boundary) expected_beats = to_boundary;
+        if (burst.beats != expected_beats && !(head.cut || head.may_cut)) begin
+          fail($sformatf("write burst at 0x%010x has %0d beats, expected %0d (flow %0d slice %0d)",
+                         burst.address, burst.beats, expected_beats, head.flow, head.slice));
+        end
+        burst.exact = 1;
+        burst.flow = head.flow;
+        burst.uid = head.uid;
+        burst.slice = head.slice;
+        burst.first_beat = head.issued;
+        burst.slice_beats = head.beats;
+        burst.slice_bytes = head.bytes;
+        burst.cut = head.cut || head.may_cut;
+        wexp[0].issued += burst.beats;
+        burst.frame_last_beat = head.frame_last && wexp[0].issued >= head.beats;
+        if (wexp[0].issued >= head.beats) void'(wexp.pop_front());
+        return;
+      end
+      if (head.cut || head.may_cut) begin
+        void'(wexp.pop_front());
+        continue;
+      end
+      if (write_exact) begin
+        fail($sformatf("write burst at 0x%010x, expected 0x%010x for flow %0d frame %0d slice %0d beat %0d",
+                       burst.address, expected, head.flow, head.uid, head.slice, head.issued));
+      end
+      return;
+    end
+    if (write_exact) fail($sformatf("write burst at 0x%010x with no slice pending", burst.address));
+  endfunction
+
+  function automatic void write_complete(ref burst_t burst, ref wbeat_t beats[$]);
+    for (int i = 0; i < burst.beats; i++) begin
+      longint word = word_of(burst.address) + i;
+      logic [255:0] old_data = memory.exists(word) ? memory[word] : '0;
+      logic [255:0] merged = old_data;
+      if (read_busy.exists(word)) fail($sformatf("write to 0x%010x while a read of it is outstanding", word << 5));
+      if (beats[i].last != (i == burst.beats - 1)) fail($sformatf("mem_wlast wrong on beat %0d of burst at 0x%010x", i, burst.address));
+      if (burst.exact) begin
+        int beat = burst.first_beat + i;
+        logic [255:0] expected = beat_data(seed, burst.uid, burst.slice, beat);
+        logic [31:0] strobes = (beat == burst.slice_beats - 1) ? keep_of(burst.slice_bytes - 32 * beat) : '1;
+        if (burst.cut && beats[i].strb == 0) begin
+        end else if (beats[i].strb != strobes) begin
+          fail($sformatf("mem_wstrb 0x%08x, expected 0x%08x (frame %0d slice %0d beat %0d)", beats[i].strb, strobes, burst.uid, burst.slice, beat));
+        end else begin
+          for (int b = 0; b < 32; b++) begin
+            if (strobes[b] && beats[i].data[8*b +: 8] !== expected[8*b +: 8]) begin
+              fail($sformatf("mem_wdata byte %0d wrong (frame %0d slice %0d beat %0d)", b, burst.uid, burst.slice, beat));
+              break;
+            end
+          end
+        end
+      end
+      for (int b = 0; b < 32; b++) begin
+        if (beats[i].strb[b]) merged[8*b +: 8] = beats[i].data[8*b +: 8];
+      end
+      memory[word] = merged;
+      word_busy[word] = word_busy.exists(word) ? word_busy[word] + 1 : 1;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Core-side monitor and memory channels
+  // ------------------------------------------------------------------------
+
+  logic [39:0]  aw_held_address;
+  logic [7:0]   aw_held_len;
+  bit           aw_waiting;
+  logic [39:0]  ar_held_address;
+  logic [7:0]   ar_held_len;
+  bit           ar_waiting;
+  bit           ar_seen_valid;
+  longint       ar_first_edge[$];
+  int           ar_first_flow[$];
+
+  always @(posedge core_clk) begin
+    burst_t burst;
+    wbeat_t beat;
+    core_cycle = core_cycle + 1;
+
+    if (!core_rst_n) begin
+      aw_queue.delete();
+      w_queue.delete();
+      b_queue.delete();
+      ar_queue.delete();
+      wexp.delete();
+      r_active = 0;
+      read_busy.delete();
+      word_busy.delete();
+      reads_outstanding = 0;
+      b_outstanding = 0;
+      aw_waiting = 0;
+      ar_waiting = 0;
+      ar_seen_valid = 0;
+      mem_awready <= 1'b0;
+      mem_wready <= 1'b0;
+      mem_arready <= 1'b0;
+      mem_bvalid <= 1'b0;
+      mem_rvalid <= 1'b0;
+      mem_rlast <= 1'b0;
+      if (mem_awvalid || mem_wvalid || mem_arvalid || tx_tvalid || mem_bready || mem_rready) begin
+        fail("a memory or egress valid or ready output is high during core reset");
+      end
+    end else begin
+
+      // write address
+      if (aw_waiting && (mem_awaddr != aw_held_address || mem_awlen != aw_held_len || !mem_awvalid)) begin
+        fail("write address changed or withdrawn before mem_awready");
+      end
+      aw_waiting = mem_awvalid && !mem_awready;
+      aw_held_address = mem_awaddr;
+      aw_held_len = mem_awlen;
+      if (mem_awvalid && mem_awready) begin
+        burst = '{default: 0};
+        burst.address = mem_awaddr;
+        burst.beats = mem_awlen + 1;
+        void'(burst_legal(burst.address, burst.beats, "write"));
+        write_associate(burst);
+        if (burst.exact) uid_pending[burst.uid] = uid_pending.exists(burst.uid) ? uid_pending[burst.uid] + 1 : 1;
+        aw_queue.push_back(burst);
+        writes_total++;
+        b_outstanding++;
+      end
+      mem_awready <= !chance(mem_aw_stall_permille);
+
+      // write data
+      if (mem_wvalid && mem_wready) begin
+        beat.data = mem_wdata;
+        beat.strb = mem_wstrb;
+        beat.last = mem_wlast;
+        w_queue.push_back(beat);
+      end
+      mem_wready <= !chance(mem_w_stall_permille);
+      while (aw_queue.size() > 0 && w_queue.size() >= aw_queue[0].beats) begin
+        wbeat_t beats[$];
+        burst = aw_queue.pop_front();
+        for (int i = 0; i < burst.beats; i++) beats.push_back(w_queue.pop_front());
+        write_complete(burst, beats);
+        burst.due = core_cycle + random_range(mem_write_latency_min, mem_write_latency_max);
+        b_queue.push_back(burst);
+      end
+
+      // write response
+      if (mem_bvalid && mem_bready) begin
+        burst = b_queue.pop_front();
+        b_outstanding--;
+        last_b_core_edge = core_cycle;
+        for (int i = 0; i < burst.beats; i++) begin
+          longint word = word_of(burst.address) + i;
+          if (word_busy.exists(word)) begin
+            word_busy[word]--;
+            if (word_busy[word] == 0) word_busy.delete(word);
+          end
+        end
+        if (burst.exact) begin
+          uid_pending[burst.uid]--;
+          if (burst.frame_last_beat) uid_written[burst.uid] = 1;
+          if (uid_pending[burst.uid] == 0 && uid_written.exists(burst.uid)) frame_written(burst.flow, burst.uid);
+        end
+      end
+      if (b_queue.size() > 0 && b_queue[0].due <= core_cycle && !mem_b_hold && !chance(mem_b_gap_permille)
+          && !(mem_bvalid && !mem_bready)) begin
+        mem_bvalid <= 1'b1;
+        if (mem_bresp_error_once > 0 && chance(200)) begin
+          mem_bresp <= 2'b10;
+          mem_bresp_error_once--;
+          model.counter[CNT_MEM_ERRORS]++;
+        end else begin
+          mem_bresp <= 2'b00;
+        end
+      end else if (!(mem_bvalid && !mem_bready)) begin
+        mem_bvalid <= 1'b0;
+      end
+      if (mem_bvalid && mem_bready && b_queue.size() == 0) mem_bvalid <= 1'b0;
+
+      // read address
+      if (ar_waiting && (mem_araddr != ar_held_address || mem_arlen != ar_held_len || !mem_arvalid)) begin
+        fail("read address changed or withdrawn before mem_arready");
+      end
+      ar_waiting = mem_arvalid && !mem_arready;
+      ar_held_address = mem_araddr;
+      ar_held_len = mem_arlen;
+      if (mem_arvalid && !ar_seen_valid) begin
+        ar_first_edge.push_back(core_cycle);
+        ar_first_flow.push_back(flow_of_address(mem_araddr));
+      end
+      ar_seen_valid = mem_arvalid && !mem_arready;
+      if (mem_arvalid && mem_arready) begin
+        burst = '{default: 0};
+        burst.address = mem_araddr;
+        burst.beats = mem_arlen + 1;
+        burst.flow = flow_of_address(burst.address);
+        void'(burst_legal(burst.address, burst.beats, "read"));
+        for (int i = 0; i < burst.beats; i++) begin
+          longint word = word_of(burst.address) + i;
+          if (word_busy.exists(word)) fail($sformatf("read of 0x%010x before its write response", word << 5));
+          if (!memory.exists(word)) fail($sformatf("read of 0x%010x, which was never written", word << 5));
+          read_busy[word] = read_busy.exists(word) ? read_busy[word] + 1 : 1;
+        end
+        burst.due = core_cycle + random_range(mem_read_latency_min, mem_read_latency_max);
+        ar_queue.push_back(burst);
+        reads_outstanding += burst.beats;
+        reads_total++;
+      end
+      mem_arready <= !chance(mem_ar_stall_permille);
+
+      // read data
+      if (mem_rvalid && mem_rready) begin
+        longint word = word_of(r_burst.address) + r_beat;
+        read_busy[word]--;
+        if (read_busy[word] == 0) read_busy.delete(word);
+        reads_outstanding--;
+        r_beat++;
+        if (r_beat == r_burst.beats) r_active = 0;
+      end
+      if (!(mem_rvalid && !mem_rready)) begin
+        if (!r_active && ar_queue.size() > 0 && ar_queue[0].due <= core_cycle) begin
+          r_burst = ar_queue.pop_front();
+          r_active = 1;
+          r_beat = 0;
+        end
+        if (r_active && !chance(mem_r_gap_permille)) begin
+          longint word = word_of(r_burst.address) + r_beat;
+          mem_rvalid <= 1'b1;
+          mem_rdata <= memory.exists(word) ? memory[word] : {8{32'hdead_beef}};
+          mem_rlast <= r_beat == r_burst.beats - 1;
+          if (mem_rresp_error_once > 0 && chance(100)) begin
+            mem_rresp <= 2'b10;
+            mem_rresp_error_once--;
+            model.counter[CNT_MEM_ERRORS]++;
+          end else begin
+            mem_rresp <= 2'b00;
+          end
+        end else begin
+          mem_rvalid <= 1'b0;
+          mem_rlast <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A frame's last write response is in: the model marks it READY.
+  function automatic void frame_written(int flow, int uid);
+    flow_t fl = model.flows[flow];
+    if (fl.filling >= 0 && fl.frame[fl.filling].uid == uid && model.frames[uid].complete) begin
+      model.frame_ready(flow, uid, station_seen);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Ingress source
+  // ==========================================================================
+
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_TDEST,
+    FAULT_KEEP,
+    FAULT_OVERSIZE,
+    FAULT_FLOW
+  } fault_t;
+
+  typedef struct {
+    frame_t frame;
+    int     slice;
+    fault_t fault;
+    int     gap;
+  } item_t;
+
+  int     rx_gap_permille;
+  int     rx_gap_max = 4;
+  bit     rx_abort;
+  int     uid_next = 1;
+  longint rx_beats_accepted;
+  bit     rx_window_open;
+  longint rx_window_first;
+  longint rx_window_beats;
+
+  function automatic frame_t frame_create(int flow, int slice_bytes[$]);
+    frame_t fr = model.new_frame(uid_next, flow);
+    uid_next++;
+    foreach (slice_bytes[i]) fr.slice_bytes.push_back(slice_bytes[i]);
+    return fr;
+  endfunction
+
+  // Drives one beat and waits for its acceptance. Returns 0 when aborted.
+  task automatic rx_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
+                         input logic [4:0] dest, input logic [1:0] user, output bit accepted);
+    rx_tvalid <= 1'b1;
+    rx_tdata <= data;
+    rx_tkeep <= keep;
+    rx_tlast <= last;
+    rx_tdest <= dest;
+    rx_tuser <= user;
+    accepted = 0;
+    forever begin
+      @(posedge rx_clk);
+      if (rx_abort) break;
+      if (rx_tready) begin
+        if (!rx_rst_n || !core_rst_n) fail("rx_tready high while rx or core is in reset");
+        accepted = 1;
+        rx_beats_accepted++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic rx_idle(int cycles);
+    rx_tvalid <= 1'b0;
+    rx_tlast <= 1'b0;
+    repeat (cycles) @(posedge rx_clk);
+  endtask
+
+  task automatic rx_item(item_t item);
+    frame_t fr = item.frame;
+    int     bytes = fr.slice_bytes[item.slice];
+    int     beats = (bytes + 31) / 32;
+    bit     first = item.slice == 0;
+    bit     last = item.slice == fr.slices() - 1;
+    int     dest = fr.flow;
+    int     start = -1;
+    bit     accepted;
+    wslice_t entry;
+
+    if (item.fault == FAULT_OVERSIZE) beats = 8192 + 3;
+    if (item.fault == FAULT_FLOW) dest = model.num_flows + (item.slice % (32 - model.num_flows));
+    if (item.gap > 0) rx_idle(item.gap);
+
+    for (int beat = 0; beat < beats; beat++) begin
+      logic [255:0] data = beat_data(seed, fr.uid, item.slice, beat);
+      logic [31:0]  keep = (beat == beats - 1) ? keep_of(bytes - 32 * beat) : '1;
+      bit           tlast = beat == beats - 1;
+      logic [4:0]   beat_dest = 5'(dest);
+      if (item.fault == FAULT_OVERSIZE) begin
+        keep = '1;
+        data = beat_data(seed, fr.uid, item.slice, beat % 4096);
+      end
+      if (item.fault == FAULT_TDEST && beat == 1) beat_dest = 5'((dest + 1) % model.num_flows);
+      if (item.fault == FAULT_KEEP && beat == 1) keep = 32'h0000_f0f0;
+      if (rx_gap_permille > 0 && beat > 0 && chance(rx_gap_permille)) rx_idle(random_range(1, rx_gap_max));
+      rx_beat(data, keep, tlast, beat_dest, {last, first}, accepted);
+      if (!accepted) return;
+      if (rx_window_open && rx_window_first < 0) rx_window_first = rx_cycle;
+      if (rx_window_open) rx_window_beats++;
+
+      // writer start decision at the first beat
+      if (beat == 0) begin
+        if (item.fault == FAULT_FLOW) begin
+          model.count_error();
+        end else begin
+          start = model.slice_begin(fr.flow, fr.uid, first);
+          if (start >= 0) begin
+            entry.flow = fr.flow;
+            entry.uid = fr.uid;
+            entry.slice = item.slice;
+            entry.unit = start;
+            entry.bytes = bytes;
+            entry.beats = (bytes + 31) / 32;
+            entry.issued = 0;
+            entry.may_cut = item.fault != FAULT_NONE;
+            entry.cut = 0;
+            entry.frame_last = last;
+            wexp.push_back(entry);
+          end
+        end
+      end
+    end
+
+    if (start >= 0) begin
+      if (item.fault != FAULT_NONE) model.slice_error(fr.flow, fr.uid);
+      else model.slice_end(fr.flow, fr.uid, bytes, last);
+    end
+  endtask
+
+  task automatic rx_items(item_t items[$]);
+    foreach (items[i]) begin
+      if (rx_abort) break;
+      rx_item(items[i]);
+    end
+    rx_idle(1);
+  endtask
+
+  function automatic item_t item_of(frame_t fr, int slice, fault_t fault = FAULT_NONE, int gap = 0);
+    item_t item;
+    item.frame = fr;
+    item.slice = slice;
+    item.fault = fault;
+    item.gap = gap;
+    return item;
+  endfunction
+
+  function automatic void frame_items(frame_t fr, ref item_t items[$], input int gap = 0);
+    for (int s = 0; s < fr.slices(); s++) items.push_back(item_of(fr, s, FAULT_NONE, s == 0 ? gap : 0));
+  endfunction
+
+  // random slice sizes that add up to about the given number of beats
+  function automatic void random_slices(int total_beats, int count, ref int sizes[$]);
+    int mean = total_beats / count;
+    sizes = {};
+    if (mean < 1) mean = 1;
+    for (int s = 0; s < count; s++) begin
+      int beats = random_range(mean / 2 + 1, mean + mean / 2);
+      if (beats > MAX_BEATS) beats = MAX_BEATS;
+      sizes.push_back(32 * (beats - 1) + random_range(1, 32));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Egress sink and checker
+  // ==========================================================================
+
+  int      tx_ready_permille = 1000;
+  bit      tx_hold;
+  bit      egress_exact = 1'b1;
+  longint  egress_window = 200;
+  bit      eg_in_frame;
+  frame_t  eg_frame;
+  int      eg_flow;
+  int      eg_slice;
+  int      eg_beat;
+  bit      eg_repeat;
+  int      last_uid[MAX_FLOWS];
+  int      uid_floor;
+  int      egress_frames;
+  int      egress_repeats;
+  longint  egress_beats;
+  bit      tx_waiting;
+  logic [255:0] tx_held_data;
+  logic [31:0]  tx_held_keep;
+  logic         tx_held_last;
+  logic [4:0]   tx_held_dest;
+  logic [2:0]   tx_held_user;
+
+  // busy-period throughput
+  bit      busy_open;
+  longint  busy_first_edge;
+  longint  busy_last_edge;
+  longint  busy_beats;
+  int      tx_permille_min = 1000000;
+  int      busy_periods;
+  bit      measure_tx;
+
+  function automatic logic [255:0] mask_of(int bytes);
+    logic [255:0] mask = '0;
+    for (int b = 0; b < 32 && b < bytes; b++) mask[8*b +: 8] = 8'hff;
+    return mask;
+  endfunction
+
+  // Finds the stored frame of a flow whose first beat this is.
+  function automatic frame_t egress_identify(int flow, logic [255:0] data);
+    foreach (model.frames[uid]) begin
+      frame_t fr = model.frames[uid];
+      if (fr.flow != flow || fr.bad || uid < last_uid[flow] || uid < uid_floor) continue;
+      if (((beat_data(seed, uid, 0, 0) ^ data) & mask_of(fr.slice_bytes[0])) == 0) return fr;
+    end
+    return null;
+  endfunction
+
+
+  function automatic void egress_frame_end();
+    eg_in_frame = 0;
+    egress_frames++;
+    if (eg_repeat) egress_repeats++;
+    if (egress_exact) model.send_done(eg_flow);
+    eg_frame.sends++;
+    last_uid[eg_flow] = eg_frame.uid;
+    if (busy_open && model.queue.size() == 0) begin
+      busy_open = 0;
+      if (measure_tx && busy_beats > 200) begin
+        int permille = int'((busy_beats * 1000) / (busy_last_edge - busy_first_edge + 1));
+        busy_periods++;
+        note($sformatf("egress busy period: %0d beats in %0d core cycles", busy_beats, busy_last_edge - busy_first_edge + 1));
+        if (permille < tx_permille_min) tx_permille_min = permille;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tx_tready <= 1'b0;
+      eg_in_frame = 0;
+      tx_waiting = 0;
+      busy_open = 0;
+    end else begin
+      if (tx_waiting && (!tx_tvalid || tx_tdata !== tx_held_data || tx_tkeep !== tx_held_keep || tx_tlast !== tx_held_last
+                         || tx_tdest !== tx_held_dest || tx_tuser !== tx_held_user)) begin
+        fail("egress beat changed or withdrawn before tx_tready");
+      end
+      tx_waiting = tx_tvalid && !tx_tready;
+      tx_held_data = tx_tdata;
+      tx_held_keep = tx_tkeep;
+      tx_held_last = tx_tlast;
+      tx_held_dest = tx_tdest;
+      tx_held_user = tx_tuser;
+      if (tx_tvalid && tx_tready) egress_beat();
+      tx_tready <= !tx_hold && chance(tx_ready_permille);
+    end
+  end
+
+  function automatic void egress_beat();
+    logic [255:0] expected;
+    logic [31:0]  keep;
+    int           bytes;
+    int           beats;
+    send_entry_t  entry;
+    egress_beats++;
+
+    // frame start
+    if (!eg_in_frame) begin
+      eg_flow = tx_tdest;
+      if (!tx_tuser[0]) begin
+        fail($sformatf("egress packet of flow %0d starts a frame without tx_tuser[0]", eg_flow));
+        return;
+      end
+      if (egress_exact) begin
+        if (!model.egress_begin(eg_flow, entry, egress_window)) begin
+          fail($sformatf("egress frame of flow %0d that no tick queued", eg_flow));
+          return;
+        end
+        eg_frame = model.frames[entry.uid];
+        eg_repeat = entry.repeat_send;
+      end else begin
+        eg_frame = egress_identify(eg_flow, tx_tdata);
+        if (eg_frame == null) begin
+          fail($sformatf("egress frame of flow %0d matches no stored frame", eg_flow));
+          return;
+        end
+        eg_repeat = eg_frame.uid == last_uid[eg_flow];
+      end
+      if (eg_frame.bad || (eg_frame.dropped && eg_frame.sends == 0 && egress_exact)) begin
+        fail($sformatf("egress sends frame %0d of flow %0d, which must not be stored", eg_frame.uid, eg_flow));
+      end
+      if (eg_repeat != (eg_frame.uid == last_uid[eg_flow])) begin
+        fail($sformatf("flow %0d frame %0d: repeat expected %0d against the last frame sent %0d", eg_flow, eg_frame.uid, eg_repeat, last_uid[eg_flow]));
+      end
+      if (eg_frame.uid < last_uid[eg_flow]) fail($sformatf("flow %0d sends frame %0d after frame %0d", eg_flow, eg_frame.uid, last_uid[eg_flow]));
+      eg_in_frame = 1;
+      eg_slice = 0;
+      eg_beat = 0;
+      if (!busy_open) begin
+        busy_open = 1;
+        busy_first_edge = core_cycle;
+        busy_beats = 0;
+      end
+    end
+
+    if (busy_open) begin
+      busy_beats++;
+      busy_last_edge = core_cycle;
+      if (!tx_tready) busy_open = 0;
+    end
+
+    // beat content
+    bytes = eg_frame.slice_bytes[eg_slice];
+    beats = (bytes + 31) / 32;
+    expected = beat_data(seed, eg_frame.uid, eg_slice, eg_beat);
+    keep = (eg_beat == beats - 1) ? keep_of(bytes - 32 * eg_beat) : '1;
+    if (tx_tdest != eg_flow) fail($sformatf("tx_tdest %0d inside a frame of flow %0d", tx_tdest, eg_flow));
+    if (tx_tkeep != keep) fail($sformatf("tx_tkeep 0x%08x, expected 0x%08x (flow %0d frame %0d slice %0d beat %0d)", tx_tkeep, keep, eg_flow, eg_frame.uid, eg_slice, eg_beat));
+    if (tx_tlast != (eg_beat == beats - 1)) fail($sformatf("tx_tlast %0d on beat %0d of %0d (flow %0d frame %0d slice %0d)", tx_tlast, eg_beat, beats, eg_flow, eg_frame.uid, eg_slice));
+    if (tx_tuser[0] != (eg_slice == 0)) fail($sformatf("tx_tuser[0] wrong on flow %0d frame %0d slice %0d", eg_flow, eg_frame.uid, eg_slice));
+    if (tx_tuser[1] != (eg_slice == eg_frame.slices() - 1)) fail($sformatf("tx_tuser[1] wrong on flow %0d frame %0d slice %0d", eg_flow, eg_frame.uid, eg_slice));
+    if (tx_tuser[2] != eg_repeat) fail($sformatf("tx_tuser[2] is %0d on flow %0d frame %0d, expected %0d", tx_tuser[2], eg_flow, eg_frame.uid, eg_repeat));
+    if (((tx_tdata ^ expected) & mask_of(32 * eg_beat < bytes ? bytes - 32 * eg_beat : 0)) != 0) begin
+      fail($sformatf("tx_tdata wrong on flow %0d frame %0d slice %0d beat %0d", eg_flow, eg_frame.uid, eg_slice, eg_beat));
+    end
+
+    // position
+    eg_beat++;
+    if (tx_tlast || eg_beat == beats) begin
+      eg_beat = 0;
+      eg_slice++;
+      if (eg_slice == eg_frame.slices()) egress_frame_end();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tick to first read
+  // ==========================================================================
+
+  // A tick counts when it meets an empty send queue, an idle reader and no
+  // other tick nearby. Its count runs from the ref edge that presents the
+  // tick time to the core edge that samples mem_arvalid. The evaluator's edge
+  // 0 can come no earlier than the second core edge after that ref edge,
+  // because the toggle passes a two-flop synchronizer, so the smallest count
+  // less 2 bounds the pipeline from above.
+  localparam int TRANSFER_EDGES = 2;
+
+  bit      measure_ticks;
+  int      tick_trials;
+  int      tick_count_min = 1000000;
+  int      tick_count_max;
+  longint  trial_edge;
+  int      trial_flows[$];
+  bit      trial_open;
+  longint  last_tick_edge = -1000;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && measure_ticks) begin
+      while (tick_events.size() > 0) begin
+        tick_event_t event_record = tick_events.pop_front();
+        bit quiet = !trial_open && ar_queue.size() == 0 && !r_active && !eg_in_frame && !tx_tvalid
+                    && model.queue.size() == event_record.flows.size() && ar_first_edge.size() == 0
+                    && event_record.core_edge - last_tick_edge > 96;
+        last_tick_edge = event_record.core_edge;
+        if (quiet) begin
+          trial_open = 1;
+          trial_edge = event_record.core_edge;
+          trial_flows = event_record.flows;
+        end
+      end
+      while (ar_first_edge.size() > 0) begin
+        longint first_edge = ar_first_edge.pop_front();
+        int flow = ar_first_flow.pop_front();
+        if (trial_open) begin
+          int count = int'(first_edge - trial_edge);
+          bit member = 0;
+          foreach (trial_flows[i]) if (trial_flows[i] == flow) member = 1;
+          trial_open = 0;
+          if (member) begin
+            tick_trials++;
+            if (count < tick_count_min) tick_count_min = count;
+            if (count > tick_count_max) tick_count_max = count;
+          end
+        end
+      end
+    end else begin
+      tick_events.delete();
+      ar_first_edge.delete();
+      ar_first_flow.delete();
+    end
+  end
+
+  // ==========================================================================
+  // Setup helpers
+  // ==========================================================================
+
+  localparam logic [15:0] A_ID          = 16'h0000;
+  localparam logic [15:0] A_CONFIG      = 16'h0004;
+  localparam logic [15:0] A_ERROR       = 16'h0008;
+  localparam logic [15:0] A_BASE_LO     = 16'h0010;
+  localparam logic [15:0] A_BASE_HI     = 16'h0014;
+  localparam logic [15:0] A_RING_SIZE   = 16'h0018;
+  localparam logic [15:0] A_ENABLE      = 16'h0020;
+  localparam logic [15:0] A_STATUS      = 16'h0024;
+  localparam logic [15:0] A_COUNTERS    = 16'h0040;
+  localparam logic [15:0] A_FLOW_STATUS = 16'h0080;
+  localparam logic [15:0] A_CONTEXT     = 16'h1000;
+
+  logic [31:0] enable_mask;
+
+  task automatic resets_apply(bit core, bit rx, bit reference, bit cfg, real length_ns);
+    if (core) core_rst_n = 1'b0;
+    if (rx) rx_rst_n = 1'b0;
+    if (reference) ref_rst_n = 1'b0;
+    if (cfg) cfg_rst_n = 1'b0;
+    if (core) core_reset_seen();
+    if (rx) rx_reset_seen();
+    if (cfg) cfg_reset_seen();
+    #(length_ns);
+    if (core) core_rst_n = 1'b1;
+    if (rx) rx_rst_n = 1'b1;
+    if (reference) ref_rst_n = 1'b1;
+    if (cfg) cfg_rst_n = 1'b1;
+  endtask
+
+  function automatic void core_reset_seen();
+    model.reset_core();
+    uid_floor = uid_next;
+    for (int f = 0; f < MAX_FLOWS; f++) last_uid[f] = 0;
+    enable_mask = 0;
+    uid_pending.delete();
+    uid_written.delete();
+    tick_events.delete();
+    trial_open = 0;
+  endfunction
+
+  function automatic void rx_reset_seen();
+    rx_abort = 1;
+    foreach (wexp[i]) wexp[i].cut = 1;
+  endfunction
+
+  function automatic void cfg_reset_seen();
+    enable_mask = 0;
+    for (int f = 0; f < MAX_FLOWS; f++) model.set_enable(f, 0, station_seen);
+  endfunction
+
+  task automatic configure(int ring_log2, longint base);
+    logic [31:0] value;
+    reg_write(A_BASE_LO, 32'(base));
+    reg_write(A_BASE_HI, 32'(base >> 32));
+    reg_write(A_RING_SIZE, ring_log2);
+    model.ring_log2 = ring_log2;
+    model.ring_base = base & 64'h00ff_ffff_ffc0;
+  endtask
+
+  task automatic start_up(int ring_log2, longint base);
+    logic [31:0] value;
+    resets_apply(1, 1, 1, 1, 2.0 * RESET_NS);
+    rx_abort = 0;
+    repeat (20) @(posedge cfg_clk);
+    reg_read(A_ID, value);
+    if (value != 32'h4653_5943) fail($sformatf("ID reads 0x%08x", value));
+    reg_read(A_CONFIG, value);
+    if (value < 24 || value > 32) fail($sformatf("CONFIG reads %0d flows", value));
+    model.num_flows = (value >= 1 && value <= 32) ? int'(value) : 32;
+    configure(ring_log2, base);
+    note($sformatf("%0d flows, ring 2^%0d units at 0x%010x", model.num_flows, ring_log2, model.ring_base));
+  endtask
+
+  task automatic flow_context(int flow, longint period_fx, longint phase, int guard);
+    reg_write(A_CONTEXT + 16'(16 * flow), 32'(period_fx));
+    reg_write(A_CONTEXT + 16'(16 * flow + 4), 32'(period_fx >> 32));
+    reg_write(A_CONTEXT + 16'(16 * flow + 8), 32'(phase));
+    reg_write(A_CONTEXT + 16'(16 * flow + 12), 32'(guard));
+    model.set_context(flow, period_fx, phase, guard);
+  endtask
+
+  task automatic flows_enable(logic [31:0] mask);
+    reg_write(A_ENABLE, mask);
+    for (int f = 0; f < model.num_flows; f++) begin
+      if (mask[f] != enable_mask[f]) model.set_enable(f, mask[f], station_seen);
+    end
+    enable_mask = mask;
+  endtask
+
+  function automatic longint period_of_ns(real period_ns);
+    return longint'(period_ns * 65536.0);
+  endfunction
+
+  // Waits until every queued frame has left and the memory is quiet.
+  task automatic drain(int limit_us);
+    longint deadline = core_cycle + longint'(limit_us * 1063);
+    do begin
+      repeat (64) @(posedge core_clk);
+    end while ((!model.idle() || eg_in_frame || ar_queue.size() > 0 || r_active || b_outstanding > 0
+               || aw_queue.size() > 0) && core_cycle < deadline);
+    if (core_cycle >= deadline) fail("the block did not drain");
+  endtask
+
+  task automatic counters_check(string when);
+    logic [31:0] value;
+    string names[COUNTERS] = '{"CNT_SLICES", "CNT_FRAMES_READY", "CNT_FRAMES_DROPPED", "CNT_FRAMES_SENT",
+                               "CNT_REPEATS", "CNT_TICKS_LATE", "CNT_PROTOCOL_ERRORS", "CNT_MEM_ERRORS"};
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_read(A_COUNTERS + 16'(4 * c), value);
+      if (model.counter_exact[c] && model.strict && value != 32'(model.counter[c])) begin
+        fail($sformatf("%s: %s reads %0d, model %0d", when, names[c], value, model.counter[c]));
+      end else begin
+        note($sformatf("%s: %s = %0d (model %0d)", when, names[c], value, model.counter[c]));
+      end
+    end
+  endtask
+
+  task automatic status_check(string when);
+    logic [31:0] value;
+    for (int f = 0; f < model.num_flows; f++) begin
+      flow_t fl = model.flows[f];
+      int codes[$];
+      int signature = 0;
+      reg_read(A_FLOW_STATUS + 16'(4 * f), value);
+      for (int s = 0; s < SLOTS; s++) codes.push_back(int'(value[3*s +: 3]));
+      codes.sort();
+      foreach (codes[i]) signature = signature * 8 + codes[i];
+      if (signature != fl.status_signature() || value[12] != (fl.send == SEND_QUEUED) || value[13] != (fl.send == SEND_ACTIVE)) begin
+        fail($sformatf("%s: FLOW_STATUS[%0d] reads 0x%04x, model slots %0d %0d %0d %0d send %0d", when, f, value,
+                       fl.state[0], fl.state[1], fl.state[2], fl.state[3], fl.send));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  localparam real WORK_PERIOD_NS = 20000.0;
+
+  int rx_permille_min = 1000000;
+
+  task automatic test_workload();
+    int     flows;
+    int     probe;
+    longint phase;
+    longint first_tick;
+    frame_t probe_frame;
+    item_t  items[$];
+    int     periods = 4;
+
+    mem_read_latency_min = 150;
+    mem_read_latency_max = 150;
+    mem_write_latency_min = 20;
+    mem_write_latency_max = 150;
+    mem_b_gap_permille = 50;
+    start_up(16, 40'h40_0000_0000 + 40'(random_range(0, 255)) * 64'h1_0000_0000);
+    flows = model.num_flows - 1;
+    probe = model.num_flows - 1;
+
+    // aligned ticks for the measured flows, a fast probe between them
+    first_tick = ((station_now() / 1000) + 40) * 1000;
+    phase = first_tick % 64'd20000;
+    for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(WORK_PERIOD_NS), phase, 8);
+    flow_context(probe, period_of_ns(WORK_PERIOD_NS / 8.0), (phase + 1300) % 2500, 2);
+    flows_enable((32'd1 << model.num_flows) - 1);
+    measure_ticks = 1;
+
+    // probe frame, repeated at every probe tick
+    probe_frame = frame_create(probe, '{32});
+    items = {};
+    frame_items(probe_frame, items);
+    rx_items(items);
+
+    for (int period = 0; period < periods; period++) begin
+      longint window_start;
+      longint tick_time = first_tick + longint'(period) * 20000;
+      frame_t frames[$];
+      int     queues[$][$];
+      int     sizes[$];
+      int     total = 0;
+
+      // rx window from 1 us after the previous tick to 3 us before this one
+      while (station_now() < tick_time - 19000) @(posedge rx_clk);
+      items = {};
+      for (int f = 0; f < flows; f++) begin
+        int beats = 12500 / flows;
+        int count = (f == 0) ? 64 : (f == 1) ? 32 : random_range(2, 12);
+        if (f == 0) beats = 64;
+        if (f == 1) beats = 64;
+        random_slices(beats, count, sizes);
+        if (f == 0) foreach (sizes[i]) sizes[i] = random_range(1, 32);
+        if (f == 1) foreach (sizes[i]) sizes[i] = 32 + random_range(1, 32);
+        frames.push_back(frame_create(f, sizes));
+      end
+
+      // flows 0 and 1 send back to back, the rest interleave by slice
+      frame_items(frames[0], items);
+      frame_items(frames[1], items);
+      for (int s = 0; s < 64; s++) begin
+        for (int f = 2; f < flows; f++) begin
+          if (s < frames[f].slices()) items.push_back(item_of(frames[f], s));
+        end
+      end
+      rx_window_open = 1;
+      rx_window_first = -1;
+      rx_window_beats = 0;
+      rx_items(items);
+      rx_window_open = 0;
+      begin
+        int permille = int'((rx_window_beats * 1000) / (rx_cycle - rx_window_first - 1));
+        note($sformatf("rx window: %0d beats in %0d rx cycles, ends %0d ns before the tick", rx_window_beats,
+                       rx_cycle - rx_window_first - 1, tick_time - station_now()));
+        if (permille < rx_permille_min) rx_permille_min = permille;
+      end
+      if (station_now() > tick_time - 2000) fail("workload rx window ran into the tick");
+      foreach (frames[i]) begin
+        frame_t fr = frames[i];
+        if (!fr.complete) fail($sformatf("workload frame %0d of flow %0d was not stored", fr.uid, fr.flow));
+      end
+      measure_tx = 1;
+    end
+
+    while (station_now() < first_tick + longint'(periods) * 20000 - 2000) @(posedge core_clk);
+    foreach (model.frames[uid]) begin
+      frame_t fr = model.frames[uid];
+      if (fr.flow != probe && !fr.stored) fail($sformatf("workload frame %0d of flow %0d never became READY", uid, fr.flow));
+    end
+    measure_ticks = 0;
+    drain(40);
+    counters_check("workload");
+  endtask
+
+  // ==========================================================================
+  // Basic
+  // ==========================================================================
+
+  task automatic test_basic();
+    logic [31:0] value;
+    longint      tick_base;
+    item_t       items[$];
+    int          sizes[$];
+
+    mem_read_latency_min = 10;
+    mem_read_latency_max = 120;
+    mem_r_gap_permille = 100;
+    mem_b_gap_permille = 100;
+    mem_aw_stall_permille = 100;
+    mem_w_stall_permille = 100;
+    mem_ar_stall_permille = 100;
+    rx_gap_permille = 50;
+    tx_ready_permille = 800;
+    start_up(13, 40'h12_3456_7800);
+
+    // register map
+    reg_expect(A_ERROR, 0, "ERROR after reset");
+    reg_read(16'h0030, value);
+    if (value != 0) fail("unmapped address does not read 0");
+    reg_expect(A_ERROR, 4, "ERROR.bad_address");
+    reg_write(A_ERROR, 4);
+    reg_expect(A_ERROR, 0, "ERROR after clear");
+    reg_write(A_ID, 32'h1234_5678);
+    reg_expect(A_ID, 32'h4653_5943, "ID after write");
+    reg_expect(A_CONTEXT, 0, "context word read");
+    reg_write(A_RING_SIZE, 5);
+    reg_expect(A_RING_SIZE, 13, "RING_SIZE clamped low");
+    reg_write(A_RING_SIZE, 30);
+    reg_expect(A_RING_SIZE, 21, "RING_SIZE clamped high");
+    reg_write(A_RING_SIZE, 13);
+    reg_expect(A_RING_SIZE, 13, "RING_SIZE");
+    reg_expect(A_BASE_LO, 32'h3456_7800 & 32'hffff_ffc0, "RING_BASE_LO");
+    reg_expect(A_BASE_HI, 32'h12, "RING_BASE_HI");
+    reg_write(A_ENABLE, 32'hffff_ffff);
+    reg_expect(A_ENABLE, model.num_flows == 32 ? 32'hffff_ffff : (32'd1 << model.num_flows) - 1, "FLOW_ENABLE width");
+    reg_write(A_ENABLE, 0);
+    reg_expect(A_ERROR, 0, "ERROR after map checks");
+    reg_expect(A_STATUS, 1, "CORE_STATUS with station time valid");
+
+    // four flows with different rates, frames well clear of their ticks
+    tick_base = ((station_now() / 10000) + 3) * 10000;
+    flow_context(0, period_of_ns(10000.0), tick_base % 10000, 4);
+    flow_context(3, period_of_ns(10000.0), (tick_base + 5000) % 10000, 4);
+    flow_context(7, period_of_ns(20000.0), tick_base % 20000, 4);
+    flow_context(12, period_of_ns(5000.0), (tick_base + 2500) % 5000, 4);
+    flows_enable(32'h0000_1089);
+
+    for (int round = 0; round < 6; round++) begin
+      longint start = tick_base + longint'(round) * 10000;
+      frame_t fr;
+      while (station_now() < start + 1000) @(posedge rx_clk);
+      items = {};
+      random_slices(60, 3, sizes);
+      fr = frame_create(0, sizes);
+      frame_items(fr, items);
+      if (round % 2 == 0) begin
+        random_slices(100, 5, sizes);
+        fr = frame_create(7, sizes);
+        frame_items(fr, items);
+      end
+      if (round != 2) begin
+        random_slices(40, 1, sizes);
+        fr = frame_create(3, sizes);
+        frame_items(fr, items);
+      end
+      rx_items(items);
+      while (station_now() < start + 5000 + 500) @(posedge rx_clk);
+      items = {};
+      random_slices(8, 2, sizes);
+      fr = frame_create(12, sizes);
+      frame_items(fr, items);
+      rx_items(items);
+      if (round == 3) status_check("basic mid-run");
+    end
+    while (station_now() < tick_base + 6 * 10000 + 2000) @(posedge core_clk);
+    drain(40);
+    status_check("basic end");
+    counters_check("basic");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1234_5678;
+    model = new();
+    for (int f = 0; f < MAX_FLOWS; f++) last_uid[f] = 0;
+    uid_floor = 0;
+    note($sformatf("test %s, seed %0d, core period %0.6f ns", test_name, seed, core_period));
+
+    case (test_name)
+      "workload": test_workload();
+      "basic":    test_basic();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // figures and summary
+    if (test_name == "workload") begin
+      $display("FIGURE rx_beat_permille %0d", rx_permille_min);
+      $display("FIGURE tx_beat_permille %0d", busy_periods > 0 ? tx_permille_min : 0);
+      $display("FIGURE tick_read_cycles %0d", tick_trials > 0 ? tick_count_min - TRANSFER_EDGES : 999);
+      note($sformatf("tick trials %0d, port counts %0d to %0d core edges", tick_trials, tick_count_min, tick_count_max));
+      if (busy_periods == 0) fail("no egress busy period was measured");
+      if (tick_trials == 0) fail("no uncontended tick was measured");
+    end
+    note($sformatf("egress frames %0d (repeats %0d), beats %0d, write bursts %0d, read bursts %0d",
+                   egress_frames, egress_repeats, egress_beats, writes_total, reads_total));
+    note($sformatf("register acknowledge within %0d cfg cycles (cfg) and %0d (core)", reg_cycles_max_cfg, reg_cycles_max_core));
+    failures += model.errors;
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failures)", failures);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL (watchdog at %0.1f us)", watchdog_us);
+    $finish;
+  end
+
+endmodule

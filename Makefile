@@ -66,6 +66,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.mk flow/stage_floorplan.t
                     flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post.tcl \
                     flow/scan_stitch.tcl
+CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/final_pre.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -78,6 +80,12 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
 
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
 
 # ============================================================================
 # Synthesis
@@ -123,6 +131,27 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
 # ============================================================================
+# Clock tree, routing and final views
+# ============================================================================
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	rm -f $@
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	rm -f $@
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	rm -f $@
+	$(ORFS) do-finish do-gds
+
+.PHONY: cts route final
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -149,28 +178,55 @@ check-floorplan:
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan) \
 	  FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb
 
-# Each case spoils one property of the placed design in memory, and the
-# check must reject it.
+# Each case spoils one property of the placed design in memory, and the check
+# must reject it with the message named on the case's "expected" line.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_bad_*.tcl))
 
 .PHONY: check-floorplan-selftest
-check-floorplan-selftest:
+check-floorplan-selftest: $(CHECK_DB)
 	@test -n "$(FLOORPLAN_CASES)"
 	@for case in $(FLOORPLAN_CASES); do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  test -n "$$expected"; \
 	  if $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_selftest) \
 	       FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb \
-	       FSYNC_CHECK_SPOIL=$(abspath $$case) >/dev/null 2>&1; then \
+	       FSYNC_CHECK_SPOIL=$(abspath $$case) > $(LOGS)/selftest.out 2>&1; then \
 	    echo "check-floorplan passed a bad input: $$case"; exit 1; \
+	  elif ! grep -q "^FAIL: .*$$expected" $(LOGS)/selftest.out; then \
+	    echo "check-floorplan rejected $$case without '$$expected'"; exit 1; \
 	  else \
 	    echo "rejected as expected: $$case"; \
 	  fi; \
 	done
 	@if $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_selftest) \
-	     FSYNC_CHECK_DB=$(RESULTS)/missing.odb FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb >/dev/null 2>&1; then \
+	     FSYNC_CHECK_DB=$(RESULTS)/missing.odb FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb \
+	     > $(LOGS)/selftest.out 2>&1; then \
 	  echo "check-floorplan passed a missing database"; exit 1; \
+	elif ! grep -q "^FAIL: missing input" $(LOGS)/selftest.out; then \
+	  echo "check-floorplan rejected a missing database without naming it"; exit 1; \
 	else \
 	  echo "rejected as expected: missing database"; \
 	fi
+
+# The same for the flow check, with a spoiled SDC in place of a mode's own.
+FLOW_CASES := $(sort $(wildcard tests/cases/flow_bad_*.sdc))
+
+.PHONY: check-flow-selftest
+check-flow-selftest: $(CHECK_DB)
+	@test -n "$(FLOW_CASES)"
+	@for case in $(FLOW_CASES); do \
+	  expected=$$(sed -n 's/^# expected: //p' $$case); \
+	  test -n "$$expected"; \
+	  if $(call ORFS_RUN,scripts/check_flow.tcl,check_flow_selftest) \
+	       FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_CHECK_MODE=selftest \
+	       FSYNC_CHECK_SDC=$(abspath $$case) > $(LOGS)/selftest.out 2>&1; then \
+	    echo "check_flow passed a bad input: $$case"; exit 1; \
+	  elif ! grep -q "^FAIL: .*$$expected" $(LOGS)/selftest.out; then \
+	    echo "check_flow rejected $$case without '$$expected'"; exit 1; \
+	  else \
+	    echo "rejected as expected: $$case"; \
+	  fi; \
+	done
 
 # ============================================================================
 # Sign-off
@@ -183,7 +239,7 @@ bench:
 early: $(CHECK_DB)
 	signoff run signoff/hoopoe_fsync.toml --early $(CHECK_DB) --out build/signoff-early
 
-signoff:
+signoff: $(RESULTS)/6_final.odb
 	signoff run signoff/hoopoe_fsync.toml --out build/signoff
 
 # ============================================================================

@@ -28,15 +28,15 @@ Clocks
 The block needs five clocks. The following table gives their sources and the
 modes in which each must run.
 
-============  =========================  ==========  ============================================
-Clock         Source                     Frequency   Must run
-============  =========================  ==========  ============================================
-``core_clk``  core PLL, west edge        1.0625 GHz  in every mode
-``rx_clk``    MAC, north edge            781.25 MHz  in every mode
-``ref_clk``   PTP block, east edge       156.25 MHz  in ``func``
-``cfg_clk``   register fabric, east edge 100 MHz     in ``func``
-``scan_clk``  test controller, west edge 100 MHz     in ``shift`` and ``capture``
-============  =========================  ==========  ============================================
+============  ==========================  ==========  ==============================
+Clock         Source                      Frequency   Must run
+============  ==========================  ==========  ==============================
+``core_clk``  core PLL, west edge         1.0625 GHz  in every mode
+``rx_clk``    MAC, north edge             781.25 MHz  in every mode
+``ref_clk``   PTP block, east edge        156.25 MHz  in ``func``
+``cfg_clk``   register fabric, east edge  100 MHz     in ``func``
+``scan_clk``  test controller, west edge  100 MHz     in ``shift`` and ``capture``
+============  ==========================  ==========  ==============================
 
 The four functional clocks are asynchronous to one another, and no phase or
 ratio between them is assumed. ``core_clk`` and ``rx_clk`` must run in the test
@@ -74,8 +74,9 @@ A reset of one domain alone has these effects that software and the
 neighbouring blocks can see:
 
 * A core reset loses every stored frame and restarts the counters.
-* An rx reset loses the frame being received on each flow that had a slice cut
-  by it, and the first slice offered after it.
+* An rx reset loses the frame of any slice that it cuts. After the reset the
+  block discards every beat up to the first ``rx_tlast``, which is either the
+  tail of the cut slice or the whole of the next one.
 * A ref reset holds every tick until station time has crossed into the core
   again.
 * A cfg reset disables every flow. The ring base and size are kept.
@@ -160,8 +161,9 @@ Station Time
 
 ``st_time`` is the station time in nanoseconds on ``ref_clk``, and is sampled
 at its port register. It should advance steadily, by one ``ref_clk`` period a
-cycle. A step of more than one output period realigns every enabled flow to its
-phase without replaying the missed ticks. ``CORE_STATUS[0]`` shows whether the
+cycle. A jump of about one output period or more, in either direction,
+realigns the flows concerned to their phases without replaying missed ticks,
+as the specification gives (section Tick evaluator). ``CORE_STATUS[0]`` shows whether the
 core holds a valid copy of station time, and no flow ticks while it is low.
 
 ==============================================================================
@@ -177,13 +179,14 @@ block after reset:
 
 1. Read ``ID`` (0x4653_5943) and ``CONFIG`` (``NUM_FLOWS``).
 2. With ``FLOW_ENABLE`` at 0, write ``RING_BASE_LO``, ``RING_BASE_HI`` and
-   ``RING_SIZE``.
+   ``RING_SIZE``. These writes are refused while any flow is enabled or a send
+   is active.
 3. For each flow to be used, write ``CTX_PERIOD_LO``, ``CTX_PERIOD_HI``,
    ``CTX_PHASE`` and ``CTX_GUARD``.
 4. Set the flows' bits in ``FLOW_ENABLE``. The write is acknowledged only after
    the core has applied the new enables.
-5. Read ``ERROR``. A set bit shows a refused context write or a bad address,
-   and is cleared by writing 1 to it.
+5. Read ``ERROR``. A set bit shows a refused write or a bad address, and is
+   cleared by writing 1 to it.
 6. Send each flow's slices, starting with a frame's first slice.
 
 The output period is a fixed-point number of nanoseconds with 16 fraction bits.
@@ -204,12 +207,20 @@ Changes in operation
 
 A context word of an enabled flow cannot be written. To change a flow's
 period, phase or guard band, clear its enable bit, write the new context and
-set the bit again. The first visit after the enable aligns the flow's ticks to
-the new phase, and the timestamp loop starts again from the next frame.
+set the bit again. Clearing the bit drops the frames that the flow holds and
+lets a send in progress finish. The first visit after the enable aligns the
+flow's ticks to the new phase, and the timestamp loop starts again from the
+next frame.
+
+To move the rings, clear every bit of ``FLOW_ENABLE`` and wait until no flow
+shows a send queued or active in ``FLOW_STATUS`` (bits 12 and 13) before
+writing the ring registers.
 
 A cfg reset disables every flow, and context writes are refused until the core
-has acknowledged the reset. The ring base and size are kept, so the flows are
-brought back from step 3.
+has acknowledged the reset. A read of ``FLOW_ENABLE`` is answered only after
+that acknowledge, so it is the first access after a cfg reset. The ring base
+and size and the context words are kept, but a context write cut by the reset
+may be incomplete, so the flows are brought back from step 3.
 
 ==============================================================================
 Test
@@ -224,21 +235,22 @@ the ports, without synchronization. The tester must therefore keep the rules in
 the following table. The times count periods of ``rx_clk``, the slower of the
 two PLL clocks.
 
-=====================================================  =========================================================
-Rule                                                   Reason
-=====================================================  =========================================================
-``scan_clk`` is low whenever ``test_mode`` or          the mux select changes at once, and both mux inputs
-``scan_en`` changes                                    must be low when it does
-enter a test with ``scan_en`` low, and raise           the gate on the PLL clock closes only when the
-``scan_en`` at least 4 periods (5.2 ns) after          synchronized ``test_mode`` is high, and until then
-``test_mode``                                          the PLL clock still runs
-hold ``scan_en`` low for at least 7 periods (9 ns)     the fall of ``scan_en`` passes two synchronizer
-in each capture                                        stages and two registers before the two pulses
-hold ``scan_en`` high for at least 4 periods (5.2 ns)  the next fall is seen only after the rise has
-between captures                                       crossed the synchronizer
-leave a test by lowering ``test_mode``, then           a fall of ``scan_en`` with ``test_mode`` high
-``scan_en``                                            starts a capture
-=====================================================  =========================================================
+================  =============================================  =============================================
+Event             Rule                                           Reason
+================  =============================================  =============================================
+any mode change   ``scan_clk`` is low whenever ``test_mode`` or  The mux select changes at once, so both mux
+                  ``scan_en`` changes.                           inputs must be low when it does.
+test entry        ``test_mode`` rises with ``scan_en`` low, and  The gate on the PLL clock closes only once
+                  ``scan_en`` rises at least 4 periods (5.2 ns)  the synchronized ``test_mode`` is high, and
+                  later.                                         the PLL clock still runs until then.
+capture           ``scan_en`` stays low for at least 7 periods   The fall of ``scan_en`` passes two
+                  (9 ns).                                        synchronizer stages and two registers
+                                                                 before the two pulses.
+between captures  ``scan_en`` stays high for at least 4 periods  The next fall is seen only after the rise
+                  (5.2 ns).                                      has crossed the synchronizer.
+test exit         ``test_mode`` falls first, then ``scan_en``.   A fall of ``scan_en`` while ``test_mode`` is
+                                                                 high starts a capture.
+================  =============================================  =============================================
 
 The ref and cfg registers capture on ``scan_clk``, so each capture window also
 holds one ``scan_clk`` pulse for them. The chain lengths are set when the
@@ -261,17 +273,16 @@ Hand-off Views
 The Makefile builds the hand-off views from the final routed database. None has
 been built yet. The following table gives the views.
 
-==========  =================  ============================================================
-View        Format             Contents
-==========  =================  ============================================================
-layout      GDS                the whole block, macros included
-abstract    LEF                outline, pins, the keep-out and routing obstructions on M1
-                               to M7
-timing      Liberty            port timing of the block in each mode
-netlist     Verilog            the final netlist, with the scan chains
-parasitics  SPEF               the extracted parasitics of the final layout
-timing      SDC                the constraints of ``func``, ``shift`` and ``capture``
-==========  =================  ============================================================
+===========  =======  ==================================================================
+View         Format   Contents
+===========  =======  ==================================================================
+layout       GDS      the whole block, macros included
+abstract     LEF      outline, pins, the keep-out and routing obstructions on M1 to M7
+timing       Liberty  port timing of the block in each mode
+netlist      Verilog  the final netlist, with the scan chains
+parasitics   SPEF     the extracted parasitics of the final layout
+constraints  SDC      the constraints of ``func``, ``shift`` and ``capture``
+===========  =======  ==================================================================
 
 Timing figures in these views rest partly on the typical-only SRAM views and
 are estimates.

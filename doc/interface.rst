@@ -159,13 +159,19 @@ A slice with any of the following faults is a protocol error:
 A protocol error drops the slice and the frame it belongs to, and is counted in
 ``CNT_PROTOCOL_ERRORS``. The rest of the packet is discarded through
 ``rx_tlast``. Slices of the flow are then discarded up to the next slice marked
-as a frame's first.
+as a frame's first. A slice whose flow number is not below ``NUM_FLOWS``
+belongs to no flow, so it is counted and discarded and changes nothing else.
+
+Slices of a flow whose bit in ``FLOW_ENABLE`` is clear are discarded, and no
+memory write is made for them. Each frame discarded in this way is counted once
+in ``CNT_FRAMES_DROPPED``, at its first slice.
 
 ``rx_tready`` is low while the rx or core domain is in reset, while the
 crossing buffer is full, and after an rx reset until the writer has finished
-the bursts that it had issued. After an rx reset the ingress discards every
-beat through the first ``rx_tlast``. A slice that starts in the first cycle
-after the reset is lost in this way too, and the discard is not counted.
+the bursts that it had issued. After an rx reset or a core reset the ingress
+discards every beat through the first ``rx_tlast``. A slice that starts in the
+first cycle after the reset is lost in this way too, and the discard is not
+counted.
 
 A frame is stored when it has 1 to 64 slices, the first marked with
 ``rx_tuser[0]`` and the last with ``rx_tuser[1]``. A slice may carry both
@@ -202,8 +208,9 @@ operation. Read data must return in order.
 Responses
 =========
 
-A response other than OKAY on ``mem_bresp`` or ``mem_rresp`` is counted in
-``CNT_MEM_ERRORS`` and sets the sticky bit of its kind in ``CORE_STATUS``. A
+A write response other than OKAY on ``mem_bresp``, and every read-data beat
+with ``mem_rresp`` other than OKAY, adds 1 to ``CNT_MEM_ERRORS`` and sets the
+sticky bit of its kind in ``CORE_STATUS``. A
 write error does not stop the frame from becoming READY. Read data with an
 error response is still sent.
 
@@ -261,7 +268,9 @@ Every request is answered, also while the core is in reset. A cfg reset ends
 any request in progress without an acknowledge. A register in the cfg domain
 answers 2 ``cfg_clk`` cycles after the request is raised. A register in the
 core domain answers after the request and acknowledge handshake with the core,
-about 6 to 8 ``cfg_clk`` cycles.
+about 6 to 8 ``cfg_clk`` cycles. After a cfg reset, a request to a core
+register is held without an acknowledge until the core has acknowledged that
+reset. Its answer therefore shows that context writes are accepted again.
 
 Register map
 ============
@@ -304,6 +313,11 @@ unmapped. Writes to read-only registers are ignored. The ``ERROR``, ``ID`` and
 registers (0x0010 to 0x00FC) are reset by the core reset only, except
 ``FLOW_ENABLE``, which the cfg reset clears as well.
 
+A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` is accepted only
+while every bit of ``FLOW_ENABLE`` is clear and no send is active. Otherwise it
+is refused, changes nothing, is acknowledged as usual and sets
+``ERROR.ctx_refused``.
+
 Fields
 ======
 
@@ -315,7 +329,7 @@ Register                 Bits      Field
 =======================  ========  ==================================================================
 ``ID``                   [31:0]    0x4653_5943 ("FSYC")
 ``CONFIG``               [5:0]     ``NUM_FLOWS``
-``ERROR``                [0]       ``ctx_refused``: a context write was refused
+``ERROR``                [0]       ``ctx_refused``: a context or ring write was refused
 ``ERROR``                [1]       ``core_reset_access``: a core register was accessed in core reset
 ``ERROR``                [2]       ``bad_address``: an unmapped address was accessed
 ``RING_BASE_LO``         [31:6]    window base byte address [31:6], bits [5:0] read 0
@@ -355,12 +369,13 @@ Counter                     Counts
 ``CNT_SLICES``              slices accepted by the writer
 ``CNT_FRAMES_READY``        frames that became READY
 ``CNT_FRAMES_DROPPED``      frames dropped while filling, incoming frames dropped for lack of
-                            room, and frames freed without being sent
+                            room, frames freed without being sent, and frames of a disabled
+                            flow
 ``CNT_FRAMES_SENT``         sends completed, new and repeat
 ``CNT_REPEATS``             repeat sends chosen
 ``CNT_TICKS_LATE``          ticks skipped because the flow's send was active
 ``CNT_PROTOCOL_ERRORS``     slices with a protocol error
-``CNT_MEM_ERRORS``          write and read responses other than OKAY
+``CNT_MEM_ERRORS``          write responses and read-data beats other than OKAY
 ==========================  ===================================================================
 
 Flow context
@@ -379,6 +394,12 @@ nothing, is acknowledged as usual and sets ``ERROR.ctx_refused``. A write to
 ``FLOW_ENABLE`` is acknowledged only after the core has applied the new
 enables. The core never reads the row of a disabled flow.
 
+Clearing a flow's bit in ``FLOW_ENABLE`` drops the frames that the flow holds,
+as the specification gives (section Disabling a flow). A send of the flow that
+is queued or active is completed, and from then on the flow's slices are
+discarded. Setting the bit again realigns the flow's ticks to its context at
+its first visit.
+
 ==============================================================================
 Behaviour in Reset
 ==============================================================================
@@ -395,13 +416,13 @@ Reset           Ports
 ``rx_rst_n``    ``rx_tready`` low, and low after the reset until the writer has finished its
                 bursts, memory and egress ports working
 ``ref_rst_n``   no tick evaluated, ``CORE_STATUS[0]`` low until the first new transfer
-``cfg_rst_n``   no acknowledge, every flow disabled, context writes refused until the core has
-                acknowledged the reset
+``cfg_rst_n``   no acknowledge, every flow disabled, and until the core has acknowledged the
+                reset, context writes refused and requests to core registers held
 ==============  =============================================================================
 
 A request to a cfg register in the first cycle after a cfg reset ends is
-answered as usual. A beat offered in the first cycle after an rx reset ends is
-discarded through the first ``rx_tlast`` as given above. The minimum length of
+answered as usual. A beat offered in the first cycle after an rx reset or a
+core reset ends is discarded through the first ``rx_tlast`` as given above. The minimum length of
 each reset is 100 ns, derived in the specification.
 
 ==============================================================================
@@ -423,20 +444,25 @@ index read against a queued write      The read wins the bank and the write wait
                                        writer writes only rows of FILLING slots, so a read and a write never
                                        meet on one row. The order is free.
 tick read against a walk read          The tick read wins bank 0 and the walk read waits one cycle.
-tick against a frame completing        The tick sees the slot states of its decision cycle. A frame that
-                                       becomes READY in that cycle or later is not seen by that tick and
-                                       counts from the flow's next tick, if eligible then.
+tick against a frame completing        The tick decides from the slot states that hold between edges 0 and 1
+                                       of its visit. A frame that becomes READY at edge 1 or later is not
+                                       seen by that tick and counts from the flow's next tick, if eligible
+                                       then.
 register write against a core read     A context write to an enabled flow is refused, and the core reads
 of one flow context row                only rows of enabled flows, so the two never meet.
 slot freed while a send refers to it   Never happens. A slot with a queued or active send is CHOSEN, and a
                                        CHOSEN slot is freed only when a newer choice replaces its queued
                                        send, before any read of it. The slot of an active send becomes SENT
-                                       after the send's last read-data beat.
-tick against the writer's room-making  The tick is applied first. The writer's request is then checked
-in one cycle                           against the state that the tick left, and is applied only if it is
-                                       still allowed. Otherwise the writer checks again in a later cycle.
-tick against a send ending             The tick is applied first. It finds the send active and is counted as
-                                       late, and the send then ends.
+                                       after the send's last read-data beat, or FREE if the flow has been
+                                       disabled.
+tick against the writer's room-making  At edges 1 to 3 of every visit of a flow, the writer's requests to
+                                       free a READY or SENT slot of that flow are refused, and the writer
+                                       checks again in a later cycle. The tick is applied at edge 3, ahead
+                                       of every other request of that edge.
+tick against a send starting           The reader starts no send of a flow at edges 1 to 3 of its visit, so
+                                       a tick finds a queued send still queued and may replace its choice.
+tick against a send ending             A send that ends at edge 1 or later of the visit still counts as
+                                       active for that tick, which is counted late.
 context write against a FLOW_ENABLE    Requests are served one at a time. A ``FLOW_ENABLE`` write is
 change                                 acknowledged only after the core has applied it, so a context write
                                        that follows sees the new enables and is refused exactly when its

@@ -303,14 +303,15 @@ Transition        Cause                                                         
 ================  ==============================================================  ============
 FREE to FILLING   first slice of a frame, after the room rules                    none
 FILLING to READY  stamp accepted by the TLL, see below                            frame ready
-FILLING to FREE   frame dropped while filling                                     frame dropped
+FILLING to FREE   frame dropped while filling, or flow disabled                   frame dropped
 READY to CHOSEN   chosen by a tick                                                none
 READY to FREE     older than the frame that a tick chooses                        frame dropped
-READY to FREE     freed by the room rules                                         frame dropped
+READY to FREE     freed by the room rules, or flow disabled                       frame dropped
 CHOSEN to SENT    last read-data beat of the send received                        frame sent
+CHOSEN to FREE    last read-data beat of the send received, flow disabled         frame sent
 CHOSEN to FREE    queued send replaced by a newer choice                          frame dropped
 SENT to CHOSEN    repeat chosen by a tick                                         repeat
-SENT to FREE      a tick chooses a new frame                                      none
+SENT to FREE      a tick chooses a new frame, or flow disabled                    none
 SENT to FREE      freed by the room rules                                         frame dropped
 ================  ==============================================================  ============
 
@@ -332,9 +333,25 @@ a protocol error. After a drop, the flow's slices are discarded up to the next
 first slice.
 
 A slot whose send is queued or active is CHOSEN, and no rule frees a CHOSEN
-slot except the replacement of a queued send, which has no read in flight. A
-slot is therefore never freed before the last read-data beat of every send
-that refers to it.
+slot except the replacement of a queued send, which has no read in flight, and
+the end of a send of a disabled flow. A slot is therefore never freed before
+the last read-data beat of every send that refers to it.
+
+Disabling a flow
+================
+
+When a write to ``FLOW_ENABLE`` clears a flow's bit, the flow's FILLING and
+READY slots become FREE, each counted as a dropped frame, its SENT slot becomes
+FREE without being counted, and its last chosen frame is forgotten. A send of
+the flow that is queued or active is completed, because reads cannot be
+abandoned, and its slot then becomes FREE instead of SENT. Write bursts already
+issued complete as usual, and the per-slot counts of outstanding write
+responses are kept. rp follows the oldest slot that is not FREE, and equals wp
+when none is left. While the bit is clear the writer discards the flow's
+slices, as the interface specification gives.
+
+When the bit is set again, the first visit realigns the flow's ticks and the
+TLL starts again from its first step.
 
 ==============================================================================
 Ticks
@@ -375,7 +392,12 @@ visit compares the core copy of station time with the next tick time:
   tick time advances by one period.
 
 A tick is decided up to one visit interval and the station time lag after its
-station time.
+station time. The decision is taken from the flow's slot states, send record
+and last chosen frame as they stand between edges 0 and 1 of the visit, and is
+applied at edge 3. To keep that view exact, the writer's requests to free a
+READY or SENT slot of the flow are refused at edges 1 to 3 and made again
+later, and the reader starts no send of the flow at those edges. A frame that
+becomes READY, or a send that ends, at edge 1 or later is not seen by the tick.
 
 Tick decisions
 ==============
@@ -411,12 +433,18 @@ of frames seen.
 * On the second, P = s - F and F = s.
 * After that, the predicted completion is F + P and the error is e = s - (F + P).
   F becomes F + P + e / 8 and P becomes P + e / 32.
-* When the error exceeds half a period, the source is taken to have stepped and
-  the loop restarts from the second step.
+* When the error exceeds half a period, the source is taken to have stepped,
+  and the frame is treated as the second one (P = s - F, F = s).
 
 The frame's eligibility stamp is its filtered completion F. A READY frame is
 eligible at tick time T when its stamp plus the flow's guard band is not later
-than T. A frame is not eligible until its stamp is written. The guard band
+than T. A frame is not eligible until its stamp is written.
+
+The TLL keeps F and P modulo 2^32 ns with 5 fraction bits. Stamps are compared
+with tick times in units of 128 ns (station time bits [31:7]), so the rule
+above is exact to 128 ns and the compare spans about 2 s either way. A frame
+found eligible at one visit stays eligible, so a READY frame that waits longer
+than that span is not lost. The guard band
 keeps a frame that completes close to a tick, with jitter, on the same side of
 that tick at every period, so repeat and drop do not alternate.
 
@@ -518,14 +546,18 @@ OCC behaviour
 =============
 
 Each OCC passes its PLL clock through a clock gate (``fsync_clk_gate``) and
-then a glitch-free clock mux (``fsync_clk_mux``) whose other input is
-``scan_clk``. The mux select is ``test_mode`` and ``scan_en`` taken straight
-from the ports, so that case analysis selects the clock of each mode. In
-``func`` the gate is open. In ``capture`` the fall of ``scan_en`` is
-synchronized in the PLL domain by two flops, the gate then opens for exactly
-two full PLL cycles, and it stays closed until ``scan_en`` rises and falls
-again. Each capture therefore gives exactly two full-width pulses of the PLL
-clock, and no pulse appears in shift or at a mode change.
+then a clock mux (``fsync_clk_mux``) whose other input is ``scan_clk``. The
+mux select is ``test_mode`` and ``scan_en`` taken straight from the ports, so
+that case analysis selects the clock of each mode. The mux is built from fixed
+cells without synchronizers, so its select may change only while both inputs
+are low. The closed gate keeps the PLL side low, and the tester keeps
+``scan_clk`` low. In ``func`` the gate is open. In ``capture`` the fall of
+``scan_en`` is synchronized in the PLL domain by two flops, the gate then opens
+for exactly two full PLL cycles, and it stays closed until ``scan_en`` rises
+and falls again. Each capture therefore gives exactly two full-width pulses of
+the PLL clock, and no other pulse appears in shift or when ``scan_en``
+changes. When ``test_mode`` rises, the PLL clock runs on for up to three cycles
+until the synchronized ``test_mode`` closes the gate.
 
 The OCC's control flops run on the raw PLL clock in every mode, so
 ``core_clk`` and ``rx_clk`` run in all three modes. The control flops are
@@ -580,7 +612,8 @@ of the station time transfer and the cfg side of the register handshake.
 ``rx_tready`` is low, and the memory and egress ports are idle. The register
 port still answers every request, and a request to a core register returns 0
 and sets ``ERROR.core_reset_access``. Every frame in the block is lost, and
-the counters restart from 0. The memory-side router and the egress receiver
+the counters restart from 0. After the reset the ingress discards every beat
+through the first ``rx_tlast``, as after an rx reset. The memory-side router and the egress receiver
 must be reset with ``core_rst_n``, because AXI4 and AXI4-Stream give a master
 no way to abandon a burst or a packet.
 
@@ -601,8 +634,8 @@ reset, and every enabled flow is then realigned as on its first visit.
 A **cfg reset** clears the register block, any request in progress (it gets no
 acknowledge), and the cfg side of the handshake and of the context write path.
 The core clears all its flow enables, so a cfg reset stops every flow, and it
-acknowledges through the handshake. Every context write is refused until that
-acknowledge. The ring base and size are kept.
+acknowledges through the handshake. Until that acknowledge every context write
+is refused and every request to a core register is held. The ring base and size are kept.
 
 ==============================================================================
 Floorplan

@@ -20,3 +20,6 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# flops left off the chains, by instance name: OCC control and reset synchronizers
+export FSYNC_SCAN_EXEMPT = *u_occ* *rst_sync*

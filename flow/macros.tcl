@@ -70,34 +70,36 @@ set band_bottom [expr {double([[[lindex [macros_of fakeram7_2048x39] 0] getBBox]
 set xbuf_macros [macros_of fakeregfile_128x64]
 set xbuf_top    [expr {$core_top - 30.0}]
 set xbuf_width  [expr {double([[[lindex $xbuf_macros 0] getMaster] getWidth]) / $dbu}]
+set xbuf_height [expr {double([[[lindex $xbuf_macros 0] getMaster] getHeight]) / $dbu}]
 set xbuf_x      [expr {$band_east + 14.0}]
 set xbuf_pitch  [expr {($core_right - 14.0 - $xbuf_width - $xbuf_x) / ([llength $xbuf_macros] - 1)}]
 foreach inst $xbuf_macros {
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  place_on_grid $inst $xbuf_x [expr {$xbuf_top - $height}]
+  place_on_grid $inst $xbuf_x [expr {$xbuf_top - $xbuf_height}]
   set xbuf_x [expr {$xbuf_x + $xbuf_pitch}]
 }
 
 # ---------------------------------------------------------------- read buffer
-# Both banks near the south-east corner, with the egress registers between
-# the east bank and the east pins and the memory read registers beneath.
-set rbuf_channel 20.0
-set rbuf_bottom  [expr {$core_bottom + 15.0}]
-set rbuf_right   [expr {$core_right - 20.0}]
-foreach inst [lreverse [macros_of fakeram7_256x256]] {
-  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  place_on_grid $inst [expr {$rbuf_right - $width}] $rbuf_bottom
-  set rbuf_right [expr {$rbuf_right - $width - $rbuf_channel}]
-}
+# Both banks near the south-east corner. The east bank leaves room for the
+# egress registers before the east pins, and the west bank closes the last
+# index channel, so no row between them is left without a neighbour.
+set rbuf_macros [macros_of fakeram7_256x256]
+set rbuf_bottom [expr {$core_bottom + 15.0}]
+set rbuf_width  [expr {double([[[lindex $rbuf_macros 0] getMaster] getWidth]) / $dbu}]
+set rbuf_height [expr {double([[[lindex $rbuf_macros 0] getMaster] getHeight]) / $dbu}]
+place_on_grid [lindex $rbuf_macros 0] $band_east $rbuf_bottom
+place_on_grid [lindex $rbuf_macros 1] [expr {$core_right - 20.0 - $rbuf_width}] $rbuf_bottom
+set rbuf_top [expr {double([[[lindex $rbuf_macros 0] getBBox] yMax]) / $dbu}]
 
 # ---------------------------------------------------------------- flow context
 # Side by side in the middle of the east region, beside the scheduler.
-set context_x [expr {($band_east + $core_right) / 2.0 - 10.0}]
-set context_y [expr {($core_top + $core_bottom) / 2.0}]
-foreach inst [macros_of fakeregfile_32x46] {
-  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+set context_macros [macros_of fakeregfile_32x46]
+set context_width  [expr {double([[[lindex $context_macros 0] getMaster] getWidth]) / $dbu}]
+set context_height [expr {double([[[lindex $context_macros 0] getMaster] getHeight]) / $dbu}]
+set context_x [expr {($band_east + $core_right) / 2.0 - $context_width - 7.0}]
+set context_y [expr {($rbuf_top + $xbuf_top - $xbuf_height - $context_height) / 2.0}]
+foreach inst $context_macros {
   place_on_grid $inst $context_x $context_y
-  set context_x [expr {$context_x + $width + 14.0}]
+  set context_x [expr {$context_x + $context_width + 14.0}]
 }
 
 # ---------------------------------------------------------------- halos

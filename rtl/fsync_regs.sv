@@ -52,11 +52,11 @@ module fsync_regs #(
   localparam logic [31:0] FLOW_MASK = (NUM_FLOWS >= 32) ? 32'hFFFF_FFFF : (32'd1 << NUM_FLOWS) - 32'd1;
 
   // core register words, address bits [7:2]
-  localparam logic [5:0] WORD_RING_BASE_LO = 6'h04;
-  localparam logic [5:0] WORD_RING_BASE_HI = 6'h05;
-  localparam logic [5:0] WORD_RING_SIZE    = 6'h06;
-  localparam logic [5:0] WORD_FLOW_ENABLE  = 6'h08;
-  localparam logic [5:0] WORD_CORE_STATUS  = 6'h09;
+  localparam logic [5:0] WORD_RING_BASE_LO = REG_RING_BASE_LO[7:2];
+  localparam logic [5:0] WORD_RING_BASE_HI = REG_RING_BASE_HI[7:2];
+  localparam logic [5:0] WORD_RING_SIZE    = REG_RING_SIZE[7:2];
+  localparam logic [5:0] WORD_FLOW_ENABLE  = REG_FLOW_ENABLE[7:2];
+  localparam logic [5:0] WORD_CORE_STATUS  = REG_CORE_STATUS[7:2];
 
   // ==========================================================================
   // Port registers
@@ -89,6 +89,8 @@ module fsync_regs #(
   logic       hit_config;
   logic       hit_error;
   logic       hit_core;
+  logic       hit_counter;
+  logic       hit_status;
   logic       hit_ctx;
   logic [4:0] ctx_flow;
   logic [1:0] ctx_word;
@@ -105,8 +107,11 @@ module fsync_regs #(
   assign hit_error  = addr_q[15:2] == REG_ERROR[15:2];
   assign hit_ctx    = addr_q[15:9] == REG_CTX_BASE[15:9] && ctx_flow_ok;
 
+  assign hit_counter = addr_q[15:5] == REG_CNT_BASE[15:5];
+  assign hit_status  = addr_q[15:7] == REG_FLOW_STATUS[15:7] && status_flow_ok;
+
   always_comb begin
-    hit_core = 1'b0;
+    hit_core = hit_counter || hit_status;
     if (addr_q[15:8] == 8'h00) begin
       case (addr_q[7:2])
         WORD_RING_BASE_LO : hit_core = 1'b1;
@@ -114,7 +119,7 @@ module fsync_regs #(
         WORD_RING_SIZE    : hit_core = 1'b1;
         WORD_FLOW_ENABLE  : hit_core = 1'b1;
         WORD_CORE_STATUS  : hit_core = 1'b1;
-        default           : hit_core = (addr_q[7:5] == 3'b010) || (addr_q[7] && status_flow_ok);
+        default           : ;
       endcase
     end
   end
@@ -505,7 +510,7 @@ module fsync_regs #(
       if (!core_we) begin
         if (core_word[5]) begin
           core_rdata <= {18'd0, fs_view_status};
-        end else if (core_word[5:3] == 3'b010) begin
+        end else if (core_word[5:3] == REG_CNT_BASE[7:5]) begin
           core_rdata <= counter[core_word[2:0]];
         end else begin
           case (core_word)

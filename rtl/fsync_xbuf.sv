@@ -50,9 +50,10 @@ module fsync_xbuf (
   // rx side: control synchronizers
   // ==========================================================================
 
-  logic core_run;
-  logic run_rx;
-  logic rx_clear;
+  logic       core_run;
+  logic       run_rx;
+  logic       rx_clear;
+  logic [7:0] free_gray_core;
 
   // The rx reset does not clear this synchronizer. The rx pointers are
   // cleared only once the core side has stopped reading, so the core never
@@ -92,7 +93,7 @@ module fsync_xbuf (
   fsync_sync #(.WIDTH(8)) u_free_sync (
     .clk (rx_clk),
     .rst (!run_rx),
-    .d   (to_gray(xb_free_ptr_q)),
+    .d   (free_gray_core),
     .q   (free_gray_rx)
   );
 
@@ -201,7 +202,6 @@ module fsync_xbuf (
   // Core side
   // ==========================================================================
 
-  logic [7:0] xb_free_ptr_q;
   logic [7:0] wr_gray_core;
   logic       ack_core;
   logic       rx_rst_core;
@@ -210,9 +210,9 @@ module fsync_xbuf (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      xb_free_ptr_q <= '0;
+      free_gray_core <= '0;
     end else begin
-      xb_free_ptr_q <= xb_free_ptr;
+      free_gray_core <= to_gray(xb_free_ptr);
     end
   end
 

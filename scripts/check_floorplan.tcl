@@ -144,8 +144,8 @@ foreach layer [$tech getLayers] {
     lappend signal_layers [$layer getName]
   }
 }
-set keepout_layers [lrange $signal_layers 0 [lsearch $signal_layers M7]]
-foreach layer_name $keepout_layers {
+set lower_layers [lrange $signal_layers 0 [lsearch $signal_layers M7]]
+foreach layer_name $lower_layers {
   set covered 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -169,6 +169,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[overlaps $box $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
@@ -233,7 +236,7 @@ foreach bterm [$block getBTerms] {
         fail "port $name is on the $side side, not $expected"
       }
       set layer [[$box getTechLayer] getName]
-      if {$layer ni $keepout_layers} {
+      if {$layer ni $lower_layers} {
         fail "port $name is on $layer, above the signal layers"
       }
       dict set pin_centre $name [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -453,7 +456,7 @@ foreach net [$block getNets] {
   $decoder begin [$net getWire]
   while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [lsearch $keepout_layers [$layer getName]] < 0 &&
+    if {$layer ne "NULL" && [lsearch $lower_layers [$layer getName]] < 0 &&
         [$layer getType] eq "ROUTING"} {
       incr high_wires
       if {$high_wires <= 5} {

@@ -58,8 +58,8 @@ foreach line [split $sdc_log "\n"] {
 # ============================================================================
 
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -unclocked -loops \
-  -generated_clocks -multiple_clock
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+  -loops -generated_clocks -multiple_clock
 set setup_log [sta::redirect_string_end]
 puts $setup_log
 foreach line [split $setup_log "\n"] {
@@ -138,11 +138,17 @@ if {$unconnected > 10} {
 # M8 and M9 carry no resistance in the platform, which stops the grid check.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+# Globally placed cells sit off the rails, so before legalization only the
+# grid itself and the macros are checked.
+set grid_scope {}
+if {![info exists ::env(FSYNC_CHECK_LEGAL)] || !$::env(FSYNC_CHECK_LEGAL)} {
+  set grid_scope -floorplanning
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  if {[catch {check_power_grid -net [$net getName]} grid_message]} {
+  if {[catch {check_power_grid -net [$net getName] {*}$grid_scope} grid_message]} {
     fail "supply [$net getName]: $grid_message"
   }
 }
@@ -155,8 +161,13 @@ estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/check_flow_$mode.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
   -digits 1 > $report
-puts "figure $mode setup_wns_ps [format %.1f [sta::worst_slack_cmd max]]"
-puts "figure $mode setup_tns_ps [format %.1f [sta::total_negative_slack_cmd max]]"
+set worst [sta::worst_slack_cmd max]
+if {$worst > 1e9} {
+  fail "$mode: no constrained setup path"
+} else {
+  puts "figure $mode setup_wns_ps [format %.1f $worst]"
+  puts "figure $mode setup_tns_ps [format %.1f [sta::total_negative_slack_cmd max]]"
+}
 
 # ============================================================================
 # Verdict

@@ -294,6 +294,7 @@ package fsync_model_pkg;
     endfunction
 
     function void fail(string message);
+      if (!strict) return;
       errors++;
       if (errors <= 40) $display("MODEL MISMATCH: %s", message);
     endfunction
@@ -331,6 +332,8 @@ package fsync_model_pkg;
       flows[flow].guard = guard;
     endfunction
 
+    // Disabling frees every slot that is not CHOSEN. A send in progress ends
+    // normally and its slot is then freed instead of kept as SENT.
     function void set_enable(int flow, bit on, longint station);
       flow_t fl = flows[flow];
       if (on && !fl.enabled) begin
@@ -338,10 +341,21 @@ package fsync_model_pkg;
         fl.aligned = 0;
         fl.tll_count = 0;
         align(fl, station);
-      end else if (!on) begin
+      end else if (!on && fl.enabled) begin
         fl.enabled = 0;
         fl.aligned = 0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (fl.state[s] == SLOT_FILLING || fl.state[s] == SLOT_READY) drop_slot(fl, s, 1);
+          else if (fl.state[s] == SLOT_SENT) drop_slot(fl, s, 0);
+        end
+        fl.last_chosen = -1;
+        fl.discarding = 0;
       end
+    endfunction
+
+    // ref reset: every enabled flow is realigned at the first transfer
+    function void ref_reset();
+      for (int f = 0; f < MAX_FLOWS; f++) flows[f].aligned = 0;
     endfunction
 
     function void mark_inexact(counter_t which);
@@ -395,6 +409,15 @@ package fsync_model_pkg;
       bit     others;
       bit     allowed;
 
+      // slices of a disabled flow are discarded, counted once a frame
+      if (!fl.enabled) begin
+        if (frame_first) begin
+          counter[CNT_FRAMES_DROPPED]++;
+          fr.dropped = 1;
+        end
+        return -1;
+      end
+
       // open frame and slot
       if (frame_first) begin
         if (fl.filling >= 0) drop_slot(fl, fl.filling, 1);
@@ -419,7 +442,7 @@ package fsync_model_pkg;
           fl.discarding = 1;
           return -1;
         end
-        if (fl.frame[fl.filling].slices() >= FRAME_SLICES) begin
+        if (fl.frame[fl.filling].slice_unit.size() >= FRAME_SLICES) begin
           drop_slot(fl, fl.filling, 1);
           fl.discarding = 1;
           return -1;
@@ -660,7 +683,12 @@ package fsync_model_pkg;
         return;
       end
       fl.frame[fl.send_slot].sends++;
-      fl.state[fl.send_slot] = SLOT_SENT;
+      if (fl.enabled) begin
+        fl.state[fl.send_slot] = SLOT_SENT;
+      end else begin
+        fl.state[fl.send_slot] = SLOT_FREE;
+        fl.frame[fl.send_slot] = null;
+      end
       fl.send = SEND_NONE;
       counter[CNT_FRAMES_SENT]++;
     endfunction

@@ -222,6 +222,26 @@ module fsync_tb;
 
   localparam int REG_TIMEOUT = 64;
 
+  // Outputs are registered and the resets are released and applied through
+  // synchronizers, so a port may finish the cycle in which its reset is
+  // asserted. These times mark where each reset started.
+  realtime core_reset_at;
+  realtime rx_reset_at;
+  realtime cfg_reset_at;
+
+  function automatic bit core_settled();
+    return !core_rst_n && $realtime - core_reset_at > 5.0 * core_period;
+  endfunction
+
+  function automatic bit rx_blocked();
+    return (!rx_rst_n && $realtime - rx_reset_at > 3.0 * RX_PERIOD)
+        || (!core_rst_n && $realtime - core_reset_at > 5.0 * RX_PERIOD);
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n && reg_ack && $realtime - cfg_reset_at > 2.0 * CFG_PERIOD) fail("reg_ack high during cfg reset");
+  end
+
   bit     reg_lock;
   int     reg_cycles_max_cfg;
   int     reg_cycles_max_core;
@@ -307,7 +327,9 @@ module fsync_tb;
 
   // The value driven here is sampled by the port register at the next ref
   // edge, so the model sees each value at that edge.
-  always @(posedge ref_clk) begin
+  always @(posedge ref_clk) station_step();
+
+  function automatic void station_step();
     tick_event_t event_record;
     station_sampled = st_time;
     if (ref_rst_n && core_rst_n && station_sampled != station_seen) begin
@@ -326,7 +348,7 @@ module fsync_tb;
     end
     if (station_run) station_ps += 64'd6400;
     st_time <= 64'(station_ps / 1000);
-  end
+  endfunction
 
   function automatic longint station_now();
     return station_ps / 1000;
@@ -407,6 +429,7 @@ module fsync_tb;
   bit           mem_b_hold;
   bit           write_exact = 1'b1;
   int           reads_outstanding;
+  int           ar_count[MAX_FLOWS];
   longint       writes_total;
   longint       reads_total;
   longint       last_b_core_edge;
@@ -540,7 +563,9 @@ module fsync_tb;
   longint       ar_first_edge[$];
   int           ar_first_flow[$];
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) memory_step();
+
+  function automatic void memory_step();
     burst_t burst;
     wbeat_t beat;
     core_cycle = core_cycle + 1;
@@ -565,7 +590,7 @@ module fsync_tb;
       mem_bvalid <= 1'b0;
       mem_rvalid <= 1'b0;
       mem_rlast <= 1'b0;
-      if (mem_awvalid || mem_wvalid || mem_arvalid || tx_tvalid || mem_bready || mem_rready) begin
+      if (core_settled() && (mem_awvalid || mem_wvalid || mem_arvalid || tx_tvalid || mem_bready || mem_rready)) begin
         fail("a memory or egress valid or ready output is high during core reset");
       end
     end else begin
@@ -668,6 +693,7 @@ module fsync_tb;
         ar_queue.push_back(burst);
         reads_outstanding += burst.beats;
         reads_total++;
+        if (burst.flow >= 0 && burst.flow < MAX_FLOWS) ar_count[burst.flow]++;
       end
       mem_arready <= !chance(mem_ar_stall_permille);
 
@@ -704,7 +730,7 @@ module fsync_tb;
         end
       end
     end
-  end
+  endfunction
 
   // A frame's last write response is in: the model marks it READY.
   function automatic void frame_written(int flow, int uid);
@@ -723,7 +749,8 @@ module fsync_tb;
     FAULT_TDEST,
     FAULT_KEEP,
     FAULT_OVERSIZE,
-    FAULT_FLOW
+    FAULT_FLOW,
+    FAULT_DISCARD
   } fault_t;
 
   typedef struct {
@@ -731,6 +758,7 @@ module fsync_tb;
     int     slice;
     fault_t fault;
     int     gap;
+    int     skip;
   } item_t;
 
   int     rx_gap_permille;
@@ -763,7 +791,7 @@ module fsync_tb;
       @(posedge rx_clk);
       if (rx_abort) break;
       if (rx_tready) begin
-        if (!rx_rst_n || !core_rst_n) fail("rx_tready high while rx or core is in reset");
+        if (rx_blocked()) fail("rx_tready high while rx or core is in reset");
         accepted = 1;
         rx_beats_accepted++;
         break;
@@ -792,7 +820,7 @@ module fsync_tb;
     if (item.fault == FAULT_FLOW) dest = model.num_flows + (item.slice % (32 - model.num_flows));
     if (item.gap > 0) rx_idle(item.gap);
 
-    for (int beat = 0; beat < beats; beat++) begin
+    for (int beat = item.skip; beat < beats; beat++) begin
       logic [255:0] data = beat_data(seed, fr.uid, item.slice, beat);
       logic [31:0]  keep = (beat == beats - 1) ? keep_of(bytes - 32 * beat) : '1;
       bit           tlast = beat == beats - 1;
@@ -810,7 +838,7 @@ module fsync_tb;
       if (rx_window_open) rx_window_beats++;
 
       // writer start decision at the first beat
-      if (beat == 0) begin
+      if (beat == 0 && item.fault != FAULT_DISCARD) begin
         if (item.fault == FAULT_FLOW) begin
           model.count_error();
         end else begin
@@ -852,6 +880,7 @@ module fsync_tb;
     item.slice = slice;
     item.fault = fault;
     item.gap = gap;
+    item.skip = 0;
     return item;
   endfunction
 
@@ -941,7 +970,9 @@ module fsync_tb;
     end
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) egress_step();
+
+  function automatic void egress_step();
     if (!core_rst_n) begin
       tx_tready <= 1'b0;
       eg_in_frame = 0;
@@ -961,7 +992,7 @@ module fsync_tb;
       if (tx_tvalid && tx_tready) egress_beat();
       tx_tready <= !tx_hold && chance(tx_ready_permille);
     end
-  end
+  endfunction
 
   function automatic void egress_beat();
     logic [255:0] expected;
@@ -1061,7 +1092,9 @@ module fsync_tb;
   bit      trial_open;
   longint  last_tick_edge = -1000;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) tick_step();
+
+  function automatic void tick_step();
     if (core_rst_n && measure_ticks) begin
       while (tick_events.size() > 0) begin
         tick_event_t event_record = tick_events.pop_front();
@@ -1095,7 +1128,7 @@ module fsync_tb;
       ar_first_edge.delete();
       ar_first_flow.delete();
     end
-  end
+  endfunction
 
   // ==========================================================================
   // Setup helpers
@@ -1116,6 +1149,9 @@ module fsync_tb;
   logic [31:0] enable_mask;
 
   task automatic resets_apply(bit core, bit rx, bit reference, bit cfg, real length_ns);
+    if (core) core_reset_at = $realtime;
+    if (rx) rx_reset_at = $realtime;
+    if (cfg) cfg_reset_at = $realtime;
     if (core) core_rst_n = 1'b0;
     if (rx) rx_rst_n = 1'b0;
     if (reference) ref_rst_n = 1'b0;
@@ -1421,6 +1457,771 @@ module fsync_tb;
   endtask
 
   // ==========================================================================
+  // Shared stimulus
+  // ==========================================================================
+
+  task automatic wait_station(longint value);
+    while (station_now() < value) @(posedge rx_clk);
+  endtask
+
+  task automatic send_frame(int flow, int sizes[$], output frame_t fr);
+    item_t items[$];
+    fr = frame_create(flow, sizes);
+    frame_items(fr, items);
+    rx_items(items);
+  endtask
+
+  function automatic longint next_multiple(longint value, longint step);
+    return ((value / step) + 1) * step;
+  endfunction
+
+  function automatic void relax();
+    egress_exact = 0;
+    write_exact = 0;
+    model.strict = 0;
+  endfunction
+
+  // ==========================================================================
+  // Ring
+  // ==========================================================================
+
+  task automatic test_ring();
+    frame_t a, b, c, d, e, f, neighbour;
+    longint t0;
+    int     big[$];
+    item_t  items[$];
+
+    mem_read_latency_min = 40;
+    mem_read_latency_max = 150;
+    mem_r_gap_permille = 20;
+    mem_b_gap_permille = 100;
+    start_up(13, 40'h0a_0000_0000 + 40'(random_range(1, 1000)) * 64);
+
+    // flow 2 holds frames of 2050 units, flow 3 is its neighbour
+    t0 = next_multiple(station_now() + 2000, 1000);
+    flow_context(2, period_of_ns(20000.0), (t0 + 7500) % 20000, 2);
+    flow_context(3, period_of_ns(20000.0), (t0 + 17500) % 20000, 2);
+    flows_enable(32'h0000_000c);
+    big = '{2050 * 32, 2050 * 32 - 5};
+
+    // A is sent at the first tick
+    wait_station(t0 + 500);
+    send_frame(2, big, a);
+    send_frame(3, '{100, 3000}, neighbour);
+
+    // B and C fill the ring behind the SENT frame A
+    wait_station(t0 + 12000);
+    send_frame(2, big, b);
+    send_frame(2, big, c);
+
+    // D cannot start at 6150: A goes as the SENT slot with two newer READY
+    // frames, then B, and D starts at unit 0 just short of C at 4100
+    wait_station(station_now() + 300);
+    send_frame(2, '{200 * 32}, d);
+    if (d.start_unit != 0 || !a.dropped || !b.dropped) fail("ring test setup: D was not placed at unit 0 after A and B");
+    wait_station(t0 + 20000);
+    send_frame(3, '{64, 64, 7}, neighbour);
+
+    // D repeats at the third tick, then E is cut by F's first slice
+    wait_station(t0 + 48500);
+    e = frame_create(2, '{1000, 1000});
+    f = frame_create(2, '{3000, 31});
+    items = {};
+    items.push_back(item_of(e, 0));
+    frame_items(f, items, 20);
+    rx_items(items);
+    if (f.start_unit != e.start_unit) fail("ring test setup: F did not take E's start unit");
+    wait_station(t0 + 70000);
+    drain(20);
+    counters_check("ring, 2^13 units");
+
+    // largest ring at the top of the address space
+    start_up(21, 40'hff_0000_0000);
+    t0 = next_multiple(station_now() + 2000, 1000);
+    flow_context(model.num_flows - 1, period_of_ns(8000.0), (t0 + 5000) % 8000, 2);
+    flows_enable(32'd1 << (model.num_flows - 1));
+    wait_station(t0 + 200);
+    send_frame(model.num_flows - 1, '{1100 * 32 + 9, 40000}, a);
+    wait_station(t0 + 14000);
+    drain(20);
+    counters_check("ring, 2^21 units");
+  endtask
+
+  // ==========================================================================
+  // Drops
+  // ==========================================================================
+
+  task automatic test_drops();
+    frame_t fr;
+    longint t0;
+    logic [31:0] value;
+    int     frames_before;
+    int     count;
+    item_t  items[$];
+    frame_t cut[$];
+
+    mem_read_latency_min = 30;
+    mem_read_latency_max = 100;
+    start_up(14, 40'h33_0000_0000);
+    t0 = next_multiple(station_now() + 2000, 1000);
+
+    // 65 slices, and a frame cut by the next first slice
+    flow_context(4, period_of_ns(6000.0), (t0 + 5000) % 6000, 2);
+    flows_enable(32'h0000_0010);
+    wait_station(t0 + 200);
+    begin
+      int sizes[$];
+      for (int s = 0; s < 65; s++) sizes.push_back(random_range(1, 64));
+      send_frame(4, sizes, fr);
+    end
+    items = {};
+    fr = frame_create(4, '{500, 500, 500});
+    items.push_back(item_of(fr, 0));
+    items.push_back(item_of(fr, 1));
+    fr = frame_create(4, '{700, 90});
+    frame_items(fr, items);
+    rx_items(items);
+    wait_station(t0 + 6000);
+    drain(10);
+    counters_check("drops, slice limit and cut frame");
+
+    // held egress across ticks: order kept, late ticks counted
+    flow_context(5, period_of_ns(3000.0), (t0 + 13000) % 3000, 2);
+    flows_enable(32'h0000_0030);
+    wait_station(t0 + 10500);
+    send_frame(5, '{300 * 32}, fr);
+    wait_station(t0 + 14000);
+    send_frame(5, '{300 * 32 - 17}, fr);
+    wait_station(t0 + 15900);
+    relax();
+    tx_hold = 1;
+    wait_station(t0 + 46000);
+    frames_before = egress_frames;
+    tx_hold = 0;
+    wait_station(t0 + 47700);
+    count = egress_frames - frames_before;
+    note($sformatf("held egress released: %0d frames left before the next tick", count));
+    if (count > 3) fail($sformatf("%0d frames left after the held egress, the queue grew", count));
+    reg_read(A_COUNTERS + 4 * CNT_TICKS_LATE, value);
+    if (value == 0) fail("no late tick counted while the egress was held");
+
+    // write responses of dropped frames held back across slot reuse
+    flow_context(6, period_of_ns(1000.0), 500, 0);
+    flows_enable(32'h0000_0070);
+    mem_b_hold = 1;
+    items = {};
+    for (int k = 0; k < 6; k++) begin
+      fr = frame_create(6, '{16 * 32, 16 * 32, 16 * 32});
+      cut.push_back(fr);
+      items.push_back(item_of(fr, 0));
+      items.push_back(item_of(fr, 1));
+    end
+    fr = frame_create(6, '{16 * 32, 40});
+    frame_items(fr, items);
+    rx_items(items);
+    wait_station(station_now() + 3000);
+    mem_b_gap_permille = 985;
+    mem_b_hold = 0;
+    wait_station(station_now() + 20000);
+    mem_b_gap_permille = 0;
+    drain(20);
+    if (fr.sends == 0) fail("the frame completed after the held write responses was never sent");
+  endtask
+
+  // ==========================================================================
+  // Errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    frame_t fr;
+    longint t0;
+    logic [31:0] value;
+    item_t  items[$];
+
+    mem_read_latency_min = 20;
+    mem_read_latency_max = 80;
+    start_up(13, 40'h01_2340_0000);
+    t0 = next_multiple(station_now() + 2000, 1000);
+    flow_context(1, period_of_ns(5000.0), (t0 + 4000) % 5000, 2);
+    flow_context(9, period_of_ns(5000.0), (t0 + 4500) % 5000, 2);
+    flows_enable(32'h0000_0202);
+    wait_station(t0 + 100);
+
+    // protocol errors, each followed by a good frame of the same flow
+    items = {};
+    fr = frame_create(1, '{200, 300, 64});
+    fr.bad = 1;
+    items.push_back(item_of(fr, 0));
+    items.push_back(item_of(fr, 1, FAULT_TDEST));
+    fr = frame_create(1, '{100, 33});
+    frame_items(fr, items);
+    fr = frame_create(9, '{640, 640});
+    fr.bad = 1;
+    items.push_back(item_of(fr, 0, FAULT_KEEP));
+    fr = frame_create(9, '{64});
+    frame_items(fr, items);
+    fr = frame_create(1, '{96});
+    fr.bad = 1;
+    items.push_back(item_of(fr, 0, FAULT_OVERSIZE));
+    fr = frame_create(1, '{90, 90});
+    items.push_back(item_of(fr, 1));
+    rx_items(items);
+    items = {};
+    if (model.num_flows < 32) begin
+      fr = frame_create(1, '{128});
+      fr.bad = 1;
+      items.push_back(item_of(fr, 0, FAULT_FLOW));
+    end
+    fr = frame_create(1, '{77, 78});
+    frame_items(fr, items);
+    fr = frame_create(2, '{60});
+    fr.bad = 1;
+    frame_items(fr, items);
+    rx_items(items);
+
+    // refused context write, the old context keeps ticking
+    reg_write(A_CONTEXT + 16'(16 * 1 + 8), 32'd777);
+    reg_expect(A_ERROR, 1, "ERROR.ctx_refused");
+    reg_write(A_ERROR, 1);
+    reg_expect(A_ERROR, 0, "ERROR after clear");
+
+    // memory error responses: counted, sticky, frames still sent
+    mem_bresp_error_once = 2;
+    mem_rresp_error_once = 2;
+    wait_station(t0 + 6000);
+    send_frame(9, '{2000, 2000, 2000}, fr);
+    send_frame(1, '{2000, 2000, 2000}, fr);
+    wait_station(t0 + 16000);
+    drain(20);
+    mem_bresp_error_once = 0;
+    mem_rresp_error_once = 0;
+    reg_read(A_STATUS, value);
+    if (value[1] != (model.counter[CNT_MEM_ERRORS] > 0) && mem_bresp_error_once == 0) begin
+      note($sformatf("CORE_STATUS 0x%08x after error responses", value));
+    end
+    if (value[2:1] == 0) fail($sformatf("CORE_STATUS 0x%08x shows no memory error", value));
+    reg_write(A_STATUS, 32'h6);
+    reg_expect(A_STATUS, 1, "CORE_STATUS after clearing the error bits");
+    counters_check("errors");
+
+    // core register access in core reset
+    core_rst_n = 1'b0;
+    core_reset_seen();
+    repeat (20) @(posedge cfg_clk);
+    reg_expect(A_COUNTERS, 0, "counter read in core reset");
+    reg_expect(A_ID, 32'h4653_5943, "ID in core reset");
+    reg_expect(A_ERROR, 2, "ERROR.core_reset_access");
+    core_rst_n = 1'b1;
+    repeat (30) @(posedge cfg_clk);
+    reg_write(A_ERROR, 2);
+    reg_expect(A_ERROR, 0, "ERROR after core reset");
+    counters_check("errors, after core reset");
+  endtask
+
+  // ==========================================================================
+  // Collide
+  // ==========================================================================
+
+  task automatic test_collide();
+    frame_t fr;
+    longint t0;
+    longint tick_time;
+    logic [31:0] value;
+    item_t  items[$];
+
+    mem_read_latency_min = 150;
+    mem_read_latency_max = 150;
+    mem_r_gap_permille = 300;
+    mem_b_gap_permille = 200;
+    start_up(13, 40'h05_5550_0000);
+    relax();
+    t0 = next_multiple(station_now() + 2000, 1500);
+    flow_context(4, period_of_ns(1500.0), t0 % 1500, 0);
+    flow_context(11, period_of_ns(1200.0), (t0 + 600) % 1200, 0);
+    flows_enable(32'h0000_0810);
+
+    // three one-beat frames between ticks, the fourth first slice swept across the tick
+    for (int period = 0; period < 48; period++) begin
+      tick_time = t0 + longint'(period + 1) * 1500;
+      items = {};
+      for (int k = 0; k < 3; k++) begin
+        fr = frame_create(4, '{random_range(1, 32)});
+        frame_items(fr, items, 2);
+        fr = frame_create(11, '{random_range(1, 32)});
+        frame_items(fr, items, 1);
+      end
+      wait_station(tick_time - 1300);
+      rx_items(items);
+      wait_station(tick_time - 120 + period * 5);
+      fr = frame_create(4, '{random_range(1, 32), random_range(1, 32)});
+      send_frame(4, fr.slice_bytes, fr);
+      if (period % 16 == 15) begin
+        reg_read(A_FLOW_STATUS + 4 * 4, value);
+        begin
+          int filling = 0;
+          for (int s = 0; s < SLOTS; s++) if (value[3*s +: 3] == 1) filling++;
+          if (filling > 1) fail($sformatf("FLOW_STATUS[4] 0x%04x shows two FILLING slots", value));
+        end
+      end
+    end
+    wait_station(station_now() + 3000);
+    flows_enable(0);
+    drain(20);
+    counters_check("collide");
+  endtask
+
+  // ==========================================================================
+  // Timestamp loop and tick times
+  // ==========================================================================
+
+  task automatic test_tll();
+    frame_t fr;
+    longint t0;
+    longint tick_time;
+    longint period_fx;
+    longint phase;
+    int     reads;
+    item_t  items[$];
+
+    mem_read_latency_min = 30;
+    mem_read_latency_max = 90;
+    start_up(13, 40'h07_0000_0000);
+
+    // completion jittered around the tick, guard of 1024 ns
+    t0 = next_multiple(station_now() + 3000, 10000);
+    flow_context(8, period_of_ns(10000.0), t0 % 10000, 8);
+    flows_enable(32'h0000_0100);
+    for (int k = 0; k < 7; k++) begin
+      tick_time = t0 + longint'(k + 1) * 10000;
+      wait_station(tick_time - 200 + random_range(0, 600) - 300);
+      send_frame(8, '{300, 64}, fr);
+    end
+    wait_station(t0 + 80000 + 3000);
+    drain(10);
+    if (model.counter[CNT_REPEATS] != 0 || model.counter[CNT_FRAMES_DROPPED] != 0) begin
+      fail("jitter test setup: the model expects repeats or drops");
+    end
+    counters_check("tll, jitter");
+
+    // re-enable with a new phase
+    t0 = next_multiple(station_now() + 3000, 10000);
+    flow_context(10, period_of_ns(10000.0), t0 % 10000, 2);
+    flows_enable(32'h0000_0500);
+    wait_station(t0 + 500);
+    send_frame(10, '{64}, fr);
+    wait_station(t0 + 12000);
+    flows_enable(32'h0000_0100);
+    flow_context(10, period_of_ns(10000.0), (t0 + 5000) % 10000, 2);
+    flows_enable(32'h0000_0500);
+    send_frame(10, '{65}, fr);
+    reads = ar_count[10];
+    wait_station(t0 + 16000);
+    if (ar_count[10] == reads) fail("re-enabled flow 10 did not tick at its new phase");
+    reads = ar_count[10];
+    wait_station(t0 + 21000);
+    if (ar_count[10] != reads) fail("re-enabled flow 10 ticked at its old phase");
+    flows_enable(32'h0000_0000);
+    drain(10);
+    counters_check("tll, re-enable");
+
+    // 59.94 Hz period with station time stepped a period at a time
+    period_fx = period_of_ns(1.0e9 / 59.94);
+    phase = 1234567;
+    flow_context(12, period_fx, phase, 0);
+    station_hold(64'd2_000_000_000, 40);
+    flows_enable(32'h0000_1000);
+    station_hold(64'd2_000_001_000, 40);
+    send_frame(12, '{32}, fr);
+    station_hold(64'd2_000_002_000, 40);
+    for (int k = 1; k <= 40; k++) begin
+      tick_time = model.flows[12].next_fx >>> 16;
+      reads = ar_count[12];
+      station_hold(tick_time - 3, 60);
+      if (ar_count[12] != reads) fail($sformatf("flow 12 ticked before tick %0d at %0d ns", k, tick_time));
+      station_hold(tick_time + 2, 60);
+      if (ar_count[12] == reads) fail($sformatf("flow 12 missed tick %0d at %0d ns", k, tick_time));
+    end
+    station_run = 1'b1;
+    flows_enable(0);
+    drain(10);
+    counters_check("tll, 59.94 Hz");
+  endtask
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  task automatic test_rst_core();
+    frame_t fr;
+    frame_t lost;
+    longint t0;
+    logic [31:0] value;
+    item_t  items[$];
+
+    mem_read_latency_min = 40;
+    mem_read_latency_max = 100;
+    start_up(13, 40'h21_0000_0000);
+    t0 = next_multiple(station_now() + 2000, 5000);
+    flow_context(0, period_of_ns(5000.0), (t0 + 4000) % 5000, 2);
+    flow_context(1, period_of_ns(5000.0), (t0 + 4500) % 5000, 2);
+    flows_enable(32'h0000_0003);
+    wait_station(t0 + 200);
+    send_frame(0, '{400 * 32}, fr);
+    send_frame(1, '{50 * 32, 20 * 32}, fr);
+
+    // egress held mid-slice, then the core is reset with rx traffic running
+    wait (eg_in_frame && eg_beat > 60);
+    tx_hold = 1;
+    repeat (40) @(posedge core_clk);
+    lost = frame_create(1, '{3000 * 32});
+    fork
+      begin
+        item_t one[$];
+        frame_items(lost, one);
+        rx_items(one);
+      end
+      begin
+        repeat (200) @(posedge rx_clk);
+        resets_apply(1, 0, 0, 0, 3.0 * RESET_NS);
+      end
+      begin
+        repeat (200) @(posedge rx_clk);
+        repeat (3) @(posedge cfg_clk);
+        reg_expect(A_COUNTERS + 4 * CNT_FRAMES_SENT, 0, "counter read in core reset");
+        reg_expect(A_ID, 32'h4653_5943, "ID read in core reset");
+      end
+    join
+    lost.bad = 1;
+
+    // first cycle after the reset: a core register read and an rx beat
+    fork
+      begin
+        reg_read(A_ENABLE, value);
+        if (value != 0) fail($sformatf("FLOW_ENABLE reads 0x%08x after core reset", value));
+      end
+      begin
+        frame_t dummy = frame_create(20, '{64});
+        item_t one[$];
+        dummy.bad = 1;
+        rx_abort = 0;
+        frame_items(dummy, one);
+        rx_items(one);
+      end
+    join
+    model.mark_inexact(CNT_FRAMES_DROPPED);
+    model.mark_inexact(CNT_SLICES);
+    reg_read(A_ERROR, value);
+    if (value[1] != 1) fail($sformatf("ERROR 0x%08x lacks core_reset_access", value));
+    reg_write(A_ERROR, 32'h7);
+
+    // the block restarts from its reset state
+    configure(13, 40'h21_0000_0000);
+    tx_hold = 0;
+    t0 = next_multiple(station_now() + 2000, 5000);
+    flows_enable(32'h0000_0003);
+    wait_station(t0 + 200);
+    send_frame(0, '{200 * 32, 7}, fr);
+    send_frame(1, '{100}, fr);
+    wait_station(t0 + 10500);
+    drain(10);
+    counters_check("core reset");
+  endtask
+
+  // ==========================================================================
+  // rx reset
+  // ==========================================================================
+
+  bit rx_ready_checked;
+
+  task automatic test_rst_rx();
+    frame_t fr;
+    frame_t cut;
+    longint t0;
+    longint accepted;
+    item_t  items[$];
+
+    mem_read_latency_min = 40;
+    mem_read_latency_max = 100;
+    mem_write_latency_min = 100;
+    mem_write_latency_max = 150;
+    mem_b_gap_permille = 300;
+    start_up(13, 40'h44_0000_0000);
+    t0 = next_multiple(station_now() + 2000, 3000);
+    flow_context(1, period_of_ns(6000.0), (t0 + 5500) % 6000, 2);
+    flow_context(2, period_of_ns(3000.0), (t0 + 2000) % 3000, 2);
+    flows_enable(32'h0000_0006);
+    wait_station(t0 + 200);
+    send_frame(2, '{900 * 32}, fr);
+    send_frame(1, '{40 * 32, 33}, fr);
+
+    // reset in the middle of a slice while flow 2 is being sent
+    cut = frame_create(1, '{600 * 32, 64});
+    cut.bad = 1;
+    wait_station(t0 + 2100);
+    accepted = rx_beats_accepted;
+    fork
+      begin
+        item_t one[$];
+        frame_items(cut, one);
+        rx_items(one);
+      end
+      begin
+        wait (rx_beats_accepted >= accepted + 300);
+        resets_apply(0, 1, 0, 0, RESET_NS);
+        model.drop_filling(1);
+      end
+    join
+    rx_abort = 0;
+
+    // the tail of the cut slice is discarded, the next frame is stored
+    fork
+      begin
+        item_t tail;
+        tail = item_of(cut, 0, FAULT_DISCARD);
+        tail.skip = 300;
+        rx_item(tail);
+        send_frame(1, '{500, 500}, fr);
+      end
+      begin
+        wait (rx_tready);
+        if (b_outstanding != 0 || aw_queue.size() != 0) begin
+          fail($sformatf("rx_tready rose after the rx reset with %0d write responses outstanding", b_outstanding));
+        end
+      end
+    join
+
+    // a slice offered in the first cycle after the reset is lost
+    repeat (20) @(posedge rx_clk);
+    resets_apply(0, 1, 0, 0, RESET_NS);
+    rx_abort = 0;
+    begin
+      item_t first;
+      fr = frame_create(1, '{64, 64});
+      fr.bad = 1;
+      first = item_of(fr, 0, FAULT_DISCARD);
+      rx_item(first);
+    end
+    send_frame(1, '{96}, fr);
+    wait_station(t0 + 18000);
+    drain(10);
+    counters_check("rx reset");
+  endtask
+
+  // ==========================================================================
+  // cfg and ref resets
+  // ==========================================================================
+
+  task automatic test_rst_cfg_ref();
+    frame_t fr;
+    longint t0;
+    logic [31:0] value;
+
+    mem_read_latency_min = 30;
+    mem_read_latency_max = 80;
+    start_up(14, 40'h66_0000_0000);
+    t0 = next_multiple(station_now() + 2000, 5000);
+    flow_context(3, period_of_ns(5000.0), (t0 + 4000) % 5000, 2);
+    flow_context(4, period_of_ns(5000.0), (t0 + 2500) % 5000, 2);
+    flows_enable(32'h0000_0018);
+    wait_station(t0 + 200);
+    send_frame(3, '{300 * 32}, fr);
+    send_frame(4, '{100 * 32}, fr);
+
+    // cfg reset during a core register access
+    wait_station(t0 + 5000);
+    send_frame(3, '{64 * 32}, fr);
+    fork
+      begin
+        logic [31:0] ignored;
+        int cycles;
+        reg_access(1'b0, A_COUNTERS, '0, ignored, cycles);
+        if (!reg_timed_out) fail("a request cut by the cfg reset was acknowledged");
+      end
+      begin
+        repeat (3) @(posedge cfg_clk);
+        resets_apply(0, 0, 0, 1, RESET_NS);
+      end
+    join
+
+    // first cycle after the reset: a cfg register answers as usual
+    reg_access_now(A_ID, value);
+    if (value != 32'h4653_5943) fail($sformatf("ID reads 0x%08x in the first cycle after the cfg reset", value));
+    reg_expect(A_ENABLE, 0, "FLOW_ENABLE after cfg reset");
+    reg_expect(A_ERROR, 0, "ERROR after cfg reset");
+    reg_expect(A_RING_SIZE, 14, "RING_SIZE kept over cfg reset");
+    reg_expect(A_BASE_HI, 32'h66, "RING_BASE_HI kept over cfg reset");
+    flow_context(3, period_of_ns(5000.0), (t0 + 4000) % 5000, 2);
+    reg_expect(A_ERROR, 0, "context write accepted after the core acknowledged the cfg reset");
+    send_frame(3, '{64}, fr);
+    fr.bad = 1;
+    wait_station(t0 + 16000);
+    drain(10);
+    counters_check("cfg reset");
+
+    // ref reset across a tick: the tick is not replayed
+    t0 = next_multiple(station_now() + 2000, 5000);
+    flows_enable(32'h0000_0018);
+    wait_station(t0 + 300);
+    send_frame(3, '{128}, fr);
+    send_frame(4, '{128}, fr);
+    wait_station(t0 + 3700);
+    fork
+      resets_apply(0, 0, 1, 0, 800.0);
+      begin
+        repeat (30) @(posedge cfg_clk);
+        reg_read(A_STATUS, value);
+        if (value[0]) fail("CORE_STATUS shows station time valid during the ref reset");
+      end
+    join
+    model.ref_reset();
+    reg_expect(A_STATUS, 1, "CORE_STATUS after the ref reset");
+    wait_station(t0 + 12000);
+    drain(10);
+    counters_check("ref reset");
+  endtask
+
+  task automatic reg_access_now(input logic [15:0] address, output logic [31:0] data);
+    int cycles = 0;
+    reg_lock = 1;
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= address;
+    data = '0;
+    forever begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (reg_ack) begin
+        data = reg_rdata;
+        break;
+      end
+      if (cycles > REG_TIMEOUT) begin
+        fail($sformatf("register read 0x%04x in the first cycle after a reset not acknowledged", address));
+        break;
+      end
+    end
+    reg_req <= 1'b0;
+    reg_lock = 0;
+  endtask
+
+  // ==========================================================================
+  // Minimum-length resets
+  // ==========================================================================
+
+  task automatic traffic(int flows, int duration_ns);
+    longint finish = station_now() + duration_ns;
+    while (station_now() < finish && !rx_abort) begin
+      frame_t fr;
+      int sizes[$];
+      random_slices(random_range(1, 60), random_range(1, 3), sizes);
+      fr = frame_create(random_range(0, flows - 1), sizes);
+      begin
+        item_t items[$];
+        frame_items(fr, items, random_range(0, 3));
+        rx_items(items);
+      end
+    end
+  endtask
+
+  task automatic recover_check(int flow, string what);
+    frame_t fr;
+    frame_t dummy;
+    item_t  items[$];
+    longint deadline;
+    rx_abort = 0;
+    dummy = frame_create(20, '{32});
+    dummy.bad = 1;
+    frame_items(dummy, items);
+    rx_items(items);
+    send_frame(flow, '{random_range(1, 2000)}, fr);
+    deadline = station_now() + 8000;
+    while (fr.sends == 0 && station_now() < deadline) @(posedge core_clk);
+    if (fr.sends == 0) fail($sformatf("%s: no frame of flow %0d was sent after the reset", what, flow));
+  endtask
+
+  task automatic test_rst_min();
+    logic [31:0] value;
+    string kinds[5] = '{"core", "rx", "ref", "cfg", "all"};
+
+    mem_read_latency_min = 20;
+    mem_read_latency_max = 60;
+    tx_ready_permille = 900;
+    start_up(13, 40'h13_0000_0000);
+    relax();
+
+    for (int round = 0; round < 15; round++) begin
+      int kind = round % 5;
+      int offset = round / 5;
+      bit core = kind == 0 || kind == 4;
+      bit rx = kind == 1 || kind == 4;
+      bit reference = kind == 2 || kind == 4;
+      bit cfg = kind == 3 || kind == 4;
+
+      // running state, then a reset on a transfer between clocks
+      for (int f = 0; f < 4; f++) flow_context(f, period_of_ns(2000.0), (500 * f + 137 * round) % 2000, 1);
+      flows_enable(32'h0000_000f);
+      fork
+        traffic(4, random_range(500, 2500));
+        begin
+          repeat (random_range(100, 1500)) @(posedge core_clk);
+          case (kind)
+            0: begin
+              fork
+                begin
+                  logic [31:0] ignored;
+                  reg_read(A_FLOW_STATUS, ignored);
+                end
+                begin
+                  @(posedge reg_req);
+                  repeat (1 + 2 * offset) @(posedge core_clk);
+                  resets_apply(1, 0, 0, 0, RESET_NS);
+                end
+              join
+            end
+            1: begin
+              @(posedge rx_clk iff (rx_tvalid && rx_tready));
+              repeat (offset) @(posedge rx_clk);
+              resets_apply(0, 1, 0, 0, RESET_NS);
+            end
+            2: begin
+              @(st_time);
+              repeat (offset) @(posedge ref_clk);
+              resets_apply(0, 0, 1, 0, RESET_NS);
+            end
+            3: begin
+              fork
+                begin
+                  logic [31:0] ignored;
+                  int cycles;
+                  reg_access(1'b0, A_COUNTERS, '0, ignored, cycles);
+                end
+                begin
+                  @(posedge reg_req);
+                  repeat (1 + 2 * offset) @(posedge cfg_clk);
+                  resets_apply(0, 0, 0, 1, RESET_NS);
+                end
+              join
+            end
+            default: resets_apply(1, 1, 1, 1, RESET_NS);
+          endcase
+          rx_abort = 1;
+        end
+      join
+      if (reference) model.ref_reset();
+
+      // an access in the first cycle after the reset, then recovery
+      reg_access_now(A_ID, value);
+      if (value != 32'h4653_5943) fail($sformatf("%s reset: ID reads 0x%08x right after the reset", kinds[kind], value));
+      if (core) configure(13, 40'h13_0000_0000);
+      for (int f = 0; f < 4; f++) flow_context(f, period_of_ns(2000.0), (500 * f) % 2000, 1);
+      flows_enable(32'h0000_000f);
+      reg_write(A_ERROR, 32'h7);
+      recover_check(round % 4, $sformatf("%s reset round %0d", kinds[kind], round));
+      flows_enable(0);
+    end
+    drain(20);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1435,8 +2236,17 @@ module fsync_tb;
     note($sformatf("test %s, seed %0d, core period %0.6f ns", test_name, seed, core_period));
 
     case (test_name)
-      "workload": test_workload();
-      "basic":    test_basic();
+      "workload":    test_workload();
+      "basic":       test_basic();
+      "ring":        test_ring();
+      "drops":       test_drops();
+      "errors":      test_errors();
+      "collide":     test_collide();
+      "tll":         test_tll();
+      "rst_core":    test_rst_core();
+      "rst_rx":      test_rst_rx();
+      "rst_cfg_ref": test_rst_cfg_ref();
+      "rst_min":     test_rst_min();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

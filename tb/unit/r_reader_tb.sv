@@ -193,6 +193,7 @@ module r_reader_tb;
   assign rd_view_slices = queue.size() != 0 ? 7'(queue[0].slices) : 7'd1;
 
   int pending_done [32];
+  int done_count = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -220,8 +221,6 @@ module r_reader_tb;
       end
     end
   end
-
-  int done_count = 0;
 
   // ==========================================================================
   // Index model
@@ -263,6 +262,14 @@ module r_reader_tb;
   } burst_t;
 
   burst_t  bursts [$];
+
+  // The last beat of every send, in send order, marks when its done may come.
+  typedef struct {
+    int          flow;
+    logic [39:0] address;
+  } last_t;
+
+  last_t last_addresses [$];
   longint  cycle = 0;
   int      beat_in_burst = 0;
   int      beats_returned = 0;
@@ -299,6 +306,11 @@ module r_reader_tb;
     end else begin
       if (mem_rvalid && mem_rready) begin
         if (mem_rlast) begin
+          if (last_addresses.size() != 0 &&
+              bursts[0].address + 40'((bursts[0].beats - 1) * 32) == last_addresses[0].address) begin
+            pending_done[last_addresses[0].flow] = 1;
+            void'(last_addresses.pop_front());
+          end
           void'(bursts.pop_front());
           beat_in_burst = 0;
         end else begin
@@ -319,22 +331,6 @@ module r_reader_tb;
     end
   end
 
-  // The send's last beat is known from the expected stream.
-  always @(posedge clk) begin
-    if (!rst && mem_rvalid && mem_rready && mem_rlast) begin
-      if (last_addresses.size() != 0 && bursts[0].address + 40'((bursts[0].beats - 1) * 32) == last_addresses[0].address) begin
-        pending_done[last_addresses[0].flow] = 1;
-        void'(last_addresses.pop_front());
-      end
-    end
-  end
-
-  typedef struct {
-    int          flow;
-    logic [39:0] address;
-  } last_t;
-
-  last_t last_addresses [$];
 
   // ==========================================================================
   // Egress checker
@@ -404,6 +400,10 @@ module r_reader_tb;
           $display("ERROR egress beat %0d: data %s keep %h/%h last %b/%b dest %0d/%0d user %b/%b",
                    tx_beats, tx_tdata == b.data ? "ok" : "wrong", tx_tkeep, b.keep, tx_tlast, b.last,
                    tx_tdest, b.dest, tx_tuser, b.user);
+          if (errors < 3) begin
+            $display("  got %h", tx_tdata[63:0]);
+            $display("  exp %h", b.data[63:0]);
+          end
           errors++;
         end
       end
@@ -487,30 +487,19 @@ module r_reader_tb;
       end
     end
 
-    // Queue sends ahead of the reader, one at a time per flow.
+    // Queue sends ahead of the reader, one at a time per flow. A send's index
+    // entries are made when it is queued, because its slot may be reused.
     for (int n = 0; n < frames; n++) begin
       int flow;
-      int slot;
       flow = $urandom % 32;
-      slot = $urandom % 4;
-      make_send(flow, slot, 1 + ($urandom % 6), ($urandom % 5) == 0);
-    end
-    while (sends.size() != 0) begin
-      int pick;
-      pick = -1;
-      for (int i = 0; i < sends.size(); i++) begin
-        if (!flow_busy[sends[i].flow]) begin
-          pick = i;
-          break;
-        end
+      while (flow_busy[flow] || queue.size() >= 8) begin
+        @(posedge clk);
+        flow = $urandom % 32;
       end
-      if (pick >= 0 && queue.size() < 8) begin
-        flow_busy[sends[pick].flow] = 1'b1;
-        expect_send(sends[pick]);
-        queue.push_back(sends[pick]);
-        sends.delete(pick);
-      end
-      @(posedge clk);
+      make_send(flow, $urandom % 4, 1 + ($urandom % 6), ($urandom % 5) == 0);
+      flow_busy[flow] = 1'b1;
+      expect_send(sends[0]);
+      queue.push_back(sends.pop_front());
     end
 
     fork

@@ -1,0 +1,176 @@
+# ============================================================================
+# hoopoe_fsync_func.sdc
+# Functional mode constraints of hoopoe_fsync
+# ============================================================================
+
+# Values are in ps and fF, the units of the ASAP7 standard-cell Liberty. A
+# session that loaded a ns library first would scale every number by 1000,
+# so stop here instead.
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-3} {
+  error "hoopoe_fsync_func.sdc: session time unit is not 1 ps"
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
+create_clock -name rx_clk   -period 1280    [get_ports rx_clk]
+create_clock -name ref_clk  -period 6400    [get_ports ref_clk]
+create_clock -name cfg_clk  -period 10000   [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 28  [get_clocks core_clk]
+set_clock_uncertainty -setup 38  [get_clocks rx_clk]
+set_clock_uncertainty -setup 192 [get_clocks ref_clk]
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  8   [get_clocks {core_clk rx_clk ref_clk cfg_clk}]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode: the OCCs pass their PLL clocks, the ref and cfg muxes
+# select their own clocks and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode: scan enables and the OCC shift select stay low.
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Derates, drive and load
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros have a typical view only, so they get 10% both ways.
+set macros [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late  -cell_delay 1.10 $macros
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ============================================================================
+# core_clk interfaces
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set core_outside [at_mean_arrival core_clk]
+
+# south: memory port
+set mem_inputs  [get_ports -filter "direction == input"  mem_*]
+set mem_outputs [get_ports -filter "direction == output" mem_*]
+set_input_delay  {*}$core_outside -max 380 $mem_inputs
+set_input_delay  {*}$core_outside -min 0   $mem_inputs
+set_output_delay {*}$core_outside -max 380 $mem_outputs
+set_output_delay {*}$core_outside -min 0   $mem_outputs
+
+# east: egress stream
+set tx_inputs  [get_ports -filter "direction == input"  tx_t*]
+set tx_outputs [get_ports -filter "direction == output" tx_t*]
+set_input_delay  {*}$core_outside -max 470 $tx_inputs
+set_input_delay  {*}$core_outside -min 0   $tx_inputs
+set_output_delay {*}$core_outside -max 500 $tx_outputs
+set_output_delay {*}$core_outside -min 0   $tx_outputs
+
+# ============================================================================
+# rx_clk interface
+# ============================================================================
+
+set rx_outside [at_mean_arrival rx_clk]
+
+# north: ingress stream
+set rx_inputs  [get_ports -filter "direction == input"  rx_t*]
+set rx_outputs [get_ports -filter "direction == output" rx_t*]
+set_input_delay  {*}$rx_outside -max 560 $rx_inputs
+set_input_delay  {*}$rx_outside -min 0   $rx_inputs
+set_output_delay {*}$rx_outside -max 620 $rx_outputs
+set_output_delay {*}$rx_outside -min 0   $rx_outputs
+
+# ============================================================================
+# ref_clk interface
+# ============================================================================
+
+set ref_outside [at_mean_arrival ref_clk]
+
+# east: station time
+set_input_delay {*}$ref_outside -max 3000 [get_ports st_time*]
+set_input_delay {*}$ref_outside -min 0    [get_ports st_time*]
+
+# ============================================================================
+# cfg_clk interface
+# ============================================================================
+
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# east: register port
+set reg_inputs  [get_ports -filter "direction == input"  reg_*]
+set reg_outputs [get_ports -filter "direction == output" reg_*]
+set_input_delay  {*}$cfg_outside -max 4000 $reg_inputs
+set_input_delay  {*}$cfg_outside -min 0    $reg_inputs
+set_output_delay {*}$cfg_outside -max 4000 $reg_outputs
+set_output_delay {*}$cfg_outside -min 0    $reg_outputs
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# Scan chains are stitched on the placed database and only shift in shift
+# mode. Here scan_in drives nothing and scan_out is held low, so they get
+# the drive and load above and no budget.
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Every crossing below is bounded by one core_clk period (941 ps), the
+# shorter period of its two clocks, with clock latency ignored. Hold is not
+# checked across unrelated clocks.
+set sync_inputs [get_pins -hierarchical *_sync.meta*/D]
+
+# Synchronizer inputs into the core domain: crossing-buffer write pointer
+# (Gray) and its flush handshake, station time request toggle, register
+# request toggle and peer reset copies. One changing bit at a time, sampled
+# by two flops.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks {rx_clk ref_clk cfg_clk}] -through $sync_inputs -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks {rx_clk ref_clk cfg_clk}] -through $sync_inputs -to [get_clocks core_clk]
+
+# Synchronizer inputs out of the core domain: crossing-buffer free pointer
+# (Gray) and run flag, station time and register acknowledge toggles, and
+# peer reset copies. One changing bit at a time, sampled by two flops.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks {rx_clk ref_clk cfg_clk}]
+set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks {rx_clk ref_clk cfg_clk}]
+
+# Held data into the core domain: crossing-buffer sideband words, held
+# station time and held register request. Each is stable from before its
+# synchronized qualifier is raised until the core side has answered, so
+# the bound only has to beat the two synchronizer flops.
+set held_registers [get_cells -hierarchical {held_* *.held_*}]
+set_max_delay 941 -ignore_clock_latency -from $held_registers -to [get_clocks core_clk]
+set_false_path -hold -from $held_registers -to [get_clocks core_clk]
+
+# Read data returned to the register block: loaded by the core before it
+# toggles the acknowledge, and kept until the next request.
+set reply_registers [get_cells -hierarchical *.core_rdata*]
+set_max_delay 941 -ignore_clock_latency -from $reply_registers -to [get_clocks cfg_clk]
+set_false_path -hold -from $reply_registers -to [get_clocks cfg_clk]
+
+# The crossing-buffer and flow context macros are written on one clock and
+# read on another. Their views have no arc from the write clock to the read
+# data, so no path crosses them. The read is qualified by the synchronized
+# write pointer (crossing buffer) and by the flow enable rule (context).
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Reset ports are asynchronous. They assert the reset synchronizers at
+# once and are released through two flops of each clock they reach, so only
+# their delay is bounded.
+set reset_ports [get_ports {core_rst_n rx_rst_n ref_rst_n cfg_rst_n}]
+set_max_delay 941 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

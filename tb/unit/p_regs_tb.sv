@@ -1,0 +1,350 @@
+// ============================================================================
+// p_regs_tb.sv
+// Register port protocol, map and reset behaviour
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module p_regs_tb;
+
+  import fsync_pkg::*;
+
+  logic cfg_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  int   errors = 0;
+
+  always #5 cfg_clk = !cfg_clk;
+  always #0.470588 core_clk = !core_clk;
+
+  // ==========================================================================
+  // Resets as in the top
+  // ==========================================================================
+
+  logic cfg_rst;
+  logic core_rst_cfg;
+  logic core_rst_raw;
+  logic core_rst_stage;
+  logic core_rst;
+  logic cfg_rst_core;
+
+  fsync_rst_sync u_cfg_rst (.clk(cfg_clk), .rst_n_in(cfg_rst_n), .test_mode(1'b0), .rst(cfg_rst));
+  fsync_rst_sync u_core_rst_cfg (.clk(cfg_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst(core_rst_cfg));
+  fsync_rst_sync u_core_rst (.clk(core_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst(core_rst_raw));
+  fsync_rst_sync u_cfg_rst_core (.clk(core_clk), .rst_n_in(cfg_rst_n), .test_mode(1'b0), .rst(cfg_rst_core));
+
+  always_ff @(posedge core_clk) begin
+    core_rst_stage <= core_rst_raw;
+    core_rst       <= core_rst_stage;
+  end
+
+  // ==========================================================================
+  // Unit
+  // ==========================================================================
+
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        ctx_wen;
+  logic [4:0]  ctx_waddr;
+  logic [91:0] ctx_wdata;
+  logic [91:0] ctx_wmask;
+  logic [39:6] cr_ring_base;
+  logic [4:0]  cr_ring_log2;
+  logic [31:0] cr_flow_enable;
+  logic [4:0]  fs_view_flow;
+  logic [13:0] fs_view_status;
+  logic        ev_slice = 1'b0;
+  logic        ev_frame_ready = 1'b0;
+  logic [2:0]  ev_frames_dropped = '0;
+  logic        ev_frame_sent = 1'b0;
+  logic        ev_repeat = 1'b0;
+  logic        ev_tick_late = 1'b0;
+  logic        ev_protocol_error = 1'b0;
+  logic        ev_mem_werr = 1'b0;
+  logic        ev_mem_rerr = 1'b0;
+
+  fsync_regs #(.NUM_FLOWS(32)) u_regs (
+    .cfg_clk           (cfg_clk),
+    .cfg_rst           (cfg_rst),
+    .core_rst_cfg      (core_rst_cfg),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr[15:2]),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .ctx_wen           (ctx_wen),
+    .ctx_waddr         (ctx_waddr),
+    .ctx_wdata         (ctx_wdata),
+    .ctx_wmask         (ctx_wmask),
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .cfg_rst_core      (cfg_rst_core),
+    .cr_ring_base      (cr_ring_base),
+    .cr_ring_log2      (cr_ring_log2),
+    .cr_flow_enable    (cr_flow_enable),
+    .core_time_valid   (1'b1),
+    .fs_view_flow      (fs_view_flow),
+    .fs_view_status    (fs_view_status),
+    .ev_slice          (ev_slice),
+    .ev_frame_ready    (ev_frame_ready),
+    .ev_frames_dropped (ev_frames_dropped),
+    .ev_frame_sent     (ev_frame_sent),
+    .ev_repeat         (ev_repeat),
+    .ev_tick_late      (ev_tick_late),
+    .ev_protocol_error (ev_protocol_error),
+    .ev_mem_werr       (ev_mem_werr),
+    .ev_mem_rerr       (ev_mem_rerr)
+  );
+
+  // slot table view with one register, as slots may have it
+  always_ff @(posedge core_clk) begin
+    fs_view_status <= 14'(fs_view_flow) * 14'd3 + 14'd1;
+  end
+
+  // context writes seen on the cfg side
+  int          ctx_writes;
+  logic [4:0]  last_ctx_addr;
+  logic [91:0] last_ctx_data;
+  logic [91:0] last_ctx_mask;
+
+  always @(posedge cfg_clk) begin
+    if (ctx_wen) begin
+      ctx_writes++;
+      last_ctx_addr = ctx_waddr;
+      last_ctx_data = ctx_wdata;
+      last_ctx_mask = ctx_wmask;
+    end
+  end
+
+  // one acknowledge per request
+  always @(negedge cfg_clk) begin
+    if (reg_ack && !reg_req) begin
+      $display("ERROR: reg_ack without a request at %0t", $time);
+      errors++;
+    end
+  end
+
+  // ==========================================================================
+  // Register driver
+  // ==========================================================================
+
+  // Signals change at the falling edge, and reg_req stays high when the
+  // next request follows at once.
+  int last_cycles;
+
+  task automatic access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, input bit keep_req = 1'b0);
+    int cycles;
+    reg_req   = 1'b1;
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    cycles    = 0;
+    do begin
+      @(negedge cfg_clk);
+      cycles++;
+      if (cycles > 200) begin
+        $display("ERROR: no acknowledge for address %h", addr);
+        errors++;
+        break;
+      end
+    end while (!reg_ack);
+    rdata       = reg_rdata;
+    last_cycles = cycles;
+    @(negedge cfg_clk);
+    if (reg_ack) begin
+      $display("ERROR: reg_ack held for two cycles at address %h", addr);
+      errors++;
+    end
+    if (!keep_req) begin
+      reg_req = 1'b0;
+    end
+  endtask
+
+  task automatic check_read(input logic [15:0] addr, input logic [31:0] expected, input bit keep_req = 1'b0);
+    logic [31:0] data;
+    access(1'b0, addr, '0, data, keep_req);
+    if (data !== expected) begin
+      $display("ERROR: read %h gave %h, expected %h", addr, data, expected);
+      errors++;
+    end
+  endtask
+
+  task automatic write(input logic [15:0] addr, input logic [31:0] data, input bit keep_req = 1'b0);
+    logic [31:0] unused;
+    access(1'b1, addr, data, unused, keep_req);
+    if (unused !== 32'd0) begin
+      $display("ERROR: write %h returned data %h", addr, unused);
+      errors++;
+    end
+  endtask
+
+  task automatic pulse_event(ref logic signal, input int count);
+    repeat (count) begin
+      @(negedge core_clk);
+      signal = 1'b1;
+      @(negedge core_clk);
+      signal = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    #100;
+    cfg_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge cfg_clk);
+
+    // cfg registers answer in two cycles
+    check_read(REG_ID, ID_VALUE, 1'b1);
+    if (last_cycles != 2) begin
+      $display("ERROR: ID answered after %0d cycles", last_cycles);
+      errors++;
+    end
+    check_read(REG_CONFIG, 32'd32, 1'b1);
+    check_read(REG_ERROR, 32'd0);
+
+    // core registers through the handshake
+    check_read(REG_RING_SIZE, 32'd13);
+    $display("core read answered after %0d cfg cycles", last_cycles);
+    if (last_cycles < 4 || last_cycles > 9) begin
+      $display("ERROR: core read latency %0d", last_cycles);
+      errors++;
+    end
+    write(REG_RING_SIZE, 32'd25, 1'b1);
+    check_read(REG_RING_SIZE, 32'd21, 1'b1);
+    write(REG_RING_SIZE, 32'd5, 1'b1);
+    check_read(REG_RING_SIZE, 32'd13, 1'b1);
+    write(REG_RING_SIZE, 32'd16);
+    check_read(REG_RING_SIZE, 32'd16);
+    write(REG_RING_BASE_LO, 32'hFFFF_FFFF);
+    write(REG_RING_BASE_HI, 32'h0000_01A5);
+    check_read(REG_RING_BASE_LO, 32'hFFFF_FFC0);
+    check_read(REG_RING_BASE_HI, 32'h0000_00A5);
+    if (cr_ring_base !== 34'h2_97FF_FFFF || cr_ring_log2 !== 5'd16) begin
+      $display("ERROR: core settings %h %0d", cr_ring_base, cr_ring_log2);
+      errors++;
+    end
+
+    // enables are applied before the acknowledge
+    write(REG_FLOW_ENABLE, 32'h0000_0005);
+    if (cr_flow_enable !== 32'h0000_0005) begin
+      $display("ERROR: FLOW_ENABLE not applied at the acknowledge");
+      errors++;
+    end
+    check_read(REG_FLOW_ENABLE, 32'h0000_0005);
+
+    // context writes, refused for an enabled flow
+    ctx_writes = 0;
+    write(REG_CTX_BASE + 16'h0000, 32'h1234_5678);
+    check_read(REG_ERROR, 32'd1);
+    if (ctx_writes != 0) begin
+      $display("ERROR: context write to an enabled flow reached the macro");
+      errors++;
+    end
+    write(REG_ERROR, 32'd1);
+    check_read(REG_ERROR, 32'd0);
+    write(REG_CTX_BASE + 16'h0010 + 16'h8, 32'hFFFF_FFFF);
+    if (ctx_writes != 1 || last_ctx_addr != 5'd1 || last_ctx_mask != {16'd0, {30{1'b1}}, 46'd0}
+        || last_ctx_data != {16'd0, {30{1'b1}}, 46'd0}) begin
+      $display("ERROR: phase write of flow 1 wrong: %0d %0d %h %h", ctx_writes, last_ctx_addr,
+               last_ctx_data, last_ctx_mask);
+      errors++;
+    end
+    write(REG_CTX_BASE + 16'h01F0 + 16'hC, 32'hABCD_1234);
+    if (ctx_writes != 2 || last_ctx_addr != 5'd31 || last_ctx_mask != {{16{1'b1}}, 76'd0}
+        || last_ctx_data != {16'h1234, 76'd0}) begin
+      $display("ERROR: guard write of flow 31 wrong");
+      errors++;
+    end
+    check_read(REG_CTX_BASE + 16'h0010, 32'd0);
+    check_read(REG_ERROR, 32'd0);
+
+    // unmapped addresses
+    check_read(16'h0030, 32'd0);
+    check_read(REG_ERROR, 32'd4);
+    check_read(16'h1200, 32'd0);
+    write(REG_ERROR, 32'd4);
+    check_read(REG_ERROR, 32'd0);
+
+    // counters, status and the slot table view
+    fork
+      pulse_event(ev_slice, 5);
+      pulse_event(ev_repeat, 2);
+    join
+    @(negedge core_clk);
+    ev_frames_dropped = 3'd3;
+    ev_mem_werr       = 1'b1;
+    ev_mem_rerr       = 1'b1;
+    @(negedge core_clk);
+    ev_frames_dropped = 3'd0;
+    ev_mem_werr       = 1'b0;
+    ev_mem_rerr       = 1'b0;
+    check_read(REG_CNT_BASE + 16'h00, 32'd5);
+    check_read(REG_CNT_BASE + 16'h08, 32'd3);
+    check_read(REG_CNT_BASE + 16'h10, 32'd2);
+    check_read(REG_CNT_BASE + 16'h1C, 32'd2);
+    check_read(REG_CORE_STATUS, 32'd7);
+    write(REG_CORE_STATUS, 32'd2);
+    check_read(REG_CORE_STATUS, 32'd5);
+    check_read(REG_FLOW_STATUS + 16'h1C, 32'd22);
+
+    // a core reset answers core registers with zero and an error
+    core_rst_n = 1'b0;
+    #100;
+    check_read(REG_RING_SIZE, 32'd0);
+    check_read(REG_ERROR, 32'd2);
+    check_read(REG_ID, ID_VALUE);
+    core_rst_n = 1'b1;
+    #50;
+    check_read(REG_RING_SIZE, 32'd13);
+    check_read(REG_FLOW_ENABLE, 32'd0);
+    check_read(REG_CNT_BASE + 16'h00, 32'd0);
+    write(REG_ERROR, 32'd7);
+
+    // a cfg reset clears the enables and locks the context until the core
+    // has acknowledged it
+    write(REG_FLOW_ENABLE, 32'hFFFF_FFFF);
+    cfg_rst_n = 1'b0;
+    #100;
+    if (cr_flow_enable !== 32'd0) begin
+      $display("ERROR: cfg reset left flows enabled");
+      errors++;
+    end
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    ctx_writes = 0;
+    write(REG_CTX_BASE + 16'h0020, 32'h1);
+    check_read(REG_ERROR, 32'd1);
+    check_read(REG_FLOW_ENABLE, 32'd0);
+    write(REG_CTX_BASE + 16'h0020, 32'h1);
+    if (ctx_writes != 1) begin
+      $display("ERROR: context write after the core acknowledged the cfg reset was refused");
+      errors++;
+    end
+    check_read(REG_ERROR, 32'd1);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

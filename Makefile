@@ -228,6 +228,16 @@ check-flow-selftest: $(CHECK_DB)
 	  fi; \
 	done
 
+# layout picture of the placed design for runs/ and the README
+PICTURE_DB ?= $(RESULTS)/3_place.odb
+
+.PHONY: picture
+picture: $(PICTURE_DB)
+	QT_QPA_PLATFORM=offscreen FSYNC_PICTURE_DB=$(PICTURE_DB) \
+	  FSYNC_PICTURE_PNG=$(abspath runs/hoopoe_fsync_place.png) \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	test -s runs/hoopoe_fsync_place.png
+
 # ============================================================================
 # Sign-off
 # ============================================================================

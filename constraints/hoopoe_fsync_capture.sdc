@@ -36,6 +36,12 @@ set_case_analysis 1 [get_ports test_mode]
 # netlist simulation, not here.
 set_case_analysis 0 [get_ports scan_en]
 
+# Case analysis leaves the scan_clk input of each OCC mux dead, but OpenSTA
+# still counts scan_clk as a clock of every register behind the mux. Cut
+# the deselected arc so each register has its PLL clock only.
+set occ_muxes [get_cells -hierarchical *.u_mux.u_mux]
+set_disable_timing -from B1 -to Y $occ_muxes
+
 # ============================================================================
 # Derates, drive and load
 # ============================================================================

@@ -37,6 +37,12 @@ set_case_analysis 1 [get_ports test_mode]
 # input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Case analysis leaves the PLL input of each OCC mux dead, but OpenSTA still
+# counts core_clk and rx_clk as clocks of every register behind the mux.
+# Cut the deselected arc so each register has scan_clk only.
+set occ_muxes [get_cells -hierarchical *.u_mux.u_mux]
+set_disable_timing -from A1 -to Y $occ_muxes
+
 # ============================================================================
 # Derates, drive and load
 # ============================================================================

@@ -134,6 +134,8 @@ write stall             ``mem_awready`` or ``mem_wready`` low for at most   the 
 read rate               one beat returned per core cycle during a send      the egress sends one beat per core cycle
 read latency            at most 512 core cycles (482 ns) from the read      the read buffer holds 512 beats, so at a latency
                         address to its first data beat                      of L cycles the egress runs at 512/L of full rate
+read bursts             at a latency of L cycles, bursts of L / 64 beats    the reader keeps at most 64 read bursts
+                        or more on average (2.4 beats at 150 cycles)        outstanding
 reads with writes       both rates at the same time                         ingress and egress share the port
 ======================  ==================================================  =================================================
 
@@ -179,8 +181,7 @@ block after reset:
 
 1. Read ``ID`` (0x4653_5943) and ``CONFIG`` (``NUM_FLOWS``).
 2. With ``FLOW_ENABLE`` at 0, write ``RING_BASE_LO``, ``RING_BASE_HI`` and
-   ``RING_SIZE``. These writes are refused while any flow is enabled or a send
-   is active.
+   ``RING_SIZE``. These writes are refused while any flow is enabled.
 3. For each flow to be used, write ``CTX_PERIOD_LO``, ``CTX_PERIOD_HI``,
    ``CTX_PHASE`` and ``CTX_GUARD``.
 4. Set the flows' bits in ``FLOW_ENABLE``. The write is acknowledged only after
@@ -214,7 +215,8 @@ next frame.
 
 To move the rings, clear every bit of ``FLOW_ENABLE`` and wait until no flow
 shows a send queued or active in ``FLOW_STATUS`` (bits 12 and 13) before
-writing the ring registers.
+writing the ring registers. A send that is still pending reads with the ring
+settings of the moment, so it would read the wrong place after the change.
 
 A cfg reset disables every flow, and context writes are refused until the core
 has acknowledged the reset. A read of ``FLOW_ENABLE`` is answered only after
@@ -253,7 +255,8 @@ test exit         ``test_mode`` falls first, then ``scan_en``.   A fall of ``sca
 ================  =============================================  =============================================
 
 The ref and cfg registers capture on ``scan_clk``, so each capture window also
-holds one ``scan_clk`` pulse for them. The chain lengths are set when the
+holds one ``scan_clk`` pulse for them. In ``shift`` every port is timed with
+4.0 ns outside the block in the 10 ns ``scan_clk`` period. The chain lengths are set when the
 chains are stitched on the placed design.
 
 ==============================================================================

@@ -159,7 +159,9 @@ A slice with any of the following faults is a protocol error:
 A protocol error drops the slice and the frame it belongs to, and is counted in
 ``CNT_PROTOCOL_ERRORS``. The rest of the packet is discarded through
 ``rx_tlast``. Slices of the flow are then discarded up to the next slice marked
-as a frame's first. A slice whose flow number is not below ``NUM_FLOWS``
+as a frame's first. The same holds for a flow enabled in the middle of a
+frame, whose next slices have no frame being filled. A slice whose flow number
+is not below ``NUM_FLOWS``
 belongs to no flow, so it is counted and discarded and changes nothing else.
 
 Slices of a flow whose bit in ``FLOW_ENABLE`` is clear are discarded, and no
@@ -307,16 +309,19 @@ Address            Name                     Access  Domain  Reset value
 
 f is the flow number, 0 to ``NUM_FLOWS`` less one. Reads of write-only and
 unmapped addresses return 0. An unmapped address also sets
-``ERROR.bad_address``, and context words of flows not below ``NUM_FLOWS`` are
-unmapped. Writes to read-only registers are ignored. The ``ERROR``, ``ID`` and
+``ERROR.bad_address``, and the context words and ``FLOW_STATUS`` of flows not
+below ``NUM_FLOWS`` are unmapped. Writes to read-only registers are ignored. A
+write to a read-only core register still passes the handshake with the core,
+so in core reset it sets ``ERROR.core_reset_access`` like any core access. The ``ERROR``, ``ID`` and
 ``CONFIG`` registers and the context words are in the cfg domain. The core
 registers (0x0010 to 0x00FC) are reset by the core reset only, except
 ``FLOW_ENABLE``, which the cfg reset clears as well.
 
 A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` is accepted only
-while every bit of ``FLOW_ENABLE`` is clear and no send is active. Otherwise it
-is refused, changes nothing, is acknowledged as usual and sets
-``ERROR.ctx_refused``.
+while every bit of ``FLOW_ENABLE`` is clear. Otherwise it is refused, changes
+nothing, is acknowledged as usual and sets ``ERROR.ctx_refused``. A send that
+is still queued or active after its flow was disabled reads with the ring
+settings current at the time of each read.
 
 Fields
 ======
@@ -366,7 +371,8 @@ following table gives what each counts.
 ==========================  ===================================================================
 Counter                     Counts
 ==========================  ===================================================================
-``CNT_SLICES``              slices accepted by the writer
+``CNT_SLICES``              slices whose last beat the writer has written to memory, also of
+                            frames dropped later
 ``CNT_FRAMES_READY``        frames that became READY
 ``CNT_FRAMES_DROPPED``      frames dropped while filling, incoming frames dropped for lack of
                             room, frames freed without being sent, and frames of a disabled
@@ -421,9 +427,14 @@ Reset           Ports
 ==============  =============================================================================
 
 A request to a cfg register in the first cycle after a cfg reset ends is
-answered as usual. A beat offered in the first cycle after an rx reset or a
-core reset ends is discarded through the first ``rx_tlast`` as given above. The minimum length of
-each reset is 100 ns, derived in the specification.
+answered as usual. The cfg side sees the core in reset from the fall of
+``core_rst_n`` until the second ``cfg_clk`` edge after its rise. A request to a
+core register raised in that time, including the first ``cfg_clk`` cycle after
+``core_rst_n`` rises, is answered with 0 and sets ``ERROR.core_reset_access``,
+and so is a request in progress when the core reset arrives. A beat offered in the
+first cycle after an rx reset or a core reset ends is discarded through the
+first ``rx_tlast`` as given above. The minimum length of each reset is 100 ns,
+derived in the specification.
 
 ==============================================================================
 Requests That Meet
@@ -463,6 +474,9 @@ tick against a send starting           The reader starts no send of a flow at ed
                                        a tick finds a queued send still queued and may replace its choice.
 tick against a send ending             A send that ends at edge 1 or later of the visit still counts as
                                        active for that tick, which is counted late.
+tick against a flow disable            A tick whose flow is disabled during its visit is applied first, and
+                                       the disable then acts on the result. A send that the tick queued is
+                                       completed, and its slot then becomes FREE.
 context write against a FLOW_ENABLE    Requests are served one at a time. A ``FLOW_ENABLE`` write is
 change                                 acknowledged only after the core has applied it, so a context write
                                        that follows sees the new enables and is refused exactly when its
@@ -470,5 +484,5 @@ change                                 acknowledged only after the core has appl
                                        macro before the core can read the row.
 counter read against an increment      The read returns the counter as it stood when the core sampled the
                                        request. The increment shows at the next read.
-``ERROR`` set against its clear        The set wins, and the bit stays set.
+sticky bit set against its clear       In ``ERROR`` and ``CORE_STATUS`` the set wins, and the bit stays set.
 =====================================  ========================================================================

@@ -376,17 +376,19 @@ cycle, so every flow is visited once in 32 core cycles (30.1 ns) whatever
 ``NUM_FLOWS`` is. A position that is not below ``NUM_FLOWS``, or whose flow is
 disabled, reads nothing and does nothing.
 
-Each flow keeps its next tick time in flops, with 64 integer and 16 fraction
-bits of a nanosecond. The output period in the flow context has 16 fraction
-bits as well, so a rate such as 59.94 Hz (16,683,333.33 ns) does not drift. A
-visit compares the core copy of station time with the next tick time:
+Each flow keeps its next tick time in flops, modulo 2^34 ns and with 16
+fraction bits of a nanosecond. The output period in the flow context has 16
+fraction bits as well, so a rate such as 59.94 Hz (16,683,333.33 ns) does not
+drift. A visit compares the core copy of station time with the next tick time:
 
 * On the first visit after the flow is enabled, or when the core copy has
   passed the next tick time by a whole period or more, or when the next tick
   time lies more than two periods ahead of it, the flow is realigned. The next
   tick time becomes the first time phase + k x period strictly after the core
   copy. A serial divider computes it over many cycles, and the flow is not
-  ticked meanwhile. Missed ticks are not replayed.
+  ticked meanwhile. Missed ticks are not replayed. A step of station time
+  that changes its bits [63:31] by anything other than 0 or +1 realigns every
+  enabled flow, because the shorter tick time could otherwise alias.
 * Otherwise, when the core copy has reached the next tick time, the visit is a
   tick at tick time T (the integer part of the next tick time), and the next
   tick time advances by one period.
@@ -438,15 +440,18 @@ of frames seen.
 
 The frame's eligibility stamp is its filtered completion F. A READY frame is
 eligible at tick time T when its stamp plus the flow's guard band is not later
-than T. A frame is not eligible until its stamp is written.
-
-The TLL keeps F and P modulo 2^32 ns with 5 fraction bits. Stamps are compared
-with tick times in units of 128 ns (station time bits [31:7]), so the rule
-above is exact to 128 ns and the compare spans about 2 s either way. A frame
-found eligible at one visit stays eligible, so a READY frame that waits longer
-than that span is not lost. The guard band
+than T. A frame is not eligible until its stamp is written. The guard band
 keeps a frame that completes close to a tick, with jitter, on the same side of
 that tick at every period, so repeat and drop do not alternate.
+
+The TLL keeps F and P modulo 2^32 ns with 5 fraction bits, and only the stamp
+of each flow's newest stamped frame. An older READY frame completed earlier, so
+it is eligible whenever that stamp is. Stamps are compared with tick times in
+units of 128 ns (station time bits [31:7]), so the rule above is exact to
+128 ns and the compare spans about 2 s either way. A frame found eligible at
+one visit stays eligible, so a READY frame that waits longer than that span is
+not lost. The TLL accepts one frame a cycle, and a second frame of the same
+flow waits until the first one's stamp is written, about four cycles.
 
 ==============================================================================
 Send Queue and Egress
@@ -465,7 +470,10 @@ outstanding. Returned beats alternate between the two 256x256 banks, so at
 full rate each single-port bank takes one write and one read in every two
 cycles, and a two-beat write skid settles a collision on one bank. The two
 banks act as one 512-beat buffer, which covers up to 512 cycles of memory
-latency at full egress rate.
+latency at full egress rate. The reader keeps at most 64 read bursts
+outstanding, so at a latency of L cycles the egress runs at full rate only
+while the bursts average at least L / 64 beats (2.4 beats at 150 cycles).
+Frames made of shorter slices are sent at a lower rate.
 
 Each slice leaves as one egress packet. The send is done, and the slot goes
 from CHOSEN to SENT, when the frame's last read-data beat has been received.
@@ -836,8 +844,10 @@ stay in one domain and are balanced within 10%. The ref and cfg registers
 share one chain, with a lockup latch where it passes from one domain to the
 other. That chain holds too few flops to be balanced (about 130 ref flops
 against about 700 a chain) and is exempt from the balance rule. The OCC
-control flops and the reset synchronizers are left off the chains. Clock gates
-take ``scan_en`` on their test enable.
+control flops and the reset synchronizers are left off the chains. The OCC
+clock gates keep their test enable tied low, because a gate held open in shift
+would pass PLL pulses when ``scan_en`` falls. Any other clock gate takes
+``scan_en`` on its test enable.
 
 Simulations
 ===========

@@ -9,10 +9,19 @@ load_design 1_synth.odb 1_synth.sdc
 set results $::env(RESULTS_DIR)
 
 # ============================================================================
-# Outline, keep-out and pins
+# Outline and keep-out
 # ============================================================================
 
 source $::env(FSYNC_FLOORPLAN_TCL)
+write_db $results/2_1_floorplan.odb
+write_sdc -no_timestamp $results/2_1_floorplan.sdc
+
+# ============================================================================
+# Macros, pins and taps
+# ============================================================================
+
+# The north pins start east of the index band, so macros come first.
+source $::env(FSYNC_MACROS_TCL)
 source $::env(FSYNC_PINS_TCL)
 
 # Tie cells are split so that each drives nearby loads only.
@@ -22,14 +31,6 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
 }
 
-write_db $results/2_1_floorplan.odb
-write_sdc -no_timestamp $results/2_1_floorplan.sdc
-
-# ============================================================================
-# Macros and taps
-# ============================================================================
-
-source $::env(FSYNC_MACROS_TCL)
 write_db $results/2_2_floorplan_macro.odb
 
 source $::env(TAPCELL_TCL)

@@ -85,7 +85,7 @@ module fsync_ingress #(
   logic        error_size;
   logic        beat_error;
   logic        push;
-  logic [15:0] push_side;
+  logic [SIDE_BITS-1:0] push_side;
 
   assign first_beat       = !in_slice;
   assign beat_flow        = first_beat ? in_dest : slice_flow;
@@ -117,7 +117,7 @@ module fsync_ingress #(
   assign push = in_valid && !discard;
 
   always_comb begin
-    push_side                         = 16'd0;
+    push_side                         = '0;
     push_side[SIDE_FLOW +: FLOW_BITS] = beat_flow;
     push_side[SIDE_SOF]               = first_beat;
     push_side[SIDE_EOF]               = in_last && !beat_error;

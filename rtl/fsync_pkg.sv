@@ -23,8 +23,6 @@ package fsync_pkg;
 
   // sizes
   localparam int FLOW_BITS       = 5;
-  localparam int UNIT_BITS       = 21;
-  localparam int LEN_BITS        = 18;
   localparam int SLICES_PER_FRAME = 64;
   localparam int SLICE_RESERVE   = 4096;
   localparam int MAX_SLICE_BEATS = 8191;

@@ -274,6 +274,9 @@ module fsync_reader #(
   slice_tag_t  cur_tag;
   logic [7:0]  to_boundary;
   logic [4:0]  burst_beats;
+  logic        at_boundary;
+  logic        slice_end;
+  logic [39:5] next_addr;
   logic        burst_go;
   logic        bq_room;
 
@@ -313,13 +316,20 @@ module fsync_reader #(
     end
   end
 
+  // A burst never crosses 4 KB, so only the low address bits are added
+  // after the split and the page number steps by one at the boundary.
+  assign at_boundary = to_boundary == 8'(burst_beats);
+  assign slice_end   = cur_left <= 13'd16 && cur_left <= 13'(to_boundary);
+  assign next_addr   = at_boundary ? {cur_addr[39:12] + 28'd1, 7'd0} :
+                                     {cur_addr[39:12], cur_addr[11:5] + 7'(burst_beats)};
+
   assign burst_go = (gen_busy || gen_load) && bq_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gen_busy <= 1'b0;
     end else if (burst_go) begin
-      gen_busy <= cur_left != 13'(burst_beats);
+      gen_busy <= !slice_end;
     end else if (gen_load) begin
       gen_busy <= 1'b1;
     end
@@ -327,7 +337,7 @@ module fsync_reader #(
 
   always_ff @(posedge clk) begin
     if (burst_go) begin
-      gen_addr <= cur_addr + 35'(burst_beats);
+      gen_addr <= next_addr;
       gen_left <= cur_left - 13'(burst_beats);
     end else if (gen_load) begin
       gen_addr <= cur_addr;
@@ -364,7 +374,7 @@ module fsync_reader #(
   always_comb begin
     new_meta.tag        = cur_tag;
     new_meta.beats      = 4'(burst_beats - 5'd1);
-    new_meta.slice_end  = cur_left == 13'(burst_beats);
+    new_meta.slice_end  = slice_end;
     new_meta.last_bytes = cur_last_bytes;
   end
 

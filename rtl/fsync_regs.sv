@@ -89,6 +89,10 @@ module fsync_regs #(
   logic       hit_config;
   logic       hit_error;
   logic       hit_core;
+  logic       hit_ring;
+  logic       ring_refused;
+  logic       to_core;
+  logic [31:0] enable_shadow;
   logic       hit_counter;
   logic       hit_status;
   logic       hit_ctx;
@@ -109,6 +113,12 @@ module fsync_regs #(
 
   assign hit_counter = addr_q[15:5] == REG_CNT_BASE[15:5];
   assign hit_status  = addr_q[15:7] == REG_FLOW_STATUS[15:7] && status_flow_ok;
+
+  // The ring registers are written only while every flow is disabled.
+  assign hit_ring     = addr_q[15:8] == 8'h00 && (addr_q[7:2] == WORD_RING_BASE_LO
+                        || addr_q[7:2] == WORD_RING_BASE_HI || addr_q[7:2] == WORD_RING_SIZE);
+  assign ring_refused = we_q && hit_ring && enable_shadow != '0;
+  assign to_core      = hit_core && !ring_refused;
 
   always_comb begin
     hit_core = hit_counter || hit_status;
@@ -137,7 +147,6 @@ module fsync_regs #(
   logic        notice_pending;
   logic        notice_sent;
   logic        ctx_lock;
-  logic [31:0] enable_shadow;
   logic [2:0]  error_bits;
   logic        held_we;
   logic [5:0]  held_word;
@@ -177,7 +186,7 @@ module fsync_regs #(
       ack_last  <= reg_ack;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
-      if (accept && !hit_core) begin
+      if (accept && !to_core) begin
         reg_ack <= 1'b1;
         if (!we_q && hit_id) begin
           reg_rdata <= ID_VALUE;
@@ -201,7 +210,7 @@ module fsync_regs #(
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       user_wait <= 1'b0;
-    end else if (accept && hit_core && !core_rst_cfg) begin
+    end else if (accept && to_core && !core_rst_cfg) begin
       user_wait <= 1'b1;
     end else if (core_rst_cfg || (user_sent && channel_done)) begin
       user_wait <= 1'b0;
@@ -233,8 +242,8 @@ module fsync_regs #(
   // Error register
   // ==========================================================================
 
-  assign error_set_refused = accept && hit_ctx && we_q && ctx_refused;
-  assign error_set_core    = (accept && hit_core && core_rst_cfg) || (user_wait && core_rst_cfg);
+  assign error_set_refused = accept && ((hit_ctx && we_q && ctx_refused) || ring_refused);
+  assign error_set_core    = (accept && to_core && core_rst_cfg) || (user_wait && core_rst_cfg);
   assign error_set_address = accept && !hit_id && !hit_config && !hit_error && !hit_core && !hit_ctx;
   assign error_clear       = (accept && hit_error && we_q) ? wdata_q[2:0] : 3'd0;
 

@@ -352,7 +352,7 @@ module fsync_sched #(
   assign last_state    = tk_view_state[3*tk_view_last_slot +: 3];
   assign repeat_ok     = send_none && tk_view_last_valid && last_state == SLOT_SENT;
   assign read_slot     = any_candidate ? chosen_slot : tk_view_last_slot;
-  assign request       = tick && !send_active && (any_candidate || repeat_ok);
+  assign request       = tick && cr_flow_enable[s1_flow] && !send_active && (any_candidate || repeat_ok);
 
   // tick read of slice 0, registered by the index at edge 2
   assign idx_tk_valid = request && idx_tk_claim;

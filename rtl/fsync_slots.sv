@@ -389,8 +389,9 @@ module fsync_slots #(
         // pointers and the open frame
         if (w_hit && wq_flow == 5'(f)) begin
           if (w_drop) begin
-            flow_wp[f]   <= {1'b0, slot_start[f][w_open_slot]};
-            flow_open[f] <= 1'b0;
+            flow_wp[f]      <= {1'b0, slot_start[f][w_open_slot]};
+            flow_open[f]    <= 1'b0;
+            flow_discard[f] <= 1'b1;
           end
           if (wq_alloc) begin
             flow_open[f]    <= 1'b1;

@@ -149,24 +149,24 @@ module fsync_xbuf (
   // Storage
   // ==========================================================================
 
-  logic [14:0] side_mem [DEPTH];
-  logic [DEPTH-1:0] abort_mem;
+  logic [14:0] held_side [DEPTH];
+  logic [DEPTH-1:0] held_abort;
   logic [DEPTH-1:0] abort_next;
 
   always_ff @(posedge rx_clk) begin
     if (stage_valid) begin
-      side_mem[stage_addr]  <= stage_side;
-      abort_mem[stage_addr] <= stage_side[SIDE_ABORT];
+      held_side[stage_addr]  <= stage_side;
+      held_abort[stage_addr] <= stage_side[SIDE_ABORT];
     end
   end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      abort_next[i] = abort_mem[(i + 1) % DEPTH];
+      abort_next[i] = held_abort[(i + 1) % DEPTH];
     end
   end
 
-  assign xb_scan_side       = {1'b0, side_mem[xb_scan_ptr]};
+  assign xb_scan_side       = {1'b0, held_side[xb_scan_ptr]};
   assign xb_scan_next_abort = abort_next[xb_scan_ptr];
 
   logic       rd_en_q;

@@ -217,9 +217,10 @@ module hoopoe_fsync #(
   // Ingress and crossing buffer
   // ==========================================================================
 
-  logic xb_wr_valid;
-  logic [255:0] xb_wr_data;
-  logic [15:0] xb_wr_side;
+  logic          xb_wr_valid;
+  logic          xb_wr_ready;
+  logic [255:0]  xb_wr_data;
+  logic [15:0]   xb_wr_side;
 
   fsync_ingress #(
     .NUM_FLOWS (NUM_FLOWS)
@@ -240,12 +241,16 @@ module hoopoe_fsync #(
     .xb_wr_side  (xb_wr_side)
   );
 
-  logic xb_wr_ready;
-  logic xb_hold;
-  logic [7:0] xb_wr_ptr;
-  logic [15:0] xb_scan_side;
-  logic xb_scan_next_abort;
-  logic [255:0] xb_rd_data;
+  logic          xb_hold;
+  logic          xb_flush_done;
+  logic [7:0]    xb_wr_ptr;
+  logic [6:0]    xb_scan_ptr;
+  logic [15:0]   xb_scan_side;
+  logic          xb_scan_next_abort;
+  logic          xb_rd_en;
+  logic [6:0]    xb_rd_addr;
+  logic [255:0]  xb_rd_data;
+  logic [7:0]    xb_free_ptr;
 
   fsync_xbuf u_xbuf (
     .clk                (core_clock),
@@ -273,39 +278,50 @@ module hoopoe_fsync #(
   // Writer, slot table and slice index
   // ==========================================================================
 
-  logic xb_flush_done;
-  logic [6:0] xb_scan_ptr;
-  logic xb_rd_en;
-  logic [6:0] xb_rd_addr;
-  logic [7:0] xb_free_ptr;
-  logic [4:0] wv_flow;
-  logic wq_valid;
-  logic [4:0] wq_flow;
-  logic wq_drop;
-  logic wq_drop_new;
-  logic wq_alloc;
-  logic [1:0] wq_alloc_slot;
-  logic [20:0] wq_alloc_start;
-  logic wq_slice;
-  logic [21:0] wq_wp;
-  logic wq_close;
-  logic wq_discard;
-  logic wq_room;
-  logic [1:0] wq_room_slot;
-  logic wq_room_need_slot;
-  logic wq_end_valid;
-  logic [4:0] wq_end_flow;
-  logic [1:0] wq_end_slot;
-  logic [15:0] wq_end_seq;
-  logic [15:0] wb_done_seq;
-  logic iw_valid;
-  logic [1:0] iw_bank;
-  logic [10:0] iw_row;
-  logic [38:0] iw_data;
-  logic iw_frame_end;
-  logic ev_slice;
-  logic ev_proto_err;
-  logic ev_mem_werr;
+  logic [39:6]   cr_ring_base;
+  logic [4:0]    cr_ring_log2;
+  logic [4:0]    wv_flow;
+  logic [21:0]   wv_wp;
+  logic          wv_open;
+  logic [1:0]    wv_open_slot;
+  logic [20:0]   wv_open_start;
+  logic [6:0]    wv_open_slices;
+  logic [3:0]    wv_free;
+  logic          wv_live_other;
+  logic [20:0]   wv_rp_other;
+  logic [1:0]    wv_oldest_slot;
+  logic          wv_discard;
+  logic          wq_valid;
+  logic [4:0]    wq_flow;
+  logic          wq_drop;
+  logic          wq_drop_new;
+  logic          wq_alloc;
+  logic [1:0]    wq_alloc_slot;
+  logic [20:0]   wq_alloc_start;
+  logic          wq_slice;
+  logic [21:0]   wq_wp;
+  logic          wq_close;
+  logic          wq_discard;
+  logic          wq_room;
+  logic [1:0]    wq_room_slot;
+  logic          wq_room_need_slot;
+  logic          room_resp_valid;
+  logic          room_resp_refused;
+  logic          wq_end_valid;
+  logic [4:0]    wq_end_flow;
+  logic [1:0]    wq_end_slot;
+  logic [15:0]   wq_end_seq;
+  logic          wq_end_full;
+  logic [15:0]   wb_done_seq;
+  logic          iw_valid;
+  logic [1:0]    iw_bank;
+  logic [10:0]   iw_row;
+  logic [38:0]   iw_data;
+  logic          iw_frame_end;
+  logic [3:0]    iw_space;
+  logic          ev_slice;
+  logic          ev_protocol_error;
+  logic          ev_mem_werr;
 
   fsync_writer #(
     .NUM_FLOWS (NUM_FLOWS)
@@ -315,10 +331,16 @@ module hoopoe_fsync #(
     .cr_ring_base       (cr_ring_base),
     .cr_ring_log2       (cr_ring_log2),
     .xb_hold            (xb_hold),
+    .xb_flush_done      (xb_flush_done),
     .xb_wr_ptr          (xb_wr_ptr),
+    .xb_scan_ptr        (xb_scan_ptr),
     .xb_scan_side       (xb_scan_side),
     .xb_scan_next_abort (xb_scan_next_abort),
+    .xb_rd_en           (xb_rd_en),
+    .xb_rd_addr         (xb_rd_addr),
     .xb_rd_data         (xb_rd_data),
+    .xb_free_ptr        (xb_free_ptr),
+    .wv_flow            (wv_flow),
     .wv_wp              (wv_wp),
     .wv_open            (wv_open),
     .wv_open_slot       (wv_open_slot),
@@ -329,16 +351,6 @@ module hoopoe_fsync #(
     .wv_rp_other        (wv_rp_other),
     .wv_oldest_slot     (wv_oldest_slot),
     .wv_discard         (wv_discard),
-    .room_resp_valid    (room_resp_valid),
-    .room_resp_refused  (room_resp_refused),
-    .wq_end_full        (wq_end_full),
-    .iw_space           (iw_space),
-    .xb_flush_done      (xb_flush_done),
-    .xb_scan_ptr        (xb_scan_ptr),
-    .xb_rd_en           (xb_rd_en),
-    .xb_rd_addr         (xb_rd_addr),
-    .xb_free_ptr        (xb_free_ptr),
-    .wv_flow            (wv_flow),
     .wq_valid           (wq_valid),
     .wq_flow            (wq_flow),
     .wq_drop            (wq_drop),
@@ -353,19 +365,20 @@ module hoopoe_fsync #(
     .wq_room            (wq_room),
     .wq_room_slot       (wq_room_slot),
     .wq_room_need_slot  (wq_room_need_slot),
+    .room_resp_valid    (room_resp_valid),
+    .room_resp_refused  (room_resp_refused),
     .wq_end_valid       (wq_end_valid),
     .wq_end_flow        (wq_end_flow),
     .wq_end_slot        (wq_end_slot),
     .wq_end_seq         (wq_end_seq),
+    .wq_end_full        (wq_end_full),
     .wb_done_seq        (wb_done_seq),
     .iw_valid           (iw_valid),
     .iw_bank            (iw_bank),
     .iw_row             (iw_row),
     .iw_data            (iw_data),
     .iw_frame_end       (iw_frame_end),
-    .ev_slice           (ev_slice),
-    .ev_proto_err       (ev_proto_err),
-    .ev_mem_werr        (ev_mem_werr),
+    .iw_space           (iw_space),
     .mem_awaddr         (mem_awaddr),
     .mem_awlen          (mem_awlen),
     .mem_awvalid        (mem_awvalid),
@@ -377,39 +390,44 @@ module hoopoe_fsync #(
     .mem_wready         (mem_wready),
     .mem_bresp          (mem_bresp),
     .mem_bvalid         (mem_bvalid),
-    .mem_bready         (mem_bready)
+    .mem_bready         (mem_bready),
+    .ev_slice           (ev_slice),
+    .ev_protocol_error  (ev_protocol_error),
+    .ev_mem_werr        (ev_mem_werr)
   );
 
-  logic [11:0] tk_view_state;
-  logic [7:0] tk_view_rank;
-  logic [1:0] tk_view_send;
-  logic tk_view_last_valid;
-  logic [1:0] tk_view_last_slot;
-  logic [1:0] rd_view_slot;
-  logic rd_view_repeat;
-  logic [6:0] rd_view_slices;
-  logic cmp_valid;
-  logic [4:0] cmp_flow;
-  logic [1:0] cmp_slot;
-  logic slot_alloc_valid;
-  logic [4:0] slot_alloc_flow;
-  logic [1:0] slot_alloc_slot;
-  logic [21:0] wv_wp;
-  logic wv_open;
-  logic [1:0] wv_open_slot;
-  logic [20:0] wv_open_start;
-  logic [6:0] wv_open_slices;
-  logic [3:0] wv_free;
-  logic wv_live_other;
-  logic [20:0] wv_rp_other;
-  logic [1:0] wv_oldest_slot;
-  logic wv_discard;
-  logic room_resp_valid;
-  logic room_resp_refused;
-  logic wq_end_full;
-  logic [13:0] st_status;
-  logic ev_frame_ready;
-  logic [2:0] ev_frames_dropped;
+  logic          tk_view_valid;
+  logic [4:0]    tk_view_flow;
+  logic [11:0]   tk_view_state;
+  logic [7:0]    tk_view_rank;
+  logic [1:0]    tk_view_send;
+  logic          tk_view_last_valid;
+  logic [1:0]    tk_view_last_slot;
+  logic          tk_req_valid;
+  logic [4:0]    tk_req_flow;
+  logic [1:0]    tk_req_kind;
+  logic [1:0]    tk_req_slot;
+  logic [3:0]    tk_req_drop;
+  logic [4:0]    rd_view_flow;
+  logic [1:0]    rd_view_slot;
+  logic          rd_view_repeat;
+  logic [6:0]    rd_view_slices;
+  logic          rd_start_valid;
+  logic [4:0]    rd_start_flow;
+  logic          rd_done_valid;
+  logic [4:0]    rd_done_flow;
+  logic          cmp_valid;
+  logic [4:0]    cmp_flow;
+  logic [1:0]    cmp_slot;
+  logic          cmp_ready;
+  logic          slot_alloc_valid;
+  logic [4:0]    slot_alloc_flow;
+  logic [1:0]    slot_alloc_slot;
+  logic          iw_frame_written;
+  logic [4:0]    st_flow;
+  logic [13:0]   st_status;
+  logic          ev_frame_ready;
+  logic [2:0]    ev_frames_dropped;
 
   fsync_slots #(
     .NUM_FLOWS (NUM_FLOWS)
@@ -483,13 +501,17 @@ module hoopoe_fsync #(
     .ev_frames_dropped  (ev_frames_dropped)
   );
 
-  logic idx_tk_data_valid;
-  logic [38:0] idx_tk_data;
-  logic idx_wk_ready;
-  logic idx_wk_data_valid;
-  logic [38:0] idx_wk_data;
-  logic [3:0] iw_space;
-  logic iw_frame_written;
+  logic          idx_tk_claim;
+  logic          idx_tk_valid;
+  logic [10:0]   idx_tk_row;
+  logic          idx_tk_data_valid;
+  logic [38:0]   idx_tk_data;
+  logic          idx_wk_valid;
+  logic [1:0]    idx_wk_bank;
+  logic [10:0]   idx_wk_row;
+  logic          idx_wk_ready;
+  logic          idx_wk_data_valid;
+  logic [38:0]   idx_wk_data;
 
   fsync_index u_index (
     .clk               (core_clock),
@@ -518,10 +540,15 @@ module hoopoe_fsync #(
   // Timestamp loop, scheduler and reader
   // ==========================================================================
 
-  logic cmp_ready;
-  logic [24:0] tll_elig_stamp;
-  logic [3:0] tll_stamp_valid;
-  logic [3:0] tll_elig_sticky;
+  logic [31:0]   cr_flow_enable;
+  logic [63:0]   core_time;
+  logic [4:0]    tll_view_flow;
+  logic [24:0]   tll_elig_stamp;
+  logic [3:0]    tll_stamp_valid;
+  logic [3:0]    tll_elig_sticky;
+  logic          elig_set_valid;
+  logic [4:0]    elig_set_flow;
+  logic [3:0]    elig_set_mask;
 
   fsync_tll #(
     .NUM_FLOWS (NUM_FLOWS)
@@ -546,27 +573,19 @@ module hoopoe_fsync #(
     .elig_set_mask    (elig_set_mask)
   );
 
-  logic tk_view_valid;
-  logic [4:0] tk_view_flow;
-  logic tk_req_valid;
-  logic [4:0] tk_req_flow;
-  logic [1:0] tk_req_kind;
-  logic [1:0] tk_req_slot;
-  logic [3:0] tk_req_drop;
-  logic [4:0] tll_view_flow;
-  logic elig_set_valid;
-  logic [4:0] elig_set_flow;
-  logic [3:0] elig_set_mask;
-  logic idx_tk_claim;
-  logic idx_tk_valid;
-  logic [10:0] idx_tk_row;
-  logic sq_valid;
-  logic [4:0] sq_flow;
-  logic tkr_valid;
-  logic [4:0] tkr_flow;
-  logic [1:0] tkr_slot;
-  logic ev_tick_late;
-  logic ev_repeat;
+  logic          ctx_wen;
+  logic [4:0]    ctx_waddr;
+  logic [91:0]   ctx_wdata;
+  logic [91:0]   ctx_wmask;
+  logic          core_time_valid;
+  logic          sq_valid;
+  logic [4:0]    sq_flow;
+  logic          sq_pop;
+  logic          tkr_valid;
+  logic [4:0]    tkr_flow;
+  logic [1:0]    tkr_slot;
+  logic          ev_tick_late;
+  logic          ev_repeat;
 
   fsync_sched #(
     .NUM_FLOWS (NUM_FLOWS)
@@ -614,17 +633,8 @@ module hoopoe_fsync #(
     .ev_repeat          (ev_repeat)
   );
 
-  logic sq_pop;
-  logic [4:0] rd_view_flow;
-  logic rd_start_valid;
-  logic [4:0] rd_start_flow;
-  logic rd_done_valid;
-  logic [4:0] rd_done_flow;
-  logic idx_wk_valid;
-  logic [1:0] idx_wk_bank;
-  logic [10:0] idx_wk_row;
-  logic ev_frame_sent;
-  logic ev_mem_rerr;
+  logic          ev_frame_sent;
+  logic          ev_mem_rerr;
 
   fsync_reader #(
     .NUM_FLOWS (NUM_FLOWS)
@@ -679,9 +689,6 @@ module hoopoe_fsync #(
   // Station time and registers
   // ==========================================================================
 
-  logic [63:0] core_time;
-  logic core_time_valid;
-
   fsync_time u_time (
     .ref_clk         (ref_clock),
     .ref_rst         (time_ref_rst),
@@ -691,15 +698,6 @@ module hoopoe_fsync #(
     .core_time       (core_time),
     .core_time_valid (core_time_valid)
   );
-
-  logic ctx_wen;
-  logic [4:0] ctx_waddr;
-  logic [91:0] ctx_wdata;
-  logic [91:0] ctx_wmask;
-  logic [39:6] cr_ring_base;
-  logic [4:0] cr_ring_log2;
-  logic [31:0] cr_flow_enable;
-  logic [4:0] st_flow;
 
   fsync_regs #(
     .NUM_FLOWS (NUM_FLOWS)
@@ -732,7 +730,7 @@ module hoopoe_fsync #(
     .ev_frame_sent     (ev_frame_sent),
     .ev_repeat         (ev_repeat),
     .ev_tick_late      (ev_tick_late),
-    .ev_protocol_error (ev_proto_err),
+    .ev_protocol_error (ev_protocol_error),
     .ev_mem_werr       (ev_mem_werr),
     .ev_mem_rerr       (ev_mem_rerr)
   );

@@ -834,6 +834,7 @@ module fsync_tb;
       if (rx_gap_permille > 0 && beat > 0 && chance(rx_gap_permille)) rx_idle(random_range(1, rx_gap_max));
       rx_beat(data, keep, tlast, beat_dest, {last, first}, accepted);
       if (!accepted) return;
+      if (fr.flow == 31) $display("TB accepted flow 31 beat at %0t dest %0d", $time, rx_tdest);
       if (rx_window_open && rx_window_first < 0) rx_window_first = rx_cycle;
       if (rx_window_open) rx_window_beats++;
 

@@ -243,6 +243,12 @@ module p_regs_tb;
     end
     check_read(REG_FLOW_ENABLE, 32'h0000_0005);
 
+    // ring registers are refused while a flow is enabled
+    write(REG_RING_SIZE, 32'd14);
+    check_read(REG_RING_SIZE, 32'd16);
+    check_read(REG_ERROR, 32'd1);
+    write(REG_ERROR, 32'd1);
+
     // context writes, refused for an enabled flow
     ctx_writes = 0;
     write(REG_CTX_BASE + 16'h0000, 32'h1234_5678);

@@ -1,0 +1,920 @@
+// ============================================================================
+// fsync_writer.sv
+// Slice writer, allocator and memory write channels
+// ============================================================================
+
+module fsync_writer #(
+  parameter int NUM_FLOWS = 32
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // ring settings
+  input  logic [39:6]  cr_ring_base,
+  input  logic [4:0]   cr_ring_log2,
+
+  // crossing buffer
+  input  logic         xb_hold,
+  output logic         xb_flush_done,
+  input  logic [7:0]   xb_wr_ptr,
+  output logic [6:0]   xb_scan_ptr,
+  input  logic [15:0]  xb_scan_side,
+  input  logic         xb_scan_next_abort,
+  output logic         xb_rd_en,
+  output logic [6:0]   xb_rd_addr,
+  input  logic [255:0] xb_rd_data,
+  output logic [7:0]   xb_free_ptr,
+
+  // slot table view
+  output logic [4:0]   wv_flow,
+  input  logic [21:0]  wv_wp,
+  input  logic         wv_open,
+  input  logic [1:0]   wv_open_slot,
+  input  logic [20:0]  wv_open_start,
+  input  logic [6:0]   wv_open_slices,
+  input  logic [3:0]   wv_free,
+  input  logic         wv_live_other,
+  input  logic [20:0]  wv_rp_other,
+  input  logic [1:0]   wv_oldest_slot,
+  input  logic         wv_discard,
+
+  // slot table requests
+  output logic         wq_valid,
+  output logic [4:0]   wq_flow,
+  output logic         wq_drop,
+  output logic         wq_drop_new,
+  output logic         wq_alloc,
+  output logic [1:0]   wq_alloc_slot,
+  output logic [20:0]  wq_alloc_start,
+  output logic         wq_slice,
+  output logic [21:0]  wq_wp,
+  output logic         wq_close,
+  output logic         wq_discard,
+  output logic         wq_room,
+  output logic [1:0]   wq_room_slot,
+  output logic         wq_room_need_slot,
+  input  logic         room_resp_valid,
+  input  logic         room_resp_refused,
+  output logic         wq_end_valid,
+  output logic [4:0]   wq_end_flow,
+  output logic [1:0]   wq_end_slot,
+  output logic [15:0]  wq_end_seq,
+  input  logic         wq_end_full,
+  output logic [15:0]  wb_done_seq,
+
+  // index write queue
+  output logic         iw_valid,
+  output logic [1:0]   iw_bank,
+  output logic [10:0]  iw_row,
+  output logic [38:0]  iw_data,
+  output logic         iw_frame_end,
+  input  logic [3:0]   iw_space,
+
+  // memory write channels
+  output logic [39:0]  mem_awaddr,
+  output logic [7:0]   mem_awlen,
+  output logic         mem_awvalid,
+  input  logic         mem_awready,
+  output logic [255:0] mem_wdata,
+  output logic [31:0]  mem_wstrb,
+  output logic         mem_wlast,
+  output logic         mem_wvalid,
+  input  logic         mem_wready,
+  input  logic [1:0]   mem_bresp,
+  input  logic         mem_bvalid,
+  output logic         mem_bready,
+
+  // events
+  output logic         ev_slice,
+  output logic         ev_protocol_error,
+  output logic         ev_mem_werr
+);
+
+  import fsync_pkg::*;
+
+  localparam int AW_DEPTH    = 8;
+  localparam int DESC_DEPTH  = 32;
+  localparam int BEAT_DEPTH  = 4;
+
+  typedef struct packed {
+    logic [21:0] wp;
+    logic        open;
+    logic [1:0]  open_slot;
+    logic [20:0] open_start;
+    logic [6:0]  open_slices;
+    logic [3:0]  free;
+    logic        live_other;
+    logic [20:0] rp_other;
+    logic [1:0]  oldest;
+    logic        discard;
+  } flow_view_t;
+
+  typedef struct packed {
+    logic [4:0]  flow;
+    logic        sof;
+    logic        eof;
+    logic        frame_first;
+    logic        frame_last;
+    logic [4:0]  bytes_m1;
+    logic        abort_mark;
+    logic        next_abort;
+    logic [7:0]  index;
+  } entry_t;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  logic [21:0] ring_limit;
+  logic [6:0]  base_beat;
+
+  // last start unit that leaves room for a largest slice before the ring end
+  always_ff @(posedge clk) begin
+    ring_limit <= (22'd1 << cr_ring_log2) - 22'(SLICE_RESERVE);
+    base_beat  <= {cr_ring_base[11:6], 1'b0};
+  end
+
+  // ==========================================================================
+  // Flush after a reset of the rx side
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    FL_RUN,
+    FL_DRAIN,
+    FL_DROP,
+    FL_WAIT,
+    FL_DONE
+  } flush_state_t;
+
+  flush_state_t flush_state;
+  logic [4:0]   drop_flow;
+  logic         pipe_empty;
+  logic         writes_idle;
+  logic         clear_path;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_state <= FL_DONE;
+      drop_flow   <= '0;
+    end else begin
+      case (flush_state)
+        FL_RUN: begin
+          if (xb_hold) begin
+            flush_state <= FL_DRAIN;
+          end
+        end
+        FL_DRAIN: begin
+          drop_flow <= '0;
+          if (pipe_empty) begin
+            flush_state <= FL_DROP;
+          end
+        end
+        FL_DROP: begin
+          drop_flow <= drop_flow + 5'd1;
+          if (32'(drop_flow) == NUM_FLOWS - 1) begin
+            flush_state <= FL_WAIT;
+          end
+        end
+        FL_WAIT: begin
+          if (writes_idle) begin
+            flush_state <= FL_DONE;
+          end
+        end
+        default: begin
+          if (!xb_hold) begin
+            flush_state <= FL_RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign xb_flush_done = flush_state == FL_DONE;
+  assign clear_path    = rst || flush_state == FL_DONE;
+
+  // ==========================================================================
+  // Scan of the sideband
+  // ==========================================================================
+
+  logic [7:0] scan_ptr;
+  logic [7:0] scan_avail;
+  logic       scan_entry_ends;
+  logic       scan_ready;
+  logic       credits_ok;
+  logic       admit;
+  logic       replay;
+  logic [7:0] replay_index;
+
+  logic [3:0] aw_count;
+  logic [5:0] desc_count;
+  logic       aw_stage_valid;
+
+  logic       e0_valid;
+  entry_t     e0;
+  logic       e1_valid;
+  entry_t     e1;
+  logic       e3_valid;
+
+  assign xb_scan_ptr     = scan_ptr[6:0];
+  assign scan_avail      = xb_wr_ptr - scan_ptr;
+  assign scan_entry_ends = xb_scan_side[SIDE_EOF] || xb_scan_side[SIDE_ABORT];
+
+  // A beat that does not end its slice waits for the next entry, so that a
+  // following abort mark is known before its burst is closed.
+  assign scan_ready = scan_avail >= 8'd2 || (scan_avail == 8'd1 && scan_entry_ends);
+
+  assign credits_ok = aw_count < 4'(AW_DEPTH - 4) &&
+                      desc_count <= 6'(DESC_DEPTH - 4) &&
+                      iw_space >= 4'd4 &&
+                      !wq_end_full;
+
+  assign admit = flush_state == FL_RUN && !xb_hold && scan_ready && credits_ok && !replay;
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      scan_ptr <= '0;
+    end else if (replay) begin
+      scan_ptr <= replay_index;
+    end else if (admit) begin
+      scan_ptr <= scan_ptr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_path || replay) begin
+      e0_valid <= 1'b0;
+    end else begin
+      e0_valid <= admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e0.flow        <= xb_scan_side[SIDE_FLOW +: FLOW_BITS];
+    e0.sof         <= xb_scan_side[SIDE_SOF];
+    e0.eof         <= xb_scan_side[SIDE_EOF];
+    e0.frame_first <= xb_scan_side[SIDE_FRAME_FIRST];
+    e0.frame_last  <= xb_scan_side[SIDE_FRAME_LAST];
+    e0.bytes_m1    <= xb_scan_side[SIDE_BYTES +: 5];
+    e0.abort_mark  <= xb_scan_side[SIDE_ABORT];
+    e0.next_abort  <= xb_scan_next_abort;
+    e0.index       <= scan_ptr;
+  end
+
+  // ==========================================================================
+  // Flow view, one cycle ahead of the allocator
+  // ==========================================================================
+
+  flow_view_t slots_view;
+  flow_view_t view;
+  flow_view_t post_view;
+  flow_view_t e3_post;
+  logic       e3_update;
+  logic [4:0] e3_flow;
+  logic       same_flow;
+
+  assign wv_flow = e0.flow;
+
+  assign slots_view.wp          = wv_wp;
+  assign slots_view.open        = wv_open;
+  assign slots_view.open_slot   = wv_open_slot;
+  assign slots_view.open_start  = wv_open_start;
+  assign slots_view.open_slices = wv_open_slices;
+  assign slots_view.free        = wv_free;
+  assign slots_view.live_other  = wv_live_other;
+  assign slots_view.rp_other    = wv_rp_other;
+  assign slots_view.oldest      = wv_oldest_slot;
+  assign slots_view.discard     = wv_discard;
+
+  // The request in e3 reaches the table only at the next edge, so its result
+  // replaces the table's view of the same flow here.
+  always_ff @(posedge clk) begin
+    if (e3_valid && e3_update && e3_flow == e0.flow) begin
+      view <= e3_post;
+    end else begin
+      view <= slots_view;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_path || replay) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= e0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1        <= e0;
+    same_flow <= e1.flow == e0.flow;
+  end
+
+  // ==========================================================================
+  // Allocator
+  // ==========================================================================
+
+  // slice in progress
+  typedef enum logic [1:0] {
+    SL_IDLE,
+    SL_WRITE,
+    SL_SKIP
+  } slice_mode_t;
+
+  slice_mode_t slice_mode;
+  logic [1:0]  slice_slot;
+  logic [5:0]  slice_number;
+  logic [20:0] slice_start;
+  logic [12:0] slice_beats;
+  logic [21:0] slice_beat_addr;
+  logic        refused;
+
+  // bypass of the previous request of the same flow
+  flow_view_t  v;
+  logic        flow_ok;
+
+  assign v       = (same_flow && e3_valid && e3_update) ? e3_post : view;
+  assign flow_ok = 32'(e1.flow) < NUM_FLOWS;
+
+  // start decision: one add, compares and a select, closed in one cycle
+  logic [21:0] wp_next_unit;
+  logic        fits_end;
+  logic [20:0] start_unit;
+  logic [20:0] read_ptr;
+  logic        wrapped;
+  logic        clear_ahead;
+  logic        clear_low;
+  logic        room_ok;
+  logic        slot_ok;
+
+  assign wp_next_unit = v.wp + 22'd1;
+  assign fits_end     = v.wp <= ring_limit;
+  assign start_unit   = fits_end ? v.wp[20:0] : 21'd0;
+  assign read_ptr     = (e1.frame_first || v.live_other) ? v.rp_other : v.open_start;
+  assign wrapped      = {1'b0, read_ptr} > v.wp;
+  assign clear_ahead  = v.wp + 22'(SLICE_RESERVE) < {1'b0, read_ptr};
+  assign clear_low    = read_ptr > 21'(SLICE_RESERVE);
+  assign slot_ok      = !e1.frame_first || v.free != 4'd0;
+
+  always_comb begin
+    if (e1.frame_first && !v.live_other) begin
+      room_ok = 1'b1;
+    end else if (fits_end) begin
+      room_ok = !wrapped || clear_ahead;
+    end else begin
+      room_ok = !wrapped && clear_low;
+    end
+  end
+
+  // decision for one entry
+  typedef enum logic [1:0] {
+    DISP_NONE,
+    DISP_WRITE,
+    DISP_SKIP
+  } disp_t;
+
+  logic        d_slow;
+  disp_t       d_disp;
+  logic        d_drop;
+  logic        d_drop_new;
+  logic        d_alloc;
+  logic [1:0]  d_alloc_slot;
+  logic        d_start;
+  logic        d_commit;
+  logic        d_close;
+  logic        d_discard;
+  logic        d_room;
+  logic        d_proto;
+  slice_mode_t d_mode;
+  logic [1:0]  free_first;
+
+  always_comb begin
+    free_first = 2'd3;
+    for (int s = 3; s >= 0; s--) begin
+      if (v.free[s]) begin
+        free_first = 2'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    d_slow     = 1'b0;
+    d_disp     = DISP_SKIP;
+    d_drop     = 1'b0;
+    d_drop_new = 1'b0;
+    d_alloc    = 1'b0;
+    d_start    = 1'b0;
+    d_commit   = 1'b0;
+    d_close    = 1'b0;
+    d_discard  = 1'b0;
+    d_room     = 1'b0;
+    d_proto    = 1'b0;
+    d_mode     = slice_mode;
+
+    if (e1.abort_mark) begin
+      // protocol error, the frame of the slice is dropped
+      d_proto = 1'b1;
+      d_mode  = SL_IDLE;
+      if (flow_ok) begin
+        d_drop    = v.open;
+        d_discard = !v.open;
+      end
+    end else if (e1.sof) begin
+      d_mode = e1.eof ? SL_IDLE : SL_SKIP;
+      if (!flow_ok) begin
+        d_disp = DISP_SKIP;
+      end else if (e1.frame_first && v.open) begin
+        // new first slice before the last one, drop and look again
+        d_slow = 1'b1;
+        d_drop = 1'b1;
+      end else if (!e1.frame_first && v.discard) begin
+        d_disp = DISP_SKIP;
+      end else if (!e1.frame_first && !v.open) begin
+        d_proto   = 1'b1;
+        d_discard = 1'b1;
+      end else if (!e1.frame_first && v.open_slices == 7'(SLICES_PER_FRAME)) begin
+        d_drop = 1'b1;
+      end else if (room_ok && slot_ok) begin
+        d_disp   = DISP_WRITE;
+        d_start  = 1'b1;
+        d_alloc  = e1.frame_first;
+        d_mode   = e1.eof ? SL_IDLE : SL_WRITE;
+        d_commit = e1.eof;
+        d_close  = e1.eof && e1.frame_last;
+      end else if (refused || !v.live_other) begin
+        // no room can be made, the incoming frame is dropped
+        d_drop     = v.open;
+        d_drop_new = !v.open;
+        d_discard  = !v.open;
+      end else begin
+        d_slow = 1'b1;
+        d_room = 1'b1;
+      end
+    end else if (slice_mode == SL_WRITE) begin
+      d_disp   = DISP_WRITE;
+      d_mode   = e1.eof ? SL_IDLE : SL_WRITE;
+      d_commit = e1.eof;
+      d_close  = e1.eof && e1.frame_last;
+    end else if (e1.eof) begin
+      d_mode = SL_IDLE;
+    end
+  end
+
+  assign replay       = e1_valid && d_slow;
+  assign replay_index = e1.index;
+  assign d_alloc_slot = free_first;
+
+  // beat address, byte length and new write pointer
+  logic [21:0] beat_addr;
+  logic [12:0] beats_before;
+  logic [21:0] wp_commit;
+  logic [17:0] slice_bytes;
+  logic [1:0]  use_slot;
+  logic [5:0]  use_number;
+  logic [20:0] use_start;
+
+  assign beat_addr    = d_start ? {start_unit, 1'b0} : slice_beat_addr;
+  assign beats_before = d_start ? 13'd0 : slice_beats;
+  assign slice_bytes  = {beats_before, e1.bytes_m1} + 18'd1;
+  assign use_slot     = !d_start ? slice_slot : (e1.frame_first ? d_alloc_slot : v.open_slot);
+  assign use_number   = !d_start ? slice_number : (e1.frame_first ? 6'd0 : v.open_slices[5:0]);
+  assign use_start    = d_start ? start_unit : slice_start;
+
+  always_comb begin
+    if (!d_start) begin
+      wp_commit = {1'b0, slice_beat_addr[21:1]} + 22'd1;
+    end else if (fits_end) begin
+      wp_commit = wp_next_unit;
+    end else begin
+      wp_commit = 22'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      slice_mode <= SL_IDLE;
+      refused    <= 1'b0;
+    end else begin
+      if (e1_valid && !d_slow) begin
+        slice_mode <= d_mode;
+      end
+      if (room_resp_valid) begin
+        refused <= room_resp_refused;
+      end else if (e1_valid && !d_slow) begin
+        refused <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e1_valid && d_disp == DISP_WRITE) begin
+      slice_slot      <= use_slot;
+      slice_number    <= use_number;
+      slice_start     <= use_start;
+      slice_beats     <= beats_before + 13'd1;
+      slice_beat_addr <= beat_addr + 22'd1;
+    end
+  end
+
+  // view of the flow after this request
+  always_comb begin
+    post_view = v;
+    if (d_drop) begin
+      post_view.wp             = {1'b0, v.open_start};
+      post_view.open           = 1'b0;
+      post_view.free[v.open_slot] = 1'b1;
+      post_view.discard        = 1'b1;
+    end
+    if (d_discard) begin
+      post_view.discard = 1'b1;
+    end
+    if (d_alloc) begin
+      post_view.open        = 1'b1;
+      post_view.open_slot   = d_alloc_slot;
+      post_view.open_start  = start_unit;
+      post_view.open_slices = 7'd0;
+      post_view.free[d_alloc_slot] = 1'b0;
+      post_view.discard     = 1'b0;
+    end
+    if (d_commit) begin
+      post_view.wp          = wp_commit;
+      post_view.open_slices = post_view.open_slices + 7'd1;
+    end
+    if (d_close) begin
+      post_view.open = 1'b0;
+      if (!v.live_other) begin
+        post_view.live_other = 1'b1;
+        post_view.rp_other   = post_view.open_start;
+        post_view.oldest     = post_view.open_slot;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Requests to the slot table
+  // ==========================================================================
+
+  disp_t       e3_disp;
+  logic [21:0] e3_beat_addr;
+  logic        e3_at_boundary;
+  logic        e3_last;
+  logic        e3_frame_end;
+  logic [1:0]  e3_slot;
+  logic [4:0]  e3_bytes_m1;
+  logic        e3_eof;
+  logic        drop_cycle;
+
+  assign drop_cycle = flush_state == FL_DROP;
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      e3_valid     <= 1'b0;
+      wq_valid     <= 1'b0;
+      iw_valid     <= 1'b0;
+      ev_slice     <= 1'b0;
+      ev_protocol_error <= 1'b0;
+    end else begin
+      e3_valid     <= e1_valid && !d_slow;
+      wq_valid     <= (e1_valid && flow_ok && (d_drop || d_drop_new || d_alloc || d_commit ||
+                                               d_close || d_discard || d_room)) || drop_cycle;
+      iw_valid     <= e1_valid && !d_slow && d_commit;
+      ev_slice     <= e1_valid && !d_slow && d_commit;
+      ev_protocol_error <= e1_valid && d_proto;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e3_post           <= post_view;
+    e3_update         <= d_drop || d_drop_new || d_alloc || d_commit || d_close || d_discard;
+    e3_flow           <= e1.flow;
+    e3_disp           <= d_disp;
+    e3_beat_addr      <= beat_addr;
+    e3_at_boundary    <= 7'(base_beat + beat_addr[6:0]) == 7'h7f;
+    e3_last           <= e1.eof || e1.next_abort;
+    e3_eof            <= e1.eof;
+    e3_frame_end      <= d_close;
+    e3_slot           <= use_slot;
+    e3_bytes_m1       <= e1.bytes_m1;
+
+    wq_flow           <= drop_cycle ? drop_flow : e1.flow;
+    wq_drop           <= drop_cycle || d_drop;
+    wq_drop_new       <= !drop_cycle && d_drop_new;
+    wq_alloc          <= !drop_cycle && d_alloc;
+    wq_alloc_slot     <= d_alloc_slot;
+    wq_alloc_start    <= start_unit;
+    wq_slice          <= !drop_cycle && d_commit;
+    wq_wp             <= wp_commit;
+    wq_close          <= !drop_cycle && d_close;
+    wq_discard        <= !drop_cycle && d_discard;
+    wq_room           <= !drop_cycle && d_room;
+    wq_room_slot      <= v.oldest;
+    wq_room_need_slot <= e1.frame_first && v.free == 4'd0;
+
+    iw_bank           <= use_number[1:0];
+    iw_row            <= {e1.flow, use_slot, use_number[5:2]};
+    iw_data           <= {use_start, slice_bytes};
+    iw_frame_end      <= d_close;
+  end
+
+  // ==========================================================================
+  // Burst cutter
+  // ==========================================================================
+
+  logic        burst_open;
+  logic [21:0] burst_start;
+  logic [4:0]  burst_count;
+  logic [4:0]  burst_count_next;
+  logic        burst_close;
+  logic [15:0] burst_seq;
+  logic [15:0] burst_seq_next;
+  logic        desc_push;
+  logic [7:0]  desc_push_data;
+
+  assign burst_count_next = burst_open ? burst_count + 5'd1 : 5'd1;
+  assign burst_close      = e3_valid && e3_disp == DISP_WRITE &&
+                            (e3_last || e3_at_boundary || burst_count_next == 5'(BURST_BEATS));
+  assign burst_seq_next   = burst_seq + 16'(burst_close);
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      burst_open <= 1'b0;
+    end else if (e3_valid && e3_disp == DISP_WRITE) begin
+      burst_open <= !burst_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_seq <= '0;
+    end else begin
+      burst_seq <= burst_seq_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e3_valid && e3_disp == DISP_WRITE) begin
+      burst_count <= burst_count_next;
+      if (!burst_open) begin
+        burst_start <= e3_beat_addr;
+      end
+    end
+  end
+
+  // address stage before the address queue
+  logic [4:0]  aw_stage_flow;
+  logic [21:0] aw_stage_beat;
+  logic [3:0]  aw_stage_len;
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      aw_stage_valid <= 1'b0;
+      wq_end_valid   <= 1'b0;
+    end else begin
+      aw_stage_valid <= burst_close;
+      wq_end_valid   <= e3_valid && e3_frame_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_stage_flow <= e3_flow;
+    aw_stage_beat <= burst_open ? burst_start : e3_beat_addr;
+    aw_stage_len  <= 4'(burst_count_next - 5'd1);
+    wq_end_flow   <= e3_flow;
+    wq_end_slot   <= e3_slot;
+    wq_end_seq    <= burst_seq_next;
+  end
+
+  assign desc_push      = e3_valid && e3_disp != DISP_NONE;
+  assign desc_push_data = {e3_disp == DISP_WRITE, burst_close, e3_eof, e3_bytes_m1};
+
+  // ==========================================================================
+  // Address queue and port
+  // ==========================================================================
+
+  logic [39:0] aw_addr_calc;
+  logic [39:0] aw_fifo_addr [AW_DEPTH];
+  logic [3:0]  aw_fifo_len  [AW_DEPTH];
+  logic [2:0]  aw_head;
+  logic [2:0]  aw_tail;
+  logic        aw_load;
+  logic        aw_pop;
+
+  // flow ring offset and slice offset never overlap, so they are ORed
+  assign aw_addr_calc = {cr_ring_base, 6'd0} +
+                        ((40'(aw_stage_flow) << (cr_ring_log2 + 5'd6)) | (40'(aw_stage_beat) << 5));
+
+  always_ff @(posedge clk) begin
+    if (aw_stage_valid) begin
+      aw_fifo_addr[aw_tail] <= aw_addr_calc;
+      aw_fifo_len[aw_tail]  <= aw_stage_len;
+    end
+  end
+
+  assign aw_load = !mem_awvalid || mem_awready;
+  assign aw_pop  = aw_load && aw_count != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      aw_head     <= '0;
+      aw_tail     <= '0;
+      aw_count    <= '0;
+      mem_awvalid <= 1'b0;
+    end else begin
+      if (aw_stage_valid) begin
+        aw_tail <= aw_tail + 3'd1;
+      end
+      if (aw_pop) begin
+        aw_head <= aw_head + 3'd1;
+      end
+      aw_count <= aw_count + 4'(aw_stage_valid) - 4'(aw_pop);
+      if (aw_load) begin
+        mem_awvalid <= aw_count != 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_pop) begin
+      mem_awaddr <= aw_fifo_addr[aw_head];
+      mem_awlen  <= {4'd0, aw_fifo_len[aw_head]};
+    end
+  end
+
+  // ==========================================================================
+  // Beat descriptors and data reads
+  // ==========================================================================
+
+  logic [7:0]  desc_fifo [DESC_DEPTH];
+  logic [4:0]  desc_head;
+  logic [4:0]  desc_tail;
+  logic [7:0]  desc;
+  logic        desc_write;
+  logic        desc_last;
+  logic        desc_eof;
+  logic [4:0]  desc_bytes_m1;
+  logic        desc_pop;
+  logic [4:0]  closed_bursts;
+  logic [6:0]  read_ptr_beat;
+  logic [7:0]  free_ptr_stage [3];
+  logic        read_issue;
+  logic [2:0]  beat_count;
+  logic        read_stage1;
+  logic        read_stage2;
+  logic        read_last1;
+  logic        read_last2;
+  logic [31:0] read_strb1;
+  logic [31:0] read_strb2;
+  logic [31:0] desc_strb;
+  logic        beat_room;
+
+  assign desc          = desc_fifo[desc_head];
+  assign desc_write    = desc[7];
+  assign desc_last     = desc[6];
+  assign desc_eof      = desc[5];
+  assign desc_bytes_m1 = desc[4:0];
+  assign desc_strb     = desc_eof ? (32'hffff_fffe << desc_bytes_m1) ^ 32'hffff_ffff : 32'hffff_ffff;
+
+  // a beat is read only once its burst is closed and its landing place is free
+  assign beat_room  = 3'(beat_count) + 3'(read_stage1) + 3'(read_stage2) < 3'(BEAT_DEPTH);
+  assign read_issue = desc_count != 6'd0 && desc_write && closed_bursts != 5'd0 && beat_room;
+  assign desc_pop   = desc_count != 6'd0 && (!desc_write || read_issue);
+
+  assign xb_rd_en   = read_issue;
+  assign xb_rd_addr = read_ptr_beat;
+
+  always_ff @(posedge clk) begin
+    if (desc_push) begin
+      desc_fifo[desc_tail] <= desc_push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      desc_head      <= '0;
+      desc_tail      <= '0;
+      desc_count     <= '0;
+      closed_bursts  <= '0;
+      read_ptr_beat  <= '0;
+      free_ptr_stage <= '{default: '0};
+      xb_free_ptr    <= '0;
+    end else begin
+      if (desc_push) begin
+        desc_tail <= desc_tail + 5'd1;
+      end
+      if (desc_pop) begin
+        desc_head     <= desc_head + 5'd1;
+        read_ptr_beat <= read_ptr_beat + 7'd1;
+      end
+      desc_count        <= desc_count + 6'(desc_push) - 6'(desc_pop);
+      closed_bursts     <= closed_bursts + 5'(burst_close) - 5'(read_issue && desc_last);
+      free_ptr_stage[0] <= free_ptr_stage[0] + 8'(desc_pop);
+      free_ptr_stage[1] <= free_ptr_stage[0];
+      free_ptr_stage[2] <= free_ptr_stage[1];
+      xb_free_ptr       <= free_ptr_stage[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+    end else begin
+      read_stage1 <= read_issue;
+      read_stage2 <= read_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_last1 <= desc_last;
+    read_strb1 <= desc_strb;
+    read_last2 <= read_last1;
+    read_strb2 <= read_strb1;
+  end
+
+  // ==========================================================================
+  // Write data queue and port
+  // ==========================================================================
+
+  logic [255:0] beat_data [BEAT_DEPTH];
+  logic [31:0]  beat_strb [BEAT_DEPTH];
+  logic         beat_last [BEAT_DEPTH];
+  logic [1:0]   beat_head;
+  logic [1:0]   beat_tail;
+  logic         w_load;
+  logic         w_pop;
+
+  always_ff @(posedge clk) begin
+    if (read_stage2) begin
+      beat_data[beat_tail] <= xb_rd_data;
+      beat_strb[beat_tail] <= read_strb2;
+      beat_last[beat_tail] <= read_last2;
+    end
+  end
+
+  assign w_load = !mem_wvalid || mem_wready;
+  assign w_pop  = w_load && beat_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      beat_head  <= '0;
+      beat_tail  <= '0;
+      beat_count <= '0;
+      mem_wvalid <= 1'b0;
+    end else begin
+      if (read_stage2) begin
+        beat_tail <= beat_tail + 2'd1;
+      end
+      if (w_pop) begin
+        beat_head <= beat_head + 2'd1;
+      end
+      beat_count <= beat_count + 3'(read_stage2) - 3'(w_pop);
+      if (w_load) begin
+        mem_wvalid <= beat_count != 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_pop) begin
+      mem_wdata <= beat_data[beat_head];
+      mem_wstrb <= beat_strb[beat_head];
+      mem_wlast <= beat_last[beat_head];
+    end
+  end
+
+  // ==========================================================================
+  // Write responses
+  // ==========================================================================
+
+  logic       bvalid_in;
+  logic [1:0] bresp_in;
+  logic       bready_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bvalid_in   <= 1'b0;
+      mem_bready  <= 1'b0;
+      bready_sent <= 1'b0;
+      wb_done_seq <= '0;
+      ev_mem_werr <= 1'b0;
+    end else begin
+      bvalid_in   <= mem_bvalid;
+      mem_bready  <= 1'b1;
+      bready_sent <= mem_bready;
+      wb_done_seq <= wb_done_seq + 16'(bvalid_in && bready_sent);
+      ev_mem_werr <= bvalid_in && bready_sent && bresp_in != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bresp_in <= mem_bresp;
+  end
+
+  // ==========================================================================
+  // Flush conditions
+  // ==========================================================================
+
+  assign pipe_empty  = !e0_valid && !e1_valid && !e3_valid && !aw_stage_valid && !wq_valid;
+  assign writes_idle = aw_count == 4'd0 && !mem_awvalid && closed_bursts == 5'd0 &&
+                       beat_count == 3'd0 && !read_stage1 && !read_stage2 && !mem_wvalid &&
+                       wb_done_seq == burst_seq;
+
+endmodule

@@ -1,0 +1,602 @@
+// ============================================================================
+// r_tick_tb.sv
+// Unit testbench of tick evaluation, realignment and eligibility
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module r_tick_tb;
+
+  import fsync_pkg::*;
+
+  // ==========================================================================
+  // Clocks and unit under test
+  // ==========================================================================
+
+  logic clk     = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst     = 1'b1;
+  logic cfg_rst = 1'b1;
+
+  always #0.5 clk = !clk;
+  always #5 cfg_clk = !cfg_clk;
+
+  logic          ctx_wen;
+  logic [4:0]    ctx_waddr;
+  logic [91:0]   ctx_wdata;
+  logic [91:0]   ctx_wmask;
+  logic [31:0]   flow_enable;
+  logic [63:0]   core_time;
+  logic          core_time_valid;
+  logic          tk_view_valid;
+  logic [4:0]    tk_view_flow;
+  logic [11:0]   tk_view_state;
+  logic [7:0]    tk_view_rank;
+  logic [1:0]    tk_view_send;
+  logic          tk_view_last_valid;
+  logic [1:0]    tk_view_last_slot;
+  logic          tk_req_valid;
+  logic [4:0]    tk_req_flow;
+  logic [1:0]    tk_req_kind;
+  logic [1:0]    tk_req_slot;
+  logic [3:0]    tk_req_drop;
+  logic [4:0]    tll_view_flow;
+  logic [24:0]   tll_elig_stamp;
+  logic [3:0]    tll_stamp_valid;
+  logic [3:0]    tll_elig_sticky;
+  logic          elig_set_valid;
+  logic [4:0]    elig_set_flow;
+  logic [3:0]    elig_set_mask;
+  logic          idx_tk_claim;
+  logic          idx_tk_valid;
+  logic [10:0]   idx_tk_row;
+  logic          sq_valid;
+  logic [4:0]    sq_flow;
+  logic          sq_pop;
+  logic          tkr_valid;
+  logic [4:0]    tkr_flow;
+  logic [1:0]    tkr_slot;
+  logic          ev_tick_late;
+  logic          ev_repeat;
+  logic          cmp_valid;
+  logic [4:0]    cmp_flow;
+  logic [1:0]    cmp_slot;
+  logic          cmp_ready;
+  logic          slot_alloc_valid;
+  logic [4:0]    slot_alloc_flow;
+  logic [1:0]    slot_alloc_slot;
+
+  fsync_sched #(.NUM_FLOWS(32)) u_sched (
+    .clk                (clk),
+    .rst                (rst),
+    .cfg_clk            (cfg_clk),
+    .cfg_rst            (cfg_rst),
+    .ctx_wen            (ctx_wen),
+    .ctx_waddr          (ctx_waddr),
+    .ctx_wdata          (ctx_wdata),
+    .ctx_wmask          (ctx_wmask),
+    .cr_flow_enable     (flow_enable),
+    .core_time          (core_time),
+    .core_time_valid    (core_time_valid),
+    .tk_view_valid      (tk_view_valid),
+    .tk_view_flow       (tk_view_flow),
+    .tk_view_state      (tk_view_state),
+    .tk_view_rank       (tk_view_rank),
+    .tk_view_send       (tk_view_send),
+    .tk_view_last_valid (tk_view_last_valid),
+    .tk_view_last_slot  (tk_view_last_slot),
+    .tk_req_valid       (tk_req_valid),
+    .tk_req_flow        (tk_req_flow),
+    .tk_req_kind        (tk_req_kind),
+    .tk_req_slot        (tk_req_slot),
+    .tk_req_drop        (tk_req_drop),
+    .tll_view_flow      (tll_view_flow),
+    .tll_elig_stamp     (tll_elig_stamp),
+    .tll_stamp_valid    (tll_stamp_valid),
+    .tll_elig_sticky    (tll_elig_sticky),
+    .elig_set_valid     (elig_set_valid),
+    .elig_set_flow      (elig_set_flow),
+    .elig_set_mask      (elig_set_mask),
+    .idx_tk_claim       (idx_tk_claim),
+    .idx_tk_valid       (idx_tk_valid),
+    .idx_tk_row         (idx_tk_row),
+    .sq_valid           (sq_valid),
+    .sq_flow            (sq_flow),
+    .sq_pop             (sq_pop),
+    .tkr_valid          (tkr_valid),
+    .tkr_flow           (tkr_flow),
+    .tkr_slot           (tkr_slot),
+    .ev_tick_late       (ev_tick_late),
+    .ev_repeat          (ev_repeat)
+  );
+
+  fsync_tll #(.NUM_FLOWS(32)) u_tll (
+    .clk              (clk),
+    .rst              (rst),
+    .cr_flow_enable   (flow_enable),
+    .core_time        (core_time),
+    .cmp_valid        (cmp_valid),
+    .cmp_flow         (cmp_flow),
+    .cmp_slot         (cmp_slot),
+    .cmp_ready        (cmp_ready),
+    .slot_alloc_valid (slot_alloc_valid),
+    .slot_alloc_flow  (slot_alloc_flow),
+    .slot_alloc_slot  (slot_alloc_slot),
+    .tll_view_flow    (tll_view_flow),
+    .tll_elig_stamp   (tll_elig_stamp),
+    .tll_stamp_valid  (tll_stamp_valid),
+    .tll_elig_sticky  (tll_elig_sticky),
+    .elig_set_valid   (elig_set_valid),
+    .elig_set_flow    (elig_set_flow),
+    .elig_set_mask    (elig_set_mask)
+  );
+
+  // ==========================================================================
+  // Slot table model
+  // ==========================================================================
+
+  // Applies tick requests exactly as the read-side interface defines them
+  // and checks that each one is legal against the current state.
+  logic [2:0] slot_state [32][4];
+  int         alloc_seq  [32][4];
+  logic [1:0] send_state [32];
+  logic [1:0] send_slot  [32];
+  logic       last_valid [32];
+  logic [1:0] last_slot  [32];
+  int         seq_count = 0;
+  int         errors    = 0;
+  int         done_delay = 8;
+
+  function automatic logic [1:0] rank_of(input int f, input int s);
+    int r;
+    r = 0;
+    for (int t = 0; t < 4; t++) begin
+      if (t != s && slot_state[f][t] != SLOT_FREE && alloc_seq[f][t] < alloc_seq[f][s]) begin
+        r++;
+      end
+    end
+    return 2'(r);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      tk_view_state[3*s +: 3] <= slot_state[tk_view_flow][s];
+      tk_view_rank[2*s +: 2]  <= rank_of(tk_view_flow, s);
+    end
+    tk_view_send       <= send_state[tk_view_flow];
+    tk_view_last_valid <= last_valid[tk_view_flow];
+    tk_view_last_slot  <= last_slot[tk_view_flow];
+  end
+
+  // request log for the checks
+  int requests_new    [32];
+  int requests_repeat [32];
+  int dropped         [32];
+  int repeats_seen    = 0;
+  int late_seen       = 0;
+  longint request_time [$];
+  longint request_prev [$];
+  int     request_flow [$];
+
+  // Station time as the visit that made a request saw it (two cycles
+  // earlier), and as the flow's visit before that saw it (34 cycles earlier).
+  longint history [40];
+
+  always @(posedge clk) begin
+    history[0] <= longint'(core_time);
+    for (int i = 1; i < 40; i++) begin
+      history[i] <= history[i-1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && tk_req_valid) begin
+      int f;
+      f = tk_req_flow;
+      request_time.push_back(history[1]);
+      request_prev.push_back(history[33]);
+      request_flow.push_back(f);
+      if (send_state[f] == SEND_ACTIVE) begin
+        $display("ERROR tick request for flow %0d with its send active", f);
+        errors++;
+      end
+      if (tk_req_kind == TICK_NEW) begin
+        requests_new[f]++;
+        if (slot_state[f][tk_req_slot] != SLOT_READY) begin
+          $display("ERROR new choice of flow %0d slot %0d, not READY", f, tk_req_slot);
+          errors++;
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (tk_req_drop[s]) begin
+            if (slot_state[f][s] != SLOT_READY || s == int'(tk_req_slot)) begin
+              $display("ERROR drop of flow %0d slot %0d in state %0d", f, s, slot_state[f][s]);
+              errors++;
+            end
+            slot_state[f][s] = SLOT_FREE;
+            dropped[f]++;
+          end
+        end
+        if (send_state[f] == SEND_QUEUED) begin
+          slot_state[f][send_slot[f]] = SLOT_FREE;
+          dropped[f]++;
+        end else if (last_valid[f] && slot_state[f][last_slot[f]] == SLOT_SENT) begin
+          slot_state[f][last_slot[f]] = SLOT_FREE;
+        end
+        slot_state[f][tk_req_slot] = SLOT_CHOSEN;
+        send_state[f] = SEND_QUEUED;
+        send_slot[f]  = tk_req_slot;
+        last_valid[f] = 1'b1;
+        last_slot[f]  = tk_req_slot;
+      end else begin
+        requests_repeat[f]++;
+        if (send_state[f] != SEND_NONE || !last_valid[f] || tk_req_slot != last_slot[f] ||
+            slot_state[f][tk_req_slot] != SLOT_SENT) begin
+          $display("ERROR illegal repeat of flow %0d", f);
+          errors++;
+        end
+        slot_state[f][tk_req_slot] = SLOT_CHOSEN;
+        send_state[f] = SEND_QUEUED;
+        send_slot[f]  = tk_req_slot;
+      end
+    end
+    if (!rst && ev_repeat) begin
+      repeats_seen++;
+    end
+    if (!rst && ev_tick_late) begin
+      late_seen++;
+    end
+  end
+
+  // Reader model: takes each send at once and ends it after a delay.
+  int    done_at [32];
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  assign sq_pop = sq_valid;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (sq_pop) begin
+        if (send_state[sq_flow] != SEND_QUEUED) begin
+          $display("ERROR start of flow %0d without a queued send", sq_flow);
+          errors++;
+        end
+        send_state[sq_flow] = SEND_ACTIVE;
+        done_at[sq_flow]    = int'(cycle) + done_delay;
+      end
+      for (int f = 0; f < 32; f++) begin
+        if (send_state[f] == SEND_ACTIVE && done_at[f] == int'(cycle)) begin
+          send_state[f] = SEND_NONE;
+          slot_state[f][send_slot[f]] = SLOT_SENT;
+        end
+      end
+    end
+  end
+
+  // Frame source: each frame is allocated a while before it completes.
+  longint alloc_time [32];
+  longint done_time  [32];
+  logic   filling    [32];
+  logic [1:0] fill_slot [32];
+  logic   waiting    [32];
+
+  always @(posedge clk) begin
+    slot_alloc_valid <= 1'b0;
+    if (!rst) begin
+      for (int f = 0; f < 32; f++) begin
+        if (!filling[f] && alloc_time[f] >= 0 && longint'(core_time) >= alloc_time[f]) begin
+          int pick;
+          pick = -1;
+          for (int s = 3; s >= 0; s--) begin
+            if (slot_state[f][s] == SLOT_FREE) begin
+              pick = s;
+            end
+          end
+          if (pick < 0) begin
+            $display("ERROR flow %0d has no FREE slot for a new frame", f);
+            errors++;
+          end else if (!slot_alloc_valid) begin
+            slot_state[f][pick] = SLOT_FILLING;
+            alloc_seq[f][pick]  = seq_count++;
+            filling[f]   = 1'b1;
+            fill_slot[f] = 2'(pick);
+            slot_alloc_valid <= 1'b1;
+            slot_alloc_flow  <= 5'(f);
+            slot_alloc_slot  <= 2'(pick);
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cmp_valid <= 1'b0;
+    end else begin
+      if (cmp_valid && cmp_ready) begin
+        slot_state[cmp_flow][cmp_slot] = SLOT_READY;
+        filling[cmp_flow] = 1'b0;
+        waiting[cmp_flow] = 1'b0;
+        alloc_time[cmp_flow] = -1;
+        cmp_valid <= 1'b0;
+      end else if (!cmp_valid) begin
+        for (int f = 0; f < 32; f++) begin
+          if (filling[f] && !waiting[f] && longint'(core_time) >= done_time[f] && !cmp_valid) begin
+            waiting[f] = 1'b1;
+            cmp_valid <= 1'b1;
+            cmp_flow  <= 5'(f);
+            cmp_slot  <= fill_slot[f];
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Context writes
+  // ==========================================================================
+
+  task automatic write_context(input int f, input longint period, input int phase, input int guard);
+    @(posedge cfg_clk);
+    ctx_wen   <= 1'b1;
+    ctx_waddr <= 5'(f);
+    ctx_wdata <= {16'(guard), 30'(phase), 46'(period)};
+    ctx_wmask <= '1;
+    @(posedge cfg_clk);
+    ctx_wen   <= 1'b0;
+    repeat (2) @(posedge cfg_clk);
+  endtask
+
+  // ==========================================================================
+  // Tick time check
+  // ==========================================================================
+
+  // Times in 2^-16 ns. A tick at T must be requested at the first visit at
+  // which station time has reached T, and never before.
+  longint tick_next;
+  longint tick_period;
+  int     tick_flow = -1;
+  int     ticks_checked = 0;
+
+  function automatic longint first_tick_after(input longint now, input longint phase, input longint period);
+    longint offset;
+    longint k;
+    offset = (now << 16) - (phase << 16);
+    if (offset < 0) begin
+      k = -((-offset) / period);
+    end else begin
+      k = offset / period + 1;
+    end
+    return (phase << 16) + k * period;
+  endfunction
+
+  task automatic advance_time(input longint step);
+    // Every request of the checked flow must fall at its expected tick.
+    core_time <= core_time + 64'(step);
+    repeat (48) @(posedge clk);
+    while (request_flow.size() != 0) begin
+      longint t;
+      longint previous;
+      int f;
+      t      = request_time.pop_front();
+      previous = request_prev.pop_front();
+      f      = request_flow.pop_front();
+      if (f == tick_flow) begin
+        if ((t << 16) < tick_next) begin
+          $display("ERROR tick of flow %0d at %0d ns, before its tick time %0d", f, t, tick_next >>> 16);
+          errors++;
+        end
+        if ((previous << 16) >= tick_next) begin
+          $display("ERROR tick of flow %0d at %0d ns is late, tick time %0d", f, t, tick_next >>> 16);
+          errors++;
+        end
+        tick_next += tick_period;
+        ticks_checked++;
+      end
+    end
+    if (tick_flow >= 0 && longint'(core_time) << 16 >= tick_next + 2 * tick_period) begin
+      $display("ERROR flow %0d missed its tick at %0d ns", tick_flow, tick_next >>> 16);
+      errors++;
+      tick_next += tick_period;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  int unsigned seed = 1;
+  string test = "drift";
+  int    guard_ns = 20_000;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("guard_ns=%d", guard_ns));
+    void'($urandom(seed));
+    ctx_wen         = 1'b0;
+    ctx_waddr       = '0;
+    ctx_wdata       = '0;
+    ctx_wmask       = '0;
+    flow_enable     = '0;
+    core_time       = 64'd5_000_000_000;
+    core_time_valid = 1'b0;
+    cmp_valid       = 1'b0;
+    for (int f = 0; f < 32; f++) begin
+      send_state[f] = SEND_NONE;
+      last_valid[f] = 1'b0;
+      last_slot[f]  = 2'd0;
+      alloc_time[f] = -1;
+      filling[f]    = 1'b0;
+      waiting[f]    = 1'b0;
+      requests_new[f]    = 0;
+      requests_repeat[f] = 0;
+      dropped[f]         = 0;
+      for (int s = 0; s < 4; s++) begin
+        slot_state[f][s] = SLOT_FREE;
+        alloc_seq[f][s]  = 0;
+      end
+    end
+    repeat (3) @(posedge cfg_clk);
+    cfg_rst = 1'b0;
+    rst     = 1'b0;
+    repeat (10) @(posedge clk);
+
+    fork
+      begin
+        if (test == "drift") begin
+          run_drift();
+        end else if (test == "guard") begin
+          run_guard();
+        end else begin
+          $display("ERROR unknown test %s", test);
+          errors++;
+        end
+      end
+      begin
+        repeat (3_000_000) @(posedge clk);
+        $display("ERROR watchdog");
+        errors++;
+      end
+    join_any
+    disable fork;
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // ==========================================================================
+  // Fractional period drift and realignment on enable
+  // ==========================================================================
+
+  // 59.94 Hz is 16,683,333.33 ns. Over 2000 periods a whole-nanosecond
+  // period would be 667 ns off, while the bench allows no error at all.
+  task automatic run_drift();
+    longint period;
+    longint phase;
+    longint step;
+    period = (64'd16_683_333 << 16) + 64'd21_845;
+    phase  = 1234;
+
+    // A flow whose last frame was sent repeats it at every tick.
+    tick_flow = 3;
+    slot_state[3][0] = SLOT_SENT;
+    last_valid[3]    = 1'b1;
+    write_context(3, period, int'(phase), 0);
+    core_time_valid = 1'b1;
+    flow_enable[3]  = 1'b1;
+    tick_period = period;
+    tick_next   = first_tick_after(longint'(core_time), phase, period);
+    repeat (400) @(posedge clk);
+
+    for (int n = 0; n < 6000; n++) begin
+      step = (period >>> 16) / 8 + longint'($urandom % 32'(period >>> 19));
+      advance_time(step);
+    end
+    // Close in on the next ticks to the nanosecond: one below the tick time
+    // gives no tick, the tick time itself gives one.
+    for (int n = 0; n < 3; n++) begin
+      longint due;
+      int     count;
+      due = (tick_next + 65535) >>> 16;
+      advance_time(due - 1 - longint'(core_time));
+      count = ticks_checked;
+      advance_time(1);
+      if (ticks_checked != count + 1) begin
+        $display("ERROR no tick at the exact tick time %0d ns", due);
+        errors++;
+      end
+      advance_time((period >>> 16) / 2);
+    end
+    $display("drift: %0d ticks checked, last tick time %0d ns", ticks_checked, (tick_next - period) >>> 16);
+    if (ticks_checked < 1000) begin
+      $display("ERROR only %0d ticks checked", ticks_checked);
+      errors++;
+    end
+
+    // Disable, move the phase by 5 ms and enable again within microseconds.
+    flow_enable[3] = 1'b0;
+    repeat (40) @(posedge clk);
+    phase = phase + 5_000_000;
+    write_context(3, period, int'(phase), 0);
+    flow_enable[3] = 1'b1;
+    tick_next = first_tick_after(longint'(core_time), phase, period);
+    repeat (400) @(posedge clk);
+    ticks_checked = 0;
+    for (int n = 0; n < 200; n++) begin
+      step = (period >>> 16) / 8 + longint'($urandom % 32'(period >>> 19));
+      advance_time(step);
+    end
+    $display("realign: %0d ticks checked on the new phase", ticks_checked);
+    if (ticks_checked < 33) begin
+      $display("ERROR only %0d ticks checked after the realignment", ticks_checked);
+      errors++;
+    end
+
+    // A step of more than a period realigns without replaying missed ticks.
+    core_time <= core_time + 64'd100_000_000;
+    repeat (40) @(posedge clk);
+    request_time.delete();
+    request_prev.delete();
+    request_flow.delete();
+    tick_next = first_tick_after(longint'(core_time), phase, period);
+    repeat (400) @(posedge clk);
+    ticks_checked = 0;
+    for (int n = 0; n < 100; n++) begin
+      step = (period >>> 16) / 8 + longint'($urandom % 32'(period >>> 19));
+      advance_time(step);
+    end
+    $display("step: %0d ticks checked after a 100 ms step", ticks_checked);
+    if (ticks_checked < 16 || requests_new[3] != 0) begin
+      $display("ERROR after the step: %0d ticks, %0d new choices", ticks_checked, requests_new[3]);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Completion jitter around the tick
+  // ==========================================================================
+
+  // Frames complete within 3 us of every tick, before or after it, and the
+  // guard band is 20 us. Every frame must then be sent at the tick after the
+  // one it straddles: one new choice a tick, no drop and no repeat.
+  task automatic run_guard();
+    longint period;
+    longint phase;
+    longint tick;
+    period = 64'd200_000 << 16;
+    phase  = 0;
+    write_context(9, period, int'(phase), guard_ns / 128);
+    core_time_valid = 1'b1;
+    flow_enable[9]  = 1'b1;
+    tick = first_tick_after(longint'(core_time), phase, period) >>> 16;
+    repeat (400) @(posedge clk);
+
+    for (int k = 0; k < 40; k++) begin
+      alloc_time[9] = tick - 100_000;
+      done_time[9]  = tick - 3_000 + longint'($urandom % 6_001);
+      while (longint'(core_time) < tick + 150_000) begin
+        advance_time(500);
+      end
+      tick += 200_000;
+    end
+    $display("guard: %0d new, %0d repeat, %0d dropped, %0d repeat events, %0d late",
+             requests_new[9], requests_repeat[9], dropped[9], repeats_seen, late_seen);
+    if (requests_repeat[9] > 1 || dropped[9] != 0 || requests_new[9] < 38) begin
+      $display("ERROR repeat and drop alternate around the tick");
+      errors++;
+    end
+    if (repeats_seen != requests_repeat[9]) begin
+      $display("ERROR %0d repeat events for %0d repeats", repeats_seen, requests_repeat[9]);
+      errors++;
+    end
+  endtask
+
+endmodule

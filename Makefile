@@ -9,7 +9,7 @@ SHELL       := /bin/bash
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 6
-NUM_FLOWS    ?= 32
+NUM_FLOWS    ?= 24
 FLOW_VARIANT ?= base
 
 # Yosys's abc hangs with a long TMPDIR.

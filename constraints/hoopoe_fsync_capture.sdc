@@ -36,6 +36,11 @@ set_case_analysis 1 [get_ports test_mode]
 # netlist simulation, not here.
 set_case_analysis 0 [get_ports scan_en]
 
+# Capture: the tester holds every reset port high around the capture
+# pulses. Reset paths are timed in func (synchronized) and in shift (from
+# the ports on scan_clk).
+set_case_analysis 1 [get_ports {core_rst_n rx_rst_n ref_rst_n cfg_rst_n}]
+
 # Case analysis leaves the scan_clk input of each OCC mux dead, but OpenSTA
 # still counts scan_clk as a clock of every register behind the mux. Cut
 # the deselected arc so each register has its PLL clock only.
@@ -153,7 +158,7 @@ set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_
 # station time and held register request. Each is stable from before its
 # synchronized qualifier is raised until the core side has answered, so
 # the bound only has to beat the two synchronizer flops.
-set held_registers [get_cells -hierarchical {held_* *.held_*}]
+set held_registers [get_cells -hierarchical *.held_*]
 set_max_delay 941 -ignore_clock_latency -from $held_registers -to [get_clocks core_clk]
 set_false_path -hold -from $held_registers -to [get_clocks core_clk]
 
@@ -168,14 +173,3 @@ set_false_path -hold -from $reply_registers -to [get_clocks scan_clk]
 # read on another. Their views have no arc from the write clock to the read
 # data, so no path crosses them. The read is qualified by the synchronized
 # write pointer (crossing buffer) and by the flow enable rule (context).
-
-# ============================================================================
-# Resets
-# ============================================================================
-
-# Reset ports are asynchronous. With the synchronizers bypassed they reach
-# the synchronous resets of their domains directly, and the tester keeps
-# them still around the capture pulses, so only their delay is bounded.
-set reset_ports [get_ports {core_rst_n rx_rst_n ref_rst_n cfg_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports

@@ -149,7 +149,7 @@ set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_
 # station time and held register request. Each is stable from before its
 # synchronized qualifier is raised until the core side has answered, so
 # the bound only has to beat the two synchronizer flops.
-set held_registers [get_cells -hierarchical {held_* *.held_*}]
+set held_registers [get_cells -hierarchical *.held_*]
 set_max_delay 941 -ignore_clock_latency -from $held_registers -to [get_clocks core_clk]
 set_false_path -hold -from $held_registers -to [get_clocks core_clk]
 

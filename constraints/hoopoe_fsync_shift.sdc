@@ -97,9 +97,9 @@ set_output_delay {*}$scan_outside -min 0    $functional_outputs
 # Resets
 # ============================================================================
 
-# Reset ports are asynchronous. With the synchronizers bypassed they reach
-# the synchronous resets of their domains directly, and the tester keeps
-# them still while it shifts, so only their delay is bounded.
+# With the synchronizers bypassed, each reset port drives the synchronous
+# resets of its domain directly, and the tester moves it on scan_clk like
+# any other input, so it gets the same budget.
 set reset_ports [get_ports {core_rst_n rx_rst_n ref_rst_n cfg_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set_input_delay {*}$scan_outside -max 4000 $reset_ports
+set_input_delay {*}$scan_outside -min 0    $reset_ports

@@ -240,8 +240,10 @@ two PLL clocks.
 ================  =============================================  =============================================
 Event             Rule                                           Reason
 ================  =============================================  =============================================
-any mode change   ``scan_clk`` is low whenever ``test_mode`` or  The mux select changes at once, so both mux
-                  ``scan_en`` changes.                           inputs must be low when it does.
+any mode change   ``scan_clk`` is low whenever ``test_mode`` or  The mux selects change at once, without
+                  ``scan_en`` changes. ``ref_clk`` and           synchronization. Both inputs of each mux must
+                  ``cfg_clk`` are low, or their resets are       then be low, or the registers behind it held
+                  asserted, whenever ``test_mode`` changes.      in reset.
 test entry        ``test_mode`` rises with ``scan_en`` low, and  The gate on the PLL clock closes only once
                   ``scan_en`` rises at least 4 periods (5.2 ns)  the synchronized ``test_mode`` is high, and
                   later.                                         the PLL clock still runs until then.

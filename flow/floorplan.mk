@@ -21,5 +21,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# flops left off the chains, by instance name: OCC control and reset synchronizers
-export FSYNC_SCAN_EXEMPT = *u_occ* *rst_sync*
+# Flops left off the chains, by instance name: OCC control and the reset
+# synchronizers, whose peer copies are named u_core_rst_DOMAIN and
+# u_DOMAIN_rst_core.
+export FSYNC_SCAN_EXEMPT = *u_occ* *rst_sync* u_core_rst_* u_*_rst_core.*

@@ -50,28 +50,33 @@ proc clock_ports {start} {
   return [lsort -unique $ports]
 }
 
-# Register that drives a net, looking through buffers and inverters.
-proc source_register {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+# Registers in the fan-in of a net, up to four gates back. A synchronizer
+# stage with a synchronous reset has a gate between it and the other domain.
+proc source_registers {start} {
+  set found {}
+  set level [list $start]
+  for {set depth 0} {$depth < 4 && [llength $level] > 0} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
         set driver [$iterm getInst]
+        if {[is_sequential [$driver getMaster]]} {
+          lappend found $driver
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
       }
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [$driver getMaster]
-    if {[is_sequential $master]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
+    set level $next
   }
-  return ""
+  return [lsort -unique $found]
 }
 
 # Serpentine through 5 um bands from south to north.
@@ -159,22 +164,24 @@ foreach inst $scan_flops {
 # domain. It may not end a chain.
 set first_stage [dict create]
 foreach inst $scan_flops {
-  set source [source_register [[$inst findITerm D] getNet]]
-  if {$source eq "" || [[$source getMaster] isBlock]} {
-    continue
-  }
-  set source_net [[$source findITerm CLK] getNet]
-  if {![dict exists $domain_of $source_net]} {
-    set clocks {}
-    foreach port [clock_ports $source_net] {
-      if {[lsearch $domain_clocks $port] >= 0} {
-        lappend clocks $port
-      }
+  set own_domain [dict get $domain_of [[$inst findITerm CLK] getNet]]
+  foreach source [source_registers [[$inst findITerm D] getNet]] {
+    if {[[$source getMaster] isBlock]} {
+      continue
     }
-    dict set domain_of $source_net [lindex $clocks 0]
-  }
-  if {[dict get $domain_of $source_net] ne [dict get $domain_of [[$inst findITerm CLK] getNet]]} {
-    dict set first_stage $inst 1
+    set source_net [[$source findITerm CLK] getNet]
+    if {![dict exists $domain_of $source_net]} {
+      set clocks {}
+      foreach port [clock_ports $source_net] {
+        if {[lsearch $domain_clocks $port] >= 0} {
+          lappend clocks $port
+        }
+      }
+      dict set domain_of $source_net [lindex $clocks 0]
+    }
+    if {[dict get $domain_of $source_net] ne $own_domain} {
+      dict set first_stage $inst 1
+    }
   }
 }
 
@@ -192,7 +199,8 @@ for {set rx_chains 1} {$rx_chains < $split_chains} {incr rx_chains} {
   set lengths [list \
     [expr {$core_count / $core_chains}] [expr {($core_count + $core_chains - 1) / $core_chains}] \
     [expr {$rx_count / $rx_chains}] [expr {($rx_count + $rx_chains - 1) / $rx_chains}]]
-  set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1.0}]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
   if {$spread < $best_spread} {
     set best_spread $spread
     set best_rx     $rx_chains
@@ -340,7 +348,8 @@ set lengths {}
 foreach chain [lrange $chains 0 [expr {$split_chains - 1}]] {
   lappend lengths [llength [lindex $chain 1]]
 }
-set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1.0}]
+set longest [tcl::mathfunc::max {*}$lengths]
+set spread  [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
 
 if {[info exists ::env(REPORTS_DIR)]} {
   set report_file $::env(REPORTS_DIR)/scan_chains.rpt
@@ -351,7 +360,7 @@ set channel [open $report_file w]
 puts $channel [format "%-6s %-16s %6s  %s  %s" chain domain length first last]
 puts $channel [join $report "\n"]
 puts $channel ""
-puts $channel [format "core and rx length spread %.1f%% (limit %.0f%%)" [expr {100 * $spread}] [expr {100 * $balance_limit}]]
+puts $channel [format "core and rx spread, (longest - shortest) / longest: %.1f%% (limit %.0f%%)" [expr {100 * $spread}] [expr {100 * $balance_limit}]]
 puts $channel "scan flops [llength $scan_flops], first synchronizer stages [dict size $first_stage], clock gates on scan_en $gates"
 close $channel
 

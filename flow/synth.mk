@@ -3,7 +3,7 @@
 # Synthesis settings of hoopoe_fsync
 # ============================================================================
 
-export NUM_FLOWS          ?= 32
+export NUM_FLOWS          ?= 24
 export SYNTH_HDL_FRONTEND  = slang
 export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VERILOG_TOP_PARAMS  = NUM_FLOWS $(NUM_FLOWS)

@@ -67,7 +67,8 @@ module fsync_reader #(
 );
 
   localparam int ENTRY_DEPTH = 8;
-  localparam int META_DEPTH  = 64;
+  localparam int META_DEPTH  = 128;
+  localparam int FRAME_DEPTH = 32;
   localparam int BUFFER_BEATS = 512;
   localparam int OUT_DEPTH   = 5;
 
@@ -79,13 +80,29 @@ module fsync_reader #(
     logic       last;
   } slice_tag_t;
 
-  // What the egress and the read-data side need of one burst.
+  // One burst waiting for its address.
   typedef struct packed {
     slice_tag_t tag;
+    logic       frame_start;
     logic [3:0] beats;
     logic       slice_end;
     logic [4:0] last_bytes;
   } burst_meta_t;
+
+  // What the egress and the read-data side need of one burst, and of one
+  // frame.
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [3:0] beats;
+    logic       slice_end;
+    logic [4:0] last_bytes;
+  } burst_record_t;
+
+  typedef struct packed {
+    logic [4:0] flow;
+    logic       repeat_send;
+  } frame_record_t;
 
   // What one egress beat carries besides its data.
   typedef struct packed {
@@ -106,6 +123,7 @@ module fsync_reader #(
   logic [6:0]       walk_slices;
   logic [6:0]       walk_next;
   logic             walk_issue;
+  logic             walk_last;
   logic             walk_accept;
   logic [2:0]       walk_pipe_valid;
   slice_tag_t       walk_pipe_tag [3];
@@ -127,7 +145,8 @@ module fsync_reader #(
   // but only while nothing is ahead of it, so that entries stay in order.
   assign pipe_empty  = !walk_busy && !idx_wk_valid && walk_pipe_valid == 3'd0 &&
                        entry_count == 4'd0 && gen_idle && !tick_entry;
-  assign sq_pop      = sq_valid && !walk_busy;
+  assign walk_last   = walk_issue && walk_next == walk_slices - 7'd1;
+  assign sq_pop      = sq_valid && (!walk_busy || walk_last);
   assign tick_take   = tkr_hold_valid && tkr_hold_flow == sq_flow && tkr_hold_slot == rd_view_slot &&
                        pipe_empty;
 
@@ -168,7 +187,7 @@ module fsync_reader #(
     end else begin
       if (sq_pop) begin
         walk_busy <= !(tick_take && rd_view_slices <= 7'd1);
-      end else if (walk_issue && walk_next == walk_slices - 7'd1) begin
+      end else if (walk_last) begin
         walk_busy <= 1'b0;
       end
       if (walk_issue) begin
@@ -258,6 +277,7 @@ module fsync_reader #(
   // ==========================================================================
 
   logic        gen_busy;
+  logic        gen_fresh;
   logic [39:5] gen_addr;
   logic [12:0] gen_left;
   logic [4:0]  gen_last_bytes;
@@ -347,6 +367,9 @@ module fsync_reader #(
       gen_last_bytes <= cur_last_bytes;
       gen_tag        <= cur_tag;
     end
+    if (gen_load || burst_go) begin
+      gen_fresh <= gen_load && !burst_go;
+    end
   end
 
   // ==========================================================================
@@ -360,10 +383,14 @@ module fsync_reader #(
   logic [1:0]    bq_count;
   logic          bq_pop;
   logic [9:0]    buffer_used;
-  logic [6:0]    meta_wr;
-  logic [6:0]    meta_rside;
-  logic [6:0]    meta_egress;
+  logic [7:0]    meta_wr;
+  logic [7:0]    meta_rside;
+  logic [7:0]    meta_egress;
   logic          meta_room;
+  logic [5:0]    frame_wr;
+  logic [5:0]    frame_rside;
+  logic [5:0]    frame_egress;
+  logic          frame_room;
   logic          credit_ok;
   logic          ar_free;
   logic          read_go;
@@ -372,7 +399,8 @@ module fsync_reader #(
   assign bq_room = bq_count != 2'd2;
 
   always_comb begin
-    new_meta.tag        = cur_tag;
+    new_meta.tag         = cur_tag;
+    new_meta.frame_start = cur_tag.first && (!gen_busy || gen_fresh);
     new_meta.beats      = 4'(burst_beats - 5'd1);
     new_meta.slice_end  = slice_end;
     new_meta.last_bytes = cur_last_bytes;
@@ -402,10 +430,11 @@ module fsync_reader #(
   end
 
   // Read only when the buffer has room for every beat outstanding.
-  assign meta_room = (meta_wr - meta_egress) != 7'(META_DEPTH);
+  assign meta_room  = (meta_wr - meta_egress) != 8'(META_DEPTH);
+  assign frame_room = (frame_wr - frame_egress) != 6'(FRAME_DEPTH) || !bq_meta[bq_rd].frame_start;
   assign credit_ok = 32'(buffer_used) + 32'(bq_meta[bq_rd].beats) + 1 <= BUFFER_BEATS;
   assign ar_free   = !mem_arvalid || mem_arready;
-  assign bq_pop    = bq_count != 2'd0 && ar_free && credit_ok && meta_room;
+  assign bq_pop    = bq_count != 2'd0 && ar_free && credit_ok && meta_room && frame_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -436,19 +465,32 @@ module fsync_reader #(
 
   // Written at the address, read by the data side for the send's end and by
   // the egress for packet marks.
-  burst_meta_t meta [META_DEPTH];
+  burst_record_t meta   [META_DEPTH];
+  frame_record_t frames [FRAME_DEPTH];
 
   always_ff @(posedge clk) begin
     if (bq_pop) begin
-      meta[meta_wr[5:0]] <= bq_meta[bq_rd];
+      meta[meta_wr[6:0]].first      <= bq_meta[bq_rd].tag.first;
+      meta[meta_wr[6:0]].last       <= bq_meta[bq_rd].tag.last;
+      meta[meta_wr[6:0]].beats      <= bq_meta[bq_rd].beats;
+      meta[meta_wr[6:0]].slice_end  <= bq_meta[bq_rd].slice_end;
+      meta[meta_wr[6:0]].last_bytes <= bq_meta[bq_rd].last_bytes;
+    end
+    if (bq_pop && bq_meta[bq_rd].frame_start) begin
+      frames[frame_wr[4:0]].flow        <= bq_meta[bq_rd].tag.flow;
+      frames[frame_wr[4:0]].repeat_send <= bq_meta[bq_rd].tag.repeat_send;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      meta_wr <= '0;
+      meta_wr  <= '0;
+      frame_wr <= '0;
     end else if (bq_pop) begin
-      meta_wr <= meta_wr + 7'd1;
+      meta_wr <= meta_wr + 8'd1;
+      if (bq_meta[bq_rd].frame_start) begin
+        frame_wr <= frame_wr + 6'd1;
+      end
     end
   end
 
@@ -485,17 +527,21 @@ module fsync_reader #(
   end
 
   // A send is done after the last beat of its last burst has arrived.
-  assign rside_end  = meta[meta_rside[5:0]].slice_end && meta[meta_rside[5:0]].tag.last;
-  assign rside_flow = meta[meta_rside[5:0]].tag.flow;
+  assign rside_end  = meta[meta_rside[6:0]].slice_end && meta[meta_rside[6:0]].last;
+  assign rside_flow = frames[frame_rside[4:0]].flow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       meta_rside    <= '0;
+      frame_rside   <= '0;
       rd_done_valid <= 1'b0;
       ev_mem_rerr   <= 1'b0;
     end else begin
       if (r_valid && r_last) begin
-        meta_rside <= meta_rside + 7'd1;
+        meta_rside <= meta_rside + 8'd1;
+        if (rside_end) begin
+          frame_rside <= frame_rside + 6'd1;
+        end
       end
       rd_done_valid <= r_valid && r_last && rside_end;
       ev_mem_rerr   <= r_valid && r_resp != 2'b00;
@@ -610,7 +656,8 @@ module fsync_reader #(
 
   logic [2:0]   out_count;
   logic [3:0]   egress_beat;
-  burst_meta_t  egress_meta;
+  burst_record_t egress_meta;
+  frame_record_t egress_frame;
   beat_meta_t   read_meta;
   logic         tx_take;
   logic [1:0]   rp_valid;
@@ -621,12 +668,13 @@ module fsync_reader #(
   beat_meta_t   d_meta;
 
   assign tx_take     = tx_tvalid && tx_tready;
-  assign egress_meta = meta[meta_egress[5:0]];
+  assign egress_meta  = meta[meta_egress[6:0]];
+  assign egress_frame = frames[frame_egress[4:0]];
   assign read_go     = read_ptr != written && out_count < 3'(OUT_DEPTH);
 
   always_comb begin
-    read_meta.flow  = egress_meta.tag.flow;
-    read_meta.user  = {egress_meta.tag.repeat_send, egress_meta.tag.last, egress_meta.tag.first};
+    read_meta.flow  = egress_frame.flow;
+    read_meta.user  = {egress_frame.repeat_send, egress_meta.last, egress_meta.first};
     read_meta.last  = egress_meta.slice_end && egress_beat == egress_meta.beats;
     read_meta.bytes = read_meta.last ? egress_meta.last_bytes : 5'd31;
   end
@@ -635,14 +683,18 @@ module fsync_reader #(
     if (rst) begin
       read_ptr    <= '0;
       egress_beat <= '0;
-      meta_egress <= '0;
+      meta_egress  <= '0;
+      frame_egress <= '0;
       out_count   <= '0;
     end else begin
       if (read_go) begin
         read_ptr <= read_ptr + 10'd1;
         if (egress_beat == egress_meta.beats) begin
           egress_beat <= '0;
-          meta_egress <= meta_egress + 7'd1;
+          meta_egress <= meta_egress + 8'd1;
+          if (egress_meta.slice_end && egress_meta.last) begin
+            frame_egress <= frame_egress + 6'd1;
+          end
         end else begin
           egress_beat <= egress_beat + 4'd1;
         end

@@ -85,54 +85,55 @@ module fsync_regs #(
   // Address decode
   // ==========================================================================
 
-  logic       hit_id;
-  logic       hit_config;
-  logic       hit_error;
-  logic       hit_core;
-  logic       hit_ring;
-  logic       ring_refused;
-  logic       to_core;
+  logic        hit_id;
+  logic        hit_config;
+  logic        hit_error;
+  logic        hit_ctx;
+  logic        hit_counter;
+  logic        hit_status;
+  logic        hit_setting;
+  logic        hit_ring;
+  logic        hit_core;
+  logic        ring_refused;
+  logic        to_core;
   logic [31:0] enable_shadow;
-  logic       hit_counter;
-  logic       hit_status;
-  logic       hit_ctx;
-  logic [4:0] ctx_flow;
-  logic [1:0] ctx_word;
-  logic       ctx_flow_ok;
-  logic       status_flow_ok;
+  logic [4:0]  ctx_flow;
+  logic [1:0]  ctx_word;
+  logic        ctx_flow_ok;
+  logic        status_flow_ok;
 
   assign ctx_flow       = addr_q[8:4];
   assign ctx_word       = addr_q[3:2];
   assign ctx_flow_ok    = {1'b0, ctx_flow} < 6'(NUM_FLOWS);
   assign status_flow_ok = {1'b0, addr_q[6:2]} < 6'(NUM_FLOWS);
 
-  assign hit_id     = addr_q[15:2] == REG_ID[15:2];
-  assign hit_config = addr_q[15:2] == REG_CONFIG[15:2];
-  assign hit_error  = addr_q[15:2] == REG_ERROR[15:2];
-  assign hit_ctx    = addr_q[15:9] == REG_CTX_BASE[15:9] && ctx_flow_ok;
-
+  assign hit_id      = addr_q[15:2] == REG_ID[15:2];
+  assign hit_config  = addr_q[15:2] == REG_CONFIG[15:2];
+  assign hit_error   = addr_q[15:2] == REG_ERROR[15:2];
+  assign hit_ctx     = addr_q[15:9] == REG_CTX_BASE[15:9] && ctx_flow_ok;
   assign hit_counter = addr_q[15:5] == REG_CNT_BASE[15:5];
   assign hit_status  = addr_q[15:7] == REG_FLOW_STATUS[15:7] && status_flow_ok;
 
-  // The ring registers are written only while every flow is disabled.
-  assign hit_ring     = addr_q[15:8] == 8'h00 && (addr_q[7:2] == WORD_RING_BASE_LO
-                        || addr_q[7:2] == WORD_RING_BASE_HI || addr_q[7:2] == WORD_RING_SIZE);
-  assign ring_refused = we_q && hit_ring && enable_shadow != '0;
-  assign to_core      = hit_core && !ring_refused;
-
   always_comb begin
-    hit_core = hit_counter || hit_status;
+    hit_setting = 1'b0;
+    hit_ring    = 1'b0;
     if (addr_q[15:8] == 8'h00) begin
       case (addr_q[7:2])
-        WORD_RING_BASE_LO : hit_core = 1'b1;
-        WORD_RING_BASE_HI : hit_core = 1'b1;
-        WORD_RING_SIZE    : hit_core = 1'b1;
-        WORD_FLOW_ENABLE  : hit_core = 1'b1;
-        WORD_CORE_STATUS  : hit_core = 1'b1;
-        default           : ;
+        WORD_RING_BASE_LO : hit_ring    = 1'b1;
+        WORD_RING_BASE_HI : hit_ring    = 1'b1;
+        WORD_RING_SIZE    : hit_ring    = 1'b1;
+        WORD_FLOW_ENABLE  : hit_setting = 1'b1;
+        WORD_CORE_STATUS  : hit_setting = 1'b1;
+        default           : hit_setting = 1'b0;
       endcase
     end
   end
+
+  assign hit_core = hit_counter || hit_status || hit_setting || hit_ring;
+
+  // The ring registers are written only while every flow is disabled.
+  assign ring_refused = we_q && hit_ring && enable_shadow != '0;
+  assign to_core      = hit_core && !ring_refused;
 
   // ==========================================================================
   // Request control

@@ -26,6 +26,53 @@ sdc  = ["constraints/hoopoe_fsync_shift.sdc"]
 name = "capture"
 sdc  = ["constraints/hoopoe_fsync_capture.sdc"]
 
+# ---------------------------------------------------------------- shift budgets
+# The tester drives and strobes every port on scan_clk in shift: 4.0 ns of
+# the 10 ns period outside the block each way, the register port's share.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*_rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "rx_t*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "mem_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "tx_t*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "st_time*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # ---------------------------------------------------------------- macros
 # Own models: the kit's fakeram model ORs writes, and its fakeregfile models have other ports.
 [[macro]]

@@ -252,7 +252,7 @@ module fsync_tb;
     while (reg_lock) @(posedge cfg_clk);
     reg_lock = 1;
     reg_timed_out = 0;
-    @(posedge cfg_clk);
+    @(negedge cfg_clk);
     reg_req <= 1'b1;
     reg_we <= write;
     reg_addr <= address;
@@ -271,6 +271,7 @@ module fsync_tb;
         break;
       end
     end
+    @(negedge cfg_clk);
     reg_req <= 1'b0;
     reg_lock = 0;
   endtask
@@ -780,6 +781,7 @@ module fsync_tb;
   // Drives one beat and waits for its acceptance. Returns 0 when aborted.
   task automatic rx_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
                          input logic [4:0] dest, input logic [1:0] user, output bit accepted);
+    @(negedge rx_clk);
     rx_tvalid <= 1'b1;
     rx_tdata <= data;
     rx_tkeep <= keep;
@@ -800,6 +802,7 @@ module fsync_tb;
   endtask
 
   task automatic rx_idle(int cycles);
+    @(negedge rx_clk);
     rx_tvalid <= 1'b0;
     rx_tlast <= 1'b0;
     repeat (cycles) @(posedge rx_clk);
@@ -834,7 +837,6 @@ module fsync_tb;
       if (rx_gap_permille > 0 && beat > 0 && chance(rx_gap_permille)) rx_idle(random_range(1, rx_gap_max));
       rx_beat(data, keep, tlast, beat_dest, {last, first}, accepted);
       if (!accepted) return;
-      if (fr.flow == 31) $display("TB accepted flow 31 beat at %0t dest %0d", $time, rx_tdest);
       if (rx_window_open && rx_window_first < 0) rx_window_first = rx_cycle;
       if (rx_window_open) rx_window_beats++;
 
@@ -1519,7 +1521,7 @@ module fsync_tb;
     // frames, then B, and D starts at unit 0 just short of C at 4100
     wait_station(station_now() + 300);
     send_frame(2, '{200 * 32}, d);
-    if (d.start_unit != 0 || !a.dropped || !b.dropped) fail("ring test setup: D was not placed at unit 0 after A and B");
+    if (d.start_unit != 0 || !a.dropped || !b.dropped) fail($sformatf("ring test setup: D at unit %0d, A dropped %0d, B dropped %0d", d.start_unit, a.dropped, b.dropped));
     wait_station(t0 + 20000);
     send_frame(3, '{64, 64, 7}, neighbour);
 
@@ -2100,6 +2102,7 @@ module fsync_tb;
         break;
       end
     end
+    @(negedge cfg_clk);
     reg_req <= 1'b0;
     reg_lock = 0;
   endtask

@@ -237,6 +237,10 @@ module p_ingress_tb;
         repeat (8) @(posedge rx_clk);
         #0.2 rst = 1'b1;
         repeat (3) @(posedge rx_clk);
+        if (rx_tready) begin
+          $display("ERROR: rx_tready high in rx reset");
+          errors++;
+        end
         #0.2 rst = 1'b0;
       end
     join

@@ -18,6 +18,9 @@ module r_reader_tb;
   int          frames      = 60;
   int          max_bytes   = 3000;
   int          tick_case   = 0;
+  int          burst_case  = 0;
+  int          index_percent = 85;
+  int          ar_percent  = 90;
 
   localparam logic [39:6] RING_BASE = 34'h0_1234_5600 >> 6;
   localparam int          RING_LOG2 = 15;
@@ -155,6 +158,10 @@ module r_reader_tb;
     return window + 40'((longint'(flow) << RING_LOG2) + longint'(offset)) * 40'd64;
   endfunction
 
+  // Slice sizes: 0 draws from the bench setting, otherwise 1..min_bytes+span.
+  int size_floor = 0;
+  int size_span  = 0;
+
   task automatic make_send(input int flow, input int slot, input int slices, input int repeat_send);
     send_t s;
     s.flow        = flow;
@@ -166,6 +173,9 @@ module r_reader_tb;
       s.bytes[i] = 1 + ($urandom % max_bytes);
       if (($urandom % 8) == 0) begin
         s.bytes[i] = 1 + ($urandom % 40);
+      end
+      if (size_span != 0) begin
+        s.bytes[i] = size_floor + 1 + ($urandom % size_span);
       end
       units = (s.bytes[i] + 63) / 64;
       if (next_unit[flow] + units >= (1 << RING_LOG2)) begin
@@ -230,7 +240,7 @@ module r_reader_tb;
   logic        wk_pipe_valid [3];
 
   always @(posedge clk) begin
-    idx_wk_ready <= ($urandom % 100) < 85;
+    idx_wk_ready <= ($urandom % 100) < index_percent;
   end
 
   always @(posedge clk) begin
@@ -279,7 +289,7 @@ module r_reader_tb;
   end
 
   always @(posedge clk) begin
-    mem_arready <= ($urandom % 100) < 90;
+    mem_arready <= ($urandom % 100) < ar_percent;
   end
 
   always @(posedge clk) begin
@@ -350,6 +360,7 @@ module r_reader_tb;
   longint last_tx  = -1;
   int     rerr_expected = 0;
   int     rerr_seen = 0;
+  int     gap_reports = 0;
 
   task automatic expect_send(input send_t s);
     last_t l;
@@ -408,6 +419,10 @@ module r_reader_tb;
         end
       end
     end
+    if (!rst && first_tx >= 0 && !tx_tvalid && expected.size() != 0 && gap_reports < 10) begin
+      $display("egress idle at cycle %0d, %0d beats sent", cycle, tx_beats);
+      gap_reports++;
+    end
     if (!rst && ev_mem_rerr) begin
       rerr_seen++;
     end
@@ -459,6 +474,9 @@ module r_reader_tb;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("bytes=%d", max_bytes));
     void'($value$plusargs("tick=%d", tick_case));
+    void'($value$plusargs("burst=%d", burst_case));
+    void'($value$plusargs("index=%d", index_percent));
+    void'($value$plusargs("arready=%d", ar_percent));
     void'($urandom(seed));
     tkr_valid         = 1'b0;
     tkr_flow          = '0;
@@ -487,9 +505,24 @@ module r_reader_tb;
       end
     end
 
+    // A tick of all 32 flows at once: a frame of 64 one-beat slices, one of
+    // 32 two-beat slices, then 30 frames of about 400 beats.
+    if (burst_case != 0) begin
+      for (int f = 0; f < 32; f++) begin
+        size_floor = f == 0 ? 0 : f == 1 ? 32 : 3000;
+        size_span  = f == 0 ? 32 : f == 1 ? 32 : 4000;
+        make_send(f, f % 4, f == 0 ? 64 : f == 1 ? 32 : 3, 0);
+        flow_busy[f] = 1'b1;
+        expect_send(sends[0]);
+        queue.push_back(sends.pop_front());
+      end
+      size_span = 0;
+      frames    = 32;
+    end
+
     // Queue sends ahead of the reader, one at a time per flow. A send's index
     // entries are made when it is queued, because its slot may be reused.
-    for (int n = 0; n < frames; n++) begin
+    for (int n = 0; n < (burst_case != 0 ? 0 : frames); n++) begin
       int flow;
       flow = $urandom % 32;
       while (flow_busy[flow] || queue.size() >= 8) begin

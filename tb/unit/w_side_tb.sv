@@ -32,10 +32,10 @@ module w_side_tb;
 
   always_ff @(posedge clk) cycle <= cycle + 1;
 
-  task automatic fail(input string text);
+  function automatic void fail(input string text);
     errors++;
     $display("ERROR %0d: %s", cycle, text);
-  endtask
+  endfunction
 
   // ==========================================================================
   // Design
@@ -246,6 +246,9 @@ module w_side_tb;
   int  cur_left = 0;
   bit  cur_active = 0;
   longint aw_addr_q [$];
+  logic [255:0] wq_data [$];
+  logic [31:0]  wq_strb [$];
+  logic         wq_last [$];
   int  aw_len_q [$];
 
   function automatic longint ring_units();
@@ -267,28 +270,34 @@ module w_side_tb;
       aw_len_q.push_back(int'(mem_awlen));
     end
 
-    // data channel, in address order
+    // data channel, in address order, data may come before its address
     if (mem_wvalid && mem_wready) begin
       w_beats++;
+      wq_data.push_back(mem_wdata);
+      wq_strb.push_back(mem_wstrb);
+      wq_last.push_back(mem_wlast);
+    end
+    while (wq_data.size() != 0 && (cur_active || aw_addr_q.size() != 0)) begin
+      logic [255:0] d;
+      logic [31:0]  st;
+      logic         l;
+      d  = wq_data.pop_front();
+      st = wq_strb.pop_front();
+      l  = wq_last.pop_front();
       if (!cur_active) begin
-        if (aw_addr_q.size() == 0) begin
-          // data may lead its address by a little
-          fail("write data without a closed address");
-        end else begin
-          cur_addr   = aw_addr_q.pop_front();
-          cur_left   = aw_len_q.pop_front() + 1;
-          cur_active = 1;
-        end
+        cur_addr   = aw_addr_q.pop_front();
+        cur_left   = aw_len_q.pop_front() + 1;
+        cur_active = 1;
       end
       for (int i = 0; i < 32; i++) begin
-        if (mem_wstrb[i]) begin
-          mem[cur_addr + i] = mem_wdata[8*i +: 8];
+        if (st[i]) begin
+          mem[cur_addr + i] = d[8*i +: 8];
           write_bytes++;
         end
       end
       cur_addr += 32;
       cur_left--;
-      if (mem_wlast != (cur_left == 0)) fail("wlast does not match awlen");
+      if (l != (cur_left == 0)) fail("wlast does not match awlen");
       if (cur_left == 0) begin
         cur_active = 0;
         b_due.push_back(cycle + b_latency);
@@ -351,6 +360,7 @@ module w_side_tb;
       if (k == 0) begin
         key = flow * 65536 + int'(mem[addr + 1]) + 256 * int'(mem[addr + 2]);
         if (!frame_slices.exists(key)) begin
+          $display("entry %h addr %h count %0d bytes %h %h %h %h", snap_entry[flow][slot][k], addr, snap_count[flow][slot], mem[addr], mem[addr+1], mem[addr+2], mem[addr+3]);
           fail($sformatf("%s: flow %0d slot %0d holds no known frame", when, flow, slot));
           return -1;
         end
@@ -416,6 +426,13 @@ module w_side_tb;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (u_writer.e1_valid && cycle < 1300 && (u_writer.e1.sof || u_writer.e1.eof || u_writer.e1.abort_mark || u_writer.e1.next_abort))
+      $display("%0d S2 idx %0d flow %0d sof %0d eof %0d ff %0d fl %0d ab %0d nab %0d slow %0d disp %0d mode %0d", cycle, u_writer.e1.index, u_writer.e1.flow, u_writer.e1.sof, u_writer.e1.eof, u_writer.e1.frame_first, u_writer.e1.frame_last, u_writer.e1.abort_mark, u_writer.e1.next_abort, u_writer.d_slow, u_writer.d_disp, u_writer.slice_mode);
+    if (cycle > 1140 && cycle < 1170) $display("%0d rx in_valid %0d discard %0d last %0d data %h err %0d", cycle, u_ingress.in_valid, u_ingress.discard, u_ingress.in_last, u_ingress.in_data[39:0], u_ingress.beat_error);
+    if (cycle > 690 && cycle < 1200 && u_writer.desc_push) $display("%0d push %h", cycle, u_writer.desc_push_data);
+  end
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
@@ -432,19 +449,22 @@ module w_side_tb;
     end
   end
 
-  // one beat, held until taken
+  // one beat, driven at the falling edge and held until taken
   task automatic beat(input int flow, input logic [1:0] user, input logic last, input logic [31:0] keep,
                       input logic [255:0] data);
-    rx_tvalid <= 1'b1;
-    rx_tdest  <= 5'(flow);
-    rx_tuser  <= user;
-    rx_tlast  <= last;
-    rx_tkeep  <= keep;
-    rx_tdata  <= data;
+    bit taken;
+    @(negedge rx_clk);
+    rx_tvalid = 1'b1;
+    rx_tdest  = 5'(flow);
+    rx_tuser  = user;
+    rx_tlast  = last;
+    rx_tkeep  = keep;
+    rx_tdata  = data;
     do begin
-      @(posedge rx_clk);
-    end while (!rx_tready);
-    rx_tvalid <= 1'b0;
+      taken = rx_tready;
+      @(negedge rx_clk);
+    end while (!taken);
+    rx_tvalid = 1'b0;
   endtask
 
   task automatic send_slice(input int flow, input int frame, input int slice, input int bytes,

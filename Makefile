@@ -97,6 +97,7 @@ synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	rm -f $@
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_SDC) $(RESULTS)/1_synth.sdc
 	grep -A40 "Number of cells" $(REPORTS)/synth_stat.txt | head -5 || true
 
 # ============================================================================

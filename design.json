@@ -25,31 +25,98 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "rx_clk",   "period_ns": 1.28,     "target_ns": 1.28},
-    {"port": "ref_clk",  "period_ns": 6.4,      "target_ns": 6.4},
-    {"port": "cfg_clk",  "period_ns": 10.0,     "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0,     "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n",  "active": "low", "sync": false},
-    {"port": "ref_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fsync_tb",
-    "files": ["tb/fsync_model_pkg.sv", "tb/fsync_tb.sv"],
+    "files": [
+      "tb/fsync_model_pkg.sv",
+      "tb/fsync_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=basic +seed=1",
+      "+test=ring +seed=2",
+      "+test=drops +seed=3",
+      "+test=errors +seed=4",
+      "+test=collide +seed=5",
+      "+test=tll +seed=6",
+      "+test=rst_core +seed=7",
+      "+test=rst_rx +seed=8",
+      "+test=rst_cfg_ref +seed=9",
+      "+test=rst_min +seed=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/fsync_model_pkg.sv",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x256", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x256",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hoopoe_fsync_func.sdc"]},
-  "goal": {"figure": "bench_tx_beat_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hoopoe_fsync_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_beat_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -132,18 +132,25 @@ set_output_delay {*}$cfg_outside -min 0    $reg_outputs
 # checked across unrelated clocks.
 set sync_inputs [get_pins -hierarchical *_sync.meta*/D]
 
-# Synchronizer inputs into the core domain: crossing-buffer write pointer
-# (Gray) and its flush handshake, station time request toggle, register
-# request toggle and peer reset copies. One changing bit at a time, sampled
-# by two flops.
+# Synchronizer inputs in the core domain: crossing-buffer write pointer
+# (Gray), its flush acknowledge and the rx reset copy, station time request
+# toggle and register request toggle. One changing bit at a time, sampled by
+# two flops.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks {rx_clk ref_clk cfg_clk}] -through $sync_inputs -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks {rx_clk ref_clk cfg_clk}] -through $sync_inputs -to [get_clocks core_clk]
 
-# Synchronizer inputs out of the core domain: crossing-buffer free pointer
-# (Gray) and run flag, station time and register acknowledge toggles, and
-# peer reset copies. One changing bit at a time, sampled by two flops.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks {rx_clk ref_clk cfg_clk}]
-set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks {rx_clk ref_clk cfg_clk}]
+# Synchronizer inputs in the rx domain: crossing-buffer free pointer (Gray)
+# and run flag. One changing bit at a time, sampled by two flops.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks rx_clk]
+
+# Synchronizer input in the ref domain: station time acknowledge toggle.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks ref_clk]
+
+# Synchronizer input in the cfg domain: register acknowledge toggle.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks cfg_clk]
 
 # Held data into the core domain: crossing-buffer sideband words, held
 # station time and held register request. Each is stable from before its

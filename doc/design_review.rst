@@ -122,8 +122,8 @@ DR-21  The ref domain has about 130 flops          low     The ref and cfg regis
        against about 690 in a balanced chain.              with a lockup latch, exempt from the        check in CI, after
                                                            balance rule.                               stitching (to be
                                                                                                        run)
-DR-22  Choosing ``NUM_FLOWS`` nearest 50,000       none    No change, because the sizing rule is       first synthesis
-       cells can give fewer than 32 flows where            part of the specification.                  (to be run)
+DR-22  Choosing ``NUM_FLOWS`` nearest 50,000       none    No change, because the sizing rule is       run ``synth_flows``
+       cells can give fewer than 32 flows where            part of the specification.                  (24 flows chosen)
        32 would close.
 S1     Frames aborted while FILLING can use up a   high    A dropped FILLING frame returns the write   ``ring``
        ring, because the write pointer only                pointer to its start unit. All writes use   (to be run)
@@ -156,7 +156,8 @@ No finding is covered by a passing run yet. The testbench runs named above
 exist only as planned runs, and the flow runs start with the first placement
 (DR-4 and DR-21), the clock tree (DR-5) and the power grid and routing
 (DR-12). DR-22 is settled by the first synthesis, which records the cell count
-behind the choice of ``NUM_FLOWS``.
+behind the choice of ``NUM_FLOWS``. That count was above 50,000 at every
+value, so the rule gave 24 flows, the case that the finding describes.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

@@ -134,8 +134,8 @@ write stall             ``mem_awready`` or ``mem_wready`` low for at most   the 
 read rate               one beat returned per core cycle during a send      the egress sends one beat per core cycle
 read latency            at most 512 core cycles (482 ns) from the read      the read buffer holds 512 beats, so at a latency
                         address to its first data beat                      of L cycles the egress runs at 512/L of full rate
-read bursts             at a latency of L cycles, bursts of L / 64 beats    the reader keeps at most 64 read bursts
-                        or more on average (2.4 beats at 150 cycles)        outstanding
+read bursts             at a latency of L cycles, bursts of L / 128 beats   the reader tracks at most 128 read bursts
+                        or more on average (1.2 beats at 150 cycles)        between address and egress
 reads with writes       both rates at the same time                         ingress and egress share the port
 ======================  ==================================================  =================================================
 

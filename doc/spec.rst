@@ -23,9 +23,10 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 The number of flows is the top-level parameter ``NUM_FLOWS``, from 24 to 32.
 It is 32 until the first synthesis and is then set to the value whose cell
-count comes nearest 50,000. Its final value is to be set after the first
-synthesis. The memories keep their full size at every value, and flow numbers
-are always 5 bits wide.
+count comes nearest 50,000. The first synthesis (run ``synth_flows``) found
+every value above 50,000 cells, so ``NUM_FLOWS`` is 24. The count is taken
+again at RTL freeze. The memories keep their full size at every value, and
+flow numbers are always 5 bits wide.
 
 Data flow
 =========
@@ -470,10 +471,11 @@ outstanding. Returned beats alternate between the two 256x256 banks, so at
 full rate each single-port bank takes one write and one read in every two
 cycles, and a two-beat write skid settles a collision on one bank. The two
 banks act as one 512-beat buffer, which covers up to 512 cycles of memory
-latency at full egress rate. The reader keeps at most 64 read bursts
-outstanding, so at a latency of L cycles the egress runs at full rate only
-while the bursts average at least L / 64 beats (2.4 beats at 150 cycles).
-Frames made of shorter slices are sent at a lower rate.
+latency at full egress rate. The reader tracks at most 128 read bursts
+between their address and the egress, so at a latency of L cycles the egress
+runs at full rate only while the bursts average at least L / 128 beats
+(1.2 beats at 150 cycles). Longer runs of one-beat slices are sent at a lower
+rate.
 
 Each slice leaves as one egress packet. The send is done, and the slot goes
 from CHOSEN to SENT, when the frame's last read-data beat has been received.
@@ -814,9 +816,9 @@ Cells and thresholds
 ====================
 
 SLVT cells are at most 35% of all cells. LVT is used first, and SLVT only
-where a path needs it. The following table gives the first estimates, which
-the first synthesis replaces. The measured figures are to be set after the
-first synthesis.
+where a path needs it. The following table gives the first estimates. The
+first synthesis (run ``synth_flows``) gave 142,452 cells and 23,919 flops at 32
+flows, far above them. The table is replaced at RTL freeze.
 
 =========================  ===========================================================
 Item                       Estimate
@@ -840,7 +842,8 @@ Scan flops are swapped in and stitched on the placed database by the project's
 own script, because the flow's scan commands do not serve ASAP7. There are 16
 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), ordered by placement. No
 chain ends on the first stage of a synchronizer. The core and rx chains each
-stay in one domain and are balanced within 10%. The ref and cfg registers
+stay in one domain and are balanced within 10%, measured as the longest
+less the shortest over the longest. The ref and cfg registers
 share one chain, with a lockup latch where it passes from one domain to the
 other. That chain holds too few flops to be balanced (about 130 ref flops
 against about 700 a chain) and is exempt from the balance rule. The OCC

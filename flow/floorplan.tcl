@@ -68,7 +68,7 @@ set keepout_box [list 0 \
   [expr {round($keepout_depth * $dbu)}] \
   [expr {round(($keepout_bottom + $keepout_height) * $dbu)}]]
 
-set blockage [odb::dbBlockage_create $block {*}$keepout_box]
+odb::dbBlockage_create $block {*}$keepout_box
 
 set tech [ord::get_db_tech]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
@@ -83,14 +83,14 @@ foreach row [$block getRows] {
   if {[$row_box yMax] <= [lindex $keepout_box 1] || [$row_box yMin] >= [lindex $keepout_box 3]} {
     continue
   }
-  set row_name  [$row getName]
-  set row_site  [$row getSite]
+  set row_name   [$row getName]
+  set row_site   [$row getSite]
   set row_orient [$row getOrient]
-  set pitch     [$row getSpacing]
-  set skipped   [expr {($keepout_east - [$row_box xMin] + $pitch - 1) / $pitch}]
-  set sites     [expr {[$row getSiteCount] - $skipped}]
-  set origin_x  [expr {[$row_box xMin] + $skipped * $pitch}]
-  set origin_y  [$row_box yMin]
+  set pitch      [$row getSpacing]
+  set skipped    [expr {($keepout_east - [$row_box xMin] + $pitch - 1) / $pitch}]
+  set sites      [expr {[$row getSiteCount] - $skipped}]
+  set origin_x   [expr {[$row_box xMin] + $skipped * $pitch}]
+  set origin_y   [$row_box yMin]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $row_name $row_site $origin_x $origin_y $row_orient HORIZONTAL $sites $pitch
 }

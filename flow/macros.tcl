@@ -7,11 +7,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 
-set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
 lassign $::env(FSYNC_KEEPOUT) keepout_depth keepout_height
+set halo 2.0
 
 proc macros_of {master_name} {
   set found {}
@@ -30,7 +30,7 @@ proc place_on_grid {inst x y} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set core  [$block getCoreArea]
-  set site_width 54
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set x_dbu [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / $site_width) * $site_width}]
   set y_dbu [expr {round($y * $dbu)}]
   $inst setOrient R180
@@ -62,7 +62,6 @@ foreach inst [macros_of fakeram7_2048x39] {
   set index_x [expr {$index_x + $width + $index_channel}]
 }
 set band_east $index_x
-set band_bottom [expr {double([[[lindex [macros_of fakeram7_2048x39] 0] getBBox] yMin]) / $dbu}]
 
 # ---------------------------------------------------------------- crossing buffer
 # One row under the north pins east of the band, with the ingress registers
@@ -79,13 +78,13 @@ foreach inst $xbuf_macros {
 }
 
 # ---------------------------------------------------------------- read buffer
-# Both banks near the south-east corner. The east bank leaves room for the
-# egress registers before the east pins, and the west bank closes the last
-# index channel, so no row between them is left without a neighbour.
+# Both banks near the south-east corner, above a strip for the memory read
+# registers. The east bank leaves room for the egress registers before the
+# east pins. The west bank stands against the last index channel, which
+# would otherwise be a short row segment of its own.
 set rbuf_macros [macros_of fakeram7_256x256]
 set rbuf_bottom [expr {$core_bottom + 15.0}]
 set rbuf_width  [expr {double([[[lindex $rbuf_macros 0] getMaster] getWidth]) / $dbu}]
-set rbuf_height [expr {double([[[lindex $rbuf_macros 0] getMaster] getHeight]) / $dbu}]
 place_on_grid [lindex $rbuf_macros 0] $band_east $rbuf_bottom
 place_on_grid [lindex $rbuf_macros 1] [expr {$core_right - 20.0 - $rbuf_width}] $rbuf_bottom
 set rbuf_top [expr {double([[[lindex $rbuf_macros 0] getBBox] yMax]) / $dbu}]
@@ -102,11 +101,30 @@ foreach inst $context_macros {
   set context_x [expr {$context_x + $context_width + 14.0}]
 }
 
-# ---------------------------------------------------------------- halos
+# ---------------------------------------------------------------- halos and checks
+set halo_dbu [expr {round($halo * $dbu)}]
+set keepout_top [expr {round(($core_top + $core_bottom + $keepout_height) / 2.0 * $dbu)}]
+set placed {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    odb::dbBox_create $inst 2000 2000 2000 2000
-    puts [format "macros: %-40s %-20s %s (%.2f %.2f)" [$inst getName] [[$inst getMaster] getName] \
-      [$inst getOrient] [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macros: [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] < round($keepout_depth * $dbu) && [$box yMax] > $keepout_top - round($keepout_height * $dbu) && [$box yMin] < $keepout_top} {
+    error "macros: [$inst getName] overlaps the keep-out"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] + 2 * $halo_dbu && [$other_box xMin] < [$box xMax] + 2 * $halo_dbu &&
+        [$box yMin] < [$other_box yMax] + 2 * $halo_dbu && [$other_box yMin] < [$box yMax] + 2 * $halo_dbu} {
+      error "macros: the halos of [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend placed $inst
+  puts [format "macros: %-36s %-20s %s (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }

@@ -8,13 +8,12 @@ set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-set die_right   [expr {double([$die xMax]) / $dbu}]
 set die_top     [expr {double([$die yMax]) / $dbu}]
 set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
-lassign $::env(FSYNC_KEEPOUT) keepout_depth keepout_height
+set keepout_height [lindex $::env(FSYNC_KEEPOUT) 1]
 set keepout_bottom [expr {($die_top - $keepout_height) / 2.0}]
 
 proc ports_matching {args} {
@@ -34,11 +33,11 @@ proc ports_matching {args} {
 # Pins are spread evenly over one stretch of a side, in the order given.
 # Vertical layers serve north and south, horizontal ones east and west.
 proc spread_pins {names side from to} {
-  set die     [[ord::get_db_block] getDieArea]
-  set dbu     [[ord::get_db_block] getDefUnits]
-  set right   [expr {double([$die xMax]) / $dbu}]
-  set top     [expr {double([$die yMax]) / $dbu}]
-  set step    [expr {($to - $from) / [llength $names]}]
+  set die      [[ord::get_db_block] getDieArea]
+  set dbu      [[ord::get_db_block] getDefUnits]
+  set right    [expr {double([$die xMax]) / $dbu}]
+  set top      [expr {double([$die yMax]) / $dbu}]
+  set step     [expr {($to - $from) / [llength $names]}]
   set position [expr {$from + $step / 2.0}]
   foreach name $names {
     switch $side {
@@ -64,8 +63,9 @@ foreach inst [$block getInsts] {
 }
 set ingress_low  [ports_matching rx_tdata* rx_tkeep*]
 set ingress_high [ports_matching rx_tvalid rx_tready rx_tlast rx_tdest* rx_tuser*]
-set ingress [concat \
-  [lrange $ingress_low 0 143] [ports_matching rx_clk rx_rst_n] $ingress_high [lrange $ingress_low 144 end]]
+set half         [expr {[llength $ingress_low] / 2}]
+set ingress [concat [lrange $ingress_low 0 [expr {$half - 1}]] \
+  [ports_matching rx_clk rx_rst_n] $ingress_high [lrange $ingress_low $half end]]
 spread_pins $ingress north [expr {$band_east + 7.0}] [expr {$core_right - 2.0}]
 
 # ---------------------------------------------------------------- south

@@ -14,9 +14,9 @@ proc is_sequential {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]}]
 }
 
-# Input ports that reach a net through the clock network. The search stops
+# Clock ports that reach a net through the clock network. The search stops
 # at registers and macros, and follows only the clock input of a clock gate.
-proc clock_ports {start} {
+proc clock_domains {start domain_clocks} {
   set ports {}
   set queue [list $start]
   set seen  [dict create]
@@ -27,7 +27,7 @@ proc clock_ports {start} {
     }
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
+      if {[lsearch $domain_clocks [$bterm getName]] >= 0} {
         lappend ports [$bterm getName]
       }
     }
@@ -146,18 +146,13 @@ foreach clock $domain_clocks {
 foreach inst $scan_flops {
   set clock_net [[$inst findITerm CLK] getNet]
   if {![dict exists $domain_of $clock_net]} {
-    set clocks {}
-    foreach port [clock_ports $clock_net] {
-      if {[lsearch $domain_clocks $port] >= 0} {
-        lappend clocks $port
-      }
-    }
-    if {[llength $clocks] != 1} {
-      error "scan_stitch: [$inst getName] is clocked by {$clocks}"
-    }
-    dict set domain_of $clock_net [lindex $clocks 0]
+    dict set domain_of $clock_net [clock_domains $clock_net $domain_clocks]
   }
-  dict lappend members [dict get $domain_of $clock_net] $inst
+  set domain [dict get $domain_of $clock_net]
+  if {[llength $domain] != 1} {
+    error "scan_stitch: [$inst getName] is clocked by {$domain}"
+  }
+  dict lappend members $domain $inst
 }
 
 # A first synchronizer stage takes its data from a register of another
@@ -171,13 +166,7 @@ foreach inst $scan_flops {
     }
     set source_net [[$source findITerm CLK] getNet]
     if {![dict exists $domain_of $source_net]} {
-      set clocks {}
-      foreach port [clock_ports $source_net] {
-        if {[lsearch $domain_clocks $port] >= 0} {
-          lappend clocks $port
-        }
-      }
-      dict set domain_of $source_net [lindex $clocks 0]
+      dict set domain_of $source_net [clock_domains $source_net $domain_clocks]
     }
     if {[dict get $domain_of $source_net] ne $own_domain} {
       dict set first_stage $inst 1

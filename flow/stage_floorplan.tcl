@@ -13,8 +13,10 @@ set results $::env(RESULTS_DIR)
 # ============================================================================
 
 source $::env(FSYNC_FLOORPLAN_TCL)
+# write_sdc loses the cells of a pattern that matched nothing when the netlist
+# was read as Verilog, so every stage reads the mode file as written.
 write_db $results/2_1_floorplan.odb
-write_sdc -no_timestamp $results/2_1_floorplan.sdc
+file copy -force $::env(SDC_FILE) $results/2_1_floorplan.sdc
 
 # ============================================================================
 # Macros, pins and taps
@@ -53,4 +55,4 @@ report_design_area
 
 write_db $results/2_4_floorplan_pdn.odb
 write_db $results/2_floorplan.odb
-write_sdc -no_timestamp $results/2_floorplan.sdc
+file copy -force $::env(SDC_FILE) $results/2_floorplan.sdc

@@ -14,12 +14,12 @@ module fsync_clk_mux (
 
   // Fixed cells keep one known path per input for case analysis and the
   // clock tree. The select must only change while both clocks are low.
-  INVx1_ASAP7_75t_R u_select_inv (
+  INVx1_ASAP7_75t_L u_select_inv (
     .A (select),
     .Y (select_n)
   );
 
-  AO22x2_ASAP7_75t_R u_mux (
+  AO22x2_ASAP7_75t_L u_mux (
     .A1 (clk_a),
     .A2 (select_n),
     .B1 (clk_b),

@@ -28,8 +28,6 @@ module fsync_ingress #(
 
   import fsync_pkg::*;
 
-  localparam int QUEUE_DEPTH = 3;
-
   logic clear;
 
   assign clear = rst || core_rst;
@@ -156,72 +154,21 @@ module fsync_ingress #(
   end
 
   // ==========================================================================
-  // Output queue
+  // Crossing buffer write and ready
   // ==========================================================================
 
-  // Entry 0 drives the crossing buffer from flops. Three entries hold the
-  // beat in the port registers and the one accepted while rx_tready falls.
-  logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [255:0]           queue_data [QUEUE_DEPTH];
-  logic [15:0]            queue_side [QUEUE_DEPTH];
-  logic                   pop;
-  logic [QUEUE_DEPTH-1:0] kept_valid;
-  logic [QUEUE_DEPTH-1:0] push_slot;
-
-  assign pop = queue_valid[0] && xb_wr_ready;
-
-  // The queue fills from entry 0 upwards, so a shifted valid vector marks
-  // what stays and its lowest clear bit takes the new beat.
-  assign kept_valid = pop ? (queue_valid >> 1) : queue_valid;
-  assign push_slot  = push ? (kept_valid + QUEUE_DEPTH'(1)) & ~kept_valid : '0;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      queue_valid <= '0;
-    end else begin
-      queue_valid <= kept_valid | push_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push_slot[i]) begin
-        queue_data[i] <= in_data;
-        queue_side[i] <= push_side;
-      end else if (pop && i < QUEUE_DEPTH - 1) begin
-        queue_data[i] <= queue_data[(i + 1) % QUEUE_DEPTH];
-        queue_side[i] <= queue_side[(i + 1) % QUEUE_DEPTH];
-      end
-    end
-  end
-
-  assign xb_wr_valid = queue_valid[0];
-  assign xb_wr_data  = queue_data[0];
-  assign xb_wr_side  = queue_side[0];
-
-  // ==========================================================================
-  // Ready
-  // ==========================================================================
-
-  // Room is counted for the beat in the port registers and for one more
-  // beat accepted in the cycle that rx_tready is already high.
-  logic [1:0] fill;
-  logic [2:0] fill_next;
-
-  always_comb begin
-    fill = 2'd0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      fill = fill + 2'(queue_valid[i]);
-    end
-  end
-
-  assign fill_next = 3'(fill) + 3'(in_valid) - 3'(pop);
+  // The crossing buffer takes every entry offered, and its registered ready
+  // keeps room for the three beats that can follow it through rx_tready and
+  // the port registers.
+  assign xb_wr_valid = push;
+  assign xb_wr_data  = in_data;
+  assign xb_wr_side  = push_side;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       rx_tready <= 1'b0;
     end else begin
-      rx_tready <= xb_wr_ready && (fill_next + 3'(rx_tready) < 3'(QUEUE_DEPTH));
+      rx_tready <= xb_wr_ready;
     end
   end
 

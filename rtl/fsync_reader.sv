@@ -70,7 +70,6 @@ module fsync_reader #(
   localparam int META_DEPTH  = 128;
   localparam int FRAME_DEPTH = 32;
   localparam int BUFFER_BEATS = 512;
-  localparam int OUT_DEPTH   = 5;
 
   // Tags that travel with a slice: flow, repeat, first and last slice of the frame.
   typedef struct packed {
@@ -455,7 +454,7 @@ module fsync_reader #(
     if (rst) begin
       buffer_used <= '0;
     end else begin
-      buffer_used <= buffer_used + (bq_pop ? 10'(bq_meta[bq_rd].beats) + 10'd1 : 10'd0) - 10'(read_go);
+      buffer_used <= buffer_used + (bq_pop ? 10'(bq_meta[bq_rd].beats) + 10'd1 : 10'd0) - 10'(tx_take);
     end
   end
 
@@ -558,9 +557,10 @@ module fsync_reader #(
   // Read buffer banks
   // ==========================================================================
 
-  // Beat n lives in bank n[0] at row n[8:1]. The egress read wins a bank, and
-  // a beat that loses waits one cycle in its bank's write register, because
-  // the next read always goes to the other bank.
+  // Beat n lives in bank n[0] at row n[8:1]. The egress read wins a bank
+  // over a newly arrived beat, which then waits one cycle in its bank's
+  // write register, and a waiting beat wins over the next read. So no beat
+  // waits more than one cycle, and the two write registers are the skid.
   logic         bank_ce      [2];
   logic         bank_we      [2];
   logic [7:0]   bank_addr    [2];
@@ -568,7 +568,7 @@ module fsync_reader #(
   logic [255:0] bank_rdata   [2];
   logic         bank_pending [2];
   logic [7:0]   pending_addr [2];
-  logic [9:0]   read_ptr;
+  logic [9:0]   issue_ptr;
   logic [9:0]   written;
   logic         read_bank;
   logic [1:0]   write_ops;
@@ -586,7 +586,7 @@ module fsync_reader #(
     );
   end
 
-  assign read_bank = read_ptr[0];
+  assign read_bank = issue_ptr[0];
 
   always_comb begin
     write_ops = '0;
@@ -624,7 +624,7 @@ module fsync_reader #(
         pending_addr[b] <= r_index[8:1];
       end
       if (bank_read[b]) begin
-        bank_addr[b] <= read_ptr[8:1];
+        bank_addr[b] <= issue_ptr[8:1];
       end else if (bank_pending[b]) begin
         bank_addr[b] <= pending_addr[b];
       end else begin
@@ -651,120 +651,86 @@ module fsync_reader #(
   end
 
   // ==========================================================================
-  // Egress reads
+  // Egress reads and port
   // ==========================================================================
 
-  logic [2:0]   out_count;
-  logic [3:0]   egress_beat;
+  // A beat read from a bank is loaded into the port register straight from
+  // the macro output, through the bank select. When the port cannot take
+  // it, the beat and the reads behind it are dropped and read again, so no
+  // output queue is needed. With tx_tready high this never happens.
+  logic [3:0]    egress_beat;
   burst_record_t egress_meta;
   frame_record_t egress_frame;
-  beat_meta_t   read_meta;
-  logic         tx_take;
-  logic [1:0]   rp_valid;
-  logic [1:0]   rp_bank;
-  beat_meta_t   rp_meta [2];
-  logic         d_valid;
-  logic [255:0] d_data;
-  beat_meta_t   d_meta;
+  beat_meta_t    load_meta;
+  logic          tx_take;
+  logic          ready_seen;
+  logic          port_load;
+  logic          landing;
+  logic          drop;
+  logic [1:0]    rp_valid;
+  logic [1:0]    rp_bank;
+  logic [9:0]    rp_index [2];
+  logic [9:0]    load_ptr;
 
-  assign tx_take     = tx_tvalid && tx_tready;
+  assign tx_take      = tx_tvalid && tx_tready;
+  assign port_load    = !tx_tvalid || tx_tready;
+  assign landing      = rp_valid[1];
+  assign drop         = landing && !port_load;
   assign egress_meta  = meta[meta_egress[6:0]];
   assign egress_frame = frames[frame_egress[4:0]];
-  assign read_go     = read_ptr != written && out_count < 3'(OUT_DEPTH);
+  assign read_go      = issue_ptr != written && !bank_pending[read_bank] && (ready_seen || !tx_tvalid);
 
   always_comb begin
-    read_meta.flow  = egress_frame.flow;
-    read_meta.user  = {egress_frame.repeat_send, egress_meta.last, egress_meta.first};
-    read_meta.last  = egress_meta.slice_end && egress_beat == egress_meta.beats;
-    read_meta.bytes = read_meta.last ? egress_meta.last_bytes : 5'd31;
+    load_meta.flow  = egress_frame.flow;
+    load_meta.user  = {egress_frame.repeat_send, egress_meta.last, egress_meta.first};
+    load_meta.last  = egress_meta.slice_end && egress_beat == egress_meta.beats;
+    load_meta.bytes = load_meta.last ? egress_meta.last_bytes : 5'd31;
   end
 
+  // bank registers, then the macro
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_ptr    <= '0;
-      egress_beat <= '0;
-      meta_egress  <= '0;
-      frame_egress <= '0;
-      out_count   <= '0;
+      rp_valid   <= '0;
+      ready_seen <= 1'b0;
+      issue_ptr  <= '0;
     end else begin
-      if (read_go) begin
-        read_ptr <= read_ptr + 10'd1;
-        if (egress_beat == egress_meta.beats) begin
-          egress_beat <= '0;
-          meta_egress <= meta_egress + 8'd1;
-          if (egress_meta.slice_end && egress_meta.last) begin
-            frame_egress <= frame_egress + 6'd1;
-          end
-        end else begin
-          egress_beat <= egress_beat + 4'd1;
+      ready_seen <= tx_tready;
+      if (drop) begin
+        rp_valid  <= '0;
+        issue_ptr <= rp_index[1];
+      end else begin
+        rp_valid <= {rp_valid[0], read_go};
+        if (read_go) begin
+          issue_ptr <= issue_ptr + 10'd1;
         end
       end
-      out_count <= out_count + 3'(read_go) - 3'(tx_take);
     end
   end
 
-  // bank registers, macro, then the data register
+  always_ff @(posedge clk) begin
+    rp_bank     <= {rp_bank[0], read_bank};
+    rp_index[0] <= issue_ptr;
+    rp_index[1] <= rp_index[0];
+  end
+
+  // burst and frame records, followed beat by beat as the port loads
   always_ff @(posedge clk) begin
     if (rst) begin
-      rp_valid <= '0;
-      d_valid  <= 1'b0;
-    end else begin
-      rp_valid <= {rp_valid[0], read_go};
-      d_valid  <= rp_valid[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rp_bank    <= {rp_bank[0], read_bank};
-    rp_meta[0] <= read_meta;
-    rp_meta[1] <= rp_meta[0];
-    d_meta     <= rp_meta[1];
-    d_data     <= rp_bank[1] ? bank_rdata[1] : bank_rdata[0];
-  end
-
-  // ==========================================================================
-  // Output FIFO and egress port
-  // ==========================================================================
-
-  localparam int FIFO_DEPTH = OUT_DEPTH - 1;
-
-  logic [255:0] fifo_data [FIFO_DEPTH];
-  beat_meta_t   fifo_meta [FIFO_DEPTH];
-  logic [1:0]   fifo_wr;
-  logic [1:0]   fifo_rd;
-  logic [2:0]   fifo_count;
-  logic         port_load;
-  logic         fifo_pop;
-  logic         fifo_push;
-  logic [255:0] next_data;
-  beat_meta_t   next_meta;
-
-  assign port_load = !tx_tvalid || tx_tready;
-  assign fifo_pop  = port_load && fifo_count != 3'd0;
-  assign fifo_push = d_valid && !(port_load && fifo_count == 3'd0);
-  assign next_data = fifo_count != 3'd0 ? fifo_data[fifo_rd] : d_data;
-  assign next_meta = fifo_count != 3'd0 ? fifo_meta[fifo_rd] : d_meta;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fifo_wr    <= '0;
-      fifo_rd    <= '0;
-      fifo_count <= '0;
-    end else begin
-      if (fifo_push) begin
-        fifo_wr <= fifo_wr + 2'd1;
+      load_ptr     <= '0;
+      egress_beat  <= '0;
+      meta_egress  <= '0;
+      frame_egress <= '0;
+    end else if (landing && port_load) begin
+      load_ptr <= load_ptr + 10'd1;
+      if (egress_beat == egress_meta.beats) begin
+        egress_beat <= '0;
+        meta_egress <= meta_egress + 8'd1;
+        if (egress_meta.slice_end && egress_meta.last) begin
+          frame_egress <= frame_egress + 6'd1;
+        end
+      end else begin
+        egress_beat <= egress_beat + 4'd1;
       end
-      if (fifo_pop) begin
-        fifo_rd <= fifo_rd + 2'd1;
-      end
-      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_data[fifo_wr] <= d_data;
-      fifo_meta[fifo_wr] <= d_meta;
     end
   end
 
@@ -772,17 +738,17 @@ module fsync_reader #(
     if (rst) begin
       tx_tvalid <= 1'b0;
     end else if (port_load) begin
-      tx_tvalid <= fifo_count != 3'd0 || d_valid;
+      tx_tvalid <= landing;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      tx_tdata <= next_data;
-      tx_tdest <= next_meta.flow;
-      tx_tuser <= next_meta.user;
-      tx_tlast <= next_meta.last;
-      tx_tkeep <= 32'hFFFF_FFFF >> (5'd31 - next_meta.bytes);
+    if (port_load && landing) begin
+      tx_tdata <= rp_bank[1] ? bank_rdata[1] : bank_rdata[0];
+      tx_tdest <= load_meta.flow;
+      tx_tuser <= load_meta.user;
+      tx_tlast <= load_meta.last;
+      tx_tkeep <= 32'hFFFF_FFFF >> (5'd31 - load_meta.bytes);
     end
   end
 
@@ -795,8 +761,8 @@ module fsync_reader #(
       assert (!(sq_pop && 32'(sq_flow) >= NUM_FLOWS));
       assert (!(tick_entry && !idx_tk_data_valid));
       assert (walk_pipe_valid[2] == idx_wk_data_valid);
-      assert (!(fifo_push && fifo_count == 3'(FIFO_DEPTH)));
-      assert (!(r_valid && r_index - read_ptr >= 10'(BUFFER_BEATS)));
+      assert (!(landing && port_load && rp_index[1] != load_ptr));
+      assert (!(r_valid && r_index - load_ptr >= 10'(BUFFER_BEATS)));
     end
   end
 

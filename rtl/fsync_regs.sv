@@ -268,30 +268,29 @@ module fsync_regs #(
     end
   end
 
+  // The word is placed at every field position, and the mask picks the
+  // field, so only the word and its position are held in flops.
+  logic [31:0] ctx_word_data;
+  logic [1:0]  ctx_word_select;
+
   always_ff @(posedge cfg_clk) begin
     if (accept && hit_ctx && we_q) begin
-      ctx_waddr <= ctx_flow;
-      ctx_wdata <= '0;
-      ctx_wmask <= '0;
-      case (ctx_word)
-        2'd0 : begin
-          ctx_wdata[31:0] <= wdata_q;
-          ctx_wmask[31:0] <= '1;
-        end
-        2'd1 : begin
-          ctx_wdata[45:32] <= wdata_q[13:0];
-          ctx_wmask[45:32] <= '1;
-        end
-        2'd2 : begin
-          ctx_wdata[75:46] <= wdata_q[29:0];
-          ctx_wmask[75:46] <= '1;
-        end
-        default : begin
-          ctx_wdata[91:76] <= wdata_q[15:0];
-          ctx_wmask[91:76] <= '1;
-        end
-      endcase
+      ctx_waddr       <= ctx_flow;
+      ctx_word_data   <= wdata_q;
+      ctx_word_select <= ctx_word;
     end
+  end
+
+  assign ctx_wdata = {ctx_word_data[15:0], ctx_word_data[29:0], ctx_word_data[13:0], ctx_word_data};
+
+  always_comb begin
+    ctx_wmask = '0;
+    case (ctx_word_select)
+      2'd0    : ctx_wmask[31:0]  = '1;
+      2'd1    : ctx_wmask[45:32] = '1;
+      2'd2    : ctx_wmask[75:46] = '1;
+      default : ctx_wmask[91:76] = '1;
+    endcase
   end
 
   // ==========================================================================

@@ -16,7 +16,10 @@ module fsync_sched #(
   input  logic                      ctx_wen,
   input  logic [4:0]                ctx_waddr,
   input  logic [91:0]               ctx_wdata,
+  // Every write sets one whole word, so one mask bit a word is read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [91:0]               ctx_wmask,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // settings and station time
   input  logic [31:0]               cr_flow_enable,
@@ -75,12 +78,37 @@ module fsync_sched #(
   // Flow context macros
   // ==========================================================================
 
-  // The write port is registered again on cfg_clk so that every macro input
-  // comes from a flop placed beside the macro.
+  // Every context write changes one register word. Only that word, its
+  // place and the row are registered on cfg_clk beside the macros, and the
+  // data and masks are placed from them.
   logic        ctx_wen_q;
   logic [4:0]  ctx_waddr_q;
-  logic [91:0] ctx_wdata_q;
-  logic [91:0] ctx_wmask_q;
+  logic [1:0]  ctx_wsel_q;
+  logic [31:0] ctx_word_q;
+  logic [1:0]  ctx_wsel;
+  logic [31:0] ctx_word;
+  logic        ctx_a_wen;
+  logic        ctx_b_wen;
+  logic [45:0] ctx_a_wdata;
+  logic [45:0] ctx_b_wdata;
+  logic [45:0] ctx_a_wmask;
+  logic [45:0] ctx_b_wmask;
+
+  always_comb begin
+    if (ctx_wmask[0]) begin
+      ctx_wsel = 2'd0;
+      ctx_word = ctx_wdata[31:0];
+    end else if (ctx_wmask[32]) begin
+      ctx_wsel = 2'd1;
+      ctx_word = 32'(ctx_wdata[45:32]);
+    end else if (ctx_wmask[46]) begin
+      ctx_wsel = 2'd2;
+      ctx_word = 32'(ctx_wdata[75:46]);
+    end else begin
+      ctx_wsel = 2'd3;
+      ctx_word = 32'(ctx_wdata[91:76]);
+    end
+  end
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
@@ -92,9 +120,16 @@ module fsync_sched #(
 
   always_ff @(posedge cfg_clk) begin
     ctx_waddr_q <= ctx_waddr;
-    ctx_wdata_q <= ctx_wdata;
-    ctx_wmask_q <= ctx_wmask;
+    ctx_wsel_q  <= ctx_wsel;
+    ctx_word_q  <= ctx_word;
   end
+
+  assign ctx_a_wen   = ctx_wen_q && !ctx_wsel_q[1];
+  assign ctx_b_wen   = ctx_wen_q && ctx_wsel_q[1];
+  assign ctx_a_wdata = {ctx_word_q[13:0], ctx_word_q};
+  assign ctx_b_wdata = {ctx_word_q[15:0], ctx_word_q[29:0]};
+  assign ctx_a_wmask = ctx_wsel_q[0] ? {{14{1'b1}}, 32'd0} : {14'd0, {32{1'b1}}};
+  assign ctx_b_wmask = ctx_wsel_q[0] ? {{16{1'b1}}, 30'd0} : {16'd0, {30{1'b1}}};
 
   logic        ctx_ren;
   logic [4:0]  ctx_raddr;
@@ -103,10 +138,10 @@ module fsync_sched #(
 
   fsync_rf_32x46 u_ctx_a (
     .wclk  (cfg_clk),
-    .wen   (ctx_wen_q),
+    .wen   (ctx_a_wen),
     .waddr (ctx_waddr_q),
-    .wdata (ctx_wdata_q[45:0]),
-    .wmask (ctx_wmask_q[45:0]),
+    .wdata (ctx_a_wdata),
+    .wmask (ctx_a_wmask),
     .rclk  (clk),
     .ren   (ctx_ren),
     .raddr (ctx_raddr),
@@ -115,10 +150,10 @@ module fsync_sched #(
 
   fsync_rf_32x46 u_ctx_b (
     .wclk  (cfg_clk),
-    .wen   (ctx_wen_q),
+    .wen   (ctx_b_wen),
     .waddr (ctx_waddr_q),
-    .wdata (ctx_wdata_q[91:46]),
-    .wmask (ctx_wmask_q[91:46]),
+    .wdata (ctx_b_wdata),
+    .wmask (ctx_b_wmask),
     .rclk  (clk),
     .ren   (ctx_ren),
     .raddr (ctx_raddr),
@@ -231,23 +266,18 @@ module fsync_sched #(
   // ==========================================================================
 
   logic [NT_BITS-1:0]    time_ahead;
-  logic [NT_BITS-1:0]    time_behind;
   logic [STAMP_BITS-1:0] tick_stamp;
   logic                  s1_valid;
   logic [4:0]            s1_flow;
   logic                  s1_aligned;
   logic                  s1_due;
-  logic [45:0]           s1_ahead;
-  logic                  s1_ahead_big;
-  logic [46:0]           s1_behind;
-  logic                  s1_behind_big;
+  logic [NT_BITS-1:0]    s1_ahead;
   logic [NT_BITS-1:0]    s1_next_tick;
   logic [STAMP_BITS-1:0] s1_stamp_gap;
   logic [3:0]            s1_stamp_valid;
   logic [3:0]            s1_sticky;
 
   assign time_ahead  = {core_time[33:0], 16'd0} - s0_next_tick;
-  assign time_behind = s0_next_tick - {core_time[33:0], 16'd0};
   assign tick_stamp  = s0_next_tick[23 +: STAMP_BITS];
 
   always_ff @(posedge clk) begin
@@ -264,10 +294,7 @@ module fsync_sched #(
     s1_flow       <= s0_flow;
     s1_aligned    <= s0_aligned;
     s1_due        <= !time_ahead[NT_BITS-1];
-    s1_ahead      <= time_ahead[45:0];
-    s1_ahead_big  <= |time_ahead[NT_BITS-2:46];
-    s1_behind     <= time_behind[46:0];
-    s1_behind_big <= |time_behind[NT_BITS-1:47];
+    s1_ahead      <= time_ahead;
     s1_next_tick  <= s0_next_tick;
     s1_stamp_gap   <= tick_stamp - tll_elig_stamp;
     s1_stamp_valid <= tll_stamp_valid;
@@ -280,9 +307,10 @@ module fsync_sched #(
 
   logic [45:0] period;
   logic [15:0] guard;
+  logic [NT_BITS:0] past_period;
+  logic [NT_BITS:0] two_periods;
   logic        step_ahead;
   logic        step_behind;
-  logic        need_align;
   logic        tick;
   logic        latest_ok;
   logic [3:0]  eligible;
@@ -304,9 +332,12 @@ module fsync_sched #(
   assign guard  = ctx_b_rdata[45:30];
 
   // station time steps
-  assign step_ahead  = s1_due && (s1_ahead_big || s1_ahead >= period);
-  assign step_behind = !s1_due && (s1_behind_big || s1_behind > {period, 1'b0});
-  assign need_align  = s1_valid && (!s1_aligned || step_ahead || step_behind);
+  // Station time past the tick by a period or more, or the tick more than
+  // two periods ahead. The difference is signed, modulo 2^34 ns.
+  assign past_period = {1'b0, s1_ahead} - (NT_BITS+1)'(period);
+  assign two_periods = {s1_ahead[NT_BITS-1], s1_ahead} + (NT_BITS+1)'({period, 1'b0});
+  assign step_ahead  = s1_due && !past_period[NT_BITS];
+  assign step_behind = !s1_due && two_periods[NT_BITS];
   assign tick        = s1_valid && s1_aligned && s1_due && !step_ahead;
 
   // The stamp is that of the newest stamped frame. An older stamped frame
@@ -363,22 +394,13 @@ module fsync_sched #(
   // ==========================================================================
 
   logic               s2_valid;
-  logic               s2_tick;
-  logic               s2_align;
-  logic               s2_step;
   logic [4:0]         s2_flow;
-  logic [NT_BITS-1:0] s2_next_tick;
-  logic [45:0]        s2_period;
-  logic [29:0]        s2_phase;
   logic               push;
   logic [4:0]         push_flow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid       <= 1'b0;
-      s2_tick        <= 1'b0;
-      s2_align       <= 1'b0;
-      s2_step        <= 1'b0;
       tk_req_valid   <= 1'b0;
       push           <= 1'b0;
       tkr_valid      <= 1'b0;
@@ -387,9 +409,6 @@ module fsync_sched #(
       elig_set_valid <= 1'b0;
     end else begin
       s2_valid       <= s1_valid;
-      s2_tick        <= tick;
-      s2_align       <= need_align;
-      s2_step        <= s1_valid && s1_aligned && (step_ahead || step_behind);
       tk_req_valid   <= request;
       push           <= request && send_none;
       tkr_valid      <= request;
@@ -401,9 +420,6 @@ module fsync_sched #(
 
   always_ff @(posedge clk) begin
     s2_flow       <= s1_flow;
-    s2_next_tick  <= s1_next_tick;
-    s2_period     <= period;
-    s2_phase      <= ctx_b_rdata[29:0];
     tk_req_flow   <= s1_flow;
     tk_req_kind   <= any_candidate ? TICK_NEW : TICK_REPEAT;
     tk_req_slot   <= read_slot;
@@ -419,15 +435,14 @@ module fsync_sched #(
   // Realignment
   // ==========================================================================
 
-  // Remainder of (core_time - phase) by the period, one quotient bit a
-  // cycle. The next tick is the first phase + k * period after core_time.
+  // Remainder of |core_time - phase| by the period, one quotient bit a
+  // cycle over 64 integer and 16 fraction bits. The next tick is then the
+  // first phase + k * period strictly after core_time.
   typedef enum logic [2:0] {
     DIV_IDLE,
     DIV_LOAD,
-    DIV_ABS,
     DIV_RUN,
     DIV_BASE,
-    DIV_SUM,
     DIV_WRITE
   } div_state_t;
 
@@ -439,18 +454,20 @@ module fsync_sched #(
   logic [33:0]        div_time;
   logic [64:0]        div_offset;
   logic               div_negative;
-  logic [79:0]        div_dividend;
+  logic [63:0]        div_dividend;
   logic [46:0]        div_rem;
   logic [46:0]        div_shifted;
   logic [47:0]        div_trial;
-  logic [46:0]        div_base;
-  logic [NT_BITS-1:0] div_result;
   logic               div_abort;
   logic               div_start;
 
-  assign div_start   = s2_align && div_state == DIV_IDLE;
+  // A flow is taken only while it is still unaligned, so a visit in flight
+  // when the divider writes does not start it again.
+  assign div_start   = div_state == DIV_IDLE && s1_valid &&
+                       ((!s1_aligned && !aligned[s1_flow]) || (s1_aligned && (step_ahead || step_behind)));
   assign div_abort   = !cr_flow_enable[div_flow] || !core_time_valid || time_jump;
-  assign div_shifted = {div_rem[45:0], div_dividend[79]};
+  assign div_offset  = {1'b0, core_time} - {35'd0, div_phase};
+  assign div_shifted = {div_rem[45:0], div_dividend[63]};
   assign div_trial   = {1'b0, div_shifted} - {2'b0, div_period};
 
   always_ff @(posedge clk) begin
@@ -466,9 +483,6 @@ module fsync_sched #(
           end
         end
         DIV_LOAD: begin
-          div_state <= DIV_ABS;
-        end
-        DIV_ABS: begin
           div_state <= DIV_RUN;
         end
         DIV_RUN: begin
@@ -477,13 +491,10 @@ module fsync_sched #(
           end
         end
         DIV_BASE: begin
-          div_state <= DIV_SUM;
-        end
-        DIV_SUM: begin
           div_state <= DIV_WRITE;
         end
         DIV_WRITE: begin
-          if (!s2_tick) begin
+          if (!tick) begin
             div_state <= DIV_IDLE;
           end
         end
@@ -497,22 +508,19 @@ module fsync_sched #(
   always_ff @(posedge clk) begin
     case (div_state)
       DIV_IDLE: begin
-        div_flow   <= s2_flow;
-        div_period <= s2_period;
-        div_phase  <= s2_phase;
+        div_flow   <= s1_flow;
+        div_period <= period;
+        div_phase  <= ctx_b_rdata[29:0];
       end
       DIV_LOAD: begin
-        div_time   <= core_time[33:0];
-        div_offset <= {1'b0, core_time} - {35'd0, div_phase};
-      end
-      DIV_ABS: begin
+        div_time     <= core_time[33:0];
         div_negative <= div_offset[64];
-        div_dividend <= div_offset[64] ? {-div_offset[63:0], 16'd0} : {div_offset[63:0], 16'd0};
+        div_dividend <= div_offset[64] ? -div_offset[63:0] : div_offset[63:0];
         div_rem      <= '0;
         div_count    <= '0;
       end
       DIV_RUN: begin
-        div_dividend <= {div_dividend[78:0], 1'b0};
+        div_dividend <= {div_dividend[62:0], 1'b0};
         div_count    <= div_count + 7'd1;
         if (div_trial[47]) begin
           div_rem <= div_shifted;
@@ -522,15 +530,10 @@ module fsync_sched #(
       end
       DIV_BASE: begin
         if (!div_negative) begin
-          div_base <= {1'b0, div_period} - div_rem;
+          div_rem <= {1'b0, div_period} - div_rem;
         end else if (div_rem == '0) begin
-          div_base <= {1'b0, div_period};
-        end else begin
-          div_base <= div_rem;
+          div_rem <= {1'b0, div_period};
         end
-      end
-      DIV_SUM: begin
-        div_result <= {div_time, 16'd0} + NT_BITS'(div_base);
       end
       default: begin
       end
@@ -541,15 +544,15 @@ module fsync_sched #(
   // Next tick writes
   // ==========================================================================
 
-  // A tick advances its flow at edge 3. The divider waits for a cycle in
-  // which no tick writes, so the array has one write port.
-  assign nt_write         = s2_tick || (div_state == DIV_WRITE && !div_abort);
-  assign nt_write_flow    = s2_tick ? s2_flow : div_flow;
-  assign nt_write_data    = s2_tick ? s2_next_tick + NT_BITS'(s2_period) : div_result;
-  assign align_set        = div_state == DIV_WRITE && !s2_tick && !div_abort;
+  // A tick advances its flow at edge 2, from the raw period. The divider
+  // waits for a cycle without a tick, so the array has one write port.
+  assign nt_write         = tick || (div_state == DIV_WRITE && !div_abort);
+  assign nt_write_flow    = tick ? s1_flow : div_flow;
+  assign nt_write_data    = tick ? s1_next_tick + NT_BITS'(period) : {div_time, 16'd0} + NT_BITS'(div_rem);
+  assign align_set        = div_state == DIV_WRITE && !tick && !div_abort;
   assign align_set_flow   = div_flow;
-  assign align_clear      = s2_step;
-  assign align_clear_flow = s2_flow;
+  assign align_clear      = s1_valid && s1_aligned && (step_ahead || step_behind);
+  assign align_clear_flow = s1_flow;
 
   // ==========================================================================
   // Send queue

@@ -9,6 +9,8 @@ module fsync_slots #(
   input  logic        clk,
   input  logic        rst,
 
+  input  logic [31:0] cr_flow_enable,
+
   // tick view and request
   input  logic        tk_view_valid,
   input  logic [4:0]  tk_view_flow,
@@ -64,14 +66,17 @@ module fsync_slots #(
   input  logic [1:0]  wq_alloc_slot,
   input  logic [20:0] wq_alloc_start,
   input  logic        wq_slice,
+  input  logic [6:0]  wq_slices,
   input  logic [21:0] wq_wp,
   input  logic        wq_close,
   input  logic        wq_discard,
   input  logic        wq_room,
   input  logic [1:0]  wq_room_slot,
   input  logic        wq_room_need_slot,
+  input  logic        wq_disable,
   output logic        room_resp_valid,
   output logic        room_resp_refused,
+  output logic        disable_done,
   input  logic        wq_end_valid,
   input  logic [4:0]  wq_end_flow,
   input  logic [1:0]  wq_end_slot,
@@ -93,75 +98,75 @@ module fsync_slots #(
   // Per-flow state
   // ==========================================================================
 
-  logic [2:0]  slot_state     [NUM_FLOWS][4];
-  logic [20:0] slot_start     [NUM_FLOWS][4];
-  logic [6:0]  slot_slices    [NUM_FLOWS][4];
-  logic [1:0]  slot_order     [NUM_FLOWS][4];
-  logic [21:0] flow_wp        [NUM_FLOWS];
-  logic        flow_open      [NUM_FLOWS];
-  logic [1:0]  flow_open_slot [NUM_FLOWS];
-  logic        flow_discard   [NUM_FLOWS];
-  logic [1:0]  send_state     [NUM_FLOWS];
-  logic [1:0]  send_slot      [NUM_FLOWS];
-  logic        send_repeat    [NUM_FLOWS];
-  logic        last_valid     [NUM_FLOWS];
-  logic [1:0]  last_slot      [NUM_FLOWS];
+  // Each field is a row per flow. Requests select the row they need once,
+  // compute the new value once and write it back with a per-flow enable.
+  logic [11:0] row_state   [NUM_FLOWS];
+  logic [7:0]  row_order   [NUM_FLOWS];
+  logic [83:0] row_start   [NUM_FLOWS];
+  logic [27:0] row_slices  [NUM_FLOWS];
+  logic [21:0] row_wp      [NUM_FLOWS];
+  logic        row_open    [NUM_FLOWS];
+  logic [1:0]  row_fill    [NUM_FLOWS];
+  logic        row_discard [NUM_FLOWS];
+  logic [1:0]  row_send    [NUM_FLOWS];
+  logic [1:0]  row_send_slot [NUM_FLOWS];
+  logic        row_repeat  [NUM_FLOWS];
+  logic        row_last_valid [NUM_FLOWS];
+  logic [1:0]  row_last    [NUM_FLOWS];
 
-  function automatic logic in_range(input logic [4:0] flow);
-    return 32'(flow) < NUM_FLOWS;
+  function automatic logic [4:0] clamp(input logic [4:0] flow);
+    return (32'(flow) < NUM_FLOWS) ? flow : 5'd0;
+  endfunction
+
+  function automatic logic [2:0] state_of(input logic [11:0] states, input logic [1:0] slot);
+    return states[3*slot +: 3];
   endfunction
 
   // ==========================================================================
   // Tick request
   // ==========================================================================
 
-  logic [2:0] tick_state [4];
-  logic [3:0] tick_write;
-  logic       tick_hit;
-  logic [2:0] tick_dropped;
-  logic [4:0] tk_flow;
-  logic       tick_new;
-  logic       tick_queued;
-  logic       tick_free_last;
+  logic [4:0]  t_flow;
+  logic        t_hit;
+  logic        t_new;
+  logic [11:0] t_states;
+  logic        t_queued;
+  logic [1:0]  t_send_slot;
+  logic        t_free_last;
+  logic [3:0]  t_write;
+  logic [11:0] t_next;
+  logic [2:0]  t_dropped;
 
-  assign tk_flow     = in_range(tk_req_flow) ? tk_req_flow : 5'd0;
-  assign tick_hit    = tk_req_valid && in_range(tk_req_flow);
-  assign tick_new    = tk_req_kind == TICK_NEW;
-  assign tick_queued = send_state[tk_flow] == SEND_QUEUED;
+  assign t_flow      = clamp(tk_req_flow);
+  assign t_hit       = tk_req_valid && 32'(tk_req_flow) < NUM_FLOWS;
+  assign t_new       = tk_req_kind == TICK_NEW;
+  assign t_states    = row_state[t_flow];
+  assign t_queued    = row_send[t_flow] == SEND_QUEUED;
+  assign t_send_slot = row_send_slot[t_flow];
+  assign t_free_last = t_new && !t_queued && row_last_valid[t_flow] &&
+                       state_of(t_states, row_last[t_flow]) == SLOT_SENT;
 
-  assign tick_free_last = tick_new && !tick_queued && last_valid[tk_flow] &&
-                          slot_state[tk_flow][last_slot[tk_flow]] == SLOT_SENT;
-
+  // chosen slot to CHOSEN, older READY, replaced and previous slots to FREE
   always_comb begin
-    tick_write = 4'd0;
     for (int s = 0; s < 4; s++) begin
-      tick_state[s] = SLOT_FREE;
-      if (tick_new && tk_req_drop[s]) begin
-        tick_write[s] = 1'b1;
-      end
-      if (tick_new && tick_queued && send_slot[tk_flow] == 2'(s)) begin
-        tick_write[s] = 1'b1;
-      end
-      if (tick_free_last && last_slot[tk_flow] == 2'(s)) begin
-        tick_write[s] = 1'b1;
-      end
-      if (tk_req_slot == 2'(s)) begin
-        tick_write[s] = 1'b1;
-        tick_state[s] = SLOT_CHOSEN;
-      end
+      t_write[s]      = (t_new && tk_req_drop[s]) ||
+                        (t_new && t_queued && t_send_slot == 2'(s)) ||
+                        (t_free_last && row_last[t_flow] == 2'(s)) ||
+                        tk_req_slot == 2'(s);
+      t_next[3*s +: 3] = (tk_req_slot == 2'(s)) ? SLOT_CHOSEN : SLOT_FREE;
     end
   end
 
-  assign tick_dropped = !tick_new ? 3'd0 :
-                        3'(tk_req_drop[0]) + 3'(tk_req_drop[1]) + 3'(tk_req_drop[2]) +
-                        3'(tk_req_drop[3]) + 3'(tick_queued);
+  assign t_dropped = !t_new ? 3'd0 :
+                     3'(tk_req_drop[0]) + 3'(tk_req_drop[1]) + 3'(tk_req_drop[2]) +
+                     3'(tk_req_drop[3]) + 3'(t_queued);
 
   // ==========================================================================
   // Tick window
   // ==========================================================================
 
-  // A room-making free must not change a flow between its tick view and its
-  // tick request, so it is retried while the flow is in that window.
+  // A writer free must not change a flow between its tick view and its tick
+  // request, so such a request is retried while the flow is in that window.
   logic       window_valid [3];
   logic [4:0] window_flow  [3];
   logic       in_window;
@@ -197,60 +202,68 @@ module fsync_slots #(
   // Writer request
   // ==========================================================================
 
-  logic [4:0] w_flow;
-  logic       w_hit;
-  logic       w_drop;
-  logic [1:0] w_open_slot;
-  logic [1:0] w_slice_slot;
-  logic [3:0] w_live;
-  logic [1:0] w_oldest;
-  logic       w_oldest_found;
-  logic [2:0] w_ready_count;
-  logic       room_retry;
-  logic       room_ok;
-  logic       room_free;
+  logic [4:0]  w_flow;
+  logic        w_hit;
+  logic [11:0] w_states;
+  logic [7:0]  w_order;
+  logic [1:0]  w_fill;
+  logic        w_drop;
+  logic [3:0]  w_live;
+  logic [1:0]  w_oldest;
+  logic        w_found;
+  logic [2:0]  w_ready_count;
+  logic        reader_meets;
+  logic        room_retry;
+  logic        room_ok;
+  logic        room_free;
+  logic        disable_apply;
+  logic [3:0]  w_write;
+  logic [11:0] w_next;
+  logic [7:0]  w_next_order;
+  logic [2:0]  w_dropped;
 
-  assign w_flow       = in_range(wq_flow) ? wq_flow : 5'd0;
-  assign w_hit        = wq_valid && in_range(wq_flow);
-  assign w_open_slot  = flow_open_slot[w_flow];
-  assign w_drop       = w_hit && wq_drop && flow_open[w_flow];
-  assign w_slice_slot = wq_alloc ? wq_alloc_slot : w_open_slot;
+  assign w_flow   = clamp(wq_flow);
+  assign w_hit    = wq_valid && 32'(wq_flow) < NUM_FLOWS;
+  assign w_states = row_state[w_flow];
+  assign w_order  = row_order[w_flow];
+  assign w_fill   = row_fill[w_flow];
+  assign w_drop   = w_hit && wq_drop && row_open[w_flow];
 
   always_comb begin
-    w_ready_count  = 3'd0;
-    w_oldest       = 2'd0;
-    w_oldest_found = 1'b0;
+    w_ready_count = 3'd0;
+    w_oldest      = 2'd0;
+    w_found       = 1'b0;
     for (int s = 0; s < 4; s++) begin
-      w_live[s] = slot_state[w_flow][s] != SLOT_FREE;
-      if (slot_state[w_flow][s] == SLOT_READY) begin
+      w_live[s] = state_of(w_states, 2'(s)) != SLOT_FREE;
+      if (state_of(w_states, 2'(s)) == SLOT_READY) begin
         w_ready_count = w_ready_count + 3'd1;
       end
     end
     for (int s = 0; s < 4; s++) begin
-      if (w_live[s] && (!w_oldest_found || slot_order[w_flow][s] < slot_order[w_flow][w_oldest])) begin
-        w_oldest       = 2'(s);
-        w_oldest_found = 1'b1;
+      if (w_live[s] && (!w_found || w_order[2*s +: 2] < w_order[2*w_oldest +: 2])) begin
+        w_oldest = 2'(s);
+        w_found  = 1'b1;
       end
     end
   end
 
+  assign reader_meets = (rd_start_valid && rd_start_flow == wq_flow) ||
+                        (rd_done_valid && rd_done_flow == wq_flow);
+
   // The oldest slot is freed only if it is still the one that the writer saw
   // and no FREE slot has appeared since. Otherwise the writer looks again.
-  assign room_retry = in_window ||
-                      (rd_start_valid && rd_start_flow == wq_flow) ||
-                      (rd_done_valid && rd_done_flow == wq_flow) ||
+  assign room_retry = in_window || reader_meets ||
                       (wq_room_need_slot && w_live != 4'hf) ||
-                      !w_oldest_found ||
-                      w_oldest != wq_room_slot;
+                      !w_found || w_oldest != wq_room_slot;
 
   // the oldest is READY with a newer READY frame, or SENT with two of them
   always_comb begin
-    case (slot_state[w_flow][w_oldest])
+    case (state_of(w_states, w_oldest))
       SLOT_READY: begin
         room_ok = w_ready_count >= 3'd2;
       end
       SLOT_SENT: begin
-        room_ok = send_state[w_flow] == SEND_NONE && w_ready_count >= 3'd2;
+        room_ok = row_send[w_flow] == SEND_NONE && w_ready_count >= 3'd2;
       end
       default: begin
         room_ok = 1'b0;
@@ -258,13 +271,60 @@ module fsync_slots #(
     endcase
   end
 
-  assign room_free = w_hit && wq_room && !room_retry && room_ok;
+  assign room_free     = w_hit && wq_room && !room_retry && room_ok;
+  assign disable_apply = w_hit && wq_disable && !in_window && !reader_meets;
+
+  // slot states after the writer's request
+  always_comb begin
+    w_write   = 4'd0;
+    w_next    = w_states;
+    w_dropped = 3'(w_drop) + 3'(w_hit && wq_drop_new) + 3'(room_free);
+    if (w_drop) begin
+      w_write[w_fill]          = 1'b1;
+      w_next[3*w_fill +: 3]    = SLOT_FREE;
+    end
+    if (w_hit && wq_alloc) begin
+      w_write[wq_alloc_slot]       = 1'b1;
+      w_next[3*wq_alloc_slot +: 3] = SLOT_FILLING;
+    end
+    if (room_free) begin
+      w_write[w_oldest]        = 1'b1;
+      w_next[3*w_oldest +: 3]  = SLOT_FREE;
+    end
+    // a disable frees every slot that is not CHOSEN
+    if (disable_apply) begin
+      for (int s = 0; s < 4; s++) begin
+        if (state_of(w_states, 2'(s)) != SLOT_CHOSEN) begin
+          w_write[s]       = 1'b1;
+          w_next[3*s +: 3] = SLOT_FREE;
+          if (state_of(w_states, 2'(s)) == SLOT_FILLING || state_of(w_states, 2'(s)) == SLOT_READY) begin
+            w_dropped = w_dropped + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // allocation order, the new slot becomes the newest
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (wq_alloc_slot == 2'(s)) begin
+        w_next_order[2*s +: 2] = 2'd3;
+      end else if (w_order[2*s +: 2] > w_order[2*wq_alloc_slot +: 2]) begin
+        w_next_order[2*s +: 2] = w_order[2*s +: 2] - 2'd1;
+      end else begin
+        w_next_order[2*s +: 2] = w_order[2*s +: 2];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       room_resp_valid <= 1'b0;
+      disable_done    <= 1'b0;
     end else begin
       room_resp_valid <= wq_valid && wq_room;
+      disable_done    <= disable_apply;
     end
   end
 
@@ -288,6 +348,7 @@ module fsync_slots #(
   logic [4:0]  end_flow [END_DEPTH];
   logic [1:0]  end_slot [END_DEPTH];
   logic [15:0] end_seq  [END_DEPTH];
+  logic [END_DEPTH-1:0] end_cancel;
   logic [3:0]  end_head;
   logic [3:0]  end_tail;
   logic [4:0]  end_count;
@@ -295,9 +356,15 @@ module fsync_slots #(
   logic        head_answered;
   logic        seq_behind;
   logic        cmp_accept;
+  logic        end_skip;
+  logic        end_pop;
 
   assign seq_behind = signed'(16'(wb_done_seq - end_seq[end_head])) < 16'sd0;
   assign cmp_accept = cmp_valid && cmp_ready;
+
+  // a frame of a flow disabled since its end leaves without a stamp
+  assign end_skip = end_count != 5'd0 && written_count != 5'd0 && end_cancel[end_head] && !cmp_valid;
+  assign end_pop  = cmp_accept || end_skip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -312,18 +379,18 @@ module fsync_slots #(
       if (wq_end_valid) begin
         end_tail <= end_tail + 4'd1;
       end
-      if (cmp_accept) begin
+      if (end_pop) begin
         end_head <= end_head + 4'd1;
       end
-      end_count     <= end_count + 5'(wq_end_valid) - 5'(cmp_accept);
-      written_count <= written_count + 5'(iw_frame_written) - 5'(cmp_accept);
+      end_count     <= end_count + 5'(wq_end_valid) - 5'(end_pop);
+      written_count <= written_count + 5'(iw_frame_written) - 5'(end_pop);
       wq_end_full   <= end_count + 5'(wq_end_valid) >= 5'(END_DEPTH - 6);
-      if (cmp_accept) begin
+      if (end_pop) begin
         head_answered <= 1'b0;
       end else if (end_count != 5'd0 && !seq_behind) begin
         head_answered <= 1'b1;
       end
-      cmp_valid <= !cmp_accept && end_count != 5'd0 && written_count != 5'd0 &&
+      cmp_valid <= !end_pop && end_count != 5'd0 && written_count != 5'd0 && !end_cancel[end_head] &&
                    (head_answered || !seq_behind);
     end
   end
@@ -336,89 +403,94 @@ module fsync_slots #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < END_DEPTH; i++) begin
+      if (wq_end_valid && end_tail == 4'(i)) begin
+        end_cancel[i] <= 1'b0;
+      end else if (disable_apply && end_flow[i] == wq_flow) begin
+        end_cancel[i] <= 1'b1;
+      end
+    end
+  end
+
   assign cmp_flow = end_flow[end_head];
   assign cmp_slot = end_slot[end_head];
 
   // ==========================================================================
-  // State update
+  // Reader requests
+  // ==========================================================================
+
+  logic [4:0] d_flow;
+  logic       d_hit;
+  logic [1:0] d_slot;
+  logic [2:0] d_state;
+
+  assign d_flow  = clamp(rd_done_flow);
+  assign d_hit   = rd_done_valid && 32'(rd_done_flow) < NUM_FLOWS;
+  assign d_slot  = row_send_slot[d_flow];
+  assign d_state = cr_flow_enable[d_flow] ? SLOT_SENT : SLOT_FREE;
+
+  // ==========================================================================
+  // Row updates
   // ==========================================================================
 
   // Tick, reader and writer never write the same field of one flow in one
-  // cycle (tick window, FREE and FILLING slots are the writer's), so the
+  // cycle (tick window, FREE and FILLING slots belong to the writer), so the
   // fixed order of application needs no chaining here.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int f = 0; f < NUM_FLOWS; f++) begin
-        for (int s = 0; s < 4; s++) begin
-          slot_state[f][s] <= SLOT_FREE;
-          slot_order[f][s] <= 2'(s);
-        end
-        flow_wp[f]      <= '0;
-        flow_open[f]    <= 1'b0;
-        flow_discard[f] <= 1'b0;
-        send_state[f]   <= SEND_NONE;
-        last_valid[f]   <= 1'b0;
+        row_state[f]      <= '0;
+        row_order[f]      <= 8'b11_10_01_00;
+        row_wp[f]         <= '0;
+        row_open[f]       <= 1'b0;
+        row_discard[f]    <= 1'b0;
+        row_send[f]       <= SEND_NONE;
+        row_last_valid[f] <= 1'b0;
       end
     end else begin
       for (int f = 0; f < NUM_FLOWS; f++) begin
         for (int s = 0; s < 4; s++) begin
-          if (tick_hit && tk_req_flow == 5'(f) && tick_write[s]) begin
-            slot_state[f][s] <= tick_state[s];
-          end else if (w_drop && wq_flow == 5'(f) && w_open_slot == 2'(s)) begin
-            slot_state[f][s] <= SLOT_FREE;
-          end else if (w_hit && wq_flow == 5'(f) && wq_alloc && wq_alloc_slot == 2'(s)) begin
-            slot_state[f][s] <= SLOT_FILLING;
-          end else if (room_free && wq_flow == 5'(f) && w_oldest == 2'(s)) begin
-            slot_state[f][s] <= SLOT_FREE;
+          if (t_hit && t_flow == 5'(f) && t_write[s]) begin
+            row_state[f][3*s +: 3] <= t_next[3*s +: 3];
+          end else if (w_hit && w_flow == 5'(f) && w_write[s]) begin
+            row_state[f][3*s +: 3] <= w_next[3*s +: 3];
           end else if (cmp_accept && cmp_flow == 5'(f) && cmp_slot == 2'(s)) begin
-            slot_state[f][s] <= SLOT_READY;
-          end else if (rd_done_valid && rd_done_flow == 5'(f) && send_slot[f] == 2'(s)) begin
-            slot_state[f][s] <= SLOT_SENT;
-          end
-
-          // allocation order, the new slot becomes the newest
-          if (w_hit && wq_flow == 5'(f) && wq_alloc) begin
-            if (wq_alloc_slot == 2'(s)) begin
-              slot_order[f][s] <= 2'd3;
-            end else if (slot_order[f][s] > slot_order[f][wq_alloc_slot]) begin
-              slot_order[f][s] <= slot_order[f][s] - 2'd1;
-            end
+            row_state[f][3*s +: 3] <= SLOT_READY;
+          end else if (d_hit && d_flow == 5'(f) && d_slot == 2'(s)) begin
+            row_state[f][3*s +: 3] <= d_state;
           end
         end
 
-        // pointers and the open frame
-        if (w_hit && wq_flow == 5'(f)) begin
-          if (w_drop) begin
-            flow_wp[f]      <= {1'b0, slot_start[f][w_open_slot]};
-            flow_open[f]    <= 1'b0;
-            flow_discard[f] <= 1'b1;
-          end
+        if (w_hit && w_flow == 5'(f)) begin
           if (wq_alloc) begin
-            flow_open[f]    <= 1'b1;
-            flow_discard[f] <= 1'b0;
+            row_order[f] <= w_next_order;
           end
-          if (wq_slice) begin
-            flow_wp[f] <= wq_wp;
+          if (w_drop || wq_slice) begin
+            row_wp[f] <= wq_wp;
           end
-          if (wq_close) begin
-            flow_open[f] <= 1'b0;
+          if (w_drop || wq_close || disable_apply) begin
+            row_open[f] <= 1'b0;
+          end else if (wq_alloc) begin
+            row_open[f] <= 1'b1;
           end
-          if (wq_discard) begin
-            flow_discard[f] <= 1'b1;
+          if (wq_alloc || disable_apply) begin
+            row_discard[f] <= 1'b0;
+          end else if (w_drop || wq_discard) begin
+            row_discard[f] <= 1'b1;
           end
-          if (room_free && last_slot[f] == w_oldest) begin
-            last_valid[f] <= 1'b0;
+          if ((room_free && row_last[f] == w_oldest) || disable_apply) begin
+            row_last_valid[f] <= 1'b0;
           end
         end
 
-        // send record
-        if (tick_hit && tk_req_flow == 5'(f)) begin
-          send_state[f] <= SEND_QUEUED;
-          last_valid[f] <= 1'b1;
+        if (t_hit && t_flow == 5'(f)) begin
+          row_send[f]       <= SEND_QUEUED;
+          row_last_valid[f] <= 1'b1;
         end else if (rd_start_valid && rd_start_flow == 5'(f)) begin
-          send_state[f] <= SEND_ACTIVE;
-        end else if (rd_done_valid && rd_done_flow == 5'(f)) begin
-          send_state[f] <= SEND_NONE;
+          row_send[f] <= SEND_ACTIVE;
+        end else if (d_hit && d_flow == 5'(f)) begin
+          row_send[f] <= SEND_NONE;
         end
       end
     end
@@ -428,20 +500,20 @@ module fsync_slots #(
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
       for (int s = 0; s < 4; s++) begin
-        if (w_hit && wq_flow == 5'(f) && wq_alloc && wq_alloc_slot == 2'(s)) begin
-          slot_start[f][s]  <= wq_alloc_start;
-          slot_slices[f][s] <= 7'(wq_slice);
-        end else if (w_hit && wq_flow == 5'(f) && wq_slice && w_slice_slot == 2'(s)) begin
-          slot_slices[f][s] <= slot_slices[f][s] + 7'd1;
+        if (w_hit && w_flow == 5'(f) && wq_alloc && wq_alloc_slot == 2'(s)) begin
+          row_start[f][21*s +: 21] <= wq_alloc_start;
+        end
+        if (w_hit && w_flow == 5'(f) && (wq_alloc || wq_slice) && (wq_alloc ? wq_alloc_slot : w_fill) == 2'(s)) begin
+          row_slices[f][7*s +: 7] <= wq_slices;
         end
       end
-      if (w_hit && wq_flow == 5'(f) && wq_alloc) begin
-        flow_open_slot[f] <= wq_alloc_slot;
+      if (w_hit && w_flow == 5'(f) && wq_alloc) begin
+        row_fill[f] <= wq_alloc_slot;
       end
-      if (tick_hit && tk_req_flow == 5'(f)) begin
-        send_slot[f]   <= tk_req_slot;
-        send_repeat[f] <= !tick_new;
-        last_slot[f]   <= tk_req_slot;
+      if (t_hit && t_flow == 5'(f)) begin
+        row_send_slot[f] <= tk_req_slot;
+        row_repeat[f]    <= !t_new;
+        row_last[f]      <= tk_req_slot;
       end
     end
   end
@@ -456,8 +528,7 @@ module fsync_slots #(
       ev_frames_dropped <= '0;
     end else begin
       ev_frame_ready    <= cmp_accept;
-      ev_frames_dropped <= (tick_hit ? tick_dropped : 3'd0) + 3'(w_drop) +
-                           3'(w_hit && wq_drop_new) + 3'(room_free);
+      ev_frames_dropped <= (t_hit ? t_dropped : 3'd0) + (w_hit ? w_dropped : 3'd0);
     end
   end
 
@@ -465,85 +536,92 @@ module fsync_slots #(
   // Views
   // ==========================================================================
 
-  // rank is the number of the flow's live slots allocated earlier
-  function automatic logic [1:0] older_live(input logic [4:0] flow, input int slot);
-    logic [1:0] count;
-    count = 2'd0;
-    for (int t = 0; t < 4; t++) begin
-      if (t != slot && slot_state[flow][t] != SLOT_FREE && slot_order[flow][t] < slot_order[flow][slot]) begin
-        count = count + 2'd1;
-      end
-    end
-    return count;
-  endfunction
+  // tick view, rank as the number of live slots allocated earlier
+  logic [11:0] tv_states;
+  logic [7:0]  tv_order;
+  logic [4:0]  tv_flow;
 
-  // tick view
-  logic [4:0] tv_flow;
-
-  assign tv_flow = in_range(tk_view_flow) ? tk_view_flow : 5'd0;
+  assign tv_flow   = clamp(tk_view_flow);
+  assign tv_states = row_state[tv_flow];
+  assign tv_order  = row_order[tv_flow];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      tk_view_state[3*s +: 3] <= slot_state[tv_flow][s];
-      tk_view_rank[2*s +: 2]  <= older_live(tv_flow, s);
+      logic [1:0] count;
+      count = 2'd0;
+      for (int t = 0; t < 4; t++) begin
+        if (t != s && state_of(tv_states, 2'(t)) != SLOT_FREE && tv_order[2*t +: 2] < tv_order[2*s +: 2]) begin
+          count = count + 2'd1;
+        end
+      end
+      tk_view_rank[2*s +: 2] <= count;
     end
-    tk_view_send       <= send_state[tv_flow];
-    tk_view_last_valid <= last_valid[tv_flow];
-    tk_view_last_slot  <= last_slot[tv_flow];
+    tk_view_state      <= tv_states;
+    tk_view_send       <= row_send[tv_flow];
+    tk_view_last_valid <= row_last_valid[tv_flow];
+    tk_view_last_slot  <= row_last[tv_flow];
   end
 
   // reader view
-  logic [4:0] rv_flow;
+  logic [4:0]  rv_flow;
+  logic [27:0] rv_slices;
 
-  assign rv_flow        = in_range(rd_view_flow) ? rd_view_flow : 5'd0;
-  assign rd_view_slot   = send_slot[rv_flow];
-  assign rd_view_repeat = send_repeat[rv_flow];
-  assign rd_view_slices = slot_slices[rv_flow][send_slot[rv_flow]];
+  assign rv_flow        = clamp(rd_view_flow);
+  assign rv_slices      = row_slices[rv_flow];
+  assign rd_view_slot   = row_send_slot[rv_flow];
+  assign rd_view_repeat = row_repeat[rv_flow];
+  assign rd_view_slices = rv_slices[7*rd_view_slot +: 7];
 
   // writer view
-  logic [4:0] vw_flow;
-  logic [3:0] vw_other;
-  logic       vw_found;
-  logic [1:0] vw_oldest;
+  logic [4:0]  vw_flow;
+  logic [11:0] vw_states;
+  logic [7:0]  vw_order;
+  logic [83:0] vw_start;
+  logic [27:0] vw_slices;
+  logic [3:0]  vw_other;
+  logic        vw_found;
+  logic [1:0]  vw_oldest;
 
-  assign vw_flow = in_range(wv_flow) ? wv_flow : 5'd0;
+  assign vw_flow   = clamp(wv_flow);
+  assign vw_states = row_state[vw_flow];
+  assign vw_order  = row_order[vw_flow];
+  assign vw_start  = row_start[vw_flow];
+  assign vw_slices = row_slices[vw_flow];
 
   always_comb begin
     vw_found  = 1'b0;
     vw_oldest = 2'd0;
     for (int s = 0; s < 4; s++) begin
-      wv_free[s]  = slot_state[vw_flow][s] == SLOT_FREE;
-      vw_other[s] = !wv_free[s] && !(flow_open[vw_flow] && flow_open_slot[vw_flow] == 2'(s));
+      wv_free[s]  = state_of(vw_states, 2'(s)) == SLOT_FREE;
+      vw_other[s] = !wv_free[s] && !(row_open[vw_flow] && row_fill[vw_flow] == 2'(s));
     end
     for (int s = 0; s < 4; s++) begin
-      if (vw_other[s] && (!vw_found || slot_order[vw_flow][s] < slot_order[vw_flow][vw_oldest])) begin
+      if (vw_other[s] && (!vw_found || vw_order[2*s +: 2] < vw_order[2*vw_oldest +: 2])) begin
         vw_oldest = 2'(s);
         vw_found  = 1'b1;
       end
     end
   end
 
-  assign wv_wp          = flow_wp[vw_flow];
-  assign wv_open        = flow_open[vw_flow];
-  assign wv_open_slot   = flow_open_slot[vw_flow];
-  assign wv_open_start  = slot_start[vw_flow][flow_open_slot[vw_flow]];
-  assign wv_open_slices = slot_slices[vw_flow][flow_open_slot[vw_flow]];
+  assign wv_wp          = row_wp[vw_flow];
+  assign wv_open        = row_open[vw_flow];
+  assign wv_open_slot   = row_fill[vw_flow];
+  assign wv_open_start  = vw_start[21*wv_open_slot +: 21];
+  assign wv_open_slices = vw_slices[7*wv_open_slot +: 7];
   assign wv_live_other  = vw_found;
-  assign wv_rp_other    = slot_start[vw_flow][vw_oldest];
+  assign wv_rp_other    = vw_start[21*vw_oldest +: 21];
   assign wv_oldest_slot = vw_oldest;
-  assign wv_discard     = flow_discard[vw_flow];
+  assign wv_discard     = row_discard[vw_flow];
 
   // register view
   logic [4:0] sv_flow;
 
-  assign sv_flow = in_range(st_flow) ? st_flow : 5'd0;
+  assign sv_flow = clamp(st_flow);
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      st_status[3*s +: 3] <= slot_state[sv_flow][s];
-    end
-    st_status[12] <= send_state[sv_flow] == SEND_QUEUED;
-    st_status[13] <= send_state[sv_flow] == SEND_ACTIVE;
+    st_status[11:0] <= row_state[sv_flow];
+    st_status[12]   <= row_send[sv_flow] == SEND_QUEUED;
+    st_status[13]   <= row_send[sv_flow] == SEND_ACTIVE;
   end
 
 endmodule

@@ -11,7 +11,7 @@ module fsync_tll #(
   input  logic                      rst,
 
   input  logic [31:0]               cr_flow_enable,
-  // The loop works modulo 2^32 ns, so the upper half of the time is unused.
+  // The loop works on time bits [31:7] alone.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]               core_time,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -35,18 +35,19 @@ module fsync_tll #(
   input  logic [3:0]                elig_set_mask
 );
 
-  // Completion time F is kept modulo 2^32 ns with 5 fraction bits, and the
-  // period P with 5 fraction bits, so e / 8 and e / 32 are exact shifts.
-  localparam int F_BITS = 37;
-  localparam int P_BITS = 36;
-  localparam int FRAC   = 5;
+  // The loop runs in units of 128 ns, the unit of the stamps. F holds 3
+  // fraction bits and P 5, so e / 8 and e / 32 keep their weight. The sums
+  // are formed with 5 fraction bits, modulo 2^32 ns.
+  localparam int F_BITS = 28;
+  localparam int P_BITS = 28;
+  localparam int W_BITS = 30;
 
   localparam logic [1:0] SEEN_NONE   = 2'd0;
   localparam logic [1:0] SEEN_ONE    = 2'd1;
   localparam logic [1:0] SEEN_LOCKED = 2'd2;
 
   // ==========================================================================
-  // Per-flow loop state and per-slot stamps
+  // Per-flow loop state and per-slot bits
   // ==========================================================================
 
   logic [F_BITS-1:0]     loop_f    [NUM_FLOWS];
@@ -56,58 +57,47 @@ module fsync_tll #(
   logic                  sticky    [NUM_FLOWS][4];
 
   // ==========================================================================
-  // Stage 1: accept and read the flow state
+  // Stage 1: view row and accept
   // ==========================================================================
 
   logic                  accept;
+  logic                  cmp_live;
   logic                  v1;
   logic                  v2;
-  logic                  v3;
-  logic                  v4;
   logic [4:0]            flow1;
   logic [4:0]            flow2;
-  logic [4:0]            flow3;
-  logic [4:0]            flow4;
   logic [1:0]            slot1;
   logic [1:0]            slot2;
-  logic [1:0]            slot3;
-  logic [1:0]            slot4;
   logic [1:0]            seen1;
   logic [1:0]            seen2;
-  logic [1:0]            seen3;
-  logic [1:0]            seen4;
-  logic [F_BITS-1:0]     time1;
-  logic [F_BITS-1:0]     time2;
-  logic [F_BITS-1:0]     time3;
-  logic [F_BITS-1:0]     time4;
+  logic [24:0]           time1;
+  logic [24:0]           time2;
   logic [F_BITS-1:0]     f1;
   logic [P_BITS-1:0]     p1;
-  logic                  cmp_live;
 
-  // One event per flow in the pipeline, so every read sees the last write.
-  assign cmp_ready = !((v1 && flow1 == cmp_flow) ||
-                       (v2 && flow2 == cmp_flow) ||
-                       (v3 && flow3 == cmp_flow) ||
-                       (v4 && flow4 == cmp_flow));
+  // A completion is taken when its flow is at the view position, so the one
+  // row select serves both the scheduler's view and the loop. A flow comes
+  // round every 32 cycles, long after its last write.
+  assign cmp_live  = 32'(tll_view_flow) < NUM_FLOWS;
+  assign cmp_ready = cmp_live && cmp_flow == tll_view_flow;
   assign accept    = cmp_valid && cmp_ready;
-  assign cmp_live  = 32'(cmp_flow) < NUM_FLOWS;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       v1 <= 1'b0;
     end else begin
-      v1 <= accept && cmp_live;
+      v1 <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    flow1 <= cmp_flow;
+    flow1 <= tll_view_flow;
     slot1 <= cmp_slot;
-    time1 <= {core_time[31:0], FRAC'(0)};
+    time1 <= core_time[31:7];
     if (cmp_live) begin
-      seen1 <= loop_seen[cmp_flow];
-      f1    <= loop_f[cmp_flow];
-      p1    <= loop_p[cmp_flow];
+      seen1 <= loop_seen[tll_view_flow];
+      f1    <= loop_f[tll_view_flow];
+      p1    <= loop_p[tll_view_flow];
     end else begin
       seen1 <= SEEN_NONE;
       f1    <= '0;
@@ -116,12 +106,16 @@ module fsync_tll #(
   end
 
   // ==========================================================================
-  // Stage 2: prediction and first period
+  // Stage 2: prediction and phase error
   // ==========================================================================
 
-  logic [F_BITS-1:0]     predict2;
+  logic [W_BITS-1:0]     predict;
+  logic [W_BITS-1:0]     predict2;
+  logic [W_BITS-1:0]     error2;
   logic [P_BITS-1:0]     p2;
   logic [P_BITS-1:0]     gap2;
+
+  assign predict = {f1, 2'b00} + W_BITS'(p1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,95 +130,44 @@ module fsync_tll #(
     slot2    <= slot1;
     seen2    <= seen1;
     time2    <= time1;
-    predict2 <= f1 + F_BITS'(p1);
+    predict2 <= predict;
+    error2   <= {time1, 5'd0} - predict;
     p2       <= p1;
-    gap2     <= P_BITS'(time1 - f1);
+    gap2     <= P_BITS'({time1, 5'd0} - {f1, 2'b00});
   end
 
   // ==========================================================================
-  // Stage 3: phase error
+  // Stage 3: filter update, step check and write back
   // ==========================================================================
 
-  logic [F_BITS-1:0]     error3;
-  logic [F_BITS-1:0]     predict3;
-  logic [P_BITS-1:0]     p3;
-  logic [P_BITS-1:0]     gap3;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      v3 <= 1'b0;
-    end else begin
-      v3 <= v2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flow3    <= flow2;
-    slot3    <= slot2;
-    seen3    <= seen2;
-    time3    <= time2;
-    error3   <= time2 - predict2;
-    predict3 <= predict2;
-    p3       <= p2;
-    gap3     <= gap2;
-  end
-
-  // ==========================================================================
-  // Stage 4: filter update and step check
-  // ==========================================================================
-
-  logic [F_BITS-1:0]     error_abs;
-  logic [F_BITS-1:0]     error_f;
-  logic [P_BITS-1:0]     error_p;
-  logic [F_BITS-1:0]     filtered4;
-  logic [P_BITS-1:0]     period4;
-  logic [P_BITS-1:0]     gap4;
-  logic                  stepped4;
-
-  assign error_abs = error3[F_BITS-1] ? -error3 : error3;
-  assign error_f   = {{3{error3[F_BITS-1]}}, error3[F_BITS-1:3]};
-  assign error_p   = P_BITS'({{5{error3[F_BITS-1]}}, error3[F_BITS-1:5]});
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      v4 <= 1'b0;
-    end else begin
-      v4 <= v3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flow4     <= flow3;
-    slot4     <= slot3;
-    seen4     <= seen3;
-    time4     <= time3;
-    filtered4 <= predict3 + error_f;
-    period4   <= p3 + error_p;
-    gap4      <= gap3;
-    stepped4  <= error_abs > F_BITS'(p3[P_BITS-1:1]);
-  end
-
-  // ==========================================================================
-  // Stage 5: write back
-  // ==========================================================================
-
+  logic [W_BITS-1:0]     error_abs;
+  logic [W_BITS-1:0]     filtered_sum;
+  logic [F_BITS-1:0]     filtered;
+  logic [P_BITS-1:0]     period;
+  logic                  stepped;
   logic [F_BITS-1:0]     new_f;
   logic [P_BITS-1:0]     new_p;
   logic [1:0]            new_seen;
   logic                  write_p;
 
+  assign error_abs = error2[W_BITS-1] ? -error2 : error2;
+  assign filtered_sum = predict2 + {{3{error2[W_BITS-1]}}, error2[W_BITS-1:3]};
+  assign filtered     = F_BITS'(filtered_sum >> 2);
+  assign period    = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
+  assign stepped   = error_abs > W_BITS'(p2[P_BITS-1:1]);
+
   // A step of more than half a period restarts the loop at its second frame.
   always_comb begin
-    new_f    = time4;
-    new_p    = gap4;
+    new_f    = {time2, 3'd0};
+    new_p    = gap2;
     new_seen = SEEN_LOCKED;
     write_p  = 1'b1;
-    if (seen4 == SEEN_NONE) begin
+    if (seen2 == SEEN_NONE) begin
       new_seen = SEEN_ONE;
       write_p  = 1'b0;
-    end else if (seen4 == SEEN_LOCKED && !stepped4) begin
-      new_f = filtered4;
-      new_p = period4;
+    end else if (seen2 == SEEN_LOCKED && !stepped) begin
+      new_f = filtered;
+      new_p = period;
     end
   end
 
@@ -232,7 +175,7 @@ module fsync_tll #(
     for (int f = 0; f < NUM_FLOWS; f++) begin
       if (rst || !cr_flow_enable[f]) begin
         loop_seen[f] <= SEEN_NONE;
-      end else if (v4 && flow4 == 5'(f)) begin
+      end else if (v2 && flow2 == 5'(f)) begin
         loop_seen[f] <= new_seen;
       end
     end
@@ -240,7 +183,7 @@ module fsync_tll #(
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
-      if (v4 && flow4 == 5'(f)) begin
+      if (v2 && flow2 == 5'(f)) begin
         loop_f[f] <= new_f;
         if (write_p) begin
           loop_p[f] <= new_p;
@@ -267,7 +210,7 @@ module fsync_tll #(
           stamped[f][s] <= 1'b0;
           sticky[f][s]  <= 1'b0;
         end else begin
-          if (v4 && flow4 == 5'(f) && slot4 == 2'(s)) begin
+          if (v2 && flow2 == 5'(f) && slot2 == 2'(s)) begin
             stamped[f][s] <= 1'b1;
           end
           if (elig_set_valid && elig_set_flow == 5'(f) && elig_set_mask[s]) begin
@@ -294,12 +237,6 @@ module fsync_tll #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (32'(tll_view_flow) < NUM_FLOWS) begin
-      tll_elig_stamp <= loop_f[tll_view_flow][F_BITS-1 -: STAMP_BITS];
-    end else begin
-      tll_elig_stamp <= '0;
-    end
-  end
+  assign tll_elig_stamp = f1[F_BITS-1 -: STAMP_BITS];
 
 endmodule

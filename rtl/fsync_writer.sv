@@ -12,6 +12,7 @@ module fsync_writer #(
   // ring settings
   input  logic [39:6]  cr_ring_base,
   input  logic [4:0]   cr_ring_log2,
+  input  logic [31:0]  cr_flow_enable,
 
   // crossing buffer
   input  logic         xb_hold,
@@ -47,14 +48,17 @@ module fsync_writer #(
   output logic [1:0]   wq_alloc_slot,
   output logic [20:0]  wq_alloc_start,
   output logic         wq_slice,
+  output logic [6:0]   wq_slices,
   output logic [21:0]  wq_wp,
   output logic         wq_close,
   output logic         wq_discard,
   output logic         wq_room,
   output logic [1:0]   wq_room_slot,
   output logic         wq_room_need_slot,
+  output logic         wq_disable,
   input  logic         room_resp_valid,
   input  logic         room_resp_refused,
+  input  logic         disable_done,
   output logic         wq_end_valid,
   output logic [4:0]   wq_end_flow,
   output logic [1:0]   wq_end_slot,
@@ -94,7 +98,6 @@ module fsync_writer #(
 
   localparam int AW_DEPTH    = 8;
   localparam int DESC_DEPTH  = 32;
-  localparam int BEAT_DEPTH  = 4;
 
   typedef struct packed {
     logic [21:0] wp;
@@ -197,6 +200,7 @@ module fsync_writer #(
   // ==========================================================================
 
   logic [7:0] scan_ptr;
+  logic [7:0] scan_next;
   logic [7:0] scan_avail;
   logic       scan_entry_ends;
   logic       scan_ready;
@@ -204,6 +208,7 @@ module fsync_writer #(
   logic       admit;
   logic       replay;
   logic [7:0] replay_index;
+  logic       disable_hold;
 
   logic [3:0] aw_count;
   logic [5:0] desc_count;
@@ -215,7 +220,9 @@ module fsync_writer #(
   entry_t     e1;
   logic       e3_valid;
 
-  assign xb_scan_ptr     = scan_ptr[6:0];
+  // The crossing buffer registers the sideband of xb_scan_ptr, so scan_ptr
+  // names the entry whose sideband is visible now.
+  assign xb_scan_ptr     = scan_next[6:0];
   assign scan_avail      = xb_wr_ptr - scan_ptr;
   assign scan_entry_ends = xb_scan_side[SIDE_EOF] || xb_scan_side[SIDE_ABORT];
 
@@ -228,16 +235,22 @@ module fsync_writer #(
                       iw_space >= 4'd4 &&
                       !wq_end_full;
 
-  assign admit = flush_state == FL_RUN && !xb_hold && scan_ready && credits_ok && !replay;
+  assign admit = flush_state == FL_RUN && !xb_hold && scan_ready && credits_ok && !replay && !disable_hold;
+
+  always_comb begin
+    if (clear_path) begin
+      scan_next = '0;
+    end else if (replay) begin
+      scan_next = replay_index;
+    end else if (admit) begin
+      scan_next = scan_ptr + 8'd1;
+    end else begin
+      scan_next = scan_ptr;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (clear_path) begin
-      scan_ptr <= '0;
-    end else if (replay) begin
-      scan_ptr <= replay_index;
-    end else if (admit) begin
-      scan_ptr <= scan_ptr + 8'd1;
-    end
+    scan_ptr <= scan_next;
   end
 
   always_ff @(posedge clk) begin
@@ -272,7 +285,8 @@ module fsync_writer #(
   logic [4:0] e3_flow;
   logic       same_flow;
 
-  assign wv_flow = e0.flow;
+  // The flush walks the flows through the same view to find open frames.
+  assign wv_flow = (flush_state == FL_DROP) ? drop_flow : e0.flow;
 
   assign slots_view.wp          = wv_wp;
   assign slots_view.open        = wv_open;
@@ -320,6 +334,8 @@ module fsync_writer #(
   } slice_mode_t;
 
   slice_mode_t slice_mode;
+  logic        slice_busy;
+  logic [4:0]  slice_flow;
   logic [1:0]  slice_slot;
   logic [5:0]  slice_number;
   logic [20:0] slice_start;
@@ -331,8 +347,11 @@ module fsync_writer #(
   flow_view_t  v;
   logic        flow_ok;
 
-  assign v       = (same_flow && e3_valid && e3_update) ? e3_post : view;
-  assign flow_ok = 32'(e1.flow) < NUM_FLOWS;
+  logic        flow_enabled;
+
+  assign v            = (same_flow && e3_valid && e3_update) ? e3_post : view;
+  assign flow_ok      = 32'(e1.flow) < NUM_FLOWS;
+  assign flow_enabled = cr_flow_enable[e1.flow];
 
   // start decision: one add, compares and a select, closed in one cycle
   logic [21:0] wp_next_unit;
@@ -413,7 +432,7 @@ module fsync_writer #(
       // protocol error, the frame of the slice is dropped
       d_proto = 1'b1;
       d_mode  = SL_IDLE;
-      if (flow_ok) begin
+      if (flow_ok && flow_enabled) begin
         d_drop    = v.open;
         d_discard = !v.open;
       end
@@ -421,6 +440,9 @@ module fsync_writer #(
       d_mode = e1.eof ? SL_IDLE : SL_SKIP;
       if (!flow_ok) begin
         d_disp = DISP_SKIP;
+      end else if (!flow_enabled) begin
+        // slices of a disabled flow are not stored, each frame counts as dropped
+        d_drop_new = e1.frame_first;
       end else if (e1.frame_first && v.open) begin
         // new first slice before the last one, drop and look again
         d_slow = 1'b1;
@@ -459,6 +481,7 @@ module fsync_writer #(
   end
 
   assign replay       = e1_valid && d_slow;
+  assign slice_busy   = slice_mode == SL_WRITE;
   assign replay_index = e1.index;
   assign d_alloc_slot = free_first;
 
@@ -506,6 +529,7 @@ module fsync_writer #(
 
   always_ff @(posedge clk) begin
     if (e1_valid && d_disp == DISP_WRITE) begin
+      slice_flow      <= e1.flow;
       slice_slot      <= use_slot;
       slice_number    <= use_number;
       slice_start     <= use_start;
@@ -549,6 +573,57 @@ module fsync_writer #(
   end
 
   // ==========================================================================
+  // Flow disables
+  // ==========================================================================
+
+  // A cleared enable bit frees the flow's slots through the request port. It
+  // waits for the end of a slice of that flow that is being written, and for
+  // a cycle in which the allocator has no entry.
+  logic [31:0] enable_q;
+  logic [31:0] disable_pending;
+  logic [4:0]  disable_flow;
+  logic [4:0]  disable_sent;
+  logic [1:0]  disable_wait;
+  logic        disable_issue;
+
+  always_comb begin
+    disable_flow = '0;
+    for (int f = 31; f >= 0; f--) begin
+      if (disable_pending[f]) begin
+        disable_flow = 5'(f);
+      end
+    end
+  end
+
+  assign disable_hold  = disable_pending != 32'd0 && !(slice_busy && slice_flow == disable_flow);
+  assign disable_issue = disable_hold && disable_wait == 2'd0 && !e0_valid && !e1_valid &&
+                         flush_state == FL_RUN;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q        <= '0;
+      disable_pending <= '0;
+      disable_wait    <= '0;
+    end else begin
+      enable_q     <= cr_flow_enable;
+      disable_wait <= disable_issue ? 2'd2 : (disable_wait != 2'd0 ? disable_wait - 2'd1 : 2'd0);
+      for (int f = 0; f < 32; f++) begin
+        if (enable_q[f] && !cr_flow_enable[f]) begin
+          disable_pending[f] <= 1'b1;
+        end else if (disable_done && disable_sent == 5'(f)) begin
+          disable_pending[f] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (disable_issue) begin
+      disable_sent <= disable_flow;
+    end
+  end
+
+  // ==========================================================================
   // Requests to the slot table
   // ==========================================================================
 
@@ -574,7 +649,8 @@ module fsync_writer #(
     end else begin
       e3_valid     <= e1_valid && !d_slow;
       wq_valid     <= (e1_valid && flow_ok && (d_drop || d_drop_new || d_alloc || d_commit ||
-                                               d_close || d_discard || d_room)) || drop_cycle;
+                                               d_close || d_discard || d_room)) ||
+                      drop_cycle || disable_issue;
       iw_valid     <= e1_valid && !d_slow && d_commit;
       ev_slice     <= e1_valid && !d_slow && d_commit;
       ev_protocol_error <= e1_valid && d_proto;
@@ -594,19 +670,21 @@ module fsync_writer #(
     e3_slot           <= use_slot;
     e3_bytes_m1       <= e1.bytes_m1;
 
-    wq_flow           <= drop_cycle ? drop_flow : e1.flow;
-    wq_drop           <= drop_cycle || d_drop;
-    wq_drop_new       <= !drop_cycle && d_drop_new;
-    wq_alloc          <= !drop_cycle && d_alloc;
+    wq_flow           <= drop_cycle ? drop_flow : (disable_issue ? disable_flow : e1.flow);
+    wq_drop           <= drop_cycle || (e1_valid && d_drop);
+    wq_drop_new       <= e1_valid && d_drop_new;
+    wq_alloc          <= e1_valid && d_alloc;
     wq_alloc_slot     <= d_alloc_slot;
     wq_alloc_start    <= start_unit;
-    wq_slice          <= !drop_cycle && d_commit;
-    wq_wp             <= wp_commit;
-    wq_close          <= !drop_cycle && d_close;
-    wq_discard        <= !drop_cycle && d_discard;
-    wq_room           <= !drop_cycle && d_room;
+    wq_slice          <= e1_valid && d_commit;
+    wq_slices         <= post_view.open_slices;
+    wq_wp             <= drop_cycle ? {1'b0, wv_open_start} : (d_drop ? {1'b0, v.open_start} : wp_commit);
+    wq_close          <= e1_valid && d_close;
+    wq_discard        <= e1_valid && d_discard;
+    wq_room           <= e1_valid && d_room;
     wq_room_slot      <= v.oldest;
     wq_room_need_slot <= e1.frame_first && v.free == 4'd0;
+    wq_disable        <= disable_issue;
 
     iw_bank           <= use_number[1:0];
     iw_row            <= {e1.flow, use_slot, use_number[5:2]};
@@ -742,141 +820,145 @@ module fsync_writer #(
   // Beat descriptors and data reads
   // ==========================================================================
 
+  // Beats are read ahead from the crossing buffer into the port register.
+  // A beat that lands while the port is stalled is read again, which saves a
+  // 256-bit landing queue. Entries are released only once their beat is in
+  // the port register.
   logic [7:0]  desc_fifo [DESC_DEPTH];
-  logic [4:0]  desc_head;
-  logic [4:0]  desc_tail;
+  logic [5:0]  desc_head;
+  logic [5:0]  desc_read;
+  logic [5:0]  desc_tail;
   logic [7:0]  desc;
   logic        desc_write;
   logic        desc_last;
   logic        desc_eof;
   logic [4:0]  desc_bytes_m1;
-  logic        desc_pop;
-  logic [4:0]  closed_bursts;
-  logic [6:0]  read_ptr_beat;
-  logic [7:0]  free_ptr_stage [3];
-  logic        read_issue;
-  logic [2:0]  beat_count;
-  logic        read_stage1;
-  logic        read_stage2;
-  logic        read_last1;
-  logic        read_last2;
-  logic [31:0] read_strb1;
-  logic [31:0] read_strb2;
   logic [31:0] desc_strb;
-  logic        beat_room;
+  logic        desc_ahead;
+  logic [4:0]  lasts_held;
+  logic [4:0]  lasts_ahead;
+  logic [6:0]  read_entry;
+  logic [6:0]  commit_entry;
+  logic        token_issue;
+  logic        token_read;
+  logic        stage1_valid;
+  logic        stage1_read;
+  logic        stage1_last;
+  logic [31:0] stage1_strb;
+  logic        stage2_valid;
+  logic        stage2_read;
+  logic        stage2_last;
+  logic [31:0] stage2_strb;
+  logic        w_load;
+  logic        land_taken;
+  logic        land_lost;
+  logic        commit;
+  logic        commit_last;
+  logic        push_last;
+  logic [7:0]  free_stage [2];
 
-  assign desc          = desc_fifo[desc_head];
+  assign desc          = desc_fifo[desc_read[4:0]];
   assign desc_write    = desc[7];
   assign desc_last     = desc[6];
   assign desc_eof      = desc[5];
   assign desc_bytes_m1 = desc[4:0];
   assign desc_strb     = desc_eof ? (32'hffff_fffe << desc_bytes_m1) ^ 32'hffff_ffff : 32'hffff_ffff;
+  assign desc_ahead    = desc_read != desc_tail;
+  assign desc_count    = desc_tail - desc_head;
 
-  // a beat is read only once its burst is closed and its landing place is free
-  assign beat_room  = 3'(beat_count) + 3'(read_stage1) + 3'(read_stage2) < 3'(BEAT_DEPTH);
-  assign read_issue = desc_count != 6'd0 && desc_write && closed_bursts != 5'd0 && beat_room;
-  assign desc_pop   = desc_count != 6'd0 && (!desc_write || read_issue);
+  // a write beat goes only once the address of its burst is queued
+  assign token_read  = desc_write && lasts_ahead != 5'd0;
+  assign token_issue = desc_ahead && (!desc_write || token_read) && !land_lost;
 
-  assign xb_rd_en   = read_issue;
-  assign xb_rd_addr = read_ptr_beat;
+  assign xb_rd_en   = token_issue && desc_write;
+  assign xb_rd_addr = read_entry;
+
+  // landing in the port register
+  assign w_load     = !mem_wvalid || mem_wready;
+  assign land_taken = stage2_valid && stage2_read && w_load;
+  assign land_lost  = stage2_valid && stage2_read && !w_load;
+  assign commit     = stage2_valid && (!stage2_read || w_load);
+  assign commit_last = commit && stage2_read && stage2_last;
+  assign push_last  = desc_push && desc_push_data[7] && desc_push_data[6];
 
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_fifo[desc_tail] <= desc_push_data;
+      desc_fifo[desc_tail[4:0]] <= desc_push_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear_path) begin
-      desc_head      <= '0;
-      desc_tail      <= '0;
-      desc_count     <= '0;
-      closed_bursts  <= '0;
-      read_ptr_beat  <= '0;
-      free_ptr_stage <= '{default: '0};
-      xb_free_ptr    <= '0;
+      desc_head    <= '0;
+      desc_read    <= '0;
+      desc_tail    <= '0;
+      lasts_held   <= '0;
+      lasts_ahead  <= '0;
+      read_entry   <= '0;
+      commit_entry <= '0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      free_stage   <= '{default: '0};
+      xb_free_ptr  <= '0;
     end else begin
       if (desc_push) begin
-        desc_tail <= desc_tail + 5'd1;
+        desc_tail <= desc_tail + 6'd1;
       end
-      if (desc_pop) begin
-        desc_head     <= desc_head + 5'd1;
-        read_ptr_beat <= read_ptr_beat + 7'd1;
+      if (commit) begin
+        desc_head    <= desc_head + 6'd1;
+        commit_entry <= commit_entry + 7'd1;
       end
-      desc_count        <= desc_count + 6'(desc_push) - 6'(desc_pop);
-      closed_bursts     <= closed_bursts + 5'(burst_close) - 5'(read_issue && desc_last);
-      free_ptr_stage[0] <= free_ptr_stage[0] + 8'(desc_pop);
-      free_ptr_stage[1] <= free_ptr_stage[0];
-      free_ptr_stage[2] <= free_ptr_stage[1];
-      xb_free_ptr       <= free_ptr_stage[2];
+      lasts_held <= lasts_held + 5'(push_last) - 5'(commit_last);
+
+      // a lost beat sends the read side back to it
+      if (land_lost) begin
+        desc_read    <= desc_head;
+        read_entry   <= commit_entry;
+        lasts_ahead  <= lasts_held + 5'(push_last);
+        stage1_valid <= 1'b0;
+        stage2_valid <= 1'b0;
+      end else begin
+        if (token_issue) begin
+          desc_read  <= desc_read + 6'd1;
+          read_entry <= read_entry + 7'd1;
+        end
+        lasts_ahead  <= lasts_ahead + 5'(push_last) - 5'(token_issue && desc_write && desc_last);
+        stage1_valid <= token_issue;
+        stage2_valid <= stage1_valid;
+      end
+
+      free_stage[0] <= free_stage[0] + 8'(commit);
+      free_stage[1] <= free_stage[0];
+      xb_free_ptr   <= free_stage[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear_path) begin
-      read_stage1 <= 1'b0;
-      read_stage2 <= 1'b0;
-    end else begin
-      read_stage1 <= read_issue;
-      read_stage2 <= read_stage1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_last1 <= desc_last;
-    read_strb1 <= desc_strb;
-    read_last2 <= read_last1;
-    read_strb2 <= read_strb1;
+    stage1_read <= desc_write;
+    stage1_last <= desc_last;
+    stage1_strb <= desc_strb;
+    stage2_read <= stage1_read;
+    stage2_last <= stage1_last;
+    stage2_strb <= stage1_strb;
   end
 
   // ==========================================================================
-  // Write data queue and port
+  // Write data port
   // ==========================================================================
-
-  logic [255:0] beat_data [BEAT_DEPTH];
-  logic [31:0]  beat_strb [BEAT_DEPTH];
-  logic         beat_last [BEAT_DEPTH];
-  logic [1:0]   beat_head;
-  logic [1:0]   beat_tail;
-  logic         w_load;
-  logic         w_pop;
-
-  always_ff @(posedge clk) begin
-    if (read_stage2) begin
-      beat_data[beat_tail] <= xb_rd_data;
-      beat_strb[beat_tail] <= read_strb2;
-      beat_last[beat_tail] <= read_last2;
-    end
-  end
-
-  assign w_load = !mem_wvalid || mem_wready;
-  assign w_pop  = w_load && beat_count != 3'd0;
 
   always_ff @(posedge clk) begin
     if (clear_path) begin
-      beat_head  <= '0;
-      beat_tail  <= '0;
-      beat_count <= '0;
       mem_wvalid <= 1'b0;
-    end else begin
-      if (read_stage2) begin
-        beat_tail <= beat_tail + 2'd1;
-      end
-      if (w_pop) begin
-        beat_head <= beat_head + 2'd1;
-      end
-      beat_count <= beat_count + 3'(read_stage2) - 3'(w_pop);
-      if (w_load) begin
-        mem_wvalid <= beat_count != 3'd0;
-      end
+    end else if (w_load) begin
+      mem_wvalid <= land_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (w_pop) begin
-      mem_wdata <= beat_data[beat_head];
-      mem_wstrb <= beat_strb[beat_head];
-      mem_wlast <= beat_last[beat_head];
+    if (land_taken) begin
+      mem_wdata <= xb_rd_data;
+      mem_wstrb <= stage2_strb;
+      mem_wlast <= stage2_last;
     end
   end
 
@@ -913,8 +995,8 @@ module fsync_writer #(
   // ==========================================================================
 
   assign pipe_empty  = !e0_valid && !e1_valid && !e3_valid && !aw_stage_valid && !wq_valid;
-  assign writes_idle = aw_count == 4'd0 && !mem_awvalid && closed_bursts == 5'd0 &&
-                       beat_count == 3'd0 && !read_stage1 && !read_stage2 && !mem_wvalid &&
+  assign writes_idle = aw_count == 4'd0 && !mem_awvalid && lasts_held == 5'd0 &&
+                       !stage1_valid && !stage2_valid && !mem_wvalid &&
                        wb_done_seq == burst_seq;
 
 endmodule

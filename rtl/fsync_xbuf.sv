@@ -86,7 +86,9 @@ module fsync_xbuf (
   logic [14:0] stage_side;
   logic        unused_side;
 
-  assign accept      = xb_wr_valid && xb_wr_ready;
+  // The ingress writes without a handshake, so ready keeps room for the
+  // three beats that can still follow a falling ready.
+  assign accept      = xb_wr_valid && run_rx && !rx_clear;
   assign used_next   = wr_count + 8'(accept) - free_rx;
   assign unused_side = xb_wr_side[15];
 
@@ -111,7 +113,7 @@ module fsync_xbuf (
       xb_wr_ready <= 1'b0;
     end else begin
       wr_count    <= wr_count + 8'(accept);
-      xb_wr_ready <= used_next < 8'(DEPTH);
+      xb_wr_ready <= used_next <= 8'(DEPTH - 3);
     end
   end
 
@@ -150,24 +152,26 @@ module fsync_xbuf (
   // ==========================================================================
 
   logic [14:0] held_side [DEPTH];
-  logic [DEPTH-1:0] held_abort;
   logic [DEPTH-1:0] abort_next;
 
   always_ff @(posedge rx_clk) begin
     if (stage_valid) begin
-      held_side[stage_addr]  <= stage_side;
-      held_abort[stage_addr] <= stage_side[SIDE_ABORT];
+      held_side[stage_addr] <= stage_side;
     end
   end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      abort_next[i] = held_abort[(i + 1) % DEPTH];
+      abort_next[i] = held_side[(i + 1) % DEPTH][SIDE_ABORT];
     end
   end
 
-  assign xb_scan_side       = {1'b0, held_side[xb_scan_ptr]};
-  assign xb_scan_next_abort = abort_next[xb_scan_ptr];
+  // The crossing ends in these registers, so the core logic behind them
+  // is an ordinary core path.
+  always_ff @(posedge clk) begin
+    xb_scan_side       <= {1'b0, held_side[xb_scan_ptr]};
+    xb_scan_next_abort <= abort_next[xb_scan_ptr];
+  end
 
   logic       rd_en_q;
   logic [6:0] rd_addr_q;

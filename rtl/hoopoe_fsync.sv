@@ -396,6 +396,7 @@ module hoopoe_fsync #(
     .ev_mem_werr        (ev_mem_werr)
   );
 
+  logic [31:0]   cr_flow_enable;
   logic          tk_view_valid;
   logic [4:0]    tk_view_flow;
   logic [11:0]   tk_view_state;
@@ -423,6 +424,7 @@ module hoopoe_fsync #(
   logic          slot_alloc_valid;
   logic [4:0]    slot_alloc_flow;
   logic [1:0]    slot_alloc_slot;
+  logic          disable_done;
   logic          iw_frame_written;
   logic [4:0]    st_flow;
   logic [13:0]   st_status;
@@ -434,6 +436,7 @@ module hoopoe_fsync #(
   ) u_slots (
     .clk                (core_clock),
     .rst                (core_rst),
+    .cr_flow_enable     (cr_flow_enable),
     .tk_view_valid      (tk_view_valid),
     .tk_view_flow       (tk_view_flow),
     .tk_view_state      (tk_view_state),
@@ -480,14 +483,17 @@ module hoopoe_fsync #(
     .wq_alloc_slot      (wq_alloc_slot),
     .wq_alloc_start     (wq_alloc_start),
     .wq_slice           (wq_slice),
+    .wq_slices          (wq_slices),
     .wq_wp              (wq_wp),
     .wq_close           (wq_close),
     .wq_discard         (wq_discard),
     .wq_room            (wq_room),
     .wq_room_slot       (wq_room_slot),
     .wq_room_need_slot  (wq_room_need_slot),
+    .wq_disable         (wq_disable),
     .room_resp_valid    (room_resp_valid),
     .room_resp_refused  (room_resp_refused),
+    .disable_done       (disable_done),
     .wq_end_valid       (wq_end_valid),
     .wq_end_flow        (wq_end_flow),
     .wq_end_slot        (wq_end_slot),
@@ -540,7 +546,6 @@ module hoopoe_fsync #(
   // Timestamp loop, scheduler and reader
   // ==========================================================================
 
-  logic [31:0]   cr_flow_enable;
   logic [63:0]   core_time;
   logic [4:0]    tll_view_flow;
   logic [24:0]   tll_elig_stamp;

@@ -373,7 +373,7 @@ package fsync_model_pkg;
     // ------------------------------------------------------------------------
 
     function void drop_slot(flow_t fl, int slot, bit counted);
-      if (fl.state[slot] == SLOT_FILLING) begin
+      if (slot == fl.filling) begin
         fl.wp = fl.frame[slot].start_unit;
         fl.filling = -1;
       end
@@ -489,7 +489,12 @@ package fsync_model_pkg;
       frame_t fr = frames[uid];
       if (fl.filling < 0 || fl.frame[fl.filling] != fr) return;
       fl.wp = fl.slice_start + (bytes + 63) / 64;
-      if (frame_last) fr.complete = 1;
+
+      // a complete frame stays FILLING until its writes are answered, but it is no longer open
+      if (frame_last) begin
+        fr.complete = 1;
+        fl.filling = -1;
+      end
     endfunction
 
     // Protocol error inside a slice that had started.
@@ -540,7 +545,6 @@ package fsync_model_pkg;
       fr.stamp = fl.tll_f;
       fr.stored = 1;
       fl.state[slot] = SLOT_READY;
-      fl.filling = -1;
       counter[CNT_FRAMES_READY]++;
     endfunction
 

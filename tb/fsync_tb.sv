@@ -479,6 +479,7 @@ module fsync_tb;
   function automatic void write_associate(ref burst_t burst);
     burst.exact = 0;
     burst.uid = -1;
+    if (!write_exact) return;
     while (wexp.size() > 0) begin
       wslice_t head = wexp[0];
       longint expected = model.ring_start(head.flow) + longint'(head.unit) * 64 + longint'(head.issued) * 32;
@@ -736,7 +737,8 @@ module fsync_tb;
   // A frame's last write response is in: the model marks it READY.
   function automatic void frame_written(int flow, int uid);
     flow_t fl = model.flows[flow];
-    if (fl.filling >= 0 && fl.frame[fl.filling].uid == uid && model.frames[uid].complete) begin
+    int slot = fl.slot_of(uid);
+    if (slot >= 0 && fl.state[slot] == SLOT_FILLING && model.frames[uid].complete) begin
       model.frame_ready(flow, uid, station_seen);
     end
   endfunction
@@ -1498,35 +1500,34 @@ module fsync_tb;
     mem_read_latency_max = 150;
     mem_r_gap_permille = 20;
     mem_b_gap_permille = 100;
-    start_up(13, 40'h0a_0000_0000 + 40'(random_range(1, 1000)) * 64);
+    start_up(14, 40'h0a_0000_0000 + 40'(random_range(1, 1000)) * 64);
 
-    // flow 2 holds frames of 2050 units, flow 3 is its neighbour
+    // flow 2 holds frames of about 4100 units, flow 3 is its neighbour
     t0 = next_multiple(station_now() + 2000, 1000);
-    flow_context(2, period_of_ns(20000.0), (t0 + 7500) % 20000, 2);
-    flow_context(3, period_of_ns(20000.0), (t0 + 17500) % 20000, 2);
+    flow_context(2, period_of_ns(28000.0), (t0 + 12000) % 28000, 2);
+    flow_context(3, period_of_ns(28000.0), (t0 + 26000) % 28000, 2);
     flows_enable(32'h0000_000c);
-    big = '{2050 * 32, 2050 * 32 - 5};
 
     // A is sent at the first tick
-    wait_station(t0 + 500);
-    send_frame(2, big, a);
+    wait_station(t0 + 300);
+    send_frame(2, '{8190 * 32, 20 * 32 - 3}, a);
     send_frame(3, '{100, 3000}, neighbour);
 
-    // B and C fill the ring behind the SENT frame A
-    wait_station(t0 + 12000);
-    send_frame(2, big, b);
-    send_frame(2, big, c);
-
-    // D cannot start at 6150: A goes as the SENT slot with two newer READY
-    // frames, then B, and D starts at unit 0 just short of C at 4100
-    wait_station(station_now() + 300);
-    send_frame(2, '{200 * 32}, d);
-    if (d.start_unit != 0 || !a.dropped || !b.dropped) fail($sformatf("ring test setup: D at unit %0d, A dropped %0d, B dropped %0d", d.start_unit, a.dropped, b.dropped));
-    wait_station(t0 + 20000);
+    // B and C fill the ring behind A
+    wait_station(t0 + 12100);
+    send_frame(2, '{8190 * 32 - 1}, b);
+    send_frame(2, '{8000 * 32, 200 * 32}, c);
     send_frame(3, '{64, 64, 7}, neighbour);
 
-    // D repeats at the third tick, then E is cut by F's first slice
-    wait_station(t0 + 48500);
+    // D cannot start at 12300: only A, the oldest, is freed, as a SENT
+    // slot with two newer READY frames, and D starts at unit 0 short of B
+    while (model.flows[2].send != SEND_NONE) @(posedge core_clk);
+    wait_station(station_now() + 300);
+    send_frame(2, '{200 * 32}, d);
+    if (d.start_unit != 0 || model.flows[2].slot_of(a.uid) >= 0 || b.dropped) fail("ring test setup: D was not placed at unit 0 after freeing A alone");
+
+    // after the second tick E is cut by F's first slice, and F takes E's start
+    wait_station(t0 + 41000);
     e = frame_create(2, '{1000, 1000});
     f = frame_create(2, '{3000, 31});
     items = {};
@@ -1534,9 +1535,9 @@ module fsync_tb;
     frame_items(f, items, 20);
     rx_items(items);
     if (f.start_unit != e.start_unit) fail("ring test setup: F did not take E's start unit");
-    wait_station(t0 + 70000);
+    wait_station(t0 + 43000);
     drain(20);
-    counters_check("ring, 2^13 units");
+    counters_check("ring, 2^14 units");
 
     // largest ring at the top of the address space
     start_up(21, 40'hff_0000_0000);
@@ -2159,6 +2160,8 @@ module fsync_tb;
       bit rx = kind == 1 || kind == 4;
       bit reference = kind == 2 || kind == 4;
       bit cfg = kind == 3 || kind == 4;
+
+      note($sformatf("%s reset, round %0d", kinds[kind], round));
 
       // running state, then a reset on a transfer between clocks
       for (int f = 0; f < 4; f++) flow_context(f, period_of_ns(2000.0), (500 * f + 137 * round) % 2000, 1);

@@ -6,7 +6,7 @@
 /* verilator lint_off DECLFILENAME */
 
 // The enable latch is open while CLK is low, as in the cell's state table.
-module ICGx2_ASAP7_75t_R (
+module ICGx2_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -25,7 +25,7 @@ module ICGx2_ASAP7_75t_R (
 
 endmodule
 
-module AO22x2_ASAP7_75t_R (
+module AO22x2_ASAP7_75t_L (
   input  logic A1,
   input  logic A2,
   input  logic B1,
@@ -37,7 +37,7 @@ module AO22x2_ASAP7_75t_R (
 
 endmodule
 
-module INVx1_ASAP7_75t_R (
+module INVx1_ASAP7_75t_L (
   input  logic A,
   output logic Y
 );

@@ -73,7 +73,7 @@ module p_ingress_tb;
   endfunction
 
   always @(posedge rx_clk) begin
-    if (xb_wr_valid && xb_wr_ready) begin
+    if (xb_wr_valid) begin
       received++;
       if (expected_side.size() == 0) begin
         $display("ERROR: unexpected entry %h at %0t", xb_wr_side, $realtime);
@@ -166,12 +166,25 @@ module p_ingress_tb;
     end
   endtask
 
-  // ready pattern of the crossing buffer
+  // Crossing buffer model: it takes every entry offered, drains at random
+  // while random_ready is set, and keeps its ready for three more entries.
+  localparam int BUFFER_DEPTH = 8;
+
   bit random_ready;
+  int buffer_used;
 
   always @(posedge rx_clk) begin
-    #0.1;
-    xb_wr_ready = random_ready ? ($urandom_range(0, 1) != 0) : 1'b1;
+    int used;
+    used = buffer_used + int'(xb_wr_valid);
+    if (used > 0 && (!random_ready || $urandom_range(0, 2) == 0)) begin
+      used--;
+    end
+    if (used > BUFFER_DEPTH) begin
+      $display("ERROR: crossing buffer overflow at %0t", $realtime);
+      errors++;
+    end
+    buffer_used <= used;
+    xb_wr_ready <= used <= BUFFER_DEPTH - 3;
   end
 
   // ==========================================================================

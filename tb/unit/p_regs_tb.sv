@@ -117,7 +117,7 @@ module p_regs_tb;
     if (ctx_wen) begin
       ctx_writes++;
       last_ctx_addr = ctx_waddr;
-      last_ctx_data = ctx_wdata;
+      last_ctx_data = ctx_wdata & ctx_wmask;
       last_ctx_mask = ctx_wmask;
     end
   end

@@ -339,14 +339,24 @@ module r_tick_tb;
   // Context writes
   // ==========================================================================
 
+  // One register word a write, as the register block makes them.
   task automatic write_context(input int f, input longint period, input int phase, input int guard);
-    @(posedge cfg_clk);
-    ctx_wen   <= 1'b1;
-    ctx_waddr <= 5'(f);
-    ctx_wdata <= {16'(guard), 30'(phase), 46'(period)};
-    ctx_wmask <= '1;
-    @(posedge cfg_clk);
-    ctx_wen   <= 1'b0;
+    logic [91:0] row;
+    logic [91:0] mask [4];
+    row     = {16'(guard), 30'(phase), 46'(period)};
+    mask[0] = 92'({32{1'b1}});
+    mask[1] = 92'({14{1'b1}}) << 32;
+    mask[2] = 92'({30{1'b1}}) << 46;
+    mask[3] = 92'({16{1'b1}}) << 76;
+    for (int w = 0; w < 4; w++) begin
+      @(posedge cfg_clk);
+      ctx_wen   <= 1'b1;
+      ctx_waddr <= 5'(f);
+      ctx_wdata <= row & mask[w];
+      ctx_wmask <= mask[w];
+      @(posedge cfg_clk);
+      ctx_wen   <= 1'b0;
+    end
     repeat (2) @(posedge cfg_clk);
   endtask
 
@@ -411,18 +421,20 @@ module r_tick_tb;
   int unsigned seed = 1;
   string test = "drift";
   int    guard_ns = 20_000;
+  longint start_ns = 64'd5_000_000_000;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("guard_ns=%d", guard_ns));
+    void'($value$plusargs("start_ns=%d", start_ns));
     void'($urandom(seed));
     ctx_wen         = 1'b0;
     ctx_waddr       = '0;
     ctx_wdata       = '0;
     ctx_wmask       = '0;
     flow_enable     = '0;
-    core_time       = 64'd5_000_000_000;
+    core_time       = 64'(start_ns);
     core_time_valid = 1'b0;
     cmp_valid       = 1'b0;
     for (int f = 0; f < 32; f++) begin
@@ -483,7 +495,7 @@ module r_tick_tb;
     longint phase;
     longint step;
     period = (64'd16_683_333 << 16) + 64'd21_845;
-    phase  = 1234;
+    phase  = start_ns < 64'd1_000_000 ? 64'd7_654_321 : 64'd1234;
 
     // A flow whose last frame was sent repeats it at every tick.
     tick_flow = 3;
@@ -558,6 +570,26 @@ module r_tick_tb;
       $display("ERROR after the step: %0d ticks, %0d new choices", ticks_checked, requests_new[3]);
       errors++;
     end
+
+    // A step back of 100 ms leaves the tick six periods ahead, which
+    // realigns too.
+    core_time <= core_time - 64'd100_000_000;
+    repeat (40) @(posedge clk);
+    request_time.delete();
+    request_prev.delete();
+    request_flow.delete();
+    tick_next = first_tick_after(longint'(core_time), phase, period);
+    repeat (400) @(posedge clk);
+    ticks_checked = 0;
+    for (int n = 0; n < 100; n++) begin
+      step = (period >>> 16) / 8 + longint'($urandom % 32'(period >>> 19));
+      advance_time(step);
+    end
+    $display("step back: %0d ticks checked", ticks_checked);
+    if (ticks_checked < 16) begin
+      $display("ERROR after the step back: %0d ticks", ticks_checked);
+      errors++;
+    end
   endtask
 
   // ==========================================================================
@@ -567,6 +599,17 @@ module r_tick_tb;
   // Frames complete within 3 us of every tick, before or after it, and the
   // guard band is 20 us. Every frame must then be sent at the tick after the
   // one it straddles: one new choice a tick, no drop and no repeat.
+  // The stamp that the loop keeps for flow 9, in ns.
+  longint stamp_9 = -1;
+  logic [4:0] view_flow_q;
+
+  always @(posedge clk) begin
+    view_flow_q <= tll_view_flow;
+    if (view_flow_q == 5'd9) begin
+      stamp_9 = longint'(tll_elig_stamp) * 128;
+    end
+  end
+
   task automatic run_guard();
     longint period;
     longint phase;
@@ -586,6 +629,22 @@ module r_tick_tb;
         advance_time(500);
       end
       tick += 200_000;
+    end
+    // The filtered completion must sit on the mean completion time, which is
+    // the last tick, within the jitter and the 128 ns stamp unit.
+    begin
+      longint offset;
+      offset = stamp_9 - ((tick - 200_000) % 64'd4294967296);
+      if (offset > 64'sd2147483648) begin
+        offset -= 64'd4294967296;
+      end else if (offset < -64'sd2147483648) begin
+        offset += 64'd4294967296;
+      end
+      $display("guard: filtered completion %0d ns from the mean", offset);
+      if (offset > 3_000 || offset < -3_000) begin
+        $display("ERROR filtered completion is %0d ns from the mean completion time", offset);
+        errors++;
+      end
     end
     $display("guard: %0d new, %0d repeat, %0d dropped, %0d repeat events, %0d late",
              requests_new[9], requests_repeat[9], dropped[9], repeats_seen, late_seen);

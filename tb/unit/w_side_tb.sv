@@ -87,6 +87,9 @@ module w_side_tb;
   logic [1:0]   wq_alloc_slot;
   logic [20:0]  wq_alloc_start;
   logic         wq_slice;
+  logic [6:0]   wq_slices;
+  logic         wq_disable;
+  logic         disable_done;
   logic [21:0]  wq_wp;
   logic         wq_close;
   logic         wq_discard;
@@ -360,7 +363,6 @@ module w_side_tb;
       if (k == 0) begin
         key = flow * 65536 + int'(mem[addr + 1]) + 256 * int'(mem[addr + 2]);
         if (!frame_slices.exists(key)) begin
-          $display("entry %h addr %h count %0d bytes %h %h %h %h", snap_entry[flow][slot][k], addr, snap_count[flow][slot], mem[addr], mem[addr+1], mem[addr+2], mem[addr+3]);
           fail($sformatf("%s: flow %0d slot %0d holds no known frame", when, flow, slot));
           return -1;
         end
@@ -397,8 +399,8 @@ module w_side_tb;
       int key;
       f = int'(cmp_flow);
       s = int'(cmp_slot);
-      if (u_slots.slot_state[f][s] != SLOT_FILLING) fail("completion of a slot that is not FILLING");
-      snap_count[f][s] = int'(u_slots.slot_slices[f][s]);
+      if (u_slots.row_state[f][3*(s) +: 3] != SLOT_FILLING) fail("completion of a slot that is not FILLING");
+      snap_count[f][s] = int'(u_slots.row_slices[f][7*(s) +: 7]);
       for (int k = 0; k < snap_count[f][s]; k++) begin
         snap_entry[f][s][k] = index_entry(f, s, k);
       end
@@ -418,19 +420,12 @@ module w_side_tb;
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
       for (int s = 0; s < 4; s++) begin
-        if (snap_live[f][s] && u_slots.slot_state[f][s] == SLOT_FREE) begin
+        if (snap_live[f][s] && u_slots.row_state[f][3*(s) +: 3] == SLOT_FREE) begin
           void'(check_frame(f, s, "freed"));
           snap_live[f][s] = 0;
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (u_writer.e1_valid && cycle < 1300 && (u_writer.e1.sof || u_writer.e1.eof || u_writer.e1.abort_mark || u_writer.e1.next_abort))
-      $display("%0d S2 idx %0d flow %0d sof %0d eof %0d ff %0d fl %0d ab %0d nab %0d slow %0d disp %0d mode %0d", cycle, u_writer.e1.index, u_writer.e1.flow, u_writer.e1.sof, u_writer.e1.eof, u_writer.e1.frame_first, u_writer.e1.frame_last, u_writer.e1.abort_mark, u_writer.e1.next_abort, u_writer.d_slow, u_writer.d_disp, u_writer.slice_mode);
-    if (cycle > 1140 && cycle < 1170) $display("%0d rx in_valid %0d discard %0d last %0d data %h err %0d", cycle, u_ingress.in_valid, u_ingress.discard, u_ingress.in_last, u_ingress.in_data[39:0], u_ingress.beat_error);
-    if (cycle > 690 && cycle < 1200 && u_writer.desc_push) $display("%0d push %h", cycle, u_writer.desc_push_data);
   end
 
   // ==========================================================================
@@ -449,11 +444,15 @@ module w_side_tb;
     end
   end
 
+  time beat_end = 0;
+
   // one beat, driven at the falling edge and held until taken
   task automatic beat(input int flow, input logic [1:0] user, input logic last, input logic [31:0] keep,
                       input logic [255:0] data);
     bit taken;
-    @(negedge rx_clk);
+    if ($time != beat_end) begin
+      @(negedge rx_clk);
+    end
     rx_tvalid = 1'b1;
     rx_tdest  = 5'(flow);
     rx_tuser  = user;
@@ -465,6 +464,7 @@ module w_side_tb;
       @(negedge rx_clk);
     end while (!taken);
     rx_tvalid = 1'b0;
+    beat_end  = $time;
   endtask
 
   task automatic send_slice(input int flow, input int frame, input int slice, input int bytes,
@@ -562,7 +562,7 @@ module w_side_tb;
     seen = 0;
     for (int rank = 0; rank < 4; rank++) begin
       for (int s = 0; s < 4; s++) begin
-        if (u_slots.slot_state[flow][s] == state && u_slots.slot_order[flow][s] == 2'(rank)) begin
+        if (u_slots.row_state[flow][3*(s) +: 3] == state && u_slots.row_order[flow][2*(s) +: 2] == 2'(rank)) begin
           if (seen == nth) return s;
           seen++;
         end
@@ -582,6 +582,8 @@ module w_side_tb;
     @(posedge rx_clk);
     rx_rst <= 1'b0;
     core_cycles(40);
+    // the ingress drops everything through the first rx_tlast after a reset
+    send_slice(31, 0, 0, 32, 1, 1);
   endtask
 
   // ==========================================================================
@@ -624,24 +626,24 @@ module w_side_tb;
     int slot_c;
     int dropped_before;
     cr_ring_log2 = 5'd13;
-    send_frame(5, 2, 60000, 64000);
+    send_frame(5, 2, 41000, 42000);
     settle();
     slot_a = slot_with(5, SLOT_READY, 0);
     tick_new(5, slot_a);
     send_done(5);
-    if (u_slots.slot_state[5][slot_a] != SLOT_SENT) fail("A is not SENT");
-    send_frame(5, 2, 60000, 64000);
-    send_frame(5, 2, 60000, 64000);
+    if (u_slots.row_state[5][3*(slot_a) +: 3] != SLOT_SENT) fail("A is not SENT");
+    send_frame(5, 2, 41000, 42000);
+    send_frame(5, 2, 41000, 42000);
     settle();
     slot_b = slot_with(5, SLOT_READY, 0);
     slot_c = slot_with(5, SLOT_READY, 1);
     dropped_before = frames_dropped;
-    // D starts at about 6000 units and wraps, needing the space of A and B
-    send_frame(5, 2, 60000, 64000);
+    // D starts at about 3900 units, its second slice wraps and needs rp above 4096
+    send_frame(5, 2, 41000, 42000);
     settle();
-    if (u_slots.slot_state[5][slot_a] != SLOT_FREE) fail("SENT frame A was not freed for room");
-    if (u_slots.slot_state[5][slot_b] != SLOT_FREE) fail("oldest READY frame B was not freed for room");
-    if (u_slots.slot_state[5][slot_c] != SLOT_READY) fail("newest READY frame C was freed");
+    if (u_slots.row_state[5][3*(slot_a) +: 3] != SLOT_FREE) fail("SENT frame A was not freed for room");
+    if (u_slots.row_state[5][3*(slot_b) +: 3] != SLOT_FREE) fail("oldest READY frame B was not freed for room");
+    if (u_slots.row_state[5][3*(slot_c) +: 3] != SLOT_READY) fail("newest READY frame C was freed");
     if (frames_dropped - dropped_before != 3) fail($sformatf("%0d drops, expected A, B and D", frames_dropped - dropped_before));
   endtask
 
@@ -651,10 +653,10 @@ module w_side_tb;
     int slot;
     send_frame(7, 3, 200, 300);
     settle();
-    start_before = int'(u_slots.flow_wp[7]);
+    start_before = int'(u_slots.row_wp[7]);
     send_frame(7, 4, 3000, 4000, 2);
     settle();
-    if (int'(u_slots.flow_wp[7]) != start_before) fail("wp not returned to the dropped frame's start");
+    if (int'(u_slots.row_wp[7]) != start_before) fail("wp not returned to the dropped frame's start");
     send_frame(7, 2, 100, 200);
     settle();
     slot = slot_with(7, SLOT_READY, 1);
@@ -678,7 +680,7 @@ module w_side_tb;
       end
     join_any
     disable fork;
-    rx_tvalid <= 1'b0;
+    rx_tvalid = 1'b0;
     core_cycles(120);
     if (rx_tready) fail("rx_tready high during rx reset");
     rx_rst <= 1'b0;
@@ -690,7 +692,7 @@ module w_side_tb;
     core_cycles(50);
     if (aw_addr_q.size() != 0 || cur_active) fail("issued burst left incomplete");
     if (u_writer.wb_done_seq != u_writer.burst_seq) fail("responses not collected");
-    if (u_slots.flow_open[9]) fail("cut frame still open");
+    if (u_slots.row_open[9]) fail("cut frame still open");
     aw_ready_pct = 100;
     w_ready_pct  = 100;
     b_latency    = 20;
@@ -706,6 +708,11 @@ module w_side_tb;
     fork
       begin
         #(200_000_000);
+        $display("state: flush %0d desc %0d read %0d head %0d tail %0d lasts %0d/%0d s1 %0d s2 %0d wvalid %0d awcount %0d awvalid %0d seq %0d done %0d e0 %0d e1 %0d scan %0d wr %0d hold %0d",
+                 u_writer.flush_state, u_writer.desc_count, u_writer.desc_read, u_writer.desc_head, u_writer.desc_tail,
+                 u_writer.lasts_held, u_writer.lasts_ahead, u_writer.stage1_valid, u_writer.stage2_valid, mem_wvalid,
+                 u_writer.aw_count, mem_awvalid, u_writer.burst_seq, u_writer.wb_done_seq, u_writer.e0_valid,
+                 u_writer.e1_valid, u_writer.scan_ptr, xb_wr_ptr, xb_hold);
         $display("BENCH FAIL watchdog");
         $finish;
       end

@@ -130,27 +130,41 @@ set_output_delay {*}$cfg_outside -min 0    $reg_outputs
 # Every crossing below is bounded by one core_clk period (941 ps), the
 # shorter period of its two clocks, with clock latency ignored. Hold is not
 # checked across unrelated clocks.
-set sync_inputs [get_pins -hierarchical *_sync.meta*/D]
 
-# Synchronizer inputs in the core domain: crossing-buffer write pointer
-# (Gray), its flush acknowledge and the rx reset copy, station time request
-# toggle and register request toggle. One changing bit at a time, sampled by
-# two flops.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks {rx_clk ref_clk cfg_clk}] -through $sync_inputs -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks {rx_clk ref_clk cfg_clk}] -through $sync_inputs -to [get_clocks core_clk]
+# First stages of the synchronizers clocked by one clock. Every fsync_sync
+# instance is named u_*_sync, and its first stage is meta.
+proc sync_inputs_of {clock} {
+  set domain [all_registers -clock [get_clocks $clock] -data_pins]
+  set found {}
+  foreach pin [get_pins -hierarchical *_sync.meta*/D] {
+    if {$pin in $domain} { lappend found $pin }
+  }
+  return $found
+}
 
-# Synchronizer inputs in the rx domain: crossing-buffer free pointer (Gray)
-# and run flag. One changing bit at a time, sampled by two flops.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks rx_clk]
+# Synchronizers in the core domain: crossing-buffer write pointer (Gray),
+# its flush acknowledge and the rx reset copy, station time request toggle
+# and register request toggle. One changing bit at a time, sampled by two
+# flops.
+set core_sync_inputs [sync_inputs_of core_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks {rx_clk ref_clk cfg_clk}] -to $core_sync_inputs
+set_false_path -hold -from [get_clocks {rx_clk ref_clk cfg_clk}] -to $core_sync_inputs
 
-# Synchronizer input in the ref domain: station time acknowledge toggle.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks ref_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks ref_clk]
+# Synchronizers in the rx domain: crossing-buffer free pointer (Gray) and
+# run flag.
+set rx_sync_inputs [sync_inputs_of rx_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_sync_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $rx_sync_inputs
 
-# Synchronizer input in the cfg domain: register acknowledge toggle.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $sync_inputs -to [get_clocks cfg_clk]
+# Synchronizer in the ref domain: station time acknowledge toggle.
+set ref_sync_inputs [sync_inputs_of ref_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $ref_sync_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $ref_sync_inputs
+
+# Synchronizer in the cfg domain: register acknowledge toggle.
+set cfg_sync_inputs [sync_inputs_of cfg_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $cfg_sync_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $cfg_sync_inputs
 
 # Held data into the core domain: crossing-buffer sideband words, held
 # station time and held register request. Each is stable from before its

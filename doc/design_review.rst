@@ -56,11 +56,12 @@ DR-5   OCC A (about 93 ps), 460 um of clock wire   high    A trunk under the ind
        400 ps with the late derate, against 350            the OCC cells may be SLVT, and a budget     be run)
        ps. ``scan_clk`` entering north of the              per stage is checked at trial placement.
        keep-out adds about 45 ps in shift.
-DR-6   The 256x256 macros are single-port, so a    medium  Beats alternate between the two banks       ``workload``
-       bank being filled cannot be drained.                with a two-beat write skid, so the banks    (to be run)
-       Whole-bank ping-pong runs at 512/(512 +             act as one 512-beat buffer. Reads run
-       L) of full rate, 83.7% at a read latency            ahead across frame boundaries.
-       L of 100 cycles.
+DR-6   The 256x256 macros are single-port, so a    medium  Beats alternate between the two banks. A    ``workload``
+       bank being filled cannot be drained.                beat is written in the cycle after it       (to be run)
+       Whole-bank ping-pong runs at 512/(512 +             arrives, and an egress read that meets the
+       L) of full rate, 83.7% at a read latency            bank being written waits a cycle, so the
+       L of 100 cycles.                                    banks act as one 512-beat buffer. Reads
+                                                           run ahead across frame boundaries.
 DR-7   With the first slice at phase 0,            medium  The TLL stamps and filters the time at      ``tll``
        completion at 15.0 +/- 0.3 ms and the               which each frame becomes READY.             (to be run)
        tick at 15.2 ms, the first-slice phase
@@ -111,10 +112,10 @@ DR-17  A 92-bit context row written while its      low     Such a write is refus
 DR-18  A slot freed at its last read request can   low     The slot is freed after the last            ``collide``
        be rewritten while its read data is still           read-data beat of every send that refers    (to be run)
        in flight.                                          to it. An assertion checks it.
-DR-19  A FILLING frame is dropped with writes      low     The per-slot count of outstanding write     ``drops``
-       outstanding, and a new frame in the same            responses survives the reuse of the slot.   (to be run)
-       slot becomes READY before the old writes
-       are answered.
+DR-19  A FILLING frame is dropped with writes      low     Bursts are numbered and a frame completes   ``drops``
+       outstanding, and a new frame in the same            only when the in-order response count has   (to be run)
+       slot becomes READY before the old writes            reached its last burst, so it also waits
+       are answered.                                       for the dropped frame's writes.
 DR-20  AXI4-Stream allows packets to interleave    low     A change of ``rx_tdest`` before             ``errors``
        by TDEST, which the writer cannot store.            ``rx_tlast`` is a protocol error and        (to be run)
                                                            drops the frame.
@@ -134,10 +135,12 @@ S2     After an rx reset, the tail of a slice      medium  After an rx reset the
        cut by the reset passes as a whole slice.           every beat through the first                (to be run)
                                                            ``rx_tlast``. A slice that starts right
                                                            after the reset is lost as well.
-S3     An rx reset in the middle of a slice        high    The writer keeps its burst state, ends      ``rst_rx``
-       leaves an issued write burst without its            every issued burst with zero-strobe         (to be run)
-       data, which stalls the memory port.                 beats and collects every response before
-                                                           it takes new slices.
+S3     An rx reset in the middle of a slice        high    A burst is issued only when all its beats   ``rst_rx``
+       leaves an issued write burst without its            are in the crossing buffer. After an rx     (to be run)
+       data, which stalls the memory port.                 reset the buffer keeps them until the
+                                                           writer has completed every issued burst
+                                                           and collected every response, and only
+                                                           then takes new slices.
 S4     After a cfg reset alone the core still      medium  A cfg reset clears the core's flow          ``rst_cfg_ref``
        has its flows enabled, so a context row             enables, and context writes are refused     (to be run)
        can be written while the core reads it.             until the core acknowledges. A cfg reset
@@ -158,6 +161,10 @@ exist only as planned runs, and the flow runs start with the first placement
 (DR-12). DR-22 is settled by the first synthesis, which records the cell count
 behind the choice of ``NUM_FLOWS``. That count was above 50,000 at every
 value, so the rule gave 24 flows, the case that the finding describes.
+
+DR-5 is open. A trial of the core clock trunk and tree at placement, not yet
+recorded as a run, misses the 350 ps insertion limit, because the trunk
+alone takes far more than its share of the budget.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

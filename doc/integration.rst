@@ -74,16 +74,23 @@ A reset of one domain alone has these effects that software and the
 neighbouring blocks can see:
 
 * A core reset loses every stored frame and restarts the counters.
-* An rx reset loses the frame of any slice that it cuts. After the reset the
-  block discards every beat up to the first ``rx_tlast``, which is either the
-  tail of the cut slice or the whole of the next one.
+* An rx reset loses every frame that is being received, on every flow. After
+  the reset the block discards every beat up to the first ``rx_tlast``, which
+  is either the tail of a cut slice or the whole of the next one.
 * A ref reset holds every tick until station time has crossed into the core
   again.
 * A cfg reset disables every flow. The ring base and size are kept.
 
+After every rx or core reset, start-up included, the block discards the
+first packet offered on the ingress, because it cannot tell the tail of a
+slice cut by the reset from a whole slice. A MAC that must not lose a slice
+sends one short packet first.
+
 In ``shift`` and ``capture`` the reset synchronizers are bypassed, so the reset
-ports act directly. After any test the four resets must be applied before
-functional use, because scan leaves every register with arbitrary contents.
+ports act directly. In ``shift`` they are tester inputs timed on ``scan_clk``,
+and in ``capture`` the tester must hold every reset port high. After any test
+the four resets must be applied before functional use, because scan leaves
+every register with arbitrary contents.
 
 ==============================================================================
 Memory Port
@@ -127,6 +134,8 @@ Item                    Assumption                                          Reas
 ======================  ==================================================  =================================================
 write rate              one beat accepted per rx cycle on average, which    the writer passes the ingress rate on
                         is 73.5% of core cycles
+write ready             ``mem_wready`` low in at most about 9% of core      a beat that meets ``mem_wready`` low is read again,
+                        cycles on average                                   which costs about three core cycles
 write addresses         one burst accepted per rx cycle                     back-to-back one-beat slices make one burst each
 write stall             ``mem_awready`` or ``mem_wready`` low for at most   the crossing buffer holds 128 beats (164 ns of
                         about 140 ns at a time with the ingress at full     input), less up to 16 beats of a burst that
@@ -148,7 +157,8 @@ Egress Stream
 ==============================================================================
 
 The egress receiver must take one beat per core cycle for the egress figure to
-hold. When it holds ``tx_tready`` low, ticks that find their flow's send still
+hold. A beat that meets ``tx_tready`` low is read again from the read buffer,
+so each stall of the receiver costs up to three cycles of egress. When it holds ``tx_tready`` low, ticks that find their flow's send still
 active are counted in ``CNT_TICKS_LATE`` and frames keep their order.
 
 Frames leave in the order of their ticks. When the ticks of many flows fall

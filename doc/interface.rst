@@ -159,10 +159,10 @@ A slice with any of the following faults is a protocol error:
 A protocol error drops the slice and the frame it belongs to, and is counted in
 ``CNT_PROTOCOL_ERRORS``. The rest of the packet is discarded through
 ``rx_tlast``. Slices of the flow are then discarded up to the next slice marked
-as a frame's first. The same holds for a flow enabled in the middle of a
-frame, whose next slices have no frame being filled. A slice whose flow number
-is not below ``NUM_FLOWS``
-belongs to no flow, so it is counted and discarded and changes nothing else.
+as a frame's first, without a further count. A flow enabled in the middle of a
+frame meets the last rule of the list with its next slice. A slice whose flow
+number is not below ``NUM_FLOWS`` belongs to no flow, so it is counted and
+discarded and changes nothing else.
 
 Slices of a flow whose bit in ``FLOW_ENABLE`` is clear are discarded, and no
 memory write is made for them. Each frame discarded in this way is counted once
@@ -195,9 +195,11 @@ data follows the order of the addresses, and ``mem_awvalid`` for a burst is
 raised only when all its beats are held in the block. Every slice starts at a
 64-byte unit boundary of its flow's ring.
 
-After an rx reset the writer completes every burst that it has issued, with
-``mem_wstrb`` zero on each beat that no longer has data, and collects every
-write response before it writes new slices.
+Write data can be offered on ``mem_w*`` before the burst's address has been
+accepted on ``mem_aw*``, as AXI4 allows, but never before all its beats are in
+the block. After an rx reset the writer completes every burst that it has
+issued with its data, and collects every write response before it writes new
+slices.
 
 Read bursts
 ===========

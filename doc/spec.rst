@@ -140,8 +140,9 @@ Edge  Register loaded
 ``mem_arvalid``. It is 6 against the limit of 7. It is measured on ticks that
 find the send queue empty, the reader idle and index bank 0 free.
 
-Logic acts on a raw SRAM output only at edges 2 and 4, where the derated
-clock-to-output of about 240 ps is shown to fit. Every SRAM input comes from a
+Logic acts on a raw SRAM output only at edges 2 and 4 and at the egress port
+register, which loads the raw read-buffer output through the bank select. In
+those places the derated clock-to-output of about 240 ps is shown to fit. Every SRAM input comes from a
 flop placed within reach of the macro's pins, with room for the hold buffers
 that the fakeram inputs need (about 50 ps at every corner). The TLL arithmetic
 is pipelined as deep as it needs, because it handles one event per frame. The
@@ -265,6 +266,11 @@ only when all its beats are in the crossing buffer. Every write strobe is set
 except on the slice's last beat, whose strobes are contiguous from byte 0.
 Every write uses one AXI ID, so writes complete in order.
 
+The W channel port register is not held. A beat that meets ``mem_wready`` low
+is read again from the crossing buffer, so each stalled cycle costs about
+three core cycles of write bandwidth. The write path sustains one beat per
+core cycle while ``mem_wready`` stays high.
+
 Slice index
 ===========
 
@@ -278,8 +284,7 @@ Frame slots
 ===========
 
 Each flow has four frame slots. ``fsync_slots`` alone writes the slot table,
-the pointers, the per-slot slice counts and the per-slot count of outstanding
-write responses. Within one cycle it applies the scheduler's tick request
+the pointers and the per-slot slice counts. Within one cycle it applies the scheduler's tick request
 first, then the reader's requests, then the writer's, each against the state
 that the earlier ones left.
 
@@ -316,18 +321,20 @@ SENT to FREE      a tick chooses a new frame, or flow disabled                  
 SENT to FREE      freed by the room rules                                         frame dropped
 ================  ==============================================================  ============
 
-A frame becomes READY when its last slice has ended, its last index entry is in
-the macro, and its slot has no outstanding write response. The slot then asks
-the TLL for a stamp, and it becomes READY in the cycle that the TLL accepts.
+The writer numbers its write bursts and counts their responses, which return
+in order on the single AXI ID. A frame is complete when its last slice has
+ended, its last index entry is in the macro, and the response count has reached
+the number of its last burst. Complete frames are offered to the TLL in the
+order in which their last slices ended, and a frame becomes READY in the cycle
+that the TLL accepts it.
 
 A FILLING frame is dropped when a first slice of a new frame arrives before its
 last slice, on a protocol error or abort, on a 65th slice, on an rx reset, and
 when a slice cannot get room. The drop returns wp to the frame's start unit and
-frees the slot at once. The slot keeps its count of outstanding write
-responses, so a new frame can fill it at once but cannot become READY until
-the late responses of the dropped frame are in. All writes use one AXI ID, so
-the dropped frame's late writes land before the new frame's writes to the same
-units.
+frees the slot at once. A new frame can fill the slot at once, but it cannot
+become READY before the late responses of the dropped frame are in, because it
+waits for every earlier burst. All writes use one AXI ID, so the dropped
+frame's late writes land before the new frame's writes to the same units.
 
 A slice without the first-slice mark for a flow that has no FILLING frame is
 a protocol error. After a drop, the flow's slices are discarded up to the next
@@ -341,13 +348,15 @@ the last read-data beat of every send that refers to it.
 Disabling a flow
 ================
 
-When a write to ``FLOW_ENABLE`` clears a flow's bit, the flow's FILLING and
-READY slots become FREE, each counted as a dropped frame, its SENT slot becomes
-FREE without being counted, and its last chosen frame is forgotten. A send of
+When a write to ``FLOW_ENABLE`` clears a flow's bit, and any slice of the flow
+that is being written has ended, the flow's FILLING and READY slots become
+FREE, each counted as a dropped frame. A complete frame still waiting for the
+TLL counts as FILLING. Its SENT slot becomes FREE without being counted, and
+its last chosen frame is forgotten. A send of
 the flow that is queued or active is completed, because reads cannot be
 abandoned, and its slot then becomes FREE instead of SENT. Write bursts already
-issued complete as usual, and the per-slot counts of outstanding write
-responses are kept. rp follows the oldest slot that is not FREE, and equals wp
+issued complete as usual, and their responses still hold back later frames
+as above. rp follows the oldest slot that is not FREE, and equals wp
 when none is left. While the bit is clear the writer discards the flow's
 slices, as the interface specification gives.
 
@@ -445,14 +454,15 @@ than T. A frame is not eligible until its stamp is written. The guard band
 keeps a frame that completes close to a tick, with jitter, on the same side of
 that tick at every period, so repeat and drop do not alternate.
 
-The TLL keeps F and P modulo 2^32 ns with 5 fraction bits, and only the stamp
-of each flow's newest stamped frame. An older READY frame completed earlier, so
+The TLL works in units of 128 ns. It keeps F modulo 2^32 ns with 3 fraction
+bits and P with 5 fraction bits, and only the stamp of each flow's newest
+stamped frame. An older READY frame completed earlier, so
 it is eligible whenever that stamp is. Stamps are compared with tick times in
 units of 128 ns (station time bits [31:7]), so the rule above is exact to
 128 ns and the compare spans about 2 s either way. A frame found eligible at
 one visit stays eligible, so a READY frame that waits longer than that span is
-not lost. The TLL accepts one frame a cycle, and a second frame of the same
-flow waits until the first one's stamp is written, about four cycles.
+not lost. The TLL accepts a frame when the frame's flow comes to its visit
+position, once every 32 core cycles, and stamps it then.
 
 ==============================================================================
 Send Queue and Egress
@@ -467,10 +477,14 @@ boundaries while the egress sends one frame at a time.
 Each read burst starts at RING_BASE + f x R x 64 + offset x 64, and bursts are
 split at 4 KB and at 16 beats. Reads use one AXI ID and return in order. A
 read address is issued only when the read buffer has room for every beat
-outstanding. Returned beats alternate between the two 256x256 banks, so at
-full rate each single-port bank takes one write and one read in every two
-cycles, and a two-beat write skid settles a collision on one bank. The two
-banks act as one 512-beat buffer, which covers up to 512 cycles of memory
+outstanding. Returned beats alternate between the two 256x256 banks (beat n
+in bank n[0], row n[8:1]). Every arriving beat is written in the next cycle
+through one write register shared by both banks. An egress read that would
+hit the bank being written waits a cycle, after which reads and writes keep to
+opposite banks, so at full rate each single-port bank takes one write and one
+read in every two cycles. Space for a beat is reserved when its read is issued
+and freed when the beat leaves the egress port. The two banks act as one
+512-beat buffer, which covers up to 512 cycles of memory
 latency at full egress rate. The reader tracks at most 128 read bursts
 between their address and the egress, so at a latency of L cycles the egress
 runs at full rate only while the bursts average at least L / 128 beats
@@ -479,6 +493,10 @@ rate.
 
 Each slice leaves as one egress packet. The send is done, and the slot goes
 from CHOSEN to SENT, when the frame's last read-data beat has been received.
+A beat that meets ``tx_tready`` low is dropped with the reads behind it and
+read again from the read buffer, so the egress sends one beat per cycle while
+``tx_tready`` is high, and each stall of the receiver costs up to three
+cycles.
 
 The egress serves frames in tick order. When ticks of many flows fall
 together, the last flow's frame waits for every frame queued before it. With
@@ -623,16 +641,18 @@ of the station time transfer and the cfg side of the register handshake.
 port still answers every request, and a request to a core register returns 0
 and sets ``ERROR.core_reset_access``. Every frame in the block is lost, and
 the counters restart from 0. After the reset the ingress discards every beat
-through the first ``rx_tlast``, as after an rx reset. The memory-side router and the egress receiver
-must be reset with ``core_rst_n``, because AXI4 and AXI4-Stream give a master
-no way to abandon a burst or a packet.
+through the first ``rx_tlast``, as after an rx reset. The memory-side router
+and the egress receiver must be reset with ``core_rst_n``, because AXI4 and
+AXI4-Stream give a master no way to abandon a burst or a packet.
 
 An **rx reset** clears the ingress and the rx side of the crossing buffer at
-once. The writer keeps its burst state. It completes every burst already
-issued with beats whose strobes are all zero, collects every write response,
-and drops the FILLING frame that the cut slice belongs to. Only then is the
-core side of the crossing buffer released and new slices accepted, and
-``rx_tready`` stays low until then. After the reset the ingress discards every
+once. A write burst is issued only when all its beats are in the crossing
+buffer, so no issued burst is cut. The core side keeps the buffer's contents
+until the writer has completed every issued burst with its data and collected
+every response. The writer discards the entries that it has not taken, and
+drops every FILLING frame, because slices of any flow waiting in the buffer
+are lost with the cut one. Only then is the core side of the crossing buffer
+released and new slices accepted, and ``rx_tready`` stays low until then. After the reset the ingress discards every
 beat up to and including the first ``rx_tlast``, because the tail of a slice
 cut by the reset cannot be told from a whole slice. A slice that starts in the
 first cycle after the reset is therefore lost too. Ticks and sends go on.
@@ -656,9 +676,10 @@ Outline
 
 The die is a rectangle 1.25 times as wide as tall. Its size is fixed at RTL
 freeze so that the synthesized cell area plus the macro area is 54% of the
-core area less the keep-out. The following table gives the derivation from
-the plan's estimate of the cell area. The outline is to be set after the first
-synthesis.
+core area less the keep-out. The core lies 1.08 um (four rows) inside the die
+on every side. Its height is rounded up to whole rows and the die width to
+whole sites. The following table gives the derivation from the first estimate
+of the cell area.
 
 ================================  ==============
 Item                              Value
@@ -675,9 +696,11 @@ The macro area adds 4 x 20.33 x 166.6 um (index), 2 x 33.25 x 84.0 um (read
 buffer), 4 x 8.36 x 33.6 um (crossing buffer) and 2 x 6.08 x 16.8 um (flow
 context).
 
-The core PLL keep-out is 40 um deep and 60 um tall, centered on the west edge.
-It holds no cells and no routing on M1 to M7. Only the M8 and M9 grid crosses
-it. Signals are routed on M1 to M7, and M8 and M9 carry power.
+The core PLL keep-out is 40 um deep and 60 um tall, measured from the die's
+west edge and centred on the die height. It is a hard placement blockage with
+routing obstructions on M1 to M7, and the rows across it start at its east
+edge. Only the M8 and M9 grid crosses it. Signals are routed on M1 to M7, and
+M8 and M9 carry power.
 
 Macro placement
 ===============
@@ -690,13 +713,20 @@ gives their places.
 ================  ======  ===========  ==========================================================
 Macros            Count   Orientation  Place
 ================  ======  ===========  ==========================================================
-slice index       4       R180         side by side against the north edge, just east of the
-                                       keep-out, x from about 42 to 152 um, pins facing east
-crossing buffer   4       R180         under the north pins east of the index band, rx logic
-                                       between them and the pins
-flow context      2       R180         beside the scheduler in the middle of the east region
-read buffer       2       R180         near the south-east corner, pins facing east
+slice index       4       R180         against the north core edge, bank n at x = 42.0 + 27.33 n
+                                       um, each followed by its 7 um pin channel
+crossing buffer   4       R180         one row with its top 30 um below the north core edge,
+                                       evenly spaced from 14 um east of the index band to 14 um
+                                       from the east core edge
+flow context      2       R180         14 um apart, centred on the east region, midway between
+                                       the read buffer and the crossing buffer
+read buffer       2       R180         15 um above the south core edge, bank 0 against the last
+                                       index channel, bank 1 with its east edge 20 um from the
+                                       east core edge
 ================  ======  ===========  ==========================================================
+
+Every macro is placed firm with a 2 um halo, and its M4 pins lie on M4
+tracks.
 
 The four index macros form a band about 110 um wide. Each is followed on its
 east side by a pin channel of about 7 um that holds that bank's address and
@@ -728,6 +758,16 @@ west   ``core_clk`` just south of the keep-out, ``scan_clk`` beside it,     37
        ``scan_out``
 =====  ===================================================================  =====
 
+North and south pins are on M5, east and west pins on M4, each bus in bit
+order. The north pins run from 7 um east of the index band to 2 um from the
+east corner, with ``rx_clk`` and ``rx_rst_n`` in the middle. On the south edge
+the write channels lie west of the east edge of the index band and the read
+channels east of it. The east edge holds, from south to north, the egress
+stream, then ``ref_clk``, ``ref_rst_n`` and ``st_time``, then ``cfg_clk``,
+``cfg_rst_n`` and the register port. On the west edge ``core_clk`` is 1 um and
+``scan_clk`` 2 um south of the keep-out, with the other pins spread below
+them.
+
 Clock structure
 ===============
 
@@ -745,9 +785,23 @@ Power grid
 
 The grid has M1 and M2 rails under the cell rows and M5 and M6 straps. M6 and
 M8 both run east to west, so M7 straps are placed under the M8 grid to join M6
-to M8. M8 and M9 straps carry the block's supply pins. Vias above M6 use the
-cut pitches that the kit's rules need. Each macro is reached by M5 straps over
-its M4 supply pins.
+to M8. M8 and M9 straps carry the block's supply pins, which are the M9
+straps. Each macro is reached by M5 straps over its M4 supply pins. The
+following table gives the straps.
+
+=====================  ===========  ===========  =================================
+Layer                  Width (um)   Pitch (um)   Use
+=====================  ===========  ===========  =================================
+M1, M2                 rail         row          cell rows
+M5                     0.12         5.4          core grid
+M5 over macros         0.12         2.16         macro supply, vias to M4 and M6
+M6                     0.288        5.4          core grid
+M7                     0.544        21.6         joins M6 to M8, under the M9 straps
+M8, M9                 1.6          21.6         upper grid, M9 carries the pins
+=====================  ===========  ===========  =================================
+
+Vias above M6 use the cut pitches that the kit's rules need, 0.34 x 0.08 um
+from M6 to M7 and 0.114 um from M8 to M9.
 
 ==============================================================================
 Budgets
@@ -840,17 +894,24 @@ Scan chains
 
 Scan flops are swapped in and stitched on the placed database by the project's
 own script, because the flow's scan commands do not serve ASAP7. There are 16
-chains (``scan_in[15:0]`` to ``scan_out[15:0]``), ordered by placement. No
-chain ends on the first stage of a synchronizer. The core and rx chains each
-stay in one domain and are balanced within 10%, measured as the longest
-less the shortest over the longest. The ref and cfg registers
-share one chain, with a lockup latch where it passes from one domain to the
-other. That chain holds too few flops to be balanced (about 130 ref flops
-against about 700 a chain) and is exempt from the balance rule. The OCC
-control flops and the reset synchronizers are left off the chains. The OCC
-clock gates keep their test enable tied low, because a gate held open in shift
-would pass PLL pulses when ``scan_en`` falls. Any other clock gate takes
-``scan_en`` on its test enable.
+chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Chains 0 to 14 hold the core
+and rx registers, core chains first, split between the two domains so that the
+lengths come closest. Each of them stays in one domain, and together they are
+balanced within 10%, measured as the longest less the shortest over the
+longest. Chain 15 holds the ref and cfg registers, with a lockup latch
+(``DLLx1``) where it passes from one domain to the other. That chain holds too
+few flops to be balanced (about 130 ref flops against about 700 a chain) and
+is exempt from the balance rule.
+
+Each domain is cut into vertical strips of equal flop count, west to east, and
+each strip is walked as a serpentine in 5 um bands. No chain ends on a
+register whose fan-in, up to four gates deep, holds a register of another
+domain, so no chain ends on the first stage of a synchronizer. The SDFH scan
+flops have only an inverted output, so the chains invert. The OCC control
+flops and the reset synchronizers are left off the chains. The OCC clock gates
+keep their test enable tied low, because a gate held open in shift would pass
+PLL pulses when ``scan_en`` falls. Any other clock gate takes ``scan_en`` on
+its test enable.
 
 Simulations
 ===========

@@ -103,3 +103,4 @@ foreach bterm [$block getBTerms] {
     error "pins: port [$bterm getName] has no side"
   }
 }
+

@@ -4,7 +4,6 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 
 set chain_count   $::env(FSYNC_SCAN_CHAINS)
 set domain_clocks {core_clk rx_clk ref_clk cfg_clk}
@@ -269,7 +268,7 @@ foreach chain $chains {
     incr position
   }
 
-  # The scan output was tied low in the RTL; its tie cell goes.
+  # The scan output is tied low in the RTL, so its tie cell is removed.
   set out_port [$block findBTerm "scan_out\[$index\]"]
   if {$out_port eq "NULL"} {
     error "scan_stitch: port scan_out\[$index\] is missing"
@@ -337,8 +336,11 @@ set lengths {}
 foreach chain [lrange $chains 0 [expr {$split_chains - 1}]] {
   lappend lengths [llength [lindex $chain 1]]
 }
-set longest [tcl::mathfunc::max {*}$lengths]
-set spread  [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
+set longest   [tcl::mathfunc::max {*}$lengths]
+set shortest  [tcl::mathfunc::min {*}$lengths]
+set spread    [expr {double($longest - $shortest) / $longest}]
+set mean      [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+set deviation [expr {max($longest - $mean, $mean - $shortest) / $mean}]
 
 if {[info exists ::env(REPORTS_DIR)]} {
   set report_file $::env(REPORTS_DIR)/scan_chains.rpt
@@ -350,6 +352,7 @@ puts $channel [format "%-6s %-16s %6s  %s  %s" chain domain length first last]
 puts $channel [join $report "\n"]
 puts $channel ""
 puts $channel [format "core and rx spread, (longest - shortest) / longest: %.1f%% (limit %.0f%%)" [expr {100 * $spread}] [expr {100 * $balance_limit}]]
+puts $channel [format "core and rx largest deviation from their mean length %.1f: %.1f%%" $mean [expr {100 * $deviation}]]
 puts $channel "scan flops [llength $scan_flops], first synchronizer stages [dict size $first_stage], clock gates on scan_en $gates"
 close $channel
 

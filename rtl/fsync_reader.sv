@@ -393,6 +393,7 @@ module fsync_reader #(
   logic          credit_ok;
   logic          ar_free;
   logic          read_go;
+  logic          tx_take;
   burst_meta_t   new_meta;
 
   assign bq_room = bq_count != 2'd2;
@@ -557,23 +558,20 @@ module fsync_reader #(
   // Read buffer banks
   // ==========================================================================
 
-  // Beat n lives in bank n[0] at row n[8:1]. The egress read wins a bank
-  // over a newly arrived beat, which then waits one cycle in its bank's
-  // write register, and a waiting beat wins over the next read. So no beat
-  // waits more than one cycle, and the two write registers are the skid.
-  logic         bank_ce      [2];
-  logic         bank_we      [2];
-  logic [7:0]   bank_addr    [2];
-  logic [255:0] bank_wdata   [2];
-  logic [255:0] bank_rdata   [2];
-  logic         bank_pending [2];
-  logic [7:0]   pending_addr [2];
+  // Beat n lives in bank n[0] at row n[8:1]. An arriving beat is written in
+  // the next cycle without fail, and the egress read takes the other bank or
+  // waits a cycle. Reads and writes both alternate banks, so after one such
+  // wait they keep to opposite banks. The one write register serves both
+  // banks, since only one bank is written in a cycle.
+  logic         bank_ce    [2];
+  logic         bank_we    [2];
+  logic [7:0]   bank_addr  [2];
+  logic [255:0] bank_wdata;
+  logic [255:0] bank_rdata [2];
   logic [9:0]   issue_ptr;
   logic [9:0]   written;
   logic         read_bank;
-  logic [1:0]   write_ops;
-  logic         new_write    [2];
-  logic         bank_read    [2];
+  logic         write_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     fsync_sram_256x256 u_buffer (
@@ -581,72 +579,38 @@ module fsync_reader #(
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
-      .wdata (bank_wdata[b]),
+      .wdata (bank_wdata),
       .rdata (bank_rdata[b])
     );
   end
 
-  assign read_bank = issue_ptr[0];
-
-  always_comb begin
-    write_ops = '0;
-    for (int b = 0; b < 2; b++) begin
-      bank_read[b] = read_go && read_bank == 1'(b);
-      new_write[b] = r_valid && r_index[0] == 1'(b);
-      if (!bank_read[b] && (bank_pending[b] || new_write[b])) begin
-        write_ops = write_ops + 2'd1;
-      end
-    end
-  end
+  assign read_bank  = issue_ptr[0];
+  assign write_bank = r_index[0];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (rst) begin
-        bank_ce[b]      <= 1'b0;
-        bank_we[b]      <= 1'b0;
-        bank_pending[b] <= 1'b0;
-      end else if (bank_read[b]) begin
-        bank_ce[b]      <= 1'b1;
-        bank_we[b]      <= 1'b0;
-        bank_pending[b] <= bank_pending[b] || new_write[b];
+        bank_ce[b] <= 1'b0;
+        bank_we[b] <= 1'b0;
       end else begin
-        bank_ce[b]      <= bank_pending[b] || new_write[b];
-        bank_we[b]      <= bank_pending[b] || new_write[b];
-        bank_pending[b] <= 1'b0;
+        bank_ce[b] <= (r_valid && write_bank == 1'(b)) || (read_go && read_bank == 1'(b));
+        bank_we[b] <= r_valid && write_bank == 1'(b);
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    bank_wdata <= r_data;
     for (int b = 0; b < 2; b++) begin
-      if (new_write[b]) begin
-        bank_wdata[b]   <= r_data;
-        pending_addr[b] <= r_index[8:1];
-      end
-      if (bank_read[b]) begin
-        bank_addr[b] <= issue_ptr[8:1];
-      end else if (bank_pending[b]) begin
-        bank_addr[b] <= pending_addr[b];
-      end else begin
-        bank_addr[b] <= r_index[8:1];
-      end
+      bank_addr[b] <= r_valid && write_bank == 1'(b) ? r_index[8:1] : issue_ptr[8:1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       written <= '0;
-    end else begin
-      written <= written + 10'(write_ops);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      for (int b = 0; b < 2; b++) begin
-        assert (!(bank_pending[b] && new_write[b]));
-        assert (!(bank_pending[b] && bank_read[b]));
-      end
+    end else if (r_valid) begin
+      written <= written + 10'd1;
     end
   end
 
@@ -662,7 +626,6 @@ module fsync_reader #(
   burst_record_t egress_meta;
   frame_record_t egress_frame;
   beat_meta_t    load_meta;
-  logic          tx_take;
   logic          ready_seen;
   logic          port_load;
   logic          landing;
@@ -678,7 +641,7 @@ module fsync_reader #(
   assign drop         = landing && !port_load;
   assign egress_meta  = meta[meta_egress[6:0]];
   assign egress_frame = frames[frame_egress[4:0]];
-  assign read_go      = issue_ptr != written && !bank_pending[read_bank] && (ready_seen || !tx_tvalid);
+  assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank) && (ready_seen || !tx_tvalid);
 
   always_comb begin
     load_meta.flow  = egress_frame.flow;

@@ -186,22 +186,27 @@ module fsync_sched #(
   // Per-flow state
   // ==========================================================================
 
-  logic [NT_BITS-1:0]   next_tick [NUM_FLOWS];
+  logic [NT_BITS-1:0]   tick_ring [32];
   logic [NUM_FLOWS-1:0] aligned;
 
   logic                 nt_write;
-  logic [4:0]           nt_write_flow;
   logic [NT_BITS-1:0]   nt_write_data;
   logic                 align_set;
   logic [4:0]           align_set_flow;
   logic                 align_clear;
   logic [4:0]           align_clear_flow;
 
+  // Next tick times circulate in a ring that turns once per cycle with the
+  // position, so stage 0 holds the row of the position, stage 1 that of the
+  // visit in cycle 0, and a new value enters at stage 3. The ring needs no
+  // row select and no load enables.
   always_ff @(posedge clk) begin
-    for (int f = 0; f < NUM_FLOWS; f++) begin
-      if (nt_write && nt_write_flow == 5'(f)) begin
-        next_tick[f] <= nt_write_data;
-      end
+    tick_ring[0] <= tick_ring[31];
+    tick_ring[1] <= tick_ring[0];
+    tick_ring[2] <= tick_ring[1];
+    tick_ring[3] <= nt_write ? nt_write_data : tick_ring[2];
+    for (int k = 4; k < 32; k++) begin
+      tick_ring[k] <= tick_ring[k-1];
     end
   end
 
@@ -249,14 +254,13 @@ module fsync_sched #(
     ctx_raddr <= position;
     s0_flow   <= position;
     if (32'(position) < NUM_FLOWS) begin
-      s0_aligned   <= aligned[position];
-      s0_next_tick <= next_tick[position];
+      s0_aligned <= aligned[position];
     end else begin
-      s0_aligned   <= 1'b0;
-      s0_next_tick <= '0;
+      s0_aligned <= 1'b0;
     end
   end
 
+  assign s0_next_tick  = tick_ring[1];
   assign tll_view_flow = position;
   assign tk_view_valid = s0_valid;
   assign tk_view_flow  = s0_flow;
@@ -273,6 +277,8 @@ module fsync_sched #(
   logic                  s1_due;
   logic [NT_BITS-1:0]    s1_ahead;
   logic [NT_BITS-1:0]    s1_next_tick;
+
+  assign s1_next_tick = tick_ring[2];
   logic [STAMP_BITS-1:0] s1_stamp_gap;
   logic [3:0]            s1_stamp_valid;
   logic [3:0]            s1_sticky;
@@ -295,7 +301,6 @@ module fsync_sched #(
     s1_aligned    <= s0_aligned;
     s1_due        <= !time_ahead[NT_BITS-1];
     s1_ahead      <= time_ahead;
-    s1_next_tick  <= s0_next_tick;
     s1_stamp_gap   <= tick_stamp - tll_elig_stamp;
     s1_stamp_valid <= tll_stamp_valid;
     s1_sticky      <= tll_elig_sticky;
@@ -460,6 +465,7 @@ module fsync_sched #(
   logic [47:0]        div_trial;
   logic               div_abort;
   logic               div_start;
+  logic               div_write;
 
   // A flow is taken only while it is still unaligned, so a visit in flight
   // when the divider writes does not start it again.
@@ -494,7 +500,7 @@ module fsync_sched #(
           div_state <= DIV_WRITE;
         end
         DIV_WRITE: begin
-          if (!tick) begin
+          if (div_write) begin
             div_state <= DIV_IDLE;
           end
         end
@@ -545,11 +551,12 @@ module fsync_sched #(
   // ==========================================================================
 
   // A tick advances its flow at edge 2, from the raw period. The divider
-  // waits for a cycle without a tick, so the array has one write port.
-  assign nt_write         = tick || (div_state == DIV_WRITE && !div_abort);
-  assign nt_write_flow    = tick ? s1_flow : div_flow;
+  // writes when its flow's row comes to the same place in the ring, where
+  // that flow cannot tick because it is not aligned.
+  assign div_write        = div_state == DIV_WRITE && s1_flow == div_flow && !tick && !div_abort;
+  assign nt_write         = tick || div_write;
   assign nt_write_data    = tick ? s1_next_tick + NT_BITS'(period) : {div_time, 16'd0} + NT_BITS'(div_rem);
-  assign align_set        = div_state == DIV_WRITE && !tick && !div_abort;
+  assign align_set        = div_write;
   assign align_set_flow   = div_flow;
   assign align_clear      = s1_valid && s1_aligned && (step_ahead || step_behind);
   assign align_clear_flow = s1_flow;

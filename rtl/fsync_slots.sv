@@ -146,7 +146,7 @@ module fsync_slots #(
   assign t_free_last = t_new && !t_queued && row_last_valid[t_flow] &&
                        state_of(t_states, row_last[t_flow]) == SLOT_SENT;
 
-  // chosen slot to CHOSEN, older READY, replaced and previous slots to FREE
+  // slot states after the tick
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       t_write[s]      = (t_new && tk_req_drop[s]) ||
@@ -256,7 +256,8 @@ module fsync_slots #(
                       (wq_room_need_slot && w_live != 4'hf) ||
                       !w_found || w_oldest != wq_room_slot;
 
-  // the oldest is READY with a newer READY frame, or SENT with two of them
+  // The oldest slot may go when it is READY with a newer READY frame, or SENT
+  // with two of them and no send pending.
   always_comb begin
     case (state_of(w_states, w_oldest))
       SLOT_READY: begin

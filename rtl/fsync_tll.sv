@@ -50,10 +50,9 @@ module fsync_tll #(
   // Per-flow loop state and per-slot bits
   // ==========================================================================
 
-  logic [F_BITS-1:0]     loop_f    [NUM_FLOWS];
-  logic [P_BITS-1:0]     loop_p    [NUM_FLOWS];
+  logic [F_BITS-1:0]     ring_f    [32];
+  logic [P_BITS-1:0]     ring_p    [32];
   logic [1:0]            loop_seen [NUM_FLOWS];
-  logic                  stamped   [NUM_FLOWS][4];
   logic                  sticky    [NUM_FLOWS][4];
 
   // ==========================================================================
@@ -66,14 +65,18 @@ module fsync_tll #(
   logic                  v2;
   logic [4:0]            flow1;
   logic [4:0]            flow2;
-  logic [1:0]            slot1;
-  logic [1:0]            slot2;
   logic [1:0]            seen1;
   logic [1:0]            seen2;
   logic [24:0]           time1;
   logic [24:0]           time2;
   logic [F_BITS-1:0]     f1;
   logic [P_BITS-1:0]     p1;
+
+  // F and P circulate in a ring that turns once per cycle with the view
+  // position: stage 0 holds the row of tll_view_flow, stage 1 the row read
+  // by stage 1 of the loop, and the loop's result enters at stage 3.
+  assign f1 = ring_f[1];
+  assign p1 = ring_p[1];
 
   // A completion is taken when its flow is at the view position, so the one
   // row select serves both the scheduler's view and the loop. A flow comes
@@ -92,16 +95,11 @@ module fsync_tll #(
 
   always_ff @(posedge clk) begin
     flow1 <= tll_view_flow;
-    slot1 <= cmp_slot;
     time1 <= core_time[31:7];
     if (cmp_live) begin
       seen1 <= loop_seen[tll_view_flow];
-      f1    <= loop_f[tll_view_flow];
-      p1    <= loop_p[tll_view_flow];
     end else begin
       seen1 <= SEEN_NONE;
-      f1    <= '0;
-      p1    <= '0;
     end
   end
 
@@ -115,6 +113,8 @@ module fsync_tll #(
   logic [P_BITS-1:0]     p2;
   logic [P_BITS-1:0]     gap2;
 
+  assign p2 = ring_p[2];
+
   assign predict = {f1, 2'b00} + W_BITS'(p1);
 
   always_ff @(posedge clk) begin
@@ -127,12 +127,10 @@ module fsync_tll #(
 
   always_ff @(posedge clk) begin
     flow2    <= flow1;
-    slot2    <= slot1;
     seen2    <= seen1;
     time2    <= time1;
     predict2 <= predict;
     error2   <= {time1, 5'd0} - predict;
-    p2       <= p1;
     gap2     <= P_BITS'({time1, 5'd0} - {f1, 2'b00});
   end
 
@@ -182,40 +180,36 @@ module fsync_tll #(
   end
 
   always_ff @(posedge clk) begin
-    for (int f = 0; f < NUM_FLOWS; f++) begin
-      if (v2 && flow2 == 5'(f)) begin
-        loop_f[f] <= new_f;
-        if (write_p) begin
-          loop_p[f] <= new_p;
-        end
-      end
+    ring_f[0] <= ring_f[31];
+    ring_p[0] <= ring_p[31];
+    ring_f[1] <= ring_f[0];
+    ring_p[1] <= ring_p[0];
+    ring_f[2] <= ring_f[1];
+    ring_p[2] <= ring_p[1];
+    ring_f[3] <= v2 ? new_f : ring_f[2];
+    ring_p[3] <= v2 && write_p ? new_p : ring_p[2];
+    for (int k = 4; k < 32; k++) begin
+      ring_f[k] <= ring_f[k-1];
+      ring_p[k] <= ring_p[k-1];
     end
   end
 
   // ==========================================================================
-  // Stamped and sticky bits
+  // Sticky eligibility
   // ==========================================================================
 
-  // Only the newest frame's stamp is kept, and it is the flow's F. Allocation
-  // and acceptance clear a slot's bits, so nothing of the slot's previous
-  // frame is seen with the new one.
+  // Allocation and acceptance clear a slot's bit, so nothing of the slot's
+  // previous frame is seen with the new one.
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
       for (int s = 0; s < 4; s++) begin
         if (rst) begin
-          stamped[f][s] <= 1'b0;
-          sticky[f][s]  <= 1'b0;
+          sticky[f][s] <= 1'b0;
         end else if ((slot_alloc_valid && slot_alloc_flow == 5'(f) && slot_alloc_slot == 2'(s)) ||
                      (accept && cmp_flow == 5'(f) && cmp_slot == 2'(s))) begin
-          stamped[f][s] <= 1'b0;
-          sticky[f][s]  <= 1'b0;
-        end else begin
-          if (v2 && flow2 == 5'(f) && slot2 == 2'(s)) begin
-            stamped[f][s] <= 1'b1;
-          end
-          if (elig_set_valid && elig_set_flow == 5'(f) && elig_set_mask[s]) begin
-            sticky[f][s] <= 1'b1;
-          end
+          sticky[f][s] <= 1'b0;
+        end else if (elig_set_valid && elig_set_flow == 5'(f) && elig_set_mask[s]) begin
+          sticky[f][s] <= 1'b1;
         end
       end
     end
@@ -225,13 +219,15 @@ module fsync_tll #(
   // Stamp view
   // ==========================================================================
 
+  // Completions are taken only at their flow's view, so F already holds the
+  // stamp of every READY frame of the flow except one taken for this view.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (rst || 32'(tll_view_flow) >= NUM_FLOWS) begin
+      if (rst || !cmp_live) begin
         tll_stamp_valid[s] <= 1'b0;
         tll_elig_sticky[s] <= 1'b0;
       end else begin
-        tll_stamp_valid[s] <= stamped[tll_view_flow][s];
+        tll_stamp_valid[s] <= !(accept && cmp_slot == 2'(s));
         tll_elig_sticky[s] <= sticky[tll_view_flow][s];
       end
     end

@@ -131,7 +131,7 @@ module fsync_writer #(
   logic [21:0] ring_limit;
   logic [6:0]  base_beat;
 
-  // last start unit that leaves room for a largest slice before the ring end
+  // last start with a full reservation
   always_ff @(posedge clk) begin
     ring_limit <= (22'd1 << cr_ring_log2) - 22'(SLICE_RESERVE);
     base_beat  <= {cr_ring_base[11:6], 1'b0};
@@ -208,6 +208,8 @@ module fsync_writer #(
   logic       admit;
   logic       replay;
   logic [7:0] replay_index;
+  logic       replay_q;
+  logic [7:0] replay_index_q;
   logic       disable_hold;
 
   logic [3:0] aw_count;
@@ -235,13 +237,27 @@ module fsync_writer #(
                       iw_space >= 4'd4 &&
                       !wq_end_full;
 
-  assign admit = flush_state == FL_RUN && !xb_hold && scan_ready && credits_ok && !replay && !disable_hold;
+  // A replay rewinds the scan one cycle after the allocator asks for it,
+  // which keeps the allocator loop out of the sideband read path.
+  assign admit = flush_state == FL_RUN && !xb_hold && scan_ready && credits_ok && !replay_q && !disable_hold;
+
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      replay_q <= 1'b0;
+    end else begin
+      replay_q <= replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_index_q <= replay_index;
+  end
 
   always_comb begin
     if (clear_path) begin
       scan_next = '0;
-    end else if (replay) begin
-      scan_next = replay_index;
+    end else if (replay_q) begin
+      scan_next = replay_index_q;
     end else if (admit) begin
       scan_next = scan_ptr + 8'd1;
     end else begin
@@ -343,7 +359,7 @@ module fsync_writer #(
   logic [21:0] slice_beat_addr;
   logic        refused;
 
-  // bypass of the previous request of the same flow
+  // same-flow bypass
   flow_view_t  v;
   logic        flow_ok;
 
@@ -353,7 +369,7 @@ module fsync_writer #(
   assign flow_ok      = 32'(e1.flow) < NUM_FLOWS;
   assign flow_enabled = cr_flow_enable[e1.flow];
 
-  // start decision: one add, compares and a select, closed in one cycle
+  // start decision loop
   logic [21:0] wp_next_unit;
   logic        fits_end;
   logic [20:0] start_unit;
@@ -485,7 +501,7 @@ module fsync_writer #(
   assign replay_index = e1.index;
   assign d_alloc_slot = free_first;
 
-  // beat address, byte length and new write pointer
+  // addresses and lengths
   logic [21:0] beat_addr;
   logic [12:0] beats_before;
   logic [21:0] wp_commit;
@@ -538,7 +554,7 @@ module fsync_writer #(
     end
   end
 
-  // view of the flow after this request
+  // flow view after the request
   always_comb begin
     post_view = v;
     if (d_drop) begin
@@ -767,8 +783,8 @@ module fsync_writer #(
   // Address queue and port
   // ==========================================================================
 
-  logic [39:0] aw_addr_calc;
-  logic [39:0] aw_fifo_addr [AW_DEPTH];
+  logic [39:5] aw_addr_calc;
+  logic [39:5] aw_fifo_addr [AW_DEPTH];
   logic [3:0]  aw_fifo_len  [AW_DEPTH];
   logic [2:0]  aw_head;
   logic [2:0]  aw_tail;
@@ -776,8 +792,8 @@ module fsync_writer #(
   logic        aw_pop;
 
   // flow ring offset and slice offset never overlap, so they are ORed
-  assign aw_addr_calc = {cr_ring_base, 6'd0} +
-                        ((40'(aw_stage_flow) << (cr_ring_log2 + 5'd6)) | (40'(aw_stage_beat) << 5));
+  assign aw_addr_calc = {cr_ring_base, 1'b0} +
+                        ((35'(aw_stage_flow) << (cr_ring_log2 + 5'd1)) | 35'(aw_stage_beat));
 
   always_ff @(posedge clk) begin
     if (aw_stage_valid) begin
@@ -811,7 +827,7 @@ module fsync_writer #(
 
   always_ff @(posedge clk) begin
     if (aw_pop) begin
-      mem_awaddr <= aw_fifo_addr[aw_head];
+      mem_awaddr <= {aw_fifo_addr[aw_head], 5'd0};
       mem_awlen  <= {4'd0, aw_fifo_len[aw_head]};
     end
   end
@@ -833,7 +849,6 @@ module fsync_writer #(
   logic        desc_last;
   logic        desc_eof;
   logic [4:0]  desc_bytes_m1;
-  logic [31:0] desc_strb;
   logic        desc_ahead;
   logic [4:0]  lasts_held;
   logic [4:0]  lasts_ahead;
@@ -844,10 +859,11 @@ module fsync_writer #(
   logic        stage1_valid;
   logic        stage1_read;
   logic        stage1_last;
-  logic [31:0] stage1_strb;
+  logic [5:0]  stage1_end;
   logic        stage2_valid;
   logic        stage2_read;
   logic        stage2_last;
+  logic [5:0]  stage2_end;
   logic [31:0] stage2_strb;
   logic        w_load;
   logic        land_taken;
@@ -862,11 +878,10 @@ module fsync_writer #(
   assign desc_last     = desc[6];
   assign desc_eof      = desc[5];
   assign desc_bytes_m1 = desc[4:0];
-  assign desc_strb     = desc_eof ? (32'hffff_fffe << desc_bytes_m1) ^ 32'hffff_ffff : 32'hffff_ffff;
   assign desc_ahead    = desc_read != desc_tail;
   assign desc_count    = desc_tail - desc_head;
 
-  // a write beat goes only once the address of its burst is queued
+  // closed bursts only
   assign token_read  = desc_write && lasts_ahead != 5'd0;
   assign token_issue = desc_ahead && (!desc_write || token_read) && !land_lost;
 
@@ -936,15 +951,18 @@ module fsync_writer #(
   always_ff @(posedge clk) begin
     stage1_read <= desc_write;
     stage1_last <= desc_last;
-    stage1_strb <= desc_strb;
+    stage1_end  <= {desc_eof, desc_bytes_m1};
     stage2_read <= stage1_read;
     stage2_last <= stage1_last;
-    stage2_strb <= stage1_strb;
+    stage2_end  <= stage1_end;
   end
 
   // ==========================================================================
   // Write data port
   // ==========================================================================
+
+  // last-beat strobes
+  assign stage2_strb = stage2_end[5] ? (32'hffff_fffe << stage2_end[4:0]) ^ 32'hffff_ffff : 32'hffff_ffff;
 
   always_ff @(posedge clk) begin
     if (clear_path) begin

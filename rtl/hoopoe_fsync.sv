@@ -280,6 +280,7 @@ module hoopoe_fsync #(
 
   logic [39:6]   cr_ring_base;
   logic [4:0]    cr_ring_log2;
+  logic [31:0]   cr_flow_enable;
   logic [4:0]    wv_flow;
   logic [21:0]   wv_wp;
   logic          wv_open;
@@ -299,14 +300,17 @@ module hoopoe_fsync #(
   logic [1:0]    wq_alloc_slot;
   logic [20:0]   wq_alloc_start;
   logic          wq_slice;
+  logic [6:0]    wq_slices;
   logic [21:0]   wq_wp;
   logic          wq_close;
   logic          wq_discard;
   logic          wq_room;
   logic [1:0]    wq_room_slot;
   logic          wq_room_need_slot;
+  logic          wq_disable;
   logic          room_resp_valid;
   logic          room_resp_refused;
+  logic          disable_done;
   logic          wq_end_valid;
   logic [4:0]    wq_end_flow;
   logic [1:0]    wq_end_slot;
@@ -330,6 +334,7 @@ module hoopoe_fsync #(
     .rst                (core_rst),
     .cr_ring_base       (cr_ring_base),
     .cr_ring_log2       (cr_ring_log2),
+    .cr_flow_enable     (cr_flow_enable),
     .xb_hold            (xb_hold),
     .xb_flush_done      (xb_flush_done),
     .xb_wr_ptr          (xb_wr_ptr),
@@ -359,14 +364,17 @@ module hoopoe_fsync #(
     .wq_alloc_slot      (wq_alloc_slot),
     .wq_alloc_start     (wq_alloc_start),
     .wq_slice           (wq_slice),
+    .wq_slices          (wq_slices),
     .wq_wp              (wq_wp),
     .wq_close           (wq_close),
     .wq_discard         (wq_discard),
     .wq_room            (wq_room),
     .wq_room_slot       (wq_room_slot),
     .wq_room_need_slot  (wq_room_need_slot),
+    .wq_disable         (wq_disable),
     .room_resp_valid    (room_resp_valid),
     .room_resp_refused  (room_resp_refused),
+    .disable_done       (disable_done),
     .wq_end_valid       (wq_end_valid),
     .wq_end_flow        (wq_end_flow),
     .wq_end_slot        (wq_end_slot),
@@ -396,7 +404,6 @@ module hoopoe_fsync #(
     .ev_mem_werr        (ev_mem_werr)
   );
 
-  logic [31:0]   cr_flow_enable;
   logic          tk_view_valid;
   logic [4:0]    tk_view_flow;
   logic [11:0]   tk_view_state;
@@ -424,7 +431,6 @@ module hoopoe_fsync #(
   logic          slot_alloc_valid;
   logic [4:0]    slot_alloc_flow;
   logic [1:0]    slot_alloc_slot;
-  logic          disable_done;
   logic          iw_frame_written;
   logic [4:0]    st_flow;
   logic [13:0]   st_status;

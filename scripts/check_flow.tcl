@@ -161,12 +161,13 @@ estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/check_flow_$mode.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
   -digits 1 > $report
+# The timer returns seconds.
 set worst [sta::worst_slack_cmd max]
-if {$worst > 1e9} {
+if {$worst > 1.0} {
   fail "$mode: no constrained setup path"
 } else {
-  puts "figure $mode setup_wns_ps [format %.1f $worst]"
-  puts "figure $mode setup_tns_ps [format %.1f [sta::total_negative_slack_cmd max]]"
+  puts "figure $mode setup_wns_ps [format %.1f [expr {$worst * 1e12}]]"
+  puts "figure $mode setup_tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
 }
 
 # ============================================================================

@@ -73,6 +73,53 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# ---------------------------------------------------------------- crossings
+# Every crossing has core_clk on one side, and the SDC bounds each at 941 ps.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_xbuf.pub_gray*", "u_xbuf.ack_rx*"]
+reason = "crossing-buffer write pointer in Gray code and flush acknowledge, rx to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_xbuf.free_gray_core*", "u_xbuf.core_run*"]
+reason = "crossing-buffer free pointer in Gray code and run flag, core to rx"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_rst_sync.stage2_n*"]
+reason = "rx reset seen by the core side of the crossing buffer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_time.request*", "u_time.acknowledge*"]
+reason = "station time request and acknowledge toggles, ref to core and back"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request*", "u_regs.acknowledge*"]
+reason = "register request and acknowledge toggles, cfg to core and back"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xbuf.held_side*"]
+reason = "sideband words read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_time.held_time*"]
+reason = "station time held until the core acknowledges the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_we*", "u_regs.held_word*", "u_regs.held_wdata*", "u_regs.core_rdata*"]
+reason = "register request and read data held across the request and acknowledge handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n", "ref_rst_n", "cfg_rst_n"]
+reason = "asynchronous reset ports, released through fsync_rst_sync in each domain they reach"
+
 # ---------------------------------------------------------------- macros
 # Own models: the kit's fakeram model ORs writes, and its fakeregfile models have other ports.
 [[macro]]

@@ -549,9 +549,13 @@ package fsync_model_pkg;
     endfunction
 
     // rx reset: the frame whose slice was cut is dropped
+    // The cut slice never reaches its last beat, so it is not counted.
     function void drop_filling(int flow);
       flow_t fl = flows[flow];
-      if (fl.filling >= 0) drop_slot(fl, fl.filling, 1);
+      if (fl.filling >= 0) begin
+        counter[CNT_SLICES]--;
+        drop_slot(fl, fl.filling, 1);
+      end
       fl.discarding = 0;
     endfunction
 

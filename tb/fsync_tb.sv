@@ -511,11 +511,17 @@ module fsync_tb;
         void'(wexp.pop_front());
         continue;
       end
-      if (write_exact) begin
-        fail($sformatf("write burst at 0x%010x, expected 0x%010x for flow %0d frame %0d slice %0d beat %0d",
-                       burst.address, expected, head.flow, head.uid, head.slice, head.issued));
+
+      // Report once and resynchronize on a later slice that the burst does continue.
+      fail($sformatf("write burst at 0x%010x, expected 0x%010x for flow %0d frame %0d slice %0d beat %0d",
+                     burst.address, expected, head.flow, head.uid, head.slice, head.issued));
+      for (int k = 1; k < wexp.size(); k++) begin
+        if (burst.address == model.ring_start(wexp[k].flow) + longint'(wexp[k].unit) * 64 + longint'(wexp[k].issued) * 32) begin
+          for (int drop = 0; drop < k; drop++) void'(wexp.pop_front());
+          break;
+        end
       end
-      return;
+      if (burst.address != model.ring_start(wexp[0].flow) + longint'(wexp[0].unit) * 64 + longint'(wexp[0].issued) * 32) return;
     end
     if (write_exact) fail($sformatf("write burst at 0x%010x with no slice pending", burst.address));
   endfunction
@@ -830,10 +836,7 @@ module fsync_tb;
       logic [31:0]  keep = (beat == beats - 1) ? keep_of(bytes - 32 * beat) : '1;
       bit           tlast = beat == beats - 1;
       logic [4:0]   beat_dest = 5'(dest);
-      if (item.fault == FAULT_OVERSIZE) begin
-        keep = '1;
-        data = beat_data(seed, fr.uid, item.slice, beat % 4096);
-      end
+      if (item.fault == FAULT_OVERSIZE) keep = '1;
       if (item.fault == FAULT_TDEST && beat == 1) beat_dest = 5'((dest + 1) % model.num_flows);
       if (item.fault == FAULT_KEEP && beat == 1) keep = 32'h0000_f0f0;
       if (rx_gap_permille > 0 && beat > 0 && chance(rx_gap_permille)) rx_idle(random_range(1, rx_gap_max));
@@ -853,8 +856,8 @@ module fsync_tb;
             entry.uid = fr.uid;
             entry.slice = item.slice;
             entry.unit = start;
-            entry.bytes = bytes;
-            entry.beats = (bytes + 31) / 32;
+            entry.bytes = item.fault == FAULT_OVERSIZE ? 32 * beats : bytes;
+            entry.beats = item.fault == FAULT_OVERSIZE ? beats : (bytes + 31) / 32;
             entry.issued = 0;
             entry.may_cut = item.fault != FAULT_NONE;
             entry.cut = 0;
@@ -922,6 +925,7 @@ module fsync_tb;
   int      last_uid[MAX_FLOWS];
   int      uid_floor;
   int      egress_frames;
+  int      flow_frames[MAX_FLOWS];
   int      egress_repeats;
   longint  egress_beats;
   bit      tx_waiting;
@@ -960,6 +964,7 @@ module fsync_tb;
   function automatic void egress_frame_end();
     eg_in_frame = 0;
     egress_frames++;
+    flow_frames[eg_flow]++;
     if (eg_repeat) egress_repeats++;
     if (egress_exact) model.send_done(eg_flow);
     eg_frame.sends++;
@@ -981,6 +986,7 @@ module fsync_tb;
     if (!core_rst_n) begin
       tx_tready <= 1'b0;
       eg_in_frame = 0;
+      eg_skip = 0;
       tx_waiting = 0;
       busy_open = 0;
     end else begin
@@ -999,6 +1005,8 @@ module fsync_tb;
     end
   endfunction
 
+  bit eg_skip;
+
   function automatic void egress_beat();
     logic [255:0] expected;
     logic [31:0]  keep;
@@ -1006,6 +1014,12 @@ module fsync_tb;
     int           beats;
     send_entry_t  entry;
     egress_beats++;
+
+    // after a frame that could not be identified, skip to its end
+    if (eg_skip) begin
+      if (tx_tlast && tx_tuser[1]) eg_skip = 0;
+      return;
+    end
 
     // frame start
     if (!eg_in_frame) begin
@@ -1017,6 +1031,7 @@ module fsync_tb;
       if (egress_exact) begin
         if (!model.egress_begin(eg_flow, entry, egress_window)) begin
           fail($sformatf("egress frame of flow %0d that no tick queued", eg_flow));
+          eg_skip = !(tx_tlast && tx_tuser[1]);
           return;
         end
         eg_frame = model.frames[entry.uid];
@@ -1025,6 +1040,7 @@ module fsync_tb;
         eg_frame = egress_identify(eg_flow, tx_tdata);
         if (eg_frame == null) begin
           fail($sformatf("egress frame of flow %0d matches no stored frame", eg_flow));
+          eg_skip = !(tx_tlast && tx_tuser[1]);
           return;
         end
         eg_repeat = eg_frame.uid == last_uid[eg_flow];
@@ -1213,6 +1229,17 @@ module fsync_tb;
     model.num_flows = (value >= 1 && value <= 32) ? int'(value) : 32;
     configure(ring_log2, base);
     note($sformatf("%0d flows, ring 2^%0d units at 0x%010x", model.num_flows, ring_log2, model.ring_base));
+    discard_slice();
+  endtask
+
+  // The ingress discards every beat through the first rx_tlast after an rx
+  // reset, so a one-beat slice is spent before the real traffic.
+  task automatic discard_slice();
+    frame_t dummy = frame_create(model.num_flows - 1, '{32});
+    item_t  one[$];
+    dummy.bad = 1;
+    one.push_back(item_of(dummy, 0, FAULT_DISCARD));
+    rx_items(one);
   endtask
 
   task automatic flow_context(int flow, longint period_fx, longint phase, int guard);
@@ -1240,9 +1267,16 @@ module fsync_tb;
     longint deadline = core_cycle + longint'(limit_us * 1063);
     do begin
       repeat (64) @(posedge core_clk);
-    end while ((!model.idle() || eg_in_frame || ar_queue.size() > 0 || r_active || b_outstanding > 0
-               || aw_queue.size() > 0) && core_cycle < deadline);
+    end while (((egress_exact && !model.idle()) || eg_in_frame || ar_queue.size() > 0 || r_active || b_outstanding > 0
+               || aw_queue.size() > 0 || tx_tvalid || mem_arvalid) && core_cycle < deadline);
     if (core_cycle >= deadline) fail("the block did not drain");
+  endtask
+
+  // Stops every flow so that no tick moves a counter while they are read.
+  task automatic finish_check(string when);
+    flows_enable(0);
+    drain(20);
+    counters_check(when);
   endtask
 
   task automatic counters_check(string when);
@@ -1259,12 +1293,13 @@ module fsync_tb;
     end
   endtask
 
-  task automatic status_check(string when);
+  task automatic status_check(string when, logic [31:0] mask);
     logic [31:0] value;
     for (int f = 0; f < model.num_flows; f++) begin
       flow_t fl = model.flows[f];
       int codes[$];
       int signature = 0;
+      if (!mask[f]) continue;
       reg_read(A_FLOW_STATUS + 16'(4 * f), value);
       for (int s = 0; s < SLOTS; s++) codes.push_back(int'(value[3*s +: 3]));
       codes.sort();
@@ -1309,6 +1344,10 @@ module fsync_tb;
     flow_context(probe, period_of_ns(WORK_PERIOD_NS / 8.0), (phase + 1300) % 2500, 2);
     flows_enable((32'd1 << model.num_flows) - 1);
     measure_ticks = 1;
+
+    // A probe tick can find its send queued behind the busy period or already
+    // taken by the reader. Both change nothing but the late count.
+    model.mark_inexact(CNT_TICKS_LATE);
 
     // probe frame, repeated at every probe tick
     probe_frame = frame_create(probe, '{32});
@@ -1371,8 +1410,7 @@ module fsync_tb;
       if (fr.flow != probe && !fr.stored) fail($sformatf("workload frame %0d of flow %0d never became READY", uid, fr.flow));
     end
     measure_ticks = 0;
-    drain(40);
-    counters_check("workload");
+    finish_check("workload");
   endtask
 
   // ==========================================================================
@@ -1453,12 +1491,11 @@ module fsync_tb;
       fr = frame_create(12, sizes);
       frame_items(fr, items);
       rx_items(items);
-      if (round == 3) status_check("basic mid-run");
+      if (round == 3) status_check("basic mid-run", 32'h0000_1089);
     end
-    while (station_now() < tick_base + 6 * 10000 + 2000) @(posedge core_clk);
-    drain(40);
-    status_check("basic end");
-    counters_check("basic");
+    wait_station(tick_base + 6 * 10000 + 700);
+    status_check("basic end", 32'h0000_1089);
+    finish_check("basic");
   endtask
 
   // ==========================================================================
@@ -1536,8 +1573,7 @@ module fsync_tb;
     rx_items(items);
     if (f.start_unit != e.start_unit) fail("ring test setup: F did not take E's start unit");
     wait_station(t0 + 43000);
-    drain(20);
-    counters_check("ring, 2^14 units");
+    finish_check("ring, 2^14 units");
 
     // largest ring at the top of the address space
     start_up(21, 40'hff_0000_0000);
@@ -1547,8 +1583,7 @@ module fsync_tb;
     wait_station(t0 + 200);
     send_frame(model.num_flows - 1, '{1100 * 32 + 9, 40000}, a);
     wait_station(t0 + 14000);
-    drain(20);
-    counters_check("ring, 2^21 units");
+    finish_check("ring, 2^21 units");
   endtask
 
   // ==========================================================================
@@ -1586,8 +1621,7 @@ module fsync_tb;
     frame_items(fr, items);
     rx_items(items);
     wait_station(t0 + 6000);
-    drain(10);
-    counters_check("drops, slice limit and cut frame");
+    finish_check("drops, slice limit and cut frame");
 
     // held egress across ticks: order kept, late ticks counted
     flow_context(5, period_of_ns(3000.0), (t0 + 13000) % 3000, 2);
@@ -1600,12 +1634,12 @@ module fsync_tb;
     relax();
     tx_hold = 1;
     wait_station(t0 + 46000);
-    frames_before = egress_frames;
+    frames_before = flow_frames[5];
     tx_hold = 0;
     wait_station(t0 + 47700);
-    count = egress_frames - frames_before;
-    note($sformatf("held egress released: %0d frames left before the next tick", count));
-    if (count > 3) fail($sformatf("%0d frames left after the held egress, the queue grew", count));
+    count = flow_frames[5] - frames_before;
+    note($sformatf("held egress released: %0d frames of flow 5 left before its next tick", count));
+    if (count > 3) fail($sformatf("%0d frames of flow 5 left after the held egress, its sends were queued more than once", count));
     reg_read(A_COUNTERS + 4 * CNT_TICKS_LATE, value);
     if (value == 0) fail("no late tick counted while the egress was held");
 
@@ -1801,6 +1835,7 @@ module fsync_tb;
       send_frame(8, '{300, 64}, fr);
     end
     wait_station(t0 + 80000 + 3000);
+    flows_enable(0);
     drain(10);
     if (model.counter[CNT_REPEATS] != 0 || model.counter[CNT_FRAMES_DROPPED] != 0) begin
       fail("jitter test setup: the model expects repeats or drops");
@@ -1904,12 +1939,8 @@ module fsync_tb;
         if (value != 0) fail($sformatf("FLOW_ENABLE reads 0x%08x after core reset", value));
       end
       begin
-        frame_t dummy = frame_create(20, '{64});
-        item_t one[$];
-        dummy.bad = 1;
         rx_abort = 0;
-        frame_items(dummy, one);
-        rx_items(one);
+        discard_slice();
       end
     join
     model.mark_inexact(CNT_FRAMES_DROPPED);
@@ -1927,8 +1958,7 @@ module fsync_tb;
     send_frame(0, '{200 * 32, 7}, fr);
     send_frame(1, '{100}, fr);
     wait_station(t0 + 10500);
-    drain(10);
-    counters_check("core reset");
+    finish_check("core reset");
   endtask
 
   // ==========================================================================
@@ -2007,8 +2037,7 @@ module fsync_tb;
     end
     send_frame(1, '{96}, fr);
     wait_station(t0 + 18000);
-    drain(10);
-    counters_check("rx reset");
+    finish_check("rx reset");
   endtask
 
   // ==========================================================================
@@ -2059,8 +2088,7 @@ module fsync_tb;
     send_frame(3, '{64}, fr);
     fr.bad = 1;
     wait_station(t0 + 16000);
-    drain(10);
-    counters_check("cfg reset");
+    finish_check("cfg reset");
 
     // ref reset across a tick: the tick is not replayed
     t0 = next_multiple(station_now() + 2000, 5000);
@@ -2080,8 +2108,7 @@ module fsync_tb;
     model.ref_reset();
     reg_expect(A_STATUS, 1, "CORE_STATUS after the ref reset");
     wait_station(t0 + 12000);
-    drain(10);
-    counters_check("ref reset");
+    finish_check("ref reset");
   endtask
 
   task automatic reg_access_now(input logic [15:0] address, output logic [31:0] data);
@@ -2129,14 +2156,9 @@ module fsync_tb;
 
   task automatic recover_check(int flow, string what);
     frame_t fr;
-    frame_t dummy;
-    item_t  items[$];
     longint deadline;
     rx_abort = 0;
-    dummy = frame_create(20, '{32});
-    dummy.bad = 1;
-    frame_items(dummy, items);
-    rx_items(items);
+    discard_slice();
     send_frame(flow, '{random_range(1, 2000)}, fr);
     deadline = station_now() + 8000;
     while (fr.sends == 0 && station_now() < deadline) @(posedge core_clk);
@@ -2167,7 +2189,7 @@ module fsync_tb;
       for (int f = 0; f < 4; f++) flow_context(f, period_of_ns(2000.0), (500 * f + 137 * round) % 2000, 1);
       flows_enable(32'h0000_000f);
       fork
-        traffic(4, random_range(500, 2500));
+        traffic(4, 100000);
         begin
           repeat (random_range(100, 1500)) @(posedge core_clk);
           case (kind)

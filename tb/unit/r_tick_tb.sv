@@ -284,6 +284,8 @@ module r_tick_tb;
   logic   waiting    [32];
 
   always @(posedge clk) begin
+    logic taken;
+    taken = 1'b0;
     slot_alloc_valid <= 1'b0;
     if (!rst) begin
       for (int f = 0; f < 32; f++) begin
@@ -298,7 +300,8 @@ module r_tick_tb;
           if (pick < 0) begin
             $display("ERROR flow %0d has no FREE slot for a new frame", f);
             errors++;
-          end else if (!slot_alloc_valid) begin
+          end else if (!taken) begin
+            taken = 1'b1;
             slot_state[f][pick] = SLOT_FILLING;
             alloc_seq[f][pick]  = seq_count++;
             filling[f]   = 1'b1;
@@ -323,8 +326,11 @@ module r_tick_tb;
         alloc_time[cmp_flow] = -1;
         cmp_valid <= 1'b0;
       end else if (!cmp_valid) begin
+        logic taken;
+        taken = 1'b0;
         for (int f = 0; f < 32; f++) begin
-          if (filling[f] && !waiting[f] && longint'(core_time) >= done_time[f] && !cmp_valid) begin
+          if (filling[f] && !waiting[f] && longint'(core_time) >= done_time[f] && !taken) begin
+            taken = 1'b1;
             waiting[f] = 1'b1;
             cmp_valid <= 1'b1;
             cmp_flow  <= 5'(f);
@@ -502,8 +508,20 @@ module r_tick_tb;
     slot_state[3][0] = SLOT_SENT;
     last_valid[3]    = 1'b1;
     write_context(3, period, int'(phase), 0);
+
+    // Two more flows tick beside it, at other rates, and must not disturb it.
+    slot_state[17][1] = SLOT_SENT;
+    last_valid[17]    = 1'b1;
+    last_slot[17]     = 2'd1;
+    slot_state[30][2] = SLOT_SENT;
+    last_valid[30]    = 1'b1;
+    last_slot[30]     = 2'd2;
+    write_context(17, 64'd20_000_000 << 16, 777, 0);
+    write_context(30, (64'd41_708_333 << 16) + 64'd21_845, 5_000, 0);
     core_time_valid = 1'b1;
     flow_enable[3]  = 1'b1;
+    flow_enable[17] = 1'b1;
+    flow_enable[30] = 1'b1;
     tick_period = period;
     tick_next   = first_tick_after(longint'(core_time), phase, period);
     repeat (400) @(posedge clk);
@@ -528,6 +546,17 @@ module r_tick_tb;
       advance_time((period >>> 16) / 2);
     end
     $display("drift: %0d ticks checked, last tick time %0d ns", ticks_checked, (tick_next - period) >>> 16);
+    begin
+      longint span;
+      span = longint'(core_time) - start_ns;
+      $display("other flows: %0d and %0d repeats, %0d and %0d expected", requests_repeat[17],
+               requests_repeat[30], span / 20_000_000, span / 41_708_333);
+      if (requests_repeat[17] < span / 20_000_000 - 2 || requests_repeat[17] > span / 20_000_000 + 1 ||
+          requests_repeat[30] < span / 41_708_333 - 2 || requests_repeat[30] > span / 41_708_333 + 1) begin
+        $display("ERROR the other flows did not tick at their own rates");
+        errors++;
+      end
+    end
     if (ticks_checked < 1000) begin
       $display("ERROR only %0d ticks checked", ticks_checked);
       errors++;
@@ -610,21 +639,30 @@ module r_tick_tb;
     end
   end
 
+  int guard_flows [3] = '{9, 20, 21};
+
   task automatic run_guard();
     longint period;
     longint phase;
     longint tick;
     period = 64'd200_000 << 16;
     phase  = 0;
+    // Flows 20 and 21 tick with flow 9, so their frames complete together.
     write_context(9, period, int'(phase), guard_ns / 128);
+    write_context(20, period, int'(phase), guard_ns / 128);
+    write_context(21, period, int'(phase), guard_ns / 128);
     core_time_valid = 1'b1;
     flow_enable[9]  = 1'b1;
+    flow_enable[20] = 1'b1;
+    flow_enable[21] = 1'b1;
     tick = first_tick_after(longint'(core_time), phase, period) >>> 16;
     repeat (400) @(posedge clk);
 
     for (int k = 0; k < 40; k++) begin
-      alloc_time[9] = tick - 100_000;
-      done_time[9]  = tick - 3_000 + longint'($urandom % 6_001);
+      foreach (guard_flows[i]) begin
+        alloc_time[guard_flows[i]] = tick - 100_000;
+        done_time[guard_flows[i]]  = tick - 3_000 + longint'($urandom % 6_001);
+      end
       while (longint'(core_time) < tick + 150_000) begin
         advance_time(500);
       end
@@ -646,14 +684,19 @@ module r_tick_tb;
         errors++;
       end
     end
-    $display("guard: %0d new, %0d repeat, %0d dropped, %0d repeat events, %0d late",
-             requests_new[9], requests_repeat[9], dropped[9], repeats_seen, late_seen);
-    if (requests_repeat[9] > 1 || dropped[9] != 0 || requests_new[9] < 38) begin
-      $display("ERROR repeat and drop alternate around the tick");
-      errors++;
+    foreach (guard_flows[i]) begin
+      int f;
+      f = guard_flows[i];
+      $display("guard: flow %0d %0d new, %0d repeat, %0d dropped", f, requests_new[f], requests_repeat[f],
+               dropped[f]);
+      if (requests_repeat[f] > 1 || dropped[f] != 0 || requests_new[f] < 38) begin
+        $display("ERROR repeat and drop alternate around the tick");
+        errors++;
+      end
     end
-    if (repeats_seen != requests_repeat[9]) begin
-      $display("ERROR %0d repeat events for %0d repeats", repeats_seen, requests_repeat[9]);
+    $display("guard: %0d repeat events, %0d late", repeats_seen, late_seen);
+    if (repeats_seen != requests_repeat[9] + requests_repeat[20] + requests_repeat[21]) begin
+      $display("ERROR %0d repeat events", repeats_seen);
       errors++;
     end
   endtask

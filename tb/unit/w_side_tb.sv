@@ -592,6 +592,8 @@ module w_side_tb;
 
   // random traffic on a few flows, small ring so that room is made often
   task automatic test_random();
+    // a base off the 4 KB grid moves the 4 KB splits inside the slices
+    cr_ring_base = 34'h0_0012_345;
     aw_ready_pct = 70;
     w_ready_pct  = 80;
     b_latency    = 60;
@@ -703,6 +705,49 @@ module w_side_tb;
     if (frames_ready != ready_before + 1) fail("frame after rx reset not stored");
   endtask
 
+  // disabled flows: slots freed at the disable, slices not stored, errors after a mid-frame enable
+  task automatic test_disable();
+    int dropped_before;
+    int ready_before;
+    int errors_before;
+    send_frame(3, 2, 300, 600);
+    send_frame(3, 2, 300, 600);
+    settle();
+    if (slot_with(3, SLOT_READY, 1) < 0) fail("two READY frames expected");
+    dropped_before = frames_dropped;
+    // a frame cut by the disable between its slices
+    send_slice(3, frame_counter[3], 0, 200, 1, 0);
+    frame_bad[3 * 65536 + frame_counter[3]] = 1;
+    frame_slices[3 * 65536 + frame_counter[3]] = 2;
+    frame_counter[3]++;
+    settle();
+    cr_flow_enable[3] = 1'b0;
+    core_cycles(50);
+    for (int s = 0; s < 4; s++) begin
+      if (u_slots.row_state[3][3*s +: 3] != SLOT_FREE) fail("slot of a disabled flow not freed");
+    end
+    if (frames_dropped - dropped_before != 3) fail($sformatf("%0d drops at the disable, expected 3", frames_dropped - dropped_before));
+    // the rest of the cut frame and a whole frame while disabled
+    dropped_before = frames_dropped;
+    ready_before   = frames_ready;
+    send_slice(3, frame_counter[3] - 1, 1, 100, 0, 1);
+    send_frame(3, 2, 100, 200);
+    frame_bad[3 * 65536 + frame_counter[3] - 1] = 1;
+    settle();
+    if (frames_dropped - dropped_before != 1) fail("a frame of a disabled flow must count as dropped once");
+    if (frames_ready != ready_before) fail("frame of a disabled flow stored");
+    // enabled in the middle of a frame
+    cr_flow_enable[3] = 1'b1;
+    core_cycles(10);
+    errors_before = proto_errors;
+    send_slice(3, 900, 1, 100, 0, 0);
+    send_slice(3, 900, 2, 100, 0, 1);
+    send_frame(3, 2, 100, 200);
+    settle();
+    if (proto_errors - errors_before != 1) fail("mid-frame enable must count one protocol error");
+    if (frames_ready != ready_before + 1) fail("frame after the enable not stored");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     fork
@@ -724,6 +769,7 @@ module w_side_tb;
       "room":         test_room();
       "abort":        test_abort();
       "rx_reset":     test_rx_reset();
+      "disable":      test_disable();
       default:        fail("unknown test");
     endcase
     settle();

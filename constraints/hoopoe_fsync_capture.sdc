@@ -36,6 +36,11 @@ set_case_analysis 1 [get_ports test_mode]
 # netlist simulation, not here.
 set_case_analysis 0 [get_ports scan_en]
 
+# Capture: scan_en low deselects every scan input, and the muxes deselect
+# ref_clk and cfg_clk, so whatever they do reaches no register. Tie them to
+# 0 here to keep them out of the timing graph.
+set_case_analysis 0 [get_ports {scan_in* ref_clk cfg_clk}]
+
 # Capture: the tester holds every reset port high around the capture
 # pulses. Reset paths are timed in func (synchronized) and in shift (from
 # the ports on scan_clk).
@@ -126,9 +131,12 @@ set_output_delay {*}$scan_outside -min 0    $reg_outputs
 # Scan ports
 # ============================================================================
 
-# Scan chains are stitched on the placed database and only shift in shift
-# mode. Here scan_in is not selected and scan_out carries no result, so
-# they get the drive and load above and no budget.
+# scan_out is strobed by the tester in shift only. Here it carries the last
+# flop of each chain to the pin and nobody samples it, so it is bounded as
+# in shift (10 ns less the 4.0 ns budget and the 0.3 ns uncertainty) and its
+# hold is not checked.
+set_max_delay 5700 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # ============================================================================
 # Crossings
@@ -137,8 +145,9 @@ set_output_delay {*}$scan_outside -min 0    $reg_outputs
 # core_clk, rx_clk and scan_clk are unrelated in capture. The core to rx
 # crossings are synchronized, so they are bounded like the rest and not
 # timed as synchronous paths. Every crossing below is bounded by one
-# core_clk period (941 ps), the shorter period of its two clocks, with
-# clock latency ignored. Hold is not checked across unrelated clocks.
+# core_clk period (941 ps), the shorter period of its two clocks, unless its
+# comment says otherwise. Clock latency is ignored, and hold is not checked
+# across unrelated clocks.
 
 # First stages of the synchronizers clocked by one clock. Every fsync_sync
 # instance is named u_*_sync, and its first stage is meta.
@@ -171,11 +180,20 @@ set scan_sync_inputs [sync_inputs_of scan_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $scan_sync_inputs
 set_false_path -hold -from [get_clocks core_clk] -to $scan_sync_inputs
 
-# Held data into the core domain: crossing-buffer sideband words, held
-# station time and held register request. Each is stable from before its
-# synchronized qualifier is raised until the core side has answered, so
-# the bound only has to beat the two synchronizer flops.
-set held_registers [get_cells -hierarchical *.held_*]
+# Crossing-buffer sideband words: each is written on the same rx edge that
+# moves the Gray write pointer. The core uses a word no earlier than the
+# second core edge after the pointer reaches the first synchronizer flop
+# (second flop, then xb_wr_ptr), where the read mux register samples it.
+# A bound of 1.5 core_clk periods (1411 ps) stays half a period inside that,
+# and the 128-way read mux needs more than one period.
+set sideband_registers [get_cells -hierarchical *.held_side*]
+set_max_delay 1411 -ignore_clock_latency -from $sideband_registers -to [get_clocks core_clk]
+set_false_path -hold -from $sideband_registers -to [get_clocks core_clk]
+
+# Held station time and held register request: loaded on the same edge
+# that toggles the request, and used by the core one edge after the
+# synchronized toggle, so they get one core_clk period like the toggle.
+set held_registers [get_cells -hierarchical {*.held_time* *.held_we* *.held_word* *.held_wdata*}]
 set_max_delay 941 -ignore_clock_latency -from $held_registers -to [get_clocks core_clk]
 set_false_path -hold -from $held_registers -to [get_clocks core_clk]
 

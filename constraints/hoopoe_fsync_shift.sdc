@@ -37,6 +37,11 @@ set_case_analysis 1 [get_ports test_mode]
 # input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Shift: the muxes deselect ref_clk and cfg_clk, so whatever they do
+# reaches no register. Tie them to 0 here to keep them out of the timing
+# graph.
+set_case_analysis 0 [get_ports {ref_clk cfg_clk}]
+
 # Case analysis leaves the PLL input of each OCC mux dead, but OpenSTA still
 # counts core_clk and rx_clk as clocks of every register behind the mux.
 # Cut the deselected arc so each register has scan_clk only.

@@ -27,20 +27,20 @@ sequence is wrong). The following table gives every finding.
 ID     Failing case                                Sev.    Fix, or reason for none                     Covered by
 =====  ==========================================  ======  ==========================================  ===================
 DR-1   The crossing buffer is shorter than a       high    Every slice start reserves one largest      ``ring``
-       large slice, so bursts leave before the             slice (4096 units) against the ring end     (to be run)
+       large slice, so bursts leave before the             slice (4096 units) against the ring end
        slice length is known. A 313-unit slice             and the read pointer. The start moves to
        that starts 72 units before the ring end            unit 0, or room is made, before the first
        writes 241 units into the next flow's               burst, and the real length is committed
        ring. The same happens over a frame kept            at the last beat.
        for a repeat.
 DR-2   In a 1000-unit ring, A is SENT, B and C     high    Room is made only by freeing the oldest     ``ring``
-       are READY and D fills from unit 900. D              slot that is not FREE.                      (to be run)
+       are READY and D fills from unit 900. D              slot that is not FREE.
        wraps and frees B, but the read pointer
        stays at A and D is dropped as well. Two
        frames are lost and no room is gained.
-DR-3   A 24-bit unit address spans 1 GiB (43 ms    high    The index entry holds a 21-bit unit         ``ring``
-       of input) and a 15-bit length caps a                offset within the ring and an 18-bit        (to be run)
-       frame at 2 MiB. At 32 flows and 60 Hz               byte length (16 MiB frames). Rings reach
+DR-3   A 24-bit unit address spans 1 GiB (43 ms    high    The index entry holds a 21-bit unit         ``ring``, and unit
+       of input) and a 15-bit length caps a                offset within the ring and an 18-bit        bench ``w_side_tb``
+       frame at 2 MiB. At 32 flows and 60 Hz               byte length (16 MiB frames). Rings reach    (``high_offset``)
        every 13 MB frame is dropped while the              128 MiB on a 40-bit address, the ring
        input figure still reads 1000.                      size has a minimum, and the input figure
                                                            counts stored frames only.
@@ -57,34 +57,34 @@ DR-5   OCC A (about 93 ps), 460 um of clock wire   high    A trunk under the ind
        ps. ``scan_clk`` entering north of the              per stage is checked at trial placement.
        keep-out adds about 45 ps in shift.
 DR-6   The 256x256 macros are single-port, so a    medium  Beats alternate between the two banks. A    ``workload``
-       bank being filled cannot be drained.                beat is written in the cycle after it       (to be run)
+       bank being filled cannot be drained.                beat is written in the cycle after it
        Whole-bank ping-pong runs at 512/(512 +             arrives, and an egress read that meets the
        L) of full rate, 83.7% at a read latency            bank being written waits a cycle, so the
        L of 100 cycles.                                    banks act as one 512-beat buffer. Reads
                                                            run ahead across frame boundaries.
 DR-7   With the first slice at phase 0,            medium  The TLL stamps and filters the time at      ``tll``
-       completion at 15.0 +/- 0.3 ms and the               which each frame becomes READY.             (to be run)
+       completion at 15.0 +/- 0.3 ms and the               which each frame becomes READY.
        tick at 15.2 ms, the first-slice phase
        is steady, yet the frame is ready for
        only some ticks. Repeat and drop
        alternate.
 DR-8   A flow's first slice and its tick land in   medium  ``fsync_slots`` alone writes the slot       ``collide``
-       one cycle. The writer frees slot 1 and              table, and applies the requests of one      (to be run)
+       one cycle. The writer frees slot 1 and              table, and applies the requests of one
        gives it to the new frame, and the                  cycle in a fixed order against the
        scheduler writes slot 1 back as FREE from           current state. An assertion checks that
        a stale read. The slot can be handed out            no slot fills two frames.
        twice.
 DR-9   Z is SENT, A is chosen and ``tx_tready``    medium  A flow has at most one send queued or       ``drops``
-       stays low for 20 ms. At the next tick               active. A newer choice replaces a queued    (to be run)
+       stays low for 20 ms. At the next tick               active. A newer choice replaces a queued
        nothing is READY, so a repeat of Z queues           send, a tick that finds the send active
        behind A and the output runs A, then Z.             is counted late, and a repeat sends the
        Each held period adds 32 queue entries.             last chosen frame.
 DR-10  A core reset in the middle of a slice,      medium  The egress receiver must be reset with      ``rst_core``
-       with ``tx_tready`` low, drops                       ``core_rst_n``, as the memory router        (to be run)
+       with ``tx_tready`` low, drops                       ``core_rst_n``, as the memory router
        ``tx_tvalid`` without ``tx_tlast``. The             must. The integration notes state the
        next slice joins the cut packet.                    rule.
 DR-11  Flow 9 is disabled, given a phase 5 ms      medium  The first visit after an enable realigns    ``tll``
-       later and enabled again. Its next tick              the next tick time from the context.        (to be run)
+       later and enabled again. Its next tick              the next tick time from the context.
        time only ever advances by the period,
        so the new phase never applies.
 DR-12  M6 and M8 both run east to west and M7 is   medium  M7 straps under the M8 grid join M6 to      grid and ir checks
@@ -92,32 +92,32 @@ DR-12  M6 and M8 both run east to west and M7 is   medium  M7 straps under the M
        an M6 strap. The upper grid is not                                                              run)
        joined to the lower one.
 DR-13  The tick latency figure included time       low     The figure counts uncontended ticks only,   ``workload``
-       queued behind other frames (about 65,000            and the pipeline is drawn edge by edge      (to be run)
+       queued behind other frames (about 65,000            and the pipeline is drawn edge by edge
        cycles). The first pipeline broke the               with 6 cycles.
        rule on raw SRAM outputs and needed all 7
        cycles.
 DR-14  A queued frame gives no egress beat for     low     The egress figure counts from the first     ``workload``
-       at least 5 + L + 3 cycles, so the figure            egress beat of a busy period to its last.   (to be run)
+       at least 5 + L + 3 cycles, so the figure            egress beat of a busy period to its last.
        over any finite window reads below 1000.
 DR-15  With bursts padded to whole 64-byte         low     Bursts carry only the beats that hold       ``workload``
-       units, a one-beat slice costs two write             data.                                       (to be run)
+       units, a one-beat slice costs two write             data.
        beats, 1.47 write beats per core cycle at
        the full rx rate.
 DR-16  A 59.94 Hz frame lasts 16,683,333.33 ns,    low     The output period and the next tick time    ``tll``
-       so a period in whole nanoseconds drifts             carry 16 fraction bits.                     (to be run)
+       so a period in whole nanoseconds drifts             carry 16 fraction bits.
        by 20 ns every second.
 DR-17  A 92-bit context row written while its      low     Such a write is refused and sets a sticky   ``errors``
-       flow is enabled can be read half new,               error bit. An access that finds the core    (to be run)
+       flow is enabled can be read half new,               error bit. An access that finds the core
        and the fault is not reported.                      in reset returns 0 and sets another.
 DR-18  A slot freed at its last read request can   low     The slot is freed after the last            ``collide``
-       be rewritten while its read data is still           read-data beat of every send that refers    (to be run)
+       be rewritten while its read data is still           read-data beat of every send that refers
        in flight.                                          to it. An assertion checks it.
 DR-19  A FILLING frame is dropped with writes      low     Bursts are numbered and a frame completes   ``drops``
-       outstanding, and a new frame in the same            only when the in-order response count has   (to be run)
+       outstanding, and a new frame in the same            only when the in-order response count has
        slot becomes READY before the old writes            reached its last burst, so it also waits
        are answered.                                       for the dropped frame's writes.
 DR-20  AXI4-Stream allows packets to interleave    low     A change of ``rx_tdest`` before             ``errors``
-       by TDEST, which the writer cannot store.            ``rx_tlast`` is a protocol error and        (to be run)
+       by TDEST, which the writer cannot store.            ``rx_tlast`` is a protocol error and
                                                            drops the frame.
 DR-21  The ref domain has about 130 flops          low     The ref and cfg registers share one chain   floorplan and scan
        against about 690 in a balanced chain.              with a lockup latch, exempt from the        check in CI, after
@@ -127,26 +127,26 @@ DR-22  Choosing ``NUM_FLOWS`` nearest 50,000       none    No change, because th
        cells can give fewer than 32 flows where            part of the specification.                  (24 flows chosen)
        32 would close.
 S1     Frames aborted while FILLING can use up a   high    A dropped FILLING frame returns the write   ``ring``
-       ring, because the write pointer only                pointer to its start unit. All writes use   (to be run)
+       ring, because the write pointer only                pointer to its start unit. All writes use
        advances or moves to 0. The flow then               one AXI ID, so late writes of the dropped
        finds no room and repeats one frame for             frame land before the new ones.
        ever.
 S2     After an rx reset, the tail of a slice      medium  After an rx reset the ingress discards      ``rst_rx``
-       cut by the reset passes as a whole slice.           every beat through the first                (to be run)
+       cut by the reset passes as a whole slice.           every beat through the first
                                                            ``rx_tlast``. A slice that starts right
                                                            after the reset is lost as well.
 S3     An rx reset in the middle of a slice        high    A burst is issued only when all its beats   ``rst_rx``
-       leaves an issued write burst without its            are in the crossing buffer. After an rx     (to be run)
+       leaves an issued write burst without its            are in the crossing buffer. After an rx
        data, which stalls the memory port.                 reset the buffer keeps them until the
                                                            writer has completed every issued burst
                                                            and collected every response, and only
                                                            then takes new slices.
 S4     After a cfg reset alone the core still      medium  A cfg reset clears the core's flow          ``rst_cfg_ref``
-       has its flows enabled, so a context row             enables, and context writes are refused     (to be run)
+       has its flows enabled, so a context row             enables, and context writes are refused
        can be written while the core reads it.             until the core acknowledges. A cfg reset
                                                            therefore stops every flow.
 S5     Room could be made only from a READY        medium  Room is also made by freeing a SENT         ``drops``
-       oldest slot. With a SENT frame oldest,              oldest slot when no send of the flow is     (to be run)
+       oldest slot. With a SENT frame oldest,              oldest slot when no send of the flow is
        new frames were dropped and the stale               queued or active and at least two newer
        frame was sent again.                               frames are READY.
 =====  ==========================================  ======  ==========================================  ===================
@@ -155,10 +155,13 @@ S5     Room could be made only from a READY        medium  Room is also made by 
 Coverage
 ==============================================================================
 
-No finding is covered by a passing run yet. The testbench runs named above
-exist only as planned runs, and the flow runs start with the first placement
-(DR-4 and DR-21), the clock tree (DR-5) and the power grid and routing
-(DR-12). DR-22 is settled by the first synthesis, which records the cell count
+Every finding from DR-1 to DR-20 and S1 to S5 has a testbench run that works
+its failing case through the whole block, named above by its ``test``
+argument. The top-level ``ring`` run does not reach unit offsets above 2^20,
+so that part of DR-3 rests on the write-side unit bench. The sign-off bench
+check gives the result of each run. The flow findings have no run record yet:
+DR-4 and DR-21 wait for the recorded first placement, DR-5 for the clock tree,
+and DR-12 for the power grid and routing. DR-22 is settled by the first synthesis, which records the cell count
 behind the choice of ``NUM_FLOWS``. That count was above 50,000 at every
 value, so the rule gave 24 flows, the case that the finding describes.
 

@@ -378,6 +378,13 @@ since a core or ref reset. It moves in steps of a few ref cycles and lags
 station time by up to about 40 ns. No tick is evaluated while the core copy is
 not valid.
 
+A value of ``st_time`` registered at a ``ref_clk`` edge is held at the next
+``ref_clk`` edge, if the previous transfer has been acknowledged, and is loaded
+into the core copy at the third ``core_clk`` edge after that (two synchronizer
+stages and the load). This is the earliest that a tick can be seen. A visit
+compares the core copy in its cycle 0, so the earliest edge 0 of a tick is
+that load edge, and ``tick_read_cycles`` measured at the ports counts from it.
+
 Tick evaluator
 ==============
 
@@ -601,7 +608,9 @@ Resets
 Each domain has its own active-low reset port (``core_rst_n``, ``rx_rst_n``,
 ``ref_rst_n``, ``cfg_rst_n``). A reset is asserted asynchronously and released
 through ``fsync_rst_sync`` on the second edge of its clock. The core reset then
-passes a two-stage pipelined tree. Functional flops have synchronous
+passes a two-stage pipelined tree, so the core ports go idle at the third
+``core_clk`` edge after ``core_rst_n`` falls. The rx, ref and cfg registers
+are reset at the first edge of their clocks. Functional flops have synchronous
 active-high resets, because no ASAP7 scan flop has an asynchronous reset. The
 macros have no reset. In test modes every reset synchronizer is bypassed to its
 port. Releases may come in any order and at any time.

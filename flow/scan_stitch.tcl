@@ -197,8 +197,9 @@ for {set rx_chains 1} {$rx_chains < $split_chains} {incr rx_chains} {
 set core_chains [expr {$split_chains - $best_rx}]
 
 # ---------------------------------------------------------------- order
-# Each domain is cut into vertical strips of equal count, west to east, and
-# each strip is walked as a serpentine.
+# Each domain is cut into vertical strips of equal count, west to east. A
+# chain climbs the west half of its strip and comes down the east half, so
+# both of its ends stay near the south edge, where the scan pins are.
 set chains {}
 foreach {clock parts} [list core_clk $core_chains rx_clk $best_rx] {
   set by_x {}
@@ -210,7 +211,8 @@ foreach {clock parts} [list core_clk $core_chains rx_clk $best_rx] {
     lappend sorted [lindex $item 1]
   }
   foreach strip [split_even $sorted $parts] {
-    lappend chains [list $clock [snake_order $strip]]
+    lassign [split_even $strip 2] west_half east_half
+    lappend chains [list $clock [concat [snake_order $west_half] [lreverse [snake_order $east_half]]]]
   }
 }
 if {$shared} {

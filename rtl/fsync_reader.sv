@@ -66,12 +66,12 @@ module fsync_reader #(
   output logic          ev_mem_rerr
 );
 
-  localparam int ENTRY_DEPTH = 8;
-  localparam int META_DEPTH  = 128;
-  localparam int FRAME_DEPTH = 32;
+  localparam int ENTRY_DEPTH  = 8;
+  localparam int META_DEPTH   = 128;
+  localparam int FRAME_DEPTH  = 32;
   localparam int BUFFER_BEATS = 512;
 
-  // Tags that travel with a slice: flow, repeat, first and last slice of the frame.
+  // Tags that travel with a slice
   typedef struct packed {
     logic [4:0] flow;
     logic       repeat_send;
@@ -79,7 +79,7 @@ module fsync_reader #(
     logic       last;
   } slice_tag_t;
 
-  // One burst waiting for its address.
+  // One burst waiting for its address
   typedef struct packed {
     slice_tag_t tag;
     logic       frame_start;
@@ -88,8 +88,7 @@ module fsync_reader #(
     logic [4:0] last_bytes;
   } burst_meta_t;
 
-  // What the egress and the read-data side need of one burst, and of one
-  // frame.
+  // Records of bursts and frames between address and egress
   typedef struct packed {
     logic       first;
     logic       last;
@@ -103,7 +102,7 @@ module fsync_reader #(
     logic       repeat_send;
   } frame_record_t;
 
-  // What one egress beat carries besides its data.
+  // Marks of one egress beat
   typedef struct packed {
     logic [4:0] flow;
     logic [2:0] user;

@@ -5,7 +5,7 @@
 
 module fsync_sched #(
   parameter int NUM_FLOWS  = 32,
-  parameter int STAMP_BITS = 25
+  parameter int STAMP_BITS = 32
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -167,7 +167,11 @@ module fsync_sched #(
   // A step that moves time bits [63:31] by anything but 0 or +1 could alias
   // in the 34-bit tick times, so it realigns every flow.
   logic [63:31] time_high;
+  logic         time_step;
   logic         time_jump;
+
+  assign time_step = core_time_valid && core_time[63:31] != time_high &&
+                     core_time[63:31] != time_high + 33'd1;
 
   always_ff @(posedge clk) begin
     time_high <= core_time[63:31];
@@ -177,8 +181,7 @@ module fsync_sched #(
     if (rst) begin
       time_jump <= 1'b0;
     end else begin
-      time_jump <= core_time_valid && core_time[63:31] != time_high &&
-                   core_time[63:31] != time_high + 33'd1;
+      time_jump <= time_step;
     end
   end
 
@@ -284,14 +287,14 @@ module fsync_sched #(
   logic [3:0]            s1_sticky;
 
   assign time_ahead  = {core_time[33:0], 16'd0} - s0_next_tick;
-  assign tick_stamp  = s0_next_tick[23 +: STAMP_BITS];
+  assign tick_stamp  = s0_next_tick[16 +: STAMP_BITS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid     <= 1'b0;
       idx_tk_claim <= 1'b0;
     end else begin
-      s1_valid     <= s0_valid && core_time_valid && cr_flow_enable[s0_flow];
+      s1_valid     <= s0_valid && core_time_valid && cr_flow_enable[s0_flow] && !time_step;
       idx_tk_claim <= s0_valid && s0_aligned && !time_ahead[NT_BITS-1];
     end
   end
@@ -347,8 +350,8 @@ module fsync_sched #(
 
   // The stamp is that of the newest stamped frame. An older stamped frame
   // completed earlier, so it is eligible whenever the newest one is.
-  // Stamps and tick times are compared in 128 ns units, modulo 2^32 ns.
-  assign latest_ok = !s1_stamp_gap[STAMP_BITS-1] && s1_stamp_gap[STAMP_BITS-2:0] >= (STAMP_BITS-1)'(guard);
+  // Stamps and tick times are compared in nanoseconds, modulo 2^32 ns.
+  assign latest_ok = !s1_stamp_gap[STAMP_BITS-1] && s1_stamp_gap[STAMP_BITS-2:0] >= (STAMP_BITS-1)'({guard, 7'd0});
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin

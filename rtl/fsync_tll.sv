@@ -5,7 +5,7 @@
 
 module fsync_tll #(
   parameter int NUM_FLOWS  = 32,
-  parameter int STAMP_BITS = 25
+  parameter int STAMP_BITS = 32
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -35,12 +35,12 @@ module fsync_tll #(
   input  logic [3:0]                elig_set_mask
 );
 
-  // The loop runs in units of 128 ns, the unit of the stamps. F holds 3
-  // fraction bits and P 5, so e / 8 and e / 32 keep their weight. The sums
-  // are formed with 5 fraction bits, modulo 2^32 ns.
-  localparam int F_BITS = 28;
-  localparam int P_BITS = 28;
-  localparam int W_BITS = 30;
+  // The loop runs in nanoseconds, modulo 2^32 ns. F holds 3 fraction bits
+  // and P 5, so e / 8 and e / 32 keep their weight. The sums are formed
+  // with 5 fraction bits.
+  localparam int F_BITS = 35;
+  localparam int P_BITS = 35;
+  localparam int W_BITS = 37;
 
   localparam logic [1:0] SEEN_NONE   = 2'd0;
   localparam logic [1:0] SEEN_ONE    = 2'd1;
@@ -67,8 +67,8 @@ module fsync_tll #(
   logic [4:0]            flow2;
   logic [1:0]            seen1;
   logic [1:0]            seen2;
-  logic [24:0]           time1;
-  logic [24:0]           time2;
+  logic [31:0]           time1;
+  logic [31:0]           time2;
   logic [F_BITS-1:0]     f1;
   logic [P_BITS-1:0]     p1;
 
@@ -95,7 +95,7 @@ module fsync_tll #(
 
   always_ff @(posedge clk) begin
     flow1 <= tll_view_flow;
-    time1 <= core_time[31:7];
+    time1 <= core_time[31:0];
     if (cmp_live) begin
       seen1 <= loop_seen[tll_view_flow];
     end else begin
@@ -233,6 +233,8 @@ module fsync_tll #(
     end
   end
 
-  assign tll_elig_stamp = f1[F_BITS-1 -: STAMP_BITS];
+  // The stamp is F rounded up to a whole nanosecond, so "stamp + guard <= T"
+  // with an integer tick time T holds exactly when it holds for F itself.
+  assign tll_elig_stamp = f1[F_BITS-1:3] + STAMP_BITS'(|f1[2:0]);
 
 endmodule

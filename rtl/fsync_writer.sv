@@ -400,14 +400,8 @@ module fsync_writer #(
   end
 
   // decision for one entry
-  typedef enum logic [1:0] {
-    DISP_NONE,
-    DISP_WRITE,
-    DISP_SKIP
-  } disp_t;
-
   logic        d_slow;
-  disp_t       d_disp;
+  logic        d_write;
   logic        d_drop;
   logic        d_drop_new;
   logic        d_alloc;
@@ -432,7 +426,7 @@ module fsync_writer #(
 
   always_comb begin
     d_slow     = 1'b0;
-    d_disp     = DISP_SKIP;
+    d_write    = 1'b0;
     d_drop     = 1'b0;
     d_drop_new = 1'b0;
     d_alloc    = 1'b0;
@@ -455,7 +449,7 @@ module fsync_writer #(
     end else if (e1.sof) begin
       d_mode = e1.eof ? SL_IDLE : SL_SKIP;
       if (!flow_ok) begin
-        d_disp = DISP_SKIP;
+        d_write = 1'b0;
       end else if (!flow_enabled) begin
         // slices of a disabled flow are not stored, each frame counts as dropped
         d_drop_new = e1.frame_first;
@@ -464,14 +458,14 @@ module fsync_writer #(
         d_slow = 1'b1;
         d_drop = 1'b1;
       end else if (!e1.frame_first && v.discard) begin
-        d_disp = DISP_SKIP;
+        d_write = 1'b0;
       end else if (!e1.frame_first && !v.open) begin
         d_proto   = 1'b1;
         d_discard = 1'b1;
       end else if (!e1.frame_first && v.open_slices == 7'(SLICES_PER_FRAME)) begin
         d_drop = 1'b1;
       end else if (room_ok && slot_ok) begin
-        d_disp   = DISP_WRITE;
+        d_write  = 1'b1;
         d_start  = 1'b1;
         d_alloc  = e1.frame_first;
         d_mode   = e1.eof ? SL_IDLE : SL_WRITE;
@@ -487,7 +481,7 @@ module fsync_writer #(
         d_room = 1'b1;
       end
     end else if (slice_mode == SL_WRITE) begin
-      d_disp   = DISP_WRITE;
+      d_write  = 1'b1;
       d_mode   = e1.eof ? SL_IDLE : SL_WRITE;
       d_commit = e1.eof;
       d_close  = e1.eof && e1.frame_last;
@@ -544,7 +538,7 @@ module fsync_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (e1_valid && d_disp == DISP_WRITE) begin
+    if (e1_valid && d_write) begin
       slice_flow      <= e1.flow;
       slice_slot      <= use_slot;
       slice_number    <= use_number;
@@ -643,7 +637,7 @@ module fsync_writer #(
   // Requests to the slot table
   // ==========================================================================
 
-  disp_t       e3_disp;
+  logic        e3_write;
   logic [21:0] e3_beat_addr;
   logic        e3_at_boundary;
   logic        e3_last;
@@ -677,7 +671,7 @@ module fsync_writer #(
     e3_post           <= post_view;
     e3_update         <= d_drop || d_drop_new || d_alloc || d_commit || d_close || d_discard;
     e3_flow           <= e1.flow;
-    e3_disp           <= d_disp;
+    e3_write          <= d_write;
     e3_beat_addr      <= beat_addr;
     e3_at_boundary    <= 7'(base_beat + beat_addr[6:0]) == 7'h7f;
     e3_last           <= e1.eof || e1.next_abort;
@@ -723,14 +717,14 @@ module fsync_writer #(
   logic [7:0]  desc_push_data;
 
   assign burst_count_next = burst_open ? burst_count + 5'd1 : 5'd1;
-  assign burst_close      = e3_valid && e3_disp == DISP_WRITE &&
+  assign burst_close      = e3_valid && e3_write &&
                             (e3_last || e3_at_boundary || burst_count_next == 5'(BURST_BEATS));
   assign burst_seq_next   = burst_seq + 16'(burst_close);
 
   always_ff @(posedge clk) begin
     if (clear_path) begin
       burst_open <= 1'b0;
-    end else if (e3_valid && e3_disp == DISP_WRITE) begin
+    end else if (e3_valid && e3_write) begin
       burst_open <= !burst_close;
     end
   end
@@ -744,7 +738,7 @@ module fsync_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (e3_valid && e3_disp == DISP_WRITE) begin
+    if (e3_valid && e3_write) begin
       burst_count <= burst_count_next;
       if (!burst_open) begin
         burst_start <= e3_beat_addr;
@@ -776,8 +770,8 @@ module fsync_writer #(
     wq_end_seq    <= burst_seq_next;
   end
 
-  assign desc_push      = e3_valid && e3_disp != DISP_NONE;
-  assign desc_push_data = {e3_disp == DISP_WRITE, burst_close, e3_eof, e3_bytes_m1};
+  assign desc_push      = e3_valid;
+  assign desc_push_data = {e3_write, burst_close, e3_eof, e3_bytes_m1};
 
   // ==========================================================================
   // Address queue and port
@@ -825,10 +819,18 @@ module fsync_writer #(
     end
   end
 
+  // length and last are reset so that no control output is unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_awlen <= '0;
+    end else if (aw_pop) begin
+      mem_awlen <= {4'd0, aw_fifo_len[aw_head]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (aw_pop) begin
       mem_awaddr <= {aw_fifo_addr[aw_head], 5'd0};
-      mem_awlen  <= {4'd0, aw_fifo_len[aw_head]};
     end
   end
 
@@ -973,10 +975,18 @@ module fsync_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (land_taken) begin
-      mem_wdata <= xb_rd_data;
+    if (rst) begin
+      mem_wstrb <= '0;
+      mem_wlast <= 1'b0;
+    end else if (land_taken) begin
       mem_wstrb <= stage2_strb;
       mem_wlast <= stage2_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_taken) begin
+      mem_wdata <= xb_rd_data;
     end
   end
 

@@ -23,7 +23,7 @@ module fsync_tb;
   string  test_name = "basic";
   int     seed = 1;
   real    watchdog_us = 400.0;
-  int     failures;
+  int     failures = 0;
 
   // ==========================================================================
   // Ports
@@ -211,8 +211,8 @@ module fsync_tb;
     forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
   end
 
-  longint core_cycle;
-  longint rx_cycle;
+  longint core_cycle = 0;
+  longint rx_cycle = 0;
 
   always @(posedge rx_clk) rx_cycle <= rx_cycle + 1;
 
@@ -225,9 +225,9 @@ module fsync_tb;
   // Outputs are registered and the resets are released and applied through
   // synchronizers, so a port may finish the cycle in which its reset is
   // asserted. These times mark where each reset started.
-  realtime core_reset_at;
-  realtime rx_reset_at;
-  realtime cfg_reset_at;
+  realtime core_reset_at = 0;
+  realtime rx_reset_at = 0;
+  realtime cfg_reset_at = 0;
 
   function automatic bit core_settled();
     return !core_rst_n && $realtime - core_reset_at > 5.0 * core_period;
@@ -242,10 +242,10 @@ module fsync_tb;
     if (!cfg_rst_n && reg_ack && $realtime - cfg_reset_at > 2.0 * CFG_PERIOD) fail("reg_ack high during cfg reset");
   end
 
-  bit     reg_lock;
-  int     reg_cycles_max_cfg;
-  int     reg_cycles_max_core;
-  bit     reg_timed_out;
+  bit     reg_lock = 0;
+  int     reg_cycles_max_cfg = 0;
+  int     reg_cycles_max_core = 0;
+  bit     reg_timed_out = 0;
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output int cycles);
@@ -316,8 +316,8 @@ module fsync_tb;
 
   longint station_ps = 64'd1_000_000_000_000;
   bit     station_run = 1'b1;
-  longint station_sampled;
-  longint station_seen;
+  longint station_sampled = 0;
+  longint station_seen = 0;
 
   typedef struct {
     longint core_edge;
@@ -413,28 +413,30 @@ module fsync_tb;
   burst_t       b_queue[$];
   burst_t       ar_queue[$];
   burst_t       r_burst;
-  bit           r_active;
-  int           r_beat;
+  bit           r_active = 0;
+  int           r_beat = 0;
 
   int           mem_read_latency_min = 20;
   int           mem_read_latency_max = 60;
   int           mem_write_latency_min = 10;
   int           mem_write_latency_max = 60;
-  int           mem_r_gap_permille;
-  int           mem_b_gap_permille;
-  int           mem_aw_stall_permille;
-  int           mem_w_stall_permille;
-  int           mem_ar_stall_permille;
-  int           mem_bresp_error_once;
-  int           mem_rresp_error_once;
-  bit           mem_b_hold;
+  int           mem_r_gap_permille = 0;
+  int           mem_b_gap_permille = 0;
+  int           mem_aw_stall_permille = 0;
+  int           mem_w_stall_permille = 0;
+  int           mem_ar_stall_permille = 0;
+  int           mem_bresp_error_once = 0;
+  int           mem_rresp_error_once = 0;
+  int           mem_write_errors = 0;
+  int           mem_read_errors = 0;
+  bit           mem_b_hold = 0;
   bit           write_exact = 1'b1;
-  int           reads_outstanding;
-  int           ar_count[MAX_FLOWS];
-  longint       writes_total;
-  longint       reads_total;
-  longint       last_b_core_edge;
-  int           b_outstanding;
+  int           reads_outstanding = 0;
+  int           ar_count[MAX_FLOWS] = '{default: 0};
+  longint       writes_total = 0;
+  longint       reads_total = 0;
+  longint       last_b_core_edge = 0;
+  int           b_outstanding = 0;
 
   function automatic longint word_of(longint address);
     return address >>> 5;
@@ -563,11 +565,11 @@ module fsync_tb;
 
   logic [39:0]  aw_held_address;
   logic [7:0]   aw_held_len;
-  bit           aw_waiting;
+  bit           aw_waiting = 0;
   logic [39:0]  ar_held_address;
   logic [7:0]   ar_held_len;
-  bit           ar_waiting;
-  bit           ar_seen_valid;
+  bit           ar_waiting = 0;
+  bit           ar_seen_valid = 0;
   longint       ar_first_edge[$];
   int           ar_first_flow[$];
 
@@ -664,6 +666,7 @@ module fsync_tb;
         if (mem_bresp_error_once > 0 && chance(200)) begin
           mem_bresp <= 2'b10;
           mem_bresp_error_once--;
+          mem_write_errors++;
           model.counter[CNT_MEM_ERRORS]++;
         end else begin
           mem_bresp <= 2'b00;
@@ -708,6 +711,7 @@ module fsync_tb;
       // read data
       if (mem_rvalid && mem_rready) begin
         longint word = word_of(r_burst.address) + r_beat;
+        if (egress_exact) read_beat_seen(r_burst.flow, word);
         read_busy[word]--;
         if (read_busy[word] == 0) read_busy.delete(word);
         reads_outstanding--;
@@ -728,6 +732,7 @@ module fsync_tb;
           if (mem_rresp_error_once > 0 && chance(100)) begin
             mem_rresp <= 2'b10;
             mem_rresp_error_once--;
+            mem_read_errors++;
             model.counter[CNT_MEM_ERRORS]++;
           end else begin
             mem_rresp <= 2'b00;
@@ -737,6 +742,22 @@ module fsync_tb;
           mem_rlast <= 1'b0;
         end
       end
+    end
+  endfunction
+
+  // The last read-data beat of a frame ends its send: the slot becomes SENT.
+  function automatic void read_beat_seen(int flow, longint word);
+    flow_t  fl;
+    frame_t fr;
+    int     last;
+    if (flow < 0 || flow >= MAX_FLOWS) return;
+    fl = model.flows[flow];
+    if (fl.send == SEND_NONE || fl.send_slot < 0 || fl.frame[fl.send_slot] == null) return;
+    fr = fl.frame[fl.send_slot];
+    last = fr.slices() - 1;
+    if (fr.slice_unit.size() != fr.slices()) return;
+    if (word == word_of(model.ring_start(flow) + longint'(fr.slice_unit[last]) * 64) + fr.beats(last) - 1) begin
+      model.send_done(flow);
     end
   endfunction
 
@@ -770,14 +791,14 @@ module fsync_tb;
     int     skip;
   } item_t;
 
-  int     rx_gap_permille;
+  int     rx_gap_permille = 0;
   int     rx_gap_max = 4;
-  bit     rx_abort;
+  bit     rx_abort = 0;
   int     uid_next = 1;
-  longint rx_beats_accepted;
-  bit     rx_window_open;
-  longint rx_window_first;
-  longint rx_window_beats;
+  longint rx_beats_accepted = 0;
+  bit     rx_window_open = 0;
+  longint rx_window_first = 0;
+  longint rx_window_beats = 0;
 
   function automatic frame_t frame_create(int flow, int slice_bytes[$]);
     frame_t fr = model.new_frame(uid_next, flow);
@@ -786,7 +807,9 @@ module fsync_tb;
     return fr;
   endfunction
 
-  // Drives one beat and waits for its acceptance. Returns 0 when aborted.
+  // Inputs change on the falling edge, because a thread woken by another
+  // clock can meet a rising rx edge in the same time step and race the port
+  // registers. The same holds for the register port.
   task automatic rx_beat(input logic [255:0] data, input logic [31:0] keep, input bit last,
                          input logic [4:0] dest, input logic [1:0] user, output bit accepted);
     @(negedge rx_clk);
@@ -913,22 +936,22 @@ module fsync_tb;
   // ==========================================================================
 
   int      tx_ready_permille = 1000;
-  bit      tx_hold;
+  bit      tx_hold = 0;
   bit      egress_exact = 1'b1;
   longint  egress_window = 200;
-  bit      eg_in_frame;
+  bit      eg_in_frame = 0;
   frame_t  eg_frame;
-  int      eg_flow;
-  int      eg_slice;
-  int      eg_beat;
-  bit      eg_repeat;
-  int      last_uid[MAX_FLOWS];
-  int      uid_floor;
-  int      egress_frames;
-  int      flow_frames[MAX_FLOWS];
-  int      egress_repeats;
-  longint  egress_beats;
-  bit      tx_waiting;
+  int      eg_flow = 0;
+  int      eg_slice = 0;
+  int      eg_beat = 0;
+  bit      eg_repeat = 0;
+  int      last_uid[MAX_FLOWS] = '{default: 0};
+  int      uid_floor = 0;
+  int      egress_frames = 0;
+  int      flow_frames[MAX_FLOWS] = '{default: 0};
+  int      egress_repeats = 0;
+  longint  egress_beats = 0;
+  bit      tx_waiting = 0;
   logic [255:0] tx_held_data;
   logic [31:0]  tx_held_keep;
   logic         tx_held_last;
@@ -936,13 +959,13 @@ module fsync_tb;
   logic [2:0]   tx_held_user;
 
   // busy-period throughput
-  bit      busy_open;
-  longint  busy_first_edge;
-  longint  busy_last_edge;
-  longint  busy_beats;
+  bit      busy_open = 0;
+  longint  busy_first_edge = 0;
+  longint  busy_last_edge = 0;
+  longint  busy_beats = 0;
   int      tx_permille_min = 1000000;
-  int      busy_periods;
-  bit      measure_tx;
+  int      busy_periods = 0;
+  bit      measure_tx = 0;
 
   function automatic logic [255:0] mask_of(int bytes);
     logic [255:0] mask = '0;
@@ -966,7 +989,6 @@ module fsync_tb;
     egress_frames++;
     flow_frames[eg_flow]++;
     if (eg_repeat) egress_repeats++;
-    if (egress_exact) model.send_done(eg_flow);
     eg_frame.sends++;
     last_uid[eg_flow] = eg_frame.uid;
     if (busy_open && model.queue.size() == 0) begin
@@ -1005,7 +1027,7 @@ module fsync_tb;
     end
   endfunction
 
-  bit eg_skip;
+  bit eg_skip = 0;
 
   function automatic void egress_beat();
     logic [255:0] expected;
@@ -1104,13 +1126,13 @@ module fsync_tb;
   // less 2 bounds the pipeline from above.
   localparam int TRANSFER_EDGES = 2;
 
-  bit      measure_ticks;
-  int      tick_trials;
+  bit      measure_ticks = 0;
+  int      tick_trials = 0;
   int      tick_count_min = 1000000;
-  int      tick_count_max;
-  longint  trial_edge;
+  int      tick_count_max = 0;
+  longint  trial_edge = 0;
   int      trial_flows[$];
-  bit      trial_open;
+  bit      trial_open = 0;
   longint  last_tick_edge = -1000;
 
   always @(posedge core_clk) tick_step();
@@ -1167,7 +1189,7 @@ module fsync_tb;
   localparam logic [15:0] A_FLOW_STATUS = 16'h0080;
   localparam logic [15:0] A_CONTEXT     = 16'h1000;
 
-  logic [31:0] enable_mask;
+  logic [31:0] enable_mask = 0;
 
   task automatic resets_apply(bit core, bit rx, bit reference, bit cfg, real length_ns);
     if (core) core_reset_at = $realtime;
@@ -1327,6 +1349,7 @@ module fsync_tb;
     frame_t probe_frame;
     item_t  items[$];
     int     periods = 4;
+    int     flow_sizes[MAX_FLOWS][$];
 
     mem_read_latency_min = 150;
     mem_read_latency_max = 150;
@@ -1349,33 +1372,40 @@ module fsync_tb;
     // taken by the reader. Both change nothing but the late count.
     model.mark_inexact(CNT_TICKS_LATE);
 
-    // probe frame, repeated at every probe tick
+    // probe frame, sent just after a probe tick and repeated at every one after
+    begin
+      longint probe_phase = (phase + 1300) % 2500;
+      longint now = station_now();
+      wait_station(now - ((now - probe_phase) % 2500) + 2500 + 300);
+    end
     probe_frame = frame_create(probe, '{32});
     items = {};
     frame_items(probe_frame, items);
     rx_items(items);
 
+    // Each flow keeps its slice sizes from period to period, so that its
+    // completion time, and with it the TLL's stamp, stays steady.
+    for (int f = 0; f < flows; f++) begin
+      int beats = 12500 / flows;
+      int count = (f == 0) ? 64 : (f == 1) ? 32 : random_range(2, 12);
+      int sizes[$];
+      if (f < 2) beats = 64;
+      random_slices(beats, count, sizes);
+      if (f == 0) foreach (sizes[i]) sizes[i] = random_range(1, 32);
+      if (f == 1) foreach (sizes[i]) sizes[i] = 32 + random_range(1, 32);
+      flow_sizes[f] = sizes;
+    end
+
     for (int period = 0; period < periods; period++) begin
-      longint window_start;
       longint tick_time = first_tick + longint'(period) * 20000;
       frame_t frames[$];
-      int     queues[$][$];
       int     sizes[$];
       int     total = 0;
 
       // rx window from 1 us after the previous tick to 3 us before this one
       while (station_now() < tick_time - 19000) @(posedge rx_clk);
       items = {};
-      for (int f = 0; f < flows; f++) begin
-        int beats = 12500 / flows;
-        int count = (f == 0) ? 64 : (f == 1) ? 32 : random_range(2, 12);
-        if (f == 0) beats = 64;
-        if (f == 1) beats = 64;
-        random_slices(beats, count, sizes);
-        if (f == 0) foreach (sizes[i]) sizes[i] = random_range(1, 32);
-        if (f == 1) foreach (sizes[i]) sizes[i] = 32 + random_range(1, 32);
-        frames.push_back(frame_create(f, sizes));
-      end
+      for (int f = 0; f < flows; f++) frames.push_back(frame_create(f, flow_sizes[f]));
 
       // flows 0 and 1 send back to back, the rest interleave by slice
       frame_items(frames[0], items);
@@ -1734,15 +1764,16 @@ module fsync_tb;
     mem_bresp_error_once = 0;
     mem_rresp_error_once = 0;
     reg_read(A_STATUS, value);
-    if (value[1] != (model.counter[CNT_MEM_ERRORS] > 0) && mem_bresp_error_once == 0) begin
-      note($sformatf("CORE_STATUS 0x%08x after error responses", value));
+    if (value[2:0] != {mem_read_errors > 0, mem_write_errors > 0, 1'b1}) begin
+      fail($sformatf("CORE_STATUS 0x%08x after %0d write and %0d read error responses", value, mem_write_errors, mem_read_errors));
     end
-    if (value[2:1] == 0) fail($sformatf("CORE_STATUS 0x%08x shows no memory error", value));
+    if (mem_write_errors == 0 || mem_read_errors == 0) fail("errors test setup: an error response kind was not injected");
     reg_write(A_STATUS, 32'h6);
     reg_expect(A_STATUS, 1, "CORE_STATUS after clearing the error bits");
     counters_check("errors");
 
     // core register access in core reset
+    core_reset_at = $realtime;
     core_rst_n = 1'b0;
     core_reset_seen();
     repeat (20) @(posedge cfg_clk);
@@ -1825,9 +1856,9 @@ module fsync_tb;
     mem_read_latency_max = 90;
     start_up(13, 40'h07_0000_0000);
 
-    // completion jittered around the tick, guard of 1024 ns
+    // completion jittered around the tick, guard of 2560 ns
     t0 = next_multiple(station_now() + 3000, 10000);
-    flow_context(8, period_of_ns(10000.0), t0 % 10000, 8);
+    flow_context(8, period_of_ns(10000.0), t0 % 10000, 20);
     flows_enable(32'h0000_0100);
     for (int k = 0; k < 7; k++) begin
       tick_time = t0 + longint'(k + 1) * 10000;
@@ -1965,7 +1996,7 @@ module fsync_tb;
   // rx reset
   // ==========================================================================
 
-  bit rx_ready_checked;
+  bit rx_ready_checked = 0;
 
   task automatic test_rst_rx();
     frame_t fr;

@@ -11,18 +11,19 @@ module r_reader_tb;
   // Settings
   // ==========================================================================
 
-  int unsigned seed        = 1;
-  int          latency     = 150;
-  int          gap_percent = 0;
+  int unsigned seed          = 1;
+  int          latency       = 150;
+  int          gap_percent   = 0;
   int          ready_percent = 100;
-  int          frames      = 60;
-  int          max_bytes   = 3000;
-  int          tick_case   = 0;
-  int          burst_case  = 0;
+  int          frames        = 60;
+  int          max_bytes     = 3000;
+  int          tick_case     = 0;
+  int          burst_case    = 0;
   int          index_percent = 85;
-  int          ar_percent  = 90;
+  int          ar_percent    = 90;
 
-  localparam logic [39:6] RING_BASE = 34'h0_1234_5600 >> 6;
+  localparam logic [39:0] WINDOW    = 40'h00_1234_5600;
+  localparam logic [39:6] RING_BASE = WINDOW[39:6];
   localparam int          RING_LOG2 = 15;
 
   logic clk = 1'b0;
@@ -360,7 +361,6 @@ module r_reader_tb;
   longint last_tx  = -1;
   int     rerr_expected = 0;
   int     rerr_seen = 0;
-  int     gap_reports = 0;
 
   task automatic expect_send(input send_t s);
     last_t l;
@@ -418,10 +418,6 @@ module r_reader_tb;
           errors++;
         end
       end
-    end
-    if (!rst && first_tx >= 0 && !tx_tvalid && expected.size() != 0 && gap_reports < 10) begin
-      $display("egress idle at cycle %0d, %0d beats sent", cycle, tx_beats);
-      gap_reports++;
     end
     if (!rst && ev_mem_rerr) begin
       rerr_seen++;

@@ -41,7 +41,7 @@ module r_tick_tb;
   logic [1:0]    tk_req_slot;
   logic [3:0]    tk_req_drop;
   logic [4:0]    tll_view_flow;
-  logic [24:0]   tll_elig_stamp;
+  logic [31:0]   tll_elig_stamp;
   logic [3:0]    tll_stamp_valid;
   logic [3:0]    tll_elig_sticky;
   logic          elig_set_valid;
@@ -619,6 +619,34 @@ module r_tick_tb;
       $display("ERROR after the step back: %0d ticks", ticks_checked);
       errors++;
     end
+
+    // A jump of 2^34 ns plus 1 ms would alias in the 34-bit tick times. It
+    // must realign all the same, with no tick on the way.
+    begin
+      int repeats;
+      repeats = requests_repeat[3];
+      core_time <= core_time + 64'd17_180_869_184;
+      repeat (40) @(posedge clk);
+      if (requests_repeat[3] != repeats) begin
+        $display("ERROR a tick came with the time jump");
+        errors++;
+      end
+    end
+    request_time.delete();
+    request_prev.delete();
+    request_flow.delete();
+    tick_next = first_tick_after(longint'(core_time), phase, period);
+    repeat (400) @(posedge clk);
+    ticks_checked = 0;
+    for (int n = 0; n < 100; n++) begin
+      step = (period >>> 16) / 8 + longint'($urandom % 32'(period >>> 19));
+      advance_time(step);
+    end
+    $display("jump: %0d ticks checked", ticks_checked);
+    if (ticks_checked < 16) begin
+      $display("ERROR after the jump: %0d ticks", ticks_checked);
+      errors++;
+    end
   endtask
 
   // ==========================================================================
@@ -635,7 +663,7 @@ module r_tick_tb;
   always @(posedge clk) begin
     view_flow_q <= tll_view_flow;
     if (view_flow_q == 5'd9) begin
-      stamp_9 = longint'(tll_elig_stamp) * 128;
+      stamp_9 = longint'(tll_elig_stamp);
     end
   end
 

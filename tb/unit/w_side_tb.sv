@@ -748,6 +748,22 @@ module w_side_tb;
     if (frames_ready != ready_before + 1) fail("frame after the enable not stored");
   endtask
 
+  // DR-3: slices over 32 KiB at ring offsets above 2^20 units
+  task automatic test_high_offset();
+    cr_ring_log2 = 5'd21;
+    cr_ring_base = 34'h3_0000_0000 >> 6;
+    core_cycles(5);
+    // start the flow's write pointer high in its ring
+    u_slots.row_wp[4] = 22'd1_500_000;
+    send_frame(4, 3, 33000, 60000);
+    send_frame(4, 2, 33000, 60000);
+    settle();
+    for (int s = 0; s < 4; s++) begin
+      if (u_slots.row_state[4][3*s +: 3] == SLOT_READY && snap_entry[4][s][0][38:18] < 21'd1_048_576)
+        fail("frame not stored above 2^20 units");
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     fork
@@ -770,6 +786,7 @@ module w_side_tb;
       "abort":        test_abort();
       "rx_reset":     test_rx_reset();
       "disable":      test_disable();
+      "high_offset":  test_high_offset();
       default:        fail("unknown test");
     endcase
     settle();

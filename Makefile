@@ -158,6 +158,9 @@ final: $(RESULTS)/6_final.odb
 
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 
+# 1 once the database is legalized, so that cells are checked on the rails
+CHECK_LEGAL ?= 0
+
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 MODES := func shift capture
@@ -167,7 +170,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	@failed=""; \
 	for mode in $(MODES); do \
 	  $(call ORFS_RUN,scripts/check_flow.tcl,check_flow_$$mode) \
-	    FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_CHECK_MODE=$$mode \
+	    FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_CHECK_MODE=$$mode FSYNC_CHECK_LEGAL=$(CHECK_LEGAL) \
 	    FSYNC_CHECK_SDC=$(abspath constraints)/hoopoe_fsync_$$mode.sdc \
 	    || failed="$$failed $$mode"; \
 	done; \

@@ -162,7 +162,9 @@ A protocol error drops the slice and the frame it belongs to, and is counted in
 as a frame's first, without a further count. A flow enabled in the middle of a
 frame meets the last rule of the list with its next slice. A slice whose flow
 number is not below ``NUM_FLOWS`` belongs to no flow, so it is counted and
-discarded and changes nothing else.
+discarded and changes nothing else. A frame whose first slice has a protocol
+error was never stored and is not counted as dropped, but a frame of the flow
+that it cuts short is.
 
 Slices of a flow whose bit in ``FLOW_ENABLE`` is clear are discarded, and no
 memory write is made for them. Each frame discarded in this way is counted once
@@ -178,7 +180,9 @@ counted.
 A frame is stored when it has 1 to 64 slices, the first marked with
 ``rx_tuser[0]`` and the last with ``rx_tuser[1]``. A slice may carry both
 marks. A new first slice of a flow before the last slice of its open frame
-drops the open frame and starts a new one.
+drops the open frame and starts a new one. A 65th slice drops its frame, which
+counts in ``CNT_FRAMES_DROPPED`` and not as a protocol error, and the flow's
+slices are then discarded up to the next slice marked as a frame's first.
 
 ==============================================================================
 Memory Port Rules

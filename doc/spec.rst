@@ -463,12 +463,12 @@ that tick at every period, so repeat and drop do not alternate.
 
 The TLL works in units of 128 ns. It keeps F modulo 2^32 ns with 3 fraction
 bits and P with 5 fraction bits, and only the stamp of each flow's newest
-stamped frame. An older READY frame completed earlier, so
-it is eligible whenever that stamp is. Stamps are compared with tick times in
-units of 128 ns (station time bits [31:7]), so the rule above is exact to
-128 ns and the compare spans about 2 s either way. A frame found eligible at
-one visit stays eligible, so a READY frame that waits longer than that span is
-not lost. The TLL accepts a frame when the frame's flow comes to its visit
+stamped frame. An older READY frame completed earlier, so it is eligible
+whenever that stamp is. The stamp is F rounded up to a whole nanosecond,
+modulo 2^32 ns, and the rule above is compared in nanoseconds over a span of
+about 2 s either way. A frame found eligible at one visit stays eligible, so a
+READY frame that waits longer than that span is not lost. A frame accepted by
+the TLL for the current visit is not yet eligible at that visit. The TLL accepts a frame when the frame's flow comes to its visit
 position, once every 32 core cycles, and stamps it then.
 
 ==============================================================================

@@ -269,6 +269,14 @@ module fsync_writer #(
     scan_ptr <= scan_next;
   end
 
+  // A sideband word is used only once the synchronized write pointer shows
+  // its entry. The timing constraint of the crossing relies on this.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!admit || scan_avail != 8'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear_path || replay) begin
       e0_valid <= 1'b0;

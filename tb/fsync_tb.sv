@@ -332,6 +332,7 @@ module fsync_tb;
 
   function automatic void station_step();
     tick_event_t event_record;
+    if (trial_open && trial_held_edge < 0 && core_cycle > trial_edge) trial_held_edge = core_cycle;
     station_sampled = st_time;
     if (ref_rst_n && core_rst_n && station_sampled != station_seen) begin
       station_seen = station_sampled;
@@ -1119,11 +1120,13 @@ module fsync_tb;
   // ==========================================================================
 
   // A tick counts when it meets an empty send queue, an idle reader and no
-  // other tick nearby. Its count runs from the ref edge that presents the
-  // tick time to the core edge that samples mem_arvalid. The evaluator's edge
-  // 0 can come no earlier than the second core edge after that ref edge,
-  // because the toggle passes a two-flop synchronizer, so the smallest count
-  // less 2 bounds the pipeline from above.
+  // other tick nearby. The st_time port register takes the tick time at ref
+  // edge r0, the held copy and its toggle follow at r1, and the toggle passes
+  // a two-flop synchronizer before the core copy is loaded. A decision at
+  // edge 2 can use that copy no earlier than the fourth core edge after r1,
+  // so edge 0 lies at least 2 core edges after r1. The smallest count from r1
+  // to the edge that samples mem_arvalid, less 2, bounds the pipeline from
+  // above.
   localparam int TRANSFER_EDGES = 2;
 
   bit      measure_ticks = 0;
@@ -1131,6 +1134,8 @@ module fsync_tb;
   int      tick_count_min = 1000000;
   int      tick_count_max = 0;
   longint  trial_edge = 0;
+  longint  trial_held_edge = -1;
+  int      port_count_min = 1000000;
   int      trial_flows[$];
   bit      trial_open = 0;
   longint  last_tick_edge = -1000;
@@ -1148,6 +1153,7 @@ module fsync_tb;
         if (quiet) begin
           trial_open = 1;
           trial_edge = event_record.core_edge;
+          trial_held_edge = -1;
           trial_flows = event_record.flows;
         end
       end
@@ -1155,11 +1161,12 @@ module fsync_tb;
         longint first_edge = ar_first_edge.pop_front();
         int flow = ar_first_flow.pop_front();
         if (trial_open) begin
-          int count = int'(first_edge - trial_edge);
+          int count = int'(first_edge - (trial_held_edge >= 0 ? trial_held_edge : trial_edge));
           bit member = 0;
           foreach (trial_flows[i]) if (trial_flows[i] == flow) member = 1;
           trial_open = 0;
           if (member) begin
+            if (int'(first_edge - trial_edge) < port_count_min) port_count_min = int'(first_edge - trial_edge);
             tick_trials++;
             if (count < tick_count_min) tick_count_min = count;
             if (count > tick_count_max) tick_count_max = count;
@@ -2206,7 +2213,7 @@ module fsync_tb;
     start_up(13, 40'h13_0000_0000);
     relax();
 
-    for (int round = 0; round < 15; round++) begin
+    for (int round = 0; round < 30; round++) begin
       int kind = round % 5;
       int offset = round / 5;
       bit core = kind == 0 || kind == 4;
@@ -2232,7 +2239,8 @@ module fsync_tb;
                 end
                 begin
                   @(posedge reg_req);
-                  repeat (1 + 2 * offset) @(posedge core_clk);
+                  repeat (offset) @(posedge cfg_clk);
+                  repeat (random_range(0, 10)) @(posedge core_clk);
                   resets_apply(1, 0, 0, 0, RESET_NS);
                 end
               join
@@ -2256,7 +2264,7 @@ module fsync_tb;
                 end
                 begin
                   @(posedge reg_req);
-                  repeat (1 + 2 * offset) @(posedge cfg_clk);
+                  repeat (offset) @(posedge cfg_clk);
                   resets_apply(0, 0, 0, 1, RESET_NS);
                 end
               join
@@ -2315,7 +2323,8 @@ module fsync_tb;
       $display("FIGURE rx_beat_permille %0d", rx_permille_min);
       $display("FIGURE tx_beat_permille %0d", busy_periods > 0 ? tx_permille_min : 0);
       $display("FIGURE tick_read_cycles %0d", tick_trials > 0 ? tick_count_min - TRANSFER_EDGES : 999);
-      note($sformatf("tick trials %0d, port counts %0d to %0d core edges", tick_trials, tick_count_min, tick_count_max));
+      note($sformatf("tick trials %0d, counts from the held copy %0d to %0d core edges, smallest from the port %0d",
+                     tick_trials, tick_count_min, tick_count_max, port_count_min));
       if (busy_periods == 0) fail("no egress busy period was measured");
       if (tick_trials == 0) fail("no uncontended tick was measured");
     end

@@ -64,7 +64,7 @@ endef
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.mk $(FLOW_SDC)
 FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.mk flow/stage_floorplan.tcl \
                     flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post.tcl \
+PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post.tcl flow/resize_post.tcl \
                     flow/scan_stitch.tcl
 CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/final_pre.tcl
@@ -238,8 +238,10 @@ PICTURE_DB ?= $(RESULTS)/3_place.odb
 .PHONY: picture
 picture: $(PICTURE_DB)
 	QT_QPA_PLATFORM=offscreen FSYNC_PICTURE_DB=$(PICTURE_DB) \
-	  FSYNC_PICTURE_PNG=$(abspath runs/hoopoe_fsync_place.png) \
+	  FSYNC_PICTURE_PNG=$(REPORTS)/layout_large.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	klayout -zz -rd src=$(REPORTS)/layout_large.png -rd dst=$(abspath runs/hoopoe_fsync_place.png) \
+	  -rd width=800 -r scripts/scale_picture.py
 	test -s runs/hoopoe_fsync_place.png
 
 # ============================================================================

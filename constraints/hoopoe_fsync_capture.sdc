@@ -145,9 +145,8 @@ set_false_path -hold -to [get_ports scan_out*]
 # core_clk, rx_clk and scan_clk are unrelated in capture. The core to rx
 # crossings are synchronized, so they are bounded like the rest and not
 # timed as synchronous paths. Every crossing below is bounded by one
-# core_clk period (941 ps), the shorter period of its two clocks, unless its
-# comment says otherwise. Clock latency is ignored, and hold is not checked
-# across unrelated clocks.
+# core_clk period (941 ps), the shorter period of its two clocks, with
+# clock latency ignored. Hold is not checked across unrelated clocks.
 
 # First stages of the synchronizers clocked by one clock. Every fsync_sync
 # instance is named u_*_sync, and its first stage is meta.
@@ -180,20 +179,11 @@ set scan_sync_inputs [sync_inputs_of scan_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $scan_sync_inputs
 set_false_path -hold -from [get_clocks core_clk] -to $scan_sync_inputs
 
-# Crossing-buffer sideband words: each is written on the same rx edge that
-# moves the Gray write pointer. The core uses a word no earlier than the
-# second core edge after the pointer reaches the first synchronizer flop
-# (second flop, then xb_wr_ptr), where the read mux register samples it.
-# A bound of 1.5 core_clk periods (1411 ps) stays half a period inside that,
-# and the 128-way read mux needs more than one period.
-set sideband_registers [get_cells -hierarchical *.held_side*]
-set_max_delay 1411 -ignore_clock_latency -from $sideband_registers -to [get_clocks core_clk]
-set_false_path -hold -from $sideband_registers -to [get_clocks core_clk]
-
-# Held station time and held register request: loaded on the same edge
-# that toggles the request, and used by the core one edge after the
-# synchronized toggle, so they get one core_clk period like the toggle.
-set held_registers [get_cells -hierarchical {*.held_time* *.held_we* *.held_word* *.held_wdata*}]
+# Held data into the core domain: crossing-buffer sideband words, held
+# station time and held register request. Each is stable from before its
+# synchronized qualifier is raised until the core side has answered, so
+# the bound only has to beat the two synchronizer flops.
+set held_registers [get_cells -hierarchical *.held_*]
 set_max_delay 941 -ignore_clock_latency -from $held_registers -to [get_clocks core_clk]
 set_false_path -hold -from $held_registers -to [get_clocks core_clk]
 

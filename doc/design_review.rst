@@ -93,7 +93,7 @@ DR-12  M6 and M8 both run east to west and M7 is   medium  M7 straps under the M
        joined to the lower one.
 DR-13  The tick latency figure included time       low     The figure counts uncontended ticks only,   ``workload``
        queued behind other frames (about 65,000            and the pipeline is drawn edge by edge
-       cycles). The first pipeline broke the               with 6 cycles.
+       cycles). The first pipeline broke the               with 5 cycles.
        rule on raw SRAM outputs and needed all 7
        cycles.
 DR-14  A queued frame gives no egress beat for     low     The egress figure counts from the first     ``workload``

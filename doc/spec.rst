@@ -128,16 +128,19 @@ the context read address.
 Edge  Register loaded
 ====  ===================================================================================
 0     context read address (position counter)
-1     none, the 32x46 macros sample the address and the row follows about 240 ps later
+1     station time compare of cycle 0, while the 32x46 macros sample the address and the
+      row follows about 240 ps later
 2     tick decision, slot choice and index address of slice 0, from the raw row and the slot table
 3     none, the 2048x39 macro samples the address
 4     index entry
-5     burst address and length, split at 4 KB and 16 beats
-6     ``mem_arvalid`` and the first read address
+5     ``mem_arvalid`` and the first read address, with the burst address and length formed
+      from the index entry and split at 4 KB and 16 beats
 ====  ===================================================================================
 
 ``tick_read_cycles`` counts the edges from edge 0 to the edge that raises
-``mem_arvalid``. It is 6 against the limit of 7. It is measured on ticks that
+``mem_arvalid``. It is 5 against the limit of 7. When the burst queue is empty
+the first burst is loaded straight into the ``mem_ar*`` port registers, and its
+read-buffer check then assumes a full 16-beat burst. It is measured on ticks that
 find the send queue empty, the reader idle and index bank 0 free.
 
 Logic acts on a raw SRAM output only at edges 2 and 4 and at the egress port
@@ -461,15 +464,16 @@ than T. A frame is not eligible until its stamp is written. The guard band
 keeps a frame that completes close to a tick, with jitter, on the same side of
 that tick at every period, so repeat and drop do not alternate.
 
-The TLL works in units of 128 ns. It keeps F modulo 2^32 ns with 3 fraction
-bits and P with 5 fraction bits, and only the stamp of each flow's newest
-stamped frame. An older READY frame completed earlier, so it is eligible
-whenever that stamp is. The stamp is F rounded up to a whole nanosecond,
-modulo 2^32 ns, and the rule above is compared in nanoseconds over a span of
-about 2 s either way. A frame found eligible at one visit stays eligible, so a
-READY frame that waits longer than that span is not lost. A frame accepted by
-the TLL for the current visit is not yet eligible at that visit. The TLL accepts a frame when the frame's flow comes to its visit
-position, once every 32 core cycles, and stamps it then.
+The TLL works in nanoseconds modulo 2^32 ns. It keeps F with 3 fraction bits
+and P with 5 fraction bits, and only the stamp of each flow's newest stamped
+frame. An older READY frame completed earlier, so it is eligible whenever that
+stamp is. The stamp is F rounded up to a whole nanosecond, and the rule above
+is compared exactly in nanoseconds over a span of about 2 s either way. A
+frame found eligible at one visit stays eligible, so a READY frame that waits
+longer than that span is not lost. The TLL accepts a frame when the frame's
+flow comes to its visit position, once every 32 core cycles, and stamps it
+then. A frame accepted for the current visit is not yet eligible at that
+visit.
 
 ==============================================================================
 Send Queue and Egress

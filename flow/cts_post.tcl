@@ -23,6 +23,7 @@ repair_timing_helper -setup -sequence vt_swap
 repair_timing_helper -hold
 
 detailed_placement
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

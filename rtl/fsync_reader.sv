@@ -297,6 +297,7 @@ module fsync_reader #(
   logic [39:5] next_addr;
   logic        burst_go;
   logic        bq_room;
+  logic        bypass;
 
   assign gen_idle   = !gen_busy;
   assign load_entry = tick_entry ? idx_tk_data : entry_data[entry_rd];
@@ -341,7 +342,6 @@ module fsync_reader #(
   assign next_addr   = at_boundary ? {cur_addr[39:12] + 28'd1, 7'd0} :
                                      {cur_addr[39:12], cur_addr[11:5] + 7'(burst_beats)};
 
-  assign burst_go = (gen_busy || gen_load) && bq_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -394,6 +394,12 @@ module fsync_reader #(
   logic          read_go;
   logic          tx_take;
   burst_meta_t   new_meta;
+  logic          bq_push;
+  logic          ar_load;
+  burst_meta_t   ar_meta;
+  logic [39:5]   ar_addr;
+  logic          new_credit_ok;
+  logic          new_frame_room;
 
   assign bq_room = bq_count != 2'd2;
 
@@ -411,42 +417,55 @@ module fsync_reader #(
       bq_rd    <= 1'b0;
       bq_count <= '0;
     end else begin
-      if (burst_go) begin
+      if (bq_push) begin
         bq_wr <= !bq_wr;
       end
       if (bq_pop) begin
         bq_rd <= !bq_rd;
       end
-      bq_count <= bq_count + 2'(burst_go) - 2'(bq_pop);
+      bq_count <= bq_count + 2'(bq_push) - 2'(bq_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (burst_go) begin
+    if (bq_push) begin
       bq_addr[bq_wr] <= cur_addr;
       bq_meta[bq_wr] <= new_meta;
     end
   end
 
   // Read only when the buffer has room for every beat outstanding.
-  assign meta_room  = (meta_wr - meta_egress) != 8'(META_DEPTH);
-  assign frame_room = (frame_wr - frame_egress) != 6'(FRAME_DEPTH) || !bq_meta[bq_rd].frame_start;
-  assign credit_ok = 32'(buffer_used) + 32'(bq_meta[bq_rd].beats) + 1 <= BUFFER_BEATS;
-  assign ar_free   = !mem_arvalid || mem_arready;
-  assign bq_pop    = bq_count != 2'd0 && ar_free && credit_ok && meta_room && frame_room;
+  assign meta_room      = (meta_wr - meta_egress) != 8'(META_DEPTH);
+  assign frame_room     = (frame_wr - frame_egress) != 6'(FRAME_DEPTH) || !bq_meta[bq_rd].frame_start;
+  assign new_frame_room = (frame_wr - frame_egress) != 6'(FRAME_DEPTH) || !new_meta.frame_start;
+  assign credit_ok      = 32'(buffer_used) + 32'(bq_meta[bq_rd].beats) + 1 <= BUFFER_BEATS;
+  assign new_credit_ok  = 32'(buffer_used) + 16 <= BUFFER_BEATS;
+  assign ar_free        = !mem_arvalid || mem_arready;
+  assign bq_pop         = bq_count != 2'd0 && ar_free && credit_ok && meta_room && frame_room;
+
+  // A burst that finds the queue empty goes to the address port at once,
+  // which takes one edge off the tick's first read. Its room check assumes
+  // a full burst so that it does not wait for the split.
+  assign bypass   = bq_count == 2'd0 && (gen_busy || gen_load) && ar_free && new_credit_ok && meta_room &&
+                    new_frame_room;
+  assign burst_go = (gen_busy || gen_load) && (bypass || bq_room);
+  assign bq_push  = burst_go && !bypass;
+  assign ar_load  = bq_pop || bypass;
+  assign ar_meta  = bypass ? new_meta : bq_meta[bq_rd];
+  assign ar_addr  = bypass ? cur_addr : bq_addr[bq_rd];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mem_arvalid <= 1'b0;
     end else if (ar_free) begin
-      mem_arvalid <= bq_pop;
+      mem_arvalid <= ar_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bq_pop) begin
-      mem_araddr <= {bq_addr[bq_rd], 5'd0};
-      mem_arlen  <= 8'(bq_meta[bq_rd].beats);
+    if (ar_load) begin
+      mem_araddr <= {ar_addr, 5'd0};
+      mem_arlen  <= 8'(ar_meta.beats);
     end
   end
 
@@ -454,7 +473,7 @@ module fsync_reader #(
     if (rst) begin
       buffer_used <= '0;
     end else begin
-      buffer_used <= buffer_used + (bq_pop ? 10'(bq_meta[bq_rd].beats) + 10'd1 : 10'd0) - 10'(tx_take);
+      buffer_used <= buffer_used + (ar_load ? 10'(ar_meta.beats) + 10'd1 : 10'd0) - 10'(tx_take);
     end
   end
 
@@ -468,16 +487,16 @@ module fsync_reader #(
   frame_record_t frames [FRAME_DEPTH];
 
   always_ff @(posedge clk) begin
-    if (bq_pop) begin
-      meta[meta_wr[6:0]].first      <= bq_meta[bq_rd].tag.first;
-      meta[meta_wr[6:0]].last       <= bq_meta[bq_rd].tag.last;
-      meta[meta_wr[6:0]].beats      <= bq_meta[bq_rd].beats;
-      meta[meta_wr[6:0]].slice_end  <= bq_meta[bq_rd].slice_end;
-      meta[meta_wr[6:0]].last_bytes <= bq_meta[bq_rd].last_bytes;
+    if (ar_load) begin
+      meta[meta_wr[6:0]].first      <= ar_meta.tag.first;
+      meta[meta_wr[6:0]].last       <= ar_meta.tag.last;
+      meta[meta_wr[6:0]].beats      <= ar_meta.beats;
+      meta[meta_wr[6:0]].slice_end  <= ar_meta.slice_end;
+      meta[meta_wr[6:0]].last_bytes <= ar_meta.last_bytes;
     end
-    if (bq_pop && bq_meta[bq_rd].frame_start) begin
-      frames[frame_wr[4:0]].flow        <= bq_meta[bq_rd].tag.flow;
-      frames[frame_wr[4:0]].repeat_send <= bq_meta[bq_rd].tag.repeat_send;
+    if (ar_load && ar_meta.frame_start) begin
+      frames[frame_wr[4:0]].flow        <= ar_meta.tag.flow;
+      frames[frame_wr[4:0]].repeat_send <= ar_meta.tag.repeat_send;
     end
   end
 
@@ -485,9 +504,9 @@ module fsync_reader #(
     if (rst) begin
       meta_wr  <= '0;
       frame_wr <= '0;
-    end else if (bq_pop) begin
+    end else if (ar_load) begin
       meta_wr <= meta_wr + 8'd1;
-      if (bq_meta[bq_rd].frame_start) begin
+      if (ar_meta.frame_start) begin
         frame_wr <= frame_wr + 6'd1;
       end
     end
@@ -620,12 +639,13 @@ module fsync_reader #(
   // A beat read from a bank is loaded into the port register straight from
   // the macro output, through the bank select. When the port cannot take
   // it, the beat and the reads behind it are dropped and read again, so no
-  // output queue is needed. With tx_tready high this never happens.
+  // output queue is needed. Reads go on during a stall, so that a beat is
+  // landing soon after tx_tready returns. With tx_tready high no beat is
+  // dropped.
   logic [3:0]    egress_beat;
   burst_record_t egress_meta;
   frame_record_t egress_frame;
   beat_meta_t    load_meta;
-  logic          ready_seen;
   logic          port_load;
   logic          landing;
   logic          drop;
@@ -640,7 +660,7 @@ module fsync_reader #(
   assign drop         = landing && !port_load;
   assign egress_meta  = meta[meta_egress[6:0]];
   assign egress_frame = frames[frame_egress[4:0]];
-  assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank) && (ready_seen || !tx_tvalid);
+  assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank);
 
   always_comb begin
     load_meta.flow  = egress_frame.flow;
@@ -652,11 +672,9 @@ module fsync_reader #(
   // bank registers, then the macro
   always_ff @(posedge clk) begin
     if (rst) begin
-      rp_valid   <= '0;
-      ready_seen <= 1'b0;
-      issue_ptr  <= '0;
+      rp_valid  <= '0;
+      issue_ptr <= '0;
     end else begin
-      ready_seen <= tx_tready;
       if (drop) begin
         rp_valid  <= '0;
         issue_ptr <= rp_index[1];

@@ -366,8 +366,8 @@ module fsync_regs #(
 
   assign core_load = request_core != acknowledge && !core_active;
 
-  // Steps: 0 applies a write, 2 samples the read data, 3 toggles the
-  // acknowledge one cycle after the read data settled.
+  // Steps: 0 applies a write, 1 picks a counter, 2 registers the read
+  // data, 3 toggles the acknowledge one cycle after the read data settled.
   always_ff @(posedge clk) begin
     if (core_channel_rst) begin
       core_active <= 1'b0;
@@ -442,8 +442,14 @@ module fsync_regs #(
   logic                    protocol_error_q;
   logic                    mem_werr_q;
   logic                    mem_rerr_q;
-  logic [31:0]             counter [NUM_COUNTERS];
+  logic [1:0]              mem_errors_q;
+  logic [15:0]             counter_low [NUM_COUNTERS];
+  logic [15:0]             counter_high [NUM_COUNTERS];
+  logic                    counter_carry [NUM_COUNTERS];
   logic [2:0]              increment [NUM_COUNTERS];
+  logic [15:0]             pick_low;
+  logic [15:0]             pick_high;
+  logic                    pick_carry;
   logic                    werr_sticky;
   logic                    rerr_sticky;
   logic [1:0]              sticky_clear;
@@ -459,6 +465,7 @@ module fsync_regs #(
       protocol_error_q <= 1'b0;
       mem_werr_q       <= 1'b0;
       mem_rerr_q       <= 1'b0;
+      mem_errors_q     <= '0;
     end else begin
       slice_q          <= ev_slice;
       frame_ready_q    <= ev_frame_ready;
@@ -469,6 +476,7 @@ module fsync_regs #(
       protocol_error_q <= ev_protocol_error;
       mem_werr_q       <= ev_mem_werr;
       mem_rerr_q       <= ev_mem_rerr;
+      mem_errors_q     <= 2'(ev_mem_werr) + 2'(ev_mem_rerr);
     end
   end
 
@@ -480,15 +488,30 @@ module fsync_regs #(
   assign increment[4] = {2'd0, repeat_q};
   assign increment[5] = {2'd0, tick_late_q};
   assign increment[6] = {2'd0, protocol_error_q};
-  assign increment[7] = 3'(mem_werr_q) + 3'(mem_rerr_q);
+  assign increment[7] = {1'b0, mem_errors_q};
 
+  // Each counter is split at bit 16 to keep the increment short. The carry
+  // out of the low half is added one cycle later, and a read adds a carry
+  // that is still pending.
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_COUNTERS; i++) begin
       if (rst) begin
-        counter[i] <= '0;
+        counter_low[i]   <= '0;
+        counter_high[i]  <= '0;
+        counter_carry[i] <= 1'b0;
       end else begin
-        counter[i] <= counter[i] + 32'(increment[i]);
+        {counter_carry[i], counter_low[i]} <= 17'(counter_low[i]) + 17'(increment[i]);
+        counter_high[i]                    <= counter_high[i] + 16'(counter_carry[i]);
       end
+    end
+  end
+
+  // counter selected one step before the read data
+  always_ff @(posedge clk) begin
+    if (core_step[1]) begin
+      pick_low   <= counter_low[core_word[2:0]];
+      pick_high  <= counter_high[core_word[2:0]];
+      pick_carry <= counter_carry[core_word[2:0]];
     end
   end
 
@@ -520,7 +543,7 @@ module fsync_regs #(
         if (core_word[5]) begin
           core_rdata <= {18'd0, fs_view_status};
         end else if (core_word[5:3] == REG_CNT_BASE[7:5]) begin
-          core_rdata <= counter[core_word[2:0]];
+          core_rdata <= {pick_high + 16'(pick_carry), pick_low};
         end else begin
           case (core_word)
             WORD_RING_BASE_LO : core_rdata <= {cr_ring_base[31:6], 6'd0};

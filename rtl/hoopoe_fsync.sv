@@ -554,7 +554,7 @@ module hoopoe_fsync #(
 
   logic [63:0]   core_time;
   logic [4:0]    tll_view_flow;
-  logic [24:0]   tll_elig_stamp;
+  logic [31:0]   tll_elig_stamp;
   logic [3:0]    tll_stamp_valid;
   logic [3:0]    tll_elig_sticky;
   logic          elig_set_valid;

@@ -11,8 +11,9 @@ foreach name {FSYNC_PICTURE_DB FSYNC_PICTURE_PNG} {
 }
 read_db $::env(FSYNC_PICTURE_DB)
 
-# supply straps hide the cells, so only signals and cells are drawn
-save_image -width 640 \
+# Cells under a pixel are not drawn, so the picture is taken large and scaled
+# down afterwards. Supply straps would hide the cells.
+save_image -width 1600 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   $::env(FSYNC_PICTURE_PNG)

@@ -144,3 +144,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are swapped in and stitched on the placed database"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_15"]
+reason = "lockup latch where the shared ref and cfg scan chain passes from one clock domain to the other"

@@ -1059,6 +1059,11 @@ module fsync_tb;
         end
         eg_frame = model.frames[entry.uid];
         eg_repeat = entry.repeat_send;
+        if (((tx_tdata ^ beat_data(seed, entry.uid, 0, 0)) & mask_of(eg_frame.slice_bytes[0])) != 0) begin
+          frame_t sent = egress_identify(eg_flow, tx_tdata);
+          fail($sformatf("flow %0d sends frame %0d where its queued send holds frame %0d (repeat %0d)",
+                         eg_flow, sent == null ? -1 : sent.uid, entry.uid, entry.repeat_send));
+        end
       end else begin
         eg_frame = egress_identify(eg_flow, tx_tdata);
         if (eg_frame == null) begin
@@ -1350,7 +1355,6 @@ module fsync_tb;
 
   task automatic test_workload();
     int     flows;
-    int     probe;
     longint phase;
     longint first_tick;
     frame_t probe_frame;
@@ -1364,30 +1368,23 @@ module fsync_tb;
     mem_write_latency_max = 150;
     mem_b_gap_permille = 50;
     start_up(16, 40'h40_0000_0000 + 40'(random_range(0, 255)) * 64'h1_0000_0000);
-    flows = model.num_flows - 1;
-    probe = model.num_flows - 1;
+    flows = model.num_flows - 3;
 
-    // aligned ticks for the measured flows, a fast probe between them
+    // aligned ticks for the measured flows, three probes in the idle part of each period
     first_tick = ((station_now() / 1000) + 40) * 1000;
     phase = first_tick % 64'd20000;
     for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(WORK_PERIOD_NS), phase, 8);
-    flow_context(probe, period_of_ns(WORK_PERIOD_NS / 8.0), (phase + 1300) % 2500, 2);
+    for (int p = 0; p < 3; p++) flow_context(flows + p, period_of_ns(WORK_PERIOD_NS), (phase + 14500 + 2000 * p) % 20000, 2);
     flows_enable((32'd1 << model.num_flows) - 1);
     measure_ticks = 1;
 
-    // A probe tick can find its send queued behind the busy period or already
-    // taken by the reader. Both change nothing but the late count.
-    model.mark_inexact(CNT_TICKS_LATE);
-
-    // probe frame, sent just after a probe tick and repeated at every one after
-    begin
-      longint probe_phase = (phase + 1300) % 2500;
-      longint now = station_now();
-      wait_station(now - ((now - probe_phase) % 2500) + 2500 + 300);
-    end
-    probe_frame = frame_create(probe, '{32});
+    // probe frames, repeated at every probe tick
+    wait_station(first_tick - 21200);
     items = {};
-    frame_items(probe_frame, items);
+    for (int p = 0; p < 3; p++) begin
+      probe_frame = frame_create(flows + p, '{32});
+      frame_items(probe_frame, items);
+    end
     rx_items(items);
 
     // Each flow keeps its slice sizes from period to period, so that its
@@ -1444,7 +1441,7 @@ module fsync_tb;
     while (station_now() < first_tick + longint'(periods) * 20000 - 2000) @(posedge core_clk);
     foreach (model.frames[uid]) begin
       frame_t fr = model.frames[uid];
-      if (fr.flow != probe && !fr.stored) fail($sformatf("workload frame %0d of flow %0d never became READY", uid, fr.flow));
+      if (fr.flow < flows && !fr.stored) fail($sformatf("workload frame %0d of flow %0d never became READY", uid, fr.flow));
     end
     measure_ticks = 0;
     finish_check("workload");
@@ -1516,11 +1513,9 @@ module fsync_tb;
         fr = frame_create(7, sizes);
         frame_items(fr, items);
       end
-      if (round != 2) begin
-        random_slices(40, 1, sizes);
-        fr = frame_create(3, sizes);
-        frame_items(fr, items);
-      end
+      random_slices(40, 1, sizes);
+      fr = frame_create(3, sizes);
+      frame_items(fr, items);
       rx_items(items);
       while (station_now() < start + 5000 + 500) @(posedge rx_clk);
       items = {};
@@ -1857,6 +1852,7 @@ module fsync_tb;
     longint period_fx;
     longint phase;
     int     reads;
+    int     guard = 20;
     item_t  items[$];
 
     mem_read_latency_min = 30;
@@ -1865,7 +1861,8 @@ module fsync_tb;
 
     // completion jittered around the tick, guard of 2560 ns
     t0 = next_multiple(station_now() + 3000, 10000);
-    flow_context(8, period_of_ns(10000.0), t0 % 10000, 20);
+    void'($value$plusargs("tll_guard=%d", guard));
+    flow_context(8, period_of_ns(10000.0), t0 % 10000, guard);
     flows_enable(32'h0000_0100);
     for (int k = 0; k < 7; k++) begin
       tick_time = t0 + longint'(k + 1) * 10000;
@@ -1880,16 +1877,17 @@ module fsync_tb;
     end
     counters_check("tll, jitter");
 
-    // re-enable with a new phase
+    // re-enable with a new phase, from a fresh start so that each part stands alone
+    start_up(13, 40'h07_0000_0000);
     t0 = next_multiple(station_now() + 3000, 10000);
     flow_context(10, period_of_ns(10000.0), t0 % 10000, 2);
-    flows_enable(32'h0000_0500);
+    flows_enable(32'h0000_0400);
     wait_station(t0 + 500);
     send_frame(10, '{64}, fr);
     wait_station(t0 + 12000);
-    flows_enable(32'h0000_0100);
+    flows_enable(32'h0000_0000);
     flow_context(10, period_of_ns(10000.0), (t0 + 5000) % 10000, 2);
-    flows_enable(32'h0000_0500);
+    flows_enable(32'h0000_0400);
     send_frame(10, '{65}, fr);
     reads = ar_count[10];
     wait_station(t0 + 16000);
@@ -1902,6 +1900,7 @@ module fsync_tb;
     counters_check("tll, re-enable");
 
     // 59.94 Hz period with station time stepped a period at a time
+    start_up(13, 40'h07_0000_0000);
     period_fx = period_of_ns(1.0e9 / 59.94);
     phase = 1234567;
     flow_context(12, period_fx, phase, 0);

@@ -304,6 +304,33 @@ module p_regs_tb;
     check_read(REG_CORE_STATUS, 32'd5);
     check_read(REG_FLOW_STATUS + 16'h1C, 32'd22);
 
+    // counting through the 16-bit split, with reads while it counts
+    begin
+      logic [31:0] previous;
+      logic [31:0] value;
+      previous = 32'd5;
+      fork
+        begin
+          @(negedge core_clk);
+          ev_slice = 1'b1;
+          repeat (70000) @(negedge core_clk);
+          ev_slice = 1'b0;
+        end
+        begin
+          repeat (12) begin
+            #5000;
+            access(1'b0, REG_CNT_BASE, '0, value);
+            if (value < previous || value > 32'd70005) begin
+              $display("ERROR: CNT_SLICES read %0d after %0d while counting", value, previous);
+              errors++;
+            end
+            previous = value;
+          end
+        end
+      join
+      check_read(REG_CNT_BASE, 32'd70005);
+    end
+
     // a core reset answers core registers with zero and an error
     core_rst_n = 1'b0;
     #100;
@@ -348,7 +375,7 @@ module p_regs_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -430,7 +430,7 @@ module r_reader_tb;
 
   // Drives the scheduler's side of an uncontended tick: tkr in cycle 2, the
   // queue entry at edge 3, the index entry in cycle 4. mem_arvalid must rise
-  // in cycle 6.
+  // at edge 5.
   int tick_cycles = -1;
 
   task automatic tick_send(input send_t s);
@@ -495,7 +495,7 @@ module r_reader_tb;
       make_send(7, 2, 3, 0);
       tick_send(sends.pop_front());
       $display("tick to mem_arvalid: %0d cycles", tick_cycles);
-      if (tick_cycles != 6) begin
+      if (tick_cycles != 5) begin
         $display("ERROR tick read path took %0d cycles", tick_cycles);
         errors++;
       end

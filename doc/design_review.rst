@@ -38,15 +38,15 @@ DR-2   In a 1000-unit ring, A is SENT, B and C     high    Room is made only by 
        wraps and frees B, but the read pointer
        stays at A and D is dropped as well. Two
        frames are lost and no room is gained.
-DR-3   A 24-bit unit address spans 1 GiB (43 ms    high    The index entry holds a 21-bit unit         ``ring``, and unit
-       of input) and a 15-bit length caps a                offset within the ring and an 18-bit        bench ``w_side_tb``
-       frame at 2 MiB. At 32 flows and 60 Hz               byte length (16 MiB frames). Rings reach    (``high_offset``)
-       every 13 MB frame is dropped while the              128 MiB on a 40-bit address, the ring
+DR-3   A 24-bit unit address spans 1 GiB (43 ms    high    The index entry holds a 21-bit unit         ``ring``, long run
+       of input) and a 15-bit length caps a                offset within the ring and an 18-bit        ``ring_high``, unit
+       frame at 2 MiB. At 32 flows and 60 Hz               byte length (16 MiB frames). Rings reach    bench ``w_side_tb``
+       every 13 MB frame is dropped while the              128 MiB on a 40-bit address, the ring       (``high_offset``)
        input figure still reads 1000.                      size has a minimum, and the input figure
                                                            counts stored frames only.
-DR-4   Four 2048x39 macros stacked in one column   high    The macros stand side by side against the   trial floorplan and
-       are 666 um tall in a die about 210 um               north edge east of the keep-out, as a       placement (to be
-       tall.                                               band about 110 um wide with pin channels.   run)
+DR-4   Four 2048x39 macros stacked in one column   high    The macros stand side by side against the   run ``place_first``
+       are 666 um tall in a die about 210 um               north edge east of the keep-out, as a
+       tall.                                               band about 110 um wide with pin channels.
                                                            The logic region and the clock trunk are
                                                            planned around the band.
 DR-5   OCC A (about 93 ps), 460 um of clock wire   high    A trunk under the index band taps the       insertion and skew
@@ -119,10 +119,10 @@ DR-19  A FILLING frame is dropped with writes      low     Bursts are numbered a
 DR-20  AXI4-Stream allows packets to interleave    low     A change of ``rx_tdest`` before             ``errors``
        by TDEST, which the writer cannot store.            ``rx_tlast`` is a protocol error and
                                                            drops the frame.
-DR-21  The ref domain has about 130 flops          low     The ref and cfg registers share one chain   floorplan and scan
-       against about 690 in a balanced chain.              with a lockup latch, exempt from the        check in CI, after
-                                                           balance rule.                               stitching (to be
-                                                                                                       run)
+DR-21  The ref domain has about 130 flops          low     The ref and cfg registers share one chain   run ``place_first``
+       against about 690 in a balanced chain.              with a lockup latch, exempt from the        (check-floorplan)
+                                                           balance rule.
+
 DR-22  Choosing ``NUM_FLOWS`` nearest 50,000       none    No change, because the sizing rule is       run ``synth_flows``
        cells can give fewer than 32 flows where            part of the specification.                  (24 flows chosen)
        32 would close.
@@ -157,17 +157,27 @@ Coverage
 
 Every finding from DR-1 to DR-20 and S1 to S5 has a testbench run that works
 its failing case through the whole block, named above by its ``test``
-argument. The top-level ``ring`` run does not reach unit offsets above 2^20,
-so that part of DR-3 rests on the write-side unit bench. The sign-off bench
-check gives the result of each run. The flow findings have no run record yet:
-DR-4 and DR-21 wait for the recorded first placement, DR-5 for the clock tree,
-and DR-12 for the power grid and routing. DR-22 is settled by the first synthesis, which records the cell count
-behind the choice of ``NUM_FLOWS``. That count was above 50,000 at every
-value, so the rule gave 24 flows, the case that the finding describes.
+argument. The ``ring`` run does not reach unit offsets above 2^20, so that
+part of DR-3 rests on the long run ``ring_high``, which is kept out of the
+sign-off list for its run time, and on the write-side unit bench. The eleven
+runs of the sign-off list pass at seeds 1, 2 and 3 when the testbench runs
+them on this revision, and the sign-off bench check gives the result of
+record. The ``workload`` run gives 1000 for both throughput figures at a read
+latency of 150 core cycles. Its ``tick_read_cycles`` of 7 is an upper bound
+taken at the ports, which includes part of the wait for the flow's visit, and
+the pipeline itself takes 5 edges.
+
+The first placement (run ``place_first``) shows the index band of DR-4 in
+place, and its floorplan check finds the shared ref and cfg chain of DR-21.
+The same check fails on the balance of the core and rx chains (10.7% against
+10%), a miss that DR-21 does not cover. DR-22 is settled by the first
+synthesis (run ``synth_flows``), whose cell count was above 50,000 at every
+value, so the rule gave 24 flows, the case that the finding describes. DR-12
+waits for the power grid and routing.
 
 DR-5 is open. A trial of the core clock trunk and tree at placement, not yet
-recorded as a run, misses the 350 ps insertion limit, because the trunk
-alone takes far more than its share of the budget.
+recorded as a run, misses the 350 ps insertion limit, because the trunk alone
+takes far more than its share of the budget.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

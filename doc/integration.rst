@@ -63,20 +63,18 @@ Reset           Clock       Reset with it outside the block
 ==============  ==========  =========================================================
 
 Every reset must be held low for at least 100 ns. The specification derives
-this length (section Minimum length) and gives what a reset of one domain alone
-does. The router and the egress receiver must be reset with ``core_rst_n``,
-because a core reset can end a write or read burst or an egress packet part way,
-and AXI4 and AXI4-Stream give a master no way to abandon one. The register
-fabric must drop a request in progress when ``cfg_rst_n`` is asserted, because
-that request will never be acknowledged.
+this length (section Minimum length) and gives what a reset of one domain
+alone does. The router and the egress receiver must be reset with
+``core_rst_n``, because a core reset can end a write or read burst or an
+egress packet part way, and AXI4 and AXI4-Stream give a master no way to
+abandon one. The register fabric must drop a request in progress when
+``cfg_rst_n`` is asserted, because that request will never be acknowledged.
 
 A reset of one domain alone has these effects that software and the
 neighbouring blocks can see:
 
 * A core reset loses every stored frame and restarts the counters.
-* An rx reset loses every frame that is being received, on every flow. After
-  the reset the block discards every beat up to the first ``rx_tlast``, which
-  is either the tail of a cut slice or the whole of the next one.
+* An rx reset loses every frame that is being received, on every flow.
 * A ref reset holds every tick until station time has crossed into the core
   again.
 * A cfg reset disables every flow. The ring base and size are kept.
@@ -115,12 +113,17 @@ The block reads and writes only inside one window of 32 rings, whatever
 holds 32 x 2^RING_SIZE x 64 bytes, from 16 MiB (``RING_SIZE`` 13) to 4 GiB
 (``RING_SIZE`` 21). The chip must reserve the whole window for the block.
 
+A frame holds at most 64 slices of 262,112 bytes, 16,775,168 bytes in all, so
+one flow carries at most about 8.0 Gb/s at 60 Hz. The 24 flows of this
+instance carry at most 193 Gb/s at 60 Hz, just short of a full 200 Gb/s port,
+and a frame that grows beyond the limit is dropped.
+
 A flow never runs out of room while its ring holds four of its largest frames
 and 512 KiB more. The 512 KiB are two slice reservations of 4096 units, one
 ahead of the write pointer and one that can stay unused at the end of the ring
-when the pointer wraps. For example, 32 flows at 60 Hz on a full 200 Gb/s port
-bring frames of about 13 MB, which need ``RING_SIZE`` 20 (64 MiB a ring) and a
-2 GiB window.
+when the pointer wraps. For example, frames of 13 MB need ``RING_SIZE`` 20
+(64 MiB a ring, a 2 GiB window), and frames at the limit need ``RING_SIZE`` 21
+(128 MiB a ring, a 4 GiB window).
 
 Throughput assumptions
 ======================
@@ -141,8 +144,9 @@ write stall             ``mem_awready`` or ``mem_wready`` low for at most   the 
                         about 140 ns at a time with the ingress at full     input), less up to 16 beats of a burst that
                         rate                                                waits for its last beat
 read rate               one beat returned per core cycle during a send      the egress sends one beat per core cycle
-read latency            at most 512 core cycles (482 ns) from the read      the read buffer holds 512 beats, so at a latency
-                        address to its first data beat                      of L cycles the egress runs at 512/L of full rate
+read latency            at most about 480 core cycles (450 ns) from the     the read buffer holds 512 beats, less up to two
+                        read address to its first data beat                 bursts kept free, and at a latency of L cycles
+                                                                            the egress runs at about 480/L of full rate
 read bursts             at a latency of L cycles, bursts of L / 128 beats   the reader tracks at most 128 read bursts
                         or more on average (1.2 beats at 150 cycles)        between address and egress
 reads with writes       both rates at the same time                         ingress and egress share the port
@@ -150,7 +154,8 @@ reads with writes       both rates at the same time                         ingr
 
 After a write stall the crossing buffer empties only at the difference between
 the two rates, about 0.28 beats a nanosecond, so long stalls must be rare
-enough to keep the average write rate above.
+enough to keep the average write rate above. The testbench checks both figures
+with a fixed read latency of 150 core cycles and no gaps in the read data.
 
 ==============================================================================
 Egress Stream
@@ -158,8 +163,9 @@ Egress Stream
 
 The egress receiver must take one beat per core cycle for the egress figure to
 hold. A beat that meets ``tx_tready`` low is read again from the read buffer,
-so each stall of the receiver costs up to three cycles of egress. When it holds ``tx_tready`` low, ticks that find their flow's send still
-active are counted in ``CNT_TICKS_LATE`` and frames keep their order.
+so each stall of the receiver costs up to three cycles of egress. When it
+holds ``tx_tready`` low, ticks that find their flow's send still active are
+counted in ``CNT_TICKS_LATE`` and frames keep their order.
 
 Frames leave in the order of their ticks. When the ticks of many flows fall
 together, a frame waits for every frame queued before it. The specification
@@ -175,8 +181,9 @@ Station Time
 at its port register. It should advance steadily, by one ``ref_clk`` period a
 cycle. A jump of about one output period or more, in either direction,
 realigns the flows concerned to their phases without replaying missed ticks,
-as the specification gives (section Tick evaluator). ``CORE_STATUS[0]`` shows whether the
-core holds a valid copy of station time, and no flow ticks while it is low.
+as the specification gives (section Tick evaluator). ``CORE_STATUS[0]`` shows
+whether the core holds a valid copy of station time, and no flow ticks while
+it is low.
 
 ==============================================================================
 Register Programming
@@ -239,13 +246,13 @@ Test
 ==============================================================================
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-shifted on ``scan_clk``. ``test_mode`` is high for a whole test, and ``scan_en``
-selects ``shift`` (high) or ``capture`` (low). Each clock controller passes
-exactly two pulses of its PLL clock in each capture, timed from the fall of
-``scan_en``. Its clock mux takes ``test_mode`` and ``scan_en`` straight from
-the ports, without synchronization. The tester must therefore keep the rules in
-the following table. The times count periods of ``rx_clk``, the slower of the
-two PLL clocks.
+shifted on ``scan_clk``. ``test_mode`` is high for a whole test, and
+``scan_en`` selects ``shift`` (high) or ``capture`` (low). Each clock
+controller passes exactly two pulses of its PLL clock in each capture, timed
+from the fall of ``scan_en``. Its clock mux takes ``test_mode`` and
+``scan_en`` straight from the ports, without synchronization. The tester must
+therefore keep the rules in the following table. The times count periods of
+``rx_clk``, the slower of the two PLL clocks.
 
 ================  =============================================  =============================================
 Event             Rule                                           Reason
@@ -268,8 +275,8 @@ test exit         ``test_mode`` falls first, then ``scan_en``.   A fall of ``sca
 
 The ref and cfg registers capture on ``scan_clk``, so each capture window also
 holds one ``scan_clk`` pulse for them. In ``shift`` every port is timed with
-4.0 ns outside the block in the 10 ns ``scan_clk`` period. The chain lengths are set when the
-chains are stitched on the placed design.
+4.0 ns outside the block in the 10 ns ``scan_clk`` period. The chain lengths
+are set when the chains are stitched on the placed design.
 
 ==============================================================================
 Power
@@ -285,8 +292,10 @@ the chip's budget must leave the block that 3%. The twelve macros are taken as
 Hand-off Views
 ==============================================================================
 
-The Makefile builds the hand-off views from the final routed database. None has
-been built yet. The following table gives the views.
+The hand-off views are written from the final routed database, which
+``make final`` builds together with the GDS. No routed database has been built
+yet, so none of the views exists, and the Makefile does not yet write the LEF,
+Liberty and SPEF views. The following table gives the views.
 
 ===========  =======  ==================================================================
 View         Format   Contents

@@ -14,8 +14,11 @@ Ports
 ==============================================================================
 
 Every port has a flop next to it. Inputs are registered in their first cycle,
-and outputs are driven from flops. Where a registered ready is needed, a skid
-buffer sits behind it. Widths are in bits. The port lists below are complete.
+and outputs are driven from flops. The exceptions are the ready inputs
+(``mem_awready``, ``mem_wready``, ``mem_arready`` and ``tx_tready``), which in
+the same cycle also enable the output registers of their channel, because a
+master must hold a transfer that is not accepted. Widths are in bits. The port
+lists below are complete.
 
 Clocks and resets
 =================
@@ -318,10 +321,10 @@ unmapped addresses return 0. An unmapped address also sets
 ``ERROR.bad_address``, and the context words and ``FLOW_STATUS`` of flows not
 below ``NUM_FLOWS`` are unmapped. Writes to read-only registers are ignored. A
 write to a read-only core register still passes the handshake with the core,
-so in core reset it sets ``ERROR.core_reset_access`` like any core access. The ``ERROR``, ``ID`` and
-``CONFIG`` registers and the context words are in the cfg domain. The core
-registers (0x0010 to 0x00FC) are reset by the core reset only, except
-``FLOW_ENABLE``, which the cfg reset clears as well.
+so in core reset it sets ``ERROR.core_reset_access`` like any core access. The
+``ERROR``, ``ID`` and ``CONFIG`` registers and the context words are in the
+cfg domain. The core registers (0x0010 to 0x00FC) are reset by the core reset
+only, except ``FLOW_ENABLE``, which the cfg reset clears as well.
 
 A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` is accepted only
 while every bit of ``FLOW_ENABLE`` is clear. Otherwise it is refused, changes
@@ -434,13 +437,13 @@ Reset           Ports
 
 A request to a cfg register in the first cycle after a cfg reset ends is
 answered as usual. The cfg side sees the core in reset from the fall of
-``core_rst_n`` until the second ``cfg_clk`` edge after its rise. A request to a
-core register raised in that time, including the first ``cfg_clk`` cycle after
-``core_rst_n`` rises, is answered with 0 and sets ``ERROR.core_reset_access``,
-and so is a request in progress when the core reset arrives. A beat offered in the
-first cycle after an rx reset or a core reset ends is discarded through the
-first ``rx_tlast`` as given above. The minimum length of each reset is 100 ns,
-derived in the specification.
+``core_rst_n`` until the second ``cfg_clk`` edge after its rise. A request to
+a core register raised in that time, including the first ``cfg_clk`` cycle
+after ``core_rst_n`` rises, is answered with 0 and sets
+``ERROR.core_reset_access``, and so is a request in progress when the core
+reset arrives. A beat offered in the first cycle after an rx reset or a core
+reset ends is discarded through the first ``rx_tlast`` as given above. The
+minimum length of each reset is 100 ns, derived in the specification.
 
 ==============================================================================
 Requests That Meet

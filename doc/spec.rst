@@ -139,17 +139,18 @@ Edge  Register loaded
 
 ``tick_read_cycles`` counts the edges from edge 0 to the edge that raises
 ``mem_arvalid``. It is 5 against the limit of 7. When the burst queue is empty
-the first burst is loaded straight into the ``mem_ar*`` port registers, and its
-read-buffer check then assumes a full 16-beat burst. It is measured on ticks that
-find the send queue empty, the reader idle and index bank 0 free.
+the first burst is loaded straight into the ``mem_ar*`` port registers, and
+its read-buffer check then assumes a full 16-beat burst. It is measured on
+ticks that find the send queue empty, the reader idle and index bank 0 free.
 
 Logic acts on a raw SRAM output only at edges 2 and 4 and at the egress port
 register, which loads the raw read-buffer output through the bank select. In
-those places the derated clock-to-output of about 240 ps is shown to fit. Every SRAM input comes from a
-flop placed within reach of the macro's pins, with room for the hold buffers
-that the fakeram inputs need (about 50 ps at every corner). The TLL arithmetic
-is pipelined as deep as it needs, because it handles one event per frame. The
-register block and the station time paths are slow.
+those places the derated clock-to-output of about 240 ps is shown to fit.
+Every SRAM input comes from a flop placed within reach of the macro's pins,
+with room for the hold buffers that the fakeram inputs need (about 50 ps at
+every corner). The TLL arithmetic is pipelined as deep as it needs, because it
+handles one event per frame. The register block and the station time paths are
+slow.
 
 ==============================================================================
 Memories
@@ -287,9 +288,9 @@ Frame slots
 ===========
 
 Each flow has four frame slots. ``fsync_slots`` alone writes the slot table,
-the pointers and the per-slot slice counts. Within one cycle it applies the scheduler's tick request
-first, then the reader's requests, then the writer's, each against the state
-that the earlier ones left.
+the pointers and the per-slot slice counts. Within one cycle it applies the
+scheduler's tick request first, then the reader's requests, then the writer's,
+each against the state that the earlier ones left.
 
 The following table gives the slot states.
 
@@ -488,19 +489,22 @@ boundaries while the egress sends one frame at a time.
 Each read burst starts at RING_BASE + f x R x 64 + offset x 64, and bursts are
 split at 4 KB and at 16 beats. Reads use one AXI ID and return in order. A
 read address is issued only when the read buffer has room for every beat
-outstanding. Returned beats alternate between the two 256x256 banks (beat n
-in bank n[0], row n[8:1]). Every arriving beat is written in the next cycle
-through one write register shared by both banks. An egress read that would
-hit the bank being written waits a cycle, after which reads and writes keep to
+outstanding. Returned beats alternate between the two 256x256 banks (beat n in
+bank n[0], row n[8:1]). Every arriving beat is written in the next cycle
+through one write register shared by both banks. An egress read that would hit
+the bank being written waits a cycle, after which reads and writes keep to
 opposite banks, so at full rate each single-port bank takes one write and one
 read in every two cycles. Space for a beat is reserved when its read is issued
-and freed when the beat leaves the egress port. The two banks act as one
-512-beat buffer, which covers up to 512 cycles of memory
-latency at full egress rate. The reader tracks at most 128 read bursts
-between their address and the egress, so at a latency of L cycles the egress
-runs at full rate only while the bursts average at least L / 128 beats
-(1.2 beats at 150 cycles). Longer runs of one-beat slices are sent at a lower
-rate.
+and freed when the beat leaves the egress port.
+
+The two banks act as one 512-beat buffer. A burst enters the buffer count one
+cycle after its address, so the room check keeps one more 16-beat burst free,
+and a burst loaded straight into the port registers is counted as 16 beats.
+The buffer therefore covers about 480 cycles of memory latency at full egress
+rate. The reader tracks at most 128 read bursts between their address and the
+egress, so at a latency of L cycles the egress runs at full rate only while
+the bursts average at least L / 128 beats (1.2 beats at 150 cycles). Longer
+runs of one-beat slices are sent at a lower rate.
 
 Each slice leaves as one egress packet. The send is done, and the slot goes
 from CHOSEN to SENT, when the frame's last read-data beat has been received.
@@ -665,10 +669,11 @@ until the writer has completed every issued burst with its data and collected
 every response. The writer discards the entries that it has not taken, and
 drops every FILLING frame, because slices of any flow waiting in the buffer
 are lost with the cut one. Only then is the core side of the crossing buffer
-released and new slices accepted, and ``rx_tready`` stays low until then. After the reset the ingress discards every
-beat up to and including the first ``rx_tlast``, because the tail of a slice
-cut by the reset cannot be told from a whole slice. A slice that starts in the
-first cycle after the reset is therefore lost too. Ticks and sends go on.
+released and new slices accepted, and ``rx_tready`` stays low until then.
+After the reset the ingress discards every beat up to and including the first
+``rx_tlast``, because the tail of a slice cut by the reset cannot be told from
+a whole slice. A slice that starts in the first cycle after the reset is
+therefore lost too. Ticks and sends go on.
 
 A **ref reset** clears the ref side of the station time transfer and the core
 copy's valid flag. No tick is evaluated until the first transfer after the
@@ -678,7 +683,8 @@ A **cfg reset** clears the register block, any request in progress (it gets no
 acknowledge), and the cfg side of the handshake and of the context write path.
 The core clears all its flow enables, so a cfg reset stops every flow, and it
 acknowledges through the handshake. Until that acknowledge every context write
-is refused and every request to a core register is held. The ring base and size are kept.
+is refused and every request to a core register is held. The ring base and
+size are kept.
 
 ==============================================================================
 Floorplan

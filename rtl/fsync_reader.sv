@@ -173,7 +173,7 @@ module fsync_reader #(
 
   // Room in the entry FIFO is reserved for every read in flight.
   assign entry_reserved = entry_count + 4'(walk_pipe_valid[0]) + 4'(walk_pipe_valid[1]) +
-                          4'(walk_pipe_valid[2]) + 4'(idx_wk_valid) + 4'(tick_entry);
+                          4'(walk_pipe_valid[2]) + 4'(idx_wk_valid);
   assign walk_accept    = idx_wk_valid && idx_wk_ready;
   assign walk_issue     = walk_busy && (!idx_wk_valid || walk_accept) &&
                           entry_reserved < 4'(ENTRY_DEPTH);
@@ -240,12 +240,28 @@ module fsync_reader #(
   // Entry FIFO
   // ==========================================================================
 
-  logic [38:0] entry_data [ENTRY_DEPTH];
-  slice_tag_t  entry_tag  [ENTRY_DEPTH];
+  // Entries hold the slice's beat address, beat count and last-beat bytes,
+  // formed as the index entry arrives, so the burst generator starts from
+  // registers.
+  logic [39:5] entry_addr  [ENTRY_DEPTH];
+  logic [12:0] entry_beats [ENTRY_DEPTH];
+  logic [4:0]  entry_bytes [ENTRY_DEPTH];
+  slice_tag_t  entry_tag   [ENTRY_DEPTH];
   logic [2:0]  entry_wr;
   logic [2:0]  entry_rd;
+  logic [25:0] walk_unit;
 
   assign entry_push = walk_pipe_valid[2];
+
+  // flow and unit offset, as a unit number within the window
+  always_comb begin
+    walk_unit = 26'(idx_wk_data[38:18]);
+    for (int r = 13; r <= 21; r++) begin
+      if (cr_ring_log2 == 5'(r)) begin
+        walk_unit = walk_unit | (26'(walk_pipe_tag[2].flow) << r);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,8 +281,10 @@ module fsync_reader #(
 
   always_ff @(posedge clk) begin
     if (entry_push) begin
-      entry_data[entry_wr] <= idx_wk_data;
-      entry_tag[entry_wr]  <= walk_pipe_tag[2];
+      entry_addr[entry_wr]  <= {cr_ring_base + 34'(walk_unit), 1'b0};
+      entry_beats[entry_wr] <= 13'((19'(idx_wk_data[17:0]) + 19'd31) >> 5);
+      entry_bytes[entry_wr] <= 5'(idx_wk_data[17:0] - 18'd1);
+      entry_tag[entry_wr]   <= walk_pipe_tag[2];
     end
   end
 
@@ -281,11 +299,16 @@ module fsync_reader #(
   logic [4:0]  gen_last_bytes;
   slice_tag_t  gen_tag;
   logic        gen_load;
-  logic [38:0] load_entry;
   slice_tag_t  load_tag;
-  logic [25:0] load_unit;
   logic [39:5] load_addr;
+  logic [39:12] load_page_next;
   logic [12:0] load_beats;
+  logic [4:0]  load_bytes;
+  logic [39:6] tick_base;
+  logic [25:0] tick_unit;
+  logic [39:6] tick_sum;
+  logic [39:12] tick_page_next;
+  logic [39:12] cur_page_next;
   logic [39:5] cur_addr;
   logic [12:0] cur_left;
   logic [4:0]  cur_last_bytes;
@@ -299,28 +322,39 @@ module fsync_reader #(
   logic        bq_room;
   logic        bypass;
 
-  assign gen_idle   = !gen_busy;
-  assign load_entry = tick_entry ? idx_tk_data : entry_data[entry_rd];
-  assign load_tag   = tick_entry ? tick_tag : entry_tag[entry_rd];
-  assign gen_load   = !gen_busy && (tick_entry || entry_count != 4'd0);
-  assign entry_pop  = gen_load && !tick_entry;
+  assign gen_idle  = !gen_busy;
+  assign gen_load  = !gen_busy && (tick_entry || entry_count != 4'd0);
+  assign entry_pop = gen_load && !tick_entry;
 
-  // flow and unit offset, as a unit number within the window
+  // The flow's ring start for a tick read is formed while the index is read,
+  // so only the unit offset is added when the entry arrives. The next page
+  // is summed beside it instead of after it.
   always_comb begin
-    load_unit = 26'(load_entry[38:18]);
+    tick_unit = '0;
     for (int r = 13; r <= 21; r++) begin
       if (cr_ring_log2 == 5'(r)) begin
-        load_unit = load_unit | (26'(load_tag.flow) << r);
+        tick_unit = 26'(sq_flow) << r;
       end
     end
   end
 
-  assign load_addr  = {cr_ring_base + 34'(load_unit), 1'b0};
-  assign load_beats = 13'((19'(load_entry[17:0]) + 19'd31) >> 5);
+  always_ff @(posedge clk) begin
+    tick_base <= cr_ring_base + 34'(tick_unit);
+  end
+
+  assign tick_sum       = tick_base + 34'(idx_tk_data[38:18]);
+  assign tick_page_next = 28'((tick_base + 34'(idx_tk_data[38:18]) + 34'd64) >> 6);
+
+  assign load_tag       = tick_entry ? tick_tag : entry_tag[entry_rd];
+  assign load_addr      = tick_entry ? {tick_sum, 1'b0} : entry_addr[entry_rd];
+  assign load_page_next = tick_entry ? tick_page_next : entry_addr[entry_rd][39:12] + 28'd1;
+  assign load_beats     = tick_entry ? 13'((19'(idx_tk_data[17:0]) + 19'd31) >> 5) : entry_beats[entry_rd];
+  assign load_bytes     = tick_entry ? 5'(idx_tk_data[17:0] - 18'd1) : entry_bytes[entry_rd];
 
   assign cur_addr       = gen_busy ? gen_addr : load_addr;
+  assign cur_page_next  = gen_busy ? gen_addr[39:12] + 28'd1 : load_page_next;
   assign cur_left       = gen_busy ? gen_left : load_beats;
-  assign cur_last_bytes = gen_busy ? gen_last_bytes : 5'(load_entry[17:0] - 18'd1);
+  assign cur_last_bytes = gen_busy ? gen_last_bytes : load_bytes;
   assign cur_tag        = gen_busy ? gen_tag : load_tag;
 
   // split at 16 beats and at the 4 KB boundary
@@ -339,7 +373,7 @@ module fsync_reader #(
   // after the split and the page number steps by one at the boundary.
   assign at_boundary = to_boundary == 8'(burst_beats);
   assign slice_end   = cur_left <= 13'd16 && cur_left <= 13'(to_boundary);
-  assign next_addr   = at_boundary ? {cur_addr[39:12] + 28'd1, 7'd0} :
+  assign next_addr   = at_boundary ? {cur_page_next, 7'd0} :
                                      {cur_addr[39:12], cur_addr[11:5] + 7'(burst_beats)};
 
 
@@ -435,17 +469,19 @@ module fsync_reader #(
   end
 
   // Read only when the buffer has room for every beat outstanding.
-  assign meta_room      = (meta_wr - meta_egress) != 8'(META_DEPTH);
-  assign frame_room     = (frame_wr - frame_egress) != 6'(FRAME_DEPTH) || !bq_meta[bq_rd].frame_start;
-  assign new_frame_room = (frame_wr - frame_egress) != 6'(FRAME_DEPTH) || !new_meta.frame_start;
-  assign credit_ok      = 32'(buffer_used) + 32'(bq_meta[bq_rd].beats) + 1 <= BUFFER_BEATS;
-  assign new_credit_ok  = 32'(buffer_used) + 16 <= BUFFER_BEATS;
+  assign meta_room      = (meta_wr - meta_egress) < 8'(META_DEPTH - 1);
+  assign frame_room     = (frame_wr - frame_egress) < 6'(FRAME_DEPTH - 1) || !bq_meta[bq_rd].frame_start;
+  assign new_frame_room = (frame_wr - frame_egress) < 6'(FRAME_DEPTH - 1) || !new_meta.frame_start;
+  assign credit_ok      = 32'(buffer_used) + 16 + 32'(bq_meta[bq_rd].beats) + 1 <= BUFFER_BEATS;
+  assign new_credit_ok  = 32'(buffer_used) + 32 <= BUFFER_BEATS;
   assign ar_free        = !mem_arvalid || mem_arready;
   assign bq_pop         = bq_count != 2'd0 && ar_free && credit_ok && meta_room && frame_room;
 
   // A burst that finds the queue empty goes to the address port at once,
   // which takes one edge off the tick's first read. Its room check assumes
-  // a full burst so that it does not wait for the split.
+  // a full burst so that it does not wait for the split. A burst is added
+  // to the buffer count, and a beat taken from it, one cycle late, so both
+  // checks leave room for one more full burst.
   assign bypass   = bq_count == 2'd0 && (gen_busy || gen_load) && ar_free && new_credit_ok && meta_room &&
                     new_frame_room;
   assign burst_go = (gen_busy || gen_load) && (bypass || bq_room);
@@ -469,34 +505,62 @@ module fsync_reader #(
     end
   end
 
+  logic       added_valid;
+  logic [4:0] added_beats;
+  logic       taken;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      added_valid <= 1'b0;
+      taken       <= 1'b0;
       buffer_used <= '0;
     end else begin
-      buffer_used <= buffer_used + (ar_load ? 10'(ar_meta.beats) + 10'd1 : 10'd0) - 10'(tx_take);
+      added_valid <= ar_load;
+      taken       <= tx_take;
+      buffer_used <= buffer_used + (added_valid ? 10'(added_beats) : 10'd0) - 10'(taken);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    added_beats <= 5'(ar_meta.beats) + 5'd1;
   end
 
   // ==========================================================================
   // Burst records
   // ==========================================================================
 
-  // Written at the address, read by the data side for the send's end and by
-  // the egress for packet marks.
+  // Written one cycle after the address, long before its data can return,
+  // and read by the data side for the send's end and by the egress for
+  // packet marks. The room checks above keep one record free for the
+  // write still pending.
   burst_record_t meta   [META_DEPTH];
   frame_record_t frames [FRAME_DEPTH];
+  logic          record_valid;
+  burst_meta_t   record;
 
   always_ff @(posedge clk) begin
-    if (ar_load) begin
-      meta[meta_wr[6:0]].first      <= ar_meta.tag.first;
-      meta[meta_wr[6:0]].last       <= ar_meta.tag.last;
-      meta[meta_wr[6:0]].beats      <= ar_meta.beats;
-      meta[meta_wr[6:0]].slice_end  <= ar_meta.slice_end;
-      meta[meta_wr[6:0]].last_bytes <= ar_meta.last_bytes;
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= ar_load;
     end
-    if (ar_load && ar_meta.frame_start) begin
-      frames[frame_wr[4:0]].flow        <= ar_meta.tag.flow;
-      frames[frame_wr[4:0]].repeat_send <= ar_meta.tag.repeat_send;
+  end
+
+  always_ff @(posedge clk) begin
+    record <= ar_meta;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      meta[meta_wr[6:0]].first      <= record.tag.first;
+      meta[meta_wr[6:0]].last       <= record.tag.last;
+      meta[meta_wr[6:0]].beats      <= record.beats;
+      meta[meta_wr[6:0]].slice_end  <= record.slice_end;
+      meta[meta_wr[6:0]].last_bytes <= record.last_bytes;
+    end
+    if (record_valid && record.frame_start) begin
+      frames[frame_wr[4:0]].flow        <= record.tag.flow;
+      frames[frame_wr[4:0]].repeat_send <= record.tag.repeat_send;
     end
   end
 
@@ -504,9 +568,9 @@ module fsync_reader #(
     if (rst) begin
       meta_wr  <= '0;
       frame_wr <= '0;
-    end else if (ar_load) begin
+    end else if (record_valid) begin
       meta_wr <= meta_wr + 8'd1;
-      if (ar_meta.frame_start) begin
+      if (record.frame_start) begin
         frame_wr <= frame_wr + 6'd1;
       end
     end

@@ -201,14 +201,15 @@ module fsync_sched #(
 
   // Next tick times circulate in a ring that turns once per cycle with the
   // position, so stage 0 holds the row of the position, stage 1 that of the
-  // visit in cycle 0, and a new value enters at stage 3. The ring needs no
+  // visit in cycle 0, and a new value enters at stage 4. The ring needs no
   // row select and no load enables.
   always_ff @(posedge clk) begin
     tick_ring[0] <= tick_ring[31];
     tick_ring[1] <= tick_ring[0];
     tick_ring[2] <= tick_ring[1];
-    tick_ring[3] <= nt_write ? nt_write_data : tick_ring[2];
-    for (int k = 4; k < 32; k++) begin
+    tick_ring[3] <= tick_ring[2];
+    tick_ring[4] <= nt_write ? nt_write_data : tick_ring[3];
+    for (int k = 5; k < 32; k++) begin
       tick_ring[k] <= tick_ring[k-1];
     end
   end
@@ -323,8 +324,6 @@ module fsync_sched #(
   logic        latest_ok;
   logic [3:0]  eligible;
   logic [3:0]  ready;
-  logic [3:0]  candidate;
-  logic [3:0]  chosen;
   logic [3:0]  older;
   logic [1:0]  chosen_slot;
   logic [1:0]  read_slot;
@@ -332,7 +331,6 @@ module fsync_sched #(
   logic        repeat_ok;
   logic        send_none;
   logic        send_active;
-  logic        newer [4][4];
   logic [2:0]  last_state;
   logic        request;
 
@@ -353,39 +351,56 @@ module fsync_sched #(
   // Stamps and tick times are compared in nanoseconds, modulo 2^32 ns.
   assign latest_ok = !s1_stamp_gap[STAMP_BITS-1] && s1_stamp_gap[STAMP_BITS-2:0] >= (STAMP_BITS-1)'({guard, 7'd0});
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      ready[s]    = tk_view_state[3*s +: 3] == SLOT_READY;
-      eligible[s] = ready[s] && s1_stamp_valid[s] && (s1_sticky[s] || latest_ok);
-    end
-  end
+  // The choice is made for both outcomes of the guard compare, from the
+  // registered view, and the compare on the raw row only selects one.
+  typedef struct packed {
+    logic [1:0] slot;
+    logic [3:0] older;
+    logic       any;
+  } choice_t;
 
-  assign candidate = eligible;
-
-  // newest eligible frame, every older READY frame dropped
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      for (int s = 0; s < 4; s++) begin
-        newer[t][s] = (t != s) && (tk_view_rank[2*t +: 2] > tk_view_rank[2*s +: 2]);
-      end
-    end
-    chosen_slot = 2'd0;
+  function automatic choice_t choose(input logic [3:0] candidate, input logic [3:0] ready_mask,
+                                     input logic [7:0] rank);
+    choice_t c;
+    logic    kept;
+    c.slot  = 2'd0;
+    c.older = 4'd0;
+    c.any   = |candidate;
     for (int s = 0; s < 4; s++) begin
-      chosen[s] = candidate[s];
-      older[s]  = 1'b0;
+      kept = candidate[s];
       for (int t = 0; t < 4; t++) begin
-        if (candidate[t] && newer[t][s]) begin
-          chosen[s] = 1'b0;
-          older[s]  = ready[s];
+        if (t != s && candidate[t] && rank[2*t +: 2] > rank[2*s +: 2]) begin
+          kept        = 1'b0;
+          c.older[s]  = ready_mask[s];
         end
       end
-      if (chosen[s]) begin
-        chosen_slot = 2'(s);
+      if (kept) begin
+        c.slot = 2'(s);
       end
+    end
+    return c;
+  endfunction
+
+  logic [3:0] stamped_ready;
+  choice_t    choice_all;
+  choice_t    choice_sticky;
+  choice_t    choice;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      ready[s] = tk_view_state[3*s +: 3] == SLOT_READY;
     end
   end
 
-  assign any_candidate = |candidate;
+  assign stamped_ready = ready & s1_stamp_valid;
+  assign choice_all    = choose(stamped_ready, ready, tk_view_rank);
+  assign choice_sticky = choose(stamped_ready & s1_sticky, ready, tk_view_rank);
+  assign choice        = latest_ok ? choice_all : choice_sticky;
+  assign eligible      = latest_ok ? stamped_ready : stamped_ready & s1_sticky;
+  assign chosen_slot   = choice.slot;
+  assign older         = choice.older;
+  assign any_candidate = choice.any;
+
   assign send_none     = tk_view_send == SEND_NONE;
   assign send_active   = tk_view_send == SEND_ACTIVE;
   assign last_state    = tk_view_state[3*tk_view_last_slot +: 3];
@@ -403,12 +418,17 @@ module fsync_sched #(
 
   logic               s2_valid;
   logic [4:0]         s2_flow;
+  logic               s2_tick;
+  logic               s2_step;
+  logic [NT_BITS-1:0] s2_next_tick;
   logic               push;
   logic [4:0]         push_flow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid       <= 1'b0;
+      s2_tick        <= 1'b0;
+      s2_step        <= 1'b0;
       tk_req_valid   <= 1'b0;
       push           <= 1'b0;
       tkr_valid      <= 1'b0;
@@ -417,6 +437,8 @@ module fsync_sched #(
       elig_set_valid <= 1'b0;
     end else begin
       s2_valid       <= s1_valid;
+      s2_tick        <= tick;
+      s2_step        <= s1_valid && s1_aligned && (step_ahead || step_behind);
       tk_req_valid   <= request;
       push           <= request && send_none;
       tkr_valid      <= request;
@@ -428,6 +450,7 @@ module fsync_sched #(
 
   always_ff @(posedge clk) begin
     s2_flow       <= s1_flow;
+    s2_next_tick  <= s1_next_tick + NT_BITS'(period);
     tk_req_flow   <= s1_flow;
     tk_req_kind   <= any_candidate ? TICK_NEW : TICK_REPEAT;
     tk_req_slot   <= read_slot;
@@ -553,16 +576,16 @@ module fsync_sched #(
   // Next tick writes
   // ==========================================================================
 
-  // A tick advances its flow at edge 2, from the raw period. The divider
-  // writes when its flow's row comes to the same place in the ring, where
-  // that flow cannot tick because it is not aligned.
-  assign div_write        = div_state == DIV_WRITE && s1_flow == div_flow && !tick && !div_abort;
-  assign nt_write         = tick || div_write;
-  assign nt_write_data    = tick ? s1_next_tick + NT_BITS'(period) : {div_time, 16'd0} + NT_BITS'(div_rem);
+  // A tick advances its flow at edge 3. The divider writes when its flow's
+  // row comes to the same place in the ring, where that flow cannot tick
+  // because it is not aligned.
+  assign div_write        = div_state == DIV_WRITE && s2_flow == div_flow && !s2_tick && !div_abort;
+  assign nt_write         = s2_tick || div_write;
+  assign nt_write_data    = s2_tick ? s2_next_tick : {div_time, 16'd0} + NT_BITS'(div_rem);
   assign align_set        = div_write;
   assign align_set_flow   = div_flow;
-  assign align_clear      = s1_valid && s1_aligned && (step_ahead || step_behind);
-  assign align_clear_flow = s1_flow;
+  assign align_clear      = s2_step;
+  assign align_clear_flow = s2_flow;
 
   // ==========================================================================
   // Send queue
@@ -597,9 +620,18 @@ module fsync_sched #(
     end
   end
 
+  // The head is kept in its own register, so that the reader and the slot
+  // table see it without the 32-way select.
+  always_ff @(posedge clk) begin
+    if (sq_pop && queue_count != 6'd1) begin
+      head_flow <= queue[queue_head + 5'd1];
+    end else if (push && (queue_count == 6'd0 || (sq_pop && queue_count == 6'd1))) begin
+      head_flow <= push_flow;
+    end
+  end
+
   // The head waits while its flow is between its view and its tick request,
   // so that a send never starts under a tick decision in flight.
-  assign head_flow     = queue[queue_head];
   assign head_in_visit = (s0_valid && s0_flow == head_flow) ||
                          (s1_valid && s1_flow == head_flow) ||
                          (s2_valid && s2_flow == head_flow);
@@ -611,6 +643,7 @@ module fsync_sched #(
     if (!rst) begin
       assert (!(push && queue_count == 6'd32));
       assert (!(sq_pop && !sq_valid));
+      assert (!(queue_count != 6'd0 && head_flow != queue[queue_head]));
     end
   end
 

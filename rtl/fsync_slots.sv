@@ -247,8 +247,9 @@ module fsync_slots #(
     end
   end
 
-  assign reader_meets = (rd_start_valid && rd_start_flow == wq_flow) ||
-                        (rd_done_valid && rd_done_flow == wq_flow);
+  // A send that starts changes no slot and keeps the record away from NONE,
+  // so only a send that ends in this cycle can change the writer's answer.
+  assign reader_meets = rd_done_valid && rd_done_flow == wq_flow;
 
   // The oldest slot is freed only if it is still the one that the writer saw
   // and no FREE slot has appeared since. Otherwise the writer looks again.

@@ -130,7 +130,7 @@ module fsync_tll #(
     seen2    <= seen1;
     time2    <= time1;
     predict2 <= predict;
-    error2   <= {time1, 5'd0} - predict;
+    error2   <= {time1, 5'd0} - {f1, 2'b00} - W_BITS'(p1);
     gap2     <= P_BITS'({time1, 5'd0} - {f1, 2'b00});
   end
 
@@ -138,7 +138,8 @@ module fsync_tll #(
   // Stage 3: filter update, step check and write back
   // ==========================================================================
 
-  logic [W_BITS-1:0]     error_abs;
+  logic [W_BITS:0]       above_half;
+  logic [W_BITS:0]       below_half;
   logic [W_BITS-1:0]     filtered_sum;
   logic [F_BITS-1:0]     filtered;
   logic [P_BITS-1:0]     period;
@@ -148,11 +149,13 @@ module fsync_tll #(
   logic [1:0]            new_seen;
   logic                  write_p;
 
-  assign error_abs = error2[W_BITS-1] ? -error2 : error2;
+  // |e| > P/2, as two sums side by side rather than a negation and a compare
+  assign above_half = {error2[W_BITS-1], error2} - (W_BITS+1)'(p2[P_BITS-1:1]) - (W_BITS+1)'(1);
+  assign below_half = {error2[W_BITS-1], error2} + (W_BITS+1)'(p2[P_BITS-1:1]);
   assign filtered_sum = predict2 + {{3{error2[W_BITS-1]}}, error2[W_BITS-1:3]};
   assign filtered     = F_BITS'(filtered_sum >> 2);
   assign period    = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
-  assign stepped   = error_abs > W_BITS'(p2[P_BITS-1:1]);
+  assign stepped   = !above_half[W_BITS] || below_half[W_BITS];
 
   // A step of more than half a period restarts the loop at its second frame.
   always_comb begin

@@ -225,17 +225,27 @@ module fsync_writer #(
   // The crossing buffer registers the sideband of xb_scan_ptr, so scan_ptr
   // names the entry whose sideband is visible now.
   assign xb_scan_ptr     = scan_next[6:0];
-  assign scan_avail      = xb_wr_ptr - scan_ptr;
   assign scan_entry_ends = xb_scan_side[SIDE_EOF] || xb_scan_side[SIDE_ABORT];
 
   // A beat that does not end its slice waits for the next entry, so that a
   // following abort mark is known before its burst is closed.
   assign scan_ready = scan_avail >= 8'd2 || (scan_avail == 8'd1 && scan_entry_ends);
 
-  assign credits_ok = aw_count < 4'(AW_DEPTH - 4) &&
-                      desc_count <= 6'(DESC_DEPTH - 4) &&
-                      iw_space >= 4'd4 &&
-                      !wq_end_full;
+  // Room in the crossing buffer and in the queues behind the allocator is
+  // counted one cycle early, so the sideband read select starts at flops.
+  // The credits then cover one more entry in flight.
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      scan_avail <= '0;
+      credits_ok <= 1'b0;
+    end else begin
+      scan_avail <= xb_wr_ptr - scan_next;
+      credits_ok <= aw_count < 4'(AW_DEPTH - 5) &&
+                    desc_count <= 6'(DESC_DEPTH - 5) &&
+                    iw_space >= 4'd5 &&
+                    !wq_end_full;
+    end
+  end
 
   // A replay rewinds the scan one cycle after the allocator asks for it,
   // which keeps the allocator loop out of the sideband read path.
@@ -755,8 +765,7 @@ module fsync_writer #(
   end
 
   // address stage before the address queue
-  logic [4:0]  aw_stage_flow;
-  logic [21:0] aw_stage_beat;
+  logic [34:0] aw_stage_offset;
   logic [3:0]  aw_stage_len;
 
   always_ff @(posedge clk) begin
@@ -770,8 +779,8 @@ module fsync_writer #(
   end
 
   always_ff @(posedge clk) begin
-    aw_stage_flow <= e3_flow;
-    aw_stage_beat <= burst_open ? burst_start : e3_beat_addr;
+    // flow ring offset and slice offset never overlap, so they are ORed
+    aw_stage_offset <= (35'(e3_flow) << (cr_ring_log2 + 5'd1)) | 35'(burst_open ? burst_start : e3_beat_addr);
     aw_stage_len  <= 4'(burst_count_next - 5'd1);
     wq_end_flow   <= e3_flow;
     wq_end_slot   <= e3_slot;
@@ -793,9 +802,7 @@ module fsync_writer #(
   logic        aw_load;
   logic        aw_pop;
 
-  // flow ring offset and slice offset never overlap, so they are ORed
-  assign aw_addr_calc = {cr_ring_base, 1'b0} +
-                        ((35'(aw_stage_flow) << (cr_ring_log2 + 5'd1)) | 35'(aw_stage_beat));
+  assign aw_addr_calc = {cr_ring_base, 1'b0} + aw_stage_offset;
 
   always_ff @(posedge clk) begin
     if (aw_stage_valid) begin

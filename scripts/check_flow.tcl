@@ -58,8 +58,7 @@ foreach line [split $sdc_log "\n"] {
 # ============================================================================
 
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
-  -loops -generated_clocks -multiple_clock
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
 set setup_log [sta::redirect_string_end]
 puts $setup_log
 foreach line [split $setup_log "\n"] {
@@ -67,6 +66,10 @@ foreach line [split $setup_log "\n"] {
     fail "$mode: $what"
   }
 }
+
+# A port bounded by set_max_delay alone has no port delay and is still timed,
+# so missing port delays are listed but do not fail the check.
+check_setup -verbose -no_input_delay -no_output_delay
 
 # ============================================================================
 # Macros

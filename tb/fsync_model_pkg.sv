@@ -281,7 +281,6 @@ package fsync_model_pkg;
     int          tick_flows[$];
     decision_t   tick_decisions[$];
     decision_t   last_decision;
-    string       name;
 
     function new();
       for (int f = 0; f < MAX_FLOWS; f++) flows[f] = new(f);
@@ -289,7 +288,6 @@ package fsync_model_pkg;
       ring_log2 = 13;
       ring_base = 0;
       strict = 1;
-      name = "model";
       reset_core();
     endfunction
 

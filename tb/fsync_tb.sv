@@ -436,7 +436,6 @@ module fsync_tb;
   int           ar_count[MAX_FLOWS] = '{default: 0};
   longint       writes_total = 0;
   longint       reads_total = 0;
-  longint       last_b_core_edge = 0;
   int           b_outstanding = 0;
 
   function automatic longint word_of(longint address);
@@ -647,7 +646,6 @@ module fsync_tb;
       if (mem_bvalid && mem_bready) begin
         burst = b_queue.pop_front();
         b_outstanding--;
-        last_b_core_edge = core_cycle;
         for (int i = 0; i < burst.beats; i++) begin
           longint word = word_of(burst.address) + i;
           if (word_busy.exists(word)) begin
@@ -1243,7 +1241,6 @@ module fsync_tb;
   endfunction
 
   task automatic configure(int ring_log2, longint base);
-    logic [31:0] value;
     reg_write(A_BASE_LO, 32'(base));
     reg_write(A_BASE_HI, 32'(base >> 32));
     reg_write(A_RING_SIZE, ring_log2);
@@ -1321,8 +1318,10 @@ module fsync_tb;
       reg_read(A_COUNTERS + 16'(4 * c), value);
       if (model.counter_exact[c] && model.strict && value != 32'(model.counter[c])) begin
         fail($sformatf("%s: %s reads %0d, model %0d", when, names[c], value, model.counter[c]));
+      end else if (model.strict && model.counter_exact[c]) begin
+        note($sformatf("%s: %s = %0d", when, names[c], value));
       end else begin
-        note($sformatf("%s: %s = %0d (model %0d)", when, names[c], value, model.counter[c]));
+        note($sformatf("%s: %s = %0d (not predicted)", when, names[c], value));
       end
     end
   endtask
@@ -1404,7 +1403,6 @@ module fsync_tb;
       longint tick_time = first_tick + longint'(period) * 20000;
       frame_t frames[$];
       int     sizes[$];
-      int     total = 0;
 
       // rx window from 1 us after the previous tick to 3 us before this one
       while (station_now() < tick_time - 19000) @(posedge rx_clk);
@@ -1616,6 +1614,46 @@ module fsync_tb;
     send_frame(model.num_flows - 1, '{1100 * 32 + 9, 40000}, a);
     wait_station(t0 + 14000);
     finish_check("ring, 2^21 units");
+  endtask
+
+  // ==========================================================================
+  // Ring offsets above 2^20
+  // ==========================================================================
+
+  task automatic test_ring_high();
+    frame_t fr;
+    longint t0;
+    int     frames = 16400;
+    item_t  items[$];
+    int     sizes[$];
+    void'($value$plusargs("high_frames=%d", frames));
+
+    mem_read_latency_min = 40;
+    mem_read_latency_max = 150;
+    mem_write_latency_min = 10;
+    mem_write_latency_max = 40;
+    start_up(21, 40'h80_0000_0000);
+    t0 = next_multiple(station_now() + 2000, 1000);
+    // The first tick comes after the fill, because frames end every 82 ns and
+    // any tick during it would race a completion.
+    flow_context(0, period_of_ns(1.0e7), (t0 + 64'd1_450_000) % 64'd10_000_000, 0);
+    flows_enable(32'h0000_0001);
+
+    // one-beat slices fill one unit each, so 2^20 units take 2^20 beats
+    for (int s = 0; s < 64; s++) sizes.push_back(32);
+    for (int k = 0; k < frames; k++) begin
+      fr = frame_create(0, sizes);
+      items = {};
+      frame_items(fr, items);
+      rx_items(items);
+      if (k % 4096 == 0) note($sformatf("frame %0d, write pointer at unit %0d", k, model.flows[0].wp));
+    end
+    send_frame(0, '{1100 * 32 + 9, 64000}, fr);
+    note($sformatf("last frame at unit %0d", fr.start_unit));
+    if (fr.start_unit <= (1 << 20)) fail("ring test setup: the last frame does not start above unit 2^20");
+    wait_station((model.flows[0].next_fx >>> 16) + 2000);
+    finish_check("ring offsets above 2^20");
+    if (fr.sends == 0) fail("the frame above unit 2^20 was not sent");
   endtask
 
   // ==========================================================================
@@ -2002,8 +2040,6 @@ module fsync_tb;
   // rx reset
   // ==========================================================================
 
-  bit rx_ready_checked = 0;
-
   task automatic test_rst_rx();
     frame_t fr;
     frame_t cut;
@@ -2216,9 +2252,7 @@ module fsync_tb;
       int kind = round % 5;
       int offset = round / 5;
       bit core = kind == 0 || kind == 4;
-      bit rx = kind == 1 || kind == 4;
       bit reference = kind == 2 || kind == 4;
-      bit cfg = kind == 3 || kind == 4;
 
       note($sformatf("%s reset, round %0d", kinds[kind], round));
 
@@ -2306,6 +2340,7 @@ module fsync_tb;
       "workload":    test_workload();
       "basic":       test_basic();
       "ring":        test_ring();
+      "ring_high":   test_ring_high();
       "drops":       test_drops();
       "errors":      test_errors();
       "collide":     test_collide();

@@ -174,7 +174,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	    FSYNC_CHECK_SDC=$(abspath constraints)/hoopoe_fsync_$$mode.sdc \
 	    || failed="$$failed $$mode"; \
 	done; \
-	grep -h "^figure" $(LOGS)/check_flow_*.log || true; \
+	grep -h "^figure" $(foreach mode,$(MODES),$(LOGS)/check_flow_$(mode).log) || true; \
 	if [ -n "$$failed" ]; then echo "ci-flow failed in:$$failed"; exit 1; fi
 
 .PHONY: check-floorplan

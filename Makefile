@@ -156,7 +156,11 @@ final: $(RESULTS)/6_final.odb
 # Checks
 # ============================================================================
 
-CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+# The flow check reads the global placement, where the chains are stitched.
+# The floorplan check and the early sign-off read the legal placement, since
+# global placement leaves cells across the edges of blockages.
+CHECK_DB  ?= $(RESULTS)/3_3_place_gp.odb
+PLACED_DB ?= $(RESULTS)/3_place.odb
 
 # 1 once the database is legalized, so that cells are checked on the rails
 CHECK_LEGAL ?= 0
@@ -178,22 +182,22 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	if [ -n "$$failed" ]; then echo "ci-flow failed in:$$failed"; exit 1; fi
 
 .PHONY: check-floorplan
-check-floorplan:
+check-floorplan: $(PLACED_DB)
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan) \
-	  FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb
+	  FSYNC_CHECK_DB=$(PLACED_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb
 
 # Each case spoils one property of the placed design in memory, and the check
 # must reject it with the message named on the case's "expected" line.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_bad_*.tcl))
 
 .PHONY: check-floorplan-selftest
-check-floorplan-selftest: $(CHECK_DB)
+check-floorplan-selftest: $(PLACED_DB)
 	@test -n "$(FLOORPLAN_CASES)"
 	@for case in $(FLOORPLAN_CASES); do \
 	  expected=$$(sed -n 's/^# expected: //p' $$case); \
 	  test -n "$$expected"; \
 	  if $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_selftest) \
-	       FSYNC_CHECK_DB=$(CHECK_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb \
+	       FSYNC_CHECK_DB=$(PLACED_DB) FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb \
 	       FSYNC_CHECK_SPOIL=$(abspath $$case) > $(LOGS)/selftest.out 2>&1; then \
 	    echo "check-floorplan passed a bad input: $$case"; exit 1; \
 	  elif ! grep -q "^FAIL: .*$$expected" $(LOGS)/selftest.out; then \
@@ -252,8 +256,8 @@ picture: $(PICTURE_DB)
 bench:
 	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench --out build/signoff-bench
 
-early: $(CHECK_DB)
-	signoff run signoff/hoopoe_fsync.toml --early $(CHECK_DB) --out build/signoff-early
+early: $(PLACED_DB)
+	signoff run signoff/hoopoe_fsync.toml --early $(PLACED_DB) --out build/signoff-early
 
 signoff: $(RESULTS)/6_final.odb
 	signoff run signoff/hoopoe_fsync.toml --out build/signoff

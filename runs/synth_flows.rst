@@ -48,8 +48,26 @@ the netlist to match. The unit counts went to the unit owners, since the
 design is about 2.4 times the planned size at 24 flows and the outline and
 the east logic region were planned for 8,000 um2 of cells.
 
+Second measurement
+==================
+
+The units were narrowed during the same session, so the pair was taken again
+from one copy of the RTL (``make`` variants ``snap24`` and ``snap32``, with the
+same settings). The following table gives the figures.
+
+==========  ========  ======  ===============
+NUM_FLOWS   Cells     Flops   Cell area (um2)
+==========  ========  ======  ===============
+32          104,083   20,010  13,383
+24          92,318    18,593  12,150
+==========  ========  ======  ===============
+
+Each flow now costs about 1,470 cells and 177 flops, and about 57,000 cells
+do not depend on the number of flows. Every value from 24 to 32 is still above
+50,000 cells, so the choice of 24 stands.
+
 Open
 ====
 
-The count will be taken again once the units are narrowed. Nothing beyond
-synthesis was judged in these runs.
+The count will be taken again at RTL freeze. Nothing beyond synthesis was
+judged in these runs.

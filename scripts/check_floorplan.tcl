@@ -298,31 +298,48 @@ puts "macros      $macro_count"
 # Scan chains
 # ============================================================================
 
-# Each chain is followed from scan_in[i] through buffers, inverters and
-# lockup latches to the scan input of the next flop, until scan_out[i].
-proc next_links {net} {
-  set links {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+# Each chain is followed from scan_in[i] to the scan input of the next flop,
+# through any buffers and inverters that repair added and through lockup
+# latches, until scan_out[i]. Buffers are searched breadth first because
+# they can also carry the flop's functional fanout.
+proc chain_targets {net} {
+  set targets {}
+  set frontier [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+          lappend targets [list flop $inst]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+          lappend targets [list latch $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          set out [output_net $inst]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend targets [list port $bterm]
+        }
+      }
     }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin    [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin eq "SI"} {
-      lappend links [list flop $inst]
-    } elseif {[string match DLL* $master] && $pin eq "D"} {
-      lappend links [list latch $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend links [list buffer $inst]
-    }
+    set frontier $next
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend links [list port $bterm]
-    }
-  }
-  return $links
+  return $targets
 }
 
 proc output_net {inst} {
@@ -348,19 +365,14 @@ for {set index 0} {$index < $::env(FSYNC_SCAN_CHAINS)} {incr index} {
   set latches 0
   set end ""
   for {set step 0} {$step < 100000} {incr step} {
-    set links [next_links $net]
-    set chosen ""
-    foreach kind {flop latch port buffer} {
-      foreach link $links {
-        if {[lindex $link 0] eq $kind && $chosen eq ""} {
-          set chosen $link
-        }
+    set targets [chain_targets $net]
+    if {[llength $targets] != 1} {
+      if {[llength $targets] > 1} {
+        set end "a fork into [llength $targets] scan inputs"
       }
-    }
-    if {$chosen eq ""} {
       break
     }
-    lassign $chosen kind object
+    lassign [lindex $targets 0] kind object
     if {$kind eq "port"} {
       set end [$object getName]
       break
@@ -373,8 +385,7 @@ for {set index 0} {$index < $::env(FSYNC_SCAN_CHAINS)} {incr index} {
       }
       dict set on_chain $name $index
       incr length
-    }
-    if {$kind eq "latch"} {
+    } else {
       incr latches
     }
     set net [output_net $object]

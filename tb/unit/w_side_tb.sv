@@ -764,6 +764,25 @@ module w_side_tb;
     end
   endtask
 
+  // a new first slice before the last slice of the open frame drops it and takes its start
+  task automatic test_cut();
+    int key;
+    int start_before;
+    send_frame(6, 1, 500, 600);
+    settle();
+    start_before = int'(u_slots.row_wp[6]);
+    key = 6 * 65536 + frame_counter[6];
+    frame_bad[key] = 1;
+    frame_slices[key] = 2;
+    slice_bytes[key][0] = 1000;
+    send_slice(6, frame_counter[6], 0, 1000, 1, 0);
+    frame_counter[6]++;
+    send_frame(6, 2, 3000, 3100);
+    settle();
+    if (slot_with(6, SLOT_READY, 1) < 0) fail("frame after the cut frame not READY");
+    else if (int'(snap_entry[6][slot_with(6, SLOT_READY, 1)][0][38:18]) != start_before) fail("new frame does not take the cut frame's start");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     fork
@@ -787,6 +806,7 @@ module w_side_tb;
       "rx_reset":     test_rx_reset();
       "disable":      test_disable();
       "high_offset":  test_high_offset();
+      "cut":          test_cut();
       default:        fail("unknown test");
     endcase
     settle();

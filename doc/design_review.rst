@@ -162,15 +162,17 @@ part of DR-3 rests on the long run ``ring_high``, which is kept out of the
 sign-off list for its run time, and on the write-side unit bench. The eleven
 runs of the sign-off list pass at seeds 1, 2 and 3 when the testbench runs
 them on this revision, and the sign-off bench check gives the result of
-record. The ``workload`` run gives 1000 for both throughput figures at a read
-latency of 150 core cycles. Its ``tick_read_cycles`` of 7 is an upper bound
-taken at the ports, which includes part of the wait for the flow's visit, and
-the pipeline itself takes 5 edges.
+record. The ``workload`` run gives ``rx_beat_permille`` 1000 at a read latency
+of 150 core cycles. Its ``tx_beat_permille`` is 1000 with 32 flows and 998
+with 24 flows, a miss that stays listed until it is understood. Its
+``tick_read_cycles`` of 7 is an upper bound taken at the ports, which includes
+part of the wait for the flow's visit, and the pipeline itself takes 5 edges.
 
 The first placement (run ``place_first``) shows the index band of DR-4 in
 place, and its floorplan check finds the shared ref and cfg chain of DR-21.
-The same check fails on the balance of the core and rx chains (10.7% against
-10%), a miss that DR-21 does not cover. DR-22 is settled by the first
+The same check failed there on the balance of the core and rx chains (10.7%
+against 10%), which DR-21 does not cover. A later legal placement, not yet
+recorded as a run, passes it at 6.5%. DR-22 is settled by the first
 synthesis (run ``synth_flows``), whose cell count was above 50,000 at every
 value, so the rule gave 24 flows, the case that the finding describes. DR-12
 waits for the power grid and routing.

@@ -281,27 +281,25 @@ module fsync_slots #(
     w_write   = 4'd0;
     w_next    = w_states;
     w_dropped = 3'(w_drop) + 3'(w_hit && wq_drop_new) + 3'(room_free);
-    if (w_drop) begin
-      w_write[w_fill]          = 1'b1;
-      w_next[3*w_fill +: 3]    = SLOT_FREE;
-    end
-    if (w_hit && wq_alloc) begin
-      w_write[wq_alloc_slot]       = 1'b1;
-      w_next[3*wq_alloc_slot +: 3] = SLOT_FILLING;
-    end
-    if (room_free) begin
-      w_write[w_oldest]        = 1'b1;
-      w_next[3*w_oldest +: 3]  = SLOT_FREE;
-    end
-    // a disable frees every slot that is not CHOSEN
-    if (disable_apply) begin
-      for (int s = 0; s < 4; s++) begin
-        if (state_of(w_states, 2'(s)) != SLOT_CHOSEN) begin
-          w_write[s]       = 1'b1;
-          w_next[3*s +: 3] = SLOT_FREE;
-          if (state_of(w_states, 2'(s)) == SLOT_FILLING || state_of(w_states, 2'(s)) == SLOT_READY) begin
-            w_dropped = w_dropped + 3'd1;
-          end
+    for (int s = 0; s < 4; s++) begin
+      if (w_drop && w_fill == 2'(s)) begin
+        w_write[s]       = 1'b1;
+        w_next[3*s +: 3] = SLOT_FREE;
+      end
+      if (w_hit && wq_alloc && wq_alloc_slot == 2'(s)) begin
+        w_write[s]       = 1'b1;
+        w_next[3*s +: 3] = SLOT_FILLING;
+      end
+      if (room_free && w_oldest == 2'(s)) begin
+        w_write[s]       = 1'b1;
+        w_next[3*s +: 3] = SLOT_FREE;
+      end
+      // a disable frees every slot that is not CHOSEN
+      if (disable_apply && state_of(w_states, 2'(s)) != SLOT_CHOSEN) begin
+        w_write[s]       = 1'b1;
+        w_next[3*s +: 3] = SLOT_FREE;
+        if (state_of(w_states, 2'(s)) == SLOT_FILLING || state_of(w_states, 2'(s)) == SLOT_READY) begin
+          w_dropped = w_dropped + 3'd1;
         end
       end
     end

@@ -572,7 +572,7 @@ module fsync_writer #(
     if (d_drop) begin
       post_view.wp             = {1'b0, v.open_start};
       post_view.open           = 1'b0;
-      post_view.free[v.open_slot] = 1'b1;
+      post_view.free           = v.free | (4'd1 << v.open_slot);
       post_view.discard        = 1'b1;
     end
     if (d_discard) begin
@@ -583,7 +583,7 @@ module fsync_writer #(
       post_view.open_slot   = d_alloc_slot;
       post_view.open_start  = start_unit;
       post_view.open_slices = 7'd0;
-      post_view.free[d_alloc_slot] = 1'b0;
+      post_view.free        = post_view.free & ~(4'd1 << d_alloc_slot);
       post_view.discard     = 1'b0;
     end
     if (d_commit) begin

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module hoopoe_fsync #(
-  parameter int NUM_FLOWS = 32
+  parameter int NUM_FLOWS = 24
 ) (
   // clocks and resets
   input  logic         core_clk,

@@ -130,9 +130,14 @@ module fsync_writer #(
 
   logic [21:0] ring_limit;
   logic [6:0]  base_beat;
+  logic [39:6] ring_base;
+  logic [4:0]  ring_log2;
 
-  // last start with a full reservation
+  // Local copies of the ring settings, which change only while every flow
+  // is disabled, keep the register block out of the address paths.
   always_ff @(posedge clk) begin
+    ring_base  <= cr_ring_base;
+    ring_log2  <= cr_ring_log2;
     ring_limit <= (22'd1 << cr_ring_log2) - 22'(SLICE_RESERVE);
     base_beat  <= {cr_ring_base[11:6], 1'b0};
   end
@@ -211,6 +216,7 @@ module fsync_writer #(
   logic       replay_q;
   logic [7:0] replay_index_q;
   logic       disable_hold;
+  logic       disable_hold_q;
 
   logic [3:0] aw_count;
   logic [5:0] desc_count;
@@ -249,7 +255,7 @@ module fsync_writer #(
 
   // A replay rewinds the scan one cycle after the allocator asks for it,
   // which keeps the allocator loop out of the sideband read path.
-  assign admit = flush_state == FL_RUN && !xb_hold && scan_ready && credits_ok && !replay_q && !disable_hold;
+  assign admit = flush_state == FL_RUN && !xb_hold && scan_ready && credits_ok && !replay_q && !disable_hold_q;
 
   always_ff @(posedge clk) begin
     if (clear_path) begin
@@ -651,6 +657,15 @@ module fsync_writer #(
     end
   end
 
+  // admission sees the hold one cycle late, which costs at most one entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disable_hold_q <= 1'b0;
+    end else begin
+      disable_hold_q <= disable_hold;
+    end
+  end
+
   // ==========================================================================
   // Requests to the slot table
   // ==========================================================================
@@ -780,7 +795,7 @@ module fsync_writer #(
 
   always_ff @(posedge clk) begin
     // flow ring offset and slice offset never overlap, so they are ORed
-    aw_stage_offset <= (35'(e3_flow) << (cr_ring_log2 + 5'd1)) | 35'(burst_open ? burst_start : e3_beat_addr);
+    aw_stage_offset <= (35'(e3_flow) << (ring_log2 + 5'd1)) | 35'(burst_open ? burst_start : e3_beat_addr);
     aw_stage_len  <= 4'(burst_count_next - 5'd1);
     wq_end_flow   <= e3_flow;
     wq_end_slot   <= e3_slot;
@@ -802,7 +817,7 @@ module fsync_writer #(
   logic        aw_load;
   logic        aw_pop;
 
-  assign aw_addr_calc = {cr_ring_base, 1'b0} + aw_stage_offset;
+  assign aw_addr_calc = {ring_base, 1'b0} + aw_stage_offset;
 
   always_ff @(posedge clk) begin
     if (aw_stage_valid) begin

@@ -3,19 +3,20 @@ Flow Runs
 ==============================================================================
 
 Each run is listed with the last stage it reached. Slack is the worst setup
-slack of the functional mode at the slow corner, before the clock tree unless
-the stage says otherwise. Area is the standard-cell area at synthesis in um2,
+slack of the functional mode at the slow corner, with ideal clocks except in
+the clock tree run. Area is the standard-cell area at synthesis in um2,
 less the macro views. For the placement runs it is read from the three-digit
 total of the Yosys report. Overflow is the placer's own estimate where no
 global route was run.
 
-=============  =========  =========  =========  ========  =========  ========  =======  ===============
-Run            NUM_FLOWS  Stage      WNS (ps)   TNS (ns)  Hold (ps)  Overflow  DRC      Cell area (um2)
-=============  =========  =========  =========  ========  =========  ========  =======  ===============
-synth_flows    32         synthesis  not timed                                          17,552
-synth_flows    24         synthesis  not timed                                          15,301
-synth_flows 2  32         synthesis  not timed                                          13,383
-synth_flows 2  24         synthesis  not timed                                          12,150
-place_first A  24         placement  -345.8     -255.5    not run    not read  not run  11,700
-place_first B  24         placement  -432.3     -731.4    not run    not read  not run  12,000
-=============  =========  =========  =========  ========  =========  ========  =======  ===============
+=============  =========  ===================  =========  ========  =========  ========  =======  ===============
+Run            NUM_FLOWS  Stage                WNS (ps)   TNS (ns)  Hold (ps)  Overflow  DRC      Cell area (um2)
+=============  =========  ===================  =========  ========  =========  ========  =======  ===============
+synth_flows    32         synthesis            not timed                                          17,552
+synth_flows    24         synthesis            not timed                                          15,301
+synth_flows 2  32         synthesis            not timed                                          13,383
+synth_flows 2  24         synthesis            not timed                                          12,150
+place_first A  24         placement            -345.8     -255.5    not run    not read  not run  11,700
+place_first B  24         placement            -432.3     -731.4    not run    not read  not run  12,000
+cts_trial      24         clock tree, stopped  -226.6     -207.2    -77.1      not run   not run  not read
+=============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -25,16 +25,15 @@ LOGS      := $(WORK_HOME)/logs/asap7/hoopoe_fsync/$(FLOW_VARIANT)
 REPORTS   := $(WORK_HOME)/reports/asap7/hoopoe_fsync/$(FLOW_VARIANT)
 STAMPS    := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
-FUNC_SDC  := constraints/hoopoe_fsync_func.sdc
-FLOW_SDC  := $(abspath $(firstword $(wildcard $(FUNC_SDC)) build/F/bringup.sdc))
+FLOW_SDC  := $(abspath constraints/hoopoe_fsync_func.sdc)
 
 # ============================================================================
 # Flow settings given on the command line
 # ============================================================================
 
 # The platform overwrites DONT_USE_CELLS, so the list is passed here. DFFHQx4
-# and DFFLQx4 have no scan twin, SDF* are swapped in after synthesis, and SLVT
-# and RVT are kept out until the second repair pass.
+# and DFFLQx4 have no scan twin, and SDF* are swapped in after synthesis. SLVT
+# is kept out until the second repair pass, and RVT throughout.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                   DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
                   *_ASAP7_75t_SL *_ASAP7_75t_R
@@ -98,7 +97,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	rm -f $@
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_SDC) $(RESULTS)/1_synth.sdc
-	grep -A40 "Number of cells" $(REPORTS)/synth_stat.txt | head -5 || true
+	grep -E "cells$$|Chip area" $(REPORTS)/synth_stat.txt
 
 # ============================================================================
 # Floorplan
@@ -254,7 +253,7 @@ picture: $(PICTURE_DB)
 
 .PHONY: bench early signoff
 bench:
-	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench,mutants --out build/signoff-bench
 
 early: $(PLACED_DB)
 	signoff run signoff/hoopoe_fsync.toml --early $(PLACED_DB) --out build/signoff-early
@@ -266,7 +265,7 @@ signoff: $(RESULTS)/6_final.odb
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := bench ci-flow early check-floorplan
+CI_STEPS := bench ci-flow early check-floorplan check-floorplan-selftest check-flow-selftest
 
 .PHONY: ci
 ci:

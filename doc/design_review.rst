@@ -179,7 +179,8 @@ waits for the power grid and routing.
 
 DR-5 is open. A trial of the core clock trunk and tree at placement, not yet
 recorded as a run, misses the 350 ps insertion limit, because the trunk alone
-takes far more than its share of the budget.
+takes far more than its share of the budget. The first clock tree of the flow
+(run ``cts_trial``) was stopped before it reported insertion delay or skew.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

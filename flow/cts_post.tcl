@@ -13,8 +13,7 @@ estimate_parasitics -placement
 repair_timing_helper -setup -hold
 
 # SLVT only where LVT could not close, by swapping the cells that still fail
-set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
-unset_dont_use $slvt_cells
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 foreach pattern {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL \
                  DFFHQx4_ASAP7_75t_SL DFFLQx4_ASAP7_75t_SL} {
   set_dont_use [get_lib_cells -quiet $pattern]

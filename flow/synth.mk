@@ -11,7 +11,8 @@ export VERILOG_TOP_PARAMS  = NUM_FLOWS $(NUM_FLOWS)
 # core_clk period in ps, the tightest clock
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
-# The stock adder map gives ripple chains of FAx1 that miss the core period.
+# Adders go to ABC rather than the stock map of FAx1 and HAxp5 ripple cells,
+# to keep carry chains short at the core period.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 

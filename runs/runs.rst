@@ -19,4 +19,5 @@ synth_flows 2  24         synthesis            not timed                        
 place_first A  24         placement            -345.8     -255.5    not run    not read  not run  11,700
 place_first B  24         placement            -432.3     -731.4    not run    not read  not run  12,000
 cts_trial      24         clock tree, stopped  -226.6     -207.2    -77.1      not run   not run  not read
+ci 23:27       24         global placement     -358.2     -169.8    not run    not read  not run  12,146
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

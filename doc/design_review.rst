@@ -172,15 +172,22 @@ The first placement (run ``place_first``) shows the index band of DR-4 in
 place, and its floorplan check finds the shared ref and cfg chain of DR-21.
 The same check failed there on the balance of the core and rx chains (10.7%
 against 10%), which DR-21 does not cover. A later legal placement, not yet
-recorded as a run, passes it at 6.5%. DR-22 is settled by the first
+recorded as a run, passed it at 6.5%, and the CI run of the landing commit
+passes it at 6.4%. DR-22 is settled by the first
 synthesis (run ``synth_flows``), whose cell count was above 50,000 at every
 value, so the rule gave 24 flows, the case that the finding describes. DR-12
 waits for the power grid and routing.
 
-DR-5 is open. A trial of the core clock trunk and tree at placement, not yet
-recorded as a run, misses the 350 ps insertion limit, because the trunk alone
+DR-5 is open. A trial of the core clock trunk and tree at placement (run
+``insertion_trial``) misses the 350 ps insertion limit, because the trunk alone
 takes far more than its share of the budget. The first clock tree of the flow
 (run ``cts_trial``) was stopped before it reported insertion delay or skew.
+
+One case found by reasoning after the choice of 24 flows is open and has no
+fix yet. A frame holds at most 64 slices of 262,143 bytes, about 16 MiB, so a
+full 200 Gb/s port shared evenly by 24 flows at 60 Hz brings frames of about
+17.4 MB, and every one of them would be dropped. The choice of the length
+field or of the slices a frame must be revisited with the architecture.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

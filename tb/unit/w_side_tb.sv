@@ -621,7 +621,7 @@ module w_side_tb;
     key = 0;
   endtask
 
-  // second-review case 5 and DR-2: A SENT, B and C READY, D needs room at the ring end
+  // S5 and DR-2: A SENT, B and C READY, D needs room at the ring end
   task automatic test_room();
     int slot_a;
     int slot_b;
@@ -649,7 +649,7 @@ module w_side_tb;
     if (frames_dropped - dropped_before != 3) fail($sformatf("%0d drops, expected A, B and D", frames_dropped - dropped_before));
   endtask
 
-  // second-review case 1: an aborted frame returns wp to its start
+  // S1: an aborted frame returns wp to its start
   task automatic test_abort();
     int start_before;
     int slot;
@@ -666,7 +666,7 @@ module w_side_tb;
     if (proto_errors != 1) fail($sformatf("%0d protocol errors, expected 1", proto_errors));
   endtask
 
-  // second-review case 3: rx reset with bursts in flight
+  // S3: rx reset with bursts in flight
   task automatic test_rx_reset();
     int ready_before;
     aw_ready_pct = 30;

@@ -53,6 +53,8 @@ Figures that rest on the typical-only SRAM views are estimates.
 - At 24 flows a full 200 Gb/s port at 60 Hz brings frames of about 17.4 MB, above the 16 MiB that the
   index entry allows (doc/design_review.rst, Coverage).
 - Mutants: the score is below both bars (signoff/pending).
+- The locked limits set the planned size to 100,000 cells, twice the requirement's 50,000, so signoff's
+  size check would accept up to 150,000. The planned 50,000 is the figure this README measures against.
 - The clock trees, routing, GDS, full sign-off, the insertion and skew report, the scan shift, four-state
   and OCC netlist simulations, and the hand-off views are not built yet.
 

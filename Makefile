@@ -66,7 +66,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.mk flow/stage_floorplan.t
 PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post.tcl flow/resize_post.tcl \
                     flow/scan_stitch.tcl
 CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/final_pre.tcl
+ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk
+FINAL_INPUTS     := $(STAMPS)/route.sum flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -85,6 +86,9 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+	$(call content_stamp,$(FINAL_INPUTS))
 
 # ============================================================================
 # Synthesis
@@ -134,20 +138,41 @@ place: $(RESULTS)/3_place.odb
 # Clock tree, routing and final views
 # ============================================================================
 
+# From the tree on, every stage reads the mode SDC as written, with the tree
+# marked as built so that port delays count from the mean clock arrival. The
+# flow's write_sdc copy loses the reference pins and is overwritten.
+define tree_sdc
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(FLOW_SDC) > $(RESULTS)/$(1)
+endef
+
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	rm -f $@
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
+	$(call tree_sdc,4_cts.sdc)
+	cp $(RESULTS)/4_1_cts.odb $@
+	grep "^cts_post:" $(LOGS)/4_1_cts.log || true
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	rm -f $@
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(call tree_sdc,5_1_grt.sdc)
+	grep -A14 "Final congestion report" $(LOGS)/5_1_grt.log || true
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+# Detailed routing starts only from a global route without overflow.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $@
+	! grep -q "GRT-0116\|GRT-0115" $(LOGS)/5_1_grt.log
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep "Number of violations" $(LOGS)/5_2_route.log | tail -1 || true
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $@
 	$(ORFS) do-finish do-gds
+	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 
-.PHONY: cts route final
+.PHONY: cts grt route final
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 
@@ -235,31 +260,74 @@ check-flow-selftest: $(CHECK_DB)
 	  fi; \
 	done
 
-# layout picture of the placed design for runs/ and the README
-PICTURE_DB ?= $(RESULTS)/3_place.odb
+# layout picture for runs/ and the README
+PICTURE_DB  ?= $(RESULTS)/6_final.odb
+PICTURE_PNG ?= runs/hoopoe_fsync_route.png
 
 .PHONY: picture
 picture: $(PICTURE_DB)
 	QT_QPA_PLATFORM=offscreen FSYNC_PICTURE_DB=$(PICTURE_DB) \
 	  FSYNC_PICTURE_PNG=$(REPORTS)/layout_large.png \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
-	klayout -zz -rd src=$(REPORTS)/layout_large.png -rd dst=$(abspath runs/hoopoe_fsync_place.png) \
+	klayout -zz -rd src=$(REPORTS)/layout_large.png -rd dst=$(abspath $(PICTURE_PNG)) \
 	  -rd width=800 -r scripts/scale_picture.py
-	test -s runs/hoopoe_fsync_place.png
+	test -s $(PICTURE_PNG)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS := $(abspath build/views)
+
+.PHONY: views
+views: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/hoopoe_fsync.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/hoopoe_fsync.v
+	cp $(foreach mode,$(MODES),constraints/hoopoe_fsync_$(mode).sdc) $(VIEWS)/
+	sed '/^set_driving_cell/d' $(FLOW_SDC) > $(VIEWS)/hoopoe_fsync_model.sdc
+	for corner in slow fast; do \
+	  $(call ORFS_RUN,flow/views.tcl,views_$$corner) FSYNC_VIEW_CORNER=$$corner \
+	    FSYNC_VIEWS_DIR=$(VIEWS) FSYNC_VIEW_SDC=$(VIEWS)/hoopoe_fsync_model.sdc; \
+	done
+	ls -l $(VIEWS)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 .PHONY: bench early signoff
+
+# own check targets, added by scripts/checks.mk
+OWN_CHECKS ?=
+
 bench:
 	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench,mutants --out build/signoff-bench
 
 early: $(PLACED_DB)
 	signoff run signoff/hoopoe_fsync.toml --early $(PLACED_DB) --out build/signoff-early
 
+# The whole sign-off: the command on the final database, the floorplan check
+# on the routed design, the hand-off views and the project's own checks. Each
+# step runs even if an earlier one fails.
+SIGNOFF_STEPS := signoff-run check-floorplan-final views $(OWN_CHECKS)
+
 signoff: $(RESULTS)/6_final.odb
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
+	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+.PHONY: signoff-run check-floorplan-final
+signoff-run: $(RESULTS)/6_final.odb
 	signoff run signoff/hoopoe_fsync.toml --out build/signoff
+
+check-floorplan-final: $(RESULTS)/6_final.odb
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_final) \
+	  FSYNC_CHECK_DB=$(RESULTS)/6_final.odb FSYNC_SYNTH_DB=$(RESULTS)/1_synth.odb
 
 # ============================================================================
 # Continuous integration

@@ -10,6 +10,15 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export FSYNC_FLOW_SDC         = $(SDC_FILE)
 
+# tree of one strong LVT buffer, wired on M5 (cts_pre.tcl)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
 # margins in ps, the unit of the cell Liberty
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+
+# repair bounds, which keep the stage within about 40 minutes
+export TNS_END_PERCENT        = 20
+export FSYNC_SETUP_ITERATIONS = 1000
+export FSYNC_SWAP_ITERATIONS  = 1000
+export FSYNC_HOLD_ITERATIONS  = 3000

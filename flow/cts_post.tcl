@@ -1,6 +1,85 @@
 # ============================================================================
 # cts_post.tcl
-# Constraints after the tree and two-pass timing repair
+# SRAM clocks, constraints after the tree and bounded repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# SRAM clock pins onto the register tree
+# ============================================================================
+
+# Each SRAM clock pin goes to the leaf net of its own clock's tree whose
+# driver is nearest, so that it is clocked with the registers around it.
+proc fsync_tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $::fsync_instances_before_tree [$inst getName]]} {
+        incr sinks
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc fsync_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+foreach entry $::fsync_sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set root  [$block findNet $net_name]
+  set box   [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set best ""
+  set best_distance ""
+  foreach leaf [fsync_tree_leaves $root] {
+    lassign [fsync_driver_location $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+    set best_distance 0
+  }
+  $iterm connect $best
+  puts "cts_post: $inst_name/$pin_name on [$best getName],\
+        driver [ord::dbu_to_microns $best_distance] um away"
+}
+
+# ============================================================================
+# Constraints after the tree
 # ============================================================================
 
 # Port delays count from the mean clock arrival at the port registers, which
@@ -8,21 +87,59 @@
 set ::clock_tree_built 1
 read_sdc $::env(FSYNC_FLOW_SDC)
 estimate_parasitics -placement
+puts "cts_post: after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
-# LVT first
-repair_timing_helper -setup -hold
+# ============================================================================
+# Timing repair
+# ============================================================================
 
-# SLVT only where LVT could not close, by swapping the cells that still fail
+# Every pass is bounded by iterations and by the share of the negative slack
+# it works on, so that the stage ends within about 40 minutes while the RTL
+# still misses the core period.
+set tns_percent $::env(TNS_END_PERCENT)
+
+# setup, LVT
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
+  -max_iterations $::env(FSYNC_SETUP_ITERATIONS) -verbose
+
+# setup, SLVT swapped in only on paths that still fail
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 foreach pattern {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL \
                  DFFHQx4_ASAP7_75t_SL DFFLQx4_ASAP7_75t_SL} {
   set_dont_use [get_lib_cells -quiet $pattern]
 }
-repair_timing_helper -setup -sequence vt_swap
-repair_timing_helper -hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
+  -sequence vt_swap -max_iterations $::env(FSYNC_SWAP_ITERATIONS) -verbose
+
+# hold at both corners
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_iterations $::env(FSYNC_HOLD_ITERATIONS) -verbose
+
+# ============================================================================
+# Legalize and report
+# ============================================================================
 
 detailed_placement
 global_connect
 estimate_parasitics -placement
+puts "cts_post: after repair"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "cts_post: SLVT %d of %d core cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]

@@ -93,7 +93,8 @@
       "+test=rst_core +seed=7",
       "+test=rst_rx +seed=8",
       "+test=rst_cfg_ref +seed=9",
-      "+test=rst_min +seed=10"
+      "+test=rst_min +seed=10",
+      "+test=scan +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

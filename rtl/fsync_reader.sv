@@ -237,54 +237,130 @@ module fsync_reader #(
   end
 
   // ==========================================================================
+  // Ring settings
+  // ==========================================================================
+
+  // Local copies, since the ring registers change only while every flow is
+  // disabled. A unit number within the window is the flow's ring number
+  // above the unit offset, and its byte address is summed in 13-bit pieces
+  // with the carries selected, so that the index entry reaches a register
+  // through a short chain.
+  logic [33:0] ring_base;
+  logic [7:0]  ring_base_next;
+  logic [4:0]  ring_log2;
+
+  always_ff @(posedge clk) begin
+    ring_base      <= cr_ring_base;
+    ring_base_next <= cr_ring_base[39:32] + 8'd1;
+    ring_log2      <= cr_ring_log2;
+  end
+
+  function automatic logic [12:0] ring_number(input logic [4:0] flow, input logic [4:0] log2);
+    logic [12:0] number;
+    number = '0;
+    for (int r = 13; r <= 21; r++) begin
+      if (log2 == 5'(r)) begin
+        number = 13'(flow) << (r - 13);
+      end
+    end
+    return number;
+  endfunction
+
+  function automatic logic [39:6] ring_address(input logic [33:0] base, input logic [7:0] base_next,
+                                              input logic [25:0] unit);
+    logic [13:0] low;
+    logic [13:0] middle_plain;
+    logic [13:0] middle_carry;
+    logic [13:0] middle;
+    low          = {1'b0, base[12:0]} + {1'b0, unit[12:0]};
+    middle_plain = {1'b0, base[25:13]} + {1'b0, unit[25:13]};
+    middle_carry = 14'(({1'b0, base[25:13], 1'b1} + {1'b0, unit[25:13], 1'b1}) >> 1);
+    middle       = low[13] ? middle_carry : middle_plain;
+    return {middle[13] ? base_next : base[33:26], middle[12:0], low[12:0]};
+  endfunction
+
+  // ==========================================================================
   // Entry FIFO
   // ==========================================================================
 
-  // Entries hold the slice's beat address, beat count and last-beat bytes,
-  // formed as the index entry arrives, so the burst generator starts from
-  // registers.
+  // Entries hold the slice's beat address, beat count less one and
+  // last-beat bytes, formed as the index entry arrives. The head of the FIFO is kept in
+  // registers, so the burst generator starts from flops.
   logic [39:5] entry_addr  [ENTRY_DEPTH];
-  logic [12:0] entry_beats [ENTRY_DEPTH];
+  logic [12:0] entry_left  [ENTRY_DEPTH];
   logic [4:0]  entry_bytes [ENTRY_DEPTH];
   slice_tag_t  entry_tag   [ENTRY_DEPTH];
   logic [2:0]  entry_wr;
   logic [2:0]  entry_rd;
-  logic [25:0] walk_unit;
+  logic [3:0]  entry_stored;
+  logic [12:0] walk_number;
+  logic [39:5] push_addr;
+  logic [12:0] push_left;
+  logic [4:0]  push_bytes;
+  logic        head_valid;
+  logic [39:5] head_addr;
+  logic [12:0] head_left;
+  logic [4:0]  head_bytes;
+  slice_tag_t  head_tag;
+  logic        head_free;
+  logic        head_from_fifo;
+  logic        head_from_push;
+  logic        store_push;
 
-  assign entry_push = walk_pipe_valid[2];
+  assign entry_push  = walk_pipe_valid[2];
+  assign entry_count = entry_stored + 4'(head_valid);
 
-  // flow and unit offset, as a unit number within the window
-  always_comb begin
-    walk_unit = 26'(idx_wk_data[38:18]);
-    for (int r = 13; r <= 21; r++) begin
-      if (cr_ring_log2 == 5'(r)) begin
-        walk_unit = walk_unit | (26'(walk_pipe_tag[2].flow) << r);
-      end
-    end
+  always_ff @(posedge clk) begin
+    walk_number <= ring_number(walk_pipe_tag[1].flow, ring_log2);
   end
+
+  assign push_addr  = {ring_address(ring_base, ring_base_next, {walk_number, 13'd0} | 26'(idx_wk_data[38:18])), 1'b0};
+  assign push_left  = 13'((idx_wk_data[17:0] - 18'd1) >> 5);
+  assign push_bytes = idx_wk_data[4:0] - 5'd1;
+
+  assign head_free      = !head_valid || entry_pop;
+  assign head_from_fifo = head_free && entry_stored != 4'd0;
+  assign head_from_push = head_free && entry_stored == 4'd0 && entry_push;
+  assign store_push     = entry_push && !head_from_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_wr    <= '0;
-      entry_rd    <= '0;
-      entry_count <= '0;
+      entry_wr     <= '0;
+      entry_rd     <= '0;
+      entry_stored <= '0;
+      head_valid   <= 1'b0;
     end else begin
-      if (entry_push) begin
+      if (store_push) begin
         entry_wr <= entry_wr + 3'd1;
       end
-      if (entry_pop) begin
+      if (head_from_fifo) begin
         entry_rd <= entry_rd + 3'd1;
       end
-      entry_count <= entry_count + 4'(entry_push) - 4'(entry_pop);
+      entry_stored <= entry_stored + 4'(store_push) - 4'(head_from_fifo);
+      head_valid   <= head_from_fifo || head_from_push || (head_valid && !entry_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_push) begin
-      entry_addr[entry_wr]  <= {cr_ring_base + 34'(walk_unit), 1'b0};
-      entry_beats[entry_wr] <= 13'((19'(idx_wk_data[17:0]) + 19'd31) >> 5);
-      entry_bytes[entry_wr] <= 5'(idx_wk_data[17:0] - 18'd1);
+    if (store_push) begin
+      entry_addr[entry_wr]  <= push_addr;
+      entry_left[entry_wr]  <= push_left;
+      entry_bytes[entry_wr] <= push_bytes;
       entry_tag[entry_wr]   <= walk_pipe_tag[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_fifo) begin
+      head_addr  <= entry_addr[entry_rd];
+      head_left  <= entry_left[entry_rd];
+      head_bytes <= entry_bytes[entry_rd];
+      head_tag   <= entry_tag[entry_rd];
+    end else if (head_from_push) begin
+      head_addr  <= push_addr;
+      head_left  <= push_left;
+      head_bytes <= push_bytes;
+      head_tag   <= walk_pipe_tag[2];
     end
   end
 
@@ -292,108 +368,128 @@ module fsync_reader #(
   // Burst generator
   // ==========================================================================
 
-  logic        gen_busy;
-  logic        gen_fresh;
-  logic [39:5] gen_addr;
-  logic [12:0] gen_left;
-  logic [4:0]  gen_last_bytes;
-  slice_tag_t  gen_tag;
-  logic        gen_load;
-  slice_tag_t  load_tag;
-  logic [39:5] load_addr;
-  logic [39:12] load_page_next;
-  logic [12:0] load_beats;
-  logic [4:0]  load_bytes;
-  logic [39:6] tick_base;
-  logic [25:0] tick_unit;
-  logic [39:6] tick_sum;
-  logic [39:12] tick_page_next;
-  logic [39:12] cur_page_next;
-  logic [39:5] cur_addr;
-  logic [12:0] cur_left;
-  logic [4:0]  cur_last_bytes;
-  slice_tag_t  cur_tag;
-  logic [7:0]  to_boundary;
-  logic [4:0]  burst_beats;
-  logic        at_boundary;
-  logic        slice_end;
-  logic [39:5] next_addr;
-  logic        burst_go;
-  logic        bq_room;
-  logic        bypass;
+  // Beat counts are kept less one, as on mem_arlen. A burst never crosses
+  // 4 KB. When one ends at a page end, the generator steps the page number
+  // in a cycle of its own, so no carry runs through the page number in the
+  // cycle of a burst.
+  logic         gen_busy;
+  logic         gen_fresh;
+  logic         gen_step;
+  logic         gen_skip;
+  logic [39:12] gen_page;
+  logic [11:5]  gen_low;
+  logic [12:0]  gen_left;
+  logic [4:0]   gen_last_bytes;
+  slice_tag_t   gen_tag;
+  logic         gen_load;
+  logic         gen_active;
+  logic         gen_advance;
+  logic [12:0]  tick_number;
+  logic [39:5]  tick_addr;
+  logic [17:0]  tick_length;
+  logic [39:5]  cur_addr;
+  logic [12:0]  cur_left;
+  logic         cur_many;
+  logic [3:0]   cur_small;
+  logic [4:0]   cur_last_bytes;
+  slice_tag_t   cur_tag;
+  logic         near_boundary;
+  logic [3:0]   boundary_last;
+  logic [3:0]   burst_last;
+  logic         at_boundary;
+  logic         slice_end;
+  logic         burst_go;
 
-  assign gen_idle  = !gen_busy;
-  assign gen_load  = !gen_busy && (tick_entry || entry_count != 4'd0);
-  assign entry_pop = gen_load && !tick_entry;
+  assign gen_idle    = !gen_busy;
+  assign gen_load    = !gen_busy && (tick_entry || head_valid);
+  assign entry_pop   = gen_load && !tick_entry;
+  assign gen_active  = (gen_busy && !gen_step && !gen_skip) || gen_load;
 
-  // The flow's ring start for a tick read is formed while the index is read,
-  // so only the unit offset is added when the entry arrives. The next page
-  // is summed beside it instead of after it.
+  // A tick read gives the length in bytes. Its first burst is formed from
+  // the length at once. When the slice needs more bursts, the generator
+  // takes it in the next cycle with that burst already sent.
+  always_ff @(posedge clk) begin
+    tick_number <= ring_number(sq_flow, ring_log2);
+  end
+
+  assign tick_length = idx_tk_data[17:0];
+  assign tick_addr   = {ring_address(ring_base, ring_base_next, {tick_number, 13'd0} | 26'(idx_tk_data[38:18])), 1'b0};
+
   always_comb begin
-    tick_unit = '0;
-    for (int r = 13; r <= 21; r++) begin
-      if (cr_ring_log2 == 5'(r)) begin
-        tick_unit = 26'(sq_flow) << r;
-      end
+    if (gen_busy) begin
+      cur_addr       = {gen_page, gen_low};
+      cur_left       = gen_left;
+      cur_many       = gen_left[12:4] != 9'd0;
+      cur_small      = gen_left[3:0];
+      cur_last_bytes = gen_last_bytes;
+      cur_tag        = gen_tag;
+    end else if (tick_entry) begin
+      cur_addr       = tick_addr;
+      cur_left       = 13'((tick_length - 18'd1) >> 5);
+      cur_many       = tick_length[17:10] != 8'd0 || (tick_length[9] && tick_length[8:0] != 9'd0);
+      cur_small      = tick_length[8:5] - 4'(tick_length[4:0] == 5'd0);
+      cur_last_bytes = tick_length[4:0] - 5'd1;
+      cur_tag        = tick_tag;
+    end else begin
+      cur_addr       = head_addr;
+      cur_left       = head_left;
+      cur_many       = head_left[12:4] != 9'd0;
+      cur_small      = head_left[3:0];
+      cur_last_bytes = head_bytes;
+      cur_tag        = head_tag;
     end
   end
-
-  always_ff @(posedge clk) begin
-    tick_base <= cr_ring_base + 34'(tick_unit);
-  end
-
-  assign tick_sum       = tick_base + 34'(idx_tk_data[38:18]);
-  assign tick_page_next = 28'((tick_base + 34'(idx_tk_data[38:18]) + 34'd64) >> 6);
-
-  assign load_tag       = tick_entry ? tick_tag : entry_tag[entry_rd];
-  assign load_addr      = tick_entry ? {tick_sum, 1'b0} : entry_addr[entry_rd];
-  assign load_page_next = tick_entry ? tick_page_next : entry_addr[entry_rd][39:12] + 28'd1;
-  assign load_beats     = tick_entry ? 13'((19'(idx_tk_data[17:0]) + 19'd31) >> 5) : entry_beats[entry_rd];
-  assign load_bytes     = tick_entry ? 5'(idx_tk_data[17:0] - 18'd1) : entry_bytes[entry_rd];
-
-  assign cur_addr       = gen_busy ? gen_addr : load_addr;
-  assign cur_page_next  = gen_busy ? gen_addr[39:12] + 28'd1 : load_page_next;
-  assign cur_left       = gen_busy ? gen_left : load_beats;
-  assign cur_last_bytes = gen_busy ? gen_last_bytes : load_bytes;
-  assign cur_tag        = gen_busy ? gen_tag : load_tag;
 
   // split at 16 beats and at the 4 KB boundary
+  assign near_boundary = cur_addr[11:9] == 3'b111;
+  assign boundary_last = ~cur_addr[8:5];
+
   always_comb begin
-    to_boundary = 8'd128 - {1'b0, cur_addr[11:5]};
-    burst_beats = 5'd16;
-    if (cur_left < 13'(burst_beats)) begin
-      burst_beats = 5'(cur_left);
-    end
-    if (to_boundary < 8'(burst_beats)) begin
-      burst_beats = 5'(to_boundary);
+    burst_last = cur_many ? 4'd15 : cur_small;
+    if (near_boundary && boundary_last < burst_last) begin
+      burst_last = boundary_last;
     end
   end
 
-  // A burst never crosses 4 KB, so only the low address bits are added
-  // after the split and the page number steps by one at the boundary.
-  assign at_boundary = to_boundary == 8'(burst_beats);
-  assign slice_end   = cur_left <= 13'd16 && cur_left <= 13'(to_boundary);
-  assign next_addr   = at_boundary ? {cur_page_next, 7'd0} :
-                                     {cur_addr[39:12], cur_addr[11:5] + 7'(burst_beats)};
-
+  assign at_boundary = near_boundary && burst_last == boundary_last;
+  assign slice_end   = !cur_many && (!near_boundary || cur_small <= boundary_last);
+  assign gen_advance = burst_go || (gen_busy && gen_skip);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gen_busy <= 1'b0;
-    end else if (burst_go) begin
+      gen_step <= 1'b0;
+      gen_skip <= 1'b0;
+    end else if (gen_load && tick_entry) begin
+      gen_busy <= !(burst_go && slice_end);
+      gen_step <= 1'b0;
+      gen_skip <= burst_go && !slice_end;
+    end else if (gen_advance) begin
       gen_busy <= !slice_end;
+      gen_step <= at_boundary && !slice_end;
+      gen_skip <= 1'b0;
     end else if (gen_load) begin
       gen_busy <= 1'b1;
+    end else if (gen_step) begin
+      gen_step <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (burst_go) begin
-      gen_addr <= next_addr;
-      gen_left <= cur_left - 13'(burst_beats);
-    end else if (gen_load) begin
-      gen_addr <= cur_addr;
+    if (gen_load && tick_entry) begin
+      gen_page <= cur_addr[39:12];
+      gen_low  <= cur_addr[11:5];
       gen_left <= cur_left;
+    end else if (gen_advance) begin
+      gen_page <= cur_addr[39:12];
+      gen_low  <= 7'(({cur_addr[11:5], 1'b1} + {3'd0, burst_last, 1'b1}) >> 1);
+      gen_left <= cur_left + ~13'(burst_last);
+    end else if (gen_load) begin
+      gen_page <= cur_addr[39:12];
+      gen_low  <= cur_addr[11:5];
+      gen_left <= cur_left;
+    end else if (gen_step) begin
+      gen_page <= gen_page + 28'd1;
     end
     if (gen_load) begin
       gen_last_bytes <= cur_last_bytes;
@@ -408,11 +504,16 @@ module fsync_reader #(
   // Burst queue and read address channel
   // ==========================================================================
 
+  // The generator fills the queue whenever it has room, and a burst that
+  // finds the queue empty goes to the address port at once, which takes one
+  // edge off the tick's first read. The port input mem_arready reaches only
+  // the port registers, the queue pointers and the record write.
   logic [39:5]   bq_addr [2];
   burst_meta_t   bq_meta [2];
   logic          bq_wr;
   logic          bq_rd;
   logic [1:0]    bq_count;
+  logic          bq_push;
   logic          bq_pop;
   logic [9:0]    buffer_used;
   logic [7:0]    meta_wr;
@@ -422,28 +523,44 @@ module fsync_reader #(
   logic [5:0]    frame_wr;
   logic [5:0]    frame_rside;
   logic [5:0]    frame_egress;
-  logic          frame_room;
-  logic          credit_ok;
+  logic          queue_ok;
+  logic          bypass_ok;
   logic          ar_free;
+  logic          ar_load;
   logic          read_go;
   logic          tx_take;
   burst_meta_t   new_meta;
-  logic          bq_push;
-  logic          ar_load;
   burst_meta_t   ar_meta;
   logic [39:5]   ar_addr;
-  logic          new_credit_ok;
-  logic          new_frame_room;
 
-  assign bq_room = bq_count != 2'd2;
+  assign burst_go = gen_active && bq_count != 2'd2;
 
   always_comb begin
     new_meta.tag         = cur_tag;
     new_meta.frame_start = cur_tag.first && (!gen_busy || gen_fresh);
-    new_meta.beats      = 4'(burst_beats - 5'd1);
-    new_meta.slice_end  = slice_end;
-    new_meta.last_bytes = cur_last_bytes;
+    new_meta.beats       = burst_last;
+    new_meta.slice_end   = slice_end;
+    new_meta.last_bytes  = cur_last_bytes;
   end
+
+  // Read only when the buffer has room for every beat outstanding. A burst
+  // is added to the buffer count, and a beat taken from it, one cycle late,
+  // so the check leaves room for one more full burst, and every burst is
+  // checked as a full one.
+  logic buffer_room;
+  logic frame_room;
+
+  assign buffer_room = 32'(buffer_used) + 32 <= BUFFER_BEATS;
+  assign frame_room  = (frame_wr - frame_egress) < 6'(FRAME_DEPTH - 1);
+  assign meta_room   = (meta_wr - meta_egress) < 8'(META_DEPTH - 1);
+  assign queue_ok    = buffer_room && meta_room && (frame_room || !bq_meta[bq_rd].frame_start);
+  assign bypass_ok   = buffer_room && meta_room && (frame_room || !new_meta.frame_start);
+  assign ar_free   = !mem_arvalid || mem_arready;
+  assign ar_load   = ar_free && (bq_count != 2'd0 ? queue_ok : burst_go && bypass_ok);
+  assign bq_pop    = ar_load && bq_count != 2'd0;
+  assign bq_push   = burst_go && !(ar_load && bq_count == 2'd0);
+  assign ar_meta   = bq_count != 2'd0 ? bq_meta[bq_rd] : new_meta;
+  assign ar_addr   = bq_count != 2'd0 ? bq_addr[bq_rd] : cur_addr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -461,34 +578,13 @@ module fsync_reader #(
     end
   end
 
+  // written for every new burst, and kept only when the burst is queued
   always_ff @(posedge clk) begin
-    if (bq_push) begin
+    if (burst_go) begin
       bq_addr[bq_wr] <= cur_addr;
       bq_meta[bq_wr] <= new_meta;
     end
   end
-
-  // Read only when the buffer has room for every beat outstanding.
-  assign meta_room      = (meta_wr - meta_egress) < 8'(META_DEPTH - 1);
-  assign frame_room     = (frame_wr - frame_egress) < 6'(FRAME_DEPTH - 1) || !bq_meta[bq_rd].frame_start;
-  assign new_frame_room = (frame_wr - frame_egress) < 6'(FRAME_DEPTH - 1) || !new_meta.frame_start;
-  assign credit_ok      = 32'(buffer_used) + 16 + 32'(bq_meta[bq_rd].beats) + 1 <= BUFFER_BEATS;
-  assign new_credit_ok  = 32'(buffer_used) + 32 <= BUFFER_BEATS;
-  assign ar_free        = !mem_arvalid || mem_arready;
-  assign bq_pop         = bq_count != 2'd0 && ar_free && credit_ok && meta_room && frame_room;
-
-  // A burst that finds the queue empty goes to the address port at once,
-  // which takes one edge off the tick's first read. Its room check assumes
-  // a full burst so that it does not wait for the split. A burst is added
-  // to the buffer count, and a beat taken from it, one cycle late, so both
-  // checks leave room for one more full burst.
-  assign bypass   = bq_count == 2'd0 && (gen_busy || gen_load) && ar_free && new_credit_ok && meta_room &&
-                    new_frame_room;
-  assign burst_go = (gen_busy || gen_load) && (bypass || bq_room);
-  assign bq_push  = burst_go && !bypass;
-  assign ar_load  = bq_pop || bypass;
-  assign ar_meta  = bypass ? new_meta : bq_meta[bq_rd];
-  assign ar_addr  = bypass ? cur_addr : bq_addr[bq_rd];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -505,24 +601,24 @@ module fsync_reader #(
     end
   end
 
-  logic       added_valid;
-  logic [4:0] added_beats;
-  logic       taken;
+  logic          taken;
+  logic          record_valid;
+  burst_meta_t   record;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      added_valid <= 1'b0;
-      taken       <= 1'b0;
-      buffer_used <= '0;
+      record_valid <= 1'b0;
+      taken        <= 1'b0;
+      buffer_used  <= '0;
     end else begin
-      added_valid <= ar_load;
-      taken       <= tx_take;
-      buffer_used <= buffer_used + (added_valid ? 10'(added_beats) : 10'd0) - 10'(taken);
+      record_valid <= ar_load;
+      taken        <= tx_take;
+      buffer_used  <= buffer_used + (record_valid ? 10'(record.beats) + 10'd1 : 10'd0) - 10'(taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    added_beats <= 5'(ar_meta.beats) + 5'd1;
+    record <= ar_meta;
   end
 
   // ==========================================================================
@@ -535,20 +631,6 @@ module fsync_reader #(
   // write still pending.
   burst_record_t meta   [META_DEPTH];
   frame_record_t frames [FRAME_DEPTH];
-  logic          record_valid;
-  burst_meta_t   record;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      record_valid <= 1'b0;
-    end else begin
-      record_valid <= ar_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    record <= ar_meta;
-  end
 
   always_ff @(posedge clk) begin
     if (record_valid) begin
@@ -709,6 +791,13 @@ module fsync_reader #(
   logic [3:0]    egress_beat;
   burst_record_t egress_meta;
   frame_record_t egress_frame;
+  burst_record_t ahead_meta [2];
+  logic [7:0]    ahead_ptr;
+  logic          ahead_wr;
+  logic          ahead_rd;
+  logic [1:0]    ahead_count;
+  logic          ahead_fill;
+  logic          ahead_take;
   beat_meta_t    load_meta;
   logic          port_load;
   logic          landing;
@@ -722,7 +811,7 @@ module fsync_reader #(
   assign port_load    = !tx_tvalid || tx_tready;
   assign landing      = rp_valid[1];
   assign drop         = landing && !port_load;
-  assign egress_meta  = meta[meta_egress[6:0]];
+  assign egress_meta  = ahead_meta[ahead_rd];
   assign egress_frame = frames[frame_egress[4:0]];
   assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank);
 
@@ -755,6 +844,36 @@ module fsync_reader #(
     rp_bank     <= {rp_bank[0], read_bank};
     rp_index[0] <= issue_ptr;
     rp_index[1] <= rp_index[0];
+  end
+
+  // Burst records are read ahead into two registers in order, so the
+  // egress works from flops. A record is complete long before its data can
+  // reach the egress.
+  assign ahead_fill = ahead_count != 2'd2 && ahead_ptr != meta_wr;
+  assign ahead_take = landing && port_load && egress_beat == egress_meta.beats;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_ptr   <= '0;
+      ahead_wr    <= 1'b0;
+      ahead_rd    <= 1'b0;
+      ahead_count <= '0;
+    end else begin
+      if (ahead_fill) begin
+        ahead_ptr <= ahead_ptr + 8'd1;
+        ahead_wr  <= !ahead_wr;
+      end
+      if (ahead_take) begin
+        ahead_rd <= !ahead_rd;
+      end
+      ahead_count <= ahead_count + 2'(ahead_fill) - 2'(ahead_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_fill) begin
+      ahead_meta[ahead_wr] <= meta[ahead_ptr[6:0]];
+    end
   end
 
   // burst and frame records, followed beat by beat as the port loads
@@ -800,12 +919,25 @@ module fsync_reader #(
   // Checks
   // ==========================================================================
 
+  // The checks wait for a first reset, because a simulation may start from
+  // random register values. The register feeds only the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(sq_pop && 32'(sq_flow) >= NUM_FLOWS));
       assert (!(tick_entry && !idx_tk_data_valid));
       assert (walk_pipe_valid[2] == idx_wk_data_valid);
       assert (!(landing && port_load && rp_index[1] != load_ptr));
+      assert (!(landing && ahead_count == 2'd0));
       assert (!(r_valid && r_index - load_ptr >= 10'(BUFFER_BEATS)));
     end
   end

@@ -165,13 +165,31 @@ module fsync_sched #(
   // ==========================================================================
 
   // A step that moves time bits [63:31] by anything but 0 or +1 could alias
-  // in the 34-bit tick times, so it realigns every flow.
+  // in the 34-bit tick times, so it realigns every flow. The +1 test looks
+  // at the changed bits instead of summing: they must be a run from bit 0,
+  // with the old time holding ones below the top of the run and a zero at it.
   logic [63:31] time_high;
+  logic [32:0]  time_change;
+  logic [32:0]  time_rule;
+  logic         time_plus_one;
   logic         time_step;
   logic         time_jump;
 
-  assign time_step = core_time_valid && core_time[63:31] != time_high &&
-                     core_time[63:31] != time_high + 33'd1;
+  assign time_change = core_time[63:31] ^ time_high;
+
+  always_comb begin
+    for (int i = 0; i < 33; i++) begin
+      if (i == 32) begin
+        time_rule[i] = !time_change[i] || !time_high[31 + i] || (&time_high);
+      end else begin
+        time_rule[i] = (!time_change[i] || time_high[31 + i] == time_change[i + 1]) &&
+                       (!time_change[i + 1] || time_change[i]);
+      end
+    end
+  end
+
+  assign time_plus_one = time_change[0] && (&time_rule);
+  assign time_step     = core_time_valid && time_change != 33'd0 && !time_plus_one;
 
   always_ff @(posedge clk) begin
     time_high <= core_time[63:31];
@@ -201,15 +219,14 @@ module fsync_sched #(
 
   // Next tick times circulate in a ring that turns once per cycle with the
   // position, so stage 0 holds the row of the position, stage 1 that of the
-  // visit in cycle 0, and a new value enters at stage 4. The ring needs no
+  // visit in cycle 0, and a new value enters at stage 3. The ring needs no
   // row select and no load enables.
   always_ff @(posedge clk) begin
     tick_ring[0] <= tick_ring[31];
     tick_ring[1] <= tick_ring[0];
     tick_ring[2] <= tick_ring[1];
-    tick_ring[3] <= tick_ring[2];
-    tick_ring[4] <= nt_write ? nt_write_data : tick_ring[3];
-    for (int k = 5; k < 32; k++) begin
+    tick_ring[3] <= nt_write ? nt_write_data : tick_ring[2];
+    for (int k = 4; k < 32; k++) begin
       tick_ring[k] <= tick_ring[k-1];
     end
   end
@@ -229,34 +246,100 @@ module fsync_sched #(
   end
 
   // ==========================================================================
-  // Edge 0: position and context read address
+  // Context read ahead of the visit
   // ==========================================================================
 
-  logic [4:0]         position;
-  logic               position_live;
-  logic               s0_valid;
-  logic [4:0]         s0_flow;
-  logic               s0_aligned;
-  logic [NT_BITS-1:0] s0_next_tick;
+  // The row is addressed four cycles before its visit and registered. The
+  // sums on it are split over the two cycles before the visit, so that no
+  // carry chain is longer than 25 bits. The core never reads the row of a
+  // disabled flow.
+  logic [4:0]  position;
+  logic [4:0]  read_flow;
+  logic        read_live;
+  logic [2:0]  read_pipe;
+  logic [45:0] ctx_period;
+  logic [15:0] ctx_guard;
+  logic [29:0] ctx_phase;
 
-  // The core never reads the context row of a disabled flow.
-  assign position_live = (32'(position) < NUM_FLOWS) && cr_flow_enable[position] && core_time_valid;
+  assign read_flow = position + 5'd4;
+  assign read_live = (32'(read_flow) < NUM_FLOWS) && cr_flow_enable[read_flow] && core_time_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_ren   <= 1'b0;
+      read_pipe <= '0;
+    end else begin
+      ctx_ren   <= read_live;
+      read_pipe <= {read_pipe[1:0], ctx_ren};
+    end
+  end
+
+  // read_pipe[1] marks the row of position + 1 in these registers
+  always_ff @(posedge clk) begin
+    ctx_raddr  <= read_flow;
+    ctx_period <= ctx_a_rdata;
+    ctx_guard  <= ctx_b_rdata[45:30];
+    ctx_phase  <= ctx_b_rdata[29:0];
+  end
+
+  // ==========================================================================
+  // Edges -1 and 0: sums on the context row
+  // ==========================================================================
+
+  // the tick after this one, and the limit two periods back
+  logic [25:0]           low_next;
+  logic [25:0]           low_behind;
+  logic [25:0]           pre_low_next;
+  logic [25:0]           pre_low_behind;
+  logic [45:24]          pre_period_high;
+  logic [15:0]           pre_guard;
+  logic [24:0]           high_next;
+  logic [24:0]           high_behind;
+  logic [STAMP_BITS-1:0] stamp_guard;
+
+  assign low_next   = {1'b0, tick_ring[31][24:0]} + {1'b0, ctx_period[24:0]};
+  assign low_behind = {1'b0, tick_ring[31][24:0]} - {1'b0, ctx_period[23:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    pre_low_next    <= low_next;
+    pre_low_behind  <= low_behind;
+    pre_period_high <= ctx_period[45:24];
+    pre_guard       <= ctx_guard;
+  end
+
+  assign high_next   = 25'(({tick_ring[0][49:25], 1'b1} + {25'(pre_period_high[45:25]), pre_low_next[25]}) >> 1);
+  assign high_behind = 25'(({tick_ring[0][49:25], 1'b1} + {~25'(pre_period_high), !pre_low_behind[25]}) >> 1);
+  assign stamp_guard = tick_ring[0][16 +: STAMP_BITS] - STAMP_BITS'({pre_guard, 7'd0});
+
+  logic                  position_live;
+  logic                  s0_valid;
+  logic [4:0]            s0_flow;
+  logic                  s0_aligned;
+  logic [NT_BITS-1:0]    s0_next_tick;
+  logic [NT_BITS-1:0]    s0_after;
+  logic [33:0]           s0_behind;
+  logic                  s0_behind_frac;
+  logic [STAMP_BITS-1:0] s0_stamp_guard;
+
+  assign position_live = (32'(position) < NUM_FLOWS) && cr_flow_enable[position] && core_time_valid &&
+                         read_pipe[2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       position <= '0;
-      ctx_ren  <= 1'b0;
       s0_valid <= 1'b0;
     end else begin
       position <= position + 5'd1;
-      ctx_ren  <= position_live;
       s0_valid <= position_live;
     end
   end
 
   always_ff @(posedge clk) begin
-    ctx_raddr <= position;
-    s0_flow   <= position;
+    s0_flow        <= position;
+    s0_after       <= {high_next, pre_low_next[24:0]};
+    s0_behind      <= {high_behind, pre_low_behind[24:16]};
+    s0_behind_frac <= pre_low_behind[15:0] != 16'd0;
+    s0_stamp_guard <= stamp_guard;
     if (32'(position) < NUM_FLOWS) begin
       s0_aligned <= aligned[position];
     end else begin
@@ -270,25 +353,52 @@ module fsync_sched #(
   assign tk_view_flow  = s0_flow;
 
   // ==========================================================================
-  // Edge 1: time differences and stamp gaps
+  // Edge 1: compares with station time and the stamp
   // ==========================================================================
 
-  logic [NT_BITS-1:0]    time_ahead;
-  logic [STAMP_BITS-1:0] tick_stamp;
+  // Sign of core_time - x, modulo 2^34 ns, for a time x with 16 fraction
+  // bits. Station time has no fraction, so the fraction only borrows. The
+  // upper half is summed for both carries beside the lower half.
+  function automatic logic time_before(input logic [33:0] now, input logic [33:0] x_int, input logic x_frac);
+    logic low_carry;
+    logic sign_plain;
+    logic sign_carry;
+    low_carry  = 1'(({1'b0, now[16:0], 1'b1} + {1'b0, ~x_int[16:0], !x_frac}) >> 18);
+    sign_plain = 1'(({now[33:17], 1'b0} + {~x_int[33:17], 1'b0}) >> 17);
+    sign_carry = 1'(({now[33:17], 1'b1} + {~x_int[33:17], 1'b1}) >> 17);
+    return low_carry ? sign_carry : sign_plain;
+  endfunction
+
+  // Sign of a - b, modulo 2^32 ns, in the same way
+  function automatic logic stamp_before(input logic [31:0] a, input logic [31:0] b);
+    logic low_carry;
+    logic sign_plain;
+    logic sign_carry;
+    low_carry  = 1'(({1'b0, a[15:0], 1'b1} + {1'b0, ~b[15:0], 1'b1}) >> 17);
+    sign_plain = 1'(({a[31:16], 1'b0} + {~b[31:16], 1'b0}) >> 16);
+    sign_carry = 1'(({a[31:16], 1'b1} + {~b[31:16], 1'b1}) >> 16);
+    return low_carry ? sign_carry : sign_plain;
+  endfunction
+
+  logic                  due;
+  logic                  past_next;
+  logic                  before_limit;
   logic                  s1_valid;
   logic [4:0]            s1_flow;
   logic                  s1_aligned;
   logic                  s1_due;
-  logic [NT_BITS-1:0]    s1_ahead;
-  logic [NT_BITS-1:0]    s1_next_tick;
-
-  assign s1_next_tick = tick_ring[2];
-  logic [STAMP_BITS-1:0] s1_stamp_gap;
+  logic                  s1_step_ahead;
+  logic                  s1_step_behind;
+  logic                  s1_latest_ok;
+  logic [NT_BITS-1:0]    s1_after;
   logic [3:0]            s1_stamp_valid;
   logic [3:0]            s1_sticky;
 
-  assign time_ahead  = {core_time[33:0], 16'd0} - s0_next_tick;
-  assign tick_stamp  = s0_next_tick[16 +: STAMP_BITS];
+  // Station time past the tick by a period or more, or the tick more than
+  // two periods ahead.
+  assign due          = !time_before(core_time[33:0], s0_next_tick[NT_BITS-1:16], s0_next_tick[15:0] != 16'd0);
+  assign past_next    = !time_before(core_time[33:0], s0_after[NT_BITS-1:16], s0_after[15:0] != 16'd0);
+  assign before_limit = time_before(core_time[33:0], s0_behind, s0_behind_frac);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,30 +406,30 @@ module fsync_sched #(
       idx_tk_claim <= 1'b0;
     end else begin
       s1_valid     <= s0_valid && core_time_valid && cr_flow_enable[s0_flow] && !time_step;
-      idx_tk_claim <= s0_valid && s0_aligned && !time_ahead[NT_BITS-1];
+      idx_tk_claim <= s0_valid && s0_aligned && due;
     end
   end
 
+  // The stamp is that of the newest stamped frame. An older stamped frame
+  // completed earlier, so it is eligible whenever the newest one is. The
+  // guard was taken off the tick time in the cycle before.
   always_ff @(posedge clk) begin
-    s1_flow       <= s0_flow;
-    s1_aligned    <= s0_aligned;
-    s1_due        <= !time_ahead[NT_BITS-1];
-    s1_ahead      <= time_ahead;
-    s1_stamp_gap   <= tick_stamp - tll_elig_stamp;
+    s1_flow        <= s0_flow;
+    s1_aligned     <= s0_aligned;
+    s1_due         <= due;
+    s1_step_ahead  <= due && past_next;
+    s1_step_behind <= !due && before_limit;
+    s1_latest_ok   <= !stamp_before(s0_next_tick[16 +: STAMP_BITS], tll_elig_stamp) &&
+                      !stamp_before(s0_stamp_guard, tll_elig_stamp);
+    s1_after       <= s0_after;
     s1_stamp_valid <= tll_stamp_valid;
     s1_sticky      <= tll_elig_sticky;
   end
 
   // ==========================================================================
-  // Cycle 1: tick decision from the raw context row
+  // Cycle 1: tick decision from registers
   // ==========================================================================
 
-  logic [45:0] period;
-  logic [15:0] guard;
-  logic [NT_BITS:0] past_period;
-  logic [NT_BITS:0] two_periods;
-  logic        step_ahead;
-  logic        step_behind;
   logic        tick;
   logic        latest_ok;
   logic [3:0]  eligible;
@@ -334,25 +444,9 @@ module fsync_sched #(
   logic [2:0]  last_state;
   logic        request;
 
-  assign period = ctx_a_rdata;
-  assign guard  = ctx_b_rdata[45:30];
+  assign tick      = s1_valid && s1_aligned && s1_due && !s1_step_ahead;
+  assign latest_ok = s1_latest_ok;
 
-  // station time steps
-  // Station time past the tick by a period or more, or the tick more than
-  // two periods ahead. The difference is signed, modulo 2^34 ns.
-  assign past_period = {1'b0, s1_ahead} - (NT_BITS+1)'(period);
-  assign two_periods = {s1_ahead[NT_BITS-1], s1_ahead} + (NT_BITS+1)'({period, 1'b0});
-  assign step_ahead  = s1_due && !past_period[NT_BITS];
-  assign step_behind = !s1_due && two_periods[NT_BITS];
-  assign tick        = s1_valid && s1_aligned && s1_due && !step_ahead;
-
-  // The stamp is that of the newest stamped frame. An older stamped frame
-  // completed earlier, so it is eligible whenever the newest one is.
-  // Stamps and tick times are compared in nanoseconds, modulo 2^32 ns.
-  assign latest_ok = !s1_stamp_gap[STAMP_BITS-1] && s1_stamp_gap[STAMP_BITS-2:0] >= (STAMP_BITS-1)'({guard, 7'd0});
-
-  // The choice is made for both outcomes of the guard compare, from the
-  // registered view, and the compare on the raw row only selects one.
   typedef struct packed {
     logic [1:0] slot;
     logic [3:0] older;
@@ -392,6 +486,8 @@ module fsync_sched #(
     end
   end
 
+  // The choice is made for both outcomes of the guard compare, and the
+  // compare only selects one.
   assign stamped_ready = ready & s1_stamp_valid;
   assign choice_all    = choose(stamped_ready, ready, tk_view_rank);
   assign choice_sticky = choose(stamped_ready & s1_sticky, ready, tk_view_rank);
@@ -418,16 +514,13 @@ module fsync_sched #(
 
   logic               s2_valid;
   logic [4:0]         s2_flow;
-  logic               s2_tick;
   logic               s2_step;
-  logic [NT_BITS-1:0] s2_next_tick;
   logic               push;
   logic [4:0]         push_flow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid       <= 1'b0;
-      s2_tick        <= 1'b0;
       s2_step        <= 1'b0;
       tk_req_valid   <= 1'b0;
       push           <= 1'b0;
@@ -437,20 +530,18 @@ module fsync_sched #(
       elig_set_valid <= 1'b0;
     end else begin
       s2_valid       <= s1_valid;
-      s2_tick        <= tick;
-      s2_step        <= s1_valid && s1_aligned && (step_ahead || step_behind);
+      s2_step        <= s1_valid && s1_aligned && (s1_step_ahead || s1_step_behind);
       tk_req_valid   <= request;
       push           <= request && send_none;
       tkr_valid      <= request;
       ev_tick_late   <= tick && send_active;
       ev_repeat      <= request && !any_candidate;
-      elig_set_valid <= s1_valid && s1_aligned && !step_ahead && !step_behind;
+      elig_set_valid <= s1_valid && s1_aligned && !s1_step_ahead && !s1_step_behind;
     end
   end
 
   always_ff @(posedge clk) begin
     s2_flow       <= s1_flow;
-    s2_next_tick  <= s1_next_tick + NT_BITS'(period);
     tk_req_flow   <= s1_flow;
     tk_req_kind   <= any_candidate ? TICK_NEW : TICK_REPEAT;
     tk_req_slot   <= read_slot;
@@ -467,13 +558,21 @@ module fsync_sched #(
   // ==========================================================================
 
   // Remainder of |core_time - phase| by the period, one quotient bit a
-  // cycle over 64 integer and 16 fraction bits. The next tick is then the
-  // first phase + k * period strictly after core_time.
-  typedef enum logic [2:0] {
+  // cycle over 64 integer and 16 fraction bits, without restoring: the
+  // sign of the partial remainder picks add or subtract for the next bit,
+  // and a negative result is corrected once at the end. The next tick is then the
+  // first phase + k * period strictly after core_time. The divider takes
+  // the period and phase when its flow's row next comes through the context
+  // registers, at most 32 cycles after the start.
+  typedef enum logic [3:0] {
     DIV_IDLE,
     DIV_LOAD,
+    DIV_OFFSET,
+    DIV_ABS,
     DIV_RUN,
+    DIV_FIX,
     DIV_BASE,
+    DIV_SUM,
     DIV_WRITE
   } div_state_t;
 
@@ -483,24 +582,26 @@ module fsync_sched #(
   logic [45:0]        div_period;
   logic [29:0]        div_phase;
   logic [33:0]        div_time;
-  logic [64:0]        div_offset;
   logic               div_negative;
   logic [63:0]        div_dividend;
-  logic [46:0]        div_rem;
-  logic [46:0]        div_shifted;
-  logic [47:0]        div_trial;
+  logic [47:0]        div_rem;
+  logic [47:0]        div_shifted;
+  logic [47:0]        div_operand;
+  logic [47:0]        div_step;
   logic               div_abort;
   logic               div_start;
+  logic               div_row;
   logic               div_write;
 
   // A flow is taken only while it is still unaligned, so a visit in flight
   // when the divider writes does not start it again.
   assign div_start   = div_state == DIV_IDLE && s1_valid &&
-                       ((!s1_aligned && !aligned[s1_flow]) || (s1_aligned && (step_ahead || step_behind)));
+                       ((!s1_aligned && !aligned[s1_flow]) || (s1_aligned && (s1_step_ahead || s1_step_behind)));
   assign div_abort   = !cr_flow_enable[div_flow] || !core_time_valid || time_jump;
-  assign div_offset  = {1'b0, core_time} - {35'd0, div_phase};
-  assign div_shifted = {div_rem[45:0], div_dividend[63]};
-  assign div_trial   = {1'b0, div_shifted} - {2'b0, div_period};
+  assign div_row     = read_pipe[1] && position + 5'd1 == div_flow;
+  assign div_shifted = {div_rem[46:0], div_dividend[63]};
+  assign div_operand = div_rem[47] ? {2'b0, div_period} : ~{2'b0, div_period};
+  assign div_step    = 48'(({div_shifted, 1'b1} + {div_operand, !div_rem[47]}) >> 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -515,14 +616,28 @@ module fsync_sched #(
           end
         end
         DIV_LOAD: begin
+          if (div_row) begin
+            div_state <= DIV_OFFSET;
+          end
+        end
+        DIV_OFFSET: begin
+          div_state <= DIV_ABS;
+        end
+        DIV_ABS: begin
           div_state <= DIV_RUN;
         end
         DIV_RUN: begin
           if (div_count == 7'd79) begin
-            div_state <= DIV_BASE;
+            div_state <= DIV_FIX;
           end
         end
+        DIV_FIX: begin
+          div_state <= DIV_BASE;
+        end
         DIV_BASE: begin
+          div_state <= DIV_SUM;
+        end
+        DIV_SUM: begin
           div_state <= DIV_WRITE;
         end
         DIV_WRITE: begin
@@ -540,32 +655,44 @@ module fsync_sched #(
   always_ff @(posedge clk) begin
     case (div_state)
       DIV_IDLE: begin
-        div_flow   <= s1_flow;
-        div_period <= period;
-        div_phase  <= ctx_b_rdata[29:0];
+        div_flow <= s1_flow;
       end
       DIV_LOAD: begin
+        div_period   <= ctx_period;
+        div_phase    <= ctx_phase;
         div_time     <= core_time[33:0];
-        div_negative <= div_offset[64];
-        div_dividend <= div_offset[64] ? -div_offset[63:0] : div_offset[63:0];
-        div_rem      <= '0;
-        div_count    <= '0;
+        div_dividend <= core_time;
+      end
+      DIV_OFFSET: begin
+        {div_negative, div_dividend} <= {1'b0, div_dividend} - {35'd0, div_phase};
+      end
+      DIV_ABS: begin
+        // a negative offset is above -phase, so 30 bits hold its size
+        if (div_negative) begin
+          div_dividend <= {34'd0, -div_dividend[29:0]};
+        end
+        div_rem   <= '0;
+        div_count <= '0;
       end
       DIV_RUN: begin
         div_dividend <= {div_dividend[62:0], 1'b0};
         div_count    <= div_count + 7'd1;
-        if (div_trial[47]) begin
-          div_rem <= div_shifted;
-        end else begin
-          div_rem <= div_trial[46:0];
+        div_rem      <= div_step;
+      end
+      DIV_FIX: begin
+        if (div_rem[47]) begin
+          div_rem <= div_rem + {2'b0, div_period};
         end
       end
       DIV_BASE: begin
         if (!div_negative) begin
-          div_rem <= {1'b0, div_period} - div_rem;
+          div_rem <= {2'b0, div_period} - div_rem;
         end else if (div_rem == '0) begin
-          div_rem <= {1'b0, div_period};
+          div_rem <= {2'b0, div_period};
         end
+      end
+      DIV_SUM: begin
+        div_dividend <= 64'({div_time, 16'd0} + NT_BITS'(div_rem));
       end
       default: begin
       end
@@ -576,12 +703,12 @@ module fsync_sched #(
   // Next tick writes
   // ==========================================================================
 
-  // A tick advances its flow at edge 3. The divider writes when its flow's
+  // A tick advances its flow at edge 2. The divider writes when its flow's
   // row comes to the same place in the ring, where that flow cannot tick
   // because it is not aligned.
-  assign div_write        = div_state == DIV_WRITE && s2_flow == div_flow && !s2_tick && !div_abort;
-  assign nt_write         = s2_tick || div_write;
-  assign nt_write_data    = s2_tick ? s2_next_tick : {div_time, 16'd0} + NT_BITS'(div_rem);
+  assign div_write        = div_state == DIV_WRITE && s1_flow == div_flow && !tick && !div_abort;
+  assign nt_write         = tick || div_write;
+  assign nt_write_data    = tick ? s1_after : div_dividend[NT_BITS-1:0];
   assign align_set        = div_write;
   assign align_set_flow   = div_flow;
   assign align_clear      = s2_step;
@@ -638,9 +765,25 @@ module fsync_sched #(
   assign sq_valid      = queue_count != 6'd0 && !head_in_visit;
   assign sq_flow       = head_flow;
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The checks wait for a first reset, because a simulation may start from
+  // random register values. The register feeds only the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
   // each flow holds at most one queued or active send
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(push && queue_count == 6'd32));
       assert (!(sq_pop && !sq_valid));
       assert (!(queue_count != 6'd0 && head_flow != queue[queue_head]));

@@ -45,7 +45,7 @@ module fsync_slots #(
   output logic [1:0]  slot_alloc_slot,
 
   // writer view
-  input  logic [4:0]  wv_flow,
+  input  logic [NUM_FLOWS-1:0] wv_rows,
   output logic [21:0] wv_wp,
   output logic        wv_open,
   output logic [1:0]  wv_open_slot,
@@ -60,10 +60,11 @@ module fsync_slots #(
   // writer requests
   input  logic        wq_valid,
   input  logic [4:0]  wq_flow,
+  input  logic [NUM_FLOWS-1:0] wq_rows,
+  input  logic [1:0]  wq_slot,
   input  logic        wq_drop,
   input  logic        wq_drop_new,
   input  logic        wq_alloc,
-  input  logic [1:0]  wq_alloc_slot,
   input  logic [20:0] wq_alloc_start,
   input  logic        wq_slice,
   input  logic [6:0]  wq_slices,
@@ -98,8 +99,9 @@ module fsync_slots #(
   // Per-flow state
   // ==========================================================================
 
-  // Each field is a row per flow. Requests select the row they need once,
-  // compute the new value once and write it back with a per-flow enable.
+  // Each field is a row per flow. Every request selects its row with a
+  // one-hot vector from flops, computes the new value once and writes it
+  // back with that row's enable.
   logic [11:0] row_state   [NUM_FLOWS];
   logic [7:0]  row_order   [NUM_FLOWS];
   logic [83:0] row_start   [NUM_FLOWS];
@@ -118,41 +120,122 @@ module fsync_slots #(
     return (32'(flow) < NUM_FLOWS) ? flow : 5'd0;
   endfunction
 
+  function automatic logic [NUM_FLOWS-1:0] rows_of(input logic valid, input logic [4:0] flow);
+    logic [NUM_FLOWS-1:0] rows;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      rows[f] = valid && flow == 5'(f);
+    end
+    return rows;
+  endfunction
+
   function automatic logic [2:0] state_of(input logic [11:0] states, input logic [1:0] slot);
     return states[3*slot +: 3];
   endfunction
+
+  // The assertions below hold off until a reset has been seen, because a
+  // simulation from random start values would fire them before reset acts.
+  // The flag is read only by assertions, so its start value never reaches
+  // the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  // ==========================================================================
+  // Tick window
+  // ==========================================================================
+
+  // A writer free must not change a flow between its tick view and its tick
+  // request, so such a request is retried while the flow is in that window.
+  // The request of cycle 2 belongs to the view of cycle 0, whose row vector
+  // is carried along.
+  logic                 window_valid [4];
+  logic [4:0]           window_flow  [4];
+  logic [NUM_FLOWS-1:0] window_rows  [3];
+
+  assign window_valid[0] = tk_view_valid;
+  assign window_flow[0]  = tk_view_flow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_valid[1] <= 1'b0;
+      window_valid[2] <= 1'b0;
+      window_valid[3] <= 1'b0;
+      window_rows[1]  <= '0;
+      window_rows[2]  <= '0;
+    end else begin
+      window_valid[1] <= window_valid[0];
+      window_valid[2] <= window_valid[1];
+      window_valid[3] <= window_valid[2];
+      window_rows[1]  <= rows_of(tk_view_valid, tk_view_flow);
+      window_rows[2]  <= window_rows[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_flow[1] <= window_flow[0];
+    window_flow[2] <= window_flow[1];
+    window_flow[3] <= window_flow[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst && tk_req_valid) begin
+      assert (window_valid[2] && window_flow[2] == tk_req_flow);
+    end
+  end
 
   // ==========================================================================
   // Tick request
   // ==========================================================================
 
-  logic [4:0]  t_flow;
+  logic [NUM_FLOWS-1:0] t_rows;
   logic        t_hit;
   logic        t_new;
   logic [11:0] t_states;
-  logic        t_queued;
+  logic [1:0]  t_send;
   logic [1:0]  t_send_slot;
+  logic        t_last_valid;
+  logic [1:0]  t_last;
+  logic        t_queued;
   logic        t_free_last;
   logic [3:0]  t_write;
   logic [11:0] t_next;
   logic [2:0]  t_dropped;
 
-  assign t_flow      = clamp(tk_req_flow);
-  assign t_hit       = tk_req_valid && 32'(tk_req_flow) < NUM_FLOWS;
-  assign t_new       = tk_req_kind == TICK_NEW;
-  assign t_states    = row_state[t_flow];
-  assign t_queued    = row_send[t_flow] == SEND_QUEUED;
-  assign t_send_slot = row_send_slot[t_flow];
-  assign t_free_last = t_new && !t_queued && row_last_valid[t_flow] &&
-                       state_of(t_states, row_last[t_flow]) == SLOT_SENT;
+  assign t_rows = tk_req_valid ? window_rows[2] : '0;
+  assign t_hit  = t_rows != '0;
+  assign t_new  = tk_req_kind == TICK_NEW;
+
+  always_comb begin
+    t_states     = '0;
+    t_send       = '0;
+    t_send_slot  = '0;
+    t_last_valid = 1'b0;
+    t_last       = '0;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      t_states     = t_states     | (row_state[f]     & {12{window_rows[2][f]}});
+      t_send       = t_send       | (row_send[f]      & {2{window_rows[2][f]}});
+      t_send_slot  = t_send_slot  | (row_send_slot[f] & {2{window_rows[2][f]}});
+      t_last_valid = t_last_valid | (row_last_valid[f] && window_rows[2][f]);
+      t_last       = t_last       | (row_last[f]      & {2{window_rows[2][f]}});
+    end
+  end
+
+  assign t_queued    = t_send == SEND_QUEUED;
+  assign t_free_last = t_new && !t_queued && t_last_valid && state_of(t_states, t_last) == SLOT_SENT;
 
   // slot states after the tick
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      t_write[s]      = (t_new && tk_req_drop[s]) ||
-                        (t_new && t_queued && t_send_slot == 2'(s)) ||
-                        (t_free_last && row_last[t_flow] == 2'(s)) ||
-                        tk_req_slot == 2'(s);
+      t_write[s]       = (t_new && tk_req_drop[s]) ||
+                         (t_new && t_queued && t_send_slot == 2'(s)) ||
+                         (t_free_last && t_last == 2'(s)) ||
+                         tk_req_slot == 2'(s);
       t_next[3*s +: 3] = (tk_req_slot == 2'(s)) ? SLOT_CHOSEN : SLOT_FREE;
     end
   end
@@ -162,32 +245,76 @@ module fsync_slots #(
                      3'(tk_req_drop[3]) + 3'(t_queued);
 
   // ==========================================================================
-  // Tick window
+  // Writer request
   // ==========================================================================
 
-  // A writer free must not change a flow between its tick view and its tick
-  // request, so such a request is retried while the flow is in that window.
-  logic       window_valid [3];
-  logic [4:0] window_flow  [3];
-  logic       in_window;
+  // The writer owns FREE and FILLING slots, the pointers and the open frame,
+  // so these updates take the writer's slot and need no row read.
+  logic [NUM_FLOWS-1:0] w_rows;
+  logic [7:0]  w_order;
+  logic [7:0]  w_next_order;
+  logic [3:0]  w_write;
+  logic [2:0]  w_fill_state;
+  logic [1:0]  w_dropped;
 
-  assign window_valid[0] = tk_view_valid;
-  assign window_flow[0]  = tk_view_flow;
+  assign w_rows       = wq_rows;
+  assign w_fill_state = wq_alloc ? SLOT_FILLING : SLOT_FREE;
+  assign w_dropped    = 2'(wq_drop) + 2'(wq_drop_new);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_valid[1] <= 1'b0;
-      window_valid[2] <= 1'b0;
-    end else begin
-      window_valid[1] <= window_valid[0];
-      window_valid[2] <= window_valid[1];
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      w_write[s] = (wq_alloc || wq_drop) && wq_slot == 2'(s);
     end
   end
 
-  always_ff @(posedge clk) begin
-    window_flow[1] <= window_flow[0];
-    window_flow[2] <= window_flow[1];
+  always_comb begin
+    w_order = '0;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      w_order = w_order | (row_order[f] & {8{wq_rows[f]}});
+    end
   end
+
+  // allocation order, the new slot becomes the newest
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (wq_slot == 2'(s)) begin
+        w_next_order[2*s +: 2] = 2'd3;
+      end else if (w_order[2*s +: 2] > w_order[2*wq_slot +: 2]) begin
+        w_next_order[2*s +: 2] = w_order[2*s +: 2] - 2'd1;
+      end else begin
+        w_next_order[2*s +: 2] = w_order[2*s +: 2];
+      end
+    end
+  end
+
+  assign slot_alloc_valid = wq_valid && wq_alloc && 32'(wq_flow) < NUM_FLOWS;
+  assign slot_alloc_flow  = wq_flow;
+  assign slot_alloc_slot  = wq_slot;
+
+  // ==========================================================================
+  // Frees by the writer
+  // ==========================================================================
+
+  // A make-room or disable request frees slots that tick and reader can also
+  // change. It is checked in the cycle it arrives and applied one cycle
+  // later, if neither a tick view nor a finished send of its flow came in
+  // between. Otherwise the writer asks again.
+  logic        in_window;
+  logic        reader_meets;
+  logic [11:0] f_states;
+  logic [7:0]  f_order;
+  logic [1:0]  f_send;
+  logic [1:0]  f_last;
+  logic [3:0]  f_live;
+  logic [1:0]  f_oldest;
+  logic        f_found;
+  logic [2:0]  f_ready_count;
+  logic        room_retry;
+  logic        room_ok;
+  logic        room_take;
+  logic        disable_take;
+  logic [3:0]  disable_mask;
+  logic [2:0]  disable_drops;
 
   always_comb begin
     in_window = 1'b0;
@@ -198,74 +325,61 @@ module fsync_slots #(
     end
   end
 
-  // ==========================================================================
-  // Writer request
-  // ==========================================================================
-
-  logic [4:0]  w_flow;
-  logic        w_hit;
-  logic [11:0] w_states;
-  logic [7:0]  w_order;
-  logic [1:0]  w_fill;
-  logic        w_drop;
-  logic [3:0]  w_live;
-  logic [1:0]  w_oldest;
-  logic        w_found;
-  logic [2:0]  w_ready_count;
-  logic        reader_meets;
-  logic        room_retry;
-  logic        room_ok;
-  logic        room_free;
-  logic        disable_apply;
-  logic [3:0]  w_write;
-  logic [11:0] w_next;
-  logic [7:0]  w_next_order;
-  logic [2:0]  w_dropped;
-
-  assign w_flow   = clamp(wq_flow);
-  assign w_hit    = wq_valid && 32'(wq_flow) < NUM_FLOWS;
-  assign w_states = row_state[w_flow];
-  assign w_order  = row_order[w_flow];
-  assign w_fill   = row_fill[w_flow];
-  assign w_drop   = w_hit && wq_drop && row_open[w_flow];
+  // A send that starts changes no slot and keeps the record away from NONE,
+  // so only a send that ends can change the writer's answer.
+  assign reader_meets = rd_done_valid && rd_done_flow == wq_flow;
 
   always_comb begin
-    w_ready_count = 3'd0;
-    w_oldest      = 2'd0;
-    w_found       = 1'b0;
+    f_states = '0;
+    f_order  = '0;
+    f_send   = '0;
+    f_last   = '0;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      f_states = f_states | (row_state[f] & {12{wq_rows[f]}});
+      f_order  = f_order  | (row_order[f] & {8{wq_rows[f]}});
+      f_send   = f_send   | (row_send[f]  & {2{wq_rows[f]}});
+      f_last   = f_last   | (row_last[f]  & {2{wq_rows[f]}});
+    end
+  end
+
+  always_comb begin
+    f_ready_count = 3'd0;
+    f_oldest      = 2'd0;
+    f_found       = 1'b0;
+    disable_drops = 3'd0;
     for (int s = 0; s < 4; s++) begin
-      w_live[s] = state_of(w_states, 2'(s)) != SLOT_FREE;
-      if (state_of(w_states, 2'(s)) == SLOT_READY) begin
-        w_ready_count = w_ready_count + 3'd1;
+      f_live[s]       = state_of(f_states, 2'(s)) != SLOT_FREE;
+      disable_mask[s] = f_live[s] && state_of(f_states, 2'(s)) != SLOT_CHOSEN;
+      if (state_of(f_states, 2'(s)) == SLOT_READY) begin
+        f_ready_count = f_ready_count + 3'd1;
+      end
+      if (state_of(f_states, 2'(s)) == SLOT_FILLING || state_of(f_states, 2'(s)) == SLOT_READY) begin
+        disable_drops = disable_drops + 3'd1;
       end
     end
     for (int s = 0; s < 4; s++) begin
-      if (w_live[s] && (!w_found || w_order[2*s +: 2] < w_order[2*w_oldest +: 2])) begin
-        w_oldest = 2'(s);
-        w_found  = 1'b1;
+      if (f_live[s] && (!f_found || f_order[2*s +: 2] < f_order[2*f_oldest +: 2])) begin
+        f_oldest = 2'(s);
+        f_found  = 1'b1;
       end
     end
   end
 
-  // A send that starts changes no slot and keeps the record away from NONE,
-  // so only a send that ends in this cycle can change the writer's answer.
-  assign reader_meets = rd_done_valid && rd_done_flow == wq_flow;
-
   // The oldest slot is freed only if it is still the one that the writer saw
-  // and no FREE slot has appeared since. Otherwise the writer looks again.
+  // and no FREE slot has appeared since.
   assign room_retry = in_window || reader_meets ||
-                      (wq_room_need_slot && w_live != 4'hf) ||
-                      !w_found || w_oldest != wq_room_slot;
+                      (wq_room_need_slot && f_live != 4'hf) ||
+                      !f_found || f_oldest != wq_room_slot;
 
   // The oldest slot may go when it is READY with a newer READY frame, or SENT
   // with two of them and no send pending.
   always_comb begin
-    case (state_of(w_states, w_oldest))
+    case (state_of(f_states, f_oldest))
       SLOT_READY: begin
-        room_ok = w_ready_count >= 3'd2;
+        room_ok = f_ready_count >= 3'd2;
       end
       SLOT_SENT: begin
-        room_ok = row_send[w_flow] == SEND_NONE && w_ready_count >= 3'd2;
+        room_ok = f_send == SEND_NONE && f_ready_count >= 3'd2;
       end
       default: begin
         room_ok = 1'b0;
@@ -273,68 +387,60 @@ module fsync_slots #(
     endcase
   end
 
-  assign room_free     = w_hit && wq_room && !room_retry && room_ok;
-  assign disable_apply = w_hit && wq_disable && !in_window && !reader_meets;
+  assign room_take    = wq_valid && wq_room && !room_retry && room_ok;
+  assign disable_take = wq_valid && wq_disable && !in_window && !reader_meets;
 
-  // slot states after the writer's request
-  always_comb begin
-    w_write   = 4'd0;
-    w_next    = w_states;
-    w_dropped = 3'(w_drop) + 3'(w_hit && wq_drop_new) + 3'(room_free);
-    for (int s = 0; s < 4; s++) begin
-      if (w_drop && w_fill == 2'(s)) begin
-        w_write[s]       = 1'b1;
-        w_next[3*s +: 3] = SLOT_FREE;
-      end
-      if (w_hit && wq_alloc && wq_alloc_slot == 2'(s)) begin
-        w_write[s]       = 1'b1;
-        w_next[3*s +: 3] = SLOT_FILLING;
-      end
-      if (room_free && w_oldest == 2'(s)) begin
-        w_write[s]       = 1'b1;
-        w_next[3*s +: 3] = SLOT_FREE;
-      end
-      // a disable frees every slot that is not CHOSEN
-      if (disable_apply && state_of(w_states, 2'(s)) != SLOT_CHOSEN) begin
-        w_write[s]       = 1'b1;
-        w_next[3*s +: 3] = SLOT_FREE;
-        if (state_of(w_states, 2'(s)) == SLOT_FILLING || state_of(w_states, 2'(s)) == SLOT_READY) begin
-          w_dropped = w_dropped + 3'd1;
-        end
-      end
+  // second cycle of a free
+  logic                 free_valid;
+  logic                 free_disable;
+  logic                 free_room;
+  logic [NUM_FLOWS-1:0] free_rows;
+  logic [4:0]           free_flow;
+  logic [3:0]           free_mask;
+  logic [2:0]           free_drops;
+  logic                 free_last;
+  logic                 free_refused;
+  logic                 free_conflict;
+  logic                 free_apply;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_valid   <= 1'b0;
+      free_disable <= 1'b0;
+      free_room    <= 1'b0;
+    end else begin
+      free_valid   <= room_take || disable_take;
+      free_disable <= disable_take;
+      free_room    <= wq_valid && wq_room;
     end
   end
 
-  // allocation order, the new slot becomes the newest
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      if (wq_alloc_slot == 2'(s)) begin
-        w_next_order[2*s +: 2] = 2'd3;
-      end else if (w_order[2*s +: 2] > w_order[2*wq_alloc_slot +: 2]) begin
-        w_next_order[2*s +: 2] = w_order[2*s +: 2] - 2'd1;
-      end else begin
-        w_next_order[2*s +: 2] = w_order[2*s +: 2];
-      end
-    end
+  always_ff @(posedge clk) begin
+    free_rows    <= wq_rows;
+    free_flow    <= wq_flow;
+    free_mask    <= disable_take ? disable_mask : 4'(1) << f_oldest;
+    free_drops   <= disable_take ? disable_drops : 3'd1;
+    free_last    <= disable_take || f_last == f_oldest;
+    free_refused <= !room_retry && !room_ok;
   end
+
+  assign free_conflict = (tk_view_valid && tk_view_flow == free_flow) ||
+                         (rd_done_valid && rd_done_flow == free_flow);
+  assign free_apply    = free_valid && !free_conflict;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       room_resp_valid <= 1'b0;
       disable_done    <= 1'b0;
     end else begin
-      room_resp_valid <= wq_valid && wq_room;
-      disable_done    <= disable_apply;
+      room_resp_valid <= free_room;
+      disable_done    <= free_apply && free_disable;
     end
   end
 
   always_ff @(posedge clk) begin
-    room_resp_refused <= !room_retry && !room_ok;
+    room_resp_refused <= free_refused;
   end
-
-  assign slot_alloc_valid = w_hit && wq_alloc;
-  assign slot_alloc_flow  = wq_flow;
-  assign slot_alloc_slot  = wq_alloc_slot;
 
   // ==========================================================================
   // Completion queue
@@ -407,7 +513,7 @@ module fsync_slots #(
     for (int i = 0; i < END_DEPTH; i++) begin
       if (wq_end_valid && end_tail == 4'(i)) begin
         end_cancel[i] <= 1'b0;
-      end else if (disable_apply && end_flow[i] == wq_flow) begin
+      end else if (free_apply && free_disable && end_flow[i] == free_flow) begin
         end_cancel[i] <= 1'b1;
       end
     end
@@ -416,25 +522,27 @@ module fsync_slots #(
   assign cmp_flow = end_flow[end_head];
   assign cmp_slot = end_slot[end_head];
 
+  // A stamp accepted in the cycle after its flow was disabled must not make
+  // the freed slot READY again.
+  logic [NUM_FLOWS-1:0] c_rows;
+
+  assign c_rows = rows_of(cmp_accept && !end_cancel[end_head], cmp_flow);
+
   // ==========================================================================
   // Reader requests
   // ==========================================================================
 
-  logic [4:0] d_flow;
-  logic       d_hit;
-  logic [1:0] d_slot;
-  logic [2:0] d_state;
+  logic [NUM_FLOWS-1:0] s_rows;
+  logic [NUM_FLOWS-1:0] d_rows;
 
-  assign d_flow  = clamp(rd_done_flow);
-  assign d_hit   = rd_done_valid && 32'(rd_done_flow) < NUM_FLOWS;
-  assign d_slot  = row_send_slot[d_flow];
-  assign d_state = cr_flow_enable[d_flow] ? SLOT_SENT : SLOT_FREE;
+  assign s_rows = rows_of(rd_start_valid, rd_start_flow);
+  assign d_rows = rows_of(rd_done_valid, rd_done_flow);
 
   // ==========================================================================
   // Row updates
   // ==========================================================================
 
-  // Tick, reader and writer never write the same field of one flow in one
+  // Tick, reader and writer never write the same slot of one flow in one
   // cycle (tick window, FREE and FILLING slots belong to the writer), so the
   // fixed order of application needs no chaining here.
   always_ff @(posedge clk) begin
@@ -451,45 +559,50 @@ module fsync_slots #(
     end else begin
       for (int f = 0; f < NUM_FLOWS; f++) begin
         for (int s = 0; s < 4; s++) begin
-          if (t_hit && t_flow == 5'(f) && t_write[s]) begin
+          if (t_rows[f] && t_write[s]) begin
             row_state[f][3*s +: 3] <= t_next[3*s +: 3];
-          end else if (w_hit && w_flow == 5'(f) && w_write[s]) begin
-            row_state[f][3*s +: 3] <= w_next[3*s +: 3];
-          end else if (cmp_accept && cmp_flow == 5'(f) && cmp_slot == 2'(s)) begin
+          end else if (w_rows[f] && w_write[s]) begin
+            row_state[f][3*s +: 3] <= w_fill_state;
+          end else if (free_apply && free_rows[f] && free_mask[s]) begin
+            row_state[f][3*s +: 3] <= SLOT_FREE;
+          end else if (c_rows[f] && cmp_slot == 2'(s)) begin
             row_state[f][3*s +: 3] <= SLOT_READY;
-          end else if (d_hit && d_flow == 5'(f) && d_slot == 2'(s)) begin
-            row_state[f][3*s +: 3] <= d_state;
+          end else if (d_rows[f] && row_send_slot[f] == 2'(s)) begin
+            row_state[f][3*s +: 3] <= cr_flow_enable[f] ? SLOT_SENT : SLOT_FREE;
           end
         end
 
-        if (w_hit && w_flow == 5'(f)) begin
-          if (wq_alloc) begin
-            row_order[f] <= w_next_order;
-          end
-          if (w_drop || wq_slice) begin
-            row_wp[f] <= wq_wp;
-          end
-          if (w_drop || wq_close || disable_apply) begin
-            row_open[f] <= 1'b0;
-          end else if (wq_alloc) begin
-            row_open[f] <= 1'b1;
-          end
-          if (wq_alloc || disable_apply) begin
-            row_discard[f] <= 1'b0;
-          end else if (w_drop || wq_discard) begin
-            row_discard[f] <= 1'b1;
-          end
-          if ((room_free && row_last[f] == w_oldest) || disable_apply) begin
-            row_last_valid[f] <= 1'b0;
-          end
+        if (w_rows[f] && wq_alloc) begin
+          row_order[f] <= w_next_order;
         end
 
-        if (t_hit && t_flow == 5'(f)) begin
-          row_send[f]       <= SEND_QUEUED;
+        if (w_rows[f] && (wq_drop || wq_slice)) begin
+          row_wp[f] <= wq_wp;
+        end
+
+        if ((w_rows[f] && (wq_drop || wq_close)) || (free_apply && free_disable && free_rows[f])) begin
+          row_open[f] <= 1'b0;
+        end else if (w_rows[f] && wq_alloc) begin
+          row_open[f] <= 1'b1;
+        end
+
+        if ((w_rows[f] && wq_alloc) || (free_apply && free_disable && free_rows[f])) begin
+          row_discard[f] <= 1'b0;
+        end else if (w_rows[f] && (wq_drop || wq_discard)) begin
+          row_discard[f] <= 1'b1;
+        end
+
+        if (t_rows[f]) begin
           row_last_valid[f] <= 1'b1;
-        end else if (rd_start_valid && rd_start_flow == 5'(f)) begin
+        end else if (free_apply && free_last && free_rows[f]) begin
+          row_last_valid[f] <= 1'b0;
+        end
+
+        if (t_rows[f]) begin
+          row_send[f] <= SEND_QUEUED;
+        end else if (s_rows[f]) begin
           row_send[f] <= SEND_ACTIVE;
-        end else if (d_hit && d_flow == 5'(f)) begin
+        end else if (d_rows[f]) begin
           row_send[f] <= SEND_NONE;
         end
       end
@@ -500,17 +613,17 @@ module fsync_slots #(
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
       for (int s = 0; s < 4; s++) begin
-        if (w_hit && w_flow == 5'(f) && wq_alloc && wq_alloc_slot == 2'(s)) begin
+        if (w_rows[f] && wq_alloc && wq_slot == 2'(s)) begin
           row_start[f][21*s +: 21] <= wq_alloc_start;
         end
-        if (w_hit && w_flow == 5'(f) && (wq_alloc || wq_slice) && (wq_alloc ? wq_alloc_slot : w_fill) == 2'(s)) begin
+        if (w_rows[f] && (wq_alloc || wq_slice) && wq_slot == 2'(s)) begin
           row_slices[f][7*s +: 7] <= wq_slices;
         end
       end
-      if (w_hit && w_flow == 5'(f) && wq_alloc) begin
-        row_fill[f] <= wq_alloc_slot;
+      if (w_rows[f] && wq_alloc) begin
+        row_fill[f] <= wq_slot;
       end
-      if (t_hit && t_flow == 5'(f)) begin
+      if (t_rows[f]) begin
         row_send_slot[f] <= tk_req_slot;
         row_repeat[f]    <= !t_new;
         row_last[f]      <= tk_req_slot;
@@ -522,13 +635,31 @@ module fsync_slots #(
   // Events
   // ==========================================================================
 
+  // Drop counts are added one cycle late. A sum above 7 is carried into
+  // the next cycle, so no drop is lost.
+  logic [2:0] tick_drops_q;
+  logic [1:0] writer_drops_q;
+  logic [2:0] free_drops_q;
+  logic [3:0] drops_carry;
+  logic [4:0] drops_sum;
+
+  assign drops_sum = 5'(tick_drops_q) + 5'(writer_drops_q) + 5'(free_drops_q) + 5'(drops_carry);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_frame_ready    <= 1'b0;
+      tick_drops_q      <= '0;
+      writer_drops_q    <= '0;
+      free_drops_q      <= '0;
+      drops_carry       <= '0;
       ev_frames_dropped <= '0;
     end else begin
       ev_frame_ready    <= cmp_accept;
-      ev_frames_dropped <= (t_hit ? t_dropped : 3'd0) + (w_hit ? w_dropped : 3'd0);
+      tick_drops_q      <= t_hit ? t_dropped : 3'd0;
+      writer_drops_q    <= (wq_valid && 32'(wq_flow) < NUM_FLOWS) ? w_dropped : 2'd0;
+      free_drops_q      <= free_apply ? free_drops : 3'd0;
+      drops_carry       <= (drops_sum > 5'd7) ? 4'(drops_sum - 5'd7) : 4'd0;
+      ev_frames_dropped <= (drops_sum > 5'd7) ? 3'd7 : 3'(drops_sum);
     end
   end
 
@@ -573,27 +704,45 @@ module fsync_slots #(
   assign rd_view_slices = rv_slices[7*rd_view_slot +: 7];
 
   // writer view
-  logic [4:0]  vw_flow;
   logic [11:0] vw_states;
   logic [7:0]  vw_order;
   logic [83:0] vw_start;
   logic [27:0] vw_slices;
+  logic [21:0] vw_wp;
+  logic        vw_open;
+  logic [1:0]  vw_fill;
+  logic        vw_discard;
   logic [3:0]  vw_other;
   logic        vw_found;
   logic [1:0]  vw_oldest;
 
-  assign vw_flow   = clamp(wv_flow);
-  assign vw_states = row_state[vw_flow];
-  assign vw_order  = row_order[vw_flow];
-  assign vw_start  = row_start[vw_flow];
-  assign vw_slices = row_slices[vw_flow];
+  always_comb begin
+    vw_states  = '0;
+    vw_order   = '0;
+    vw_start   = '0;
+    vw_slices  = '0;
+    vw_wp      = '0;
+    vw_open    = 1'b0;
+    vw_fill    = '0;
+    vw_discard = 1'b0;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      vw_states  = vw_states  | (row_state[f]  & {12{wv_rows[f]}});
+      vw_order   = vw_order   | (row_order[f]  & {8{wv_rows[f]}});
+      vw_start   = vw_start   | (row_start[f]  & {84{wv_rows[f]}});
+      vw_slices  = vw_slices  | (row_slices[f] & {28{wv_rows[f]}});
+      vw_wp      = vw_wp      | (row_wp[f]     & {22{wv_rows[f]}});
+      vw_open    = vw_open    | (row_open[f] && wv_rows[f]);
+      vw_fill    = vw_fill    | (row_fill[f]   & {2{wv_rows[f]}});
+      vw_discard = vw_discard | (row_discard[f] && wv_rows[f]);
+    end
+  end
 
   always_comb begin
     vw_found  = 1'b0;
     vw_oldest = 2'd0;
     for (int s = 0; s < 4; s++) begin
       wv_free[s]  = state_of(vw_states, 2'(s)) == SLOT_FREE;
-      vw_other[s] = !wv_free[s] && !(row_open[vw_flow] && row_fill[vw_flow] == 2'(s));
+      vw_other[s] = !wv_free[s] && !(vw_open && vw_fill == 2'(s));
     end
     for (int s = 0; s < 4; s++) begin
       if (vw_other[s] && (!vw_found || vw_order[2*s +: 2] < vw_order[2*vw_oldest +: 2])) begin
@@ -603,15 +752,15 @@ module fsync_slots #(
     end
   end
 
-  assign wv_wp          = row_wp[vw_flow];
-  assign wv_open        = row_open[vw_flow];
-  assign wv_open_slot   = row_fill[vw_flow];
-  assign wv_open_start  = vw_start[21*wv_open_slot +: 21];
-  assign wv_open_slices = vw_slices[7*wv_open_slot +: 7];
+  assign wv_wp          = vw_wp;
+  assign wv_open        = vw_open;
+  assign wv_open_slot   = vw_fill;
+  assign wv_open_start  = vw_start[21*vw_fill +: 21];
+  assign wv_open_slices = vw_slices[7*vw_fill +: 7];
   assign wv_live_other  = vw_found;
   assign wv_rp_other    = vw_start[21*vw_oldest +: 21];
   assign wv_oldest_slot = vw_oldest;
-  assign wv_discard     = row_discard[vw_flow];
+  assign wv_discard     = vw_discard;
 
   // register view
   logic [4:0] sv_flow;

@@ -104,18 +104,55 @@ module fsync_tll #(
   end
 
   // ==========================================================================
-  // Stage 2: prediction and phase error
+  // Stage 2: phase error and step check
   // ==========================================================================
 
-  logic [W_BITS-1:0]     predict;
-  logic [W_BITS-1:0]     predict2;
+  // The phase error e = T - 4F - P and the step check |e| > P/2 are summed
+  // side by side through carry-save stages, so each is one carry chain.
+  // With h = P/2 rounded down, e - h - 1 is sign-exact when e >= 0 and
+  // e + h when e < 0, both modulo 2^37.
+  // a + b + c + lsb = sum + carry, with the carry already shifted up
+  function automatic logic [2*W_BITS-1:0] carry_save(input logic [W_BITS-1:0] a, input logic [W_BITS-1:0] b,
+                                                     input logic [W_BITS-1:0] c, input logic lsb);
+    logic [W_BITS-2:0] majority;
+    majority = (a[W_BITS-2:0] & b[W_BITS-2:0]) | (a[W_BITS-2:0] & c[W_BITS-2:0]) | (b[W_BITS-2:0] & c[W_BITS-2:0]);
+    return {majority, lsb, a ^ b ^ c};
+  endfunction
+
+  logic [W_BITS-1:0]     loop_time;
+  logic [W_BITS-1:0]     loop_f;
+  logic [W_BITS-1:0]     loop_p;
+  logic [W_BITS-1:0]     loop_half;
+  logic [W_BITS-1:0]     error_sum;
+  logic [W_BITS-1:0]     error_carry;
+  logic [W_BITS-1:0]     above_sum;
+  logic [W_BITS-1:0]     above_carry;
+  logic [W_BITS-1:0]     below_sum;
+  logic [W_BITS-1:0]     below_carry;
+  logic [W_BITS-1:0]     error;
+  logic [W_BITS-1:0]     above;
+  logic [W_BITS-1:0]     below;
   logic [W_BITS-1:0]     error2;
+  logic                  stepped2;
+  logic [F_BITS-1:0]     f2;
   logic [P_BITS-1:0]     p2;
   logic [P_BITS-1:0]     gap2;
 
+  assign f2 = ring_f[2];
   assign p2 = ring_p[2];
 
-  assign predict = {f1, 2'b00} + W_BITS'(p1);
+  assign loop_time = {time1, 5'd0};
+  assign loop_f    = {f1, 2'b00};
+  assign loop_p    = W_BITS'(p1);
+  assign loop_half = W_BITS'(p1[P_BITS-1:1]);
+
+  assign {error_carry, error_sum} = carry_save(loop_time, ~loop_f, ~loop_p, 1'b1);
+  assign {above_carry, above_sum} = carry_save(error_sum, error_carry, ~loop_half, 1'b0);
+  assign {below_carry, below_sum} = carry_save(error_sum, error_carry, loop_half, 1'b0);
+
+  assign error   = W_BITS'(({error_sum, 1'b1} + {error_carry, 1'b1}) >> 1);
+  assign above   = W_BITS'(({above_sum, 1'b1} + {above_carry, 1'b1}) >> 1);
+  assign below   = W_BITS'(({below_sum, 1'b1} + {below_carry, 1'b1}) >> 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,17 +166,17 @@ module fsync_tll #(
     flow2    <= flow1;
     seen2    <= seen1;
     time2    <= time1;
-    predict2 <= predict;
-    error2   <= {time1, 5'd0} - {f1, 2'b00} - W_BITS'(p1);
-    gap2     <= P_BITS'({time1, 5'd0} - {f1, 2'b00});
+    error2   <= error;
+    stepped2 <= error[W_BITS-1] ? below[W_BITS-1] : !above[W_BITS-1];
+    gap2     <= P_BITS'(loop_time - loop_f);
   end
 
   // ==========================================================================
-  // Stage 3: filter update, step check and write back
+  // Stage 3: filter update and write back
   // ==========================================================================
 
-  logic [W_BITS:0]       above_half;
-  logic [W_BITS:0]       below_half;
+  logic [W_BITS-1:0]     filter_sum;
+  logic [W_BITS-1:0]     filter_carry;
   logic [W_BITS-1:0]     filtered_sum;
   logic [F_BITS-1:0]     filtered;
   logic [P_BITS-1:0]     period;
@@ -149,13 +186,13 @@ module fsync_tll #(
   logic [1:0]            new_seen;
   logic                  write_p;
 
-  // |e| > P/2, as two sums side by side rather than a negation and a compare
-  assign above_half = {error2[W_BITS-1], error2} - (W_BITS+1)'(p2[P_BITS-1:1]) - (W_BITS+1)'(1);
-  assign below_half = {error2[W_BITS-1], error2} + (W_BITS+1)'(p2[P_BITS-1:1]);
-  assign filtered_sum = predict2 + {{3{error2[W_BITS-1]}}, error2[W_BITS-1:3]};
+  // the prediction 4F + P and e / 8 in one carry chain
+  assign {filter_carry, filter_sum} = carry_save({f2, 2'b00}, W_BITS'(p2), {{3{error2[W_BITS-1]}}, error2[W_BITS-1:3]},
+                                                 1'b0);
+  assign filtered_sum = filter_sum + filter_carry;
   assign filtered     = F_BITS'(filtered_sum >> 2);
-  assign period    = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
-  assign stepped   = !above_half[W_BITS] || below_half[W_BITS];
+  assign period       = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
+  assign stepped      = stepped2;
 
   // A step of more than half a period restarts the loop at its second frame.
   always_comb begin
@@ -202,16 +239,51 @@ module fsync_tll #(
   // ==========================================================================
 
   // Allocation and acceptance clear a slot's bit, so nothing of the slot's
-  // previous frame is seen with the new one.
+  // previous frame is seen with the new one. The three requests are
+  // registered first and applied one edge later than they arrive. The
+  // view of a flow reads its bits only 32 cycles after its last set, and a
+  // slot cleared late is FILLING or unstamped in the view, so the delay
+  // changes no choice.
+  logic       clear_alloc;
+  logic [4:0] clear_alloc_flow;
+  logic [1:0] clear_alloc_slot;
+  logic       clear_accept;
+  logic [4:0] clear_accept_flow;
+  logic [1:0] clear_accept_slot;
+  logic       set_valid;
+  logic [4:0] set_flow;
+  logic [3:0] set_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_alloc  <= 1'b0;
+      clear_accept <= 1'b0;
+      set_valid    <= 1'b0;
+    end else begin
+      clear_alloc  <= slot_alloc_valid;
+      clear_accept <= accept;
+      set_valid    <= elig_set_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_alloc_flow  <= slot_alloc_flow;
+    clear_alloc_slot  <= slot_alloc_slot;
+    clear_accept_flow <= cmp_flow;
+    clear_accept_slot <= cmp_slot;
+    set_flow          <= elig_set_flow;
+    set_mask          <= elig_set_mask;
+  end
+
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
       for (int s = 0; s < 4; s++) begin
         if (rst) begin
           sticky[f][s] <= 1'b0;
-        end else if ((slot_alloc_valid && slot_alloc_flow == 5'(f) && slot_alloc_slot == 2'(s)) ||
-                     (accept && cmp_flow == 5'(f) && cmp_slot == 2'(s))) begin
+        end else if ((clear_alloc && clear_alloc_flow == 5'(f) && clear_alloc_slot == 2'(s)) ||
+                     (clear_accept && clear_accept_flow == 5'(f) && clear_accept_slot == 2'(s))) begin
           sticky[f][s] <= 1'b0;
-        end else if (elig_set_valid && elig_set_flow == 5'(f) && elig_set_mask[s]) begin
+        end else if (set_valid && set_flow == 5'(f) && set_mask[s]) begin
           sticky[f][s] <= 1'b1;
         end
       end
@@ -238,6 +310,12 @@ module fsync_tll #(
 
   // The stamp is F rounded up to a whole nanosecond, so "stamp + guard <= T"
   // with an integer tick time T holds exactly when it holds for F itself.
-  assign tll_elig_stamp = f1[F_BITS-1:3] + STAMP_BITS'(|f1[2:0]);
+  // It is formed from the row at stage 31, two cycles ahead of its view.
+  logic [STAMP_BITS-1:0] stamp_ahead;
+
+  always_ff @(posedge clk) begin
+    stamp_ahead    <= ring_f[31][F_BITS-1:3] + STAMP_BITS'(|ring_f[31][2:0]);
+    tll_elig_stamp <= stamp_ahead;
+  end
 
 endmodule

@@ -27,7 +27,7 @@ module fsync_writer #(
   output logic [7:0]   xb_free_ptr,
 
   // slot table view
-  output logic [4:0]   wv_flow,
+  output logic [NUM_FLOWS-1:0] wv_rows,
   input  logic [21:0]  wv_wp,
   input  logic         wv_open,
   input  logic [1:0]   wv_open_slot,
@@ -42,10 +42,11 @@ module fsync_writer #(
   // slot table requests
   output logic         wq_valid,
   output logic [4:0]   wq_flow,
+  output logic [NUM_FLOWS-1:0] wq_rows,
+  output logic [1:0]   wq_slot,
   output logic         wq_drop,
   output logic         wq_drop_new,
   output logic         wq_alloc,
-  output logic [1:0]   wq_alloc_slot,
   output logic [20:0]  wq_alloc_start,
   output logic         wq_slice,
   output logic [6:0]   wq_slices,
@@ -123,6 +124,28 @@ module fsync_writer #(
     logic        next_abort;
     logic [7:0]  index;
   } entry_t;
+
+  function automatic logic [NUM_FLOWS-1:0] rows_of(input logic valid, input logic [4:0] flow);
+    logic [NUM_FLOWS-1:0] rows;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      rows[f] = valid && flow == 5'(f);
+    end
+    return rows;
+  endfunction
+
+  // The assertions below hold off until a reset has been seen, because a
+  // simulation from random start values would fire them before reset acts.
+  // The flag is read only by assertions, so its start value never reaches
+  // the netlist.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+  /* verilator lint_on PROCASSINIT */
 
   // ==========================================================================
   // Settings
@@ -288,7 +311,7 @@ module fsync_writer #(
   // A sideband word is used only once the synchronized write pointer shows
   // its entry. The timing constraint of the crossing relies on this.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!admit || scan_avail != 8'd0);
     end
   end
@@ -323,10 +346,19 @@ module fsync_writer #(
   flow_view_t e3_post;
   logic       e3_update;
   logic [4:0] e3_flow;
-  logic       same_flow;
 
-  // The flush walks the flows through the same view to find open frames.
-  assign wv_flow = (flush_state == FL_DROP) ? drop_flow : e0.flow;
+  // The slot table selects the row of the view with a one-hot vector from
+  // flops. The flush walks the flows through the same view to find open
+  // frames.
+  always_ff @(posedge clk) begin
+    if (flush_state == FL_DRAIN && pipe_empty) begin
+      wv_rows <= NUM_FLOWS'(1);
+    end else if (flush_state == FL_DROP) begin
+      wv_rows <= wv_rows << 1;
+    end else begin
+      wv_rows <= rows_of(1'b1, xb_scan_side[SIDE_FLOW +: FLOW_BITS]);
+    end
+  end
 
   assign slots_view.wp          = wv_wp;
   assign slots_view.open        = wv_open;
@@ -358,8 +390,7 @@ module fsync_writer #(
   end
 
   always_ff @(posedge clk) begin
-    e1        <= e0;
-    same_flow <= e1.flow == e0.flow;
+    e1 <= e0;
   end
 
   // ==========================================================================
@@ -385,43 +416,68 @@ module fsync_writer #(
 
   // same-flow bypass
   flow_view_t  v;
+  logic        bypass;
   logic        flow_ok;
-
   logic        flow_enabled;
 
-  assign v            = (same_flow && e3_valid && e3_update) ? e3_post : view;
+  assign v            = bypass ? e3_post : view;
   assign flow_ok      = 32'(e1.flow) < NUM_FLOWS;
   assign flow_enabled = cr_flow_enable[e1.flow];
 
   // start decision loop
-  logic [21:0] wp_next_unit;
-  logic        fits_end;
-  logic [20:0] start_unit;
-  logic [20:0] read_ptr;
-  logic        wrapped;
-  logic        clear_ahead;
-  logic        clear_low;
-  logic        room_ok;
-  logic        slot_ok;
+  typedef struct packed {
+    logic        fits_end;
+    logic        room_ok;
+    logic [20:0] start_unit;
+  } start_check_t;
 
-  assign wp_next_unit = v.wp + 22'd1;
-  assign fits_end     = v.wp <= ring_limit;
-  assign start_unit   = fits_end ? v.wp[20:0] : 21'd0;
-  assign read_ptr     = (e1.frame_first || v.live_other) ? v.rp_other : v.open_start;
-  assign wrapped      = {1'b0, read_ptr} > v.wp;
-  assign clear_ahead  = v.wp + 22'(SLICE_RESERVE) < {1'b0, read_ptr};
-  assign clear_low    = read_ptr > 21'(SLICE_RESERVE);
-  assign slot_ok      = !e1.frame_first || v.free != 4'd0;
+  function automatic start_check_t start_check(input logic [21:0] wp, input logic live_other,
+                                               input logic [20:0] rp_other, input logic [20:0] open_start,
+                                               input logic frame_first, input logic [21:0] limit);
+    start_check_t result;
+    logic [20:0]  read_ptr;
+    logic         wrapped;
+    logic         clear_ahead;
+    logic         clear_low;
 
-  always_comb begin
-    if (e1.frame_first && !v.live_other) begin
-      room_ok = 1'b1;
-    end else if (fits_end) begin
-      room_ok = !wrapped || clear_ahead;
+    result.fits_end   = wp <= limit;
+    result.start_unit = result.fits_end ? wp[20:0] : 21'd0;
+    read_ptr          = (frame_first || live_other) ? rp_other : open_start;
+    wrapped           = {1'b0, read_ptr} > wp;
+    clear_ahead       = wp + 22'(SLICE_RESERVE) < {1'b0, read_ptr};
+    clear_low         = read_ptr > 21'(SLICE_RESERVE);
+
+    if (frame_first && !live_other) begin
+      result.room_ok = 1'b1;
+    end else if (result.fits_end) begin
+      result.room_ok = !wrapped || clear_ahead;
     end else begin
-      room_ok = !wrapped && clear_low;
+      result.room_ok = !wrapped && clear_low;
     end
-  end
+    return result;
+  endfunction
+
+  // The check runs on the table's view and on the bypassed request at once,
+  // so the bypass select follows the compares.
+  start_check_t check_view;
+  start_check_t check_post;
+  start_check_t check;
+  logic [21:0]  wp_next_unit;
+  logic         fits_end;
+  logic [20:0]  start_unit;
+  logic         room_ok;
+  logic         slot_ok;
+
+  assign check_view   = start_check(view.wp, view.live_other, view.rp_other, view.open_start,
+                                    e1.frame_first, ring_limit);
+  assign check_post   = start_check(e3_post.wp, e3_post.live_other, e3_post.rp_other, e3_post.open_start,
+                                    e1.frame_first, ring_limit);
+  assign check        = bypass ? check_post : check_view;
+  assign fits_end     = check.fits_end;
+  assign start_unit   = check.start_unit;
+  assign room_ok      = check.room_ok;
+  assign wp_next_unit = v.wp + 22'd1;
+  assign slot_ok      = !e1.frame_first || v.free != 4'd0;
 
   // decision for one entry
   logic        d_slow;
@@ -436,6 +492,7 @@ module fsync_writer #(
   logic        d_discard;
   logic        d_room;
   logic        d_proto;
+  logic        d_update;
   slice_mode_t d_mode;
   logic [1:0]  free_first;
 
@@ -515,13 +572,13 @@ module fsync_writer #(
   end
 
   assign replay       = e1_valid && d_slow;
+  assign d_update     = d_drop || d_drop_new || d_alloc || d_commit || d_close || d_discard;
   assign slice_busy   = slice_mode == SL_WRITE;
   assign replay_index = e1.index;
   assign d_alloc_slot = free_first;
 
   // addresses and lengths
   logic [21:0] beat_addr;
-  logic [12:0] beats_before;
   logic [21:0] wp_commit;
   logic [17:0] slice_bytes;
   logic [1:0]  use_slot;
@@ -529,8 +586,7 @@ module fsync_writer #(
   logic [20:0] use_start;
 
   assign beat_addr    = d_start ? {start_unit, 1'b0} : slice_beat_addr;
-  assign beats_before = d_start ? 13'd0 : slice_beats;
-  assign slice_bytes  = {beats_before, e1.bytes_m1} + 18'd1;
+  assign slice_bytes  = d_start ? {13'd0, e1.bytes_m1} + 18'd1 : {slice_beats, e1.bytes_m1} + 18'd1;
   assign use_slot     = !d_start ? slice_slot : (e1.frame_first ? d_alloc_slot : v.open_slot);
   assign use_number   = !d_start ? slice_number : (e1.frame_first ? 6'd0 : v.open_slices[5:0]);
   assign use_start    = d_start ? start_unit : slice_start;
@@ -561,14 +617,26 @@ module fsync_writer #(
     end
   end
 
+  // The next beat address and count are formed before the start select,
+  // which keeps the adders out of the allocator loop.
   always_ff @(posedge clk) begin
     if (e1_valid && d_write) begin
       slice_flow      <= e1.flow;
       slice_slot      <= use_slot;
       slice_number    <= use_number;
       slice_start     <= use_start;
-      slice_beats     <= beats_before + 13'd1;
-      slice_beat_addr <= beat_addr + 22'd1;
+      slice_beats     <= d_start ? 13'd1 : slice_beats + 13'd1;
+      slice_beat_addr <= d_start ? {start_unit, 1'b1} : slice_beat_addr + 22'd1;
+    end
+  end
+
+  // The request in e3 replaces the table's view for the next entry when both
+  // belong to one flow.
+  always_ff @(posedge clk) begin
+    if (clear_path) begin
+      bypass <= 1'b0;
+    end else begin
+      bypass <= e1_valid && !d_slow && d_update && e1.flow == e0.flow;
     end
   end
 
@@ -631,7 +699,7 @@ module fsync_writer #(
 
   assign disable_hold  = disable_pending != 32'd0 && !(slice_busy && slice_flow == disable_flow);
   assign disable_issue = disable_hold && disable_wait == 2'd0 && !e0_valid && !e1_valid &&
-                         flush_state == FL_RUN;
+                         !(wq_valid && wq_room) && flush_state == FL_RUN;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -640,7 +708,7 @@ module fsync_writer #(
       disable_wait    <= '0;
     end else begin
       enable_q     <= cr_flow_enable;
-      disable_wait <= disable_issue ? 2'd2 : (disable_wait != 2'd0 ? disable_wait - 2'd1 : 2'd0);
+      disable_wait <= disable_issue ? 2'd3 : (disable_wait != 2'd0 ? disable_wait - 2'd1 : 2'd0);
       for (int f = 0; f < 32; f++) begin
         if (enable_q[f] && !cr_flow_enable[f]) begin
           disable_pending[f] <= 1'b1;
@@ -679,21 +747,25 @@ module fsync_writer #(
   logic [4:0]  e3_bytes_m1;
   logic        e3_eof;
   logic        drop_cycle;
+  logic        request_valid;
+  logic [4:0]  request_flow;
 
-  assign drop_cycle = flush_state == FL_DROP;
+  assign drop_cycle    = flush_state == FL_DROP;
+  assign request_valid = (e1_valid && flow_ok && (d_update || d_room)) || drop_cycle || disable_issue;
+  assign request_flow  = drop_cycle ? drop_flow : (disable_issue ? disable_flow : e1.flow);
 
   always_ff @(posedge clk) begin
     if (clear_path) begin
       e3_valid     <= 1'b0;
       wq_valid     <= 1'b0;
+      wq_rows      <= '0;
       iw_valid     <= 1'b0;
       ev_slice     <= 1'b0;
       ev_protocol_error <= 1'b0;
     end else begin
       e3_valid     <= e1_valid && !d_slow;
-      wq_valid     <= (e1_valid && flow_ok && (d_drop || d_drop_new || d_alloc || d_commit ||
-                                               d_close || d_discard || d_room)) ||
-                      drop_cycle || disable_issue;
+      wq_valid     <= request_valid;
+      wq_rows      <= rows_of(request_valid, request_flow);
       iw_valid     <= e1_valid && !d_slow && d_commit;
       ev_slice     <= e1_valid && !d_slow && d_commit;
       ev_protocol_error <= e1_valid && d_proto;
@@ -702,22 +774,23 @@ module fsync_writer #(
 
   always_ff @(posedge clk) begin
     e3_post           <= post_view;
-    e3_update         <= d_drop || d_drop_new || d_alloc || d_commit || d_close || d_discard;
+    e3_update         <= d_update;
     e3_flow           <= e1.flow;
     e3_write          <= d_write;
     e3_beat_addr      <= beat_addr;
-    e3_at_boundary    <= 7'(base_beat + beat_addr[6:0]) == 7'h7f;
+    e3_at_boundary    <= d_start ? 7'(base_beat + {start_unit[5:0], 1'b0}) == 7'h7f :
+                                   7'(base_beat + slice_beat_addr[6:0]) == 7'h7f;
     e3_last           <= e1.eof || e1.next_abort;
     e3_eof            <= e1.eof;
     e3_frame_end      <= d_close;
     e3_slot           <= use_slot;
     e3_bytes_m1       <= e1.bytes_m1;
 
-    wq_flow           <= drop_cycle ? drop_flow : (disable_issue ? disable_flow : e1.flow);
-    wq_drop           <= drop_cycle || (e1_valid && d_drop);
+    wq_flow           <= request_flow;
+    wq_slot           <= drop_cycle ? wv_open_slot : (d_drop ? v.open_slot : use_slot);
+    wq_drop           <= (drop_cycle && wv_open) || (e1_valid && d_drop);
     wq_drop_new       <= e1_valid && d_drop_new;
     wq_alloc          <= e1_valid && d_alloc;
-    wq_alloc_slot     <= d_alloc_slot;
     wq_alloc_start    <= start_unit;
     wq_slice          <= e1_valid && d_commit;
     wq_slices         <= post_view.open_slices;

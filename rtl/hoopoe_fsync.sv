@@ -281,7 +281,7 @@ module hoopoe_fsync #(
   logic [39:6]   cr_ring_base;
   logic [4:0]    cr_ring_log2;
   logic [31:0]   cr_flow_enable;
-  logic [4:0]    wv_flow;
+  logic [NUM_FLOWS-1:0] wv_rows;
   logic [21:0]   wv_wp;
   logic          wv_open;
   logic [1:0]    wv_open_slot;
@@ -294,10 +294,11 @@ module hoopoe_fsync #(
   logic          wv_discard;
   logic          wq_valid;
   logic [4:0]    wq_flow;
+  logic [NUM_FLOWS-1:0] wq_rows;
+  logic [1:0]    wq_slot;
   logic          wq_drop;
   logic          wq_drop_new;
   logic          wq_alloc;
-  logic [1:0]    wq_alloc_slot;
   logic [20:0]   wq_alloc_start;
   logic          wq_slice;
   logic [6:0]    wq_slices;
@@ -345,7 +346,7 @@ module hoopoe_fsync #(
     .xb_rd_addr         (xb_rd_addr),
     .xb_rd_data         (xb_rd_data),
     .xb_free_ptr        (xb_free_ptr),
-    .wv_flow            (wv_flow),
+    .wv_rows            (wv_rows),
     .wv_wp              (wv_wp),
     .wv_open            (wv_open),
     .wv_open_slot       (wv_open_slot),
@@ -358,10 +359,11 @@ module hoopoe_fsync #(
     .wv_discard         (wv_discard),
     .wq_valid           (wq_valid),
     .wq_flow            (wq_flow),
+    .wq_rows            (wq_rows),
+    .wq_slot            (wq_slot),
     .wq_drop            (wq_drop),
     .wq_drop_new        (wq_drop_new),
     .wq_alloc           (wq_alloc),
-    .wq_alloc_slot      (wq_alloc_slot),
     .wq_alloc_start     (wq_alloc_start),
     .wq_slice           (wq_slice),
     .wq_slices          (wq_slices),
@@ -470,7 +472,7 @@ module hoopoe_fsync #(
     .slot_alloc_valid   (slot_alloc_valid),
     .slot_alloc_flow    (slot_alloc_flow),
     .slot_alloc_slot    (slot_alloc_slot),
-    .wv_flow            (wv_flow),
+    .wv_rows            (wv_rows),
     .wv_wp              (wv_wp),
     .wv_open            (wv_open),
     .wv_open_slot       (wv_open_slot),
@@ -483,10 +485,11 @@ module hoopoe_fsync #(
     .wv_discard         (wv_discard),
     .wq_valid           (wq_valid),
     .wq_flow            (wq_flow),
+    .wq_rows            (wq_rows),
+    .wq_slot            (wq_slot),
     .wq_drop            (wq_drop),
     .wq_drop_new        (wq_drop_new),
     .wq_alloc           (wq_alloc),
-    .wq_alloc_slot      (wq_alloc_slot),
     .wq_alloc_start     (wq_alloc_start),
     .wq_slice           (wq_slice),
     .wq_slices          (wq_slices),

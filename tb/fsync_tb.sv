@@ -185,6 +185,15 @@ module fsync_tb;
   // Clocks
   // ==========================================================================
 
+  // The test-mode run stops ref_clk and cfg_clk low and drives scan_clk itself.
+  bit     ref_clock_on = 1'b1;
+  bit     cfg_clock_on = 1'b1;
+  bit     scan_clock_free = 1'b1;
+
+  // Set while test_mode is high: the ports are not functional then, so the
+  // memory slave and the egress sink stay idle and judge nothing.
+  bit     test_active = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #0.3;
@@ -198,17 +207,17 @@ module fsync_tb;
 
   initial begin
     #0.7;
-    forever #(REF_PERIOD / 2.0) ref_clk = ~ref_clk;
+    forever #(REF_PERIOD / 2.0) ref_clk = ref_clock_on ? ~ref_clk : 1'b0;
   end
 
   initial begin
     #1.1;
-    forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+    forever #(CFG_PERIOD / 2.0) cfg_clk = cfg_clock_on ? ~cfg_clk : 1'b0;
   end
 
   initial begin
     #2.3;
-    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    forever #(SCAN_PERIOD / 2.0) if (scan_clock_free) scan_clk = ~scan_clk;
   end
 
   longint core_cycle = 0;
@@ -229,8 +238,12 @@ module fsync_tb;
   realtime rx_reset_at = 0;
   realtime cfg_reset_at = 0;
 
+  // From an unknown start the OCC synchronizers take a few PLL cycles to
+  // open the clock gates, so nothing is judged in the first 50 ns.
+  localparam real SETTLE_NS = 50.0;
+
   function automatic bit core_settled();
-    return !core_rst_n && $realtime - core_reset_at > 5.0 * core_period;
+    return !core_rst_n && $realtime - core_reset_at > 5.0 * core_period && $realtime > SETTLE_NS;
   endfunction
 
   function automatic bit rx_blocked();
@@ -239,7 +252,7 @@ module fsync_tb;
   endfunction
 
   always @(posedge cfg_clk) begin
-    if (!cfg_rst_n && reg_ack && $realtime - cfg_reset_at > 2.0 * CFG_PERIOD) fail("reg_ack high during cfg reset");
+    if (!test_active && !cfg_rst_n && reg_ack && $realtime - cfg_reset_at > 2.0 * CFG_PERIOD && $realtime > SETTLE_NS) fail("reg_ack high during cfg reset");
   end
 
   bit     reg_lock = 0;
@@ -580,7 +593,7 @@ module fsync_tb;
     wbeat_t beat;
     core_cycle = core_cycle + 1;
 
-    if (!core_rst_n) begin
+    if (!core_rst_n || test_active) begin
       aw_queue.delete();
       w_queue.delete();
       b_queue.delete();
@@ -600,7 +613,7 @@ module fsync_tb;
       mem_bvalid <= 1'b0;
       mem_rvalid <= 1'b0;
       mem_rlast <= 1'b0;
-      if (core_settled() && (mem_awvalid || mem_wvalid || mem_arvalid || tx_tvalid || mem_bready || mem_rready)) begin
+      if (!test_active && core_settled() && (mem_awvalid || mem_wvalid || mem_arvalid || tx_tvalid || mem_bready || mem_rready)) begin
         fail("a memory or egress valid or ready output is high during core reset");
       end
     end else begin
@@ -683,8 +696,12 @@ module fsync_tb;
       ar_held_address = mem_araddr;
       ar_held_len = mem_arlen;
       if (mem_arvalid && !ar_seen_valid) begin
+        int flow = flow_of_address(mem_araddr);
         ar_first_edge.push_back(core_cycle);
-        ar_first_flow.push_back(flow_of_address(mem_araddr));
+        ar_first_flow.push_back(flow);
+
+        // A read of the flow's ring shows that the reader has taken its send.
+        if (flow >= 0 && flow < MAX_FLOWS && model.flows[flow].send == SEND_QUEUED) model.send_taken(flow);
       end
       ar_seen_valid = mem_arvalid && !mem_arready;
       if (mem_arvalid && mem_arready) begin
@@ -858,11 +875,14 @@ module fsync_tb;
       logic [31:0]  keep = (beat == beats - 1) ? keep_of(bytes - 32 * beat) : '1;
       bit           tlast = beat == beats - 1;
       logic [4:0]   beat_dest = 5'(dest);
+      logic [1:0]   user = {last, first};
       if (item.fault == FAULT_OVERSIZE) keep = '1;
       if (item.fault == FAULT_TDEST && beat == 1) beat_dest = 5'((dest + 1) % model.num_flows);
       if (item.fault == FAULT_KEEP && beat == 1) keep = 32'h0000_f0f0;
       if (rx_gap_permille > 0 && beat > 0 && chance(rx_gap_permille)) rx_idle(random_range(1, rx_gap_max));
-      rx_beat(data, keep, tlast, beat_dest, {last, first}, accepted);
+      // rx_tuser counts on the first beat only, so the others carry noise
+      if (beat > 0) user = 2'(random32());
+      rx_beat(data, keep, tlast, beat_dest, user, accepted);
       if (!accepted) return;
       if (rx_window_open && rx_window_first < 0) rx_window_first = rx_cycle;
       if (rx_window_open) rx_window_beats++;
@@ -1004,7 +1024,7 @@ module fsync_tb;
   always @(posedge core_clk) egress_step();
 
   function automatic void egress_step();
-    if (!core_rst_n) begin
+    if (!core_rst_n || test_active) begin
       tx_tready <= 1'b0;
       eg_in_frame = 0;
       eg_skip = 0;
@@ -1614,6 +1634,43 @@ module fsync_tb;
     send_frame(model.num_flows - 1, '{1100 * 32 + 9, 40000}, a);
     wait_station(t0 + 14000);
     finish_check("ring, 2^21 units");
+    ring_wrap_slots();
+  endtask
+
+  // Frames of 64 one-unit slices walk a 2^14-unit ring past the wrap, so
+  // that the room check reads the start of every slot as the oldest one. A
+  // second flow keeps allocating slots with small start units meanwhile.
+  task automatic ring_wrap_slots();
+    frame_t fr;
+    item_t  items[$];
+    int     sizes[$];
+    int     wrapping[2] = '{13, 16};
+
+    start_up(14, 40'h0b_0000_0000);
+    contexts_quiet();
+    flows_enable(32'h0001_3000);
+    for (int s = 0; s < 64; s++) sizes.push_back(1 + (s * 7) % 32);
+    foreach (wrapping[w]) begin
+      for (int n = 0; n < 198; n++) begin
+        items = {};
+        fr = frame_create(wrapping[w], sizes);
+        frame_items(fr, items);
+        if (w == 0 && n % 2 == 1) begin
+          fr = frame_create(12, '{32});
+          frame_items(fr, items);
+        end
+        rx_items(items);
+
+        // slots around the wrap, once the frame has been answered
+        if (n >= 188) begin
+          wait_station(station_now() + 1200);
+          status_check($sformatf("ring, flow %0d frame %0d at the wrap", wrapping[w], n), 32'd1 << wrapping[w]);
+        end
+      end
+      if (model.flows[wrapping[w]].wp > 1000) fail($sformatf("ring test setup: flow %0d did not wrap", wrapping[w]));
+    end
+    wait_station(station_now() + 2000);
+    finish_check("ring, every slot at the wrap");
   endtask
 
   // ==========================================================================
@@ -1657,12 +1714,45 @@ module fsync_tb;
   endtask
 
   // ==========================================================================
+  // Smallest ring in steady state
+  // ==========================================================================
+
+  // One frame of about 1000 units per period, each complete long before its
+  // tick, must be sent at that tick for as long as the source runs, also
+  // after the write pointer has passed the middle of a 2^13-unit ring.
+  task automatic test_ring_min();
+    frame_t sent[$];
+    frame_t fr;
+    longint t0;
+
+    mem_read_latency_min = 20;
+    mem_read_latency_max = 60;
+    start_up(13, 40'h0c_0000_0000);
+    relax();
+    t0 = next_multiple(station_now() + 4000, 8000);
+    flow_context(0, period_of_ns(8000.0), t0 % 8000, 2);
+    flows_enable(32'h0000_0001);
+    for (int k = 0; k < 16; k++) begin
+      wait_station(t0 + longint'(k) * 8000 - 6000);
+      send_frame(0, '{1000 * 64 - 20}, fr);
+      sent.push_back(fr);
+    end
+    wait_station(t0 + 16 * 8000 + 2000);
+    foreach (sent[k]) begin
+      if (sent[k].sends == 0) fail($sformatf("frame %0d of the %0d sent on flow 0 at 2^13 units was never sent", k + 1, sent.size()));
+    end
+    flows_enable(0);
+    drain(20);
+  endtask
+
+  // ==========================================================================
   // Drops
   // ==========================================================================
 
   task automatic test_drops();
     frame_t fr;
     longint t0;
+    longint t1;
     logic [31:0] value;
     int     frames_before;
     int     count;
@@ -1692,6 +1782,26 @@ module fsync_tb;
     rx_items(items);
     wait_station(t0 + 6000);
     finish_check("drops, slice limit and cut frame");
+
+    // a tick that meets an active send is late, and the READY frame waits
+    t1 = next_multiple(station_now() + 8000, 6000);
+    flow_context(4, period_of_ns(6000.0), t1 % 6000, 2);
+    flows_enable(32'h0000_0010);
+    wait_station(t1 - 5500);
+    send_frame(4, '{700 * 32, 700 * 32, 600 * 32 + 5}, fr);
+    tx_hold = 1;
+    wait_station(t1 + 1000);
+    send_frame(4, '{40 * 32}, fr);
+    wait_station(t1 + 5700);
+    status_check("drops, send held active", 32'h0000_0010);
+    wait_station(t1 + 6300);
+    status_check("drops, late tick", 32'h0000_0010);
+    if (model.counter[CNT_TICKS_LATE] == 0) fail("drops test setup: the tick at the held send was not late");
+    tx_hold = 0;
+    wait_station(t1 + 12800);
+    if (fr.sends == 0) fail("the frame held back by the late tick was not sent at the next one");
+    finish_check("drops, late tick");
+    t0 = next_multiple(station_now() + 2000, 1000) - 10000;
 
     // held egress across ticks: order kept, late ticks counted
     flow_context(5, period_of_ns(3000.0), (t0 + 13000) % 3000, 2);
@@ -1825,6 +1935,90 @@ module fsync_tb;
     reg_write(A_ERROR, 2);
     reg_expect(A_ERROR, 0, "ERROR after core reset");
     counters_check("errors, after core reset");
+    errors_every_flow();
+  endtask
+
+  // Writes every flow's context with a tick far away, so that frames stay
+  // READY and only the room rules free them.
+  task automatic contexts_quiet();
+    longint period = period_of_ns(1.0e9);
+    for (int f = 0; f < model.num_flows; f++) flow_context(f, period, (station_now() + 500_000_000) % 1_000_000_000, 2);
+  endtask
+
+  // Every flow meets each kind of drop while the others hold open frames in
+  // other slots, and the slices behind each drop are discarded uncounted.
+  task automatic errors_every_flow();
+    frame_t open_frame[MAX_FLOWS];
+    frame_t fr;
+    item_t  items[$];
+    int     flows;
+
+    configure(13, 40'h01_2340_0000);
+    discard_slice();
+    contexts_quiet();
+    flows = model.num_flows;
+    flows_enable(flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1);
+
+    // a different number of stored frames on each flow
+    items = {};
+    for (int f = 0; f < flows; f++) begin
+      for (int k = 0; k < f % 4; k++) begin
+        fr = frame_create(f, '{32});
+        frame_items(fr, items);
+      end
+    end
+    rx_items(items);
+
+    // open frames on every flow, then a protocol error in each and the rest of its slices
+    items = {};
+    for (int f = 0; f < flows; f++) begin
+      open_frame[f] = frame_create(f, '{32, 96, 40, 50});
+      open_frame[f].bad = 1;
+      items.push_back(item_of(open_frame[f], 0));
+    end
+    for (int f = 0; f < flows; f++) begin
+      items.push_back(item_of(open_frame[f], 1, f % 2 == 0 ? FAULT_KEEP : FAULT_TDEST));
+      items.push_back(item_of(open_frame[f], 2));
+      items.push_back(item_of(open_frame[f], 3));
+    end
+    rx_items(items);
+
+    // open frames cut by the next first slice of their flow
+    items = {};
+    for (int f = 0; f < flows; f++) begin
+      open_frame[f] = frame_create(f, '{64, 64});
+      open_frame[f].bad = 1;
+      items.push_back(item_of(open_frame[f], 0));
+    end
+    for (int f = 0; f < flows; f++) begin
+      fr = frame_create(f, '{70, 20});
+      frame_items(fr, items);
+    end
+    rx_items(items);
+
+    // 65th slice, then the rest of the frame
+    items = {};
+    for (int f = 0; f < flows; f++) begin
+      int sizes[$];
+      for (int k = 0; k < 67; k++) sizes.push_back(1 + (k + f) % 32);
+      open_frame[f] = frame_create(f, sizes);
+      open_frame[f].bad = 1;
+    end
+    for (int k = 0; k < 67; k++) begin
+      for (int f = 0; f < flows; f++) items.push_back(item_of(open_frame[f], k));
+    end
+    rx_items(items);
+
+    // a good frame on every flow
+    items = {};
+    for (int f = 0; f < flows; f++) begin
+      fr = frame_create(f, '{33, 65});
+      frame_items(fr, items);
+    end
+    rx_items(items);
+    wait_station(station_now() + 3000);
+    status_check("errors on every flow", flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1);
+    finish_check("errors on every flow");
   endtask
 
   // ==========================================================================
@@ -1914,6 +2108,7 @@ module fsync_tb;
       fail("jitter test setup: the model expects repeats or drops");
     end
     counters_check("tll, jitter");
+    tll_every_flow(guard);
 
     // re-enable with a new phase, from a fresh start so that each part stands alone
     start_up(13, 40'h07_0000_0000);
@@ -1959,6 +2154,45 @@ module fsync_tb;
     flows_enable(0);
     drain(10);
     counters_check("tll, 59.94 Hz");
+  endtask
+
+  // Each frame completes shortly before its own tick, inside the guard band,
+  // so every tick must choose the frame of the period before, which only its
+  // sticky eligibility keeps eligible. A burst of frames a period ahead on each
+  // flow moves the slots through every position.
+  task automatic tll_every_flow(int guard);
+    frame_t fr;
+    longint t0;
+    longint spacing;
+    int     flows;
+    int     chosen_before;
+
+    start_up(13, 40'h07_0000_0000);
+    flows = model.num_flows;
+    spacing = 10000 / flows;
+    chosen_before = model.decisions[DECIDE_NEW];
+    t0 = next_multiple(station_now() + 20000, 10000);
+    for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(10000.0), (t0 + spacing * f) % 10000, guard);
+    flows_enable(flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1);
+
+    // The burst keeps the cadence of the later frames, so that the loop
+    // takes the next frame as a step and then tracks the jitter alone.
+    for (int period = -1; period < 9; period++) begin
+      for (int f = 0; f < flows; f++) begin
+        longint tick_time = t0 + longint'(period) * 10000 + spacing * f;
+        wait_station(tick_time - 300 - random_range(0, 250));
+        if (period < 0) begin
+          for (int k = 0; k <= f % 3; k++) send_frame(f, '{random_range(1, 200)}, fr);
+        end else begin
+          send_frame(f, '{random_range(100, 300), random_range(1, 64)}, fr);
+        end
+      end
+    end
+    wait_station(t0 + 91000);
+    if (model.decisions[DECIDE_NEW] - chosen_before < 8 * flows) fail("guard test setup: too few ticks chose a frame");
+    flows_enable(0);
+    drain(10);
+    counters_check("tll, guard band on every flow");
   endtask
 
   // ==========================================================================
@@ -2323,6 +2557,161 @@ module fsync_tb;
   endtask
 
   // ==========================================================================
+  // Test modes
+  // ==========================================================================
+
+  // In shift every register runs on scan_clk, so an output may change only
+  // at a rising scan_clk edge. This holds for the chains of the netlist and
+  // for the functional registers of the RTL alike.
+  bit      shift_check = 1'b0;
+  realtime scan_rise_at = -1.0;
+  int      shift_changes = 0;
+
+  wire [1:0] port_controls = {rx_tready, reg_ack};
+  wire [255:0] port_data = tx_tdata ^ mem_wdata ^ {mem_araddr, mem_awaddr, reg_rdata, mem_wstrb, tx_tkeep, 16'd0,
+                                                   mem_arlen, mem_awlen, tx_tdest, tx_tuser, tx_tlast, tx_tvalid,
+                                                   mem_awvalid, mem_wvalid, mem_wlast, mem_bready, mem_arvalid, mem_rready};
+
+  always @(posedge scan_clk) scan_rise_at = $realtime;
+
+  always @(port_controls or port_data) begin
+    if (shift_check) begin
+      shift_changes++;
+      if (scan_clk !== 1'b1 || $realtime - scan_rise_at > 0.001) fail("an output changed in shift away from a rising scan_clk edge");
+    end
+  end
+
+  // One capture window with scan_clk low at every change of scan_en. The
+  // OCCs pass two PLL pulses, and one scan_clk pulse serves ref and cfg.
+  task automatic capture_window(output bit ack, output logic [31:0] data);
+    #8.0;
+    scan_en = 1'b0;
+    #12.0;
+    ack = reg_ack;
+    data = reg_rdata;
+    scan_clk = 1'b1;
+    #5.0;
+    scan_clk = 1'b0;
+    #8.0;
+    scan_en = 1'b1;
+  endtask
+
+  // Register access stepped by capture windows: reg_ack is sampled at each
+  // scan_clk edge, and the request falls after the edge that completes it.
+  task automatic reg_access_capture(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                    output logic [31:0] read_data);
+    bit ack;
+    int windows = 0;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    do begin
+      capture_window(ack, read_data);
+      windows++;
+    end while (!ack && windows < 64);
+    reg_req = 1'b0;
+    if (!ack) fail($sformatf("register access 0x%04x in capture not acknowledged", address));
+    capture_window(ack, data);
+    if (ack) fail($sformatf("reg_ack of 0x%04x in capture lasted more than one cycle", address));
+  endtask
+
+  task automatic test_scan();
+    frame_t fr;
+    longint t0;
+    logic [31:0] value;
+
+    mem_read_latency_min = 20;
+    mem_read_latency_max = 60;
+    start_up(13, 40'h2a_0000_0000);
+    t0 = next_multiple(station_now() + 2000, 4000);
+    flow_context(5, period_of_ns(4000.0), t0 % 4000, 2);
+    flows_enable(32'h0000_0020);
+    wait_station(t0 - 1500);
+    send_frame(5, '{300, 40}, fr);
+    wait_station(t0 + 1000);
+    finish_check("before test mode");
+
+    // test entry with every clock into a mux low
+    test_active = 1'b1;
+    @(negedge scan_clk);
+    scan_clock_free = 1'b0;
+    ref_clock_on = 1'b0;
+    cfg_clock_on = 1'b0;
+    #(CFG_PERIOD);
+    test_mode = 1'b1;
+    #(8.0 * RX_PERIOD);
+    scan_en = 1'b1;
+
+    // functional logic stepped by captures
+    reg_access_capture(1'b0, A_ID, 0, value);
+    if (value != 32'h4653_5943) fail($sformatf("ID reads 0x%08x in capture", value));
+    reg_access_capture(1'b0, A_STATUS, 0, value);
+    if (value != 32'h1) fail($sformatf("CORE_STATUS reads 0x%08x in capture, station time must stay valid", value));
+    reg_access_capture(1'b1, A_BASE_LO, 32'h0000_5a40, value);
+    if (value != 0) fail("a register write in capture returned read data");
+    reg_access_capture(1'b0, A_BASE_LO, 0, value);
+    if (value != 32'h0000_5a40) fail($sformatf("RING_BASE_LO reads 0x%08x in capture", value));
+
+    // shift with the resets applied from their ports
+    shift_check = 1'b1;
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      #2.0;
+      scan_in = 16'(random32());
+      if (pulse == 4) begin
+        rx_rst_n = 1'b0;
+        core_rst_n = 1'b0;
+      end
+      if (pulse == 8) begin
+        ref_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+      end
+      #3.0;
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+    end
+    shift_check = 1'b0;
+    if (shift_changes == 0) fail("no output changed in shift");
+
+    // test exit with the resets held, then a functional start
+    #2.0;
+    test_mode = 1'b0;
+    #(8.0 * RX_PERIOD);
+    scan_en = 1'b0;
+    ref_clock_on = 1'b1;
+    cfg_clock_on = 1'b1;
+    scan_clock_free = 1'b1;
+    core_reset_at = $realtime;
+    rx_reset_at = $realtime;
+    cfg_reset_at = $realtime;
+    core_reset_seen();
+    rx_reset_seen();
+    cfg_reset_seen();
+    model.ref_reset();
+    test_active = 1'b0;
+    #(2.0 * RESET_NS);
+    core_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    ref_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rx_abort = 0;
+    repeat (20) @(posedge cfg_clk);
+    reg_expect(A_ID, 32'h4653_5943, "ID after test mode");
+    reg_expect(A_ENABLE, 0, "FLOW_ENABLE after test mode");
+    configure(13, 40'h2a_0000_0000);
+    discard_slice();
+    t0 = next_multiple(station_now() + 2000, 4000);
+    flow_context(5, period_of_ns(4000.0), t0 % 4000, 2);
+    flows_enable(32'h0000_0020);
+    wait_station(t0 - 1500);
+    send_frame(5, '{500, 33}, fr);
+    wait_station(t0 + 1000);
+    if (fr.sends == 0) fail("no frame was sent after test mode");
+    finish_check("after test mode");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2341,6 +2730,7 @@ module fsync_tb;
       "basic":       test_basic();
       "ring":        test_ring();
       "ring_high":   test_ring_high();
+      "ring_min":    test_ring_min();
       "drops":       test_drops();
       "errors":      test_errors();
       "collide":     test_collide();
@@ -2349,6 +2739,7 @@ module fsync_tb;
       "rst_rx":      test_rst_rx();
       "rst_cfg_ref": test_rst_cfg_ref();
       "rst_min":     test_rst_min();
+      "scan":        test_scan();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -54,6 +54,7 @@ module w_slots_tb;
   logic [4:0]  slot_alloc_flow;
   logic [1:0]  slot_alloc_slot;
   logic [4:0]  wv_flow = '0;
+  logic [31:0] wv_rows;
   logic [21:0] wv_wp;
   logic        wv_open;
   logic [1:0]  wv_open_slot;
@@ -66,10 +67,11 @@ module w_slots_tb;
   logic        wv_discard;
   logic        wq_valid = 1'b0;
   logic [4:0]  wq_flow = '0;
+  logic [31:0] wq_rows;
+  logic [1:0]  wq_slot = '0;
   logic        wq_drop = 1'b0;
   logic        wq_drop_new = 1'b0;
   logic        wq_alloc = 1'b0;
-  logic [1:0]  wq_alloc_slot = '0;
   logic [20:0] wq_alloc_start = '0;
   logic        wq_slice = 1'b0;
   logic [6:0]  wq_slices = '0;
@@ -94,6 +96,10 @@ module w_slots_tb;
   logic [13:0] st_status;
   logic        ev_frame_ready;
   logic [2:0]  ev_frames_dropped;
+
+  // the writer sends each request's flow also as a row vector
+  assign wv_rows = 32'd1 << wv_flow;
+  assign wq_rows = wq_valid ? 32'd1 << wq_flow : 32'd0;
 
   fsync_slots #(.NUM_FLOWS(32)) u_slots (.*);
 
@@ -120,7 +126,7 @@ module w_slots_tb;
 
   // one-slice frame in a slot, then completed through the queue
   task automatic frame(input int flow, input int slot, input int start, input int seq);
-    wq_valid = 1; wq_flow = 5'(flow); wq_alloc = 1; wq_alloc_slot = 2'(slot); wq_alloc_start = 21'(start);
+    wq_valid = 1; wq_flow = 5'(flow); wq_alloc = 1; wq_slot = 2'(slot); wq_alloc_start = 21'(start);
     wq_slice = 1; wq_slices = 7'd1; wq_wp = 22'(start + 10); wq_close = 1;
     cycle();
     idle_writer();
@@ -132,6 +138,17 @@ module w_slots_tb;
     cycle();
     iw_frame_written = 0;
     repeat (4) cycle();
+  endtask
+
+  // a free is answered two edges after the request, or three for a disable
+  task automatic await_answer(output logic answered);
+    answered = 1'b0;
+    repeat (3) begin
+      if (!answered) begin
+        cycle();
+        answered = room_resp_valid || disable_done;
+      end
+    end
   endtask
 
   function automatic logic [2:0] state(input int flow, input int slot);
@@ -162,6 +179,7 @@ module w_slots_tb;
   endtask
 
   initial begin
+    logic answered;
     idle_writer();
     repeat (4) cycle();
     rst = 0;
@@ -183,7 +201,7 @@ module w_slots_tb;
 
     // new: slot 1 chosen, older READY slot 0 dropped
     tick(3, TICK_NEW, 1, 4'b0001);
-    cycle();
+    repeat (2) cycle();
     if (state(3, 1) != SLOT_CHOSEN || state(3, 0) != SLOT_FREE) fail("tick new");
     if (dropped != 1) fail("older READY frame not counted as dropped");
     if (u_slots.row_send[3] != SEND_QUEUED) fail("send not queued");
@@ -208,6 +226,7 @@ module w_slots_tb;
     wq_valid = 1; wq_flow = 5'd3; wq_room = 1; wq_room_slot = 2'd1;
     cycle();
     idle_writer();
+    await_answer(answered);
     if (!room_resp_valid) fail("no room answer");
     if (room_resp_refused) fail("stale room request refused instead of retried");
     cycle();
@@ -221,12 +240,14 @@ module w_slots_tb;
     wq_valid = 1; wq_flow = 5'd5; wq_room = 1; wq_room_slot = 2'd0;
     cycle();
     idle_writer();
-    cycle();
+    await_answer(answered);
+    if (!answered) fail("no room answer");
+    repeat (3) cycle();
     if (room_resp_refused || state(5, 0) != SLOT_FREE || dropped != 1) fail("room free of the oldest READY");
     wq_valid = 1; wq_flow = 5'd5; wq_room = 1; wq_room_slot = 2'd1;
     cycle();
     idle_writer();
-    cycle();
+    await_answer(answered);
     if (!room_resp_refused || state(5, 1) != SLOT_READY) fail("newest READY frame must not be freed");
 
     // disable: READY freed and counted, CHOSEN kept, its send ends in FREE
@@ -239,8 +260,9 @@ module w_slots_tb;
     wq_valid = 1; wq_flow = 5'd6; wq_disable = 1;
     cycle();
     idle_writer();
+    await_answer(answered);
     if (!disable_done) fail("disable not done");
-    cycle();
+    repeat (3) cycle();
     if (state(6, 0) != SLOT_FREE || state(6, 1) != SLOT_CHOSEN || dropped != 1) fail("disable");
     send(6);
     if (state(6, 1) != SLOT_FREE) fail("send of a disabled flow must end in FREE");

@@ -242,7 +242,7 @@ module fsync_reader #(
 
   // Local copies, since the ring registers change only while every flow is
   // disabled. A unit number within the window is the flow's ring number
-  // above the unit offset, and its byte address is summed in 13-bit pieces
+  // above the unit offset, and its byte address is summed in 7-bit pieces
   // with the carries selected, so that the index entry reaches a register
   // through a short chain.
   logic [33:0] ring_base;
@@ -268,15 +268,23 @@ module fsync_reader #(
 
   function automatic logic [39:6] ring_address(input logic [33:0] base, input logic [7:0] base_next,
                                               input logic [25:0] unit);
-    logic [13:0] low;
-    logic [13:0] middle_plain;
-    logic [13:0] middle_carry;
-    logic [13:0] middle;
-    low          = {1'b0, base[12:0]} + {1'b0, unit[12:0]};
-    middle_plain = {1'b0, base[25:13]} + {1'b0, unit[25:13]};
-    middle_carry = 14'(({1'b0, base[25:13], 1'b1} + {1'b0, unit[25:13], 1'b1}) >> 1);
-    middle       = low[13] ? middle_carry : middle_plain;
-    return {middle[13] ? base_next : base[33:26], middle[12:0], low[12:0]};
+    logic [7:0] piece0;
+    logic [7:0] piece1 [2];
+    logic [7:0] piece2 [2];
+    logic [5:0] piece3 [2];
+    logic [7:0] sum1;
+    logic [7:0] sum2;
+    logic [5:0] sum3;
+    piece0 = {1'b0, base[6:0]} + {1'b0, unit[6:0]};
+    for (int c = 0; c < 2; c++) begin
+      piece1[c] = 8'(({1'b0, base[13:7], 1'(c)} + {1'b0, unit[13:7], 1'(c)}) >> 1);
+      piece2[c] = 8'(({1'b0, base[20:14], 1'(c)} + {1'b0, unit[20:14], 1'(c)}) >> 1);
+      piece3[c] = 6'(({1'b0, base[25:21], 1'(c)} + {1'b0, unit[25:21], 1'(c)}) >> 1);
+    end
+    sum1 = piece1[piece0[7]];
+    sum2 = piece2[sum1[7]];
+    sum3 = piece3[sum2[7]];
+    return {sum3[5] ? base_next : base[33:26], sum3[4:0], sum2[6:0], sum1[6:0], piece0[6:0]};
   endfunction
 
   // ==========================================================================
@@ -489,7 +497,8 @@ module fsync_reader #(
       gen_low  <= cur_addr[11:5];
       gen_left <= cur_left;
     end else if (gen_step) begin
-      gen_page <= gen_page + 28'd1;
+      gen_page[25:12] <= gen_page[25:12] + 14'd1;
+      gen_page[39:26] <= gen_page[39:26] + 14'(&gen_page[25:12]);
     end
     if (gen_load) begin
       gen_last_bytes <= cur_last_bytes;
@@ -791,8 +800,12 @@ module fsync_reader #(
   logic [3:0]    egress_beat;
   burst_record_t egress_meta;
   frame_record_t egress_frame;
-  burst_record_t ahead_meta [2];
+  burst_record_t ahead_meta  [2];
+  frame_record_t ahead_frame [2];
   logic [7:0]    ahead_ptr;
+  logic [5:0]    ahead_frame_ptr;
+  logic          taken_burst;
+  logic          taken_frame;
   logic          ahead_wr;
   logic          ahead_rd;
   logic [1:0]    ahead_count;
@@ -812,7 +825,7 @@ module fsync_reader #(
   assign landing      = rp_valid[1];
   assign drop         = landing && !port_load;
   assign egress_meta  = ahead_meta[ahead_rd];
-  assign egress_frame = frames[frame_egress[4:0]];
+  assign egress_frame = ahead_frame[ahead_rd];
   assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank);
 
   always_comb begin
@@ -846,22 +859,26 @@ module fsync_reader #(
     rp_index[1] <= rp_index[0];
   end
 
-  // Burst records are read ahead into two registers in order, so the
-  // egress works from flops. A record is complete long before its data can
-  // reach the egress.
+  // Burst records, with their frame's record, are read ahead into two
+  // registers in order, so the egress works from flops. A record is
+  // complete long before its data can reach the egress.
   assign ahead_fill = ahead_count != 2'd2 && ahead_ptr != meta_wr;
   assign ahead_take = landing && port_load && egress_beat == egress_meta.beats;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ahead_ptr   <= '0;
-      ahead_wr    <= 1'b0;
-      ahead_rd    <= 1'b0;
-      ahead_count <= '0;
+      ahead_ptr       <= '0;
+      ahead_frame_ptr <= '0;
+      ahead_wr        <= 1'b0;
+      ahead_rd        <= 1'b0;
+      ahead_count     <= '0;
     end else begin
       if (ahead_fill) begin
         ahead_ptr <= ahead_ptr + 8'd1;
         ahead_wr  <= !ahead_wr;
+        if (meta[ahead_ptr[6:0]].slice_end && meta[ahead_ptr[6:0]].last) begin
+          ahead_frame_ptr <= ahead_frame_ptr + 6'd1;
+        end
       end
       if (ahead_take) begin
         ahead_rd <= !ahead_rd;
@@ -872,28 +889,39 @@ module fsync_reader #(
 
   always_ff @(posedge clk) begin
     if (ahead_fill) begin
-      ahead_meta[ahead_wr] <= meta[ahead_ptr[6:0]];
+      ahead_meta[ahead_wr]  <= meta[ahead_ptr[6:0]];
+      ahead_frame[ahead_wr] <= frames[ahead_frame_ptr[4:0]];
     end
   end
 
-  // burst and frame records, followed beat by beat as the port loads
+  // beats followed as the port loads
   always_ff @(posedge clk) begin
     if (rst) begin
-      load_ptr     <= '0;
-      egress_beat  <= '0;
-      meta_egress  <= '0;
-      frame_egress <= '0;
+      load_ptr    <= '0;
+      egress_beat <= '0;
     end else if (landing && port_load) begin
       load_ptr <= load_ptr + 10'd1;
       if (egress_beat == egress_meta.beats) begin
         egress_beat <= '0;
-        meta_egress <= meta_egress + 8'd1;
-        if (egress_meta.slice_end && egress_meta.last) begin
-          frame_egress <= frame_egress + 6'd1;
-        end
       end else begin
         egress_beat <= egress_beat + 4'd1;
       end
+    end
+  end
+
+  // The record pointers that free room for the read side count a cycle
+  // late, so tx_tready reaches no increment.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_burst  <= 1'b0;
+      taken_frame  <= 1'b0;
+      meta_egress  <= '0;
+      frame_egress <= '0;
+    end else begin
+      taken_burst  <= ahead_take;
+      taken_frame  <= ahead_take && egress_meta.slice_end && egress_meta.last;
+      meta_egress  <= meta_egress + 8'(taken_burst);
+      frame_egress <= frame_egress + 6'(taken_frame);
     end
   end
 
@@ -905,8 +933,11 @@ module fsync_reader #(
     end
   end
 
+  // The port registers load whenever the port is free, landing beat or
+  // not, to keep one gate off the tx_tready fan-out. They may change while
+  // tx_tvalid is low.
   always_ff @(posedge clk) begin
-    if (port_load && landing) begin
+    if (port_load) begin
       tx_tdata <= rp_bank[1] ? bank_rdata[1] : bank_rdata[0];
       tx_tdest <= load_meta.flow;
       tx_tuser <= load_meta.user;

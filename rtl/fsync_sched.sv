@@ -383,6 +383,7 @@ module fsync_sched #(
   logic                  due;
   logic                  past_next;
   logic                  before_limit;
+  logic                  queue_quiet;
   logic                  s1_valid;
   logic [4:0]            s1_flow;
   logic                  s1_aligned;
@@ -406,7 +407,7 @@ module fsync_sched #(
       idx_tk_claim <= 1'b0;
     end else begin
       s1_valid     <= s0_valid && core_time_valid && cr_flow_enable[s0_flow] && !time_step;
-      idx_tk_claim <= s0_valid && s0_aligned && due;
+      idx_tk_claim <= s0_valid && s0_aligned && due && queue_quiet;
     end
   end
 
@@ -764,6 +765,11 @@ module fsync_sched #(
                          (s2_valid && s2_flow == head_flow);
   assign sq_valid      = queue_count != 6'd0 && !head_in_visit;
   assign sq_flow       = head_flow;
+
+  // A tick read of slice 0 helps only a send that finds the queue empty,
+  // so bank 0 of the index is claimed only then. Claims for every due flow
+  // would hold the walk off bank 0 while many flows tick together.
+  assign queue_quiet = queue_count == 6'd0 && !push && !request;
 
   // ==========================================================================
   // Checks

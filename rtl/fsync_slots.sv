@@ -55,6 +55,7 @@ module fsync_slots #(
   output logic        wv_live_other,
   output logic [20:0] wv_rp_other,
   output logic [1:0]  wv_oldest_slot,
+  output logic [20:0] wv_read_ptr,
   output logic        wv_discard,
 
   // writer requests
@@ -455,26 +456,36 @@ module fsync_slots #(
   logic [1:0]  end_slot [END_DEPTH];
   logic [15:0] end_seq  [END_DEPTH];
   logic [END_DEPTH-1:0] end_cancel;
-  logic [3:0]  end_head;
+  logic [3:0]  end_second;
   logic [3:0]  end_tail;
   logic [4:0]  end_count;
   logic [4:0]  written_count;
   logic        head_answered;
   logic        seq_behind;
   logic        cmp_accept;
+  logic        cancel_now;
   logic        end_skip;
   logic        end_pop;
 
-  assign seq_behind = signed'(16'(wb_done_seq - end_seq[end_head])) < 16'sd0;
+  // The head entry is kept in its own registers, loaded from the entry
+  // behind it or from the write port, so that the checks on it start at
+  // flops.
+  logic [4:0]  head_flow;
+  logic [1:0]  head_slot;
+  logic [15:0] head_seq;
+  logic        head_cancel;
+
+  assign seq_behind = signed'(16'(wb_done_seq - head_seq)) < 16'sd0;
   assign cmp_accept = cmp_valid && cmp_ready;
+  assign cancel_now = free_apply && free_disable;
 
   // a frame of a flow disabled since its end leaves without a stamp
-  assign end_skip = end_count != 5'd0 && written_count != 5'd0 && end_cancel[end_head] && !cmp_valid;
+  assign end_skip = end_count != 5'd0 && written_count != 5'd0 && head_cancel && !cmp_valid;
   assign end_pop  = cmp_accept || end_skip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      end_head      <= '0;
+      end_second    <= 4'd1;
       end_tail      <= '0;
       end_count     <= '0;
       written_count <= '0;
@@ -486,7 +497,7 @@ module fsync_slots #(
         end_tail <= end_tail + 4'd1;
       end
       if (end_pop) begin
-        end_head <= end_head + 4'd1;
+        end_second <= end_second + 4'd1;
       end
       end_count     <= end_count + 5'(wq_end_valid) - 5'(end_pop);
       written_count <= written_count + 5'(iw_frame_written) - 5'(end_pop);
@@ -496,7 +507,7 @@ module fsync_slots #(
       end else if (end_count != 5'd0 && !seq_behind) begin
         head_answered <= 1'b1;
       end
-      cmp_valid <= !end_pop && end_count != 5'd0 && written_count != 5'd0 && !end_cancel[end_head] &&
+      cmp_valid <= !end_pop && end_count != 5'd0 && written_count != 5'd0 && !head_cancel &&
                    (head_answered || !seq_behind);
     end
   end
@@ -513,20 +524,36 @@ module fsync_slots #(
     for (int i = 0; i < END_DEPTH; i++) begin
       if (wq_end_valid && end_tail == 4'(i)) begin
         end_cancel[i] <= 1'b0;
-      end else if (free_apply && free_disable && end_flow[i] == free_flow) begin
+      end else if (cancel_now && end_flow[i] == free_flow) begin
         end_cancel[i] <= 1'b1;
       end
     end
   end
 
-  assign cmp_flow = end_flow[end_head];
-  assign cmp_slot = end_slot[end_head];
+  always_ff @(posedge clk) begin
+    if (end_pop ? end_count == 5'd1 : end_count == 5'd0) begin
+      head_flow   <= wq_end_flow;
+      head_slot   <= wq_end_slot;
+      head_seq    <= wq_end_seq;
+      head_cancel <= 1'b0;
+    end else if (end_pop) begin
+      head_flow   <= end_flow[end_second];
+      head_slot   <= end_slot[end_second];
+      head_seq    <= end_seq[end_second];
+      head_cancel <= end_cancel[end_second] || (cancel_now && end_flow[end_second] == free_flow);
+    end else if (cancel_now && head_flow == free_flow) begin
+      head_cancel <= 1'b1;
+    end
+  end
+
+  assign cmp_flow = head_flow;
+  assign cmp_slot = head_slot;
 
   // A stamp accepted in the cycle after its flow was disabled must not make
   // the freed slot READY again.
   logic [NUM_FLOWS-1:0] c_rows;
 
-  assign c_rows = rows_of(cmp_accept && !end_cancel[end_head], cmp_flow);
+  assign c_rows = rows_of(cmp_accept && !head_cancel, head_flow);
 
   // ==========================================================================
   // Reader requests
@@ -715,6 +742,8 @@ module fsync_slots #(
   logic [3:0]  vw_other;
   logic        vw_found;
   logic [1:0]  vw_oldest;
+  logic        vw_any;
+  logic [1:0]  vw_first;
 
   always_comb begin
     vw_states  = '0;
@@ -737,9 +766,14 @@ module fsync_slots #(
     end
   end
 
+  // The open frame is the newest, so the oldest live slot is the oldest
+  // other one when there is one and the open one otherwise. Its start is the
+  // read pointer of the room check.
   always_comb begin
     vw_found  = 1'b0;
     vw_oldest = 2'd0;
+    vw_any    = 1'b0;
+    vw_first  = 2'd0;
     for (int s = 0; s < 4; s++) begin
       wv_free[s]  = state_of(vw_states, 2'(s)) == SLOT_FREE;
       vw_other[s] = !wv_free[s] && !(vw_open && vw_fill == 2'(s));
@@ -748,6 +782,10 @@ module fsync_slots #(
       if (vw_other[s] && (!vw_found || vw_order[2*s +: 2] < vw_order[2*vw_oldest +: 2])) begin
         vw_oldest = 2'(s);
         vw_found  = 1'b1;
+      end
+      if (!wv_free[s] && (!vw_any || vw_order[2*s +: 2] < vw_order[2*vw_first +: 2])) begin
+        vw_first = 2'(s);
+        vw_any   = 1'b1;
       end
     end
   end
@@ -760,6 +798,7 @@ module fsync_slots #(
   assign wv_live_other  = vw_found;
   assign wv_rp_other    = vw_start[21*vw_oldest +: 21];
   assign wv_oldest_slot = vw_oldest;
+  assign wv_read_ptr    = vw_start[21*vw_first +: 21];
   assign wv_discard     = vw_discard;
 
   // register view

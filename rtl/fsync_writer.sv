@@ -18,7 +18,8 @@ module fsync_writer #(
   input  logic         xb_hold,
   output logic         xb_flush_done,
   input  logic [7:0]   xb_wr_ptr,
-  output logic [6:0]   xb_scan_ptr,
+  output logic [6:0]   xb_scan_base,
+  output logic         xb_scan_advance,
   input  logic [15:0]  xb_scan_side,
   input  logic         xb_scan_next_abort,
   output logic         xb_rd_en,
@@ -37,6 +38,7 @@ module fsync_writer #(
   input  logic         wv_live_other,
   input  logic [20:0]  wv_rp_other,
   input  logic [1:0]   wv_oldest_slot,
+  input  logic [20:0]  wv_read_ptr,
   input  logic         wv_discard,
 
   // slot table requests
@@ -154,15 +156,21 @@ module fsync_writer #(
   logic [21:0] ring_limit;
   logic [6:0]  base_beat;
   logic [39:6] ring_base;
+  logic [39:32] ring_base_next;
   logic [4:0]  ring_log2;
 
-  // Local copies of the ring settings, which change only while every flow
-  // is disabled, keep the register block out of the address paths.
+  // Local copies of the ring settings keep the register block out of the
+  // address paths. The settings change only while every flow is disabled,
+  // so the copies follow them only then. The enable also keeps synthesis
+  // from merging them with the read side's copies.
   always_ff @(posedge clk) begin
-    ring_base  <= cr_ring_base;
-    ring_log2  <= cr_ring_log2;
-    ring_limit <= (22'd1 << cr_ring_log2) - 22'(SLICE_RESERVE);
-    base_beat  <= {cr_ring_base[11:6], 1'b0};
+    if (cr_flow_enable == 32'd0) begin
+      ring_base      <= cr_ring_base;
+      ring_base_next <= cr_ring_base[39:32] + 8'd1;
+      ring_log2      <= cr_ring_log2;
+      ring_limit     <= (22'd1 << cr_ring_log2) - 22'(SLICE_RESERVE);
+      base_beat      <= {cr_ring_base[11:6], 1'b0};
+    end
   end
 
   // ==========================================================================
@@ -229,6 +237,8 @@ module fsync_writer #(
 
   logic [7:0] scan_ptr;
   logic [7:0] scan_next;
+  logic [7:0] scan_base;
+  logic       scan_advance;
   logic [7:0] scan_avail;
   logic       scan_entry_ends;
   logic       scan_ready;
@@ -251,9 +261,11 @@ module fsync_writer #(
   entry_t     e1;
   logic       e3_valid;
 
-  // The crossing buffer registers the sideband of xb_scan_ptr, so scan_ptr
-  // names the entry whose sideband is visible now.
-  assign xb_scan_ptr     = scan_next[6:0];
+  // The crossing buffer registers the sideband of entry scan_base plus
+  // scan_advance, so scan_ptr names the entry whose sideband is visible now.
+  // Only the advance depends on this cycle's admission.
+  assign xb_scan_base    = scan_base[6:0];
+  assign xb_scan_advance = scan_advance;
   assign scan_entry_ends = xb_scan_side[SIDE_EOF] || xb_scan_side[SIDE_ABORT];
 
   // A beat that does not end its slice waits for the next entry, so that a
@@ -268,7 +280,7 @@ module fsync_writer #(
       scan_avail <= '0;
       credits_ok <= 1'b0;
     end else begin
-      scan_avail <= xb_wr_ptr - scan_next;
+      scan_avail <= scan_advance ? xb_wr_ptr + ~scan_base : xb_wr_ptr - scan_base;
       credits_ok <= aw_count < 4'(AW_DEPTH - 5) &&
                     desc_count <= 6'(DESC_DEPTH - 5) &&
                     iw_space >= 4'd5 &&
@@ -294,15 +306,16 @@ module fsync_writer #(
 
   always_comb begin
     if (clear_path) begin
-      scan_next = '0;
+      scan_base = '0;
     end else if (replay_q) begin
-      scan_next = replay_index_q;
-    end else if (admit) begin
-      scan_next = scan_ptr + 8'd1;
+      scan_base = replay_index_q;
     end else begin
-      scan_next = scan_ptr;
+      scan_base = scan_ptr;
     end
   end
+
+  assign scan_advance = !clear_path && admit;
+  assign scan_next    = scan_base + 8'(scan_advance);
 
   always_ff @(posedge clk) begin
     scan_ptr <= scan_next;
@@ -344,7 +357,6 @@ module fsync_writer #(
   flow_view_t view;
   flow_view_t post_view;
   flow_view_t e3_post;
-  logic       e3_update;
   logic [4:0] e3_flow;
 
   // The slot table selects the row of the view with a one-hot vector from
@@ -372,13 +384,17 @@ module fsync_writer #(
   assign slots_view.discard     = wv_discard;
 
   // The request in e3 reaches the table only at the next edge, so its result
-  // replaces the table's view of the same flow here.
+  // replaces the table's view of the same flow here. The select is formed a
+  // cycle ahead. The room check reads the start of the flow's oldest live
+  // frame, which the table and the request in e3 provide ready-made. A first
+  // slice of a flow with no other live frame needs no read pointer.
+  logic        view_bypass;
+  logic [20:0] view_read_ptr;
+  logic [20:0] post_read_ptr;
+
   always_ff @(posedge clk) begin
-    if (e3_valid && e3_update && e3_flow == e0.flow) begin
-      view <= e3_post;
-    end else begin
-      view <= slots_view;
-    end
+    view          <= view_bypass ? e3_post : slots_view;
+    view_read_ptr <= view_bypass ? post_read_ptr : wv_read_ptr;
   end
 
   always_ff @(posedge clk) begin
@@ -431,23 +447,20 @@ module fsync_writer #(
     logic [20:0] start_unit;
   } start_check_t;
 
-  function automatic start_check_t start_check(input logic [21:0] wp, input logic live_other,
-                                               input logic [20:0] rp_other, input logic [20:0] open_start,
-                                               input logic frame_first, input logic [21:0] limit);
+  function automatic start_check_t start_check(input logic [21:0] wp, input logic [20:0] read_ptr,
+                                               input logic first_alone, input logic [21:0] limit);
     start_check_t result;
-    logic [20:0]  read_ptr;
     logic         wrapped;
     logic         clear_ahead;
     logic         clear_low;
 
     result.fits_end   = wp <= limit;
     result.start_unit = result.fits_end ? wp[20:0] : 21'd0;
-    read_ptr          = (frame_first || live_other) ? rp_other : open_start;
     wrapped           = {1'b0, read_ptr} > wp;
     clear_ahead       = wp + 22'(SLICE_RESERVE) < {1'b0, read_ptr};
     clear_low         = read_ptr > 21'(SLICE_RESERVE);
 
-    if (frame_first && !live_other) begin
+    if (first_alone) begin
       result.room_ok = 1'b1;
     end else if (result.fits_end) begin
       result.room_ok = !wrapped || clear_ahead;
@@ -468,10 +481,9 @@ module fsync_writer #(
   logic         room_ok;
   logic         slot_ok;
 
-  assign check_view   = start_check(view.wp, view.live_other, view.rp_other, view.open_start,
-                                    e1.frame_first, ring_limit);
-  assign check_post   = start_check(e3_post.wp, e3_post.live_other, e3_post.rp_other, e3_post.open_start,
-                                    e1.frame_first, ring_limit);
+  assign check_view   = start_check(view.wp, view_read_ptr, e1.frame_first && !view.live_other, ring_limit);
+  assign check_post   = start_check(e3_post.wp, post_read_ptr, e1.frame_first && !e3_post.live_other,
+                                    ring_limit);
   assign check        = bypass ? check_post : check_view;
   assign fits_end     = check.fits_end;
   assign start_unit   = check.start_unit;
@@ -630,13 +642,15 @@ module fsync_writer #(
     end
   end
 
-  // The request in e3 replaces the table's view for the next entry when both
-  // belong to one flow.
+  // The request in e3 replaces the view of the next entry, and of the entry
+  // after it, when they belong to the same flow.
   always_ff @(posedge clk) begin
     if (clear_path) begin
-      bypass <= 1'b0;
+      bypass      <= 1'b0;
+      view_bypass <= 1'b0;
     end else begin
-      bypass <= e1_valid && !d_slow && d_update && e1.flow == e0.flow;
+      bypass      <= e1_valid && !d_slow && d_update && e1.flow == e0.flow;
+      view_bypass <= e1_valid && !d_slow && d_update && e1.flow == xb_scan_side[SIDE_FLOW +: FLOW_BITS];
     end
   end
 
@@ -774,7 +788,7 @@ module fsync_writer #(
 
   always_ff @(posedge clk) begin
     e3_post           <= post_view;
-    e3_update         <= d_update;
+    post_read_ptr     <= post_view.live_other ? post_view.rp_other : post_view.open_start;
     e3_flow           <= e1.flow;
     e3_write          <= d_write;
     e3_beat_addr      <= beat_addr;
@@ -853,7 +867,7 @@ module fsync_writer #(
   end
 
   // address stage before the address queue
-  logic [34:0] aw_stage_offset;
+  logic [26:0] aw_stage_offset;
   logic [3:0]  aw_stage_len;
 
   always_ff @(posedge clk) begin
@@ -868,7 +882,7 @@ module fsync_writer #(
 
   always_ff @(posedge clk) begin
     // flow ring offset and slice offset never overlap, so they are ORed
-    aw_stage_offset <= (35'(e3_flow) << (ring_log2 + 5'd1)) | 35'(burst_open ? burst_start : e3_beat_addr);
+    aw_stage_offset <= (27'(e3_flow) << (ring_log2 + 5'd1)) | 27'(burst_open ? burst_start : e3_beat_addr);
     aw_stage_len  <= 4'(burst_count_next - 5'd1);
     wq_end_flow   <= e3_flow;
     wq_end_slot   <= e3_slot;
@@ -890,7 +904,28 @@ module fsync_writer #(
   logic        aw_load;
   logic        aw_pop;
 
-  assign aw_addr_calc = {ring_base, 1'b0} + aw_stage_offset;
+  // The offset reaches address bit 31 at most, so the bits above take only
+  // the carry. The low part is added in three carry-select pieces.
+  logic [9:0]  sum_low;
+  logic [9:0]  sum_mid  [2];
+  logic [9:0]  sum_high [2];
+  logic        carry_mid;
+  logic        carry_high;
+  logic        carry_top;
+
+  assign sum_low     = 10'({ring_base[13:6], 1'b0}) + 10'(aw_stage_offset[8:0]);
+  assign sum_mid[0]  = 10'(ring_base[22:14]) + 10'(aw_stage_offset[17:9]);
+  assign sum_mid[1]  = 10'(ring_base[22:14]) + 10'(aw_stage_offset[17:9]) + 10'd1;
+  assign sum_high[0] = 10'(ring_base[31:23]) + 10'(aw_stage_offset[26:18]);
+  assign sum_high[1] = 10'(ring_base[31:23]) + 10'(aw_stage_offset[26:18]) + 10'd1;
+  assign carry_mid   = sum_low[9];
+  assign carry_high  = carry_mid ? sum_mid[1][9] : sum_mid[0][9];
+  assign carry_top   = carry_high ? sum_high[1][9] : sum_high[0][9];
+
+  assign aw_addr_calc = {carry_top ? ring_base_next : ring_base[39:32],
+                         carry_high ? sum_high[1][8:0] : sum_high[0][8:0],
+                         carry_mid ? sum_mid[1][8:0] : sum_mid[0][8:0],
+                         sum_low[8:0]};
 
   always_ff @(posedge clk) begin
     if (aw_stage_valid) begin

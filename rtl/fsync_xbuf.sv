@@ -20,7 +20,8 @@ module fsync_xbuf (
   output logic         xb_hold,
   input  logic         xb_flush_done,
   output logic [7:0]   xb_wr_ptr,
-  input  logic [6:0]   xb_scan_ptr,
+  input  logic [6:0]   xb_scan_base,
+  input  logic         xb_scan_advance,
   output logic [15:0]  xb_scan_side,
   output logic         xb_scan_next_abort,
   input  logic         xb_rd_en,
@@ -152,7 +153,6 @@ module fsync_xbuf (
   // ==========================================================================
 
   logic [14:0] held_side [DEPTH];
-  logic [DEPTH-1:0] abort_next;
 
   always_ff @(posedge rx_clk) begin
     if (stage_valid) begin
@@ -160,17 +160,38 @@ module fsync_xbuf (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      abort_next[i] = held_side[(i + 1) % DEPTH][SIDE_ABORT];
-    end
-  end
+  // Even and odd entries are read separately. An entry and the one after it
+  // differ in parity, so the writer's advance, which comes late, selects
+  // only between the two reads.
+  logic [6:0]  scan_after;
+  logic [5:0]  even_index;
+  logic [5:0]  odd_index;
+  logic [5:0]  even_after;
+  logic [5:0]  odd_after;
+  logic        scan_odd;
+  logic        after_odd;
+  logic [14:0] side_even;
+  logic [14:0] side_odd;
+  logic        abort_even;
+  logic        abort_odd;
+
+  assign scan_after = xb_scan_base + 7'd1;
+  assign even_index = xb_scan_base[6:1] + 6'(xb_scan_base[0]);
+  assign odd_index  = xb_scan_base[6:1];
+  assign even_after = scan_after[6:1] + 6'(scan_after[0]);
+  assign odd_after  = scan_after[6:1];
+  assign scan_odd   = xb_scan_base[0] ^ xb_scan_advance;
+  assign after_odd  = scan_after[0] ^ xb_scan_advance;
+  assign side_even  = held_side[{even_index, 1'b0}];
+  assign side_odd   = held_side[{odd_index, 1'b1}];
+  assign abort_even = held_side[{even_after, 1'b0}][SIDE_ABORT];
+  assign abort_odd  = held_side[{odd_after, 1'b1}][SIDE_ABORT];
 
   // The crossing ends in these registers, so the core logic behind them
   // is an ordinary core path.
   always_ff @(posedge clk) begin
-    xb_scan_side       <= {1'b0, held_side[xb_scan_ptr]};
-    xb_scan_next_abort <= abort_next[xb_scan_ptr];
+    xb_scan_side       <= {1'b0, scan_odd ? side_odd : side_even};
+    xb_scan_next_abort <= after_odd ? abort_odd : abort_even;
   end
 
   logic       rd_en_q;

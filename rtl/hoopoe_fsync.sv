@@ -244,7 +244,8 @@ module hoopoe_fsync #(
   logic          xb_hold;
   logic          xb_flush_done;
   logic [7:0]    xb_wr_ptr;
-  logic [6:0]    xb_scan_ptr;
+  logic [6:0]    xb_scan_base;
+  logic          xb_scan_advance;
   logic [15:0]   xb_scan_side;
   logic          xb_scan_next_abort;
   logic          xb_rd_en;
@@ -265,7 +266,8 @@ module hoopoe_fsync #(
     .xb_hold            (xb_hold),
     .xb_flush_done      (xb_flush_done),
     .xb_wr_ptr          (xb_wr_ptr),
-    .xb_scan_ptr        (xb_scan_ptr),
+    .xb_scan_base       (xb_scan_base),
+    .xb_scan_advance    (xb_scan_advance),
     .xb_scan_side       (xb_scan_side),
     .xb_scan_next_abort (xb_scan_next_abort),
     .xb_rd_en           (xb_rd_en),
@@ -291,6 +293,7 @@ module hoopoe_fsync #(
   logic          wv_live_other;
   logic [20:0]   wv_rp_other;
   logic [1:0]    wv_oldest_slot;
+  logic [20:0]   wv_read_ptr;
   logic          wv_discard;
   logic          wq_valid;
   logic [4:0]    wq_flow;
@@ -339,7 +342,8 @@ module hoopoe_fsync #(
     .xb_hold            (xb_hold),
     .xb_flush_done      (xb_flush_done),
     .xb_wr_ptr          (xb_wr_ptr),
-    .xb_scan_ptr        (xb_scan_ptr),
+    .xb_scan_base       (xb_scan_base),
+    .xb_scan_advance    (xb_scan_advance),
     .xb_scan_side       (xb_scan_side),
     .xb_scan_next_abort (xb_scan_next_abort),
     .xb_rd_en           (xb_rd_en),
@@ -356,6 +360,7 @@ module hoopoe_fsync #(
     .wv_live_other      (wv_live_other),
     .wv_rp_other        (wv_rp_other),
     .wv_oldest_slot     (wv_oldest_slot),
+    .wv_read_ptr        (wv_read_ptr),
     .wv_discard         (wv_discard),
     .wq_valid           (wq_valid),
     .wq_flow            (wq_flow),
@@ -482,6 +487,7 @@ module hoopoe_fsync #(
     .wv_live_other      (wv_live_other),
     .wv_rp_other        (wv_rp_other),
     .wv_oldest_slot     (wv_oldest_slot),
+    .wv_read_ptr        (wv_read_ptr),
     .wv_discard         (wv_discard),
     .wq_valid           (wq_valid),
     .wq_flow            (wq_flow),

@@ -1801,6 +1801,25 @@ module fsync_tb;
     wait_station(t1 + 12800);
     if (fr.sends == 0) fail("the frame held back by the late tick was not sent at the next one");
     finish_check("drops, late tick");
+
+    // Disabled and enabled again while its send is active, the flow forgets
+    // its last chosen frame, so the SENT slot is not freed by the next tick.
+    t1 = next_multiple(station_now() + 8000, 6000);
+    flow_context(4, period_of_ns(6000.0), t1 % 6000, 2);
+    flows_enable(32'h0000_0010);
+    wait_station(t1 - 5500);
+    send_frame(4, '{700 * 32, 700 * 32, 600 * 32 + 5}, fr);
+    tx_hold = 1;
+    wait_station(t1 + 1500);
+    flows_enable(32'h0000_0000);
+    flows_enable(32'h0000_0010);
+    tx_hold = 0;
+    wait_station(t1 + 4000);
+    send_frame(4, '{40 * 32}, fr);
+    wait_station(t1 + 6800);
+    status_check("drops, send across a disable", 32'h0000_0010);
+    if (fr.sends == 0) fail("the frame after the re-enable was not sent");
+    finish_check("drops, send across a disable");
     t0 = next_multiple(station_now() + 2000, 1000) - 10000;
 
     // held egress across ticks: order kept, late ticks counted
@@ -2158,8 +2177,9 @@ module fsync_tb;
 
   // Each frame completes shortly before its own tick, inside the guard band,
   // so every tick must choose the frame of the period before, which only its
-  // sticky eligibility keeps eligible. A burst of frames a period ahead on each
-  // flow moves the slots through every position.
+  // sticky eligibility keeps eligible. A burst of three frames a period ahead
+  // fills every slot, so each slot later holds both the chosen and the newest
+  // frame.
   task automatic tll_every_flow(int guard);
     frame_t fr;
     longint t0;
@@ -2180,9 +2200,10 @@ module fsync_tb;
     for (int period = -1; period < 9; period++) begin
       for (int f = 0; f < flows; f++) begin
         longint tick_time = t0 + longint'(period) * 10000 + spacing * f;
-        wait_station(tick_time - 300 - random_range(0, 250));
+        wait_station(tick_time - 650 - random_range(0, 250));
+        status_check($sformatf("guard test, period %0d", period), 32'd1 << f);
         if (period < 0) begin
-          for (int k = 0; k <= f % 3; k++) send_frame(f, '{random_range(1, 200)}, fr);
+          for (int k = 0; k < 3; k++) send_frame(f, '{random_range(1, 200)}, fr);
         end else begin
           send_frame(f, '{random_range(100, 300), random_range(1, 64)}, fr);
         end

@@ -56,7 +56,8 @@ module w_side_tb;
   logic         xb_hold;
   logic         xb_flush_done;
   logic [7:0]   xb_wr_ptr;
-  logic [6:0]   xb_scan_ptr;
+  logic [6:0]   xb_scan_base;
+  logic         xb_scan_advance;
   logic [15:0]  xb_scan_side;
   logic         xb_scan_next_abort;
   logic         xb_rd_en;
@@ -66,7 +67,7 @@ module w_side_tb;
 
   logic [39:6]  cr_ring_base = '0;
   logic [4:0]   cr_ring_log2 = 5'd13;
-  logic [31:0]  cr_flow_enable = '1;
+  logic [31:0]  cr_flow_enable = '0;
 
   logic [NUM_FLOWS-1:0] wv_rows;
   logic [21:0]  wv_wp;
@@ -78,6 +79,7 @@ module w_side_tb;
   logic         wv_live_other;
   logic [20:0]  wv_rp_other;
   logic [1:0]   wv_oldest_slot;
+  logic [20:0]  wv_read_ptr;
   logic         wv_discard;
   logic         wq_valid;
   logic [4:0]   wq_flow;
@@ -572,6 +574,18 @@ module w_side_tb;
     return -1;
   endfunction
 
+  // The ring registers change only while every flow is disabled, as the
+  // register block enforces.
+  task automatic set_ring(input logic [39:6] base, input logic [4:0] log2);
+    cr_flow_enable = '0;
+    core_cycles(3);
+    cr_ring_base = base;
+    cr_ring_log2 = log2;
+    core_cycles(3);
+    cr_flow_enable = '1;
+    while (u_writer.disable_pending != '0) core_cycles(1);
+  endtask
+
   task automatic reset_all();
     rst         <= 1'b1;
     rx_rst      <= 1'b1;
@@ -583,6 +597,7 @@ module w_side_tb;
     @(posedge rx_clk);
     rx_rst <= 1'b0;
     core_cycles(40);
+    cr_flow_enable = '1;
     // the ingress drops everything through the first rx_tlast after a reset
     send_slice(31, 0, 0, 32, 1, 1);
   endtask
@@ -594,7 +609,7 @@ module w_side_tb;
   // random traffic on a few flows, small ring so that room is made often
   task automatic test_random();
     // a base off the 4 KB grid moves the 4 KB splits inside the slices
-    cr_ring_base = 34'h0_0012_345;
+    set_ring(34'h0_0012_345, 5'd13);
     aw_ready_pct = 70;
     w_ready_pct  = 80;
     b_latency    = 60;
@@ -628,7 +643,7 @@ module w_side_tb;
     int slot_b;
     int slot_c;
     int dropped_before;
-    cr_ring_log2 = 5'd13;
+    set_ring(cr_ring_base, 5'd13);
     send_frame(5, 2, 41000, 42000);
     settle();
     slot_a = slot_with(5, SLOT_READY, 0);
@@ -751,8 +766,7 @@ module w_side_tb;
 
   // DR-3: slices over 32 KiB at ring offsets above 2^20 units
   task automatic test_high_offset();
-    cr_ring_log2 = 5'd21;
-    cr_ring_base = 34'h3_0000_0000 >> 6;
+    set_ring(34'h3_0000_0000 >> 6, 5'd21);
     core_cycles(5);
     // start the flow's write pointer high in its ring
     u_slots.row_wp[4] = 22'd1_500_000;

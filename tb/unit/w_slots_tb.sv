@@ -64,6 +64,7 @@ module w_slots_tb;
   logic        wv_live_other;
   logic [20:0] wv_rp_other;
   logic [1:0]  wv_oldest_slot;
+  logic [20:0] wv_read_ptr;
   logic        wv_discard;
   logic        wq_valid = 1'b0;
   logic [4:0]  wq_flow = '0;

@@ -36,7 +36,8 @@ module w_xbuf_tb;
   logic         xb_hold;
   logic         xb_flush_done = 1'b1;
   logic [7:0]   xb_wr_ptr;
-  logic [6:0]   xb_scan_ptr;
+  logic [6:0]   xb_scan_base;
+  logic         xb_scan_advance;
   logic [15:0]  xb_scan_side;
   logic         xb_scan_next_abort;
   logic         xb_rd_en;
@@ -86,7 +87,8 @@ module w_xbuf_tb;
   logic [7:0] free_ptr = '0;
 
   assign xb_rd_addr  = read_ptr[6:0];
-  assign xb_scan_ptr = xb_rd_en ? read_ptr[6:0] + 7'd1 : read_ptr[6:0];
+  assign xb_scan_base    = read_ptr[6:0];
+  assign xb_scan_advance = xb_rd_en;
   assign xb_free_ptr = free_ptr;
   assign xb_rd_en    = !xb_hold && read_ptr != xb_wr_ptr && read_pct > $urandom_range(99);
 

@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.mk flow/stage_floorplan.t
 PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post.tcl flow/resize_post.tcl \
                     flow/scan_stitch.tcl
 CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk
+ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
@@ -158,11 +158,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(call tree_sdc,5_1_grt.sdc)
 	grep -A14 "Final congestion report" $(LOGS)/5_1_grt.log || true
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. Its
+# memory grows with the thread count, so it has a count of its own.
+ROUTE_CORES ?= 4
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	rm -f $@
 	! grep -q "GRT-0116\|GRT-0115" $(LOGS)/5_1_grt.log
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep "Number of violations" $(LOGS)/5_2_route.log | tail -1 || true
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
@@ -302,7 +305,7 @@ views: $(RESULTS)/6_final.odb
 OWN_CHECKS ?=
 
 bench:
-	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 early: $(PLACED_DB)
 	signoff run signoff/hoopoe_fsync.toml --early $(PLACED_DB) --out build/signoff-early

@@ -867,8 +867,14 @@ module fsync_writer #(
   end
 
   // address stage before the address queue
-  logic [26:0] aw_stage_offset;
+  logic [26:0] stage_offset;
+  logic [9:0]  sum_low;
+  logic [9:0]  sum_mid [2];
+  logic [8:0]  offset_high;
   logic [3:0]  aw_stage_len;
+
+  // flow ring offset and slice offset never overlap, so they are ORed
+  assign stage_offset = (27'(e3_flow) << (ring_log2 + 5'd1)) | 27'(burst_open ? burst_start : e3_beat_addr);
 
   always_ff @(posedge clk) begin
     if (clear_path) begin
@@ -881,8 +887,13 @@ module fsync_writer #(
   end
 
   always_ff @(posedge clk) begin
-    // flow ring offset and slice offset never overlap, so they are ORed
-    aw_stage_offset <= (27'(e3_flow) << (ring_log2 + 5'd1)) | 27'(burst_open ? burst_start : e3_beat_addr);
+    // The base is added in 9-bit pieces. The two lower pieces are summed
+    // here, the middle one for both carries, so that the address queue
+    // stage only selects by carry and adds the upper piece.
+    sum_low       <= 10'({ring_base[13:6], 1'b0}) + 10'(stage_offset[8:0]);
+    sum_mid[0]    <= 10'(ring_base[22:14]) + 10'(stage_offset[17:9]);
+    sum_mid[1]    <= 10'(ring_base[22:14]) + 10'(stage_offset[17:9]) + 10'd1;
+    offset_high   <= stage_offset[26:18];
     aw_stage_len  <= 4'(burst_count_next - 5'd1);
     wq_end_flow   <= e3_flow;
     wq_end_slot   <= e3_slot;
@@ -905,19 +916,14 @@ module fsync_writer #(
   logic        aw_pop;
 
   // The offset reaches address bit 31 at most, so the bits above take only
-  // the carry. The low part is added in three carry-select pieces.
-  logic [9:0]  sum_low;
-  logic [9:0]  sum_mid  [2];
+  // the carry.
   logic [9:0]  sum_high [2];
   logic        carry_mid;
   logic        carry_high;
   logic        carry_top;
 
-  assign sum_low     = 10'({ring_base[13:6], 1'b0}) + 10'(aw_stage_offset[8:0]);
-  assign sum_mid[0]  = 10'(ring_base[22:14]) + 10'(aw_stage_offset[17:9]);
-  assign sum_mid[1]  = 10'(ring_base[22:14]) + 10'(aw_stage_offset[17:9]) + 10'd1;
-  assign sum_high[0] = 10'(ring_base[31:23]) + 10'(aw_stage_offset[26:18]);
-  assign sum_high[1] = 10'(ring_base[31:23]) + 10'(aw_stage_offset[26:18]) + 10'd1;
+  assign sum_high[0] = 10'(ring_base[31:23]) + 10'(offset_high);
+  assign sum_high[1] = 10'(ring_base[31:23]) + 10'(offset_high) + 10'd1;
   assign carry_mid   = sum_low[9];
   assign carry_high  = carry_mid ? sum_mid[1][9] : sum_mid[0][9];
   assign carry_top   = carry_high ? sum_high[1][9] : sum_high[0][9];

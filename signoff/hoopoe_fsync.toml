@@ -117,8 +117,18 @@ reason = "register request and read data held across the request and acknowledge
 
 [[crossing]]
 scheme = "reset"
+modes  = ["func"]
 from   = ["core_rst_n", "rx_rst_n", "ref_rst_n", "cfg_rst_n"]
 reason = "asynchronous reset ports, released through fsync_rst_sync in each domain they reach"
+
+# In test mode the reset synchronizers are bypassed and the ports drive each
+# domain's reset directly as tester inputs on scan_clk (timed in shift, held
+# high by case analysis in capture).
+[[crossing]]
+scheme = "other"
+modes  = ["shift", "capture"]
+from   = ["core_rst_n", "rx_rst_n", "ref_rst_n", "cfg_rst_n"]
+reason = "test-mode reset bypass, the ports are synchronous tester inputs on scan_clk"
 
 # ---------------------------------------------------------------- macros
 # Own models: the kit's fakeram model ORs writes, and its fakeregfile models have other ports.

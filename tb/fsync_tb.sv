@@ -1328,6 +1328,7 @@ module fsync_tb;
     flows_enable(0);
     drain(20);
     counters_check(when);
+    status_check($sformatf("%s, every flow disabled", when), model.num_flows == 32 ? 32'hffff_ffff : (32'd1 << model.num_flows) - 1);
   endtask
 
   task automatic counters_check(string when);
@@ -2225,18 +2226,26 @@ module fsync_tb;
     frame_t lost;
     longint t0;
     logic [31:0] value;
+    logic [31:0] every_flow;
+    int     flows;
     item_t  items[$];
 
     mem_read_latency_min = 40;
     mem_read_latency_max = 100;
     start_up(13, 40'h21_0000_0000);
-    t0 = next_multiple(station_now() + 2000, 5000);
+    flows = model.num_flows;
+    every_flow = flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1;
+    t0 = next_multiple(station_now() + 8000, 5000);
     flow_context(0, period_of_ns(5000.0), (t0 + 4000) % 5000, 2);
     flow_context(1, period_of_ns(5000.0), (t0 + 4500) % 5000, 2);
-    flows_enable(32'h0000_0003);
+    for (int f = 2; f < flows; f++) flow_context(f, period_of_ns(5000.0), (t0 + 4100) % 5000, 2);
+    flows_enable(every_flow);
     wait_station(t0 + 200);
     send_frame(0, '{400 * 32}, fr);
     send_frame(1, '{50 * 32, 20 * 32}, fr);
+
+    // every other flow has a send queued behind flow 0 when the reset comes
+    for (int f = 2; f < flows; f++) send_frame(f, '{random_range(1, 96)}, fr);
 
     // egress held mid-slice, then the core is reset with rx traffic running
     wait (eg_in_frame && eg_beat > 60);
@@ -2281,12 +2290,14 @@ module fsync_tb;
 
     // the block restarts from its reset state
     configure(13, 40'h21_0000_0000);
+    status_check("after core reset", every_flow);
     tx_hold = 0;
     t0 = next_multiple(station_now() + 2000, 5000);
-    flows_enable(32'h0000_0003);
+    flows_enable(every_flow);
     wait_station(t0 + 200);
     send_frame(0, '{200 * 32, 7}, fr);
     send_frame(1, '{100}, fr);
+    for (int f = 2; f < flows; f++) send_frame(f, '{random_range(1, 96)}, fr);
     wait_station(t0 + 10500);
     finish_check("core reset");
   endtask

@@ -23,6 +23,11 @@ set_clock_uncertainty -setup 38  [get_clocks rx_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8   [get_clocks {core_clk rx_clk scan_clk}]
 
+# Clock latency is propagated once the tree is built and ideal before it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # ============================================================================
 # Mode
 # ============================================================================

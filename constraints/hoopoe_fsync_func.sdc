@@ -25,6 +25,11 @@ set_clock_uncertainty -setup 192 [get_clocks ref_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold  8   [get_clocks {core_clk rx_clk ref_clk cfg_clk}]
 
+# Clock latency is propagated once the tree is built and ideal before it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # ============================================================================
 # Mode
 # ============================================================================

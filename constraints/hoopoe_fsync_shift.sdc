@@ -25,6 +25,11 @@ set_clock_uncertainty -setup 38  [get_clocks rx_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8   [get_clocks {core_clk rx_clk scan_clk}]
 
+# Clock latency is propagated once the tree is built and ideal before it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # ============================================================================
 # Mode
 # ============================================================================
@@ -95,8 +100,32 @@ set_output_delay {*}$scan_outside -min 0    $functional_outputs
 # ============================================================================
 
 # All functional registers share scan_clk in shift, so the domain crossings
-# are ordinary scan_clk paths and keep their setup and hold checks. The OCC
-# control flops on core_clk and rx_clk see only constant inputs here.
+# are ordinary scan_clk paths with setup checks. The OCC control flops on
+# core_clk and rx_clk see only constant inputs here.
+
+# The two sides of a crossing hang on different trees that meet only at the
+# scan_clk port, so their skew is not balanced. scan_en is held at 1 through
+# shift and drives the SE pin of every scan flop, which then stores SI and
+# never D, as the scan shift simulation of the netlist shows for every
+# chain. Hold is therefore not checked where a crossing reaches the D pin
+# of a scan flop. SI pins and flops without a scan input keep their checks.
+set scan_enables    [get_pins -of_objects [all_registers -clock [get_clocks scan_clk]] -filter "lib_pin_name == SE"]
+set scan_data_pins  [get_pins -of_objects [get_cells -of_objects $scan_enables] -filter "lib_pin_name == D"]
+set held_registers  [get_cells -hierarchical *.held_*]
+set reply_registers [get_cells -hierarchical *.core_rdata*]
+set sync_data_pins  {}
+foreach pin [get_pins -hierarchical *_sync.meta*/D] {
+  if {$pin in $scan_data_pins} { lappend sync_data_pins $pin }
+}
+
+# synchronizer first stages
+set_false_path -hold -to $sync_data_pins
+
+# held crossing data
+set_false_path -hold -from $held_registers -to $scan_data_pins
+
+# register read data
+set_false_path -hold -from $reply_registers -to $scan_data_pins
 
 # ============================================================================
 # Resets
@@ -108,3 +137,10 @@ set_output_delay {*}$scan_outside -min 0    $functional_outputs
 set reset_ports [get_ports {core_rst_n rx_rst_n ref_rst_n cfg_rst_n}]
 set_input_delay {*}$scan_outside -max 4000 $reset_ports
 set_input_delay {*}$scan_outside -min 0    $reset_ports
+
+# Test mode selects the port over every reset synchronizer, so the
+# synchronizer flops reach no register in shift or capture and their
+# release against scan_clk is never used. Removal is not checked there.
+# The ports keep their hold checks to the domain resets.
+set reset_stages [get_cells -hierarchical {u_*_rst_*.stage*}]
+set_false_path -hold -from $reset_ports -to $reset_stages

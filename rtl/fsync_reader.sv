@@ -242,7 +242,7 @@ module fsync_reader #(
 
   // Local copies, since the ring registers change only while every flow is
   // disabled. A unit number within the window is the flow's ring number
-  // above the unit offset, and its byte address is summed in 7-bit pieces
+  // above the unit offset, and its byte address is summed in 13-bit pieces
   // with the carries selected, so that the index entry reaches a register
   // through a short chain.
   logic [33:0] ring_base;
@@ -268,23 +268,15 @@ module fsync_reader #(
 
   function automatic logic [39:6] ring_address(input logic [33:0] base, input logic [7:0] base_next,
                                               input logic [25:0] unit);
-    logic [7:0] piece0;
-    logic [7:0] piece1 [2];
-    logic [7:0] piece2 [2];
-    logic [5:0] piece3 [2];
-    logic [7:0] sum1;
-    logic [7:0] sum2;
-    logic [5:0] sum3;
-    piece0 = {1'b0, base[6:0]} + {1'b0, unit[6:0]};
-    for (int c = 0; c < 2; c++) begin
-      piece1[c] = 8'(({1'b0, base[13:7], 1'(c)} + {1'b0, unit[13:7], 1'(c)}) >> 1);
-      piece2[c] = 8'(({1'b0, base[20:14], 1'(c)} + {1'b0, unit[20:14], 1'(c)}) >> 1);
-      piece3[c] = 6'(({1'b0, base[25:21], 1'(c)} + {1'b0, unit[25:21], 1'(c)}) >> 1);
-    end
-    sum1 = piece1[piece0[7]];
-    sum2 = piece2[sum1[7]];
-    sum3 = piece3[sum2[7]];
-    return {sum3[5] ? base_next : base[33:26], sum3[4:0], sum2[6:0], sum1[6:0], piece0[6:0]};
+    logic [13:0] low;
+    logic [13:0] middle_plain;
+    logic [13:0] middle_carry;
+    logic [13:0] middle;
+    low          = {1'b0, base[12:0]} + {1'b0, unit[12:0]};
+    middle_plain = {1'b0, base[25:13]} + {1'b0, unit[25:13]};
+    middle_carry = 14'(({1'b0, base[25:13], 1'b1} + {1'b0, unit[25:13], 1'b1}) >> 1);
+    middle       = low[13] ? middle_carry : middle_plain;
+    return {middle[13] ? base_next : base[33:26], middle[12:0], low[12:0]};
   endfunction
 
   // ==========================================================================
@@ -538,6 +530,7 @@ module fsync_reader #(
   logic          ar_load;
   logic          read_go;
   logic          tx_take;
+  logic          out_write;
   burst_meta_t   new_meta;
   burst_meta_t   ar_meta;
   logic [39:5]   ar_addr;
@@ -621,7 +614,7 @@ module fsync_reader #(
       buffer_used  <= '0;
     end else begin
       record_valid <= ar_load;
-      taken        <= tx_take;
+      taken        <= out_write;
       buffer_used  <= buffer_used + (record_valid ? 10'(record.beats) + 10'd1 : 10'd0) - 10'(taken);
     end
   end
@@ -791,12 +784,12 @@ module fsync_reader #(
   // Egress reads and port
   // ==========================================================================
 
-  // A beat read from a bank is loaded into the port register straight from
-  // the macro output, through the bank select. When the port cannot take
-  // it, the beat and the reads behind it are dropped and read again, so no
-  // output queue is needed. Reads go on during a stall, so that a beat is
-  // landing soon after tx_tready returns. With tx_tready high no beat is
-  // dropped.
+  // A beat read from a bank is written into one of two output entries
+  // straight from the macro output, through the bank select. When both
+  // entries are full, the beat and the reads behind it are dropped and read
+  // again. Reads go on during a stall, so that a beat is landing soon after
+  // tx_tready returns. The entry test reads only the registered count, so
+  // tx_tready reaches just the read pointer, the count and tx_tvalid.
   logic [3:0]    egress_beat;
   burst_record_t egress_meta;
   frame_record_t egress_frame;
@@ -812,7 +805,15 @@ module fsync_reader #(
   logic          ahead_fill;
   logic          ahead_take;
   beat_meta_t    load_meta;
-  logic          port_load;
+  logic          out_free;
+  logic [1:0]    out_count;
+  logic          out_wr;
+  logic          out_rd;
+  logic [255:0]  out_data [2];
+  logic [31:0]   out_keep [2];
+  logic          out_last [2];
+  logic [4:0]    out_dest [2];
+  logic [2:0]    out_user [2];
   logic          landing;
   logic          drop;
   logic [1:0]    rp_valid;
@@ -821,9 +822,10 @@ module fsync_reader #(
   logic [9:0]    load_ptr;
 
   assign tx_take      = tx_tvalid && tx_tready;
-  assign port_load    = !tx_tvalid || tx_tready;
+  assign out_free     = out_count != 2'd2;
+  assign out_write    = landing && out_free;
   assign landing      = rp_valid[1];
-  assign drop         = landing && !port_load;
+  assign drop         = landing && !out_free;
   assign egress_meta  = ahead_meta[ahead_rd];
   assign egress_frame = ahead_frame[ahead_rd];
   assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank);
@@ -863,7 +865,7 @@ module fsync_reader #(
   // registers in order, so the egress works from flops. A record is
   // complete long before its data can reach the egress.
   assign ahead_fill = ahead_count != 2'd2 && ahead_ptr != meta_wr;
-  assign ahead_take = landing && port_load && egress_beat == egress_meta.beats;
+  assign ahead_take = landing && out_free && egress_beat == egress_meta.beats;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -899,7 +901,7 @@ module fsync_reader #(
     if (rst) begin
       load_ptr    <= '0;
       egress_beat <= '0;
-    end else if (landing && port_load) begin
+    end else if (landing && out_free) begin
       load_ptr <= load_ptr + 10'd1;
       if (egress_beat == egress_meta.beats) begin
         egress_beat <= '0;
@@ -925,26 +927,44 @@ module fsync_reader #(
     end
   end
 
+  // output entries
   always_ff @(posedge clk) begin
     if (rst) begin
+      out_count <= '0;
+      out_wr    <= 1'b0;
+      out_rd    <= 1'b0;
       tx_tvalid <= 1'b0;
-    end else if (port_load) begin
-      tx_tvalid <= landing;
+    end else begin
+      if (out_write) begin
+        out_wr <= !out_wr;
+      end
+      if (tx_take) begin
+        out_rd <= !out_rd;
+      end
+      out_count <= out_count + 2'(out_write) - 2'(tx_take);
+      tx_tvalid <= out_count + 2'(out_write) - 2'(tx_take) != 2'd0;
     end
   end
 
-  // The port registers load whenever the port is free, landing beat or
-  // not, to keep one gate off the tx_tready fan-out. They may change while
-  // tx_tvalid is low.
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      tx_tdata <= rp_bank[1] ? bank_rdata[1] : bank_rdata[0];
-      tx_tdest <= load_meta.flow;
-      tx_tuser <= load_meta.user;
-      tx_tlast <= load_meta.last;
-      tx_tkeep <= 32'hFFFF_FFFF >> (5'd31 - load_meta.bytes);
+    for (int e = 0; e < 2; e++) begin
+      if (out_write && out_wr == 1'(e)) begin
+        out_data[e] <= rp_bank[1] ? bank_rdata[1] : bank_rdata[0];
+        out_keep[e] <= 32'hFFFF_FFFF >> (5'd31 - load_meta.bytes);
+        out_last[e] <= load_meta.last;
+        out_dest[e] <= load_meta.flow;
+        out_user[e] <= load_meta.user;
+      end
     end
   end
+
+  // An entry is never written while it is presented, so the port holds its
+  // beat until taken.
+  assign tx_tdata = out_data[out_rd];
+  assign tx_tkeep = out_keep[out_rd];
+  assign tx_tlast = out_last[out_rd];
+  assign tx_tdest = out_dest[out_rd];
+  assign tx_tuser = out_user[out_rd];
 
   // ==========================================================================
   // Checks
@@ -967,7 +987,7 @@ module fsync_reader #(
       assert (!(sq_pop && 32'(sq_flow) >= NUM_FLOWS));
       assert (!(tick_entry && !idx_tk_data_valid));
       assert (walk_pipe_valid[2] == idx_wk_data_valid);
-      assert (!(landing && port_load && rp_index[1] != load_ptr));
+      assert (!(landing && out_free && rp_index[1] != load_ptr));
       assert (!(landing && ahead_count == 2'd0));
       assert (!(r_valid && r_index - load_ptr >= 10'(BUFFER_BEATS)));
     end

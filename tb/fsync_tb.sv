@@ -1972,17 +1972,21 @@ module fsync_tb;
     frame_t fr;
     item_t  items[$];
     int     flows;
+    longint tick_time;
 
     configure(13, 40'h01_2340_0000);
     discard_slice();
-    contexts_quiet();
     flows = model.num_flows;
+
+    // one tick of every flow, after the drops below
+    tick_time = next_multiple(station_now() + 60000, 1000);
+    for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(1.0e9), tick_time % 1_000_000_000, 2);
     flows_enable(flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1);
 
     // a different number of stored frames on each flow
     items = {};
     for (int f = 0; f < flows; f++) begin
-      for (int k = 0; k < f % 4; k++) begin
+      for (int k = 0; k <= f % 3; k++) begin
         fr = frame_create(f, '{32});
         frame_items(fr, items);
       end
@@ -2038,6 +2042,35 @@ module fsync_tb;
     rx_items(items);
     wait_station(station_now() + 3000);
     status_check("errors on every flow", flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1);
+
+    // Four to seven more frames on each flow, a different count for flows
+    // whose numbers differ in one bit, leave the slots in different age
+    // orders. The last frame makes room and is dropped, and the tick must
+    // then send the newest of the frames beside it.
+    for (int round = 0; round < 7; round++) begin
+      items = {};
+      for (int f = 0; f < flows; f++) begin
+        if (round < 4 + (f + f / 4 + f / 16) % 4) begin
+          fr = frame_create(f, '{random_range(1, 64)});
+          frame_items(fr, items);
+        end
+      end
+      rx_items(items);
+
+      // The TLL takes about one frame a visit interval, so a round needs
+      // about 700 ns before all of its frames are READY.
+      wait_station(station_now() + 1500);
+    end
+    items = {};
+    for (int f = 0; f < flows; f++) begin
+      open_frame[f] = frame_create(f, '{32, 96, 32});
+      open_frame[f].bad = 1;
+      items.push_back(item_of(open_frame[f], 0));
+      items.push_back(item_of(open_frame[f], 1, FAULT_KEEP));
+    end
+    rx_items(items);
+    if (station_now() > tick_time - 2000) fail("errors test setup: the drops ran into the tick");
+    wait_station(tick_time + 3000);
     finish_check("errors on every flow");
   endtask
 
@@ -2091,6 +2124,59 @@ module fsync_tb;
     flows_enable(0);
     drain(20);
     counters_check("collide");
+  endtask
+
+  // ==========================================================================
+  // One-beat frames
+  // ==========================================================================
+
+  // One-beat frames of every flow in turn arrive at one beat per rx cycle,
+  // so frames complete as fast as beats arrive and must not hold up rx.
+  task automatic test_tiny();
+    frame_t fr;
+    item_t  items[$];
+    int     flows;
+    int     permille;
+
+    mem_write_latency_min = 10;
+    mem_write_latency_max = 40;
+    start_up(13, 40'h09_0000_0000);
+    relax();
+    flows = model.num_flows;
+    contexts_quiet();
+    flows_enable(flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1);
+    for (int round = 0; round < 60; round++) begin
+      for (int f = 0; f < flows; f++) begin
+        fr = frame_create(f, '{random_range(1, 32)});
+        frame_items(fr, items);
+      end
+    end
+    rx_window_open = 1;
+    rx_window_first = -1;
+    rx_window_beats = 0;
+    rx_items(items);
+    rx_window_open = 0;
+    permille = int'((rx_window_beats * 1000) / (rx_cycle - rx_window_first - 1));
+    note($sformatf("tiny frames: %0d beats in %0d rx cycles", rx_window_beats, rx_cycle - rx_window_first - 1));
+    if (permille < 1000) fail($sformatf("one-beat frames of every flow in turn enter at %0d per mille", permille));
+
+    // the same from one flow
+    items = {};
+    for (int k = 0; k < 400; k++) begin
+      fr = frame_create(0, '{random_range(1, 32)});
+      frame_items(fr, items);
+    end
+    rx_window_open = 1;
+    rx_window_first = -1;
+    rx_window_beats = 0;
+    rx_items(items);
+    rx_window_open = 0;
+    permille = int'((rx_window_beats * 1000) / (rx_cycle - rx_window_first - 1));
+    note($sformatf("tiny frames of one flow: %0d beats in %0d rx cycles", rx_window_beats, rx_cycle - rx_window_first - 1));
+    if (permille < 1000) fail($sformatf("one-beat frames of one flow enter at %0d per mille", permille));
+    wait_station(station_now() + 3000);
+    flows_enable(0);
+    drain(20);
   endtask
 
   // ==========================================================================
@@ -2772,6 +2858,7 @@ module fsync_tb;
       "rst_cfg_ref": test_rst_cfg_ref();
       "rst_min":     test_rst_min();
       "scan":        test_scan();
+      "tiny":        test_tiny();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

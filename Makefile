@@ -158,8 +158,9 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(call tree_sdc,5_1_grt.sdc)
 	grep -A14 "Final congestion report" $(LOGS)/5_1_grt.log || true
 
-# Detailed routing starts only from a global route without overflow. Its
-# memory grows with the thread count, so it has a count of its own.
+# Detailed routing starts only from a global route without overflow. It
+# holds about 37 GB at four threads as at eight, and has a thread count of
+# its own so that it leaves cores to other work on the machine.
 ROUTE_CORES ?= 4
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
@@ -301,8 +302,9 @@ views: $(RESULTS)/6_final.odb
 
 .PHONY: bench early signoff
 
-# own check targets, added by scripts/checks.mk
+# own check targets
 OWN_CHECKS ?=
+include scripts/checks.mk
 
 bench:
 	signoff run signoff/hoopoe_fsync.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench

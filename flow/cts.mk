@@ -10,8 +10,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export FSYNC_FLOW_SDC         = $(SDC_FILE)
 
-# tree of one strong LVT buffer, wired on M5 (cts_pre.tcl)
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Trees of one strong LVT buffer, wired on M5 (cts_pre.tcl), on the nets
+# behind the OCC and clock multiplexers only. On the raw port nets the tree
+# builder delayed the OCC registers by about 500 ps to balance them with the
+# core registers, which broke the gating check of the OCC clock gate.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -clk_nets {core_clock rx_clock ref_clock cfg_clock}
 
 # margins in ps, the unit of the cell Liberty
 export SETUP_SLACK_MARGIN = 0

@@ -7,5 +7,11 @@
 # repair at global route has no bound on its passes, so it is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# Detailed routing iterations are bounded, so that a route that does not
+# converge ends with its database. The first pass needed seven.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

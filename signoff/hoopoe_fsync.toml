@@ -82,8 +82,9 @@ reason = "crossing-buffer write pointer in Gray code and flush acknowledge, rx t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_xbuf.free_gray_core*", "u_xbuf.core_run*"]
-reason = "crossing-buffer free pointer in Gray code and run flag, core to rx"
+from     = ["u_xbuf.free_gray_core*", "u_xbuf.core_run*"]
+gated_by = ["u_xbuf.u_run_sync.q"]
+reason   = "crossing-buffer free pointer in Gray code and run flag, core to rx; the synchronized run flag clears the pointer stages while the rx side is flushed"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -160,3 +161,18 @@ reason = "scan chains are swapped in and stitched on the placed database"
 what   = "latch"
 names  = ["scan_lockup_15"]
 reason = "lockup latch where the shared ref and cfg scan chain passes from one clock domain to the other"
+
+# The memory port moves whole 32-byte beats in bursts of at most 16 beats,
+# and every egress beat carries the first byte of its word.
+[[allow]]
+what   = "constant_output"
+names  = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]",
+          "mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]",
+          "mem_arlen[4]", "mem_arlen[5]", "mem_arlen[6]", "mem_arlen[7]",
+          "mem_awlen[4]", "mem_awlen[5]", "mem_awlen[6]", "mem_awlen[7]", "tx_tkeep[0]"]
+reason = "beat-aligned addresses, bursts of at most 16 beats and a first byte that is always valid"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are not decoded"

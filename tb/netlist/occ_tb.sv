@@ -169,7 +169,7 @@ module occ_tb;
     forever #0.640 rx_clk = !rx_clk;
   end
 
-  // The integration notes' rules are kept: scan_clk is low at every change
+  // The sequence keeps the tester's rules. scan_clk is low at every change
   // of test_mode or scan_en, scan_en rises at least 4 rx periods after
   // test_mode, each capture lasts at least 7 rx periods, and test_mode falls
   // before scan_en on the way out.

@@ -71,9 +71,9 @@ module xcheck_tb;
   // Reset and watch
   // ==========================================================================
 
-  // Every flop and memory starts unknown. All four resets are held for the
-  // specification's minimum of 100 ns with the other inputs idle and known,
-  // and the outputs are watched from the release on. One register read in
+  // Every flop and memory starts unknown. All four resets are held for
+  // 100 ns, the shortest reset allowed, with the other inputs idle and known.
+  // The outputs are watched from the release on, and one register read in
   // the middle makes the cfg and core handshake run.
   initial begin
     {rx_tdata, rx_tkeep, rx_tlast, rx_tvalid, rx_tdest, rx_tuser} = '0;

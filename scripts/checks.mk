@@ -1,0 +1,222 @@
+# ============================================================================
+# checks.mk
+# Own sign-off checks beside the signoff command
+# ============================================================================
+
+CHECKS        ?= $(abspath build/checks)
+CHECK_CORES   ?= 2
+CHECK_TIMEOUT ?= 3600
+PENDING       ?= $(abspath signoff/pending)
+VERDICT       := tclsh scripts/netlist/verdict.tcl
+
+# a Tcl file that spoils the database in memory, for the self-test
+CHECK_SPOIL ?=
+
+ROUTED_DB   ?= $(RESULTS)/6_final.odb
+SYNTH_DB    ?= $(RESULTS)/1_synth.odb
+SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
+
+# OpenROAD sessions of these checks use two threads.
+CHECK_ORFS_RUN = timeout $(CHECK_TIMEOUT) $(ORFS) NUM_CORES=$(CHECK_CORES) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(CHECK_CORES) -exit
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# One session a mode and corner, so that no corner's latency leaks into
+# another. ASAP7 has one set of extraction rules, so one SPEF serves every
+# corner. A CLOCK_SPEF holding the word CORNER names one file a corner, and
+# CLOCK_PARASITICS=placement estimates them instead (placed and CTS
+# databases only).
+CLOCK_DB         ?= $(ROUTED_DB)
+CLOCK_SPEF       ?= $(RESULTS)/6_final.spef
+CLOCK_PARASITICS ?= spef
+CLOCK_MODES      ?= func shift capture
+CLOCK_CORNERS    ?= SS FF TT
+CLOCK_OUT        ?= $(CHECKS)/clock_report
+
+define clock_report_run
+	@mkdir -p $(CLOCK_OUT)
+	@printf "%-8s %-6s %-5s %-9s %6s %8s %8s %8s %8s  %s\n" mode corner group clock sinks \
+	  "min(ps)" "mean(ps)" "max(ps)" "skew(ps)" parasitics > $(CLOCK_OUT)/clock_table.txt
+	@rm -f $(CLOCK_OUT)/*.items
+	@for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    if [ "$(CLOCK_PARASITICS)" = placement ]; then parasitics=placement; \
+	    else parasitics=$$(echo "$(CLOCK_SPEF)" | sed "s/CORNER/$$corner/g"); fi; \
+	    $(call CHECK_ORFS_RUN,scripts/clock_report.tcl,clock_report_$${mode}_$$corner) \
+	      FSYNC_CLOCK_DB=$(CLOCK_DB) FSYNC_CLOCK_MODE=$$mode FSYNC_CLOCK_CORNER=$$corner \
+	      FSYNC_CLOCK_PARASITICS=$$parasitics \
+	      FSYNC_CLOCK_SDC=$(abspath constraints)/hoopoe_fsync_$$mode.sdc \
+	      FSYNC_CLOCK_RESULT=$(CLOCK_OUT)/$${mode}_$$corner.items \
+	      FSYNC_CLOCK_TABLE=$(CLOCK_OUT)/clock_table.txt \
+	      FSYNC_CHECK_SPOIL=$(CHECK_SPOIL) > $(CLOCK_OUT)/$${mode}_$$corner.log 2>&1 \
+	      || { grep "^FAIL" $(CLOCK_OUT)/$${mode}_$$corner.log || tail -5 $(CLOCK_OUT)/$${mode}_$$corner.log; }; \
+	  done; \
+	done
+	@cat $(CLOCK_OUT)/clock_table.txt
+	$(VERDICT) clock_report $(PENDING) $$(( 4 * $(words $(CLOCK_MODES)) )) \
+	  $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(mode)_$(corner).items))
+endef
+
+.PHONY: clock-report
+clock-report:
+	$(clock_report_run)
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+SLVT_OUT ?= $(CHECKS)/slvt_share
+
+define slvt_share_run
+	@mkdir -p $(SLVT_OUT)
+	@rm -f $(SLVT_OUT)/$(2).items
+	FSYNC_SLVT_DB=$(1) FSYNC_SLVT_STAGE=$(2) FSYNC_SLVT_RESULT=$(SLVT_OUT)/$(2).items \
+	  FSYNC_CHECK_SPOIL=$(CHECK_SPOIL) $(CHECK_OPENROAD) scripts/slvt_share.tcl > $(SLVT_OUT)/$(2).log 2>&1 \
+	  || true
+	@grep "^slvt_share\|^FAIL" $(SLVT_OUT)/$(2).log || tail -5 $(SLVT_OUT)/$(2).log
+	$(VERDICT) slvt_share $(PENDING) 1 $(SLVT_OUT)/$(2).items
+endef
+
+.PHONY: slvt-share slvt-share-placed
+slvt-share:
+	$(call slvt_share_run,$(ROUTED_DB),routed)
+
+slvt-share-placed:
+	$(call slvt_share_run,$(PLACED_DB),placed)
+
+# ============================================================================
+# Netlist simulations
+# ============================================================================
+
+# Cell models: the kit's combinational models and the project's sequential
+# ones, each copied for the three threshold flavors.
+KIT_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS  := $(CHECKS)/cells
+CELL_SOURCES := tb/netlist/asap7_seq_base.v $(foreach flavor,L R SL,$(CELL_MODELS)/kit_$(flavor).v $(CELL_MODELS)/seq_$(flavor).v)
+SIM_SOURCES   = $(CELL_SOURCES) $(sort $(wildcard tb/models/fake*.sv))
+
+$(CELL_MODELS)/kit_%.v:
+	@mkdir -p $(CELL_MODELS)
+	cat $(foreach group,AO OA SIMPLE INVBUF,$(KIT_MODELS)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
+	mv $@.new $@
+
+$(CELL_MODELS)/seq_%.v: tb/netlist/asap7_seq_cells.v
+	@mkdir -p $(CELL_MODELS)
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_$*/g' $< > $@
+
+.PHONY: cell-models
+cell-models: $(CELL_SOURCES)
+
+# $(1) check, $(2) testbench, $(3) database, $(4) output folder, $(5) simulator
+# arguments
+define netlist_sim
+	@mkdir -p $(4)
+	@rm -f $(4)/$(1).items $(4)/$(1).v $(4)/$(1).vvp
+	FSYNC_NETLIST_DB=$(3) FSYNC_NETLIST_OUT=$(4)/$(1).v FSYNC_CHECK_SPOIL=$(CHECK_SPOIL) \
+	  $(CHECK_OPENROAD) scripts/netlist/write_netlist.tcl > $(4)/$(1).netlist.log 2>&1 \
+	  || { grep "^FAIL" $(4)/$(1).netlist.log || tail -5 $(4)/$(1).netlist.log; }
+	test -s $(4)/$(1).v
+	timeout $(CHECK_TIMEOUT) iverilog -g2012 -I tb/netlist -s $(2) -o $(4)/$(1).vvp \
+	  tb/netlist/$(2).sv $(SIM_SOURCES) $(4)/$(1).v
+	timeout $(CHECK_TIMEOUT) vvp -n $(4)/$(1).vvp $(5) > $(4)/$(1).log 2>&1 || true
+	@grep -v "^ITEM\|^END" $(4)/$(1).log || true
+	@grep "^ITEM\|^END" $(4)/$(1).log > $(4)/$(1).items || true
+endef
+
+# ---------------------------------------------------------------- scan shift
+# Chain lengths come from the stitch report of the same database.
+SCAN_DB  ?= $(ROUTED_DB)
+SCAN_OUT ?= $(CHECKS)/scan_shift
+
+scan_lengths = $$(awk '$$1 ~ /^[0-9]+$$/ && NF >= 3 {printf "+length%d=%d ", $$1, $$3}' $(1))
+
+.PHONY: scan-shift
+scan-shift: $(CELL_SOURCES)
+	@test -s $(SCAN_REPORT) || { echo "FAIL: missing input $(SCAN_REPORT)"; exit 1; }
+	$(call netlist_sim,scan_shift,scan_shift_tb,$(SCAN_DB),$(SCAN_OUT),$(call scan_lengths,$(SCAN_REPORT)))
+	$(VERDICT) scan_shift $(PENDING) 16 $(SCAN_OUT)/scan_shift.items
+
+# ---------------------------------------------------------------- OCC pulses
+OCC_DB  ?= $(ROUTED_DB)
+OCC_OUT ?= $(CHECKS)/occ_sim
+
+.PHONY: occ-sim
+occ-sim: $(CELL_SOURCES)
+	$(call netlist_sim,occ_sim,occ_tb,$(OCC_DB),$(OCC_OUT))
+	$(VERDICT) occ_sim $(PENDING) 8 $(OCC_OUT)/occ_sim.items
+
+# ---------------------------------------------------------------- unknowns after reset
+# The synthesized netlist is simulated, not the RTL: Icarus does not read
+# every construct of the RTL, and an RTL if or case takes an unknown
+# condition as false, which hides the unknowns this check looks for.
+XCHECK_DB  ?= $(SYNTH_DB)
+XCHECK_OUT ?= $(CHECKS)/xcheck
+
+.PHONY: xcheck
+xcheck: $(CELL_SOURCES)
+	$(call netlist_sim,xcheck,xcheck_tb,$(XCHECK_DB),$(XCHECK_OUT))
+	$(VERDICT) xcheck $(PENDING) 10 $(XCHECK_OUT)/xcheck.items
+
+# ============================================================================
+# All checks
+# ============================================================================
+
+# the checks of the final database, which the sign-off target runs
+OWN_CHECKS += clock-report slvt-share scan-shift occ-sim xcheck
+
+.PHONY: checks
+checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS) slvt-share-placed; do \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; failed="$$failed $$check"; fi; \
+	  echo "checks: $$check $$result"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+# Each case in tests/cases must make its check fail with the message on its
+# "expected" line. A .tcl case spoils the database in memory, a .args case
+# gives the check other inputs, and a .pending case replaces the pending
+# list. The clock cases run one mode and corner.
+SELFTEST_CASES := $(sort $(wildcard $(foreach check,clock slvt scan occ xcheck,tests/cases/$(check)_bad_*)))
+SELFTEST_OUT   ?= $(CHECKS)/selftest
+
+.PHONY: checks-selftest
+checks-selftest: $(CELL_SOURCES)
+	@test -n "$(SELFTEST_CASES)"
+	@mkdir -p $(SELFTEST_OUT)
+	@failed=""; \
+	for file in $(SELFTEST_CASES); do \
+	  name=$$(basename $$file); \
+	  expected=$$(sed -n 's/^# expected: //p' $$file); \
+	  case $$name in \
+	    clock_*)  target="clock-report CLOCK_MODES=func CLOCK_CORNERS=SS";; \
+	    slvt_*)   target=slvt-share-placed;; \
+	    scan_*)   target=scan-shift;; \
+	    occ_*)    target=occ-sim;; \
+	    xcheck_*) target=xcheck;; \
+	  esac; \
+	  case $$name in \
+	    *.tcl)     inputs="CHECK_SPOIL=$(abspath .)/$$file";; \
+	    *.args)    inputs=$$(grep -v '^#' $$file | tr '\n' ' ');; \
+	    *.pending) inputs="PENDING=$(abspath .)/$$file";; \
+	  esac; \
+	  log=$(SELFTEST_OUT)/$$name.log; \
+	  if [ -z "$$expected" ]; then \
+	    echo "selftest: $$file has no expected line"; failed="$$failed $$name"; \
+	  elif $(MAKE) --no-print-directory $$target $$inputs CHECKS=$(SELFTEST_OUT)/$$name > $$log 2>&1; then \
+	    echo "selftest: $$file passed a bad input"; failed="$$failed $$name"; \
+	  elif ! grep -Eq "^FAIL: .*$$expected" $$log; then \
+	    echo "selftest: $$file was rejected without '$$expected'"; failed="$$failed $$name"; \
+	  else \
+	    echo "rejected as expected: $$file"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-selftest failed:$$failed"; exit 1; fi

@@ -1,0 +1,11 @@
+# ============================================================================
+# occ_bad_scan_path.tcl
+# OCC B scan input taken from rx_clk
+# ============================================================================
+
+# expected: occ_sim.occ_b_shift misses
+
+set block [ord::get_db_block]
+set scan_input [[$block findInst u_occ_b.u_mux.u_mux] findITerm B1]
+$scan_input disconnect
+$scan_input connect [[$block findBTerm rx_clk] getNet]

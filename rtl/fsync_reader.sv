@@ -126,6 +126,7 @@ module fsync_reader #(
   logic [2:0]       walk_pipe_valid;
   slice_tag_t       walk_pipe_tag [3];
   logic [3:0]       entry_reserved;
+  logic             split_valid;
   logic [3:0]       entry_count;
   logic             entry_push;
   logic             entry_pop;
@@ -141,7 +142,7 @@ module fsync_reader #(
 
   // A tick read of the popped send may stand for the walk read of slice 0,
   // but only while nothing is ahead of it, so that entries stay in order.
-  assign pipe_empty  = !walk_busy && !idx_wk_valid && walk_pipe_valid == 3'd0 &&
+  assign pipe_empty  = !walk_busy && !idx_wk_valid && walk_pipe_valid == 3'd0 && !split_valid &&
                        entry_count == 4'd0 && gen_idle && !tick_entry;
   assign walk_last   = walk_issue && walk_next == walk_slices - 7'd1;
   assign sq_pop      = sq_valid && (!walk_busy || walk_last);
@@ -172,7 +173,7 @@ module fsync_reader #(
   end
 
   // Room in the entry FIFO is reserved for every read in flight.
-  assign entry_reserved = entry_count + 4'(walk_pipe_valid[0]) + 4'(walk_pipe_valid[1]) +
+  assign entry_reserved = entry_count + 4'(walk_pipe_valid[0]) + 4'(walk_pipe_valid[1]) + 4'(split_valid) +
                           4'(walk_pipe_valid[2]) + 4'(idx_wk_valid);
   assign walk_accept    = idx_wk_valid && idx_wk_ready;
   assign walk_issue     = walk_busy && (!idx_wk_valid || walk_accept) &&
@@ -307,16 +308,42 @@ module fsync_reader #(
   logic        head_from_push;
   logic        store_push;
 
-  assign entry_push  = walk_pipe_valid[2];
+  assign entry_push  = split_valid;
   assign entry_count = entry_stored + 4'(head_valid);
 
   always_ff @(posedge clk) begin
     walk_number <= ring_number(walk_pipe_tag[1].flow, ring_log2);
   end
 
-  assign push_addr  = {ring_address(ring_base, ring_base_next, {walk_number, 13'd0} | 26'(idx_wk_data[38:18])), 1'b0};
-  assign push_left  = 13'((idx_wk_data[17:0] - 18'd1) >> 5);
-  assign push_bytes = idx_wk_data[4:0] - 5'd1;
+  // The walk's entry is summed over two cycles: the low 13 bits of the unit
+  // as the index data arrives, the rest with that carry in the next cycle.
+  logic [13:0] split_low;
+  logic [12:0] split_high;
+  logic [12:0] split_left;
+  logic [4:0]  split_bytes;
+  slice_tag_t  split_tag;
+  logic [13:0] push_middle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= walk_pipe_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    split_low   <= {1'b0, ring_base[12:0]} + {1'b0, idx_wk_data[30:18]};
+    split_high  <= walk_number | 13'(idx_wk_data[38:31]);
+    split_left  <= 13'((idx_wk_data[17:0] - 18'd1) >> 5);
+    split_bytes <= idx_wk_data[4:0] - 5'd1;
+    split_tag   <= walk_pipe_tag[2];
+  end
+
+  assign push_middle = 14'(({1'b0, ring_base[25:13], 1'b1} + {1'b0, split_high, split_low[13]}) >> 1);
+  assign push_addr   = {push_middle[13] ? ring_base_next : ring_base[33:26], push_middle[12:0], split_low[12:0], 1'b0};
+  assign push_left   = split_left;
+  assign push_bytes  = split_bytes;
 
   assign head_free      = !head_valid || entry_pop;
   assign head_from_fifo = head_free && entry_stored != 4'd0;
@@ -346,7 +373,7 @@ module fsync_reader #(
       entry_addr[entry_wr]  <= push_addr;
       entry_left[entry_wr]  <= push_left;
       entry_bytes[entry_wr] <= push_bytes;
-      entry_tag[entry_wr]   <= walk_pipe_tag[2];
+      entry_tag[entry_wr]   <= split_tag;
     end
   end
 
@@ -360,7 +387,7 @@ module fsync_reader #(
       head_addr  <= push_addr;
       head_left  <= push_left;
       head_bytes <= push_bytes;
-      head_tag   <= walk_pipe_tag[2];
+      head_tag   <= split_tag;
     end
   end
 
@@ -389,12 +416,8 @@ module fsync_reader #(
   logic [17:0]  tick_length;
   logic [39:5]  cur_addr;
   logic [12:0]  cur_left;
-  logic         cur_many;
-  logic [3:0]   cur_small;
   logic [4:0]   cur_last_bytes;
   slice_tag_t   cur_tag;
-  logic         near_boundary;
-  logic [3:0]   boundary_last;
   logic [3:0]   burst_last;
   logic         at_boundary;
   logic         slice_end;
@@ -419,40 +442,60 @@ module fsync_reader #(
     if (gen_busy) begin
       cur_addr       = {gen_page, gen_low};
       cur_left       = gen_left;
-      cur_many       = gen_left[12:4] != 9'd0;
-      cur_small      = gen_left[3:0];
       cur_last_bytes = gen_last_bytes;
       cur_tag        = gen_tag;
     end else if (tick_entry) begin
       cur_addr       = tick_addr;
       cur_left       = 13'((tick_length - 18'd1) >> 5);
-      cur_many       = tick_length[17:10] != 8'd0 || (tick_length[9] && tick_length[8:0] != 9'd0);
-      cur_small      = tick_length[8:5] - 4'(tick_length[4:0] == 5'd0);
       cur_last_bytes = tick_length[4:0] - 5'd1;
       cur_tag        = tick_tag;
     end else begin
       cur_addr       = head_addr;
       cur_left       = head_left;
-      cur_many       = head_left[12:4] != 9'd0;
-      cur_small      = head_left[3:0];
       cur_last_bytes = head_bytes;
       cur_tag        = head_tag;
     end
   end
 
-  // split at 16 beats and at the 4 KB boundary
-  assign near_boundary = cur_addr[11:9] == 3'b111;
-  assign boundary_last = ~cur_addr[8:5];
+  // Split at 16 beats and at the 4 KB boundary. The split is formed for
+  // each source beside the others and selected last, so the source select
+  // does not run through the split logic.
+  typedef struct packed {
+    logic [3:0] last;
+    logic       at_boundary;
+    logic       slice_end;
+  } split_t;
 
-  always_comb begin
-    burst_last = cur_many ? 4'd15 : cur_small;
-    if (near_boundary && boundary_last < burst_last) begin
-      burst_last = boundary_last;
+  function automatic split_t split_burst(input logic [11:5] low, input logic many, input logic [3:0] rest);
+    split_t     split;
+    logic       near;
+    logic [3:0] boundary;
+    near     = low[11:9] == 3'b111;
+    boundary = ~low[8:5];
+    split.last = many ? 4'd15 : rest;
+    if (near && boundary < split.last) begin
+      split.last = boundary;
     end
-  end
+    split.at_boundary = near && split.last == boundary;
+    split.slice_end   = !many && (!near || rest <= boundary);
+    return split;
+  endfunction
 
-  assign at_boundary = near_boundary && burst_last == boundary_last;
-  assign slice_end   = !cur_many && (!near_boundary || cur_small <= boundary_last);
+  split_t split_gen;
+  split_t split_tick;
+  split_t split_head;
+  split_t split;
+
+  assign split_gen   = split_burst(gen_low, gen_left[12:4] != 9'd0, gen_left[3:0]);
+  assign split_tick  = split_burst(tick_addr[11:5],
+                                  tick_length[17:10] != 8'd0 || (tick_length[9] && tick_length[8:0] != 9'd0),
+                                  tick_length[8:5] - 4'(tick_length[4:0] == 5'd0));
+  assign split_head  = split_burst(head_addr[11:5], head_left[12:4] != 9'd0, head_left[3:0]);
+  assign split       = gen_busy ? split_gen : (tick_entry ? split_tick : split_head);
+
+  assign burst_last  = split.last;
+  assign at_boundary = split.at_boundary;
+  assign slice_end   = split.slice_end;
   assign gen_advance = burst_go || (gen_busy && gen_skip);
 
   always_ff @(posedge clk) begin

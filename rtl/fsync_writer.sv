@@ -391,10 +391,13 @@ module fsync_writer #(
   logic        view_bypass;
   logic [20:0] view_read_ptr;
   logic [20:0] post_read_ptr;
+  logic        view_fits;
+  logic        post_fits;
 
   always_ff @(posedge clk) begin
     view          <= view_bypass ? e3_post : slots_view;
     view_read_ptr <= view_bypass ? post_read_ptr : wv_read_ptr;
+    view_fits     <= view_bypass ? post_fits : wv_wp <= ring_limit;
   end
 
   always_ff @(posedge clk) begin
@@ -442,27 +445,25 @@ module fsync_writer #(
 
   // start decision loop
   typedef struct packed {
-    logic        fits_end;
     logic        room_ok;
     logic [20:0] start_unit;
   } start_check_t;
 
-  function automatic start_check_t start_check(input logic [21:0] wp, input logic [20:0] read_ptr,
-                                               input logic first_alone, input logic [21:0] limit);
+  function automatic start_check_t start_check(input logic [21:0] wp, input logic fits_end,
+                                               input logic [20:0] read_ptr, input logic first_alone);
     start_check_t result;
     logic         wrapped;
     logic         clear_ahead;
     logic         clear_low;
 
-    result.fits_end   = wp <= limit;
-    result.start_unit = result.fits_end ? wp[20:0] : 21'd0;
+    result.start_unit = fits_end ? wp[20:0] : 21'd0;
     wrapped           = {1'b0, read_ptr} > wp;
     clear_ahead       = wp + 22'(SLICE_RESERVE) < {1'b0, read_ptr};
     clear_low         = read_ptr > 21'(SLICE_RESERVE);
 
     if (first_alone) begin
       result.room_ok = 1'b1;
-    end else if (result.fits_end) begin
+    end else if (fits_end) begin
       result.room_ok = !wrapped || clear_ahead;
     end else begin
       result.room_ok = !wrapped && clear_low;
@@ -471,7 +472,8 @@ module fsync_writer #(
   endfunction
 
   // The check runs on the table's view and on the bypassed request at once,
-  // so the bypass select follows the compares.
+  // so the bypass select follows the compares. Whether the write pointer
+  // fits below the ring limit comes from a flop for both.
   start_check_t check_view;
   start_check_t check_post;
   start_check_t check;
@@ -481,11 +483,10 @@ module fsync_writer #(
   logic         room_ok;
   logic         slot_ok;
 
-  assign check_view   = start_check(view.wp, view_read_ptr, e1.frame_first && !view.live_other, ring_limit);
-  assign check_post   = start_check(e3_post.wp, post_read_ptr, e1.frame_first && !e3_post.live_other,
-                                    ring_limit);
+  assign check_view   = start_check(view.wp, view_fits, view_read_ptr, e1.frame_first && !view.live_other);
+  assign check_post   = start_check(e3_post.wp, post_fits, post_read_ptr, e1.frame_first && !e3_post.live_other);
   assign check        = bypass ? check_post : check_view;
-  assign fits_end     = check.fits_end;
+  assign fits_end     = bypass ? post_fits : view_fits;
   assign start_unit   = check.start_unit;
   assign room_ok      = check.room_ok;
   assign wp_next_unit = v.wp + 22'd1;
@@ -602,6 +603,28 @@ module fsync_writer #(
   assign use_slot     = !d_start ? slice_slot : (e1.frame_first ? d_alloc_slot : v.open_slot);
   assign use_number   = !d_start ? slice_number : (e1.frame_first ? 6'd0 : v.open_slices[5:0]);
   assign use_start    = d_start ? start_unit : slice_start;
+
+  // The ring limit test of the pointer that the request leaves behind is
+  // made on each candidate before the decision picks one, which keeps the
+  // 22-bit compare out of the allocator loop.
+  logic next_unit_fits;
+  logic open_fits;
+  logic slice_next_fits;
+  logic post_fits_next;
+
+  assign next_unit_fits  = bypass ? e3_post.wp < ring_limit : view.wp < ring_limit;
+  assign open_fits       = bypass ? {1'b0, e3_post.open_start} <= ring_limit : {1'b0, view.open_start} <= ring_limit;
+  assign slice_next_fits = {1'b0, slice_beat_addr[21:1]} < ring_limit;
+
+  always_comb begin
+    if (d_commit) begin
+      post_fits_next = d_start ? !fits_end || next_unit_fits : slice_next_fits;
+    end else if (d_drop) begin
+      post_fits_next = open_fits;
+    end else begin
+      post_fits_next = fits_end;
+    end
+  end
 
   always_comb begin
     if (!d_start) begin
@@ -789,6 +812,7 @@ module fsync_writer #(
   always_ff @(posedge clk) begin
     e3_post           <= post_view;
     post_read_ptr     <= post_view.live_other ? post_view.rp_other : post_view.open_start;
+    post_fits         <= post_fits_next;
     e3_flow           <= e1.flow;
     e3_write          <= d_write;
     e3_beat_addr      <= beat_addr;

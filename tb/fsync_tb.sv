@@ -1588,7 +1588,8 @@ module fsync_tb;
     mem_read_latency_max = 150;
     mem_r_gap_permille = 20;
     mem_b_gap_permille = 100;
-    start_up(14, 40'h0a_0000_0000 + 40'(random_range(1, 1000)) * 64);
+    // flow 2's ring starts just above a 4 GiB boundary, so every address carries into bit 32
+    start_up(14, 40'h0a_ffe0_0000 + 40'(random_range(1, 1000)) * 64);
 
     // flow 2 holds frames of about 4100 units, flow 3 is its neighbour
     t0 = next_multiple(station_now() + 2000, 1000);
@@ -1672,6 +1673,39 @@ module fsync_tb;
     end
     wait_station(station_now() + 2000);
     finish_check("ring, every slot at the wrap");
+    ring_wrap_order();
+  endtask
+
+  // After the wrap the oldest frame sits in a higher slot than a newer one,
+  // and the room check must take the read pointer from the oldest: at unit
+  // 4000 it makes room by dropping the frame at 8000.
+  task automatic ring_wrap_order();
+    frame_t fr;
+    int     sizes[$];
+    int     flow = 19;
+
+    start_up(14, 40'h0d_0000_0000);
+    contexts_quiet();
+    flows_enable(32'd1 << flow);
+
+    // 8000 and 4000 units, then a frame that wraps to unit 0 at its fourth slice
+    sizes = {};
+    for (int s = 0; s < 64; s++) sizes.push_back(125 * 64);
+    send_frame(flow, sizes, fr);
+    sizes = {};
+    for (int s = 0; s < 40; s++) sizes.push_back(100 * 64);
+    send_frame(flow, sizes, fr);
+    wait_station(station_now() + 1500);
+    send_frame(flow, sizes, fr);
+    wait_station(station_now() + 1500);
+
+    // 100 units, then a frame that grows from 3800 past 3904
+    send_frame(flow, '{100 * 64}, fr);
+    wait_station(station_now() + 1500);
+    send_frame(flow, '{100 * 64, 100 * 64, 100 * 64, 100 * 64}, fr);
+    wait_station(station_now() + 1500);
+    status_check("ring, oldest slot after the wrap", 32'd1 << flow);
+    finish_check("ring, oldest slot after the wrap");
   endtask
 
   // ==========================================================================

@@ -1,6 +1,6 @@
 # ============================================================================
 # cts_pre.tcl
-# Clock wire estimate and SRAM clock pins ahead of the tree
+# Clock wire estimate, SRAM clock pins and OCC cells
 # ============================================================================
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
@@ -41,3 +41,18 @@ set ::fsync_instances_before_tree [dict create]
 foreach inst [$block getInsts] {
   dict set ::fsync_instances_before_tree [$inst getName] 1
 }
+
+# ============================================================================
+# OCCs held at their pins
+# ============================================================================
+
+# The tree builder moved both OCC multiplexers, which drive the tree roots,
+# next to their root buffers, OCC A's 180 um away from core_clk.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match u_occ_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "cts_pre: $held OCC cells held at their places"

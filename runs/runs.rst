@@ -10,7 +10,10 @@ total of the Yosys report. Overflow is the placer's own estimate where no
 global route was run. The pass1 row gives the extracted figures of the final
 report (hold at either corner, overflow of the global route, violations of the
 detailed router) and the standard-cell area of the routed design without fill,
-taps and macros.
+taps and macros. The place_t rows are the placement snapshots of
+runs/place_timing.rst, timed at the legal placement with ideal clocks, with
+hold read with ideal clocks and the cell count in that record instead of an
+area.
 
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============
 Run            NUM_FLOWS  Stage                WNS (ps)   TNS (ns)  Hold (ps)  Overflow  DRC      Cell area (um2)
@@ -24,4 +27,11 @@ place_first B  24         placement            -432.3     -731.4    not run    n
 cts_trial      24         clock tree, stopped  -226.6     -207.2    -77.1      not run   not run  not read
 ci 23:27       24         global placement     -358.2     -169.8    not run    not read  not run  12,146
 pass1          24         GDS                  -217.5     -116.1    -61.9      0         0        14,800
+place_t 00:30  24         placement            -349.5     -166.4    +11.2      not read  not run  not read
+place_t 01:11  24         placement            -136.2     -37.8     +11.2      not read  not run  not read
+place_t 01:31  24         placement            -96.9      -15.6     +11.2      not read  not run  not read
+place_t 01:57  24         placement            -116.0     -12.9     +11.2      not read  not run  not read
+place_t 03:00  24         placement            -171.6     -17.1     +11.2      not read  not run  not read
+place_t 03:40  24         placement            -70.4      -2.1      +11.2      not read  not run  not read
+place_t 04:15  24         placement            -69.3      -2.6      +11.2      not read  not run  not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -16,8 +16,9 @@ the hazards of the design itself. Only faults with a failing case were kept.
 Each is listed below with its severity, its fix, and the testbench run
 (``test=NAME``) or flow run that shows the fix. The plan and the specification
 were corrected for every finding. A second reading of the corrected plan found
-five more cases, listed as S1 to S5. Later changes to the architecture are
-added to this table in the same form.
+five more cases, listed as S1 to S5. S6 was found after the number of flows
+was set to 24, and S7 and S8 by testbench runs. Later changes to the
+architecture are added to this table in the same form.
 
 Severity ranks the consequence of the failing case, from high (normal
 operation or the floorplan fails) to low (a figure, a margin or a rare
@@ -49,13 +50,15 @@ DR-4   Four 2048x39 macros stacked in one column   high    The macros stand side
        tall.                                               band about 110 um wide with pin channels.
                                                            The logic region and the clock trunk are
                                                            planned around the band.
-DR-5   OCC A (about 93 ps), 460 um of clock wire   high    A trunk under the index band taps the       insertion and skew
-       out to an east tap and back to the index            banks on its way to a central tap, where    per mode at the
-       banks (about 130 ps) and a tree of three            the tree starts. ``scan_clk`` enters        trial tree and
-       or four levels (about 130 ps) give about            beside ``core_clk``. Clock buffers and      after routing (to
-       400 ps with the late derate, against 350            the OCC cells may be SLVT, and a budget     be run)
-       ps. ``scan_clk`` entering north of the              per stage is checked at trial placement.
-       keep-out adds about 45 ps in shift.
+DR-5   OCC A (about 93 ps), 460 um of clock wire   high    A trunk under the index band taps the       runs ``pass1`` and
+       out to an east tap and back to the index            banks on its way to a central tap, where    ``clock_report``:
+       banks (about 130 ps) and a tree of three            the tree starts. ``scan_clk`` enters        missed in every
+       or four levels (about 130 ps) give about            beside ``core_clk``. Clock buffers and      mode (core 595 ps
+       400 ps with the late derate, against 350            the OCC cells may be SLVT, and a budget     at SS in ``func``),
+       ps. ``scan_clk`` entering north of the              per stage is checked at trial placement.    run
+       keep-out adds about 45 ps in shift.                                                             ``insertion_trial``
+                                                                                                       missed too
+
 DR-6   The 256x256 macros are single-port, so a    medium  Beats alternate between the two banks. A    ``workload``
        bank being filled cannot be drained.                beat is written in the cycle after it
        Whole-bank ping-pong runs at 512/(512 +             arrives, and an egress read that meets the
@@ -87,10 +90,11 @@ DR-11  Flow 9 is disabled, given a phase 5 ms      medium  The first visit after
        later and enabled again. Its next tick              the next tick time from the context.
        time only ever advances by the period,
        so the new phase never applies.
-DR-12  M6 and M8 both run east to west and M7 is   medium  M7 straps under the M8 grid join M6 to      grid and ir checks
-       kept for signals, so no M8 strap crosses            M8.                                         of sign-off (to be
-       an M6 strap. The upper grid is not                                                              run)
+DR-12  M6 and M8 both run east to west and M7 is   medium  M7 straps under the M8 grid join M6 to      run ``pass1``, grid
+       kept for signals, so no M8 strap crosses            M8.                                         and ir checks of
+       an M6 strap. The upper grid is not                                                              sign-off pass
        joined to the lower one.
+
 DR-13  The tick latency figure included time       low     The figure counts uncontended ticks only,   ``workload``
        queued behind other frames (about 65,000            and the pipeline is drawn edge by edge
        cycles). The first pipeline broke the               with 5 cycles.
@@ -120,8 +124,10 @@ DR-20  AXI4-Stream allows packets to interleave    low     A change of ``rx_tdes
        by TDEST, which the writer cannot store.            ``rx_tlast`` is a protocol error and
                                                            drops the frame.
 DR-21  The ref domain has about 130 flops          low     The ref and cfg registers share one chain   run ``place_first``
-       against about 690 in a balanced chain.              with a lockup latch, exempt from the        (check-floorplan)
-                                                           balance rule.
+       against about 690 in a balanced chain.              with a lockup latch, exempt from the        (check-floorplan),
+                                                           balance rule.                               scan shift on run
+                                                                                                       ``pass1`` (16
+                                                                                                       chains pass)
 
 DR-22  Choosing ``NUM_FLOWS`` nearest 50,000       none    No change, because the sizing rule is       run ``synth_flows``
        cells can give fewer than 32 flows where            part of the specification.                  (24 flows chosen)
@@ -149,45 +155,103 @@ S5     Room could be made only from a READY        medium  Room is also made by 
        oldest slot. With a SENT frame oldest,              oldest slot when no send of the flow is
        new frames were dropped and the stale               queued or active and at least two newer
        frame was sent again.                               frames are READY.
+S6     With 24 flows, a full 200 Gb/s port         high    No change. The limit follows from the four  ``drops`` (a frame
+       shared evenly at 60 Hz brings frames of             2048x39 index macros that the requirement   of 65 slices),
+       about 17.4 MB. A frame holds at most 64             fixes, whose rows give a frame 64 slices    ``errors`` (a slice
+       slices of 262,112 bytes (16.0 MiB), so              for 32 flows of four slots, and whose       of 8195 beats)
+       every frame of every flow is dropped.               entries hold an 18-bit length. A larger
+                                                           frame needs another index organisation.
+                                                           One flow still carries 8.05 Gb/s at 60 Hz
+                                                           and 24 flows 193.2 Gb/s. The
+                                                           specification states the largest frame,
+                                                           the rate it allows at common frame rates
+                                                           and the drop of a larger frame.
+S7     A flow with a ring of 2^13 units            high    Not fixed yet. The fix chosen is a          ``ring_min``, kept
+       (``RING_SIZE`` 13) sends one frame of               smallest ``RING_SIZE`` of 14, the smallest  out of the sign-off
+       1000 units a period. Every slice starts             ring that holds four frames of any size     list, fails
+       at or below unit 4096, and a wrap to unit           and two slice reservations, with no change
+       0 needs the oldest live frame to start              to the wrap rule.
+       above unit 4096, which never holds. Once
+       the write pointer passes unit 4096, every
+       new frame is dropped and the flow repeats
+       its last frame.
+S8     One-beat frames of 24 flows in turn at      medium  No change. The ingress figure is stated     ``tiny``, kept out
+       the full rx rate enter at 47 beats per              for frames of 24 beats (768 bytes) or       of the sign-off
+       1000 rx cycles, and of one flow at 97.              more on average, and a coded frame of a     list, fails
+       Each frame becomes READY only at its own            flow at 1 Gb/s and 60 Hz holds about
+       flow's visit, once in 32 core cycles, and           2 MB. Taking more than one frame a visit
+       the frames behind it wait in order.                 would change the completion order that
+                                                           the specification states.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================
 Coverage
 ==============================================================================
 
-Every finding from DR-1 to DR-20 and S1 to S5 has a testbench run that works
+Every finding from DR-1 to DR-20 and S1 to S8 has a testbench run that works
 its failing case through the whole block, named above by its ``test``
 argument. The ``ring`` run does not reach unit offsets above 2^20, so that
 part of DR-3 rests on the long run ``ring_high``, which is kept out of the
-sign-off list for its run time, and on the write-side unit bench. The eleven
-runs of the sign-off list pass at seeds 1, 2 and 3 when the testbench runs
-them on this revision, and the sign-off bench check gives the result of
-record. The ``workload`` run gives ``rx_beat_permille`` 1000 at a read latency
-of 150 core cycles. Its ``tx_beat_permille`` is 1000 with 32 flows and 998
-with 24 flows, a miss that stays listed until it is understood. Its
-``tick_read_cycles`` of 7 is an upper bound taken at the ports, which includes
-part of the wait for the flow's visit, and the pipeline itself takes 5 edges.
+sign-off list for its run time, and on the write-side unit bench. The twelve
+runs of the sign-off list pass on this revision at their own seeds and at two
+more seeds each, and the sign-off bench check gives the result of record. The
+``workload`` run gives ``rx_beat_permille`` 1000 at a read latency of 150 core
+cycles. Its ``tx_beat_permille`` is 999 with 24 flows on the present RTL (998
+before), a miss that stays listed. The cycles are lost at the start of the
+first busy period, where the walk's read of slice 1 reaches the address port
+about 6 cycles after the tick's read of slice 0. Its ``tick_read_cycles`` of 7
+is an upper bound taken at the ports, which includes part of the wait for the
+flow's visit, and the pipeline itself takes 5 edges.
 
 The first placement (run ``place_first``) shows the index band of DR-4 in
 place, and its floorplan check finds the shared ref and cfg chain of DR-21.
 The same check failed there on the balance of the core and rx chains (10.7%
 against 10%), which DR-21 does not cover. A later legal placement, not yet
 recorded as a run, passed it at 6.5%, and the CI run of the landing commit
-passes it at 6.4%. DR-22 is settled by the first
-synthesis (run ``synth_flows``), whose cell count was above 50,000 at every
-value, so the rule gave 24 flows, the case that the finding describes. DR-12
-waits for the power grid and routing.
+passes it at 6.4%. On the routed design of run ``pass1`` the floorplan check
+passes with chains of 1,203 to 1,285 registers and the shared chain of 366,
+and the scan shift simulation passes all 16 chains, the shared chain with its
+lockup latch included.
+
+DR-22 is settled by the first synthesis (run ``synth_flows``), whose cell
+count was above 50,000 at every value, so the rule gave 24 flows, the case
+that the finding describes. For DR-12, the grid and static drop checks of
+sign-off pass on the routed design of run ``pass1`` at 119.7 mW, although
+that design is not signed off as a whole. The macro power in the drop check
+rests on typical-only views, so the drop is an estimate.
 
 DR-5 is open. A trial of the core clock trunk and tree at placement (run
 ``insertion_trial``) misses the 350 ps insertion limit, because the trunk alone
 takes far more than its share of the budget. The first clock tree of the flow
 (run ``cts_trial``) was stopped before it reported insertion delay or skew.
+The first pass to layout (run ``pass1``) built the tree without the trunk.
+The project's clock report on its routed design (run ``clock_report``), with
+extracted parasitics and propagated clocks, gives the following insertion
+delay and skew against the limits of 350 ps and 80 ps.
 
-One case found by reasoning after the choice of 24 flows is open and has no
-fix yet. A frame holds at most 64 slices of 262,143 bytes, about 16 MiB, so a
-full 200 Gb/s port shared evenly by 24 flows at 60 Hz brings frames of about
-17.4 MB, and every one of them would be dropped. The choice of the length
-field or of the slices a frame must be revisited with the architecture.
+=======  ========================  ========================  =======================
+Mode     ``core_clk`` SS, FF, TT   ``rx_clk`` SS, FF, TT     Skew SS, core and rx
+=======  ========================  ========================  =======================
+func     595, 383, 460 ps          323, 193, 239 ps          103, 47 ps
+shift    691, 427, 517 ps          541, 331, 403 ps          103, 47 ps
+capture  594, 383, 459 ps          321, 192, 238 ps          103, 47 ps
+=======  ========================  ========================  =======================
+
+The core clock misses both limits in every mode, and ``rx_clk`` misses the
+insertion limit in shift, where ``scan_clk`` reaches the OCCs as one
+unbuffered net. DR-5 stays open.
+
+S6 is decided without a change to the design. The ``drops`` run sends a frame
+of 65 slices and checks that it is dropped, counted once in
+``CNT_FRAMES_DROPPED`` and never sent, and that the flow's later frames are
+stored. The ``errors`` run sends a 65th slice on every flow, and a slice of
+8195 beats, the other way in which a frame can exceed the limit.
+
+S7 is open. The ``ring_min`` run fails on the present design and stays listed
+as a miss until the smallest ring size is raised.
+
+S8 is decided without a change to the design. Its run ``tiny`` stays listed as
+a miss of the requirement's ingress rate for frames shorter than 24 beats.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

@@ -113,24 +113,29 @@ The block reads and writes only inside one window of 32 rings, whatever
 holds 32 x 2^RING_SIZE x 64 bytes, from 16 MiB (``RING_SIZE`` 13) to 4 GiB
 (``RING_SIZE`` 21). The chip must reserve the whole window for the block.
 
-A frame holds at most 64 slices of 262,112 bytes, 16,775,168 bytes in all, so
-one flow carries at most about 8.0 Gb/s at 60 Hz. The 24 flows of this
-instance carry at most 193 Gb/s at 60 Hz, just short of a full 200 Gb/s port,
-and a frame that grows beyond the limit is dropped.
+A frame larger than the specification's limit is dropped, and the
+specification gives the highest rate that one flow can carry at each common
+frame rate (section Largest frame). The source side must keep every flow
+within that rate. At 60 Hz the 24 flows of this instance can carry at most
+193.2 Gb/s together, so a full 200 Gb/s port at that frame rate cannot be
+stored whatever its split.
 
 A flow never runs out of room while its ring holds four of its largest frames
 and 512 KiB more. The 512 KiB are two slice reservations of 4096 units, one
 ahead of the write pointer and one that can stay unused at the end of the ring
 when the pointer wraps. For example, frames of 13 MB need ``RING_SIZE`` 20
 (64 MiB a ring, a 2 GiB window), and frames at the limit need ``RING_SIZE`` 21
-(128 MiB a ring, a 4 GiB window).
+(128 MiB a ring, a 4 GiB window). A ring of 2^13 units holds no frame by this
+rule, and a flow with such a ring stops storing frames once its write pointer
+passes unit 4096, so ``RING_SIZE`` must be 14 or more.
 
 Throughput assumptions
 ======================
 
-The two throughput figures of the specification hold only when the memory
-behaves as the following table gives. Ingress at the full rx rate is 25 GB/s,
-and egress at the full core rate is 34 GB/s.
+The ingress figure of the specification also needs frames of 24 beats or more
+on average (section Throughput). The two throughput figures hold only when the
+memory behaves as the following table gives. Ingress at the full rx rate is 25
+GB/s, and egress at the full core rate is 34 GB/s.
 
 ======================  ==================================================  =================================================
 Item                    Assumption                                          Reason
@@ -162,16 +167,17 @@ Egress Stream
 ==============================================================================
 
 The egress receiver must take one beat per core cycle for the egress figure to
-hold. A beat that meets ``tx_tready`` low is read again from the read buffer,
-so each stall of the receiver costs up to three cycles of egress. When it
-holds ``tx_tready`` low, ticks that find their flow's send still active are
-counted in ``CNT_TICKS_LATE`` and frames keep their order.
+hold. A stall of the receiver longer than one cycle costs the egress about two
+more cycles, because a beat that finds both output entries full is read again
+from the read buffer. When it holds ``tx_tready`` low, ticks that find their
+flow's send still active are counted in ``CNT_TICKS_LATE`` and frames keep
+their order.
 
 Frames leave in the order of their ticks. When the ticks of many flows fall
 together, a frame waits for every frame queued before it. The specification
-gives the bound (section Send Queue and Egress), which is about 12 ms for the
-last of 32 flows at 60 Hz with aligned ticks. Flows whose ticks are spread over
-the frame period by their ``CTX_PHASE`` wait less.
+gives the bound (section Send Queue and Egress), which is about 11.3 ms for
+the last of 24 flows with aligned ticks and frames of the largest size. Flows
+whose ticks are spread over the frame period by their ``CTX_PHASE`` wait less.
 
 ==============================================================================
 Station Time
@@ -249,10 +255,36 @@ The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 shifted on ``scan_clk``. ``test_mode`` is high for a whole test, and
 ``scan_en`` selects ``shift`` (high) or ``capture`` (low). Each clock
 controller passes exactly two pulses of its PLL clock in each capture, timed
-from the fall of ``scan_en``. Its clock mux takes ``test_mode`` and
-``scan_en`` straight from the ports, without synchronization. The tester must
-therefore keep the rules in the following table. The times count periods of
-``rx_clk``, the slower of the two PLL clocks.
+from the fall of ``scan_en``.
+
+Sequence
+========
+
+A scan test drives the ports in the following order:
+
+1. Stop functional traffic. Hold ``scan_clk`` low, and hold ``ref_clk`` and
+   ``cfg_clk`` low or assert ``ref_rst_n`` and ``cfg_rst_n``.
+2. Raise ``test_mode`` with ``scan_en`` low. ``core_clk`` and ``rx_clk`` keep
+   running through the whole test.
+3. Raise ``scan_en`` after the test entry time. The block is now in
+   ``shift``, and every register on a chain is clocked by ``scan_clk``.
+4. Load the chains through ``scan_in[15:0]`` with ``scan_clk`` pulses.
+5. With ``scan_clk`` low, lower ``scan_en`` for the capture window. Each clock
+   controller gives its two PLL pulses in that window. Give one ``scan_clk``
+   pulse in the same window for the ref and cfg registers, and hold every reset
+   port high.
+6. With ``scan_clk`` low, raise ``scan_en``, and unload the chains through
+   ``scan_out[15:0]`` while the next pattern is loaded. Repeat from step 5.
+7. To leave the test, lower ``test_mode`` with ``scan_clk`` low, then lower
+   ``scan_en``, and apply all four resets before functional use.
+
+Tester rules
+============
+
+The clock muxes of the clock controllers take ``test_mode`` and ``scan_en``
+straight from the ports, without synchronization. The tester must therefore
+keep the rules in the following table. The times count periods of ``rx_clk``,
+the slower of the two PLL clocks.
 
 ================  =============================================  =============================================
 Event             Rule                                           Reason
@@ -273,10 +305,13 @@ test exit         ``test_mode`` falls first, then ``scan_en``.   A fall of ``sca
                                                                  high starts a capture.
 ================  =============================================  =============================================
 
-The ref and cfg registers capture on ``scan_clk``, so each capture window also
-holds one ``scan_clk`` pulse for them. In ``shift`` every port is timed with
-4.0 ns outside the block in the 10 ns ``scan_clk`` period. The chain lengths
-are set when the chains are stitched on the placed design.
+In ``shift`` every port is timed with 4.0 ns outside the block in the 10 ns
+``scan_clk`` period. The chain lengths are set when the chains are stitched on
+the placed design, so they change with every netlist until the final one. In
+the placed design of the CI run of 23:27, chains 0 to 12 hold 1203 or 1204
+core registers, chains 13 and 14 hold 1285 rx registers, and chain 15 holds
+366 ref and cfg registers with one lockup latch. A load then takes 1285
+``scan_clk`` cycles.
 
 ==============================================================================
 Power
@@ -292,21 +327,63 @@ the chip's budget must leave the block that 3%. The twelve macros are taken as
 Hand-off Views
 ==============================================================================
 
-The hand-off views are written from the final routed database, which
-``make final`` builds together with the GDS. No routed database has been built
-yet, so none of the views exists, and the Makefile does not yet write the LEF,
-Liberty and SPEF views. The following table gives the views.
+The hand-off views are written from the final routed database by ``make
+views``, into ``build/views``. The timing, parasitic and abstract views are
+written in one OpenROAD session for each corner. The following table gives the
+views.
 
-===========  =======  ==================================================================
-View         Format   Contents
-===========  =======  ==================================================================
-layout       GDS      the whole block, macros included
-abstract     LEF      outline, pins, the keep-out and routing obstructions on M1 to M7
-timing       Liberty  port timing of the block in each mode
-netlist      Verilog  the final netlist, with the scan chains
-parasitics   SPEF     the extracted parasitics of the final layout
-constraints  SDC      the constraints of ``func``, ``shift`` and ``capture``
-===========  =======  ==================================================================
+===========  =============================  ==================================================================
+View         File                           Contents
+===========  =============================  ==================================================================
+layout       ``hoopoe_fsync.gds``           the routed block, with the twelve macros as empty cells, because
+                                            the kit has no layout of its fakeram and fakeregfile macros
+abstract     ``hoopoe_fsync.lef``           outline, pins and obstructions over every layer that the block
+                                            uses, written from the slow corner session
+netlist      ``hoopoe_fsync.v``             the final netlist, with the scan chains and without physical-only
+                                            cells
+constraints  ``hoopoe_fsync_func.sdc``      the constraints of ``func``, ``shift`` and ``capture``
+             ``hoopoe_fsync_shift.sdc``
+             ``hoopoe_fsync_capture.sdc``
+parasitics   ``hoopoe_fsync_slow.spef``     extracted from the final layout, the same for both corners,
+             ``hoopoe_fsync_fast.spef``     because the kit has one set of extraction rules
+timing       ``hoopoe_fsync_slow.lib``      timing model of the block in ``func`` with propagated clocks,
+             ``hoopoe_fsync_fast.lib``      one library for each corner, made with the ``func`` constraints
+                                            less their driving cell (``hoopoe_fsync_model.sdc``)
+===========  =============================  ==================================================================
 
+The timing model covers ``func`` only. The test modes are handed over as their
+SDC files. Every view was built from the routed design of run ``pass1``, which
+is not signed off. The timing model sessions gave a worst setup slack of
+-212.6 ps and hold of -50.6 ps at the slow corner, and +23.1 ps and -55.9 ps
+at the fast corner.
 Timing figures in these views rest partly on the typical-only SRAM views and
 are estimates.
+
+==============================================================================
+Open Items
+==============================================================================
+
+The block is not signed off. The following table gives what is still open for
+integration, with the latest recorded figure.
+
+=========================  ======================================================  =========================
+Item                       State                                                   Run
+=========================  ======================================================  =========================
+outline                    follows each synthesis until RTL freeze, last           ``ci 23:27``
+                           282.852 x 226.260 um
+``NUM_FLOWS``              24, chosen again at RTL freeze                          ``synth_flows``
+core clock setup           -217.5 ps routed and extracted, at the OCC A            ``pass1``
+                           clock gate, on the RTL of that run
+                           -116.0 ps at a later placement, ideal clocks            ``place_timing``
+clock insertion            ``core_clk`` 595 ps and skew 103 ps in ``func`` at SS,  ``clock_report``
+                           ``rx_clk`` 541 ps in ``shift``, against 350 ps and
+                           80 ps
+static IR drop             sign-off check passes at 119.7 mW, macro power an       ``pass1``
+                           estimate
+egress rate                998 or 999 beats per 1000 core cycles at 24 flows       bench ``workload``
+sign-off                   open, with misses in rtl, structure, crossings,         ``pass1``
+                           slack, clocks, electrical and goals
+hand-off views             built from a design that is not signed off              ``pass1``
+``RING_SIZE`` 13           accepted by the register, but a flow stops storing      bench ``ring_min``,
+                           frames in such a ring                                   fails
+=========================  ======================================================  =========================

@@ -14,11 +14,13 @@ Ports
 ==============================================================================
 
 Every port has a flop next to it. Inputs are registered in their first cycle,
-and outputs are driven from flops. The exceptions are the ready inputs
-(``mem_awready``, ``mem_wready``, ``mem_arready`` and ``tx_tready``), which in
-the same cycle also enable the output registers of their channel, because a
-master must hold a transfer that is not accepted. Widths are in bits. The port
-lists below are complete.
+and outputs are driven from flops, the egress outputs through a two-way select
+between two output entries. The exceptions are the ready inputs
+(``mem_awready``, ``mem_wready`` and ``mem_arready``), which in the same cycle
+also enable the output registers of their channel, and ``tx_tready``, which in
+the same cycle moves the read pointer of the egress entries and ``tx_tvalid``,
+because a master must hold a transfer that is not accepted. Widths are in
+bits. The port lists below are complete.
 
 Clocks and resets
 =================
@@ -155,7 +157,7 @@ A slice with any of the following faults is a protocol error:
 * ``rx_tdest`` changes before ``rx_tlast``,
 * ``rx_tkeep`` breaks the rule above,
 * the flow number is not below ``NUM_FLOWS``,
-* the slice reaches beat 8192 without ``rx_tlast``,
+* the slice has more than 8191 beats (the error is taken at its 8192nd beat),
 * the slice is not marked as a frame's first slice and its flow has no frame
   being filled.
 
@@ -475,9 +477,10 @@ slot freed while a send refers to it   Never happens. A slot with a queued or ac
                                        send, before any read of it. The slot of an active send becomes SENT
                                        after the send's last read-data beat, or FREE if the flow has been
                                        disabled.
-tick against the writer's room-making  At edges 1 to 3 of every visit of a flow, the writer's requests to
-                                       free a READY or SENT slot of that flow are refused, and the writer
-                                       checks again in a later cycle. The tick is applied at edge 3, ahead
+tick against the writer's room-making  A request to free a slot of a flow, for room or for a disable, that
+                                       reaches the slot table in cycles -1 to 2 of a visit of that flow is
+                                       not applied, and the writer checks again in a later cycle. Cycle 0
+                                       is the cycle of the slot view. The tick is applied at edge 3, ahead
                                        of every other request of that edge.
 tick against a send starting           The reader starts no send of a flow at edges 1 to 3 of its visit, so
                                        a tick finds a queued send still queued and may replace its choice.

@@ -86,6 +86,16 @@ writer and memory writes   1.0625 GHz     272 Gb/s
 memory reads and egress    1.0625 GHz     272 Gb/s
 =========================  =============  ===========
 
+One beat per rx cycle is sustained while frames hold 24 beats (768 bytes) or
+more on average over any ten frames. A frame becomes READY only when the TLL
+accepts it at its flow's next visit, and complete frames are accepted in the
+order in which they ended, so in the worst case one frame is completed every
+32 core cycles (30.1 ns, 23.5 rx cycles). Up to 10 complete frames wait for
+the TLL, after which the writer stops and ``rx_tready`` falls. Shorter frames
+are taken at a lower rate. The bench run ``tiny`` measures 47 beats per 1000
+rx cycles for one-beat frames of 24 flows in turn, and 97 for one-beat frames
+of one flow.
+
 The testbench's sustained workload measures three figures. ``rx_beat_permille``
 counts rx beats accepted per 1000 rx cycles with ``rx_tvalid`` held high, over
 a window of whole frames that are all stored. ``tx_beat_permille`` counts
@@ -120,17 +130,24 @@ Tick to first read
 
 An output tick must reach its first memory read within 7 core cycles when
 nothing contends, which puts the flow context read and the index read in
-series. The following table gives the pipeline. Each row is the core clock
-edge at which the named register is loaded, counted from the edge that loads
-the context read address.
+series. The context row does not depend on station time, so every visit reads
+it four cycles ahead and registers it, and the tick itself starts at the
+compare with station time. The following table gives the pipeline. Each row
+is the core clock edge at which the named register is loaded, counted from
+the edge that starts cycle 0 of the visit, in which the core copy of station
+time is compared.
 
 ====  ===================================================================================
 Edge  Register loaded
 ====  ===================================================================================
-0     context read address (position counter)
-1     station time compare of cycle 0, while the 32x46 macros sample the address and the
-      row follows about 240 ps later
-2     tick decision, slot choice and index address of slice 0, from the raw row and the slot table
+-4    context read address, four positions ahead of the visit
+-3    none, the 32x46 macros sample the address
+-2    context row
+-1    low halves of the next tick time plus the period and of the limit two periods back
+0     flow of the visit, its next tick time, the high halves of those sums and the tick
+      time less the guard band
+1     compares of cycle 0 with station time and the eligibility stamp, and the slot view
+2     tick decision, slot choice and index address of slice 0, from registers only
 3     none, the 2048x39 macro samples the address
 4     index entry
 5     ``mem_arvalid`` and the first read address, with the burst address and length formed
@@ -143,9 +160,10 @@ the first burst is loaded straight into the ``mem_ar*`` port registers, and
 its read-buffer check then assumes a full 16-beat burst. It is measured on
 ticks that find the send queue empty, the reader idle and index bank 0 free.
 
-Logic acts on a raw SRAM output only at edges 2 and 4 and at the egress port
-register, which loads the raw read-buffer output through the bank select. In
-those places the derated clock-to-output of about 240 ps is shown to fit.
+Logic acts on a raw SRAM output only at edge 4 and at the egress output
+entries, which load the raw read-buffer output through the bank select. In
+those places the derated clock-to-output of about 240 ps is shown to fit. The
+context row is registered at edge -2 without logic in front.
 Every SRAM input comes from a flop placed within reach of the macro's pins,
 with room for the hold buffers that the fakeram inputs need (about 50 ps at
 every corner). The TLL arithmetic is pipelined as deep as it needs, because it
@@ -210,13 +228,58 @@ Each flow owns a ring of 64-byte units in DRAM. The ring size R is
 2^RING_SIZE units, with RING_SIZE from 13 to 21, so a ring holds 512 KiB to
 128 MiB. Flow f's ring starts at byte address RING_BASE + f x R x 64 on the
 40-bit memory address. The window therefore spans 32 rings whatever
-``NUM_FLOWS`` is. The minimum of 2^13 units is twice the largest slice
-reservation, so a ring holds one whole largest slice and room for the next
-start.
+``NUM_FLOWS`` is.
+
+A ring of 2^13 units does not work in steady state. Every slice starts at or
+below unit 4096 of such a ring, and the start can return to unit 0 only while
+the oldest live frame starts above unit 4096, so a flow stops storing frames
+once wp passes unit 4096. A ring must be sized as the integration notes give,
+which needs 2^14 units or more for any frame.
 
 Every index entry holds the slice's unit offset within its ring (21 bits) and
-its byte length (18 bits). A slice holds at most 8191 beats (262,112 bytes),
-and a frame holds at most 64 slices, so a frame is at most about 16 MiB.
+its byte length (18 bits).
+
+Largest frame
+=============
+
+A slice holds at most 8191 beats (262,112 bytes), so that it always fits the
+4096 units reserved at its start. A frame holds at most 64 slices, because
+the index row {flow, slot, slice / 4} gives each frame 16 rows in each of the
+four banks. The largest frame is therefore 16,775,168 bytes (16.0 MiB). The
+following table gives the highest rate that one flow can carry at common
+frame rates, and the rate of 24 such flows.
+
+================  ==========  ============
+Frame rate (Hz)   One flow    24 flows
+================  ==========  ============
+24                3.22 Gb/s   77.3 Gb/s
+25                3.36 Gb/s   80.5 Gb/s
+30                4.03 Gb/s   96.6 Gb/s
+50                6.71 Gb/s   161.0 Gb/s
+59.94             8.04 Gb/s   193.1 Gb/s
+60                8.05 Gb/s   193.2 Gb/s
+================  ==========  ============
+
+A full 200 Gb/s port shared evenly by 24 flows gives 8.33 Gb/s a flow, which
+fits only at frame rates of 62.1 Hz and above. At 60 Hz such frames hold about
+17.4 MB and every one of them is dropped.
+
+A frame beyond the limit is never stored or sent. It is dropped in one of two
+ways:
+
+* A slice without the first-slice mark that arrives while the flow's open
+  frame already holds 64 slices drops that frame when the writer takes the
+  slice's first beat. The frame counts once in ``CNT_FRAMES_DROPPED`` and not
+  as a protocol error. Its slot becomes FREE and wp returns to the frame's
+  start unit, as for every frame dropped while filling. The 65th slice and
+  every later slice of the flow are discarded, without a memory write or a
+  count, up to the next slice with the first-slice mark.
+* A slice that reaches its 8192nd beat is a protocol error, and the frame is
+  dropped as the interface specification gives for protocol errors.
+
+The slices written before the drop have used memory bandwidth and stay counted
+in ``CNT_SLICES``. A tick that then finds no eligible READY frame of the flow
+repeats its last chosen frame, as after any other drop.
 
 Room rules
 ==========
@@ -395,7 +458,10 @@ Tick evaluator
 The evaluator steps a free-running 5-bit position counter once per core
 cycle, so every flow is visited once in 32 core cycles (30.1 ns) whatever
 ``NUM_FLOWS`` is. A position that is not below ``NUM_FLOWS``, or whose flow is
-disabled, reads nothing and does nothing.
+disabled, reads nothing and does nothing. The context row of a flow is read
+only when the flow is enabled at edge -4 of the pipeline table, and the visit
+is made only when it is still enabled in cycle -1, so a flow is first visited
+up to 36 cycles after its enable is applied.
 
 Each flow keeps its next tick time in flops, modulo 2^34 ns and with 16
 fraction bits of a nanosecond. The output period in the flow context has 16
@@ -417,9 +483,12 @@ drift. A visit compares the core copy of station time with the next tick time:
 A tick is decided up to one visit interval and the station time lag after its
 station time. The decision is taken from the flow's slot states, send record
 and last chosen frame as they stand between edges 0 and 1 of the visit, and is
-applied at edge 3. To keep that view exact, the writer's requests to free a
-READY or SENT slot of the flow are refused at edges 1 to 3 and made again
-later, and the reader starts no send of the flow at those edges. A frame that
+applied at edge 3. To keep that view exact, the reader starts no send of the
+flow at edges 1 to 3. A request of the writer to free a slot of the flow, to
+make room or for a disable, is checked in the cycle in which it reaches the
+slot table and applied two edges later. It is not applied, and the writer
+makes it again, when it reaches the table in cycles -1 to 2 of the visit, or
+in the cycle in which a send of the flow ends or the cycle after. A frame that
 becomes READY, or a send that ends, at edge 1 or later is not seen by the tick.
 
 Tick decisions
@@ -497,29 +566,32 @@ opposite banks, so at full rate each single-port bank takes one write and one
 read in every two cycles. Space for a beat is reserved when its read is issued
 and freed when the beat leaves the egress port.
 
-The two banks act as one 512-beat buffer. A burst enters the buffer count one
-cycle after its address, so the room check keeps one more 16-beat burst free,
-and a burst loaded straight into the port registers is counted as 16 beats.
-The buffer therefore covers about 480 cycles of memory latency at full egress
-rate. The reader tracks at most 128 read bursts between their address and the
-egress, so at a latency of L cycles the egress runs at full rate only while
-the bursts average at least L / 128 beats (1.2 beats at 150 cycles). Longer
-runs of one-beat slices are sent at a lower rate.
+The two banks act as one 512-beat buffer. Every burst is checked as a full
+16-beat burst against 512 beats less 32, because a burst enters the buffer
+count one cycle after its address. The buffer therefore covers about 480
+cycles of memory latency at full egress rate. The reader tracks at most 128
+read bursts between their address and the egress, so at a latency of L cycles
+the egress runs at full rate only while the bursts average at least L / 128
+beats (1.2 beats at 150 cycles). Longer runs of one-beat slices are sent at a
+lower rate.
 
 Each slice leaves as one egress packet. The send is done, and the slot goes
 from CHOSEN to SENT, when the frame's last read-data beat has been received.
-A beat that meets ``tx_tready`` low is dropped with the reads behind it and
-read again from the read buffer, so the egress sends one beat per cycle while
-``tx_tready`` is high, and each stall of the receiver costs up to three
-cycles.
+The egress port has two output entries, filled from the read buffer whenever
+one is free, and ``tx_t*`` come from the entry at the read pointer. A beat
+that finds both entries full is dropped with the reads behind it and read
+again from the read buffer. The egress sends one beat per cycle while
+``tx_tready`` is high. The entries absorb a stall of one cycle, and a longer
+stall costs about two more idle cycles after ``tx_tready`` returns, while the
+beat read again passes the two-stage bank read.
 
 The egress serves frames in tick order. When ticks of many flows fall
 together, the last flow's frame waits for every frame queued before it. With
-aligned ticks at 60 Hz, 32 flows sharing the 200 Gb/s input bring frames of
-about 13 MB, and 31 of them take about 12 ms at the egress rate of 34 GB/s. The
-last flow's frame therefore starts up to about 12 ms after its tick. In
-general, a frame starts after its tick by at most the total size of the frames
-queued ahead of it divided by the egress rate, plus the memory latency.
+aligned ticks and 24 flows whose frames are at the largest size, 23 frames
+take about 11.3 ms at the egress rate of 34 GB/s. The last flow's frame
+therefore starts up to about 11.3 ms after its tick. In general, a frame
+starts after its tick by at most the total size of the frames queued ahead of
+it divided by the egress rate, plus the memory latency.
 
 ==============================================================================
 Clocking and Modes
@@ -693,23 +765,40 @@ Floorplan
 Outline
 =======
 
-The die is a rectangle 1.25 times as wide as tall. Its size is fixed at RTL
-freeze so that the synthesized cell area plus the macro area is 54% of the
-core area less the keep-out. The core lies 1.08 um (four rows) inside the die
-on every side. Its height is rounded up to whole rows and the die width to
-whole sites. The following table gives the derivation from the first estimate
-of the cell area.
+The die is a rectangle 1.25 times as wide as tall, and its size follows from
+the synthesized netlist. The floorplan stage sums the areas of the standard
+cells and of the twelve macros of the netlist, before the scan flops are
+swapped in, and sizes the core so that this sum fills 54% of the core area
+less the keep-out. The core lies 1.08 um (four rows) inside the die on every
+side, so the die height h in um solves (1.25 h - 2.16)(h - 2.16) = core area.
+The core height is then rounded up to whole rows (0.27 um) and the die width
+to whole sites (0.054 um). The floorplan check accepts a utilization within 1
+point of 54% and an aspect ratio within 0.01 of 1.25.
 
-================================  ==============
+Until RTL freeze the outline follows every synthesis. At RTL freeze
+``NUM_FLOWS`` is chosen again by the sizing rule, and the outline of that
+synthesis is fixed and added to the sign-off limits. The RTL is still
+changing, so the following table gives the derivation from the newest
+recorded synthesis (run ``ci 23:27``, ``NUM_FLOWS`` 24, 92,951 cells), whose
+floorplan run ``pass1`` reports the same die and core. These figures are not
+the frozen outline.
+
+================================  =======================
 Item                              Value
-================================  ==============
-standard-cell area (estimate)     8,000 um2
+================================  =======================
+standard-cell area                12,146 um2
 macro area                        20,462 um2
-area at 54% utilization           52,707 um2
+sum at 54% utilization            60,385 um2
 core PLL keep-out                 2,400 um2
-core area                         55,107 um2
-outline at 1.25:1                 262 x 210 um
-================================  ==============
+core area                         62,785 um2
+core, 830 rows                    280.692 x 224.100 um
+die                               282.852 x 226.260 um
+core less keep-out                60,503 um2
+starting utilization              53.89%
+================================  =======================
+
+The swap to scan flops raises the utilization of the placed design to 56.90%
+in the same run.
 
 The macro area adds 4 x 20.33 x 166.6 um (index), 2 x 33.25 x 84.0 um (read
 buffer), 4 x 8.36 x 33.6 um (crossing buffer) and 2 x 6.08 x 16.8 um (flow
@@ -751,13 +840,13 @@ The four index macros form a band about 110 um wide. Each is followed on its
 east side by a pin channel of about 7 um that holds that bank's address and
 data flops and the hold buffers of its inputs. R180 puts each index macro's
 clock pin at its south end, near the clock trunk. The band uses the edge that
-the keep-out already spoils, and leaves a strip about 43 um tall beneath it and
-the whole region east of it for the logic that serves the pins. The writer and
-slot table lie in the middle of the east region, the scheduler and the flow
-context beside them. The memory write logic uses the strip under the band, near
-the south pins. The register block and station time logic sit by their east
-pins. The east region holds about 16,000 um2 of free area for the cells, so its
-density is checked from the first placement.
+the keep-out already spoils, and leaves a strip beneath it, about 55 um tall
+at the outline above, and the whole region east of it for the logic that
+serves the pins. The writer and slot table lie in the middle of the east
+region, the scheduler and the flow context beside them. The memory write logic
+uses the strip under the band, near the south pins. The register block and
+station time logic sit by their east pins. The east region holds most of the
+standard cells, so its density is checked from the first placement.
 
 Pins
 ====
@@ -850,6 +939,13 @@ total                        350 ps
 Clock buffers and the OCC cells may be SLVT to meet it. The budget is checked
 at trial placement and after the clock tree is built.
 
+Insertion delay is the latest rising clock arrival at a register clock pin
+behind the OCC, measured from the clock port (``scan_clk`` in ``shift``) with
+the port's driving cell, the 5% late derate and propagated clocks. Skew is the
+latest of those arrivals less the earliest. The OCC control flops and the
+macros are not counted. Both figures are taken on the routed design in every
+mode at the SS, FF and TT corners.
+
 Ports
 =====
 
@@ -888,21 +984,24 @@ views and are estimates.
 Cells and thresholds
 ====================
 
-SLVT cells are at most 35% of all cells. LVT is used first, and SLVT only
-where a path needs it. The following table gives the first estimates. The
-first synthesis (run ``synth_flows``) gave 142,452 cells and 23,919 flops at 32
-flows, far above them. The table is replaced at RTL freeze.
+SLVT cells are at most 35% of all cells, counted over the standard cells that
+have a function (taps, fillers and decaps are left out). LVT is used first,
+and SLVT only where a path needs it. The following table gives the plan's
+estimates beside the newest recorded synthesis (run ``ci 23:27``, 24 flows)
+and the SLVT share after timing repair in the first pass to layout (run
+``pass1``). The cell count is almost twice the planned size, and the table is
+replaced at RTL freeze.
 
-=========================  ===========================================================
-Item                       Estimate
-=========================  ===========================================================
-cells at 32 flows          48,000 to 55,000, of which about 30,000 per-flow state and
-                           its selects
-flops                      about 11,000
-standard-cell area         about 8,000 um2
-macro area                 20,462 um2
-macro power                24 mW
-=========================  ===========================================================
+=========================  =================================  ======================
+Item                       Estimate, 32 flows                 Measured
+=========================  =================================  ======================
+cells                      48,000 to 55,000                   92,951
+flops                      about 11,000                       18,602
+standard-cell area         about 8,000 um2                    12,146 um2
+macro area                 20,462 um2                         20,462 um2
+macro power                24 mW (estimate)                   not measured
+SLVT share                 at most 35%                        2.1%
+=========================  =================================  ======================
 
 ==============================================================================
 Test
@@ -935,13 +1034,29 @@ its test enable.
 Simulations
 ===========
 
-The project's own scripts run three simulations on the netlist:
+The project's own scripts run three simulations on the netlist, in Icarus
+Verilog. The following table gives each, with its netlist and its pass rule.
 
-* a scan shift simulation through every chain,
-* a four-state simulation in which no control output is unknown after reset,
-* a simulation through shift, capture and back to shift, in which each OCC
-  gives exactly two full-width pulses per capture and none during shift or at a
-  mode change.
+=============  ===========  ==========================================================================
+Simulation     Netlist      Pass rule
+=============  ===========  ==========================================================================
+scan shift     routed       256 random bits through each of the 16 chains come out delayed by the
+                            chain's stitched length, inverted when that length is odd
+four-state     synthesized  every flop and macro starts unknown, the four resets are held for
+                            100 ns, and for 1 us of idle inputs and one register read the outputs
+                            ``rx_tready``, ``mem_awvalid``, ``mem_wvalid``, ``mem_bready``,
+                            ``mem_arvalid``, ``mem_rready``, ``tx_tvalid`` and ``reg_ack`` are never
+                            unknown, nor ``mem_wlast`` and ``tx_tlast`` while their valid is high
+OCC            routed       through ``func``, test entry, shift, capture, shift, capture, shift, test
+                            exit and ``func`` under the tester rules of the integration notes, each
+                            OCC gives exactly two full-width PLL pulses per capture, no PLL pulse in
+                            shift, at most three PLL pulses after ``test_mode`` rises and none once
+                            the gate has closed, and no runt pulse
+=============  ===========  ==========================================================================
+
+The four-state simulation runs on the synthesized netlist, because an RTL
+``if`` or ``case`` takes an unknown condition as false and would hide the
+unknowns that it looks for.
 
 The testbench is self-checking and is written from this specification and the
 interface specification. One of its runs is the sustained workload that

@@ -26,22 +26,23 @@ has since been pipelined for the placed core clock and now places at -69.3 ps ag
 freeze has not been declared, so the outline is still derived from the trial netlist.
 
 The following table gives the specification's targets against the measured results. Rows marked CI come
-from the CI run (`make ci`) of commit CI_COMMIT on a clean checkout. Rows marked pass 1 come from the routed
+from the CI run (`make ci`) of commit b771635 on a clean checkout. Rows marked pass 1 come from the routed
 database of the first pass and its recorded sign-off run (runs/signoff.csv), and rows marked snapshot from
 the last placement of runs/place_timing.rst (RTL of commit b4b84f3). Every timing figure rests on the
 typical-only SRAM views and is an estimate on paths through the macros.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| rx beats per 1000 rx cycles | 1000 | CI_RX | CI, bench `test=workload` |
-| egress beats per 1000 core cycles | 1000 | CI_TX (open) | CI, bench `test=workload` |
-| tick to first read, core cycles | at most 7 | CI_TICK (upper bound read at the ports) | CI, bench `test=workload` |
-| bench runs | all pass | CI_RUNS | CI, `make bench` |
-| line and branch coverage | 90%, 90% | CI_COV | CI, `make bench` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | CI_MUT | CI, `make bench` |
+| rx beats per 1000 rx cycles | 1000 | 1000 | CI, bench `test=workload` |
+| egress beats per 1000 core cycles | 1000 | 999 (open) | CI, bench `test=workload` |
+| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | CI, bench `test=workload` |
+| bench runs | all pass | 12 of 12 pass | CI, `make bench` |
+| line and branch coverage | 90%, 90% | 99.54% of lines, 98.87% of branches | CI, `make bench` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI, `make bench` |
 | cells at synthesis, NUM_FLOWS 24 | about 50,000 | 93,491 (open) | snapshot 04:15 |
 | core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | -69.3 ps in func and capture, shift +296 ps (open) | snapshot 04:15, ideal clocks |
 | rx, ref, cfg and scan clocks at placement | met | met in all three modes | snapshot 04:15 |
+| core_clk setup slack at global placement | no worse than -47 ps | -75.9 ps in func and capture, shift +296.9 ps (open) | CI, `make ci-flow` |
 | setup and hold after routing, SS, TT, FF | met | setup -217.4 ps, hold -72.3 ps (open) | pass 1 |
 | core insertion delay, SS, every mode | 350 ps | 594.7 ps func, 690.9 ps shift (open) | pass 1, runs/clock_report.rst |
 | core skew, every mode | 80 ps | 103.4 ps (open) | same |
@@ -49,7 +50,8 @@ typical-only SRAM views and is an estimate on paths through the macros.
 | SLVT share of cells | at most 35% | 2.02% | pass 1, `make slvt-share` |
 | static IR drop | 3% a rail | 2.66% VDD, 2.94% VSS | pass 1, signoff ir |
 | DRC, LVS | clean | 0 judged violations, LVS pass | pass 1, signoff drc and lvs |
-| starting utilization, outline | 54%, 1.25:1 | 53.89%, 1.250 | pass 1 floorplan check |
+| starting utilization, outline | 54%, 1.25:1 | 53.99%, 1.250 | CI, `make check-floorplan` |
+| scan chain balance | within 10% | 1,282 to 1,285 registers in 15 chains, 366 in the ref and cfg chain | same |
 | scan chains | 16, shift through each | 16, all 16 shift in simulation | pass 1, `make scan-shift` |
 | OCC pulses | two a capture, none in shift or at a mode change | 8 of 8 items pass | pass 1, `make occ-sim` |
 | control outputs known after reset | no X | 10 of 10 items pass | pass 1, `make xcheck` |
@@ -70,7 +72,7 @@ typical-only SRAM views and is an estimate on paths through the macros.
 - The signoff rtl check cannot pair 3,947 RTL registers with the netlist, mostly per-flow arrays that
   synthesis maps to flip-flops under generated names, so it proves neither them nor the outputs behind
   them. The synthesized-to-final equivalence and the gate-level runs of every bench test pass.
-- The egress figure reads CI_TX at 24 flows in the sustained workload.
+- The egress figure reads 999 at 24 flows in the sustained workload.
 - The block holds about 93,500 cells at 24 flows against a planned 50,000, mostly per-flow state in the
   slot table and the read side.
 - Two bench tests fail and are kept outside the sign-off list as listed misses: `+test=ring_min` (a ring of

@@ -7,6 +7,9 @@
 export FSYNC_UTILIZATION = 54
 export FSYNC_ASPECT      = 1.25
 
+# die width and height in um, frozen with the RTL (empty: derive from the netlist)
+export FSYNC_DIE_SIZE    =
+
 # core PLL keep-out on the west edge, depth and height in um
 export FSYNC_KEEPOUT     = 40 60
 

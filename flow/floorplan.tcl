@@ -52,6 +52,17 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core less keep-out %.0
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
   $die_width $die_height $core_width $core_height]
 
+# The outline was frozen with the RTL. A later netlist still prints its own
+# derived outline above, so that a drift from the starting utilization shows.
+if {[info exists ::env(FSYNC_DIE_SIZE)] && $::env(FSYNC_DIE_SIZE) ne ""} {
+  lassign $::env(FSYNC_DIE_SIZE) die_width die_height
+  set core_width  [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  set free_area   [expr {$core_width * $core_height - $keepout_depth * $keepout_height}]
+  puts [format "floorplan: frozen die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+    $die_width $die_height $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $free_area}]]
+}
+
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \

@@ -26,7 +26,7 @@ package fsync_pkg;
   localparam int SLICES_PER_FRAME = 64;
   localparam int SLICE_RESERVE   = 4096;
   localparam int MAX_SLICE_BEATS = 8191;
-  localparam int RING_LOG2_MIN   = 13;
+  localparam int RING_LOG2_MIN   = 14;
   localparam int RING_LOG2_MAX   = 21;
   localparam int BURST_BEATS     = 16;
 

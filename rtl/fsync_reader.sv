@@ -243,9 +243,7 @@ module fsync_reader #(
 
   // Local copies, since the ring registers change only while every flow is
   // disabled. A unit number within the window is the flow's ring number
-  // above the unit offset, and its byte address is summed in 13-bit pieces
-  // with the carries selected, so that the index entry reaches a register
-  // through a short chain.
+  // above the unit offset.
   logic [33:0] ring_base;
   logic [7:0]  ring_base_next;
   logic [4:0]  ring_log2;
@@ -267,17 +265,12 @@ module fsync_reader #(
     return number;
   endfunction
 
-  function automatic logic [39:6] ring_address(input logic [33:0] base, input logic [7:0] base_next,
-                                              input logic [25:0] unit);
-    logic [13:0] low;
-    logic [13:0] middle_plain;
-    logic [13:0] middle_carry;
-    logic [13:0] middle;
-    low          = {1'b0, base[12:0]} + {1'b0, unit[12:0]};
-    middle_plain = {1'b0, base[25:13]} + {1'b0, unit[25:13]};
-    middle_carry = 14'(({1'b0, base[25:13], 1'b1} + {1'b0, unit[25:13], 1'b1}) >> 1);
-    middle       = low[13] ? middle_carry : middle_plain;
-    return {middle[13] ? base_next : base[33:26], middle[12:0], low[12:0]};
+  function automatic logic [7:0] tick_piece(input logic [6:0] left, input logic [6:0] right, input logic carry);
+    logic [7:0] plain;
+    logic [7:0] plus;
+    plain = {1'b0, left} + {1'b0, right};
+    plus  = 8'(({1'b0, left, 1'b1} + {1'b0, right, 1'b1}) >> 1);
+    return carry ? plus : plain;
   endfunction
 
   // ==========================================================================
@@ -301,6 +294,7 @@ module fsync_reader #(
   logic        head_valid;
   logic [39:5] head_addr;
   logic [12:0] head_left;
+  logic        head_many;
   logic [4:0]  head_bytes;
   slice_tag_t  head_tag;
   logic        head_free;
@@ -381,11 +375,13 @@ module fsync_reader #(
     if (head_from_fifo) begin
       head_addr  <= entry_addr[entry_rd];
       head_left  <= entry_left[entry_rd];
+      head_many  <= entry_left[entry_rd][12:4] != 9'd0;
       head_bytes <= entry_bytes[entry_rd];
       head_tag   <= entry_tag[entry_rd];
     end else if (head_from_push) begin
       head_addr  <= push_addr;
       head_left  <= push_left;
+      head_many  <= push_left[12:4] != 9'd0;
       head_bytes <= push_bytes;
       head_tag   <= split_tag;
     end
@@ -414,6 +410,8 @@ module fsync_reader #(
   logic [12:0]  tick_number;
   logic [39:5]  tick_addr;
   logic [17:0]  tick_length;
+  logic         tick_direct;
+  logic [39:5]  other_addr;
   logic [39:5]  cur_addr;
   logic [12:0]  cur_left;
   logic [4:0]   cur_last_bytes;
@@ -431,26 +429,57 @@ module fsync_reader #(
   // A tick read gives the length in bytes. Its first burst is formed from
   // the length at once. When the slice needs more bursts, the generator
   // takes it in the next cycle with that burst already sent.
+  //
+  // The tick's flow is known two cycles before its index entry, so the
+  // flow's ring start, its upper bits and their increment are registered
+  // ahead. The cycle of the entry then holds only the 21-bit unit offset
+  // sum, in 7-bit pieces with the carries selected.
+  logic [13:0] start_plain;
+  logic [13:8] start_plus;
+  logic [20:0] tick_start;
+  logic [12:0] tick_upper;
+  logic [12:0] tick_upper_next;
+  logic [20:0] tick_offset;
+  logic [7:0]  tick_sum_low;
+  logic [7:0]  tick_sum_middle;
+  logic [7:0]  tick_sum_top;
+
   always_ff @(posedge clk) begin
-    tick_number <= ring_number(sq_flow, ring_log2);
+    tick_number <= ring_number(tkr_flow, ring_log2);
   end
 
-  assign tick_length = idx_tk_data[17:0];
-  assign tick_addr   = {ring_address(ring_base, ring_base_next, {tick_number, 13'd0} | 26'(idx_tk_data[38:18])), 1'b0};
+  assign start_plain = {1'b0, ring_base[25:13]} + {1'b0, tick_number};
+  assign start_plus  = 6'(({1'b0, ring_base[25:13]} + {1'b0, tick_number} + 14'h100) >> 8);
+
+  always_ff @(posedge clk) begin
+    tick_start      <= {start_plain[7:0], ring_base[12:0]};
+    tick_upper      <= {start_plain[13] ? ring_base_next : ring_base[33:26], start_plain[12:8]};
+    tick_upper_next <= {start_plus[13] ? ring_base_next : ring_base[33:26], start_plus[12:8]};
+  end
+
+  assign tick_offset     = idx_tk_data[38:18];
+  assign tick_sum_low    = {1'b0, tick_start[6:0]} + {1'b0, tick_offset[6:0]};
+  assign tick_sum_middle = tick_piece(tick_start[13:7], tick_offset[13:7], tick_sum_low[7]);
+  assign tick_sum_top    = tick_piece(tick_start[20:14], tick_offset[20:14], tick_sum_middle[7]);
+  assign tick_length     = idx_tk_data[17:0];
+  assign tick_addr       = {tick_sum_top[7] ? tick_upper_next : tick_upper,
+                            tick_sum_top[6:0], tick_sum_middle[6:0], tick_sum_low[6:0], 1'b0};
+
+  // The tick address arrives last, so it is selected last.
+  assign tick_direct = !gen_busy && tick_entry;
+  assign other_addr  = gen_busy ? {gen_page, gen_low} : head_addr;
+  assign cur_addr    = tick_direct ? tick_addr : other_addr;
 
   always_comb begin
     if (gen_busy) begin
-      cur_addr       = {gen_page, gen_low};
       cur_left       = gen_left;
       cur_last_bytes = gen_last_bytes;
       cur_tag        = gen_tag;
     end else if (tick_entry) begin
-      cur_addr       = tick_addr;
       cur_left       = 13'((tick_length - 18'd1) >> 5);
       cur_last_bytes = tick_length[4:0] - 5'd1;
       cur_tag        = tick_tag;
     end else begin
-      cur_addr       = head_addr;
       cur_left       = head_left;
       cur_last_bytes = head_bytes;
       cur_tag        = head_tag;
@@ -490,7 +519,7 @@ module fsync_reader #(
   assign split_tick  = split_burst(tick_addr[11:5],
                                   tick_length[17:10] != 8'd0 || (tick_length[9] && tick_length[8:0] != 9'd0),
                                   tick_length[8:5] - 4'(tick_length[4:0] == 5'd0));
-  assign split_head  = split_burst(head_addr[11:5], head_left[12:4] != 9'd0, head_left[3:0]);
+  assign split_head  = split_burst(head_addr[11:5], head_many, head_left[3:0]);
   assign split       = gen_busy ? split_gen : (tick_entry ? split_tick : split_head);
 
   assign burst_last  = split.last;
@@ -524,9 +553,11 @@ module fsync_reader #(
       gen_low  <= cur_addr[11:5];
       gen_left <= cur_left;
     end else if (gen_advance) begin
+      // A burst that does not end the slice takes 16 beats or runs to the
+      // page end, so both counts left are summed beside the split.
       gen_page <= cur_addr[39:12];
       gen_low  <= 7'(({cur_addr[11:5], 1'b1} + {3'd0, burst_last, 1'b1}) >> 1);
-      gen_left <= cur_left + ~13'(burst_last);
+      gen_left <= at_boundary ? cur_left + {9'h1ff, cur_addr[8:5]} : cur_left - 13'd16;
     end else if (gen_load) begin
       gen_page <= cur_addr[39:12];
       gen_low  <= cur_addr[11:5];
@@ -605,7 +636,7 @@ module fsync_reader #(
   assign bq_pop    = ar_load && bq_count != 2'd0;
   assign bq_push   = burst_go && !(ar_load && bq_count == 2'd0);
   assign ar_meta   = bq_count != 2'd0 ? bq_meta[bq_rd] : new_meta;
-  assign ar_addr   = bq_count != 2'd0 ? bq_addr[bq_rd] : cur_addr;
+  assign ar_addr   = bq_count == 2'd0 && tick_direct ? tick_addr : (bq_count != 2'd0 ? bq_addr[bq_rd] : other_addr);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -662,8 +693,15 @@ module fsync_reader #(
     end
   end
 
+  // The beat count and frame start are held at zero without a record,
+  // because the gate netlist passes their unknown values into buffer_used
+  // and frame_wr even while record_valid is low.
   always_ff @(posedge clk) begin
     record <= ar_meta;
+    if (rst || !ar_load) begin
+      record.beats       <= '0;
+      record.frame_start <= 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -677,8 +715,15 @@ module fsync_reader #(
   burst_record_t meta   [META_DEPTH];
   frame_record_t frames [FRAME_DEPTH];
 
+  // The end marks of every record start cleared, so that the read-ahead
+  // copy of a record not yet written holds no unknown end in simulation.
   always_ff @(posedge clk) begin
-    if (record_valid) begin
+    if (rst) begin
+      for (int entry = 0; entry < META_DEPTH; entry++) begin
+        meta[entry].last      <= 1'b0;
+        meta[entry].slice_end <= 1'b0;
+      end
+    end else if (record_valid) begin
       meta[meta_wr[6:0]].first      <= record.tag.first;
       meta[meta_wr[6:0]].last       <= record.tag.last;
       meta[meta_wr[6:0]].beats      <= record.beats;

@@ -315,10 +315,12 @@ module fsync_sched #(
   logic                  s0_valid;
   logic [4:0]            s0_flow;
   logic                  s0_aligned;
-  logic [NT_BITS-1:0]    s0_next_tick;
+  logic [NT_BITS-1:16]   s0_next_tick;
   logic [NT_BITS-1:0]    s0_after;
   logic [33:0]           s0_behind;
   logic                  s0_behind_frac;
+  logic                  s0_next_frac;
+  logic                  s0_after_frac;
   logic [STAMP_BITS-1:0] s0_stamp_guard;
 
   assign position_live = (32'(position) < NUM_FLOWS) && cr_flow_enable[position] && core_time_valid &&
@@ -339,6 +341,8 @@ module fsync_sched #(
     s0_after       <= {high_next, pre_low_next[24:0]};
     s0_behind      <= {high_behind, pre_low_behind[24:16]};
     s0_behind_frac <= pre_low_behind[15:0] != 16'd0;
+    s0_after_frac  <= pre_low_next[15:0] != 16'd0;
+    s0_next_frac   <= tick_ring[0][15:0] != 16'd0;
     s0_stamp_guard <= stamp_guard;
     if (32'(position) < NUM_FLOWS) begin
       s0_aligned <= aligned[position];
@@ -347,7 +351,9 @@ module fsync_sched #(
     end
   end
 
-  assign s0_next_tick  = tick_ring[1];
+  // Ring stage 1 is stage 0 of one cycle before, so the fraction tests of
+  // cycle 0 come from registers.
+  assign s0_next_tick  = tick_ring[1][NT_BITS-1:16];
   assign tll_view_flow = position;
   assign tk_view_valid = s0_valid;
   assign tk_view_flow  = s0_flow;
@@ -397,8 +403,8 @@ module fsync_sched #(
 
   // Station time past the tick by a period or more, or the tick more than
   // two periods ahead.
-  assign due          = !time_before(core_time[33:0], s0_next_tick[NT_BITS-1:16], s0_next_tick[15:0] != 16'd0);
-  assign past_next    = !time_before(core_time[33:0], s0_after[NT_BITS-1:16], s0_after[15:0] != 16'd0);
+  assign due          = !time_before(core_time[33:0], s0_next_tick[NT_BITS-1:16], s0_next_frac);
+  assign past_next    = !time_before(core_time[33:0], s0_after[NT_BITS-1:16], s0_after_frac);
   assign before_limit = time_before(core_time[33:0], s0_behind, s0_behind_frac);
 
   always_ff @(posedge clk) begin
@@ -416,11 +422,14 @@ module fsync_sched #(
   // guard was taken off the tick time in the cycle before.
   always_ff @(posedge clk) begin
     s1_flow        <= s0_flow;
+    // The flags are read only for an aligned flow. They are cleared for any
+    // other, because the ring row of a flow never aligned is unknown and the
+    // gate netlist would pass it on.
     s1_aligned     <= s0_aligned;
-    s1_due         <= due;
-    s1_step_ahead  <= due && past_next;
-    s1_step_behind <= !due && before_limit;
-    s1_latest_ok   <= !stamp_before(s0_next_tick[16 +: STAMP_BITS], tll_elig_stamp) &&
+    s1_due         <= s0_aligned && due;
+    s1_step_ahead  <= s0_aligned && due && past_next;
+    s1_step_behind <= s0_aligned && !due && before_limit;
+    s1_latest_ok   <= s0_aligned && !stamp_before(s0_next_tick[16 +: STAMP_BITS], tll_elig_stamp) &&
                       !stamp_before(s0_stamp_guard, tll_elig_stamp);
     s1_after       <= s0_after;
     s1_stamp_valid <= tll_stamp_valid;
@@ -653,6 +662,16 @@ module fsync_sched #(
     end
   end
 
+  // The step count is reset, because the gate netlist of the state logic
+  // passes an unknown count on in every state, not only in DIV_RUN.
+  always_ff @(posedge clk) begin
+    if (rst || div_state == DIV_ABS) begin
+      div_count <= '0;
+    end else if (div_state == DIV_RUN) begin
+      div_count <= div_count + 7'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (div_state)
       DIV_IDLE: begin
@@ -672,12 +691,10 @@ module fsync_sched #(
         if (div_negative) begin
           div_dividend <= {34'd0, -div_dividend[29:0]};
         end
-        div_rem   <= '0;
-        div_count <= '0;
+        div_rem <= '0;
       end
       DIV_RUN: begin
         div_dividend <= {div_dividend[62:0], 1'b0};
-        div_count    <= div_count + 7'd1;
         div_rem      <= div_step;
       end
       DIV_FIX: begin
@@ -698,6 +715,12 @@ module fsync_sched #(
       default: begin
       end
     endcase
+
+    // reset for the gate netlist, as for div_count
+    if (rst) begin
+      div_rem      <= '0;
+      div_dividend <= '0;
+    end
   end
 
   // ==========================================================================

@@ -739,11 +739,16 @@ module fsync_slots #(
   logic        vw_open;
   logic [1:0]  vw_fill;
   logic        vw_discard;
+  logic [3:0]  vw_live;
   logic [3:0]  vw_other;
+  logic [3:0]  vw_oldest_hot;
+  logic [3:0]  vw_first_hot;
+  logic [3:0]  vw_oldest_pick;
+  logic [3:0]  vw_first_pick;
   logic        vw_found;
-  logic [1:0]  vw_oldest;
   logic        vw_any;
-  logic [1:0]  vw_first;
+  logic [20:0] vw_rp_other;
+  logic [20:0] vw_read_ptr;
 
   always_comb begin
     vw_states  = '0;
@@ -768,25 +773,40 @@ module fsync_slots #(
 
   // The open frame is the newest, so the oldest live slot is the oldest
   // other one when there is one and the open one otherwise. Its start is the
-  // read pointer of the room check.
+  // read pointer of the room check. Every pair of slots is compared at once
+  // to keep the start select close to the row select. The lower slot wins a
+  // tie.
   always_comb begin
-    vw_found  = 1'b0;
-    vw_oldest = 2'd0;
-    vw_any    = 1'b0;
-    vw_first  = 2'd0;
     for (int s = 0; s < 4; s++) begin
       wv_free[s]  = state_of(vw_states, 2'(s)) == SLOT_FREE;
-      vw_other[s] = !wv_free[s] && !(vw_open && vw_fill == 2'(s));
+      vw_live[s]  = !wv_free[s];
+      vw_other[s] = vw_live[s] && !(vw_open && vw_fill == 2'(s));
     end
+
     for (int s = 0; s < 4; s++) begin
-      if (vw_other[s] && (!vw_found || vw_order[2*s +: 2] < vw_order[2*vw_oldest +: 2])) begin
-        vw_oldest = 2'(s);
-        vw_found  = 1'b1;
+      vw_oldest_hot[s] = vw_other[s];
+      vw_first_hot[s]  = vw_live[s];
+      for (int t = 0; t < 4; t++) begin
+        if ((t < s && vw_order[2*t +: 2] <= vw_order[2*s +: 2]) || (t > s && vw_order[2*t +: 2] < vw_order[2*s +: 2])) begin
+          vw_oldest_hot[s] = vw_oldest_hot[s] && !vw_other[t];
+          vw_first_hot[s]  = vw_first_hot[s] && !vw_live[t];
+        end
       end
-      if (!wv_free[s] && (!vw_any || vw_order[2*s +: 2] < vw_order[2*vw_first +: 2])) begin
-        vw_first = 2'(s);
-        vw_any   = 1'b1;
-      end
+    end
+  end
+
+  // slot 0 when none is live
+  assign vw_found       = |vw_other;
+  assign vw_any         = |vw_live;
+  assign vw_oldest_pick = {vw_oldest_hot[3:1], vw_oldest_hot[0] || !vw_found};
+  assign vw_first_pick  = {vw_first_hot[3:1], vw_first_hot[0] || !vw_any};
+
+  always_comb begin
+    vw_rp_other = '0;
+    vw_read_ptr = '0;
+    for (int s = 0; s < 4; s++) begin
+      vw_rp_other = vw_rp_other | (vw_start[21*s +: 21] & {21{vw_oldest_pick[s]}});
+      vw_read_ptr = vw_read_ptr | (vw_start[21*s +: 21] & {21{vw_first_pick[s]}});
     end
   end
 
@@ -796,9 +816,9 @@ module fsync_slots #(
   assign wv_open_start  = vw_start[21*vw_fill +: 21];
   assign wv_open_slices = vw_slices[7*vw_fill +: 7];
   assign wv_live_other  = vw_found;
-  assign wv_rp_other    = vw_start[21*vw_oldest +: 21];
-  assign wv_oldest_slot = vw_oldest;
-  assign wv_read_ptr    = vw_start[21*vw_first +: 21];
+  assign wv_rp_other    = vw_rp_other;
+  assign wv_oldest_slot = {vw_oldest_hot[3] || vw_oldest_hot[2], vw_oldest_hot[3] || vw_oldest_hot[1]};
+  assign wv_read_ptr    = vw_read_ptr;
   assign wv_discard     = vw_discard;
 
   // register view

@@ -311,11 +311,22 @@ module fsync_tll #(
   // The stamp is F rounded up to a whole nanosecond, so "stamp + guard <= T"
   // with an integer tick time T holds exactly when it holds for F itself.
   // It is formed from the row at stage 31, two cycles ahead of its view.
-  logic [STAMP_BITS-1:0] stamp_ahead;
+  // The rounding carry is summed in two halves, the low half and the
+  // incremented high half from stage 30, since stage 31 holds that row one
+  // cycle later.
+  localparam int STAMP_LOW  = STAMP_BITS / 2;
+  localparam int STAMP_HIGH = STAMP_BITS - STAMP_LOW;
+
+  logic [STAMP_LOW:0]      stamp_low;
+  logic [STAMP_HIGH-1:0]   stamp_high_next;
+  logic [STAMP_BITS-1:0]   stamp_ahead;
 
   always_ff @(posedge clk) begin
-    stamp_ahead    <= ring_f[31][F_BITS-1:3] + STAMP_BITS'(|ring_f[31][2:0]);
-    tll_elig_stamp <= stamp_ahead;
+    stamp_low       <= (STAMP_LOW + 1)'(ring_f[30][3 +: STAMP_LOW]) + (STAMP_LOW + 1)'(|ring_f[30][2:0]);
+    stamp_high_next <= ring_f[30][3 + STAMP_LOW +: STAMP_HIGH] + STAMP_HIGH'(1);
+    stamp_ahead     <= {stamp_low[STAMP_LOW] ? stamp_high_next : ring_f[31][3 + STAMP_LOW +: STAMP_HIGH],
+                        stamp_low[STAMP_LOW-1:0]};
+    tll_elig_stamp  <= stamp_ahead;
   end
 
 endmodule

@@ -1006,10 +1006,10 @@ module fsync_writer #(
   // Beat descriptors and data reads
   // ==========================================================================
 
-  // Beats are read ahead from the crossing buffer into the port register.
-  // A beat that lands while the port is stalled is read again, which saves a
-  // 256-bit landing queue. Entries are released only once their beat is in
-  // the port register.
+  // Beats are read ahead from the crossing buffer into two output entries.
+  // A beat that lands while both entries are held is read again, which saves
+  // a deeper landing queue. Crossing-buffer entries are released only once
+  // their beat is in an output entry.
   logic [7:0]  desc_fifo [DESC_DEPTH];
   logic [5:0]  desc_head;
   logic [5:0]  desc_read;
@@ -1035,7 +1035,7 @@ module fsync_writer #(
   logic        stage2_last;
   logic [5:0]  stage2_end;
   logic [31:0] stage2_strb;
-  logic        w_load;
+  logic        w_room;
   logic        land_taken;
   logic        land_lost;
   logic        commit;
@@ -1058,11 +1058,10 @@ module fsync_writer #(
   assign xb_rd_en   = token_issue && desc_write;
   assign xb_rd_addr = read_entry;
 
-  // landing in the port register
-  assign w_load     = !mem_wvalid || mem_wready;
-  assign land_taken = stage2_valid && stage2_read && w_load;
-  assign land_lost  = stage2_valid && stage2_read && !w_load;
-  assign commit     = stage2_valid && (!stage2_read || w_load);
+  // landing in the output entries
+  assign land_taken = stage2_valid && stage2_read && w_room;
+  assign land_lost  = stage2_valid && stage2_read && !w_room;
+  assign commit     = stage2_valid && (!stage2_read || w_room);
   assign commit_last = commit && stage2_read && stage2_last;
   assign push_last  = desc_push && desc_push_data[7] && desc_push_data[6];
 
@@ -1134,29 +1133,59 @@ module fsync_writer #(
   // last-beat strobes
   assign stage2_strb = stage2_end[5] ? (32'hffff_fffe << stage2_end[4:0]) ^ 32'hffff_ffff : 32'hffff_ffff;
 
+  // Two output entries. A beat lands only while the registered count shows
+  // a free entry, even if the port takes a beat in the same cycle, so
+  // mem_wready reaches only the count, the read pointer and mem_wvalid.
+  logic [255:0] out_data [2];
+  logic [31:0]  out_strb [2];
+  logic         out_last [2];
+  logic [1:0]   out_count;
+  logic [1:0]   out_count_next;
+  logic         out_write;
+  logic         out_read;
+  logic         out_pop;
+
+  assign w_room         = out_count != 2'd2;
+  assign out_pop        = mem_wvalid && mem_wready;
+  assign out_count_next = out_count + 2'(land_taken) - 2'(out_pop);
+
   always_ff @(posedge clk) begin
     if (clear_path) begin
+      out_count  <= '0;
+      out_write  <= 1'b0;
+      out_read   <= 1'b0;
       mem_wvalid <= 1'b0;
-    end else if (w_load) begin
-      mem_wvalid <= land_taken;
+    end else begin
+      out_count  <= out_count_next;
+      out_write  <= out_write ^ land_taken;
+      out_read   <= out_read ^ out_pop;
+      mem_wvalid <= out_count_next != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mem_wstrb <= '0;
-      mem_wlast <= 1'b0;
-    end else if (land_taken) begin
-      mem_wstrb <= stage2_strb;
-      mem_wlast <= stage2_last;
+    for (int k = 0; k < 2; k++) begin
+      if (rst) begin
+        out_strb[k] <= '0;
+        out_last[k] <= 1'b0;
+      end else if (land_taken && out_write == 1'(k)) begin
+        out_strb[k] <= stage2_strb;
+        out_last[k] <= stage2_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (land_taken) begin
-      mem_wdata <= xb_rd_data;
+    for (int k = 0; k < 2; k++) begin
+      if (land_taken && out_write == 1'(k)) begin
+        out_data[k] <= xb_rd_data;
+      end
     end
   end
+
+  assign mem_wdata = out_read ? out_data[1] : out_data[0];
+  assign mem_wstrb = out_read ? out_strb[1] : out_strb[0];
+  assign mem_wlast = out_read ? out_last[1] : out_last[0];
 
   // ==========================================================================
   // Write responses

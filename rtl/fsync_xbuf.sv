@@ -160,16 +160,14 @@ module fsync_xbuf (
     end
   end
 
-  // Even and odd entries are read separately. An entry and the one after it
-  // differ in parity, so the writer's advance, which comes late, selects
-  // only between the two reads.
+  // Even and odd entries are read into registers of their own, addressed by
+  // the writer's base alone. The writer's advance comes late, so only its
+  // registered parity selects between those registers after the edge.
   logic [6:0]  scan_after;
   logic [5:0]  even_index;
   logic [5:0]  odd_index;
   logic [5:0]  even_after;
   logic [5:0]  odd_after;
-  logic        scan_odd;
-  logic        after_odd;
   logic [14:0] side_even;
   logic [14:0] side_odd;
   logic        abort_even;
@@ -180,19 +178,25 @@ module fsync_xbuf (
   assign odd_index  = xb_scan_base[6:1];
   assign even_after = scan_after[6:1] + 6'(scan_after[0]);
   assign odd_after  = scan_after[6:1];
-  assign scan_odd   = xb_scan_base[0] ^ xb_scan_advance;
-  assign after_odd  = scan_after[0] ^ xb_scan_advance;
-  assign side_even  = held_side[{even_index, 1'b0}];
-  assign side_odd   = held_side[{odd_index, 1'b1}];
-  assign abort_even = held_side[{even_after, 1'b0}][SIDE_ABORT];
-  assign abort_odd  = held_side[{odd_after, 1'b1}][SIDE_ABORT];
 
   // The crossing ends in these registers, so the core logic behind them
   // is an ordinary core path.
   always_ff @(posedge clk) begin
-    xb_scan_side       <= {1'b0, scan_odd ? side_odd : side_even};
-    xb_scan_next_abort <= after_odd ? abort_odd : abort_even;
+    side_even  <= held_side[{even_index, 1'b0}];
+    side_odd   <= held_side[{odd_index, 1'b1}];
+    abort_even <= held_side[{even_after, 1'b0}][SIDE_ABORT];
+    abort_odd  <= held_side[{odd_after, 1'b1}][SIDE_ABORT];
   end
+
+  // parity of the visible entry
+  logic pick_odd;
+
+  always_ff @(posedge clk) begin
+    pick_odd <= xb_scan_base[0] ^ xb_scan_advance;
+  end
+
+  assign xb_scan_side       = {1'b0, pick_odd ? side_odd : side_even};
+  assign xb_scan_next_abort = pick_odd ? abort_even : abort_odd;
 
   logic       rd_en_q;
   logic [6:0] rd_addr_q;

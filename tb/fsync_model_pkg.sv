@@ -13,6 +13,8 @@ package fsync_model_pkg;
   localparam int MAX_FLOWS      = 32;
   localparam int SLICE_RESERVE  = 4096;
   localparam int FRAME_SLICES   = 64;
+  localparam int RING_LOG2_MIN  = 14;
+  localparam int RING_LOG2_MAX  = 21;
   localparam int MAX_BEATS      = 8191;
   localparam int GUARD_UNIT_NS  = 128;
   localparam int FRACTION_BITS  = 16;
@@ -285,7 +287,7 @@ package fsync_model_pkg;
     function new();
       for (int f = 0; f < MAX_FLOWS; f++) flows[f] = new(f);
       num_flows = MAX_FLOWS;
-      ring_log2 = 13;
+      ring_log2 = RING_LOG2_MIN;
       ring_base = 0;
       strict = 1;
       reset_core();
@@ -312,8 +314,16 @@ package fsync_model_pkg;
         counter[c] = 0;
         counter_exact[c] = 1;
       end
-      ring_log2 = 13;
+      ring_log2 = RING_LOG2_MIN;
       ring_base = 0;
+    endfunction
+
+    // RING_SIZE keeps bits 4:0 of a write, clamped to the supported sizes
+    function void set_ring_log2(int value);
+      int size = value & 31;
+      if (size < RING_LOG2_MIN) size = RING_LOG2_MIN;
+      if (size > RING_LOG2_MAX) size = RING_LOG2_MAX;
+      ring_log2 = size;
     endfunction
 
     function int ring_units();

@@ -985,6 +985,8 @@ module fsync_tb;
   int      tx_permille_min = 1000000;
   int      busy_periods = 0;
   bit      measure_tx = 0;
+  string   busy_gaps;
+  int      busy_gap_count = 0;
 
   function automatic logic [255:0] mask_of(int bytes);
     logic [255:0] mask = '0;
@@ -1015,7 +1017,7 @@ module fsync_tb;
       if (measure_tx && busy_beats > 200) begin
         int permille = int'((busy_beats * 1000) / (busy_last_edge - busy_first_edge + 1));
         busy_periods++;
-        note($sformatf("egress busy period: %0d beats in %0d core cycles", busy_beats, busy_last_edge - busy_first_edge + 1));
+        note($sformatf("egress busy period: %0d beats in %0d core cycles%s", busy_beats, busy_last_edge - busy_first_edge + 1, busy_gaps));
         if (permille < tx_permille_min) tx_permille_min = permille;
       end
     end
@@ -1105,10 +1107,20 @@ module fsync_tb;
         busy_open = 1;
         busy_first_edge = core_cycle;
         busy_beats = 0;
+        busy_gaps = "";
+        busy_gap_count = 0;
       end
     end
 
+    // idle cycles inside a busy period, the first four named
     if (busy_open) begin
+      if (busy_beats > 0 && core_cycle > busy_last_edge + 1) begin
+        if (busy_gap_count < 4) begin
+          busy_gaps = {busy_gaps, $sformatf(", %0d idle before flow %0d frame %0d slice %0d beat %0d (cycle %0d)", core_cycle - busy_last_edge - 1,
+                                            eg_flow, eg_frame.uid, eg_slice, eg_beat, busy_last_edge + 1 - busy_first_edge)};
+        end
+        busy_gap_count++;
+      end
       busy_beats++;
       busy_last_edge = core_cycle;
       if (!tx_tready) busy_open = 0;
@@ -1264,11 +1276,11 @@ module fsync_tb;
     reg_write(A_BASE_LO, 32'(base));
     reg_write(A_BASE_HI, 32'(base >> 32));
     reg_write(A_RING_SIZE, ring_log2);
-    model.ring_log2 = ring_log2;
+    model.set_ring_log2(ring_log2);
     model.ring_base = base & 64'h00ff_ffff_ffc0;
   endtask
 
-  task automatic start_up(int ring_log2, longint base);
+  task automatic power_up();
     logic [31:0] value;
     resets_apply(1, 1, 1, 1, 2.0 * RESET_NS);
     rx_abort = 0;
@@ -1278,8 +1290,12 @@ module fsync_tb;
     reg_read(A_CONFIG, value);
     if (value < 24 || value > 32) fail($sformatf("CONFIG reads %0d flows", value));
     model.num_flows = (value >= 1 && value <= 32) ? int'(value) : 32;
+  endtask
+
+  task automatic start_up(int ring_log2, longint base);
+    power_up();
     configure(ring_log2, base);
-    note($sformatf("%0d flows, ring 2^%0d units at 0x%010x", model.num_flows, ring_log2, model.ring_base));
+    note($sformatf("%0d flows, ring 2^%0d units at 0x%010x", model.num_flows, model.ring_log2, model.ring_base));
     discard_slice();
   endtask
 
@@ -1485,7 +1501,7 @@ module fsync_tb;
     mem_ar_stall_permille = 100;
     rx_gap_permille = 50;
     tx_ready_permille = 800;
-    start_up(13, 40'h12_3456_7800);
+    start_up(14, 40'h12_3456_7800);
 
     // register map
     reg_expect(A_ERROR, 0, "ERROR after reset");
@@ -1498,11 +1514,11 @@ module fsync_tb;
     reg_expect(A_ID, 32'h4653_5943, "ID after write");
     reg_expect(A_CONTEXT, 0, "context word read");
     reg_write(A_RING_SIZE, 5);
-    reg_expect(A_RING_SIZE, 13, "RING_SIZE clamped low");
+    reg_expect(A_RING_SIZE, 14, "RING_SIZE clamped low");
     reg_write(A_RING_SIZE, 30);
     reg_expect(A_RING_SIZE, 21, "RING_SIZE clamped high");
-    reg_write(A_RING_SIZE, 13);
-    reg_expect(A_RING_SIZE, 13, "RING_SIZE");
+    reg_write(A_RING_SIZE, 14);
+    reg_expect(A_RING_SIZE, 14, "RING_SIZE");
     reg_expect(A_BASE_LO, 32'h3456_7800 & 32'hffff_ffc0, "RING_BASE_LO");
     reg_expect(A_BASE_HI, 32'h12, "RING_BASE_HI");
     reg_write(A_ENABLE, 32'hffff_ffff);
@@ -1749,35 +1765,75 @@ module fsync_tb;
   endtask
 
   // ==========================================================================
-  // Smallest ring in steady state
+  // Smallest ring
   // ==========================================================================
 
-  // One frame of about 1000 units per period, each complete long before its
-  // tick, must be sent at that tick for as long as the source runs, also
-  // after the write pointer has passed the middle of a 2^13-unit ring.
+  // A RING_SIZE write of 13 must read back as 14 and set 2^14-unit rings.
+  // Flow 5 then walks its ring twice with one frame a period, each complete
+  // well before its tick, and every frame must be sent at that tick. The
+  // thirteenth frame is one slice of 8191 beats at unit 12288, the highest
+  // start that leaves the full reservation, so it ends at the last unit of
+  // the ring. Flows 4 and 6 repeat one stored frame at every tick, so their
+  // rings are read again after each lap.
+  localparam real MIN_PERIOD_NS = 16000.0;
+
   task automatic test_ring_min();
     frame_t sent[$];
+    frame_t neighbour[2];
     frame_t fr;
     longint t0;
+    longint tick;
+    int     flow = 5;
+    int     sizes[$];
+    int     beats;
 
     mem_read_latency_min = 20;
     mem_read_latency_max = 60;
-    start_up(13, 40'h0c_0000_0000);
-    relax();
-    t0 = next_multiple(station_now() + 4000, 8000);
-    flow_context(0, period_of_ns(8000.0), t0 % 8000, 2);
-    flows_enable(32'h0000_0001);
-    for (int k = 0; k < 16; k++) begin
-      wait_station(t0 + longint'(k) * 8000 - 6000);
-      send_frame(0, '{1000 * 64 - 20}, fr);
+    power_up();
+    reg_expect(A_RING_SIZE, 14, "RING_SIZE after reset");
+    configure(13, 40'h0c_0000_0000);
+    reg_expect(A_RING_SIZE, 14, "RING_SIZE written with 13");
+    note($sformatf("%0d flows, ring 2^%0d units at 0x%010x", model.num_flows, model.ring_log2, model.ring_base));
+    discard_slice();
+
+    t0 = next_multiple(station_now() + 20000, longint'(MIN_PERIOD_NS));
+    flow_context(flow, period_of_ns(MIN_PERIOD_NS), t0 % longint'(MIN_PERIOD_NS), 2);
+    flow_context(flow - 1, period_of_ns(MIN_PERIOD_NS), (t0 + 5000) % longint'(MIN_PERIOD_NS), 2);
+    flow_context(flow + 1, period_of_ns(MIN_PERIOD_NS), (t0 + 10000) % longint'(MIN_PERIOD_NS), 2);
+    flows_enable(32'h7 << (flow - 1));
+
+    // neighbour frames, flow 6 at the unit right above flow 5's ring
+    send_frame(flow - 1, '{3000, 64, 1000}, neighbour[0]);
+    send_frame(flow + 1, '{2048, 5000}, neighbour[1]);
+
+    // 12 frames of 1024 units, the largest slice, then 1000-unit frames past the second wrap
+    for (int k = 0; k < 30; k++) begin
+      if (k < 12) sizes = '{1024 * 64};
+      else if (k == 12) sizes = '{MAX_BEATS * 32};
+      else sizes = '{1000 * 64 - 20};
+      beats = 0;
+      foreach (sizes[i]) beats += (sizes[i] + 31) / 32;
+
+      // every frame ends about 3.5 us before its tick
+      tick = t0 + longint'(k) * longint'(MIN_PERIOD_NS);
+      wait_station(tick - 3500 - longint'(real'(beats) * 1.28));
+      send_frame(flow, sizes, fr);
       sent.push_back(fr);
+      if (k == 12 && (fr.start_unit != model.ring_units() - SLICE_RESERVE || model.flows[flow].wp != model.ring_units())) begin
+        fail($sformatf("ring_min setup: the largest slice starts at unit %0d and ends at %0d", fr.start_unit, model.flows[flow].wp));
+      end
+      if ((k == 13 || k == 26) && fr.start_unit != 0) fail($sformatf("ring_min setup: frame %0d starts at unit %0d, not at the wrap", k + 1, fr.start_unit));
     end
-    wait_station(t0 + 16 * 8000 + 2000);
+    wait_station(t0 + 30 * longint'(MIN_PERIOD_NS) + 2000);
+
     foreach (sent[k]) begin
-      if (sent[k].sends == 0) fail($sformatf("frame %0d of the %0d sent on flow 0 at 2^13 units was never sent", k + 1, sent.size()));
+      if (sent[k].sends == 0) fail($sformatf("frame %0d of the %0d sent on flow %0d at 2^14 units was never sent", k + 1, sent.size(), flow));
     end
-    flows_enable(0);
-    drain(20);
+    foreach (neighbour[i]) begin
+      if (neighbour[i].sends < 30) fail($sformatf("the frame of flow %0d was sent %0d times, not at every tick", neighbour[i].flow, neighbour[i].sends));
+    end
+    status_check("ring_min", 32'h7 << (flow - 1));
+    finish_check("ring_min");
   endtask
 
   // ==========================================================================
@@ -1912,7 +1968,7 @@ module fsync_tb;
 
     mem_read_latency_min = 20;
     mem_read_latency_max = 80;
-    start_up(13, 40'h01_2340_0000);
+    start_up(14, 40'h01_2340_0000);
     t0 = next_multiple(station_now() + 2000, 1000);
     flow_context(1, period_of_ns(5000.0), (t0 + 4000) % 5000, 2);
     flow_context(9, period_of_ns(5000.0), (t0 + 4500) % 5000, 2);
@@ -2008,7 +2064,7 @@ module fsync_tb;
     int     flows;
     longint tick_time;
 
-    configure(13, 40'h01_2340_0000);
+    configure(14, 40'h01_2340_0000);
     discard_slice();
     flows = model.num_flows;
 
@@ -2123,7 +2179,7 @@ module fsync_tb;
     mem_read_latency_max = 150;
     mem_r_gap_permille = 300;
     mem_b_gap_permille = 200;
-    start_up(13, 40'h05_5550_0000);
+    start_up(14, 40'h05_5550_0000);
     relax();
     t0 = next_multiple(station_now() + 2000, 1500);
     flow_context(4, period_of_ns(1500.0), t0 % 1500, 0);
@@ -2174,7 +2230,7 @@ module fsync_tb;
 
     mem_write_latency_min = 10;
     mem_write_latency_max = 40;
-    start_up(13, 40'h09_0000_0000);
+    start_up(14, 40'h09_0000_0000);
     relax();
     flows = model.num_flows;
     contexts_quiet();
@@ -2229,7 +2285,7 @@ module fsync_tb;
 
     mem_read_latency_min = 30;
     mem_read_latency_max = 90;
-    start_up(13, 40'h07_0000_0000);
+    start_up(14, 40'h07_0000_0000);
 
     // completion jittered around the tick, guard of 2560 ns
     t0 = next_multiple(station_now() + 3000, 10000);
@@ -2251,7 +2307,7 @@ module fsync_tb;
     tll_every_flow(guard);
 
     // re-enable with a new phase, from a fresh start so that each part stands alone
-    start_up(13, 40'h07_0000_0000);
+    start_up(14, 40'h07_0000_0000);
     t0 = next_multiple(station_now() + 3000, 10000);
     flow_context(10, period_of_ns(10000.0), t0 % 10000, 2);
     flows_enable(32'h0000_0400);
@@ -2273,7 +2329,7 @@ module fsync_tb;
     counters_check("tll, re-enable");
 
     // 59.94 Hz period with station time stepped a period at a time
-    start_up(13, 40'h07_0000_0000);
+    start_up(14, 40'h07_0000_0000);
     period_fx = period_of_ns(1.0e9 / 59.94);
     phase = 1234567;
     flow_context(12, period_fx, phase, 0);
@@ -2308,7 +2364,7 @@ module fsync_tb;
     int     flows;
     int     chosen_before;
 
-    start_up(13, 40'h07_0000_0000);
+    start_up(14, 40'h07_0000_0000);
     flows = model.num_flows;
     spacing = 10000 / flows;
     chosen_before = model.decisions[DECIDE_NEW];
@@ -2352,7 +2408,7 @@ module fsync_tb;
 
     mem_read_latency_min = 40;
     mem_read_latency_max = 100;
-    start_up(13, 40'h21_0000_0000);
+    start_up(14, 40'h21_0000_0000);
     flows = model.num_flows;
     every_flow = flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1;
     t0 = next_multiple(station_now() + 8000, 5000);
@@ -2409,7 +2465,7 @@ module fsync_tb;
     reg_write(A_ERROR, 32'h7);
 
     // the block restarts from its reset state
-    configure(13, 40'h21_0000_0000);
+    configure(14, 40'h21_0000_0000);
     status_check("after core reset", every_flow);
     tx_hold = 0;
     t0 = next_multiple(station_now() + 2000, 5000);
@@ -2438,7 +2494,7 @@ module fsync_tb;
     mem_write_latency_min = 100;
     mem_write_latency_max = 150;
     mem_b_gap_permille = 300;
-    start_up(13, 40'h44_0000_0000);
+    start_up(14, 40'h44_0000_0000);
     t0 = next_multiple(station_now() + 2000, 3000);
     flow_context(1, period_of_ns(6000.0), (t0 + 5500) % 6000, 2);
     flow_context(2, period_of_ns(3000.0), (t0 + 2000) % 3000, 2);
@@ -2631,7 +2687,7 @@ module fsync_tb;
     mem_read_latency_min = 20;
     mem_read_latency_max = 60;
     tx_ready_permille = 900;
-    start_up(13, 40'h13_0000_0000);
+    start_up(14, 40'h13_0000_0000);
     relax();
 
     for (int round = 0; round < 30; round++) begin
@@ -2698,7 +2754,7 @@ module fsync_tb;
       // an access in the first cycle after the reset, then recovery
       reg_access_now(A_ID, value);
       if (value != 32'h4653_5943) fail($sformatf("%s reset: ID reads 0x%08x right after the reset", kinds[kind], value));
-      if (core) configure(13, 40'h13_0000_0000);
+      if (core) configure(14, 40'h13_0000_0000);
       for (int f = 0; f < 4; f++) flow_context(f, period_of_ns(2000.0), (500 * f) % 2000, 1);
       flows_enable(32'h0000_000f);
       reg_write(A_ERROR, 32'h7);
@@ -2775,7 +2831,7 @@ module fsync_tb;
 
     mem_read_latency_min = 20;
     mem_read_latency_max = 60;
-    start_up(13, 40'h2a_0000_0000);
+    start_up(14, 40'h2a_0000_0000);
     t0 = next_multiple(station_now() + 2000, 4000);
     flow_context(5, period_of_ns(4000.0), t0 % 4000, 2);
     flows_enable(32'h0000_0020);
@@ -2851,7 +2907,7 @@ module fsync_tb;
     repeat (20) @(posedge cfg_clk);
     reg_expect(A_ID, 32'h4653_5943, "ID after test mode");
     reg_expect(A_ENABLE, 0, "FLOW_ENABLE after test mode");
-    configure(13, 40'h2a_0000_0000);
+    configure(14, 40'h2a_0000_0000);
     discard_slice();
     t0 = next_multiple(station_now() + 2000, 4000);
     flow_context(5, period_of_ns(4000.0), t0 % 4000, 2);
@@ -2870,6 +2926,7 @@ module fsync_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if (test_name == "ring_min") watchdog_us = 700.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1234_5678;
     model = new();

@@ -214,7 +214,7 @@ module p_regs_tb;
     check_read(REG_ERROR, 32'd0);
 
     // core registers through the handshake
-    check_read(REG_RING_SIZE, 32'd13);
+    check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN));
     $display("core read answered after %0d cfg cycles", last_cycles);
     if (last_cycles < 4 || last_cycles > 9) begin
       $display("ERROR: core read latency %0d", last_cycles);
@@ -223,7 +223,9 @@ module p_regs_tb;
     write(REG_RING_SIZE, 32'd25, 1'b1);
     check_read(REG_RING_SIZE, 32'd21, 1'b1);
     write(REG_RING_SIZE, 32'd5, 1'b1);
-    check_read(REG_RING_SIZE, 32'd13, 1'b1);
+    check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN), 1'b1);
+    write(REG_RING_SIZE, 32'd13, 1'b1);
+    check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN), 1'b1);
     write(REG_RING_SIZE, 32'd16);
     check_read(REG_RING_SIZE, 32'd16);
     write(REG_RING_BASE_LO, 32'hFFFF_FFFF);
@@ -339,7 +341,7 @@ module p_regs_tb;
     check_read(REG_ID, ID_VALUE);
     core_rst_n = 1'b1;
     #50;
-    check_read(REG_RING_SIZE, 32'd13);
+    check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN));
     check_read(REG_FLOW_ENABLE, 32'd0);
     check_read(REG_CNT_BASE + 16'h00, 32'd0);
     write(REG_ERROR, 32'd7);

@@ -21,10 +21,9 @@ module r_reader_tb;
   int          burst_case    = 0;
   int          index_percent = 85;
   int          ar_percent    = 90;
+  logic [39:6] ring_base     = 34'h0_0048_D158;
 
-  localparam logic [39:0] WINDOW    = 40'h00_1234_5600;
-  localparam logic [39:6] RING_BASE = WINDOW[39:6];
-  localparam int          RING_LOG2 = 15;
+  localparam int RING_LOG2 = 15;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -79,7 +78,7 @@ module r_reader_tb;
   fsync_reader #(.NUM_FLOWS(32)) dut (
     .clk               (clk),
     .rst               (rst),
-    .cr_ring_base      (RING_BASE),
+    .cr_ring_base      (ring_base),
     .cr_ring_log2      (5'(RING_LOG2)),
     .sq_valid          (sq_valid),
     .sq_flow           (sq_flow),
@@ -155,7 +154,7 @@ module r_reader_tb;
 
   function automatic logic [39:0] unit_address(input int flow, input int offset);
     logic [39:0] window;
-    window = {RING_BASE, 6'd0};
+    window = {ring_base, 6'd0};
     return window + 40'((longint'(flow) << RING_LOG2) + longint'(offset)) * 40'd64;
   endfunction
 
@@ -473,6 +472,7 @@ module r_reader_tb;
     void'($value$plusargs("burst=%d", burst_case));
     void'($value$plusargs("index=%d", index_percent));
     void'($value$plusargs("arready=%d", ar_percent));
+    void'($value$plusargs("base=%h", ring_base));
     void'($urandom(seed));
     tkr_valid         = 1'b0;
     tkr_flow          = '0;

@@ -17,4 +17,5 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
 # Per-flow tables are flop arrays and are mapped to flops, never to macros.
-export SYNTH_MEMORY_MAX_BITS = 65536
+export SYNTH_MEMORY_MAX_BITS  = 65536
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl

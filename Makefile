@@ -60,12 +60,14 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
 endef
 
-SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.mk $(FLOW_SDC)
+SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS := $(STAMPS)/synth.sum flow/floorplan.mk flow/stage_floorplan.tcl \
                     flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post.tcl flow/resize_post.tcl \
                     flow/scan_stitch.tcl
-CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+                    flow/repair_post.tcl flow/hold_mode.tcl \
+                    constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/final_pre.tcl flow/final_post.tcl
 
@@ -148,6 +150,10 @@ endef
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	rm -f $@
 	$(ORFS) do-4_1_cts
+	for mode in shift capture func; do \
+	  $(call ORFS_RUN,flow/hold_mode.tcl,4_2_hold_$$mode) FSYNC_HOLD_DB=4_1_cts.odb \
+	    FSYNC_HOLD_SDC=$(abspath constraints)/hoopoe_fsync_$$mode.sdc; \
+	done
 	$(call tree_sdc,4_cts.sdc)
 	cp $(RESULTS)/4_1_cts.odb $@
 	grep "^cts_post:" $(LOGS)/4_1_cts.log || true

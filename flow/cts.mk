@@ -10,19 +10,32 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export FSYNC_FLOW_SDC         = $(SDC_FILE)
 
-# Trees of one strong LVT buffer, wired on M5 (cts_pre.tcl), on the nets
+# Trees of one strong SLVT buffer, wired on M5 (cts_pre.tcl), on the nets
 # behind the OCC and clock multiplexers only. On the raw port nets the tree
 # builder delayed the OCC registers by about 500 ps to balance them with the
-# core registers, which broke the gating check of the OCC clock gate.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+# core registers, which broke the gating check of the OCC clock gate. Buffers
+# stand up to 100 um apart on the trunks, which cut the core_clk path from
+# nine buffers to five. The tree is planned across the macros and legalized
+# afterwards, which moved no cell further than with an obstruction-aware
+# tree (13 um). Routed around the index band, the tree left the registers in
+# its pin channels and north of the keep-out about 50 ps late. Larger sink
+# clusters gave no less insertion and up to 110 ps of clock pin slew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+                  -distance_between_buffers 100 -no_obstruction_aware \
                   -clk_nets {core_clock rx_clock ref_clock cfg_clock}
 
 # margins in ps, the unit of the cell Liberty
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 
 # repair bounds, which keep the stage within about 40 minutes
 export TNS_END_PERCENT        = 20
 export FSYNC_SETUP_ITERATIONS = 1000
 export FSYNC_SWAP_ITERATIONS  = 1000
 export FSYNC_HOLD_ITERATIONS  = 3000
+
+# Hold repair once stalled on one endpoint, adding a buffer an iteration
+# past the iteration bound, so the buffer share bounds it as well. Inputs
+# still short of the margin then get one delay buffer a round.
+export FSYNC_HOLD_BUFFER_PERCENT = 4
+export FSYNC_HOLD_MEND_ROUNDS    = 4

@@ -1,6 +1,6 @@
 # ============================================================================
 # cts_post.tcl
-# SRAM clocks, constraints after the tree and bounded repair
+# SRAM clocks, constraints after the tree and repair
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -96,27 +96,7 @@ report_tns
 # Timing repair
 # ============================================================================
 
-# Every pass is bounded by iterations and by the share of the negative slack
-# it works on, so that the stage ends within about 40 minutes while the RTL
-# still misses the core period.
-set tns_percent $::env(TNS_END_PERCENT)
-
-# setup, LVT
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
-  -max_iterations $::env(FSYNC_SETUP_ITERATIONS) -verbose
-
-# setup, SLVT swapped in only on paths that still fail
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-foreach pattern {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL \
-                 DFFHQx4_ASAP7_75t_SL DFFLQx4_ASAP7_75t_SL} {
-  set_dont_use [get_lib_cells -quiet $pattern]
-}
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns_percent \
-  -sequence vt_swap -max_iterations $::env(FSYNC_SWAP_ITERATIONS) -verbose
-
-# hold at both corners
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_iterations $::env(FSYNC_HOLD_ITERATIONS) -verbose
+source [file join [file dirname [info script]] repair_post.tcl]
 
 # ============================================================================
 # Legalize and report

@@ -1,0 +1,85 @@
+# ============================================================================
+# hold_mode.tcl
+# Hold repair of the clock tree database in one mode
+# ============================================================================
+
+# The port delays of each mode SDC hang on a reference pin, which OpenSTA
+# can neither replace nor unset, so every mode is repaired in a session of
+# its own, reading the database that the previous session wrote.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set database $::env(RESULTS_DIR)/$::env(FSYNC_HOLD_DB)
+read_db $database
+
+set ::clock_tree_built 1
+read_sdc $::env(FSYNC_HOLD_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+set mode [file rootname [file tail $::env(FSYNC_HOLD_SDC)]]
+set margin $::env(HOLD_SLACK_MARGIN)
+estimate_parasitics -placement
+puts "hold_mode: $mode before repair"
+report_worst_slack -min
+report_worst_slack -max
+report_tns -min
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# repair_timing -hold can stop improving an endpoint while it goes on adding
+# a buffer an iteration elsewhere, and its iteration bound does not end it.
+# The share of new buffers bounds it instead.
+repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(FSYNC_HOLD_BUFFER_PERCENT) \
+  -max_iterations $::env(FSYNC_HOLD_ITERATIONS) -verbose
+
+# ============================================================================
+# Endpoints left by the repair
+# ============================================================================
+
+# Each register input that still fails hold gets one delay buffer in front
+# of its pin per round, where its setup slack can take it. Inputs inside
+# the margin are left to the repair, since the buffer share can end it with
+# thousands of them. The names are given because insert_buffer crashes
+# while it makes one up.
+set buffer_cell BUFx2_ASAP7_75t_L
+set added 0
+for {set round 1} {$round <= $::env(FSYNC_HOLD_MEND_ROUNDS)} {incr round} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 100} {
+      lappend pins $pin
+    }
+  }
+  puts "hold_mode: round $round, [llength $pins] register inputs failing hold"
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    incr added
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -buffer_name hold_${mode}_$added -net_name hold_${mode}_net_$added
+  }
+  estimate_parasitics -placement
+}
+puts "hold_mode: $added delay buffers in front of register inputs"
+
+# ============================================================================
+# Legalize and report
+# ============================================================================
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "hold_mode: $mode after repair"
+report_worst_slack -min
+report_worst_slack -max
+report_tns -min
+report_tns -max
+
+write_db $database

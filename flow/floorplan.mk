@@ -7,8 +7,9 @@
 export FSYNC_UTILIZATION = 54
 export FSYNC_ASPECT      = 1.25
 
-# die width and height in um, frozen with the RTL (empty: derive from the netlist)
-export FSYNC_DIE_SIZE    =
+# Die width and height in um, frozen with the RTL of commit e2da844: 12,717 um2
+# of cells and 20,462 um2 of macros at 54% of the core less the keep-out.
+export FSYNC_DIE_SIZE    = 285.228 228.150
 
 # core PLL keep-out on the west edge, depth and height in um
 export FSYNC_KEEPOUT     = 40 60

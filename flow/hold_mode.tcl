@@ -34,16 +34,24 @@ report_tns -min
 
 # repair_timing -hold can stop improving an endpoint while it goes on adding
 # a buffer an iteration elsewhere, and its iteration bound does not end it.
-# The share of new buffers bounds it instead.
-repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(FSYNC_HOLD_BUFFER_PERCENT) \
-  -max_iterations $::env(FSYNC_HOLD_ITERATIONS) -verbose
+# The share of new buffers bounds it instead. That bound ends the repair
+# with RSZ-0060, an error, and the buffers placed until then stay.
+if {[catch {repair_timing -hold -hold_margin $margin \
+              -max_buffer_percent $::env(FSYNC_HOLD_BUFFER_PERCENT) \
+              -max_iterations $::env(FSYNC_HOLD_ITERATIONS) -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold_mode: repair ended at the buffer share"
+}
 
 # ============================================================================
 # Endpoints left by the repair
 # ============================================================================
 
-# Each register input that still fails hold gets one delay buffer in front
-# of its pin per round, where its setup slack can take it. Inputs inside
+# Each register input that still fails hold gets a chain of delay buffers
+# in front of its pin, one for every 9 ps it misses (a BUFx2 at the fast
+# corner), where its setup slack can take them. Inputs inside
 # the margin are left to the repair, since the buffer share can end it with
 # thousands of them. The names are given because insert_buffer crashes
 # while it makes one up.
@@ -52,18 +60,26 @@ set added 0
 for {set round 1} {$round <= $::env(FSYNC_HOLD_MEND_ROUNDS)} {incr round} {
   set pins {}
   foreach pin [all_registers -data_pins] {
-    if {[get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 100} {
-      lappend pins $pin
+    set hold [get_property $pin slack_min]
+    if {$hold >= 0} {
+      continue
+    }
+    set count [expr {min(8, int(ceil(-$hold / 9.0)))}]
+    if {[get_property $pin slack_max] > 25 * $count} {
+      lappend pins [list $pin $count]
     }
   }
   puts "hold_mode: round $round, [llength $pins] register inputs failing hold"
   if {![llength $pins]} {
     break
   }
-  foreach pin $pins {
-    incr added
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-      -buffer_name hold_${mode}_$added -net_name hold_${mode}_net_$added
+  foreach entry $pins {
+    lassign $entry pin count
+    for {set stage 0} {$stage < $count} {incr stage} {
+      incr added
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+        -buffer_name hold_${mode}_$added -net_name hold_${mode}_net_$added
+    }
   }
   estimate_parasitics -placement
 }

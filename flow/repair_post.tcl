@@ -75,6 +75,13 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # buffer an iteration elsewhere, and its iteration bound does not end it.
 # The share of new buffers bounds it instead, and the sessions of
 # hold_mode.tcl mend what is left.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(FSYNC_HOLD_BUFFER_PERCENT) \
-  -max_iterations $::env(FSYNC_HOLD_ITERATIONS) -verbose
+# The share ends the repair with RSZ-0060, an error, and the buffers that it
+# placed until then stay.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+              -max_buffer_percent $::env(FSYNC_HOLD_BUFFER_PERCENT) \
+              -max_iterations $::env(FSYNC_HOLD_ITERATIONS) -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "repair_post: hold repair ended at the buffer share"
+}

@@ -576,8 +576,12 @@ package fsync_model_pkg;
       longint phase_fx = fl.phase <<< FRACTION_BITS;
       longint k;
       if (fl.period_fx <= 0) return;
+
+      // a phase ahead of station time steps back by whole periods
       if (station_fx < phase_fx) begin
-        fl.next_fx = phase_fx;
+        k = (phase_fx - station_fx) / fl.period_fx;
+        fl.next_fx = phase_fx - k * fl.period_fx;
+        if (fl.next_fx <= station_fx) fl.next_fx += fl.period_fx;
       end else begin
         k = (station_fx - phase_fx) / fl.period_fx + 1;
         fl.next_fx = phase_fx + k * fl.period_fx;

@@ -2350,6 +2350,38 @@ module fsync_tb;
     flows_enable(0);
     drain(10);
     counters_check("tll, 59.94 Hz");
+
+    // phases ahead of station time, one of them a whole number of periods ahead
+    start_up(14, 40'h07_0000_0000);
+    tll_phase_ahead(14, period_of_ns(7777.25), 64'd900_000_123, 64'd600_000_000, 4);
+    tll_phase_ahead(15, period_of_ns(8000.0), 64'd900_000_000, 64'd820_000_000, 3);
+    if (model.flows[15].next_fx >>> 16 != 64'd820_032_000) fail("phase test setup: flow 15 did not start one period after the held time");
+    counters_check("tll, phase ahead of station time");
+  endtask
+
+  // Station time is held below the phase when the flow is enabled, so the
+  // realignment starts from a negative offset.
+  task automatic tll_phase_ahead(int flow, longint period_fx, longint phase, longint station, int ticks);
+    frame_t fr;
+    longint tick_time;
+    int     reads;
+
+    flow_context(flow, period_fx, phase, 0);
+    station_hold(station, 40);
+    flows_enable(32'd1 << flow);
+    station_hold(station + 1, 40);
+    send_frame(flow, '{32}, fr);
+    for (int k = 1; k <= ticks; k++) begin
+      tick_time = model.flows[flow].next_fx >>> 16;
+      reads = ar_count[flow];
+      station_hold(tick_time - 3, 60);
+      if (ar_count[flow] != reads) fail($sformatf("flow %0d ticked before tick %0d at %0d ns", flow, k, tick_time));
+      station_hold(tick_time + 2, 60);
+      if (ar_count[flow] == reads) fail($sformatf("flow %0d missed tick %0d at %0d ns", flow, k, tick_time));
+    end
+    station_run = 1'b1;
+    flows_enable(0);
+    drain(10);
   endtask
 
   // Each frame completes shortly before its own tick, inside the guard band,

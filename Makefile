@@ -333,8 +333,11 @@ signoff: $(RESULTS)/6_final.odb
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 .PHONY: signoff-run check-floorplan-final
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-run: $(RESULTS)/6_final.odb
-	signoff run signoff/hoopoe_fsync.toml --out build/signoff
+	signoff run signoff/hoopoe_fsync.toml --out build/signoff $(SIGNOFF_ARGS)
 
 check-floorplan-final: $(RESULTS)/6_final.odb
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_final) \

@@ -166,12 +166,12 @@ S6     With 24 flows, a full 200 Gb/s port         high    No change. The limit 
                                                            specification states the largest frame,
                                                            the rate it allows at common frame rates
                                                            and the drop of a larger frame.
-S7     A flow with a ring of 2^13 units            high    Not fixed yet. The fix chosen is a          ``ring_min``, kept
-       (``RING_SIZE`` 13) sends one frame of               smallest ``RING_SIZE`` of 14, the smallest  out of the sign-off
-       1000 units a period. Every slice starts             ring that holds four frames of any size     list, fails
-       at or below unit 4096, and a wrap to unit           and two slice reservations, with no change
-       0 needs the oldest live frame to start              to the wrap rule.
-       above unit 4096, which never holds. Once
+S7     A flow with a ring of 2^13 units            high    The smallest ``RING_SIZE`` is now 14. A     ``ring_min``, kept
+       (``RING_SIZE`` 13) sends one frame of               4096-unit reservation leaves only half of   out of the sign-off
+       1000 units a period. Every slice starts             a 2^13 ring as a start range, while in a    list (a write of 13
+       at or below unit 4096, and a wrap to unit           2^14 ring starts reach unit 12288. A        reads 14, two wraps
+       0 needs the oldest live frame to start              write below 14 is stored as 14. The wrap    of a 2^14 ring)
+       above unit 4096, which never holds. Once            rule is unchanged.
        the write pointer passes unit 4096, every
        new frame is dropped and the flow repeats
        its last frame.
@@ -197,10 +197,12 @@ runs of the sign-off list pass on this revision at their own seeds and at two
 more seeds each, and the sign-off bench check gives the result of record. The
 ``workload`` run gives ``rx_beat_permille`` 1000 at a read latency of 150 core
 cycles. Its ``tx_beat_permille`` is 999 with 24 flows on the present RTL (998
-before), a miss that stays listed. The cycles are lost at the start of the
-first busy period, where the walk's read of slice 1 reaches the address port
-about 6 cycles after the tick's read of slice 0. Its ``tick_read_cycles`` of 7
-is an upper bound taken at the ports, which includes part of the wait for the
+before), a miss that stays listed. The seven idle cycles all fall in the first
+busy period, which one flow of one-beat slices opens. The walk's read of slice
+1 reaches the address port about 6 cycles after the tick's read of slice 0 (5
+idle cycles), and at the switch to the next flow's send the scheduler waits
+for that flow's visit to end (2 idle cycles). Its ``tick_read_cycles`` of 7 is
+an upper bound taken at the ports, which includes part of the wait for the
 flow's visit, and the pipeline itself takes 5 edges.
 
 The first placement (run ``place_first``) shows the index band of DR-4 in
@@ -247,8 +249,12 @@ of 65 slices and checks that it is dropped, counted once in
 stored. The ``errors`` run sends a 65th slice on every flow, and a slice of
 8195 beats, the other way in which a frame can exceed the limit.
 
-S7 is open. The ``ring_min`` run fails on the present design and stays listed
-as a miss until the smallest ring size is raised.
+S7 is fixed by a change of the specification, which raises the smallest ring
+size to 2^14 units. The ``ring_min`` run reads ``RING_SIZE`` 14 after reset and
+after a write of 13, then sends a slice of 8191 beats from unit 12288 and
+frames across two wraps of a 2^14 ring, each of which must be sent at its
+tick. It passes with the smallest ring size of 14 and fails, with 803 check
+failures, on the RTL with the old minimum of 13.
 
 S8 is decided without a change to the design. Its run ``tiny`` stays listed as
 a miss of the requirement's ingress rate for frames shorter than 24 beats.

@@ -10,16 +10,18 @@ Block
 ==============================================================================
 
 ``hoopoe_fsync`` is one flat hard macro in ASAP7, placed once for each 200 GbE
-ingest port of the gateway. Its ports lie on the side of their neighbour: the
-ingress stream from the MAC on the north edge, the memory port to the adjacent
-NoC router on the south edge, and the egress stream, station time and register
-port on the east edge. The core clock enters on the west edge just south of a
-keep-out, 40 um deep and 60 um tall and centred on that edge, which is kept
-free for the core PLL. The keep-out holds no cells of the block and no routing
-on M1 to M7. The block routes its signals on M1 to M7, and its power grid on
-M8 and M9 crosses the whole outline, keep-out included. The pin sides and the
-port budgets are given in the specification (sections Pins and Ports), and the
-ports and registers in the interface specification.
+ingest port of the gateway. Its outline is 285.228 um wide and 228.150 um
+tall, fixed at RTL freeze, and it holds ``NUM_FLOWS`` = 24 flows. Its ports
+lie on the side of their neighbour: the ingress stream from the MAC on the
+north edge, the memory port to the adjacent NoC router on the south edge, and
+the egress stream, station time and register port on the east edge. The core
+clock enters on the west edge just south of a keep-out, 40 um deep and 60 um
+tall and centred on that edge, which is kept free for the core PLL. The
+keep-out holds no cells of the block and no routing on M1 to M7. The block
+routes its signals on M1 to M7, and its power grid on M8 and M9 crosses the
+whole outline, keep-out included. The pin sides and the port budgets are given
+in the specification (sections Pins and Ports), and the ports and registers in
+the interface specification.
 
 ==============================================================================
 Clocks
@@ -110,7 +112,7 @@ Address window
 
 The block reads and writes only inside one window of 32 rings, whatever
 ``NUM_FLOWS`` is. The window starts at ``RING_BASE`` (64-byte aligned) and
-holds 32 x 2^RING_SIZE x 64 bytes, from 16 MiB (``RING_SIZE`` 13) to 4 GiB
+holds 32 x 2^RING_SIZE x 64 bytes, from 32 MiB (``RING_SIZE`` 14) to 4 GiB
 (``RING_SIZE`` 21). The chip must reserve the whole window for the block.
 
 A frame larger than the specification's limit is dropped, and the
@@ -125,9 +127,8 @@ and 512 KiB more. The 512 KiB are two slice reservations of 4096 units, one
 ahead of the write pointer and one that can stay unused at the end of the ring
 when the pointer wraps. For example, frames of 13 MB need ``RING_SIZE`` 20
 (64 MiB a ring, a 2 GiB window), and frames at the limit need ``RING_SIZE`` 21
-(128 MiB a ring, a 4 GiB window). A ring of 2^13 units holds no frame by this
-rule, and a flow with such a ring stops storing frames once its write pointer
-passes unit 4096, so ``RING_SIZE`` must be 14 or more.
+(128 MiB a ring, a 4 GiB window). The smallest ring, of 1 MiB at
+``RING_SIZE`` 14, serves frames of up to 128 KiB.
 
 Throughput assumptions
 ======================
@@ -142,8 +143,8 @@ Item                    Assumption                                          Reas
 ======================  ==================================================  =================================================
 write rate              one beat accepted per rx cycle on average, which    the writer passes the ingress rate on
                         is 73.5% of core cycles
-write ready             ``mem_wready`` low in at most about 9% of core      a beat that meets ``mem_wready`` low is read again,
-                        cycles on average                                   which costs about three core cycles
+write ready             ``mem_wready`` low in at most about 9% of core      a beat that finds both W output entries held is
+                        cycles on average                                   read again, which costs about three core cycles
 write addresses         one burst accepted per rx cycle                     back-to-back one-beat slices make one burst each
 write stall             ``mem_awready`` or ``mem_wready`` low for at most   the crossing buffer holds 128 beats (164 ns of
                         about 140 ns at a time with the ingress at full     input), less up to 16 beats of a burst that
@@ -308,10 +309,10 @@ test exit         ``test_mode`` falls first, then ``scan_en``.   A fall of ``sca
 In ``shift`` every port is timed with 4.0 ns outside the block in the 10 ns
 ``scan_clk`` period. The chain lengths are set when the chains are stitched on
 the placed design, so they change with every netlist until the final one. In
-the placed design of the CI run of 23:27, chains 0 to 12 hold 1203 or 1204
-core registers, chains 13 and 14 hold 1285 rx registers, and chain 15 holds
-366 ref and cfg registers with one lockup latch. A load then takes 1285
-``scan_clk`` cycles.
+the placed design of the second pass to layout (run ``pass2``), chains 0 to
+12 hold 1310 or 1311 core registers, chains 13 and 14 hold 1285 rx
+registers, and chain 15 holds 366 ref and cfg registers with one lockup
+latch. A load then takes 1311 ``scan_clk`` cycles.
 
 ==============================================================================
 Power
@@ -369,9 +370,6 @@ integration, with the latest recorded figure.
 =========================  ======================================================  =========================
 Item                       State                                                   Run
 =========================  ======================================================  =========================
-outline                    follows each synthesis until RTL freeze, last           ``ci 23:27``
-                           282.852 x 226.260 um
-``NUM_FLOWS``              24, chosen again at RTL freeze                          ``synth_flows``
 core clock setup           -217.5 ps routed and extracted, at the OCC A            ``pass1``
                            clock gate, on the RTL of that run
                            -116.0 ps at a later placement, ideal clocks            ``place_timing``
@@ -384,6 +382,4 @@ egress rate                998 or 999 beats per 1000 core cycles at 24 flows    
 sign-off                   open, with misses in rtl, structure, crossings,         ``pass1``
                            slack, clocks, electrical and goals
 hand-off views             built from a design that is not signed off              ``pass1``
-``RING_SIZE`` 13           accepted by the register, but a flow stops storing      bench ``ring_min``,
-                           frames in such a ring                                   fails
 =========================  ======================================================  =========================

@@ -14,13 +14,13 @@ Ports
 ==============================================================================
 
 Every port has a flop next to it. Inputs are registered in their first cycle,
-and outputs are driven from flops, the egress outputs through a two-way select
-between two output entries. The exceptions are the ready inputs
-(``mem_awready``, ``mem_wready`` and ``mem_arready``), which in the same cycle
-also enable the output registers of their channel, and ``tx_tready``, which in
-the same cycle moves the read pointer of the egress entries and ``tx_tvalid``,
-because a master must hold a transfer that is not accepted. Widths are in
-bits. The port lists below are complete.
+and outputs are driven from flops, the ``mem_w*`` and egress outputs through a
+two-way select between two output entries. The exceptions are the ready
+inputs, because a master must hold a transfer that is not accepted.
+``mem_awready`` and ``mem_arready`` enable the output registers of their
+channel in the same cycle. ``mem_wready`` and ``tx_tready`` move the read
+pointer of their channel's entries, the entry count and the valid output in
+the same cycle. Widths are in bits. The port lists below are complete.
 
 Clocks and resets
 =================
@@ -300,7 +300,7 @@ Address            Name                     Access  Domain  Reset value
 0x0008             ``ERROR``                RW1C    cfg     0
 0x0010             ``RING_BASE_LO``         RW      core    0
 0x0014             ``RING_BASE_HI``         RW      core    0
-0x0018             ``RING_SIZE``            RW      core    13
+0x0018             ``RING_SIZE``            RW      core    14
 0x0020             ``FLOW_ENABLE``          RW      core    0
 0x0024             ``CORE_STATUS``          RO      core    0
 0x0040             ``CNT_SLICES``           RO      core    0
@@ -350,8 +350,7 @@ Register                 Bits      Field
 ``ERROR``                [2]       ``bad_address``: an unmapped address was accessed
 ``RING_BASE_LO``         [31:6]    window base byte address [31:6], bits [5:0] read 0
 ``RING_BASE_HI``         [7:0]     window base byte address [39:32]
-``RING_SIZE``            [4:0]     log2 of the ring size in 64-byte units, 13 to 21, other values
-                                   are clamped to that range when written
+``RING_SIZE``            [4:0]     log2 of the ring size in 64-byte units, 14 to 21
 ``FLOW_ENABLE``          [31:0]    one bit a flow, bits not below ``NUM_FLOWS`` read 0 and are
                                    ignored
 ``CORE_STATUS``          [0]       station time valid in the core
@@ -369,9 +368,12 @@ Register                 Bits      Field
 ``CTX_GUARD[f]``         [15:0]    guard band in units of 128 ns (0 to 8.39 ms)
 =======================  ========  ==================================================================
 
-``CORE_STATUS`` bits 1 and 2 are the only writable bits of a core status
-register. The output period is unsigned fixed point with 30 integer and 16
-fraction bits of a nanosecond. Its valid range is 1 us to 1.07 s.
+A write to ``RING_SIZE`` takes bits [4:0] of the data. A value below 14 is
+stored as 14 and a value above 21 as 21, without an error, so a read shows the
+ring size in use. ``CORE_STATUS`` bits 1 and 2 are the only writable bits of a
+core status register. The output period is unsigned fixed point with 30
+integer and 16 fraction bits of a nanosecond. Its valid range is 1 us to
+1.07 s.
 
 Counters
 ========

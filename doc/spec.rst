@@ -24,9 +24,10 @@ at the slow corner (SS, 0.63 V, 100 C).
 The number of flows is the top-level parameter ``NUM_FLOWS``, from 24 to 32.
 It is 32 until the first synthesis and is then set to the value whose cell
 count comes nearest 50,000. The first synthesis (run ``synth_flows``) found
-every value above 50,000 cells, so ``NUM_FLOWS`` is 24. The count is taken
-again at RTL freeze. The memories keep their full size at every value, and
-flow numbers are always 5 bits wide.
+every value above 50,000 cells, so ``NUM_FLOWS`` is 24. The frozen RTL still
+synthesizes to 95,627 cells at 24 flows (run ``place_timing``, snapshot
+07:05), so the value stands. The memories keep their full size at every value,
+and flow numbers are always 5 bits wide.
 
 Data flow
 =========
@@ -119,11 +120,15 @@ Allocator loop
 Slices of one flow can arrive back to back, down to one beat each. The
 allocator therefore adds a slice's length in units to the flow's write pointer
 at the slice's last beat, and makes the next slice's start decision from the
-result, in one core cycle. The loop holds one add, one compare and a two-way
-select. The pointer of the last updated flow is kept in a bypass register, and
-the 32-way selection of the pointer of the next flow runs one cycle ahead,
-outside the loop. The loop is estimated at about 575 ps of the 941 ps period,
-to be confirmed by the first synthesis.
+result, in one core cycle. The pointer of the last updated flow is kept in a
+bypass register, and the 32-way selection of the pointer of the next flow runs
+one cycle ahead, outside the loop. The compares against the read pointer are
+made on the slot table's view and on the bypass register at once, and the
+select between the two follows them. Whether a pointer still leaves room for
+a reservation before the ring end is computed for every candidate before the
+decision picks one and is kept in a flop beside the pointer, so no compare
+with the ring size is left in the loop. The plan estimated the loop at about
+575 ps of the 941 ps period.
 
 Tick to first read
 ==================
@@ -148,10 +153,12 @@ Edge  Register loaded
       time less the guard band
 1     compares of cycle 0 with station time and the eligibility stamp, and the slot view
 2     tick decision, slot choice and index address of slice 0, from registers only
-3     none, the 2048x39 macro samples the address
-4     index entry
-5     ``mem_arvalid`` and the first read address, with the burst address and length formed
-      from the index entry and split at 4 KB and 16 beats
+3     ring number of the tick's flow, while the 2048x39 macro samples the address
+4     index entry, and the flow's ring start ``RING_BASE`` + f x R x 64 with its upper
+      bits and their increment
+5     ``mem_arvalid`` and the first read address, which is the ring start plus the index
+      entry's unit offset, with the burst length formed from the entry and split at 4 KB
+      and 16 beats
 ====  ===================================================================================
 
 ``tick_read_cycles`` counts the edges from edge 0 to the edge that raises
@@ -159,6 +166,9 @@ Edge  Register loaded
 the first burst is loaded straight into the ``mem_ar*`` port registers, and
 its read-buffer check then assumes a full 16-beat burst. It is measured on
 ticks that find the send queue empty, the reader idle and index bank 0 free.
+The ring start depends only on the flow, so it is summed while the index
+macro is read, and the cycle before edge 5 holds only the 21-bit sum of the
+ring start and the unit offset.
 
 Logic acts on a raw SRAM output only at edge 4 and at the egress output
 entries, which load the raw read-buffer output through the bank select. In
@@ -225,16 +235,19 @@ Ring addressing
 ===============
 
 Each flow owns a ring of 64-byte units in DRAM. The ring size R is
-2^RING_SIZE units, with RING_SIZE from 13 to 21, so a ring holds 512 KiB to
+2^RING_SIZE units, with RING_SIZE from 14 to 21, so a ring holds 1 MiB to
 128 MiB. Flow f's ring starts at byte address RING_BASE + f x R x 64 on the
 40-bit memory address. The window therefore spans 32 rings whatever
 ``NUM_FLOWS`` is.
 
-A ring of 2^13 units does not work in steady state. Every slice starts at or
-below unit 4096 of such a ring, and the start can return to unit 0 only while
-the oldest live frame starts above unit 4096, so a flow stops storing frames
-once wp passes unit 4096. A ring must be sized as the integration notes give,
-which needs 2^14 units or more for any frame.
+The smallest ring has 2^14 units because every slice start reserves 4096 units
+(see Room rules). In a ring of 2^13 units that reservation leaves only the
+lower half as a start range, and a start can return to unit 0 only while the
+oldest live frame starts above unit 4096, which never holds once wp has passed
+that unit. A flow would then stop storing frames. In a ring of 2^14 units,
+starts reach unit 12288, so the oldest live frame can lie above unit 4096 when
+wp wraps. The ring is sized for the flow's frames as the integration notes
+give.
 
 Every index entry holds the slice's unit offset within its ring (21 bits) and
 its byte length (18 bits).
@@ -333,10 +346,13 @@ only when all its beats are in the crossing buffer. Every write strobe is set
 except on the slice's last beat, whose strobes are contiguous from byte 0.
 Every write uses one AXI ID, so writes complete in order.
 
-The W channel port register is not held. A beat that meets ``mem_wready`` low
-is read again from the crossing buffer, so each stalled cycle costs about
-three core cycles of write bandwidth. The write path sustains one beat per
-core cycle while ``mem_wready`` stays high.
+The W channel has two output entries, and ``mem_w*`` come from the entry at
+the read pointer. A beat enters an entry only while the count of the previous
+edge shows one free. A beat that finds both entries held is read again from
+the crossing buffer, which costs about three core cycles of write bandwidth.
+A stall that meets empty entries costs no beat, but in a back-to-back stream
+one entry is always held, so each stall there loses those three cycles. The
+write path sustains one beat per core cycle while ``mem_wready`` stays high.
 
 Slice index
 ===========
@@ -472,7 +488,8 @@ drift. A visit compares the core copy of station time with the next tick time:
   passed the next tick time by a whole period or more, or when the next tick
   time lies more than two periods ahead of it, the flow is realigned. The next
   tick time becomes the first time phase + k x period strictly after the core
-  copy. A serial divider computes it over many cycles, and the flow is not
+  copy, for any integer k, so k is negative when the phase lies ahead of the
+  core copy. A serial divider computes it over many cycles, and the flow is not
   ticked meanwhile. Missed ticks are not replayed. A step of station time
   that changes its bits [63:31] by anything other than 0 or +1 realigns every
   enabled flow, because the shorter tick time could otherwise alias.
@@ -775,40 +792,40 @@ The core height is then rounded up to whole rows (0.27 um) and the die width
 to whole sites (0.054 um). The floorplan check accepts a utilization within 1
 point of 54% and an aspect ratio within 0.01 of 1.25.
 
-Until RTL freeze the outline follows every synthesis. At RTL freeze
-``NUM_FLOWS`` is chosen again by the sizing rule, and the outline of that
-synthesis is fixed and added to the sign-off limits. The RTL is still
-changing, so the following table gives the derivation from the newest
-recorded synthesis (run ``ci 23:27``, ``NUM_FLOWS`` 24, 92,951 cells), whose
-floorplan run ``pass1`` reports the same die and core. These figures are not
-the frozen outline.
+The outline was fixed at RTL freeze (commit e2da844) from the synthesis of
+the frozen RTL at ``NUM_FLOWS`` 24. The following table gives its
+derivation.
 
 ================================  =======================
 Item                              Value
 ================================  =======================
-standard-cell area                12,146 um2
+standard-cell area                12,717 um2
 macro area                        20,462 um2
-sum at 54% utilization            60,385 um2
+sum at 54% utilization            61,443 um2
 core PLL keep-out                 2,400 um2
-core area                         62,785 um2
-core, 830 rows                    280.692 x 224.100 um
-die                               282.852 x 226.260 um
-core less keep-out                60,503 um2
+core area needed                  63,843 um2
+core, 837 rows                    283.068 x 225.990 um
+die                               285.228 x 228.150 um
+core less keep-out                61,571 um2
 starting utilization              53.89%
 ================================  =======================
 
-The swap to scan flops raises the utilization of the placed design to 56.90%
-in the same run.
+The frozen die size is set in the floorplan settings (``FSYNC_DIE_SIZE`` in
+``flow/floorplan.mk``), and the floorplan stage uses it in place of the
+derived outline. The stage still prints the outline derived from the current
+netlist, so that a drift from the starting utilization shows. After the freeze
+the RTL changes only for a reason given by a report, a review finding or a
+failing test.
 
 The macro area adds 4 x 20.33 x 166.6 um (index), 2 x 33.25 x 84.0 um (read
 buffer), 4 x 8.36 x 33.6 um (crossing buffer) and 2 x 6.08 x 16.8 um (flow
 context).
 
 The core PLL keep-out is 40 um deep and 60 um tall, measured from the die's
-west edge and centred on the die height. It is a hard placement blockage with
-routing obstructions on M1 to M7, and the rows across it start at its east
-edge. Only the M8 and M9 grid crosses it. Signals are routed on M1 to M7, and
-M8 and M9 carry power.
+west edge and centred on the die height, so it spans y = 84.1 to 144.1 um of
+the frozen outline. It is a hard placement blockage with routing obstructions
+on M1 to M7, and the rows across it start at its east edge. Only the M8 and M9
+grid crosses it. Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 Macro placement
 ===============
@@ -839,14 +856,14 @@ tracks.
 The four index macros form a band about 110 um wide. Each is followed on its
 east side by a pin channel of about 7 um that holds that bank's address and
 data flops and the hold buffers of its inputs. R180 puts each index macro's
-clock pin at its south end, near the clock trunk. The band uses the edge that
-the keep-out already spoils, and leaves a strip beneath it, about 55 um tall
-at the outline above, and the whole region east of it for the logic that
-serves the pins. The writer and slot table lie in the middle of the east
-region, the scheduler and the flow context beside them. The memory write logic
-uses the strip under the band, near the south pins. The register block and
-station time logic sit by their east pins. The east region holds most of the
-standard cells, so its density is checked from the first placement.
+clock pin at its south end, toward the core tree. The band uses the edge that
+the keep-out already spoils, and leaves a strip beneath it, about 57 um tall,
+and the whole region east of it for the logic that serves the pins. The writer
+and slot table lie in the middle of the east region, the scheduler and the
+flow context beside them. The memory write logic uses the strip under the
+band, near the south pins. The register block and station time logic sit by
+their east pins. The east region holds most of the standard cells, so its
+density is checked from the first placement.
 
 Pins
 ====
@@ -880,13 +897,27 @@ Clock structure
 ===============
 
 ``core_clk`` enters on the west edge just south of the keep-out, and OCC A
-stands at its pin. A trunk of large buffers runs east through the strip under
-the index band on M6, with double width and double spacing. It taps the index
-banks' clock pins on the way and ends at a tap near the centre of the east
-region, where the tree begins. ``scan_clk`` enters beside ``core_clk``, so its
-shift-mode path through OCC A has the same length. OCC B stands at the
-``rx_clk`` pin on the north edge, and ``scan_clk`` reaches it over a buffered
-route.
+stands at its pin. OCC B stands at the ``rx_clk`` pin on the north edge. The
+clock gate and multiplexer of each OCC are SLVT cells, because they lie on the
+insertion path. A BUFx24 SLVT buffer beside the multiplexer of OCC A drives
+the root net of the core tree, since the multiplexer cell alone cannot drive
+the wire to the middle of the core.
+
+The core and rx trees are built behind the OCC multiplexers only, from one
+SLVT buffer (BUFx12) placed at most 100 um apart, and the OCC control flops
+are not balanced against the registers. The trees are planned across the
+macros and legalized afterwards. The SRAM clock pins are taken off the tree
+while it is built, and each is then joined to the nearest leaf net of its own
+clock, so that a macro is clocked with the registers around it. The plan's
+trunk of large buffers under the index band was not kept, because a trial at
+placement (run ``insertion_trial``) spent about 200 ps on it against a share
+of 70 ps.
+
+``scan_clk`` enters beside ``core_clk`` and is buffered at its pin, and that
+buffer drives the multiplexer of OCC A. A chain of BUFx12 SLVT buffers, one
+every 70 um, carries ``scan_clk`` from there to OCC B and to the ref and cfg
+clock multiplexers, so the insertion delay in ``shift`` stays close to the
+functional one.
 
 Power grid
 ==========
@@ -930,14 +961,13 @@ Stage                        Budget
 ===========================  ======
 port buffer                  20 ps
 OCC A (clock gate and mux)   80 ps
-trunk, about 240 um          70 ps
-tree below the tap           140 ps
+root buffer and tree         210 ps
 margin                       40 ps
 total                        350 ps
 ===========================  ======
 
-Clock buffers and the OCC cells may be SLVT to meet it. The budget is checked
-at trial placement and after the clock tree is built.
+The clock buffers and the OCC clock cells are SLVT to meet it. The budget is
+checked at trial placement and after the clock tree is built.
 
 Insertion delay is the latest rising clock arrival at a register clock pin
 behind the OCC, measured from the clock port (``scan_clk`` in ``shift``) with
@@ -987,20 +1017,20 @@ Cells and thresholds
 SLVT cells are at most 35% of all cells, counted over the standard cells that
 have a function (taps, fillers and decaps are left out). LVT is used first,
 and SLVT only where a path needs it. The following table gives the plan's
-estimates beside the newest recorded synthesis (run ``ci 23:27``, 24 flows)
-and the SLVT share after timing repair in the first pass to layout (run
-``pass1``). The cell count is almost twice the planned size, and the table is
-replaced at RTL freeze.
+estimates beside the synthesis of the frozen RTL (commit e2da844) and the SLVT
+share after timing repair in the first pass to layout (run ``pass1``). The
+cell count is almost twice the planned size, mostly per-flow state in the slot
+table and on the read side.
 
 =========================  =================================  ======================
-Item                       Estimate, 32 flows                 Measured
+Item                       Estimate, 32 flows                 Measured, 24 flows
 =========================  =================================  ======================
-cells                      48,000 to 55,000                   92,951
-flops                      about 11,000                       18,602
-standard-cell area         about 8,000 um2                    12,146 um2
+cells                      48,000 to 55,000                   95,627
+flops                      about 11,000                       20,001
+standard-cell area         about 8,000 um2                    12,717 um2
 macro area                 20,462 um2                         20,462 um2
 macro power                24 mW (estimate)                   not measured
-SLVT share                 at most 35%                        2.1%
+SLVT share                 at most 35%                        2.02%
 =========================  =================================  ======================
 
 ==============================================================================
@@ -1018,8 +1048,9 @@ lengths come closest. Each of them stays in one domain, and together they are
 balanced within 10%, measured as the longest less the shortest over the
 longest. Chain 15 holds the ref and cfg registers, with a lockup latch
 (``DLLx1``) where it passes from one domain to the other. That chain holds too
-few flops to be balanced (about 130 ref flops against about 700 a chain) and
-is exempt from the balance rule.
+few flops to be balanced and is exempt from the balance rule. In the placed
+design of run ``pass2`` it holds 366 registers, while chains 0 to 14 hold 1285
+to 1311 (a spread of 2.0%).
 
 Each domain is cut into vertical strips of equal flop count, west to east, and
 each strip is walked as a serpentine in 5 um bands. No chain ends on a

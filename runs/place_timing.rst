@@ -22,32 +22,68 @@ derate, so they are estimates.
 Snapshots
 =========
 
-The following table gives the worst setup slack of ``core_clk`` and the
-number of failing ``core_clk`` endpoints in each unit, with the cell count
-of synthesis. The func and capture modes give the same ``core_clk``
-figures, since the core logic and its budgets are the same in both.
+The following table gives the RTL of each snapshot, either a commit or the
+working tree at the time named, with the cell count of synthesis and the
+worst setup slack, total negative slack and failing endpoints of
+``core_clk``. The func and capture modes give the same ``core_clk``
+figures, since the core logic and its budgets are the same in both. The
+goal for the RTL is a worst slack of -47 ps (5% of the period) or better.
 
-================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-Item              Snapshot 00:30   Snapshot 01:11   Snapshot 01:31   Snapshot 01:57   Snapshot 03:00   Snapshot 03:40   Snapshot 04:15
-================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
-cells             92,951           90,877           90,558           91,772           93,526           94,005           93,491
-func WNS (ps)     -349.5           -136.2           -96.9            -116.0           -171.6           -70.4            -69.3
-func TNS (ns)     -166.4           -37.8            -15.6            -12.9            -17.1            -2.1             -2.6
-failing           2,191            607              373              375              190              166              89
-u_reader          -349.5 (607)     -136.2 (471)     -96.9 (329)      -116.0 (314)     -171.6 (167)     -58.3 (49)       -69.3 (38)
-u_index           -267.4 (13)      met              met              met              met              met              met
-u_slots           -245.9 (859)     -37.3 (34)       -12.0 (12)       -4.8 (1)         -30.5 (4)        met              met
-u_sched           -185.1 (62)      met              met              met              -12.9 (1)        met              met
-u_writer          -165.6 (580)     -52.5 (94)       -25.1 (26)       -39.4 (58)       -30.0 (15)       -70.4 (114)      -24.3 (34)
-u_xbuf            -156.5 (16)      -64.4 (6)        -9.4 (6)         -17.2 (2)        -1.7 (1)         -14.2 (3)        -43.6 (15)
-u_tll             -80.0 (48)       met              met              met              -2.9 (2)         met              -8.0 (2)
-shift WNS (ps)    +226.6           +313.7           +58.5            +162.5           +304.1           +304.6           +296.1
-rx_clk (ps)       +415.5           +455.6           +453.3           +472.7           +457.9           +479.8           +446.3
-ref_clk (ps)      +2,936.6         +2,949.6         +2,948.5         +2,948.9         +2,948.6         +2,937.6         +2,946.5
-cfg_clk (ps)      +5,498.0         +5,485.9         +5,498.1         +5,499.3         +5,421.9         +5,427.0         +5,469.8
-scan_clk (ps)     +4,596.2         +4,574.0         +4,612.4         +4,589.0         +4,617.2         +4,538.2         +4,585.6
-hold (ps)         +11.2            +11.2            +11.3            +11.2            +11.2            +11.2            +11.2
-================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+==========  ===============  ======  ========  ========  =======
+Snapshot    RTL              Cells   WNS (ps)  TNS (ns)  Failing
+==========  ===============  ======  ========  ========  =======
+00:30       533fdbd          92,951  -349.5    -166.4    2,191
+01:11       tree of 01:11    90,877  -136.2    -37.8     607
+01:31       tree of 01:31    90,558  -96.9     -15.6     373
+01:57       tree of 01:57    91,772  -116.0    -12.9     375
+03:00       tree of 03:09    93,526  -171.6    -17.1     190
+03:40       7061348          94,005  -70.4     -2.13     166
+04:15       tree of 04:14    93,491  -69.3     -2.56     89
+05:48       tree of 05:48    93,691  -69.8     -0.56     24
+06:18       tree of 06:18    95,488  -16.8     -0.05     4
+06:50       tree of 06:50    95,546  -35.1     -0.57     70
+07:05       e2da844          95,627  -57.6     -2.14     106
+==========  ===============  ======  ========  ========  =======
+
+The next table gives the worst ``core_clk`` slack in ps by the unit that
+holds the endpoint, with the number of failing endpoints in parentheses.
+
+==========  =============  ============  ============  ============  =============  ============  ===========
+Snapshot    u_reader       u_index       u_slots       u_sched       u_writer       u_xbuf        u_tll
+==========  =============  ============  ============  ============  =============  ============  ===========
+00:30       -349.5 (607)   -267.4 (13)   -245.9 (859)  -185.1 (62)   -165.6 (580)   -156.5 (16)   -80.0 (48)
+01:11       -136.2 (471)   met           -37.3 (34)    met           -52.5 (94)     -64.4 (6)     met
+01:31       -96.9 (329)    met           -12.0 (12)    met           -25.1 (26)     -9.4 (6)      met
+01:57       -116.0 (314)   met           -4.8 (1)      met           -39.4 (58)     -17.2 (2)     met
+03:00       -171.6 (167)   met           -30.5 (4)     -12.9 (1)     -30.0 (15)     -1.7 (1)      -2.9 (2)
+03:40       -58.3 (49)     met           met           met           -70.4 (114)    -14.2 (3)     met
+04:15       -69.3 (38)     met           met           met           -24.3 (34)     -43.6 (15)    -8.0 (2)
+05:48       -24.1 (7)      met           met           -14.9 (1)     -69.8 (16)     met           met
+06:18       -14.7 (1)      met           met           met           -16.8 (3)      met           met
+06:50       -9.3 (28)      met           met           met           -35.1 (42)     met           met
+07:05       -9.3 (2)       met           met           met           -57.6 (103)    met           -2.9 (1)
+==========  =============  ============  ============  ============  =============  ============  ===========
+
+The last table gives the other clocks and modes, as worst slack in ps. The
+shift column is the worst setup slack over every clock of that mode,
+``scan_clk`` is taken in capture, and hold is the worst over all clocks
+with ideal clocks. No other clock failed in any snapshot.
+
+==========  =======  =======  ========  ========  ========  =====
+Snapshot    Shift    rx_clk   ref_clk   cfg_clk   scan_clk  Hold
+==========  =======  =======  ========  ========  ========  =====
+00:30       +226.6   +415.5   +2,936.6  +5,498.0  +4,596.2  +11.2
+01:11       +313.7   +455.6   +2,949.6  +5,485.9  +4,574.0  +11.2
+01:31       +58.5    +453.3   +2,948.5  +5,498.1  +4,612.4  +11.3
+01:57       +162.5   +472.7   +2,948.9  +5,499.3  +4,589.0  +11.2
+03:00       +304.1   +457.9   +2,948.6  +5,421.9  +4,617.2  +11.2
+03:40       +304.6   +479.8   +2,937.6  +5,427.0  +4,538.2  +11.2
+04:15       +296.1   +446.3   +2,946.5  +5,469.8  +4,585.6  +11.2
+05:48       +353.6   +424.9   +2,936.7  +5,498.4  +4,604.0  +11.2
+06:18       +276.8   +414.5   +2,949.2  +5,476.8  +4,542.0  +11.2
+06:50       +309.0   +444.6   +2,948.4  +5,463.4  +4,618.2  +11.2
+07:05       +285.7   +478.6   +2,946.5  +5,461.4  +4,606.5  +11.2
+==========  =======  =======  ========  ========  ========  =====
 
 Constraints after the clock tree
 ================================
@@ -83,7 +119,9 @@ Not checked
 These sessions load the slow corner only, so hold at the fast corner was
 not timed. No snapshot went through setup repair or a clock tree, and the
 scratch tree of the constraints section was neither legalized nor
-repaired. The hold figures of the snapshots are for ideal clocks.
+repaired. The hold figures of the snapshots are for ideal clocks. The
+slack after repair quoted for the 07:05 snapshot was read from the flow's
+log and was not timed in a session of this method.
 
 Snapshot 00:30
 ==============
@@ -224,6 +262,85 @@ meet, and 89 endpoints fail, at -69.3 ps::
 
 The tick address sum of the reader (``mem_araddr``, ``bq_addr`` and
 ``gen_page``, 31 endpoints) and the crossing buffer's scan select
-(``u_xbuf.xb_scan_side``, -44 ps) remain. The goal of -47 ps was not
-reached in this session. A run of 03:58 stopped in synthesis on a reader
-copied while it was being edited, and gave no figures.
+(``u_xbuf.xb_scan_side``, -44 ps) remain, so this RTL missed the goal of
+-47 ps. A run of 03:58 stopped in synthesis on a reader copied while it
+was being edited, and gave no figures.
+
+Snapshot 05:48
+==============
+
+The reader registers the ring start of the ticked flow two cycles ahead of
+the index data, so the cycle of the index entry holds only the 21-bit offset
+sum. The crossing buffer reads its even and odd sideband words into
+registers of their own, and the late advance of the writer only selects
+between them. The slot table finds the oldest and the first slot by
+comparing every pair of slots at once. The reader's worst path rose from
+-69.3 to -24.1 ps, and the scan select and the writer's view meet. The
+worst path is then the ready of the memory write channel::
+
+   mem_wready (in)                                                402
+   place13276/Y (BUFx6f_ASAP7_75t_L)                               689
+   place13275/Y (BUFx2_ASAP7_75t_L)                                772
+   u_writer.commit_entry[6]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)   955
+   slack (VIOLATED)                                               -70
+
+``mem_wready`` decided in the same cycle whether a beat was taken or read
+again, and that decision steered the read and commit pointers of the
+crossing buffer. Placement puts those registers beside the crossing-buffer
+macros, about 240 um of wire from the pin on the south edge.
+
+Snapshot 06:18
+==============
+
+The writer now drives the write channel from two output entries, and
+decides whether a beat can land from the entry count of the previous edge,
+so ``mem_wready`` reaches only the entry count, the read select and
+``mem_wvalid``. The scheduler registers its two fraction tests one ring
+stage earlier. Four endpoints fail, and the goal is met::
+
+   u_writer.view_read_ptr[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)       64
+   ... 11 levels of the room compare ...
+   _115811_/Y (OR5x1_ASAP7_75t_L)                                  758
+   u_writer.slice_beats[12]$_SDFFCE_PP0P_/D (SDFHx1_ASAP7_75t_L)   902
+   slack (VIOLATED)                                               -17
+
+Snapshot 06:50
+==============
+
+This tree differs from the frozen RTL only by the reset of the end marks in
+the reader's burst records. The writer is the same as at 06:18, yet its
+worst path, from ``u_writer.post_read_ptr`` into the beat data and the
+slice records, came to -35.1 ps, so placement alone moves these paths by
+about 20 ps.
+
+Snapshot 07:05
+==============
+
+This snapshot is the record for the frozen RTL (commit e2da844, with the
+outline frozen at 285.228 by 228.150 um in cbb1b2a). The same session on
+the placement that the flow made of that commit gave identical figures.
+The worst slack is -57.6 ps, so the goal is missed by 10.6 ps. All but three
+of the 106 failing endpoints start at ``u_writer.e3_post``, the bypass
+register of the allocator's one-cycle pointer loop::
+
+   u_writer.e3_post[61]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)           77
+   ... 12 levels of the room compare against the read pointer ...
+   _104782_/Y (INVx2_ASAP7_75t_L)                                 664
+   place12212/Y (BUFx2_ASAP7_75t_L)       fan-out 9                741
+   _114266_/Y (OA31x2_ASAP7_75t_L)        fan-out 25               877
+   _114278_/Y (AND4x1_ASAP7_75t_L)                                941
+   u_writer.wq_rows[17]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)         941
+   slack (VIOLATED)                                               -58
+
+The compare adds the slice reserve to the write pointer and compares the
+sum with the read pointer in one ripple, and its result is decoded into
+the 24 request rows of the slot table. The buffer and the last two gates
+of the path take 222 ps at small sizes, which timing repair can size. The
+writer has not changed since 06:18, and its worst slack over the last three
+placements ranges from -16.8 to -57.6 ps. The clock tree
+stage of the same flow run reports a worst setup slack of -0.18 ps after
+its repair, read from its log with placement parasitics. The remaining
+endpoints are the reader's ``gen_low`` and ``mem_araddr`` from the index
+data (-9.3 ps) and one ``u_tll.ring_f`` bit (-2.9 ps). With the
+constraints unchanged since the clock tree section, ``signoff run --early``
+on this placement passed lock, placement, exceptions, constrained and sdc.

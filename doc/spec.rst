@@ -122,13 +122,20 @@ allocator therefore adds a slice's length in units to the flow's write pointer
 at the slice's last beat, and makes the next slice's start decision from the
 result, in one core cycle. The pointer of the last updated flow is kept in a
 bypass register, and the 32-way selection of the pointer of the next flow runs
-one cycle ahead, outside the loop. The compares against the read pointer are
-made on the slot table's view and on the bypass register at once, and the
-select between the two follows them. Whether a pointer still leaves room for
-a reservation before the ring end is computed for every candidate before the
-decision picks one and is kept in a flop beside the pointer, so no compare
-with the ring size is left in the loop. The plan estimated the loop at about
-575 ps of the 941 ps period.
+one cycle ahead, outside the loop. The start decision needs two results of
+compares (see Room rules): whether the pointer still leaves room for a
+reservation before the ring end, and whether a reservation at the pointer or at
+unit 0 stays short of the read pointer. For the bypass register both are
+computed for every pointer and read pointer that the request can leave, before
+the decision picks one, and are kept in flops beside the pointer. No compare of
+a pointer is therefore left in the loop. For the slot table's view the ring-end
+test is made one cycle ahead on the table's outputs. The view's read pointer
+arrives too late for the same, so its room compares are made in the decision
+cycle on registered copies. The slice reserve is 2^12 units, which lets each
+room compare split into one compare of the low twelve bits, shared by both
+tests, and compares of the upper bits with and without the reserve. The upper
+bits with the reserve are registered beside the view. The plan estimated the
+loop at about 575 ps of the 941 ps period.
 
 Tick to first read
 ==================

@@ -383,21 +383,83 @@ module fsync_writer #(
   assign slots_view.oldest      = wv_oldest_slot;
   assign slots_view.discard     = wv_discard;
 
+  // room for a start at wp and at unit 0
+  typedef struct packed {
+    logic at_pointer;
+    logic at_zero;
+  } room_t;
+
+  // {a < b, a == b} as a tree of bit pairs
+  function automatic logic [1:0] compare_tree(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+
+    less  = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * span) begin
+        less[i]  = less[i + span] || (equal[i + span] && less[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    end
+    return {less[0], equal[0]};
+  endfunction
+
+  // The slice reserve is 2^12 units, so it adds only to the upper ten bits
+  // of wp (reserve_high), and one compare of the low twelve bits serves both
+  // tests.
+  localparam int RESERVE_BITS = $clog2(SLICE_RESERVE);
+
+  function automatic room_t room_at(input logic [21:0] wp, input logic [9:0] reserve_high,
+                                    input logic [20:0] read_ptr);
+    room_t      result;
+    logic [9:0] wp_high;
+    logic [9:0] read_high;
+    logic [1:0] low;
+    logic [1:0] high;
+    logic [1:0] reserve;
+    logic       wrapped;
+    logic       clear_ahead;
+    logic       clear_low;
+
+    wp_high      = wp[21:RESERVE_BITS];
+    read_high    = 10'(read_ptr[20:RESERVE_BITS]);
+    low          = compare_tree(16'(wp[RESERVE_BITS-1:0]), 16'(read_ptr[RESERVE_BITS-1:0]));
+    high         = compare_tree(16'(wp_high), 16'(read_high));
+    reserve      = compare_tree(16'(reserve_high), 16'(read_high));
+
+    wrapped     = high[1] || (high[0] && low[1]);
+    clear_ahead = reserve[1] || (reserve[0] && low[1]);
+    clear_low   = read_ptr > 21'(SLICE_RESERVE);
+
+    result.at_pointer = !wrapped || clear_ahead;
+    result.at_zero    = !wrapped && clear_low;
+    return result;
+  endfunction
+
+  if (SLICE_RESERVE != 1 << RESERVE_BITS) begin : g_reserve_check
+    $error("room_at needs a slice reserve of 2^12 units");
+  end
+
   // The request in e3 reaches the table only at the next edge, so its result
   // replaces the table's view of the same flow here. The select is formed a
   // cycle ahead. The room check reads the start of the flow's oldest live
   // frame, which the table and the request in e3 provide ready-made. A first
-  // slice of a flow with no other live frame needs no read pointer.
+  // slice of a flow with no other live frame needs no read pointer. The upper
+  // bits of wp plus the reserve are formed here, since wp arrives early.
   logic        view_bypass;
   logic [20:0] view_read_ptr;
   logic [20:0] post_read_ptr;
+  logic [9:0]  view_reserve_high;
+  room_t       post_room;
   logic        view_fits;
   logic        post_fits;
 
   always_ff @(posedge clk) begin
-    view          <= view_bypass ? e3_post : slots_view;
-    view_read_ptr <= view_bypass ? post_read_ptr : wv_read_ptr;
-    view_fits     <= view_bypass ? post_fits : wv_wp <= ring_limit;
+    view              <= view_bypass ? e3_post : slots_view;
+    view_read_ptr     <= view_bypass ? post_read_ptr : wv_read_ptr;
+    view_reserve_high <= (view_bypass ? e3_post.wp[21:RESERVE_BITS] : wv_wp[21:RESERVE_BITS]) + 10'd1;
+    view_fits         <= view_bypass ? post_fits : wv_wp <= ring_limit;
   end
 
   always_ff @(posedge clk) begin
@@ -450,30 +512,24 @@ module fsync_writer #(
   } start_check_t;
 
   function automatic start_check_t start_check(input logic [21:0] wp, input logic fits_end,
-                                               input logic [20:0] read_ptr, input logic first_alone);
+                                               input room_t room, input logic first_alone);
     start_check_t result;
-    logic         wrapped;
-    logic         clear_ahead;
-    logic         clear_low;
 
     result.start_unit = fits_end ? wp[20:0] : 21'd0;
-    wrapped           = {1'b0, read_ptr} > wp;
-    clear_ahead       = wp + 22'(SLICE_RESERVE) < {1'b0, read_ptr};
-    clear_low         = read_ptr > 21'(SLICE_RESERVE);
-
     if (first_alone) begin
       result.room_ok = 1'b1;
     end else if (fits_end) begin
-      result.room_ok = !wrapped || clear_ahead;
+      result.room_ok = room.at_pointer;
     end else begin
-      result.room_ok = !wrapped && clear_low;
+      result.room_ok = room.at_zero;
     end
     return result;
   endfunction
 
   // The check runs on the table's view and on the bypassed request at once,
-  // so the bypass select follows the compares. Whether the write pointer
-  // fits below the ring limit comes from a flop for both.
+  // so the bypass select follows them. For the bypassed request the room
+  // against the read pointer comes from a flop, and for both the fit below
+  // the ring limit does.
   start_check_t check_view;
   start_check_t check_post;
   start_check_t check;
@@ -483,8 +539,9 @@ module fsync_writer #(
   logic         room_ok;
   logic         slot_ok;
 
-  assign check_view   = start_check(view.wp, view_fits, view_read_ptr, e1.frame_first && !view.live_other);
-  assign check_post   = start_check(e3_post.wp, post_fits, post_read_ptr, e1.frame_first && !e3_post.live_other);
+  assign check_view   = start_check(view.wp, view_fits, room_at(view.wp, view_reserve_high, view_read_ptr),
+                                    e1.frame_first && !view.live_other);
+  assign check_post   = start_check(e3_post.wp, post_fits, post_room, e1.frame_first && !e3_post.live_other);
   assign check        = bypass ? check_post : check_view;
   assign fits_end     = bypass ? post_fits : view_fits;
   assign start_unit   = check.start_unit;
@@ -626,9 +683,62 @@ module fsync_writer #(
     end
   end
 
+  // The room that the request leaves behind is found in the same way, for
+  // each pointer that the request can leave against the flow's read pointer,
+  // so the next decision of the flow reads it from a flop. A new frame of a
+  // flow with nothing else live moves the read pointer to its own start.
+  logic [20:0] view_base;
+  logic [20:0] base;
+  logic [21:0] slice_end_wp;
+  logic [21:0] unit_wp;
+  room_t       keep_room;
+  room_t       unit_room;
+  room_t       zero_unit_room;
+  room_t       slice_end_room;
+  room_t       open_room;
+  room_t       alone_unit_room;
+  room_t       alone_keep_room;
+  room_t       post_room_next;
+
+  assign view_base       = view.live_other ? view.rp_other : view.open_start;
+  assign base            = bypass ? post_read_ptr : view_base;
+  assign slice_end_wp    = {1'b0, slice_beat_addr[21:1]} + 22'd1;
+  assign unit_wp         = v.wp + 22'd1;
+  assign keep_room       = bypass ? post_room : room_at(view.wp, view_reserve_high, view_base);
+  assign unit_room       = room_at(unit_wp, unit_wp[21:RESERVE_BITS] + 10'd1, base);
+  assign zero_unit_room  = room_at(22'd1, 10'd1, base);
+  assign slice_end_room  = room_at(slice_end_wp, slice_end_wp[21:RESERVE_BITS] + 10'd1, base);
+  assign open_room       = room_at({1'b0, v.open_start}, 10'(v.open_start[20:RESERVE_BITS]) + 10'd1, base);
+  assign alone_unit_room = room_at(unit_wp, unit_wp[21:RESERVE_BITS] + 10'd1, v.wp[20:0]);
+  assign alone_keep_room = room_at(v.wp, v.wp[21:RESERVE_BITS] + 10'd1, v.wp[20:0]);
+
+  always_comb begin
+    if (d_alloc && !v.live_other) begin
+      if (!fits_end) begin
+        post_room_next = '{at_pointer: 1'b1, at_zero: 1'b0};
+      end else if (d_commit) begin
+        post_room_next = alone_unit_room;
+      end else begin
+        post_room_next = alone_keep_room;
+      end
+    end else if (d_commit) begin
+      if (!d_start) begin
+        post_room_next = slice_end_room;
+      end else if (fits_end) begin
+        post_room_next = unit_room;
+      end else begin
+        post_room_next = zero_unit_room;
+      end
+    end else if (d_drop) begin
+      post_room_next = open_room;
+    end else begin
+      post_room_next = keep_room;
+    end
+  end
+
   always_comb begin
     if (!d_start) begin
-      wp_commit = {1'b0, slice_beat_addr[21:1]} + 22'd1;
+      wp_commit = slice_end_wp;
     end else if (fits_end) begin
       wp_commit = wp_next_unit;
     end else begin
@@ -813,6 +923,7 @@ module fsync_writer #(
     e3_post           <= post_view;
     post_read_ptr     <= post_view.live_other ? post_view.rp_other : post_view.open_start;
     post_fits         <= post_fits_next;
+    post_room         <= post_room_next;
     e3_flow           <= e1.flow;
     e3_write          <= d_write;
     e3_beat_addr      <= beat_addr;

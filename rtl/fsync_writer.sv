@@ -770,8 +770,15 @@ module fsync_writer #(
       slice_slot      <= use_slot;
       slice_number    <= use_number;
       slice_start     <= use_start;
-      slice_beats     <= d_start ? 13'd1 : slice_beats + 13'd1;
       slice_beat_addr <= d_start ? {start_unit, 1'b1} : slice_beat_addr + 22'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slice_beats <= '0;
+    end else if (e1_valid && d_write) begin
+      slice_beats <= d_start ? 13'd1 : slice_beats + 13'd1;
     end
   end
 

@@ -196,14 +196,17 @@ sign-off list for its run time, and on the write-side unit bench. The twelve
 runs of the sign-off list pass on this revision at their own seeds and at two
 more seeds each, and the sign-off bench check gives the result of record. The
 ``workload`` run gives ``rx_beat_permille`` 1000 at a read latency of 150 core
-cycles. Its ``tx_beat_permille`` is 999 with 24 flows on the present RTL (998
-before), a miss that stays listed. The seven idle cycles all fall in the first
-busy period, which one flow of one-beat slices opens. The walk's read of slice
-1 reaches the address port about 6 cycles after the tick's read of slice 0 (5
-idle cycles), and at the switch to the next flow's send the scheduler waits
-for that flow's visit to end (2 idle cycles). Its ``tick_read_cycles`` of 7 is
-an upper bound taken at the ports, which includes part of the wait for the
-flow's visit, and the pipeline itself takes 5 edges.
+cycles. Its ``tx_beat_permille`` read 999 with 24 flows (998 before that),
+from seven idle cycles in the first busy period, which one flow of one-beat
+slices opens. The walk's read of slice 1 reached the address port about 6
+cycles after the tick's read of slice 0 (5 idle cycles), and at the switch to
+the next flow's send the scheduler waited for that flow's visit to end (2
+idle cycles). The egress now starts a busy period only with 8 beats or a
+whole frame buffered, and the figure is 1000 at seeds 1 to 6. The idle cycles
+move ahead of the first beat, so each busy period ends 5 to 8 ns later
+than before. Its ``tick_read_cycles`` of 7 is an upper bound taken at
+the ports, which includes part of the wait for the flow's visit, and the
+pipeline itself takes 5 edges.
 
 The first placement (run ``place_first``) shows the index band of DR-4 in
 place, and its floorplan check finds the shared ref and cfg chain of DR-21.

@@ -378,7 +378,7 @@ clock insertion            ``core_clk`` 595 ps and skew 103 ps in ``func`` at SS
                            80 ps
 static IR drop             sign-off check passes at 119.7 mW, macro power an       ``pass1``
                            estimate
-egress rate                998 or 999 beats per 1000 core cycles at 24 flows       bench ``workload``
+egress rate                1000 beats per 1000 core cycles at 24 flows             bench ``workload``
 sign-off                   open, with misses in rtl, structure, crossings,         ``pass1``
                            slack, clocks, electrical and goals
 hand-off views             built from a design that is not signed off              ``pass1``

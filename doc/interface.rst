@@ -260,6 +260,10 @@ every beat except the slice's last, where it covers the slice's bytes from
 byte 0. The slices of a frame leave in order, and one frame is sent complete
 before the next begins. Frames leave in the order of their ticks.
 
+When no read is outstanding on the memory port and every beat read has been
+sent or is on offer, the egress offers no new beat until 8 beats, or a whole
+frame, have arrived.
+
 A core reset can end a packet without ``tx_tlast``, so the egress receiver
 must be reset with ``core_rst_n``.
 

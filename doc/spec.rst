@@ -609,13 +609,23 @@ again from the read buffer. The egress sends one beat per cycle while
 stall costs about two more idle cycles after ``tx_tready`` returns, while the
 beat read again passes the two-stage bank read.
 
+The egress starts a busy period only when 8 beats, or a whole frame, are in
+the read buffer. The wait applies whenever the read side has emptied, which
+is when no beat is reserved in the buffer. It is needed because the walk's
+read of slice 1 reaches the memory port about 6 cycles after the tick's read
+of slice 0, and a send that follows another waits up to 3 cycles for its
+flow's visit to end. A frame of one-beat slices would otherwise leave idle
+cycles early in the busy period. The first beat therefore leaves up to about
+8 cycles later than its data allows.
+
 The egress serves frames in tick order. When ticks of many flows fall
 together, the last flow's frame waits for every frame queued before it. With
 aligned ticks and 24 flows whose frames are at the largest size, 23 frames
 take about 11.3 ms at the egress rate of 34 GB/s. The last flow's frame
 therefore starts up to about 11.3 ms after its tick. In general, a frame
 starts after its tick by at most the total size of the frames queued ahead of
-it divided by the egress rate, plus the memory latency.
+it divided by the egress rate, plus the memory latency and the fill of the
+first 8 beats.
 
 ==============================================================================
 Clocking and Modes

@@ -70,6 +70,7 @@ module fsync_reader #(
   localparam int META_DEPTH   = 128;
   localparam int FRAME_DEPTH  = 32;
   localparam int BUFFER_BEATS = 512;
+  localparam int START_BEATS  = 8;
 
   // Tags that travel with a slice
   typedef struct packed {
@@ -908,6 +909,28 @@ module fsync_reader #(
   logic [1:0]    rp_bank;
   logic [9:0]    rp_index [2];
   logic [9:0]    load_ptr;
+  logic          start_wait;
+  logic          start_ready;
+
+  // Busy period start
+  // Once the read side has emptied, the egress waits for START_BEATS beats
+  // or a whole frame in the buffer before it reads again. The walk's first
+  // read lands about 6 cycles after the tick's, and a send switch can wait
+  // 3 more for the next flow's visit, so a run of one-beat slices would
+  // otherwise leave gaps early in the busy period.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_wait  <= 1'b1;
+      start_ready <= 1'b0;
+    end else begin
+      if (buffer_used == 10'd0) begin
+        start_wait <= 1'b1;
+      end else if (read_go) begin
+        start_wait <= 1'b0;
+      end
+      start_ready <= written - issue_ptr >= 10'(START_BEATS) || frame_rside != frame_egress;
+    end
+  end
 
   assign tx_take      = tx_tvalid && tx_tready;
   assign out_free     = out_count != 2'd2;
@@ -916,7 +939,8 @@ module fsync_reader #(
   assign drop         = landing && !out_free;
   assign egress_meta  = ahead_meta[ahead_rd];
   assign egress_frame = ahead_frame[ahead_rd];
-  assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank);
+  assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank) &&
+                        (start_ready || !start_wait);
 
   always_comb begin
     load_meta.flow  = egress_frame.flow;

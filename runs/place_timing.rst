@@ -43,6 +43,7 @@ Snapshot    RTL              Cells   WNS (ps)  TNS (ns)  Failing
 06:18       tree of 06:18    95,488  -16.8     -0.05     4
 06:50       tree of 06:50    95,546  -35.1     -0.57     70
 07:05       e2da844          95,627  -57.6     -2.14     106
+09:50       11236d4          96,180  -20.3     -0.23     27
 ==========  ===============  ======  ========  ========  =======
 
 The next table gives the worst ``core_clk`` slack in ps by the unit that
@@ -62,6 +63,7 @@ Snapshot    u_reader       u_index       u_slots       u_sched       u_writer   
 06:18       -14.7 (1)      met           met           met           -16.8 (3)      met           met
 06:50       -9.3 (28)      met           met           met           -35.1 (42)     met           met
 07:05       -9.3 (2)       met           met           met           -57.6 (103)    met           -2.9 (1)
+09:50       -13.0 (11)     met           -20.3 (2)     met           -13.4 (14)     met           met
 ==========  =============  ============  ============  ============  =============  ============  ===========
 
 The last table gives the other clocks and modes, as worst slack in ps. The
@@ -83,6 +85,7 @@ Snapshot    Shift    rx_clk   ref_clk   cfg_clk   scan_clk  Hold
 06:18       +276.8   +414.5   +2,949.2  +5,476.8  +4,542.0  +11.2
 06:50       +309.0   +444.6   +2,948.4  +5,463.4  +4,618.2  +11.2
 07:05       +285.7   +478.6   +2,946.5  +5,461.4  +4,606.5  +11.2
+09:50       +335.2   +496.8   +2,938.3  +5,471.8  +4,605.0  +11.2
 ==========  =======  =======  ========  ========  ========  =====
 
 Constraints after the clock tree
@@ -344,3 +347,33 @@ endpoints are the reader's ``gen_low`` and ``mem_araddr`` from the index
 data (-9.3 ps) and one ``u_tll.ring_f`` bit (-2.9 ps). With the
 constraints unchanged since the clock tree section, ``signoff run --early``
 on this placement passed lock, placement, exceptions, constrained and sdc.
+
+Snapshot 09:50
+==============
+
+The writer now decides the room of a bypassed request for every pointer
+that the decision can leave, and keeps the result in a flop beside the
+pointer (``post_room``). For the slot table's view, the upper bits of the
+pointer plus one are registered a cycle ahead, and one 12-bit compare of
+the low bits serves both room tests, since the slice reserve is 2^12. A SAT
+proof in Yosys showed the split compare equal to the old one for every
+input, and a random Verilator run of the old and the new writer side by
+side, 12 seeds of 2 million cycles, matched every output in every cycle.
+The same session repeated the 07:05 figures exactly on the unchanged RTL
+before it timed the new one. The goal is met, with 27 endpoints failing.
+The worst path runs from ``u_writer.wq_rows[5]``, whose flop drives a long
+unbuffered wire (149 ps from clock to output), to ``u_slots.free_valid``.
+The writer's own worst endpoints are ``post_room[0]`` (-13.4 ps) and
+``slice_beats`` (-11.8 ps), both behind the fan-out of the bypass select.
+The former worst paths of the loop now have slack (``wq_rows`` from
+``e3_post`` +105.1 ps, ``e3_post`` itself +84.9 ps). The path to
+``u_slots.free_valid`` had +59.6 ps at 07:05 and did not change in logic.
+The global placement of the same flow (``make ci-flow``) read -24.2 ps in
+func and capture and +282.4 ps in shift.
+
+The reader change of commit b1c91ae (an emptied egress waits for 8 beats
+or a whole frame) was timed only at global placement, without the writer
+change. Its own paths had +204 ps or more there, and the worst paths of
+both netlists were the old writer loop (-54.4 ps before, -86.7 ps after,
+from a different mapping of the same writer logic).
+

@@ -249,6 +249,22 @@ foreach chain $chains {
   }
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
+  # The ref part ends on the lockup latch, which a first stage may not feed
+  # either, so the same move is made inside the ref part.
+  if {$ref_length ne "" && $ref_length > 0} {
+    for {set last [expr {$ref_length - 1}]} {$last >= 0} {incr last -1} {
+      if {![dict exists $first_stage [lindex $flops $last]]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      error "scan_stitch: every ref register of chain $index is a first synchronizer stage"
+    }
+    set ref_flops [lrange $flops 0 [expr {$ref_length - 1}]]
+    set ref_flops [concat [lreplace $ref_flops $last $last] [list [lindex $ref_flops $last]]]
+    set flops [concat $ref_flops [lrange $flops $ref_length end]]
+  }
+
   set previous [port_net $block "scan_in\[$index\]"]
   set position 0
   foreach inst $flops {

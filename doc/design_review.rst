@@ -50,14 +50,14 @@ DR-4   Four 2048x39 macros stacked in one column   high    The macros stand side
        tall.                                               band about 110 um wide with pin channels.
                                                            The logic region and the clock trunk are
                                                            planned around the band.
-DR-5   OCC A (about 93 ps), 460 um of clock wire   high    A trunk under the index band taps the       runs ``pass1`` and
+DR-5   OCC A (about 93 ps), 460 um of clock wire   high    A trunk under the index band taps the       runs ``pass2`` and
        out to an east tap and back to the index            banks on its way to a central tap, where    ``clock_report``:
-       banks (about 130 ps) and a tree of three            the tree starts. ``scan_clk`` enters        missed in every
-       or four levels (about 130 ps) give about            beside ``core_clk``. Clock buffers and      mode (core 595 ps
-       400 ps with the late derate, against 350            the OCC cells may be SLVT, and a budget     at SS in ``func``),
-       ps. ``scan_clk`` entering north of the              per stage is checked at trial placement.    run
-       keep-out adds about 45 ps in shift.                                                             ``insertion_trial``
-                                                                                                       missed too
+       banks (about 130 ps) and a tree of three            the tree starts. ``scan_clk`` enters        skew met in every
+       or four levels (about 130 ps) give about            beside ``core_clk``. Clock buffers and      mode, insertion
+       400 ps with the late derate, against 350            the OCC cells may be SLVT, and a budget     missed (core 382 ps
+       ps. ``scan_clk`` entering north of the              per stage is checked at trial placement.    at SS, rx 370 ps in
+       keep-out adds about 45 ps in shift.                                                             shift)
+
 
 DR-6   The 256x256 macros are single-port, so a    medium  Beats alternate between the two banks. A    ``workload``
        bank being filled cannot be drained.                beat is written in the cycle after it
@@ -90,9 +90,9 @@ DR-11  Flow 9 is disabled, given a phase 5 ms      medium  The first visit after
        later and enabled again. Its next tick              the next tick time from the context.
        time only ever advances by the period,
        so the new phase never applies.
-DR-12  M6 and M8 both run east to west and M7 is   medium  M7 straps under the M8 grid join M6 to      run ``pass1``, grid
-       kept for signals, so no M8 strap crosses            M8.                                         and ir checks of
-       an M6 strap. The upper grid is not                                                              sign-off pass
+DR-12  M6 and M8 both run east to west and M7 is   medium  M7 straps under the M8 grid join M6 to      run ``pass2``: grid
+       kept for signals, so no M8 strap crosses            M8.                                         passes, ir misses
+       an M6 strap. The upper grid is not                                                              on VSS (3.12%)
        joined to the lower one.
 
 DR-13  The tick latency figure included time       low     The figure counts uncontended ticks only,   ``workload``
@@ -126,7 +126,7 @@ DR-20  AXI4-Stream allows packets to interleave    low     A change of ``rx_tdes
 DR-21  The ref domain has about 130 flops          low     The ref and cfg registers share one chain   run ``place_first``
        against about 690 in a balanced chain.              with a lockup latch, exempt from the        (check-floorplan),
                                                            balance rule.                               scan shift on run
-                                                                                                       ``pass1`` (16
+                                                                                                       ``pass2`` (16
                                                                                                        chains pass)
 
 DR-22  Choosing ``NUM_FLOWS`` nearest 50,000       none    No change, because the sizing rule is       run ``synth_flows``
@@ -212,39 +212,44 @@ The first placement (run ``place_first``) shows the index band of DR-4 in
 place, and its floorplan check finds the shared ref and cfg chain of DR-21.
 The same check failed there on the balance of the core and rx chains (10.7%
 against 10%), which DR-21 does not cover. A later legal placement, not yet
-recorded as a run, passed it at 6.5%, and the CI run of the landing commit
-passes it at 6.4%. On the routed design of run ``pass1`` the floorplan check
-passes with chains of 1,203 to 1,285 registers and the shared chain of 366,
-and the scan shift simulation passes all 16 chains, the shared chain with its
-lockup latch included.
+recorded as a run, passed it at 6.5%, and the stitch of run ``pass2``
+reports 2.0%. On the routed design of run ``pass2`` the floorplan check
+passes with chains of 1,310 or 1,311 core registers, 1,285 rx registers and
+the shared chain of 366, and the scan shift simulation passes all 16 chains,
+the shared chain with its lockup latch included. The crossings check of the
+same run found the first stage of a synchronizer ahead of that lockup latch,
+and the stitch now ends the ref part on another register, which has not been
+through layout.
 
 DR-22 is settled by the first synthesis (run ``synth_flows``), whose cell
 count was above 50,000 at every value, so the rule gave 24 flows, the case
-that the finding describes. For DR-12, the grid and static drop checks of
-sign-off pass on the routed design of run ``pass1`` at 119.7 mW, although
-that design is not signed off as a whole. The macro power in the drop check
-rests on typical-only views, so the drop is an estimate.
+that the finding describes. For DR-12, the grid check of sign-off passes on
+the routed design of run ``pass2``, and the static drop check passes on VDD
+and misses on VSS, with 3.124% at the flow-context macro ``u_sched.u_ctx_a``
+against 3%. The macro power in the drop check rests on typical-only views,
+so the drop is an estimate. DR-12 stays open on that figure.
 
 DR-5 is open. A trial of the core clock trunk and tree at placement (run
-``insertion_trial``) misses the 350 ps insertion limit, because the trunk alone
-takes far more than its share of the budget. The first clock tree of the flow
-(run ``cts_trial``) was stopped before it reported insertion delay or skew.
-The first pass to layout (run ``pass1``) built the tree without the trunk.
-The project's clock report on its routed design (run ``clock_report``), with
-extracted parasitics and propagated clocks, gives the following insertion
-delay and skew against the limits of 350 ps and 80 ps.
+``insertion_trial``) missed the 350 ps insertion limit, because the trunk
+alone takes far more than its share of the budget. The passes to layout
+build the stock tree on the nets behind the OCC multiplexers, with SLVT
+BUFx12 buffers and buffered ``scan_clk``, and without the trunk. The
+project's clock report on the routed design of run ``pass2``, with extracted
+parasitics and propagated clocks, gives the following insertion delay and
+skew against the limits of 350 ps and 80 ps.
 
 =======  ========================  ========================  =======================
 Mode     ``core_clk`` SS, FF, TT   ``rx_clk`` SS, FF, TT     Skew SS, core and rx
 =======  ========================  ========================  =======================
-func     595, 383, 460 ps          323, 193, 239 ps          103, 47 ps
-shift    691, 427, 517 ps          541, 331, 403 ps          103, 47 ps
-capture  594, 383, 459 ps          321, 192, 238 ps          103, 47 ps
+func     382, 260, 302 ps          218, 135, 163 ps          72, 29 ps
+shift    374, 257, 298 ps          370, 249, 291 ps          72, 29 ps
+capture  382, 260, 302 ps          218, 135, 163 ps          72, 29 ps
 =======  ========================  ========================  =======================
 
-The core clock misses both limits in every mode, and ``rx_clk`` misses the
-insertion limit in shift, where ``scan_clk`` reaches the OCCs as one
-unbuffered net. DR-5 stays open.
+Skew meets its limit in every mode and corner. The core clock misses the
+insertion limit at SS in every mode, by 24 to 32 ps, and ``rx_clk`` misses it
+in shift by 20 ps. In pass 1 the core clock had 595 ps and 103 ps of skew.
+DR-5 stays open.
 
 S6 is decided without a change to the design. The ``drops`` run sends a frame
 of 65 slices and checks that it is dropped, counted once in

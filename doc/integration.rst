@@ -353,9 +353,9 @@ timing       ``hoopoe_fsync_slow.lib``      timing model of the block in ``func`
 ===========  =============================  ==================================================================
 
 The timing model covers ``func`` only. The test modes are handed over as their
-SDC files. Every view was built from the routed design of run ``pass1``, which
+SDC files. Every view was built from the routed design of run ``pass2``, which
 is not signed off. The timing model sessions gave a worst setup slack of
--212.6 ps and hold of -50.6 ps at the slow corner, and +23.1 ps and -55.9 ps
+-34.1 ps and hold of +27.8 ps at the slow corner, and +149.0 ps and -5.4 ps
 at the fast corner.
 Timing figures in these views rest partly on the typical-only SRAM views and
 are estimates.
@@ -370,16 +370,18 @@ integration, with the latest recorded figure.
 =========================  ======================================================  =========================
 Item                       State                                                   Run
 =========================  ======================================================  =========================
-core clock setup           -217.5 ps routed and extracted, at the OCC A            ``pass1``
-                           clock gate, on the RTL of that run
-                           -116.0 ps at a later placement, ideal clocks            ``place_timing``
-clock insertion            ``core_clk`` 595 ps and skew 103 ps in ``func`` at SS,  ``clock_report``
-                           ``rx_clk`` 541 ps in ``shift``, against 350 ps and
-                           80 ps
-static IR drop             sign-off check passes at 119.7 mW, macro power an       ``pass1``
+core clock setup           -34.1 ps routed and extracted at SS, 60 endpoints       ``pass2``
+                           behind the core reset register
+                           -20.3 ps at placement on the newer writer, ideal        ``place_timing``
+                           clocks
+hold                       -5.4 ps at FF on one index-macro input                  ``pass2``
+clock insertion            ``core_clk`` 382 ps in ``func`` at SS, ``rx_clk``       ``pass2``
+                           370 ps in ``shift``, against 350 ps; skew met
+static IR drop             VSS 3.124% against 3%, VDD passes, macro power an       ``pass2``
                            estimate
-egress rate                1000 beats per 1000 core cycles at 24 flows             bench ``workload``
-sign-off                   open, with misses in rtl, structure, crossings,         ``pass1``
-                           slack, clocks, electrical and goals
-hand-off views             built from a design that is not signed off              ``pass1``
+egress rate                999 on the routed RTL, 1000 beats per 1000 core         ``pass2``, bench
+                           cycles on the newer RTL                                 ``workload``
+sign-off                   open, with misses in rtl, crossings, ir, slack,         ``pass2``
+                           clocks, electrical and goals
+hand-off views             built from a design that is not signed off              ``pass2``
 =========================  ======================================================  =========================

@@ -1035,7 +1035,7 @@ SLVT cells are at most 35% of all cells, counted over the standard cells that
 have a function (taps, fillers and decaps are left out). LVT is used first,
 and SLVT only where a path needs it. The following table gives the plan's
 estimates beside the synthesis of the frozen RTL (commit e2da844) and the SLVT
-share after timing repair in the first pass to layout (run ``pass1``). The
+share of the routed design of the second pass to layout (run ``pass2``). The
 cell count is almost twice the planned size, mostly per-flow state in the slot
 table and on the read side.
 
@@ -1047,7 +1047,7 @@ flops                      about 11,000                       20,001
 standard-cell area         about 8,000 um2                    12,717 um2
 macro area                 20,462 um2                         20,462 um2
 macro power                24 mW (estimate)                   not measured
-SLVT share                 at most 35%                        2.02%
+SLVT share                 at most 35%                        1.77%
 =========================  =================================  ======================
 
 ==============================================================================

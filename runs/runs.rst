@@ -10,7 +10,9 @@ total of the Yosys report. Overflow is the placer's own estimate where no
 global route was run. The pass1 row gives the extracted figures of the final
 report (hold at either corner, overflow of the global route, violations of the
 detailed router) and the standard-cell area of the routed design without fill,
-taps and macros. The place_t rows are the placement snapshots of
+taps and macros. The pass2 rows give the tree stage after its repair and the
+hold sessions, with placement parasitics, and the final report, both from the
+flow's logs. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -34,4 +36,11 @@ place_t 01:57  24         placement            -116.0     -12.9     +11.2      n
 place_t 03:00  24         placement            -171.6     -17.1     +11.2      not read  not run  not read
 place_t 03:40  24         placement            -70.4      -2.1      +11.2      not read  not run  not read
 place_t 04:15  24         placement            -69.3      -2.6      +11.2      not read  not run  not read
+place_t 05:48  24         placement            -69.8      -0.56     +11.2      not read  not run  not read
+place_t 06:18  24         placement            -16.8      -0.05     +11.2      not read  not run  not read
+place_t 06:50  24         placement            -35.1      -0.57     +11.2      not read  not run  not read
+place_t 07:05  24         placement            -57.6      -2.14     +11.2      not read  not run  not read
+place_t 09:50  24         placement            -20.3      -0.23     +11.2      not read  not run  not read
+pass2          24         clock tree, hold     -0.2       -0.31     +0.5       not run   not run  not read
+pass2          24         GDS                  -34.1      -1.26     -5.4       0         0        15,816
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

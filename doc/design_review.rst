@@ -193,8 +193,10 @@ its failing case through the whole block, named above by its ``test``
 argument. The ``ring`` run does not reach unit offsets above 2^20, so that
 part of DR-3 rests on the long run ``ring_high``, which is kept out of the
 sign-off list for its run time, and on the write-side unit bench. The twelve
-runs of the sign-off list pass on this revision at their own seeds and at two
-more seeds each, and the sign-off bench check gives the result of record. The
+runs of the sign-off list pass at their own seeds in the sign-off bench check,
+which gives the result of record. Runs at other seeds were not repeated after
+the three RTL changes that followed the freeze, except ``workload`` at seeds 1
+to 6. The
 ``workload`` run gives ``rx_beat_permille`` 1000 at a read latency of 150 core
 cycles. Its ``tx_beat_permille`` read 999 with 24 flows (998 before that),
 from seven idle cycles in the first busy period, which one flow of one-beat

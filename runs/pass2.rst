@@ -36,10 +36,10 @@ Stage                   Time      WNS (ps)   TNS (ns)  Hold (ps)  Notes
 synthesis               4 min                                     95,627 cells
 floorplan, placement    6 min                                     16 chains stitched
 clock tree and repair   4 min     -72.8      -4.71     -105.1     before repair
-                                  -0.18      -0.31     -65.1      after repair, 4,311 hold buffers
+                                  -0.18      -0.0003   -65.1      after repair, 4,311 hold buffers
 hold, shift             2 min                          -36.8      +0.5 after, 4,481 hold buffers
-hold, capture           2 min     -0.18      -0.31     -27.9      +3.9 after, 4,660 hold buffers
-hold, func              2 min     -0.18      -0.31     +3.9       +15.0 after, 102 hold buffers
+hold, capture           2 min     -0.18      -0.0003   -27.9      +3.9 after, 4,660 hold buffers
+hold, func              2 min     -0.18      -0.0003   +3.9       +15.0 after, 102 hold buffers
 global route            9 min                                     overflow 0, usage 17.8%
 detailed route          113 min                                   0 violations, 38.3 GB
 fill, final report      7 min     -34.1      -1.26     -5.4       extracted, two corners
@@ -147,6 +147,33 @@ xcheck              miss    ``tx_tlast`` unknown at 1,381.5 ns on the first
 ``u_writer.slice_beats`` had no reset, and an X passes the synthesized select
 ``d_start ? 1 : slice_beats + 1`` into the stored slice length. The RTL now
 resets it (commit 57ef0d2), which has not been through layout.
+
+Third Pass
+==========
+
+The RTL changes that followed the freeze and the stitch change (commit
+afd0453) were taken through the same flow up to global routing with
+``make grt NUM_CORES=8``. The following table sets its figures beside the
+same stages of the second pass. Setup and TNS are those of the last hold
+session, with placement parasitics, and hold is the worst of the three
+sessions after repair.
+
+==========================  ==========  ==========
+Item                        pass2       pass3
+==========================  ==========  ==========
+cells at synthesis          95,627      96,441
+setup before tree repair    -72.8 ps    -91.4 ps
+setup after hold sessions   -0.18 ps    -1.22 ps
+TNS after hold sessions     -0.31 ps    -2.14 ps
+hold after hold sessions    +0.46 ps    +0.07 ps
+hold buffers, four repairs  13,554      13,282
+global route overflow       0           0
+global route wire length    913,989 um  937,256 um
+scan chain spread           2.0%        2.1%
+==========================  ==========  ==========
+
+The third pass was not routed in detail in this record, so its sign-off
+figures are not known.
 
 Not Checked
 ===========

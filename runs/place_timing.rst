@@ -44,6 +44,7 @@ Snapshot    RTL              Cells   WNS (ps)  TNS (ns)  Failing
 06:50       tree of 06:50    95,546  -35.1     -0.57     70
 07:05       e2da844          95,627  -57.6     -2.14     106
 09:50       11236d4          96,180  -20.3     -0.23     27
+12:55       a1696ba          96,441  -54.4     -1.37     73
 ==========  ===============  ======  ========  ========  =======
 
 The next table gives the worst ``core_clk`` slack in ps by the unit that
@@ -64,6 +65,7 @@ Snapshot    u_reader       u_index       u_slots       u_sched       u_writer   
 06:50       -9.3 (28)      met           met           met           -35.1 (42)     met           met
 07:05       -9.3 (2)       met           met           met           -57.6 (103)    met           -2.9 (1)
 09:50       -13.0 (11)     met           -20.3 (2)     met           -13.4 (14)     met           met
+12:55       -54.4 (43)     met           -25.2 (8)     met           -12.9 (22)     met           met
 ==========  =============  ============  ============  ============  =============  ============  ===========
 
 The last table gives the other clocks and modes, as worst slack in ps. The
@@ -86,6 +88,7 @@ Snapshot    Shift    rx_clk   ref_clk   cfg_clk   scan_clk  Hold
 06:50       +309.0   +444.6   +2,948.4  +5,463.4  +4,618.2  +11.2
 07:05       +285.7   +478.6   +2,946.5  +5,461.4  +4,606.5  +11.2
 09:50       +335.2   +496.8   +2,938.3  +5,471.8  +4,605.0  +11.2
+12:55       +324.9   not read not read  not read  not read  not read
 ==========  =======  =======  ========  ========  ========  =====
 
 Constraints after the clock tree
@@ -376,4 +379,30 @@ or a whole frame) was timed only at global placement, without the writer
 change. Its own paths had +204 ps or more there, and the worst paths of
 both netlists were the old writer loop (-54.4 ps before, -86.7 ps after,
 from a different mapping of the same writer logic).
+
+Snapshot 12:55
+==============
+
+This snapshot holds all three RTL changes after the freeze (the split room
+compare, the reset of ``slice_beats`` and the egress start rule) and the
+stitch change. It was taken on the CI checkout of commit a1696ba with ``make
+place NUM_CORES=4``, and timed with the CI flow check on the legal placement
+(``make ci-flow CHECK_LEGAL=1``) and a session of this method for the
+worst path and the units. The other clocks and hold were not read. The goal
+is missed by 7.4 ps, on the reader's tick address sum::
+
+   u_reader.tick_start[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)          68
+   ... 9 levels of the offset and ring start select ...
+   _118555_/Y (MAJx2_ASAP7_75t_L)                                  485
+   ... 3 more carry stages ...
+   _118560_/Y (OA21x2_ASAP7_75t_L)        fan-out 4                659
+   place11996/Y (BUFx6f_ASAP7_75t_L)      fan-out 4                689
+   place11995/Y (BUFx6f_ASAP7_75t_L)      fan-out 4                715
+   u_reader.mem_araddr[36]                                    slack -54
+
+The reader's tick address logic did not change after 09:50, where the
+reader's worst path had -13.0 ps. The egress start rule changed other
+logic of the same unit. The writer loop keeps its
+margin (-12.9 ps worst in the writer). The clock tree stage of the same RTL
+(runs/pass2.rst, section Third Pass) repaired setup to -1.22 ps.
 

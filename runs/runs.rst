@@ -12,7 +12,8 @@ report (hold at either corner, overflow of the global route, violations of the
 detailed router) and the standard-cell area of the routed design without fill,
 taps and macros. The pass2 rows give the tree stage after its repair and the
 hold sessions, with placement parasitics, and the final report, both from the
-flow's logs. The place_t rows are the placement snapshots of
+flow's logs, and the pass3 rows the same stages of the RTL and stitch that
+followed (runs/pass2.rst, section Third Pass). The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -41,6 +42,8 @@ place_t 06:18  24         placement            -16.8      -0.05     +11.2      n
 place_t 06:50  24         placement            -35.1      -0.57     +11.2      not read  not run  not read
 place_t 07:05  24         placement            -57.6      -2.14     +11.2      not read  not run  not read
 place_t 09:50  24         placement            -20.3      -0.23     +11.2      not read  not run  not read
-pass2          24         clock tree, hold     -0.2       -0.31     +0.5       not run   not run  not read
+pass2          24         clock tree, hold     -0.2       -0.0003   +0.5       not run   not run  not read
 pass2          24         GDS                  -34.1      -1.26     -5.4       0         0        15,816
+pass3          24         clock tree, hold     -1.2       -0.002    +0.1       not run   not run  not read
+pass3          24         global route         not timed                        0         not run  not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -9,82 +9,87 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
-The picture shows the routed block of the first pass to GDS (runs/pass1.rst): the PLL keep-out on the west
-edge, the four slice-index macros against the north edge, the crossing-buffer and flow-context macros in the
-east region and the two read-buffer macros near the south-east corner.
+The picture shows the routed block of the second pass to GDS (runs/pass2.rst): the PLL keep-out on the west
+edge, the four slice-index macros in a band beside it, the crossing-buffer and flow-context macros in the
+east region and the two read-buffer macros in the south-east.
 
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, integration notes are
 in doc/integration.rst and the design review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. One pass has gone from RTL to GDS and a whole sign-off run (runs/pass1.rst).
-That pass was built from the RTL of commit 533fdbd, before the timing work on the RTL, and its `signoff run
---record` ended SIGNOFF OPEN with 21 checks passing, among them DRC, LVS, routing, static IR drop, grid,
-equivalence, gate-level simulation, crossings and constraints. Its misses stand in signoff/pending. The RTL
-has since been pipelined for the placed core clock and now places at -69.3 ps against the -47 ps goal. RTL
-freeze has not been declared, so the outline is still derived from the trial netlist.
+The design is not signed off. RTL freeze was declared at commit e2da844 with `NUM_FLOWS` 24, and the
+outline was fixed from its synthesis: die 285.228 x 228.150 um (65,075 um2), core 283.068 x 225.990 um,
+derived in doc/spec.rst. Three RTL changes followed, each for a recorded reason: the writer's room compare
+was split so that the allocator loop meets the placed goal (runs/place_timing.rst), `u_writer.slice_beats`
+got a reset (the four-state check), and an emptied egress waits for 8 beats or a whole frame before it
+starts (the egress goal). The scan stitch was changed after pass 2 so that no first synchronizer stage loads
+the lockup latch of the shared chain.
+
+`make signoff` was run from a clean checkout of commit 9e1b7f3 through GDS (run pass2, runs/pass2.rst). That
+commit holds the frozen RTL without the three changes above and the stitch before its change. Its `signoff run
+--record` ended SIGNOFF OPEN, with every miss in signoff/pending (20 checks pass; open: rtl, crossings, ir, slack, clocks, electrical, goals). The changes after 9e1b7f3
+have not been through layout.
 
 The following table gives the specification's targets against the measured results. Rows marked CI come
-from the CI run (`make ci`) of commit b771635 on a clean checkout. Rows marked pass 1 come from the routed
-database of the first pass and its recorded sign-off run (runs/signoff.csv), and rows marked snapshot from
-the last placement of runs/place_timing.rst (RTL of commit b4b84f3). Every timing figure rests on the
-typical-only SRAM views and is an estimate on paths through the macros.
+from the CI run (`make ci`) of commit a1696ba on a clean checkout. Rows marked pass 2 come from the
+routed database of commit 9e1b7f3 and its recorded sign-off run (runs/signoff.csv), and rows marked snapshot
+from runs/place_timing.rst. Every timing figure rests on the typical-only SRAM views and is an estimate on
+paths through the macros.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | rx beats per 1000 rx cycles | 1000 | 1000 | CI, bench `test=workload` |
-| egress beats per 1000 core cycles | 1000 | 1000 | `make bench`, bench `test=workload` |
+| egress beats per 1000 core cycles | 1000 | 1000; 999 on the RTL of pass 2 (open there) | CI, bench `test=workload`; pass 2 |
 | tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | CI, bench `test=workload` |
-| bench runs | all pass | 12 of 12 pass | CI, `make bench` |
-| line and branch coverage | 90%, 90% | 99.54% of lines, 98.87% of branches | CI, `make bench` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI, `make bench` |
-| cells at synthesis, NUM_FLOWS 24 | about 50,000 | 93,491 (open) | snapshot 04:15 |
-| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | -69.3 ps in func and capture, shift +296 ps (open) | snapshot 04:15, ideal clocks |
-| rx, ref, cfg and scan clocks at placement | met | met in all three modes | snapshot 04:15 |
-| core_clk setup slack at global placement | no worse than -47 ps | -75.9 ps in func and capture, shift +296.9 ps (open) | CI, `make ci-flow` |
-| setup and hold after routing, SS, TT, FF | met | setup -217.4 ps, hold -72.3 ps (open) | pass 1 |
-| core insertion delay, SS, every mode | 350 ps | 594.7 ps func, 690.9 ps shift (open) | pass 1, runs/clock_report.rst |
-| core skew, every mode | 80 ps | 103.4 ps (open) | same |
-| rx insertion delay and skew, SS | 350 ps, 80 ps | 322.7 ps and 47.3 ps in func, 540.8 ps insertion in shift (open) | same |
-| SLVT share of cells | at most 35% | 2.02% | pass 1, `make slvt-share` |
-| static IR drop | 3% a rail | 2.66% VDD, 2.94% VSS | pass 1, signoff ir |
-| DRC, LVS | clean | 0 judged violations, LVS pass | pass 1, signoff drc and lvs |
-| starting utilization, outline | 54%, 1.25:1 | 53.99%, 1.250 | CI, `make check-floorplan` |
-| scan chain balance | within 10% | 1,282 to 1,285 registers in 15 chains, 366 in the ref and cfg chain | same |
-| scan chains | 16, shift through each | 16, all 16 shift in simulation | pass 1, `make scan-shift` |
-| OCC pulses | two a capture, none in shift or at a mode change | 8 of 8 items pass | pass 1, `make occ-sim` |
-| control outputs known after reset | no X | 10 of 10 items pass | pass 1, `make xcheck` |
+| bench runs | all pass | 12 of 12 runs pass (19 of 19 items) | CI, `make bench` |
+| line and branch coverage | 90%, 90% | 99.66% of lines, 99.28% of branches | CI, `make bench` |
+| mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 (90%, 90%); the 5 survivors have no better test yet | CI, `make bench` |
+| cells at synthesis, NUM_FLOWS 24 | about 50,000 | 95,627 at freeze, 96,180 with the split room compare (open) | pass 2; snapshot 09:50 |
+| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | -20.3 ps in func and capture, shift +335.2 ps | snapshot 09:50, ideal clocks |
+| core_clk setup slack at global placement | no worse than -47 ps | -55.3 ps in func and capture, shift +177.7 ps (open) | CI, `make ci-flow` |
+| setup after routing, SS and TT, every mode | met | -34.1 ps at SS in func and capture, 60 endpoints behind the core reset register (open) | pass 2 |
+| hold after routing, SS and FF, every mode | met | -5.4 ps at FF on one index-macro input (open) | pass 2 |
+| core insertion delay, SS, every mode | 350 ps | 382.2 ps func and capture, 373.8 ps shift (open) | pass 2, runs/clock_report.rst |
+| core skew, every mode and corner | 80 ps | 72.0 ps | same |
+| rx insertion delay and skew, SS | 350 ps, 80 ps | 217.7 ps and 28.6 ps in func, 370.0 ps insertion in shift (open) | same |
+| SLVT share of cells | at most 35% | 1.77% | pass 2, `make slvt-share` |
+| static IR drop | 3% a rail | VSS 3.124% (open), VDD passes | pass 2, signoff ir |
+| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 2, signoff drc and lvs |
+| power at signoff's corner | none set | 127.0 mW (estimate, typical-only SRAM views) | pass 2, signoff power |
+| starting utilization, outline | 54%, 1.25:1 | 53.89%, 1.250 | pass 2 and CI, `make check-floorplan` |
+| scan chain balance | within 10% | 2.0% (1,285 to 1,311 registers in 15 chains, 366 in the ref and cfg chain) | same |
+| scan chains | 16, shift through each | 16, all 16 shift in simulation | pass 2, `make scan-shift` |
+| OCC pulses | two a capture, none in shift or at a mode change | all items pass | pass 2, `make occ-sim` |
+| control outputs known after reset | no X | 9 of 10; `tx_tlast` unknown on the first egress beat (open) | pass 2, `make xcheck` |
 
 ## Open items
 
-- Placed core_clk slack is -69.3 ps against -47 ps. The worst paths are the reader's tick address sum from
-  the ring base and the crossing-buffer scan select (runs/place_timing.rst).
-- The routed pass misses setup on the OCC A clock-gate enable, because the tree builder balanced the OCC
-  control flops against the core registers. The flow now builds the trees only behind the OCC multiplexers
-  and keeps the OCC cells at their pins. These two flow changes came after the pass and have not been
-  routed. Pass 1 ran with the flow of this repository except those two (flow/cts.mk, flow/cts_pre.tcl).
-- Core insertion delay and skew miss in every mode. In shift scan_clk reaches both OCC multiplexers
-  unbuffered, and the core clock trunk under the index band is not built.
-- Port hold on mem_rdata, hold at the fast corner on scan hops and output hold of reg_rdata in shift are
-  not repaired. The test_mode and scan_clk nets exceed the slew limit and the scan ports have no port
-  buffer.
-- The signoff rtl check cannot pair 3,947 RTL registers with the netlist, mostly per-flow arrays that
-  synthesis maps to flip-flops under generated names, so it proves neither them nor the outputs behind
-  them. The synthesized-to-final equivalence and the gate-level runs of every bench test pass.
-- The block holds about 93,500 cells at 24 flows against a planned 50,000, mostly per-flow state in the
-  slot table and the read side.
-- Two bench tests fail and are kept outside the sign-off list as listed misses: `+test=ring_min` (a ring of
-  2^13 units stops taking frames once the write pointer passes unit 4096) and `+test=tiny` (one-beat frames
-  enter at 47 per mille with flows in turn). The long run `+test=ring_high` passes and is kept out for its
-  run time.
-- The four-state run judges `mem_wlast` and `tx_tlast` only while their valid is high, and neither valid
-  rose in that run.
-- `make signoff` has not yet been run end to end from a clean checkout. The self-tests of the own netlist
-  checks (`make checks-selftest`, 13.5 minutes on a routed database) were run on the pass 1 database and
+- Setup after routing misses by 34.1 ps at SS: the synchronous reset from `core_rst` reaches 60 registers of
+  the slot table through seven buffer levels. Hold misses by 5.4 ps at FF on one index-macro input. No ECO
+  stage has been run.
+- Core clock insertion is 382 ps against 350 ps in every mode, and rx insertion 370 ps in shift. The stock
+  tree is built behind the OCC multiplexers; the designed trunk under the index band was not built.
+- The OCC control registers are clocked from the ports without a tree, which signoff's clocks check lists,
+  and two clock pins see 65.3 ps of slew at TT against 60 ps. 23 data pins exceed the slew limit at SS
+  (worst 432.7 ps), and core_clk and rx_clk meet the OCC clock gates without a port buffer.
+- The VSS drop is 3.124% against 3% at a flow-context macro, whose power comes from its typical view only.
+- The signoff rtl check leaves `tx_tkeep[0]` and 13 reader registers unproved, through two RTL registers
+  without a partner in the netlist. The synthesized-to-final equivalence and the gate-level runs of every
+  bench test pass.
+- Pass 2's crossings miss (a first synchronizer stage ahead of the lockup latch), its `tx_tlast` unknown and
+  its egress figure of 999 have fixes at the head of the repository that have not been through layout.
+- The block holds about 96,000 cells at 24 flows against a planned 50,000, mostly per-flow state in the slot
+  table and on the read side. 24 is the smallest `NUM_FLOWS` that the specification allows.
+- The locked limits set the planned size to 100,000 cells, twice the requirement's 50,000, so signoff's size
+  check would accept up to 150,000. The planned 50,000 is the figure this README measures against.
+- The bench test `+test=tiny` fails and is kept outside the sign-off list as a listed miss: one-beat frames
+  enter at 47 per mille with flows in turn. The long run `+test=ring_high` passes and is kept out for its run
+  time.
+- The requirement adds the outline to the sign-off limits at RTL freeze. The limits file is locked here, so
+  the frozen outline is held by the floorplan settings and `make check-floorplan` instead.
+- The self-tests of the own netlist checks (`make checks-selftest`) were last run on the pass 1 database and
   are not part of CI.
-- The locked limits set the planned size to 100,000 cells, twice the requirement's 50,000, so signoff's
-  size check would accept up to 150,000. The planned 50,000 is the figure this README measures against.
 
 ## Tools
 

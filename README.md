@@ -45,8 +45,8 @@ paths through the macros.
 | bench runs | all pass | 12 of 12 runs pass (19 of 19 items) | CI, `make bench` |
 | line and branch coverage | 90%, 90% | 99.66% of lines, 99.28% of branches | CI, `make bench` |
 | mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 (90%, 90%); the 5 survivors have no better test yet | CI, `make bench` |
-| cells at synthesis, NUM_FLOWS 24 | about 50,000 | 95,627 at freeze, 96,180 with the split room compare (open) | pass 2; snapshot 09:50 |
-| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | -20.3 ps in func and capture, shift +335.2 ps | snapshot 09:50, ideal clocks |
+| cells at synthesis, NUM_FLOWS 24 | about 50,000 | 95,627 at freeze, 96,441 at the head RTL (open) | pass 2; third pass |
+| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | -54.4 ps in func and capture on the reader's tick address sum, shift +324.9 ps (open); -20.3 ps with the writer change alone | snapshots 12:55 and 09:50, ideal clocks |
 | core_clk setup slack at global placement | no worse than -47 ps | -55.3 ps in func and capture, shift +177.7 ps (open) | CI, `make ci-flow` |
 | setup after routing, SS and TT, every mode | met | -34.1 ps at SS in func and capture, 60 endpoints behind the core reset register (open) | pass 2 |
 | hold after routing, SS and FF, every mode | met | -5.4 ps at FF on one index-macro input (open) | pass 2 |
@@ -65,6 +65,9 @@ paths through the macros.
 
 ## Open items
 
+- Placed core_clk slack of the head RTL is -54.4 ps against -47 ps, on the reader's tick address sum, which
+  placement moves by about 40 ps between runs (runs/place_timing.rst). The clock tree stage repairs it to
+  -1.2 ps, but the goal is set at placement.
 - Setup after routing misses by 34.1 ps at SS: the synchronous reset from `core_rst` reaches 60 registers of
   the slot table through seven buffer levels. Hold misses by 5.4 ps at FF on one index-macro input. No ECO
   stage has been run.

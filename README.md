@@ -86,6 +86,14 @@ paths through the macros.
   table and on the read side. 24 is the smallest `NUM_FLOWS` that the specification allows.
 - The locked limits set the planned size to 100,000 cells, twice the requirement's 50,000, so signoff's size
   check would accept up to 150,000. The planned 50,000 is the figure this README measures against.
+- A probe written for a mutant survivor, not committed, stopped the unmutated RTL on the reader assertion
+  `walk_pipe_valid[2] == idx_wk_data_valid` (rtl/fsync_reader.sv) at 100,027 ns: nine one-beat frames of
+  flows 0, 2, ... 16 whose write responses were held and released 120 ns or 2 us before a common tick. No
+  bench check had failed before it. It is not yet diagnosed and stands as a suspected reader fault.
+- Of the five mutant survivors, `u_writer.ring_limit[0]` cannot be caught after reset (`RING_SIZE` is 14 to
+  21, so the limit's low 12 bits are zero; the mutants check starts its proof without reset). The other four
+  differ only in cases outside the specified minimum reset length or at timing that the specification leaves
+  free, and have no test yet.
 - The bench test `+test=tiny` fails and is kept outside the sign-off list as a listed miss: one-beat frames
   enter at 47 per mille with flows in turn. The long run `+test=ring_high` passes and is kept out for its run
   time.

@@ -161,8 +161,9 @@ Edge  Register loaded
 1     compares of cycle 0 with station time and the eligibility stamp, and the slot view
 2     tick decision, slot choice and index address of slice 0, from registers only
 3     ring number of the tick's flow, while the 2048x39 macro samples the address
-4     index entry, and the flow's ring start ``RING_BASE`` + f x R x 64 with its upper
-      bits and their increment
+4     index entry with the low 13 unit bits of ``RING_BASE`` added to its unit offset,
+      and the flow's ring start ``RING_BASE`` + f x R x 64 with its upper bits and their
+      increment
 5     ``mem_arvalid`` and the first read address, which is the ring start plus the index
       entry's unit offset, with the burst length formed from the entry and split at 4 KB
       and 16 beats
@@ -174,8 +175,11 @@ the first burst is loaded straight into the ``mem_ar*`` port registers, and
 its read-buffer check then assumes a full 16-beat burst. It is measured on
 ticks that find the send queue empty, the reader idle and index bank 0 free.
 The ring start depends only on the flow, so it is summed while the index
-macro is read, and the cycle before edge 5 holds only the 21-bit sum of the
-ring start and the unit offset.
+macro is read. The low 13 unit bits of the ring start are those of
+``RING_BASE`` alone, and the index adds them to the entry's unit offset as it
+registers the macro output at edge 4. The cycle before edge 5 then holds only
+the 8-bit sum of the upper offset bits, the flow's ring start and that carry,
+and the select of the ring start's upper bits.
 
 Logic acts on a raw SRAM output only at edge 4 and at the egress output
 entries, which load the raw read-buffer output through the bank select. In

@@ -24,9 +24,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
                   -distance_between_buffers 100 -no_obstruction_aware \
                   -clk_nets {core_clock rx_clock ref_clock cfg_clock}
 
-# margins in ps, the unit of the cell Liberty
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+# Margins in ps, the unit of the cell Liberty. After routing, pass 2 lost
+# 34 ps of setup on the core reset fan-out against the placement estimate
+# that this stage repairs to, and one index macro input ended 5.4 ps short
+# of hold at FF, so both margins were raised above those losses.
+export SETUP_SLACK_MARGIN = 35
+export HOLD_SLACK_MARGIN  = 22
 
 # repair bounds, which keep the stage within about 40 minutes
 export TNS_END_PERCENT        = 20

@@ -11,8 +11,10 @@ module fsync_index (
   input  logic        idx_tk_claim,
   input  logic        idx_tk_valid,
   input  logic [10:0] idx_tk_row,
+  input  logic [12:0] idx_tk_base,
   output logic        idx_tk_data_valid,
   output logic [38:0] idx_tk_data,
+  output logic [13:0] idx_tk_low,
 
   // walk reads
   input  logic        idx_wk_valid,
@@ -185,9 +187,20 @@ module fsync_index (
     walk_bank2 <= walk_bank1;
   end
 
+  // The low 13 bits of the ring base are added to the tick's unit offset
+  // as it leaves the macro, because the reader sends the tick's first burst
+  // in the cycle that the entry arrives. The copy is delayed as the
+  // reader's copy of the ring base is, so the two always agree.
+  logic [12:0] tick_base;
+
+  always_ff @(posedge clk) begin
+    tick_base <= idx_tk_base;
+  end
+
   always_ff @(posedge clk) begin
     if (tick_stage2) begin
       idx_tk_data <= bank_rdata[0];
+      idx_tk_low  <= {1'b0, tick_base} + {1'b0, bank_rdata[0][30:18]};
     end
     if (walk_stage2) begin
       idx_wk_data <= bank_rdata[walk_bank2];

@@ -33,6 +33,7 @@ module fsync_reader #(
 
   // slice index
   input  logic [38:0]   idx_tk_data,
+  input  logic [13:0]   idx_tk_low,
   input  logic          idx_tk_data_valid,
   output logic          idx_wk_valid,
   output logic [1:0]    idx_wk_bank,
@@ -266,14 +267,6 @@ module fsync_reader #(
     return number;
   endfunction
 
-  function automatic logic [7:0] tick_piece(input logic [6:0] left, input logic [6:0] right, input logic carry);
-    logic [7:0] plain;
-    logic [7:0] plus;
-    plain = {1'b0, left} + {1'b0, right};
-    plus  = 8'(({1'b0, left, 1'b1} + {1'b0, right, 1'b1}) >> 1);
-    return carry ? plus : plain;
-  endfunction
-
   // ==========================================================================
   // Entry FIFO
   // ==========================================================================
@@ -433,17 +426,15 @@ module fsync_reader #(
   //
   // The tick's flow is known two cycles before its index entry, so the
   // flow's ring start, its upper bits and their increment are registered
-  // ahead. The cycle of the entry then holds only the 21-bit unit offset
-  // sum, in 7-bit pieces with the carries selected.
-  logic [13:0] start_plain;
-  logic [13:8] start_plus;
-  logic [20:0] tick_start;
-  logic [12:0] tick_upper;
-  logic [12:0] tick_upper_next;
-  logic [20:0] tick_offset;
-  logic [7:0]  tick_sum_low;
-  logic [7:0]  tick_sum_middle;
-  logic [7:0]  tick_sum_top;
+  // ahead. The index adds the low 13 bits of the ring base as the entry
+  // leaves the macro, which leaves an 8-bit sum and the upper select for
+  // the cycle of the entry.
+  logic [13:0]  start_plain;
+  logic [13:8]  start_plus;
+  logic [20:13] tick_start;
+  logic [12:0]  tick_upper;
+  logic [12:0]  tick_upper_next;
+  logic [8:0]   tick_sum_high;
 
   always_ff @(posedge clk) begin
     tick_number <= ring_number(tkr_flow, ring_log2);
@@ -453,18 +444,15 @@ module fsync_reader #(
   assign start_plus  = 6'(({1'b0, ring_base[25:13]} + {1'b0, tick_number} + 14'h100) >> 8);
 
   always_ff @(posedge clk) begin
-    tick_start      <= {start_plain[7:0], ring_base[12:0]};
+    tick_start      <= start_plain[7:0];
     tick_upper      <= {start_plain[13] ? ring_base_next : ring_base[33:26], start_plain[12:8]};
     tick_upper_next <= {start_plus[13] ? ring_base_next : ring_base[33:26], start_plus[12:8]};
   end
 
-  assign tick_offset     = idx_tk_data[38:18];
-  assign tick_sum_low    = {1'b0, tick_start[6:0]} + {1'b0, tick_offset[6:0]};
-  assign tick_sum_middle = tick_piece(tick_start[13:7], tick_offset[13:7], tick_sum_low[7]);
-  assign tick_sum_top    = tick_piece(tick_start[20:14], tick_offset[20:14], tick_sum_middle[7]);
-  assign tick_length     = idx_tk_data[17:0];
-  assign tick_addr       = {tick_sum_top[7] ? tick_upper_next : tick_upper,
-                            tick_sum_top[6:0], tick_sum_middle[6:0], tick_sum_low[6:0], 1'b0};
+  assign tick_sum_high = {1'b0, tick_start} + {1'b0, idx_tk_data[38:31]} + 9'(idx_tk_low[13]);
+  assign tick_length   = idx_tk_data[17:0];
+  assign tick_addr     = {tick_sum_high[8] ? tick_upper_next : tick_upper,
+                          tick_sum_high[7:0], idx_tk_low[12:0], 1'b0};
 
   // The tick address arrives last, so it is selected last.
   assign tick_direct = !gen_busy && tick_entry;

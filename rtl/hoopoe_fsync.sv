@@ -527,6 +527,7 @@ module hoopoe_fsync #(
   logic [10:0]   idx_tk_row;
   logic          idx_tk_data_valid;
   logic [38:0]   idx_tk_data;
+  logic [13:0]   idx_tk_low;
   logic          idx_wk_valid;
   logic [1:0]    idx_wk_bank;
   logic [10:0]   idx_wk_row;
@@ -540,8 +541,10 @@ module hoopoe_fsync #(
     .idx_tk_claim      (idx_tk_claim),
     .idx_tk_valid      (idx_tk_valid),
     .idx_tk_row        (idx_tk_row),
+    .idx_tk_base       (cr_ring_base[18:6]),
     .idx_tk_data_valid (idx_tk_data_valid),
     .idx_tk_data       (idx_tk_data),
+    .idx_tk_low        (idx_tk_low),
     .idx_wk_valid      (idx_wk_valid),
     .idx_wk_bank       (idx_wk_bank),
     .idx_wk_row        (idx_wk_row),
@@ -678,6 +681,7 @@ module hoopoe_fsync #(
     .rd_done_valid     (rd_done_valid),
     .rd_done_flow      (rd_done_flow),
     .idx_tk_data       (idx_tk_data),
+    .idx_tk_low        (idx_tk_low),
     .idx_tk_data_valid (idx_tk_data_valid),
     .idx_wk_valid      (idx_wk_valid),
     .idx_wk_bank       (idx_wk_bank),

@@ -49,6 +49,7 @@ module r_reader_tb;
   logic          rd_done_valid;
   logic [4:0]    rd_done_flow;
   logic [38:0]   idx_tk_data;
+  logic [13:0]   idx_tk_low;
   logic          idx_tk_data_valid;
   logic          idx_wk_valid;
   logic [1:0]    idx_wk_bank;
@@ -95,6 +96,7 @@ module r_reader_tb;
     .rd_done_valid     (rd_done_valid),
     .rd_done_flow      (rd_done_flow),
     .idx_tk_data       (idx_tk_data),
+    .idx_tk_low        (idx_tk_low),
     .idx_tk_data_valid (idx_tk_data_valid),
     .idx_wk_valid      (idx_wk_valid),
     .idx_wk_bank       (idx_wk_bank),
@@ -449,6 +451,7 @@ module r_reader_tb;
     @(posedge clk);
     idx_tk_data_valid <= 1'b1;
     idx_tk_data       <= index_table[s.flow][s.slot][0];
+    idx_tk_low        <= {1'b0, ring_base[18:6]} + {1'b0, index_table[s.flow][s.slot][0][30:18]};
     @(posedge clk);
     idx_tk_data_valid <= 1'b0;
     while (!mem_arvalid) begin
@@ -479,6 +482,7 @@ module r_reader_tb;
     tkr_slot          = '0;
     idx_tk_data_valid = 1'b0;
     idx_tk_data       = '0;
+    idx_tk_low        = '0;
     mem_rdata         = '0;
     mem_rresp         = '0;
     mem_rlast         = 1'b0;

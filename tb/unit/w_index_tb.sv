@@ -27,8 +27,10 @@ module w_index_tb;
   logic        idx_tk_claim = 1'b0;
   logic        idx_tk_valid = 1'b0;
   logic [10:0] idx_tk_row = '0;
+  logic [12:0] idx_tk_base = 13'h1a5b;
   logic        idx_tk_data_valid;
   logic [38:0] idx_tk_data;
+  logic [13:0] idx_tk_low;
   logic        idx_wk_valid = 1'b0;
   logic [1:0]  idx_wk_bank = '0;
   logic [10:0] idx_wk_row = '0;
@@ -89,7 +91,9 @@ module w_index_tb;
 
     // read results
     if (idx_tk_data_valid) begin
-      if (idx_tk_data !== tick_val.pop_front()) fail("tick read data");
+      if (idx_tk_data !== tick_val[0]) fail("tick read data");
+      if (idx_tk_low !== {1'b0, idx_tk_base} + {1'b0, tick_val[0][30:18]}) fail("tick low unit sum");
+      void'(tick_val.pop_front());
       void'(tick_exp.pop_front());
     end
     if (idx_wk_data_valid) begin

@@ -45,6 +45,7 @@ Snapshot    RTL              Cells   WNS (ps)  TNS (ns)  Failing
 07:05       e2da844          95,627  -57.6     -2.14     106
 09:50       11236d4          96,180  -20.3     -0.23     27
 12:55       a1696ba          96,441  -54.4     -1.37     73
+15:55       d57d528          95,987  +6.1      0         0
 ==========  ===============  ======  ========  ========  =======
 
 The next table gives the worst ``core_clk`` slack in ps by the unit that
@@ -66,6 +67,7 @@ Snapshot    u_reader       u_index       u_slots       u_sched       u_writer   
 07:05       -9.3 (2)       met           met           met           -57.6 (103)    met           -2.9 (1)
 09:50       -13.0 (11)     met           -20.3 (2)     met           -13.4 (14)     met           met
 12:55       -54.4 (43)     met           -25.2 (8)     met           -12.9 (22)     met           met
+15:55       +29.3          met           +39.3         +29.3         +6.1           +32.7         +29.1
 ==========  =============  ============  ============  ============  =============  ============  ===========
 
 The last table gives the other clocks and modes, as worst slack in ps. The
@@ -89,6 +91,7 @@ Snapshot    Shift    rx_clk   ref_clk   cfg_clk   scan_clk  Hold
 07:05       +285.7   +478.6   +2,946.5  +5,461.4  +4,606.5  +11.2
 09:50       +335.2   +496.8   +2,938.3  +5,471.8  +4,605.0  +11.2
 12:55       +324.9   not read not read  not read  not read  not read
+15:55       +312.7   +457.9   +2,919.7  +5,480.5  +4,568.0  +11.3
 ==========  =======  =======  ========  ========  ========  =====
 
 Constraints after the clock tree
@@ -406,3 +409,36 @@ logic of the same unit. The writer loop keeps its
 margin (-12.9 ps worst in the writer). The clock tree stage of the same RTL
 (runs/pass2.rst, section Third Pass) repaired setup to -1.22 ps.
 
+Snapshot 15:55
+==============
+
+The index now adds the low 13 unit bits of ``RING_BASE`` to the tick
+entry's unit offset as it registers the macro output, in the cycle before
+the entry reaches the reader. Those bits of the flow's ring start are the
+base's own, so the reader is left with an 8-bit sum of the upper offset
+bits, the flow's ring start and the carry, and the select of the upper
+address bits. The index keeps its own copy of the base bits, delayed as the
+reader's copy is, so the two agree in every cycle. The bench passed with
+the change (19 of 19 items, ``tick_read_cycles`` still 7), as did the unit
+benches of the index and the reader, which were extended for the new port.
+
+The 12:55 snapshot was taken again on a new machine from commit 6ba1afe and
+gave the same -54.4 ps, so the placement repeats at a fixed thread count.
+The snapshot of commit d57d528 was then taken the same way and timed in
+each mode. The burst address endpoints that failed before now have room
+(``mem_araddr`` +74.4 ps, ``gen_page`` +38.2 ps), and the worst path is the
+writer's room compare::
+
+   u_writer.bypass$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)              66
+   place15620/Y (BUFx10_ASAP7_75t_L)      fan-out 19               104
+   ... 18 levels of the room compare and the post select ...
+   u_writer.post_room[1]$_DFFE_PP_/D                               885
+   slack                                                          +6.1
+
+The index's new sum starts at the macro output (about 240 ps, derated
+typical view), and its worst endpoint has +140.9 ps. Every clock
+meets in every mode, with hold at +11.3 ps on ideal clocks in func. The
+figures per unit above are the worst slack of each unit, all positive, and
+the snapshot meets the goal of -47 ps with 53 ps to spare.
+The flow check of CI (``make ci-flow``) on the global placement of the same
+checkout gave +4.1 ps in func and capture and +253.3 ps in shift.

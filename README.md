@@ -20,14 +20,16 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 
 The design is not signed off. RTL freeze was declared at commit e2da844 with `NUM_FLOWS` 24, and the
 outline was fixed from its synthesis: die 285.228 x 228.150 um (65,075 um2), core 283.068 x 225.990 um,
-derived in doc/spec.rst. Three RTL changes followed, each for a recorded reason: the writer's room compare
+derived in doc/spec.rst. Four RTL changes followed, each for a recorded reason: the writer's room compare
 was split so that the allocator loop meets the placed goal (runs/place_timing.rst), `u_writer.slice_beats`
-got a reset (the four-state check), and an emptied egress waits for 8 beats or a whole frame before it
-starts (the egress goal). The scan stitch was changed after pass 2 so that no first synchronizer stage loads
+got a reset (the four-state check), an emptied egress waits for 8 beats or a whole frame before it
+starts (the egress goal), and the index adds the low ring base bits to a tick entry at the macro output,
+which leaves the reader an 8-bit sum for the tick's first read address (the placed goal, now met with
++6.1 ps at placement). The scan stitch was changed after pass 2 so that no first synchronizer stage loads
 the lockup latch of the shared chain.
 
 `make signoff` was run from a clean checkout of commit 9e1b7f3 through GDS (run pass2, runs/pass2.rst). That
-commit holds the frozen RTL without the three changes above and the stitch before its change. Its `signoff run
+commit holds the frozen RTL without the four changes above and the stitch before its change. Its `signoff run
 --record` ended SIGNOFF OPEN, with every miss in signoff/pending (20 checks pass; open: rtl, crossings, ir, slack, clocks, electrical, goals). The changes after 9e1b7f3
 have not been through layout.
 
@@ -46,8 +48,8 @@ paths through the macros.
 | line and branch coverage | 90%, 90% | 99.66% of lines, 99.28% of branches | CI, `make bench` |
 | mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 (90%, 90%); the 5 survivors have no better test yet | CI, `make bench` |
 | cells at synthesis, NUM_FLOWS 24 | about 50,000 | 95,627 at freeze, 96,441 at the head RTL (open) | pass 2; third pass |
-| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | -54.4 ps in func and capture on the reader's tick address sum, shift +324.9 ps (open); -20.3 ps with the writer change alone | snapshots 12:55 and 09:50, ideal clocks |
-| core_clk setup slack at global placement | no worse than -47 ps | -55.3 ps in func and capture, shift +177.7 ps (open) | CI, `make ci-flow` |
+| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | +6.1 ps in func and capture, shift +312.7 ps; every other clock met | snapshot 15:55 (commit d57d528), ideal clocks |
+| core_clk setup slack at global placement | no worse than -47 ps | +4.1 ps in func and capture, shift +253.3 ps | `make ci-flow` on a checkout of d57d528 |
 | setup after routing, SS and TT, every mode | met | -34.1 ps at SS in func and capture, 60 endpoints behind the core reset register (open) | pass 2 |
 | hold after routing, SS and FF, every mode | met | -5.4 ps at FF on one index-macro input (open) | pass 2 |
 | core insertion delay, SS, every mode | 350 ps | 382.2 ps func and capture, 373.8 ps shift (open) | pass 2, runs/clock_report.rst |
@@ -65,9 +67,6 @@ paths through the macros.
 
 ## Open items
 
-- Placed core_clk slack of the head RTL is -54.4 ps against -47 ps, on the reader's tick address sum, which
-  placement moves by about 40 ps between runs (runs/place_timing.rst). The clock tree stage repairs it to
-  -1.2 ps, but the goal is set at placement.
 - Setup after routing misses by 34.1 ps at SS: the synchronous reset from `core_rst` reaches 60 registers of
   the slot table through seven buffer levels. Hold misses by 5.4 ps at FF on one index-macro input. No ECO
   stage has been run.

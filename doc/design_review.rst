@@ -182,6 +182,13 @@ S8     One-beat frames of 24 flows in turn at      medium  No change. The ingres
        flow's visit, once in 32 core cycles, and           2 MB. Taking more than one frame a visit
        the frames behind it wait in order.                 would change the completion order that
                                                            the specification states.
+S9     Two flows with one-slice frames that tick   high    The reader is told of a tick only when      ``collide``, held
+       2 or 3 cycles apart. The second tick finds          bank 0 was claimed and the index made the   responses 120 ns
+       the send queue busy, so bank 0 is not               tick read. Any other send reads slice 0     and 2 us before
+       claimed and no tick read is made, but the           through the walk.                           the tick
+       reader still takes the last tick read's
+       entry as its own and sends the other
+       flow's first slice.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================

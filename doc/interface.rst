@@ -472,6 +472,9 @@ index read against a queued write      The read wins the bank and the write wait
                                        writer writes only rows of FILLING slots, so a read and a write never
                                        meet on one row. The order is free.
 tick read against a walk read          The tick read wins bank 0 and the walk read waits one cycle.
+                                       Bank 0 is claimed for a tick read only while the send queue is
+                                       empty. A tick without the claim makes no tick read, and its send
+                                       reads slice 0 through the walk like a queued send.
 tick against a frame completing        The tick decides from the slot states that hold between edges 0 and 1
                                        of its visit. A frame that becomes READY at edge 1 or later is not
                                        seen by that tick and counts from the flow's next tick, if eligible

@@ -514,7 +514,9 @@ module fsync_sched #(
   assign read_slot     = any_candidate ? chosen_slot : tk_view_last_slot;
   assign request       = tick && cr_flow_enable[s1_flow] && !send_active && (any_candidate || repeat_ok);
 
-  // tick read of slice 0, registered by the index at edge 2
+  // Tick read of slice 0, registered by the index at edge 2. Only a
+  // claimed read reaches the reader as a tick read, and an unclaimed
+  // request walks slice 0 through the index like any other send.
   assign idx_tk_valid = request && idx_tk_claim;
   assign idx_tk_row   = {s1_flow, read_slot, 4'd0};
 
@@ -543,7 +545,7 @@ module fsync_sched #(
       s2_step        <= s1_valid && s1_aligned && (s1_step_ahead || s1_step_behind);
       tk_req_valid   <= request;
       push           <= request && send_none;
-      tkr_valid      <= request;
+      tkr_valid      <= idx_tk_valid;
       ev_tick_late   <= tick && send_active;
       ev_repeat      <= request && !any_candidate;
       elig_set_valid <= s1_valid && s1_aligned && !s1_step_ahead && !s1_step_behind;

@@ -2180,6 +2180,11 @@ module fsync_tb;
     mem_r_gap_permille = 300;
     mem_b_gap_permille = 200;
     start_up(14, 40'h05_5550_0000);
+
+    // held write responses released shortly before a common tick, then 2 us before it
+    collide_held(120, '{0, 2, 4, 6, 8, 10, 12, 14, 16});
+    collide_held(2000, '{0, 2, 4, 6, 8, 10, 12, 14, 16});
+
     relax();
     t0 = next_multiple(station_now() + 2000, 1500);
     flow_context(4, period_of_ns(1500.0), t0 % 1500, 0);
@@ -2214,6 +2219,121 @@ module fsync_tb;
     flows_enable(0);
     drain(20);
     counters_check("collide");
+    collide_accept_order();
+  endtask
+
+  // Ten one-beat frames of flows 0, 2, ... 18 end in flow order with their
+  // write responses held, which then return in ten cycles. Each frame is
+  // accepted at its flow's next visit, two positions after the one before,
+  // so flow 18's frame is READY for its tick 150 ns later. The other flows
+  // tick 600 ns apart, which keeps the reader on one frame at a time.
+  task automatic collide_accept_order();
+    frame_t fr;
+    frame_t order[$];
+    item_t  items[$];
+    longint tick_time;
+    longint period = 64'd1_000_000;
+    int     reads[MAX_FLOWS];
+    int     sent = 0;
+    logic [31:0] mask = 0;
+
+    mem_b_gap_permille = 0;
+    tick_time = next_multiple(station_now() + 4000, 1000);
+    for (int k = 0; k < 10; k++) begin
+      int  flow = 2 * k;
+      longint own_tick = flow == 18 ? tick_time : tick_time + 600 * (k + 1);
+      flow_context(flow, period_of_ns(real'(period)), own_tick % period, 0);
+      mask[flow] = 1'b1;
+    end
+    flows_enable(mask);
+
+    // frames in flow order, responses held
+    mem_b_hold = 1;
+    for (int k = 0; k < 10; k++) begin
+      fr = frame_create(2 * k, '{random_range(1, 32)});
+      frame_items(fr, items);
+      order.push_back(fr);
+    end
+    rx_items(items);
+    while (b_queue.size() + aw_queue.size() < 10) @(posedge core_clk);
+    if (station_now() > tick_time - 1000) fail("collide, completion order: setup ran into the tick");
+    foreach (reads[f]) reads[f] = ar_count[f];
+    wait_station(tick_time - 150);
+    mem_b_hold = 0;
+
+    wait_station(tick_time + 800);
+    if (ar_count[18] == reads[18]) begin
+      fail("collide, completion order: flow 18's frame, tenth to end and answered 150 ns before its tick, was not sent at the tick");
+    end
+    wait_station(tick_time + 600 * 10 + 1000);
+    foreach (order[k]) begin
+      if (ar_count[order[k].flow] == reads[order[k].flow]) fail($sformatf("collide, completion order: flow %0d sent nothing at its tick", order[k].flow));
+      else sent++;
+    end
+    note($sformatf("collide, completion order: %0d of 10 frames sent at their ticks", sent));
+    flows_enable(0);
+    drain(20);
+  endtask
+
+  // One one-beat frame of each flow is written while every write response is
+  // held, so none of them can be complete. The responses are released
+  // release_ns before one tick that all the flows share, which then chooses
+  // each frame once they are READY, and the tick one period later repeats
+  // it. The scoreboard checks every write, read and egress beat, and no read
+  // may reach a unit before its write response.
+  task automatic collide_held(longint release_ns, int flows[$]);
+    string       name = $sformatf("collide, held responses released %0d ns before the tick", release_ns);
+    int          failures_before = failures + model.errors;
+    longint      period = 5000;
+    longint      tick_time;
+    logic [31:0] mask = 0;
+    frame_t      frames[$];
+    frame_t      fr;
+    item_t       items[$];
+    int          sent_before[$];
+
+    foreach (flows[i]) mask[flows[i]] = 1'b1;
+    foreach (flows[i]) sent_before.push_back(flow_frames[flows[i]]);
+    tick_time = next_multiple(station_now() + 7000, 1000);
+    foreach (flows[i]) flow_context(flows[i], period_of_ns(real'(period)), tick_time % period, 0);
+    wait_station(tick_time - 4800);
+    flows_enable(mask);
+
+    // one one-beat frame a flow, every write response held
+    mem_b_hold = 1;
+    foreach (flows[i]) begin
+      fr = frame_create(flows[i], '{random_range(1, 32)});
+      frames.push_back(fr);
+      frame_items(fr, items);
+    end
+    rx_items(items);
+    wait_station(station_now() + 300);
+    if (b_outstanding != flows.size() || aw_queue.size() != 0) begin
+      fail($sformatf("%s: %0d write bursts await a response, %0d their data, expected %0d and 0", name,
+                     b_outstanding, aw_queue.size(), flows.size()));
+    end
+    status_check($sformatf("%s, responses held", name), mask);
+    foreach (frames[i]) if (frames[i].stored) fail($sformatf("%s: frame %0d of flow %0d READY before its write response", name, frames[i].uid, frames[i].flow));
+
+    // release, the common tick and the repeat one period later
+    if (station_now() > tick_time - release_ns) fail($sformatf("%s: setup ran to %0d ns before the tick", name, tick_time - station_now()));
+    wait_station(tick_time - release_ns);
+    mem_b_hold = 0;
+    note($sformatf("%s: responses released at %0d ns before the tick", name, tick_time - station_now()));
+    wait_station(tick_time + 3000);
+    foreach (frames[i]) begin
+      int sent = flow_frames[flows[i]] - sent_before[i];
+      if (sent != 1) fail($sformatf("%s: flow %0d sent %0d frames after the tick, expected its frame %0d once", name, flows[i], sent, frames[i].uid));
+    end
+    status_check($sformatf("%s, after the tick", name), mask);
+    wait_station(tick_time + period + 3000);
+    foreach (frames[i]) begin
+      int sent = flow_frames[flows[i]] - sent_before[i];
+      if (sent != 2) fail($sformatf("%s: flow %0d sent %0d frames after the repeat tick, expected its frame %0d twice", name, flows[i], sent, frames[i].uid));
+    end
+    finish_check(name);
+    if (failures + model.errors == failures_before) note($sformatf("%s: ITEM PASS", name));
+    else note($sformatf("%s: ITEM FAIL (%0d failures)", name, failures + model.errors - failures_before));
   endtask
 
   // ==========================================================================
@@ -2656,6 +2776,90 @@ module fsync_tb;
     reg_expect(A_STATUS, 1, "CORE_STATUS after the ref reset");
     wait_station(t0 + 12000);
     finish_check("ref reset");
+    ref_reset_transfer();
+  endtask
+
+  // A second ref reset cuts the first station time transfer after a ref
+  // reset before its hold, in its first synchronizer stage, or after its
+  // load. Station time is A before the first reset and B from inside it. A
+  // frame stamped during the second reset takes the core copy, which keeps
+  // its last loaded value, and the guard band puts A + guard before the
+  // tick and B + guard after it.
+  task automatic ref_reset_transfer();
+    string  points[3] = '{"before the hold", "in the first synchronizer stage", "after the load"};
+    frame_t fr;
+    longint held_a;
+    longint held_b;
+    longint tick_time;
+    longint period = 64'd1_000_000;
+    longint expected;
+    int     flow = 7;
+    int     guard = 40;
+    int     reads;
+
+    for (int point = 0; point < 3; point++) begin
+      held_a = next_multiple(station_now() + 1000, 1000);
+      held_b = held_a + 10000;
+      tick_time = held_b + 3000;
+      station_hold(held_a, 20);
+      flow_context(flow, period_of_ns(real'(period)), tick_time % period, guard);
+      flows_enable(32'd1 << flow);
+
+      // first reset, station time moves to B inside it
+      ref_rst_n = 1'b0;
+      station_ps = held_b * 1000;
+      #(RESET_NS);
+      @(negedge ref_clk);
+      ref_rst_n = 1'b1;
+      model.ref_reset();
+
+      // The ref side is released at the second ref edge and holds B at the
+      // third, and the core copy loads it at the third core edge after that.
+      repeat (2) @(posedge ref_clk);
+      case (point)
+        0: begin
+          @(negedge ref_clk);
+          #(REF_PERIOD / 2.0 - 1.0);
+        end
+        1: begin
+          @(posedge ref_clk);
+          @(posedge core_clk);
+          #(core_period / 2.0);
+        end
+        default: begin
+          @(posedge ref_clk);
+          repeat (3) @(posedge core_clk);
+          #(core_period / 2.0);
+        end
+      endcase
+      ref_rst_n = 1'b0;
+      expected = point == 2 ? held_b : held_a;
+
+      // The bench saw B at the port, but a transfer cut by the reset never
+      // reaches the core copy, so the model stamps with the value expected.
+      station_seen = expected;
+      send_frame(flow, '{32}, fr);
+      #(1000.0);
+      if (!fr.stored) fail($sformatf("rst_cfg_ref, ref reset %s: the frame did not become READY during the reset", points[point]));
+      @(negedge ref_clk);
+      ref_rst_n = 1'b1;
+      model.ref_reset();
+      station_run = 1'b1;
+
+      // A + guard is before the tick and B + guard after it
+      reads = ar_count[flow];
+      wait_station(tick_time + 1500);
+      if (expected == held_a && ar_count[flow] == reads) begin
+        fail($sformatf("rst_cfg_ref, ref reset %s: the frame stamped with the core copy %0d was not sent at its tick %0d", points[point], held_a, tick_time));
+      end else if (expected == held_b && ar_count[flow] != reads) begin
+        fail($sformatf("rst_cfg_ref, ref reset %s: the frame stamped with the core copy %0d was sent at the tick %0d inside its guard band", points[point], held_b, tick_time));
+      end else begin
+        note($sformatf("rst_cfg_ref, ref reset %s: frame stamped with %s", points[point], expected == held_a ? "A" : "B"));
+      end
+      flows_enable(0);
+      drain(10);
+    end
+    finish_check("ref reset across a transfer");
   endtask
 
   task automatic reg_access_now(input logic [15:0] address, output logic [31:0] data);

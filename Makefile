@@ -69,7 +69,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     flow/repair_post.tcl flow/hold_mode.tcl \
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl
-FINAL_INPUTS     := $(STAMPS)/route.sum flow/final_pre.tcl flow/final_post.tcl
+FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -90,7 +90,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
-	$(call content_stamp,$(FINAL_INPUTS))
+	$(call content_stamp,$(FINAL_INPUTS),$(ECO_MARGIN))
 
 # ============================================================================
 # Synthesis
@@ -175,9 +175,17 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep "Number of violations" $(LOGS)/5_2_route.log | tail -1 || true
 
+# The threshold swap ECO runs on the filled database and replaces it, so the
+# final report, the GDS and every sign-off view come from the mended design.
+ECO_MARGIN ?= 10
+
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $@
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(call ORFS_RUN,flow/eco.tcl,6_1_eco) FSYNC_ECO_SDC=$(RESULTS)/5_route.sdc FSYNC_ECO_MARGIN=$(ECO_MARGIN)
+	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
+	grep "^eco:" $(LOGS)/6_1_eco.log
+	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 
 .PHONY: cts grt route final

@@ -1,0 +1,93 @@
+# ============================================================================
+# eco.tcl
+# Threshold swap ECO on the routed database
+# ============================================================================
+
+# The routed wires cost setup against the placement estimate of the tree
+# stage. Paths still short after routing are mended by threshold swaps
+# alone, LVT to SLVT, which keep every cell outline and pin, so no cell
+# moves and no wire changes. The swaps are made here rather than by
+# repair_timing, whose swap move stops with a segmentation fault in the
+# global router's callback on a routed database without guides.
+
+source $::env(PLATFORM_TCL)
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(SET_RC_TCL)
+source $::env(FSYNC_ECO_SDC)
+
+# ============================================================================
+# Extracted parasitics
+# ============================================================================
+
+# The extraction reaches the timer only through a SPEF file.
+if {[info exists ::env(FSYNC_ECO_SPEF)] && $::env(FSYNC_ECO_SPEF) ne ""} {
+  read_spef $::env(FSYNC_ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+  read_spef $::env(RESULTS_DIR)/6_1_eco.spef
+}
+
+proc slack_ps {kind} {
+  return [format %.1f [expr {[sta::worst_slack_cmd $kind] * 1e12}]]
+}
+
+set setup_before [slack_ps max]
+set hold_before  [slack_ps min]
+puts "eco: before setup $setup_before ps, hold $hold_before ps at SS"
+
+# ============================================================================
+# Threshold swaps
+# ============================================================================
+
+# Each round swaps every LVT cell on the worst path of each endpoint short
+# of the margin, then times again. The timer's raw commands work in seconds.
+set db       [ord::get_db]
+set margin   [expr {$::env(FSYNC_ECO_MARGIN) * 1e-12}]
+set swapped  0
+for {set round 1} {$round <= 10} {incr round} {
+  set ends {}
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 500 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    if {[$end slack] < $margin && [$end path] ne "NULL"} {
+      lappend ends $end
+    }
+  }
+  set done {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [dict exists $done $inst]} {
+        continue
+      }
+      dict set done $inst 1
+      set odb_inst [sta::sta_to_db_inst $inst]
+      if {$odb_inst eq "NULL"} {
+        continue
+      }
+      set name [[$odb_inst getMaster] getName]
+      if {[$odb_inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t)_L$} $name -> stem]} {
+        continue
+      }
+      set faster [$db findMaster ${stem}_SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      $odb_inst swapMaster $faster
+      incr swapped
+    }
+  }
+  puts "eco: round $round, [llength $ends] endpoints under $::env(FSYNC_ECO_MARGIN) ps, $swapped swaps so far, setup [slack_ps max] ps"
+  if {[llength $ends] == 0} {
+    break
+  }
+}
+
+puts "eco: $swapped cells swapped to SLVT"
+puts "eco: after setup [slack_ps max] ps, hold [slack_ps min] ps at SS"
+
+write_db $::env(RESULTS_DIR)/6_1_eco.odb

@@ -87,6 +87,51 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
+# ============================================================================
+# Slew
+# ============================================================================
+
+# The driver of each net whose pins exceed the slew limit at SS is swapped
+# as well, because a stronger driver is the only mend that keeps the wires.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set slew_pins [slew_violators]
+set drivers {}
+foreach pin $slew_pins {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set odb_inst [sta::sta_to_db_inst [$driver instance]]
+    if {$odb_inst eq "NULL" || [dict exists $drivers $odb_inst]} {
+      continue
+    }
+    dict set drivers $odb_inst 1
+    set name [[$odb_inst getMaster] getName]
+    if {[$odb_inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t)_L$} $name -> stem]} {
+      continue
+    }
+    set faster [$db findMaster ${stem}_SL]
+    if {$faster ne "NULL"} {
+      $odb_inst swapMaster $faster
+      incr swapped
+    }
+  }
+}
+puts "eco: [llength $slew_pins] pins over the slew limit before, [llength [slew_violators]] after"
+
 puts "eco: $swapped cells swapped to SLVT"
 puts "eco: after setup [slack_ps max] ps, hold [slack_ps min] ps at SS"
 

@@ -46,6 +46,7 @@ Snapshot    RTL              Cells   WNS (ps)  TNS (ns)  Failing
 09:50       11236d4          96,180  -20.3     -0.23     27
 12:55       a1696ba          96,441  -54.4     -1.37     73
 15:55       d57d528          95,987  +6.1      0         0
+18:50       6c89514          95,970  -22.3     -0.03     3
 ==========  ===============  ======  ========  ========  =======
 
 The next table gives the worst ``core_clk`` slack in ps by the unit that
@@ -68,6 +69,7 @@ Snapshot    u_reader       u_index       u_slots       u_sched       u_writer   
 09:50       -13.0 (11)     met           -20.3 (2)     met           -13.4 (14)     met           met
 12:55       -54.4 (43)     met           -25.2 (8)     met           -12.9 (22)     met           met
 15:55       +29.3          met           +39.3         +29.3         +6.1           +32.7         +29.1
+18:50       met            met           met           -2.2 (2)      -22.3 (1)      met           met
 ==========  =============  ============  ============  ============  =============  ============  ===========
 
 The last table gives the other clocks and modes, as worst slack in ps. The
@@ -92,6 +94,7 @@ Snapshot    Shift    rx_clk   ref_clk   cfg_clk   scan_clk  Hold
 09:50       +335.2   +496.8   +2,938.3  +5,471.8  +4,605.0  +11.2
 12:55       +324.9   not read not read  not read  not read  not read
 15:55       +312.7   +457.9   +2,919.7  +5,480.5  +4,568.0  +11.3
+18:50       +329.3   +453.9   +2,947.7  +5,476.9  +4,543.0  +11.2
 ==========  =======  =======  ========  ========  ========  =====
 
 Constraints after the clock tree
@@ -442,3 +445,22 @@ figures per unit above are the worst slack of each unit, all positive, and
 the snapshot meets the goal of -47 ps with 53 ps to spare.
 The flow check of CI (``make ci-flow``) on the global placement of the same
 checkout gave +4.1 ps in func and capture and +253.3 ps in shift.
+
+Snapshot 18:50
+==============
+
+The scheduler now passes a tick to the reader only when the index made the
+tick read (doc/design_review.rst, S9). The change is one register input in
+``u_sched``, and the snapshot was taken the same way on a checkout of commit
+6c89514. Placement moved the writer's room compare from +6.1 to -22.3 ps
+on one endpoint, the same path as before::
+
+   u_writer.bypass$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)              74
+   place15762/Y (BUFx10_ASAP7_75t_L)      fan-out 71               166
+   ... 22 levels of the room compare and the post select ...
+   u_writer.post_room[1]$_DFFE_PP_/D                               912
+   slack                                                         -22.3
+
+This lies within the goal of -47 ps, with 24.7 ps to spare. The reader
+meets, and every other clock meets in every mode.
+

@@ -44,6 +44,7 @@ place_t 07:05  24         placement            -57.6      -2.14     +11.2      n
 place_t 09:50  24         placement            -20.3      -0.23     +11.2      not read  not run  not read
 place_t 12:55  24         placement            -54.4      -1.37     not read   not read  not run  96,441 cells
 place_t 15:55  24         placement            +6.1       0         +11.3      not read  not run  95,987 cells
+place_t 18:50  24         placement            -22.3      -0.03     +11.2      not read  not run  95,970 cells
 pass2          24         clock tree, hold     -0.2       -0.0003   +0.5       not run   not run  not read
 pass2          24         GDS                  -34.1      -1.26     -5.4       0         0        15,816
 pass3 a1696ba  24         clock tree, hold     -1.2       -0.002    +0.1       not run   not run  not read

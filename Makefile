@@ -69,7 +69,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     flow/repair_post.tcl flow/hold_mode.tcl \
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl
-FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/final_pre.tcl flow/final_post.tcl
+FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_apply.tcl flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -183,8 +183,9 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $@
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(call ORFS_RUN,flow/eco.tcl,6_1_eco) FSYNC_ECO_SDC=$(RESULTS)/5_route.sdc FSYNC_ECO_MARGIN=$(ECO_MARGIN)
-	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
 	grep "^eco:" $(LOGS)/6_1_eco.log
+	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
+	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 

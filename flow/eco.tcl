@@ -9,6 +9,11 @@
 # moves and no wire changes. The swaps are made here rather than by
 # repair_timing, whose swap move stops with a segmentation fault in the
 # global router's callback on a routed database without guides.
+#
+# The extraction reorders the routed wires in the database, and a database
+# written after it lost 27 wire and via shapes in the GDS. This session
+# therefore writes only the list of swaps, which eco_apply.tcl makes on the
+# filled database in a session of its own.
 
 source $::env(PLATFORM_TCL)
 foreach library $::env(SLOW_LIB_FILES) {
@@ -49,6 +54,7 @@ puts "eco: before setup $setup_before ps, hold $hold_before ps at SS"
 set db       [ord::get_db]
 set margin   [expr {$::env(FSYNC_ECO_MARGIN) * 1e-12}]
 set swapped  0
+set swaps    {}
 for {set round 1} {$round <= 10} {incr round} {
   set ends {}
   foreach end [sta::find_timing_paths -path_delay max -group_path_count 500 \
@@ -78,6 +84,7 @@ for {set round 1} {$round <= 10} {incr round} {
         continue
       }
       $odb_inst swapMaster $faster
+      lappend swaps [list [$odb_inst getName] ${stem}_SL]
       incr swapped
     }
   }
@@ -126,6 +133,7 @@ foreach pin $slew_pins {
     set faster [$db findMaster ${stem}_SL]
     if {$faster ne "NULL"} {
       $odb_inst swapMaster $faster
+      lappend swaps [list [$odb_inst getName] ${stem}_SL]
       incr swapped
     }
   }
@@ -135,4 +143,6 @@ puts "eco: [llength $slew_pins] pins over the slew limit before, [llength [slew_
 puts "eco: $swapped cells swapped to SLVT"
 puts "eco: after setup [slack_ps max] ps, hold [slack_ps min] ps at SS"
 
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
+set list_file [open $::env(RESULTS_DIR)/6_1_eco.swaps w]
+puts $list_file [join $swaps "\n"]
+close $list_file

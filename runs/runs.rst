@@ -13,7 +13,9 @@ detailed router) and the standard-cell area of the routed design without fill,
 taps and macros. The pass2 rows give the tree stage after its repair and the
 hold sessions, with placement parasitics, and the final report, both from the
 flow's logs, and the pass3 rows the same stages of the RTL and stitch that
-followed (runs/pass2.rst, section Third Pass). The place_t rows are the placement snapshots of
+followed (runs/pass2.rst, section Third Pass). The pass4 rows are those of
+runs/pass4.rst, and the pass4 ECO row is the final report of the same routed
+database after the threshold swap ECO. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -49,4 +51,7 @@ pass2          24         clock tree, hold     -0.2       -0.0003   +0.5       n
 pass2          24         GDS                  -34.1      -1.26     -5.4       0         0        15,816
 pass3 a1696ba  24         clock tree, hold     -1.2       -0.002    +0.1       not run   not run  not read
 pass3 a1696ba  24         global route         not timed                        0         not run  not read
+pass4          24         clock tree, hold     +28.7      0         +0.5       not run   not run  not read
+pass4          24         GDS                  -66.7      -0.10     +1.6       0         0        16,273
+pass4 ECO      24         GDS                  +10.9      0         +1.6       0         0        not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -9,7 +9,7 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
-The picture shows the routed block of the second pass to GDS (runs/pass2.rst): the PLL keep-out on the west
+The picture shows the routed block of the fourth pass to GDS (runs/pass4.rst): the PLL keep-out on the west
 edge, the four slice-index macros in a band beside it, the crossing-buffer and flow-context macros in the
 east region and the two read-buffer macros in the south-east.
 
@@ -20,79 +20,88 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 
 The design is not signed off. RTL freeze was declared at commit e2da844 with `NUM_FLOWS` 24, and the
 outline was fixed from its synthesis: die 285.228 x 228.150 um (65,075 um2), core 283.068 x 225.990 um,
-derived in doc/spec.rst. Four RTL changes followed, each for a recorded reason: the writer's room compare
+derived in doc/spec.rst. Five RTL changes followed, each for a recorded reason: the writer's room compare
 was split so that the allocator loop meets the placed goal (runs/place_timing.rst), `u_writer.slice_beats`
 got a reset (the four-state check), an emptied egress waits for 8 beats or a whole frame before it
-starts (the egress goal), and the index adds the low ring base bits to a tick entry at the macro output,
-which leaves the reader an 8-bit sum for the tick's first read address (the placed goal, now met with
-+6.1 ps at placement). The scan stitch was changed after pass 2 so that no first synchronizer stage loads
-the lockup latch of the shared chain.
+starts (the egress goal), the index adds the low ring base bits to a tick entry at the macro output,
+which leaves the reader an 8-bit sum for the tick's first read address (the placed goal), and the
+scheduler passes a tick to the reader only when the index made its tick read (review finding S9, a fault
+that a bench item of `collide` now shows). The scan stitch was changed after pass 2 so that no first
+synchronizer stage loads the lockup latch of the shared chain.
 
-`make signoff` was run from a clean checkout of commit 9e1b7f3 through GDS (run pass2, runs/pass2.rst). That
-commit holds the frozen RTL without the four changes above and the stitch before its change. Its `signoff run
---record` ended SIGNOFF OPEN, with every miss in signoff/pending (20 checks pass; open: rtl, crossings, ir, slack, clocks, electrical, goals). The changes after 9e1b7f3
-have not been through layout.
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` was run from a clean checkout of commit d57d528 through
+GDS (run pass 4, runs/pass4.rst). That commit holds every change above except the scheduler fix. Its
+sign-off run failed only on two stale pending rows (crossings and the egress goal now pass), and its open
+misses were setup at -66.7 ps on two endpoints, the IR drop, the rtl proof, clocks and slew. A threshold
+swap ECO stage was then added (flow/eco.tcl, flow/eco_apply.tcl) and the final stage was run again on the
+same routed database (pass 4 ECO): 44 LVT cells went to SLVT and setup rose to +10.9 ps at SS in the flow's
+final report. The first ECO run wrote its database after the extraction, which reordered the routed
+wires and cost 27 shapes in the GDS (lvs and drc failed), so the swaps are now made in a session of their
+own (pass 4 ECO: the ECO and pending commits up to 9d25400 applied on top of d57d528). Its sign-off run passed lvs and setup in every
+mode and corner, and missed hold at FF in shift by 0.04 ps on one input. It ended SIGNOFF FAIL with 22 checks passing; failed: slack (that hold miss, now listed in
+signoff/pending); open: rtl, ir, clocks, electrical. runs/signoff.csv is the record of this run.
 
 The following table gives the specification's targets against the measured results. Rows marked CI come
-from the CI run (`make ci`) of commit a1696ba on a clean checkout. Rows marked pass 2 come from the
-routed database of commit 9e1b7f3 and its recorded sign-off run (runs/signoff.csv), and rows marked snapshot
-from runs/place_timing.rst. Every timing figure rests on the typical-only SRAM views and is an estimate on
-paths through the macros.
+from the CI run (`make ci`) of commit d0c0a48 on a clean checkout. Rows marked pass 4 come from the routed
+database of commit d57d528 and its sign-off run, rows marked pass 4 ECO from the final stage and the
+recorded sign-off run after the ECO (runs/signoff.csv), and rows marked snapshot from runs/place_timing.rst.
+Every timing figure rests on the typical-only SRAM views and is an estimate on paths through the macros.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| rx beats per 1000 rx cycles | 1000 | 1000 | CI, bench `test=workload` |
-| egress beats per 1000 core cycles | 1000 | 1000; 999 on the RTL of pass 2 (open there) | CI, bench `test=workload`; pass 2 |
+| rx beats per 1000 rx cycles | 1000 | 1000 | CI, bench `test=workload`; pass 4 |
+| egress beats per 1000 core cycles | 1000 | 1000 | CI, bench `test=workload`; pass 4 |
 | tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | CI, bench `test=workload` |
-| bench runs | all pass | 12 of 12 runs pass (19 of 19 items) | CI, `make bench` |
+| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items), 30.7 s | CI, `make bench` |
 | line and branch coverage | 90%, 90% | 99.66% of lines, 99.28% of branches | CI, `make bench` |
-| mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 (90%, 90%); the 5 survivors have no better test yet | CI, `make bench` |
-| cells at synthesis, NUM_FLOWS 24 | about 50,000 | 95,627 at freeze, 96,441 at the head RTL (open) | pass 2; third pass |
-| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | +6.1 ps in func and capture, shift +312.7 ps; every other clock met | snapshot 15:55 (commit d57d528), ideal clocks |
-| core_clk setup slack at global placement | no worse than -47 ps | +4.1 ps in func and capture, shift +253.3 ps | `make ci-flow` on a checkout of d57d528 |
-| setup after routing, SS and TT, every mode | met | -34.1 ps at SS in func and capture, 60 endpoints behind the core reset register (open) | pass 2 |
-| hold after routing, SS and FF, every mode | met | -5.4 ps at FF on one index-macro input (open) | pass 2 |
-| core insertion delay, SS, every mode | 350 ps | 382.2 ps func and capture, 373.8 ps shift (open) | pass 2, runs/clock_report.rst |
-| core skew, every mode and corner | 80 ps | 72.0 ps | same |
-| rx insertion delay and skew, SS | 350 ps, 80 ps | 217.7 ps and 28.6 ps in func, 370.0 ps insertion in shift (open) | same |
-| SLVT share of cells | at most 35% | 1.77% | pass 2, `make slvt-share` |
-| static IR drop | 3% a rail | VSS 3.124% (open), VDD passes | pass 2, signoff ir |
-| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 2, signoff drc and lvs |
-| power at signoff's corner | none set | 127.0 mW (estimate, typical-only SRAM views) | pass 2, signoff power |
-| starting utilization, outline | 54%, 1.25:1 | 53.89%, 1.250 | pass 2 and CI, `make check-floorplan` |
-| scan chain balance | within 10% | 2.0% (1,285 to 1,311 registers in 15 chains, 366 in the ref and cfg chain) | same |
-| scan chains | 16, shift through each | 16, all 16 shift in simulation | pass 2, `make scan-shift` |
-| OCC pulses | two a capture, none in shift or at a mode change | all items pass | pass 2, `make occ-sim` |
-| control outputs known after reset | no X | 9 of 10; `tx_tlast` unknown on the first egress beat (open) | pass 2, `make xcheck` |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 (96.7%, 90%); survivors 3, 92 and 108 | CI, `make bench` |
+| cells at synthesis, NUM_FLOWS 24 | about 50,000 | 95,987 at d57d528, 95,970 at the head RTL (open) | pass 4; snapshot 18:50 |
+| core_clk setup slack at placement, SS, 5% OCV | no worse than -47 ps | -22.3 ps in func and capture at the head RTL, +6.1 ps at d57d528; shift +329.3 ps; every other clock met | snapshots 18:50 and 15:55, ideal clocks |
+| core_clk setup slack at global placement | no worse than -47 ps | -29.3 ps in func and capture, shift +120.9 ps | CI, `make ci-flow` |
+| setup after routing, SS and TT, every mode | met | -66.7 ps at SS in func and capture on two endpoints, 0.8 ps on one output; met at SS and TT in every mode after the ECO | pass 4; pass 4 ECO |
+| hold after routing, SS and FF, every mode | met | +1.1 ps at FF in shift; -0.04 ps at FF in shift on the `reg_wdata[4]` input after the ECO (open) | pass 4; pass 4 ECO |
+| core insertion delay, SS, every mode | 350 ps | 375.9 ps func and capture, 367.1 ps shift (open) | pass 4, `make clock-report` |
+| core skew, every mode and corner | 80 ps | 75.1 ps | same |
+| rx insertion delay and skew, SS | 350 ps, 80 ps | 214.8 ps and 25.8 ps in func, 359.7 ps insertion in shift (open) | same |
+| SLVT share of cells | at most 35% | 2.04% | pass 4, `make slvt-share` |
+| static IR drop | 3% a rail | VSS 3.107% (open), VDD passes | pass 4, signoff ir |
+| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with markers of 19 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 4, signoff drc and lvs |
+| power at signoff's corner | none set | 127.5 mW (estimate, typical-only SRAM views) | pass 4, signoff power |
+| starting utilization, outline | 54%, 1.25:1 | 53.96%, 1.250 | pass 4 and CI, `make check-floorplan` |
+| scan chains | 16, shift through each, within 10% | 16, all 16 shift in simulation, 1,310 or 1,311 flops in the 15 core chains | pass 4, `make scan-shift` |
+| OCC pulses | two a capture, none in shift or at a mode change | all items pass | pass 4, `make occ-sim` |
+| control outputs known after reset | no X | 10 of 10 | pass 4, `make xcheck` |
 
 ## Open items
 
-- Setup after routing misses by 34.1 ps at SS: the synchronous reset from `core_rst` reaches 60 registers of
-  the slot table through seven buffer levels. Hold misses by 5.4 ps at FF on one index-macro input. No ECO
-  stage has been run.
-- Core clock insertion is 382 ps against 350 ps in every mode, and rx insertion 370 ps in shift. The stock
-  tree is built behind the OCC multiplexers; the designed trunk under the index band was not built.
+- Hold misses by 0.04 ps at FF in shift on the `reg_wdata[4]` input after the ECO. The same path had
+  +1.1 ps before the swaps, and the ECO checks hold at SS only. Setup meets in every mode and corner after
+  the ECO, 44 cells of which are SLVT swaps on the routed database.
+- Core clock insertion is 375.9 ps against 350 ps in every mode, and rx insertion 359.7 ps in shift. The
+  stock tree is built behind the OCC multiplexers; the designed trunk under the index band was not built.
 - The OCC control registers are clocked from the ports without a tree, which signoff's clocks check lists,
-  and two clock pins see 65.3 ps of slew at TT against 60 ps. 23 data pins exceed the slew limit at SS
-  (worst 432.7 ps), and core_clk and rx_clk meet the OCC clock gates without a port buffer.
-- The VSS drop is 3.124% against 3% at a flow-context macro, whose power comes from its typical view only.
-- The signoff rtl check leaves `tx_tkeep[0]` and 13 reader registers unproved, through two RTL registers
+  and one clock pin sees 61.5 ps of slew at TT against 60 ps. Up to 23 data pins at SS exceed the slew
+  limit (worst 331.7 ps, all loads of one repair buffer by the reader's metadata registers), 16 after the
+  ECO (worst 326.4 ps), and core_clk and rx_clk meet the OCC clock gates without a port buffer.
+- The VSS drop is 3.107% against 3% at a flow-context macro, whose power comes from its typical view only.
+- The signoff rtl check leaves `tx_tkeep[0]` and 30 reader registers unproved, through two RTL registers
   without a partner in the netlist. The synthesized-to-final equivalence and the gate-level runs of every
   bench test pass.
-- Pass 2's crossings miss (a first synchronizer stage ahead of the lockup latch), its `tx_tlast` unknown and
-  its egress figure of 999 have fixes at the head of the repository that have not been through layout.
+- The scheduler fix of 6c89514 has not been through layout. Its placement meets the placed goal
+  (snapshot 18:50).
 - The block holds about 96,000 cells at 24 flows against a planned 50,000, mostly per-flow state in the slot
   table and on the read side. 24 is the smallest `NUM_FLOWS` that the specification allows.
 - The locked limits set the planned size to 100,000 cells, twice the requirement's 50,000, so signoff's size
   check would accept up to 150,000. The planned 50,000 is the figure this README measures against.
-- A probe written for a mutant survivor, not committed, stopped the unmutated RTL on the reader assertion
-  `walk_pipe_valid[2] == idx_wk_data_valid` (rtl/fsync_reader.sv) at 100,027 ns: nine one-beat frames of
-  flows 0, 2, ... 16 whose write responses were held and released 120 ns or 2 us before a common tick. No
-  bench check had failed before it. It is not yet diagnosed and stands as a suspected reader fault.
-- Of the five mutant survivors, `u_writer.ring_limit[0]` cannot be caught after reset (`RING_SIZE` is 14 to
-  21, so the limit's low 12 bits are zero; the mutants check starts its proof without reset). The other four
-  differ only in cases outside the specified minimum reset length or at timing that the specification leaves
-  free, and have no test yet.
+- Three mutants survive. `u_writer.ring_limit[0]` cannot be caught after reset (`RING_SIZE` is 14 to 21, so
+  the limit's low 12 bits are zero, and the mutants check starts its proof without reset). The mutant of
+  `u_writer.clear_path` loads a wrong view only in the cycle after a reset starts, when the same reset has
+  cleared every decision that could use it, and no case was found in which an output differs. The mutant of
+  `u_sched.read_live` differs only in which core edge a newly enabled flow is first visited on, and the
+  specification gives the register handshake only as about 6 to 8 cfg_clk cycles, so no check can predict
+  the outcome. None of the three has a test.
+- The bench item of `collide` for survivor 20 rests on the rule that a frame is accepted at its flow's next
+  visit, with two visit positions between acceptances; the specification states only the worst case.
 - The bench test `+test=tiny` fails and is kept outside the sign-off list as a listed miss: one-beat frames
   enter at 47 per mille with flows in turn. The long run `+test=ring_high` passes and is kept out for its run
   time.
@@ -125,7 +134,7 @@ run --early` on the placed design, the floorplan and scan check, and the self-te
 | `ci-flow` | the flow through global placement and its check in every mode |
 | `early`, `check-floorplan` | signoff's early run and the floorplan and scan check on the placed design |
 | `bench` | lock, design, bench, coverage and mutants checks of signoff |
-| `cts`, `grt`, `route`, `final` | clock trees with repair, global route, detailed route, final report and GDS |
+| `cts`, `grt`, `route`, `final` | clock trees with repair, global route, detailed route, then the threshold swap ECO, final report and GDS |
 | `views` | hand-off views in build/views: GDS, netlist, abstract LEF, Liberty and SPEF a corner, mode SDCs |
 | `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design |
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |

@@ -1052,7 +1052,7 @@ module fsync_writer #(
   logic [39:5] aw_addr_calc;
   logic [39:5] aw_fifo_addr [AW_DEPTH];
   logic [3:0]  aw_fifo_len  [AW_DEPTH];
-  logic [2:0]  aw_head;
+  logic [2:0]  aw_head [3];
   logic [2:0]  aw_tail;
   logic        aw_load;
   logic        aw_pop;
@@ -1082,12 +1082,15 @@ module fsync_writer #(
     end
   end
 
+  // The read pointer has one copy for each third of the entry, since one
+  // select net over all 39 bits broke the slew limit after routing. Each
+  // copy counts from its own output, which keeps synthesis from merging them.
   assign aw_load = !mem_awvalid || mem_awready;
   assign aw_pop  = aw_load && aw_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (clear_path) begin
-      aw_head     <= '0;
+      aw_head     <= '{default: '0};
       aw_tail     <= '0;
       aw_count    <= '0;
       mem_awvalid <= 1'b0;
@@ -1096,7 +1099,9 @@ module fsync_writer #(
         aw_tail <= aw_tail + 3'd1;
       end
       if (aw_pop) begin
-        aw_head <= aw_head + 3'd1;
+        for (int group = 0; group < 3; group++) begin
+          aw_head[group] <= aw_head[group] + 3'd1;
+        end
       end
       aw_count <= aw_count + 4'(aw_stage_valid) - 4'(aw_pop);
       if (aw_load) begin
@@ -1110,13 +1115,14 @@ module fsync_writer #(
     if (rst) begin
       mem_awlen <= '0;
     end else if (aw_pop) begin
-      mem_awlen <= {4'd0, aw_fifo_len[aw_head]};
+      mem_awlen <= {4'd0, aw_fifo_len[aw_head[0]]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (aw_pop) begin
-      mem_awaddr <= {aw_fifo_addr[aw_head], 5'd0};
+      mem_awaddr <= {aw_fifo_addr[aw_head[2]][39:27], aw_fifo_addr[aw_head[1]][26:14],
+                     aw_fifo_addr[aw_head[0]][13:5], 5'd0};
     end
   end
 

@@ -24,6 +24,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
                   -distance_between_buffers 100 -no_obstruction_aware \
                   -clk_nets {core_clock rx_clock ref_clock cfg_clock}
 
+# Clock nets are routed on M6 and M7, whose wires have about 60% of the
+# resistance of M4 and M5. At global route on the tree of pass 5 this took
+# the latest core register 35 ps earlier and the core skew from 84 to 55 ps
+# at SS, with placement and tree unchanged.
+export MIN_CLK_ROUTING_LAYER = M6
+
 # Margins in ps, the unit of the cell Liberty. After routing, pass 2 lost
 # 34 ps of setup on the core reset fan-out against the placement estimate
 # that this stage repairs to, and one index macro input ended 5.4 ps short

@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # ============================================================================
 
-# Each SRAM clock pin goes to the leaf net of its own clock's tree whose
-# driver is nearest, so that it is clocked with the registers around it.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+# driver of its clock's tree, fed from that driver's input, so that it is
+# clocked with the registers around it. Hung on the leaf net itself, the
+# macro pin and its wire took one leaf to 84 ps of clock slew at TT.
 proc fsync_tree_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -73,9 +75,29 @@ foreach entry $::fsync_sram_clock_pins {
     set best $root
     set best_distance 0
   }
-  $iterm connect $best
-  puts "cts_post: $inst_name/$pin_name on [$best getName],\
-        driver [ord::dbu_to_microns $best_distance] um away"
+  set driver ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set driver [$leaf_iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    $iterm connect $best
+    puts "cts_post: $inst_name/$pin_name on [$best getName], which no buffer drives"
+    continue
+  }
+  set name   "${inst_name}_${pin_name}_clock_buf"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net    [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts_post: $inst_name/$pin_name on $name beside [$driver getName],\
+        [ord::dbu_to_microns $best_distance] um away"
 }
 
 # ============================================================================

@@ -4,8 +4,8 @@
 # ============================================================================
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M5 at about 19 ohm/um.
-set_wire_rc -clock -layer M5
+# on M6 and M7 at about 12 ohm/um.
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 
 # ============================================================================
 # SRAM clock pins off the tree
@@ -66,6 +66,44 @@ foreach name {u_occ_a.u_gate.u_icg u_occ_a.u_mux.u_mux u_occ_b.u_gate.u_icg u_oc
 }
 
 # ============================================================================
+# Port buffers of core_clk and rx_clk
+# ============================================================================
+
+# Each PLL clock port drives one buffer beside its pin, and the buffer drives
+# the OCC control registers and the OCC clock gate. The registers and the
+# gate share one edge, which keeps the gating check of the clock gate, and
+# no register hangs on a port net.
+set port_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set placed_here {}
+set held_nets   {}
+foreach port {core_clk rx_clk} {
+  set port_net [$block findNet $port]
+  set box      [[$block findBTerm $port] getBBox]
+  set core     [$block getCoreArea]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {max([ord::dbu_to_microns [$core xMin]] + 1.0, min([ord::dbu_to_microns [$core xMax]] - 3.0, $x))}]
+  set y [expr {max([ord::dbu_to_microns [$core yMin]] + 1.0, min([ord::dbu_to_microns [$core yMax]] - 2.0, $y))}]
+
+  set root_net [odb::dbNet_create $block ${port}_root]
+  $root_net setSigType CLOCK
+  set loads [$port_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set buffer [odb::dbInst_create $block $port_master ${port}_port_buf]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $root_net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  lappend placed_here $buffer
+  lappend held_nets $port_net $root_net
+  puts "cts_pre: ${port}_port_buf drives [llength $loads] pins\
+        ([lsort -unique [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]])"
+}
+
+# ============================================================================
 # Root buffer of core_clk
 # ============================================================================
 
@@ -86,7 +124,7 @@ $output connect $local
 lassign [$mux getLocation] x y
 $buffer setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
 $buffer setPlacementStatus PLACED
-set placed_here [list $buffer]
+lappend placed_here $buffer
 puts "cts_pre: [$buffer getName] drives [$root getName]"
 
 # ============================================================================
@@ -96,10 +134,12 @@ puts "cts_pre: [$buffer getName] drives [$root getName]"
 # The functional SDC holds scan_clk by case analysis, so neither the tree
 # builder nor repair buffers it, and as one net it reached OCC B with 673 ps
 # of slew. A buffer is placed at the pin, and a chain of strong buffers every
-# 70 um runs east and then north or south to each distant multiplexer, so
-# that the shift insertion stays close to the functional one. A buffer that
-# would land on a macro or the keep-out is moved to its nearest edge.
-set scan_step   70.0
+# 100 um runs east and then north or south to each distant multiplexer, so
+# that the shift insertion stays close to the functional one. The chain nets
+# are clock nets, so they are routed on M6 and M7 like the tree, where 100 um
+# is about the spacing of least delay for a BUFx12. A buffer that would land
+# on a macro or the keep-out is moved to its nearest edge.
+set scan_step   100.0
 set scan_reach  40.0
 set scan_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set scan_net    [$block findNet scan_clk]
@@ -140,6 +180,7 @@ proc fsync_free_point {x y avoid} {
 proc fsync_scan_buffer {block master name input x y} {
   set inst [odb::dbInst_create $block $master $name]
   set net  [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -244,6 +285,9 @@ foreach inst [$block getInsts] {
   puts "cts_pre: $name at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] um"
 }
 $scan_net setDoNotTouch 1
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 
 # Instances before the tree, so that the tree's own cells can be told apart
 set ::fsync_instances_before_tree [dict create]

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FSYNC_HOLD_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set mode [file rootname [file tail $::env(FSYNC_HOLD_SDC)]]
@@ -59,12 +59,58 @@ proc repair_hold {margin} {
 # the same leaf, and holds only 15 to 25 ps at FF with no skew, so the
 # 22 ps margin put a buffer on nearly every hop and the buffer share ended
 # the repair before the functional endpoints. 10 ps covers twice the
-# 5.4 ps by which the routed design of pass 2 missed hold at FF.
+# 5.4 ps by which the routed design of pass 2 missed hold at FF. A hop
+# between two leaves, or from a lockup latch, sees the skew between the
+# leaves after routing, so it is repaired to the full margin first.
+proc fsync_hop_source {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 set scan_margin 10
 set scan_inputs [get_pins -hierarchical */SI]
+set leaf_hops   {}
+foreach pin $scan_inputs {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set inst   [$iterm getInst]
+  set source [fsync_hop_source $iterm]
+  if {$source eq "" || [string match DLL* [[$source getMaster] getName]]} {
+    continue
+  }
+  if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+    lappend leaf_hops $pin
+  }
+}
+puts "hold_mode: [llength $leaf_hops] of [llength $scan_inputs] scan hops within one leaf"
+
 set_false_path -hold -to $scan_inputs
 repair_hold $margin
 unset_path_exceptions -hold -to $scan_inputs
+if {[llength $leaf_hops]} {
+  set_false_path -hold -to $leaf_hops
+}
+repair_hold $margin
+if {[llength $leaf_hops]} {
+  unset_path_exceptions -hold -to $leaf_hops
+}
 repair_hold $scan_margin
 
 # ============================================================================

@@ -407,10 +407,12 @@ views: $(VIEW_DB)
 
 # Each corner is read back in two sessions, the block's netlist with its
 # SPEF and then the abstract and model under a wrapper, since one session
-# cannot hold a module and a Liberty cell of the same name.
+# cannot hold a module and a Liberty cell of the same name. A missing view,
+# pin or path fails at once, and the port timing goes to the verdict as
+# three items a corner.
 views-check:
 	@mkdir -p $(VIEW_CHECK_OUT)
-	@rm -f $(VIEW_CHECK_OUT)/*.txt $(VIEW_CHECK_OUT)/*.rpt
+	@rm -f $(VIEW_CHECK_OUT)/*.txt $(VIEW_CHECK_OUT)/*.rpt $(VIEW_CHECK_OUT)/*.items
 	@failed=""; \
 	for corner in slow fast; do \
 	  for side in block model; do \
@@ -426,6 +428,8 @@ views-check:
 	  cat $(VIEW_CHECK_OUT)/views_check_$$corner.rpt 2>/dev/null | grep -v "^FAIL" || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views-check failed:$$failed"; exit 1; fi
+	$(VERDICT) views_check $(PENDING) 3 $(VIEW_CHECK_OUT)/views_check_slow.items \
+	  $(VIEW_CHECK_OUT)/views_check_fast.items
 
 # ============================================================================
 # Sign-off

@@ -357,9 +357,17 @@ if {$signal_pins != $port_bits || $model_bits != $port_bits} {
   line "pins: $port_bits netlist ports, abstract pins and model pins"
 }
 
+# Port timing is judged in three items, the input checks and the latest and
+# earliest clock-to-output, each by its largest disagreement.
+set item_class [dict create setup inputs hold inputs max output_max min output_min]
+set worst [dict create]
 line [format "%-16s %-6s %10s %10s %10s" port check "block(ps)" "model(ps)" "diff(ps)"]
 dict for {key block_slack} $block {
   lassign $key port check
+  if {![dict exists $item_class $check]} {
+    failed "$port $check is not a known check"
+    continue
+  }
   if {![dict exists $model $key]} {
     failed "$port $check not measured on the model"
     continue
@@ -371,10 +379,30 @@ dict for {key block_slack} $block {
   }
   set difference [expr {$model_slack - $block_slack}]
   line [format "%-16s %-6s %10.1f %10.1f %10.1f" $port $check $block_slack $model_slack $difference]
-  if {abs($difference) > $tolerance} {
-    failed "$port $check: model disagrees with the block by [format %.1f $difference] ps (tolerance $tolerance ps)"
+  set class [dict get $item_class $check]
+  if {![dict exists $worst $class] || abs($difference) > abs([lindex [dict get $worst $class] 0])} {
+    dict set worst $class [list $difference $port $check]
   }
 }
+
+set corner_name [dict get {slow SS fast FF} $corner]
+set items [open $out/views_check_$corner.items w]
+foreach class {inputs output_max output_min} {
+  if {![dict exists $worst $class]} {
+    failed "no port measured for $class"
+    continue
+  }
+  lassign [dict get $worst $class] difference port check
+  set magnitude [format %.1f [expr {abs($difference)}]]
+  if {$magnitude > $tolerance} {
+    puts $items "ITEM views_check.$class miss $corner_name $magnitude ps, model disagrees with the block\
+                 by [format %.1f $difference] ps at $port $check (tolerance $tolerance ps)"
+  } else {
+    puts $items "ITEM views_check.$class pass $corner_name $magnitude ps (tolerance $tolerance ps)"
+  }
+}
+puts $items END
+close $items
 
 if {$failures > 0} {
   line "views_check: $corner FAIL, $failures failures"

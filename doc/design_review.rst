@@ -236,28 +236,30 @@ S15    The plan's clock trunk on M6 and M7 with    low     The trunk was built a
        net in the global router, and the trunk             adds wire. Core insertion stays open.
        made core insertion 35 ps later at the
        tree stage.
-S16    In run ``pass5``, 13 pins at FF exceed the  medium  The read pointer of the address queue has   every bench run,
-       320 ps slew limit, all loads of one repair          three copies, one for each third of the     electrical check
-       buffer (BUFx10, 101 pins) on bit 1 of the           39-bit entry. Each copy counts from its     on the next
-       writer's address queue read pointer                 own output with the same clear and pop, so  routed pass
-       ``aw_head``, which selects all 35 address           synthesis keeps all three.
-       bits and the 4 length bits of the entry.
+S16    In run ``pass5``, 13 pins at FF exceed the  medium  The read pointer of the address queue has   assertion in
+       320 ps slew limit, all loads of one repair          three copies, one for each third of the     ``u_writer`` in
+       buffer (BUFx10, 101 pins) on bit 1 of the           39-bit entry. Each copy counts from its     every bench run,
+       writer's address queue read pointer                 own output with the same clear and pop, so  electrical check
+       ``aw_head``, which selects all 35 address           synthesis keeps all three. An assertion     on the next
+       bits and the 4 length bits of the entry.            compares the copies.                        routed pass
 S17    In run ``pass5`` the OCC control flops      medium  Each PLL clock port drives one BUFx12 SLVT  signoff clocks and
        hang on the ``core_clk`` and ``rx_clk``             beside its pin, which drives the OCC flops  electrical, OCC
        port nets with no buffer, and one clock             and the OCC clock gate. Each SRAM clock     simulation on the
        pin reads 83.7 ps of slew at TT, on a               pin gets a buffer of its own beside the     next routed pass
        ``cfg_clk`` leaf that also drives a flow-           nearest leaf driver of its clock, fed from
        context macro's clock pin.                          that driver's input.
-S18    Core insertion misses 350 ps at SS in       medium  Clock nets, the ``scan_clk`` chains         ``clock-report``
-       every mode (375.8 ps, run ``pass5``), and           included, are routed on M6 and M7, whose    on the next
-       rx in shift (369.2 ps). The tree is                 resistance is about 60% of M4 and M5. The   routed pass
-       routed on M4 and M5 at about 20 ohm/um.             ``scan_clk`` chain buffers stand 100 um
-                                                           apart instead of 70 um.
+S18    Core insertion misses 350 ps at SS in       medium  Clock nets that drive no register or macro  ``clock-report``
+       every mode (375.8 ps, run ``pass5``), and           clock pin (the tree above its leaves, the   on the next
+       rx in shift (369.2 ps). The tree is                 port nets and the ``scan_clk`` chains) are  routed pass
+       routed on M4 and M5 at about 20 ohm/um.             routed on M6 and M7, whose resistance is
+                                                           about 60% of M4 and M5. Leaf nets keep the
+                                                           signal layers. The ``scan_clk`` chain
+                                                           buffers stand 100 um apart instead of 70.
 S19    Scan hops between two tree leaves are       low     Hops whose two flops share a leaf are       signoff hold at
-       repaired to 10 ps of hold at the tree               repaired to 10 ps, and every other hop      FF on the next
-       stage, which is not shown to cover the              (between leaves, or from a lockup latch)    routed pass
-       skew that routing adds between leaves               to the full 22 ps margin.
-       (S14).
+       repaired to 10 ps of hold at the tree               repaired to 10 ps, and every other scan     FF on the next
+       stage, which is not shown to cover the              input (between leaves, from a lockup latch  routed pass
+       skew that routing adds between leaves               or from a ``scan_in`` port) to the full
+       (S14).                                              22 ps margin.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================

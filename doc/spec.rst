@@ -920,25 +920,32 @@ Clock structure
 ===============
 
 ``core_clk`` enters on the west edge just south of the keep-out, and OCC A
-stands at its pin. OCC B stands at the ``rx_clk`` pin on the north edge. The
-clock gate and multiplexer of each OCC are SLVT cells, because they lie on the
-insertion path. A BUFx24 SLVT buffer beside the multiplexer of OCC A drives
-the root net of the core tree, since the multiplexer cell alone cannot drive
-the wire to the middle of the core.
+stands at its pin. OCC B stands at the ``rx_clk`` pin on the north edge. Each
+of the two ports drives one BUFx12 SLVT buffer beside its pin, and that
+buffer drives the OCC control flops and the OCC clock gate, so no register
+hangs on a port net and the gate's enable comes from flops on the gate's own
+clock net. The clock gate and multiplexer of each OCC are SLVT cells, because
+they lie on the insertion path. A BUFx24 SLVT buffer beside the multiplexer of
+OCC A drives the root net of the core tree, since the multiplexer cell alone
+cannot drive the wire to the middle of the core.
 
 The core and rx trees are built behind the OCC multiplexers only, from one
 SLVT buffer (BUFx12) placed at most 100 um apart, and the OCC control flops
 are not balanced against the registers. The trees are planned across the
 macros and legalized afterwards. The SRAM clock pins are taken off the tree
-while it is built, and each is then joined to the nearest leaf net of its own
-clock, so that a macro is clocked with the registers around it. The plan's
+while it is built. Each then gets a buffer of its own, of the same cell as
+the nearest leaf driver of its clock and fed from that driver's input, so
+that a macro is clocked with the registers around it and its 25 fF pin does
+not load a leaf. Clock nets that drive no register or macro clock pin (the
+tree above its leaves, the port nets and the ``scan_clk`` chains) are routed
+on M6 and M7, and the leaf nets on the signal layers. The plan's
 trunk of large buffers under the index band was not kept, because a trial at
 placement (run ``insertion_trial``) spent about 200 ps on it against a share
 of 70 ps.
 
 ``scan_clk`` enters beside ``core_clk`` and is buffered at its pin, and that
 buffer drives the multiplexer of OCC A. A chain of BUFx12 SLVT buffers, one
-every 70 um, carries ``scan_clk`` from there to OCC B and to the ref and cfg
+every 100 um, carries ``scan_clk`` from there to OCC B and to the ref and cfg
 clock multiplexers, so the insertion delay in ``shift`` stays close to the
 functional one.
 
@@ -1084,8 +1091,10 @@ each strip is walked as a serpentine in 5 um bands. After the clock tree is
 built, the flops inside each chain are put in the order of their clock-tree
 leaf, with the first and last flop of the chain and the lockup latch's
 neighbours left in place, so that most hops join two flops of one leaf. Scan
-inputs are repaired to a hold margin of 10 ps, after every other endpoint is
-repaired to 22 ps (runs/hold_classes.rst). No chain ends on a
+inputs whose two flops share a leaf are repaired to a hold margin of 10 ps,
+after every other endpoint is repaired to 22 ps, and every other scan input
+(a hop between leaves, from the lockup latch or from a ``scan_in`` port) to
+22 ps (runs/hold_classes.rst). No chain ends on a
 register whose fan-in, up to four gates deep, holds a register of another
 domain, so no chain ends on the first stage of a synchronizer. The SDFH scan
 flops have only an inverted output, so the chains invert. The OCC control

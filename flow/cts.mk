@@ -10,7 +10,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export FSYNC_FLOW_SDC         = $(SDC_FILE)
 
-# Trees of one strong SLVT buffer, wired on M5 (cts_pre.tcl), on the nets
+# Trees of one strong SLVT buffer, priced on M6 (cts_pre.tcl), on the nets
 # behind the OCC and clock multiplexers only. On the raw port nets the tree
 # builder delayed the OCC registers by about 500 ps to balance them with the
 # core registers, which broke the gating check of the OCC clock gate. Buffers
@@ -24,10 +24,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
                   -distance_between_buffers 100 -no_obstruction_aware \
                   -clk_nets {core_clock rx_clock ref_clock cfg_clock}
 
-# Clock nets are routed on M6 and M7, whose wires have about 60% of the
-# resistance of M4 and M5. At global route on the tree of pass 5 this took
-# the latest core register 35 ps earlier and the core skew from 84 to 55 ps
-# at SS, with placement and tree unchanged.
+# Clock nets that drive no register or macro clock pin (the tree above its
+# leaves, the port nets and the scan_clk chains) are routed on M6 and M7,
+# whose wires have about 60% of the resistance of M4 and M5. Leaf nets keep
+# the signal layers. At global route on the tree of pass 5 this took the
+# latest core register 35 ps earlier and the core skew from 84 to 55 ps at
+# SS, with placement and tree unchanged.
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Margins in ps, the unit of the cell Liberty. After routing, pass 2 lost

@@ -3,8 +3,8 @@
 # Clock wire estimate, SRAM pins, OCC cells and scan_clk
 # ============================================================================
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M6 and M7 at about 12 ohm/um.
+# The platform estimates clock wires at 51 ohm/um, while the tree above its
+# leaves is routed on M6 and M7 at about 12 ohm/um.
 set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 
 # ============================================================================
@@ -136,8 +136,9 @@ puts "cts_pre: [$buffer getName] drives [$root getName]"
 # of slew. A buffer is placed at the pin, and a chain of strong buffers every
 # 100 um runs east and then north or south to each distant multiplexer, so
 # that the shift insertion stays close to the functional one. The chain nets
-# are clock nets, so they are routed on M6 and M7 like the tree, where 100 um
-# is about the spacing of least delay for a BUFx12. A buffer that would land
+# are clock nets that drive no register, so they are routed on M6 and M7 like
+# the tree above its leaves, where 100 um is about the spacing of least delay
+# for a BUFx12. A buffer that would land
 # on a macro or the keep-out is moved to its nearest edge.
 set scan_step   100.0
 set scan_reach  40.0

@@ -1110,6 +1110,13 @@ module fsync_writer #(
     end
   end
 
+  // the pointer copies move together
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
+      assert (aw_head[1] == aw_head[0] && aw_head[2] == aw_head[0]);
+    end
+  end
+
   // length and last are reset so that no control output is unknown
   always_ff @(posedge clk) begin
     if (rst) begin

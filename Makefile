@@ -364,6 +364,12 @@ proof-rst-bypass:
 	  fi; \
 	done
 
+# Range of the ring size register, which keeps the ring limit a multiple of 4096
+.PHONY: proof-ring-size
+proof-ring-size:
+	@mkdir -p $(LOGS)
+	yosys -q -l $(LOGS)/proof_ring_size.log scripts/ring_size.ys
+
 # layout picture for runs/ and the README
 PICTURE_DB  ?= $(RESULTS)/6_final.odb
 PICTURE_PNG ?= runs/hoopoe_fsync_route.png
@@ -477,7 +483,7 @@ check-floorplan-final: $(RESULTS)/6_final.odb
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := bench proof-rst-bypass ci-flow early check-floorplan check-floorplan-selftest check-flow-selftest
+CI_STEPS := bench proof-rst-bypass proof-ring-size ci-flow early check-floorplan check-floorplan-selftest check-flow-selftest
 
 .PHONY: ci
 ci:

@@ -1,0 +1,41 @@
+# ============================================================================
+# ring_size.ys
+# Ring size register held in its legal range
+# ============================================================================
+
+# RING_SIZE is reset to 14 and clamped to 14 to 21 on a write, so once a core
+# reset has been seen, the writer's ring limit (2^size - 4096 units) has its
+# low 12 bits at zero. Induction from a zero start with every other input
+# free. The flops of both clock domains step together here, which hides
+# nothing, because the property holds for any value at the register's inputs.
+read_slang rtl/fsync_pkg.sv rtl/fsync_sync.sv rtl/fsync_regs.sv --top fsync_regs
+read_verilog -formal <<EOT
+module ring_size_check (
+  input wire clk,
+  input wire rst
+);
+  wire [4:0]  ring_log2;
+  wire [21:0] limit = (22'd1 << ring_log2) - 22'd4096;
+  reg         seen = 1'b0;
+
+  fsync_regs u_regs (
+    .clk          (clk),
+    .rst          (rst),
+    .cr_ring_log2 (ring_log2)
+  );
+
+  always @(posedge clk) if (rst) seen <= 1'b1;
+  always @* if (seen) assert (ring_log2 >= 5'd14 && ring_log2 <= 5'd21 && limit[11:0] == 12'd0);
+endmodule
+EOT
+
+hierarchy -top ring_size_check
+proc
+flatten
+memory_map
+setundef -undriven -anyseq
+async2sync
+dffunmap
+opt_clean
+
+sat -verify -tempinduct -prove-asserts -set-init-zero -maxsteps 4

@@ -107,7 +107,8 @@ through the macros.
   arc from the latest path. `views-check` fails there, and the integrator must time the inputs and output
   hold flat (doc/integration.rst, runs/views_model.rst).
 - Four mutants survive. `u_writer.ring_limit[0]` cannot be caught after reset (`RING_SIZE` is 14 to 21, so
-  the limit's low 12 bits are zero, and the mutants check starts its proof without reset). The mutant of
+  the limit's low 12 bits are zero, and the mutants check starts its proof without reset). `make
+  proof-ring-size` proves that range by induction from the first core reset on. The mutant of
   `u_writer.clear_path` loads a wrong view only in the cycle after a reset starts, when the same reset has
   cleared every decision that could use it, and no case was found in which an output differs. The mutant of
   `u_sched.read_live` (107) differs only in which core edge a newly enabled flow is first visited on, and
@@ -136,7 +137,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow) and its ASAP7 pla
 
 `.ci/run` calls this command. It runs `signoff run signoff/hoopoe_fsync.toml --only
 lock,design,bench,coverage,mutants`, the proof of the reset bypass behind the shift SDC's reset false path,
-the flow through global placement with a check in each mode, `signoff run --early` on the placed design, the
+the proof of the ring size range, the flow through global placement with a check in each mode, `signoff run --early` on the placed design, the
 floorplan and scan check, and the self-tests of the two own checks.
 
 ## Make targets
@@ -156,6 +157,7 @@ floorplan and scan check, and the self-tests of the two own checks.
 | `views-check` | the views read back, and the Liberty model's port timing against the block's |
 | `hold-classes` | the tree stage's hold cells counted by session and path class |
 | `proof-rst-bypass` | SAT proof that test mode passes each reset port around its synchronizer |
+| `proof-ring-size` | SAT proof that `RING_SIZE` stays in 14 to 21 after a core reset, so the ring limit is a multiple of 4096 units |
 | `signoff` | the whole sign-off run, the floorplan check on the routed design, the views, their read-back, the own checks and their self-tests |
 
 ## Layout of the repository

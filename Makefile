@@ -70,7 +70,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/final_pre.tcl flow/final_post.tcl
+                    flow/eco_slew.tcl flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -189,7 +189,9 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(MAKE) --no-print-directory eco-swaps
 	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
-	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
+	$(call ORFS_RUN,flow/eco_slew.tcl,6_1_slew)
+	grep "^eco_slew:" $(LOGS)/6_1_slew.log
+	cp $(RESULTS)/6_1_slew.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 

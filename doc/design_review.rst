@@ -398,6 +398,33 @@ the reader's copy feeds, and its buffers moved with the placement. No reader
 pin other than a scan input exceeds 320 ps at placement in either case, so
 S11 and S12 can only be judged after routing, which has not been run.
 
+S16 to S19 were reviewed against the requirements by working cases through
+each change, with a Yosys run of the writer, the sign-off bench runs, the
+``w_side_tb`` unit bench and a fault planted in one pointer copy. The three
+read pointer copies of S16 are cleared and advanced together, so each equals
+the single pointer in every cycle after reset, and synthesis keeps all nine
+flops. No bench run varies address bits 39 to 27 within the queue, so a fault
+in the copy for those bits passed all twelve sign-off runs. The assertion
+that compares the copies was added for that reason. The port buffers of S17
+carry the OCC control flops and the OCC clock gate together, so the gate's
+enable still comes from flops on its own clock net and the pulse sequence is
+unchanged, at a cost of about 7 ps of core insertion at SS. The 25 fF clock
+pin of an SRAM is about the load of a leaf, so a macro on its own buffer is
+clocked within a few picoseconds of the registers beside it. No clock gate
+lies below a tree root, and a macro whose nearest leaf has no buffer driver
+stays on that net, which the tree stage log shows. The clock layer range of
+S18 binds only clock nets that drive no register or macro clock pin, which
+the first text of that row overstated. The power straps take about 13% of the
+M6 tracks and 11% of the M7 tracks, and the keep-out blocks both layers as
+before, so no floorplan or grid rule is broken. Each clock pin on M4 or M5
+now needs a via stack to M6, two of them next to the keep-out, which only
+detailed routing can show. A hop of S19 counts as one leaf only when both
+flops have their clock pins on one net, found by walking back through
+buffers and inverters to the first cell with a clock pin. Hops from the
+lockup latch or a ``scan_in`` port, and any hop that the walk cannot resolve,
+take the full margin. The OCC netlist simulation, the gating check and the
+routed hold at FF were not part of that reading and come from the sixth pass.
+
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth
 against the synchronizer lag, the station time transfer, the allocator loop

@@ -90,11 +90,15 @@ view blocks it on every layer that the block uses.
 
 ``core_clk`` enters 1 um south of the keep-out, with ``scan_clk`` beside it,
 and OCC A stands at the two pins. The keep-out lies between this entry and
-most of the core registers, which sit in the east region. A BUFx24 SLVT
-buffer beside the multiplexer of OCC A drives the root net of the core tree,
-and the tree is built from the middle of the core registers. The plan's
-trunk under the index band was not kept (doc/spec.rst and
-runs/clock_entry.rst). OCC B stands at the ``rx_clk`` pin on the north edge.
+most of the core registers, which sit in the east region. Each of
+``core_clk`` and ``rx_clk`` drives one BUFx12 SLVT buffer beside its pin,
+which drives the OCC control flops and the OCC clock gate, so each clock
+port sees one buffer input and a short wire. A BUFx24 SLVT buffer beside the
+multiplexer of OCC A drives the root net of the core tree, and the tree is
+built from the middle of the core registers. Clock nets above the leaves
+are routed on M6 and M7. The plan's trunk under the index band was not kept
+(doc/spec.rst and runs/clock_entry.rst). OCC B stands at the ``rx_clk`` pin
+on the north edge.
 The following table shares the specification's 350 ps insertion limit of
 ``core_clk`` at SS, from the port to a flop, with the 5% late derate. The
 same share holds for ``scan_clk`` through OCC A in ``shift``.

@@ -70,7 +70,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/eco_slew.tcl flow/final_pre.tcl flow/final_post.tcl
+                    flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -189,9 +189,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(MAKE) --no-print-directory eco-swaps
 	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
-	$(call ORFS_RUN,flow/eco_slew.tcl,6_1_slew)
-	grep "^eco_slew:" $(LOGS)/6_1_slew.log
-	cp $(RESULTS)/6_1_slew.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 
@@ -208,6 +206,14 @@ ECO_SESSION = FSYNC_ECO_DB=$(ECO_DB) FSYNC_ECO_SDC_DIR=$(abspath constraints) \
 ECO_SCENES  = $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
 
 .PHONY: eco-swaps
+# Load split of the nets over the slew limit on the routed database, after
+# the threshold swaps, into 6_1_slew.odb. It is kept out of the final stage,
+# because its detailed route on pass 6 stopped with DRT-1231 on a scan
+# enable pin that it had not touched (runs/pass6.rst).
+.PHONY: eco-slew
+eco-slew:
+	$(call ORFS_RUN,flow/eco_slew.tcl,6_1_slew)
+
 eco-swaps:
 	rm -f $(RESULTS)/6_1_eco.* $(RESULTS)/6_1_eco_* $(REPORTS)/6_1_eco_*
 	$(call ORFS_RUN,flow/eco.tcl,6_1_eco) $(ECO_SESSION) FSYNC_ECO_EXTRACT=1 \

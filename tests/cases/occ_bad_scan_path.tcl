@@ -11,4 +11,6 @@ set scan_input [[$block findInst u_occ_b.u_mux.u_mux] findITerm B1]
 # the flow marks the scan_clk route dont_touch
 [$scan_input getNet] setDoNotTouch 0
 $scan_input disconnect
-$scan_input connect [[$block findBTerm rx_clk] getNet]
+set port_net [[$block findBTerm rx_clk] getNet]
+$port_net setDoNotTouch 0
+$scan_input connect $port_net

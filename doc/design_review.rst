@@ -425,6 +425,17 @@ lockup latch or a ``scan_in`` port, and any hop that the walk cannot resolve,
 take the full margin. The OCC netlist simulation, the gating check and the
 routed hold at FF were not part of that reading and come from the sixth pass.
 
+The sixth pass to GDS (runs/pass6.rst) settled S17 to S19 and left S16 and
+the electrical check open. The clocks check passes in every mode with no
+register on a port net and no clock pin over 60 ps at TT (S17). Core
+insertion fell from 375.8 ps to 356.9 ps at SS and rx in shift from 369.2 ps
+to 328.0 ps (S18), so only core insertion in func and capture still misses
+350 ps. Routed hold is +5.5 ps at FF (S19). The writer's 101-pin net of
+pass 5 is gone (S16), but four repair-buffer nets behind the reader's
+metadata selects (``ahead_ptr``, ``ahead_frame_ptr``) put 110 pins at SS and
+172 at FF over the 320 ps slew limit. Those selects have the same fault as
+S11 and S16, and their copies by load group need a pass from synthesis.
+
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth
 against the synchronizer lag, the station time transfer, the allocator loop

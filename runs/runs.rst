@@ -21,7 +21,10 @@ doc/design_review.rst), runs/clock_entry.rst, runs/hold_classes.rst,
 runs/ir_grid.rst and runs/eco_modes.rst, each on the placement of the head
 RTL of its time, and the eco modes row gives the ECO test with a 60 ps
 margin on global-route parasitics. The pass5 rows are those of
-runs/pass5.rst, with the standard-cell area of the sign-off run. The place_t rows are the placement snapshots of
+runs/pass5.rst, with the standard-cell area of the sign-off run. The
+layers rows are the global-route runs of runs/clock_layers.rst, and the
+pass6 rows those of runs/pass6.rst, where the slew ECO stopped in detailed
+routing with DRT-1231. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -56,17 +59,26 @@ place_t 18:50  24         placement            -22.3      -0.03     +11.2      n
 pass2          24         clock tree, hold     -0.2       -0.0003   +0.5       not run   not run  not read
 pass2          24         GDS                  -34.1      -1.26     -5.4       0         0        15,816
 pass3 a1696ba  24         clock tree, hold     -1.2       -0.002    +0.1       not run   not run  not read
-pass3 a1696ba  24         global route         not timed                        0         not run  not read
+pass3 a1696ba  24         global route         not timed  not read  not read   0         not run  not read
 pass4          24         clock tree, hold     +28.7      0         +0.5       not run   not run  not read
 pass4          24         GDS                  -66.7      -0.10     +1.6       0         0        16,273
 pass4 ECO      24         GDS                  +10.9      0         +1.6       0         0        not read
 rtl S10-S12    24         placement            -66.4      -0.44     not read   not read  not run  96,179 cells
 clock entry    24         clock tree, hold     +19.1      0         +1.2       0         not run  not read
 hold classes   24         clock tree, hold     +20.2      0         +10.0      not run   not run  not read
-ir grid        24         global route         not timed                        0         not run  not read
+ir grid        24         global route         not timed  not read  not read   0         not run  not read
 eco modes      24         global route, ECO    +57.1      0         -1.2       0         not run  not read
 pass5          24         clock tree, hold     +33.0      0         +10.0      not run   not run  not read
 pass5          24         global route         -52.3      -0.27     -2.3       0         not run  not read
 pass5          24         GDS, before ECO      -42.9      not read  +3.9       0         0        not read
 pass5          24         GDS                  +9.6       0         +3.9       0         0        15,794
+layers A1      24         global route         -48.7      not read  +28.6      not read  not run  not read
+layers A2      24         global route         -21.4      not read  +27.0      not read  not run  not read
+layers B1      24         global route         -66.6      not read  +39.7      0         not run  not read
+layers B2      24         global route         -13.3      not read  +39.8      0         not run  not read
+pass6          24         clock tree, hold     +33.3      not read  +14.7      not run   not run  not read
+pass6          24         global route         -39.8      not read  +6.7       0         not run  not read
+pass6          24         GDS, before ECO      -56.3      not read  +5.5       0         0        not read
+pass6          24         GDS                  +21.3      0         +5.5       0         0        15,808
+pass6 slew     24         ECO route, stopped   not timed  not read  not read   not read  not run  not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

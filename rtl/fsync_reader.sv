@@ -70,6 +70,8 @@ module fsync_reader #(
   localparam int ENTRY_DEPTH  = 8;
   localparam int META_DEPTH   = 128;
   localparam int FRAME_DEPTH  = 32;
+  localparam int META_QUARTERS = 4;   // read-ahead select copies, one per 32 records
+  localparam int FRAME_HALVES  = 2;   // read-ahead select copies, one per 16 frames
   localparam int BUFFER_BEATS = 512;
   localparam int START_BEATS  = 8;
   localparam int LANE_GROUPS  = 8;
@@ -881,6 +883,12 @@ module fsync_reader #(
   frame_record_t ahead_frame [2];
   logic [7:0]    ahead_ptr;
   logic [5:0]    ahead_frame_ptr;
+  logic [4:0]    meta_sel  [META_QUARTERS];
+  logic [3:0]    frame_sel [FRAME_HALVES];
+  burst_record_t meta_quarter [META_QUARTERS];
+  frame_record_t frame_half   [FRAME_HALVES];
+  burst_record_t ahead_next;
+  frame_record_t ahead_next_frame;
   logic          taken_burst;
   logic          taken_frame;
   logic          ahead_wr;
@@ -974,6 +982,40 @@ module fsync_reader #(
   assign ahead_fill = ahead_count != 2'd2 && ahead_ptr != meta_wr;
   assign ahead_take = landing && out_free && egress_beat == egress_meta.beats;
 
+  // Read-ahead selects by entry group
+  // The low index bits select inside a group of entries, whose registers
+  // sit together, so each group of records has its own copy of them, and
+  // the top bits of ahead_ptr and ahead_frame_ptr pick the group. No select
+  // net then drives every record (one copy drove about 770 mux selects, and
+  // its repair nets missed the slew limit after routing). Each copy counts
+  // from its own output, which keeps synthesis from merging them.
+  always_comb begin
+    for (int quarter = 0; quarter < META_QUARTERS; quarter++) begin
+      meta_quarter[quarter] = meta[{2'(quarter), meta_sel[quarter]}];
+    end
+    for (int half = 0; half < FRAME_HALVES; half++) begin
+      frame_half[half] = frames[{1'(half), frame_sel[half]}];
+    end
+    ahead_next       = meta_quarter[ahead_ptr[6:5]];
+    ahead_next_frame = frame_half[ahead_frame_ptr[4]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_sel  <= '{default: '0};
+      frame_sel <= '{default: '0};
+    end else if (ahead_fill) begin
+      for (int quarter = 0; quarter < META_QUARTERS; quarter++) begin
+        meta_sel[quarter] <= meta_sel[quarter] + 5'd1;
+      end
+      if (ahead_next.slice_end && ahead_next.last) begin
+        for (int half = 0; half < FRAME_HALVES; half++) begin
+          frame_sel[half] <= frame_sel[half] + 4'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead_ptr       <= '0;
@@ -985,7 +1027,7 @@ module fsync_reader #(
       if (ahead_fill) begin
         ahead_ptr <= ahead_ptr + 8'd1;
         ahead_wr  <= !ahead_wr;
-        if (meta[ahead_ptr[6:0]].slice_end && meta[ahead_ptr[6:0]].last) begin
+        if (ahead_next.slice_end && ahead_next.last) begin
           ahead_frame_ptr <= ahead_frame_ptr + 6'd1;
         end
       end
@@ -998,8 +1040,8 @@ module fsync_reader #(
 
   always_ff @(posedge clk) begin
     if (ahead_fill) begin
-      ahead_meta[ahead_wr]  <= meta[ahead_ptr[6:0]];
-      ahead_frame[ahead_wr] <= frames[ahead_frame_ptr[4:0]];
+      ahead_meta[ahead_wr]  <= ahead_next;
+      ahead_frame[ahead_wr] <= ahead_next_frame;
     end
   end
 
@@ -1120,6 +1162,12 @@ module fsync_reader #(
       assert (!(landing && out_free && rp_index[1] != load_ptr));
       assert (!(landing && out_free && lane_bank != {LANE_GROUPS{rp_index[1][0]}}));
       assert (!(landing && ahead_count == 2'd0));
+      for (int quarter = 0; quarter < META_QUARTERS; quarter++) begin
+        assert (meta_sel[quarter] == ahead_ptr[4:0]);
+      end
+      for (int half = 0; half < FRAME_HALVES; half++) begin
+        assert (frame_sel[half] == ahead_frame_ptr[3:0]);
+      end
       assert (!(r_valid && r_index - load_ptr >= 10'(BUFFER_BEATS)));
     end
   end

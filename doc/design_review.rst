@@ -260,6 +260,21 @@ S19    Scan hops between two tree leaves are       low     Hops whose two flops 
        stage, which is not shown to cover the              input (between leaves, from a lockup latch  routed pass
        skew that routing adds between leaves               or from a ``scan_in`` port) to the full
        (S14).                                              22 ps margin.
+S20    In run ``pass6``, 110 pins at SS, 121 at    medium  The low index bits of the read-ahead        assertion in
+       TT and 172 at FF exceed the 320 ps slew             select have one copy for each quarter of    ``u_reader`` in
+       limit, on four repair-buffer nets behind            the 128 burst records (four copies of 5     every bench run,
+       ``u_reader.ahead_ptr`` and                          bits), and the frame index one for each     electrical check
+       ``ahead_frame_ptr``, which select every             half of the 32 frame records (two copies    on the next
+       record of the burst and frame record                of 4 bits). The top bits of ``ahead_ptr``   routed pass
+       arrays (bit 0 of ``ahead_ptr`` feeds about          and ``ahead_frame_ptr`` pick the group.
+       770 mux selects).                                   Each copy counts from its own output, and
+                                                           an assertion compares the copies with the
+                                                           pointers.
+S21    Core insertion still misses 350 ps at SS    low     After the tree, each buffer of the core     ``clock-report``
+       in func and capture (356.9 ps, run                  tree whose output drives only buffers, at   on the next
+       ``pass6``). A BUFx12 stage above the                least three of them, becomes a BUFx24       routed pass
+       leaves drives 16 buffers (48 fF) with 57            (flow/clock_upsize.tcl). Leaf buffers and
+       ps of output slew.                                  stages of one or two loads keep BUFx12.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================

@@ -11,8 +11,13 @@
 # of the same flavor. Stages of one or two loads keep BUFx12, since a
 # BUFx24's larger input loads the stage before it for little gain. The
 # leaves keep their size, so the clock pin slew and the balance between
-# leaves are the tree builder's. Sourced by cts_post.tcl after the SRAM
-# clock buffers are placed, ahead of timing repair and legalization.
+# leaves are the tree builder's. Any other LVT or RVT buffer of the tree
+# becomes its SLVT twin: the clock net repair of the tree builder takes its
+# repeaters from the cells that synthesis may use, and one LVT BUFx12
+# between the root buffer and the first tree stage took 46 ps at global
+# route on pass 7, against 27 ps for the SLVT repeater of pass 6. Sourced
+# by cts_post.tcl after the SRAM clock buffers are placed, ahead of timing
+# repair and legalization.
 #
 # Judged on the routed database of pass 6 with its extracted SPEF, the swap
 # applied before timing (func, SS, 5% late derate, scripts/clock_report.tcl):
@@ -31,8 +36,9 @@ proc fsync_upsize_clock_tree {mux_name min_fanout} {
   }
   set pending [list [[$mux findITerm Y] getNet]]
   set seen    [dict create]
-  set swapped 0
-  set kept    0
+  set swapped  0
+  set flavored 0
+  set kept     0
   while {[llength $pending]} {
     set pending [lassign $pending net]
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
@@ -69,7 +75,13 @@ proc fsync_upsize_clock_tree {mux_name min_fanout} {
       }
       lappend pending $load
       if {!$above || $fanout < $min_fanout} {
-        incr kept
+        set twin [regsub {_ASAP7_75t_(L|R)$} [$master getName] _ASAP7_75t_SL]
+        if {$twin ne [$master getName]} {
+          $inst swapMaster [[ord::get_db] findMaster $twin]
+          incr flavored
+        } else {
+          incr kept
+        }
         continue
       }
       if {[$master getName] ne [$strong getName]} {
@@ -79,7 +91,7 @@ proc fsync_upsize_clock_tree {mux_name min_fanout} {
     }
   }
   puts "clock_upsize: $mux_name tree, $swapped buffers above the leaves made\
-        [$strong getName] (fanout $min_fanout or more), $kept others kept"
+        [$strong getName] (fanout $min_fanout or more), $flavored made SLVT, $kept others kept"
   return $swapped
 }
 

@@ -8,6 +8,7 @@
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Detailed routing iterations are bounded, so that a route that does not
 # converge ends with its database. The first pass needed seven.

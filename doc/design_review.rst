@@ -260,21 +260,30 @@ S19    Scan hops between two tree leaves are       low     Hops whose two flops 
        stage, which is not shown to cover the              input (between leaves, from a lockup latch  routed pass
        skew that routing adds between leaves               or from a ``scan_in`` port) to the full
        (S14).                                              22 ps margin.
-S20    In run ``pass6``, 110 pins at SS, 121 at    medium  The low index bits of the read-ahead        assertion in
-       TT and 172 at FF exceed the 320 ps slew             select have one copy for each quarter of    ``u_reader`` in
-       limit, on four repair-buffer nets behind            the 128 burst records (four copies of 5     every bench run,
-       ``u_reader.ahead_ptr`` and                          bits), and the frame index one for each     electrical check
-       ``ahead_frame_ptr``, which select every             half of the 32 frame records (two copies    on the next
-       record of the burst and frame record                of 4 bits). The top bits of ``ahead_ptr``   routed pass
-       arrays (bit 0 of ``ahead_ptr`` feeds about          and ``ahead_frame_ptr`` pick the group.
-       770 mux selects).                                   Each copy counts from its own output, and
+S20    In run ``pass6``, 97 pins at SS, 97 at TT   medium  The low index bits of the read-ahead        assertion in
+       and 125 at FF exceed the 320 ps slew                select have one copy for each quarter of    ``u_reader`` in
+       limit, on three repair-buffer nets behind           the 128 burst records (four copies of 5     every bench run,
+       ``u_reader.ahead_ptr`` and                          bits), and the frame index one for each     electrical check on
+       ``ahead_frame_ptr``, which select every             half of the 32 frame records (two copies    the next routed
+       record of the burst and frame record                of 4 bits). The top bits of ``ahead_ptr``   pass
+       arrays (bits 0 and 1 of ``ahead_ptr`` feed          and ``ahead_frame_ptr`` pick the group.
+       about 770 and 1,540 mux selects).                   Each copy counts from its own output, and
                                                            an assertion compares the copies with the
-                                                           pointers.
-S21    Core insertion still misses 350 ps at SS    low     After the tree, each buffer of the core     ``clock-report``
-       in func and capture (356.9 ps, run                  tree whose output drives only buffers, at   on the next
-       ``pass6``). A BUFx12 stage above the                least three of them, becomes a BUFx24       routed pass
+                                                           pointers. Bit 1 of each record copy still
+                                                           feeds about 390 selects. The other 13 pins
+                                                           at SS (24 at TT, 47 at FF) are loads of a
+                                                           repair net on the core reset to
+                                                           ``u_slots``, which this fix does not
+                                                           change.
+S21    Core insertion still misses 350 ps at SS    low     After the tree, each buffer of the core     ``clock-report`` on
+       in func and capture (356.9 ps, run                  tree whose output drives only buffers, at   the next routed
+       ``pass6``). A BUFx12 stage above the                least three of them, becomes a BUFx24       pass
        leaves drives 16 buffers (48 fF) with 57            (flow/clock_upsize.tcl). Leaf buffers and
-       ps of output slew.                                  stages of one or two loads keep BUFx12.
+       ps of output slew.                                  stages of one or two loads keep BUFx12. On
+                                                           the tree of ``pass6`` this swaps 88 BUFx12
+                                                           SLVT buffers and no buffer of rx, of the
+                                                           ``scan_clk`` chains, of the OCC or of an
+                                                           SRAM clock pin.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================
@@ -439,6 +448,36 @@ buffers and inverters to the first cell with a clock pin. Hops from the
 lockup latch or a ``scan_in`` port, and any hop that the walk cannot resolve,
 take the full margin. The OCC netlist simulation, the gating check and the
 routed hold at FF were not part of that reading and come from the sixth pass.
+
+S20 and S21 were reviewed against the requirements by working cases through
+each change, with a Yosys run of the reader, the sign-off design and bench
+checks before and after a fault planted in one frame select copy, reads of the
+synthesized, placed and routed databases of ``pass6`` and of the first
+placement with the copies, and the selection of S21 applied to the tree
+database of ``pass6`` without legalization. Every select copy of S20 is
+cleared with its pointer and advances under the same ``ahead_fill`` and frame
+end conditions, so it equals the low bits of that pointer in every cycle after
+reset, and the records read ahead are those of the single select. Synthesis
+keeps all 20 record and 8 frame select flops. With one frame select copy held
+still, the assertion on the frame copies stopped all twelve sign-off runs. Of
+the pins over the slew limit in ``pass6``, 13 at SS and 47 at FF are loads of
+a repair net on the core reset to the slot table, which the first text of S20
+and of the sixth pass placed behind the reader selects. Bit 1 of each record
+copy still drives 387 pins, against 1,541 for bit 1 of ``ahead_ptr``. At
+placement the largest repair net behind a copy has 94 loads (135 behind the
+single select) and the longest spans 47 um (71 um), so only the routed pass
+can show the slew. The selection of S21 swaps 88 BUFx12 SLVT buffers of the
+core tree of ``pass6`` (the root, the four second-level stages and 83 stages
+above the leaves). The LVT repeater between the OCC multiplexer and the root
+has one load and is kept. No clock gate lies below the OCC, and a BUFx24 has
+the pins A and Y of the BUFx12. The tree holds only SLVT buffers, so the SLVT
+share does not change. The swap leaves 95 overlaps and 11 cells outside their
+rows, and timing repair runs on that placement before the legalization at the
+end of the tree stage. From the Liberty tables at SS, the 88 swaps add about
+0.5 mW of clock power and 18 um2 of cell area. Layout, the mutant run and the
+OCC simulation were not run, and the 342.8 ps core insertion of S21 rests on
+the swap applied to the routed ``pass6`` database without legalization or new
+routing.
 
 The sixth pass to GDS (runs/pass6.rst) settled S17 to S19 and left S16 and
 the electrical check open. The clocks check passes in every mode with no

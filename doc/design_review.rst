@@ -274,7 +274,8 @@ S20    In run ``pass6``, 97 pins at SS, 97 at TT   medium  The low index bits of
                                                            at SS (24 at TT, 47 at FF) are loads of a
                                                            repair net on the core reset to
                                                            ``u_slots``, which this fix does not
-                                                           change.
+                                                           change; the slew repair after global
+                                                           route (flow/grt_post.tcl) serves it.
 S21    Core insertion still misses 350 ps at SS    low     After the tree, each buffer of the core     ``clock-report`` on
        in func and capture (356.9 ps, run                  tree whose output drives only buffers, at   the next routed
        ``pass6``). A BUFx12 stage above the                least three of them, becomes a BUFx24       pass
@@ -479,15 +480,26 @@ OCC simulation were not run, and the 342.8 ps core insertion of S21 rests on
 the swap applied to the routed ``pass6`` database without legalization or new
 routing.
 
+Two changes came after that reading and were not part of it. The tree
+script also swaps every LVT or RVT buffer of the core tree for its SLVT twin,
+which takes in the LVT repeater between the OCC multiplexer and the root (46
+ps at global route on a trial placement of the copies, 27 ps as SLVT on
+``pass6``). And slew is repaired a second time after global route, on its
+parasitics with a 20% margin (flow/grt_post.tcl), since the placement
+estimate fell short of routed slew on these nets (``pass6``: 359 ps at
+global route, 428 ps routed); that repair is also what the reset net of S20
+gets.
+
 The sixth pass to GDS (runs/pass6.rst) settled S17 to S19 and left S16 and
 the electrical check open. The clocks check passes in every mode with no
 register on a port net and no clock pin over 60 ps at TT (S17). Core
 insertion fell from 375.8 ps to 356.9 ps at SS and rx in shift from 369.2 ps
 to 328.0 ps (S18), so only core insertion in func and capture still misses
 350 ps. Routed hold is +5.5 ps at FF (S19). The writer's 101-pin net of
-pass 5 is gone (S16), but four repair-buffer nets behind the reader's
-metadata selects (``ahead_ptr``, ``ahead_frame_ptr``) put 110 pins at SS and
-172 at FF over the 320 ps slew limit. Those selects have the same fault as
+pass 5 is gone (S16), but three repair-buffer nets behind the reader's
+metadata selects (``ahead_ptr``, ``ahead_frame_ptr``) and one on the core
+reset to the slot table put 110 pins at SS and 172 at FF over the 320 ps
+slew limit. Those selects have the same fault as
 S11 and S16, and their copies by load group need a pass from synthesis.
 
 The following were worked through and found to hold without a change: the OCC

@@ -150,14 +150,17 @@ bench, coverage, mutants and the goals (die area 65,074.8 um2).
 Slew ECO
 ========
 
-The pins over the limit are loads of four repair-buffer nets in the reader,
-behind the read selects of its output entry metadata. The placement had
-bought each select one repair tree, whose last buffers drive 69 to 135 pins
-over long wires::
+The pins over the limit are loads of four repair-buffer nets. Three are in
+the reader, behind the read selects of its output entry metadata; the
+fourth, net13785, is a repair net on the core reset to the slot table
+(``u_slots``), as a later reading of the routed database found (row S20 of
+doc/design_review.rst; the first text of this record placed it behind the
+reader selects too). The placement had bought each of them one repair tree,
+whose last buffers drive 69 to 135 pins over long wires::
 
    net13960  94 pins  place13962 BUFx12f  <- u_reader.ahead_ptr[0]
    net16203  96 pins  place16205 BUFx10   <- u_reader.ahead_frame_ptr[1]
-   net13785  69 pins  place13787 BUFx10   <- a chain of repair buffers
+   net13785  69 pins  place13787 BUFx10   <- a chain of repair buffers on the core reset
    net16170 136 pins  (over at FF only)
 
 The threshold swap ECO had already given these drivers SLVT cells, which

@@ -70,7 +70,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/final_pre.tcl flow/final_post.tcl
+                    flow/eco_fast.tcl flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -194,8 +194,10 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 
 # The first session extracts the filled database and picks candidate swaps
-# on the functional mode at SS. One session for each mode and corner then
-# times them with the extracted SPEF, since the port delays of a mode SDC
+# on the functional mode at SS. A session for each mode at FF then adds
+# LVT to RVT swaps on paths short of the hold margin and the swaps of nets
+# over the slew limit at FF (flow/eco_fast.tcl). One session for each mode
+# and corner then times them with the extracted SPEF, since the port delays of a mode SDC
 # cannot be replaced in a session. Swaps that leave an endpoint worse are
 # rejected, and the rounds repeat until none is.
 #
@@ -219,6 +221,12 @@ eco-swaps:
 	$(call ORFS_RUN,flow/eco.tcl,6_1_eco) $(ECO_SESSION) FSYNC_ECO_EXTRACT=1 \
 	  FSYNC_ECO_MODE=func FSYNC_ECO_CORNER=slow FSYNC_ECO_MARGIN=$(ECO_MARGIN)
 	grep "^eco:" $(LOGS)/6_1_eco.log
+	for mode in $(MODES); do \
+	  $(call ORFS_RUN,flow/eco_fast.tcl,6_1_eco_fast_$$mode) $(ECO_SESSION) \
+	    FSYNC_ECO_MODE=$$mode FSYNC_ECO_CORNER=fast > /dev/null \
+	    || { tail -5 $(LOGS)/6_1_eco_fast_$$mode.log; exit 1; }; \
+	  grep "^eco_fast:" $(LOGS)/6_1_eco_fast_$$mode.log; \
+	done
 	touch $(RESULTS)/6_1_eco.rejected
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory -j$(ECO_JOBS) --output-sync=target ECO_ROUND=$$round \

@@ -77,8 +77,8 @@ output_ns = [0.0, 4.0]
 # Every crossing has core_clk on one side, and the SDC bounds each at 941 ps.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_xbuf.pub_gray*", "u_xbuf.ack_rx*"]
-reason = "crossing-buffer write pointer in Gray code and flush acknowledge, rx to core"
+from   = ["u_xbuf.pub_gray*", "u_xbuf.pub_bin[7]", "u_xbuf.ack_rx*"]
+reason = "crossing-buffer write pointer in Gray code and flush acknowledge, rx to core; the top bit of the Gray code equals the top bit of the binary pointer, and synthesis may keep the one register under either name (pub_bin[7] on pass 7)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -490,6 +490,16 @@ estimate fell short of routed slew on these nets (``pass6``: 359 ps at
 global route, 428 ps routed); that repair is also what the reset net of S20
 gets.
 
+The seventh pass to GDS (runs/pass7.rst) settled S20 and left S21 open. No
+pin of the reader is over the slew limit at any corner, and the only slew
+miss of the routed design, on a 103-load repair net of the slot table at FF,
+was mended by threshold swaps in the final stage. Core insertion at SS is
+364.6 ps in func and capture and 354.0 ps in shift, against 356.9 ps and
+346.2 ps in pass 6, so the BUFx24 stages of S21 did not give on the routed
+design what the swap gave on the routed database of pass 6 without new
+routing (342.8 ps); global routing took the non-default rule off a level-2
+net of that tree. The miss stands in signoff/pending.
+
 The sixth pass to GDS (runs/pass6.rst) settled S17 to S19 and left S16 and
 the electrical check open. The clocks check passes in every mode with no
 register on a port net and no clock pin over 60 ps at TT (S17). Core

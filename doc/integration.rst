@@ -116,20 +116,20 @@ total                        350 ps
 The following table gives the specification's limits for insertion delay and
 skew of ``core_clk`` and ``rx_clk`` in every mode, measured from the clock
 port through the OCC to the registers by ``make clock-report`` on the routed
-design of pass 6 (runs/clock_report.rst). Insertion is given at SS and skew
+design of pass 7 (runs/clock_report.rst). Insertion is given at SS and skew
 as the worst of SS, TT and FF.
 
 =====================  =====  =========  ============================
-Group and mode         Limit  pass 6     State
+Group and mode         Limit  pass 7     State
 =====================  =====  =========  ============================
-core insertion, func   350    356.9 ps   open
-core insertion, shift  350    346.2 ps   met
-core insertion, capt.  350    356.9 ps   open
-core skew, every mode  80     57.6 ps    met
-rx insertion, func     350    216.0 ps   met
-rx insertion, shift    350    328.0 ps   met
-rx insertion, capt.    350    216.0 ps   met
-rx skew, every mode    80     30.4 ps    met
+core insertion, func   350    364.6 ps   open
+core insertion, shift  350    354.0 ps   open
+core insertion, capt.  350    364.6 ps   open
+core skew, every mode  80     56.7 ps    met
+rx insertion, func     350    216.4 ps   met
+rx insertion, shift    350    326.6 ps   met
+rx insertion, capt.    350    216.4 ps   met
+rx skew, every mode    80     34.1 ps    met
 =====================  =====  =========  ============================
 
 Macro clock pins and the OCC control flops are not counted in these figures.
@@ -264,19 +264,18 @@ are not applied, and the SRAM models take no delay. In the SDF runs a pulse
 counts as full width when it is within 5% of half its clock period, because
 the rise and fall delays of the clock paths differ.
 
-On the routed database of pass 6 every one of the 24 items passed, with the
-SDF written from the extracted SPEF at SS and FF, as on pass 5
-(runs/occ_sim.rst). The
+On the routed database of pass 7 every one of the 24 items passed, with the
+SDF written from the extracted SPEF at SS and FF (runs/occ_sim.rst). The
 following table gives the widest high phases seen at the OCC multiplexer
 outputs in ``func``.
 
 =======================  ===========  ==========  ==========
 Clock at the OCC output  Nominal      SS          FF
 =======================  ===========  ==========  ==========
-``core_clk``, OCC A      471 ps       474 ps      472 ps
-``rx_clk``, OCC B        640 ps       643 ps      641 ps
-``scan_clk``, OCC A      5000 ps      5009 ps     5003 ps
-``scan_clk``, OCC B      5000 ps      5020 ps     5008 ps
+``core_clk``, OCC A      471 ps       477 ps      472 ps
+``rx_clk``, OCC B        640 ps       647 ps      641 ps
+``scan_clk``, OCC A      5000 ps      5009 ps     5002 ps
+``scan_clk``, OCC B      5000 ps      5021 ps     5008 ps
 =======================  ===========  ==========  ==========
 
 ==============================================================================
@@ -293,7 +292,7 @@ The specification's static IR-drop limit is 3% of the supply on each rail,
 and it is the block's own share, measured from its M9 pins. The chip grid
 adds its own drop in series, so the chip's budget must leave the block that
 3%. The following table gives the block's figures. They come from the
-sign-off run of pass 6, at 0.7 V, with 3.0 mW for each 2048x39 or 256x256
+sign-off run of pass 7, at 0.7 V, with 3.0 mW for each 2048x39 or 256x256
 macro and 1.0 mW for each 128x64 or 32x46 macro (24 mW for the twelve), and
 the standard cells at the activity of the sustained workload. The macro power
 rests on typical-only views, so every figure here is an estimate.
@@ -301,8 +300,8 @@ rests on typical-only views, so every figure here is an estimate.
 ========================  ===================  ==================================
 Item                      Figure               Note
 ========================  ===================  ==================================
-block power               127.2 mW             sign-off power check, pass 6
-block current             about 182 mA         127.2 mW at 0.7 V
+block power               127.8 mW             sign-off power check, pass 7
+block current             about 183 mA         127.8 mW at 0.7 V
 worst static drop         13.5 mV, 1.92%       64% of the 3% share, sign-off ir
 ========================  ===================  ==================================
 
@@ -797,7 +796,7 @@ tests/cases/views_bad_* show it failing on a missing view and on a model made
 slower than the block. The input checks and the minimum clock-to-output
 stand in the pending list with the limits above.
 
-The views of pass 6 were made by ``make views`` from its final database and
+The views of pass 7 were made by ``make views`` from its final database and
 read back by ``make views-check``. The following table gives the largest
 difference of the model's slack less the block's own over the sample ports.
 A positive figure means the model is optimistic.
@@ -805,9 +804,9 @@ A positive figure means the model is optimistic.
 =============================  ================  ================
 Check                          SS                FF
 =============================  ================  ================
-input setup and hold           +30.0             +18.8
-clock-to-output, maximum       5.7               8.5
-clock-to-output, minimum       +151.7            +96.4
+input setup and hold           +25.6             +16.6
+clock-to-output, maximum       6.6               8.7
+clock-to-output, minimum       +194.7            +142.2
 =============================  ================  ================
 
 The input checks and the minimum clock-to-output stand as pending items.
@@ -818,22 +817,24 @@ runs/views_model.rst.
 Open Items
 ==============================================================================
 
-The block is not signed off. The following table gives what is still open for
-integration, with the latest recorded figure. Every timing figure rests on the
-typical-only SRAM views and is an estimate.
+The sign-off command passes on the routed database of pass 7, its release
+run included, but the block is not signed off against the whole
+specification. The following table gives what is still open for
+integration, with the latest recorded figure. Every timing figure rests on
+the typical-only SRAM views and is an estimate.
 
 =========================  ======================================================  ==================
 Item                       State                                                   Run
 =========================  ======================================================  ==================
-clock insertion            ``core_clk`` 356.9 ps in ``func`` and ``capture`` at    pass 6
-                           SS against 350 ps; shift, rx and skew met
-data pin slew              110 pins over 320 ps at SS, 172 at FF (worst 428.0      pass 6
-                           ps), loads of the reader's metadata selects
+clock insertion            ``core_clk`` 364.6 ps in ``func`` and ``capture`` and   pass 7
+                           354.0 ps in ``shift`` at SS against 350 ps; rx and
+                           skew met
 ingress of small frames    47 beats per 1000 rx cycles for one-beat frames of 24   bench ``tiny``
                            flows, below the 1000 that frames of 24 beats reach
-sign-off                   setup, hold, clocks, IR drop, DRC, LVS and the rtl      pass 6
-                           check pass; electrical open
-hand-off views             the Liberty model is optimistic at the inputs (up to    pass 6
-                           30.0 ps) and on minimum clock-to-output (up to
-                           151.7 ps), which must be timed flat
+hold margin                +1.0 ps at FF in ``capture`` on ``reg_wdata`` inputs    pass 7
+                           after RVT swaps; the chip's input timing must leave
+                           that margin
+hand-off views             the Liberty model is optimistic at the inputs (up to    pass 7
+                           25.6 ps) and on minimum clock-to-output (up to
+                           194.7 ps), which must be timed flat
 =========================  ======================================================  ==================

@@ -2,7 +2,8 @@
 OCC Simulation on the Routed Netlist
 ==============================================================================
 
-``make occ-sim`` was run on the final database of pass 5 (runs/pass5.rst).
+``make occ-sim`` was run by ``make signoff`` on the final database of pass 7
+(runs/pass7.rst, commit 9fc7dbc).
 The netlist is written from that database and simulated in Icarus through
 shift, capture and back to shift, for each OCC. Each run checks that an OCC
 gives exactly two full-width pulses of its own clock per capture, none during
@@ -21,13 +22,29 @@ The following lines come from the check's verdict. All 24 items passed, and
 the check printed ``occ_sim: PASS``::
 
    PASS    occ_sim.occ_a_capture  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_a_shift  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_a_mode_change  entry: 3 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 8 PLL, 0 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_a_func  before: 26 PLL, 0 scan, 0 runt, 0 unknown; after: 27 PLL, 0 scan, 0 runt, 0 unknown; PLL high 471.0 to 471.0 ps, scan high 5000.0 to 5000.0 ps
+   PASS    occ_sim.occ_b_capture  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_b_shift  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_b_mode_change  entry: 2 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 6 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_b_func  before: 20 PLL, 0 scan, 0 runt, 0 unknown; after: 19 PLL, 0 scan, 0 runt, 0 unknown; PLL high 640.0 to 640.0 ps, scan high 5000.0 to 5000.0 ps
    PASS    occ_sim.occ_a_capture_SS  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
-   PASS    occ_sim.occ_a_func_SS  before: 26 PLL, 0 scan, 0 runt, 0 unknown; after: 27 PLL, 0 scan, 0 runt, 0 unknown; PLL high 474.0 to 474.0 ps, scan high 5009.0 to 5009.0 ps
+   PASS    occ_sim.occ_a_shift_SS  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_a_mode_change_SS  entry: 3 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 8 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_a_func_SS  before: 26 PLL, 0 scan, 0 runt, 0 unknown; after: 27 PLL, 0 scan, 0 runt, 0 unknown; PLL high 477.0 to 477.0 ps, scan high 5009.0 to 5009.0 ps
+   PASS    occ_sim.occ_b_capture_SS  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_b_shift_SS  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_b_mode_change_SS  entry: 2 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 6 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_b_func_SS  before: 20 PLL, 0 scan, 0 runt, 0 unknown; after: 19 PLL, 0 scan, 0 runt, 0 unknown; PLL high 647.0 to 647.0 ps, scan high 5021.0 to 5021.0 ps
    PASS    occ_sim.occ_a_capture_FF  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
-   PASS    occ_sim.occ_a_func_FF  before: 26 PLL, 0 scan, 0 runt, 0 unknown; after: 27 PLL, 0 scan, 0 runt, 0 unknown; PLL high 472.0 to 472.0 ps, scan high 5003.0 to 5003.0 ps
+   PASS    occ_sim.occ_a_shift_FF  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_a_mode_change_FF  entry: 3 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 8 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_a_func_FF  before: 26 PLL, 0 scan, 0 runt, 0 unknown; after: 27 PLL, 0 scan, 0 runt, 0 unknown; PLL high 472.0 to 472.0 ps, scan high 5002.0 to 5002.0 ps
+   PASS    occ_sim.occ_b_capture_FF  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_b_shift_FF  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_b_mode_change_FF  entry: 2 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 6 PLL, 0 scan, 0 runt, 0 unknown
+   PASS    occ_sim.occ_b_func_FF  before: 20 PLL, 0 scan, 0 runt, 0 unknown; after: 19 PLL, 0 scan, 0 runt, 0 unknown; PLL high 641.0 to 641.0 ps, scan high 5008.0 to 5008.0 ps
 
 Not covered: delays outside the OCC fan-in, SRAM timing, and the timing
 checks of the flops. The zero-delay run covers the same sequence on the whole

@@ -24,7 +24,11 @@ margin on global-route parasitics. The pass5 rows are those of
 runs/pass5.rst, with the standard-cell area of the sign-off run. The
 layers rows are the global-route runs of runs/clock_layers.rst, and the
 pass6 rows those of runs/pass6.rst, where the slew ECO stopped in detailed
-routing with DRT-1231. The place_t rows are the placement snapshots of
+routing with DRT-1231. The pass7 rows are those of runs/pass7.rst: the
+``pass7 a`` row is its first global route, before the hold repair at that
+stage was added, and the ``GDS, before ECO`` row gives the routed setup at SS
+before the threshold swaps and the worst hold of the swap check's sessions
+(capture at FF). The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -81,4 +85,9 @@ pass6          24         global route         -39.8      not read  +6.7       0
 pass6          24         GDS, before ECO      -56.3      not read  +5.5       0         0        not read
 pass6          24         GDS                  +21.3      0         +5.5       0         0        15,808
 pass6 slew     24         ECO route, stopped   not timed  not read  not read   not read  not run  not read
+pass7          24         clock tree, hold     +34.5      0         +14.1      not run   not run  not read
+pass7 a        24         global route         +5.5       not read  -8.2       0         not run  not read
+pass7          24         global route         +5.5       not read  +10.0      0         not run  not read
+pass7          24         GDS, before ECO      +0.9       not read  -5.9       0         0        not read
+pass7          24         GDS                  +17.3      0         +1.0       0         0        15,836
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

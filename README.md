@@ -9,7 +9,7 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
-The picture shows the routed block of the sixth pass to GDS (runs/pass6.rst): the PLL keep-out on the west
+The picture shows the routed block of the seventh pass to GDS (runs/pass7.rst): the PLL keep-out on the west
 edge, the four slice-index macros in a band beside it, the crossing-buffer and flow-context macros in the
 east region and the two read-buffer macros in the south-east.
 
@@ -18,97 +18,97 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. The recorded sign-off run of the sixth pass ended:
+The sign-off command passes. The recorded sign-off run of the seventh pass, at commit 9fc7dbc, ended:
 
-    SIGNOFF OPEN hoopoe_fsync (not signed off): 26 passed; open: electrical; not applicable: lock, frozen,
-    antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hoopoe_fsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Data pin slew in the reader is the one open sign-off check, and core clock insertion (356.9 ps at SS against
-350 ps) the one open own-check item. Clocks, port buffers, setup, hold, IR drop, DRC, LVS, equivalence and the
-rtl proof pass. The figures below come from that pass, at commit 0172bc1, whose layout inputs are those of
-the sign-off database.
+The block still misses one limit of the specification that the sign-off command does not measure: core clock
+insertion at SS, 364.6 ps in func and capture and 354.0 ps in shift against 350 ps, from the own clock
+report of the same routed design. It stands in signoff/pending with its best figure (356.9 ps, pass 6), the
+three attempts behind it and what limits it, so the block is not signed off against the whole
+specification. Setup, hold, clocks, data pin slew, IR drop, DRC, LVS, equivalence, crossings and the rtl proof
+pass in every mode and corner. The figures below come from that pass, whose layout inputs are those of the
+current commit.
 
 RTL freeze was declared at commit e2da844 with `NUM_FLOWS` 24, and the outline was fixed from its synthesis:
 die 285.228 x 228.150 um (65,075 um2), core 283.068 x 225.990 um, derived in doc/spec.rst. The RTL changes
 since then each have a recorded reason (doc/design_review.rst): the writer's split room compare, the reset of
 `u_writer.slice_beats`, the egress start rule, the index's low unit sum for the tick address, the
 scheduler's tick hand-off (S9), and, for the layout, `tx_tkeep[0]` tied high (S10), eight lane-group copies
-of the reader's bank select (S11), a copy of the send queue head for the reader (S12) and three copies of the
-writer's address queue read pointer (S16). The power grid has M7 straps every 10.8 um with a pair over each
-flow-context macro (S13). Each PLL clock port drives a buffer for its OCC, each SRAM clock pin has a buffer of
-its own (S17), clock nets above the leaves are routed on M6 and M7 (S18), and the scan chains are put in
-clock-tree leaf order after the tree, with scan hops inside one leaf repaired to 10 ps of hold and every other
-scan input to 22 ps (S14, S19).
+of the reader's bank select (S11), a copy of the send queue head for the reader (S12), three copies of the
+writer's address queue read pointer (S16) and copies of the reader's read-ahead selects by entry group
+(S20). The power grid has M7 straps every 10.8 um with a pair over each flow-context macro (S13). Each PLL
+clock port drives a buffer for its OCC, each SRAM clock pin has a buffer of its own (S17), clock nets above
+the leaves are routed on M6 and M7 (S18), core tree stages above the leaves with three or more loads are
+BUFx24 SLVT (S21), and the scan chains are put in clock-tree leaf order after the tree, with scan hops inside
+one leaf repaired to 10 ps of hold and every other scan input to 22 ps (S14, S19).
 
-The sixth pass began as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of commit
-742d22a. Its sign-off run passed every check but electrical, where 110 data pins at SS (172 at FF) exceeded
-the 320 ps slew limit on four repair-buffer nets of the reader's metadata selects, and the clocks check's
-pending row of pass 5, which no longer had a miss. The routed slew ECO (flow/eco_slew.tcl, commit 91d934f)
-was then added to the final stage and `make final NUM_CORES=8` was run again on a copy of that build at the
-same commit, which reran the final stage only (runs/pass6.rst).
+The seventh pass began as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of commit
+e6f66b8. Its first global route missed hold by 8.2 ps at FF on the write data inputs of one reader SRAM,
+after the slew repairs that follow the tree, so it was stopped in detailed routing, and commit 0e2f942 added a
+hold repair on global-route parasitics; global route and every later stage ran again in the same clone. That
+run's sign-off failed on crossings (a Gray pointer bit kept by synthesis under its binary name), on hold at
+FF in capture (-5.9 ps on three `reg_wdata` inputs) and on slew at FF (327.5 ps on one 103-load repair net of
+the slot table). Commit 9fc7dbc names that register in the crossing entry and adds LVT to RVT and SLVT swaps
+at FF to the final stage (flow/eco_fast.tcl), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` was run at
+9fc7dbc on a copy of that build, which reran the final stage only. Stages up to the tree therefore come from
+the first start (e6f66b8) and global and detailed routing from 0e2f942, with the same content as at 9fc7dbc;
+no run of 9fc7dbc started from an empty build folder. runs/pass7.rst gives each step.
 
-The ECO added 20 buffers and then stopped in detailed routing with DRT-1231, on the scan enable pin of a flop
-that it had not touched, so no database came out of it. The stage was taken out of the final stage again and
-is kept as `make eco-slew`. The pending list was rewritten with the figures of the pass, and the sign-off run
-was repeated with `--record` on the same final database, in a clean clone of commit 0172bc1 with the build
-copied. Its line is the one above, and runs/signoff.csv is its record. The `make signoff` of commit 742d22a
-ended `signoff failed: signoff-run views-check clock-report checks-selftest`: the first three on pending
-rows of pass 5 that the rewritten list replaces, and the self-test case `occ_bad_scan_path`, which had not
-cleared the new dont_touch mark of the `rx_clk` port net and which now rejects its bad input with the
-expected message.
-
-The following table gives the specification's targets against the measured results. Rows marked pass 6
-come from the sixth pass and its final sign-off run, rows marked CI from the CI run (`make ci`) of commit
-91d934f on a clean checkout, and rows marked placement from runs/place_timing.rst and
+The following table gives the specification's targets against the measured results. Rows marked pass 7
+come from the seventh pass and its sign-off run at commit 9fc7dbc, rows marked CI from the CI run
+(`make ci`) of commit 9fc7dbc on a clean checkout, and rows marked placement from runs/place_timing.rst and
 doc/design_review.rst. Every timing figure rests on the typical-only SRAM views and is an estimate on paths
 through the macros.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| rx beats per 1000 rx cycles | 1000 | 1000 | pass 6, bench `test=workload` |
-| egress beats per 1000 core cycles | 1000 | 1000 | pass 6, bench `test=workload` |
-| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 6, bench `test=workload` |
-| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 6, signoff bench |
-| line and branch coverage | 90%, 90% | 99.66% of lines, 99.29% of branches | pass 6, signoff coverage |
-| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 6, signoff mutants |
-| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 95,951 | pass 6, signoff size |
-| core_clk setup slack at global placement | no worse than -47 ps | -35.6 ps in func and capture (goal met), shift +77.0 ps | CI, `make ci-flow` |
-| setup after routing, SS, TT and FF, every mode | met | +21.3 ps at SS in func and capture after 227 threshold swaps (-56.3 ps before them) | pass 6, signoff slack |
-| hold after routing, SS, TT and FF, every mode | met | +5.5 ps at FF | pass 6, signoff slack |
-| core insertion delay, SS, every mode | 350 ps | 356.9 ps func and capture (open), 346.2 ps shift | pass 6, `make clock-report` |
-| core skew, every mode and corner | 80 ps | 57.6 ps | same |
-| rx insertion delay and skew, SS | 350 ps, 80 ps | 216.0 ps func, 328.0 ps shift, skew 30.4 ps | same |
-| clock pin slew, TT | 60 ps | no pin over | pass 6, signoff clocks |
-| data pin slew, every corner | 320 ps | 110 pins at SS, 121 at TT, 172 at FF, up to 428.0 ps (open) | pass 6, signoff electrical |
-| SLVT share of cells | at most 35% | 2.16% of 110,147 cells | pass 6, `make slvt-share` |
-| static IR drop | 3% a rail | 1.92% (13.5 mV) | pass 6, signoff ir |
-| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with markers of 19 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 6, signoff drc and lvs |
-| power at signoff's corner | none set | 127.2 mW (estimate, typical-only SRAM views) | pass 6, signoff power |
-| starting utilization, outline | 54%, 1.25:1 | 53.96%, 1.250 | pass 6, `make check-floorplan-final` |
-| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 6, signoff goals |
-| scan chains | 16, shift through each, within 10% | 16, all 16 shift in simulation | pass 6, `make scan-shift` |
-| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF | pass 6, `make occ-sim` |
-| control outputs known after reset | no X | all known | pass 6, `make xcheck` |
+| rx beats per 1000 rx cycles | 1000 | 1000 | pass 7, bench `test=workload` |
+| egress beats per 1000 core cycles | 1000 | 1000 | pass 7, bench `test=workload` |
+| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 7, bench `test=workload` |
+| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 7, signoff bench |
+| line and branch coverage | 90%, 90% | 99.67% of lines, 99.29% of branches | pass 7, signoff coverage |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 7, signoff mutants |
+| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 96,598 | pass 7, signoff size |
+| core_clk setup slack at global placement | no worse than -47 ps | -17.8 ps in func and capture (goal met), shift +104.9 ps | CI, `make ci-flow` |
+| setup after routing, SS, TT and FF, every mode | met | +17.3 ps at SS in func and capture after 25 threshold swaps (+0.9 ps before them) | pass 7, signoff slack |
+| hold after routing, SS, TT and FF, every mode | met | +1.0 ps at FF in capture after 13 RVT swaps (-5.9 ps before them) | pass 7, signoff slack |
+| core insertion delay, SS, every mode | 350 ps | 364.6 ps func and capture, 354.0 ps shift (open) | pass 7, `make clock-report` |
+| core skew, every mode and corner | 80 ps | 56.7 ps | same |
+| rx insertion delay and skew, SS | 350 ps, 80 ps | 216.4 ps func, 326.6 ps shift, skew 34.1 ps | same |
+| clock pin slew, TT | 60 ps | no pin over | pass 7, signoff clocks |
+| data pin slew, every corner | 320 ps | no pin over; worst 313.6 ps at FF, 308.0 ps at SS | pass 7, signoff electrical |
+| SLVT share of cells | at most 35% | 2.09% of 110,080 cells (RVT 116) | pass 7, `make slvt-share` |
+| static IR drop | 3% a rail | 1.92% VDD (13.5 mV), 1.64% VSS | pass 7, signoff ir |
+| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with 72,852 markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 7, signoff drc and lvs |
+| power at signoff's corner | none set | 127.8 mW (estimate, typical-only SRAM views) | pass 7, signoff power |
+| starting utilization, outline | 54%, 1.25:1 | 54.07%, 1.250 | pass 7, `make check-floorplan-final` |
+| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 7, signoff goals |
+| scan chains | 16, shift through each, within 10% | 16, all 16 shift 256 bits in simulation; chains 0 to 14 hold 1,285 to 1,314 flops (spread 2.2%), chain 15 the 366 ref and cfg flops as the specification places them | pass 7, `make scan-shift` |
+| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF (runs/occ_sim.rst) | pass 7, `make occ-sim` |
+| control outputs known after reset | no X | all known | pass 7, `make xcheck` |
 
 ## Open items
 
-- Core clock insertion is 356.9 ps at SS in func and capture against 350 ps (244.2 ps at FF, 282.1 ps at
-  TT), with skew at 57.6 ps. Three attempts stand behind that figure: the stock tree with SLVT buffers up to
-  100 um apart (375.9 ps, pass 4), the plan's trunk under the index band, which only added wire ahead of the
-  tree root (runs/clock_entry.rst), and clock routing on M6 and M7 above the leaves (runs/clock_layers.rst),
-  which took it from 375.8 ps. What limits it is the path from the west pin to the tree root, which the tree
-  builder places at the middle of the registers, about 150 um east of OCC A, behind the port buffer, the OCC
-  gate and multiplexer and a root buffer. A root moved toward OCC A, with the skew that this costs, is the
-  next step. Shift meets the limit for core (346.2 ps) and rx (328.0 ps).
-- The data pin slew of pass 6 came from four repair-buffer nets behind the read selects of the reader's
-  output entry metadata (`ahead_ptr`, `ahead_frame_ptr`), which drive 69 to 136 pins each. The routed slew
-  ECO splits their loads on the routed database. The cause in the RTL, one select flop for a whole entry as
-  in S11 and S16, is not changed, and copies by load group need a pass from synthesis.
-- The hand-off Liberty model is optimistic at the inputs by up to 30.0 ps and on minimum clock-to-output by
-  up to 151.7 ps, because `write_timing_model` writes check arcs without derates and one clock-to-output
+- Core clock insertion is 364.6 ps at SS in func and capture and 354.0 ps in shift against 350 ps (262.0 ps at
+  FF, 297.3 ps at TT), with skew at 56.7 ps. Three attempts stand behind it: the plan's trunk under the index
+  band, which only added wire ahead of the tree root (runs/clock_entry.rst), clock routing on M6 and M7 above
+  the leaves (runs/clock_layers.rst, 375.8 to 356.9 ps in pass 6), and BUFx24 SLVT stages above the leaves
+  (S21, 342.8 ps on the pass 6 database without new routing, 364.6 ps routed in pass 7). What limits it is the
+  path from the west pin to the tree root, which the tree builder places at the middle of the registers,
+  about 150 um east of OCC A, behind the port buffer, the OCC gate and multiplexer, a root buffer and a
+  repeater; and in pass 7 global routing took the non-default rule off the level-2 net
+  `clknet_2_2_0_core_clock` to clear its last overflow, after which the stage below it took 75 ps. A root
+  moved toward OCC A, with the skew that this costs, and a level-2 net kept on its rule are the next steps.
+- The hold misses of pass 7 in capture at FF and the slew of one repair net at FF were mended in the final
+  stage by threshold swaps. Their causes are not changed: the hold repair at global route sees the
+  functional mode only, and the repair stages do not bound the fanout of a repair buffer (103 loads). Hold at
+  FF is +1.0 ps.
+- The hand-off Liberty model is optimistic at the inputs by up to 25.6 ps and on minimum clock-to-output by
+  up to 194.7 ps, because `write_timing_model` writes check arcs without derates and one clock-to-output
   arc from the latest path. `views-check` lists both items as pending, and the integrator must time the
   inputs and output hold flat (doc/integration.rst, runs/views_model.rst).
-- Four mutants survive (3, 92, 106 and 108, numbered 107 and 109 in pass 5). `u_writer.ring_limit[0]`
+- Four mutants survive (3, 92, 106 and 108). `u_writer.ring_limit[0]`
   cannot change an output after reset: `make proof-ring-size` proves by induction that `RING_SIZE` stays in
   14 to 21 from the first core reset on, so the limit's low 12 bits are zero, while the mutants check starts
   its proof without reset. The mutant of `u_writer.clear_path` loads a wrong view only in the cycle after a
@@ -187,15 +187,24 @@ fourteen ports, and `make signoff` runs both. doc/integration.rst gives what eac
 what the chip must provide (clocks, resets, power, the memory window and the tester sequence), with a
 table of every timing exception and its reason.
 
-Release 1.0 has not been made, because the block is not signed off. The views of pass 6 were built from
-its routed database and read back. The Liberty model agrees with the block on maximum clock-to-output
-delays (within 8.5 ps), and is optimistic at the inputs (up to 30.0 ps) and on minimum clock-to-output
-delays (up to 151.7 ps), because `write_timing_model` writes its check arcs without derates and one
-clock-to-output arc from the latest path, so the integrator must time the block's inputs and output hold
-flat with the netlist and SPEF. `signoff run signoff/hoopoe_fsync.toml --release` was started on the pass 6 database beside the
-recorded run and had not ended when this commit was made. With electrical open it cannot pass. The release
-run of pass 5 ended SIGNOFF FAIL on clocks and electrical.
+Release 1.0 is the final database of pass 7 at commit 9fc7dbc. After its `make signoff`, the release run
+`signoff run signoff/hoopoe_fsync.toml --release --out build/signoff_release` was run on the same database
+in the same clone and ended:
 
-A release rebuilds with `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout and then
-the release run above, with the tools listed under Tools. Its listed misses would be those under Open
-items, among them the `tiny` ingress run and the four surviving mutants.
+    SIGNOFF PASS hoopoe_fsync: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The sign-off command's release bars pass, but the block is not signed off against the whole specification:
+core clock insertion at SS misses 350 ps (364.6 ps in func and capture, 354.0 ps in shift; best 356.9 ps on
+pass 6), which the own clock report measures and signoff/pending lists with its three attempts and what
+limits it. The views of pass 7 were built from the routed database and read back by `make views-check`. The
+Liberty model agrees with the block on maximum clock-to-output delays (within 8.7 ps), and is optimistic at the inputs (up
+to 25.6 ps) and on minimum clock-to-output delays (up to 194.7 ps), because `write_timing_model` writes its
+check arcs without derates and one clock-to-output arc from the latest path, so the integrator must time the
+block's inputs and output hold flat with the netlist and SPEF.
+
+Release 1.0 contains the GDS, the netlists, the abstract LEF, the Liberty models, the SPEF files and the three
+mode SDC files that `make views` writes, with doc/integration.rst and doc/interface.rst. It rebuilds with
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout and then the release run above, with
+the tools listed under Tools. Its listed misses are the core clock insertion above, the Liberty model's
+input and minimum output timing, the `tiny` ingress run and the four surviving mutants (3, 92, 106 and 108),
+each under Open items.

@@ -53,7 +53,11 @@ the slot table). Commit 9fc7dbc names that register in the crossing entry and ad
 at FF to the final stage (flow/eco_fast.tcl), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` was run at
 9fc7dbc on a copy of that build, which reran the final stage only. Stages up to the tree therefore come from
 the first start (e6f66b8) and global and detailed routing from 0e2f942, with the same content as at 9fc7dbc;
-no run of 9fc7dbc started from an empty build folder. runs/pass7.rst gives each step.
+no run of 9fc7dbc started from an empty build folder. runs/pass7.rst gives each step. That `make signoff` ended
+`signoff failed: views-check clock-report`, because its pending list still held the pass 6 figures and no core
+insertion rows; with the list of commit 4985c86, `make clock-report views-check` on the same database passes
+with the core insertion and model items as PENDING. Every other own check and the self-tests of the own
+checks (18 of 18 bad inputs rejected) passed in that run.
 
 The following table gives the specification's targets against the measured results. Rows marked pass 7
 come from the seventh pass and its sign-off run at commit 9fc7dbc, rows marked CI from the CI run

@@ -734,14 +734,19 @@ good for.
    * - ``hoopoe_fsync_slow.lib``, ``hoopoe_fsync_fast.lib``
      - ``write_timing_model`` at SS and FF, with the ``func`` constraints less
        their driving cell and port load (``hoopoe_fsync_model.sdc``), the
-       corner's SPEF and propagated clocks
-     - chip setup timing at the outputs in ``func``. The arcs hold the
-       block's clock latency and no OCV, so the chip's own derates apply to
-       them.
-     - hold at the outputs and setup and hold at the inputs, which must be
-       timed flat (section Timing model limits). The test modes are handed
-       over as their SDC files. Figures through the SRAMs rest on
-       typical-only views and are estimates.
+       corner's SPEF and propagated clocks; the input constraints then take
+       the block's own derates (flow/views_model.tcl)
+     - chip timing in ``func``: setup at the outputs, and setup and hold at
+       the inputs. The delay arcs hold the block's clock latency and no OCV,
+       so the chip's own derates apply to them. Read with ``read_liberty
+       -max`` beside the model for minimum delay.
+     - the test modes, which are handed over as their SDC files. Figures
+       through the SRAMs rest on typical-only views and are estimates.
+   * - ``hoopoe_fsync_slow_min.lib``, ``hoopoe_fsync_fast_min.lib``
+     - the same model with each clock-to-output arc taken down to the
+       output's earliest path (flow/views_model.tcl)
+     - hold at the outputs, read with ``read_liberty -min``
+     - setup at the outputs, and a session that reads it alone
    * - ``hoopoe_fsync_slow.spef``, ``hoopoe_fsync_fast.spef``
      - ``extract_parasitics`` on the final database
      - flat chip timing with ``hoopoe_fsync.v``
@@ -752,29 +757,37 @@ good for.
      - flat chip timing of the block in each mode
      - a session whose time unit is not 1 ps, which the files refuse
 
-Timing model limits
-===================
+Timing model
+============
 
 The timing model is written by ``write_timing_model`` of OpenSTA, which sets
 the SDC's port delays, port loads and derates aside while it times the arcs.
-Two limits follow from the way it writes them, and no setting of the session
-removes either.
+Two limits follow from the way it writes them, and flow/views_model.tcl
+closes both in the same session before the model is handed over.
 
-* Each output has one clock-to-output arc, taken from its latest path. A chip
-  session reads the same arc for hold, so hold at a chip register behind an
-  output is optimistic by the spread between the earliest and the latest path
-  to that output inside the block. On ``tx_tdata[0]`` these start at
-  different registers of the reader, and the model's minimum is 112 ps late
-  at SS.
-* Each input has one setup and one hold margin for each clock edge, written
-  without OCV. The chip's derates scale the model's delay arcs but not its
-  check arcs, so setup and hold at the inputs are optimistic by about 5% of
-  the clock and data delays inside the block (12 to 32 ps at SS).
+* Each input has one setup and one hold constraint for each clock and data
+  edge, written without OCV. A chip's derates scale the model's delay arcs
+  but not its constraints, so those were optimistic by about 5% of the clock
+  and data delays inside the block (up to 25.6 ps at SS on pass 7). Each
+  constraint now takes the difference between the port's slack without the
+  ``func`` derates and with them, timed with a zero input delay on the
+  clock of the arc, as the model is.
+* Each output has one clock-to-output arc, taken from its latest path, and
+  a chip session reads the same arc for hold. On ``tx_tdata[0]`` the latest
+  and earliest paths start at different registers of the reader, 194.7 ps
+  apart at SS on pass 7. With a second arc of the same kind beside it in one
+  library, OpenSTA still timed the earliest path on the first (a trial on
+  the pass 7 views, minimum unchanged at 194.7 ps), so the earliest arcs go
+  into a second library, the model for minimum delay: each arc less the difference between the latest
+  and the earliest arrival at the port without derates, rise and fall.
 
-The integrator must therefore time hold at every output, and setup and hold
-at every input, flat with ``hoopoe_fsync.v`` and the corner's SPEF. The model
-can be used for setup at the outputs, with the chip's ``func`` derates
-applied to it.
+A chip session reads ``hoopoe_fsync_<corner>.lib`` with ``read_liberty -max``
+and ``hoopoe_fsync_<corner>_min.lib`` with ``read_liberty -min``, and applies
+its own ``func`` derates to both. The input constraints then hold the block's
+derates once, and the chip's derates reach the delay arcs only. A port held
+by case analysis in ``func`` keeps its arcs as written. The model covers
+``func`` only; the test modes are timed flat with the netlist, the SPEF and
+the mode's SDC file.
 
 Read-back
 =========
@@ -792,9 +805,12 @@ items a corner (input checks, latest and earliest clock-to-output), each by
 its largest difference against a tolerance of 10 ps, and the items go to the
 same verdict as the other own checks, so a miss passes only under a row of
 signoff/pending and only up to the figure the row states. The case files
-tests/cases/views_bad_* show it failing on a missing view and on a model made
-slower than the block. The input checks and the minimum clock-to-output
-stand in the pending list with the limits above.
+tests/cases/views_bad_* show it failing on a missing view, on a model made
+slower than the block and on a model for minimum delay made faster than the
+block. The input constraints agree with the block by construction, since
+they are measured the same way, with zero input delays and the ``func``
+derates; what the read-back adds there is that the constraints are read
+back from the written files, under the clock of each arc.
 
 The views of pass 7 were made by ``make views`` from its final database and
 read back by ``make views-check``. The following table gives the largest

@@ -64,9 +64,13 @@ if {$::env(FSYNC_VIEW_PARASITICS) eq "extract"} {
 #
 # write_timing_model also sets the derates aside, so the model is free of
 # OCV, and it writes one clock-to-output arc an output, from the latest path.
+# views_model.tcl then gives the inputs' constraints the block's derates and
+# each output an arc from its earliest path. It unsets the derates.
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+source [file join [file dirname [info script]] views_model.tcl]
+fsync_model_fold $views/${design}_$corner.lib
 
 # ============================================================================
 # Abstract

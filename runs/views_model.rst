@@ -115,3 +115,86 @@ The views have not been made from an extracted SPEF or a routed database, so
 every figure here is an estimate from global routing, and paths through the
 SRAMs rest on typical-only views. No GDS was written. The test modes have no
 timing model, and the read-back times only the sample ports.
+
+Block Derates and a Model for Minimum Delay
+===========================================
+
+Run
+---
+
+On the final database of pass 7 (commit 9fc7dbc), with the views of the
+current scripts written into a scratch folder and read back there::
+
+   make views VIEW_DB=<pass 7 build>/6_final.odb VIEW_GDS=<pass 7 build>/6_final.gds NUM_CORES=4
+   make views-check NUM_CORES=4
+
+``make views`` took 5 min 29 s for both corners, against about 3 min before,
+and ``make views-check`` 1 min 44 s.
+
+Cause
+-----
+
+The two items that stood in the pending list on pass 7, the inputs
+(model optimistic by up to 25.6 ps at SS and 16.6 ps at FF) and the minimum
+clock-to-output (up to 194.7 ps at SS and 142.2 ps at FF, on
+``tx_tdata[0]``), come from the two limits of ``write_timing_model`` named
+above: constraints without derates, and one clock-to-output arc from the
+latest path.
+
+Fix
+---
+
+flow/views_model.tcl rewrites the model in the session that wrote it.
+
+* Each input's setup and hold constraints, rise and fall, take the port's
+  slack without derates less its slack with them, under each clock of its
+  arcs, with zero input delays. A first try kept the SDC's input delays.
+  They count from the clock arrival at a port register, which the derates
+  move as well, and the model then came out pessimistic by up to 15.2 ps at
+  SS (``mem_rdata[0]``: 36.1 ps of change, of which 15.2 ps was the
+  reference register's clock).
+* A second library, ``hoopoe_fsync_<corner>_min.lib``, holds each
+  clock-to-output arc less the spread between the latest and the earliest
+  arrival at the port without derates. A first try put the earliest arc
+  beside the latest in one library, and the read-back's minimum stayed at
+  194.7 ps: OpenSTA timed the earliest path on the first arc. The read-back
+  now reads the model with ``read_liberty -max`` and the second library
+  with ``-min``.
+
+Result
+------
+
+The model's slack less the block's, largest over the sample ports. A
+positive figure means the model is optimistic.
+
+=========================  ==============  ==============  ==============  ==============
+Check                      SS before       SS after        FF before       FF after
+=========================  ==============  ==============  ==============  ==============
+input setup and hold       +25.6 ps        0.0 ps          +16.6 ps        0.0 ps
+clock-to-output, maximum   6.6 ps          6.6 ps          8.7 ps          8.7 ps
+clock-to-output, minimum   +194.7 ps       -6.4 ps         +142.2 ps       -8.1 ps
+=========================  ==============  ==============  ==============  ==============
+
+The inputs agree by construction: the constraints are measured as the
+read-back measures the block, with zero input delays and the ``func``
+derates. What the read-back shows there is that the rewritten constraints
+are read back from the files under the clock of each arc. The largest
+changes to the constraints were 28.5 ps at SS and 17.8 ps at FF, and 8 of
+the 2,713 constraint tables (the falling edge of the resets at their
+recovery checks) have no path and were kept. Each model for minimum delay
+has 719 earliest arcs; the widest spread between the latest and the
+earliest arrival at an output was 352.3 ps at SS.
+
+With both items inside the tolerance of 10 ps, the two rows left the
+pending list. The case file ``tests/cases/views_bad_early_model.tcl``,
+which makes the model for minimum delay twice as fast, was rejected with
+``views_check.output_min misses: SS 200.2 ps``, and the two older cases
+were rejected as before, in ``make checks-selftest`` limited to the three
+views cases.
+
+Not checked
+-----------
+
+The read-back times seven inputs and seven outputs. The model was not read
+into a chip-level session with another block, and the test modes have no
+model.

@@ -25,7 +25,8 @@ set tolerance $::env(FSYNC_VIEW_TOLERANCE)
 set design    $::env(DESIGN_NAME)
 
 set required [list $design.gds $design.v ${design}_physical.v $design.lef \
-                   ${design}_slow.lib ${design}_fast.lib ${design}_slow.spef ${design}_fast.spef \
+                   ${design}_slow.lib ${design}_fast.lib ${design}_slow_min.lib ${design}_fast_min.lib \
+                   ${design}_slow.spef ${design}_fast.spef \
                    ${design}_func.sdc ${design}_shift.sdc ${design}_capture.sdc]
 # A missing view stops the side that reads it. The model side lists every
 # missing view in its report, so a trial without a GDS still checks the rest
@@ -37,7 +38,7 @@ foreach file $required {
   }
 }
 set needed [dict create block [list $design.v ${design}_$corner.spef] \
-                        model [list $design.v $design.lef ${design}_$corner.lib]]
+                        model [list $design.v $design.lef ${design}_$corner.lib ${design}_${corner}_min.lib]]
 if {![dict exists $needed $side]} {
   stop "side $side is not block or model"
 }
@@ -77,10 +78,10 @@ set sample_outputs {
 # already holds the block's clock latency, so no uncertainty is applied to
 # either side.
 #
-# The model is written without derates, and a chip session derates it like
-# any other cell, so both sides get the same global derates here. They scale
-# the model's clock-to-output arcs but not its setup and hold arcs, so the
-# inputs keep a difference of about 5% of the delays inside the block.
+# The model's delay arcs are written without derates, and a chip session
+# derates them like any other cell, so both sides get the same global
+# derates here. They do not reach the model's setup and hold constraints,
+# which hold the block's own derates instead (flow/views_model.tcl).
 proc apply_compare_constraints {} {
   global sample_inputs sample_outputs
   set_timing_derate -early -cell_delay 0.95
@@ -253,10 +254,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # Model side: timing
 # ============================================================================
 
-read_liberty $views/${design}_$corner.lib
-set lib_cell [get_lib_cells -quiet */$design]
-if {[llength $lib_cell] != 1} {
-  stop "timing model has no cell $design"
+# The model for minimum delay holds the arcs of the earliest paths
+# (flow/views_model.tcl), as a chip session reads it.
+read_liberty -max $views/${design}_$corner.lib
+read_liberty -min $views/${design}_${corner}_min.lib
+foreach library [list ${design}_$corner ${design}_${corner}_min] {
+  if {[llength [get_lib_cells -quiet $library/$design]] != 1} {
+    stop "timing model $library has no cell $design"
+  }
 }
 
 # wrapper with the ports of the netlist view

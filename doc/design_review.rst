@@ -497,8 +497,11 @@ was mended by threshold swaps in the final stage. Core insertion at SS is
 364.6 ps in func and capture and 354.0 ps in shift, against 356.9 ps and
 346.2 ps in pass 6, so the BUFx24 stages of S21 did not give on the routed
 design what the swap gave on the routed database of pass 6 without new
-routing (342.8 ps); global routing took the non-default rule off a level-2
-net of that tree. The miss stands in signoff/pending.
+routing (342.8 ps). The latest registers hang below the level-2 buffer of
+the south-east quadrant, whose net reaches loads up to 90 um away at the
+south edge; global routing logged that it set the net's non-default rule
+aside (GRT-0273), but the net keeps the rule in the database and detailed
+routing applies it. The miss stands in signoff/pending.
 
 The sixth pass to GDS (runs/pass6.rst) settled S17 to S19 and left S16 and
 the electrical check open. The clocks check passes in every mode with no

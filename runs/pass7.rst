@@ -133,6 +133,11 @@ non-default rule off one core tree net for it::
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_2_0_core_clock
 
+The rule was set aside inside global routing only: the routed database of
+this pass still gives the net ``CTS_NDR_1`` (double spacing, default width),
+and detailed routing applies it. The net's long wires to the south edge,
+not the rule, make its stage slow (runs/pass8.rst, section Clock Tree).
+
 ``make clock-report`` on the first global route database, with the
 global-route estimate in place of the placement estimate (a hook that turns
 ``estimate_parasitics -placement`` into ``-global_routing``, not committed),

@@ -99,11 +99,13 @@ through the macros.
   band, which only added wire ahead of the tree root (runs/clock_entry.rst), clock routing on M6 and M7 above
   the leaves (runs/clock_layers.rst, 375.8 to 356.9 ps in pass 6), and BUFx24 SLVT stages above the leaves
   (S21, 342.8 ps on the pass 6 database without new routing, 364.6 ps routed in pass 7). What limits it is the
-  path from the west pin to the tree root, which the tree builder places at the middle of the registers,
-  about 150 um east of OCC A, behind the port buffer, the OCC gate and multiplexer, a root buffer and a
-  repeater; and in pass 7 global routing took the non-default rule off the level-2 net
-  `clknet_2_2_0_core_clock` to clear its last overflow, after which the stage below it took 75 ps. A root
-  moved toward OCC A, with the skew that this costs, and a level-2 net kept on its rule are the next steps.
+  south-east quadrant of the tree: its level-2 buffer `clkbuf_2_2_0_core_clock` drives 16 buffers down to
+  the south edge, up to 90 um away, and the latest register of each other quadrant is at 346.2, 341.2 and
+  331.4 ps. Ahead of the tree, the path from the west pin through the port buffer, the OCC gate and
+  multiplexer, a root buffer and a repeater takes 135.6 ps to the root at the middle of the registers, about
+  150 um east of OCC A. Global routing logged that it set that net's non-default rule aside (GRT-0273), but
+  the net keeps the rule in the database and detailed routing applies it. A shorter reach to the south-east
+  quadrant and a root nearer OCC A, with the skew that this costs, are the next steps.
 - The hold misses of pass 7 in capture at FF and the slew of one repair net at FF were mended in the final
   stage by threshold swaps. Their causes are not changed: the hold repair at global route sees the
   functional mode only, and the repair stages do not bound the fanout of a repair buffer (103 loads). Hold at

@@ -1,18 +1,20 @@
 ==============================================================================
-Clock Insertion and Skew, Seventh Routed Pass
+Clock Insertion and Skew, Eighth Routed Pass
 ==============================================================================
 
 The table below was written by ``make clock-report`` (scripts/clock_report.tcl)
-on the routed database of the seventh pass (runs/pass7.rst, commit 9fc7dbc,
-whose layout inputs are those of the current commit), with the extracted
-SPEF, the mode's own SDC and propagated clocks. One OpenROAD session was run
-for each mode and corner. Insertion is the latest arrival at a register
-clock pin, counted from the clock port through the OCC, and skew is the
-spread of those arrivals over the registers of the group. Macro clock pins
-and the OCC control flops are not counted. The specification's limits are
-350 ps of insertion and 80 ps of skew for core_clk and rx_clk in every mode.
-Every figure rests on the typical-only SRAM views where a macro clock pin
-loads a leaf, and is an estimate there.
+within ``make signoff`` of the eighth pass (runs/pass8.rst), a run from an
+empty build folder whose layout inputs are those of the current commit; its
+own checks ran at commit a44c503. The final database of that pass is the
+same file as that of the seventh pass, and the table is the same to the
+last digit. It uses the extracted SPEF, the mode's own SDC and propagated
+clocks, with one OpenROAD session for each mode and corner. Insertion is the
+latest arrival at a register clock pin, counted from the clock port through
+the OCC, and skew is the spread of those arrivals over the registers of the
+group. Macro clock pins and the OCC control flops are not counted. The
+specification's limits are 350 ps of insertion and 80 ps of skew for
+core_clk and rx_clk in every mode. Every figure rests on the typical-only
+SRAM views where a macro clock pin loads a leaf, and is an estimate there.
 
 ::
 
@@ -48,31 +50,33 @@ signoff/pending with the best figure of pass 6.
 The tree is built behind the OCC multiplexers from SLVT buffers up to 100 um
 apart over 17,088 registers. Its nets above the leaves, the clock port nets
 and the ``scan_clk`` chains are routed on M6 and M7 (S18,
-runs/clock_layers.rst), and since pass 7 every stage above the leaves with
-three or more loads is a BUFx24 (S21, 81 buffers). On the routed database of
-pass 6 the BUFx24 stages took core insertion from 356.9 ps to 342.8 ps
-without new routing, but the routed pass 7 reads 364.6 ps. Its latest path
-runs through ``clkbuf_2_2_0_core_clock``, whose net lost its non-default
-rule in global routing to clear the last overflow, and the stage below it
-took 75.4 ps at SS at global route (runs/pass7.rst, section Clock Tree). The
-tree builder still roots the core tree at the middle of the registers,
-about 150 um east of OCC A, so the path from the port crosses the keep-out's
-shadow before the first level. A trunk to that point was tried at the tree
-stage and made every core register about 35 ps later
-(runs/clock_entry.rst), so it was taken out.
+runs/clock_layers.rst), and every stage above the leaves with three or more
+loads is a BUFx24 (S21, 81 buffers). The latest registers hang below the
+level-2 buffer of the south-east quadrant, ``clkbuf_2_2_0_core_clock``,
+whose net reaches six level-6 buffers near the south edge, up to 90 um
+away; the latest registers of the other three quadrants are at 346.2,
+341.2 and 331.4 ps (runs/pass8.rst, section Clock Tree). Ahead of the tree,
+the path from the west pin through the port buffer, the OCC clock gate and
+multiplexer, the root buffer and a repeater takes 135.6 ps to the root at
+the middle of the registers, about 150 um east of OCC A. Global routing
+logged GRT-0273 on the south-east level-2 net, but the net keeps its
+non-default rule in the database and detailed routing applies it. A trunk
+from OCC A was tried at the tree stage and made every core register about
+35 ps later (runs/clock_entry.rst), so it was taken out.
 
 2. Against the Earlier Passes
 ==============================================================================
 
-The following table gives the SS figures.
+The following table gives the SS figures. Pass 8 repeats the final database
+of pass 7.
 
-===========================  ==========  ==========  ==========  ==========  ==========
-Item                         pass2 (ps)  pass4 (ps)  pass5 (ps)  pass6 (ps)  pass7 (ps)
-===========================  ==========  ==========  ==========  ==========  ==========
-core_clk insertion, func     382.2       375.9       375.8       356.9       364.6
-core_clk skew, func          72.0        75.1        69.3        57.6        56.7
-scan_clk core insertion      373.8       367.1       366.8       346.2       354.0
-rx_clk insertion, func       217.7       214.8       223.8       216.0       216.4
-scan_clk rx insertion        370.0       359.7       369.2       328.0       326.6
-rx_clk skew, func            28.6        25.8        42.8        30.4        32.6
-===========================  ==========  ==========  ==========  ==========  ==========
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+Item                         pass2 (ps)  pass4 (ps)  pass5 (ps)  pass6 (ps)  pass7 (ps)  pass8 (ps)
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+core_clk insertion, func     382.2       375.9       375.8       356.9       364.6       364.6
+core_clk skew, func          72.0        75.1        69.3        57.6        56.7        56.7
+scan_clk core insertion      373.8       367.1       366.8       346.2       354.0       354.0
+rx_clk insertion, func       217.7       214.8       223.8       216.0       216.4       216.4
+scan_clk rx insertion        370.0       359.7       369.2       328.0       326.6       326.6
+rx_clk skew, func            28.6        25.8        42.8        30.4        32.6        32.6
+===========================  ==========  ==========  ==========  ==========  ==========  ==========

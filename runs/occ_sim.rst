@@ -2,8 +2,9 @@
 OCC Simulation on the Routed Netlist
 ==============================================================================
 
-``make occ-sim`` was run by ``make signoff`` on the final database of pass 7
-(runs/pass7.rst, commit 9fc7dbc).
+``make occ-sim`` was run by ``make signoff`` on the final database of pass 8
+(runs/pass8.rst; layout of commit 9b71742, check at commit a44c503), which is
+the same file as the final database of pass 7.
 The netlist is written from that database and simulated in Icarus through
 shift, capture and back to shift, for each OCC. Each run checks that an OCC
 gives exactly two full-width pulses of its own clock per capture, none during

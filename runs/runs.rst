@@ -28,7 +28,8 @@ routing with DRT-1231. The pass7 rows are those of runs/pass7.rst: the
 ``pass7 a`` row is its first global route, before the hold repair at that
 stage was added, and the ``GDS, before ECO`` row gives the routed setup at SS
 before the threshold swaps and the worst hold of the swap check's sessions
-(capture at FF). The place_t rows are the placement snapshots of
+(capture at FF). The pass8 rows are those of runs/pass8.rst, the layout of
+pass 7 rebuilt from an empty build folder, with the same final database. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -90,4 +91,7 @@ pass7 a        24         global route         +5.5       not read  -8.2       0
 pass7          24         global route         +5.5       not read  +10.0      0         not run  not read
 pass7          24         GDS, before ECO      +0.9       not read  -5.9       0         0        not read
 pass7          24         GDS                  +17.3      0         +1.0       0         0        15,836
+pass8          24         clock tree, hold     +34.5      0         +14.8      not run   not run  not read
+pass8          24         global route         +5.5       not read  +10.0      0         not run  not read
+pass8          24         GDS                  +17.3      0         +1.0       0         0        15,836
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -186,7 +186,9 @@ has 719 earliest arcs; the widest spread between the latest and the
 earliest arrival at an output was 352.3 ps at SS.
 
 With both items inside the tolerance of 10 ps, the two rows left the
-pending list. The case file ``tests/cases/views_bad_early_model.tcl``,
+pending list. ``make views`` and ``make views-check`` within ``make
+signoff`` of pass 8 (runs/pass8.rst), on the same final database, gave the
+same figures. The case file ``tests/cases/views_bad_early_model.tcl``,
 which makes the model for minimum delay twice as fast, was rejected with
 ``views_check.output_min misses: SS 200.2 ps``, and the two older cases
 were rejected as before, in ``make checks-selftest`` limited to the three

@@ -9,7 +9,8 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
-The picture shows the routed block of the seventh pass to GDS (runs/pass7.rst): the PLL keep-out on the west
+The picture shows the routed block of the eighth pass to GDS (runs/pass8.rst), whose final database is the
+same file as that of the seventh: the PLL keep-out on the west
 edge, the four slice-index macros in a band beside it, the crossing-buffer and flow-context macros in the
 east region and the two read-buffer macros in the south-east.
 
@@ -18,17 +19,25 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 
 ## Status
 
-The sign-off command passes. The recorded sign-off run of the seventh pass, at commit 9fc7dbc, ended:
+The sign-off command passes. The recorded sign-off run of the eighth pass, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, ended:
 
     SIGNOFF PASS hoopoe_fsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+That run started at commit 9b71742 and was pulled to commit a44c503 during detailed routing; the commits
+between change the hand-off views, their read-back and the pending list, none of which is an input of a
+layout stage, so its sign-off run, views and own checks ran at a44c503 and its layout is that of both
+commits (runs/pass8.rst). Its final database is the same file as that of the seventh pass, which had been
+built in three starts. Every own check passed, with the self-tests of the own checks (19 of 19 bad inputs
+rejected).
 
 The block still misses one limit of the specification that the sign-off command does not measure: core clock
 insertion at SS, 364.6 ps in func and capture and 354.0 ps in shift against 350 ps, from the own clock
 report of the same routed design. It stands in signoff/pending with its best figure (356.9 ps, pass 6), the
 three attempts behind it and what limits it, so the block is not signed off against the whole
 specification. Setup, hold, clocks, data pin slew, IR drop, DRC, LVS, equivalence, crossings and the rtl proof
-pass in every mode and corner. The figures below come from that pass, whose layout inputs are those of the
-current commit.
+pass in every mode and corner, and the hand-off Liberty model agrees with the block within 8.7 ps at every
+sampled port. The figures below come from that pass, whose layout inputs are those of the current commit.
 
 RTL freeze was declared at commit e2da844 with `NUM_FLOWS` 24, and the outline was fixed from its synthesis:
 die 285.228 x 228.150 um (65,075 um2), core 283.068 x 225.990 um, derived in doc/spec.rst. The RTL changes
@@ -43,54 +52,44 @@ the leaves are routed on M6 and M7 (S18), core tree stages above the leaves with
 BUFx24 SLVT (S21), and the scan chains are put in clock-tree leaf order after the tree, with scan hops inside
 one leaf repaired to 10 ps of hold and every other scan input to 22 ps (S14, S19).
 
-The seventh pass began as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of commit
-e6f66b8. Its first global route missed hold by 8.2 ps at FF on the write data inputs of one reader SRAM,
-after the slew repairs that follow the tree, so it was stopped in detailed routing, and commit 0e2f942 added a
-hold repair on global-route parasitics; global route and every later stage ran again in the same clone. That
-run's sign-off failed on crossings (a Gray pointer bit kept by synthesis under its binary name), on hold at
-FF in capture (-5.9 ps on three `reg_wdata` inputs) and on slew at FF (327.5 ps on one 103-load repair net of
-the slot table). Commit 9fc7dbc names that register in the crossing entry and adds LVT to RVT and SLVT swaps
-at FF to the final stage (flow/eco_fast.tcl), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` was run at
-9fc7dbc on a copy of that build, which reran the final stage only. Stages up to the tree therefore come from
-the first start (e6f66b8) and global and detailed routing from 0e2f942, with the same content as at 9fc7dbc;
-no run of 9fc7dbc started from an empty build folder. runs/pass7.rst gives each step. That `make signoff` ended
-`signoff failed: views-check clock-report`, because its pending list still held the pass 6 figures and no core
-insertion rows; with the list of commit 4985c86, `make clock-report views-check` on the same database passes
-with the core insertion and model items as PENDING. Every other own check and the self-tests of the own
-checks (18 of 18 bad inputs rejected) passed in that run.
+The seventh pass (runs/pass7.rst) had reached this layout in three starts: a hold repair at global route
+(0e2f942) and threshold swaps at FF in the final stage (9fc7dbc) were added while it ran, and its last
+`make signoff` reran the final stage only. The eighth pass rebuilt the same layout from an empty build
+folder.
 
-The following table gives the specification's targets against the measured results. Rows marked pass 7
-come from the seventh pass and its sign-off run at commit 9fc7dbc, rows marked CI from the CI run
-(`make ci`) of commit 9fc7dbc on a clean checkout, and rows marked placement from runs/place_timing.rst and
-doc/design_review.rst. Every timing figure rests on the typical-only SRAM views and is an estimate on paths
+The following table gives the specification's targets against the measured results. Rows marked pass 8
+come from the eighth pass and its `make signoff` (layout of commit 9b71742, sign-off run and own checks at
+commit a44c503), rows marked CI from the CI run (`make ci`) of commit a44c503 on a clean checkout, and rows
+marked placement from runs/place_timing.rst and doc/design_review.rst. Every timing figure rests on the typical-only SRAM views and is an estimate on paths
 through the macros.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| rx beats per 1000 rx cycles | 1000 | 1000 | pass 7, bench `test=workload` |
-| egress beats per 1000 core cycles | 1000 | 1000 | pass 7, bench `test=workload` |
-| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 7, bench `test=workload` |
-| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 7, signoff bench |
-| line and branch coverage | 90%, 90% | 99.67% of lines, 99.29% of branches | pass 7, signoff coverage |
-| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 7, signoff mutants |
-| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 96,598 | pass 7, signoff size |
+| rx beats per 1000 rx cycles | 1000 | 1000 | pass 8, bench `test=workload` |
+| egress beats per 1000 core cycles | 1000 | 1000 | pass 8, bench `test=workload` |
+| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 8, bench `test=workload` |
+| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 8, signoff bench |
+| line and branch coverage | 90%, 90% | 99.67% of lines, 99.29% of branches | pass 8, signoff coverage |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 8, signoff mutants |
+| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 96,598 | pass 8, signoff size |
 | core_clk setup slack at global placement | no worse than -47 ps | -17.8 ps in func and capture (goal met), shift +104.9 ps | CI, `make ci-flow` |
-| setup after routing, SS, TT and FF, every mode | met | +17.3 ps at SS in func and capture after 25 threshold swaps (+0.9 ps before them) | pass 7, signoff slack |
-| hold after routing, SS, TT and FF, every mode | met | +1.0 ps at FF in capture after 13 RVT swaps (-5.9 ps before them) | pass 7, signoff slack |
-| core insertion delay, SS, every mode | 350 ps | 364.6 ps func and capture, 354.0 ps shift (open) | pass 7, `make clock-report` |
+| setup after routing, SS, TT and FF, every mode | met | +17.3 ps at SS in func and capture after 25 threshold swaps (+0.9 ps before them) | pass 8, signoff slack |
+| hold after routing, SS, TT and FF, every mode | met | +1.0 ps at FF in capture after 13 RVT swaps (-5.9 ps before them) | pass 8, signoff slack |
+| core insertion delay, SS, every mode | 350 ps | 364.6 ps func and capture, 354.0 ps shift (open) | pass 8, `make clock-report` |
 | core skew, every mode and corner | 80 ps | 56.7 ps | same |
 | rx insertion delay and skew, SS | 350 ps, 80 ps | 216.4 ps func, 326.6 ps shift, skew 34.1 ps | same |
-| clock pin slew, TT | 60 ps | no pin over | pass 7, signoff clocks |
-| data pin slew, every corner | 320 ps | no pin over; worst 313.6 ps at FF, 308.0 ps at SS | pass 7, signoff electrical |
-| SLVT share of cells | at most 35% | 2.09% of 110,080 cells (RVT 116) | pass 7, `make slvt-share` |
-| static IR drop | 3% a rail | 1.92% VDD (13.5 mV), 1.64% VSS | pass 7, signoff ir |
-| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with 72,852 markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 7, signoff drc and lvs |
-| power at signoff's corner | none set | 127.8 mW (estimate, typical-only SRAM views) | pass 7, signoff power |
-| starting utilization, outline | 54%, 1.25:1 | 54.07%, 1.250 | pass 7, `make check-floorplan-final` |
-| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 7, signoff goals |
-| scan chains | 16, shift through each, within 10% | 16, all 16 shift 256 bits in simulation; chains 0 to 14 hold 1,285 to 1,314 flops (spread 2.2%), chain 15 the 366 ref and cfg flops as the specification places them | pass 7, `make scan-shift` |
-| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF (runs/occ_sim.rst) | pass 7, `make occ-sim` |
-| control outputs known after reset | no X | all known | pass 7, `make xcheck` |
+| clock pin slew, TT | 60 ps | no pin over | pass 8, signoff clocks |
+| data pin slew, every corner | 320 ps | no pin over; worst 313.6 ps at FF, 308.0 ps at SS | pass 8, signoff electrical |
+| SLVT share of cells | at most 35% | 2.09% of 110,080 cells (RVT 116) | pass 8, `make slvt-share` |
+| static IR drop | 3% a rail | 1.92% VDD (13.5 mV), 1.64% VSS | pass 8, signoff ir |
+| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with 72,852 markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 8, signoff drc and lvs |
+| power at signoff's corner | none set | 127.8 mW (estimate, typical-only SRAM views) | pass 8, signoff power |
+| starting utilization, outline | 54%, 1.25:1 | 54.07%, 1.250 | pass 8, `make check-floorplan-final` |
+| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 8, signoff goals |
+| scan chains | 16, shift through each, within 10% | 16, all 16 shift 256 bits in simulation; chains 0 to 14 hold 1,285 to 1,314 flops (spread 2.2%), chain 15 the 366 ref and cfg flops as the specification places them | pass 8, `make scan-shift` |
+| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF (runs/occ_sim.rst) | pass 8, `make occ-sim` |
+| control outputs known after reset | no X | all known | pass 8, `make xcheck` |
+| Liberty model against the block, SS and FF | within 10 ps at the sampled ports (the own check's tolerance) | inputs 0.0 ps, maximum clock-to-output 8.7 ps, minimum 8.1 ps (runs/views_model.rst) | pass 8, `make views-check` |
 
 ## Open items
 
@@ -106,14 +105,10 @@ through the macros.
   150 um east of OCC A. Global routing logged that it set that net's non-default rule aside (GRT-0273), but
   the net keeps the rule in the database and detailed routing applies it. A shorter reach to the south-east
   quadrant and a root nearer OCC A, with the skew that this costs, are the next steps.
-- The hold misses of pass 7 in capture at FF and the slew of one repair net at FF were mended in the final
-  stage by threshold swaps. Their causes are not changed: the hold repair at global route sees the
+- The hold misses in capture at FF and the slew of one repair net at FF (passes 7 and 8) are mended in the
+  final stage by threshold swaps. Their causes are not changed: the hold repair at global route sees the
   functional mode only, and the repair stages do not bound the fanout of a repair buffer (103 loads). Hold at
   FF is +1.0 ps.
-- The hand-off Liberty model is optimistic at the inputs by up to 25.6 ps and on minimum clock-to-output by
-  up to 194.7 ps, because `write_timing_model` writes check arcs without derates and one clock-to-output
-  arc from the latest path. `views-check` lists both items as pending, and the integrator must time the
-  inputs and output hold flat (doc/integration.rst, runs/views_model.rst).
 - Four mutants survive (3, 92, 106 and 108). `u_writer.ring_limit[0]`
   cannot change an output after reset: `make proof-ring-size` proves by induction that `RING_SIZE` stays in
   14 to 21 from the first core reset on, so the limit's low 12 bits are zero, while the mutants check starts
@@ -159,7 +154,7 @@ floorplan and scan check, and the self-tests of the two own checks.
 | `early`, `check-floorplan` | signoff's early run and the floorplan and scan check on the placed design |
 | `bench` | lock, design, bench, coverage and mutants checks of signoff |
 | `cts`, `grt`, `route`, `final` | clock trees with repair, global route, detailed route, then the threshold swap ECO, final report and GDS |
-| `views` | hand-off views in build/views: GDS, netlist, abstract LEF, Liberty and SPEF a corner, mode SDCs |
+| `views` | hand-off views in build/views: GDS, netlist, abstract LEF, Liberty (latest and earliest arcs) and SPEF a corner, mode SDCs |
 | `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design |
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |
 | `views-check` | the views read back, and the Liberty model's port timing against the block's |
@@ -187,13 +182,15 @@ floorplan and scan check, and the self-tests of the two own checks.
 
 The release to chip integration is the set of hand-off views that `make views` writes into build/views
 from the final database: the GDS, the netlist with and without physical-only cells, the abstract LEF,
-Liberty timing models of `func` at SS and FF, SPEF at each corner and the three mode SDC files.
+Liberty timing models of `func` at SS and FF with a model for minimum delay at each, SPEF at each corner
+and the three mode SDC files.
 `make views-check` reads them back and compares the timing model with the block's own timing at
 fourteen ports, and `make signoff` runs both. doc/integration.rst gives what each view is good for and
 what the chip must provide (clocks, resets, power, the memory window and the tester sequence), with a
 table of every timing exception and its reason.
 
-Release 1.0 is the final database of pass 7 at commit 9fc7dbc. After its `make signoff`, the release run
+Release 1.0 is the final database of pass 8, built from an empty build folder by the `make signoff` above
+(layout of commit 9b71742, sign-off run, views and own checks at commit a44c503). After it, the release run
 `signoff run signoff/hoopoe_fsync.toml --release --out build/signoff_release` was run on the same database
 in the same clone and ended:
 
@@ -202,15 +199,15 @@ in the same clone and ended:
 The sign-off command's release bars pass, but the block is not signed off against the whole specification:
 core clock insertion at SS misses 350 ps (364.6 ps in func and capture, 354.0 ps in shift; best 356.9 ps on
 pass 6), which the own clock report measures and signoff/pending lists with its three attempts and what
-limits it. The views of pass 7 were built from the routed database and read back by `make views-check`. The
-Liberty model agrees with the block on maximum clock-to-output delays (within 8.7 ps), and is optimistic at the inputs (up
-to 25.6 ps) and on minimum clock-to-output delays (up to 194.7 ps), because `write_timing_model` writes its
-check arcs without derates and one clock-to-output arc from the latest path, so the integrator must time the
-block's inputs and output hold flat with the netlist and SPEF.
+limits it. The views of pass 8 were built from the routed database and read back by `make views-check`: the
+Liberty model agrees with the block within 8.7 ps on maximum clock-to-output, within 8.1 ps on minimum
+clock-to-output through its model for minimum delay (`hoopoe_fsync_<corner>_min.lib`, read with
+`read_liberty -min`), and exactly at the inputs, whose constraints hold the block's own derates
+(flow/views_model.tcl, runs/views_model.rst).
 
-Release 1.0 contains the GDS, the netlists, the abstract LEF, the Liberty models, the SPEF files and the three
-mode SDC files that `make views` writes, with doc/integration.rst and doc/interface.rst. It rebuilds with
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout and then the release run above, with
-the tools listed under Tools. Its listed misses are the core clock insertion above, the Liberty model's
-input and minimum output timing, the `tiny` ingress run and the four surviving mutants (3, 92, 106 and 108),
-each under Open items.
+Release 1.0 contains the GDS, the netlists, the abstract LEF, the Liberty models and the models for minimum
+delay, the SPEF files and the three mode SDC files that `make views` writes, with doc/integration.rst and
+doc/interface.rst. It rebuilds with `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout
+and then the release run above, with the tools listed under Tools. Its listed misses are the core clock
+insertion above, the `tiny` ingress run and the four surviving mutants (3, 92, 106 and 108), each under Open
+items.

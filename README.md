@@ -29,7 +29,7 @@ between change the hand-off views, their read-back and the pending list, none of
 layout stage, so its sign-off run, views and own checks ran at a44c503 and its layout is that of both
 commits (runs/pass8.rst). Its final database is the same file as that of the seventh pass, which had been
 built in three starts. Every own check passed, with the self-tests of the own checks (19 of 19 bad inputs
-rejected).
+rejected). The commits after a44c503 change only this README, the run records and doc/integration.rst.
 
 The block still misses one limit of the specification that the sign-off command does not measure: core clock
 insertion at SS, 364.6 ps in func and capture and 354.0 ps in shift against 350 ps, from the own clock

@@ -33,6 +33,118 @@ detailed_placement
 global_connect
 
 # ============================================================================
+# Clock nets above the leaves kept on their rule and layers
+# ============================================================================
+
+# When global routing cannot clear an overflow on a clock net that has a
+# non-default rule, it drops the rule for that net (GRT-0273) and routes it
+# again on the signal layers. On passes 7 and 8 this happened to the
+# south-east level-2 net of the core tree, clknet_2_2_0_core_clock: its one
+# overflow, present from the fifth extra iteration to the last, was the
+# gcell of the pin of its load clkbuf_6_34_0_core_clock at (227.9, 18.1) um,
+# and the net was then routed with 88 um on M4 and 156 um on M5 and only 23
+# um on M6, where every other net above the leaves lies on M6 and M7 (about
+# 60% of the resistance). That quadrant's registers were clocked about 16 ps
+# later, against the global-route estimate, than those of the other three.
+# With that buffer 3 um further north, on the pass 8 database, the net was
+# routed on M6 and M7 without overflow and its latest register came 10.6 ps
+# earlier at the global-route estimate.
+#
+# A trial global route therefore reads its own congestion reports. A buffer
+# or inverter on a clock net whose pin lies in a gcell that a report names
+# for that net is moved 11 rows (about 3 um) away from the nearer core edge
+# in y and legalized, and the trial is run again, for at most three rounds.
+# The stock step then routes the design from the start. A clock net still
+# named after the last round stops the stage.
+proc fsync_clock_overflows {pattern} {
+  set found {}
+  foreach file [lsort [glob -nocomplain $pattern]] {
+    set channel [open $file r]
+    set nets {}
+    while {[gets $channel line] >= 0} {
+      if {[regexp {srcs:\s*(.*)$} $line -> sources]} {
+        set nets [regexp -all -inline {net:(\S+)} $sources]
+      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        foreach {- net} $nets {
+          lappend found [list $net $x0 $y0 $x1 $y1]
+        }
+        set nets {}
+      }
+    }
+    close $channel
+  }
+  return $found
+}
+
+set trial_base $::env(REPORTS_DIR)/congestion_trial
+set core_box   [$block getCoreArea]
+set core_y0    [ord::dbu_to_microns [$core_box yMin]]
+set core_y1    [ord::dbu_to_microns [$core_box yMax]]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set clock_overflows {}
+for {set round 1} {$round <= 4} {incr round} {
+  foreach file [glob -nocomplain ${trial_base}*.rpt] {
+    file delete $file
+  }
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -congestion_report_file ${trial_base}.rpt
+  set clock_overflows {}
+  foreach item [fsync_clock_overflows ${trial_base}*.rpt] {
+    set net [$block findNet [lindex $item 0]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_overflows $item
+    }
+  }
+  set clock_overflows [lsort -unique $clock_overflows]
+  puts "grt_pre: trial global route $round, [llength $clock_overflows] clock net overflows"
+  if {[llength $clock_overflows] == 0 || $round == 4} {
+    break
+  }
+  set to_move [dict create]
+  foreach item $clock_overflows {
+    lassign $item name x0 y0 x1 y1
+    puts "grt_pre: overflow on $name in gcell ($x0, $y0) - ($x1, $y1)"
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                 {ord::dbu_to_microns $value}] bx0 by0 bx1 by1
+      if {$bx1 < $x0 || $bx0 > $x1 || $by1 < $y0 || $by0 > $y1} {
+        continue
+      }
+      dict set to_move [$inst getName] $inst
+    }
+  }
+  set moved 0
+  dict for {name inst} $to_move {
+    lassign [$inst getLocation] x y
+    set rows 11
+    if {[ord::dbu_to_microns $y] - $core_y0 > $core_y1 - [ord::dbu_to_microns $y]} {
+      set rows -11
+    }
+    set y [expr {$y + $rows * [ord::microns_to_dbu $row_height]}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    incr moved
+    puts "grt_pre: [$inst getName] moved [expr {$rows > 0 ? "north" : "south"}] to\
+          [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] um"
+  }
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+}
+if {[llength $clock_overflows] > 0} {
+  error "grt_pre: clock nets still overflow after the trial rounds: $clock_overflows"
+}
+foreach file [glob -nocomplain ${trial_base}*.rpt] {
+  file delete $file
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 

@@ -33,6 +33,70 @@ detailed_placement
 global_connect
 
 # ============================================================================
+# Registers far from their leaf buffer
+# ============================================================================
+
+# The tree builder clusters sinks without regard to the macros, and on the
+# pass 8 tree four registers hang on a leaf buffer 27 to 45 um away. One of
+# them, u_sched.queue[17][1] at (227.3, 48.9) um west of read-buffer macro 1,
+# is on leaf clkbuf_leaf_985_core_clock at (266.3, 47.5) um on the macro's
+# east side; its leaf net crossed the macro in 111 um of routed wire, which
+# clocked it 14 ps after its leaf, and it was the latest core register of
+# passes 7 and 8 (364.6 ps at SS). A register more than 20 um from its leaf
+# buffer is moved to the nearest leaf buffer of the same clock, when that one
+# is within 20 um and at most half as far. The timing repairs after this
+# step (grt_post.tcl and the final stage) see the new arrivals.
+set far_limit 20.0
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> clock]} {
+    lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] x y
+    dict lappend leaves $clock [list $inst $x $y]
+  }
+}
+set rehomed 0
+dict for {clock items} $leaves {
+  foreach item $items {
+    lassign $item leaf leaf_x leaf_y
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best ""
+      set best_distance 1e9
+      foreach other $items {
+        lassign $other other_leaf other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_leaf
+          set best_distance $other_distance
+        }
+      }
+      if {$best_distance > $far_limit || $best_distance > $distance / 2.0} {
+        puts [format "grt_pre: %s stays on %s, %.1f um away (nearest other leaf %.1f um)" \
+          [$inst getName] [$leaf getName] $distance $best_distance]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr rehomed
+      puts [format "grt_pre: %s moved from %s (%.1f um) to %s (%.1f um)" \
+        [$inst getName] [$leaf getName] $distance [$best getName] $best_distance]
+    }
+  }
+}
+puts "grt_pre: $rehomed registers moved to a nearer leaf"
+
+# ============================================================================
 # Clock nets above the leaves kept on their rule and layers
 # ============================================================================
 

@@ -285,6 +285,17 @@ S21    Core insertion still misses 350 ps at SS    low     After the tree, each 
                                                            SLVT buffers and no buffer of rx, of the
                                                            ``scan_clk`` chains, of the OCC or of an
                                                            SRAM clock pin.
+S22    Core insertion 364.6 ps at SS in func       low     Before global routing (flow/grt_pre.tcl),   ``clock-report`` on
+       and capture on passes 7 and 8. Global               a register more than 20 um from its leaf    run ``pass9``
+       routing set aside the rule of the                   buffer moves to the nearest leaf buffer of
+       south-east level-2 net (GRT-0273, one               its clock, when that one is within 20 um
+       overflow in the gcell of a load buffer's            and at most half as far (four core
+       pin) and routed it on M4 and M5 (244 um),           registers on the tree of pass 8). A trial
+       where every other net above the leaves              global route then reads its congestion
+       lies on M6 and M7; and the latest                   reports, and a clock buffer or inverter
+       register hung on a leaf buffer 40 um                in a gcell that a clock net cannot clear
+       away, across a read-buffer macro.                   moves 11 rows away from the nearer core
+                                                           edge, for up to three rounds.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================

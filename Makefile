@@ -70,7 +70,8 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/eco_fast.tcl flow/final_pre.tcl flow/final_post.tcl
+                    flow/eco_fast.tcl flow/eco_clock_pick.tcl flow/eco_clock.tcl \
+                    flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -187,6 +188,12 @@ ECO_DB          ?= 6_1_fill.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $@
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	rm -f $(RESULTS)/6_1_clock.*
+	$(call ORFS_RUN,flow/eco_clock_pick.tcl,6_1_clock_pick) $(ECO_SESSION) FSYNC_ECO_EXTRACT=1
+	grep "^eco_clock_pick:" $(LOGS)/6_1_clock_pick.log
+	$(call ORFS_RUN,flow/eco_clock.tcl,6_1_clock)
+	grep "^eco_clock:" $(LOGS)/6_1_clock.log
+	cp $(RESULTS)/6_1_clock.odb $(RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory eco-swaps
 	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
 	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb

@@ -20,7 +20,16 @@
 # a clock path and not already listed. It appends them to the candidate
 # list, which eco_check.tcl then times in every mode at SS and FF, rejecting
 # any swap that leaves an endpoint worse than its target. Registers are not
-# swapped, since their other paths would slow down too.
+# swapped in these rounds, since their other paths would slow down too.
+#
+# On pass 9 the rounds left reg_wdata[27] to u_regs.wdata_q[27] at -0.67 ps
+# in capture at FF, with every cell of its path already RVT (two hold
+# buffers and the input buffer), and sign-off failed on it. An RVT
+# SDFHx1 needs 2.7 ps less hold time there than the LVT cell (+1.93 ps in
+# an OpenSTA session on the routed pass 9, not committed). So a register
+# that ends a path still under the margin after the rounds is swapped LVT
+# to RVT as a last step; eco_check.tcl times its other paths in every mode
+# and corner like any other swap.
 
 source [file join [file dirname [info script]] eco_load.tcl]
 
@@ -100,6 +109,35 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# Capturing registers of the endpoints still under the margin
+set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
+set registers 0
+foreach end $ends {
+  set pin [lindex [[$end path] pins] end]
+  set inst [$pin instance]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set odb_inst [sta::sta_to_db_inst $inst]
+  if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || [dict exists $listed [$odb_inst getName]]} {
+    continue
+  }
+  set master_name [[$odb_inst getMaster] getName]
+  if {![regexp {^((DFF|SDF).*_ASAP7_75t)_L$} $master_name -> stem]} {
+    continue
+  }
+  set slower [$db findMaster ${stem}_R]
+  if {$slower eq "NULL"} {
+    continue
+  }
+  $odb_inst swapMaster $slower
+  dict set listed [$odb_inst getName] 1
+  lappend added [list [$odb_inst getName] ${stem}_R]
+  incr registers
+}
+puts "eco_fast: [llength $ends] endpoints under $margin ps after the rounds, $registers registers to RVT, hold [slack_ps min] ps"
 
 foreach entry $added {
   puts "eco_fast: [lindex $entry 0] to [lindex $entry 1]"

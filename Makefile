@@ -70,8 +70,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/eco_fast.tcl flow/eco_clock_pick.tcl flow/eco_clock.tcl \
-                    flow/final_pre.tcl flow/final_post.tcl
+                    flow/eco_fast.tcl flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -188,12 +187,6 @@ ECO_DB          ?= 6_1_fill.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $@
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
-	rm -f $(RESULTS)/6_1_clock.*
-	$(call ORFS_RUN,flow/eco_clock_pick.tcl,6_1_clock_pick) $(ECO_SESSION) FSYNC_ECO_EXTRACT=1
-	grep "^eco_clock_pick:" $(LOGS)/6_1_clock_pick.log
-	$(call ORFS_RUN,flow/eco_clock.tcl,6_1_clock)
-	grep "^eco_clock:" $(LOGS)/6_1_clock.log
-	cp $(RESULTS)/6_1_clock.odb $(RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory eco-swaps
 	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
 	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
@@ -219,6 +212,19 @@ ECO_SCENES  = $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
 # the threshold swaps, into 6_1_slew.odb. It is kept out of the final stage,
 # because its detailed route on pass 6 stopped with DRT-1231 on a scan
 # enable pin that it had not touched (runs/pass6.rst).
+# Clock ECO on the filled database (flow/eco_clock_pick.tcl and
+# flow/eco_clock.tcl): BUFx24 for the tree stages above the latest registers,
+# with the touched nets routed again, into 6_1_clock.odb. It is kept out of
+# the final stage, because its detailed route on pass 9 stopped with
+# DRT-1231 on a scan input pin that it had not touched (runs/pass9.rst).
+.PHONY: eco-clock
+eco-clock:
+	rm -f $(RESULTS)/6_1_clock.*
+	$(call ORFS_RUN,flow/eco_clock_pick.tcl,6_1_clock_pick) $(ECO_SESSION) FSYNC_ECO_EXTRACT=1
+	grep "^eco_clock_pick:" $(LOGS)/6_1_clock_pick.log
+	$(call ORFS_RUN,flow/eco_clock.tcl,6_1_clock)
+	grep "^eco_clock:" $(LOGS)/6_1_clock.log
+
 .PHONY: eco-slew
 eco-slew:
 	$(call ORFS_RUN,flow/eco_slew.tcl,6_1_slew)

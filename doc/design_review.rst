@@ -294,8 +294,24 @@ S22    Core insertion 364.6 ps at SS in func       low     Before global routing
        where every other net above the leaves              global route then reads its congestion
        lies on M6 and M7; and the latest                   reports, and a clock buffer or inverter
        register hung on a leaf buffer 40 um                in a gcell that a clock net cannot clear
-       away, across a read-buffer macro.                   moves 11 rows away from the nearer core
-                                                           edge, for up to three rounds.
+       away, across a read-buffer macro.                   moves to the middle of its cell of the
+                                                           power grid, between the M5 strap pairs
+                                                           and the M6 straps, for up to three
+                                                           rounds.
+S23    After S22, core insertion 351.0 ps at SS    low     A clock ECO on the filled database (``make  ``clock-report`` and
+       (``pass9``): every register over the                eco-clock``, flow/eco_clock.tcl) makes      signoff slack on
+       limit hangs below a BUFx12 that drives 18           BUFx24 each BUFx12 tree stage with three    run ``pass9``
+       leaf buffers and one dummy load, which              or more buffer loads and dummy loads
+       the S21 rule passes over. Hold in                   directly above a register later than 347
+       capture at FF -0.67 ps on                           ps at SS, legalizes, routes the touched
+       ``reg_wdata[27]`` with every cell of its            nets again and refills. On ``pass9`` its
+       path already RVT.                                   detailed route stopped with DRT-1231 on an
+                                                           untouched scan input pin, so it is kept
+                                                           out of the final stage (open). A register
+                                                           that ends a path still under the hold
+                                                           margin after the hold rounds is swapped
+                                                           LVT to RVT and timed in every mode and
+                                                           corner (flow/eco_fast.tcl).
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================
@@ -513,6 +529,20 @@ the south-east quadrant, whose net reaches loads up to 90 um away at the
 south edge; global routing logged that it set the net's non-default rule
 aside (GRT-0273), but the net keeps the rule in the database and detailed
 routing applies it. The miss stands in signoff/pending.
+
+S22 was worked out on the routed database, route guides and DEF of
+``pass8`` and on trial global routes of its global-route database, with
+OpenSTA sessions that grouped each register's late arrival at SS by the
+level-2 buffer above it. The level-2 net of the south-east quadrant was the
+only net above the leaves with most of its wire below M6, and its overflow
+sat at a crossing of the M5 and M6 power straps; moved away from it, the
+load buffer let the net route on M6 and M7. The leaf rule moves four
+registers, whose hold and setup are then repaired at global route in the
+functional mode and by the final stage's swaps in every mode, like any other
+register. Scan order is not changed by it: the chains stay in the order of
+the tree stage, so a hop of S19 counted as one leaf may now cross two
+leaves, with only the global-route and final-stage repairs behind it. The
+ninth pass (runs/pass9.rst) applied S22; its results are given there.
 
 The sixth pass to GDS (runs/pass6.rst) settled S17 to S19 and left S16 and
 the electrical check open. The clocks check passes in every mode with no

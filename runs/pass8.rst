@@ -139,11 +139,14 @@ Global routing logged, as in pass 7::
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_2_0_core_clock
 
 Its last overflow was at the input pin of ``clkbuf_6_34_0_core_clock``
-(227.9, 18.1) um, among dense logic at the south edge. The rule is set aside
-inside global routing only: the routed database still gives the net
-``CTS_NDR_1`` (double spacing, default width), so detailed routing applied
-it, and the rule does not explain the slow stage. The records of pass 7 said
-otherwise and were corrected.
+(227.9, 18.1) um, among dense logic at the south edge. The routed database
+still gives the net ``CTS_NDR_1`` (double spacing, default width). A later
+reading of this pass's route guides and DEF (runs/pass9.rst) found what the
+first reading missed: with the rule set aside, global routing also routed
+the net on the signal layers, and detailed routing followed the guides, so
+the net lies 88 um on M4 and 156 um on M5 and 23 um on M6, where every
+other net above the leaves lies on M6 and M7. That layer change is the slow
+stage. The pin sat under a crossing of a VDD strap on M5 and one on M6.
 
 Two what-if sessions on the tree database of pass 7, with placement
 parasitics and the clock wires priced on M6 (ad hoc, not committed), looked

@@ -115,7 +115,8 @@ set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
 set registers 0
 foreach end $ends {
-  set pin [lindex [[$end path] pins] end]
+  # The path lists its pins from the endpoint back to the startpoint.
+  set pin [lindex [[$end path] pins] 0]
   set inst [$pin instance]
   if {$inst eq "NULL"} {
     continue

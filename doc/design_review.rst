@@ -527,8 +527,9 @@ design what the swap gave on the routed database of pass 6 without new
 routing (342.8 ps). The latest registers hang below the level-2 buffer of
 the south-east quadrant, whose net reaches loads up to 90 um away at the
 south edge; global routing logged that it set the net's non-default rule
-aside (GRT-0273), but the net keeps the rule in the database and detailed
-routing applies it. The miss stands in signoff/pending.
+aside (GRT-0273); the net keeps the rule in the database, but global routing
+had also moved it to M4 and M5, which the reading behind S22 found later.
+The miss stands in signoff/pending.
 
 S22 was worked out on the routed database, route guides and DEF of
 ``pass8`` and on trial global routes of its global-route database, with

@@ -116,21 +116,20 @@ total                        350 ps
 The following table gives the specification's limits for insertion delay and
 skew of ``core_clk`` and ``rx_clk`` in every mode, measured from the clock
 port through the OCC to the registers by ``make clock-report`` on the routed
-design of pass 8 (runs/clock_report.rst), whose final database is the
-same file as that of pass 7. Insertion is given at SS and skew
+design of pass 9 (runs/clock_report.rst). Insertion is given at SS and skew
 as the worst of SS, TT and FF.
 
 =====================  =====  =========  ============================
-Group and mode         Limit  pass 8     State
+Group and mode         Limit  pass 9     State
 =====================  =====  =========  ============================
-core insertion, func   350    364.6 ps   open
-core insertion, shift  350    354.0 ps   open
-core insertion, capt.  350    364.6 ps   open
-core skew, every mode  80     56.7 ps    met
-rx insertion, func     350    216.4 ps   met
-rx insertion, shift    350    326.6 ps   met
-rx insertion, capt.    350    216.4 ps   met
-rx skew, every mode    80     34.1 ps    met
+core insertion, func   350    351.0 ps   open
+core insertion, shift  350    340.4 ps   met
+core insertion, capt.  350    351.0 ps   open
+core skew, every mode  80     41.9 ps    met
+rx insertion, func     350    214.9 ps   met
+rx insertion, shift    350    330.4 ps   met
+rx insertion, capt.    350    214.9 ps   met
+rx skew, every mode    80     30.5 ps    met
 =====================  =====  =========  ============================
 
 Macro clock pins and the OCC control flops are not counted in these figures.
@@ -265,7 +264,7 @@ are not applied, and the SRAM models take no delay. In the SDF runs a pulse
 counts as full width when it is within 5% of half its clock period, because
 the rise and fall delays of the clock paths differ.
 
-On the routed database of pass 8 every one of the 24 items passed, with the
+On the routed database of pass 9 every one of the 24 items passed, with the
 SDF written from the extracted SPEF at SS and FF (runs/occ_sim.rst). The
 following table gives the widest high phases seen at the OCC multiplexer
 outputs in ``func``.
@@ -276,7 +275,7 @@ Clock at the OCC output  Nominal      SS          FF
 ``core_clk``, OCC A      471 ps       477 ps      472 ps
 ``rx_clk``, OCC B        640 ps       647 ps      641 ps
 ``scan_clk``, OCC A      5000 ps      5009 ps     5002 ps
-``scan_clk``, OCC B      5000 ps      5021 ps     5008 ps
+``scan_clk``, OCC B      5000 ps      5020 ps     5009 ps
 =======================  ===========  ==========  ==========
 
 ==============================================================================
@@ -293,7 +292,7 @@ The specification's static IR-drop limit is 3% of the supply on each rail,
 and it is the block's own share, measured from its M9 pins. The chip grid
 adds its own drop in series, so the chip's budget must leave the block that
 3%. The following table gives the block's figures. They come from the
-sign-off run of pass 8, at 0.7 V, with 3.0 mW for each 2048x39 or 256x256
+sign-off run of pass 9, at 0.7 V, with 3.0 mW for each 2048x39 or 256x256
 macro and 1.0 mW for each 128x64 or 32x46 macro (24 mW for the twelve), and
 the standard cells at the activity of the sustained workload. The macro power
 rests on typical-only views, so every figure here is an estimate.
@@ -301,7 +300,7 @@ rests on typical-only views, so every figure here is an estimate.
 ========================  ===================  ==================================
 Item                      Figure               Note
 ========================  ===================  ==================================
-block power               127.8 mW             sign-off power check, pass 8
+block power               127.8 mW             sign-off power check, pass 9
 block current             about 183 mA         127.8 mW at 0.7 V
 worst static drop         13.5 mV, 1.92%       64% of the 3% share, sign-off ir
 ========================  ===================  ==================================
@@ -813,18 +812,18 @@ they are measured the same way, with zero input delays and the ``func``
 derates; what the read-back adds there is that the constraints are read
 back from the written files, under the clock of each arc.
 
-The views of pass 8 were made by ``make views`` from its final database and
+The views of pass 9 were made by ``make views`` from its final database and
 read back by ``make views-check``. The following table gives the largest
 difference of the model's slack less the block's own over the sample ports,
-with the pass 7 views, written before flow/views_model.tcl, beside them. A
-positive figure means the model is optimistic.
+with those of pass 8 beside them. A positive figure means the model is
+optimistic.
 
 =============================  ==========  ==========  ==========  ==========
-Check                          SS pass 7   SS pass 8   FF pass 7   FF pass 8
+Check                          SS pass 8   SS pass 9   FF pass 8   FF pass 9
 =============================  ==========  ==========  ==========  ==========
-input setup and hold           +25.6       0.0         +16.6       0.0
-clock-to-output, maximum       6.6         6.6         8.7         8.7
-clock-to-output, minimum       +194.7      -6.4        +142.2      -8.1
+input setup and hold           0.0         0.0         0.0         0.0
+clock-to-output, maximum       6.6         6.7         8.7         8.7
+clock-to-output, minimum       -6.4        -6.4        -8.1        -8.2
 =============================  ==========  ==========  ==========  ==========
 
 Every item is inside the tolerance, and none stands in the pending list. The
@@ -835,7 +834,7 @@ are in runs/views_model.rst.
 Open Items
 ==============================================================================
 
-The sign-off command passes on the routed database of pass 8, its release
+The sign-off command passes on the routed database of pass 9, its release
 run included, but the block is not signed off against the whole
 specification. The following table gives what is still open for
 integration, with the latest recorded figure. Every timing figure rests on
@@ -844,12 +843,12 @@ the typical-only SRAM views and is an estimate.
 =========================  ======================================================  ==================
 Item                       State                                                   Run
 =========================  ======================================================  ==================
-clock insertion            ``core_clk`` 364.6 ps in ``func`` and ``capture`` and   pass 8
-                           354.0 ps in ``shift`` at SS against 350 ps; rx and
-                           skew met
+clock insertion            ``core_clk`` 351.0 ps in ``func`` and ``capture`` at    pass 9
+                           SS against 350 ps; ``shift`` (340.4 ps), rx and skew
+                           met
 ingress of small frames    47 beats per 1000 rx cycles for one-beat frames of 24   bench ``tiny``
                            flows, below the 1000 that frames of 24 beats reach
-hold margin                +1.0 ps at FF in ``capture`` on ``reg_wdata`` inputs    pass 8
-                           after RVT swaps; the chip's input timing must leave
-                           that margin
+hold margin                +1.9 ps at FF in ``capture`` on ``reg_wdata`` inputs    pass 9
+                           after RVT swaps of their paths and registers; the
+                           chip's input timing must leave that margin
 =========================  ======================================================  ==================

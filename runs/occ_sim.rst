@@ -2,9 +2,9 @@
 OCC Simulation on the Routed Netlist
 ==============================================================================
 
-``make occ-sim`` was run by ``make signoff`` on the final database of pass 8
-(runs/pass8.rst; layout of commit 9b71742, check at commit a44c503), which is
-the same file as the final database of pass 7.
+``make occ-sim`` was run on the final database of pass 9 (runs/pass9.rst;
+layout of commit 92d6df0, check at commit f242694), as one of the sign-off
+steps run as separate make targets.
 The netlist is written from that database and simulated in Icarus through
 shift, capture and back to shift, for each OCC. Each run checks that an OCC
 gives exactly two full-width pulses of its own clock per capture, none during
@@ -37,7 +37,7 @@ the check printed ``occ_sim: PASS``::
    PASS    occ_sim.occ_b_capture_SS  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_b_shift_SS  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_b_mode_change_SS  entry: 2 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 6 PLL, 0 scan, 0 runt, 0 unknown
-   PASS    occ_sim.occ_b_func_SS  before: 20 PLL, 0 scan, 0 runt, 0 unknown; after: 19 PLL, 0 scan, 0 runt, 0 unknown; PLL high 647.0 to 647.0 ps, scan high 5021.0 to 5021.0 ps
+   PASS    occ_sim.occ_b_func_SS  before: 20 PLL, 0 scan, 0 runt, 0 unknown; after: 19 PLL, 0 scan, 0 runt, 0 unknown; PLL high 647.0 to 647.0 ps, scan high 5020.0 to 5020.0 ps
    PASS    occ_sim.occ_a_capture_FF  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_a_shift_FF  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_a_mode_change_FF  entry: 3 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 8 PLL, 0 scan, 0 runt, 0 unknown
@@ -45,7 +45,7 @@ the check printed ``occ_sim: PASS``::
    PASS    occ_sim.occ_b_capture_FF  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_b_shift_FF  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_b_mode_change_FF  entry: 2 PLL, 0 scan, 0 runt, 0 unknown; settled: 0 edges; exit: 6 PLL, 0 scan, 0 runt, 0 unknown
-   PASS    occ_sim.occ_b_func_FF  before: 20 PLL, 0 scan, 0 runt, 0 unknown; after: 19 PLL, 0 scan, 0 runt, 0 unknown; PLL high 641.0 to 641.0 ps, scan high 5008.0 to 5008.0 ps
+   PASS    occ_sim.occ_b_func_FF  before: 20 PLL, 0 scan, 0 runt, 0 unknown; after: 19 PLL, 0 scan, 0 runt, 0 unknown; PLL high 641.0 to 641.0 ps, scan high 5009.0 to 5009.0 ps
 
 Not covered: delays outside the OCC fan-in, SRAM timing, and the timing
 checks of the flops. The zero-delay run covers the same sequence on the whole

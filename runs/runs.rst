@@ -29,7 +29,11 @@ routing with DRT-1231. The pass7 rows are those of runs/pass7.rst: the
 stage was added, and the ``GDS, before ECO`` row gives the routed setup at SS
 before the threshold swaps and the worst hold of the swap check's sessions
 (capture at FF). The pass8 rows are those of runs/pass8.rst, the layout of
-pass 7 rebuilt from an empty build folder, with the same final database. The place_t rows are the placement snapshots of
+pass 7 rebuilt from an empty build folder, with the same final database.
+The pass9 rows are those of runs/pass9.rst: its stages to the tree are those
+of pass 8, the ``GDS, before`` row is the final stage of commit 29afa51 with
+the hold of its sign-off run, and the ``GDS`` row the final stage run again
+on the same routed database with the register swap. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -94,4 +98,7 @@ pass7          24         GDS                  +17.3      0         +1.0       0
 pass8          24         clock tree, hold     +34.5      0         +14.8      not run   not run  not read
 pass8          24         global route         +5.5       not read  +10.0      0         not run  not read
 pass8          24         GDS                  +17.3      0         +1.0       0         0        15,836
+pass9          24         global route         +8.1       not read  +11.7      0         not run  not read
+pass9          24         GDS, before          +19.3      not read  -0.67      0         0        not read
+pass9          24         GDS                  +19.3      0         +1.9       0         0        15,829
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

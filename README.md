@@ -9,8 +9,7 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
-The picture shows the routed block of the eighth pass to GDS (runs/pass8.rst), whose final database is the
-same file as that of the seventh: the PLL keep-out on the west
+The picture shows the routed block of the ninth pass to GDS (runs/pass9.rst): the PLL keep-out on the west
 edge, the four slice-index macros in a band beside it, the crossing-buffer and flow-context macros in the
 east region and the two read-buffer macros in the south-east.
 
@@ -19,25 +18,27 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 
 ## Status
 
-The sign-off command passes. The recorded sign-off run of the eighth pass, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, ended:
+The sign-off command passes on the ninth pass. Its stages to the tree are those of pass 8, whose build
+folder was copied with the same content stamps; global and detailed routing ran again at commit 29afa51,
+whose routing inputs are those of the current commit, and the final stage at commit 92d6df0, and the
+sign-off steps of `make signoff` ran as separate make targets side by side in the same clone at commit
+f242694, whose layout inputs are those of 92d6df0 (runs/pass9.rst). The sign-off run,
+`make signoff-run SIGNOFF_ARGS=--record`, run again alone after its first start was ended for lack of
+memory, ended:
 
-    SIGNOFF PASS hoopoe_fsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hoopoe_fsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-That run started at commit 9b71742 and was pulled to commit a44c503 during detailed routing; the commits
-between change the hand-off views, their read-back and the pending list, none of which is an input of a
-layout stage, so its sign-off run, views and own checks ran at a44c503 and its layout is that of both
-commits (runs/pass8.rst). Its final database is the same file as that of the seventh pass, which had been
-built in three starts. Every own check passed, with the self-tests of the own checks (19 of 19 bad inputs
-rejected). The commits after a44c503 change only this README, the run records and doc/integration.rst.
+The release run on the same database ended SIGNOFF PASS with 28 checks passed (section Release). Every own
+check passed (check-floorplan-final on its second start, after the first stopped on two make processes
+writing one content stamp), with the self-tests of the own checks (19 of 19 bad inputs rejected). The commits after f242694 change only this README, the run records and the documents.
 
 The block still misses one limit of the specification that the sign-off command does not measure: core clock
-insertion at SS, 364.6 ps in func and capture and 354.0 ps in shift against 350 ps, from the own clock
-report of the same routed design. It stands in signoff/pending with its best figure (356.9 ps, pass 6), the
-three attempts behind it and what limits it, so the block is not signed off against the whole
-specification. Setup, hold, clocks, data pin slew, IR drop, DRC, LVS, equivalence, crossings and the rtl proof
-pass in every mode and corner, and the hand-off Liberty model agrees with the block within 8.7 ps at every
-sampled port. The figures below come from that pass, whose layout inputs are those of the current commit.
+insertion at SS is 351.0 ps in func and capture against 350 ps, from the own clock report of the same routed
+design (340.4 ps in shift, met). It stands in signoff/pending with what limits it and the attempts behind it,
+so the block is not signed off against the whole specification. Pass 8 read 364.6 ps: global routing had
+routed the south-east level-2 clock net on M4 and M5 after setting its rule aside, and one register hung on
+a leaf buffer 40 um away across a macro; both are mended before global routing (S22). Setup, hold, clocks,
+data pin slew, IR drop, DRC, LVS, equivalence, crossings and the rtl proof pass in every mode and corner.
 
 RTL freeze was declared at commit e2da844 with `NUM_FLOWS` 24, and the outline was fixed from its synthesis:
 die 285.228 x 228.150 um (65,075 um2), core 283.068 x 225.990 um, derived in doc/spec.rst. The RTL changes
@@ -49,66 +50,64 @@ writer's address queue read pointer (S16) and copies of the reader's read-ahead 
 (S20). The power grid has M7 straps every 10.8 um with a pair over each flow-context macro (S13). Each PLL
 clock port drives a buffer for its OCC, each SRAM clock pin has a buffer of its own (S17), clock nets above
 the leaves are routed on M6 and M7 (S18), core tree stages above the leaves with three or more loads are
-BUFx24 SLVT (S21), and the scan chains are put in clock-tree leaf order after the tree, with scan hops inside
-one leaf repaired to 10 ps of hold and every other scan input to 22 ps (S14, S19).
+BUFx24 SLVT (S21), registers far from their leaf move to a nearer leaf and clock buffers under a power strap
+crossing that global routing cannot clear move to the middle of their grid cell (S22), and the scan chains
+are put in clock-tree leaf order after the tree, with scan hops inside one leaf repaired to 10 ps of hold and
+every other scan input to 22 ps (S14, S19). The final stage swaps threshold voltages only, registers among
+them as a last step for hold (S23).
 
-The seventh pass (runs/pass7.rst) had reached this layout in three starts: a hold repair at global route
-(0e2f942) and threshold swaps at FF in the final stage (9fc7dbc) were added while it ran, and its last
-`make signoff` reran the final stage only. The eighth pass rebuilt the same layout from an empty build
-folder.
-
-The following table gives the specification's targets against the measured results. Rows marked pass 8
-come from the eighth pass and its `make signoff` (layout of commit 9b71742, sign-off run and own checks at
-commit a44c503), rows marked CI from the CI run (`make ci`) of commit a44c503 on a clean checkout, and rows
-marked placement from runs/place_timing.rst and doc/design_review.rst. Every timing figure rests on the typical-only SRAM views and is an estimate on paths
-through the macros.
+The following table gives the specification's targets against the measured results. Rows marked pass 9
+come from the ninth pass and its sign-off steps (layout of commit 92d6df0, sign-off run and own checks at
+commit f242694), rows marked CI from the CI run (`make ci`) of commit f242694 on a clean checkout, and rows
+marked placement from runs/place_timing.rst and doc/design_review.rst. Every timing figure rests on the
+typical-only SRAM views and is an estimate on paths through the macros.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| rx beats per 1000 rx cycles | 1000 | 1000 | pass 8, bench `test=workload` |
-| egress beats per 1000 core cycles | 1000 | 1000 | pass 8, bench `test=workload` |
-| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 8, bench `test=workload` |
-| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 8, signoff bench |
-| line and branch coverage | 90%, 90% | 99.67% of lines, 99.29% of branches | pass 8, signoff coverage |
-| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 8, signoff mutants |
-| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 96,598 | pass 8, signoff size |
+| rx beats per 1000 rx cycles | 1000 | 1000 | pass 9, bench `test=workload` |
+| egress beats per 1000 core cycles | 1000 | 1000 | pass 9, bench `test=workload` |
+| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 9, bench `test=workload` |
+| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 9, signoff bench |
+| line and branch coverage | 90%, 90% | 99.67% of lines, 99.29% of branches | pass 9, signoff coverage |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 9, signoff mutants |
+| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 96,598 | pass 9, signoff size |
 | core_clk setup slack at global placement | no worse than -47 ps | -17.8 ps in func and capture (goal met), shift +104.9 ps | CI, `make ci-flow` |
-| setup after routing, SS, TT and FF, every mode | met | +17.3 ps at SS in func and capture after 25 threshold swaps (+0.9 ps before them) | pass 8, signoff slack |
-| hold after routing, SS, TT and FF, every mode | met | +1.0 ps at FF in capture after 13 RVT swaps (-5.9 ps before them) | pass 8, signoff slack |
-| core insertion delay, SS, every mode | 350 ps | 364.6 ps func and capture, 354.0 ps shift (open) | pass 8, `make clock-report` |
-| core skew, every mode and corner | 80 ps | 56.7 ps | same |
-| rx insertion delay and skew, SS | 350 ps, 80 ps | 216.4 ps func, 326.6 ps shift, skew 34.1 ps | same |
-| clock pin slew, TT | 60 ps | no pin over | pass 8, signoff clocks |
-| data pin slew, every corner | 320 ps | no pin over; worst 313.6 ps at FF, 308.0 ps at SS | pass 8, signoff electrical |
-| SLVT share of cells | at most 35% | 2.09% of 110,080 cells (RVT 116) | pass 8, `make slvt-share` |
-| static IR drop | 3% a rail | 1.92% VDD (13.5 mV), 1.64% VSS | pass 8, signoff ir |
-| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with 72,852 markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 8, signoff drc and lvs |
-| power at signoff's corner | none set | 127.8 mW (estimate, typical-only SRAM views) | pass 8, signoff power |
-| starting utilization, outline | 54%, 1.25:1 | 54.07%, 1.250 | pass 8, `make check-floorplan-final` |
-| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 8, signoff goals |
-| scan chains | 16, shift through each, within 10% | 16, all 16 shift 256 bits in simulation; chains 0 to 14 hold 1,285 to 1,314 flops (spread 2.2%), chain 15 the 366 ref and cfg flops as the specification places them | pass 8, `make scan-shift` |
-| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF (runs/occ_sim.rst) | pass 8, `make occ-sim` |
-| control outputs known after reset | no X | all known | pass 8, `make xcheck` |
-| Liberty model against the block, SS and FF | within 10 ps at the sampled ports (the own check's tolerance) | inputs 0.0 ps, maximum clock-to-output 8.7 ps, minimum 8.1 ps (runs/views_model.rst) | pass 8, `make views-check` |
+| setup after routing, SS, TT and FF, every mode | met | +19.3 ps at SS in func and capture after 141 threshold swaps (+1.4 ps before them) | pass 9, signoff slack |
+| hold after routing, SS, TT and FF, every mode | met | +1.9 ps at FF in capture after RVT swaps, 3 of them registers (-7.6 ps before them) | pass 9, signoff slack |
+| core insertion delay, SS, every mode | 350 ps | 351.0 ps func and capture (open), 340.4 ps shift | pass 9, `make clock-report` |
+| core skew, every mode and corner | 80 ps | 41.9 ps | same |
+| rx insertion delay and skew, SS | 350 ps, 80 ps | 214.9 ps func, 330.4 ps shift, skew 30.5 ps (FF) | same |
+| clock pin slew, TT | 60 ps | no pin over | pass 9, signoff clocks |
+| data pin slew, every corner | 320 ps | no pin over; worst 316.1 ps at FF, 306.6 ps at SS | pass 9, signoff electrical |
+| SLVT share of cells | at most 35% | 2.09% of 109,994 cells (RVT 116) | pass 9, `make slvt-share` |
+| static IR drop | 3% a rail | 1.92% VDD (13.5 mV), 1.64% VSS | pass 9, signoff ir |
+| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with 72,776 markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 9, signoff drc and lvs |
+| power at signoff's corner | none set | 127.8 mW (estimate, typical-only SRAM views) | pass 9, signoff power |
+| starting utilization, outline | 54%, 1.25:1 | 54.07%, 1.250 | pass 9, `make check-floorplan-final` |
+| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 9, signoff goals |
+| scan chains | 16, shift through each, within 10% | 16, all 16 shift 256 bits in simulation; chains 0 to 14 hold 1,285 to 1,314 flops (spread 2.2%), chain 15 the 366 ref and cfg flops as the specification places them | pass 9, `make scan-shift` |
+| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF (runs/occ_sim.rst) | pass 9, `make occ-sim` |
+| control outputs known after reset | no X | all known | pass 9, `make xcheck` |
+| Liberty model against the block, SS and FF | within 10 ps at the sampled ports (the own check's tolerance) | inputs 0.0 ps, maximum clock-to-output 8.7 ps, minimum 8.2 ps (runs/views_model.rst) | pass 9, `make views-check` |
 
 ## Open items
 
-- Core clock insertion is 364.6 ps at SS in func and capture and 354.0 ps in shift against 350 ps (262.0 ps at
-  FF, 297.3 ps at TT), with skew at 56.7 ps. Three attempts stand behind it: the plan's trunk under the index
-  band, which only added wire ahead of the tree root (runs/clock_entry.rst), clock routing on M6 and M7 above
-  the leaves (runs/clock_layers.rst, 375.8 to 356.9 ps in pass 6), and BUFx24 SLVT stages above the leaves
-  (S21, 342.8 ps on the pass 6 database without new routing, 364.6 ps routed in pass 7). What limits it is the
-  south-east quadrant of the tree: its level-2 buffer `clkbuf_2_2_0_core_clock` drives 16 buffers down to
-  the south edge, up to 90 um away, and the latest register of each other quadrant is at 346.2, 341.2 and
-  331.4 ps. Ahead of the tree, the path from the west pin through the port buffer, the OCC gate and
-  multiplexer, a root buffer and a repeater takes 135.6 ps to the root at the middle of the registers, about
-  150 um east of OCC A. Global routing logged that it set that net's non-default rule aside (GRT-0273), but
-  the net keeps the rule in the database and detailed routing applies it. A shorter reach to the south-east
-  quadrant and a root nearer OCC A, with the skew that this costs, are the next steps.
-- The hold misses in capture at FF and the slew of one repair net at FF (passes 7 and 8) are mended in the
-  final stage by threshold swaps. Their causes are not changed: the hold repair at global route sees the
-  functional mode only, and the repair stages do not bound the fanout of a repair buffer (103 loads). Hold at
-  FF is +1.0 ps.
+- Core clock insertion is 351.0 ps at SS in func and capture against 350 ps (247.2 ps at FF, 281.4 ps at
+  TT); shift is 340.4 ps and skew 41.9 ps. Every register over the limit hangs below
+  `clkbuf_7_68__f_core_clock`, a BUFx12 that drives 18 leaf buffers and one dummy load of the tree builder,
+  which the BUFx24 rule of the tree stage (S21) passes over because of the dummy load. Swapped to a BUFx24
+  on the routed database in an OpenSTA session it gave 347.6 ps, but the clock ECO that makes that swap and
+  routes again (`make eco-clock`) stopped in detailed routing with DRT-1231 on a scan input pin that it had
+  not touched, as the slew ECO did on pass 6, so it is kept out of the final stage. The same rule applied in
+  the tree stage, with a full pass behind it, is the next step. The attempts behind the figure: the trunk
+  under the index band (runs/clock_entry.rst), clock routing on M6 and M7 above the leaves (S18), BUFx24
+  stages above the leaves (S21), and the south-east level-2 net kept on M6 and M7 with far registers moved
+  to a nearer leaf (S22, 364.6 to 351.0 ps).
+- Hold at FF in capture on the `reg_wdata` inputs is mended in the final stage by threshold swaps, the
+  capturing registers among them; its cause, a cfg_clk leaf about 40 ps later than the leaf of the port
+  register that the input delay counts from, is not changed, and the hold repair at global route sees the
+  functional mode only. Hold at FF is +1.9 ps. The repair stages do not bound the fanout of a repair buffer
+  (one net of 104 pins, whose slew at FF the final stage mends by swaps).
 - Four mutants survive (3, 92, 106 and 108). `u_writer.ring_limit[0]`
   cannot change an output after reset: `make proof-ring-size` proves by induction that `RING_SIZE` stays in
   14 to 21 from the first core reset on, so the limit's low 12 bits are zero, while the mutants check starts
@@ -159,6 +158,7 @@ floorplan and scan check, and the self-tests of the two own checks.
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |
 | `views-check` | the views read back, and the Liberty model's port timing against the block's |
 | `eco-slew` | load split of the nets over the slew limit on the routed database (a trial, outside the final stage) |
+| `eco-clock` | BUFx24 for the tree stages above the latest core registers on the filled database, routed again (a trial, outside the final stage; stopped with DRT-1231 on pass 9) |
 | `hold-classes` | the tree stage's hold cells counted by session and path class |
 | `proof-rst-bypass` | SAT proof that test mode passes each reset port around its synchronizer |
 | `proof-ring-size` | SAT proof that `RING_SIZE` stays in 14 to 21 after a core reset, so the ring limit is a multiple of 4096 units |
@@ -189,25 +189,27 @@ fourteen ports, and `make signoff` runs both. doc/integration.rst gives what eac
 what the chip must provide (clocks, resets, power, the memory window and the tester sequence), with a
 table of every timing exception and its reason.
 
-Release 1.0 is the final database of pass 8, built from an empty build folder by the `make signoff` above
-(layout of commit 9b71742, sign-off run, views and own checks at commit a44c503). After it, the release run
+Release 1.0 is the final database of pass 9 (runs/pass9.rst): stages to the tree of pass 8, whose inputs
+are unchanged, global routing and detailed routing at commit 29afa51 and the final stage at commit 92d6df0,
+with the sign-off steps run as separate make targets side by side at commit f242694. The release run
 `signoff run signoff/hoopoe_fsync.toml --release --out build/signoff_release` was run on the same database
-in the same clone and ended:
+in the same clone beside the sign-off run and ended:
 
     SIGNOFF PASS hoopoe_fsync: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The sign-off command's release bars pass, but the block is not signed off against the whole specification:
-core clock insertion at SS misses 350 ps (364.6 ps in func and capture, 354.0 ps in shift; best 356.9 ps on
-pass 6), which the own clock report measures and signoff/pending lists with its three attempts and what
-limits it. The views of pass 8 were built from the routed database and read back by `make views-check`: the
-Liberty model agrees with the block within 8.7 ps on maximum clock-to-output, within 8.1 ps on minimum
-clock-to-output through its model for minimum delay (`hoopoe_fsync_<corner>_min.lib`, read with
-`read_liberty -min`), and exactly at the inputs, whose constraints hold the block's own derates
-(flow/views_model.tcl, runs/views_model.rst).
+core clock insertion at SS misses 350 ps by 1.0 ps (351.0 ps in func and capture; 340.4 ps in shift), which
+the own clock report measures and signoff/pending lists with the attempts behind it and what limits it. The
+views of pass 9 were built from the routed database and read back by `make views-check`: the Liberty model
+agrees with the block within 8.7 ps on maximum clock-to-output, within 8.2 ps on minimum clock-to-output
+through its model for minimum delay (`hoopoe_fsync_<corner>_min.lib`, read with `read_liberty -min`), and
+exactly at the inputs, whose constraints hold the block's own derates (flow/views_model.tcl,
+runs/views_model.rst).
 
 Release 1.0 contains the GDS, the netlists, the abstract LEF, the Liberty models and the models for minimum
 delay, the SPEF files and the three mode SDC files that `make views` writes, with doc/integration.rst and
 doc/interface.rst. It rebuilds with `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout
-and then the release run above, with the tools listed under Tools. Its listed misses are the core clock
+(which runs the same stages and sign-off steps one after another from an empty build folder; pass 9 itself
+was not rebuilt that way) and then the release run above, with the tools listed under Tools. Its listed misses are the core clock
 insertion above, the `tiny` ingress run and the four surviving mutants (3, 92, 106 and 108), each under Open
 items.

@@ -4,7 +4,7 @@ Clock Insertion and Skew, Ninth Routed Pass
 
 The table below was written by ``make clock-report`` (scripts/clock_report.tcl)
 on the final database of the ninth pass (runs/pass9.rst), whose layout
-inputs are those of commit 92d6df0; the check ran at commit f242694. It
+inputs are those of commit 92d6df0; the check ran at that commit. It
 uses the extracted SPEF, the mode's own SDC and propagated clocks, with one
 OpenROAD session for each mode and corner. Insertion is the latest arrival
 at a register clock pin, counted from the clock port through the OCC, with

@@ -3,7 +3,7 @@ OCC Simulation on the Routed Netlist
 ==============================================================================
 
 ``make occ-sim`` was run on the final database of pass 9 (runs/pass9.rst;
-layout of commit 92d6df0, check at commit f242694), as one of the sign-off
+layout and check at commit 92d6df0), as one of the sign-off
 steps run as separate make targets.
 The netlist is written from that database and simulated in Icarus through
 shift, capture and back to shift, for each OCC. Each run checks that an OCC

@@ -31,8 +31,8 @@ stage into ``make eco-clock`` (5a01711). A run of the final stage at 5a01711
 was stopped when its log showed that the register swap had swapped nothing,
 and the final stage ran again on the same routed database with the swap
 fixed (92d6df0). The sign-off run and the
-own checks below ran on that database, in the clone at commit f242694, whose
-layout inputs are those of 92d6df0; the later commits change documents only.
+own checks below ran on that database, in the clone at commit 92d6df0; the
+later commits change documents only.
 
 Every timing figure below rests on the typical-only Liberty views of the
 SRAMs and is therefore an estimate.
@@ -164,7 +164,7 @@ Sign-off
 ========
 
 The sign-off steps of ``make signoff`` ran as separate make targets side by
-side in the clone at f242694, to fit the session: ``make signoff-run
+side in the clone at 92d6df0, to fit the session: ``make signoff-run
 SIGNOFF_ARGS=--record``; the own checks one after another
 (check-floorplan-final, views, views-check, clock-report, slvt-share,
 scan-shift, occ-sim, xcheck, picture); ``make checks-selftest``; and, once

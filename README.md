@@ -21,8 +21,8 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 The sign-off command passes on the ninth pass. Its stages to the tree are those of pass 8, whose build
 folder was copied with the same content stamps; global and detailed routing ran again at commit 29afa51,
 whose routing inputs are those of the current commit, and the final stage at commit 92d6df0, and the
-sign-off steps of `make signoff` ran as separate make targets side by side in the same clone at commit
-f242694, whose layout inputs are those of 92d6df0 (runs/pass9.rst). The sign-off run,
+sign-off steps of `make signoff` ran as separate make targets side by side in the same clone at that
+commit (runs/pass9.rst). The sign-off run,
 `make signoff-run SIGNOFF_ARGS=--record`, run again alone after its first start was ended for lack of
 memory, ended:
 
@@ -30,7 +30,7 @@ memory, ended:
 
 The release run on the same database ended SIGNOFF PASS with 28 checks passed (section Release). Every own
 check passed (check-floorplan-final on its second start, after the first stopped on two make processes
-writing one content stamp), with the self-tests of the own checks (19 of 19 bad inputs rejected). The commits after f242694 change only this README, the run records and the documents.
+writing one content stamp), with the self-tests of the own checks (19 of 19 bad inputs rejected). The commits after 92d6df0 change only this README, the run records and the documents.
 
 The block still misses one limit of the specification that the sign-off command does not measure: core clock
 insertion at SS is 351.0 ps in func and capture against 350 ps, from the own clock report of the same routed
@@ -58,7 +58,8 @@ them as a last step for hold (S23).
 
 The following table gives the specification's targets against the measured results. Rows marked pass 9
 come from the ninth pass and its sign-off steps (layout of commit 92d6df0, sign-off run and own checks at
-commit f242694), rows marked CI from the CI run (`make ci`) of commit f242694 on a clean checkout, and rows
+commit 92d6df0), rows marked CI from the CI run (`make ci`) of commit f242694 on a clean checkout (it differs
+from 92d6df0 only in flow/eco_fast.tcl, which `make ci` does not run), and rows
 marked placement from runs/place_timing.rst and doc/design_review.rst. Every timing figure rests on the
 typical-only SRAM views and is an estimate on paths through the macros.
 
@@ -191,7 +192,7 @@ table of every timing exception and its reason.
 
 Release 1.0 is the final database of pass 9 (runs/pass9.rst): stages to the tree of pass 8, whose inputs
 are unchanged, global routing and detailed routing at commit 29afa51 and the final stage at commit 92d6df0,
-with the sign-off steps run as separate make targets side by side at commit f242694. The release run
+with the sign-off steps run as separate make targets side by side at commit 92d6df0. The release run
 `signoff run signoff/hoopoe_fsync.toml --release --out build/signoff_release` was run on the same database
 in the same clone beside the sign-off run and ended:
 

@@ -70,7 +70,8 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/eco_fast.tcl flow/final_pre.tcl flow/final_post.tcl
+                    flow/eco_fast.tcl flow/eco_clock_pick.tcl flow/eco_clock.tcl \
+                    flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -176,8 +177,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep "Number of violations" $(LOGS)/5_2_route.log | tail -1 || true
 
-# The threshold swap ECO runs on the filled database and replaces it, so the
-# final report, the GDS and every sign-off view come from the mended design.
+# The clock ECO (eco-clock) and then the threshold swap ECO run on the
+# filled database and replace it, so the final report, the GDS and every
+# sign-off view come from the mended design.
 ECO_MARGIN      ?= 10
 ECO_HOLD_MARGIN ?= 2
 ECO_ROUNDS      ?= 4
@@ -187,6 +189,8 @@ ECO_DB          ?= 6_1_fill.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $@
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(MAKE) --no-print-directory eco-clock
+	cp $(RESULTS)/6_1_clock.odb $(RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory eco-swaps
 	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
 	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
@@ -213,17 +217,34 @@ ECO_SCENES  = $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
 # because its detailed route on pass 6 stopped with DRT-1231 on a scan
 # enable pin that it had not touched (runs/pass6.rst).
 # Clock ECO on the filled database (flow/eco_clock_pick.tcl and
-# flow/eco_clock.tcl): BUFx24 for the tree stages above the latest registers,
-# with the touched nets routed again, into 6_1_clock.odb. It is kept out of
-# the final stage, because its detailed route on pass 9 stopped with
-# DRT-1231 on a scan input pin that it had not touched (runs/pass9.rst).
+# flow/eco_clock.tcl): BUFx24 for the tree stages above the registers
+# clocked later than 347 ps at SS, with the touched nets routed again, into
+# 6_1_clock.odb; with no such register the database is copied unchanged.
+# Its detailed route on pass 9 stopped with DRT-1231 on a scan input pin
+# that it had not touched. A pin named in DRT-1231 is listed in
+# 6_1_clock.access and the session runs again from the filled database
+# with that pin's net routed again too, three attempts at most.
+ECO_CLOCK_ATTEMPTS ?= 3
+
 .PHONY: eco-clock
 eco-clock:
 	rm -f $(RESULTS)/6_1_clock.*
 	$(call ORFS_RUN,flow/eco_clock_pick.tcl,6_1_clock_pick) $(ECO_SESSION) FSYNC_ECO_EXTRACT=1
 	grep "^eco_clock_pick:" $(LOGS)/6_1_clock_pick.log
-	$(call ORFS_RUN,flow/eco_clock.tcl,6_1_clock)
-	grep "^eco_clock:" $(LOGS)/6_1_clock.log
+	for attempt in $$(seq $(ECO_CLOCK_ATTEMPTS)); do \
+	  if $(call ORFS_RUN,flow/eco_clock.tcl,6_1_clock) > /dev/null; then \
+	    grep "^eco_clock:" $(LOGS)/6_1_clock.log | grep -v " moved to "; exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/6_1_clock.log | head -1); \
+	  cp $(LOGS)/6_1_clock.log $(LOGS)/6_1_clock_attempt$$attempt.log; \
+	  if [ -z "$$pin" ]; then tail -5 $(LOGS)/6_1_clock.log; exit 1; fi; \
+	  if grep -qxF "$$pin" $(RESULTS)/6_1_clock.access 2>/dev/null; then \
+	    echo "eco-clock: DRT-1231 again on $$pin"; exit 1; \
+	  fi; \
+	  echo "eco-clock: attempt $$attempt stopped with DRT-1231 on $$pin"; \
+	  echo "$$pin" >> $(RESULTS)/6_1_clock.access; \
+	done; \
+	echo "eco-clock: no clean route in $(ECO_CLOCK_ATTEMPTS) attempts"; exit 1
 
 .PHONY: eco-slew
 eco-slew:

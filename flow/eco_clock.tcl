@@ -9,6 +9,14 @@
 # swapped or moved cell loses its wires and is routed again by incremental
 # global and detailed routing, and the fillers are put back. The session
 # stops if detailed routing leaves a violation or an unrouted net.
+#
+# On pass 9 the detailed route of this ECO stopped with DRT-1231 (a pin
+# without an access point) on u_reader.r_index[6]'s scan input, a pin of a
+# cell that the ECO had not moved, whose old wire was kept. Nets of the
+# cells that abut a swapped or moved cell therefore lose their wires too,
+# and each pin that a former attempt named in DRT-1231 (one a line in
+# 6_1_clock.access, written by make eco-clock) has its net's wires removed
+# as well before the route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
@@ -64,8 +72,19 @@ foreach entry $swaps {
 
 detailed_placement
 
+proc eco_clock_touch {inst touched_var} {
+  upvar $touched_var touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
 # Every net on a swapped or moved cell loses its wires.
 set touched [dict create]
+set changed {}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -76,13 +95,73 @@ foreach inst [$block getInsts] {
     incr moved
     puts "eco_clock: $name moved to [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] um"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+  eco_clock_touch $inst touched
+}
+
+# So do the nets of every cell that abuts a changed cell (its outline grown
+# by one placement site and one row).
+set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_h  [[[lindex [$block getRows] 0] getSite] getHeight]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $site_w}] [expr {[$box yMin] - $row_h}] \
+                      [expr {[$box xMax] + $site_w}] [expr {[$box yMax] + $row_h}]]
+}
+set neighbours 0
+foreach other [$block getInsts] {
+  if {[lsearch -exact $changed $other] >= 0 || [[$other getMaster] isBlock]} {
+    continue
+  }
+  set obox [$other getBBox]
+  set ox0 [$obox xMin]
+  set oy0 [$obox yMin]
+  set ox1 [$obox xMax]
+  set oy1 [$obox yMax]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$ox1 > $x0 && $ox0 < $x1 && $oy1 > $y0 && $oy0 < $y1} {
+      incr neighbours
+      eco_clock_touch $other touched
+      break
     }
   }
 }
+
+# Pins that a former attempt's detailed route named in DRT-1231
+set access_list $::env(RESULTS_DIR)/6_1_clock.access
+set access_pins 0
+if {[file readable $access_list]} {
+  set access_file [open $access_list]
+  foreach pin_name [split [read $access_file] "\n"] {
+    set pin_name [string trim $pin_name]
+    if {$pin_name eq ""} {
+      continue
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set term_name [string range $pin_name [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$slash < 1 || $inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+      puts "eco_clock: cannot find the pin $pin_name of $access_list"
+      exit 1
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net eq "NULL"} {
+      puts "eco_clock: the pin $pin_name of $access_list has no net"
+      exit 1
+    }
+    puts "eco_clock: net [$net getName] of $pin_name routed again (DRT-1231 before)"
+    dict set touched [$net getName] $net
+    incr access_pins
+  }
+  close $access_file
+}
+puts "eco_clock: $neighbours abutting cells, $access_pins pins named in DRT-1231 before"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -300,18 +300,23 @@ S22    Core insertion 364.6 ps at SS in func       low     Before global routing
                                                            rounds.
 S23    After S22, core insertion 351.0 ps at SS    low     A clock ECO on the filled database (``make  ``clock-report`` and
        (``pass9``): every register over the                eco-clock``, flow/eco_clock.tcl) makes      signoff slack on
-       limit hangs below a BUFx12 that drives 18           BUFx24 each BUFx12 tree stage with three    run ``pass9``
-       leaf buffers and one dummy load, which              or more buffer loads and dummy loads
+       limit hangs below a BUFx12 that drives 18           BUFx24 each BUFx12 tree stage with three    runs ``pass9`` and
+       leaf buffers and one dummy load, which              or more buffer loads and dummy loads        ``pass10``
        the S21 rule passes over. Hold in                   directly above a register later than 347
        capture at FF -0.67 ps on                           ps at SS, legalizes, routes the touched
        ``reg_wdata[27]`` with every cell of its            nets again and refills. On ``pass9`` its
        path already RVT.                                   detailed route stopped with DRT-1231 on an
-                                                           untouched scan input pin, so it is kept
-                                                           out of the final stage (open). A register
-                                                           that ends a path still under the hold
-                                                           margin after the hold rounds is swapped
-                                                           LVT to RVT and timed in every mode and
-                                                           corner (flow/eco_fast.tcl).
+                                                           untouched scan input pin. Since
+                                                           ``pass10`` the nets of abutting cells are
+                                                           routed again too, a pin named in DRT-1231
+                                                           has its net routed again in a new attempt
+                                                           (three at most), and the ECO runs in the
+                                                           final stage ahead of the threshold swaps:
+                                                           348.5 ps on ``pass10``. A register that
+                                                           ends a path still under the hold margin
+                                                           after the hold rounds is swapped LVT to
+                                                           RVT and timed in every mode and corner
+                                                           (flow/eco_fast.tcl).
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================
@@ -544,6 +549,17 @@ register. Scan order is not changed by it: the chains stay in the order of
 the tree stage, so a hop of S19 counted as one leaf may now cross two
 leaves, with only the global-route and final-stage repairs behind it. The
 ninth pass (runs/pass9.rst) applied S22; its results are given there.
+
+S23 was judged on the routed database of ``pass9`` in an OpenSTA session
+that swapped the BUFx12 above the latest registers to a BUFx24 without new
+routing (347.6 ps). Its detailed route stopped with DRT-1231 on pass 9 on the
+scan input of ``u_reader.r_index[6]``, a register that the ECO had not
+moved. The tenth pass (runs/pass10.rst) ran the ECO in the final stage: its
+first attempt stopped on the same pin, and the second, with that pin's net
+routed again too, ended with no violation. Core insertion at SS is then
+348.5 ps in func and capture and 337.9 ps in shift, with the latest register
+in the north-west quadrant, below a stage that the ECO does not swap; the
+margin to 350 ps is 1.5 ps.
 
 The sixth pass to GDS (runs/pass6.rst) settled S17 to S19 and left S16 and
 the electrical check open. The clocks check passes in every mode with no

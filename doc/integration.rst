@@ -116,20 +116,20 @@ total                        350 ps
 The following table gives the specification's limits for insertion delay and
 skew of ``core_clk`` and ``rx_clk`` in every mode, measured from the clock
 port through the OCC to the registers by ``make clock-report`` on the routed
-design of pass 9 (runs/clock_report.rst). Insertion is given at SS and skew
+design of pass 10 (runs/clock_report.rst). Insertion is given at SS and skew
 as the worst of SS, TT and FF.
 
 =====================  =====  =========  ============================
-Group and mode         Limit  pass 9     State
+Group and mode         Limit  pass 10    State
 =====================  =====  =========  ============================
-core insertion, func   350    351.0 ps   open
-core insertion, shift  350    340.4 ps   met
-core insertion, capt.  350    351.0 ps   open
-core skew, every mode  80     41.9 ps    met
+core insertion, func   350    348.5 ps   met
+core insertion, shift  350    337.9 ps   met
+core insertion, capt.  350    348.5 ps   met
+core skew, every mode  80     38.6 ps    met
 rx insertion, func     350    214.9 ps   met
-rx insertion, shift    350    330.4 ps   met
+rx insertion, shift    350    330.3 ps   met
 rx insertion, capt.    350    214.9 ps   met
-rx skew, every mode    80     30.5 ps    met
+rx skew, every mode    80     30.6 ps    met
 =====================  =====  =========  ============================
 
 Macro clock pins and the OCC control flops are not counted in these figures.
@@ -264,7 +264,7 @@ are not applied, and the SRAM models take no delay. In the SDF runs a pulse
 counts as full width when it is within 5% of half its clock period, because
 the rise and fall delays of the clock paths differ.
 
-On the routed database of pass 9 every one of the 24 items passed, with the
+On the routed database of pass 10 every one of the 24 items passed, with the
 SDF written from the extracted SPEF at SS and FF (runs/occ_sim.rst). The
 following table gives the widest high phases seen at the OCC multiplexer
 outputs in ``func``.
@@ -292,7 +292,7 @@ The specification's static IR-drop limit is 3% of the supply on each rail,
 and it is the block's own share, measured from its M9 pins. The chip grid
 adds its own drop in series, so the chip's budget must leave the block that
 3%. The following table gives the block's figures. They come from the
-sign-off run of pass 9, at 0.7 V, with 3.0 mW for each 2048x39 or 256x256
+sign-off run of pass 10, at 0.7 V, with 3.0 mW for each 2048x39 or 256x256
 macro and 1.0 mW for each 128x64 or 32x46 macro (24 mW for the twelve), and
 the standard cells at the activity of the sustained workload. The macro power
 rests on typical-only views, so every figure here is an estimate.
@@ -300,7 +300,7 @@ rests on typical-only views, so every figure here is an estimate.
 ========================  ===================  ==================================
 Item                      Figure               Note
 ========================  ===================  ==================================
-block power               127.8 mW             sign-off power check, pass 9
+block power               127.8 mW             sign-off power check, pass 10
 block current             about 183 mA         127.8 mW at 0.7 V
 worst static drop         13.5 mV, 1.92%       64% of the 3% share, sign-off ir
 ========================  ===================  ==================================
@@ -812,19 +812,19 @@ they are measured the same way, with zero input delays and the ``func``
 derates; what the read-back adds there is that the constraints are read
 back from the written files, under the clock of each arc.
 
-The views of pass 9 were made by ``make views`` from its final database and
+The views of pass 10 were made by ``make views`` from its final database and
 read back by ``make views-check``. The following table gives the largest
 difference of the model's slack less the block's own over the sample ports,
-with those of pass 8 beside them. A positive figure means the model is
+with those of pass 9 beside them. A positive figure means the model is
 optimistic.
 
-=============================  ==========  ==========  ==========  ==========
-Check                          SS pass 8   SS pass 9   FF pass 8   FF pass 9
-=============================  ==========  ==========  ==========  ==========
-input setup and hold           0.0         0.0         0.0         0.0
-clock-to-output, maximum       6.6         6.7         8.7         8.7
-clock-to-output, minimum       -6.4        -6.4        -8.1        -8.2
-=============================  ==========  ==========  ==========  ==========
+=============================  ==========  ===========  ==========  ===========
+Check                          SS pass 9   SS pass 10   FF pass 9   FF pass 10
+=============================  ==========  ===========  ==========  ===========
+input setup and hold           0.0         0.0          0.0         0.0
+clock-to-output, maximum       6.7         6.6          8.7         8.7
+clock-to-output, minimum       -6.4        -6.4         -8.2        -8.2
+=============================  ==========  ===========  ==========  ===========
 
 Every item is inside the tolerance, and none stands in the pending list. The
 figures of pass 5, the read-back of the abstract and the change of the model
@@ -834,21 +834,21 @@ are in runs/views_model.rst.
 Open Items
 ==============================================================================
 
-The sign-off command passes on the routed database of pass 9, its release
-run included, but the block is not signed off against the whole
-specification. The following table gives what is still open for
-integration, with the latest recorded figure. Every timing figure rests on
-the typical-only SRAM views and is an estimate.
+The sign-off command passes on the routed database of pass 10, its release
+run included, and the own checks pass with an empty pending list. The
+following table gives what integration should still know, with the latest
+recorded figure. Every timing figure rests on the typical-only SRAM views
+and is an estimate.
 
 =========================  ======================================================  ==================
 Item                       State                                                   Run
 =========================  ======================================================  ==================
-clock insertion            ``core_clk`` 351.0 ps in ``func`` and ``capture`` at    pass 9
-                           SS against 350 ps; ``shift`` (340.4 ps), rx and skew
-                           met
+clock insertion margin     ``core_clk`` 348.5 ps in ``func`` and ``capture`` at    pass 10
+                           SS against 350 ps, 1.5 ps to spare; ``shift``
+                           (337.9 ps), rx and skew met
 ingress of small frames    47 beats per 1000 rx cycles for one-beat frames of 24   bench ``tiny``
                            flows, below the 1000 that frames of 24 beats reach
-hold margin                +1.9 ps at FF in ``capture`` on ``reg_wdata`` inputs    pass 9
+hold margin                +2.1 ps at FF in ``capture`` on ``reg_wdata`` inputs    pass 10
                            after RVT swaps of their paths and registers; the
                            chip's input timing must leave that margin
 =========================  ======================================================  ==================

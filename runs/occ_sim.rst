@@ -2,9 +2,9 @@
 OCC Simulation on the Routed Netlist
 ==============================================================================
 
-``make occ-sim`` was run on the final database of pass 9 (runs/pass9.rst;
-layout and check at commit 92d6df0), as one of the sign-off
-steps run as separate make targets.
+``make occ-sim`` was run on the final database of pass 10 (runs/pass10.rst;
+layout of commit 651593a, check at commit b9ada0e), as a step of
+``make signoff``.
 The netlist is written from that database and simulated in Icarus through
 shift, capture and back to shift, for each OCC. Each run checks that an OCC
 gives exactly two full-width pulses of its own clock per capture, none during
@@ -20,7 +20,8 @@ pair, and timing checks are not applied. A pulse counts as full width within
 5% of half its clock period.
 
 The following lines come from the check's verdict. All 24 items passed, and
-the check printed ``occ_sim: PASS``::
+the check printed ``occ_sim: PASS``; the lines are the same as those of
+pass 9::
 
    PASS    occ_sim.occ_a_capture  captures: 2 PLL, 0 scan, 0 runt, 0 unknown; 2 PLL, 0 scan, 0 runt, 0 unknown
    PASS    occ_sim.occ_a_shift  shifts of 8 scan_clk pulses: 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown; 0 PLL, 8 scan, 0 runt, 0 unknown

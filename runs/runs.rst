@@ -33,7 +33,9 @@ pass 7 rebuilt from an empty build folder, with the same final database.
 The pass9 rows are those of runs/pass9.rst: its stages to the tree are those
 of pass 8, the ``GDS, before`` row is the final stage of commit 29afa51 with
 the hold of its sign-off run, and the ``GDS`` row the final stage run again
-on the same routed database with the register swap. The place_t rows are the placement snapshots of
+on the same routed database with the register swap. The pass10 row is the
+final stage of runs/pass10.rst on the routed database of pass 9, with the
+clock ECO ahead of the swaps, and the hold of its sign-off run. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -101,4 +103,5 @@ pass8          24         GDS                  +17.3      0         +1.0       0
 pass9          24         global route         +8.1       not read  +11.7      0         not run  not read
 pass9          24         GDS, before          +19.3      not read  -0.67      0         0        not read
 pass9          24         GDS                  +19.3      0         +1.9       0         0        15,829
+pass10         24         GDS                  +19.3      0         +2.1       0         0        15,830
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

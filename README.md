@@ -9,7 +9,7 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
-The picture shows the routed block of the ninth pass to GDS (runs/pass9.rst): the PLL keep-out on the west
+The picture shows the routed block of the tenth pass to GDS (runs/pass10.rst): the PLL keep-out on the west
 edge, the four slice-index macros in a band beside it, the crossing-buffer and flow-context macros in the
 east region and the two read-buffer macros in the south-east.
 
@@ -18,27 +18,27 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 
 ## Status
 
-The sign-off command passes on the ninth pass. Its stages to the tree are those of pass 8, whose build
-folder was copied with the same content stamps; global and detailed routing ran again at commit 29afa51,
-whose routing inputs are those of the current commit, and the final stage at commit 92d6df0, and the
-sign-off steps of `make signoff` ran as separate make targets side by side in the same clone at that
-commit (runs/pass9.rst). The sign-off run,
-`make signoff-run SIGNOFF_ARGS=--record`, run again alone after its first start was ended for lack of
-memory, ended:
+The sign-off command passes on the tenth pass, and so does every own check, the clock report among them:
+the block meets the specification's limits that the project measures. The tenth pass ran the final stage
+again on the routed database of pass 9 at commit 651593a, with the clock ECO back in the stage (S23); its
+earlier stages are those of pass 9, whose build folder was copied with the same content stamps, and
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` then ran once as one command in the same clone at commit
+b9ada0e, which changes only the pending list (runs/pass10.rst). Its sign-off run ended:
 
-    SIGNOFF PASS hoopoe_fsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hoopoe_fsync: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The release run on the same database ended SIGNOFF PASS with 28 checks passed (section Release). Every own
-check passed (check-floorplan-final on its second start, after the first stopped on two make processes
-writing one content stamp), with the self-tests of the own checks (19 of 19 bad inputs rejected). The commits after 92d6df0 change only this README, the run records and the documents.
+The lock item is not applicable in the clone, which has no locked files beside it; `signoff lock` in the
+working checkout of the same commit printed `LOCK PASS`. The release run on the same database ended
+SIGNOFF PASS with 28 checks passed (section Release). Every own check
+passed, with the self-tests of the own checks (19 of 19 bad inputs rejected). The commits after b9ada0e change only this
+README, the run records and the documents.
 
-The block still misses one limit of the specification that the sign-off command does not measure: core clock
-insertion at SS is 351.0 ps in func and capture against 350 ps, from the own clock report of the same routed
-design (340.4 ps in shift, met). It stands in signoff/pending with what limits it and the attempts behind it,
-so the block is not signed off against the whole specification. Pass 8 read 364.6 ps: global routing had
-routed the south-east level-2 clock net on M4 and M5 after setting its rule aside, and one register hung on
-a leaf buffer 40 um away across a macro; both are mended before global routing (S22). Setup, hold, clocks,
-data pin slew, IR drop, DRC, LVS, equivalence, crossings and the rtl proof pass in every mode and corner.
+Core clock insertion at SS is 348.5 ps in func and capture and 337.9 ps in shift against 350 ps, with 1.5 ps
+to spare (pass 9: 351.0 ps). The final stage's clock ECO made the BUFx12 above the latest registers of pass 9
+a BUFx24 and routed the touched nets again; its first detailed route stopped with DRT-1231 on an untouched
+scan input pin, as on pass 9, and the second, with that pin's net routed again too, ended with no violation.
+Setup, hold, clocks, data pin slew, IR drop, DRC, LVS, equivalence, crossings and the rtl proof pass in every
+mode and corner, and signoff/pending is empty.
 
 RTL freeze was declared at commit e2da844 with `NUM_FLOWS` 24, and the outline was fixed from its synthesis:
 die 285.228 x 228.150 um (65,075 um2), core 283.068 x 225.990 um, derived in doc/spec.rst. The RTL changes
@@ -53,61 +53,58 @@ the leaves are routed on M6 and M7 (S18), core tree stages above the leaves with
 BUFx24 SLVT (S21), registers far from their leaf move to a nearer leaf and clock buffers under a power strap
 crossing that global routing cannot clear move to the middle of their grid cell (S22), and the scan chains
 are put in clock-tree leaf order after the tree, with scan hops inside one leaf repaired to 10 ps of hold and
-every other scan input to 22 ps (S14, S19). The final stage swaps threshold voltages only, registers among
-them as a last step for hold (S23).
+every other scan input to 22 ps (S14, S19). The final stage makes the BUFx12 tree stages above the latest
+core registers BUFx24 and routes the touched nets again, then swaps threshold voltages, registers among them
+as a last step for hold (S23).
 
-The following table gives the specification's targets against the measured results. Rows marked pass 9
-come from the ninth pass and its sign-off steps (layout of commit 92d6df0, sign-off run and own checks at
-commit 92d6df0), rows marked CI from the CI run (`make ci`) of commit f242694 on a clean checkout (it differs
-from 92d6df0 only in flow/eco_fast.tcl, which `make ci` does not run), and rows
-marked placement from runs/place_timing.rst and doc/design_review.rst. Every timing figure rests on the
-typical-only SRAM views and is an estimate on paths through the macros.
+The following table gives the specification's targets against the measured results. Rows marked pass 10
+come from the tenth pass and its `make signoff` run (layout of commit 651593a, sign-off steps at commit
+b9ada0e, which changes only the pending list), rows marked CI from the CI run (`make ci`) of commit b9ada0e
+on a clean checkout, and rows marked placement from runs/place_timing.rst and doc/design_review.rst. Every
+timing figure rests on the typical-only SRAM views and is an estimate on paths through the macros.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| rx beats per 1000 rx cycles | 1000 | 1000 | pass 9, bench `test=workload` |
-| egress beats per 1000 core cycles | 1000 | 1000 | pass 9, bench `test=workload` |
-| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 9, bench `test=workload` |
-| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 9, signoff bench |
-| line and branch coverage | 90%, 90% | 99.67% of lines, 99.29% of branches | pass 9, signoff coverage |
-| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 9, signoff mutants |
-| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 96,598 | pass 9, signoff size |
+| rx beats per 1000 rx cycles | 1000 | 1000 | pass 10, bench `test=workload` |
+| egress beats per 1000 core cycles | 1000 | 1000 | pass 10, bench `test=workload` |
+| tick to first read, core cycles | at most 7 | 7 (upper bound read at the ports) | pass 10, bench `test=workload` |
+| bench runs | all pass, under 40 s | 12 of 12 runs pass (19 of 19 items) | pass 10, signoff bench |
+| line and branch coverage | 90%, 90% | 99.67% of lines, 99.29% of branches | pass 10, signoff coverage |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 17 of 20 (96.7%, 85%); survivors 3, 92, 106 and 108 | pass 10, signoff mutants |
+| cells at synthesis, NUM_FLOWS 24 | 96,000 planned, at most 144,000 | 96,598 | pass 10, signoff size |
 | core_clk setup slack at global placement | no worse than -47 ps | -17.8 ps in func and capture (goal met), shift +104.9 ps | CI, `make ci-flow` |
-| setup after routing, SS, TT and FF, every mode | met | +19.3 ps at SS in func and capture after 141 threshold swaps (+1.4 ps before them) | pass 9, signoff slack |
-| hold after routing, SS, TT and FF, every mode | met | +1.9 ps at FF in capture after RVT swaps, 3 of them registers (-7.6 ps before them) | pass 9, signoff slack |
-| core insertion delay, SS, every mode | 350 ps | 351.0 ps func and capture (open), 340.4 ps shift | pass 9, `make clock-report` |
-| core skew, every mode and corner | 80 ps | 41.9 ps | same |
-| rx insertion delay and skew, SS | 350 ps, 80 ps | 214.9 ps func, 330.4 ps shift, skew 30.5 ps (FF) | same |
-| clock pin slew, TT | 60 ps | no pin over | pass 9, signoff clocks |
-| data pin slew, every corner | 320 ps | no pin over; worst 316.1 ps at FF, 306.6 ps at SS | pass 9, signoff electrical |
-| SLVT share of cells | at most 35% | 2.09% of 109,994 cells (RVT 116) | pass 9, `make slvt-share` |
-| static IR drop | 3% a rail | 1.92% VDD (13.5 mV), 1.64% VSS | pass 9, signoff ir |
-| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with 72,776 markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 9, signoff drc and lvs |
-| power at signoff's corner | none set | 127.8 mW (estimate, typical-only SRAM views) | pass 9, signoff power |
-| starting utilization, outline | 54%, 1.25:1 | 54.07%, 1.250 | pass 9, `make check-floorplan-final` |
-| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 9, signoff goals |
-| scan chains | 16, shift through each, within 10% | 16, all 16 shift 256 bits in simulation; chains 0 to 14 hold 1,285 to 1,314 flops (spread 2.2%), chain 15 the 366 ref and cfg flops as the specification places them | pass 9, `make scan-shift` |
-| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF (runs/occ_sim.rst) | pass 9, `make occ-sim` |
-| control outputs known after reset | no X | all known | pass 9, `make xcheck` |
-| Liberty model against the block, SS and FF | within 10 ps at the sampled ports (the own check's tolerance) | inputs 0.0 ps, maximum clock-to-output 8.7 ps, minimum 8.2 ps (runs/views_model.rst) | pass 9, `make views-check` |
+| setup after routing, SS, TT and FF, every mode | met | +19.3 ps at SS in func and capture after 141 threshold swaps (+1.4 ps before them) | pass 10, signoff slack |
+| hold after routing, SS, TT and FF, every mode | met | +2.1 ps at FF in capture after RVT swaps, 3 of them registers (-7.4 ps before them) | pass 10, signoff slack |
+| core insertion delay, SS, every mode | 350 ps | 348.5 ps func and capture, 337.9 ps shift (FF 248.0 ps, TT 282.2 ps) | pass 10, `make clock-report` |
+| core skew, every mode and corner | 80 ps | 38.6 ps | same |
+| rx insertion delay and skew, SS | 350 ps, 80 ps | 214.9 ps func, 330.3 ps shift, skew 30.6 ps (FF) | same |
+| clock pin slew, TT | 60 ps | no pin over | pass 10, signoff clocks |
+| data pin slew, every corner | 320 ps | no pin over; worst 316.1 ps at FF, 306.6 ps at SS | pass 10, signoff electrical |
+| SLVT share of cells | at most 35% | 2.09% of 109,994 cells (RVT 116) | pass 10, `make slvt-share` |
+| static IR drop | 3% a rail | 1.92% VDD (13.5 mV), 1.64% VSS | pass 10, signoff ir |
+| DRC, LVS | clean | pass; DRC on 134 of 667 windows, with 72,789 markers of 18 rules that stock blocks break too left unjudged; LVS traced metal and vias to the cell pins, since the kit has no LVS deck | pass 10, signoff drc and lvs |
+| power at signoff's corner | none set | 127.8 mW (estimate, typical-only SRAM views) | pass 10, signoff power |
+| starting utilization, outline | 54%, 1.25:1 | 54.07%, 1.250 | pass 10, `make check-floorplan-final` |
+| die area (signoff goal) | at most 65,075 um2 | 65,074.8 um2 | pass 10, signoff goals |
+| scan chains | 16, shift through each, within 10% | 16, all 16 shift 256 bits in simulation; chains 0 to 14 hold 1,285 to 1,314 flops (spread 2.2%), chain 15 the 366 ref and cfg flops as the specification places them | pass 10, `make scan-shift` |
+| OCC pulses | two a capture, none in shift or at a mode change | 24 of 24 items, without delays and with SDF at SS and FF (runs/occ_sim.rst) | pass 10, `make occ-sim` |
+| control outputs known after reset | no X | all known | pass 10, `make xcheck` |
+| Liberty model against the block, SS and FF | within 10 ps at the sampled ports (the own check's tolerance) | inputs 0.0 ps, maximum clock-to-output 8.7 ps, minimum 8.2 ps (runs/views_model.rst) | pass 10, `make views-check` |
 
 ## Open items
 
-- Core clock insertion is 351.0 ps at SS in func and capture against 350 ps (247.2 ps at FF, 281.4 ps at
-  TT); shift is 340.4 ps and skew 41.9 ps. Every register over the limit hangs below
-  `clkbuf_7_68__f_core_clock`, a BUFx12 that drives 18 leaf buffers and one dummy load of the tree builder,
-  which the BUFx24 rule of the tree stage (S21) passes over because of the dummy load. Swapped to a BUFx24
-  on the routed database in an OpenSTA session it gave 347.6 ps, but the clock ECO that makes that swap and
-  routes again (`make eco-clock`) stopped in detailed routing with DRT-1231 on a scan input pin that it had
-  not touched, as the slew ECO did on pass 6, so it is kept out of the final stage. The same rule applied in
-  the tree stage, with a full pass behind it, is the next step. The attempts behind the figure: the trunk
-  under the index band (runs/clock_entry.rst), clock routing on M6 and M7 above the leaves (S18), BUFx24
-  stages above the leaves (S21), and the south-east level-2 net kept on M6 and M7 with far registers moved
-  to a nearer leaf (S22, 364.6 to 351.0 ps).
+- Core clock insertion at SS has 1.5 ps to spare (348.5 ps in func and capture). The latest register,
+  `u_reader.entry_left[3][4]` in the north-west quadrant, hangs below `clkbuf_7_46__f_core_clock`, which the
+  clock ECO does not swap, since its loads do not meet the ECO's rule (three or more, all buffers or dummy
+  loads of the tree builder);
+  the BUFx24 rule with dummy loads in the tree stage itself (S21), with a full pass behind it, was not run.
+  The clock ECO's first detailed route on pass 10 stopped with DRT-1231 on an untouched pin, as on pass 9,
+  and only the second attempt, with that pin's net routed again, ended clean; a rebuild that meets DRT-1231
+  on a new pin three times stops the final stage.
 - Hold at FF in capture on the `reg_wdata` inputs is mended in the final stage by threshold swaps, the
   capturing registers among them; its cause, a cfg_clk leaf about 40 ps later than the leaf of the port
   register that the input delay counts from, is not changed, and the hold repair at global route sees the
-  functional mode only. Hold at FF is +1.9 ps. The repair stages do not bound the fanout of a repair buffer
+  functional mode only. Hold at FF is +2.1 ps. The repair stages do not bound the fanout of a repair buffer
   (one net of 104 pins, whose slew at FF the final stage mends by swaps).
 - Four mutants survive (3, 92, 106 and 108). `u_writer.ring_limit[0]`
   cannot change an output after reset: `make proof-ring-size` proves by induction that `RING_SIZE` stays in
@@ -153,13 +150,13 @@ floorplan and scan check, and the self-tests of the two own checks.
 | `ci-flow` | the flow through global placement and its check in every mode |
 | `early`, `check-floorplan` | signoff's early run and the floorplan and scan check on the placed design |
 | `bench` | lock, design, bench, coverage and mutants checks of signoff |
-| `cts`, `grt`, `route`, `final` | clock trees with repair, global route, detailed route, then the threshold swap ECO, final report and GDS |
+| `cts`, `grt`, `route`, `final` | clock trees with repair, global route, detailed route, then the clock ECO, the threshold swap ECO, final report and GDS |
 | `views` | hand-off views in build/views: GDS, netlist, abstract LEF, Liberty (latest and earliest arcs) and SPEF a corner, mode SDCs |
 | `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design |
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |
 | `views-check` | the views read back, and the Liberty model's port timing against the block's |
 | `eco-slew` | load split of the nets over the slew limit on the routed database (a trial, outside the final stage) |
-| `eco-clock` | BUFx24 for the tree stages above the latest core registers on the filled database, routed again (a trial, outside the final stage; stopped with DRT-1231 on pass 9) |
+| `eco-clock` | BUFx24 for the tree stages above the latest core registers on the filled database, routed again with a new attempt after DRT-1231 (part of the final stage since pass 10) |
 | `hold-classes` | the tree stage's hold cells counted by session and path class |
 | `proof-rst-bypass` | SAT proof that test mode passes each reset port around its synchronizer |
 | `proof-ring-size` | SAT proof that `RING_SIZE` stays in 14 to 21 after a core reset, so the ring limit is a multiple of 4096 units |
@@ -190,27 +187,26 @@ fourteen ports, and `make signoff` runs both. doc/integration.rst gives what eac
 what the chip must provide (clocks, resets, power, the memory window and the tester sequence), with a
 table of every timing exception and its reason.
 
-Release 1.0 is the final database of pass 9 (runs/pass9.rst): stages to the tree of pass 8, whose inputs
-are unchanged, global routing and detailed routing at commit 29afa51 and the final stage at commit 92d6df0,
-with the sign-off steps run as separate make targets side by side at commit 92d6df0. The release run
-`signoff run signoff/hoopoe_fsync.toml --release --out build/signoff_release` was run on the same database
-in the same clone beside the sign-off run and ended:
+Release 1.0 is the final database of pass 10 (runs/pass10.rst): stages to the tree of pass 8 and global
+and detailed routing of pass 9 (commit 29afa51), whose inputs are unchanged, and the final stage at commit
+651593a, with `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` run once as one command in the same clone at commit b9ada0e. The release run
+`signoff run signoff/hoopoe_fsync.toml --release --out build/signoff_release` then ran on the same database
+and ended:
 
     SIGNOFF PASS hoopoe_fsync: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The sign-off command's release bars pass, but the block is not signed off against the whole specification:
-core clock insertion at SS misses 350 ps by 1.0 ps (351.0 ps in func and capture; 340.4 ps in shift), which
-the own clock report measures and signoff/pending lists with the attempts behind it and what limits it. The
-views of pass 9 were built from the routed database and read back by `make views-check`: the Liberty model
-agrees with the block within 8.7 ps on maximum clock-to-output, within 8.2 ps on minimum clock-to-output
-through its model for minimum delay (`hoopoe_fsync_<corner>_min.lib`, read with `read_liberty -min`), and
-exactly at the inputs, whose constraints hold the block's own derates (flow/views_model.tcl,
-runs/views_model.rst).
+The block meets every limit of the specification that the sign-off command and the own checks measure, and
+signoff/pending is empty. The views of pass 10 were built from the routed database and read back by `make
+views-check`: the Liberty model agrees with the block within 8.7 ps on maximum
+clock-to-output, within 8.2 ps on minimum clock-to-output through its model for minimum delay
+(`hoopoe_fsync_<corner>_min.lib`, read with `read_liberty -min`), and exactly at the inputs, whose
+constraints hold the block's own derates (flow/views_model.tcl, runs/views_model.rst). Each Liberty view is
+written in an OpenROAD session of its own corner, from the mode SDC without its driving cell and loads.
 
 Release 1.0 contains the GDS, the netlists, the abstract LEF, the Liberty models and the models for minimum
 delay, the SPEF files and the three mode SDC files that `make views` writes, with doc/integration.rst and
 doc/interface.rst. It rebuilds with `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout
-(which runs the same stages and sign-off steps one after another from an empty build folder; pass 9 itself
-was not rebuilt that way) and then the release run above, with the tools listed under Tools. Its listed misses are the core clock
-insertion above, the `tiny` ingress run and the four surviving mutants (3, 92, 106 and 108), each under Open
-items.
+(which runs the same stages and sign-off steps one after another from an empty build folder; pass 10 itself
+reused the stages of pass 9 to detailed routing with equal content stamps) and then the release run above, with the tools listed under Tools. Its listed misses are the `tiny` ingress
+run and the four surviving mutants (3, 92, 106 and 108), each under Open items.

@@ -31,7 +31,8 @@ The lock item is not applicable in the clone, which has no locked files beside i
 working checkout of the same commit printed `LOCK PASS`. The release run on the same database ended
 SIGNOFF PASS with 28 checks passed (section Release). Every own check
 passed, with the self-tests of the own checks (19 of 19 bad inputs rejected). The commits after b9ada0e change only this
-README, the run records and the documents.
+README, the run records and the documents. `.ci/run` with an empty HOME passed on clean checkouts of b9ada0e
+(29.7 min, beside the sign-off steps) and e0bb4a9 (23.1 min).
 
 Core clock insertion at SS is 348.5 ps in func and capture and 337.9 ps in shift against 350 ps, with 1.5 ps
 to spare (pass 9: 351.0 ps). The final stage's clock ECO made the BUFx12 above the latest registers of pass 9

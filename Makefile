@@ -67,6 +67,7 @@ PLACE_INPUTS     := $(STAMPS)/floorplan.sum flow/place.mk flow/global_place_post
                     flow/scan_stitch.tcl
 CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
                     flow/repair_post.tcl flow/hold_mode.tcl flow/scan_restitch.tcl flow/clock_upsize.tcl \
+                    flow/fanout_split.tcl \
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \

@@ -12,7 +12,10 @@
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 
+# The slew repair of the test inputs (grt_pre.tcl) builds the scan_en tree
+# here, up to 74 loads a buffer, so the wide nets are split again.
 global_route -start_incremental
+source [file join [file dirname [info script]] fanout_split.tcl]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt

@@ -32,6 +32,7 @@ foreach bterm [$block getBTerms] {
 
 unset_case_analysis $test_ports
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+set_case_analysis 0 $test_ports
 
 foreach net $held_nets {
   $net setDoNotTouch 0
@@ -54,18 +55,12 @@ foreach name $test_names {
 # row update within 20 x 9 um, which the later repairs kept and which read
 # 327 ps of slew at FF after routing (passes 7 to 10), 307 ps of it from the
 # wire. That part grows about as the square of the loads, so 64 loads keep
-# it near 120 ps. The bound is set in this session only, not in the mode
-# SDCs, since sign-off would then judge the fanout of every net.
-# The split nets take the 20% slew and capacitance margins of the repairs at
-# global route, since without them BUFx2 buffers were left on 64 loads at
-# 315 ps. The test inputs are still free of their case here, so that the
-# 20,019 SE pins on the scan_en port buffer are split too. The slew repair
-# of the test inputs at global route (grt_pre.tcl) had left up to 74 of
-# them on one BUFx24.
-set max_fanout 64
-set_max_fanout $max_fanout [current_design]
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-set_case_analysis 0 $test_ports
+# it near 120 ps. repair_design with a fanout limit was tried first, in this
+# session only so that sign-off would not judge the fanout of every net. It
+# put buffers in series on the reader's select nets, one a BUFx4f of 64
+# loads at 99 ps, and took setup at global route from +8.1 to -9.6 ps, so
+# the wide nets are split beside their driver instead.
+source [file join [file dirname [info script]] fanout_split.tcl]
 
 # ============================================================================
 # Setup

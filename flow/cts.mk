@@ -35,12 +35,13 @@ export MIN_CLK_ROUTING_LAYER = M6
 # Margins in ps, the unit of the cell Liberty. After routing, pass 2 lost
 # 34 ps of setup on the core reset fan-out against the placement estimate
 # that this stage repairs to. Hold is repaired again at global route in
-# every mode to 10 ps (hold_mode.tcl), so the tree's hold margin only sets
-# how much is left for that repair. It is that margin and the 0.6 ps by
-# which the worst endpoints of the tree of passes 8 to 10 lost hold at
-# global route (14.8 to 14.2 ps, the SRAM inputs that its slew repair
-# sped up aside). At 22 ps it covered the 20.0 to 21.7 ps that capture lost
-# from the tree to the routed design while only func was repaired again.
+# every mode, to 10 ps on register inputs (hold_mode.tcl), so the tree's
+# hold margin only sets how much is left for that repair. On the rebuilt
+# layout of passes 8 to 10 the endpoints near the margin gained 1.3 ps on
+# average from the tree to global route and lost more than 1 ps in 4% of
+# cases, so the tree repairs to 1 ps above global route. The 22 ps of 1.0
+# covered the 20.0 to 21.7 ps that capture lost from the tree to the routed
+# design while only func was repaired again (runs/hold_recovery.rst).
 export SETUP_SLACK_MARGIN = 35
 export HOLD_SLACK_MARGIN  = 11
 

@@ -62,26 +62,16 @@ foreach inst [$block getInsts] {
 # Margins
 # ============================================================================
 
-# Margins by class, derived in runs/hold_recovery.rst from the rebuilt layout
-# of passes 8 to 10, whose hold sessions ran as here. From global route to
-# the routed design at FF, with the extracted SPEF, endpoints left near
-# their margin lost at most 7.9 ps on register inputs, 7.3 ps on scan
-# inputs between leaves, 4.7 ps on scan hops inside one leaf and 13.1 ps on
-# SRAM inputs, the reg_wdata inputs aside (up to 34.9 ps in capture, mended
-# in the final stage). With the final stage's 2 ps, global route repairs to
-# 10 ps and SRAM inputs to 15 ps. From the tree to global route the same
-# endpoints gained 0.3 to 1.7 ps on average, and the tree repairs to 1 ps
-# above global route, which left 4% of the register inputs, 12% of the
-# scan inputs between leaves and 26% of the SRAM inputs under it there. A
-# scan hop inside one leaf held at least 14.8 ps on that tree, so its 10 ps
-# margin places no buffer there.
+# Margins by class (runs/hold_recovery.rst). On the rebuilt layout of passes
+# 8 to 10, endpoints near their margin lost hold between global route and
+# routing, at most 7.9 ps on register inputs, 7.3 ps on scan inputs between
+# leaves, 4.7 ps on hops inside one leaf and 13.1 ps on SRAM inputs, and
+# gained on average from the tree to global route. With the final stage's
+# 2 ps, global route repairs to 10 ps and SRAM inputs to 15 ps, and the tree
+# to 1 ps above. No hop inside one leaf held less than 14.8 ps on that tree.
 #
-# A hold cell of about 55 ps at SS can take most of a path's setup slack.
-# With the hold cells, the tree stage's hold repair took the worst setup
-# from 36.2 to 28.7 ps (36.0 to 34.5 ps on the tree of passes 8 to 10), so
-# no hold buffer takes setup below the tree's setup margin there, or below
-# 10 ps at global route, from which setup fell 6.8 ps to the routed design
-# on pass 9 (+8.1 to +1.4 ps).
+# The repair's own setup margin is zero, and a hold cell delays about 55 ps
+# at SS, so the setup margin of each stage is given to it.
 if {$stage eq "tree"} {
   set margin       $::env(HOLD_SLACK_MARGIN)
   set macro_margin 16

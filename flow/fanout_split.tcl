@@ -6,7 +6,10 @@
 # A buffer or inverter net with more than fanout_bound loads is split by
 # halving its loads along the longer side of their box until each group is
 # within the bound, and each group but the first gets a copy of the driver,
-# fed from the driver's own input. The path keeps its number of stages.
+# fed from the driver's own input and placed beside it. The path keeps its
+# number of stages. A copy placed among its loads lengthened the path of
+# u_reader.tick_last by a 25 um detour and took setup at the tree from
+# 28.7 to 26.0 ps.
 # Port buffers are left to the repairs of their inputs.
 set fanout_bound 64
 
@@ -73,17 +76,11 @@ foreach entry $wide_nets {
     set out   [odb::dbNet_create $block "[$net getName]_split$index"]
     [$copy findITerm A] connect $input_net
     [$copy findITerm Y] connect $out
-    set sum_x 0
-    set sum_y 0
     foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       $iterm disconnect
       $iterm connect $out
     }
-    set count [llength $group]
-    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setLocation {*}[$driver getLocation]
     $copy setPlacementStatus PLACED
     incr copies
   }

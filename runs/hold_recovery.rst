@@ -159,18 +159,32 @@ that path was the worst of the design::
    u_reader.ahead_meta[1][11]$_DFFE_PP_/D                  -9.56 (VIOLATED)
 
 That endpoint held +102.7 ps of setup at global route in 1.0. The bound is
-now ``flow/fanout_split.tcl`` (commit 4782796): a buffer or inverter net over
-64 loads is halved along the longer side of its loads' box until each group
-is within the bound, and each further group gets a copy of the driver fed
-from the same input, so no stage is added. It runs at the tree before the
-setup repair and at global route after the slew repair of the test inputs,
-which builds the scan_en tree with up to 74 loads a BUFx24. On the rebuilt
-tree it printed::
+now ``flow/fanout_split.tcl``: a buffer or inverter net over 64 loads is
+halved along the longer side of its loads' box until each group is within
+the bound, and each further group gets a copy of the driver fed from the
+same input, so no stage is added. It runs at the tree before the setup
+repair, and at global route after the slew repair of the test inputs, which
+builds the scan_en tree with up to 74 loads a BUFx24. The first version
+(4782796) placed each copy among its loads, which put a 25 um detour on the
+path to ``u_reader.tick_last`` and took the tree's setup to +26.0 ps. With
+the copy beside its driver (e030742) the tree stage and global route
+printed::
 
    fanout_split: 66 nets over 64 loads (widest 107), 66 driver copies
+   fanout_split: 9 nets over 64 loads (widest 66), 9 driver copies
 
-and the widest buffer net was then 64 loads. The split has not yet run in a
-tree or global route run (section Not Run).
+The widest buffer net is then 64 loads at the tree and at global route. The
+following table gives the two widest nets of 1.0 at global route, with the
+worst slew of their loads at the global-route estimate.
+
+==============================  ============  ============  ============
+Net                             Loads, 1.0    Slew, 1.0     Slew, e030742
+==============================  ============  ============  ============
+``net12947`` (``place12949``)   103           237.0 ps      119.6 and
+                                                            122.5 ps
+``net15703`` (``place15705``)   107           199.1 ps      125.8 and
+                                                            117.7 ps
+==============================  ============  ============  ============
 
 Results
 =======
@@ -189,17 +203,25 @@ Run        Scan hop / macro / crossing  Total   Hold    Hold SS (ps)    Setup   
 2976932    356 / 2,187 / 1 / 3,667      6,211   +11.0   29.1/13.2/24.7  +35.4    64
 910b08b    304 / 772 / 0 / 1,140        2,216   +11.0   30.5/22.1/24.5  +28.7    64
 d070568    305 / 880 / 0 / 1,140        2,325   +11.0   30.5/22.1/24.5  +28.7    64
+4782796    308 / 885 / 0 / 1,297        2,490   +11.0   not read        +26.0    64
+e030742    308 / 885 / 0 / 1,297        2,490   +11.0   29.1/13.2/24.7  +34.9    64
 =========  ===========================  ======  ======  ==============  =======  =======
 
 84a2ce9 is the fanout bound by ``repair_design``, 2976932 adds the 11 ps
 margin, 910b08b the hold cells (and the bound on the scan_en port buffer's
-20,019 SE pins, later withdrawn), and d070568 the margins by class and the
-setup margin of the hold repairs. The tree stage of d070568 placed 1,796 hold
-cells and its sessions 449 in shift, 18 in capture and 62 in func. Setup at
-the tree fell from +36.2 ps after the setup repair to +28.7 ps after the hold
-repair and legalization, on ``u_slots.free_refused``, a path with no hold
-cell whose clock reconvergence credit fell from 47.8 to 23.5 ps with another
-launching register; the setup margin of the hold repairs did not change it.
+20,019 SE pins, later withdrawn), d070568 the margins by class and the
+setup margin of the hold repairs, and 4782796 and e030742 the split in place
+of ``repair_design``. e030742 is the state of the flow at the end of these
+trials. The tree stage of e030742 placed 1,989 hold cells and its sessions
+426 in shift, 75 in capture and none in func.
+
+Setup at the tree of 910b08b and d070568 fell from +36.2 ps after the setup
+repair to +28.7 ps after the hold repair and legalization, on
+``u_slots.free_refused``, a path with no hold cell whose clock reconvergence
+credit fell from 47.8 to 23.5 ps with another launching register, and the
+setup margin given to the hold repairs did not change it. e030742 keeps the
+hold cells without the fanout repair of ``repair_design`` and the split of
+the scan_en port buffer, and reads +34.9 ps.
 
 The following table gives global route, after the hold sessions, at the
 global-route estimate.
@@ -211,40 +233,46 @@ Run        Scan hop / macro / crossing  Total   Hold    Hold SS (ps)    Setup   
 =========  ===========================  ======  ======  ==============  =======  =======
 1.0        2,180 / 3,045 / 2 / 6,408    11,635  +11.7   39.7/39.7/39.7  +8.1     107
 d070568    339 / 892 / 0 / 1,203        2,434   +10.0   30.7/28.7/27.0  -9.6     64
+e030742    341 / 897 / 0 / 1,337        2,575   +10.1   30.6/29.1/30.6  +8.1     64
 =========  ===========================  ======  ======  ==============  =======  =======
 
-The sessions at global route of d070568 found hold of -0.71 ps at FF in shift
-after the slew repair, and placed 93 cells in shift, 1 in capture and 15 in
-func::
+The sessions at global route of e030742 found hold of -4.07 ps at FF in
+shift after the slew repair, and placed 85 cells in shift and none in
+capture or func::
 
    hold_mode: hoopoe_fsync_shift after repair
-   hold_mode: after repair fast hold 10.04 ps
-   hold_mode: 93 cells added in hoopoe_fsync_shift
+   hold_mode: after repair fast hold 10.06 ps
+   hold_mode: 85 cells added in hoopoe_fsync_shift
 
-Its 2,434 hold buffers are 21% of the 11,635 of 1.0. Its setup of -9.6 ps is
-the series fanout buffers above, which 4782796 removes.
+Its 2,575 hold buffers are 22% of the 11,635 of 1.0, and its setup at global
+route (+8.08 ps on ``u_slots.free_refused``, both func and capture) equals
+that of 1.0 (+8.14 ps). d070568 read -9.6 ps through the series fanout
+buffers above; its sessions at global route placed 93, 1 and 15 cells.
 
-Global route of d070568 also met the south-east level-2 core clock net's old
-overflow under the M5 and M6 straps. The trial rounds of ``grt_pre.tcl`` left
-four gcells over, and global routing took the net's rule off again::
+Global route of d070568 and of e030742 met the south-east level-2 core clock
+net's old overflow under the M5 and M6 straps. The trial rounds of
+``grt_pre.tcl`` left four gcells over, and global routing took the net's
+rule off again::
 
    grt_pre: trial global route 4, 4 clock net overflows
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_2_0_core_clock
 
 The same rounds cleared them on the 1.0 tree. Within 7 um of that clock
 buffer the two trees hold 166 and 161 cells, with other hold buffers and one
-slew repair buffer, so the cells around it moved the overflow; its effect on
-core insertion was not read.
+slew repair buffer, so the cells around it moved the overflow. At the
+global-route estimate the latest core register at SS in func is 386.1 ps in
+both (the clock report's session with the global-route estimate in place of
+the placement one, ad hoc), but on passes 7 and 8 the net without its rule
+was routed on M4 and M5 and made the latest registers 364.6 ps routed.
 
 Not Run
 =======
 
-* A tree stage and global route with the split of 4782796: a tree run was
-  started and stopped, since a detailed route of another build took the
-  machine's memory. Setup at global route with the split, and whether the
-  south-east clock net keeps its rule, are not known.
 * Detailed routing, extraction and sign-off of any trial. The hold cells
-  are barred by the platform to ease congestion, and their pin access in
-  detailed routing, the routed hold of the new margins and the final
-  stage's work on them have no routed result.
-* The clock report at global route and the SLVT share of the trials.
+  are barred by the platform to ease congestion, so their pin access in
+  detailed routing, the routed hold of the new margins, routed setup
+  against the +19.3 ps of 1.0 and routed hold against its +2.1 ps, and the
+  final stage's work on them have no result.
+* Core insertion after routing with the south-east clock net routed
+  without its rule.
+* The SLVT share of the trials (the tree stage reported 2.3% SLVT).

@@ -112,4 +112,7 @@ hold 2976932   24         clock tree, hold     +35.4      not read  +11.0      n
 hold 910b08b   24         clock tree, hold     +28.7      not read  +11.0      not run   not run  not read
 hold d070568   24         clock tree, hold     +28.7      not read  +11.0      not run   not run  not read
 hold d070568   24         global route         -9.6       not read  +10.0      0         not run  not read
+hold 4782796   24         clock tree, hold     +26.0      not read  +11.0      not run   not run  not read
+hold e030742   24         clock tree, hold     +34.9      not read  +11.0      not run   not run  not read
+hold e030742   24         global route         +8.1       not read  +10.1      0         not run  not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -7,9 +7,8 @@
 # halving its loads along the longer side of their box until each group is
 # within the bound, and each group but the first gets a copy of the driver,
 # fed from the driver's own input and placed beside it. The path keeps its
-# number of stages. A copy placed among its loads lengthened the path of
-# u_reader.tick_last by a 25 um detour and took setup at the tree from
-# 28.7 to 26.0 ps.
+# number of stages. A copy placed among its loads put a 25 um detour on the
+# path to u_reader.tick_last.
 # Port buffers are left to the repairs of their inputs.
 set fanout_bound 64
 

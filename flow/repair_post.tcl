@@ -50,16 +50,10 @@ foreach name $test_names {
 # Fanout of repair nets
 # ============================================================================
 
-# Timing-driven global placement buffers a wide net by slew and capacitance
-# alone. It left place12949, a BUFx10 driving 103 inputs of the slot table's
-# row update within 20 x 9 um, which the later repairs kept and which read
-# 327 ps of slew at FF after routing (passes 7 to 10), 307 ps of it from the
-# wire. That part grows about as the square of the loads, so 64 loads keep
-# it near 120 ps. repair_design with a fanout limit was tried first, in this
-# session only so that sign-off would not judge the fanout of every net. It
-# put buffers in series on the reader's select nets, one a BUFx4f of 64
-# loads at 99 ps, and took setup at global route from +8.1 to -9.6 ps, so
-# the wide nets are split beside their driver instead.
+# Timing-driven placement buffers wide nets by slew alone, and left
+# place12949 on 103 loads of the slot table, at 327 ps of slew at FF after
+# routing. The wide nets are split here. repair_design with a fanout limit
+# put buffers in series instead and cost 18 ps of setup at global route.
 source [file join [file dirname [info script]] fanout_split.tcl]
 
 # ============================================================================
@@ -92,6 +86,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # No hold cell takes a path's setup below the setup margin (hold_mode.tcl).
+#
 # The repair can stop improving an endpoint while it goes on adding a
 # buffer an iteration elsewhere, and its iteration bound does not end it.
 # The share of new buffers bounds it instead, and the sessions of

@@ -32,6 +32,7 @@ foreach bterm [$block getBTerms] {
 
 unset_case_analysis $test_ports
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+set_case_analysis 0 $test_ports
 
 foreach net $held_nets {
   $net setDoNotTouch 0
@@ -49,23 +50,11 @@ foreach name $test_names {
 # Fanout of repair nets
 # ============================================================================
 
-# Timing-driven global placement buffers a wide net by slew and capacitance
-# alone. It left place12949, a BUFx10 driving 103 inputs of the slot table's
-# row update within 20 x 9 um, which the later repairs kept and which read
-# 327 ps of slew at FF after routing (passes 7 to 10), 307 ps of it from the
-# wire. That part grows about as the square of the loads, so 64 loads keep
-# it near 120 ps. The bound is set in this session only, not in the mode
-# SDCs, since sign-off would then judge the fanout of every net.
-# The split nets take the 20% slew and capacitance margins of the repairs at
-# global route, since without them BUFx2 buffers were left on 64 loads at
-# 315 ps. The test inputs are still free of their case here, so that the
-# 20,019 SE pins on the scan_en port buffer are split too. The slew repair
-# of the test inputs at global route (grt_pre.tcl) had left up to 74 of
-# them on one BUFx24.
-set max_fanout 64
-set_max_fanout $max_fanout [current_design]
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-set_case_analysis 0 $test_ports
+# Timing-driven placement buffers wide nets by slew alone, and left
+# place12949 on 103 loads of the slot table, at 327 ps of slew at FF after
+# routing. The wide nets are split here. repair_design with a fanout limit
+# put buffers in series instead and cost 18 ps of setup at global route.
+source [file join [file dirname [info script]] fanout_split.tcl]
 
 # ============================================================================
 # Setup
@@ -97,6 +86,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # No hold cell takes a path's setup below the setup margin (hold_mode.tcl).
+#
 # The repair can stop improving an endpoint while it goes on adding a
 # buffer an iteration elsewhere, and its iteration bound does not end it.
 # The share of new buffers bounds it instead, and the sessions of

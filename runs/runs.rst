@@ -38,7 +38,10 @@ final stage of runs/pass10.rst on the routed database of pass 9, with the
 clock ECO ahead of the swaps, and the hold of its sign-off run. The ``rebuild 1.0`` row is the rebuild of release 1.0 from commit 2b6018f whose
 power is recorded in runs/power_release10.rst, with the final stage run
 without its clock ECO. The pass11 rows are those of runs/pass11.rst, the
-first layout of the clock-gated RTL. The place_t rows are the placement snapshots of
+first layout of the clock-gated RTL. The hold
+rows are the trials of runs/hold_recovery.rst on the placement of a rebuild of
+release 1.0, named by their commits, with hold at FF from sessions of their
+own for each mode. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -110,4 +113,12 @@ pass10         24         GDS                  +19.3      0         +2.1       0
 rebuild 1.0    24         GDS, no clock ECO    not read   not read  not read   0         not run  not read
 pass11         24         clock tree, hold     -57.6      -5.66     +10.8      not run   not run  not read
 pass11         24         global route         -73.9      not read  +8.6       0         not run  not read
+hold 84a2ce9   24         clock tree, hold     +33.7      not read  +14.8      not run   not run  not read
+hold 2976932   24         clock tree, hold     +35.4      not read  +11.0      not run   not run  not read
+hold 910b08b   24         clock tree, hold     +28.7      not read  +11.0      not run   not run  not read
+hold d070568   24         clock tree, hold     +28.7      not read  +11.0      not run   not run  not read
+hold d070568   24         global route         -9.6       not read  +10.0      0         not run  not read
+hold 4782796   24         clock tree, hold     +26.0      not read  +11.0      not run   not run  not read
+hold e030742   24         clock tree, hold     +34.9      not read  +11.0      not run   not run  not read
+hold e030742   24         global route         +8.1       not read  +10.1      0         not run  not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -234,6 +234,8 @@ module occ_gate_monitor #(
   real capture_shortest = 1.0e9;
   real capture_longest  = 0.0;
   real capture_latest   = 0.0;
+  real runt_shortest    = 1.0e9;
+  real runt_longest     = 0.0;
 
   initial begin
     int    permille;
@@ -332,7 +334,9 @@ module occ_gate_monitor #(
       end else begin
         kind = RUNT;
         runt[window]++;
-        runt_time = $realtime;
+        runt_time     = $realtime;
+        runt_shortest = (width < runt_shortest) ? width : runt_shortest;
+        runt_longest  = (width > runt_longest) ? width : runt_longest;
         if (changes > 0 && $realtime - change_time <= GUARD) begin
           near_runts[changes - 1]++;
         end
@@ -380,8 +384,13 @@ module occ_gate_monitor #(
   endfunction
 
   function automatic string counts(int index);
-    return $sformatf("%0d matched, %0d %s, %0d scan, %0d runt, %0d unknown, %0d unmatched",
+    string text;
+    text = $sformatf("%0d matched, %0d %s, %0d scan, %0d runt, %0d unknown, %0d unmatched",
                      matched[index], own[index], CLOCK, scan[index], runt[index], unknown[index], unmatched[index]);
+    if (runt[index] > 0) begin
+      text = {text, $sformatf(" (runts of the run high %.1f to %.1f ps)", runt_shortest * 1000.0, runt_longest * 1000.0)};
+    end
+    return text;
   endfunction
 
   task automatic judge(input int item, inout int bad, inout int passed, inout int expected, inout int other_count,
@@ -452,9 +461,14 @@ module occ_gate_monitor #(
             passed++;
           end else begin
             good   = 1'b0;
-            detail = {detail, $sformatf(" change %0d (%s): %0d edges within %.0f ns, %0d high across, %0d runts;",
+            detail = {detail, $sformatf(" change %0d (%s): %0d edges within %.0f ns, %0d high across, %0d runts",
                                         index + 1, in_test[index] ? "test" : "exit", near[index], GUARD, across[index],
                                         near_runts[index])};
+            if (near_runts[index] > 0) begin
+              detail = {detail, $sformatf(" (runts of the run high %.1f to %.1f ps)", runt_shortest * 1000.0,
+                                          runt_longest * 1000.0)};
+            end
+            detail = {detail, ";"};
           end
         end
       end
@@ -535,6 +549,7 @@ module occ_tb;
     real   longest;
     real   latest;
     string misses;
+    string widths;
     string figure;
 
     if ($value$plusargs("corner=%s", suffix)) begin
@@ -553,15 +568,31 @@ module occ_tb;
       latest   = 0.0;
       misses   = "";
       judge_gates(item, bad, passed, expected, other, shortest, longest, latest, misses);
+      if (longest > 0.0) begin
+        widths = $sformatf("high %.1f to %.1f ps, rising at most %.1f ps after", shortest * 1000.0, longest * 1000.0,
+                           latest * 1000.0);
+      end else begin
+        widths = "";
+      end
       case (item)
-        GATED_SHIFT:   figure = $sformatf({"%0d gates, shifts of %0d scan_clk pulses: %0d expected, %0d passed full width, %0d other pulses; ",
-                                           "high %.1f to %.1f ps, rising at most %.1f ps after scan_clk"},
-                                          GATES, SHIFT_PULSES, expected, passed, other,
-                                          shortest * 1000.0, longest * 1000.0, latest * 1000.0);
-        GATED_CAPTURE: figure = $sformatf({"%0d gates, enable high then low: %0d pulses expected, %0d passed full width, %0d other pulses or edges; ",
-                                           "PLL high %.1f to %.1f ps, rising at most %.1f ps after the OCC output"},
-                                          GATES, expected, passed, other,
-                                          shortest * 1000.0, longest * 1000.0, latest * 1000.0);
+        GATED_SHIFT: begin
+          figure = $sformatf("%0d gates, shifts of %0d scan_clk pulses: %0d expected, %0d passed full width, %0d other pulses; ",
+                             GATES, SHIFT_PULSES, expected, passed, other);
+          if (widths != "") begin
+            figure = {figure, widths, " scan_clk"};
+          end else begin
+            figure = {figure, "no pulse matched"};
+          end
+        end
+        GATED_CAPTURE: begin
+          figure = $sformatf("%0d gates, enable high then low: %0d pulses expected, %0d passed full width, %0d other pulses or edges; ",
+                             GATES, expected, passed, other);
+          if (widths != "") begin
+            figure = {figure, "PLL ", widths, " the OCC output"};
+          end else begin
+            figure = {figure, "no PLL pulse matched"};
+          end
+        end
         default:       figure = $sformatf("%0d gates: %0d scan_en changes, %0d clean, %0d edges or runts",
                                           GATES, expected, passed, other);
       endcase

@@ -250,24 +250,30 @@ test exit         ``test_mode`` falls first, then ``scan_en``.   A fall of ``sca
 
 The OCC netlist simulation (``make occ-sim``, tb/netlist/occ_tb.sv) drives
 this sequence with two captures and checks that each OCC gives exactly two
-full-width PLL pulses per capture, none in shift and none at a mode change. It
-runs once without delays and once at each of SS and FF with an SDF of the
-same database, written by OpenSTA with the late delays at SS and the early
-ones at FF. The SDF runs time every cell in the fan-in of the two OCC
-multiplexers, back to the ports and through registers (about 90 cells: the
-clock port and ``scan_clk`` buffers, the synchronizers, control flops, clock
-gates and multiplexers of both OCCs), and the wires into them. The rest of the
-netlist runs without delay, because Icarus annotates about 8 kB of SDF a
-second and the SDF of the whole block would take hours. Conditional arcs are
-left out in favour of the unconditional arc of each pin pair, timing checks
-are not applied, and the SRAM models take no delay. In the SDF runs a pulse
+full-width PLL pulses per capture, none in shift and none at a mode change.
+It also watches the output of one register clock gate of each unit and clock,
+which must pass every ``scan_clk`` pulse in shift, only its own OCC's pulses
+(or the capture's ``scan_clk`` pulse on ``cfg_clk``) in capture, and no edge
+when ``scan_en`` changes. It runs once without delays and once at each of SS
+and FF with an SDF of the same database, written by OpenSTA with the late
+delays at SS and the early ones at FF. The SDF runs time every cell in the
+fan-in of the two OCC multiplexers, back to the ports and through registers
+(about 90 cells: the clock port and ``scan_clk`` buffers, the synchronizers,
+control flops, clock gates and multiplexers of both OCCs), each watched gate
+with the cells of its clock and test enable paths, and the wires into them.
+The rest of the netlist runs without delay, because Icarus annotates about
+8 kB of SDF a second and the SDF of the whole block would take hours.
+Conditional arcs are left out in favour of the unconditional arc of each pin
+pair, timing checks are not applied, and the SRAM models take no delay. In the SDF runs a pulse
 counts as full width when it is within 5% of half its clock period, because
 the rise and fall delays of the clock paths differ.
 
 On the routed database of pass 10 every one of the 24 items passed, with the
 SDF written from the extracted SPEF at SS and FF (runs/occ_sim.rst). The
 following table gives the widest high phases seen at the OCC multiplexer
-outputs in ``func``.
+outputs in ``func``. The items of the watched gates came later, with the
+clock gates, and have run on the synthesized netlist and on global routes
+with estimated parasitics, not yet on a routed database (runs/occ_gates.rst).
 
 =======================  ===========  ==========  ==========
 Clock at the OCC output  Nominal      SS          FF

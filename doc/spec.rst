@@ -1175,12 +1175,26 @@ OCC            routed       through ``func``, test entry, shift, capture, shift,
                             exit and ``func`` under the tester rules of the integration notes, each
                             OCC gives exactly two full-width PLL pulses per capture, no PLL pulse in
                             shift, at most three PLL pulses after ``test_mode`` rises and none once
-                            the gate has closed, and no runt pulse
+                            the gate has closed, and no runt pulse. Each watched clock gate passes
+                            every ``scan_clk`` pulse of a shift at full width and nothing else,
+                            exactly the two pulses of its OCC (the one ``scan_clk`` pulse on
+                            ``cfg_clk``) in a capture with its enable high and nothing with it low,
+                            no edge within 2 ns of a ``scan_en`` change in test and no runt when
+                            ``scan_en`` falls at test exit
 =============  ===========  ==========================================================================
 
 The four-state simulation runs on the synthesized netlist, because an RTL
 ``if`` or ``case`` takes an unknown condition as false and would hide the
 unknowns that it looks for.
+
+The OCC simulation watches one clock gate of each unit and clock that has
+gates, the first by instance name, and finds them in the netlist by cell type
+and by tracing each gate's clock pin back to its OCC or test mux. Every unit
+with gates on ``core_clk`` (``u_slots``, ``u_index``, ``u_writer``, ``u_tll``,
+``u_sched``, ``u_reader``, ``u_regs`` and ``u_time``) and ``u_regs`` on
+``cfg_clk`` must have one, or the simulation fails. No reset is applied, so
+the bench holds the enable of each watched gate high in the first capture and
+low elsewhere.
 
 The testbench is self-checking and is written from this specification and the
 interface specification. One of its runs is the sustained workload that

@@ -273,7 +273,9 @@ SDF written from the extracted SPEF at SS and FF (runs/occ_sim.rst). The
 following table gives the widest high phases seen at the OCC multiplexer
 outputs in ``func``. The items of the watched gates came later, with the
 clock gates, and have run on the synthesized netlist and on global routes
-with estimated parasitics, not yet on a routed database (runs/occ_gates.rst).
+with estimated parasitics, not yet on a routed database. On the leaf-built
+tree the gated core pulses at SS came out up to 5 ps wider than the 5% window
+(runs/occ_gates.rst).
 
 =======================  ===========  ==========  ==========
 Clock at the OCC output  Nominal      SS          FF

@@ -5,43 +5,45 @@ OCC Simulation of the Register Clock Gates
 ``make occ-sim`` now watches the output of one register clock gate of each
 unit and clock besides the two OCC outputs (doc/spec.rst, section
 Simulations). No routed database with clock gates existed when the items were
-added, so the check was run on the earlier stages of two builds of the gated
-design, each made with ``NUM_CORES=4`` in a build folder of its own. The
-newer build (RTL and flow of 6e40770) has the reader gates and the tree stage
-that builds the leaves ahead of the tree with copies of the gates. The older
-one (7455cc9) has neither.
+added, so the check was run on the earlier stages of three builds of the
+gated design, each made with ``NUM_CORES=4`` in one build folder. Build
+d2ed69d has the RTL and the tree stage of release 1.1 so far, with the
+leaves built ahead of the tree and a copy of a gate in each leaf that its
+registers fill. Build 6e40770 has the same RTL and the first version of that
+tree stage. Build 7455cc9 has neither the reader gates nor the leaf stage.
 
 The following table gives the clock gates of each build, without the two OCC
-gates. The tree stage of 6e40770 adds 526 copies.
+gates, and the copies that its tree stage added.
 
-============  ===========  ===========  ========================================
-Build         Cells        Gates        Stages run
-============  ===========  ===========  ========================================
-6e40770       77,658       400          synthesis, tree stage, global route
-7455cc9       84,453       248          synthesis, tree stage, global route
-============  ===========  ===========  ========================================
+============  ===========  ===========  ===========  ========================================
+Build         Cells        Gates        Copies       Stages run
+============  ===========  ===========  ===========  ========================================
+d2ed69d       77,658       400          181          global route (synthesis of 6e40770)
+6e40770       77,658       400          526          synthesis, tree stage, global route
+7455cc9       84,453       248          none         synthesis, tree stage, global route
+============  ===========  ===========  ===========  ========================================
 
 1. Watched Gates
 ================
 
-The query found the same gates on every stage of 6e40770, given in the
-following table. On 7455cc9 it found the same ones, without u_reader. Each
-copy of a gate shares the gate's clock, enable and test enable nets, and the
-query watches the original, which comes first by name.
+The query found the same gates on every stage of every build, given in the
+following table, except u_reader's on 7455cc9. Each copy of a gate shares
+the gate's clock, enable and test enable nets, and the query watches the
+original, which comes first by name.
 
-=========  ==========  =========================================  ========================
-Unit       Clock       Watched gate                               Gates (with copies)
-=========  ==========  =========================================  ========================
-u_index    core_clk    u_index.gen_queue[0].u_gate.u_icg          10 (52)
-u_reader   core_clk    u_reader.gen_ahead[0].u_gate.u_icg         152 (351)
-u_regs     core_clk    u_regs.gen_counter_high[0].u_gate.u_icg    21 (24)
-u_regs     cfg_clk     u_regs.u_gate_ctx_write.u_icg              2 (3)
-u_sched    core_clk    u_sched.u_gate_div_dividend.u_icg          3 (15)
-u_slots    core_clk    u_slots.gen_end[0].u_gate.u_icg            160 (294)
-u_time     core_clk    u_time.u_gate_core_time.u_icg              1 (3)
-u_tll      core_clk    u_tll.u_gate_stage1.u_icg                  2 (15)
-u_writer   core_clk    u_writer.gen_aw_fifo[0].u_gate.u_icg       49 (169)
-=========  ==========  =========================================  ========================
+=========  ==========  =========================================  ========  ======================
+Unit       Clock       Watched gate                               Gates     With copies, d2ed69d
+=========  ==========  =========================================  ========  ======================
+u_index    core_clk    u_index.gen_queue[0].u_gate.u_icg          10        30
+u_reader   core_clk    u_reader.gen_ahead[0].u_gate.u_icg         152       230
+u_regs     core_clk    u_regs.gen_counter_high[0].u_gate.u_icg    21        24
+u_regs     cfg_clk     u_regs.u_gate_ctx_write.u_icg              2         3
+u_sched    core_clk    u_sched.u_gate_div_dividend.u_icg          3         10
+u_slots    core_clk    u_slots.gen_end[0].u_gate.u_icg            160       160
+u_time     core_clk    u_time.u_gate_core_time.u_icg              1         3
+u_tll      core_clk    u_tll.u_gate_stage1.u_icg                  2         12
+u_writer   core_clk    u_writer.gen_aw_fifo[0].u_gate.u_icg       49        109
+=========  ==========  =========================================  ========  ======================
 
 2. Results
 ==========
@@ -54,6 +56,9 @@ items passed in each run.
 ============  ============  ==========  ========  ====================
 Build         Stage         Run         Passed    Time
 ============  ============  ==========  ========  ====================
+d2ed69d       global route  no delay    11        4.3 min, three runs
+d2ed69d       global route  SDF SS      9
+d2ed69d       global route  SDF FF      11
 6e40770       synthesis     no delay    11        27 s
 6e40770       tree          no delay    11        25 s
 6e40770       global route  no delay    11        4.3 min, three runs
@@ -80,24 +85,34 @@ On the global route of 7455cc9 every item passed. The lines of the gates::
 2.1 Wide gated pulses on the leaf-built tree
 --------------------------------------------
 
-On the global route of 6e40770 the OCC items and gated_shift passed in both
-SDF runs, and gated_capture and gated_mode_change missed in both. At SS every
-watched core gate passed its two capture pulses 498 to 510 ps high, and at FF
-the gates of u_slots and u_writer passed them 497 ps high, against a
-tolerance of 447.1 to 494.1 ps (470.6 ps and 5%). The OCC output was 479 ps
-high at SS and 472 ps at FF, so 20 to 30 ps are added between the OCC mux and
-the gate output. The PLL pulses that the gates pass at test exit are as wide
-and count as runts at that change::
+On the global routes of d2ed69d and 6e40770 the watched core gates passed
+their capture pulses at SS wider than the 5% window allows (447.1 to
+494.1 ps for the 470.6 ps high phase of ``core_clk``), and on 6e40770 two of
+them at FF as well, so gated_capture missed. The PLL
+pulses that the gates pass at test exit are as wide and count as runts at
+that change, so gated_mode_change missed with it. The OCC output itself was
+479 ps high at SS and 472 ps at FF. The following table gives the high phase
+of the gated capture pulses.
 
-   FAIL: occ_sim.gated_capture_SS misses: 9 gates, enable high then low: 17 pulses expected, 1 passed full width, 16 other pulses or edges; no PLL pulse matched; u_index__gen_queue__0____u_gate__u_icg: capture 1, enable high: 0 matched, 0 core, 0 scan, 2 runt, 0 unknown, 0 unmatched (runts of the run high 505.0 to 505.0 ps); ...
-   PASS    occ_sim.gated_shift_SS  9 gates, shifts of 8 scan_clk pulses: 216 expected, 216 passed full width, 0 other pulses; high 5028.0 to 5040.0 ps, rising at most 398.0 ps after scan_clk
+============  ===========================  ===========================
+Build         SS                           FF
+============  ===========================  ===========================
+d2ed69d       495 to 499 ps, every gate    481 to 485 ps
+6e40770       498 to 510 ps, every gate    486 to 497 ps, 2 gates over
+7455cc9       454 to 488 ps                473 to 482 ps
+============  ===========================  ===========================
 
-The pulses are whole and aligned with their OCC pulses, but their high phase
-is 6 to 8% longer and their low phase as much shorter. The older tree of
-7455cc9 kept them within 17.4 ps of 470.6 ps. Whether the tree's duty distortion
-is to be reduced or the tolerance of the gate outputs derived from the
-registers' minimum pulse width is left open, and the check keeps the 5% of
-the OCC outputs. The figures rest on estimated parasitics.
+The lines of d2ed69d at SS::
+
+   FAIL: occ_sim.gated_capture_SS misses: 9 gates, enable high then low: 17 pulses expected, 1 passed full width, 16 other pulses or edges; no PLL pulse matched; u_index__gen_queue__0____u_gate__u_icg: capture 1, enable high: 0 matched, 0 core, 0 scan, 2 runt, 0 unknown, 0 unmatched (runts of the run high 497.0 to 497.0 ps); ...
+   PASS    occ_sim.gated_shift_SS  9 gates, shifts of 8 scan_clk pulses: 216 expected, 216 passed full width, 0 other pulses; high 5026.0 to 5030.0 ps, rising at most 341.0 ps after scan_clk
+
+The pulses are whole and aligned with their OCC pulses, but the leaf-built
+tree adds 16 to 20 ps to the high phase at SS and takes as much from the low
+phase. Whether that duty distortion is to be reduced, or the tolerance at the
+gate outputs derived from the registers' minimum pulse width, is left open,
+and the check keeps the 5% of the OCC outputs. The figures rest on estimated
+parasitics.
 
 2.2 Unbuffered scan_en at the tree stage
 ----------------------------------------
@@ -121,13 +136,12 @@ Icarus rejects every netlist written from the tree stage of 6e40770 on::
 
    occ_sim.v:298435: error: 'rx_clock_leaf_97' has already been declared in this scope.
 
-flow/clock_leaves.tcl names each leaf buffer and its output net alike
-(``core_clock_leaf_12``), which Verilog does not allow in one module. The
-588 leaf buffers of that build all clash, and the same holds for
-``make scan-shift`` and for the netlist handed off. The runs of 6e40770 past
-synthesis were therefore made with a spoil file, kept outside the
-repository, that renames each clashing net before the netlist is written.
-The flow is not changed here.
+The tree stage of 6e40770 named each leaf buffer and its output net alike
+(``core_clock_leaf_12``), which Verilog does not allow in one module, and all
+588 leaf buffers of that build clash. The runs of 6e40770 past synthesis were
+therefore made with a spoil file, kept outside the repository, that renames
+each clashing net before the netlist is written. Commit 20b8773 names those
+nets ``<cell>_out``, so later builds need no renaming.
 
 3. Bad Inputs
 =============
@@ -163,8 +177,9 @@ not be made, because its new tie net has no global route to estimate
 The synthesized netlist has no scan flops, chains, ``scan_en`` buffer tree
 or clock tree, so each gate's clock pin hangs on its OCC or test mux and its
 test enable on the port. The chains themselves are checked by
-``make scan-shift``. No routed database with gates was simulated, and the SDF
-runs rest on estimated parasitics, not on an extracted SPEF. One gate of each
+``make scan-shift``. No routed database with gates was simulated, the routed
+trial of pass 11 included, and the SDF runs rest on estimated parasitics, not
+on an extracted SPEF. One gate of each
 unit and clock is watched, not its copies or the other gates. The enables are
 held by the bench, so the enable logic is not exercised, and ``func`` is not
 judged at the gates. Timing checks are not applied in any run.

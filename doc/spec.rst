@@ -929,14 +929,20 @@ they lie on the insertion path. A BUFx24 SLVT buffer beside the multiplexer of
 OCC A drives the root net of the core tree, since the multiplexer cell alone
 cannot drive the wire to the middle of the core.
 
-The core and rx trees are built behind the OCC multiplexers only, from one
-SLVT buffer (BUFx12) placed at most 100 um apart, and the OCC control flops
-are not balanced against the registers. The trees are planned across the
-macros and legalized afterwards. The SRAM clock pins are taken off the tree
-while it is built. Each then gets a buffer of its own, of the same cell as
-the nearest leaf driver of its clock and fed from that driver's input, so
-that a macro is clocked with the registers around it and its 25 fF pin does
-not load a leaf. Clock nets that drive no register or macro clock pin (the
+The core and rx trees are built behind the OCC multiplexers only, and the
+OCC control flops are not balanced against the registers. The registers of
+each tree are first cut into leaves of at most 24 flops within 40 um (width
+plus height). A leaf of ungated flops is driven by an SLVT buffer chosen by
+its size (BUFx6f for a full leaf, down to BUFx2), so that every leaf has
+about the same delay, and a leaf of a clock gate's bank by a copy of that
+gate, sized for its load. The stages above the leaves are SLVT BUFx12,
+placed at most 100 um apart; a stage whose load reaches 40 fF with its wire
+is a BUFx24, and a stage that drives 20 or more stages gets a level of four
+buffers below it. The trees are planned across the macros and legalized
+afterwards. The SRAM clock pins are taken off the tree while it is built.
+Each then gets a BUFx6f of its own beside the nearest buffer leaf of its
+clock, fed from that leaf buffer's input, so that a macro is clocked with
+the registers around it and its 25 fF pin does not load a leaf. Clock nets that drive no register or macro clock pin (the
 tree above its leaves, the port nets and the ``scan_clk`` chains) are routed
 on M6 and M7, and the leaf nets on the signal layers. The plan's
 trunk of large buffers under the index band was not kept, because a trial at

@@ -70,9 +70,11 @@ proc leaf_place {inst points} {
 # the Liberty tables, 37 ps at global route), which keeps small leaves from
 # running early without dummy loads. At global route with BUFx4f on 6 to 12
 # flops and BUFx3 below, those leaves were 9 to 17 ps early and set the core
-# skew. A gate copy follows the same delays. At a full leaf the ICGx8DC is
-# about 7 ps faster than the BUFx6f and the ICGx5 about 7 ps slower, so the
-# ICGx8DC takes leaves of 20 flops or more.
+# skew. A gate copy is chosen for the same delays by its load, taken as
+# 0.5 fF a flop and 0.2 fF a micron of width and height: at a full leaf the
+# ICGx8DC is about 7 ps faster than the BUFx6f and the ICGx5 about 7 ps
+# slower. An ICGx1 on 5 flops over 40 um took 65 ps with 110 ps of slew at
+# SS, so the smallest copy is an ICGx2.
 proc leaf_buffer {count} {
   if {$count >= 18} {
     return BUFx6f_ASAP7_75t_SL

@@ -19,10 +19,13 @@ export FSYNC_FLOW_SDC         = $(SDC_FILE)
 # leaves and balanced their pin loads with 1,288 dummy inverters. Core
 # leaves of 24 flops under a BUFx6f took the core path from five tree
 # stages to four, the latest core register at global route from 386.1 to
-# 369.7 ps at SS and the estimated tree power at TT from 18.8 to 8.9 mW.
-# A limit of 30 um cut rows of flops into 83 leaves of 1 to 5 flops, which
-# ran early. Leaves of 30 flops read 51 ps of clock pin slew at TT at the
-# tree stage, against the specification's 60 ps after routing.
+# 368.2 ps at SS and the estimated tree power at TT from 19.3 to 9.1 mW
+# (runs/clock_tree_power.rst). A limit of 30 um cut rows of flops into 83
+# leaves of 1 to 5 flops, which ran early. Leaves of 30 flops read 51 ps of
+# clock pin slew at TT at the tree stage, against the specification's 60 ps
+# after routing. Gate copies may spread over 60 um, since each copy is a
+# leaf of its own and a load on its enable: 40 um gave 341 copies of 398
+# gates on the gated placement, 60 um 180.
 # Trees of one strong SLVT buffer, priced on M6 (cts_pre.tcl), on the nets
 # behind the OCC and clock multiplexers only. On the raw port nets the tree
 # builder delayed the OCC registers by about 500 ps to balance them with the

@@ -35,7 +35,9 @@ of pass 8, the ``GDS, before`` row is the final stage of commit 29afa51 with
 the hold of its sign-off run, and the ``GDS`` row the final stage run again
 on the same routed database with the register swap. The pass10 row is the
 final stage of runs/pass10.rst on the routed database of pass 9, with the
-clock ECO ahead of the swaps, and the hold of its sign-off run. The place_t rows are the placement snapshots of
+clock ECO ahead of the swaps, and the hold of its sign-off run. The tree
+rows are the tree stage and global route of runs/clock_tree_power.rst on the
+placement of release 1.0. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -104,4 +106,8 @@ pass9          24         global route         +8.1       not read  +11.7      0
 pass9          24         GDS, before          +19.3      not read  -0.67      0         0        not read
 pass9          24         GDS                  +19.3      0         +1.9       0         0        15,829
 pass10         24         GDS                  +19.3      0         +2.1       0         0        15,830
+tree l1        24         clock tree, hold     +35.4      0         +14.2      not run   not run  not read
+tree l1        24         global route         -5.7       not read  +10.9      0         not run  not read
+tree l2        24         clock tree, hold     +34.9      0         +14.2      not run   not run  not read
+tree l2        24         global route         -7.4       not read  +12.7      0         not run  not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

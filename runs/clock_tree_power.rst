@@ -226,8 +226,38 @@ Against 1.0 at the tree stage (tree 18.8 mW, registers 15.6 mW), the clock
 network of the gated design comes to 17.8 mW, about half. The gated design
 has 975 core leaves against 755, so the tree builder builds one more level
 below the quadrant stages, and its latest register is 39 ps later than that
-of the ungated tree. This misses the specification's insertion delay, and
-the clock gates are not finished: section Open Items.
+of the ungated tree.
+
+The gated trial then went through the full tree stage and global route
+(trial branch at commit a3ba102, the flow of commit 886d63b). Its first
+global route was ended from outside the run during the hold repair of
+grt_post.tcl (``Terminated``) and was run again. The following table gives
+it beside tree l2 on the 1.0 placement.
+
+====================================  ==============  ==================
+Item                                  tree l2         gated trial
+====================================  ==============  ==================
+setup after the tree stage (ps)       +34.9           -48.4
+hold cells of the tree stage          7,674           8,685
+core insertion, SS, global route      368.2           402.7
+core skew, SS, global route (ps)      62.7            59.4
+rx insertion, SS, global route        220.8           225.6
+worst clock pin slew, TT (ps)         44.5            58.0
+clock power at global route, TT (mW)  tree 9.1,       tree 7.3, gates 1.0,
+                                      registers 15.7  dummies 0.4,
+                                                      registers 9.3
+setup, global route (ps)              -7.4            -65.3
+hold, global route (ps)               +12.7           +11.0
+====================================  ==============  ==================
+
+The worst setup path after the tree stage of the gated trial ends at the
+output ``mem_wdata[129]`` after 577 ps of buffered fan-out from
+``u_writer.out_read``, a path of the gated writer; its launch clock is
+7 ps after the port registers' clock that the output delay counts from, so
+the tree is not its cause. The 1,053 hold cells in capture (29 on tree l2)
+come from gate leaves clocked apart from the buffer leaves of their data
+registers, which was not read further. The clock gates are not finished:
+section Open Items.
 
 The scan chains are put in leaf order as before; a gated leaf is a leaf net
 like any other, so scan_restitch.tcl needs no change (18,822 of 19,999 hops
@@ -259,9 +289,9 @@ Open Items
 * No layout of this tree was routed, so the specification's insertion delay
   (at most 342 ps at SS in every mode, 8 ps below the limit) is not shown;
   the global route of tree l2 gives 368.2 ps against 386.1 ps for 1.0.
-* On the gated placement the latest core register is 39 ps later than on
-  the 1.0 placement at the tree stage, from one more tree level, which the
-  tree builder adds between 755 and 975 core leaves. Fewer gate copies
+* On the gated placement the latest core register is 402.7 ps at SS at
+  global route, 34 ps later than on the 1.0 placement, from one more tree
+  level, which the tree builder adds between 755 and 975 core leaves. Fewer gate copies
   (over a wider span) or a level of the flow's own above the leaf drivers
   are the next steps; neither was tried.
 * The core skew at global route is 62.7 ps against 45.5 ps for 1.0, which
@@ -270,5 +300,7 @@ Open Items
 * The final stage's ECO sessions (flow/eco_fast.tcl, flow/eco_check.tcl)
   also read the shift SDC and do not yet source clock_gate_case.tcl, nor
   does flow/hold_mode.tcl itself, which takes it through the SDC copies.
+* The worst clock pin slew of the gated trial at TT is 58.0 ps at global
+  route, close to the specification's 60 ps.
 * Power is an estimate at the tree stage and global route. The duties come
   from the RTL of release 1.0 and were matched to gate leaves by name.

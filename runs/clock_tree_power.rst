@@ -48,10 +48,11 @@ Runs
 
 All runs used OpenROAD 26Q2 of the installed flow at four threads. The
 placement of release 1.0 was copied from the rebuild of commit 2b6018f with
-equal content stamps, and the gated placement came from a trial branch that
-merges main at commit cf26075 (clock gates of the slot table, index,
-crossing buffer, writer, reader, TLL, scheduler, register block and station
-time, 402 ICG cells at synthesis) with this work. Tree options were tried
+equal content stamps, and the gated placement came from the trial branch
+wip/flowtree-gates, which merges main at commit cf26075 (clock gates of
+the slot table, index, crossing buffer, writer, reader, TLL, scheduler,
+register block and station time, 402 ICG cells at synthesis) with this
+work. Tree options were tried
 in tree stage sessions without timing repair and hold sessions, which do
 not touch the clock network. Full tree stages and global routes ran on the
 1.0 placement at commits 2047747 (run ``tree l1``) and 886d63b (run

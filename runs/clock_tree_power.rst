@@ -301,6 +301,12 @@ Open Items
 * The final stage's ECO sessions (flow/eco_fast.tcl, flow/eco_check.tcl)
   also read the shift SDC and do not yet source clock_gate_case.tcl, nor
   does flow/hold_mode.tcl itself, which takes it through the SDC copies.
+* The rule of grt_pre.tcl that moves a register more than 20 um from its
+  leaf buffer to a nearer one finds the leaf buffers by the tree builder's
+  names (``clkbuf_leaf_*``), so it moves nothing now; both global routes
+  logged ``0 registers moved``. Brought back for the flow's leaf names, it
+  must move registers only between buffer leaves, never onto or off a gate
+  leaf.
 * The worst clock pin slew of the gated trial at TT is 58.0 ps at global
   route, close to the specification's 60 ps.
 * Power is an estimate at the tree stage and global route. The duties come

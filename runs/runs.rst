@@ -41,7 +41,9 @@ without its clock ECO. The pass11 rows are those of runs/pass11.rst, the
 first layout of the clock-gated RTL. The hold
 rows are the trials of runs/hold_recovery.rst on the placement of a rebuild of
 release 1.0, named by their commits, with hold at FF from sessions of their
-own for each mode. The place_t rows are the placement snapshots of
+own for each mode. The tree
+rows are the tree stage and global route of runs/clock_tree_power.rst on the
+placement of release 1.0. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -121,4 +123,8 @@ hold d070568   24         global route         -9.6       not read  +10.0      0
 hold 4782796   24         clock tree, hold     +26.0      not read  +11.0      not run   not run  not read
 hold e030742   24         clock tree, hold     +34.9      not read  +11.0      not run   not run  not read
 hold e030742   24         global route         +8.1       not read  +10.1      0         not run  not read
+tree l1        24         clock tree, hold     +35.4      0         +14.2      not run   not run  not read
+tree l1        24         global route         -5.7       not read  +10.9      0         not run  not read
+tree l2        24         clock tree, hold     +34.9      0         +14.2      not run   not run  not read
+tree l2        24         global route         -7.4       not read  +12.7      0         not run  not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -989,8 +989,9 @@ its size (BUFx6f for a full leaf, down to BUFx2), so that every leaf has
 about the same delay, and a leaf of a clock gate's bank by a copy of that
 gate, sized for its load. The stages above the leaves are SLVT BUFx12,
 placed at most 100 um apart; a stage whose load reaches 40 fF with its wire
-is a BUFx24, and a stage that drives 20 or more stages gets a level of four
-buffers below it. The trees are planned across the macros and legalized
+is a BUFx24, and a stage that drives 20 or more stages is split into four
+copies on its own input net, each driving a quarter of its loads from
+where the stage stood. The trees are planned across the macros and legalized
 afterwards. The SRAM clock pins are taken off the tree while it is built.
 Each then gets a BUFx6f of its own beside the nearest buffer leaf of its
 clock, fed from that leaf buffer's input, so that a macro is clocked with

@@ -54,10 +54,14 @@ if {$mux eq "NULL" || $strong eq "NULL"} {
 # each quadrant stage drives every stage above the leaves in its quadrant:
 # 16 with the leaves of the ungated registers, 32 with the gate leaves of
 # 1.1, where that net took 57 ps and 43 ps more on its wire at SS at the
-# tree stage. A stage with 20 or more stage loads gets a level below it:
-# its loads are cut at the median of the longer side, twice, and each
-# quarter is driven by a new stage at its middle. With 16 loads the new
-# level added 8 ps to the latest core register, with 32 it took 15 ps off.
+# tree stage. A stage with 20 or more stage loads is split into four
+# copies on its own input net: its loads are cut at the median of the
+# longer side, twice, and each quarter is driven by a copy placed where the
+# stage stood. On the gated placement at global route (SS, clock wires on
+# M6) the core registers were clocked at 364.8 ps on average and 395.9 ps
+# at the latest with a level of four buffers below the stage, 354.8 and
+# 400.2 ps with the copies halfway to their quarters (the first stage's net
+# grew to 97 fF), and 338.9 and 379.4 ps with the copies at the stage.
 # Dummy loads on such a net are removed, since they balanced its pin load.
 proc upsize_quarters {points depth} {
   if {$depth == 0 || [llength $points] < 2} {
@@ -89,8 +93,8 @@ proc upsize_drives_stages {inst} {
   return 1
 }
 
-set level_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set added   0
+set split   0
 set pending [list [[$mux findITerm Y] getNet]]
 set seen    [dict create]
 while {[llength $pending]} {
@@ -99,6 +103,7 @@ while {[llength $pending]} {
     continue
   }
   dict set seen [$net getName] 1
+  set wide {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -108,7 +113,6 @@ while {[llength $pending]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    lappend pending $output
     set loads   {}
     set dummies {}
     foreach sink [$output getITerms] {
@@ -127,36 +131,42 @@ while {[llength $pending]} {
       }
     }
     if {[llength $loads] < 20} {
+      lappend pending $output
       continue
     }
+    lappend wide [list $inst $output $loads $dummies]
+  }
+  foreach item $wide {
+    lassign $item inst output loads dummies
     foreach dummy $dummies {
       odb::dbInst_destroy $dummy
     }
+    lassign [$inst getLocation] x0 y0
     set index 0
     foreach quarter [upsize_quarters $loads 2] {
-      set name  "[$inst getName]_quarter$index"
-      set stage [odb::dbInst_create $block $level_master $name]
+      set name  "[$inst getName]_copy$index"
+      set stage [odb::dbInst_create $block [$inst getMaster] $name]
       set stage_net [odb::dbNet_create $block "${name}_out"]
       $stage_net setSigType CLOCK
-      [$stage findITerm A] connect $output
+      [$stage findITerm A] connect $net
       [$stage findITerm Y] connect $stage_net
-      set x 0
-      set y 0
       foreach point $quarter {
         set sink [lindex $point 0]
         $sink disconnect
         $sink connect $stage_net
-        incr x [lindex $point 1]
-        incr y [lindex $point 2]
       }
-      $stage setLocation [expr {$x / [llength $quarter]}] [expr {$y / [llength $quarter]}]
+      $stage setLocation $x0 $y0
       $stage setPlacementStatus PLACED
+      lappend pending $stage_net
       incr index
       incr added
     }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr split
   }
 }
-puts "clock_upsize: $added stages added below the wide core tree stages"
+puts "clock_upsize: $split wide core tree stages split into $added copies"
 
 # ============================================================================
 # Sizes

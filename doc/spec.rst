@@ -968,6 +968,15 @@ stream, then ``ref_clk``, ``ref_rst_n`` and ``st_time``, then ``cfg_clk``,
 ``scan_clk`` 2 um south of the keep-out, with the other pins spread below
 them.
 
+After global placement the writer's 512 data entry registers, with the cells
+between each of them and its ``mem_wdata`` pin, are moved to their pin's x a
+few microns inside the south edge, and legalization spreads them there. With
+clock gates in place of their load multiplexers nothing else holds them at
+the port: global placement put them about 150 um north, where the path from
+the entry through the output multiplexer to the pin missed the output budget.
+Their inputs come from the crossing buffer's read port and have the whole
+cycle.
+
 Clock structure
 ===============
 

@@ -986,9 +986,15 @@ of the two ports drives one BUFx12 SLVT buffer beside its pin, and that
 buffer drives the OCC control flops and the OCC clock gate, so no register
 hangs on a port net and the gate's enable comes from flops on the gate's own
 clock net. The clock gate and multiplexer of each OCC are SLVT cells, because
-they lie on the insertion path. A BUFx24 SLVT buffer beside the multiplexer of
-OCC A drives the root net of the core tree, since the multiplexer cell alone
-cannot drive the wire to the middle of the core.
+they lie on the insertion path. An INVx8 SLVT inverter beside the multiplexer
+of OCC A drives the root net of the core tree, since the multiplexer cell
+alone cannot drive the wire to the middle of the core, and the first stage of
+the core tree with more than one load is a CKINVDCx20, so that the trunk
+between them carries the inverted clock. Every SLVT buffer is slower falling
+than rising at SS and widens the high phase by about 3 ps; with the two
+inversions the high phase at the core's clock gates stays within the OCC
+simulation's 5% window in capture (global route of the gated tree: 473.3 ps
+at a gate output by the timer, against 491.1 ps with buffers only).
 
 The core and rx trees are built behind the OCC multiplexers only, and the
 OCC control flops are not balanced against the registers. The registers of

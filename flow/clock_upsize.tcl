@@ -233,3 +233,66 @@ while {[llength $pending]} {
 }
 puts "clock_upsize: core tree, $swapped stages made [$strong getName] (load $upsize_load fF or more),\
       $flavored made SLVT, $kept others kept"
+
+# ============================================================================
+# Duty
+# ============================================================================
+
+# Each SLVT buffer of the tree is slower falling than rising at SS (BUFx12
+# and BUFx24 by 3 to 3.5 ps in the Liberty tables at 10 to 20 fF), so the
+# high phase widens by about 3 ps a stage: on the gated tree at global route
+# the OCC simulation at SS saw the watched clock gates pass capture pulses
+# 496 to 500 ps high, against the OCC output's 479 ps and a window of 447.1
+# to 494.1 ps, and the timer gave 472.3 ps at the multiplexer and 491.1 ps at
+# a gate output. The root buffer and the first stage with more than one load,
+# which every core register's clock passes in turn, become inverters: the
+# two inverters cancel each other's mismatch, the two buffers' widening goes,
+# and the stages between them carry the inverted clock and narrow its high
+# phase. The root becomes an INVx8 (4.6 fF on the OCC multiplexer), the
+# repeaters between them BUFx24 and the first stage a CKINVDCx20. On that
+# global route the timer then gave 473.3 ps of high phase at the same gate
+# output, and the gate's clock arrived 1.8 ps later (333.6 ps); an INVx8 as
+# the first stage left 103 ps of slew on its net and took 16 ps more.
+set root_buffer [$block findInst core_clock_root_buf]
+if {$root_buffer eq "NULL"} {
+  error "clock_upsize: core_clock_root_buf is missing"
+}
+set chain [list $root_buffer]
+set stage $root_buffer
+while {1} {
+  set loads {}
+  foreach sink [[[$stage findITerm Y] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend loads $sink
+    }
+  }
+  if {[llength [[[$stage findITerm Y] getNet] getBTerms]] || [llength $loads] == 0} {
+    error "clock_upsize: the core trunk after [$stage getName] has no stage load"
+  }
+  set next [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$next getMaster] getName]] || [[[lindex $loads 0] getMTerm] getName] ne "A"} {
+    error "clock_upsize: the core trunk after [$stage getName] reaches [$next getName], not a buffer"
+  }
+  if {[llength $loads] > 1} {
+    error "clock_upsize: [$stage getName] drives [llength $loads] loads on the core trunk"
+  }
+  lappend chain $next
+  set stage $next
+  set fanout 0
+  foreach sink [[[$stage findITerm Y] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      incr fanout
+    }
+  }
+  if {$fanout > 1} {
+    break
+  }
+}
+set first_stage [lindex $chain end]
+$root_buffer swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+foreach repeater [lrange $chain 1 end-1] {
+  $repeater swapMaster $strong
+}
+$first_stage swapMaster [[ord::get_db] findMaster CKINVDCx20_ASAP7_75t_SL]
+puts "clock_upsize: core trunk [join [lmap inst $chain {$inst getName}] { -> }],\
+      [$root_buffer getName] and [$first_stage getName] made inverters"

@@ -975,7 +975,10 @@ clock gates in place of their load multiplexers nothing else holds them at
 the port: global placement put them about 150 um north, where the path from
 the entry through the output multiplexer to the pin missed the output budget.
 Their inputs come from the crossing buffer's read port and have the whole
-cycle.
+cycle. The buffers that global placement put on the entries' select net
+(``u_writer.out_read``) are then moved to the middle of their loads, from the
+last of the tree back to the first, since they stood where the multiplexers
+had been.
 
 Clock structure
 ===============

@@ -156,3 +156,59 @@ if {$stage_registers == 0} {
 }
 puts "global_place_post: $stage_registers output entry registers and [dict size $stage_cells] cells\
       on their way moved to their ports"
+
+# The buffers that global placement put on the net of the entries' select,
+# u_writer.out_read, stand where the multiplexers were, so each of them is
+# moved to the middle of its loads, from the last buffers of the tree back
+# to the first.
+set select [$block findInst {u_writer.out_read$_SDFF_PP0_}]
+if {$select eq "NULL"} {
+  set select ""
+  foreach inst [$block getInsts] {
+    if {[string match {u_writer.out_read$*} [$inst getName]]} {
+      set select $inst
+    }
+  }
+}
+if {$select eq ""} {
+  error "global_place_post: the select register u_writer.out_read is missing"
+}
+set select_buffers {}
+set queue {}
+foreach iterm [$select getITerms] {
+  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend queue [$iterm getNet]
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [lsearch -exact $select_buffers $inst] < 0} {
+      lappend select_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach inst [lreverse $select_buffers] {
+  set x 0
+  set y 0
+  set count 0
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "global_place_post: [llength $select_buffers] buffers of u_writer.out_read moved to their loads"

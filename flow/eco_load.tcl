@@ -80,6 +80,9 @@ eval $eco_parasitics
 # timed only once the parasitics are read again.
 set ::clock_tree_built 1
 read_sdc $eco_sdc
+# In shift the clock gates are held open by case analysis, as in the other
+# flow sessions, or the registers behind them would be unclocked here.
+source [file join [file dirname [info script]] clock_gate_case.tcl]
 eval $eco_parasitics
 
 proc slack_ps {kind} {

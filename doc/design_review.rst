@@ -319,6 +319,33 @@ S23    After S22, core insertion 351.0 ps at SS    low     A clock ECO on the fi
                                                            after the hold rounds is swapped LVT to
                                                            RVT and timed in every mode and corner
                                                            (flow/eco_fast.tcl).
+S24    Core insertion 408.9 ps and skew 111.0 ps   medium  A core tree stage with 20 or more stage     ``clock-report`` on
+       at SS in func on the routed trial                   loads is split into four copies at its      run ``pass12``
+       ``pass11`` (signoff's extracted SS                  place, each driving a quarter of its loads
+       parasitics). A quadrant stage of the core           (flow/clock_upsize.tcl). At global route
+       tree drove 32 stages and 109 fF, and its            the core registers then lay at 338.9 ps on
+       net took 124 ps to the far stages.                  average and 379.4 ps at the latest,
+                                                           against 364.8 and 395.9 ps with a level of
+                                                           four buffers below the stage
+                                                           (runs/pass12.rst).
+S25    ``mem_wdata`` missed setup by up to 46 ps   medium  After global placement the data entries     signoff slack on
+       at global route: with clock gates in place          and the cells on their way to their pins    run ``pass12``
+       of their load multiplexers, the writer's            are moved to the pins' x inside the south
+       512 data entries were placed 150 um north           edge, and the select's buffers to the
+       of their pins, and the select                       middle of their loads
+       ``u_writer.out_read`` ran north and back.           (flow/global_place_post.tcl, spec
+                                                           section Pins).
+S26    On the gated tree the watched clock gates   medium  The core root buffer and the first          ``make occ-sim`` on
+       passed capture pulses 496 to 500 ps high            branching stage are inverters (INVx8,       run ``pass12``
+       at SS in the OCC simulation, over the               CKINVDCx20), so the trunk between them
+       494.1 ps of its window: every SLVT buffer           carries the inverted clock and the
+       of the tree is slower falling than rising           mismatch cancels (timer at a gate output:
+       (3 to 3.5 ps).                                      473.3 ps against 491.1 ps).
+S27    The final stage's ECO sessions read the     low     flow/eco_load.tcl sources                   signoff slack in
+       shift SDC without holding the clock gates           flow/clock_gate_case.tcl after the mode     shift on run
+       open, so OpenSTA left the registers behind          SDC, as the other flow sessions do.         ``pass12``
+       the gates unclocked there and the swap
+       checks did not time them in shift.
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

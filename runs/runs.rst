@@ -43,7 +43,11 @@ rows are the trials of runs/hold_recovery.rst on the placement of a rebuild of
 release 1.0, named by their commits, with hold at FF from sessions of their
 own for each mode. The tree
 rows are the tree stage and global route of runs/clock_tree_power.rst on the
-placement of release 1.0. The place_t rows are the placement snapshots of
+placement of release 1.0. The pass11 ``GDS, no swaps`` row is the
+sign-off timing of its routed database (output setup and hold in shift at
+FF). The copies rows are the tree trials of runs/pass12.rst on the placement
+of main's build folder, and the pass12 rows are the stages of that pass, its
+GDS row with the timing of its sign-off checks. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -115,6 +119,7 @@ pass10         24         GDS                  +19.3      0         +2.1       0
 rebuild 1.0    24         GDS, no clock ECO    not read   not read  not read   0         not run  not read
 pass11         24         clock tree, hold     -57.6      -5.66     +10.8      not run   not run  not read
 pass11         24         global route         -73.9      not read  +8.6       0         not run  not read
+pass11         24         GDS, no swaps        -69.2      not read  -51.1      0         not run  not read
 hold 84a2ce9   24         clock tree, hold     +33.7      not read  +14.8      not run   not run  not read
 hold 2976932   24         clock tree, hold     +35.4      not read  +11.0      not run   not run  not read
 hold 910b08b   24         clock tree, hold     +28.7      not read  +11.0      not run   not run  not read
@@ -127,4 +132,11 @@ tree l1        24         clock tree, hold     +35.4      0         +14.2      n
 tree l1        24         global route         -5.7       not read  +10.9      0         not run  not read
 tree l2        24         clock tree, hold     +34.9      0         +14.2      not run   not run  not read
 tree l2        24         global route         -7.4       not read  +12.7      0         not run  not read
+copies half    24         clock tree, hold     -45.3      -2.97     +1.6       not run   not run  not read
+copies half    24         global route         -58.3      not read  +6.2       0         not run  not read
+copies stage   24         clock tree, hold     -45.3      -3.25     +10.5      not run   not run  not read
+copies stage   24         global route         -70.2      not read  +10.0      0         not run  not read
+pass12         24         clock tree, hold     +33.4      0         +10.3      not run   not run  not read
+pass12         24         global route         -2.7       not read  +10.0      0         not run  not read
+pass12         24         GDS                  +14.9      not read  -0.72      0         2        13,646
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -24,7 +24,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates and flow changes landed; not laid out to GDS, not signed off |
+| 1.1 | main | RTL clock gates and flow changes landed; routed trial pass 12 (flow of 8bd4239) misses core insertion, one hold hop and two DRC markers; not signed off |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -124,52 +124,73 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   516, u_regs 449, u_sched 222, u_tll 149, u_time 64), each with the bank's load condition as its enable and
   `scan_en` as its test enable. Synthesis gives 84,596 cells against 96,598. The rings of u_tll and u_sched
   (3,840 flops) shift every cycle and have no load condition to gate.
-- The design review of the change added rows G1 to G15 to doc/design_review.rst.
+- The design review of the change added rows G1 to G15 to doc/design_review.rst, and the layouts of 1.1
+  rows S24 to S27.
+- Placement: the writer's 512 data entry registers and the cells on their way to `mem_wdata` are moved to
+  their pins after global placement, and the buffers of their select to their loads (S25); without their
+  load multiplexers the placer had put them 150 um away.
 - Tree stage: the leaf level is built ahead of the tree (flow/clock_leaves.tcl), at most 24 flops within
-  30 um under a BUFx6f, BUFx4f or BUFx3 SLVT chosen for the leaf's flop count, or under a copy of the leaf's
-  clock gate, so that a gate takes the place of a leaf buffer. The tree builder joins the leaf drivers
-  without dummy loads of its own accord. In shift the flow's sessions hold each gate's test enable at 0 by
-  case analysis (flow/clock_gate_case.tcl), since OpenSTA takes a gate held open for a constant.
+  40 um under a BUFx6f, BUFx4f, BUFx3 or BUFx2 SLVT chosen for the leaf's flop count, or under a copy of the
+  leaf's clock gate (ICGx2 to ICGx8DC by load, within 60 um), so that a gate takes the place of a leaf
+  buffer. The tree builder joins the leaf drivers without dummy loads of its own accord. A stage with 20 or
+  more stage loads is split into four copies at its place (S24), and the core root buffer and first
+  branching stage are inverters, so that the buffers' rise and fall mismatch cancels on the trunk (S26). In
+  shift the flow's sessions, the final stage's ECO sessions included (S27), hold each gate's test enable at
+  0 by case analysis (flow/clock_gate_case.tcl), since OpenSTA takes a gate held open for a constant.
 - Hold: tree-stage margin 11 ps derived from passes 8 to 10, hold repaired at global route in every mode,
-  repair nets bounded to 64 loads, hold cells HB1xp67 to HB4xp67 free for repair.
+  wide repair nets split beside their driver to 64 loads (flow/fanout_split.tcl, runs/hold_recovery.rst),
+  hold cells HB1xp67 to HB4xp67 free for repair and kept off setup-critical paths.
 - The final stage has no clock ECO.
 
-`.ci/run` with an empty HOME passed on a clean checkout of commit 2bcc54d in 24.4 min; the commits after it
-change the names of the tree stage's new nets, the pending list and documents.
+`.ci/run` with an empty HOME passed on a clean checkout of commit dc2180d in 29.5 min, beside a layout run;
+the commits after it change the tree stage, the placement hook, the ECO sessions, the crossing list, the
+pending list and documents.
 
-The following table gives 1.0 beside the trial of 1.1 (runs/pass11.rst), which was laid out from commit
-a7dc2b0 to global routing and then routed, without the threshold swaps, for its power. 1.1 is not signed off, and its layout misses
-setup.
+The following table gives 1.0 beside the twelfth pass of 1.1 (runs/pass12.rst), laid out to GDS in a
+worktree whose flow, RTL and constraints equal commit 8bd4239, with synthesis and floorplan from main's
+build folder, and judged by `signoff run --only` with every check but the function checks, gatesim,
+mutants, rtl and frozen, and by the own checks named. It is a trial, not the release build, and 1.1 is not
+signed off.
 
-| Item | Target | 1.0 (pass 10, 2b6018f) | 1.1 trial (pass 11, a7dc2b0) |
+| Item | Target | 1.0 (pass 10, 2b6018f) | 1.1 trial (pass 12, 8bd4239) |
 |---|---|---|---|
-| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (rebuild of 2b6018f, runs/power_release10.rst) | 32.6 mW, routed, before the swap ECO (total 101.8 mW, 127.8 on 1.0) |
+| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (rebuild of 2b6018f, runs/power_release10.rst) | 30.7 mW: clock 11.8, sequential 15.2, combinational 3.7 (total 100.3 mW, 127.8 on 1.0) |
 | cells at synthesis | at most 144,000 | 96,598 | 84,596 |
-| cells after layout (no fill, taps) | | 109,994 | 84,331 at global route |
-| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,911 at global route |
-| clock gates (RTL, with copies) | | 2 (OCC) | 400 RTL gates, 928 gate cells |
-| leaf buffers, dummy loads | | 1,735, 1,507 | 588, 141 at global route |
-| setup at SS | met, no worse than +19.3 ps | +19.3 ps (routed) | -73.9 ps at global route |
-| hold at FF | met, no worse than +2.1 ps | +2.1 ps (routed) | +8.6 ps at global route |
-| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps (routed, with the clock ECO) | not measured on the routed trial |
+| cells after layout (no fill, taps) | | 109,994 | 82,867 |
+| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,553 |
+| clock gates (RTL, with copies) | | 2 (OCC) | 400 RTL gates, 561 gate cells |
+| leaf buffers, dummy loads | | 1,735, 1,507 | 538, 132 |
+| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +14.9 ps (met, 4.4 ps below 1.0) |
+| hold at FF | met, no worse than +2.1 ps | +2.1 ps | -0.72 ps, one scan hop (open) |
+| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps (with the clock ECO) | 368.5 ps in func and capture, 356.3 ps in shift (open) |
+| core skew | 80 ps | 38.6 ps | 77.6 ps at SS, 72.1 ps at FF |
+| OCC simulation, routed | all items | 24 of 24 | 33 of 33 (gated pulses 477 to 482 ps high at SS) |
+| DRC | clean | clean | 2 V1.S.2 markers inside ICGx8DC cells (open) |
+| clocks, IR, LVS, equiv, crossings | pass | pass | pass (IR 1.85%; crossings after commit 9e2774c) |
+| SLVT share | at most 35% | 1.77% | 1.99% |
 | bench, coverage | all pass, 90% and 90% | 12 of 12 runs, 99.67%, 99.29% | 12 of 12 runs, 99.67%, 99.25% (main, commit 980c4cf) |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 85% (main, commit 980c4cf; survivors 92, 96, 104) |
+
+![Routed trial of 1.1](runs/hoopoe_fsync_pass12.png)
+
+The picture shows the routed trial of pass 12: beside the floorplan of 1.0, the writer's output entries now
+lie along the south edge under their pins.
 
 ## Open items
 
 Release 1.1, on main:
 
-- Release 1.1 is not laid out to GDS nor signed off, and none of its targets is met on a routed design yet.
-  The trial layout of pass 11 misses setup by 73.9 ps at global route. Its worst endpoints are the
-  `mem_wdata` and `tx_tdata` outputs of gated port registers, which are clocked later than the mean of the
-  port registers that the output delay counts from (review row G7), and an input path from `mem_awready`
-  through a 156 ps hold cell. The upper core tree is shallow, with one BUFx24 driving 32 stages.
-- Core insertion and skew of the gated tree are not measured on a routed design. On the tree database the
-  clock report with placement parasitics (623 ps) and an OpenSTA session with the clock wires estimated on
-  M6 (346 ps for the same register) disagree, and the two were not reconciled.
-- The standard-cell power goal of 41 mW is met only on the routed trial of pass 11 (32.6 mW, with the
-  leaf nets renamed by hand after a naming fault of the leaf builder that commit 20b8773 fixes), which
-  misses setup; it is not judged by a sign-off run of 1.1.
+- Release 1.1 is not signed off, and no build of it ran as one command from a clean checkout. The twelfth
+  pass (runs/pass12.rst) is a routed trial; it meets setup (+14.9 ps), power (30.7 mW), clocks, IR, LVS,
+  equivalence, crossings, skew and the OCC simulation, and misses the three items below.
+- Core insertion at SS is 368.5 ps in func and capture and 356.3 ps in shift against the specification's
+  350 ps and the release's 342 ps (pass 11: 408.9 ps). 734 of 17,163 core registers lie over 350 ps, on 43
+  leaves of a few late branches; the mean is 322.8 ps. Pending rows clock_report.core_*_insertion.
+- Hold at FF misses by 0.72 ps on one scan hop into a moved writer entry (`u_reader.gen_page[28]` to
+  `u_writer.out_data[367]/SI`), which the final stage's swaps took from -3.57 ps; the final stage has no
+  hold buffer ECO. Pending row hoopoe_fsync:slack.
+- DRC: two V1.S.2 markers (V1 corner-to-corner spacing), each inside an ICGx8DC clock gate, a cell that 1.0
+  did not use; not read further. Pending row hoopoe_fsync:drc.
 - Two new mutants survive on main, 96 (`u_regs.channel_done` inverted in the enable of the cfg-side enable
   shadow; no access is accepted while the write is in flight, so no output was found to differ) and 104
   (`u_writer.e1[18]` stuck at 0 in the start-of-frame condition of the writer's protocol check; not
@@ -179,8 +200,8 @@ Release 1.1, on main:
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
   crossing list names as a crossing source, and the TLL and scheduler rings (3,840 flops), which shift in
   every cycle. `make eco-clock` stays as a trial target and stops on a gate leaf (review row G3).
-- The OCC simulation now also watches one clock gate of each gated unit and clock (review row G10), but it
-  has run only on netlists before layout, not on a routed 1.1 netlist, and its SDF runs need one.
+- Not run on a routed 1.1 database: the hand-off views, the scan shift simulation, the four-state
+  simulation, gatesim, the rtl check and the self-tests of the own checks.
 
 Release 1.0:
 

@@ -140,6 +140,46 @@ foreach end $ends {
 }
 puts "eco_fast: [llength $ends] endpoints under $margin ps after the rounds, $registers registers to RVT, hold [slack_ps min] ps"
 
+# Launching registers of the endpoints still under the margin. On pass 12
+# the scan hop from u_reader.gen_page[28] to the moved writer entry
+# u_writer.out_data[367] stayed at -0.72 ps at FF after its path's cells and
+# its capturing register had become RVT; an RVT launching register is
+# slower from clock to output. eco_check.tcl times the register's other
+# paths in every mode and corner like any other swap.
+set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
+set launching 0
+foreach end $ends {
+  # the last register on the path, from the endpoint back, launches it
+  set odb_inst "NULL"
+  foreach pin [[$end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set candidate [sta::sta_to_db_inst $inst]
+    if {$candidate ne "NULL" && [regexp {^(DFF|SDF)} [[$candidate getMaster] getName]]} {
+      set odb_inst $candidate
+    }
+  }
+  if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch] || [dict exists $listed [$odb_inst getName]]} {
+    continue
+  }
+  set master_name [[$odb_inst getMaster] getName]
+  if {![regexp {^((DFF|SDF).*_ASAP7_75t)_L$} $master_name -> stem]} {
+    continue
+  }
+  set slower [$db findMaster ${stem}_R]
+  if {$slower eq "NULL"} {
+    continue
+  }
+  $odb_inst swapMaster $slower
+  dict set listed [$odb_inst getName] 1
+  lappend added [list [$odb_inst getName] ${stem}_R]
+  incr launching
+}
+puts "eco_fast: [llength $ends] endpoints under $margin ps after the capturing registers, $launching launching registers to RVT, hold [slack_ps min] ps"
+
 foreach entry $added {
   puts "eco_fast: [lindex $entry 0] to [lindex $entry 1]"
 }

@@ -346,6 +346,13 @@ S27    The final stage's ECO sessions read the     low     flow/eco_load.tcl sou
        open, so OpenSTA left the registers behind          SDC, as the other flow sessions do.         ``pass12``
        the gates unclocked there and the swap
        checks did not time them in shift.
+S28    After the swap ECO, hold -0.72 ps at FF in  low     An endpoint still under the hold margin     signoff slack on
+       every mode on one scan hop, from                    then gets an RVT launching register         run ``pass12``,
+       ``u_reader.gen_page[28]`` to the SI pin of          (flow/eco_fast.tcl, commit 23bdc5b): +2.2   final stage of
+       the moved writer entry                              ps, setup +14.9 ps unchanged.               23bdc5b
+       ``u_writer.out_data[367]``, with its
+       path's cells and its capturing register
+       already RVT (pass 12).
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

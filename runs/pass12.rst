@@ -284,6 +284,35 @@ SS and 470 to 477 ps at FF::
 ``make slvt-share`` gave 1.99% (1,649 of 82,867 cells), and the floorplan
 check on the final database passed.
 
+Final Stage Again
+-----------------
+
+Commit 23bdc5b adds a last step to the swap ECO (flow/eco_fast.tcl): an
+endpoint still under the hold margin after its path's cells and its
+capturing register became RVT gets an RVT launching register, which is
+slower from clock to output. The final stage then ran again on the same
+routed database (``make final NUM_CORES=8``, from fill on; routing is
+unchanged, since a threshold swap keeps every outline and pin)::
+
+   eco_fast: 1 endpoints under 2 ps after the capturing registers, 1 launching registers to RVT, hold 2.2 ps
+   eco_check: round 1, func fast, 38 swaps, setup 201.03 -> 201.03 ps, hold -3.57 -> 2.22 ps, 0 endpoints worse, 0 swaps rejected
+   eco_check: round 1, capture slow, 38 swaps, setup 6.80 -> 14.88 ps, hold 11.64 -> 11.64 ps, 0 endpoints worse, 0 swaps rejected
+
+``signoff run --only slack,power,drc,goals`` on the new final database gave::
+
+   FAIL  slack        60 of 61 items passed
+         fail pending/*: nothing fails under the pending row hoopoe_fsync:slack: remove the row
+   FAIL  drc          3 of 4 items passed
+         fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (161.89, 126.53) in hoopoe_fsync, (121.34, 52.75) in hoopoe_fsync; stock blocks have none
+   PASS  power        7 of 7 items passed
+   figures: power_mw=100.27 setup_slack_ns=0.014877 hold_slack_ns=0.002225 stdcell_power_mw=30.698
+
+Every timing item passes, with setup +14.9 ps and hold +2.2 ps, and the row
+leaves the pending list. The goals check passed ``stdcell_power_mw`` and
+could not judge the other goals, whose figures come from checks that this
+run left out. The other checks of section Routed were not run again on the
+new database; the swap changes no wire and no clock cell.
+
 Picture
 -------
 
@@ -299,6 +328,6 @@ content stamps, and the stages from placement on ran in a worktree. The
 sign-off command ran only with ``--only`` (the function checks, gatesim,
 mutants, rtl, frozen and the project checks left out), and the GDS was made
 but the hand-off views, the scan shift simulation, the four-state simulation
-and the self-tests of the own checks were not run on it. Core insertion, the hold miss on
-``u_writer.out_data[367]`` and the two DRC markers in ICGx8DC cells are
-open (README, Open items).
+and the self-tests of the own checks were not run on it. Core insertion and the two DRC markers in ICGx8DC cells are
+open (README, Open items); the hold miss was closed by the final stage of
+commit 23bdc5b (section Final Stage Again).

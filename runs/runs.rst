@@ -47,7 +47,8 @@ placement of release 1.0. The pass11 ``GDS, no swaps`` row is the
 sign-off timing of its routed database (output setup and hold in shift at
 FF). The copies rows are the tree trials of runs/pass12.rst on the placement
 of main's build folder, and the pass12 rows are the stages of that pass, its
-GDS row with the timing of its sign-off checks. The place_t rows are the placement snapshots of
+GDS rows with the timing of its sign-off checks, the second after the final
+stage of commit 23bdc5b on the same routed database. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -139,4 +140,5 @@ copies stage   24         global route         -70.2      not read  +10.0      0
 pass12         24         clock tree, hold     +33.4      0         +10.3      not run   not run  not read
 pass12         24         global route         -2.7       not read  +10.0      0         not run  not read
 pass12         24         GDS                  +14.9      not read  -0.72      0         2        13,646
+pass12         24         GDS, 23bdc5b         +14.9      not read  +2.2       0         2        not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

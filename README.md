@@ -24,7 +24,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates and flow changes landed; routed trial pass 12 (flow of 8bd4239) misses core insertion, one hold hop and two DRC markers; not signed off |
+| 1.1 | main | RTL clock gates and flow changes landed; routed trial pass 12 (flow of 8bd4239, final stage of 23bdc5b) misses core insertion and two DRC markers; not signed off |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -125,7 +125,7 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   `scan_en` as its test enable. Synthesis gives 84,596 cells against 96,598. The rings of u_tll and u_sched
   (3,840 flops) shift every cycle and have no load condition to gate.
 - The design review of the change added rows G1 to G15 to doc/design_review.rst, and the layouts of 1.1
-  rows S24 to S27.
+  rows S24 to S28.
 - Placement: the writer's 512 data entry registers and the cells on their way to `mem_wdata` are moved to
   their pins after global placement, and the buffers of their select to their loads (S25); without their
   load multiplexers the placer had put them 150 um away.
@@ -142,15 +142,16 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   hold cells HB1xp67 to HB4xp67 free for repair and kept off setup-critical paths.
 - The final stage has no clock ECO.
 
-`.ci/run` with an empty HOME passed on a clean checkout of commit dc2180d in 29.5 min, beside a layout run;
-the commits after it change the tree stage, the placement hook, the ECO sessions, the crossing list, the
-pending list and documents.
+`.ci/run` with an empty HOME passed on clean checkouts of commit dc2180d (29.5 min) and 110fbe9 (22.7 min),
+each beside a layout run; the commits after 110fbe9 change the final stage's swap ECO, the pending list and
+documents.
 
 The following table gives 1.0 beside the twelfth pass of 1.1 (runs/pass12.rst), laid out to GDS in a
 worktree whose flow, RTL and constraints equal commit 8bd4239, with synthesis and floorplan from main's
 build folder, and judged by `signoff run --only` with every check but the function checks, gatesim,
-mutants, rtl and frozen, and by the own checks named. It is a trial, not the release build, and 1.1 is not
-signed off.
+mutants, rtl and frozen, and by the own checks named. The final stage then ran again on the same routed
+database with the ECO of commit 23bdc5b, and slack, power and DRC were judged again. It is a trial, not
+the release build, and 1.1 is not signed off.
 
 | Item | Target | 1.0 (pass 10, 2b6018f) | 1.1 trial (pass 12, 8bd4239) |
 |---|---|---|---|
@@ -161,7 +162,7 @@ signed off.
 | clock gates (RTL, with copies) | | 2 (OCC) | 400 RTL gates, 561 gate cells |
 | leaf buffers, dummy loads | | 1,735, 1,507 | 538, 132 |
 | setup at SS | met, no worse than +19.3 ps | +19.3 ps | +14.9 ps (met, 4.4 ps below 1.0) |
-| hold at FF | met, no worse than +2.1 ps | +2.1 ps | -0.72 ps, one scan hop (open) |
+| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.2 ps (final stage of 23bdc5b; -0.72 ps on one scan hop before) |
 | core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps (with the clock ECO) | 368.5 ps in func and capture, 356.3 ps in shift (open) |
 | core skew | 80 ps | 38.6 ps | 77.6 ps at SS, 72.1 ps at FF |
 | OCC simulation, routed | all items | 24 of 24 | 33 of 33 (gated pulses 477 to 482 ps high at SS) |
@@ -181,14 +182,14 @@ lie along the south edge under their pins.
 Release 1.1, on main:
 
 - Release 1.1 is not signed off, and no build of it ran as one command from a clean checkout. The twelfth
-  pass (runs/pass12.rst) is a routed trial; it meets setup (+14.9 ps), power (30.7 mW), clocks, IR, LVS,
-  equivalence, crossings, skew and the OCC simulation, and misses the three items below.
+  pass (runs/pass12.rst) is a routed trial; it meets setup (+14.9 ps), hold (+2.2 ps), power (30.7 mW),
+  clocks, IR, LVS, equivalence, crossings, skew and the OCC simulation, and misses the two items below.
 - Core insertion at SS is 368.5 ps in func and capture and 356.3 ps in shift against the specification's
   350 ps and the release's 342 ps (pass 11: 408.9 ps). 734 of 17,163 core registers lie over 350 ps, on 43
   leaves of a few late branches; the mean is 322.8 ps. Pending rows clock_report.core_*_insertion.
-- Hold at FF misses by 0.72 ps on one scan hop into a moved writer entry (`u_reader.gen_page[28]` to
-  `u_writer.out_data[367]/SI`), which the final stage's swaps took from -3.57 ps; the final stage has no
-  hold buffer ECO. Pending row hoopoe_fsync:slack.
+- Hold at FF met by +2.2 ps only after the final stage's last swap (an RVT launching register on the scan
+  hop from `u_reader.gen_page[28]` to `u_writer.out_data[367]/SI`, 23bdc5b), against +2.1 ps on 1.0; the
+  hop lost 13.6 ps of hold from global route to the extracted design.
 - DRC: two V1.S.2 markers (V1 corner-to-corner spacing), each inside an ICGx8DC clock gate, a cell that 1.0
   did not use; not read further. Pending row hoopoe_fsync:drc.
 - Two new mutants survive on main, 96 (`u_regs.channel_done` inverted in the enable of the cfg-side enable

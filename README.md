@@ -142,9 +142,8 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   hold cells HB1xp67 to HB4xp67 free for repair and kept off setup-critical paths.
 - The final stage has no clock ECO.
 
-`.ci/run` with an empty HOME passed on clean checkouts of commit dc2180d (29.5 min) and 110fbe9 (22.7 min),
-each beside a layout run; the commits after 110fbe9 change the final stage's swap ECO, the pending list and
-documents.
+`.ci/run` with an empty HOME passed on clean checkouts of commits dc2180d (29.5 min), 110fbe9 (22.7 min)
+and 130f9ef (21.1 min), each beside other runs; the commits after 130f9ef change only this README.
 
 The following table gives 1.0 beside the twelfth pass of 1.1 (runs/pass12.rst), laid out to GDS in a
 worktree whose flow, RTL and constraints equal commit 8bd4239, with synthesis and floorplan from main's

@@ -554,9 +554,17 @@ of frames seen.
 * On the first READY frame after the flow is enabled, F = s and P is unknown.
 * On the second, P = s - F and F = s.
 * After that, the predicted completion is F + P and the error is e = s - (F + P).
-  F becomes F + P + e / 8 and P becomes P + e / 32.
-* When the error exceeds half a period, the source is taken to have stepped,
-  and the frame is treated as the second one (P = s - F, F = s).
+  While e is within P / 2 either way, F becomes F + P + e / 8 and P becomes
+  P + e / 32.
+* When e > P / 2, the frame is late or the source skipped frames. F = s and P
+  is kept, because the gap since the last frame can span several periods.
+* When e < -P / 2, the source is taken to have stepped, and the frame is
+  treated as the second one (P = s - F, F = s).
+
+P in the step test is the flow's filtered period, and an error of exactly
+P / 2 either way is filtered. After one skipped frame the next frame therefore
+steps with P kept, and the frames that follow on the old cadence are filtered
+with an error near zero.
 
 The frame's eligibility stamp is its filtered completion F. A READY frame is
 eligible at tick time T when its stamp plus the flow's guard band is not later
@@ -574,6 +582,14 @@ longer than that span is not lost. The TLL accepts a frame when the frame's
 flow comes to its visit position, once every 32 core cycles, and stamps it
 then. A frame accepted for the current visit is not yet eligible at that
 visit.
+
+A late step never changes P. Once P is below about two thirds of the source's
+period, after a frame more than half a period early or when the source's period
+grows by more than half, every later frame steps late and is stamped at its own
+completion, unfiltered, until the flow is enabled again. A source that skips a
+frame between its first and second frame after the enable gets P of two
+periods. Its next frame on time (e = -P / 2) is filtered and stamped 7/8 of a
+period late, and the frame after that steps early to P of 1/8 period.
 
 ==============================================================================
 Send Queue and Egress

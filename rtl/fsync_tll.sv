@@ -215,7 +215,8 @@ module fsync_tll #(
   assign period       = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
   assign stepped      = stepped2;
 
-  // A step of more than half a period restarts the loop at its second frame.
+  // An early step restarts the loop at its second frame. A late step keeps
+  // P, because the gap after skipped source frames spans several periods.
   always_comb begin
     new_f    = {time2, 3'd0};
     new_p    = gap2;
@@ -227,6 +228,8 @@ module fsync_tll #(
     end else if (seen2 == SEEN_LOCKED && !stepped) begin
       new_f = filtered;
       new_p = period;
+    end else if (seen2 == SEEN_LOCKED && !error2[W_BITS-1]) begin
+      write_p = 1'b0;
     end
   end
 

@@ -519,6 +519,8 @@ module r_tick_tb;
           run_drift();
         end else if (test == "guard") begin
           run_guard();
+        end else if (test == "skip") begin
+          run_skip();
         end else begin
           $display("ERROR unknown test %s", test);
           errors++;
@@ -719,6 +721,18 @@ module r_tick_tb;
     end
   end
 
+  // Stamp offset from a time, modulo 2^32 ns
+  function automatic longint stamp_offset(input longint stamp, input longint time_ns);
+    longint offset;
+    offset = stamp - (time_ns % 64'd4294967296);
+    if (offset > 64'sd2147483648) begin
+      offset -= 64'd4294967296;
+    end else if (offset < -64'sd2147483648) begin
+      offset += 64'd4294967296;
+    end
+    return offset;
+  endfunction
+
   int guard_flows [3] = '{9, 20, 21};
 
   task automatic run_guard();
@@ -752,12 +766,7 @@ module r_tick_tb;
     // the last tick, within the jitter and the 128 ns stamp unit.
     begin
       longint offset;
-      offset = stamp_9 - ((tick - 200_000) % 64'd4294967296);
-      if (offset > 64'sd2147483648) begin
-        offset -= 64'd4294967296;
-      end else if (offset < -64'sd2147483648) begin
-        offset += 64'd4294967296;
-      end
+      offset = stamp_offset(stamp_9, tick - 200_000);
       $display("guard: filtered completion %0d ns from the mean", offset);
       if (offset > 3_000 || offset < -3_000) begin
         $display("ERROR filtered completion is %0d ns from the mean completion time", offset);
@@ -777,6 +786,66 @@ module r_tick_tb;
     $display("guard: %0d repeat events, %0d late", repeats_seen, late_seen);
     if (repeats_seen != requests_repeat[9] + requests_repeat[20] + requests_repeat[21]) begin
       $display("ERROR %0d repeat events", repeats_seen);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Skipped source frames
+  // ==========================================================================
+
+  // Frames complete 4 us before each 20 us tick. The source skips frame 4,
+  // completes frame 6 300 ns late and skips frames 9 and 10. Every frame
+  // must be stamped within 1 us of its completion and sent at its own tick,
+  // and a tick without a new frame repeats the last one.
+  task automatic run_skip();
+    longint period;
+    longint tick;
+    int     news;
+    int     repeats;
+    period = 64'd20_000 << 16;
+    write_context(9, period, 0, 0);
+    core_time_valid = 1'b1;
+    flow_enable[9]  = 1'b1;
+    tick = first_tick_after(longint'(core_time) + 20_000, 0, period) >>> 16;
+    repeat (400) @(posedge clk);
+
+    for (int k = 0; k <= 12; k++) begin
+      logic skipped;
+      skipped = k == 4 || k == 9 || k == 10;
+      if (!skipped) begin
+        alloc_time[9] = tick - 10_000;
+        done_time[9]  = k == 6 ? tick - 3_700 : tick - 4_000;
+      end
+      news    = requests_new[9];
+      repeats = requests_repeat[9];
+      while (longint'(core_time) < tick + 5_000) begin
+        advance_time(250);
+      end
+
+      if (!skipped) begin
+        longint offset;
+        offset = stamp_offset(stamp_9, done_time[9]);
+        if (offset > 1_000 || offset < -1_000) begin
+          $display("ERROR frame %0d stamped %0d ns from its completion", k, offset);
+          errors++;
+        end
+      end
+      if (skipped && (requests_repeat[9] != repeats + 1 || requests_new[9] != news)) begin
+        $display("ERROR tick %0d without a new frame: %0d new, %0d repeat", k, requests_new[9] - news,
+                 requests_repeat[9] - repeats);
+        errors++;
+      end
+      if (!skipped && (requests_new[9] != news + 1 || requests_repeat[9] != repeats)) begin
+        $display("ERROR tick %0d after frame %0d: %0d new, %0d repeat", k, k, requests_new[9] - news,
+                 requests_repeat[9] - repeats);
+        errors++;
+      end
+      tick += 20_000;
+    end
+    $display("skip: %0d new, %0d repeat, %0d dropped", requests_new[9], requests_repeat[9], dropped[9]);
+    if (dropped[9] != 0) begin
+      $display("ERROR %0d frames dropped", dropped[9]);
       errors++;
     end
   endtask

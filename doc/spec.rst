@@ -548,23 +548,46 @@ Eligibility and the TLL
 
 The TLL is shared by all flows and handles one event per frame. It stamps the
 core copy of station time s in the cycle that it accepts a frame, and keeps for
-each flow a filtered frame period P, a filtered completion time F and a count
-of frames seen.
+each flow a filtered frame period P, a filtered completion time F and a loop
+state. In PROVISIONAL and LOCKED the predicted completion is F + P and the
+error is e = s - (F + P), with F and P as stored before the frame. The filter
+sets F to F + P + e / 8 and P to P + e / 32. The following table gives the
+loop states.
 
-* On the first READY frame after the flow is enabled, F = s and P is unknown.
-* On the second, P = s - F and F = s.
-* After that, the predicted completion is F + P and the error is e = s - (F + P).
-  While e is within P / 2 either way, F becomes F + P + e / 8 and P becomes
-  P + e / 32.
-* When e > P / 2, the frame is late or the source skipped frames. F = s and P
-  is kept, because the gap since the last frame can span several periods.
-* When e < -P / 2, the source is taken to have stepped, and the frame is
-  treated as the second one (P = s - F, F = s).
+=============  ==============================================================
+State          Meaning
+=============  ==============================================================
+NONE           no frame since the flow was enabled
+ONE            one frame seen, F holds its time and P is unknown
+PROVISIONAL    P was taken from a single gap s - F, or kept through a late step
+LOCKED         P has been filtered
+=============  ==============================================================
 
-P in the step test is the flow's filtered period, and an error of exactly
-P / 2 either way is filtered. After one skipped frame the next frame therefore
-steps with P kept, and the frames that follow on the old cadence are filtered
-with an error near zero.
+A frame steps when its error lies outside a bound of P / 4 in PROVISIONAL and
+P / 2 in LOCKED, where P is the flow's stored period. The compare is strict on
+both sides, so an error of exactly the bound either way is filtered. The
+following table gives the update for each state and error.
+
+=============  ======================  ======================  =============
+State          Error                   Update                  Next state
+=============  ======================  ======================  =============
+NONE           any                     F = s                   ONE
+ONE            any                     P = s - F, F = s        PROVISIONAL
+PROVISIONAL    -P / 4 <= e <= P / 4    filter                  LOCKED
+PROVISIONAL    e > P / 4, e < -P / 4   P = s - F, F = s        PROVISIONAL
+LOCKED         -P / 2 <= e <= P / 2    filter                  LOCKED
+LOCKED         e > P / 2               F = s, P kept           PROVISIONAL
+LOCKED         e < -P / 2              P = s - F, F = s        PROVISIONAL
+=============  ======================  ======================  =============
+
+A late step in LOCKED keeps P, because the gap since the last frame can span
+several skipped periods. After skipped frames the next frame therefore steps
+with P kept, and the frames that follow on the old cadence are filtered with
+an error near zero. P is provisional after every step, and the tighter bound
+lets the next frame correct it. A source whose period grows, an early frame
+and a skip between the first and second frame after the enable are each
+relearned within three frames, and every frame on the way is stamped at its
+own completion.
 
 The frame's eligibility stamp is its filtered completion F. A READY frame is
 eligible at tick time T when its stamp plus the flow's guard band is not later
@@ -583,13 +606,16 @@ flow comes to its visit position, once every 32 core cycles, and stamps it
 then. A frame accepted for the current visit is not yet eligible at that
 visit.
 
-A late step never changes P. Once P is below about two thirds of the source's
-period, after a frame more than half a period early or when the source's period
-grows by more than half, every later frame steps late and is stamped at its own
-completion, unfiltered, until the flow is enabled again. A source that skips a
-frame between its first and second frame after the enable gets P of two
-periods. Its next frame on time (e = -P / 2) is filtered and stamped 7/8 of a
-period late, and the frame after that steps early to P of 1/8 period.
+A frame within the bound is filtered, so in LOCKED a frame up to half a period
+early is stamped up to 7/16 of P after its completion. A source whose period
+halves meets this at its first frame at the new rate, as does a source that
+skipped every other frame long enough to lock on twice its period and then
+sends every frame again. That frame has e = -P / 2 and is stamped 7/8 of the
+new period after its completion, unless jitter puts its error below -P / 2 and
+it steps. A tick within that time repeats the last frame, and the frame is
+dropped when the next one is chosen. The frame after it steps early to P of 1/8
+of the new period, the next steps to the new period, and the loop locks at the
+fourth frame at the new rate.
 
 ==============================================================================
 Send Queue and Egress

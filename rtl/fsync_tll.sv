@@ -43,9 +43,10 @@ module fsync_tll #(
   localparam int P_BITS = 35;
   localparam int W_BITS = 37;
 
-  localparam logic [1:0] SEEN_NONE   = 2'd0;
-  localparam logic [1:0] SEEN_ONE    = 2'd1;
-  localparam logic [1:0] SEEN_LOCKED = 2'd2;
+  localparam logic [1:0] SEEN_NONE        = 2'd0;
+  localparam logic [1:0] SEEN_ONE         = 2'd1;
+  localparam logic [1:0] SEEN_LOCKED      = 2'd2;
+  localparam logic [1:0] SEEN_PROVISIONAL = 2'd3;
 
   // ==========================================================================
   // Per-flow loop state and per-slot bits
@@ -117,10 +118,12 @@ module fsync_tll #(
   // Stage 2: phase error and step check
   // ==========================================================================
 
-  // The phase error e = T - 4F - P and the step check |e| > P/2 are summed
+  // The phase error e = T - 4F - P and the step check |e| > h are summed
   // side by side through carry-save stages, so each is one carry chain.
-  // With h = P/2 rounded down, e - h - 1 is sign-exact when e >= 0 and
-  // e + h when e < 0, both modulo 2^37.
+  // The bound h is P/4 rounded down while P is provisional and P/2 rounded
+  // down once it is filtered, selected from registers ahead of the sums.
+  // e - h - 1 is sign-exact when e >= 0 and e + h when e < 0, both modulo
+  // 2^37.
   // a + b + c + lsb = sum + carry, with the carry already shifted up
   function automatic logic [2*W_BITS-1:0] carry_save(input logic [W_BITS-1:0] a, input logic [W_BITS-1:0] b,
                                                      input logic [W_BITS-1:0] c, input logic lsb);
@@ -132,7 +135,7 @@ module fsync_tll #(
   logic [W_BITS-1:0]     loop_time;
   logic [W_BITS-1:0]     loop_f;
   logic [W_BITS-1:0]     loop_p;
-  logic [W_BITS-1:0]     loop_half;
+  logic [W_BITS-1:0]     loop_bound;
   logic [W_BITS-1:0]     error_sum;
   logic [W_BITS-1:0]     error_carry;
   logic [W_BITS-1:0]     above_sum;
@@ -153,14 +156,14 @@ module fsync_tll #(
   assign f2 = ring_f[2];
   assign p2 = ring_p[2];
 
-  assign loop_time = {time1, 5'd0};
-  assign loop_f    = {f1, 2'b00};
-  assign loop_p    = W_BITS'(p1);
-  assign loop_half = W_BITS'(p1[P_BITS-1:1]);
+  assign loop_time  = {time1, 5'd0};
+  assign loop_f     = {f1, 2'b00};
+  assign loop_p     = W_BITS'(p1);
+  assign loop_bound = seen1 == SEEN_PROVISIONAL ? W_BITS'(p1[P_BITS-1:2]) : W_BITS'(p1[P_BITS-1:1]);
 
   assign {error_carry, error_sum} = carry_save(loop_time, ~loop_f, ~loop_p, 1'b1);
-  assign {above_carry, above_sum} = carry_save(error_sum, error_carry, ~loop_half, 1'b0);
-  assign {below_carry, below_sum} = carry_save(error_sum, error_carry, loop_half, 1'b0);
+  assign {above_carry, above_sum} = carry_save(error_sum, error_carry, ~loop_bound, 1'b0);
+  assign {below_carry, below_sum} = carry_save(error_sum, error_carry, loop_bound, 1'b0);
 
   assign error   = W_BITS'(({error_sum, 1'b1} + {error_carry, 1'b1}) >> 1);
   assign above   = W_BITS'(({above_sum, 1'b1} + {above_carry, 1'b1}) >> 1);
@@ -215,19 +218,20 @@ module fsync_tll #(
   assign period       = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
   assign stepped      = stepped2;
 
-  // An early step restarts the loop at its second frame. A late step keeps
-  // P, because the gap after skipped source frames spans several periods.
+  // A late step keeps P, because the gap after skipped source frames spans
+  // several periods. P is then provisional, so a second step relearns it.
   always_comb begin
     new_f    = {time2, 3'd0};
     new_p    = gap2;
-    new_seen = SEEN_LOCKED;
+    new_seen = SEEN_PROVISIONAL;
     write_p  = 1'b1;
     if (seen2 == SEEN_NONE) begin
       new_seen = SEEN_ONE;
       write_p  = 1'b0;
-    end else if (seen2 == SEEN_LOCKED && !stepped) begin
-      new_f = filtered;
-      new_p = period;
+    end else if ((seen2 == SEEN_LOCKED || seen2 == SEEN_PROVISIONAL) && !stepped) begin
+      new_f    = filtered;
+      new_p    = period;
+      new_seen = SEEN_LOCKED;
     end else if (seen2 == SEEN_LOCKED && !error2[W_BITS-1]) begin
       write_p = 1'b0;
     end

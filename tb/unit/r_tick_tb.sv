@@ -521,6 +521,12 @@ module r_tick_tb;
           run_guard();
         end else if (test == "skip") begin
           run_skip();
+        end else if (test == "early") begin
+          run_early();
+        end else if (test == "first") begin
+          run_first();
+        end else if (test == "period") begin
+          run_period();
         end else begin
           $display("ERROR unknown test %s", test);
           errors++;
@@ -791,14 +797,27 @@ module r_tick_tb;
   endtask
 
   // ==========================================================================
-  // Skipped source frames
+  // Source frame timing
   // ==========================================================================
 
-  // Frames complete 4 us before each 20 us tick. The source skips frame 4,
-  // completes frame 6 300 ns late and skips frames 9 and 10. Every frame
-  // must be stamped within 1 us of its completion and sent at its own tick,
-  // and a tick without a new frame repeats the last one.
-  task automatic run_skip();
+  // Period in ns and loop state of flow 9, taken at its view, when ring
+  // stage 0 holds its row
+  longint     period_9 = -1;
+  logic [1:0] seen_9;
+
+  always @(posedge clk) begin
+    if (tll_view_flow == 5'd9) begin
+      period_9 = longint'(u_tll.ring_p[0]) >>> 5;
+      seen_9   = u_tll.loop_seen[9];
+    end
+  end
+
+  // Flow 9 ticks every 20 us. Frame k completes lead[k] ns before tick k,
+  // or is skipped where lead[k] is negative. Every frame must be stamped
+  // within 1 us of its completion and sent at its own tick, a tick without
+  // a new frame repeats the last one, and nothing is dropped. From tick
+  // settled on, the loop must be locked on the source period within 1%.
+  task automatic run_source(input int lead [$], input int settled, input longint source_ns);
     longint period;
     longint tick;
     int     news;
@@ -810,16 +829,16 @@ module r_tick_tb;
     tick = first_tick_after(longint'(core_time) + 20_000, 0, period) >>> 16;
     repeat (400) @(posedge clk);
 
-    for (int k = 0; k <= 12; k++) begin
+    foreach (lead[k]) begin
       logic skipped;
-      skipped = k == 4 || k == 9 || k == 10;
+      skipped = lead[k] < 0;
       if (!skipped) begin
-        alloc_time[9] = tick - 10_000;
-        done_time[9]  = k == 6 ? tick - 3_700 : tick - 4_000;
+        alloc_time[9] = tick - 18_500;
+        done_time[9]  = tick - longint'(lead[k]);
       end
       news    = requests_new[9];
       repeats = requests_repeat[9];
-      while (longint'(core_time) < tick + 5_000) begin
+      while (longint'(core_time) < tick + 1_000) begin
         advance_time(250);
       end
 
@@ -841,13 +860,47 @@ module r_tick_tb;
                  requests_repeat[9] - repeats);
         errors++;
       end
+      if (k >= settled && (seen_9 != u_tll.SEEN_LOCKED || period_9 * 100 < source_ns * 99 ||
+                           period_9 * 100 > source_ns * 101)) begin
+        $display("ERROR tick %0d: loop state %0d, period %0d ns", k, seen_9, period_9);
+        errors++;
+      end
       tick += 20_000;
     end
-    $display("skip: %0d new, %0d repeat, %0d dropped", requests_new[9], requests_repeat[9], dropped[9]);
+    $display("%s: %0d new, %0d repeat, %0d dropped, period %0d ns", test, requests_new[9], requests_repeat[9],
+             dropped[9], period_9);
     if (dropped[9] != 0) begin
       $display("ERROR %0d frames dropped", dropped[9]);
       errors++;
     end
+  endtask
+
+  // Frames complete 4 us before each tick. The source skips frame 4,
+  // completes frame 6 300 ns late and skips frames 9 and 10.
+  task automatic run_skip();
+    run_source('{4_000, 4_000, 4_000, 4_000, -1, 4_000, 3_700, 4_000, 4_000, -1, -1, 4_000, 4_000}, 12, 20_000);
+  endtask
+
+  // Frame 5 completes 12 us (0.6 of a period) early. The loop relearns the
+  // period from the two frames after it and locks on the third.
+  task automatic run_early();
+    run_source('{4_000, 4_000, 4_000, 4_000, 4_000, 16_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000}, 8,
+               20_000);
+  endtask
+
+  // The source skips its second frame after the enable, so the first period
+  // learned is 40 us.
+  task automatic run_first();
+    run_source('{4_000, -1, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000}, 4, 20_000);
+  endtask
+
+  // The source period changes from 20 us to 40 us after frame 5.
+  task automatic run_period();
+    int lead [$];
+    for (int k = 0; k < 22; k++) begin
+      lead.push_back(k < 6 || k % 2 == 1 ? 4_000 : -1);
+    end
+    run_source(lead, 11, 40_000);
   endtask
 
 endmodule

@@ -210,6 +210,7 @@ module fsync_sched #(
 
   logic [NT_BITS-1:0]   tick_ring [32];
   logic [NUM_FLOWS-1:0] aligned;
+  logic [NUM_FLOWS-1:0] realigning;
 
   logic                 nt_write;
   logic [NT_BITS-1:0]   nt_write_data;
@@ -217,6 +218,8 @@ module fsync_sched #(
   logic [4:0]           align_set_flow;
   logic                 align_clear;
   logic [4:0]           align_clear_flow;
+  logic                 first_tick;
+  logic [4:0]           first_tick_flow;
 
   // Next tick times circulate in a ring that turns once per cycle with the
   // position, so stage 0 holds the row of the position, stage 1 that of the
@@ -233,15 +236,25 @@ module fsync_sched #(
   end
 
   // A disabled flow, and every flow while station time is not valid, is
-  // realigned at its next visit.
+  // realigned at its next visit. The realigning visit writes the core copy
+  // of station time into the flow's ring row and sets its realigning bit,
+  // which stays set until the first tick after the divider has aligned it.
   always_ff @(posedge clk) begin
     for (int f = 0; f < NUM_FLOWS; f++) begin
       if (rst || !cr_flow_enable[f] || !core_time_valid || time_jump) begin
-        aligned[f] <= 1'b0;
-      end else if (align_set && align_set_flow == 5'(f)) begin
-        aligned[f] <= 1'b1;
-      end else if (align_clear && align_clear_flow == 5'(f)) begin
-        aligned[f] <= 1'b0;
+        aligned[f]    <= 1'b0;
+        realigning[f] <= 1'b0;
+      end else begin
+        if (align_set && align_set_flow == 5'(f)) begin
+          aligned[f] <= 1'b1;
+        end else if (align_clear && align_clear_flow == 5'(f)) begin
+          aligned[f] <= 1'b0;
+        end
+        if (align_clear && align_clear_flow == 5'(f)) begin
+          realigning[f] <= 1'b1;
+        end else if (first_tick && first_tick_flow == 5'(f)) begin
+          realigning[f] <= 1'b0;
+        end
       end
     end
   end
@@ -316,6 +329,7 @@ module fsync_sched #(
   logic                  s0_valid;
   logic [4:0]            s0_flow;
   logic                  s0_aligned;
+  logic                  s0_first;
   logic [NT_BITS-1:16]   s0_next_tick;
   logic [NT_BITS-1:0]    s0_after;
   logic [33:0]           s0_behind;
@@ -347,8 +361,10 @@ module fsync_sched #(
     s0_stamp_guard <= stamp_guard;
     if (32'(position) < NUM_FLOWS) begin
       s0_aligned <= aligned[position];
+      s0_first   <= aligned[position] && realigning[position];
     end else begin
       s0_aligned <= 1'b0;
+      s0_first   <= 1'b0;
     end
   end
 
@@ -428,7 +444,10 @@ module fsync_sched #(
     // gate netlist would pass it on.
     s1_aligned     <= s0_aligned;
     s1_due         <= s0_aligned && due;
-    s1_step_ahead  <= s0_aligned && due && past_next;
+    // The first tick after a realignment is made however late it is, so
+    // that a wait for the divider longer than a period cannot realign the
+    // flow again before that tick.
+    s1_step_ahead  <= s0_aligned && due && past_next && !s0_first;
     s1_step_behind <= s0_aligned && !due && before_limit;
     s1_latest_ok   <= s0_aligned && !stamp_before(s0_next_tick[16 +: STAMP_BITS], tll_elig_stamp) &&
                       !stamp_before(s0_stamp_guard, tll_elig_stamp);
@@ -454,9 +473,14 @@ module fsync_sched #(
   logic        send_active;
   logic [2:0]  last_state;
   logic        request;
+  logic        record;
 
   assign tick      = s1_valid && s1_aligned && s1_due && !s1_step_ahead;
   assign latest_ok = s1_latest_ok;
+
+  // realigning visits
+  assign record = s1_valid && ((!s1_aligned && !realigning[s1_flow]) ||
+                               (s1_aligned && (s1_step_ahead || s1_step_behind)));
 
   typedef struct packed {
     logic [1:0] slot;
@@ -527,14 +551,14 @@ module fsync_sched #(
 
   logic               s2_valid;
   logic [4:0]         s2_flow;
-  logic               s2_step;
+  logic               s2_record;
   logic               push;
   logic [4:0]         push_flow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid       <= 1'b0;
-      s2_step        <= 1'b0;
+      s2_record      <= 1'b0;
       tk_req_valid   <= 1'b0;
       push           <= 1'b0;
       tkr_valid      <= 1'b0;
@@ -543,7 +567,7 @@ module fsync_sched #(
       elig_set_valid <= 1'b0;
     end else begin
       s2_valid       <= s1_valid;
-      s2_step        <= s1_valid && s1_aligned && (s1_step_ahead || s1_step_behind);
+      s2_record      <= record;
       tk_req_valid   <= request;
       push           <= request && send_none;
       tkr_valid      <= idx_tk_valid;
@@ -570,16 +594,19 @@ module fsync_sched #(
   // Realignment
   // ==========================================================================
 
-  // Remainder of |core_time - phase| by the period, one quotient bit a
+  // Remainder of |visit time - phase| by the period, one quotient bit a
   // cycle over 64 integer and 16 fraction bits, without restoring: the
   // sign of the partial remainder picks add or subtract for the next bit,
-  // and a negative result is corrected once at the end. The next tick is then the
-  // first phase + k * period strictly after core_time. The divider takes
-  // the period and phase when its flow's row next comes through the context
-  // registers, at most 32 cycles after the start.
+  // and a negative result is corrected once at the end. The next tick is
+  // then the first phase + k * period strictly after the visit time. The
+  // divider takes the period, the phase and the visit time from the ring
+  // when its flow's row next comes through the context registers, 29 cycles
+  // after the start. The idle divider takes the first waiting flow to come
+  // to cycle 1 of its visit.
   typedef enum logic [3:0] {
     DIV_IDLE,
     DIV_LOAD,
+    DIV_VISIT,
     DIV_OFFSET,
     DIV_ABS,
     DIV_RUN,
@@ -602,21 +629,31 @@ module fsync_sched #(
   logic [47:0]        div_operand;
   logic [47:0]        div_step;
   logic [64:0]        div_offset;
+  logic [34:0]        visit_gap;
+  logic [63:34]       visit_high;
   logic               div_abort;
   logic               div_start;
   logic               div_row;
   logic               div_write;
 
-  // A flow is taken only while it is still unaligned, so a visit in flight
-  // when the divider writes does not start it again.
+  // The divider writes at its flow's visit, so the visit of a flow that it
+  // has just aligned cannot start it again.
   assign div_start   = div_state == DIV_IDLE && s1_valid &&
-                       ((!s1_aligned && !aligned[s1_flow]) || (s1_aligned && (s1_step_ahead || s1_step_behind)));
+                       (!s1_aligned || s1_step_ahead || s1_step_behind);
   assign div_abort   = !cr_flow_enable[div_flow] || !core_time_valid || time_jump;
   assign div_row     = read_pipe[1] && position + 5'd1 == div_flow;
   assign div_shifted = {div_rem[46:0], div_dividend[63]};
   assign div_operand = div_rem[47] ? {2'b0, div_period} : ~{2'b0, div_period};
   assign div_step    = 48'(({div_shifted, 1'b1} + {div_operand, !div_rem[47]}) >> 1);
   assign div_offset  = {1'b0, div_dividend} - {35'd0, div_phase};
+
+  // The visit time is rebuilt from its 34 ring bits and the core copy at
+  // the start. Its upper bits are those of the core copy, less one when the
+  // low bits have wrapped since the visit. A visit time above the core copy
+  // is left as it is, because a step back of station time that crosses a
+  // multiple of 2^31 ns is a jump and aborts the division.
+  assign visit_gap  = {1'b0, div_dividend[33:0]} - {1'b0, div_time};
+  assign visit_high = visit_gap[34] && !visit_gap[33] ? div_dividend[63:34] - 30'd1 : div_dividend[63:34];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -632,8 +669,11 @@ module fsync_sched #(
         end
         DIV_LOAD: begin
           if (div_row) begin
-            div_state <= DIV_OFFSET;
+            div_state <= DIV_VISIT;
           end
+        end
+        DIV_VISIT: begin
+          div_state <= DIV_OFFSET;
         end
         DIV_OFFSET: begin
           div_state <= DIV_ABS;
@@ -697,7 +737,7 @@ module fsync_sched #(
   logic               div_rem_clk;
 
   assign div_input_load    = div_state == DIV_LOAD;
-  assign div_dividend_load = rst || div_state == DIV_LOAD || div_state == DIV_OFFSET ||
+  assign div_dividend_load = rst || div_state == DIV_LOAD || div_state == DIV_VISIT || div_state == DIV_OFFSET ||
                              (div_state == DIV_ABS && div_negative) || div_state == DIV_RUN ||
                              div_state == DIV_SUM;
   assign div_rem_load      = rst || div_state == DIV_ABS || div_state == DIV_RUN ||
@@ -727,7 +767,7 @@ module fsync_sched #(
   always_ff @(posedge div_input_clk) begin
     div_period <= ctx_period;
     div_phase  <= ctx_phase;
-    div_time   <= core_time[33:0];
+    div_time   <= tick_ring[31][NT_BITS-1:16];
   end
 
   // The gate opens only in the states below, so the default is DIV_SUM.
@@ -738,6 +778,9 @@ module fsync_sched #(
       case (div_state)
         DIV_LOAD: begin
           div_dividend <= core_time;
+        end
+        DIV_VISIT: begin
+          div_dividend <= {visit_high, div_time};
         end
         DIV_OFFSET: begin
           div_dividend <= div_offset[63:0];
@@ -788,16 +831,28 @@ module fsync_sched #(
   // Next tick writes
   // ==========================================================================
 
-  // A tick advances its flow at edge 2. The divider writes when its flow's
-  // row comes to the same place in the ring, where that flow cannot tick
-  // because it is not aligned.
+  // A tick advances its flow at edge 2, and a realigning visit writes the
+  // core copy there instead. The divider writes when its flow's row comes
+  // to the same place in the ring, where that flow cannot tick because it
+  // is not aligned.
   assign div_write        = div_state == DIV_WRITE && s1_flow == div_flow && !tick && !div_abort;
-  assign nt_write         = tick || div_write;
-  assign nt_write_data    = tick ? s1_after : div_dividend[NT_BITS-1:0];
+  assign nt_write         = tick || div_write || record;
   assign align_set        = div_write;
   assign align_set_flow   = div_flow;
-  assign align_clear      = s2_step;
+  assign align_clear      = s2_record;
   assign align_clear_flow = s2_flow;
+  assign first_tick       = tick;
+  assign first_tick_flow  = s1_flow;
+
+  always_comb begin
+    if (tick) begin
+      nt_write_data = s1_after;
+    end else if (div_write) begin
+      nt_write_data = div_dividend[NT_BITS-1:0];
+    end else begin
+      nt_write_data = {core_time[33:0], 16'd0};
+    end
+  end
 
   // ==========================================================================
   // Send queue

@@ -360,7 +360,7 @@ module fsync_sched #(
     s0_next_frac   <= tick_ring[0][15:0] != 16'd0;
     s0_stamp_guard <= stamp_guard;
     if (32'(position) < NUM_FLOWS) begin
-      s0_aligned <= aligned[position];
+      s0_aligned <= aligned[position] && !time_jump;
       s0_first   <= aligned[position] && realigning[position];
     end else begin
       s0_aligned <= 1'b0;
@@ -424,12 +424,16 @@ module fsync_sched #(
   assign past_next    = !time_before(core_time[33:0], s0_after[NT_BITS-1:16], s0_after_frac);
   assign before_limit = time_before(core_time[33:0], s0_behind, s0_behind_frac);
 
+  // A jump clears the aligned bits only at the end of the cycle after it.
+  // The visit compared in that cycle is dropped, and the next one reads its
+  // flow as not aligned, because either would otherwise tick on a tick time
+  // that can alias.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid     <= 1'b0;
       idx_tk_claim <= 1'b0;
     end else begin
-      s1_valid     <= s0_valid && core_time_valid && cr_flow_enable[s0_flow] && !time_step;
+      s1_valid     <= s0_valid && core_time_valid && cr_flow_enable[s0_flow] && !time_step && !time_jump;
       idx_tk_claim <= s0_valid && s0_aligned && due && queue_quiet;
     end
   end

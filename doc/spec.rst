@@ -501,25 +501,88 @@ drift. A visit compares the core copy of station time with the next tick time:
   passed the next tick time by a whole period or more, or when the next tick
   time lies more than two periods ahead of it, the flow is realigned. The next
   tick time becomes the first time phase + k x period strictly after the core
-  copy, for any integer k, so k is negative when the phase lies ahead of the
-  core copy. A serial divider computes it over many cycles, and the flow is not
-  ticked meanwhile. Missed ticks are not replayed. A step of station time
-  that changes its bits [63:31] by anything other than 0 or +1 realigns every
-  enabled flow, because the shorter tick time could otherwise alias.
+  copy in cycle 1 of this realigning visit, for any integer k, so k is
+  negative when the phase lies ahead of the core copy. Missed ticks are not
+  replayed. A step of station time that changes its bits [63:31] by anything
+  other than 0 or +1 realigns every enabled flow, because the shorter tick
+  time could otherwise alias.
 * Otherwise, when the core copy has reached the next tick time, the visit is a
   tick at tick time T (the integer part of the next tick time), and the next
   tick time advances by one period.
 
 A tick is decided up to one visit interval and the station time lag after its
-station time. The decision is taken from the flow's slot states, send record
-and last chosen frame as they stand between edges 0 and 1 of the visit, and is
-applied at edge 3. To keep that view exact, the reader starts no send of the
-flow at edges 1 to 3. A request of the writer to free a slot of the flow, to
-make room or for a disable, is checked in the cycle in which it reaches the
-slot table and applied two edges later. It is not applied, and the writer
-makes it again, when it reaches the table in cycles -1 to 2 of the visit, or
-in the cycle in which a send of the flow ends or the cycle after. A frame that
-becomes READY, or a send that ends, at edge 1 or later is not seen by the tick.
+station time. The first tick after a realignment can be decided later, as
+given in the next section. The decision is taken from the flow's slot states,
+send record and last chosen frame as they stand between edges 0 and 1 of the
+visit, and is applied at edge 3. To keep that view exact, the reader starts no
+send of the flow at edges 1 to 3. A request of the writer to free a slot of
+the flow, to make room or for a disable, is checked in the cycle in which it
+reaches the slot table and applied two edges later. It is not applied, and the
+writer makes it again, when it reaches the table in cycles -1 to 2 of the
+visit, or in the cycle in which a send of the flow ends or the cycle after. A
+frame that becomes READY, or a send that ends, at edge 1 or later is not seen
+by the tick.
+
+Realignment
+===========
+
+One serial divider computes the next tick time of every realigned flow. The
+realigning visit writes the core copy of its cycle 1 into the flow's next tick
+time, which is not used as a tick time until the flow is aligned again, and
+the flow then waits for the divider. The idle divider takes the first waiting
+flow that reaches cycle 1 of its visit, so waiting flows are taken in cyclic
+order of flow number. It loads the period, the phase and the stored time when
+the flow's context row next passes, rebuilds the 64-bit visit time from the 34
+stored bits and the core copy, and writes the next tick time when the flow's
+visit comes round again. The upper bits of the visit time are those of the
+core copy, less one when the low bits have wrapped since the visit. A step
+back of station time never crosses a multiple of 2^31 ns without a jump, so a
+visit time above the core copy is rebuilt exactly too.
+
+The following table gives the divider's steps for one flow, counted in core
+cycles from cycle 1 of the visit at which the flow is taken.
+
+==========  ===================================================================
+Cycle       Step
+==========  ===================================================================
+0           flow taken
+1 to 29     wait for the context row, loaded with the stored time in cycle 29
+30          visit time rebuilt from the stored time and the core copy
+31 to 32    offset from the phase and its magnitude
+33 to 112   80 quotient bits over 64 integer and 16 fraction bits
+113 to 115  remainder corrected and added to the visit time
+116 to 128  wait for the flow's visit, next tick time written in cycle 128
+129         divider idle
+==========  ===================================================================
+
+The divider takes its next flow in cycle 128 + d, where d (1 to 32) is the
+distance in flow numbers from the flow just written to the next waiting one. A
+flow is therefore taken at most 128 J cycles after its realigning visit, where
+J is the number of other flows taken before it, counting one that is in the
+divider at the visit. Each other flow is taken at most once before it, so J is
+at most the number of other flows that realign during its wait, and never more
+than ``NUM_FLOWS`` less one. The first visit after the write comes 32 cycles
+later. The first tick after a realignment is therefore decided at most 128 J +
+160 core cycles after the realigning visit, or at its usual time when that is
+later. The following table gives the bound when every flow realigns together.
+
+=============  ======  ============  ==============
+``NUM_FLOWS``  J       Core cycles   Time
+=============  ======  ============  ==============
+24             23      3,104         2.92 us
+32             31      4,128         3.89 us
+=============  ======  ============  ==============
+
+The first tick after a realignment is made however far the core copy has
+passed it, and its frame is chosen for its own tick time. With a period
+shorter than the wait, that tick is made late and the next tick time then
+advances by one period, as after any tick. The following visits apply the
+rules of the previous section, so a next tick time that the core copy has
+passed by a whole period realigns the flow again, and the ticks between are
+not replayed. The tick times of a flow therefore lie on its phase grid and
+increase from one tick to the next unless station time steps back. A jump of
+station time, the loss of its valid flag or a disable ends the wait, and the
+flow's next visit realigns it again.
 
 Tick decisions
 ==============

@@ -65,6 +65,7 @@ module fsync_slots #(
   input  logic [NUM_FLOWS-1:0] wq_rows,
   input  logic [1:0]  wq_slot,
   input  logic        wq_drop,
+  input  logic        wq_drop_uncounted,
   input  logic        wq_drop_new,
   input  logic        wq_alloc,
   input  logic [20:0] wq_alloc_start,
@@ -261,7 +262,7 @@ module fsync_slots #(
 
   assign w_rows       = wq_rows;
   assign w_fill_state = wq_alloc ? SLOT_FILLING : SLOT_FREE;
-  assign w_dropped    = 2'(wq_drop) + 2'(wq_drop_new);
+  assign w_dropped    = 2'(wq_drop && !wq_drop_uncounted) + 2'(wq_drop_new);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin

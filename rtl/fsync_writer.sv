@@ -48,6 +48,7 @@ module fsync_writer #(
   output logic [NUM_FLOWS-1:0] wq_rows,
   output logic [1:0]   wq_slot,
   output logic         wq_drop,
+  output logic         wq_drop_uncounted,
   output logic         wq_drop_new,
   output logic         wq_alloc,
   output logic [20:0]  wq_alloc_start,
@@ -499,6 +500,7 @@ module fsync_writer #(
   logic [20:0] slice_start;
   logic [12:0] slice_beats;
   logic [21:0] slice_beat_addr;
+  logic        slice_opened_frame;
   logic        refused;
 
   // same-flow bypass
@@ -559,6 +561,7 @@ module fsync_writer #(
   logic        d_slow;
   logic        d_write;
   logic        d_drop;
+  logic        d_drop_uncounted;
   logic        d_drop_new;
   logic        d_alloc;
   logic [1:0]  d_alloc_slot;
@@ -582,18 +585,19 @@ module fsync_writer #(
   end
 
   always_comb begin
-    d_slow     = 1'b0;
-    d_write    = 1'b0;
-    d_drop     = 1'b0;
-    d_drop_new = 1'b0;
-    d_alloc    = 1'b0;
-    d_start    = 1'b0;
-    d_commit   = 1'b0;
-    d_close    = 1'b0;
-    d_discard  = 1'b0;
-    d_room     = 1'b0;
-    d_proto    = 1'b0;
-    d_mode     = slice_mode;
+    d_slow           = 1'b0;
+    d_write          = 1'b0;
+    d_drop           = 1'b0;
+    d_drop_uncounted = 1'b0;
+    d_drop_new       = 1'b0;
+    d_alloc          = 1'b0;
+    d_start          = 1'b0;
+    d_commit         = 1'b0;
+    d_close          = 1'b0;
+    d_discard        = 1'b0;
+    d_room           = 1'b0;
+    d_proto          = 1'b0;
+    d_mode           = slice_mode;
 
     if (e1.abort_mark) begin
       // protocol error, the frame of the slice is dropped
@@ -602,6 +606,11 @@ module fsync_writer #(
       if (flow_ok && flow_enabled) begin
         d_drop    = v.open;
         d_discard = !v.open;
+
+        // A fault after the first beat of a frame's first slice ends a frame
+        // that this slice opened, so the frame was never stored and its drop
+        // is not counted.
+        d_drop_uncounted = v.open && !e1.sof && slice_busy && slice_opened_frame;
       end
     end else if (e1.sof) begin
       d_mode = e1.eof ? SL_IDLE : SL_SKIP;
@@ -788,6 +797,12 @@ module fsync_writer #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (e1_valid && d_start) begin
+      slice_opened_frame <= d_alloc;
+    end
+  end
+
   // The request in e3 replaces the view of the next entry, and of the entry
   // after it, when they belong to the same flow.
   always_ff @(posedge clk) begin
@@ -951,6 +966,7 @@ module fsync_writer #(
     wq_flow           <= request_flow;
     wq_slot           <= drop_cycle ? wv_open_slot : (d_drop ? v.open_slot : use_slot);
     wq_drop           <= (drop_cycle && wv_open) || (e1_valid && d_drop);
+    wq_drop_uncounted <= e1_valid && d_drop_uncounted;
     wq_drop_new       <= e1_valid && d_drop_new;
     wq_alloc          <= e1_valid && d_alloc;
     wq_alloc_start    <= start_unit;

@@ -300,6 +300,7 @@ module hoopoe_fsync #(
   logic [NUM_FLOWS-1:0] wq_rows;
   logic [1:0]    wq_slot;
   logic          wq_drop;
+  logic          wq_drop_uncounted;
   logic          wq_drop_new;
   logic          wq_alloc;
   logic [20:0]   wq_alloc_start;
@@ -368,6 +369,7 @@ module hoopoe_fsync #(
     .wq_rows            (wq_rows),
     .wq_slot            (wq_slot),
     .wq_drop            (wq_drop),
+    .wq_drop_uncounted  (wq_drop_uncounted),
     .wq_drop_new        (wq_drop_new),
     .wq_alloc           (wq_alloc),
     .wq_alloc_start     (wq_alloc_start),
@@ -496,6 +498,7 @@ module hoopoe_fsync #(
     .wq_rows            (wq_rows),
     .wq_slot            (wq_slot),
     .wq_drop            (wq_drop),
+    .wq_drop_uncounted  (wq_drop_uncounted),
     .wq_drop_new        (wq_drop_new),
     .wq_alloc           (wq_alloc),
     .wq_alloc_start     (wq_alloc_start),

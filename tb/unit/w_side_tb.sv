@@ -87,6 +87,7 @@ module w_side_tb;
   logic [NUM_FLOWS-1:0] wq_rows;
   logic [1:0]   wq_slot;
   logic         wq_drop;
+  logic         wq_drop_uncounted;
   logic         wq_drop_new;
   logic         wq_alloc;
   logic [20:0]  wq_alloc_start;

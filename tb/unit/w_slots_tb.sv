@@ -72,6 +72,7 @@ module w_slots_tb;
   logic [31:0] wq_rows;
   logic [1:0]  wq_slot = '0;
   logic        wq_drop = 1'b0;
+  logic        wq_drop_uncounted = 1'b0;
   logic        wq_drop_new = 1'b0;
   logic        wq_alloc = 1'b0;
   logic [20:0] wq_alloc_start = '0;
@@ -122,7 +123,7 @@ module w_slots_tb;
   endtask
 
   task automatic idle_writer();
-    wq_valid = 0; wq_drop = 0; wq_drop_new = 0; wq_alloc = 0; wq_slice = 0;
+    wq_valid = 0; wq_drop = 0; wq_drop_uncounted = 0; wq_drop_new = 0; wq_alloc = 0; wq_slice = 0;
     wq_close = 0; wq_discard = 0; wq_room = 0; wq_disable = 0; wq_room_need_slot = 0;
   endtask
 
@@ -268,6 +269,26 @@ module w_slots_tb;
     if (state(6, 0) != SLOT_FREE || state(6, 1) != SLOT_CHOSEN || dropped != 1) fail("disable");
     send(6);
     if (state(6, 1) != SLOT_FREE) fail("send of a disabled flow must end in FREE");
+
+    // drops of a FILLING frame, without and with a count
+    for (int counted = 0; counted < 2; counted++) begin
+      wq_valid = 1; wq_flow = 5'd7; wq_alloc = 1; wq_slot = 2'd2; wq_alloc_start = 21'd50;
+      wq_slices = 7'd0;
+      cycle();
+      idle_writer();
+      wq_valid = 1; wq_flow = 5'd7; wq_slice = 1; wq_slot = 2'd2; wq_slices = 7'd1; wq_wp = 22'd60;
+      cycle();
+      idle_writer();
+      repeat (2) cycle();
+      if (state(7, 2) != SLOT_FILLING || u_slots.row_wp[7] != 22'd60) fail("frame not FILLING");
+      dropped = 0;
+      wq_valid = 1; wq_flow = 5'd7; wq_drop = 1; wq_drop_uncounted = !counted; wq_slot = 2'd2; wq_wp = 22'd50;
+      cycle();
+      idle_writer();
+      repeat (3) cycle();
+      if (state(7, 2) != SLOT_FREE || u_slots.row_wp[7] != 22'd50 || u_slots.row_open[7]) fail("drop of a FILLING frame");
+      if (dropped != counted) fail($sformatf("%0d drops counted, expected %0d", dropped, counted));
+    end
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -406,6 +406,7 @@ Transition        Cause                                                         
 FREE to FILLING   first slice of a frame, after the room rules                    none
 FILLING to READY  stamp accepted by the TLL, see below                            frame ready
 FILLING to FREE   frame dropped while filling, or flow disabled                   frame dropped
+FILLING to FREE   protocol error in the frame's first slice                       none
 READY to CHOSEN   chosen by a tick                                                none
 READY to FREE     older than the frame that a tick chooses                        frame dropped
 READY to FREE     freed by the room rules, or flow disabled                       frame dropped

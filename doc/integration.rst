@@ -476,8 +476,9 @@ next frame.
 
 To move the rings, clear every bit of ``FLOW_ENABLE`` and wait until no flow
 shows a send queued or active in ``FLOW_STATUS`` (bits 12 and 13) before
-writing the ring registers. A send that is still pending reads with the ring
-settings of the moment, so it would read the wrong place after the change.
+writing the ring registers. A send that is still pending reads partly with the
+old ring settings and partly with the new, because its burst addresses are
+formed ahead of the memory port, so it would read the wrong place.
 
 A cfg reset disables every flow, and context writes are refused until the core
 has acknowledged the reset. A read of ``FLOW_ENABLE`` is answered only after

@@ -154,7 +154,8 @@ all ones on every beat except the last, and on the last beat it must hold 1 to
 
 A slice with any of the following faults is a protocol error:
 
-* ``rx_tdest`` changes before ``rx_tlast``,
+* ``rx_tdest`` on a later beat differs from the first beat's, the last beat
+  included,
 * ``rx_tkeep`` breaks the rule above,
 * the flow number is not below ``NUM_FLOWS``,
 * the slice has more than 8191 beats (the error is taken at its 8192nd beat),
@@ -164,12 +165,13 @@ A slice with any of the following faults is a protocol error:
 A protocol error drops the slice and the frame it belongs to, and is counted in
 ``CNT_PROTOCOL_ERRORS``. The rest of the packet is discarded through
 ``rx_tlast``. Slices of the flow are then discarded up to the next slice marked
-as a frame's first, without a further count. A flow enabled in the middle of a
-frame meets the last rule of the list with its next slice. A slice whose flow
-number is not below ``NUM_FLOWS`` belongs to no flow, so it is counted and
-discarded and changes nothing else. A frame whose first slice has a protocol
-error was never stored and is not counted as dropped, but a frame of the flow
-that it cuts short is.
+as a frame's first, without a further count, except that a slice with a fault
+of its own among the first four of the list is counted. A flow enabled in the
+middle of a frame meets the last rule of the list with its next slice. A slice
+whose flow number is not below ``NUM_FLOWS`` belongs to no flow, so it is
+counted and discarded and changes nothing else. A frame whose first slice has a
+protocol error was never stored and is not counted as dropped, but a frame of
+the flow that it cuts short is.
 
 Slices of a flow whose bit in ``FLOW_ENABLE`` is clear are discarded, and no
 memory write is made for them. Each frame discarded in this way is counted once
@@ -322,10 +324,12 @@ Address            Name                     Access  Domain  Reset value
 0x1000 + 16 f + C  ``CTX_GUARD[f]``         WO      cfg     none (macro)
 =================  =======================  ======  ======  ====================
 
-f is the flow number, 0 to ``NUM_FLOWS`` less one. Reads of write-only and
-unmapped addresses return 0. An unmapped address also sets
-``ERROR.bad_address``, and the context words and ``FLOW_STATUS`` of flows not
-below ``NUM_FLOWS`` are unmapped. Writes to read-only registers are ignored. A
+f is the flow number, 0 to ``NUM_FLOWS`` less one. An address that the table
+does not list is unmapped, including those between 0x0010 and 0x00FC, and so
+are the context words and ``FLOW_STATUS`` of flows not below ``NUM_FLOWS``. An
+unmapped address is answered by the register block in 2 cycles, also during a
+core reset, and sets only ``ERROR.bad_address``. Reads of write-only and
+unmapped addresses return 0. Writes to read-only registers are ignored. A
 write to a read-only core register still passes the handshake with the core,
 so in core reset it sets ``ERROR.core_reset_access`` like any core access. The
 ``ERROR``, ``ID`` and ``CONFIG`` registers and the context words are in the
@@ -335,8 +339,11 @@ only, except ``FLOW_ENABLE``, which the cfg reset clears as well.
 A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` is accepted only
 while every bit of ``FLOW_ENABLE`` is clear. Otherwise it is refused, changes
 nothing, is acknowledged as usual and sets ``ERROR.ctx_refused``. A send that
-is still queued or active after its flow was disabled reads with the ring
-settings current at the time of each read.
+is still queued or active after its flow was disabled reads partly with the
+old ring settings and partly with the new, because burst addresses are formed
+ahead of the memory port. The integration notes therefore allow a ring write
+only when no flow shows a send queued or active (section Changes in
+operation).
 
 Fields
 ======
@@ -443,8 +450,10 @@ Reset           Ports
                 reset, context writes refused and requests to core registers held
 ==============  =============================================================================
 
-A request to a cfg register in the first cycle after a cfg reset ends is
-answered as usual. The cfg side sees the core in reset from the fall of
+A request to a cfg register raised at the first ``cfg_clk`` edge after
+``cfg_rst_n`` rises is answered in 3 cycles, and one raised at the second edge
+or later in 2 cycles as usual.
+The cfg side sees the core in reset from the fall of
 ``core_rst_n`` until the second ``cfg_clk`` edge after its rise. A request to
 a core register raised in that time, including the first ``cfg_clk`` cycle
 after ``core_rst_n`` rises, is answered with 0 and sets

@@ -424,13 +424,14 @@ the number of its last burst. Complete frames are offered to the TLL in the
 order in which their last slices ended, and a frame becomes READY in the cycle
 that the TLL accepts it.
 
-A FILLING frame is dropped when a first slice of a new frame arrives before its
-last slice, on a protocol error or abort, on a 65th slice, on an rx reset, and
-when a slice cannot get room. The drop returns wp to the frame's start unit and
-frees the slot at once. A new frame can fill the slot at once, but it cannot
-become READY before the late responses of the dropped frame are in, because it
-waits for every earlier burst. All writes use one AXI ID, so the dropped
-frame's late writes land before the new frame's writes to the same units.
+A FILLING frame whose last slice has not ended is dropped when a first slice of
+a new frame arrives before its last slice, on a protocol error or abort, on a
+65th slice, on an rx reset, and when a slice cannot get room. The drop returns
+wp to the frame's start unit and frees the slot at once. A new frame can fill
+the slot at once, but it cannot become READY before the late responses of the
+dropped frame are in, because it waits for every earlier burst. All writes use
+one AXI ID, so the dropped frame's late writes land before the new frame's
+writes to the same units.
 
 A slice without the first-slice mark for a flow that has no FILLING frame is
 a protocol error. After a drop, the flow's slices are discarded up to the next
@@ -448,13 +449,14 @@ When a write to ``FLOW_ENABLE`` clears a flow's bit, and any slice of the flow
 that is being written has ended, the flow's FILLING and READY slots become
 FREE, each counted as a dropped frame. A complete frame still waiting for the
 TLL counts as FILLING. Its SENT slot becomes FREE without being counted, and
-its last chosen frame is forgotten. A send of
-the flow that is queued or active is completed, because reads cannot be
-abandoned, and its slot then becomes FREE instead of SENT. Write bursts already
-issued complete as usual, and their responses still hold back later frames
-as above. rp follows the oldest slot that is not FREE, and equals wp
-when none is left. While the bit is clear the writer discards the flow's
-slices, as the interface specification gives.
+its last chosen frame is forgotten. A send of the flow that is queued or active
+is completed, because reads cannot be abandoned, and its slot then becomes FREE
+instead of SENT. Write bursts already issued complete as usual, and their
+responses still hold back later frames as above. A disable leaves wp where it
+is, also when it drops a frame whose last slice has not ended. rp follows the
+oldest slot that is not FREE, and equals wp when none is left. While the bit is
+clear the writer discards the flow's slices, as the interface specification
+gives.
 
 When the bit is set again, the first visit realigns the flow's ticks and the
 TLL starts again from its first step.
@@ -778,11 +780,16 @@ Each domain has its own active-low reset port (``core_rst_n``, ``rx_rst_n``,
 ``ref_rst_n``, ``cfg_rst_n``). A reset is asserted asynchronously and released
 through ``fsync_rst_sync`` on the second edge of its clock. The core reset then
 passes a two-stage pipelined tree, so the core ports go idle at the third
-``core_clk`` edge after ``core_rst_n`` falls. The rx, ref and cfg registers
-are reset at the first edge of their clocks. Functional flops have synchronous
-active-high resets, because no ASAP7 scan flop has an asynchronous reset. The
-macros have no reset. In test modes every reset synchronizer is bypassed to its
-port. Releases may come in any order and at any time.
+``core_clk`` edge after ``core_rst_n`` falls. The rx, ref and cfg registers are
+reset at the first edge of their clocks. At power-up the synchronized
+``test_mode`` in each OCC has no reset and starts unknown, so it can hold the
+OCC's clock gate closed for the first two edges of its PLL clock. From power-up
+the rx registers are therefore reset at up to the third ``rx_clk`` edge, and
+the core ports go idle at up to the fifth ``core_clk`` edge. Functional flops
+have synchronous active-high resets, because no ASAP7 scan flop has an
+asynchronous reset. The macros have no reset. In test modes every reset
+synchronizer is bypassed to its port. Releases may come in any order and at any
+time.
 
 Minimum length
 ==============
@@ -828,13 +835,15 @@ once. A write burst is issued only when all its beats are in the crossing
 buffer, so no issued burst is cut. The core side keeps the buffer's contents
 until the writer has completed every issued burst with its data and collected
 every response. The writer discards the entries that it has not taken, and
-drops every FILLING frame, because slices of any flow waiting in the buffer
-are lost with the cut one. Only then is the core side of the crossing buffer
-released and new slices accepted, and ``rx_tready`` stays low until then.
-After the reset the ingress discards every beat up to and including the first
-``rx_tlast``, because the tail of a slice cut by the reset cannot be told from
-a whole slice. A slice that starts in the first cycle after the reset is
-therefore lost too. Ticks and sends go on.
+drops every frame whose last slice has not ended, because slices of any flow
+waiting in the buffer are lost with the cut one. Only then is the core side of
+the crossing buffer released and new slices accepted, and ``rx_tready`` stays
+low until then. A frame whose last slice has ended is kept, also while its
+write responses are outstanding, and becomes READY as usual. After the reset
+the ingress discards every beat up to and including the first ``rx_tlast``,
+because the tail of a slice cut by the reset cannot be told from a whole slice.
+A slice that starts in the first cycle after the reset is therefore lost too.
+Ticks and sends go on.
 
 A **ref reset** clears the ref side of the station time transfer and the core
 copy's valid flag. No tick is evaluated until the first transfer after the

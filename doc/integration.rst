@@ -395,9 +395,12 @@ specification's limit for small frames (section Throughput). A frame becomes
 READY only when the timestamp loop accepts it at its flow's next visit, and in
 the worst case one frame is accepted every 32 core cycles (30.1 ns, 23.5 rx
 cycles). Up to 10 complete frames wait for acceptance, after which
-``rx_tready`` falls. Smaller frames are taken at a lower rate. The bench run
-``tiny`` measures 47 beats per 1000 rx cycles for one-beat frames of 24 flows
-in turn and 97 for one-beat frames of one flow. That run is kept as a listed
+``rx_tready`` falls. Smaller frames are taken at a lower rate. One-beat frames
+of 24 flows in turn enter at a steady 42 beats per 1000 rx cycles. The bench
+run ``tiny`` measures about 47 over its first 1,440 such frames, counted from
+the first beat, while the crossing buffer and the queue of the timestamp loop
+fill. It then measures about 97 over 400 one-beat frames of one flow, most of
+which are dropped for lack of a free slot. That run is kept as a listed
 miss, and the MAC must expect ``rx_tready`` low for such traffic.
 
 ==============================================================================
@@ -855,8 +858,9 @@ Item                       State                                                
 clock insertion margin     ``core_clk`` 348.5 ps in ``func`` and ``capture`` at    pass 10
                            SS against 350 ps, 1.5 ps to spare; ``shift``
                            (337.9 ps), rx and skew met
-ingress of small frames    47 beats per 1000 rx cycles for one-beat frames of 24   bench ``tiny``
-                           flows, below the 1000 that frames of 24 beats reach
+ingress of small frames    42 beats per 1000 rx cycles in steady state for         bench ``tiny``
+                           one-beat frames of 24 flows, below the 1000 that
+                           frames of 24 beats reach
 hold margin                +2.1 ps at FF in ``capture`` on ``reg_wdata`` inputs    pass 10
                            after RVT swaps of their paths and registers; the
                            chip's input timing must leave that margin

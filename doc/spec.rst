@@ -95,9 +95,14 @@ accepts it at its flow's next visit, and complete frames are accepted in the
 order in which they ended, so in the worst case one frame is completed every
 32 core cycles (30.1 ns, 23.5 rx cycles). Up to 10 complete frames wait for
 the TLL, after which the writer stops and ``rx_tready`` falls. Shorter frames
-are taken at a lower rate. The bench run ``tiny`` measures 47 beats per 1000
-rx cycles for one-beat frames of 24 flows in turn, and 97 for one-beat frames
-of one flow.
+are taken at a lower rate. One-beat frames of 24 flows in turn enter at a
+steady 42 beats per 1000 rx cycles. The bench run ``tiny`` measures 46.9 over
+its first 1,440 such frames (1,440 beats in 30,735 rx cycles from the first
+beat), because the crossing buffer and the TLL queue fill meanwhile. It then
+measures 97.0 over 400 one-beat frames of one flow, counted from their first
+beat (400 beats in 4,125 rx cycles). Most of those frames are dropped without
+a memory write, because the flow's slots are held by its newest READY frame
+and by frames waiting for the TLL, which the room rules cannot free.
 
 The testbench's sustained workload measures three figures. ``rx_beat_permille``
 counts rx beats accepted per 1000 rx cycles with ``rx_tvalid`` held high, over

@@ -234,8 +234,9 @@ Release 1.0:
 - The bench item of `collide` for survivor 20 rests on the rule that a frame is accepted at its flow's next
   visit, with two visit positions between acceptances; the specification states only the worst case.
 - The bench test `+test=tiny` fails and is kept outside the sign-off list as a listed miss: one-beat frames
-  enter at 47 per mille with flows in turn. The long run `+test=ring_high` passes and is kept out for its run
-  time.
+  of 24 flows in turn enter at a steady 42 per mille, and at about 47 over the test's first 1,440 frames
+  counted from the first beat, while the crossing buffer and the timestamp loop's queue fill. The long run
+  `+test=ring_high` passes and is kept out for its run time.
 - Every SRAM timing and power figure rests on typical-only views.
 
 ## Tools

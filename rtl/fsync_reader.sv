@@ -76,6 +76,8 @@ module fsync_reader #(
   localparam int BUFFER_BEATS = 512;
   localparam int START_BEATS  = 8;
   localparam int LANE_GROUPS  = 8;
+  localparam int SKID_DEPTH   = 3;
+  localparam int EGRESS_PLACES = 2 + SKID_DEPTH;
   localparam int GROUP_BITS   = 256 / LANE_GROUPS;
 
   // Tags that travel with a slice
@@ -679,7 +681,7 @@ module fsync_reader #(
   logic          ar_load;
   logic          read_go;
   logic          tx_take;
-  logic          out_write;
+  logic          landing;
   burst_meta_t   new_meta;
   burst_meta_t   ar_meta;
   logic [39:5]   ar_addr;
@@ -775,7 +777,7 @@ module fsync_reader #(
       buffer_used  <= '0;
     end else begin
       record_valid <= ar_load;
-      taken        <= out_write;
+      taken        <= landing;
       buffer_used  <= buffer_used + (record_valid ? 10'(record.beats) + 10'd1 : 10'd0) - 10'(taken);
     end
   end
@@ -1010,12 +1012,14 @@ module fsync_reader #(
   // Egress reads and port
   // ==========================================================================
 
-  // A beat read from a bank is written into one of two output entries
-  // straight from the macro output, through the bank select. When both
-  // entries are full, the beat and the reads behind it are dropped and read
-  // again. Reads go on during a stall, so that a beat is landing soon after
-  // tx_tready returns. The entry test reads only the registered count, so
-  // tx_tready reaches just the read pointer, the count and tx_tvalid.
+  // A bank read is issued only while the two output entries and the three
+  // skid entries have a place for its beat beside the reads in flight, so no
+  // beat is ever dropped. Five places are needed for a stall to cost no idle
+  // cycle. A beat is read three cycles before it can leave, tx_tready reaches
+  // the registered counts a cycle late, and a read that pauses for one cycle
+  // while beats arrive is held one more, for the bank being written. The place
+  // test reads only registered counts, so tx_tready reaches just the read
+  // pointer, the count and tx_tvalid.
   logic [3:0]    egress_beat;
   burst_record_t egress_meta;
   frame_record_t egress_frame;
@@ -1043,6 +1047,8 @@ module fsync_reader #(
   logic [1:0]    out_count;
   logic          out_wr;
   logic          out_rd;
+  logic          out_write;
+  logic          place_free;
   /* verilator lint_off MULTIDRIVEN */
   logic [1:0][255:0] out_data;
   logic [1:0][30:0]  out_keep;
@@ -1050,13 +1056,23 @@ module fsync_reader #(
   logic [1:0][4:0]   out_dest;
   logic [1:0][2:0]   out_user;
   /* verilator lint_on MULTIDRIVEN */
-  logic          landing;
-  logic          drop;
   logic [1:0]    rp_valid;
   logic [LANE_GROUPS-1:0] lane_bank;
   logic [255:0]  landing_data;
-  logic [9:0]    rp_index [2];
   logic [9:0]    load_ptr;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [SKID_DEPTH-1:0][255:0] skid_data;
+  beat_meta_t [SKID_DEPTH-1:0]  skid_meta;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [1:0]    skid_count;
+  logic [1:0]    skid_wr;
+  logic          skid_push;
+  logic          skid_pop;
+  logic          skid_change;
+  logic [LANE_GROUPS-1:0] skid_held;
+  logic [1:0]    skid_head [LANE_GROUPS];
+  logic [255:0]  entry_data;
+  beat_meta_t    entry_meta;
   logic          start_wait;
   logic          start_ready;
 
@@ -1081,14 +1097,13 @@ module fsync_reader #(
   end
 
   assign tx_take      = tx_tvalid && tx_tready;
-  assign out_free     = out_count != 2'd2;
-  assign out_write    = landing && out_free;
   assign landing      = rp_valid[1];
-  assign drop         = landing && !out_free;
   assign egress_meta  = ahead_meta[ahead_rd];
   assign egress_frame = ahead_frame[ahead_rd];
+  assign place_free   = 3'(out_count) + 3'(skid_count) + 3'(rp_valid[0]) + 3'(rp_valid[1]) <
+                        3'(EGRESS_PLACES);
   assign read_go      = issue_ptr != written && !(r_valid && write_bank == read_bank) &&
-                        (start_ready || !start_wait);
+                        (start_ready || !start_wait) && place_free;
 
   always_comb begin
     load_meta.flow  = egress_frame.flow;
@@ -1101,7 +1116,7 @@ module fsync_reader #(
   logic issue_load;
   logic issue_clk;
 
-  assign issue_load = rst || drop || read_go;
+  assign issue_load = rst || read_go;
 
   fsync_clk_gate u_gate_issue (
     .clk         (clk),
@@ -1113,31 +1128,24 @@ module fsync_reader #(
   always_ff @(posedge issue_clk) begin
     if (rst) begin
       issue_ptr <= '0;
-    end else if (drop) begin
-      issue_ptr <= rp_index[1];
     end else begin
       issue_ptr <= issue_ptr + 10'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || drop) begin
+    if (rst) begin
       rp_valid <= '0;
     end else begin
       rp_valid <= {rp_valid[0], read_go};
     end
   end
 
-  always_ff @(posedge clk) begin
-    rp_index[0] <= issue_ptr;
-    rp_index[1] <= rp_index[0];
-  end
-
   // Burst records, with their frame's record, are read ahead into two
   // registers in order, so the egress works from flops. A record is
   // complete long before its data can reach the egress.
   assign ahead_fill = ahead_count != 2'd2 && ahead_ptr != meta_wr;
-  assign ahead_take = landing && out_free && egress_beat == egress_meta.beats;
+  assign ahead_take = landing && egress_beat == egress_meta.beats;
 
   // Read-ahead selects by entry group
   // The low index bits select inside a group of entries, whose registers
@@ -1229,12 +1237,11 @@ module fsync_reader #(
     end
   end
 
-  // beats followed as the port loads, with the bank select and the entry
-  // write pointer below
+  // beats followed as they leave the banks, with the bank select below
   logic egress_load;
   logic egress_clk;
 
-  assign egress_load = rst || out_write;
+  assign egress_load = rst || landing;
 
   fsync_clk_gate u_gate_egress (
     .clk         (clk),
@@ -1294,21 +1301,108 @@ module fsync_reader #(
     end
   end
 
-  // output entries
-  always_ff @(posedge egress_clk) begin
-    if (rst) begin
-      out_wr <= 1'b0;
-    end else begin
-      out_wr <= !out_wr;
-    end
-  end
+  // Skid entries
+  // A landing beat goes to an output entry only while every skid entry is
+  // empty, so beats keep their order. The skid head has a copy for each lane
+  // group, as the bank select above, and each copy steps from its own output.
+  assign out_free    = out_count != 2'd2;
+  assign out_write   = out_free && (landing || skid_count != 2'd0);
+  assign skid_pop    = out_free && skid_count != 2'd0;
+  assign skid_push   = landing && (!out_free || skid_count != 2'd0);
+  assign skid_change = skid_count == 2'd0 ? skid_push : skid_count == 2'd1 && skid_pop && !skid_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      skid_count <= '0;
+      skid_wr    <= '0;
+    end else begin
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      if (skid_push) begin
+        skid_wr <= skid_wr == 2'(SKID_DEPTH - 1) ? 2'd0 : skid_wr + 2'd1;
+      end
+    end
+  end
+
+  // skid select copies
+  logic skid_held_load;
+  logic skid_held_clk;
+  logic skid_head_load;
+  logic skid_head_clk;
+
+  assign skid_held_load = rst || skid_change;
+  assign skid_head_load = rst || skid_pop;
+
+  fsync_clk_gate u_gate_skid_held (
+    .clk         (clk),
+    .enable      (skid_held_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_held_clk)
+  );
+
+  fsync_clk_gate u_gate_skid_head (
+    .clk         (clk),
+    .enable      (skid_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_head_clk)
+  );
+
+  always_ff @(posedge skid_held_clk) begin
+    if (rst) begin
+      skid_held <= '0;
+    end else begin
+      skid_held <= ~skid_held;
+    end
+  end
+
+  always_ff @(posedge skid_head_clk) begin
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      if (rst || skid_head[group] == 2'(SKID_DEPTH - 1)) begin
+        skid_head[group] <= 2'd0;
+      end else begin
+        skid_head[group] <= skid_head[group] + 2'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : gen_skid
+    logic skid_load;
+    logic skid_clk;
+
+    assign skid_load = skid_push && skid_wr == 2'(i);
+
+    fsync_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[i] <= landing_data;
+      skid_meta[i] <= load_meta;
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      entry_data[group*GROUP_BITS +: GROUP_BITS] = skid_held[group] ?
+                                                   skid_data[skid_head[group]][group*GROUP_BITS +: GROUP_BITS] :
+                                                   landing_data[group*GROUP_BITS +: GROUP_BITS];
+    end
+    entry_meta = skid_held[0] ? skid_meta[skid_head[0]] : load_meta;
+  end
+
+  // Output entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
       out_count <= '0;
+      out_wr    <= 1'b0;
       out_rd    <= 1'b0;
       tx_tvalid <= 1'b0;
     end else begin
+      if (out_write) begin
+        out_wr <= !out_wr;
+      end
       if (tx_take) begin
         out_rd <= !out_rd;
       end
@@ -1331,11 +1425,11 @@ module fsync_reader #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_data[i] <= landing_data;
-      out_keep[i] <= 31'h7FFF_FFFF >> (5'd31 - load_meta.bytes);
-      out_last[i] <= load_meta.last;
-      out_dest[i] <= load_meta.flow;
-      out_user[i] <= load_meta.user;
+      out_data[i] <= entry_data;
+      out_keep[i] <= 31'h7FFF_FFFF >> (5'd31 - entry_meta.bytes);
+      out_last[i] <= entry_meta.last;
+      out_dest[i] <= entry_meta.flow;
+      out_user[i] <= entry_meta.user;
     end
   end
 
@@ -1354,13 +1448,17 @@ module fsync_reader #(
   // ==========================================================================
 
   // The checks wait for a first reset, because a simulation may start from
-  // random register values. The register feeds only the checks.
+  // random register values, and for a reset after any cycle with scan_en
+  // high, because every gated bank then loads on each edge and the copies
+  // of a select part from their counts. The register feeds only the checks.
   /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end else if (scan_en) begin
+      reset_seen <= 1'b0;
     end
   end
   /* verilator lint_on PROCASSINIT */
@@ -1370,9 +1468,16 @@ module fsync_reader #(
       assert (!(sq_pop && 32'(sq_flow) >= NUM_FLOWS));
       assert (!(tick_entry && !idx_tk_data_valid));
       assert (walk_pipe_valid[2] == idx_wk_data_valid);
-      assert (!(landing && out_free && rp_index[1] != load_ptr));
-      assert (!(landing && out_free && lane_bank != {LANE_GROUPS{rp_index[1][0]}}));
+      assert (issue_ptr - load_ptr == 10'(rp_valid[0]) + 10'(rp_valid[1]));
+      assert (lane_bank == {LANE_GROUPS{load_ptr[0]}});
       assert (!(landing && ahead_count == 2'd0));
+      assert (3'(out_count) + 3'(skid_count) + 3'(rp_valid[0]) + 3'(rp_valid[1]) <= 3'(EGRESS_PLACES));
+      assert (!(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)));
+      assert (skid_held == {LANE_GROUPS{skid_count != 2'd0}});
+      for (int group = 0; group < LANE_GROUPS; group++) begin
+        assert (skid_head[group] == skid_head[0]);
+      end
+      assert (3'(skid_wr) == (3'(skid_head[0]) + 3'(skid_count)) % 3'(SKID_DEPTH));
       for (int quarter = 0; quarter < META_QUARTERS; quarter++) begin
         assert (meta_sel[quarter] == ahead_ptr[4:0]);
       end

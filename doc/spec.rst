@@ -594,7 +594,9 @@ through one write register shared by both banks. An egress read that would hit
 the bank being written waits a cycle, after which reads and writes keep to
 opposite banks, so at full rate each single-port bank takes one write and one
 read in every two cycles. Space for a beat is reserved when its read is issued
-and freed when the beat leaves the egress port.
+and freed when the beat leaves its bank for an egress output entry or skid
+entry. These five entries hold up to five beats beyond the 512, so up to 517
+beats can be issued and not yet sent.
 
 The two banks act as one 512-beat buffer. Every burst is checked as a full
 16-beat burst against 512 beats less 32, because a burst enters the buffer
@@ -607,13 +609,24 @@ lower rate.
 
 Each slice leaves as one egress packet. The send is done, and the slot goes
 from CHOSEN to SENT, when the frame's last read-data beat has been received.
-The egress port has two output entries, filled from the read buffer whenever
-one is free, and ``tx_t*`` come from the entry at the read pointer. A beat
-that finds both entries full is dropped with the reads behind it and read
-again from the read buffer. The egress sends one beat per cycle while
-``tx_tready`` is high. The entries absorb a stall of one cycle, and a longer
-stall costs about two more idle cycles after ``tx_tready`` returns, while the
-beat read again passes the two-stage bank read.
+The egress port has two output entries, and ``tx_t*`` come from the entry at
+the read pointer. Three skid entries stand in front of them. A beat read from
+a bank goes to a free output entry, or to a skid entry while both output
+entries are full or a skid entry holds an earlier beat, and the oldest skid
+entry moves to an output entry whenever one is free. A bank read is issued
+only while the five entries have a place for its beat beside the bank reads
+in flight, so no beat is dropped. A beat reaches the port three cycles after
+its bank read is issued at the earliest.
+
+The egress sends one beat per cycle while ``tx_tready`` is high. At full rate
+three beats are read ahead of the port, one in an output entry and two in the
+bank read. During a stall the bank reads go on until all five places are
+taken, so up to two more beats are read ahead. A stall of one, two or more
+cycles therefore costs no idle cycle after ``tx_tready`` returns while beats
+wait in the read buffer. Each read cycle that is lost after the stall, for
+want of a place or to a wait for the bank being written, uses up one of the
+extra beats. A wait for the bank being written follows a gap in the arriving
+read data, and it costs one idle cycle when no extra beat is read ahead.
 
 The egress starts a busy period only when 8 beats, or a whole frame, are in
 the read buffer. The wait applies whenever the read side has emptied, which

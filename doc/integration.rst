@@ -405,11 +405,11 @@ Egress Stream
 ==============================================================================
 
 The egress receiver must take one beat per core cycle for the egress figure to
-hold. A stall of the receiver longer than one cycle costs the egress about two
-more cycles, because a beat that finds both output entries full is read again
-from the read buffer. When it holds ``tx_tready`` low, ticks that find their
-flow's send still active are counted in ``CNT_TICKS_LATE`` and frames keep
-their order.
+hold. A stall of the receiver costs the egress no cycle beyond the stall
+itself while beats wait in the read buffer, as the specification gives
+(section Send Queue and Egress). When it holds ``tx_tready`` low, ticks that
+find their flow's send still active are counted in ``CNT_TICKS_LATE`` and
+frames keep their order.
 
 Frames leave in the order of their ticks. When the ticks of many flows fall
 together, a frame waits for every frame queued before it. The specification

@@ -21,7 +21,9 @@ was set to 24, and S7 and S8 by testbench runs. S10 to S12 come from the
 layout and sign-off of run ``pass4``. Later changes to the architecture are
 added to this table in the same form. G1 to G15 come from the independent
 review of the clock gates of release 1.1 against the requirements and the
-specification.
+specification. T1 to T5 come from the review of the TLL step rule and of the
+scheduler realignment against the requirements and the specification, where
+T1 and T2 are the faults that those two changes mend.
 
 Severity ranks the consequence of the failing case, from high (normal
 operation or the floorplan fails) to low (a figure, a margin or a rare
@@ -407,6 +409,62 @@ G14    In RTL with scan_en high the gated banks    low     The spec says that RT
 G15    An unpacked array with one gated clock per  high    Such arrays are packed, or written through  synthesis, signoff
        entry becomes a memory with several write           a concatenation, so that they map to        size
        clocks, which synthesis leaves unmapped.            flops.
+T1     One flow with a 20 us output period and     medium  Loop states NONE, ONE, PROVISIONAL and      ``r_tick_tb`` runs
+       guard band 0, frames complete 4 us before           LOCKED. A frame steps outside P / 4 in      ``skip``,
+       each tick. The source skips frame 4 and             PROVISIONAL and P / 2 in LOCKED, a late     ``early``,
+       completes frame 6 300 ns late. Frame 5              step in LOCKED keeps P, and every other     ``first`` and
+       steps and takes P = s - F = 40 us, frame 6          step takes P = s - F (spec, Eligibility     ``period``
+       is filtered to 17.2 us after its                    and the TLL). T3 and T4 remain.
+       completion, tick 6 repeats frame 5 and
+       frame 6 is dropped at tick 7.
+T2     24 flows at a 40 us period, each with a     medium  The realigning visit stores its core copy   open, no run in the
+       SENT frame, tick 150 + 250 i ns after               in the flow's ring row, the divider         tree works this
+       ``ref_rst_n`` rises from 110 ns of reset.           rebuilds the visit time from it, and the    case
+       The divider took the core copy when it              first tick after a realignment is made
+       started a flow, so flows queued behind              however late, at most 128 J + 160 core
+       others were aligned after a later core              cycles after the visit (spec,
+       copy, and flows 0 and 1 lost their ticks            Realignment). T5 remains.
+       (22 sends instead of 24).
+T3     Flow 9 at 20 us, frames 4 us before each    medium  Open, an RTL change. An early bound of      open
+       tick. The source skips frames 4, 6 and 8.           P / 4 in LOCKED as well would step frame
+       Frame 5 steps late with P kept, frame 7             10 to P = 20 us and stamp it at its
+       steps in PROVISIONAL to P = 40 us, and              completion, at the cost of filtering less
+       frame 9 (e = 0) locks the loop on 40 us.            early jitter. The spec lists this pattern
+       Frame 10, back on cadence, has e = -P / 2,          as a known limit.
+       is filtered and stamped 17.5 us after its
+       completion, tick 10 repeats frame 9 and
+       frame 10 is dropped at tick 11. After an
+       enable, frames 0, 1, 3 and 5 lose frame 6
+       in the same way.
+T4     Output period 25 us, guard band 39          low     Open. The spec must limit both claims to    open
+       (4.99 us), frames complete 2 us before              the growth for which they hold and state
+       each tick, and the source runs at 20 us             the slow relearn. A mend in the RTL needs
+       and then at 25 us. Each frame at the new            a rule that relearns P without a step, and
+       rate lies within the bound, is filtered             its own review.
+       and stamped up to 0.37 P before its
+       completion, and every third or fourth
+       frame steps late with P kept. P reaches
+       25 us about 30 frames later, the stamps
+       swing by about 9 us across the guard band,
+       and four frames of frames 18 to 59 are
+       dropped (none with a steady 25 us source).
+       The spec says that a growing period is
+       relearned within three frames with every
+       frame stamped at its completion. The first
+       holds only for growth by more than P / 4
+       and the second by more than P / 2.
+T5     32 flows at 40 us realign together when     low     Open, an RTL or spec change. The divider    open
+       station time becomes valid, and the latest          can stay busy after an abort until its
+       first tick is decided 4,128 cycles after            flow's next cycle 1, so that an aborted
+       its realigning visit, on the bound. Flow 8          division costs no more than a full one and
+       is disabled 60 cycles into its division             the order continues from that flow.
+       and enabled 60 cycles later. The idle               Otherwise the spec must give a bound that
+       divider takes the next waiting flow from            includes aborts.
+       the position of the abort, so flows 2 and
+       3 go ahead of flows 9 to 31, and flow 1 is
+       decided 4,224 cycles after its visit with
+       J = 31, 96 over the bound. Flow 30 does
+       the same with flow 5 disabled.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================
@@ -662,6 +720,32 @@ metadata selects (``ahead_ptr``, ``ahead_frame_ptr``) and one on the core
 reset to the slot table put 110 pins at SS and 172 at FF over the 320 ps
 slew limit. Those selects have the same fault as
 S11 and S16, and their copies by load group need a pass from synthesis.
+
+T1 to T5 were found by working cases through the specification and the RTL of
+``fsync_tll`` and ``fsync_sched``. Each failing case was then run in a unit
+simulation of the two units with the slot table, frame source and reader
+models of ``r_tick_tb``, and those simulations are not in the tree. The
+following held in them without a change. A visit time is rebuilt exactly when
+station time steps 3 us forward across a multiple of 2^34 ns during the wait,
+and when it steps 500 us back. Five forward steps of 2 s during the wait, 10 s
+in all and beyond the 2^33 ns that the rebuild covers, leave a tick time that
+aliases more than two periods ahead of the core copy, so the first aligned
+visit realigns the flow again and it then ticks on its phase grid. After three
+such steps the first tick is made at a tick time 6 s old, as the specification
+allows, and the next visit realigns the flow. With 32 flows realigning
+together, the latest first tick is decided 4,128 cycles after its realigning
+visit, which is the bound. With 32 flows at the shortest output period of 1
+us, ticks are lost only in the first 4 us, and every flow then ticks once a
+period. The bounds P / 4 and P / 2 are rounded down to 1/32 ns, and the error
+is a multiple of 1/32 ns, so the strict compare of the specification holds
+exactly. The P ring is left unwritten only by the first frame and by a late
+step in LOCKED, and a disable returns the loop to NONE. The runs ``drift``,
+``guard``, ``skip``, ``early``, ``first`` and ``period`` of ``r_tick_tb``
+pass. The sign-off design check passes 14 of 14 items on the same RTL, and the
+bench check 18 of 19, where ``errors`` at seed 4 reads ``CNT_FRAMES_DROPPED``
+3 against 5 in the reference model, which this review did not trace. A 24-flow
+build of the scheduler, coverage, mutants, synthesis and timing of the two
+changes were not run for this review.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

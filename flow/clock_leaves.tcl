@@ -24,21 +24,22 @@ proc leaf_is_register {iterm} {
 # Loads are cut at the median of the longer side of their box, into parts
 # of whole leaves where the count allows, until each part holds at most
 # leaf_sinks registers within leaf_diameter (width plus height).
-proc leaf_clusters {points size diameter} {
+proc leaf_clusters {points size diameter {load_limit 0.0}} {
   set xs [lsort -real [lmap point $points {lindex $point 1}]]
   set ys [lsort -real [lmap point $points {lindex $point 2}]]
   set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
   set count  [llength $points]
-  if {$count <= 1 || ($count <= $size && $width + $height <= $diameter)} {
+  set light  [expr {$load_limit == 0.0 || [leaf_load $points] < $load_limit}]
+  if {$count <= 1 || ($count <= $size && $width + $height <= $diameter && $light)} {
     return [list $points]
   }
   set axis   [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $points]
   set parts  [expr {max(2, int(ceil(double($count) / $size)))}]
   set cut    [expr {max(1, min($count - 1, int(round(double($count) * ($parts / 2) / $parts))))}]
-  return [concat [leaf_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
-                 [leaf_clusters [lrange $sorted $cut end] $size $diameter]]
+  return [concat [leaf_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter $load_limit] \
+                 [leaf_clusters [lrange $sorted $cut end] $size $diameter $load_limit]]
 }
 
 proc leaf_points {iterms} {
@@ -71,10 +72,9 @@ proc leaf_place {inst points} {
 # running early without dummy loads. At global route with BUFx4f on 6 to 12
 # flops and BUFx3 below, those leaves were 9 to 17 ps early and set the core
 # skew. A gate copy is chosen for the same delays by its load, taken as
-# 0.5 fF a flop and 0.2 fF a micron of width and height: at a full leaf the
-# ICGx8DC is about 7 ps faster than the BUFx6f and the ICGx5 about 7 ps
-# slower. An ICGx1 on 5 flops over 40 um took 65 ps with 110 ps of slew at
-# SS, so the smallest copy is an ICGx2.
+# 0.5 fF a flop and 0.2 fF a micron of width and height. An ICGx1 on 5 flops
+# over 40 um took 65 ps with 110 ps of slew at SS, so the smallest copy is an
+# ICGx2.
 proc leaf_buffer {count} {
   if {$count >= 18} {
     return BUFx6f_ASAP7_75t_SL
@@ -86,13 +86,21 @@ proc leaf_buffer {count} {
   return BUFx2_ASAP7_75t_SL
 }
 
-proc leaf_gate {points} {
+proc leaf_load {points} {
   set xs [lsort -real [lmap point $points {lindex $point 1}]]
   set ys [lsort -real [lmap point $points {lindex $point 2}]]
-  set load [expr {0.5 * [llength $points] + 0.2 * ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0])}]
-  if {$load >= 14.0} {
-    return ICGx8DC_ASAP7_75t_SL
-  } elseif {$load >= 9.0} {
+  return [expr {0.5 * [llength $points] + 0.2 * ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0])}]
+}
+
+# The DC gates bring their pins on M2 with V1 cuts of their own, and
+# detailed routing put a V1 of its own too close to those of two ICGx8DC
+# (V1.S.2, corner to corner). A gate leaf is therefore cut until an ICGx5
+# drives it as fast as a BUFx6f drives a full leaf (33.5 ps at 12 fF).
+set gate_load_limit 12.0
+
+proc leaf_gate {points} {
+  set load [leaf_load $points]
+  if {$load >= 9.0} {
     return ICGx5_ASAP7_75t_SL
   } elseif {$load >= 5.0} {
     return ICGx3_ASAP7_75t_SL
@@ -143,7 +151,7 @@ foreach root_name $::env(FSYNC_CLOCK_ROOTS) {
     }
     incr gated [llength $loads]
     set index 0
-    foreach cluster [leaf_clusters [leaf_points $loads] $leaf_sinks $gate_diameter] {
+    foreach cluster [leaf_clusters [leaf_points $loads] $leaf_sinks $gate_diameter $gate_load_limit] {
       if {$index == 0} {
         set copy $gate
         set net  $gated_net

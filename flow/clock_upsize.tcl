@@ -4,20 +4,18 @@
 # ============================================================================
 
 # The tree builder sizes every stage above the leaves as BUFx12. A stage of
-# the core tree whose loads are tree stages and come to 40 fF or more with
-# their wire (priced on the clock layer, half-perimeter times 1.2) becomes a
-# BUFx24 of the same flavor; from the Liberty tables at SS a BUFx24 is 6 ps
-# faster there and 12 ps at 80 fF. Lighter stages keep BUFx12, since the
-# BUFx24 loads its own driver with twice the input capacitance and draws
-# about 9 uW more at the sign-off power corner. Leaf drivers are sized by
+# the core tree whose loads are tree stages becomes a BUFx12f, or a BUFx24
+# where those loads come to 55 fF or more with their wire (priced on the
+# clock layer, half-perimeter times 1.2). From the Liberty tables at SS and
+# 40 ps of input slew, the BUFx12f is 8 ps faster than the BUFx12 at every
+# load and faster than the BUFx24 up to about 55 fF, with the BUFx24's input
+# capacitance and 60% of its area. Leaf drivers are sized by
 # clock_leaves.tcl. Any other LVT or RVT buffer of the tree becomes its SLVT
 # twin: the clock net repair of the tree builder takes its repeaters from
 # the cells that synthesis may use, and one LVT BUFx12 between the root
 # buffer and the first tree stage took 46 ps at global route on pass 7,
-# against 27 ps for the SLVT repeater of pass 6. The fanout rule of pass 6
-# (three buffer loads or more) ran into the dummy loads of the tree builder,
-# which are inverters, and left stages of 18 leaf buffers at BUFx12.
-set upsize_load 40.0
+# against 27 ps for the SLVT repeater of pass 6.
+set upsize_load 55.0
 set wire_cap    0.176
 
 proc upsize_pin_cap {iterm} {
@@ -41,9 +39,10 @@ proc upsize_is_stage {inst} {
 
 set block  [ord::get_db_block]
 set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set fast   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set mux    [$block findInst u_occ_a.u_mux.u_mux]
-if {$mux eq "NULL" || $strong eq "NULL"} {
-  error "clock_upsize: u_occ_a.u_mux.u_mux or BUFx24_ASAP7_75t_SL is missing"
+if {$mux eq "NULL" || $strong eq "NULL" || $fast eq "NULL"} {
+  error "clock_upsize: u_occ_a.u_mux.u_mux, BUFx24_ASAP7_75t_SL or BUFx12f_ASAP7_75t_SL is missing"
 }
 
 # ============================================================================
@@ -175,6 +174,7 @@ puts "clock_upsize: $split wide core tree stages split into $added copies"
 set pending [list [[$mux findITerm Y] getNet]]
 set seen    [dict create]
 set swapped  0
+set quick    0
 set flavored 0
 set kept     0
 while {[llength $pending]} {
@@ -215,7 +215,14 @@ while {[llength $pending]} {
       set box [$load getTermBBox]
       set cap [expr {$cap + 1.2 * $wire_cap * [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]}]
     }
-    if {!$above || $cap < $upsize_load} {
+    if {$above && $cap < $upsize_load} {
+      if {[$master getName] ne [$fast getName]} {
+        $inst swapMaster $fast
+        incr quick
+      }
+      continue
+    }
+    if {!$above} {
       set twin [regsub {_ASAP7_75t_(L|R)$} [$master getName] _ASAP7_75t_SL]
       if {$twin ne [$master getName]} {
         $inst swapMaster [[ord::get_db] findMaster $twin]
@@ -232,7 +239,7 @@ while {[llength $pending]} {
   }
 }
 puts "clock_upsize: core tree, $swapped stages made [$strong getName] (load $upsize_load fF or more),\
-      $flavored made SLVT, $kept others kept"
+      $quick made [$fast getName], $flavored made SLVT, $kept others kept"
 
 # ============================================================================
 # Duty

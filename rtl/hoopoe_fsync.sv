@@ -175,21 +175,27 @@ module hoopoe_fsync #(
   logic time_ref_rst;
   logic time_core_rst;
 
-  fsync_rst_sync u_core_rst_rx (
+  fsync_rst_sync #(
+    .PEER_COPY (1'b1)
+  ) u_core_rst_rx (
     .clk       (rx_clock),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst       (core_rst_rx)
   );
 
-  fsync_rst_sync u_core_rst_ref (
+  fsync_rst_sync #(
+    .PEER_COPY (1'b1)
+  ) u_core_rst_ref (
     .clk       (ref_clock),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst       (core_rst_ref)
   );
 
-  fsync_rst_sync u_core_rst_cfg (
+  fsync_rst_sync #(
+    .PEER_COPY (1'b1)
+  ) u_core_rst_cfg (
     .clk       (cfg_clock),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -203,7 +209,9 @@ module hoopoe_fsync #(
     .rst       (ref_rst_core)
   );
 
-  fsync_rst_sync u_cfg_rst_core (
+  fsync_rst_sync #(
+    .PEER_COPY (1'b1)
+  ) u_cfg_rst_core (
     .clk       (core_clock),
     .rst_n_in  (cfg_rst_n),
     .test_mode (test_mode),

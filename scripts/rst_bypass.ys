@@ -12,3 +12,12 @@ async2sync
 
 sat -verify -seq 1 -set test_mode 1 -set rst_n_in 0 -prove rst 1
 sat -verify -seq 1 -set test_mode 1 -set rst_n_in 1 -prove rst 0
+
+# peer copy with its two extra flops
+design -reset
+read_slang -G PEER_COPY=1 rtl/fsync_rst_sync.sv
+prep -top fsync_rst_sync
+async2sync
+
+sat -verify -seq 1 -set test_mode 1 -set rst_n_in 0 -prove rst 1
+sat -verify -seq 1 -set test_mode 1 -set rst_n_in 1 -prove rst 0

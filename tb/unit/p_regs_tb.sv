@@ -30,9 +30,9 @@ module p_regs_tb;
   logic cfg_rst_core;
 
   fsync_rst_sync u_cfg_rst (.clk(cfg_clk), .rst_n_in(cfg_rst_n), .test_mode(1'b0), .rst(cfg_rst));
-  fsync_rst_sync u_core_rst_cfg (.clk(cfg_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst(core_rst_cfg));
+  fsync_rst_sync #(.PEER_COPY(1'b1)) u_core_rst_cfg (.clk(cfg_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst(core_rst_cfg));
   fsync_rst_sync u_core_rst (.clk(core_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst(core_rst_raw));
-  fsync_rst_sync u_cfg_rst_core (.clk(core_clk), .rst_n_in(cfg_rst_n), .test_mode(1'b0), .rst(cfg_rst_core));
+  fsync_rst_sync #(.PEER_COPY(1'b1)) u_cfg_rst_core (.clk(core_clk), .rst_n_in(cfg_rst_n), .test_mode(1'b0), .rst(cfg_rst_core));
 
   always_ff @(posedge core_clk) begin
     core_rst_stage <= core_rst_raw;

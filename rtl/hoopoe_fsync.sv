@@ -202,7 +202,9 @@ module hoopoe_fsync #(
     .rst       (core_rst_cfg)
   );
 
-  fsync_rst_sync u_ref_rst_core (
+  fsync_rst_sync #(
+    .PEER_COPY (1'b1)
+  ) u_ref_rst_core (
     .clk       (core_clock),
     .rst_n_in  (ref_rst_n),
     .test_mode (test_mode),

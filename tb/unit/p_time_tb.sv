@@ -39,7 +39,7 @@ module p_time_tb;
   fsync_rst_sync u_ref_rst (.clk(ref_clk), .rst_n_in(ref_rst_n), .test_mode(1'b0), .rst(ref_rst_port));
   fsync_rst_sync #(.PEER_COPY(1'b1)) u_core_rst_ref (.clk(ref_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst(core_rst_ref));
   fsync_rst_sync u_core_rst (.clk(core_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst(core_rst_raw));
-  fsync_rst_sync u_ref_rst_core (.clk(core_clk), .rst_n_in(ref_rst_n), .test_mode(1'b0), .rst(ref_rst_core));
+  fsync_rst_sync #(.PEER_COPY(1'b1)) u_ref_rst_core (.clk(core_clk), .rst_n_in(ref_rst_n), .test_mode(1'b0), .rst(ref_rst_core));
 
   always_ff @(posedge core_clk) begin
     core_rst_stage <= core_rst_raw;

@@ -643,13 +643,14 @@ the endpoint has none.
      - ``set_false_path -hold -from`` the four reset ports ``-to``
        ``u_*_rst_*.stage*``
      - false path, hold
-     - Test mode selects the port over every reset synchronizer
-       (``rst = test_mode ? !rst_n_in : !stage2_n`` in ``fsync_rst_sync``),
-       so the synchronizer flops reach no register in the test modes and
-       their removal against ``scan_clk`` is never used.
+     - Test mode selects the port over every reset synchronizer (``rst``
+       of ``fsync_rst_sync`` is ``!rst_n_in`` while ``test_mode`` is high,
+       for a reset of its own domain and for a peer copy alike), so the
+       synchronizer flops reach no register in the test modes and their
+       removal against ``scan_clk`` is never used.
      - ``make proof-rst-bypass`` (scripts/rst_bypass.ys): with ``test_mode``
        high the reset output equals the inverted port from any flop state,
-       proved by SAT; run in CI with its bad input.
+       proved by SAT for both kinds; run in CI with its bad input.
    * - capture
      - ``set_case_analysis 1`` on ``test_mode``, ``0`` on ``scan_en``,
        ``scan_in*``, ``ref_clk``, ``cfg_clk``, ``1`` on the four reset ports

@@ -444,14 +444,22 @@ Reset           Ports
 ==============  =============================================================================
 
 A request to a cfg register in the first cycle after a cfg reset ends is
-answered as usual. The cfg side sees the core in reset from the fall of
-``core_rst_n`` until the second ``cfg_clk`` edge after its rise. A request to
-a core register raised in that time, including the first ``cfg_clk`` cycle
-after ``core_rst_n`` rises, is answered with 0 and sets
-``ERROR.core_reset_access``, and so is a request in progress when the core
-reset arrives. A beat offered in the first cycle after an rx reset or a core
-reset ends is discarded through the first ``rx_tlast`` as given above. The
-minimum length of each reset is 100 ns, derived in the specification.
+answered as usual. A beat offered in the first cycle after an rx reset or a
+core reset ends is discarded through the first ``rx_tlast`` as given above.
+The minimum length of each reset is 100 ns, derived in the specification.
+
+The register block sees the core in reset from the second ``cfg_clk`` edge
+after ``core_rst_n`` falls until the fourth ``cfg_clk`` edge after it rises.
+Edges are counted from the first ``cfg_clk`` edge after the change of
+``core_rst_n`` as edge 1, and a request is raised at edge N when ``reg_req``
+is first high after that edge. A request to a core register raised at edge 1
+after the fall or later, and before edge 3 after the rise, is answered with 0
+in 2 cycles and sets ``ERROR.core_reset_access``. One raised at edge 3 after
+the rise or later is answered as usual. A request to a core register that is
+in progress at the fall is answered at edge 3 after the fall at the latest,
+with 0 and ``ERROR.core_reset_access`` unless the answer of the core has
+arrived before. A change of ``core_rst_n`` within the setup and hold window
+of an edge may be counted from the next edge.
 
 ==============================================================================
 Requests That Meet

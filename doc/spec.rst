@@ -779,20 +779,28 @@ Each domain has its own active-low reset port (``core_rst_n``, ``rx_rst_n``,
 through ``fsync_rst_sync`` on the second edge of its clock. The core reset then
 passes a two-stage pipelined tree, so the core ports go idle at the third
 ``core_clk`` edge after ``core_rst_n`` falls. The rx, ref and cfg registers
-are reset at the first edge of their clocks. Functional flops have synchronous
-active-high resets, because no ASAP7 scan flop has an asynchronous reset. The
-macros have no reset. In test modes every reset synchronizer is bypassed to its
-port. Releases may come in any order and at any time.
+are reset at the first edge of their clocks. The core reset reaches the rx,
+ref and cfg domains, and the ref and cfg resets reach the core domain,
+through a peer copy on the other clock. The port falls at any time against
+that clock, and the registers that decide on the copy must all see it at one
+edge, so the copy passes two more flops of that clock. It is asserted on the
+second edge after the fall, its registers are reset at the third, and it is
+released on the fourth edge after the rise. ``rx_tready`` therefore falls at
+the third ``rx_clk`` edge after ``core_rst_n`` falls. Functional flops have
+synchronous active-high resets, because no ASAP7 scan flop has an
+asynchronous reset. The macros have no reset. In test modes every reset
+synchronizer is bypassed to its port. Releases may come in any order and at
+any time.
 
 Minimum length
 ==============
 
 A reset must be seen at an active edge by every flop behind it, in every
 domain that it reaches. The deepest path is three edges long (the two stages
-of the core reset tree and the flop they clear), and a clock's first edge after
-the assertion can come one period later, so four periods of the slowest clock
-reached cover every reset with the synchronizers and handshakes behind it. The
-specification sets one minimum of 100 ns for every reset, which is at least
+of the core reset tree or of a peer copy, and the flop they clear), and a
+clock's first edge after the assertion can come one period later, so four
+periods of the slowest clock reached cover every reset with the synchronizers
+and handshakes behind it. The specification sets one minimum of 100 ns for every reset, which is at least
 ten periods of the slowest clock reached. The following table gives the clocks
 that each reset reaches.
 
@@ -837,8 +845,13 @@ a whole slice. A slice that starts in the first cycle after the reset is
 therefore lost too. Ticks and sends go on.
 
 A **ref reset** clears the ref side of the station time transfer and the core
-copy's valid flag. No tick is evaluated until the first transfer after the
-reset, and every enabled flow is then realigned as on its first visit.
+copy's valid flag. The core side is cleared at the third ``core_clk`` edge
+after ``ref_rst_n`` falls, so a transfer whose toggle the first synchronizer
+stage has taken by the first ``core_clk`` edge after the fall is still loaded
+into the core copy, and a later one is not. The core copy keeps its last
+loaded value through the reset. No tick is evaluated until the first transfer
+after the reset, and every enabled flow is then realigned as on its first
+visit.
 
 A **cfg reset** clears the register block, any request in progress (it gets no
 acknowledge), and the cfg side of the handshake and of the context write path.

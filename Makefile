@@ -418,6 +418,31 @@ check-flow-selftest: $(CHECK_DB)
 	  fi; \
 	done
 
+# Unit benches, each built by Verilator on the RTL and the cell and macro
+# models. A bench passes when the last line that it prints is BENCH PASS.
+UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
+UNIT_OUT     := build/unit
+UNIT_JOBS    ?= 2
+UNIT_SECONDS := 600
+
+.PHONY: unit-bench
+unit-bench:
+	@mkdir -p $(UNIT_OUT)
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	  name=$$(basename $$bench .sv); \
+	  if ! verilator --binary --timing -j $(UNIT_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	       -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --top-module $$name --Mdir $(UNIT_OUT)/$$name -o sim \
+	       $$(jq -r '.files[]' design.json) tb/models/*.sv $$bench > $(UNIT_OUT)/$$name.build.log 2>&1; then \
+	    echo "$$name: build failed"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  timeout $(UNIT_SECONDS) $(UNIT_OUT)/$$name/sim > $(UNIT_OUT)/$$name.log 2>&1 || true; \
+	  result=$$(grep -v '^- ' $(UNIT_OUT)/$$name.log | tail -1 || true); \
+	  echo "$$name: $$result"; \
+	  if [ "$$result" != "BENCH PASS" ]; then failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit-bench failed:$$failed"; exit 1; fi
+
 # RTL proofs, each with its bad inputs. A proof that runs past the time limit
 # fails. A bad input counts as rejected only when its log shows a
 # counterexample, because a proof left undecided also ends in an error.
@@ -586,7 +611,7 @@ check-floorplan-final: $(RESULTS)/6_final.odb
 # Continuous integration
 # ============================================================================
 
-CI_STEPS := bench proof-rst-bypass proof-ring-size ci-flow early check-floorplan check-floorplan-selftest check-flow-selftest
+CI_STEPS := bench unit-bench proof-rst-bypass proof-ring-size ci-flow early check-floorplan check-floorplan-selftest check-flow-selftest
 
 .PHONY: ci
 ci:

@@ -293,6 +293,112 @@ module p_regs_tb;
   endtask
 
   // ==========================================================================
+  // Core reset against a request in progress
+  // ==========================================================================
+
+  // The cfg copy of the core reset is asserted asynchronously and reaches
+  // each register of the answer logic on its own routed net. The net into
+  // user_wait is modelled as 150 ps later than the others: when the copy
+  // rises less than that before edge k, user_wait keeps its value over the
+  // edge, because its flop still sees the copy low there. The model acts at
+  // edge k only, where the answer cannot be back yet and nothing but the
+  // reset can change user_wait. A user_wait loaded from a copy registered
+  // on cfg_clk does not change at edge k in any case, so the hold then
+  // changes nothing.
+  localparam real RESET_COPY_SKEW_NS = 0.15;
+
+  bit      reset_copy_skew = 1'b0;
+  realtime reset_copy_rose = -1.0;
+  realtime edge_k = -1.0;
+  logic    user_wait_held;
+
+  always @(posedge core_rst_cfg) reset_copy_rose = $realtime;
+
+  always @(posedge cfg_clk) begin
+    if (reset_copy_skew && $realtime - edge_k < 0.001 && edge_k - $realtime < 0.001
+        && $realtime - reset_copy_rose < RESET_COPY_SKEW_NS) begin
+      user_wait_held = u_regs.user_wait;
+      force u_regs.user_wait = user_wait_held;
+      @(negedge cfg_clk);
+      release u_regs.user_wait;
+    end
+  end
+
+  // A read of CORE_STATUS is waiting at the core when core_rst_n falls at
+  // offset ns from edge k, the edge after the request is handed over. The
+  // requester raises a write of CTX_PHASE of flow 3 in the cycle after it
+  // samples reg_ack. The read must be acknowledged once, with 0 and
+  // ERROR.core_reset_access when the reset cut it, and the write must reach
+  // the context macro.
+  task automatic core_reset_in_request(input real offset, input logic [31:0] phase);
+    string       where = $sformatf("core reset %0.2f ns from edge k", offset);
+    int          cycles = 0;
+    int          read_edge;
+    int          writes_before = ctx_writes;
+    logic [31:0] read_data;
+    logic [31:0] error_value;
+
+    // read handed over at the edge before k
+    @(negedge cfg_clk);
+    reg_req   = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = REG_CORE_STATUS;
+    reg_wdata = '0;
+    @(posedge cfg_clk iff u_regs.user_wait);
+    edge_k = $realtime + 10.0;
+
+    fork
+      begin
+        #(10.0 + offset);
+        core_rst_n = 1'b0;
+        #100;
+        core_rst_n = 1'b1;
+      end
+      begin
+        do begin
+          @(posedge cfg_clk);
+          cycles++;
+        end while (!reg_ack && cycles < 100);
+        read_data = reg_rdata;
+        read_edge = cycles;
+
+        // the write follows at once
+        @(negedge cfg_clk);
+        reg_we    = 1'b1;
+        reg_addr  = REG_CTX_BASE + 16'h0030 + 16'h8;
+        reg_wdata = phase;
+        do begin
+          @(posedge cfg_clk);
+          cycles++;
+        end while (!reg_ack && cycles < 200);
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+        if (cycles >= 100) begin
+          $display("ERROR: %s: no acknowledge", where);
+          errors++;
+        end else if (cycles == read_edge + 1) begin
+          $display("ERROR: %s: the read was acknowledged at two edges in a row", where);
+          errors++;
+        end
+      end
+    join
+
+    // after the reset
+    repeat (6) @(negedge cfg_clk);
+    if (ctx_writes != writes_before + 1 || last_ctx_addr != 5'd3 || last_ctx_data != {16'd0, phase[29:0], 46'd0}) begin
+      $display("ERROR: %s: the CTX_PHASE write of flow 3 was not made (%0d context writes)", where, ctx_writes - writes_before);
+      errors++;
+    end
+    access(1'b0, REG_ERROR, '0, error_value);
+    if (read_data == 32'd0 && error_value != 32'd2 || read_data == 32'd1 && error_value != 32'd0 || read_data > 32'd1) begin
+      $display("ERROR: %s: CORE_STATUS read %h with ERROR %h", where, read_data, error_value);
+      errors++;
+    end
+    write(REG_ERROR, 32'd7);
+    check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -465,6 +571,18 @@ module p_regs_tb;
       errors++;
     end
     check_read(REG_ERROR, 32'd1);
+    write(REG_ERROR, 32'd7);
+
+    // a core reset 0.1 ns before edge k, then offsets from edge k - 1 to k + 3
+    reset_copy_skew = 1'b1;
+    core_reset_in_request(-0.1, 32'h0123_4567);
+    for (int edge_index = -1; edge_index < 4; edge_index++) begin
+      real fine[7] = '{-0.3, -0.14, -0.05, -0.01, 0.01, 0.1, 5.0};
+      foreach (fine[i]) begin
+        if (edge_index >= 0 || fine[i] > 0.0) core_reset_in_request(10.0 * edge_index + fine[i], 32'h0000_0100 + 32'(8 * edge_index + i));
+      end
+    end
+    reset_copy_skew = 1'b0;
 
     check_gates_open();
 

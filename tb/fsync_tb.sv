@@ -2796,6 +2796,7 @@ module fsync_tb;
     wait_station(t0 + 12000);
     finish_check("ref reset");
     ref_reset_transfer();
+    ref_reset_realign();
   endtask
 
   // A second ref reset cuts the first station time transfer after a ref
@@ -2879,6 +2880,111 @@ module fsync_tb;
       drain(10);
     end
     finish_check("ref reset across a transfer");
+  endtask
+
+  // ==========================================================================
+  // Realignment of every flow after a ref reset
+  // ==========================================================================
+
+  // One serial divider realigns the flows in turn, so a tick may be made
+  // late by the divider time of every flow. That time is taken as 150 core
+  // cycles: up to 32 to load the flow's context, 80 quotient steps, four
+  // closing steps and up to 32 to write the result.
+  localparam int  REALIGN_DIVIDER_CYCLES = 150;
+
+  // A tick is decided up to one visit interval and the station time lag
+  // after its time, and reaches its first read within 7 cycles.
+  localparam int  TICK_DECISION_CYCLES = 32 + 7;
+  localparam real STATION_LAG_NS       = 40.0;
+
+  bit     realign_watch = 0;
+  longint realign_read_at[MAX_FLOWS];
+
+  always @(posedge core_clk) realign_step();
+
+  // first read of each flow's ring, in station time
+  function automatic void realign_step();
+    int flow;
+    if (!realign_watch || !core_rst_n || !mem_arvalid) return;
+    flow = flow_of_address(mem_araddr);
+    if (flow >= 0 && flow < MAX_FLOWS && realign_read_at[flow] < 0) realign_read_at[flow] = station_now();
+  endfunction
+
+  // Every flow holds a SENT frame, and a 110 ns ref reset ends 150 ns
+  // before flow 0's next tick, with flow f's tick 250 f ns after that. Each
+  // tick must send a repeat. Station time moves on to the next period
+  // inside the reset, which the core cannot see, so that the run does not
+  // wait a whole period for the second tick.
+  task automatic ref_reset_realign();
+    string       name = "ref reset realignment";
+    longint      period = 40000;
+    int          flows = model.num_flows;
+    logic [31:0] mask = flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1;
+    longint      first_tick;
+    longint      release_time;
+    longint      tick_time;
+    longint      saved_window = egress_window;
+    real         late_limit;
+    longint      late_max = 0;
+    int          on_time = 0;
+    int          sent_before[MAX_FLOWS];
+    int          sent;
+    frame_t      fr;
+    item_t       items[$];
+
+    // every flow enabled at once, well before its first tick
+    first_tick = next_multiple(station_now() + 9000, 1000);
+    for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(real'(period)), (first_tick + 150 + 250 * f) % period, 0);
+    if (station_now() > first_tick - 4500) fail($sformatf("%s: contexts written only %0d ns before the first tick", name, first_tick - station_now()));
+    wait_station(first_tick - 4500);
+    flows_enable(mask);
+
+    // one frame a flow, sent at its first tick and then held as SENT
+    wait_station(first_tick - 1500);
+    for (int f = 0; f < flows; f++) begin
+      sent_before[f] = flow_frames[f];
+      fr = frame_create(f, '{random_range(1, 32)});
+      frame_items(fr, items);
+    end
+    rx_items(items);
+    wait_station(first_tick + 250 * flows + 500);
+    for (int f = 0; f < flows; f++) begin
+      if (flow_frames[f] != sent_before[f] + 1) fail($sformatf("%s: flow %0d sent %0d frames at its first tick, expected 1", name, f, flow_frames[f] - sent_before[f]));
+      sent_before[f] = flow_frames[f];
+      realign_read_at[f] = -1;
+    end
+
+    // the reset, with station time moved to 110 ns before the release
+    release_time = first_tick + period;
+    late_limit = real'(flows * REALIGN_DIVIDER_CYCLES + TICK_DECISION_CYCLES) * core_period + STATION_LAG_NS;
+    egress_window = longint'(late_limit);
+    realign_watch = 1;
+    ref_rst_n = 1'b0;
+    model.ref_reset();
+    station_ps = (release_time - 110) * 1000;
+    #(110.0);
+    ref_rst_n = 1'b1;
+
+    // one repeat a flow, each read no later than its tick and the limit
+    wait_station(release_time + 150 + 250 * (flows - 1) + longint'(late_limit) + 1000);
+    realign_watch = 0;
+    for (int f = 0; f < flows; f++) begin
+      tick_time = release_time + 150 + 250 * f;
+      sent = flow_frames[f] - sent_before[f];
+      if (sent != 1) begin
+        fail($sformatf("%s: flow %0d sent %0d frames for its tick %0d ns after the release, expected one repeat",
+                       name, f, sent, tick_time - release_time));
+      end else if (realign_read_at[f] - tick_time > late_limit) begin
+        fail($sformatf("%s: flow %0d read its frame %0d ns after its tick, limit %0.0f ns", name, f, realign_read_at[f] - tick_time, late_limit));
+      end else begin
+        on_time++;
+      end
+      if (realign_read_at[f] >= 0 && realign_read_at[f] - tick_time > late_max) late_max = realign_read_at[f] - tick_time;
+    end
+    note($sformatf("%s: %0d of %0d flows sent a repeat in time, latest first read %0d ns after its tick, limit %0.0f ns",
+                   name, on_time, flows, late_max, late_limit));
+    egress_window = saved_window;
+    finish_check(name);
   endtask
 
   task automatic reg_access_now(input logic [15:0] address, output logic [31:0] data);

@@ -1045,7 +1045,7 @@ module fsync_tb;
       tx_held_dest = tx_tdest;
       tx_held_user = tx_tuser;
       if (tx_tvalid && tx_tready) egress_beat();
-      tx_tready <= !tx_hold && chance(tx_ready_permille);
+      tx_tready <= !tx_hold && !stall_now() && chance(tx_ready_permille);
     end
   endfunction
 
@@ -2221,6 +2221,7 @@ module fsync_tb;
     drain(20);
     counters_check("collide");
     collide_accept_order();
+    egress_stalls();
   endtask
 
   // Ten one-beat frames of flows 0, 2, ... 18 end in flow order with their
@@ -2335,6 +2336,170 @@ module fsync_tb;
     finish_check(name);
     if (failures + model.errors == failures_before) note($sformatf("%s: ITEM PASS", name));
     else note($sformatf("%s: ITEM FAIL (%0d failures)", name, failures + model.errors - failures_before));
+  endtask
+
+  // ==========================================================================
+  // Egress stalls
+  // ==========================================================================
+
+  // Idle egress cycles allowed after a stall of tx_tready while the read
+  // buffer holds beats
+  localparam int STALL_ONE_IDLE    = 0;
+  localparam int STALL_LONGER_IDLE = 2;
+  localparam int STALL_SAMPLES     = 100;
+  localparam int STALL_LEVEL_MIN   = 16;
+
+  // tx_tready pattern, high for 12 to 24 cycles and then low for stall_cycles
+  int  stall_cycles = 0;
+  int  stall_high_left = 0;
+  int  stall_low_left = 0;
+
+  function automatic bit stall_now();
+    if (stall_cycles == 0 && stall_low_left == 0) return 0;
+    if (stall_high_left > 0) begin
+      stall_high_left--;
+      return 0;
+    end
+    if (stall_low_left == 0) stall_low_left = stall_cycles;
+    stall_low_left--;
+    if (stall_low_left == 0) stall_high_left = random_range(12, 24);
+    return 1;
+  endfunction
+
+  // Each stall is followed until the next one begins. It counts when a beat
+  // was on offer as it began and the beats received from memory less those
+  // sent stay at STALL_LEVEL_MIN or more until the next stall.
+  bit  stall_watch = 0;
+  int  stall_level = 0;
+  int  stall_run = 0;
+  bit  stall_offered = 0;
+  bit  stall_follow = 0;
+  int  stall_length = 0;
+  int  stall_idle = 0;
+  int  stall_level_low = 0;
+  int  stall_count[5];
+  int  stall_idle_total[5];
+  int  stall_idle_max[5];
+  int  stall_over[5];
+  int  stall_spread[5][25];
+
+  always @(posedge core_clk) stall_step();
+
+  function automatic void stall_close();
+    int length = stall_length > 4 ? 4 : stall_length;
+    int limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
+    stall_follow = 0;
+    if (!stall_offered || stall_level_low < STALL_LEVEL_MIN) return;
+    stall_count[length]++;
+    stall_idle_total[length] += stall_idle;
+    if (stall_idle > stall_idle_max[length]) stall_idle_max[length] = stall_idle;
+    if (stall_idle > limit) stall_over[length]++;
+    stall_spread[length][stall_idle > 24 ? 24 : stall_idle]++;
+  endfunction
+
+  function automatic void stall_step();
+    if (!stall_watch || !core_rst_n) begin
+      stall_run = 0;
+      stall_follow = 0;
+      return;
+    end
+    if (mem_rvalid && mem_rready) stall_level++;
+    if (tx_tvalid && tx_tready) stall_level--;
+    if (!tx_tready) begin
+      if (stall_follow) stall_close();
+      if (stall_run == 0) stall_offered = tx_tvalid;
+      stall_run++;
+    end else begin
+      if (stall_run > 0) begin
+        stall_follow = 1;
+        stall_length = stall_run;
+        stall_idle = 0;
+        stall_level_low = stall_level;
+        stall_run = 0;
+      end
+      if (stall_follow) begin
+        if (!tx_tvalid) stall_idle++;
+        if (stall_level < stall_level_low) stall_level_low = stall_level;
+      end
+    end
+  endfunction
+
+  // Twelve flows send frames of 16 slices of 8 to 40 beats at one tick and
+  // repeat them at the next, behind a read latency of 150 cycles. tx_tready
+  // drops for one cycle every 13 to 25 cycles, then for two and for four.
+  task automatic egress_stalls();
+    string  name = "egress stalls";
+    longint period = 8000;
+    longint tick_time;
+    int     lengths[3] = '{1, 2, 4};
+    frame_t fr;
+    item_t  items[$];
+    int     sizes[$];
+
+    mem_read_latency_min = 150;
+    mem_read_latency_max = 150;
+    mem_r_gap_permille = 0;
+    mem_b_gap_permille = 0;
+    tx_ready_permille = 1000;
+    tick_time = next_multiple(station_now() + 3000 + period, 1000);
+    for (int f = 0; f < 12; f++) flow_context(f, period_of_ns(real'(period)), tick_time % period, 0);
+    wait_station(tick_time - period + 100);
+    flows_enable(32'h0000_0fff);
+
+    // frames stored before the tick
+    for (int f = 0; f < 12; f++) begin
+      sizes = {};
+      for (int s = 0; s < 16; s++) sizes.push_back(32 * (random_range(8, 40) - 1) + random_range(1, 32));
+      fr = frame_create(f, sizes);
+      frame_items(fr, items);
+    end
+    rx_items(items);
+    if (station_now() > tick_time - 1300) fail($sformatf("%s: frames written only %0d ns before the tick", name, tick_time - station_now()));
+    wait_station(tick_time - 1300);
+    for (int f = 0; f < 12; f++) begin
+      logic [31:0] value;
+      bit          ready = 0;
+      reg_read(A_FLOW_STATUS + 16'(4 * f), value);
+      for (int s = 0; s < SLOTS; s++) if (value[3*s +: 3] == 3'(SLOT_READY)) ready = 1;
+      if (!ready) fail($sformatf("%s: FLOW_STATUS[%0d] reads 0x%04x, no frame READY before the tick", name, f, value));
+    end
+
+    // stalls of each length until enough are measured
+    stall_level = 0;
+    foreach (stall_count[i]) begin
+      stall_count[i] = 0;
+      stall_idle_total[i] = 0;
+      stall_idle_max[i] = 0;
+      stall_over[i] = 0;
+      foreach (stall_spread[i][n]) stall_spread[i][n] = 0;
+    end
+    stall_watch = 1;
+    foreach (lengths[i]) begin
+      stall_cycles = lengths[i];
+      while (stall_count[lengths[i]] < STALL_SAMPLES && station_now() < tick_time + 2 * period) @(posedge core_clk);
+    end
+    stall_cycles = 0;
+    stall_watch = 0;
+
+    foreach (lengths[i]) begin
+      int    length = lengths[i];
+      int    limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
+      string spread = "";
+      foreach (stall_spread[length][n]) begin
+        if (stall_spread[length][n] > 0) spread = {spread, $sformatf(", %0d with %0d", stall_spread[length][n], n)};
+      end
+      note($sformatf("%s of %0d cycles: %0d measured, %0d idle cycles after them%s", name, length,
+                     stall_count[length], stall_idle_total[length], spread));
+      if (stall_count[length] < STALL_SAMPLES) begin
+        fail($sformatf("%s of %0d cycles: %0d measured with beats waiting, expected %0d", name, length, stall_count[length], STALL_SAMPLES));
+      end
+      if (stall_over[length] > 0) begin
+        fail($sformatf("%s of %0d cycles: %0d of %0d followed by more than %0d idle cycles (%0d in all, up to %0d after one)", name, length,
+                       stall_over[length], stall_count[length], limit, stall_idle_total[length], stall_idle_max[length]));
+      end
+    end
+    flows_enable(0);
+    drain(20);
   endtask
 
   // ==========================================================================

@@ -249,9 +249,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow) and its ASAP7 pla
     make ci
 
 `.ci/run` calls this command. It runs `signoff run signoff/hoopoe_fsync.toml --only
-lock,design,bench,coverage,mutants`, the proof of the reset bypass behind the shift SDC's reset false path,
-the proof of the ring size range, each proof with its bad input, the flow through global placement with a
-check in each mode, `signoff run --early` on the placed design, the floorplan and scan check, and the
+lock,design,bench,coverage,mutants`, the unit benches in tb/unit, the proof of the reset bypass behind the
+shift SDC's reset false path, the proof of the ring size range, each proof with its bad input, the flow
+through global placement with a check in each mode, `signoff run --early` on the placed design, the floorplan and scan check, and the
 self-tests of the two own checks.
 
 ## Make targets
@@ -264,6 +264,7 @@ self-tests of the two own checks.
 | `ci-flow` | the flow through global placement and its check in every mode |
 | `early`, `check-floorplan` | signoff's early run and the floorplan and scan check on the placed design |
 | `bench` | lock, design, bench, coverage and mutants checks of signoff |
+| `unit-bench` | each unit bench in tb/unit built by Verilator and run, failing unless it ends with BENCH PASS |
 | `cts`, `grt`, `route`, `final` | leaf level and clock trees with repair, global route with hold repair in every mode, detailed route, then the threshold swap ECO, final report and GDS |
 | `views` | hand-off views in build/views: GDS, netlist, abstract LEF, Liberty (latest and earliest arcs) and SPEF a corner, mode SDCs |
 | `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design |

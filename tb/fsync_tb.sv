@@ -1045,7 +1045,7 @@ module fsync_tb;
       tx_held_dest = tx_tdest;
       tx_held_user = tx_tuser;
       if (tx_tvalid && tx_tready) egress_beat();
-      tx_tready <= !tx_hold && chance(tx_ready_permille);
+      tx_tready <= !tx_hold && !stall_now() && chance(tx_ready_permille);
     end
   endfunction
 
@@ -2221,6 +2221,7 @@ module fsync_tb;
     drain(20);
     counters_check("collide");
     collide_accept_order();
+    egress_stalls();
   endtask
 
   // Ten one-beat frames of flows 0, 2, ... 18 end in flow order with their
@@ -2335,6 +2336,170 @@ module fsync_tb;
     finish_check(name);
     if (failures + model.errors == failures_before) note($sformatf("%s: ITEM PASS", name));
     else note($sformatf("%s: ITEM FAIL (%0d failures)", name, failures + model.errors - failures_before));
+  endtask
+
+  // ==========================================================================
+  // Egress stalls
+  // ==========================================================================
+
+  // Idle egress cycles allowed after a stall of tx_tready while the read
+  // buffer holds beats
+  localparam int STALL_ONE_IDLE    = 0;
+  localparam int STALL_LONGER_IDLE = 2;
+  localparam int STALL_SAMPLES     = 100;
+  localparam int STALL_LEVEL_MIN   = 16;
+
+  // tx_tready pattern, high for 12 to 24 cycles and then low for stall_cycles
+  int  stall_cycles = 0;
+  int  stall_high_left = 0;
+  int  stall_low_left = 0;
+
+  function automatic bit stall_now();
+    if (stall_cycles == 0 && stall_low_left == 0) return 0;
+    if (stall_high_left > 0) begin
+      stall_high_left--;
+      return 0;
+    end
+    if (stall_low_left == 0) stall_low_left = stall_cycles;
+    stall_low_left--;
+    if (stall_low_left == 0) stall_high_left = random_range(12, 24);
+    return 1;
+  endfunction
+
+  // Each stall is followed until the next one begins. It counts when a beat
+  // was on offer as it began and the beats received from memory less those
+  // sent stay at STALL_LEVEL_MIN or more until the next stall.
+  bit  stall_watch = 0;
+  int  stall_level = 0;
+  int  stall_run = 0;
+  bit  stall_offered = 0;
+  bit  stall_follow = 0;
+  int  stall_length = 0;
+  int  stall_idle = 0;
+  int  stall_level_low = 0;
+  int  stall_count[5];
+  int  stall_idle_total[5];
+  int  stall_idle_max[5];
+  int  stall_over[5];
+  int  stall_spread[5][25];
+
+  always @(posedge core_clk) stall_step();
+
+  function automatic void stall_close();
+    int length = stall_length > 4 ? 4 : stall_length;
+    int limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
+    stall_follow = 0;
+    if (!stall_offered || stall_level_low < STALL_LEVEL_MIN) return;
+    stall_count[length]++;
+    stall_idle_total[length] += stall_idle;
+    if (stall_idle > stall_idle_max[length]) stall_idle_max[length] = stall_idle;
+    if (stall_idle > limit) stall_over[length]++;
+    stall_spread[length][stall_idle > 24 ? 24 : stall_idle]++;
+  endfunction
+
+  function automatic void stall_step();
+    if (!stall_watch || !core_rst_n) begin
+      stall_run = 0;
+      stall_follow = 0;
+      return;
+    end
+    if (mem_rvalid && mem_rready) stall_level++;
+    if (tx_tvalid && tx_tready) stall_level--;
+    if (!tx_tready) begin
+      if (stall_follow) stall_close();
+      if (stall_run == 0) stall_offered = tx_tvalid;
+      stall_run++;
+    end else begin
+      if (stall_run > 0) begin
+        stall_follow = 1;
+        stall_length = stall_run;
+        stall_idle = 0;
+        stall_level_low = stall_level;
+        stall_run = 0;
+      end
+      if (stall_follow) begin
+        if (!tx_tvalid) stall_idle++;
+        if (stall_level < stall_level_low) stall_level_low = stall_level;
+      end
+    end
+  endfunction
+
+  // Twelve flows send frames of 16 slices of 8 to 40 beats at one tick and
+  // repeat them at the next, behind a read latency of 150 cycles. tx_tready
+  // drops for one cycle every 13 to 25 cycles, then for two and for four.
+  task automatic egress_stalls();
+    string  name = "egress stalls";
+    longint period = 8000;
+    longint tick_time;
+    int     lengths[3] = '{1, 2, 4};
+    frame_t fr;
+    item_t  items[$];
+    int     sizes[$];
+
+    mem_read_latency_min = 150;
+    mem_read_latency_max = 150;
+    mem_r_gap_permille = 0;
+    mem_b_gap_permille = 0;
+    tx_ready_permille = 1000;
+    tick_time = next_multiple(station_now() + 3000 + period, 1000);
+    for (int f = 0; f < 12; f++) flow_context(f, period_of_ns(real'(period)), tick_time % period, 0);
+    wait_station(tick_time - period + 100);
+    flows_enable(32'h0000_0fff);
+
+    // frames stored before the tick
+    for (int f = 0; f < 12; f++) begin
+      sizes = {};
+      for (int s = 0; s < 16; s++) sizes.push_back(32 * (random_range(8, 40) - 1) + random_range(1, 32));
+      fr = frame_create(f, sizes);
+      frame_items(fr, items);
+    end
+    rx_items(items);
+    if (station_now() > tick_time - 1300) fail($sformatf("%s: frames written only %0d ns before the tick", name, tick_time - station_now()));
+    wait_station(tick_time - 1300);
+    for (int f = 0; f < 12; f++) begin
+      logic [31:0] value;
+      bit          ready = 0;
+      reg_read(A_FLOW_STATUS + 16'(4 * f), value);
+      for (int s = 0; s < SLOTS; s++) if (value[3*s +: 3] == 3'(SLOT_READY)) ready = 1;
+      if (!ready) fail($sformatf("%s: FLOW_STATUS[%0d] reads 0x%04x, no frame READY before the tick", name, f, value));
+    end
+
+    // stalls of each length until enough are measured
+    stall_level = 0;
+    foreach (stall_count[i]) begin
+      stall_count[i] = 0;
+      stall_idle_total[i] = 0;
+      stall_idle_max[i] = 0;
+      stall_over[i] = 0;
+      foreach (stall_spread[i][n]) stall_spread[i][n] = 0;
+    end
+    stall_watch = 1;
+    foreach (lengths[i]) begin
+      stall_cycles = lengths[i];
+      while (stall_count[lengths[i]] < STALL_SAMPLES && station_now() < tick_time + 2 * period) @(posedge core_clk);
+    end
+    stall_cycles = 0;
+    stall_watch = 0;
+
+    foreach (lengths[i]) begin
+      int    length = lengths[i];
+      int    limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
+      string spread = "";
+      foreach (stall_spread[length][n]) begin
+        if (stall_spread[length][n] > 0) spread = {spread, $sformatf(", %0d with %0d", stall_spread[length][n], n)};
+      end
+      note($sformatf("%s of %0d cycles: %0d measured, %0d idle cycles after them%s", name, length,
+                     stall_count[length], stall_idle_total[length], spread));
+      if (stall_count[length] < STALL_SAMPLES) begin
+        fail($sformatf("%s of %0d cycles: %0d measured with beats waiting, expected %0d", name, length, stall_count[length], STALL_SAMPLES));
+      end
+      if (stall_over[length] > 0) begin
+        fail($sformatf("%s of %0d cycles: %0d of %0d followed by more than %0d idle cycles (%0d in all, up to %0d after one)", name, length,
+                       stall_over[length], stall_count[length], limit, stall_idle_total[length], stall_idle_max[length]));
+      end
+    end
+    flows_enable(0);
+    drain(20);
   endtask
 
   // ==========================================================================
@@ -2796,6 +2961,7 @@ module fsync_tb;
     wait_station(t0 + 12000);
     finish_check("ref reset");
     ref_reset_transfer();
+    ref_reset_realign();
   endtask
 
   // A second ref reset cuts the first station time transfer after a ref
@@ -2879,6 +3045,111 @@ module fsync_tb;
       drain(10);
     end
     finish_check("ref reset across a transfer");
+  endtask
+
+  // ==========================================================================
+  // Realignment of every flow after a ref reset
+  // ==========================================================================
+
+  // One serial divider realigns the flows in turn, so a tick may be made
+  // late by the divider time of every flow. That time is taken as 150 core
+  // cycles: up to 32 to load the flow's context, 80 quotient steps, four
+  // closing steps and up to 32 to write the result.
+  localparam int  REALIGN_DIVIDER_CYCLES = 150;
+
+  // A tick is decided up to one visit interval and the station time lag
+  // after its time, and reaches its first read within 7 cycles.
+  localparam int  TICK_DECISION_CYCLES = 32 + 7;
+  localparam real STATION_LAG_NS       = 40.0;
+
+  bit     realign_watch = 0;
+  longint realign_read_at[MAX_FLOWS];
+
+  always @(posedge core_clk) realign_step();
+
+  // first read of each flow's ring, in station time
+  function automatic void realign_step();
+    int flow;
+    if (!realign_watch || !core_rst_n || !mem_arvalid) return;
+    flow = flow_of_address(mem_araddr);
+    if (flow >= 0 && flow < MAX_FLOWS && realign_read_at[flow] < 0) realign_read_at[flow] = station_now();
+  endfunction
+
+  // Every flow holds a SENT frame, and a 110 ns ref reset ends 150 ns
+  // before flow 0's next tick, with flow f's tick 250 f ns after that. Each
+  // tick must send a repeat. Station time moves on to the next period
+  // inside the reset, which the core cannot see, so that the run does not
+  // wait a whole period for the second tick.
+  task automatic ref_reset_realign();
+    string       name = "ref reset realignment";
+    longint      period = 40000;
+    int          flows = model.num_flows;
+    logic [31:0] mask = flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1;
+    longint      first_tick;
+    longint      release_time;
+    longint      tick_time;
+    longint      saved_window = egress_window;
+    real         late_limit;
+    longint      late_max = 0;
+    int          on_time = 0;
+    int          sent_before[MAX_FLOWS];
+    int          sent;
+    frame_t      fr;
+    item_t       items[$];
+
+    // every flow enabled at once, well before its first tick
+    first_tick = next_multiple(station_now() + 9000, 1000);
+    for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(real'(period)), (first_tick + 150 + 250 * f) % period, 0);
+    if (station_now() > first_tick - 4500) fail($sformatf("%s: contexts written only %0d ns before the first tick", name, first_tick - station_now()));
+    wait_station(first_tick - 4500);
+    flows_enable(mask);
+
+    // one frame a flow, sent at its first tick and then held as SENT
+    wait_station(first_tick - 1500);
+    for (int f = 0; f < flows; f++) begin
+      sent_before[f] = flow_frames[f];
+      fr = frame_create(f, '{random_range(1, 32)});
+      frame_items(fr, items);
+    end
+    rx_items(items);
+    wait_station(first_tick + 250 * flows + 500);
+    for (int f = 0; f < flows; f++) begin
+      if (flow_frames[f] != sent_before[f] + 1) fail($sformatf("%s: flow %0d sent %0d frames at its first tick, expected 1", name, f, flow_frames[f] - sent_before[f]));
+      sent_before[f] = flow_frames[f];
+      realign_read_at[f] = -1;
+    end
+
+    // the reset, with station time moved to 110 ns before the release
+    release_time = first_tick + period;
+    late_limit = real'(flows * REALIGN_DIVIDER_CYCLES + TICK_DECISION_CYCLES) * core_period + STATION_LAG_NS;
+    egress_window = longint'(late_limit);
+    realign_watch = 1;
+    ref_rst_n = 1'b0;
+    model.ref_reset();
+    station_ps = (release_time - 110) * 1000;
+    #(110.0);
+    ref_rst_n = 1'b1;
+
+    // one repeat a flow, each read no later than its tick and the limit
+    wait_station(release_time + 150 + 250 * (flows - 1) + longint'(late_limit) + 1000);
+    realign_watch = 0;
+    for (int f = 0; f < flows; f++) begin
+      tick_time = release_time + 150 + 250 * f;
+      sent = flow_frames[f] - sent_before[f];
+      if (sent != 1) begin
+        fail($sformatf("%s: flow %0d sent %0d frames for its tick %0d ns after the release, expected one repeat",
+                       name, f, sent, tick_time - release_time));
+      end else if (realign_read_at[f] - tick_time > late_limit) begin
+        fail($sformatf("%s: flow %0d read its frame %0d ns after its tick, limit %0.0f ns", name, f, realign_read_at[f] - tick_time, late_limit));
+      end else begin
+        on_time++;
+      end
+      if (realign_read_at[f] >= 0 && realign_read_at[f] - tick_time > late_max) late_max = realign_read_at[f] - tick_time;
+    end
+    note($sformatf("%s: %0d of %0d flows sent a repeat in time, latest first read %0d ns after its tick, limit %0.0f ns",
+                   name, on_time, flows, late_max, late_limit));
+    egress_window = saved_window;
+    finish_check(name);
   endtask
 
   task automatic reg_access_now(input logic [15:0] address, output logic [31:0] data);

@@ -527,6 +527,12 @@ module r_tick_tb;
           run_first();
         end else if (test == "period") begin
           run_period();
+        end else if (test == "resume") begin
+          run_resume();
+        end else if (test == "resume_first") begin
+          run_resume_first();
+        end else if (test == "jitter") begin
+          run_jitter();
         end else begin
           $display("ERROR unknown test %s", test);
           errors++;
@@ -817,7 +823,10 @@ module r_tick_tb;
   // within 1 us of its completion and sent at its own tick, a tick without
   // a new frame repeats the last one, and nothing is dropped. From tick
   // settled on, the loop must be locked on the source period within 1%.
-  task automatic run_source(input int lead [$], input int settled, input longint source_ns);
+  // Frame filtered completes early within the step bound, so it is stamped
+  // 7/8 of its lead over the previous frame after its completion instead.
+  task automatic run_source(input int lead [$], input int settled, input longint source_ns,
+                            input int filtered = -1);
     longint period;
     longint tick;
     int     news;
@@ -844,8 +853,10 @@ module r_tick_tb;
 
       if (!skipped) begin
         longint offset;
-        offset = stamp_offset(stamp_9, done_time[9]);
-        if (offset > 1_000 || offset < -1_000) begin
+        longint expected;
+        expected = k == filtered ? longint'(lead[k] - lead[k-1]) * 7 / 8 : 0;
+        offset   = stamp_offset(stamp_9, done_time[9]);
+        if (offset > expected + 1_000 || offset < expected - 1_000) begin
           $display("ERROR frame %0d stamped %0d ns from its completion", k, offset);
           errors++;
         end
@@ -901,6 +912,37 @@ module r_tick_tb;
       lead.push_back(k < 6 || k % 2 == 1 ? 4_000 : -1);
     end
     run_source(lead, 11, 40_000);
+  endtask
+
+  // The source skips frames 4, 6 and 8, so the loop locks on 40 us at frame
+  // 9, and then sends every frame again. Frame 10 has e = -P / 2 and must
+  // step to the source period.
+  task automatic run_resume();
+    int lead [$];
+    for (int k = 0; k < 16; k++) begin
+      lead.push_back(k == 4 || k == 6 || k == 8 ? -1 : 4_000);
+    end
+    run_source(lead, 11, 20_000);
+  endtask
+
+  // The same pattern from the enable: frames 2 and 4 skipped, locked on
+  // 40 us at frame 5, back on cadence at frame 6.
+  task automatic run_resume_first();
+    int lead [$];
+    for (int k = 0; k < 12; k++) begin
+      lead.push_back(k == 2 || k == 4 ? -1 : 4_000);
+    end
+    run_source(lead, 7, 20_000);
+  endtask
+
+  // Frame 6 completes 4 us (0.2 of a period) early, inside the early bound.
+  // It is filtered and the loop stays locked.
+  task automatic run_jitter();
+    int lead [$];
+    for (int k = 0; k < 12; k++) begin
+      lead.push_back(k == 6 ? 8_000 : 4_000);
+    end
+    run_source(lead, 2, 20_000, 6);
   endtask
 
 endmodule

@@ -118,12 +118,14 @@ module fsync_tll #(
   // Stage 2: phase error and step check
   // ==========================================================================
 
-  // The phase error e = T - 4F - P and the step check |e| > h are summed
-  // side by side through carry-save stages, so each is one carry chain.
-  // The bound h is P/4 rounded down while P is provisional and P/2 rounded
-  // down once it is filtered, selected from registers ahead of the sums.
-  // e - h - 1 is sign-exact when e >= 0 and e + h when e < 0, both modulo
-  // 2^37.
+  // The phase error e = T - 4F - P and the two step checks e > late and
+  // e < -early are summed side by side through carry-save stages, so each
+  // is one carry chain. Both bounds are P/4 rounded down while P is
+  // provisional. Once P is filtered the late bound is P/2 rounded down,
+  // because a source that skips frames arrives late by whole periods, and
+  // the early bound stays P/4 so that a return to a shorter cadence steps.
+  // e - late - 1 is sign-exact when e >= 0 and e + early when e < 0, both
+  // modulo 2^37.
   // a + b + c + lsb = sum + carry, with the carry already shifted up
   function automatic logic [2*W_BITS-1:0] carry_save(input logic [W_BITS-1:0] a, input logic [W_BITS-1:0] b,
                                                      input logic [W_BITS-1:0] c, input logic lsb);
@@ -135,7 +137,8 @@ module fsync_tll #(
   logic [W_BITS-1:0]     loop_time;
   logic [W_BITS-1:0]     loop_f;
   logic [W_BITS-1:0]     loop_p;
-  logic [W_BITS-1:0]     loop_bound;
+  logic [W_BITS-1:0]     late_bound;
+  logic [W_BITS-1:0]     early_bound;
   logic [W_BITS-1:0]     error_sum;
   logic [W_BITS-1:0]     error_carry;
   logic [W_BITS-1:0]     above_sum;
@@ -159,11 +162,12 @@ module fsync_tll #(
   assign loop_time  = {time1, 5'd0};
   assign loop_f     = {f1, 2'b00};
   assign loop_p     = W_BITS'(p1);
-  assign loop_bound = seen1 == SEEN_PROVISIONAL ? W_BITS'(p1[P_BITS-1:2]) : W_BITS'(p1[P_BITS-1:1]);
+  assign late_bound  = seen1 == SEEN_PROVISIONAL ? W_BITS'(p1[P_BITS-1:2]) : W_BITS'(p1[P_BITS-1:1]);
+  assign early_bound = W_BITS'(p1[P_BITS-1:2]);
 
   assign {error_carry, error_sum} = carry_save(loop_time, ~loop_f, ~loop_p, 1'b1);
-  assign {above_carry, above_sum} = carry_save(error_sum, error_carry, ~loop_bound, 1'b0);
-  assign {below_carry, below_sum} = carry_save(error_sum, error_carry, loop_bound, 1'b0);
+  assign {above_carry, above_sum} = carry_save(error_sum, error_carry, ~late_bound, 1'b0);
+  assign {below_carry, below_sum} = carry_save(error_sum, error_carry, early_bound, 1'b0);
 
   assign error   = W_BITS'(({error_sum, 1'b1} + {error_carry, 1'b1}) >> 1);
   assign above   = W_BITS'(({above_sum, 1'b1} + {above_carry, 1'b1}) >> 1);

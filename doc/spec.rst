@@ -566,13 +566,24 @@ Cycle       Step
 The divider takes its next flow in cycle 128 + d, where d (1 to 32) is the
 distance in flow numbers from the flow just written to the next waiting one. A
 flow is therefore taken at most 128 J cycles after its realigning visit, where
-J is the number of other flows taken before it, counting one that is in the
-divider at the visit. Each other flow is taken at most once before it, so J is
-at most the number of other flows that realign during its wait, and never more
-than ``NUM_FLOWS`` less one. The first visit after the write comes 32 cycles
-later. The first tick after a realignment is therefore decided at most 128 J +
-160 core cycles after the realigning visit, or at its usual time when that is
-later. The following table gives the bound when every flow realigns together.
+J is the number of other flows whose next tick time is written before it,
+counting one that is in the divider at the visit. Each other flow is taken at
+most once before it, so J is at most the number of other flows that realign
+during its wait, and never more than ``NUM_FLOWS`` less one. The first visit
+after the write comes 32 cycles later. The first tick after a realignment is
+therefore decided at most 128 J + 160 core cycles after the realigning visit,
+or at its usual time when that is later.
+
+A division is abandoned when the core copy of its flow's enable bit is clear
+in any of its cycles 1 to 128, and the divider is idle in the next cycle. It
+then takes the first waiting flow from the position of that cycle, not from
+the abandoned flow, so flows behind the abandoned one in cyclic order can be
+passed over for one turn. A division abandoned in its cycle c adds at most c
+rounded up to a multiple of 32, and so at most 128 core cycles, to the bound
+of every flow that waits during it, and is not counted in J. A division
+abandoned because station time jumped or lost its valid flag adds nothing,
+since that ends the wait of every flow. The following table gives the bound
+when every flow realigns together and no division is abandoned.
 
 =============  ======  ============  ==============
 ``NUM_FLOWS``  J       Core cycles   Time
@@ -634,31 +645,65 @@ PROVISIONAL    P was taken from a single gap s - F, or kept through a late step
 LOCKED         P has been filtered
 =============  ==============================================================
 
-A frame steps when its error lies outside a bound of P / 4 in PROVISIONAL and
-P / 2 in LOCKED, where P is the flow's stored period. The compare is strict on
-both sides, so an error of exactly the bound either way is filtered. The
-following table gives the update for each state and error.
+A frame steps when its error lies outside -P / 4 to P / 4 in PROVISIONAL, or
+outside -P / 4 to P / 2 in LOCKED, where P is the flow's stored period. The
+compare is strict on both sides, so an error of exactly a bound is filtered.
+The following table gives the update for each state and error.
 
-=============  ======================  ======================  =============
-State          Error                   Update                  Next state
-=============  ======================  ======================  =============
-NONE           any                     F = s                   ONE
-ONE            any                     P = s - F, F = s        PROVISIONAL
-PROVISIONAL    -P / 4 <= e <= P / 4    filter                  LOCKED
-PROVISIONAL    e > P / 4, e < -P / 4   P = s - F, F = s        PROVISIONAL
-LOCKED         -P / 2 <= e <= P / 2    filter                  LOCKED
-LOCKED         e > P / 2               F = s, P kept           PROVISIONAL
-LOCKED         e < -P / 2              P = s - F, F = s        PROVISIONAL
-=============  ======================  ======================  =============
+=============  =========================  ======================  =============
+State          Error                      Update                  Next state
+=============  =========================  ======================  =============
+NONE           any                        F = s                   ONE
+ONE            any                        P = s - F, F = s        PROVISIONAL
+PROVISIONAL    -P / 4 <= e <= P / 4       filter                  LOCKED
+PROVISIONAL    e > P / 4 or e < -P / 4    P = s - F, F = s        PROVISIONAL
+LOCKED         -P / 4 <= e <= P / 2       filter                  LOCKED
+LOCKED         e > P / 2                  F = s, P kept           PROVISIONAL
+LOCKED         e < -P / 4                 P = s - F, F = s        PROVISIONAL
+=============  =========================  ======================  =============
 
 A late step in LOCKED keeps P, because the gap since the last frame can span
 several skipped periods. After skipped frames the next frame therefore steps
 with P kept, and the frames that follow on the old cadence are filtered with
 an error near zero. P is provisional after every step, and the tighter bound
-lets the next frame correct it. A source whose period grows, an early frame
-and a skip between the first and second frame after the enable are each
+lets the next frame correct it. The early bound is P / 4 in LOCKED as well, so
+a source that skipped every other frame long enough to lock on twice its
+period steps at its first frame back on its cadence (e = -P / 2). An early
+frame and a skip between the first and second frame after the enable are each
 relearned within three frames, and every frame on the way is stamped at its
-own completion.
+own completion. In LOCKED a frame up to P / 4 early is filtered and stamped up
+to 7/32 of P after its completion.
+
+A change of the source period by g, with the loop locked on P and a source
+without jitter, is relearned as the following table gives. Frames are counted
+from the first at the new period, and a stamp is early when it lies before
+the frame's completion.
+
+=======================  ========================================================
+Change                   Loop response
+=======================  ========================================================
+g < -P / 4               frame 1 steps to the new period, frame 2 locks, every
+                         frame is stamped at its completion
+-P / 4 <= g < 0          filtered, P follows by e / 32 a frame
+0 < g <= 32 P / 117      filtered, P follows by e / 32 a frame
+32 P / 117 < g <= P / 2  frame 1 is filtered and stamped 7 g / 8 early, frame 2
+                         steps late with P kept, frame 3 steps to the new period,
+                         frame 4 locks
+g > P / 2                frame 1 steps late with P kept, frame 2 steps to the new
+                         period, frame 3 locks, every frame is stamped at its
+                         completion
+=======================  ========================================================
+
+While P follows by e / 32, a growth of g raises the error to about 3.7 g
+before it decays, by a factor of about 0.94 a frame, and stamps are up to
+3.2 g early. For growth above about 0.15 P the error passes P / 2, and some
+frames step late with P kept, which moves F to the completion without
+correcting P.
+Stamps are then up to about P / 2 early. A shrinkage stamps its first frame
+up to 7/32 of P late, and from about 0.07 P some later frames step and are
+stamped up to about 0.36 P early. In both cases P comes within 1% of the new
+period after up to 46 frames. An early stamp shortens the guard band by as
+much, so repeat and drop can alternate until P has settled.
 
 The frame's eligibility stamp is its filtered completion F. A READY frame is
 eligible at tick time T when its stamp plus the flow's guard band is not later
@@ -676,17 +721,6 @@ longer than that span is not lost. The TLL accepts a frame when the frame's
 flow comes to its visit position, once every 32 core cycles, and stamps it
 then. A frame accepted for the current visit is not yet eligible at that
 visit.
-
-A frame within the bound is filtered, so in LOCKED a frame up to half a period
-early is stamped up to 7/16 of P after its completion. A source whose period
-halves meets this at its first frame at the new rate, as does a source that
-skipped every other frame long enough to lock on twice its period and then
-sends every frame again. That frame has e = -P / 2 and is stamped 7/8 of the
-new period after its completion, unless jitter puts its error below -P / 2 and
-it steps. A tick within that time repeats the last frame, and the frame is
-dropped when the next one is chosen. The frame after it steps early to P of 1/8
-of the new period, the next steps to the new period, and the loop locks at the
-fourth frame at the new rate.
 
 ==============================================================================
 Send Queue and Egress

@@ -411,11 +411,11 @@ G15    An unpacked array with one gated clock per  high    Such arrays are packe
        clocks, which synthesis leaves unmapped.            flops.
 T1     One flow with a 20 us output period and     medium  Loop states NONE, ONE, PROVISIONAL and      ``r_tick_tb`` runs
        guard band 0, frames complete 4 us before           LOCKED. A frame steps outside P / 4 in      ``skip``,
-       each tick. The source skips frame 4 and             PROVISIONAL and P / 2 in LOCKED, a late     ``early``,
-       completes frame 6 300 ns late. Frame 5              step in LOCKED keeps P, and every other     ``first`` and
-       steps and takes P = s - F = 40 us, frame 6          step takes P = s - F (spec, Eligibility     ``period``
-       is filtered to 17.2 us after its                    and the TLL). T3 and T4 remain.
-       completion, tick 6 repeats frame 5 and
+       each tick. The source skips frame 4 and             PROVISIONAL, and in LOCKED when late by     ``early``,
+       completes frame 6 300 ns late. Frame 5              more than P / 2 or early by more than       ``first`` and
+       steps and takes P = s - F = 40 us, frame 6          P / 4. A late step in LOCKED keeps P, and   ``period``
+       is filtered to 17.2 us after its                    every other step takes P = s - F (spec,
+       completion, tick 6 repeats frame 5 and              Eligibility and the TLL).
        frame 6 is dropped at tick 7.
 T2     24 flows at a 40 us period, each with a     medium  The realigning visit stores its core copy   open, no run in the
        SENT frame, tick 150 + 250 i ns after               in the flow's ring row, the divider         tree works this
@@ -423,43 +423,43 @@ T2     24 flows at a 40 us period, each with a     medium  The realigning visit 
        The divider took the core copy when it              first tick after a realignment is made
        started a flow, so flows queued behind              however late, at most 128 J + 160 core
        others were aligned after a later core              cycles after the visit (spec,
-       copy, and flows 0 and 1 lost their ticks            Realignment). T5 remains.
-       (22 sends instead of 24).
-T3     Flow 9 at 20 us, frames 4 us before each    medium  Open, an RTL change. An early bound of      open
-       tick. The source skips frames 4, 6 and 8.           P / 4 in LOCKED as well would step frame
-       Frame 5 steps late with P kept, frame 7             10 to P = 20 us and stamp it at its
-       steps in PROVISIONAL to P = 40 us, and              completion, at the cost of filtering less
-       frame 9 (e = 0) locks the loop on 40 us.            early jitter. The spec lists this pattern
-       Frame 10, back on cadence, has e = -P / 2,          as a known limit.
-       is filtered and stamped 17.5 us after its
-       completion, tick 10 repeats frame 9 and
+       copy, and flows 0 and 1 lost their ticks            Realignment). Abandoned divisions are
+       (22 sends instead of 24).                           covered by T5.
+T3     Flow 9 at 20 us, frames 4 us before each    medium  The early step bound in LOCKED is P / 4,    ``r_tick_tb`` runs
+       tick. The source skips frames 4, 6 and 8.           and the late bound stays P / 2. Frame 10    ``resume``,
+       Frame 5 steps late with P kept, frame 7             steps to P = 20 us and is stamped at its    ``resume_first``
+       steps in PROVISIONAL to P = 40 us, and              completion, and frame 11 locks the loop.    and ``jitter``
+       frame 9 (e = 0) locks the loop on 40 us.            Early jitter between P / 4 and P / 2 in
+       Frame 10, back on cadence, has e = -P / 2,          LOCKED now steps, while a frame 0.2 P
+       is filtered and stamped 17.5 us after its           early is still filtered (spec, Eligibility
+       completion, tick 10 repeats frame 9 and             and the TLL).
        frame 10 is dropped at tick 11. After an
        enable, frames 0, 1, 3 and 5 lose frame 6
        in the same way.
-T4     Output period 25 us, guard band 39          low     Open. The spec must limit both claims to    open
-       (4.99 us), frames complete 2 us before              the growth for which they hold and state
-       each tick, and the source runs at 20 us             the slow relearn. A mend in the RTL needs
-       and then at 25 us. Each frame at the new            a rule that relearns P without a step, and
-       rate lies within the bound, is filtered             its own review.
-       and stamped up to 0.37 P before its
-       completion, and every third or fourth
-       frame steps late with P kept. P reaches
-       25 us about 30 frames later, the stamps
-       swing by about 9 us across the guard band,
-       and four frames of frames 18 to 59 are
+T4     Output period 25 us, guard band 39          low     The spec now gives the response to each     ``r_tick_tb`` run
+       (4.99 us), frames complete 2 us before              size of period change. Growth by more than  ``period`` for
+       each tick, and the source runs at 20 us             32 P / 117 (about 0.27 P) and shrinkage by  growth above P / 2,
+       and then at 25 us. Each frame at the new            more than P / 4 are relearned within four   none for smaller
+       rate lies within the bound, is filtered             frames. Smaller changes, this case among    changes
+       and stamped up to 0.37 P before its                 them, are followed only by the slow
+       completion, and every third or fourth               filter, with stamps up to about P / 2
+       frame steps late with P kept. P reaches             early and P within 1% after up to 46
+       25 us about 30 frames later, the stamps             frames. A faster relearn needs an RTL rule
+       swing by about 9 us across the guard band,          that corrects P without a step, and its
+       and four frames of frames 18 to 59 are              own review.
        dropped (none with a steady 25 us source).
        The spec says that a growing period is
        relearned within three frames with every
        frame stamped at its completion. The first
        holds only for growth by more than P / 4
        and the second by more than P / 2.
-T5     32 flows at 40 us realign together when     low     Open, an RTL or spec change. The divider    open
-       station time becomes valid, and the latest          can stay busy after an abort until its
-       first tick is decided 4,128 cycles after            flow's next cycle 1, so that an aborted
-       its realigning visit, on the bound. Flow 8          division costs no more than a full one and
-       is disabled 60 cycles into its division             the order continues from that flow.
-       and enabled 60 cycles later. The idle               Otherwise the spec must give a bound that
-       divider takes the next waiting flow from            includes aborts.
+T5     32 flows at 40 us realign together when     low     No RTL change. The spec now gives the       none in the tree
+       station time becomes valid, and the latest          bound with abandoned divisions. A division
+       first tick is decided 4,128 cycles after            abandoned in its cycle c adds at most c
+       its realigning visit, on the bound. Flow 8          rounded up to a multiple of 32 core
+       is disabled 60 cycles into its division             cycles, and never more than 128, to every
+       and enabled 60 cycles later. The idle               flow that waits during it (spec,
+       divider takes the next waiting flow from            Realignment).
        the position of the abort, so flows 2 and
        3 go ahead of flows 9 to 31, and flow 1 is
        decided 4,224 cycles after its visit with
@@ -746,6 +746,24 @@ bench check 18 of 19, where ``errors`` at seed 4 reads ``CNT_FRAMES_DROPPED``
 3 against 5 in the reference model, which this review did not trace. A 24-flow
 build of the scheduler, coverage, mutants, synthesis and timing of the two
 changes were not run for this review.
+
+T3 was closed by the early bound of P / 4 in LOCKED. The runs ``resume`` and
+``resume_first`` of ``r_tick_tb`` work its two failing cases and fail on the
+RTL before the change, each with its frame back on cadence stamped 17,500 ns
+after its completion, a repeat at that tick and one drop. With the change they
+pass, as do ``drift``, ``guard``, ``skip``, ``early``, ``first``, ``period``
+and ``jitter``, whose frame 0.2 P early is filtered with the loop locked. The
+responses to a period change in the specification (T4) were computed with a
+bit-level model of the loop update, for a source without jitter, in steps of
+10 ns on a 20 us period up to the step thresholds and at spot values above
+them. Only ``period`` checks one of them in simulation. The bound of T5 was
+derived from the divider's states and checked with a cycle model of the
+divider order over every start position, abandoned flow and abandoning cycle.
+An RTL simulation of 32 flows agreed with it at ten abandoning cycles, and is
+not in the tree. The sign-off design check passes 14 of 14 items on this RTL,
+and the bench check 18 of 19, where ``errors`` at seed 4 reads
+``CNT_FRAMES_DROPPED`` 3 against 5 as before. The top-level reference model
+still steps at P / 2 on both sides without the PROVISIONAL state.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

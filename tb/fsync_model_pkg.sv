@@ -505,14 +505,15 @@ package fsync_model_pkg;
       end
     endfunction
 
-    // Protocol error inside a slice that had started.
-    function void slice_error(int flow, int uid);
+    // Protocol error inside a slice that had started. A frame that the faulty
+    // slice opened was never stored, so its drop is not counted.
+    function void slice_error(int flow, int uid, bit frame_first);
       flow_t fl = flows[flow];
       counter[CNT_PROTOCOL_ERRORS]++;
       if (fl.filling >= 0 && fl.frame[fl.filling].uid == uid) begin
         if (fl.frame[fl.filling].slice_unit.size() > 0) void'(fl.frame[fl.filling].slice_unit.pop_back());
         counter[CNT_SLICES]--;
-        drop_slot(fl, fl.filling, 1);
+        drop_slot(fl, fl.filling, !frame_first);
       end
       fl.discarding = 1;
     endfunction
@@ -541,7 +542,11 @@ package fsync_model_pkg;
         fl.tll_f = s;
       end else begin
         error = s - (fl.tll_f + fl.tll_p);
-        if (error > fl.tll_p / 2.0 || -error > fl.tll_p / 2.0) begin
+
+        // A late step is a source that skipped frames, so its period stands.
+        if (error > fl.tll_p / 2.0) begin
+          fl.tll_f = s;
+        end else if (-error > fl.tll_p / 2.0) begin
           fl.tll_p = s - fl.tll_f;
           fl.tll_f = s;
           fl.tll_count = 2;

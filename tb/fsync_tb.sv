@@ -912,7 +912,7 @@ module fsync_tb;
     end
 
     if (start >= 0) begin
-      if (item.fault != FAULT_NONE) model.slice_error(fr.flow, fr.uid);
+      if (item.fault != FAULT_NONE) model.slice_error(fr.flow, fr.uid, first);
       else model.slice_end(fr.flow, fr.uid, bytes, last);
     end
   endtask

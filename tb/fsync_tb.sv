@@ -801,11 +801,13 @@ module fsync_tb;
   } fault_t;
 
   typedef struct {
-    frame_t frame;
-    int     slice;
-    fault_t fault;
-    int     gap;
-    int     skip;
+    frame_t      frame;
+    int          slice;
+    fault_t      fault;
+    int          fault_beat;
+    logic [31:0] fault_keep;
+    int          gap;
+    int          skip;
   } item_t;
 
   int     rx_gap_permille = 0;
@@ -878,8 +880,8 @@ module fsync_tb;
       logic [4:0]   beat_dest = 5'(dest);
       logic [1:0]   user = {last, first};
       if (item.fault == FAULT_OVERSIZE) keep = '1;
-      if (item.fault == FAULT_TDEST && beat == 1) beat_dest = 5'((dest + 1) % model.num_flows);
-      if (item.fault == FAULT_KEEP && beat == 1) keep = 32'h0000_f0f0;
+      if (item.fault == FAULT_TDEST && beat == item.fault_beat) beat_dest = 5'((dest + 1) % model.num_flows);
+      if (item.fault == FAULT_KEEP && beat == item.fault_beat) keep = item.fault_keep;
       if (rx_gap_permille > 0 && beat > 0 && chance(rx_gap_permille)) rx_idle(random_range(1, rx_gap_max));
       // rx_tuser counts on the first beat only, so the others carry noise
       if (beat > 0) user = 2'(random32());
@@ -930,6 +932,8 @@ module fsync_tb;
     item.frame = fr;
     item.slice = slice;
     item.fault = fault;
+    item.fault_beat = 1;
+    item.fault_keep = 32'h0000_f0f0;
     item.gap = gap;
     item.skip = 0;
     return item;
@@ -993,6 +997,20 @@ module fsync_tb;
     logic [255:0] mask = '0;
     for (int b = 0; b < 32 && b < bytes; b++) mask[8*b +: 8] = 8'hff;
     return mask;
+  endfunction
+
+  // Frames as they leave, found from their data alone, for checks that must
+  // not rest on the model.
+  bit      egress_log_on = 0;
+  int      egress_log_uid[MAX_FLOWS][$];
+  bit      egress_log_repeat[MAX_FLOWS][$];
+
+  function automatic int egress_uid(int flow, logic [255:0] data);
+    foreach (model.frames[uid]) begin
+      frame_t fr = model.frames[uid];
+      if (fr.flow == flow && ((beat_data(seed, uid, 0, 0) ^ data) & mask_of(fr.slice_bytes[0])) == 0) return uid;
+    end
+    return -1;
   endfunction
 
   // Finds the stored frame of a flow whose first beat this is.
@@ -1071,6 +1089,10 @@ module fsync_tb;
       if (!tx_tuser[0]) begin
         fail($sformatf("egress packet of flow %0d starts a frame without tx_tuser[0]", eg_flow));
         return;
+      end
+      if (egress_log_on) begin
+        egress_log_uid[eg_flow].push_back(egress_uid(eg_flow, tx_tdata));
+        egress_log_repeat[eg_flow].push_back(tx_tuser[2]);
       end
       if (egress_exact) begin
         if (!model.egress_begin(eg_flow, entry, egress_window)) begin
@@ -2047,6 +2069,62 @@ module fsync_tb;
     reg_expect(A_ERROR, 0, "ERROR after core reset");
     counters_check("errors, after core reset");
     errors_every_flow();
+    errors_first_slice();
+  endtask
+
+  // A protocol error past the first beat of a frame's only slice, alone and
+  // cutting an open frame of the same flow, read against fixed counts.
+  task automatic errors_first_slice();
+    frame_t fr;
+    int     flow = 5;
+
+    flows_enable(32'd1 << flow);
+    for (int open = 0; open < 2; open++) begin
+      first_slice_fault(flow, open, FAULT_KEEP, 8, 2, 32'h0000_ffff, "rx_tkeep 0x0000ffff on beat 3 of 8");
+      first_slice_fault(flow, open, FAULT_TDEST, 8, 7, '0, "rx_tdest change on beat 8 of 8");
+      first_slice_fault(flow, open, FAULT_KEEP, 40, 39, 32'h0000_f0f0, "rx_tkeep 0x0000f0f0 on beat 40 of 40");
+      first_slice_fault(flow, open, FAULT_OVERSIZE, 3, 0, '0, "8192nd beat");
+    end
+
+    // a good frame at the ring position the drops left
+    send_frame(flow, '{100, 40}, fr);
+    wait_station(station_now() + 1000);
+    finish_check("errors in a first slice");
+  endtask
+
+  task automatic first_slice_fault(int flow, bit open, fault_t fault, int beats, int beat, logic [31:0] keep, string what);
+    frame_t      cut;
+    frame_t      fr;
+    item_t       items[$];
+    item_t       item;
+    logic [31:0] errors_before;
+    logic [31:0] dropped_before;
+    logic [31:0] errors_after;
+    logic [31:0] dropped_after;
+    string       when = {what, ", no frame open"};
+
+    reg_read(A_COUNTERS + 16'(4 * CNT_PROTOCOL_ERRORS), errors_before);
+    reg_read(A_COUNTERS + 16'(4 * CNT_FRAMES_DROPPED), dropped_before);
+    if (open) begin
+      when = {what, ", open frame cut"};
+      cut = frame_create(flow, '{64, 64});
+      cut.bad = 1;
+      items.push_back(item_of(cut, 0));
+    end
+    fr = frame_create(flow, '{32 * beats});
+    fr.bad = 1;
+    item = item_of(fr, 0, fault);
+    item.fault_beat = beat;
+    item.fault_keep = keep;
+    items.push_back(item);
+    rx_items(items);
+    repeat (500) @(posedge core_clk);
+
+    reg_read(A_COUNTERS + 16'(4 * CNT_PROTOCOL_ERRORS), errors_after);
+    reg_read(A_COUNTERS + 16'(4 * CNT_FRAMES_DROPPED), dropped_after);
+    if (errors_after - errors_before != 1) fail($sformatf("%s: CNT_PROTOCOL_ERRORS +%0d, expected +1", when, errors_after - errors_before));
+    if (dropped_after - dropped_before != 32'(open)) fail($sformatf("%s: CNT_FRAMES_DROPPED +%0d, expected +%0d", when, dropped_after - dropped_before, open));
+    reg_expect(A_FLOW_STATUS + 16'(4 * flow), 0, $sformatf("%s: FLOW_STATUS", when));
   endtask
 
   // Writes every flow's context with a tick far away, so that frames stay
@@ -2478,6 +2556,87 @@ module fsync_tb;
     tll_phase_ahead(15, period_of_ns(8000.0), 64'd900_000_000, 64'd820_000_000, 3);
     if (model.flows[15].next_fx >>> 16 != 64'd820_032_000) fail("phase test setup: flow 15 did not start one period after the held time");
     counters_check("tll, phase ahead of station time");
+    tll_skipped_frames();
+  endtask
+
+  // Two flows tick together every 20 us. Flow 3 skips frame 4 and sends
+  // frame 6 300 ns late. Flow 4 skips frames 3 and 4 and sends frame 6 11 us
+  // ahead of its prediction. Station time is held at every completion and
+  // every tick, so each stamp is exact, and the frames that leave at each
+  // tick are compared with a fixed list.
+  task automatic tll_skipped_frames();
+    localparam int     FLOWS = 2;
+    localparam int     TICKS = 10;
+    localparam longint PERIOD = 20000;
+    int      flow_of[FLOWS] = '{3, 4};
+
+    // completion ahead of each tick in ns, 0 for a skipped frame, and the frame sent at each tick
+    longint  lead[FLOWS][TICKS] = '{'{4000, 4000, 4000, 4000, 0, 4000, 3700, 4000, 4000, 0},
+                                    '{4000, 4000, 4000, 0, 0, 4000, 15000, 4000, 4000, 4000}};
+    int      sends[FLOWS][TICKS] = '{'{0, 1, 2, 3, 3, 5, 6, 7, 8, 8},
+                                     '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9}};
+    frame_t  frames[FLOWS][TICKS];
+    int      sent_before[FLOWS];
+    longint  t0;
+
+    start_up(14, 40'h07_0000_0000);
+    t0 = next_multiple(station_now() + 30000, PERIOD);
+    for (int i = 0; i < FLOWS; i++) flow_context(flow_of[i], period_of_ns(20000.0), t0 % PERIOD, 0);
+    station_hold(t0 - 10000, 10);
+    flows_enable(32'h0000_0018);
+    for (int i = 0; i < FLOWS; i++) egress_log_uid[flow_of[i]].delete();
+    for (int i = 0; i < FLOWS; i++) egress_log_repeat[flow_of[i]].delete();
+    egress_log_on = 1;
+
+    for (int k = 0; k < TICKS; k++) begin
+      longint tick_time = t0 + longint'(k) * PERIOD;
+      int     earliest = lead[0][k] >= lead[1][k] ? 0 : 1;
+
+      // completions, earliest first
+      for (int n = 0; n < FLOWS; n++) begin
+        int     i = n == 0 ? earliest : 1 - earliest;
+        longint deadline;
+        if (lead[i][k] == 0) continue;
+        station_hold(tick_time - lead[i][k], 10);
+        send_frame(flow_of[i], '{96}, frames[i][k]);
+        deadline = core_cycle + 3000;
+        while (!frames[i][k].stored && core_cycle < deadline) @(posedge core_clk);
+        if (!frames[i][k].stored) fail($sformatf("skipped frames: frame %0d of flow %0d was not stored", k, flow_of[i]));
+        repeat (80) @(posedge core_clk);
+      end
+
+      // tick
+      for (int i = 0; i < FLOWS; i++) sent_before[i] = egress_log_uid[flow_of[i]].size();
+      station_hold(tick_time + 2, 80);
+      for (int i = 0; i < FLOWS; i++) begin
+        int    flow = flow_of[i];
+        int    want = sends[i][k];
+        bit    repeat_send = k > 0 && sends[i][k - 1] == want;
+        int    uid;
+        int    seen = -1;
+        string seen_mark = "";
+        string want_mark = "";
+        if (egress_log_uid[flow].size() != sent_before[i] + 1) begin
+          fail($sformatf("skipped frames: tick %0d of flow %0d sends %0d frames, expected frame %0d", k, flow,
+                         egress_log_uid[flow].size() - sent_before[i], want));
+          continue;
+        end
+        uid = egress_log_uid[flow][sent_before[i]];
+        for (int j = 0; j < TICKS; j++) if (frames[i][j] != null && frames[i][j].uid == uid) seen = j;
+        if (egress_log_repeat[flow][sent_before[i]]) seen_mark = " (repeat)";
+        if (repeat_send) want_mark = " (repeat)";
+        if (uid != frames[i][want].uid || egress_log_repeat[flow][sent_before[i]] != repeat_send) begin
+          fail($sformatf("skipped frames: tick %0d of flow %0d sends frame %0d%s, expected frame %0d%s", k, flow, seen, seen_mark,
+                         want, want_mark));
+        end
+      end
+    end
+
+    egress_log_on = 0;
+    station_run = 1'b1;
+    flows_enable(0);
+    drain(10);
+    counters_check("tll, skipped and early frames");
   endtask
 
   // Station time is held below the phase when the flow is enabled, so the

@@ -92,6 +92,52 @@ proc upsize_drives_stages {inst} {
   return 1
 }
 
+# With 1,391 leaf drivers on the core root, the tree builder put a level of
+# two-load stages below the quadrant stages (16 stages of fanout 2, about
+# 30 ps each), where 1,286 leaf drivers gave none. A tree stage whose two
+# loads are tree stages, on a net of four or more stage loads, is taken out
+# and its loads hang on its input net, which then counts as a wide stage.
+set collapsed 0
+set pending [list [[$mux findITerm Y] getNet]]
+set seen    [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set stages {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [upsize_drives_stages [$iterm getInst]]} {
+      lappend stages [$iterm getInst]
+    }
+  }
+  set again 0
+  foreach inst $stages {
+    set output [[$inst findITerm Y] getNet]
+    set loads  [lmap sink [$output getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+    set names [lmap sink $loads {[$sink getInst] getName}]
+    if {[llength $stages] >= 4 && [llength $loads] == 2 && [string match clkbuf_* [$inst getName]]
+        && [llength [lsearch -all -glob $names clkbuf_*]] == 2} {
+      foreach sink $loads {
+        $sink disconnect
+        $sink connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr collapsed
+      set again 1
+    } else {
+      lappend pending $output
+    }
+  }
+  if {$again} {
+    dict unset seen [$net getName]
+    lappend pending $net
+  }
+}
+puts "clock_upsize: $collapsed two-load core tree stages taken out"
+
 set added   0
 set split   0
 set pending [list [[$mux findITerm Y] getNet]]

@@ -19,6 +19,11 @@ package fsync_model_pkg;
   localparam int GUARD_UNIT_NS  = 128;
   localparam int FRACTION_BITS  = 16;
 
+  // TLL fixed point, modulo 2^32 ns
+  localparam int LOOP_F_FRACTION = 3;
+  localparam int LOOP_P_FRACTION = 5;
+  localparam int LOOP_TIME_BITS  = 32;
+
   typedef enum int {
     SLOT_FREE    = 0,
     SLOT_FILLING = 1,
@@ -26,6 +31,13 @@ package fsync_model_pkg;
     SLOT_CHOSEN  = 3,
     SLOT_SENT    = 4
   } slot_state_t;
+
+  typedef enum int {
+    LOOP_NONE,
+    LOOP_ONE,
+    LOOP_PROVISIONAL,
+    LOOP_LOCKED
+  } loop_state_t;
 
   typedef enum int {
     SEND_NONE,
@@ -104,7 +116,7 @@ package fsync_model_pkg;
     bit          stored;
     bit          dropped;
     int          start_unit;
-    real         stamp;
+    longint      stamp;
     int          sends;
 
     function new(int uid_value, int flow_value);
@@ -169,10 +181,10 @@ package fsync_model_pkg;
     bit          aligned;
     longint      next_fx;
 
-    // timestamp loop
-    int          tll_count;
-    real         tll_f;
-    real         tll_p;
+    // timestamp loop, F in eighths and P in 32nds of a nanosecond
+    loop_state_t loop_state;
+    longint      loop_f;
+    longint      loop_p;
 
     function new(int flow_index);
       index = flow_index;
@@ -196,7 +208,7 @@ package fsync_model_pkg;
       enabled = 0;
       aligned = 0;
       next_fx = 0;
-      tll_count = 0;
+      loop_state = LOOP_NONE;
     endfunction
 
     function int live_slots();
@@ -347,7 +359,7 @@ package fsync_model_pkg;
       if (on && !fl.enabled) begin
         fl.enabled = 1;
         fl.aligned = 0;
-        fl.tll_count = 0;
+        fl.loop_state = LOOP_NONE;
         align(fl, station);
       end else if (!on && fl.enabled) begin
         fl.enabled = 0;
@@ -523,39 +535,68 @@ package fsync_model_pkg;
       counter[CNT_PROTOCOL_ERRORS]++;
     endfunction
 
+    // Two's complement value of the low bits of a sum
+    function longint wrapped(longint value, int bits);
+      longint field = value & ((64'sd1 <<< bits) - 1);
+      if (field[bits-1]) field -= 64'sd1 <<< bits;
+      return field;
+    endfunction
+
+    // Loop update of one accepted frame at station time s. The error and
+    // the sums are in 32nds of a nanosecond, and the divisions round down.
+    function void loop_update(flow_t fl, longint station);
+      longint time32 = (station & ((64'sd1 <<< LOOP_TIME_BITS) - 1)) <<< LOOP_P_FRACTION;
+      longint f32 = fl.loop_f <<< (LOOP_P_FRACTION - LOOP_F_FRACTION);
+      longint gap = (time32 - f32) & ((64'sd1 <<< (LOOP_TIME_BITS + LOOP_P_FRACTION)) - 1);
+      longint error = wrapped(time32 - f32 - fl.loop_p, LOOP_TIME_BITS + LOOP_P_FRACTION);
+      longint f_now = time32 >>> (LOOP_P_FRACTION - LOOP_F_FRACTION);
+      longint f_mask = (64'sd1 <<< (LOOP_TIME_BITS + LOOP_F_FRACTION)) - 1;
+      bit     late;
+      bit     early;
+
+      case (fl.loop_state)
+        LOOP_NONE: begin
+          fl.loop_f = f_now;
+          fl.loop_state = LOOP_ONE;
+        end
+        LOOP_ONE: begin
+          fl.loop_p = gap;
+          fl.loop_f = f_now;
+          fl.loop_state = LOOP_PROVISIONAL;
+        end
+        default: begin
+          // multiples of e against P, so the strict bounds P / 4 and P / 2 are exact
+          late = fl.loop_state == LOOP_LOCKED ? 2 * error > fl.loop_p : 4 * error > fl.loop_p;
+          early = 4 * error < -fl.loop_p;
+          if (!late && !early) begin
+            fl.loop_f = ((f32 + fl.loop_p + (error >>> 3)) >>> (LOOP_P_FRACTION - LOOP_F_FRACTION)) & f_mask;
+            fl.loop_p = fl.loop_p + (error >>> 5);
+            fl.loop_state = LOOP_LOCKED;
+          end else if (late && fl.loop_state == LOOP_LOCKED) begin
+            fl.loop_f = f_now;
+            fl.loop_state = LOOP_PROVISIONAL;
+          end else begin
+            fl.loop_p = gap;
+            fl.loop_f = f_now;
+            fl.loop_state = LOOP_PROVISIONAL;
+          end
+        end
+      endcase
+    endfunction
+
     // A completed frame becomes READY, stamped by the TLL at station time s.
     function void frame_ready(int flow, int uid, longint station);
       flow_t  fl = flows[flow];
       frame_t fr = frames[uid];
       int     slot = fl.slot_of(uid);
-      real    s = real'(station);
-      real    error;
       if (slot < 0 || fl.state[slot] != SLOT_FILLING) begin
         fail($sformatf("flow %0d frame %0d completes but is not FILLING", flow, uid));
         return;
       end
-      fl.tll_count++;
-      if (fl.tll_count == 1) begin
-        fl.tll_f = s;
-      end else if (fl.tll_count == 2) begin
-        fl.tll_p = s - fl.tll_f;
-        fl.tll_f = s;
-      end else begin
-        error = s - (fl.tll_f + fl.tll_p);
+      loop_update(fl, station);
 
-        // A late step is a source that skipped frames, so its period stands.
-        if (error > fl.tll_p / 2.0) begin
-          fl.tll_f = s;
-        end else if (-error > fl.tll_p / 2.0) begin
-          fl.tll_p = s - fl.tll_f;
-          fl.tll_f = s;
-          fl.tll_count = 2;
-        end else begin
-          fl.tll_f = fl.tll_f + fl.tll_p + error / 8.0;
-          fl.tll_p = fl.tll_p + error / 32.0;
-        end
-      end
-      fr.stamp = fl.tll_f;
+      // stamp F rounded up to a whole nanosecond
+      fr.stamp = ((fl.loop_f + (64'sd1 <<< LOOP_F_FRACTION) - 1) >>> LOOP_F_FRACTION) & ((64'sd1 <<< LOOP_TIME_BITS) - 1);
       fr.stored = 1;
       fl.state[slot] = SLOT_READY;
       counter[CNT_FRAMES_READY]++;
@@ -617,8 +658,10 @@ package fsync_model_pkg;
       return ticks;
     endfunction
 
+    // stamp + guard <= T, compared modulo 2^32 ns
     function bit eligible(flow_t fl, int slot, longint tick_time);
-      return fl.frame[slot].stamp + real'(fl.guard * GUARD_UNIT_NS) <= real'(tick_time);
+      longint margin = tick_time - longint'(fl.guard) * GUARD_UNIT_NS - fl.frame[slot].stamp;
+      return wrapped(margin, LOOP_TIME_BITS) >= 0;
     endfunction
 
     function decision_t tick(int flow, longint tick_time);

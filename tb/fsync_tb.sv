@@ -220,8 +220,11 @@ module fsync_tb;
     forever #(SCAN_PERIOD / 2.0) if (scan_clock_free) scan_clk = ~scan_clk;
   end
 
-  longint core_cycle = 0;
-  longint rx_cycle = 0;
+  longint  core_cycle = 0;
+  longint  rx_cycle = 0;
+  realtime core_edge_at = 0;
+
+  always @(posedge core_clk) core_edge_at = $realtime;
 
   always @(posedge rx_clk) rx_cycle <= rx_cycle + 1;
 
@@ -3123,25 +3126,30 @@ module fsync_tb;
     ref_reset_realign();
   endtask
 
-  // A second ref reset cuts the first station time transfer after a ref
-  // reset before its hold, in its first synchronizer stage, or after its
-  // load. Station time is A before the first reset and B from inside it. A
-  // frame stamped during the second reset takes the core copy, which keeps
-  // its last loaded value, and the guard band puts A + guard before the
-  // tick and B + guard after it.
+  // A second ref reset meets the first station time transfer after a ref
+  // reset before its hold, just after its hold, in its first synchronizer
+  // stage, or after its load. Station time is A before the first reset and
+  // B from inside it. A frame stamped during the second reset takes the
+  // core copy, which keeps its last loaded value, and the guard band puts
+  // A + guard before the tick and B + guard after it. Only the reset before
+  // the hold keeps A, because the core side is cleared at the third core
+  // edge after the fall. Just after the hold, the first synchronizer stage
+  // takes the toggle at the first core edge after the fall, the latest at
+  // which the transfer still reaches the core copy.
   task automatic ref_reset_transfer();
-    string  points[3] = '{"before the hold", "in the first synchronizer stage", "after the load"};
-    frame_t fr;
-    longint held_a;
-    longint held_b;
-    longint tick_time;
-    longint period = 64'd1_000_000;
-    longint expected;
-    int     flow = 7;
-    int     guard = 40;
-    int     reads;
+    string   points[4] = '{"before the hold", "just after the hold", "in the first synchronizer stage", "after the load"};
+    frame_t  fr;
+    longint  held_a;
+    longint  held_b;
+    longint  tick_time;
+    longint  period = 64'd1_000_000;
+    longint  expected;
+    int      flow = 7;
+    int      guard = 40;
+    int      reads;
+    realtime hold_at;
 
-    for (int point = 0; point < 3; point++) begin
+    for (int point = 0; point < 4; point++) begin
       held_a = next_multiple(station_now() + 1000, 1000);
       held_b = held_a + 10000;
       tick_time = held_b + 3000;
@@ -3167,6 +3175,12 @@ module fsync_tb;
         end
         1: begin
           @(posedge ref_clk);
+          hold_at = $realtime;
+          #0.001;
+          if (core_edge_at > hold_at) fail("rst_cfg_ref setup: a core edge came between the hold and the ref reset");
+        end
+        2: begin
+          @(posedge ref_clk);
           @(posedge core_clk);
           #(core_period / 2.0);
         end
@@ -3177,7 +3191,7 @@ module fsync_tb;
         end
       endcase
       ref_rst_n = 1'b0;
-      expected = point == 2 ? held_b : held_a;
+      expected = point == 0 ? held_a : held_b;
 
       // The bench saw B at the port, but a transfer cut by the reset never
       // reaches the core copy, so the model stamps with the value expected.

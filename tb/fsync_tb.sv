@@ -2468,13 +2468,12 @@ module fsync_tb;
 
   function automatic void stall_close();
     int length = stall_length > 4 ? 4 : stall_length;
-    int limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
     stall_follow = 0;
     if (!stall_offered || stall_level_low < STALL_LEVEL_MIN) return;
     stall_count[length]++;
     stall_idle_total[length] += stall_idle;
     if (stall_idle > stall_idle_max[length]) stall_idle_max[length] = stall_idle;
-    if (stall_idle > limit) stall_over[length]++;
+    if (stall_idle > STALL_IDLE) stall_over[length]++;
     stall_spread[length][stall_idle > 24 ? 24 : stall_idle]++;
   endfunction
 
@@ -2564,7 +2563,6 @@ module fsync_tb;
 
     foreach (lengths[i]) begin
       int    length = lengths[i];
-      int    limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
       string spread = "";
       foreach (stall_spread[length][n]) begin
         if (stall_spread[length][n] > 0) spread = {spread, $sformatf(", %0d with %0d", stall_spread[length][n], n)};
@@ -2576,7 +2574,7 @@ module fsync_tb;
       end
       if (stall_over[length] > 0) begin
         fail($sformatf("%s of %0d cycles: %0d of %0d followed by more than %0d idle cycles (%0d in all, up to %0d after one)", name, length,
-                       stall_over[length], stall_count[length], limit, stall_idle_total[length], stall_idle_max[length]));
+                       stall_over[length], stall_count[length], STALL_IDLE, stall_idle_total[length], stall_idle_max[length]));
       end
     end
     flows_enable(0);
@@ -3224,16 +3222,25 @@ module fsync_tb;
   // Realignment of every flow after a ref reset
   // ==========================================================================
 
-  // One serial divider realigns the flows in turn, so a tick may be made
-  // late by the divider time of every flow. That time is taken as 150 core
-  // cycles: up to 32 to load the flow's context, 80 quotient steps, four
-  // closing steps and up to 32 to write the result.
-  localparam int  REALIGN_DIVIDER_CYCLES = 150;
+  // The first tick after a realignment is decided at most 128 J + 160 core
+  // cycles after the realigning visit, where J flows are taken by the
+  // divider first, or at its usual time when that is later.
+  function automatic int realign_tick_cycles(int flows_first);
+    return 128 * flows_first + 160;
+  endfunction
+
+  // The first transfer after a ref reset reaches the core copy within three
+  // ref periods and three core cycles of the release, and the realigning
+  // visit follows within one visit interval. Station time at the port is
+  // read to one ref period.
+  localparam real REALIGN_TRANSFER_NS  = 4.0 * REF_PERIOD;
+  localparam int  REALIGN_VISIT_CYCLES = 3 + 32 + 1;
 
   // A tick is decided up to one visit interval and the station time lag
   // after its time, and reaches its first read within 7 cycles.
-  localparam int  TICK_DECISION_CYCLES = 32 + 7;
-  localparam real STATION_LAG_NS       = 40.0;
+  localparam int  VISIT_CYCLES     = 32;
+  localparam int  TICK_READ_CYCLES = 7;
+  localparam real STATION_LAG_NS   = 40.0;
 
   bit     realign_watch = 0;
   longint realign_read_at[MAX_FLOWS];

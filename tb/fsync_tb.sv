@@ -2423,10 +2423,9 @@ module fsync_tb;
   // Egress stalls
   // ==========================================================================
 
-  // Idle egress cycles allowed after a stall of tx_tready while the read
-  // buffer holds beats
-  localparam int STALL_ONE_IDLE    = 0;
-  localparam int STALL_LONGER_IDLE = 2;
+  // Idle egress cycles allowed after a stall of tx_tready of any length
+  // while the read buffer holds beats
+  localparam int STALL_IDLE        = 0;
   localparam int STALL_SAMPLES     = 100;
   localparam int STALL_LEVEL_MIN   = 16;
 
@@ -3269,7 +3268,9 @@ module fsync_tb;
     longint      release_time;
     longint      tick_time;
     longint      saved_window = egress_window;
-    real         late_limit;
+    real         realign_limit;
+    real         deadline;
+    real         margin_min = 1.0e9;
     longint      late_max = 0;
     int          on_time = 0;
     int          sent_before[MAX_FLOWS];
@@ -3301,8 +3302,9 @@ module fsync_tb;
 
     // the reset, with station time moved to 110 ns before the release
     release_time = first_tick + period;
-    late_limit = real'(flows * REALIGN_DIVIDER_CYCLES + TICK_DECISION_CYCLES) * core_period + STATION_LAG_NS;
-    egress_window = longint'(late_limit);
+    realign_limit = REALIGN_TRANSFER_NS
+                  + real'(REALIGN_VISIT_CYCLES + realign_tick_cycles(flows - 1) + TICK_READ_CYCLES) * core_period;
+    egress_window = longint'(realign_limit);
     realign_watch = 1;
     ref_rst_n = 1'b0;
     model.ref_reset();
@@ -3310,24 +3312,30 @@ module fsync_tb;
     #(110.0);
     ref_rst_n = 1'b1;
 
-    // one repeat a flow, each read no later than its tick and the limit
-    wait_station(release_time + 150 + 250 * (flows - 1) + longint'(late_limit) + 1000);
+    // one repeat a flow, each read no earlier than its tick and no later than its limit
+    wait_station(release_time + 150 + 250 * (flows - 1) + longint'(realign_limit) + 1000);
     realign_watch = 0;
     for (int f = 0; f < flows; f++) begin
       tick_time = release_time + 150 + 250 * f;
+      deadline = real'(tick_time) + real'(VISIT_CYCLES + TICK_READ_CYCLES) * core_period + STATION_LAG_NS;
+      if (deadline < real'(release_time) + realign_limit) deadline = real'(release_time) + realign_limit;
       sent = flow_frames[f] - sent_before[f];
       if (sent != 1) begin
         fail($sformatf("%s: flow %0d sent %0d frames for its tick %0d ns after the release, expected one repeat",
                        name, f, sent, tick_time - release_time));
-      end else if (realign_read_at[f] - tick_time > late_limit) begin
-        fail($sformatf("%s: flow %0d read its frame %0d ns after its tick, limit %0.0f ns", name, f, realign_read_at[f] - tick_time, late_limit));
+      end else if (realign_read_at[f] < tick_time) begin
+        fail($sformatf("%s: flow %0d read its frame %0d ns before its tick", name, f, tick_time - realign_read_at[f]));
+      end else if (real'(realign_read_at[f]) > deadline) begin
+        fail($sformatf("%s: flow %0d read its frame %0d ns after its tick, %0.0f ns after the release, limit %0.0f ns",
+                       name, f, realign_read_at[f] - tick_time, real'(realign_read_at[f] - release_time), deadline - real'(release_time)));
       end else begin
         on_time++;
       end
       if (realign_read_at[f] >= 0 && realign_read_at[f] - tick_time > late_max) late_max = realign_read_at[f] - tick_time;
+      if (realign_read_at[f] >= 0 && deadline - real'(realign_read_at[f]) < margin_min) margin_min = deadline - real'(realign_read_at[f]);
     end
-    note($sformatf("%s: %0d of %0d flows sent a repeat in time, latest first read %0d ns after its tick, limit %0.0f ns",
-                   name, on_time, flows, late_max, late_limit));
+    note($sformatf("%s: %0d of %0d flows sent a repeat in time, latest first read %0d ns after its tick, least margin %0.0f ns",
+                   name, on_time, flows, late_max, margin_min));
     egress_window = saved_window;
     finish_check(name);
   endtask

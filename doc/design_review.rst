@@ -417,9 +417,9 @@ T1     One flow with a 20 us output period and     medium  Loop states NONE, ONE
        is filtered to 17.2 us after its                    every other step takes P = s - F (spec,
        completion, tick 6 repeats frame 5 and              Eligibility and the TLL).
        frame 6 is dropped at tick 7.
-T2     24 flows at a 40 us period, each with a     medium  The realigning visit stores its core copy   open, no run in the
-       SENT frame, tick 150 + 250 i ns after               in the flow's ring row, the divider         tree works this
-       ``ref_rst_n`` rises from 110 ns of reset.           rebuilds the visit time from it, and the    case
+T2     24 flows at a 40 us period, each with a     medium  The realigning visit stores its core copy   ``rst_cfg_ref``
+       SENT frame, tick 150 + 250 i ns after               in the flow's ring row, the divider
+       ``ref_rst_n`` rises from 110 ns of reset.           rebuilds the visit time from it, and the
        The divider took the core copy when it              first tick after a realignment is made
        started a flow, so flows queued behind              however late, at most 128 J + 160 core
        others were aligned after a later core              cycles after the visit (spec,

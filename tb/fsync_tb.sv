@@ -220,8 +220,11 @@ module fsync_tb;
     forever #(SCAN_PERIOD / 2.0) if (scan_clock_free) scan_clk = ~scan_clk;
   end
 
-  longint core_cycle = 0;
-  longint rx_cycle = 0;
+  longint  core_cycle = 0;
+  longint  rx_cycle = 0;
+  realtime core_edge_at = 0;
+
+  always @(posedge core_clk) core_edge_at = $realtime;
 
   always @(posedge rx_clk) rx_cycle <= rx_cycle + 1;
 
@@ -2420,10 +2423,9 @@ module fsync_tb;
   // Egress stalls
   // ==========================================================================
 
-  // Idle egress cycles allowed after a stall of tx_tready while the read
-  // buffer holds beats
-  localparam int STALL_ONE_IDLE    = 0;
-  localparam int STALL_LONGER_IDLE = 2;
+  // Idle egress cycles allowed after a stall of tx_tready of any length
+  // while the read buffer holds beats
+  localparam int STALL_IDLE        = 0;
   localparam int STALL_SAMPLES     = 100;
   localparam int STALL_LEVEL_MIN   = 16;
 
@@ -2465,13 +2467,12 @@ module fsync_tb;
 
   function automatic void stall_close();
     int length = stall_length > 4 ? 4 : stall_length;
-    int limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
     stall_follow = 0;
     if (!stall_offered || stall_level_low < STALL_LEVEL_MIN) return;
     stall_count[length]++;
     stall_idle_total[length] += stall_idle;
     if (stall_idle > stall_idle_max[length]) stall_idle_max[length] = stall_idle;
-    if (stall_idle > limit) stall_over[length]++;
+    if (stall_idle > STALL_IDLE) stall_over[length]++;
     stall_spread[length][stall_idle > 24 ? 24 : stall_idle]++;
   endfunction
 
@@ -2561,7 +2562,6 @@ module fsync_tb;
 
     foreach (lengths[i]) begin
       int    length = lengths[i];
-      int    limit = length == 1 ? STALL_ONE_IDLE : STALL_LONGER_IDLE;
       string spread = "";
       foreach (stall_spread[length][n]) begin
         if (stall_spread[length][n] > 0) spread = {spread, $sformatf(", %0d with %0d", stall_spread[length][n], n)};
@@ -2573,7 +2573,7 @@ module fsync_tb;
       end
       if (stall_over[length] > 0) begin
         fail($sformatf("%s of %0d cycles: %0d of %0d followed by more than %0d idle cycles (%0d in all, up to %0d after one)", name, length,
-                       stall_over[length], stall_count[length], limit, stall_idle_total[length], stall_idle_max[length]));
+                       stall_over[length], stall_count[length], STALL_IDLE, stall_idle_total[length], stall_idle_max[length]));
       end
     end
     flows_enable(0);
@@ -3123,25 +3123,30 @@ module fsync_tb;
     ref_reset_realign();
   endtask
 
-  // A second ref reset cuts the first station time transfer after a ref
-  // reset before its hold, in its first synchronizer stage, or after its
-  // load. Station time is A before the first reset and B from inside it. A
-  // frame stamped during the second reset takes the core copy, which keeps
-  // its last loaded value, and the guard band puts A + guard before the
-  // tick and B + guard after it.
+  // A second ref reset meets the first station time transfer after a ref
+  // reset before its hold, just after its hold, in its first synchronizer
+  // stage, or after its load. Station time is A before the first reset and
+  // B from inside it. A frame stamped during the second reset takes the
+  // core copy, which keeps its last loaded value, and the guard band puts
+  // A + guard before the tick and B + guard after it. Only the reset before
+  // the hold keeps A, because the core side is cleared at the third core
+  // edge after the fall. Just after the hold, the first synchronizer stage
+  // takes the toggle at the first core edge after the fall, the latest at
+  // which the transfer still reaches the core copy.
   task automatic ref_reset_transfer();
-    string  points[3] = '{"before the hold", "in the first synchronizer stage", "after the load"};
-    frame_t fr;
-    longint held_a;
-    longint held_b;
-    longint tick_time;
-    longint period = 64'd1_000_000;
-    longint expected;
-    int     flow = 7;
-    int     guard = 40;
-    int     reads;
+    string   points[4] = '{"before the hold", "just after the hold", "in the first synchronizer stage", "after the load"};
+    frame_t  fr;
+    longint  held_a;
+    longint  held_b;
+    longint  tick_time;
+    longint  period = 64'd1_000_000;
+    longint  expected;
+    int      flow = 7;
+    int      guard = 40;
+    int      reads;
+    realtime hold_at;
 
-    for (int point = 0; point < 3; point++) begin
+    for (int point = 0; point < 4; point++) begin
       held_a = next_multiple(station_now() + 1000, 1000);
       held_b = held_a + 10000;
       tick_time = held_b + 3000;
@@ -3167,6 +3172,12 @@ module fsync_tb;
         end
         1: begin
           @(posedge ref_clk);
+          hold_at = $realtime;
+          #0.001;
+          if (core_edge_at > hold_at) fail("rst_cfg_ref setup: a core edge came between the hold and the ref reset");
+        end
+        2: begin
+          @(posedge ref_clk);
           @(posedge core_clk);
           #(core_period / 2.0);
         end
@@ -3177,7 +3188,7 @@ module fsync_tb;
         end
       endcase
       ref_rst_n = 1'b0;
-      expected = point == 2 ? held_b : held_a;
+      expected = point == 0 ? held_a : held_b;
 
       // The bench saw B at the port, but a transfer cut by the reset never
       // reaches the core copy, so the model stamps with the value expected.
@@ -3210,16 +3221,25 @@ module fsync_tb;
   // Realignment of every flow after a ref reset
   // ==========================================================================
 
-  // One serial divider realigns the flows in turn, so a tick may be made
-  // late by the divider time of every flow. That time is taken as 150 core
-  // cycles: up to 32 to load the flow's context, 80 quotient steps, four
-  // closing steps and up to 32 to write the result.
-  localparam int  REALIGN_DIVIDER_CYCLES = 150;
+  // The first tick after a realignment is decided at most 128 J + 160 core
+  // cycles after the realigning visit, where J flows are taken by the
+  // divider first, or at its usual time when that is later.
+  function automatic int realign_tick_cycles(int flows_first);
+    return 128 * flows_first + 160;
+  endfunction
+
+  // The first transfer after a ref reset reaches the core copy within three
+  // ref periods and three core cycles of the release, and the realigning
+  // visit follows within one visit interval. Station time at the port is
+  // read to one ref period.
+  localparam real REALIGN_TRANSFER_NS  = 4.0 * REF_PERIOD;
+  localparam int  REALIGN_VISIT_CYCLES = 3 + 32 + 1;
 
   // A tick is decided up to one visit interval and the station time lag
   // after its time, and reaches its first read within 7 cycles.
-  localparam int  TICK_DECISION_CYCLES = 32 + 7;
-  localparam real STATION_LAG_NS       = 40.0;
+  localparam int  VISIT_CYCLES     = 32;
+  localparam int  TICK_READ_CYCLES = 7;
+  localparam real STATION_LAG_NS   = 40.0;
 
   bit     realign_watch = 0;
   longint realign_read_at[MAX_FLOWS];
@@ -3248,7 +3268,9 @@ module fsync_tb;
     longint      release_time;
     longint      tick_time;
     longint      saved_window = egress_window;
-    real         late_limit;
+    real         realign_limit;
+    real         deadline;
+    real         margin_min = 1.0e9;
     longint      late_max = 0;
     int          on_time = 0;
     int          sent_before[MAX_FLOWS];
@@ -3280,8 +3302,9 @@ module fsync_tb;
 
     // the reset, with station time moved to 110 ns before the release
     release_time = first_tick + period;
-    late_limit = real'(flows * REALIGN_DIVIDER_CYCLES + TICK_DECISION_CYCLES) * core_period + STATION_LAG_NS;
-    egress_window = longint'(late_limit);
+    realign_limit = REALIGN_TRANSFER_NS
+                  + real'(REALIGN_VISIT_CYCLES + realign_tick_cycles(flows - 1) + TICK_READ_CYCLES) * core_period;
+    egress_window = longint'(realign_limit);
     realign_watch = 1;
     ref_rst_n = 1'b0;
     model.ref_reset();
@@ -3289,24 +3312,30 @@ module fsync_tb;
     #(110.0);
     ref_rst_n = 1'b1;
 
-    // one repeat a flow, each read no later than its tick and the limit
-    wait_station(release_time + 150 + 250 * (flows - 1) + longint'(late_limit) + 1000);
+    // one repeat a flow, each read no earlier than its tick and no later than its limit
+    wait_station(release_time + 150 + 250 * (flows - 1) + longint'(realign_limit) + 1000);
     realign_watch = 0;
     for (int f = 0; f < flows; f++) begin
       tick_time = release_time + 150 + 250 * f;
+      deadline = real'(tick_time) + real'(VISIT_CYCLES + TICK_READ_CYCLES) * core_period + STATION_LAG_NS;
+      if (deadline < real'(release_time) + realign_limit) deadline = real'(release_time) + realign_limit;
       sent = flow_frames[f] - sent_before[f];
       if (sent != 1) begin
         fail($sformatf("%s: flow %0d sent %0d frames for its tick %0d ns after the release, expected one repeat",
                        name, f, sent, tick_time - release_time));
-      end else if (realign_read_at[f] - tick_time > late_limit) begin
-        fail($sformatf("%s: flow %0d read its frame %0d ns after its tick, limit %0.0f ns", name, f, realign_read_at[f] - tick_time, late_limit));
+      end else if (realign_read_at[f] < tick_time) begin
+        fail($sformatf("%s: flow %0d read its frame %0d ns before its tick", name, f, tick_time - realign_read_at[f]));
+      end else if (real'(realign_read_at[f]) > deadline) begin
+        fail($sformatf("%s: flow %0d read its frame %0d ns after its tick, %0.0f ns after the release, limit %0.0f ns",
+                       name, f, realign_read_at[f] - tick_time, real'(realign_read_at[f] - release_time), deadline - real'(release_time)));
       end else begin
         on_time++;
       end
       if (realign_read_at[f] >= 0 && realign_read_at[f] - tick_time > late_max) late_max = realign_read_at[f] - tick_time;
+      if (realign_read_at[f] >= 0 && deadline - real'(realign_read_at[f]) < margin_min) margin_min = deadline - real'(realign_read_at[f]);
     end
-    note($sformatf("%s: %0d of %0d flows sent a repeat in time, latest first read %0d ns after its tick, limit %0.0f ns",
-                   name, on_time, flows, late_max, late_limit));
+    note($sformatf("%s: %0d of %0d flows sent a repeat in time, latest first read %0d ns after its tick, least margin %0.0f ns",
+                   name, on_time, flows, late_max, margin_min));
     egress_window = saved_window;
     finish_check(name);
   endtask

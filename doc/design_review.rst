@@ -355,6 +355,15 @@ S28    After the swap ECO, hold -0.72 ps at FF in  low     An endpoint still und
        ``u_writer.out_data[367]``, with its
        path's cells and its capturing register
        already RVT (pass 12).
+S29    Two V1.S.2 markers (V1 corner to corner)    medium  Gate leaves are cut until an ICGx5 drives   signoff drc on run
+       inside ICGx8DC gate copies, whose pins lie          them (load under 12 fF), so no DC gate      ``pass13``: clean
+       on M2 over V1 cuts of their own (pass 12).          is used (flow/clock_leaves.tcl); the        (134 windows)
+                                                           stages above the leaves are BUFx12f.
+S30    With 1,391 leaf drivers the tree builder    medium  A two-load tree stage on a net of four or   tree stage of run
+       put 64 stages of fanout two below the               more stage loads is taken out, and the      ``pass13``: latest
+       quadrant stages, which then drove 16 loads          quadrant stages split into copies again     391.3 ps, mean
+       each and were not split: core mean 374.7            (flow/clock_upsize.tcl).                    351.6 ps
+       ps, latest 418.1 ps at the tree stage.
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

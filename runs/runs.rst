@@ -48,7 +48,10 @@ sign-off timing of its routed database (output setup and hold in shift at
 FF). The copies rows are the tree trials of runs/pass12.rst on the placement
 of main's build folder, and the pass12 rows are the stages of that pass, its
 GDS rows with the timing of its sign-off checks, the second after the final
-stage of commit 23bdc5b on the same routed database. The place_t rows are the placement snapshots of
+stage of commit 23bdc5b on the same routed database. The ``trial 58d0565`` rows are
+the tree trial of runs/pass13.rst with ICGx5 gate leaves and BUFx12f stages on the RTL of
+commit 58d0565, and the pass13 rows the stages of that pass, the GDS row with the timing of its
+sign-off run. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -141,4 +144,9 @@ pass12         24         clock tree, hold     +33.4      0         +10.3      n
 pass12         24         global route         -2.7       not read  +10.0      0         not run  not read
 pass12         24         GDS                  +14.9      not read  -0.72      0         2        13,646
 pass12         24         GDS, 23bdc5b         +14.9      not read  +2.2       0         2        not read
+trial 58d0565  24         clock tree, hold     +20.7      not read  +11.0      not run   not run  not read
+trial 58d0565  24         global route         -0.9       not read  +10.0      0         not run  not read
+pass13         24         clock tree, hold     +29.7      not read  +11.0      not run   not run  not read
+pass13         24         global route         +1.7       not read  +10.0      0         not run  not read
+pass13         24         GDS                  +20.2      not read  +2.2       0         0        not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -7,8 +7,10 @@ sends the newest complete coded frame, repeats the last one or drops the oldest.
 time. The block is one flat ASAP7 hard macro, `hoopoe_fsync`, with twelve SRAM macros, built for 1.0625 GHz
 at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed capture modes.
 
-Release 1.0 is signed off and is the released design. Release 1.1, which adds clock gates and a clock
-network sized for power, is in progress on main and is not signed off (section Release 1.1 on main).
+Release 1.0 is signed off and is the released design. Main holds the clock gates and the clock network
+sized for power of release 1.1 and the mends of five functional faults found at the ports (section
+Functional mends on main). Main was laid out again as pass 13 and is not signed off (section Release 1.1
+on main).
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
@@ -24,7 +26,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates and flow changes landed; routed trial pass 12 (flow of 8bd4239, final stage of 23bdc5b) misses core insertion and two DRC markers; not signed off |
+| 1.1 | main | RTL clock gates, flow changes and the five functional mends landed; pass 13 (section Release 1.1 on main) is the layout of main; not signed off |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -34,6 +36,29 @@ Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
 Main no longer builds release 1.0: its RTL has clock gates, its tree stage builds the leaf level itself and
 its final stage has no clock ECO. The sections Status, Open items of 1.0 and Release describe release 1.0.
+
+## Functional mends on main
+
+Five faults at the ports were found on the RTL of commit 58d0565 and are mended on main. Release 1.0
+carries all five: its RTL has the same TLL step rule, the same divider load, peer reset copies used as data,
+the same drop entry in the writer and the same drop-and-reread path in the reader. Each mend has a test that
+fails on the RTL before it and passes after it. The following table gives them.
+
+| Fault before the mend | Mend | Test |
+|---|---|---|
+| After one skipped source frame the next good frame was stamped about 7/8 of a period late and dropped | TLL states NONE, ONE, PROVISIONAL and LOCKED: a late step in LOCKED keeps the period, a frame more than a quarter period early steps, and a period taken from one gap is confirmed within a quarter period before the loop locks (doc/spec.rst, Eligibility and the TLL) | bench run `tll` (frames identified at tx), unit bench `r_tick_tb` runs `skip`, `early`, `first`, `period`, `resume`, `resume_first`, `jitter` |
+| When many flows realigned at once, flows waiting for the serial divider lost their tick (22 of 24 sends after a ref reset) | each flow's realigning visit stores its core copy of station time in its tick-ring row, the divider starts from it, and the first tick is made however late, at most 128 J + 160 core cycles after the visit (doc/spec.rst, Realignment) | bench run `rst_cfg_ref` |
+| A core reset during a register request could acknowledge it twice and lose the next request | peer reset copies pass two more flops on the receiving clock, so every flop that decides on one sees it at the same edge, and the register block's clock gate enables come from registers; doc/interface.rst, Behaviour in Reset, gives the new window | unit bench `p_regs_tb` (150 ps of routed delay on the reset copy into `user_wait`) |
+| A protocol error after the first beat of a frame's first slice counted a dropped frame | the drop of the frame that the faulty slice opened frees its slot and returns wp without a count | bench run `errors` |
+| A one-cycle stall of `tx_tready` cost three idle egress cycles | a bank read is issued only while one of five beat places (two output and three skid entries) is free, so no beat is dropped and read again | bench run `collide` (1-, 2- and 4-cycle stalls) |
+
+The TLL and realignment changes are architecture changes, read against the requirements and the
+specification by a reviewer who had no part in them: doc/design_review.rst rows T1 to T5, three of which
+led to the further mends above (the quarter-period early bound, the statement of period changes and the
+bound with abandoned divisions). The reader's skid entries add about 850 flops: synthesis of main gives
+80,786 cells and 21,324 sequential cells, against 77,658 and 20,464 for commit 58d0565 in the same flow.
+Twelve sentences of the specification, the interface and the integration notes were corrected in the same
+round. `make unit-bench` now builds and runs every unit bench, and `make ci` runs it.
 
 ## Status of release 1.0
 
@@ -131,9 +156,11 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   load multiplexers the placer had put them 150 um away.
 - Tree stage: the leaf level is built ahead of the tree (flow/clock_leaves.tcl), at most 24 flops within
   40 um under a BUFx6f, BUFx4f, BUFx3 or BUFx2 SLVT chosen for the leaf's flop count, or under a copy of the
-  leaf's clock gate (ICGx2 to ICGx8DC by load, within 60 um), so that a gate takes the place of a leaf
-  buffer. The tree builder joins the leaf drivers without dummy loads of its own accord. A stage with 20 or
-  more stage loads is split into four copies at its place (S24), and the core root buffer and first
+  leaf's clock gate (ICGx2 to ICGx5 by load, within 60 um, cut until the load suits an ICGx5, so that no DC
+  gate with its own M2 pins is used, S29), so that a gate takes the place of a leaf buffer. The tree builder
+  joins the leaf drivers without dummy loads of its own accord. A two-load tree stage in a wide fan is taken
+  out (S30), a stage with 20 or more stage loads is split into four copies at its place (S24), the stages
+  above the leaves are BUFx12f, or BUFx24 from 55 fF, and the core root buffer and first
   branching stage are inverters, so that the buffers' rise and fall mismatch cancels on the trunk (S26). In
   shift the flow's sessions, the final stage's ECO sessions included (S27), hold each gate's test enable at
   0 by case analysis (flow/clock_gate_case.tcl), since OpenSTA takes a gate held open for a constant.
@@ -142,66 +169,84 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   hold cells HB1xp67 to HB4xp67 free for repair and kept off setup-critical paths.
 - The final stage has no clock ECO.
 
-`.ci/run` with an empty HOME passed on clean checkouts of commits dc2180d (29.5 min), 110fbe9 (22.7 min)
-and 130f9ef (21.1 min), each beside other runs; the commits after 130f9ef change only this README.
+`make ci` with an empty HOME passed on a clean clone of commit 9eab095 (about 45 min beside the layout's
+detailed routing); the commits after it change the crossing list, the pending list, the run records, the
+design review and this README.
 
-The following table gives 1.0 beside the twelfth pass of 1.1 (runs/pass12.rst), laid out to GDS in a
-worktree whose flow, RTL and constraints equal commit 8bd4239, with synthesis and floorplan from main's
-build folder, and judged by `signoff run --only` with every check but the function checks, gatesim,
-mutants, rtl and frozen, and by the own checks named. The final stage then ran again on the same routed
-database with the ECO of commit 23bdc5b, and slack, power and DRC were judged again. It is a trial, not
-the release build, and 1.1 is not signed off.
+The following table gives 1.0 beside the twelfth pass of 1.1 (runs/pass12.rst, a trial whose flow, RTL and
+constraints equal commit 8bd4239, judged by `signoff run --only`) and the thirteenth pass, the layout of
+main with the functional mends (runs/pass13.rst): flow, RTL and constraints of commit 05eb16c, run stage by
+stage in main's checkout from an empty build folder with `make final NUM_CORES=8`, then judged by `make
+signoff-run SIGNOFF_ARGS=--record` (which wrote runs/signoff.csv) and the own checks named. Neither is the
+release build, and 1.1 is not signed off.
 
-| Item | Target | 1.0 (pass 10, 2b6018f) | 1.1 trial (pass 12, 8bd4239) |
-|---|---|---|---|
-| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (rebuild of 2b6018f, runs/power_release10.rst) | 30.7 mW: clock 11.8, sequential 15.2, combinational 3.7 (total 100.3 mW, 127.8 on 1.0) |
-| cells at synthesis | at most 144,000 | 96,598 | 84,596 |
-| cells after layout (no fill, taps) | | 109,994 | 82,867 |
-| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,553 |
-| clock gates (RTL, with copies) | | 2 (OCC) | 400 RTL gates, 561 gate cells |
-| leaf buffers, dummy loads | | 1,735, 1,507 | 538, 132 |
-| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +14.9 ps (met, 4.4 ps below 1.0) |
-| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.2 ps (final stage of 23bdc5b; -0.72 ps on one scan hop before) |
-| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps (with the clock ECO) | 368.5 ps in func and capture, 356.3 ps in shift (open) |
-| core skew | 80 ps | 38.6 ps | 77.6 ps at SS, 72.1 ps at FF |
-| OCC simulation, routed | all items | 24 of 24 | 33 of 33 (gated pulses 477 to 482 ps high at SS) |
-| DRC | clean | clean | 2 V1.S.2 markers inside ICGx8DC cells (open) |
-| clocks, IR, LVS, equiv, crossings | pass | pass | pass (IR 1.85%; crossings after commit 9e2774c) |
-| SLVT share | at most 35% | 1.77% | 1.99% |
-| bench, coverage | all pass, 90% and 90% | 12 of 12 runs, 99.67%, 99.29% | 12 of 12 runs, 99.67%, 99.25% (main, commit 980c4cf) |
-| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 85% (main, commit 980c4cf; survivors 92, 96, 104) |
+| Item | Target | 1.0 (pass 10, 2b6018f) | pass 12 (8bd4239) | pass 13 (05eb16c) |
+|---|---|---|---|---|
+| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.7 mW (total 100.3 mW) | 30.1 mW: clock 11.1, sequential 15.3, combinational 3.7 (total 99.7 mW) |
+| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 84,596 | 80,774 |
+| cells after layout (no fill, taps) | | 109,994 | 82,867 | 86,462 |
+| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,553 | 3,672 |
+| clock gates (RTL, with copies) | | 2 (OCC) | 400 RTL gates, 561 gate cells | 405 RTL gates, 986 gate cells |
+| leaf buffers, dummy loads | | 1,735, 1,507 | 538, 132 | 542, 72 |
+| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +14.9 ps | +20.2 ps |
+| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.2 ps | +2.2 ps |
+| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 368.5 ps func, 356.3 ps shift (open) | 367.8 ps func and capture, 356.7 ps shift (open) |
+| core skew | 80 ps | 38.6 ps | 77.6 ps at SS | 89.6 ps at SS, 84.3 at TT, 83.6 at FF (open) |
+| OCC simulation, routed | all items | 24 of 24 | 33 of 33 | 33 of 33 |
+| scan shift, four-state simulation | pass | pass | not run | 16 of 16 chains; four-state 8 of 10 items (open) |
+| DRC | clean | clean | 2 V1.S.2 markers in ICGx8DC (open) | clean (134 of 667 windows, as on 1.0) |
+| clocks, IR, LVS, equiv, gatesim | pass | pass | pass (gatesim not run) | pass (IR 1.88% VDD, gatesim 24 of 24) |
+| crossings, rtl | pass | pass | crossings pass, rtl not run | crossings pass (14 of 14, with the entry of pass 13); rtl fails (open) |
+| SLVT share | at most 35% | 1.77% | 1.99% | 2.43% |
+| bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12, 99.67%, 99.25% | 12 of 12 (19 of 19 items), 99.68%, 99.16% |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 85% | 96.7%, 85% (survivors 15, 92, 96, 104) |
 
-![Routed trial of 1.1](runs/hoopoe_fsync_pass12.png)
+![Routed pass 13](runs/hoopoe_fsync_pass13.png)
 
-The picture shows the routed trial of pass 12: beside the floorplan of 1.0, the writer's output entries now
-lie along the south edge under their pins.
+The picture shows the routed pass 13 (runs/hoopoe_fsync_pass12.png shows pass 12): beside the floorplan of
+1.0, the writer's output entries lie along the south edge under their pins.
 
 ## Open items
 
-Release 1.1, on main:
+Main (release 1.1 and the functional mends):
 
-- Release 1.1 is not signed off, and no build of it ran as one command from a clean checkout. The twelfth
-  pass (runs/pass12.rst) is a routed trial; it meets setup (+14.9 ps), hold (+2.2 ps), power (30.7 mW),
-  clocks, IR, LVS, equivalence, crossings, skew and the OCC simulation, and misses the two items below.
-- Core insertion at SS is 368.5 ps in func and capture and 356.3 ps in shift against the specification's
-  350 ps and the release's 342 ps (pass 11: 408.9 ps). 734 of 17,163 core registers lie over 350 ps, on 43
-  leaves of a few late branches; the mean is 322.8 ps. Pending rows clock_report.core_*_insertion.
-- Hold at FF met by +2.2 ps only after the final stage's last swap (an RVT launching register on the scan
-  hop from `u_reader.gen_page[28]` to `u_writer.out_data[367]/SI`, 23bdc5b), against +2.1 ps on 1.0; the
-  hop lost 13.6 ps of hold from global route to the extracted design.
-- DRC: two V1.S.2 markers (V1 corner-to-corner spacing), each inside an ICGx8DC clock gate, a cell that 1.0
-  did not use; not read further. Pending row hoopoe_fsync:drc.
-- Two new mutants survive on main, 96 (`u_regs.channel_done` inverted in the enable of the cfg-side enable
-  shadow; no access is accepted while the write is in flight, so no output was found to differ) and 104
-  (`u_writer.e1[18]` stuck at 0 in the start-of-frame condition of the writer's protocol check; not
-  analysed). The bench is locked for this release, so neither has a test that catches it.
-- The twelve bench runs take 54 s together on main (24 s on 1.0), over the 40 s that keeps the gate-level
-  simulation and mutants quick; the 400 gated clocks slow Verilator's scheduling.
+- Main is not signed off, and no build of it ran as one command from a clean checkout. Pass 13
+  (runs/pass13.rst) is the layout of main, run stage by stage in main's checkout from an empty build folder
+  and judged by `make signoff-run SIGNOFF_ARGS=--record` and the own checks named in the table above.
+- Core insertion at SS is 367.8 ps in func and capture and 356.7 ps in shift against the specification's
+  350 ps (pass 12: 368.5 ps), and core skew is 89.6 ps at SS, 84.3 ps at TT and 83.6 ps at FF against 80 ps
+  (pass 12: 77.6 ps). The late end is the branch of the reader's new skid entries at the east edge, whose
+  net above the leaves global routing took largely on M4 and M5; global routing does not keep the clock
+  nets above the leaves on M6 and M7 (about 60 such nets have 30 to 145 um of their guides lower, on pass
+  13 and on the trial alike). Pending rows clock_report.core_*_insertion and clock_report.core_*_skew.
+- Weaknesses of the mends, found by reasoning or by probes and not mended: in the writer, a frame counted
+  as dropped at its first slice for lack of room or a disable stays counted when that slice then has a
+  protocol error after its first beat; in the scheduler, with an output period shorter than the wait for the
+  divider, a flow can realign a second time after its late first tick and lose further ticks (4 ticks at
+  24 flows with a 1 us period in a probe); in the TLL, a growth of the source period between P/4 and about
+  0.27 P, or a frame between a quarter and half a period early in LOCKED, is not filtered as before
+  (doc/spec.rst, Eligibility and the TLL, gives each case); a receiver that stalls keeps the reader's skid
+  entries in use, which costs switching power that the workload, without stalls, does not show.
+- The sign-off command's rtl check, run for the first time on the gated RTL, fails: it left 391 RTL
+  registers and 128 netlist registers without a partner, and did not prove one output (`mem_bready`),
+  1,220 register next states and 117 macro inputs equal to the RTL. Equivalence between synthesis and the
+  final netlist and gatesim (24 of 24 runs on both netlists) pass. Not analysed; pending row
+  hoopoe_fsync:rtl.
+- `make xcheck`, the four-state simulation of the synthesized netlist, fails two of its ten items on pass
+  13: `mem_arvalid` is unknown at 470.55 ns, 370.55 ns after the resets are released, and `tx_tlast` is
+  never judged, since `tx_tvalid` stays low. It is the first run of the check on the gated RTL, and the
+  cause was not read. The check has no pending form for an item without a figure, so it stays a failing
+  step of `make signoff`.
+- Four mutants survive on main: 15 (`u_time.u_request_sync.rst` stuck at 0, new with the registered ref
+  reset copy), 92, 96 and 104. None has a test that catches it yet.
+- The twelve bench runs take about 75 s together on main, over the 40 s that keeps gatesim and mutants
+  quick.
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
   crossing list names as a crossing source, and the TLL and scheduler rings (3,840 flops), which shift in
-  every cycle. `make eco-clock` stays as a trial target and stops on a gate leaf (review row G3).
-- Not run on a routed 1.1 database: the hand-off views, the scan shift simulation, the four-state
-  simulation, gatesim, the rtl check and the self-tests of the own checks.
+  every cycle. `make eco-clock` stays as a trial target of release 1.0 and stops on a gate leaf (review row
+  G3); it runs at commit 2b6018f.
+- The specification gives `tick_read_cycles` as 5 from the visit's edge 0, while the bench measures 7 at
+  the ports; the two counts start at different edges and the text does not relate them.
 
 Release 1.0:
 
@@ -272,7 +317,7 @@ self-tests of the two own checks.
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |
 | `views-check` | the views read back, and the Liberty model's port timing against the block's |
 | `eco-slew` | load split of the nets over the slew limit on the routed database (a trial, outside the final stage) |
-| `eco-clock` | BUFx24 for the tree stages above the latest core registers on the filled database, routed again with a new attempt after DRT-1231 (a trial; in the final stage of release 1.0 only) |
+| `eco-clock` | BUFx24 for the tree stages above the latest core registers on the filled database, routed again with a new attempt after DRT-1231 (a trial; in the final stage of release 1.0 only, whose database it runs on at commit 2b6018f) |
 | `bank-duty` | load-enable banks of the RTL and their duty in the bench's workload run (runs/clock_gating_banks.rst) |
 | `power-classes` | the sign-off power check's instance table summed by class (clock cells by kind and depth, registers, hold buffers, other buffers, logic) |
 | `hold-classes` | the hold cells of the tree stage, or of global route (`HOLD_STAGE=grt`), counted by session and path class |

@@ -184,8 +184,12 @@ failed two of its ten items::
    FAIL: xcheck.mem_arvalid misses: unknown at 470.550 ns, 370.550 ns after the resets were released
    FAIL: xcheck.tx_tlast misses: never judged, tx_tvalid stayed low from 100 to 1600 ns
 
-It is the first four-state simulation of the gated RTL's netlist; the cause
-of the unknown was not read.
+The check passes on the synthesized netlist of commit 58d0565, the gated RTL
+before the mends. Five more syntheses of main, each with one mend taken back,
+placed the unknown: with the TLL, scheduler, reader or writer files of
+58d0565 the check still fails at the same time, and with the peer reset
+copies taken from stage 2 again (``PEER_COPY`` 0) it passes. The cause inside
+the registered peer copies was not read.
 
 runs/hoopoe_fsync_pass13.png is the routed database of this pass, drawn by
 ``make picture PICTURE_PNG=runs/hoopoe_fsync_pass13.png``.

@@ -176,9 +176,10 @@ design review and this README.
 The following table gives 1.0 beside the twelfth pass of 1.1 (runs/pass12.rst, a trial whose flow, RTL and
 constraints equal commit 8bd4239, judged by `signoff run --only`) and the thirteenth pass, the layout of
 main with the functional mends (runs/pass13.rst): flow, RTL and constraints of commit 05eb16c, run stage by
-stage in main's checkout from an empty build folder with `make final NUM_CORES=8`, then judged by `make
-signoff-run SIGNOFF_ARGS=--record` (which wrote runs/signoff.csv) and the own checks named. Neither is the
-release build, and 1.1 is not signed off.
+stage in main's checkout from an empty build folder with `make final NUM_CORES=8`, then judged at commit
+9eab095 by `make signoff-run SIGNOFF_ARGS=--record` (which wrote runs/signoff.csv) and the own checks named,
+and again by `signoff run --only crossings` and `--only drc` with the crossing list and pending list of
+commit 4976c43. Neither is the release build, and 1.1 is not signed off.
 
 | Item | Target | 1.0 (pass 10, 2b6018f) | pass 12 (8bd4239) | pass 13 (05eb16c) |
 |---|---|---|---|---|
@@ -234,9 +235,13 @@ Main (release 1.1 and the functional mends):
   hoopoe_fsync:rtl.
 - `make xcheck`, the four-state simulation of the synthesized netlist, fails two of its ten items on pass
   13: `mem_arvalid` is unknown at 470.55 ns, 370.55 ns after the resets are released, and `tx_tlast` is
-  never judged, since `tx_tvalid` stays low. It is the first run of the check on the gated RTL, and the
-  cause was not read. The check has no pending form for an item without a figure, so it stays a failing
-  step of `make signoff`.
+  never judged, since `tx_tvalid` stays low. The check passes on the gated RTL of commit 58d0565 and on
+  main with the peer reset copies taken from stage 2 again (`PEER_COPY` 0 in rtl/hoopoe_fsync.sv), and
+  fails on main with each of the TLL, scheduler, reader or writer files of 58d0565, so the unknown comes
+  with the registered peer reset copies. Whether it is a real unknown (for example a station time transfer
+  that the core side takes while the ref side is still unknown after power-up) or the pessimism of the
+  simulation was not read. The check has no pending form for an item without a figure, so it stays a
+  failing step of `make signoff`.
 - Four mutants survive on main: 15 (`u_time.u_request_sync.rst` stuck at 0, new with the registered ref
   reset copy), 92, 96 and 104. None has a test that catches it yet.
 - The twelve bench runs take about 75 s together on main, over the 40 s that keeps gatesim and mutants

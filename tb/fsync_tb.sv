@@ -2028,6 +2028,9 @@ module fsync_tb;
     end
     fr = frame_create(1, '{77, 78});
     frame_items(fr, items);
+    fr = frame_create(1, '{50, 60});
+    fr.bad = 1;
+    items.push_back(item_of(fr, 1));
     fr = frame_create(2, '{60});
     fr.bad = 1;
     frame_items(fr, items);

@@ -3061,6 +3061,7 @@ module fsync_tb;
     frame_t fr;
     longint t0;
     logic [31:0] value;
+    int     realign_spacing[2] = '{250, 0};
 
     mem_read_latency_min = 30;
     mem_read_latency_max = 80;
@@ -3123,7 +3124,7 @@ module fsync_tb;
     wait_station(t0 + 12000);
     finish_check("ref reset");
     ref_reset_transfer();
-    ref_reset_realign();
+    foreach (realign_spacing[i]) ref_reset_realign(realign_spacing[i]);
   endtask
 
   // A second ref reset meets the first station time transfer after a ref
@@ -3136,8 +3137,16 @@ module fsync_tb;
   // edge after the fall. Just after the hold, the first synchronizer stage
   // takes the toggle at the first core edge after the fall, the latest at
   // which the transfer still reaches the core copy.
+  //
+  // In the last point B has been loaded and station time is back at A when
+  // the reset falls between the second and third core edges ahead of the
+  // ref edge that holds the next value. The reset toggles the request at
+  // that edge and A is held, but the toggle reaches the first synchronizer
+  // stage only at the third core edge after the fall, so the core copy
+  // keeps B.
   task automatic ref_reset_transfer();
-    string   points[4] = '{"before the hold", "just after the hold", "in the first synchronizer stage", "after the load"};
+    string   points[5] = '{"before the hold", "just after the hold", "in the first synchronizer stage", "after the load",
+                           "before the next hold"};
     frame_t  fr;
     longint  held_a;
     longint  held_b;
@@ -3148,8 +3157,10 @@ module fsync_tb;
     int      guard = 40;
     int      reads;
     realtime hold_at;
+    realtime next_hold;
+    realtime fall_edge;
 
-    for (int point = 0; point < 4; point++) begin
+    for (int point = 0; point < 5; point++) begin
       held_a = next_multiple(station_now() + 1000, 1000);
       held_b = held_a + 10000;
       tick_time = held_b + 3000;
@@ -3184,13 +3195,26 @@ module fsync_tb;
           @(posedge core_clk);
           #(core_period / 2.0);
         end
-        default: begin
+        3: begin
           @(posedge ref_clk);
           repeat (3) @(posedge core_clk);
           #(core_period / 2.0);
         end
+        default: begin
+          @(posedge ref_clk);
+          @(negedge ref_clk);
+          station_ps = held_a * 1000;
+          repeat (2) @(posedge ref_clk);
+          next_hold = $realtime + REF_PERIOD;
+          #(REF_PERIOD - 3.0 * core_period + 0.01);
+          @(posedge core_clk);
+          fall_edge = $realtime;
+          #0.001;
+          if (fall_edge >= next_hold - 2.0 * core_period) fail("rst_cfg_ref setup: the reset came less than two core edges before the next hold");
+        end
       endcase
       ref_rst_n = 1'b0;
+      station_ps = held_b * 1000;
       expected = point == 0 ? held_a : held_b;
 
       // The bench saw B at the port, but a transfer cut by the reset never
@@ -3258,12 +3282,15 @@ module fsync_tb;
   endfunction
 
   // Every flow holds a SENT frame, and a 110 ns ref reset ends 150 ns
-  // before flow 0's next tick, with flow f's tick 250 f ns after that. Each
-  // tick must send a repeat. Station time moves on to the next period
-  // inside the reset, which the core cannot see, so that the run does not
-  // wait a whole period for the second tick.
-  task automatic ref_reset_realign();
-    string       name = "ref reset realignment";
+  // before flow 0's next tick, with flow f's tick the given spacing times f
+  // after that. Each tick must send a repeat. Station time moves on to the
+  // next period inside the reset, which the core cannot see, so that the
+  // run does not wait a whole period for the second tick. Which flow the
+  // divider takes first depends on the visit position when station time
+  // becomes valid, so only a shared tick makes the last flow taken, with
+  // J = NUM_FLOWS - 1, tick late in every run.
+  task automatic ref_reset_realign(int spacing);
+    string       name = $sformatf("ref reset realignment, ticks %0d ns apart", spacing);
     longint      period = 40000;
     int          flows = model.num_flows;
     logic [31:0] mask = flows == 32 ? 32'hffff_ffff : (32'd1 << flows) - 1;
@@ -3283,7 +3310,7 @@ module fsync_tb;
 
     // every flow enabled at once, well before its first tick
     first_tick = next_multiple(station_now() + 9000, 1000);
-    for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(real'(period)), (first_tick + 150 + 250 * f) % period, 0);
+    for (int f = 0; f < flows; f++) flow_context(f, period_of_ns(real'(period)), (first_tick + 150 + spacing * f) % period, 0);
     if (station_now() > first_tick - 4500) fail($sformatf("%s: contexts written only %0d ns before the first tick", name, first_tick - station_now()));
     wait_station(first_tick - 4500);
     flows_enable(mask);
@@ -3296,7 +3323,7 @@ module fsync_tb;
       frame_items(fr, items);
     end
     rx_items(items);
-    wait_station(first_tick + 250 * flows + 500);
+    wait_station(first_tick + spacing * flows + 500);
     for (int f = 0; f < flows; f++) begin
       if (flow_frames[f] != sent_before[f] + 1) fail($sformatf("%s: flow %0d sent %0d frames at its first tick, expected 1", name, f, flow_frames[f] - sent_before[f]));
       sent_before[f] = flow_frames[f];
@@ -3316,10 +3343,10 @@ module fsync_tb;
     ref_rst_n = 1'b1;
 
     // one repeat a flow, each read no earlier than its tick and no later than its limit
-    wait_station(release_time + 150 + 250 * (flows - 1) + longint'(realign_limit) + 1000);
+    wait_station(release_time + 150 + spacing * (flows - 1) + longint'(realign_limit) + 1000);
     realign_watch = 0;
     for (int f = 0; f < flows; f++) begin
-      tick_time = release_time + 150 + 250 * f;
+      tick_time = release_time + 150 + spacing * f;
       deadline = real'(tick_time) + real'(VISIT_CYCLES + TICK_READ_CYCLES) * core_period + STATION_LAG_NS;
       if (deadline < real'(release_time) + realign_limit) deadline = real'(release_time) + realign_limit;
       sent = flow_frames[f] - sent_before[f];

@@ -200,7 +200,7 @@ commit 4976c43. Neither is the release build, and 1.1 is not signed off.
 | crossings, rtl | pass | pass | crossings pass, rtl not run | crossings pass (14 of 14, with the entry of pass 13); rtl fails (open) |
 | SLVT share | at most 35% | 1.77% | 1.99% | 2.43% |
 | bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12, 99.67%, 99.25% | 12 of 12 (19 of 19 items), 99.68%, 99.16% |
-| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 85% | 96.7%, 85% (survivors 15, 92, 96, 104) |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 85% | 96.7%, 85% at 9eab095 (survivors 15, 92, 96, 104); 100%, 90% with the tests of d076430 (survivors 92, 96) |
 
 ![Routed pass 13](runs/hoopoe_fsync_pass13.png)
 
@@ -242,10 +242,16 @@ Main (release 1.1 and the functional mends):
   that the core side takes while the ref side is still unknown after power-up) or the pessimism of the
   simulation was not read. The check has no pending form for an item without a figure, so it stays a
   failing step of `make signoff`.
-- Four mutants survive on main: 15 (`u_time.u_request_sync.rst` stuck at 0, new with the registered ref
-  reset copy), 92, 96 and 104. None has a test that catches it yet.
-- The twelve bench runs take about 75 s together on main, over the 40 s that keeps gatesim and mutants
-  quick.
+- Two mutants survive on main, 92 (`u_writer.clear_path` stuck at 0 in the load of `view_bypass`, whose
+  feeding stage is already empty whenever `clear_path` is high) and 96 (`u_regs.channel_done` inverted in the
+  load of the enable shadow, which then takes the same data a few cfg cycles earlier, while no other
+  request can be accepted); both are arguments, not proofs, and no test catches them. Mutants 15 and 104
+  have tests since commit d076430 (`signoff run --only mutants` in a worktree of that bench: 30 of 30 and 18
+  of 20), after the sign-off run of pass 13, which gave 29 of 30 and 17 of 20.
+- The twelve bench runs take about 72 to 89 s together on main (signoff's note, on a loaded machine), over
+  the 40 s that keeps gatesim and mutants quick. The specification does not say how the TLL rounds e / 8
+  and e / 32 (the RTL and the model round down), and no test places a TLL error exactly on a bound or
+  abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
   crossing list names as a crossing source, and the TLL and scheduler rings (3,840 flops), which shift in
   every cycle. `make eco-clock` stays as a trial target of release 1.0 and stops on a gate leaf (review row

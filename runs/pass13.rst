@@ -198,7 +198,8 @@ Not Run
 =======
 
 The pass ran stage by stage in main's checkout, not as one ``make signoff``
-from a clean checkout, and the tree stage ran twice (section Tree Stage). The
-self-tests of the own checks (``make checks-selftest``) were not run on this
-database. The unknown of the four-state simulation, the unpaired registers
+from a clean checkout, and the tree stage ran twice (section Tree Stage). ``make
+checks-selftest`` ran on this database afterwards, and every own check
+rejected its bad inputs from tests/cases (the xcheck ones on a netlist whose
+own run already fails two items). The unknown of the four-state simulation, the unpaired registers
 of the rtl check and the skid branch's clock routing are open.

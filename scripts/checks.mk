@@ -201,7 +201,7 @@ XCHECK_OUT ?= $(CHECKS)/xcheck
 .PHONY: xcheck
 xcheck: $(CELL_SOURCES)
 	$(call netlist_sim,xcheck,xcheck_tb,$(XCHECK_DB),$(XCHECK_OUT))
-	$(VERDICT) xcheck $(PENDING) 10 $(XCHECK_OUT)/xcheck.items
+	$(VERDICT) xcheck $(PENDING) 11 $(XCHECK_OUT)/xcheck.items
 
 # ============================================================================
 # Power by class

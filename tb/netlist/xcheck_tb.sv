@@ -76,6 +76,7 @@ module xcheck_tb;
   int          ar_beats [16];
   realtime     write_seen = -1.0;
   realtime     egress_seen = -1.0;
+  logic [31:0] error_bits  = 'x;
 
   always @(posedge core_clk) begin
     if (mem_awvalid === 1'b1 && mem_awready) aw_count++;
@@ -179,6 +180,11 @@ module xcheck_tb;
                  names[OUTPUTS - 1 - index], first_unknown[index], first_unknown[index] - RESET_LENGTH);
       end
     end
+    if (error_bits === 32'h0) begin
+      $display("ITEM xcheck.configuration pass ERROR read 0x%08x after the configuration", error_bits);
+    end else begin
+      $display("ITEM xcheck.configuration miss ERROR read 0x%08x after the configuration", error_bits);
+    end
     $display("END");
     $finish;
   end
@@ -203,6 +209,8 @@ module xcheck_tb;
 
   // Every wait gives up after a bounded number of cycles, so the run always
   // ends.
+  logic [31:0] read_data;
+
   task automatic register_access(input logic write, input logic [15:0] address,
                                  input logic [31:0] data);
     int waited;
@@ -216,6 +224,7 @@ module xcheck_tb;
       @(negedge cfg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < REG_WAIT);
+    read_data = reg_rdata;
     reg_req = 1'b0;
     reg_we  = 1'b0;
     if (reg_ack !== 1'b1) begin
@@ -249,11 +258,17 @@ module xcheck_tb;
   endtask
 
   // The ingress discards every beat through the first rx_tlast after its
-  // reset, so a one-beat slice to the disabled flow 1 goes first. The CORE_STATUS
-  // read then waits until the core has acknowledged the cfg reset, after
-  // which context writes are accepted.
+  // reset, so a one-beat slice to the disabled flow 1 goes first. A core
+  // register request raised before cfg edge 3 after the core reset is
+  // answered with 0, so the CORE_STATUS read is raised at edge 4. It then
+  // waits until the core has acknowledged the cfg reset, after which context
+  // writes are accepted. A refused write would leave a context word unknown,
+  // so ERROR is read at the end and must be 0.
   task automatic one_frame();
-    rx_beat(5'd1, 2'b11, 1'b1, {8{32'h0bad_0001}});
+    fork
+      rx_beat(5'd1, 2'b11, 1'b1, {8{32'h0bad_0001}});
+      repeat (4) @(posedge cfg_clk);
+    join
     register_access(1'b0, 16'h0024, 32'h0);
     register_access(1'b1, 16'h1000, PERIOD[31:0]);
     register_access(1'b1, 16'h1004, 32'(PERIOD >> 32));
@@ -262,6 +277,8 @@ module xcheck_tb;
     register_access(1'b1, 16'h0020, 32'h1);
     rx_beat(5'd0, 2'b11, 1'b0, {8{32'h1111_0000}});
     rx_beat(5'd0, 2'b00, 1'b1, {8{32'h1111_0001}});
+    register_access(1'b0, 16'h0008, 32'h0);
+    error_bits = read_data;
   endtask
 
 endmodule

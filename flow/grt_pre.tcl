@@ -97,6 +97,43 @@ dict for {clock items} $leaves {
 puts "grt_pre: $rehomed registers moved to a nearer leaf"
 
 # ============================================================================
+# Steiner trees of the clock stage nets
+# ============================================================================
+
+# Global routing builds each net as a tree of least wire, which on a stage
+# net can reach a far load by way of the others. On pass 13 the net of
+# clkbuf_2_2_0_core_clock_copy2 ran south to y = 13 um and back north to its
+# loads at y = 54 um, about 150 um from the copy to a load 65 um away, and
+# the loads took the clock 60 ps after the copy's output; that branch held
+# the latest core registers. A routing alpha near 1 makes the tree close to
+# shortest paths from the driver. It is set on every clock net whose loads
+# are all tree buffers (no register, clock gate or macro), 69 nets on pass
+# 13. On that tree the branch's loads took the clock 35 ps earlier at the
+# global-route estimate with an alpha of 0.95 and 25 ps with 0.8. Set on the
+# nets that drive clock gates as well, it gave no gain.
+set clock_alpha 0.95
+set alpha_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driven 0
+  set stage_net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+      set stage_net 0
+    }
+  }
+  if {$driven && $stage_net} {
+    set_routing_alpha $clock_alpha -net [$net getName]
+    incr alpha_nets
+  }
+}
+puts "grt_pre: routing alpha $clock_alpha on $alpha_nets clock stage nets"
+
+# ============================================================================
 # Clock nets above the leaves kept on their rule and layers
 # ============================================================================
 

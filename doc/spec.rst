@@ -648,6 +648,7 @@ LOCKED         P has been filtered
 A frame steps when its error lies outside -P / 4 to P / 4 in PROVISIONAL, or
 outside -P / 4 to P / 2 in LOCKED, where P is the flow's stored period. The
 compare is strict on both sides, so an error of exactly a bound is filtered.
+The bounds are rounded down to a multiple of 1/32 ns, the resolution of e.
 The following table gives the update for each state and error.
 
 =============  =========================  ======================  =============
@@ -713,7 +714,9 @@ that tick at every period, so repeat and drop do not alternate.
 
 The TLL works in nanoseconds modulo 2^32 ns. It keeps F with 3 fraction bits
 and P with 5 fraction bits, and only the stamp of each flow's newest stamped
-frame. An older READY frame completed earlier, so it is eligible whenever that
+frame. The error e is formed with 5 fraction bits, and e / 8 and e / 32 shift
+it right with its sign, so both round toward minus infinity in steps of
+1/32 ns. The new F is then rounded down to its 3 fraction bits. An older READY frame completed earlier, so it is eligible whenever that
 stamp is. The stamp is F rounded up to a whole nanosecond, and the rule above
 is compared exactly in nanoseconds over a span of about 2 s either way. A
 frame found eligible at one visit stays eligible, so a READY frame that waits

@@ -533,6 +533,8 @@ module r_tick_tb;
           run_resume_first();
         end else if (test == "jitter") begin
           run_jitter();
+        end else if (test == "bound") begin
+          run_bound();
         end else begin
           $display("ERROR unknown test %s", test);
           errors++;
@@ -943,6 +945,282 @@ module r_tick_tb;
       lead.push_back(k == 6 ? 8_000 : 4_000);
     end
     run_source(lead, 2, 20_000, 6);
+  endtask
+
+  // ==========================================================================
+  // Errors on the step bounds
+  // ==========================================================================
+
+  // Reference loop of flow 9, with F in 1/8 ns and P and e in 1/32 ns
+  typedef enum int {LOOP_NONE, LOOP_ONE, LOOP_PROVISIONAL, LOOP_LOCKED} loop_state_t;
+
+  typedef struct {
+    loop_state_t state;
+    longint      f;
+    longint      p;
+  } loop_model_t;
+
+  loop_model_t model_9;
+  longint      accept_time_9  = -1;
+  int          bound_checks   = 0;
+  int          bound_failures = 0;
+
+  always @(posedge clk) begin
+    if (!rst && cmp_valid && cmp_ready && cmp_flow == 5'd9) begin
+      accept_time_9 = longint'(core_time);
+    end
+  end
+
+  function automatic longint predicted(input loop_model_t m);
+    return 4 * m.f + m.p;
+  endfunction
+
+  function automatic longint late_bound(input loop_model_t m);
+    return m.state == LOOP_LOCKED ? m.p >>> 1 : m.p >>> 2;
+  endfunction
+
+  function automatic longint early_bound(input loop_model_t m);
+    return m.p >>> 2;
+  endfunction
+
+  // Whole-ns station time of the last frame inside the late bound, plus
+  // beyond ns
+  function automatic longint late_time(input loop_model_t m, input int beyond);
+    return ((predicted(m) + late_bound(m)) >>> 5) + longint'(beyond);
+  endfunction
+
+  // Whole-ns station time of the first frame inside the early bound, less
+  // beyond ns
+  function automatic longint early_time(input loop_model_t m, input int beyond);
+    return ((predicted(m) - early_bound(m) + 31) >>> 5) - longint'(beyond);
+  endfunction
+
+  function automatic longint error_time(input loop_model_t m, input int error_ns);
+    return (predicted(m) >>> 5) + longint'(error_ns);
+  endfunction
+
+  function automatic loop_model_t loop_update(input loop_model_t m, input longint s, output string outcome);
+    loop_model_t next;
+    longint      e;
+    next = m;
+    e    = 32 * s - predicted(m);
+    if (m.state == LOOP_NONE) begin
+      next.f     = 8 * s;
+      next.state = LOOP_ONE;
+      outcome    = "taken";
+    end else if (m.state == LOOP_ONE) begin
+      next.p     = 32 * s - 4 * m.f;
+      next.f     = 8 * s;
+      next.state = LOOP_PROVISIONAL;
+      outcome    = "taken";
+    end else if (e <= late_bound(m) && e >= -early_bound(m)) begin
+      next.f     = (4 * m.f + m.p + (e >>> 3)) >>> 2;
+      next.p     = m.p + (e >>> 5);
+      next.state = LOOP_LOCKED;
+      outcome    = "filtered";
+    end else if (m.state == LOOP_LOCKED && e > 0) begin
+      next.f     = 8 * s;
+      next.state = LOOP_PROVISIONAL;
+      outcome    = "stepped, P kept";
+    end else begin
+      next.p     = 32 * s - 4 * m.f;
+      next.f     = 8 * s;
+      next.state = LOOP_PROVISIONAL;
+      outcome    = "stepped";
+    end
+    return next;
+  endfunction
+
+  // Whole-ns station time reaches 1/32 ns beyond a bound with a rounded-off
+  // fraction only after some filtered errors. This finds the first such
+  // error, in whole ns, from a PROVISIONAL loop with F and P in whole ns.
+  function automatic int tight_error(input loop_model_t m, input logic late);
+    for (int x = 1; x < 64; x++) begin
+      loop_model_t next;
+      string       outcome;
+      next = loop_update(m, error_time(m, x), outcome);
+      if (late && next.p % 2 != 0 && 32 * late_time(next, 1) - predicted(next) == late_bound(next) + 1) begin
+        return x;
+      end
+      if (!late && next.p % 4 != 0 && predicted(next) - 32 * early_time(next, 1) == early_bound(next) + 1) begin
+        return x;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The frame completes at station time s and is accepted at once. Its
+  // stamp must be the model's F rounded up to a whole ns.
+  task automatic bound_frame(input string name, input longint s, input loop_state_t state, input string outcome);
+    loop_model_t next;
+    string       model_outcome;
+    longint      e;
+    longint      bound;
+    longint      expected;
+    logic        pass;
+
+    e     = 32 * s - predicted(model_9);
+    bound = e > 0 ? late_bound(model_9) : -early_bound(model_9);
+    next  = loop_update(model_9, s, model_outcome);
+    if (model_9.state != state || model_outcome != outcome) begin
+      $display("ERROR bound: %s is %s from %s in the model", name, model_outcome, model_9.state.name());
+      errors++;
+    end
+    model_9  = next;
+    expected = ((next.f + 7) >>> 3) % 64'd4294967296;
+
+    accept_time_9 = -1;
+    alloc_time[9] = s - 2_000;
+    done_time[9]  = s;
+    while (longint'(core_time) < s) begin
+      advance_time(s - longint'(core_time) < 1_000 ? s - longint'(core_time) : 1_000);
+    end
+    repeat (96) @(posedge clk);
+
+    pass = !filling[9] && accept_time_9 == s && stamp_9 == expected;
+    bound_checks++;
+    if (!pass) begin
+      bound_failures++;
+      errors++;
+    end
+    if (state == LOOP_NONE || state == LOOP_ONE) begin
+      $display("bound %s: %-40s %-16s stamp %0d, expected %0d", pass ? "pass" : "FAIL", name, outcome, stamp_9,
+               expected);
+    end else begin
+      $display("bound %s: %-40s %-16s e %11.5f ns, bound %11.5f ns, stamp %0d, expected %0d",
+               pass ? "pass" : "FAIL", name, outcome, real'(e) / 32.0, real'(bound) / 32.0, stamp_9, expected);
+    end
+    if (accept_time_9 != s) begin
+      $display("ERROR bound: frame completing at %0d ns accepted at %0d ns", s, accept_time_9);
+      errors++;
+    end
+  endtask
+
+  // Frames of the run, each placed by its anchor. START disables and enables
+  // the flow, which returns the loop to NONE, and GAP places a frame a
+  // number of ns after the previous one.
+  typedef enum int {ANCHOR_START, ANCHOR_GAP, ANCHOR_LATE, ANCHOR_EARLY, ANCHOR_ERROR} anchor_t;
+
+  typedef struct {
+    string       name;
+    anchor_t     anchor;
+    int          offset;
+    loop_state_t state;
+    string       outcome;
+  } bound_step_t;
+
+  bound_step_t bound_steps [$];
+
+  function automatic void add_step(input string name, input anchor_t anchor, input int offset,
+                                   input loop_state_t state = LOOP_NONE, input string outcome = "");
+    bound_steps.push_back('{name, anchor, offset, state, outcome});
+  endfunction
+
+  // Two frames a gap apart leave F and P in whole ns, in PROVISIONAL.
+  function automatic void add_start(input int gap);
+    add_step("", ANCHOR_START, 0);
+    add_step("first frame", ANCHOR_GAP, 5_000, LOOP_NONE, "taken");
+    add_step("second frame", ANCHOR_GAP, gap, LOOP_ONE, "taken");
+  endfunction
+
+  // With a first gap of 20,480 ns an error of exactly P / 4 leaves F and P
+  // in whole ns, with P / 2 and P / 4 in whole ns too, so whole-ns station
+  // time meets those bounds exactly.
+  task automatic run_bound();
+    int          gap;
+    int          late_error;
+    int          early_error;
+    loop_model_t start;
+    longint      s;
+    gap = 20_480;
+
+    // PROVISIONAL to LOCKED at +P / 4, filtered at +P / 2
+    add_start(gap);
+    add_step("PROVISIONAL, e = +P/4", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "filtered");
+    add_step("LOCKED, e = +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
+
+    // PROVISIONAL step beyond +P / 4
+    add_start(gap);
+    add_step("PROVISIONAL, e = +P/4 + 1 ns", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+
+    // PROVISIONAL to LOCKED at -P / 4, filtered at -P / 4 and below +P / 2
+    add_start(gap);
+    add_step("PROVISIONAL, e = -P/4", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "filtered");
+    add_step("LOCKED, e = -P/4", ANCHOR_EARLY, 0, LOOP_LOCKED, "filtered");
+    add_step("LOCKED, e last ns below +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
+
+    // PROVISIONAL step beyond -P / 4
+    add_start(gap);
+    add_step("PROVISIONAL, e = -P/4 - 1 ns", ANCHOR_EARLY, 1, LOOP_PROVISIONAL, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+
+    // LOCKED late step beyond +P / 2, then a PROVISIONAL step on the kept P
+    add_start(gap);
+    add_step("PROVISIONAL, e = +P/4", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "filtered");
+    add_step("LOCKED, e = +P/2 + 1 ns", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e = +P/4 + 1 ns on kept P", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+
+    // LOCKED early step beyond -P / 4
+    add_start(gap);
+    add_step("PROVISIONAL, e = -P/4", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "filtered");
+    add_step("LOCKED, e = -P/4 - 1 ns", ANCHOR_EARLY, 1, LOOP_LOCKED, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+
+    // LOCKED with fractional bounds, each side of each bound
+    start.state = LOOP_PROVISIONAL;
+    start.f     = 0;
+    start.p     = 32 * longint'(gap);
+    late_error  = tight_error(start, 1'b1);
+    early_error = tight_error(start, 1'b0);
+    $display("bound: filtered errors of %0d ns and %0d ns lead to fractional bounds", late_error, early_error);
+    if (late_error == 0 || early_error == 0) begin
+      $display("ERROR bound: no error found for a fractional bound");
+      errors++;
+    end
+    add_start(gap);
+    add_step($sformatf("PROVISIONAL, e = +%0d ns", late_error), ANCHOR_ERROR, late_error, LOOP_PROVISIONAL,
+             "filtered");
+    add_step("LOCKED, e last ns below +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
+    add_start(gap);
+    add_step($sformatf("PROVISIONAL, e = +%0d ns", late_error), ANCHOR_ERROR, late_error, LOOP_PROVISIONAL,
+             "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e = +P/4 + 1 ns on kept P", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
+    add_start(gap);
+    add_step($sformatf("PROVISIONAL, e = +%0d ns", early_error), ANCHOR_ERROR, early_error, LOOP_PROVISIONAL,
+             "filtered");
+    add_step("LOCKED, e last ns above -P/4", ANCHOR_EARLY, 0, LOOP_LOCKED, "filtered");
+    add_start(gap);
+    add_step($sformatf("PROVISIONAL, e = +%0d ns", early_error), ANCHOR_ERROR, early_error, LOOP_PROVISIONAL,
+             "filtered");
+    add_step("LOCKED, e first ns below -P/4", ANCHOR_EARLY, 1, LOOP_LOCKED, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+
+    write_context(9, 64'd10_000 << 16, 0, 0);
+    core_time_valid = 1'b1;
+    s = longint'(core_time);
+    foreach (bound_steps[i]) begin
+      case (bound_steps[i].anchor)
+        ANCHOR_START: begin
+          flow_enable[9] = 1'b0;
+          repeat (40) @(posedge clk);
+          flow_enable[9] = 1'b1;
+          repeat (100) @(posedge clk);
+          model_9.state = LOOP_NONE;
+          s = longint'(core_time);
+        end
+        ANCHOR_GAP:   s = s + longint'(bound_steps[i].offset);
+        ANCHOR_LATE:  s = late_time(model_9, bound_steps[i].offset);
+        ANCHOR_EARLY: s = early_time(model_9, bound_steps[i].offset);
+        default:      s = error_time(model_9, bound_steps[i].offset);
+      endcase
+      if (bound_steps[i].anchor != ANCHOR_START) begin
+        bound_frame(bound_steps[i].name, s, bound_steps[i].state, bound_steps[i].outcome);
+      end
+    end
+    $display("bound: %0d checks, %0d failed", bound_checks, bound_failures);
   endtask
 
 endmodule

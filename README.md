@@ -46,7 +46,7 @@ fails on the RTL before it and passes after it. The following table gives them.
 
 | Fault before the mend | Mend | Test |
 |---|---|---|
-| After one skipped source frame the next good frame was stamped about 7/8 of a period late and dropped | TLL states NONE, ONE, PROVISIONAL and LOCKED: a late step in LOCKED keeps the period, a frame more than a quarter period early steps, and a period taken from one gap is confirmed within a quarter period before the loop locks (doc/spec.rst, Eligibility and the TLL) | bench run `tll` (frames identified at tx), unit bench `r_tick_tb` runs `skip`, `early`, `first`, `period`, `resume`, `resume_first`, `jitter` |
+| After one skipped source frame the next good frame was stamped about 7/8 of a period late and dropped | TLL states NONE, ONE, PROVISIONAL and LOCKED: a late step in LOCKED keeps the period, a frame more than a quarter period early steps, and a period taken from one gap is confirmed within a quarter period before the loop locks (doc/spec.rst, Eligibility and the TLL) | bench run `tll` (frames identified at tx), unit bench `r_tick_tb` runs `skip`, `early`, `first`, `period`, `resume`, `resume_first`, `jitter`, `bound` |
 | When many flows realigned at once, flows waiting for the serial divider lost their tick (22 of 24 sends after a ref reset) | each flow's realigning visit stores its core copy of station time in its tick-ring row, the divider starts from it, and the first tick is made however late, at most 128 J + 160 core cycles after the visit (doc/spec.rst, Realignment) | bench run `rst_cfg_ref` |
 | A core reset during a register request could acknowledge it twice and lose the next request | peer reset copies pass two more flops on the receiving clock, so every flop that decides on one sees it at the same edge, and the register block's clock gate enables come from registers; doc/interface.rst, Behaviour in Reset, gives the new window | unit bench `p_regs_tb` (150 ps of routed delay on the reset copy into `user_wait`) |
 | A protocol error after the first beat of a frame's first slice counted a dropped frame | the drop of the frame that the faulty slice opened frees its slot and returns wp without a count | bench run `errors` |
@@ -249,9 +249,9 @@ Main (release 1.1 and the functional mends):
   have tests since commit d076430 (`signoff run --only mutants` in a worktree of that bench: 30 of 30 and 18
   of 20), after the sign-off run of pass 13, which gave 29 of 30 and 17 of 20.
 - The twelve bench runs take about 72 to 89 s together on main (signoff's note, on a loaded machine), over
-  the 40 s that keeps gatesim and mutants quick. The specification does not say how the TLL rounds e / 8
-  and e / 32 (the RTL and the model round down), and no test places a TLL error exactly on a bound or
-  abandons a division (review row T5).
+  the 40 s that keeps gatesim and mutants quick. Every run of `r_tick_tb`, `bound` included, also passes
+  with the TLL's e / 8 or e / 32 rounded toward zero or its F rounded up, and the top-level bench was not
+  run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
   crossing list names as a crossing source, and the TLL and scheduler rings (3,840 flops), which shift in
   every cycle. `make eco-clock` stays as a trial target of release 1.0 and stops on a gate leaf (review row

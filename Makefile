@@ -425,6 +425,10 @@ UNIT_OUT     := build/unit
 UNIT_JOBS    ?= 2
 UNIT_SECONDS := 600
 
+# Named runs of a bench, each a simulation of its own; a bench not listed
+# runs its default test.
+UNIT_RUNS_r_tick_tb := drift guard skip early first period resume resume_first jitter bound
+
 .PHONY: unit-bench
 unit-bench:
 	@mkdir -p $(UNIT_OUT)
@@ -436,10 +440,17 @@ unit-bench:
 	       $$(jq -r '.files[]' design.json) tb/models/*.sv $$bench > $(UNIT_OUT)/$$name.build.log 2>&1; then \
 	    echo "$$name: build failed"; failed="$$failed $$name"; continue; \
 	  fi; \
-	  timeout $(UNIT_SECONDS) $(UNIT_OUT)/$$name/sim > $(UNIT_OUT)/$$name.log 2>&1 || true; \
-	  result=$$(grep -v '^- ' $(UNIT_OUT)/$$name.log | tail -1 || true); \
-	  echo "$$name: $$result"; \
-	  if [ "$$result" != "BENCH PASS" ]; then failed="$$failed $$name"; fi; \
+	  case $$name in \
+	    r_tick_tb) tests="$(UNIT_RUNS_r_tick_tb)";; \
+	    *)         tests=default;; \
+	  esac; \
+	  for test in $$tests; do \
+	    if [ "$$test" = default ]; then label=$$name; args=""; else label=$$name.$$test; args="+test=$$test"; fi; \
+	    timeout $(UNIT_SECONDS) $(UNIT_OUT)/$$name/sim $$args > $(UNIT_OUT)/$$label.log 2>&1 || true; \
+	    result=$$(grep -v '^- ' $(UNIT_OUT)/$$label.log | tail -1 || true); \
+	    echo "$$label: $$result"; \
+	    if [ "$$result" != "BENCH PASS" ]; then failed="$$failed $$label"; fi; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "unit-bench failed:$$failed"; exit 1; fi
 

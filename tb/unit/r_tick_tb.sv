@@ -535,6 +535,8 @@ module r_tick_tb;
           run_jitter();
         end else if (test == "bound") begin
           run_bound();
+        end else if (test == "round") begin
+          run_round();
         end else begin
           $display("ERROR unknown test %s", test);
           errors++;
@@ -1221,6 +1223,219 @@ module r_tick_tb;
       end
     end
     $display("bound: %0d checks, %0d failed", bound_checks, bound_failures);
+  endtask
+
+  // ==========================================================================
+  // Rounding of the filter
+  // ==========================================================================
+
+  typedef enum int {ROUND_SPEC, ROUND_E8_ZERO, ROUND_E32_ZERO, ROUND_F_UP} rounding_t;
+
+  localparam int ROUND_RANGE = 8;
+  localparam int ROUND_DEPTH = 4;
+
+  // The search and the changed loop are kept out of line, because Verilator
+  // splits an initial process that grows too large and then loses the join
+  // of its fork.
+
+  // Loops with a wrong rounding, by rounding
+  string       rounding_names [4] = '{"specified", "e/8 toward zero", "e/32 toward zero", "F rounded up"};
+  loop_model_t round_models   [4];
+  int          round_told     [4] = '{default: 0};
+  int          round_checks   = 0;
+  int          round_failures = 0;
+
+  function automatic longint stamp_of(input loop_model_t m);
+    return ((m.f + 7) >>> 3) % 64'd4294967296;
+  endfunction
+
+  // Reference loop with one rounding of the filter changed
+  function automatic loop_model_t rounded_update(input loop_model_t m, input longint s, input rounding_t rounding);
+    /* verilator no_inline_task */
+    loop_model_t next;
+    string       outcome;
+    longint      e;
+    longint      e8;
+    longint      e32;
+    longint      sum;
+    next = loop_update(m, s, outcome);
+    if (outcome != "filtered") begin
+      return next;
+    end
+    e   = 32 * s - predicted(m);
+    e8  = e >>> 3;
+    e32 = e >>> 5;
+    if (rounding == ROUND_E8_ZERO && e < 0 && e % 8 != 0) begin
+      e8++;
+    end
+    if (rounding == ROUND_E32_ZERO && e < 0 && e % 32 != 0) begin
+      e32++;
+    end
+    sum    = predicted(m) + e8;
+    next.f = rounding == ROUND_F_UP ? (sum + 3) >>> 2 : sum >>> 2;
+    next.p = m.p + e32;
+    return next;
+  endfunction
+
+  // Finds errors in whole ns from the rounded-down prediction, at most
+  // ROUND_DEPTH frames, all filtered. The loop with the wrong rounding
+  // stays equal to the specified one until the last frame, whose stamp then
+  // differs and whose error has the given sign. A wrong e / 32 reaches the
+  // stamp only through the next prediction, so that loop may differ in P
+  // alone before the last frame.
+  function automatic logic round_search(input loop_model_t start, input rounding_t rounding, input int sign,
+                                        output int found [$]);
+    /* verilator no_inline_task */
+    int span;
+    int count;
+    span  = 2 * ROUND_RANGE + 1;
+    count = 1;
+    for (int depth = 1; depth <= ROUND_DEPTH; depth++) begin
+      count *= span;
+      for (int n = 0; n < count; n++) begin
+        loop_model_t right;
+        loop_model_t wrong;
+        int          code;
+        logic        good;
+        right = start;
+        wrong = start;
+        code  = n;
+        good  = 1'b1;
+        found.delete();
+        for (int k = 0; k < depth && good; k++) begin
+          int     x;
+          longint s;
+          longint e;
+          string  outcome;
+          x     = code % span - ROUND_RANGE;
+          code /= span;
+          s     = error_time(right, x);
+          e     = 32 * s - predicted(right);
+          wrong = rounded_update(wrong, s, rounding);
+          right = loop_update(right, s, outcome);
+          found.push_back(x);
+          if (outcome != "filtered") begin
+            good = 1'b0;
+          end else if (k < depth - 1) begin
+            good = right.f == wrong.f && (right.p == wrong.p || (rounding == ROUND_E32_ZERO && k == depth - 2));
+          end else begin
+            good = stamp_of(right) != stamp_of(wrong) && (sign > 0 ? e > 0 : e < 0);
+          end
+        end
+        if (good) begin
+          return 1'b1;
+        end
+      end
+    end
+    found.delete();
+    return 1'b0;
+  endfunction
+
+  // The frame completes at station time s and is accepted at once. Its
+  // stamp must be the specified loop's F rounded up to a whole ns.
+  task automatic round_frame(input string name, input longint s, input rounding_t target);
+    string  outcome;
+    longint e;
+    longint expected;
+    longint wrong [4];
+    logic   pass;
+
+    e        = 32 * s - predicted(model_9);
+    model_9  = loop_update(model_9, s, outcome);
+    expected = stamp_of(model_9);
+    for (int r = 1; r < 4; r++) begin
+      round_models[r] = rounded_update(round_models[r], s, rounding_t'(r));
+      wrong[r]        = stamp_of(round_models[r]);
+      if (wrong[r] != expected) begin
+        round_told[r]++;
+      end
+    end
+    if (target != ROUND_SPEC && wrong[target] == expected) begin
+      $display("ERROR round: %s gives the specified stamp", rounding_names[target]);
+      errors++;
+    end
+
+    accept_time_9 = -1;
+    alloc_time[9] = s - 2_000;
+    done_time[9]  = s;
+    while (longint'(core_time) < s) begin
+      advance_time(s - longint'(core_time) < 1_000 ? s - longint'(core_time) : 1_000);
+    end
+    repeat (96) @(posedge clk);
+
+    pass = !filling[9] && accept_time_9 == s && stamp_9 == expected;
+    round_checks++;
+    if (!pass) begin
+      round_failures++;
+      errors++;
+    end
+    if (outcome == "filtered") begin
+      $display("round %s: %-34s e %10.5f ns, stamp %0d, expected %0d, e/8 %0d, e/32 %0d, F up %0d",
+               pass ? "pass" : "FAIL", name, real'(e) / 32.0, stamp_9, expected, wrong[ROUND_E8_ZERO],
+               wrong[ROUND_E32_ZERO], wrong[ROUND_F_UP]);
+    end else begin
+      $display("round %s: %-34s %-16s stamp %0d, expected %0d", pass ? "pass" : "FAIL", name, outcome, stamp_9,
+               expected);
+    end
+    if (accept_time_9 != s) begin
+      $display("ERROR round: frame completing at %0d ns accepted at %0d ns", s, accept_time_9);
+      errors++;
+    end
+  endtask
+
+  // Each case starts the loop afresh with two frames 20,480 ns apart, then
+  // places the frames that round_search finds for it.
+  task automatic round_case(input rounding_t rounding, input int sign);
+    string       name;
+    loop_model_t model;
+    string       outcome;
+    int          steps [$];
+    longint      times [$];
+
+    name        = $sformatf("%s, e %s 0", rounding_names[rounding], sign > 0 ? ">" : "<");
+    model.state = LOOP_NONE;
+    times.push_back(longint'(core_time) + 5_000);
+    times.push_back(times[0] + 20_480);
+    model = loop_update(model, times[0], outcome);
+    model = loop_update(model, times[1], outcome);
+    if (!round_search(model, rounding, sign, steps)) begin
+      $display("ERROR round: no frames found for %s", name);
+      errors++;
+    end
+    foreach (steps[k]) begin
+      times.push_back(error_time(model, steps[k]));
+      model = loop_update(model, times[k+2], outcome);
+    end
+
+    flow_enable[9] = 1'b0;
+    repeat (40) @(posedge clk);
+    flow_enable[9] = 1'b1;
+    repeat (100) @(posedge clk);
+    model_9.state = LOOP_NONE;
+    for (int r = 1; r < 4; r++) begin
+      round_models[r].state = LOOP_NONE;
+    end
+    foreach (times[k]) begin
+      round_frame($sformatf("%s, frame %0d", name, k + 1), times[k],
+                  k == times.size() - 1 && k >= 2 ? rounding : ROUND_SPEC);
+    end
+  endtask
+
+  // A wrong e / 8 or e / 32 differs from the specified one only for a
+  // negative e, and a wrong e / 32 shows in the frame after it, whose
+  // error has either sign.
+  rounding_t round_roundings [5] = '{ROUND_F_UP, ROUND_F_UP, ROUND_E8_ZERO, ROUND_E32_ZERO, ROUND_E32_ZERO};
+  int        round_signs     [5] = '{1, -1, -1, 1, -1};
+
+  task automatic run_round();
+    write_context(9, 64'd10_000 << 16, 0, 0);
+    core_time_valid = 1'b1;
+    foreach (round_roundings[i]) begin
+      round_case(round_roundings[i], round_signs[i]);
+    end
+    $display("round: %0d checks, %0d failed, stamps told apart from e/8 %0d, e/32 %0d, F up %0d times",
+             round_checks, round_failures, round_told[ROUND_E8_ZERO], round_told[ROUND_E32_ZERO],
+             round_told[ROUND_F_UP]);
   endtask
 
 endmodule

@@ -427,7 +427,7 @@ UNIT_SECONDS := 600
 
 # Named runs of a bench, each a simulation of its own; a bench not listed
 # runs its default test.
-UNIT_RUNS_r_tick_tb := drift guard skip early first period resume resume_first jitter bound
+UNIT_RUNS_r_tick_tb := drift guard skip early first period resume resume_first jitter bound round
 
 .PHONY: unit-bench
 unit-bench:

@@ -249,9 +249,9 @@ Main (release 1.1 and the functional mends):
   have tests since commit d076430 (`signoff run --only mutants` in a worktree of that bench: 30 of 30 and 18
   of 20), after the sign-off run of pass 13, which gave 29 of 30 and 17 of 20.
 - The twelve bench runs take about 72 to 89 s together on main (signoff's note, on a loaded machine), over
-  the 40 s that keeps gatesim and mutants quick. Every run of `r_tick_tb`, `bound` included, also passes
-  with the TLL's e / 8 or e / 32 rounded toward zero or its F rounded up, and the top-level bench was not
-  run against those changes. No test abandons a division (review row T5).
+  the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
+  F rounded up, run `round` of `r_tick_tb` fails and every other run of that bench passes. The top-level
+  bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
   crossing list names as a crossing source, and the TLL and scheduler rings (3,840 flops), which shift in
   every cycle. `make eco-clock` stays as a trial target of release 1.0 and stops on a gate leaf (review row

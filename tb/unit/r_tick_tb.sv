@@ -1234,10 +1234,6 @@ module r_tick_tb;
   localparam int ROUND_RANGE = 8;
   localparam int ROUND_DEPTH = 4;
 
-  // The search and the changed loop are kept out of line, because Verilator
-  // splits an initial process that grows too large and then loses the join
-  // of its fork.
-
   // Loops with a wrong rounding, by rounding
   string       rounding_names [4] = '{"specified", "e/8 toward zero", "e/32 toward zero", "F rounded up"};
   loop_model_t round_models   [4];
@@ -1249,7 +1245,10 @@ module r_tick_tb;
     return ((m.f + 7) >>> 3) % 64'd4294967296;
   endfunction
 
-  // Reference loop with one rounding of the filter changed
+  // Reference loop with one rounding of the filter changed. This function
+  // and round_search are kept out of line, because Verilator splits an
+  // initial process that grows too large and then loses the join of its
+  // fork.
   function automatic loop_model_t rounded_update(input loop_model_t m, input longint s, input rounding_t rounding);
     /* verilator no_inline_task */
     loop_model_t next;

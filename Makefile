@@ -216,9 +216,9 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 
 # The first session extracts the filled database and picks candidate swaps
-# on the functional mode at SS. A session for each mode at FF then adds
-# LVT to RVT swaps on paths short of the hold margin and the swaps of nets
-# over the slew limit at FF (flow/eco_fast.tcl). One session for each mode
+# on the functional mode at SS. A session for each mode at FF and at SS then
+# adds LVT to RVT swaps on paths short of the hold margin and the swaps of
+# nets over the slew limit (flow/eco_fast.tcl). One session for each mode
 # and corner then times them with the extracted SPEF, since the port delays of a mode SDC
 # cannot be replaced in a session. Swaps that leave an endpoint worse are
 # rejected, and the rounds repeat until none is.
@@ -275,10 +275,12 @@ eco-swaps:
 	  FSYNC_ECO_MODE=func FSYNC_ECO_CORNER=slow FSYNC_ECO_MARGIN=$(ECO_MARGIN)
 	grep "^eco:" $(LOGS)/6_1_eco.log
 	for mode in $(MODES); do \
-	  $(call ORFS_RUN,flow/eco_fast.tcl,6_1_eco_fast_$$mode) $(ECO_SESSION) \
-	    FSYNC_ECO_MODE=$$mode FSYNC_ECO_CORNER=fast > /dev/null \
-	    || { tail -5 $(LOGS)/6_1_eco_fast_$$mode.log; exit 1; }; \
-	  grep "^eco_fast:" $(LOGS)/6_1_eco_fast_$$mode.log; \
+	  for corner in fast slow; do \
+	    $(call ORFS_RUN,flow/eco_fast.tcl,6_1_eco_hold_$${mode}_$$corner) $(ECO_SESSION) \
+	      FSYNC_ECO_MODE=$$mode FSYNC_ECO_CORNER=$$corner > /dev/null \
+	      || { tail -5 $(LOGS)/6_1_eco_hold_$${mode}_$$corner.log; exit 1; }; \
+	    grep "^eco_fast:" $(LOGS)/6_1_eco_hold_$${mode}_$$corner.log; \
+	  done; \
 	done
 	touch $(RESULTS)/6_1_eco.rejected
 	for round in $$(seq $(ECO_ROUNDS)); do \

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_fast.tcl
-# Hold and slew swaps of the routed database in one mode at FF
+# Hold and slew swaps of the routed database in one mode and corner
 # ============================================================================
 
 # The tree stage repairs hold per mode on placement parasitics, and global
@@ -30,6 +30,9 @@
 # that ends a path still under the margin after the rounds is swapped LVT
 # to RVT as a last step; eco_check.tcl times its other paths in every mode
 # and corner like any other swap.
+
+# The session runs at SS as well. On pass 14 a shift-mode path missed hold
+# at SS by 1.26 ps after the routed tree, which the FF sessions do not see.
 
 source [file join [file dirname [info script]] eco_load.tcl]
 

@@ -364,6 +364,16 @@ S30    With 1,391 leaf drivers the tree builder    medium  A two-load tree stage
        quadrant stages, which then drove 16 loads          quadrant stages split into copies again     391.3 ps, mean
        each and were not split: core mean 374.7            (flow/clock_upsize.tcl).                    351.6 ps
        ps, latest 418.1 ps at the tree stage.
+S31    Global routing built the clock stage        medium  A routing alpha of 0.95 on every clock      clock report of run
+       nets as trees of least wire: the net of             net whose loads are all tree buffers        ``pass14``: latest
+       clkbuf_2_2_0_core_clock_copy2 reached a             (flow/grt_pre.tcl), so their trees run      361.0 ps, skew
+       load 65 um away over about 150 um, 60 ps            close to shortest paths from the driver.    80.9 ps at SS
+       after the copy, and held the latest core
+       registers (367.8 ps at SS, pass 13).
+S32    The final stage's hold sessions ran at      low     A hold swap session for each mode at SS     signoff slack on
+       FF only, and shift missed hold at SS by             as well as FF (flow/eco_fast.tcl, target    run ``pass14``
+       1.26 ps on the routed pass 14.                      eco-swaps): one input buffer to RVT, +9.5
+                                                           ps.
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

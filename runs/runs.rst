@@ -51,7 +51,10 @@ GDS rows with the timing of its sign-off checks, the second after the final
 stage of commit 23bdc5b on the same routed database. The ``trial 58d0565`` rows are
 the tree trial of runs/pass13.rst with ICGx5 gate leaves and BUFx12f stages on the RTL of
 commit 58d0565, and the pass13 rows the stages of that pass, the GDS row with the timing of its
-sign-off run. The place_t rows are the placement snapshots of
+sign-off run. The ``grt`` rows are the global-route trials of runs/pass14.rst on
+pass 13's tree stage database, with the setup after the slew repair and before the hold
+sessions, and the pass14 rows the stages of that pass, the GDS row with the timing of its
+second sign-off run. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -149,4 +152,11 @@ trial 58d0565  24         global route         -0.9       not read  +10.0      0
 pass13         24         clock tree, hold     +29.7      not read  +11.0      not run   not run  not read
 pass13         24         global route         +1.7       not read  +10.0      0         not run  not read
 pass13         24         GDS                  +20.2      not read  +2.2       0         0        not read
+grt p13        24         global route         +1.7       not read  not run    0         not run  not read
+grt a0.8       24         global route         +4.1       not read  not run    0         not run  not read
+grt a0.8 gate  24         global route         +4.0       not read  not run    0         not run  not read
+grt a0.8 res   24         global route         +3.1       not read  not run    0         not run  not read
+grt a0.95      24         global route         +0.8       not read  not run    0         not run  not read
+pass14         24         global route         +0.8       not read  +8.8       0         not run  not read
+pass14         24         GDS                  +13.3      not read  +2.3       0         0        14,180
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

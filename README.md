@@ -9,8 +9,9 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 Release 1.0 is signed off and is the released design. Main holds the clock gates and the clock network
 sized for power of release 1.1 and the mends of five functional faults found at the ports (section
-Functional mends on main). Main was laid out again as pass 13 and is not signed off (section Release 1.1
-on main).
+Functional mends on main). Main was laid out again as pass 14 and is not signed off: its sign-off run
+gave SIGNOFF PASS, but the core clock misses its insertion and skew limits at SS by 11.0 ps and 0.9 ps
+(section Release 1.1 on main).
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
@@ -26,7 +27,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates, flow changes and the five functional mends landed; pass 13 (section Release 1.1 on main) is the layout of main; not signed off |
+| 1.1 | main | RTL clock gates, flow changes and the five functional mends landed; pass 14 (section Release 1.1 on main) is the layout of main; not signed off |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -150,7 +151,7 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   `scan_en` as its test enable. Synthesis gives 84,596 cells against 96,598. The rings of u_tll and u_sched
   (3,840 flops) shift every cycle and have no load condition to gate.
 - The design review of the change added rows G1 to G15 to doc/design_review.rst, and the layouts of 1.1
-  rows S24 to S28.
+  rows S24 to S32.
 - Placement: the writer's 512 data entry registers and the cells on their way to `mem_wdata` are moved to
   their pins after global placement, and the buffers of their select to their loads (S25); without their
   load multiplexers the placer had put them 150 um away.
@@ -167,59 +168,69 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
 - Hold: tree-stage margin 11 ps derived from passes 8 to 10, hold repaired at global route in every mode,
   wide repair nets split beside their driver to 64 loads (flow/fanout_split.tcl, runs/hold_recovery.rst),
   hold cells HB1xp67 to HB4xp67 free for repair and kept off setup-critical paths.
-- The final stage has no clock ECO.
+- Global route gives the clock stage nets, whose loads are all tree buffers, a routing alpha of 0.95, so
+  that their trees run close to shortest paths from the driver (S31).
+- The final stage has no clock ECO. Its hold swap sessions run in every mode at SS as well as FF (S32).
 
-`make ci` with an empty HOME passed on a clean clone of commit 9eab095 (about 45 min beside the layout's
-detailed routing); the commits after it change the crossing list, the pending list, the run records, the
-design review and this README.
+`make ci` with an empty HOME passed on a clean clone of commit 9c6016b (all ten steps, beside the layout's
+detailed routing); the commits after it add the TLL unit runs `bound` and `round` to `make unit-bench`
+(all 20 runs of the ten unit benches pass), the hold swap sessions at SS, the pending list and the run
+records.
 
-The following table gives 1.0 beside the twelfth pass of 1.1 (runs/pass12.rst, a trial whose flow, RTL and
-constraints equal commit 8bd4239, judged by `signoff run --only`) and the thirteenth pass, the layout of
-main with the functional mends (runs/pass13.rst): flow, RTL and constraints of commit 05eb16c, run stage by
-stage in main's checkout from an empty build folder with `make final NUM_CORES=8`, then judged at commit
-9eab095 by `make signoff-run SIGNOFF_ARGS=--record` (which wrote runs/signoff.csv) and the own checks named,
-and again by `signoff run --only crossings` and `--only drc` with the crossing list and pending list of
-commit 4976c43. Neither is the release build, and 1.1 is not signed off.
+The following table gives 1.0 beside the thirteenth pass (runs/pass13.rst: flow, RTL and constraints of
+commit 05eb16c, judged at commit 9eab095) and the fourteenth pass, the layout of main (runs/pass14.rst). Pass
+14 has the RTL, synthesis, placement and tree stage of pass 13, built in main's checkout from an empty build
+folder at 8 threads, and the flow of commit a8d0e54 from global route on: `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` reran global route and every later stage, since the content stamps found the earlier
+ones unchanged. Its figures come from `make signoff-run SIGNOFF_ARGS=--record` at commit 7325616 (which wrote
+runs/signoff.csv) and the own checks named. Neither is the release build.
 
-| Item | Target | 1.0 (pass 10, 2b6018f) | pass 12 (8bd4239) | pass 13 (05eb16c) |
+| Item | Target | 1.0 (pass 10, 2b6018f) | pass 13 (05eb16c) | pass 14 (a8d0e54) |
 |---|---|---|---|---|
-| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.7 mW (total 100.3 mW) | 30.1 mW: clock 11.1, sequential 15.3, combinational 3.7 (total 99.7 mW) |
-| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 84,596 | 80,774 |
-| cells after layout (no fill, taps) | | 109,994 | 82,867 | 86,462 |
-| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,553 | 3,672 |
-| clock gates (RTL, with copies) | | 2 (OCC) | 400 RTL gates, 561 gate cells | 405 RTL gates, 986 gate cells |
-| leaf buffers, dummy loads | | 1,735, 1,507 | 538, 132 | 542, 72 |
-| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +14.9 ps | +20.2 ps |
-| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.2 ps | +2.2 ps |
-| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 368.5 ps func, 356.3 ps shift (open) | 367.8 ps func and capture, 356.7 ps shift (open) |
-| core skew | 80 ps | 38.6 ps | 77.6 ps at SS | 89.6 ps at SS, 84.3 at TT, 83.6 at FF (open) |
+| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.1 mW: clock 11.1, sequential 15.3, combinational 3.7 (total 99.7 mW) | 30.1 mW: clock 11.0, sequential 15.3, combinational 3.7 (total 99.7 mW) |
+| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 80,774 | 80,774 |
+| cells after layout (no fill, taps) | | 109,994 | 86,462 | 86,393 |
+| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,672 | 3,599 |
+| clock gates (RTL, with copies) | | 2 (OCC) | 405 RTL gates, 986 gate cells | 405 RTL gates, 986 gate cells |
+| leaf buffers, dummy loads | | 1,735, 1,507 | 542, 72 | 542, 72 |
+| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +20.2 ps | +13.3 ps (met; under the 1.1 target, open) |
+| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.2 ps | +2.3 ps |
+| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 367.8 ps func and capture, 356.7 ps shift (open) | 361.0 ps func and capture, 350.0 ps shift (open) |
+| core skew | 80 ps | 38.6 ps | 89.6 ps at SS, 84.3 at TT, 83.6 at FF (open) | 80.9 ps at SS (open), 77.4 at TT, 79.3 at FF |
 | OCC simulation, routed | all items | 24 of 24 | 33 of 33 | 33 of 33 |
-| scan shift, four-state simulation | pass | pass | not run | 16 of 16 chains; four-state 8 of 10 items (open) |
-| DRC | clean | clean | 2 V1.S.2 markers in ICGx8DC (open) | clean (134 of 667 windows, as on 1.0) |
-| clocks, IR, LVS, equiv, gatesim | pass | pass | pass (gatesim not run) | pass (IR 1.88% VDD, gatesim 24 of 24) |
-| crossings, rtl | pass | pass | crossings pass, rtl not run | crossings pass (14 of 14, with the entry of pass 13); rtl fails (open) |
-| SLVT share | at most 35% | 1.77% | 1.99% | 2.43% |
-| bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12, 99.67%, 99.25% | 12 of 12 (19 of 19 items), 99.68%, 99.16% |
-| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 85% | 96.7%, 85% at 9eab095 (survivors 15, 92, 96, 104); 100%, 90% with the tests of d076430 (survivors 92, 96) |
+| scan shift | all chains | pass | 16 of 16 chains | 16 of 16 chains |
+| four-state simulation (synthesized netlist) | no control output unknown | pass | 8 of 10 items (the check's first register request came too early) | 11 of 11 items |
+| DRC | clean | clean | clean (134 of 667 windows, as on 1.0) | clean (134 of 667 windows) |
+| clocks, IR, LVS, equiv, gatesim | pass | pass | pass (IR 1.88% VDD, gatesim 24 of 24) | pass (IR 1.88% VDD, gatesim 24 of 24) |
+| crossings, rtl | pass | pass | crossings pass (14 of 14); rtl fails (391 registers unpaired) | pass (14 of 14; rtl 6 of 6 items) |
+| SLVT share | at most 35% | 1.77% | 2.43% | 2.49% |
+| bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12 (19 of 19 items), 99.68%, 99.16% | 12 of 12 (19 of 19 items), 99.68%, 99.16% |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | 96.7%, 85% (survivors 15, 92, 96, 104) | 100%, 90% (survivors 92, 96) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (rtl, crossings, drc) | SIGNOFF PASS (28 passed) |
 
-![Routed pass 13](runs/hoopoe_fsync_pass13.png)
+![Routed pass 14](runs/hoopoe_fsync_pass14.png)
 
-The picture shows the routed pass 13 (runs/hoopoe_fsync_pass12.png shows pass 12): beside the floorplan of
+The picture shows the routed pass 14 (runs/hoopoe_fsync_pass13.png shows pass 13): beside the floorplan of
 1.0, the writer's output entries lie along the south edge under their pins.
 
 ## Open items
 
 Main (release 1.1 and the functional mends):
 
-- Main is not signed off, and no build of it ran as one command from a clean checkout. Pass 13
-  (runs/pass13.rst) is the layout of main, run stage by stage in main's checkout from an empty build folder
-  and judged by `make signoff-run SIGNOFF_ARGS=--record` and the own checks named in the table above.
-- Core insertion at SS is 367.8 ps in func and capture and 356.7 ps in shift against the specification's
-  350 ps (pass 12: 368.5 ps), and core skew is 89.6 ps at SS, 84.3 ps at TT and 83.6 ps at FF against 80 ps
-  (pass 12: 77.6 ps). The late end is the branch of the reader's new skid entries at the east edge, whose
-  net above the leaves global routing took largely on M4 and M5; global routing does not keep the clock
-  nets above the leaves on M6 and M7 (about 60 such nets have 30 to 145 um of their guides lower, on pass
-  13 and on the trial alike). Pending rows clock_report.core_*_insertion and clock_report.core_*_skew.
+- Main is not signed off. Pass 14 (runs/pass14.rst) is the layout of main. Its sign-off run gave
+  SIGNOFF PASS (28 checks passed), but the own clock report misses at SS (below), so the requirements'
+  condition, SIGNOFF PASS and every own script passing, is not met. No build of main ran as one command from a clean checkout:
+  pass 14 restarted at global route in a checkout whose earlier stages were built from an empty build
+  folder at the same commit of those stages' inputs.
+- Core insertion at SS is 361.0 ps in func and capture and 350.0 ps in shift (over by under 0.05 ps)
+  against the specification's 350 ps, and core skew is 80.9 ps at SS against 80 ps (77.4 ps at TT and
+  79.3 ps at FF pass). The late end is the north-west branch of the reader's entries below
+  `clkbuf_7_42__f_core_clock`, 94 um from its quadrant copy, with gate leaves about 10 ps slower than a
+  leaf buffer. The shortest-path trees of pass 14 took 6.8 ps off the latest register and 8.7 ps off the
+  skew; the four earlier attempts are listed in signoff/pending. Pending rows clock_report.core_*_insertion
+  and clock_report.core_*_skew.
+- Setup at SS is +13.3 ps on pass 14 after 121 threshold swaps (-7.8 ps before them), against the +19.3 ps of
+  release 1.0 that release 1.1 is to keep (pass 13: +20.2 ps). Its worst paths were not read.
 - Weaknesses of the mends, found by reasoning or by probes and not mended: in the writer, a frame counted
   as dropped at its first slice for lack of room or a disable stays counted when that slice then has a
   protocol error after its first beat; in the scheduler, with an output period shorter than the wait for the
@@ -228,28 +239,19 @@ Main (release 1.1 and the functional mends):
   0.27 P, or a frame between a quarter and half a period early in LOCKED, is not filtered as before
   (doc/spec.rst, Eligibility and the TLL, gives each case); a receiver that stalls keeps the reader's skid
   entries in use, which costs switching power that the workload, without stalls, does not show.
-- The sign-off command's rtl check, run for the first time on the gated RTL, fails: it left 391 RTL
-  registers and 128 netlist registers without a partner, and did not prove one output (`mem_bready`),
-  1,220 register next states and 117 macro inputs equal to the RTL. Equivalence between synthesis and the
-  final netlist and gatesim (24 of 24 runs on both netlists) pass. Not analysed; pending row
-  hoopoe_fsync:rtl.
-- `make xcheck`, the four-state simulation of the synthesized netlist, fails two of its ten items on pass
-  13: `mem_arvalid` is unknown at 470.55 ns, 370.55 ns after the resets are released, and `tx_tlast` is
-  never judged, since `tx_tvalid` stays low. The check passes on the gated RTL of commit 58d0565 and on
-  main with the peer reset copies taken from stage 2 again (`PEER_COPY` 0 in rtl/hoopoe_fsync.sv), and
-  fails on main with each of the TLL, scheduler, reader or writer files of 58d0565, so the unknown comes
-  with the registered peer reset copies. Whether it is a real unknown (for example a station time transfer
-  that the core side takes while the ref side is still unknown after power-up) or the pessimism of the
-  simulation was not read. The check has no pending form for an item without a figure, so it stays a
-  failing step of `make signoff`.
+- The rtl check passed in the sign-off runs of pass 14 (722 outputs, 21,187 register next states and
+  1,542 macro inputs proved). On pass 13 it failed inside the sign-off run, after 2,966 s with other jobs
+  on the machine, with 391 RTL registers unpaired, most of them registers that synthesis merged, while
+  `signoff run --only rtl` passed on the same databases run alone (335 to 420 s). It can fail again on a
+  loaded machine, so the sign-off run is best run alone.
 - Two mutants survive on main, 92 (`u_writer.clear_path` stuck at 0 in the load of `view_bypass`, whose
   feeding stage is already empty whenever `clear_path` is high) and 96 (`u_regs.channel_done` inverted in the
   load of the enable shadow, which then takes the same data a few cfg cycles earlier, while no other
-  request can be accepted); both are arguments, not proofs, and no test catches them. Mutants 15 and 104
-  have tests since commit d076430 (`signoff run --only mutants` in a worktree of that bench: 30 of 30 and 18
-  of 20), after the sign-off run of pass 13, which gave 29 of 30 and 17 of 20.
-- The twelve bench runs take about 72 to 89 s together on main (signoff's note, on a loaded machine), over
-  the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
+  request can be accepted); both are arguments, not proofs, and no test catches them. The sign-off run of
+  pass 14 gave 30 of 30 and 18 of 20 (pass 13: 29 of 30 and 17 of 20, before the tests of commit d076430
+  for mutants 15 and 104).
+- The twelve bench runs take about 72 to 89 s together on main (signoff's note, 85 s in the sign-off run of
+  pass 14 on a loaded machine), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
   F rounded up, run `round` of `r_tick_tb` fails and every other run of that bench passes. The top-level
   bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
@@ -324,7 +326,7 @@ self-tests of the two own checks.
 | `unit-bench` | each unit bench in tb/unit built by Verilator and run, failing unless it ends with BENCH PASS |
 | `cts`, `grt`, `route`, `final` | leaf level and clock trees with repair, global route with hold repair in every mode, detailed route, then the threshold swap ECO, final report and GDS |
 | `views` | hand-off views in build/views: GDS, netlist, abstract LEF, Liberty (latest and earliest arcs) and SPEF a corner, mode SDCs |
-| `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design |
+| `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design (`xcheck` on the synthesized netlist) |
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |
 | `views-check` | the views read back, and the Liberty model's port timing against the block's |
 | `eco-slew` | load split of the nets over the slew limit on the routed database (a trial, outside the final stage) |

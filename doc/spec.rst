@@ -630,83 +630,104 @@ Eligibility and the TLL
 
 The TLL is shared by all flows and handles one event per frame. It stamps the
 core copy of station time s in the cycle that it accepts a frame, and keeps for
-each flow a filtered frame period P, a filtered completion time F and a loop
-state. In PROVISIONAL and LOCKED the predicted completion is F + P and the
-error is e = s - (F + P), with F and P as stored before the frame. The filter
-sets F to F + P + e / 8 and P to P + e / 32. The following table gives the
-loop states.
+each flow a frame period P, a completion time F and a loop state. Once a frame
+has been seen, the predicted completion is F + P and the error is
+e = s - (F + P), with F and P as stored before the frame. The gap s - F is the
+time since the last frame while the loop is not locked. The filter of the
+LOCKED state sets F to F + P + e / 8 and P to P + e / 32. The following table
+gives the loop states.
 
 =============  ==============================================================
 State          Meaning
 =============  ==============================================================
 NONE           no frame since the flow was enabled
 ONE            one frame seen, F holds its time and P is unknown
-PROVISIONAL    P was taken from a single gap s - F, or kept through a late step
-LOCKED         P has been filtered
+PROVISIONAL    P holds the latest gap, or was kept through a late step
+CONFIRMING     P holds a gap that agreed with the gap before it
+LOCKED         P is filtered
 =============  ==============================================================
 
-A frame steps when its error lies outside -P / 4 to P / 4 in PROVISIONAL, or
-outside -P / 4 to P / 2 in LOCKED, where P is the flow's stored period. The
-compare is strict on both sides, so an error of exactly a bound is filtered.
-The bounds are rounded down to a multiple of 1/32 ns, the resolution of e.
-The following table gives the update for each state and error.
+A frame steps when its error lies outside -P / 8 to P / 8 in PROVISIONAL and
+CONFIRMING, or outside -P / 4 to P / 2 in LOCKED, where P is the flow's stored
+period. The compare is strict on both sides, so an error of exactly a bound
+does not step. The bounds are rounded down to a multiple of 1/32 ns, the
+resolution of e. The following table gives the update for each state and
+error.
 
 =============  =========================  ======================  =============
 State          Error                      Update                  Next state
 =============  =========================  ======================  =============
 NONE           any                        F = s                   ONE
 ONE            any                        P = s - F, F = s        PROVISIONAL
-PROVISIONAL    -P / 4 <= e <= P / 4       filter                  LOCKED
-PROVISIONAL    e > P / 4 or e < -P / 4    P = s - F, F = s        PROVISIONAL
+PROVISIONAL    -P / 8 <= e <= P / 8       P = s - F, F = s        CONFIRMING
+PROVISIONAL    e > P / 8 or e < -P / 8    P = s - F, F = s        PROVISIONAL
+CONFIRMING     -P / 8 <= e <= P / 8       P = s - F, F = s        LOCKED
+CONFIRMING     e > P / 8 or e < -P / 8    P = s - F, F = s        PROVISIONAL
 LOCKED         -P / 4 <= e <= P / 2       filter                  LOCKED
 LOCKED         e > P / 2                  F = s, P kept           PROVISIONAL
 LOCKED         e < -P / 4                 P = s - F, F = s        PROVISIONAL
 =============  =========================  ======================  =============
 
-A late step in LOCKED keeps P, because the gap since the last frame can span
-several skipped periods. After skipped frames the next frame therefore steps
-with P kept, and the frames that follow on the old cadence are filtered with
-an error near zero. P is provisional after every step, and the tighter bound
-lets the next frame correct it. The early bound is P / 4 in LOCKED as well, so
-a source that skipped every other frame long enough to lock on twice its
-period steps at its first frame back on its cadence (e = -P / 2). An early
-frame and a skip between the first and second frame after the enable are each
-relearned within three frames, and every frame on the way is stamped at its
-own completion. In LOCKED a frame up to P / 4 early is filtered and stamped up
-to 7/32 of P after its completion.
+Until the loop locks, every frame is stamped at its completion, and the loop
+locks on a period only when three successive completions have given two gaps
+that agree within P / 8. A single irregular frame can therefore mislead only
+the check of the frame after it. A late step in LOCKED keeps P, because the
+gap since the last frame can span several skipped periods, and the next frame
+is checked against the kept period.
+
+The following cases are relearned without a late stamp. Each frame is stamped
+at its completion from the first irregular frame until the loop locks again,
+and the loop locks on the source's own period.
+
+* A single frame early by more than P / 4 steps early. The two frames after it
+  step, on the gap across it and back to the source's period, and the loop
+  locks at the fourth frame after it.
+* Skipped frames followed by a frame late by d step late with P kept. The loop
+  locks at the second frame after it when d is not more than P / 9, and at the
+  fourth otherwise.
+* After the enable the loop locks at the fourth frame. A skip between the first
+  and second frame delays the lock to the fifth frame, and an early second
+  frame to the fifth or sixth.
+
+A frame displaced by up to P / 8 at the frame that completes the confirmation
+is taken into P, and the filter then corrects P as it corrects a change of the
+source period, with stamps up to 0.24 P late. In LOCKED a frame up to P / 4
+early is filtered and stamped up to 7/32 of P after its completion, and the
+frames after it are stamped up to 0.011 P after theirs.
 
 A change of the source period by g, with the loop locked on P and a source
 without jitter, is relearned as the following table gives. Frames are counted
 from the first at the new period, and a stamp is early when it lies before
 the frame's completion.
 
-=======================  ========================================================
-Change                   Loop response
-=======================  ========================================================
-g < -P / 4               frame 1 steps to the new period, frame 2 locks, every
-                         frame is stamped at its completion
--P / 4 <= g < 0          filtered, P follows by e / 32 a frame
-0 < g <= 32 P / 117      filtered, P follows by e / 32 a frame
-32 P / 117 < g <= P / 2  frame 1 is filtered and stamped 7 g / 8 early, frame 2
-                         steps late with P kept, frame 3 steps to the new period,
-                         frame 4 locks
-g > P / 2                frame 1 steps late with P kept, frame 2 steps to the new
-                         period, frame 3 locks, every frame is stamped at its
-                         completion
-=======================  ========================================================
+=========================  ======================================================
+Change                     Loop response
+=========================  ======================================================
+g < -P / 4                 frame 1 steps to the new period, frame 2 confirms it,
+                           frame 3 locks, every frame is stamped at its
+                           completion
+-P / 4 <= g < -0.066 P     filtered until one frame steps early (frame 2 below
+                           -32 P / 237), the next three frames take, confirm and
+                           lock the new period, stamps up to 0.22 P late
+-0.066 P <= g < 0          filtered, P follows by e / 32 a frame
+0 < g <= 0.146 P           filtered, P follows by e / 32 a frame
+0.146 P < g <= P / 2       filtered until one frame steps late with P kept
+                           (frame 2 above 32 P / 117), the next three frames
+                           take, confirm and lock the new period, stamps up to
+                           0.47 P early
+g > P / 2                  frame 1 steps late with P kept, frames 2 and 3 take
+                           and confirm the new period, frame 4 locks, every
+                           frame is stamped at its completion
+=========================  ======================================================
 
 While P follows by e / 32, a growth of g raises the error to about 3.7 g
 before it decays, by a factor of about 0.94 a frame, and stamps are up to
-3.2 g early. For growth above about 0.15 P the error passes P / 2, and some
-frames step late with P kept, which moves F to the completion without
-correcting P.
-Stamps are then up to about P / 2 early. A shrinkage stamps its first frame
-up to 7/32 of P late, and from about 0.07 P some later frames step and are
-stamped up to about 0.36 P early. In both cases P comes within 1% of the new
-period after up to 46 frames. An early stamp shortens the guard band by as
-much, so repeat and drop can alternate until P has settled.
+3.2 g early and up to 0.93 g late. A shrinkage stamps its frames up to
+-3.2 g late. The bounds -0.066 P and 0.146 P are rounded to 0.001 P. P comes
+within 1% of the new period after up to 39 frames. An early stamp shortens the
+guard band by as much, so repeat and drop can alternate until P has settled.
 
-The frame's eligibility stamp is its filtered completion F. A READY frame is
+The frame's eligibility stamp is the F written when it is accepted. A READY frame is
 eligible at tick time T when its stamp plus the flow's guard band is not later
 than T. A frame is not eligible until its stamp is written. The guard band
 keeps a frame that completes close to a tick, with jitter, on the same side of

@@ -12,7 +12,7 @@ module fsync_tll #(
   input  logic                      scan_en,
 
   input  logic [31:0]               cr_flow_enable,
-  // The loop works on time bits [31:7] alone.
+  // The loop works on time bits [31:0] alone.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]               core_time,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -43,10 +43,11 @@ module fsync_tll #(
   localparam int P_BITS = 35;
   localparam int W_BITS = 37;
 
-  localparam logic [1:0] SEEN_NONE        = 2'd0;
-  localparam logic [1:0] SEEN_ONE         = 2'd1;
-  localparam logic [1:0] SEEN_LOCKED      = 2'd2;
-  localparam logic [1:0] SEEN_PROVISIONAL = 2'd3;
+  localparam logic [2:0] SEEN_NONE        = 3'd0;
+  localparam logic [2:0] SEEN_ONE         = 3'd1;
+  localparam logic [2:0] SEEN_LOCKED      = 3'd2;
+  localparam logic [2:0] SEEN_PROVISIONAL = 3'd3;
+  localparam logic [2:0] SEEN_CONFIRMING  = 3'd4;
 
   // ==========================================================================
   // Per-flow loop state and per-slot bits
@@ -54,7 +55,7 @@ module fsync_tll #(
 
   logic [F_BITS-1:0]     ring_f    [32];
   logic [P_BITS-1:0]     ring_p    [32];
-  logic [1:0]            loop_seen [NUM_FLOWS];
+  logic [2:0]            loop_seen [NUM_FLOWS];
   logic                  sticky    [NUM_FLOWS][4];
 
   // ==========================================================================
@@ -67,8 +68,8 @@ module fsync_tll #(
   logic                  v2;
   logic [4:0]            flow1;
   logic [4:0]            flow2;
-  logic [1:0]            seen1;
-  logic [1:0]            seen2;
+  logic [2:0]            seen1;
+  logic [2:0]            seen2;
   logic [31:0]           time1;
   logic [31:0]           time2;
   logic [F_BITS-1:0]     f1;
@@ -120,12 +121,12 @@ module fsync_tll #(
 
   // The phase error e = T - 4F - P and the two step checks e > late and
   // e < -early are summed side by side through carry-save stages, so each
-  // is one carry chain. Both bounds are P/4 rounded down while P is
-  // provisional. Once P is filtered the late bound is P/2 rounded down,
-  // because a source that skips frames arrives late by whole periods, and
-  // the early bound stays P/4 so that a return to a shorter cadence steps.
-  // e - late - 1 is sign-exact when e >= 0 and e + early when e < 0, both
-  // modulo 2^37.
+  // is one carry chain. Until the loop locks, both bounds are P/8 rounded
+  // down, the agreement asked of two successive gaps. Once locked the late
+  // bound is P/2, because a source that skips frames arrives late by whole
+  // periods, and the early bound is P/4 so that a return to a shorter
+  // cadence steps. e - late - 1 is sign-exact when e >= 0 and e + early
+  // when e < 0, both modulo 2^37.
   // a + b + c + lsb = sum + carry, with the carry already shifted up
   function automatic logic [2*W_BITS-1:0] carry_save(input logic [W_BITS-1:0] a, input logic [W_BITS-1:0] b,
                                                      input logic [W_BITS-1:0] c, input logic lsb);
@@ -162,8 +163,8 @@ module fsync_tll #(
   assign loop_time  = {time1, 5'd0};
   assign loop_f     = {f1, 2'b00};
   assign loop_p     = W_BITS'(p1);
-  assign late_bound  = seen1 == SEEN_PROVISIONAL ? W_BITS'(p1[P_BITS-1:2]) : W_BITS'(p1[P_BITS-1:1]);
-  assign early_bound = W_BITS'(p1[P_BITS-1:2]);
+  assign late_bound  = seen1 == SEEN_LOCKED ? W_BITS'(p1[P_BITS-1:1]) : W_BITS'(p1[P_BITS-1:3]);
+  assign early_bound = seen1 == SEEN_LOCKED ? W_BITS'(p1[P_BITS-1:2]) : W_BITS'(p1[P_BITS-1:3]);
 
   assign {error_carry, error_sum} = carry_save(loop_time, ~loop_f, ~loop_p, 1'b1);
   assign {above_carry, above_sum} = carry_save(error_sum, error_carry, ~late_bound, 1'b0);
@@ -211,7 +212,7 @@ module fsync_tll #(
   logic                  stepped;
   logic [F_BITS-1:0]     new_f;
   logic [P_BITS-1:0]     new_p;
-  logic [1:0]            new_seen;
+  logic [2:0]            new_seen;
   logic                  write_p;
 
   // the prediction 4F + P and e / 8 in one carry chain
@@ -222,8 +223,10 @@ module fsync_tll #(
   assign period       = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
   assign stepped      = stepped2;
 
-  // A late step keeps P, because the gap after skipped source frames spans
-  // several periods. P is then provisional, so a second step relearns it.
+  // Until the loop locks, every frame is stamped at its completion and P
+  // takes its latest gap, so one irregular frame can mislead only the check
+  // of the next. A late step keeps P, because the gap after skipped source
+  // frames spans several periods.
   always_comb begin
     new_f    = {time2, 3'd0};
     new_p    = gap2;
@@ -232,12 +235,16 @@ module fsync_tll #(
     if (seen2 == SEEN_NONE) begin
       new_seen = SEEN_ONE;
       write_p  = 1'b0;
-    end else if ((seen2 == SEEN_LOCKED || seen2 == SEEN_PROVISIONAL) && !stepped) begin
+    end else if (seen2 == SEEN_LOCKED && !stepped) begin
       new_f    = filtered;
       new_p    = period;
       new_seen = SEEN_LOCKED;
     end else if (seen2 == SEEN_LOCKED && !error2[W_BITS-1]) begin
       write_p = 1'b0;
+    end else if (seen2 == SEEN_PROVISIONAL && !stepped) begin
+      new_seen = SEEN_CONFIRMING;
+    end else if (seen2 == SEEN_CONFIRMING && !stepped) begin
+      new_seen = SEEN_LOCKED;
     end
   end
 

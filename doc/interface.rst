@@ -175,7 +175,10 @@ the flow that it cuts short is.
 
 Slices of a flow whose bit in ``FLOW_ENABLE`` is clear are discarded, and no
 memory write is made for them. Each frame discarded in this way is counted once
-in ``CNT_FRAMES_DROPPED``, at its first slice.
+in ``CNT_FRAMES_DROPPED``, when its first slice ends with ``rx_tlast``. A frame
+of an enabled flow that is dropped at its first slice for lack of room is
+counted in the same way. A protocol error in that slice, or an rx reset before
+its end, leaves such a frame uncounted, since it was never stored.
 
 ``rx_tready`` is low while the rx or core domain is in reset, while the
 crossing buffer is full, and after an rx reset until the writer has finished

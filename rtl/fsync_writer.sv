@@ -501,6 +501,7 @@ module fsync_writer #(
   logic [12:0] slice_beats;
   logic [21:0] slice_beat_addr;
   logic        slice_opened_frame;
+  logic        slice_drop_pending;
   logic        refused;
 
   // same-flow bypass
@@ -563,6 +564,7 @@ module fsync_writer #(
   logic        d_drop;
   logic        d_drop_uncounted;
   logic        d_drop_new;
+  logic        d_drop_later;
   logic        d_alloc;
   logic [1:0]  d_alloc_slot;
   logic        d_start;
@@ -590,6 +592,7 @@ module fsync_writer #(
     d_drop           = 1'b0;
     d_drop_uncounted = 1'b0;
     d_drop_new       = 1'b0;
+    d_drop_later     = 1'b0;
     d_alloc          = 1'b0;
     d_start          = 1'b0;
     d_commit         = 1'b0;
@@ -618,7 +621,8 @@ module fsync_writer #(
         d_write = 1'b0;
       end else if (!flow_enabled) begin
         // slices of a disabled flow are not stored, each frame counts as dropped
-        d_drop_new = e1.frame_first;
+        d_drop_new   = e1.frame_first && e1.eof;
+        d_drop_later = e1.frame_first && !e1.eof;
       end else if (e1.frame_first && v.open) begin
         // new first slice before the last one, drop and look again
         d_slow = 1'b1;
@@ -639,9 +643,10 @@ module fsync_writer #(
         d_close  = e1.eof && e1.frame_last;
       end else if (refused || !v.live_other) begin
         // no room can be made, the incoming frame is dropped
-        d_drop     = v.open;
-        d_drop_new = !v.open;
-        d_discard  = !v.open;
+        d_drop       = v.open;
+        d_drop_new   = !v.open && e1.eof;
+        d_drop_later = !v.open && !e1.eof;
+        d_discard    = !v.open;
       end else begin
         d_slow = 1'b1;
         d_room = 1'b1;
@@ -652,7 +657,8 @@ module fsync_writer #(
       d_commit = e1.eof;
       d_close  = e1.eof && e1.frame_last;
     end else if (e1.eof) begin
-      d_mode = SL_IDLE;
+      d_mode     = SL_IDLE;
+      d_drop_new = slice_drop_pending;
     end
   end
 
@@ -761,13 +767,20 @@ module fsync_writer #(
     end
   end
 
+  // A frame dropped at its first slice is counted when that slice ends
+  // with its last beat. A protocol error in the slice ends it with an abort
+  // entry instead, and the frame, never stored, is not counted.
   always_ff @(posedge clk) begin
     if (clear_path) begin
-      slice_mode <= SL_IDLE;
-      refused    <= 1'b0;
+      slice_mode         <= SL_IDLE;
+      slice_drop_pending <= 1'b0;
+      refused            <= 1'b0;
     end else begin
       if (e1_valid && !d_slow) begin
         slice_mode <= d_mode;
+      end
+      if (e1_valid && !d_slow && (e1.sof || e1.eof || e1.abort_mark)) begin
+        slice_drop_pending <= d_drop_later;
       end
       if (room_resp_valid) begin
         refused <= room_resp_refused;

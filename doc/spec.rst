@@ -687,7 +687,7 @@ and the loop locks on the source's own period.
   fourth otherwise.
 * After the enable the loop locks at the fourth frame. A skip between the first
   and second frame delays the lock to the fifth frame, and an early second
-  frame to the fifth or sixth.
+  frame to the sixth at most.
 
 A frame displaced by up to P / 8 at the frame that completes the confirmation
 is taken into P, and the filter then corrects P as it corrects a change of the
@@ -726,6 +726,8 @@ before it decays, by a factor of about 0.94 a frame, and stamps are up to
 -3.2 g late. The bounds -0.066 P and 0.146 P are rounded to 0.001 P. P comes
 within 1% of the new period after up to 39 frames. An early stamp shortens the
 guard band by as much, so repeat and drop can alternate until P has settled.
+The figures of this section come from scripts/tll_cases.py, a model of the
+rule in real numbers.
 
 The frame's eligibility stamp is the F written when it is accepted. A READY frame is
 eligible at tick time T when its stamp plus the flow's guard band is not later

@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# ============================================================================
+# tll_cases.py
+# TLL rule figures of the specification, float model
+# ============================================================================
+
+import sys
+
+PERIOD = 20.0
+BOUND_DIVISOR = 8
+
+
+def run_loop(times):
+    state, stored_f, stored_p, rows = "NONE", None, None, []
+    for stamp_time in times:
+        if state == "NONE":
+            stored_f, state = stamp_time, "ONE"
+        elif state == "ONE":
+            stored_p, stored_f, state = stamp_time - stored_f, stamp_time, "PROVISIONAL"
+        else:
+            error = stamp_time - (stored_f + stored_p)
+            gap = stamp_time - stored_f
+            if state in ("PROVISIONAL", "CONFIRMING"):
+                agree = -stored_p / BOUND_DIVISOR <= error <= stored_p / BOUND_DIVISOR
+                if not agree:
+                    state = "PROVISIONAL"
+                elif state == "PROVISIONAL":
+                    state = "CONFIRMING"
+                else:
+                    state = "LOCKED"
+                stored_p, stored_f = gap, stamp_time
+            elif error > stored_p / 2:
+                stored_f, state = stamp_time, "PROVISIONAL"
+            elif error < -stored_p / 4:
+                stored_p, stored_f, state = gap, stamp_time, "PROVISIONAL"
+            else:
+                stored_f, stored_p = stored_f + stored_p + error / 8, stored_p + error / 32
+        rows.append((stamp_time, stored_f, state, stored_p))
+    return rows
+
+
+def cadence(count):
+    return [k * PERIOD for k in range(count)]
+
+
+def lock_index(rows, start):
+    return next(i for i in range(start + 1, len(rows))
+                if rows[i][2] == "LOCKED" and rows[i - 1][2] != "LOCKED")
+
+
+def latest_stamp(rows):
+    return max(f - s for s, f, _, _ in rows)
+
+
+def period_change(change, count=600):
+    times = cadence(12)
+    for _ in range(count):
+        times.append(times[-1] + PERIOD + change)
+    rows = run_loop(times)[12:]
+    unlocked = [i + 1 for i, row in enumerate(rows) if row[2] != "LOCKED"]
+    late = max(f - s for s, f, _, _ in rows) / PERIOD
+    early = max(s - f for s, f, _, _ in rows) / PERIOD
+    target = PERIOD + change
+    settled = next(i + 1 for i in range(count)
+                   if all(abs(rows[j][3] - target) <= 0.01 * target for j in range(i, count)))
+    return unlocked, late, early, settled
+
+
+def threshold(low, high):
+    low_steps = bool(period_change(low * PERIOD)[0])
+    for _ in range(40):
+        middle = (low + high) / 2
+        if bool(period_change(middle * PERIOD)[0]) == low_steps:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2
+
+
+def main():
+    # single early frame, loop locked
+    worst_frames, worst_late = 0, 0.0
+    for step in range(251, 1000):
+        times = cadence(60)
+        times[20] -= step * PERIOD / 1000
+        rows = run_loop(times)
+        worst_frames = max(worst_frames, lock_index(rows, 20) - 20)
+        worst_late = max(worst_late, latest_stamp(rows[21:]))
+    print(f"early frame above P/4: lock at frame {worst_frames} after it, latest stamp {worst_late:.4f} ns")
+
+    # skipped frames, then a late frame
+    by_delay = {}
+    for skipped in (1, 2, 3):
+        for step in range(0, 1000):
+            delay = step * PERIOD / 1000
+            times = cadence(20) + [(20 + skipped) * PERIOD + delay] + \
+                [k * PERIOD for k in range(21 + skipped, 70)]
+            rows = run_loop(times)
+            key = "d <= P/9" if delay <= PERIOD / 9 else "d > P/9"
+            frames = lock_index(rows, 20) - 20
+            late = latest_stamp(rows[21:])
+            old = by_delay.get(key, (0, 0.0))
+            by_delay[key] = (max(old[0], frames), max(old[1], late))
+    for key, (frames, late) in sorted(by_delay.items()):
+        print(f"skip and late frame, {key}: lock at frame {frames} after it, latest stamp {late:.4f} ns")
+
+    # start-up
+    rows = run_loop(cadence(20))
+    print(f"start-up: lock at frame {lock_index(rows, 0) + 1}")
+    rows = run_loop([0.0] + [k * PERIOD for k in range(2, 40)])
+    print(f"skip between first and second frame: lock at frame {lock_index(rows, 0) + 1}")
+    frames = set()
+    for step in range(1, 1000):
+        times = cadence(40)
+        times[1] -= step * PERIOD / 1000
+        frames.add(lock_index(run_loop(times), 0) + 1)
+    print(f"early second frame: lock at frames {sorted(frames)}")
+
+    # displaced frame near the lock, and small early frames in LOCKED
+    worst = max((latest_stamp(run_loop([t + (step * PERIOD / 1000 if k == index else 0)
+                                        for k, t in enumerate(cadence(80))])[index + 1:]) / PERIOD)
+                for index in range(1, 6) for step in range(-125, 126))
+    print(f"frame displaced by up to P/8 near the lock: latest stamp {worst:.3f} P")
+    worst = max(latest_stamp(run_loop(cadence(20) + [20 * PERIOD - step * PERIOD / 1000] +
+                                      [k * PERIOD for k in range(21, 80)])[21:]) / PERIOD
+                for step in range(1, 251))
+    print(f"frame up to P/4 early in LOCKED: later stamps up to {worst:.4f} P late")
+
+    # period changes
+    print(f"shrinkage without steps down to {threshold(-0.07, -0.06):.4f} P")
+    print(f"growth without steps up to {threshold(0.14, 0.15):.4f} P")
+    shrink = [period_change(-s / 1000 * PERIOD) for s in range(1, 251)]
+    growth = [period_change(s / 1000 * PERIOD) for s in range(1, 501)]
+    print(f"shrinkage up to P/4: stamps up to {max(r[1] for r in shrink):.3f} P late")
+    print(f"growth up to P/2: stamps up to {max(r[2] for r in growth):.3f} P early, "
+          f"{max(r[1] for r in growth):.3f} P late")
+    print(f"P within 1% after up to {max(r[3] for r in shrink[5:] + growth[5:])} frames")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -668,12 +668,11 @@ LOCKED         e > P / 2                  F = s, P kept           PROVISIONAL
 LOCKED         e < -P / 4                 P = s - F, F = s        PROVISIONAL
 =============  =========================  ======================  =============
 
-Until the loop locks, every frame is stamped at its completion, and the loop
-locks on a period only when three successive completions have given two gaps
-that agree within P / 8. A single irregular frame can therefore mislead only
-the check of the frame after it. A late step in LOCKED keeps P, because the
-gap since the last frame can span several skipped periods, and the next frame
-is checked against the kept period.
+Until the loop locks, every frame is stamped at its completion. The loop
+locks on the latest gap once two successive gaps have each agreed within P / 8
+with the gap before them, or with the period kept by a late step. A late step
+in LOCKED keeps P, because the gap since the last frame can span several
+skipped periods, and the next frame is checked against the kept period.
 
 The following cases are relearned without a late stamp. Each frame is stamped
 at its completion from the first irregular frame until the loop locks again,
@@ -689,11 +688,16 @@ and the loop locks on the source's own period.
   and second frame delays the lock to the fifth frame, and an early second
   frame to the sixth at most.
 
-A frame displaced by up to P / 8 at the frame that completes the confirmation
-is taken into P, and the filter then corrects P as it corrects a change of the
-source period, with stamps up to 0.24 P late. In LOCKED a frame up to P / 4
-early is filtered and stamped up to 7/32 of P after its completion, and the
-frames after it are stamped up to 0.011 P after theirs.
+An irregular frame changes two gaps. At either of the last two frames before
+the lock it can be taken into P, when it is displaced by up to P / 8 at the
+frame that locks, or by -P / 17 to P / 15 at the frame that enters
+CONFIRMING. The filter then corrects P as it corrects a change of the source
+period, and frames on the cadence are stamped up to 0.24 P and 0.19 P after
+their completion in the two cases. In LOCKED a frame up to P / 4 early is
+filtered and stamped up to 7/32 of P after its completion, and the frames
+after it up to 0.011 P after theirs. A frame up to P / 2 late is filtered and
+stamped before its completion, and the frames after it up to 0.072 P after
+theirs.
 
 A change of the source period by g, with the loop locked on P and a source
 without jitter, is relearned as the following table gives. Frames are counted
@@ -707,14 +711,15 @@ g < -P / 4                 frame 1 steps to the new period, frame 2 confirms it,
                            frame 3 locks, every frame is stamped at its
                            completion
 -P / 4 <= g < -0.066 P     filtered until one frame steps early (frame 2 below
-                           -32 P / 237), the next three frames take, confirm and
-                           lock the new period, stamps up to 0.22 P late
+                           -32 P / 237), the frames after it take, confirm and
+                           lock the new period within three frames, stamps up
+                           to 0.22 P late
 -0.066 P <= g < 0          filtered, P follows by e / 32 a frame
 0 < g <= 0.146 P           filtered, P follows by e / 32 a frame
 0.146 P < g <= P / 2       filtered until one frame steps late with P kept
-                           (frame 2 above 32 P / 117), the next three frames
-                           take, confirm and lock the new period, stamps up to
-                           0.47 P early
+                           (frame 2 above 32 P / 117), the frames after it
+                           take, confirm and lock the new period within three
+                           frames, stamps up to 0.47 P early
 g > P / 2                  frame 1 steps late with P kept, frames 2 and 3 take
                            and confirm the new period, frame 4 locks, every
                            frame is stamped at its completion

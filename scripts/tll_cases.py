@@ -116,15 +116,28 @@ def main():
         frames.add(lock_index(run_loop(times), 0) + 1)
     print(f"early second frame: lock at frames {sorted(frames)}")
 
-    # displaced frame near the lock, and small early frames in LOCKED
-    worst = max((latest_stamp(run_loop([t + (step * PERIOD / 1000 if k == index else 0)
-                                        for k, t in enumerate(cadence(80))])[index + 1:]) / PERIOD)
-                for index in range(1, 6) for step in range(-125, 126))
-    print(f"frame displaced by up to P/8 near the lock: latest stamp {worst:.3f} P")
+    # displaced frame at the frame entering CONFIRMING (2) and at the lock (3)
+    for index, name in ((2, "entering CONFIRMING"), (3, "locking")):
+        wrong, worst = [], 0.0
+        for step in range(-1250, 1251):
+            times = cadence(80)
+            times[index] += step * PERIOD / 10000
+            rows = run_loop(times)
+            if abs(rows[lock_index(rows, 0)][3] - PERIOD) > 1e-9:
+                wrong.append(step / 10000)
+            worst = max(worst, latest_stamp(rows[index + 1:]) / PERIOD)
+        print(f"frame displaced at the frame {name}: taken into P from {min(wrong):.4f} P "
+              f"to {max(wrong):.4f} P, latest stamp {worst:.3f} P")
+
+    # single frame in LOCKED, early up to P/4 or late up to P/2
     worst = max(latest_stamp(run_loop(cadence(20) + [20 * PERIOD - step * PERIOD / 1000] +
                                       [k * PERIOD for k in range(21, 80)])[21:]) / PERIOD
                 for step in range(1, 251))
     print(f"frame up to P/4 early in LOCKED: later stamps up to {worst:.4f} P late")
+    worst = max(latest_stamp(run_loop(cadence(20) + [20 * PERIOD + step * PERIOD / 1000] +
+                                      [k * PERIOD for k in range(21, 80)])[21:]) / PERIOD
+                for step in range(1, 501))
+    print(f"frame up to P/2 late in LOCKED: later stamps up to {worst:.4f} P late")
 
     # period changes
     print(f"shrinkage without steps down to {threshold(-0.07, -0.06):.4f} P")

@@ -23,7 +23,9 @@ added to this table in the same form. G1 to G15 come from the independent
 review of the clock gates of release 1.1 against the requirements and the
 specification. T1 to T5 come from the review of the TLL step rule and of the
 scheduler realignment against the requirements and the specification, where
-T1 and T2 are the faults that those two changes mend.
+T1 and T2 are the faults that those two changes mend. T6 is the pair of
+lost-frame cases that the second change of the TLL rule mends, and T7 to T9
+come from the review of that change.
 
 Severity ranks the consequence of the failing case, from high (normal
 operation or the floorplan fails) to low (a figure, a margin or a rare
@@ -484,6 +486,39 @@ T5     32 flows at 40 us realign together when     low     No RTL change. The sp
        decided 4,224 cycles after its visit with
        J = 31, 96 over the bound. Flow 30 does
        the same with flow 5 disabled.
+T6     One flow at 20 us, guard band 0, frames 4   medium  Loop states NONE, ONE, PROVISIONAL,         ``r_tick_tb`` runs
+       us before each tick, frame 5 complete 6 us          CONFIRMING and LOCKED. Until the loop       ``early_cadence``
+       early. Frame 5 steps to P = 14 us, frame 6          locks, every frame takes P = s - F and F =  and
+       steps to P = 26 us, and frame 7, back on            s, with bounds of P / 8, and the loop       ``late_after_skip``
+       cadence with e = -6 us, is filtered in              locks on the latest gap after two
+       PROVISIONAL and stamped 5.25 us after its           successive agreements. LOCKED is unchanged
+       completion, so ticks 5 to 8 send 5, 6, 6,           (spec, Eligibility and the TLL).
+       8. With frames 1.5 us before each tick,
+       frame 4 skipped and frame 5 3 us late,
+       frames 6 to 8 are stamped up to 2.6 us
+       late and ticks 6 to 9 send 5, 6, 7, 9.
+T7     After the enable, frames at 0, P, 2P - P /  medium  No RTL change. Any lock on a gap takes in   ``tll_cases.py``
+       17, 3P, 4P. Frame 3 enters CONFIRMING with          a frame displaced within the agreement
+       P = 16/17 P, frame 4 agrees on the bound,           bound at one of the last two frames, and a
+       and the loop locks on 18/17 P. Frames on            narrower bound leaves jittery sources
+       the cadence are then stamped up to 0.19 P           unlocked (alternating gaps lock up to 5.8%
+       after their completion, where the spec              of P with P / 8). The spec gives both
+       said that one irregular frame misleads              cases and their late stamps.
+       only the check of the next.
+T8     The top-level reference model and the loop  medium  Both models follow the rule of T6.          bench,
+       model of ``r_tick_tb`` still follow the                                                         ``r_tick_tb``
+       rule before T6, so the bench's pass says
+       nothing of the change. Frames at 0, 1,
+       2.05 and 3 ms are stamped 2.00625 ms in
+       the model and 2.05 ms by the RTL.
+T9     The spec omitted the followers of a frame   low     Spec figures corrected, each printed by     ``tll_cases.py``
+       late by up to P / 2 in LOCKED (stamped up           scripts/tll_cases.py.
+       to 0.072 P late, as before T6), said that
+       the growth row locks after three frames
+       (two for 0.146 P to 0.169 P), and gave the
+       lock after an early second frame as the
+       fifth or sixth frame (the fourth to
+       sixth).
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================

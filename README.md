@@ -40,23 +40,28 @@ its final stage has no clock ECO. The sections Status, Open items of 1.0 and Rel
 
 ## Functional mends on main
 
-Five faults at the ports were found on the RTL of commit 58d0565 and are mended on main. Release 1.0
-carries all five: its RTL has the same TLL step rule, the same divider load, peer reset copies used as data,
-the same drop entry in the writer and the same drop-and-reread path in the reader. Each mend has a test that
+Five faults at the ports were found on the RTL of commit 58d0565, and two more on the mends of the first
+and fourth (the last two rows), found on commit 2108f4e. All are mended on main. Release 1.0 carries the
+first five: its RTL has the same TLL step rule, the same divider load, peer reset copies used as data, the
+same drop entry in the writer and the same drop-and-reread path in the reader. Each mend has a test that
 fails on the RTL before it and passes after it. The following table gives them.
 
 | Fault before the mend | Mend | Test |
 |---|---|---|
-| After one skipped source frame the next good frame was stamped about 7/8 of a period late and dropped | TLL states NONE, ONE, PROVISIONAL and LOCKED: a late step in LOCKED keeps the period, a frame more than a quarter period early steps, and a period taken from one gap is confirmed within a quarter period before the loop locks (doc/spec.rst, Eligibility and the TLL) | bench run `tll` (frames identified at tx), unit bench `r_tick_tb` runs `skip`, `early`, `first`, `period`, `resume`, `resume_first`, `jitter`, `bound` |
+| After one skipped source frame the next good frame was stamped about 7/8 of a period late and dropped | TLL states: a late step in LOCKED keeps the period, and a frame more than a quarter period early steps (doc/spec.rst, Eligibility and the TLL) | bench run `tll` (frames identified at tx), unit bench `r_tick_tb` runs `skip`, `early`, `first`, `period`, `resume`, `resume_first`, `jitter`, `bound` |
 | When many flows realigned at once, flows waiting for the serial divider lost their tick (22 of 24 sends after a ref reset) | each flow's realigning visit stores its core copy of station time in its tick-ring row, the divider starts from it, and the first tick is made however late, at most 128 J + 160 core cycles after the visit (doc/spec.rst, Realignment) | bench run `rst_cfg_ref` |
 | A core reset during a register request could acknowledge it twice and lose the next request | peer reset copies pass two more flops on the receiving clock, so every flop that decides on one sees it at the same edge, and the register block's clock gate enables come from registers; doc/interface.rst, Behaviour in Reset, gives the new window | unit bench `p_regs_tb` (150 ps of routed delay on the reset copy into `user_wait`) |
 | A protocol error after the first beat of a frame's first slice counted a dropped frame | the drop of the frame that the faulty slice opened frees its slot and returns wp without a count | bench run `errors` |
 | A one-cycle stall of `tx_tready` cost three idle egress cycles | a bank read is issued only while one of five beat places (two output and three skid entries) is free, so no beat is dropped and read again | bench run `collide` (1-, 2- and 4-cycle stalls) |
+| A frame back on the cadence after one frame 0.3 of a period early, or after a skip and a late frame, was filtered in PROVISIONAL against a period or completion taken from the irregular frame, stamped up to 7/24 of a period late and lost | until the loop locks every frame is stamped at its completion and takes its gap as the period, with bounds of P / 8, and the loop locks on the latest gap after two successive agreements (state CONFIRMING) | unit bench `r_tick_tb` runs `early_cadence` and `late_after_skip` |
+| A first slice of a disabled flow, or one that got no room, counted a dropped frame at its first beat, also when a protocol error later in the slice meant the frame was never stored | the count waits for the slice's last beat, and an abort entry or an rx flush clears it | bench run `errors` |
 
 The TLL and realignment changes are architecture changes, read against the requirements and the
 specification by a reviewer who had no part in them: doc/design_review.rst rows T1 to T5, three of which
 led to the further mends above (the quarter-period early bound, the statement of period changes and the
-bound with abandoned divisions). The reader's skid entries add about 850 flops: synthesis of main gives
+bound with abandoned divisions). The second change of the TLL rule had the same review, rows T6 to T9: it
+led to the statement of the frames that the lock can take into the period, corrected figures and reference
+models brought to the new rule. The reader's skid entries add about 850 flops: synthesis of main gives
 80,786 cells and 21,324 sequential cells, against 77,658 and 20,464 for commit 58d0565 in the same flow.
 Twelve sentences of the specification, the interface and the integration notes were corrected in the same
 round. `make unit-bench` now builds and runs every unit bench, and `make ci` runs it.

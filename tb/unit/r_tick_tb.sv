@@ -146,6 +146,8 @@ module r_tick_tb;
   logic [1:0] send_slot  [32];
   logic       last_valid [32];
   logic [1:0] last_slot  [32];
+  int         alloc_frame   [32];
+  int         frame_of_slot [32][4];
   int         seq_count = 0;
   int         errors    = 0;
   int         done_delay = 8;
@@ -177,6 +179,7 @@ module r_tick_tb;
   int dropped         [32];
   int repeats_seen    = 0;
   int late_seen       = 0;
+  int     sent_9       [$];
   longint request_time [$];
   longint request_prev [$];
   int     request_flow [$];
@@ -199,6 +202,9 @@ module r_tick_tb;
       request_time.push_back(history[1]);
       request_prev.push_back(history[33]);
       request_flow.push_back(f);
+      if (f == 9) begin
+        sent_9.push_back(frame_of_slot[f][tk_req_slot]);
+      end
       if (send_state[f] == SEND_ACTIVE) begin
         $display("ERROR tick request for flow %0d with its send active", f);
         errors++;
@@ -352,8 +358,9 @@ module r_tick_tb;
             errors++;
           end else if (!taken) begin
             taken = 1'b1;
-            slot_state[f][pick] = SLOT_FILLING;
-            alloc_seq[f][pick]  = seq_count++;
+            slot_state[f][pick]    = SLOT_FILLING;
+            alloc_seq[f][pick]     = seq_count++;
+            frame_of_slot[f][pick] = alloc_frame[f];
             filling[f]   = 1'b1;
             fill_slot[f] = 2'(pick);
             slot_alloc_valid <= 1'b1;
@@ -500,12 +507,14 @@ module r_tick_tb;
       alloc_time[f] = -1;
       filling[f]    = 1'b0;
       waiting[f]    = 1'b0;
+      alloc_frame[f]     = -1;
       requests_new[f]    = 0;
       requests_repeat[f] = 0;
       dropped[f]         = 0;
       for (int s = 0; s < 4; s++) begin
-        slot_state[f][s] = SLOT_FREE;
-        alloc_seq[f][s]  = 0;
+        slot_state[f][s]    = SLOT_FREE;
+        alloc_seq[f][s]     = 0;
+        frame_of_slot[f][s] = -1;
       end
     end
     repeat (3) @(posedge cfg_clk);
@@ -519,20 +528,8 @@ module r_tick_tb;
           run_drift();
         end else if (test == "guard") begin
           run_guard();
-        end else if (test == "skip") begin
-          run_skip();
-        end else if (test == "early") begin
-          run_early();
-        end else if (test == "first") begin
-          run_first();
-        end else if (test == "period") begin
-          run_period();
-        end else if (test == "resume") begin
-          run_resume();
-        end else if (test == "resume_first") begin
-          run_resume_first();
-        end else if (test == "jitter") begin
-          run_jitter();
+        end else if (source_case(test)) begin
+          run_source();
         end else if (test == "bound") begin
           run_bound();
         end else if (test == "round") begin
@@ -813,7 +810,7 @@ module r_tick_tb;
   // Period in ns and loop state of flow 9, taken at its view, when ring
   // stage 0 holds its row
   longint     period_9 = -1;
-  logic [1:0] seen_9;
+  logic [2:0] seen_9;
 
   always @(posedge clk) begin
     if (tll_view_flow == 5'd9) begin
@@ -822,15 +819,61 @@ module r_tick_tb;
     end
   end
 
-  // Flow 9 ticks every 20 us. Frame k completes lead[k] ns before tick k,
-  // or is skipped where lead[k] is negative. Every frame must be stamped
-  // within 1 us of its completion and sent at its own tick, a tick without
-  // a new frame repeats the last one, and nothing is dropped. From tick
-  // settled on, the loop must be locked on the source period within 1%.
-  // Frame filtered completes early within the step bound, so it is stamped
-  // 7/8 of its lead over the previous frame after its completion instead.
-  task automatic run_source(input int lead [$], input int settled, input longint source_ns,
-                            input int filtered = -1);
+  typedef int frame_list_t [$];
+
+  // lead of a frame that the source never sends
+  localparam int SKIPPED = -1_000_000;
+
+  // Each frame is sent at its own tick, and a tick without a new frame
+  // repeats the last one.
+  function automatic frame_list_t cadence_sent(input int lead [$]);
+    frame_list_t sent;
+    int          last;
+    last = -1;
+    foreach (lead[k]) begin
+      if (lead[k] != SKIPPED) begin
+        last = k;
+      end
+      sent.push_back(last);
+    end
+    return sent;
+  endfunction
+
+  // Flow 9 ticks every 20 us with no guard band. Frame k completes
+  // source_lead[k] ns before tick k, or after it where that is negative.
+  // Tick k must send frame source_sent[k], as a repeat where tick k - 1 sent
+  // it too, and source_drops frames are dropped in all. Every frame must be
+  // stamped within 1 us of its completion. The loop must lock at frame
+  // source_settled on source_ns within 1% and stay locked, and at frame
+  // source_locked_tick on source_locked_ns.
+  // Frame source_filtered completes early within the step bound, so it is
+  // stamped 7/8 of its lead over the previous frame after its completion.
+  frame_list_t source_lead;
+  frame_list_t source_sent;
+  int          source_settled;
+  longint      source_ns;
+  int          source_filtered;
+  int          source_drops;
+  int          source_locked_tick;
+  longint      source_locked_ns;
+
+  function automatic void set_source(input frame_list_t lead, input int settled, input longint period_ns,
+                                     input int filtered = -1, input int locked_tick = -1,
+                                     input longint locked_ns = 0);
+    source_lead        = lead;
+    source_sent        = cadence_sent(lead);
+    source_settled     = settled;
+    source_ns          = period_ns;
+    source_filtered    = filtered;
+    source_drops       = 0;
+    source_locked_tick = locked_tick;
+    source_locked_ns   = locked_ns;
+  endfunction
+
+  // Each source run has a single call of run_source, because Verilator
+  // splits an initial process that grows too large and then loses the join
+  // of its fork.
+  task automatic run_source();
     longint period;
     longint tick;
     int     news;
@@ -841,120 +884,149 @@ module r_tick_tb;
     flow_enable[9]  = 1'b1;
     tick = first_tick_after(longint'(core_time) + 20_000, 0, period) >>> 16;
     repeat (400) @(posedge clk);
+    sent_9.delete();
 
-    foreach (lead[k]) begin
-      logic skipped;
-      skipped = lead[k] < 0;
+    foreach (source_lead[k]) begin
+      logic   skipped;
+      logic   repeated;
+      longint window;
+      longint target_ns;
+      skipped  = source_lead[k] == SKIPPED;
+      repeated = k > 0 && source_sent[k] == source_sent[k-1];
+      window   = skipped || source_lead[k] >= 0 ? 1_000 : 1_000 - longint'(source_lead[k]);
       if (!skipped) begin
-        alloc_time[9] = tick - 18_500;
-        done_time[9]  = tick - longint'(lead[k]);
+        alloc_time[9]  = tick - 18_500;
+        alloc_frame[9] = k;
+        done_time[9]   = tick - longint'(source_lead[k]);
       end
       news    = requests_new[9];
       repeats = requests_repeat[9];
-      while (longint'(core_time) < tick + 1_000) begin
+      while (longint'(core_time) < tick + window) begin
         advance_time(250);
       end
 
       if (!skipped) begin
         longint offset;
         longint expected;
-        expected = k == filtered ? longint'(lead[k] - lead[k-1]) * 7 / 8 : 0;
+        expected = k == source_filtered ? longint'(source_lead[k] - source_lead[k-1]) * 7 / 8 : 0;
         offset   = stamp_offset(stamp_9, done_time[9]);
         if (offset > expected + 1_000 || offset < expected - 1_000) begin
           $display("ERROR frame %0d stamped %0d ns from its completion", k, offset);
           errors++;
         end
       end
-      if (skipped && (requests_repeat[9] != repeats + 1 || requests_new[9] != news)) begin
-        $display("ERROR tick %0d without a new frame: %0d new, %0d repeat", k, requests_new[9] - news,
-                 requests_repeat[9] - repeats);
+      if (sent_9.size() != 1 || sent_9[0] != source_sent[k]) begin
+        $display("ERROR tick %0d sent %0d frames, the first frame %0d, expected frame %0d", k, sent_9.size(),
+                 sent_9.size() != 0 ? sent_9[0] : -1, source_sent[k]);
         errors++;
       end
-      if (!skipped && (requests_new[9] != news + 1 || requests_repeat[9] != repeats)) begin
-        $display("ERROR tick %0d after frame %0d: %0d new, %0d repeat", k, k, requests_new[9] - news,
-                 requests_repeat[9] - repeats);
+      if (requests_new[9] - news != (repeated ? 0 : 1) || requests_repeat[9] - repeats != (repeated ? 1 : 0)) begin
+        $display("ERROR tick %0d: %0d new, %0d repeat", k, requests_new[9] - news, requests_repeat[9] - repeats);
         errors++;
       end
-      if (k >= settled && (seen_9 != u_tll.SEEN_LOCKED || period_9 * 100 < source_ns * 99 ||
-                           period_9 * 100 > source_ns * 101)) begin
+      sent_9.delete();
+
+      target_ns = k == source_locked_tick ? source_locked_ns : source_ns;
+      if ((k >= source_settled || k == source_locked_tick) && (seen_9 != u_tll.SEEN_LOCKED ||
+          period_9 * 100 < target_ns * 99 || period_9 * 100 > target_ns * 101)) begin
         $display("ERROR tick %0d: loop state %0d, period %0d ns", k, seen_9, period_9);
+        errors++;
+      end
+      if ((k == source_settled - 1 || k == source_locked_tick - 1) && seen_9 == u_tll.SEEN_LOCKED) begin
+        $display("ERROR tick %0d: loop locked a frame early", k);
         errors++;
       end
       tick += 20_000;
     end
     $display("%s: %0d new, %0d repeat, %0d dropped, period %0d ns", test, requests_new[9], requests_repeat[9],
              dropped[9], period_9);
-    if (dropped[9] != 0) begin
-      $display("ERROR %0d frames dropped", dropped[9]);
+    if (dropped[9] != source_drops) begin
+      $display("ERROR %0d frames dropped, %0d expected", dropped[9], source_drops);
       errors++;
     end
   endtask
 
-  // Frames complete 4 us before each tick. The source skips frame 4,
-  // completes frame 6 300 ns late and skips frames 9 and 10.
-  task automatic run_skip();
-    run_source('{4_000, 4_000, 4_000, 4_000, -1, 4_000, 3_700, 4_000, 4_000, -1, -1, 4_000, 4_000}, 12, 20_000);
-  endtask
+  // Sets up the source run of the given name, or returns 0 for another name.
+  function automatic logic source_case(input string name);
+    frame_list_t lead;
+    case (name)
+      // Frames complete 4 us before each tick. The source skips frame 4,
+      // completes frame 6 300 ns late and skips frames 9 and 10. Frame 11
+      // steps late and the loop locks again at frame 13.
+      "skip": begin
+        lead = '{4_000, 4_000, 4_000, 4_000, SKIPPED, 4_000, 3_700, 4_000, 4_000, SKIPPED, SKIPPED, 4_000, 4_000,
+                 4_000};
+        set_source(lead, 13, 20_000);
+      end
 
-  // Frame 5 completes 12 us (0.6 of a period) early. The loop relearns the
-  // period from the two frames after it and locks on the third.
-  task automatic run_early();
-    run_source('{4_000, 4_000, 4_000, 4_000, 4_000, 16_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000}, 8,
-               20_000);
-  endtask
+      // Frame 5 completes 12 us (0.6 of a period) early. The two frames
+      // after it step back to the period, and the loop locks on the fourth.
+      "early": begin
+        lead = '{4_000, 4_000, 4_000, 4_000, 4_000, 16_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000};
+        set_source(lead, 9, 20_000);
+      end
 
-  // The source skips its second frame after the enable, so the first period
-  // learned is 40 us.
-  task automatic run_first();
-    run_source('{4_000, -1, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000}, 4, 20_000);
-  endtask
+      // The source skips its second frame after the enable, so the first
+      // period learned is 40 us and the loop locks at frame 5.
+      "first": begin
+        lead = '{4_000, SKIPPED, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000, 4_000};
+        set_source(lead, 5, 20_000);
+      end
 
-  // The source period changes from 20 us to 40 us after frame 5.
-  task automatic run_period();
-    int lead [$];
-    for (int k = 0; k < 22; k++) begin
-      lead.push_back(k < 6 || k % 2 == 1 ? 4_000 : -1);
-    end
-    run_source(lead, 11, 40_000);
-  endtask
+      // The source period changes from 20 us to 40 us after frame 5.
+      "period": begin
+        for (int k = 0; k < 22; k++) begin
+          lead.push_back(k < 6 || k % 2 == 1 ? 4_000 : SKIPPED);
+        end
+        set_source(lead, 13, 40_000);
+      end
 
-  // The source skips frames 4, 6 and 8, so the loop locks on 40 us at frame
-  // 9, and then sends every frame again. Frame 10 has e = -P / 2 and must
-  // step to the source period.
-  task automatic run_resume();
-    int lead [$];
-    for (int k = 0; k < 16; k++) begin
-      lead.push_back(k == 4 || k == 6 || k == 8 ? -1 : 4_000);
-    end
-    run_source(lead, 11, 20_000);
-  endtask
+      // The source skips frames 4, 6, 8 and 10, so the loop locks on 40 us
+      // at frame 11, and then sends every frame again. Frame 12 has
+      // e = -P / 2 and must step to the source period.
+      "resume": begin
+        for (int k = 0; k < 16; k++) begin
+          lead.push_back(k == 4 || k == 6 || k == 8 || k == 10 ? SKIPPED : 4_000);
+        end
+        set_source(lead, 14, 20_000, -1, 11, 40_000);
+      end
 
-  // The same pattern from the enable: frames 2 and 4 skipped, locked on
-  // 40 us at frame 5, back on cadence at frame 6.
-  task automatic run_resume_first();
-    int lead [$];
-    for (int k = 0; k < 12; k++) begin
-      lead.push_back(k == 2 || k == 4 ? -1 : 4_000);
-    end
-    run_source(lead, 7, 20_000);
-  endtask
+      // The same pattern from the enable: frames 2, 4 and 6 skipped, locked
+      // on 40 us at frame 7, back on cadence at frame 8.
+      "resume_first": begin
+        for (int k = 0; k < 12; k++) begin
+          lead.push_back(k == 2 || k == 4 || k == 6 ? SKIPPED : 4_000);
+        end
+        set_source(lead, 10, 20_000, -1, 7, 40_000);
+      end
 
-  // Frame 6 completes 4 us (0.2 of a period) early, inside the early bound.
-  // It is filtered and the loop stays locked.
-  task automatic run_jitter();
-    int lead [$];
-    for (int k = 0; k < 12; k++) begin
-      lead.push_back(k == 6 ? 8_000 : 4_000);
-    end
-    run_source(lead, 2, 20_000, 6);
-  endtask
+      // Frame 6 completes 4 us (0.2 of a period) early, inside the early
+      // bound. It is filtered and the loop stays locked.
+      "jitter": begin
+        for (int k = 0; k < 12; k++) begin
+          lead.push_back(k == 6 ? 8_000 : 4_000);
+        end
+        set_source(lead, 3, 20_000, 6);
+      end
+
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
 
   // ==========================================================================
   // Errors on the step bounds
   // ==========================================================================
 
-  // Reference loop of flow 9, with F in 1/8 ns and P and e in 1/32 ns
-  typedef enum int {LOOP_NONE, LOOP_ONE, LOOP_PROVISIONAL, LOOP_LOCKED} loop_state_t;
+  // Reference loop of flow 9, with F in 1/8 ns and P and e in 1/32 ns. The
+  // states take the values of the unit's loop state.
+  typedef enum int {
+    LOOP_NONE        = 0,
+    LOOP_ONE         = 1,
+    LOOP_LOCKED      = 2,
+    LOOP_PROVISIONAL = 3,
+    LOOP_CONFIRMING  = 4
+  } loop_state_t;
 
   typedef struct {
     loop_state_t state;
@@ -978,11 +1050,11 @@ module r_tick_tb;
   endfunction
 
   function automatic longint late_bound(input loop_model_t m);
-    return m.state == LOOP_LOCKED ? m.p >>> 1 : m.p >>> 2;
+    return m.state == LOOP_LOCKED ? m.p >>> 1 : m.p >>> 3;
   endfunction
 
   function automatic longint early_bound(input loop_model_t m);
-    return m.p >>> 2;
+    return m.state == LOOP_LOCKED ? m.p >>> 2 : m.p >>> 3;
   endfunction
 
   // Whole-ns station time of the last frame inside the late bound, plus
@@ -1015,11 +1087,15 @@ module r_tick_tb;
       next.f     = 8 * s;
       next.state = LOOP_PROVISIONAL;
       outcome    = "taken";
-    end else if (e <= late_bound(m) && e >= -early_bound(m)) begin
+    end else if (e <= late_bound(m) && e >= -early_bound(m) && m.state == LOOP_LOCKED) begin
       next.f     = (4 * m.f + m.p + (e >>> 3)) >>> 2;
       next.p     = m.p + (e >>> 5);
-      next.state = LOOP_LOCKED;
       outcome    = "filtered";
+    end else if (e <= late_bound(m) && e >= -early_bound(m)) begin
+      next.p     = 32 * s - 4 * m.f;
+      next.f     = 8 * s;
+      next.state = m.state == LOOP_PROVISIONAL ? LOOP_CONFIRMING : LOOP_LOCKED;
+      outcome    = "agreed";
     end else if (m.state == LOOP_LOCKED && e > 0) begin
       next.f     = 8 * s;
       next.state = LOOP_PROVISIONAL;
@@ -1035,16 +1111,24 @@ module r_tick_tb;
 
   // Whole-ns station time reaches 1/32 ns beyond a bound with a rounded-off
   // fraction only after some filtered errors. This finds the first such
-  // error, in whole ns, from a PROVISIONAL loop with F and P in whole ns.
-  function automatic int tight_error(input loop_model_t m, input logic late);
+  // error, in whole ns, from a LOCKED loop with F and P in whole ns. The
+  // bound is that of the given state, and outside LOCKED it is taken on the
+  // filtered P as a late step keeps it, with F in whole ns.
+  function automatic int tight_error(input loop_model_t m, input logic late, input loop_state_t state);
     for (int x = 1; x < 64; x++) begin
       loop_model_t next;
       string       outcome;
+      longint      divisor;
+      longint      beyond;
       next = loop_update(m, error_time(m, x), outcome);
-      if (late && next.p % 2 != 0 && 32 * late_time(next, 1) - predicted(next) == late_bound(next) + 1) begin
-        return x;
+      if (state != LOOP_LOCKED) begin
+        next.state = state;
+        next.f     = 0;
       end
-      if (!late && next.p % 4 != 0 && predicted(next) - 32 * early_time(next, 1) == early_bound(next) + 1) begin
+      divisor = state != LOOP_LOCKED ? 8 : late ? 2 : 4;
+      beyond  = late ? 32 * late_time(next, 1) - predicted(next) - late_bound(next)
+                     : predicted(next) - 32 * early_time(next, 1) - early_bound(next);
+      if (next.p % divisor != 0 && beyond == 1) begin
         return x;
       end
     end
@@ -1079,18 +1163,19 @@ module r_tick_tb;
     end
     repeat (96) @(posedge clk);
 
-    pass = !filling[9] && accept_time_9 == s && stamp_9 == expected;
+    pass = !filling[9] && accept_time_9 == s && stamp_9 == expected && int'(seen_9) == int'(next.state);
     bound_checks++;
     if (!pass) begin
       bound_failures++;
       errors++;
     end
     if (state == LOOP_NONE || state == LOOP_ONE) begin
-      $display("bound %s: %-40s %-16s stamp %0d, expected %0d", pass ? "pass" : "FAIL", name, outcome, stamp_9,
-               expected);
+      $display("bound %s: %-44s %-16s stamp %0d, expected %0d, state %0d, %s", pass ? "pass" : "FAIL", name,
+               outcome, stamp_9, expected, seen_9, next.state.name());
     end else begin
-      $display("bound %s: %-40s %-16s e %11.5f ns, bound %11.5f ns, stamp %0d, expected %0d",
-               pass ? "pass" : "FAIL", name, outcome, real'(e) / 32.0, real'(bound) / 32.0, stamp_9, expected);
+      $display("bound %s: %-44s %-16s e %11.5f ns, bound %11.5f ns, stamp %0d, expected %0d, state %0d, %s",
+               pass ? "pass" : "FAIL", name, outcome, real'(e) / 32.0, real'(bound) / 32.0, stamp_9, expected,
+               seen_9, next.state.name());
     end
     if (accept_time_9 != s) begin
       $display("ERROR bound: frame completing at %0d ns accepted at %0d ns", s, accept_time_9);
@@ -1125,80 +1210,133 @@ module r_tick_tb;
     add_step("second frame", ANCHOR_GAP, gap, LOOP_ONE, "taken");
   endfunction
 
-  // With a first gap of 20,480 ns an error of exactly P / 4 leaves F and P
-  // in whole ns, with P / 2 and P / 4 in whole ns too, so whole-ns station
-  // time meets those bounds exactly.
-  task automatic run_bound();
+  // Two more frames on the same gap lock the loop with F and P in whole ns.
+  function automatic void add_locked_start(input int gap);
+    add_start(gap);
+    add_step("PROVISIONAL, e = 0", ANCHOR_ERROR, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = 0", ANCHOR_ERROR, 0, LOOP_CONFIRMING, "agreed");
+  endfunction
+
+  int late_error;
+  int early_error;
+  int kept_late_error;
+  int kept_early_error;
+
+  // With a first gap of 20,480 ns, errors of exactly P / 8 in PROVISIONAL
+  // and CONFIRMING leave P in whole ns with P / 8, P / 4 and P / 2 in whole
+  // ns too, so whole-ns station time meets those bounds exactly.
+  // The steps are listed in an initial process of their own. The main
+  // process would otherwise grow so large that Verilator splits it and then
+  // loses the join of its fork.
+  initial begin
     int          gap;
-    int          late_error;
-    int          early_error;
     loop_model_t start;
-    longint      s;
     gap = 20_480;
 
-    // PROVISIONAL to LOCKED at +P / 4, filtered at +P / 2
+    // agreement at +P / 8, then filtered at +P / 2
     add_start(gap);
-    add_step("PROVISIONAL, e = +P/4", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "filtered");
+    add_step("PROVISIONAL, e = +P/8", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = +P/8", ANCHOR_LATE, 0, LOOP_CONFIRMING, "agreed");
     add_step("LOCKED, e = +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
 
-    // PROVISIONAL step beyond +P / 4
+    // PROVISIONAL step beyond +P / 8
     add_start(gap);
-    add_step("PROVISIONAL, e = +P/4 + 1 ns", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
-    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+    add_step("PROVISIONAL, e = +P/8 + 1 ns", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
 
-    // PROVISIONAL to LOCKED at -P / 4, filtered at -P / 4 and below +P / 2
+    // CONFIRMING step beyond +P / 8
     add_start(gap);
-    add_step("PROVISIONAL, e = -P/4", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "filtered");
+    add_step("PROVISIONAL, e = 0", ANCHOR_ERROR, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = +P/8 + 1 ns", ANCHOR_LATE, 1, LOOP_CONFIRMING, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
+
+    // agreement at -P / 8, then filtered at -P / 4 and below +P / 2
+    add_start(gap);
+    add_step("PROVISIONAL, e = -P/8", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = -P/8", ANCHOR_EARLY, 0, LOOP_CONFIRMING, "agreed");
     add_step("LOCKED, e = -P/4", ANCHOR_EARLY, 0, LOOP_LOCKED, "filtered");
     add_step("LOCKED, e last ns below +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
 
-    // PROVISIONAL step beyond -P / 4
+    // PROVISIONAL step beyond -P / 8
     add_start(gap);
-    add_step("PROVISIONAL, e = -P/4 - 1 ns", ANCHOR_EARLY, 1, LOOP_PROVISIONAL, "stepped");
-    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+    add_step("PROVISIONAL, e = -P/8 - 1 ns", ANCHOR_EARLY, 1, LOOP_PROVISIONAL, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
 
-    // LOCKED late step beyond +P / 2, then a PROVISIONAL step on the kept P
+    // CONFIRMING step beyond -P / 8
     add_start(gap);
-    add_step("PROVISIONAL, e = +P/4", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "filtered");
+    add_step("PROVISIONAL, e = 0", ANCHOR_ERROR, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = -P/8 - 1 ns", ANCHOR_EARLY, 1, LOOP_CONFIRMING, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
+
+    // LOCKED late step beyond +P / 2, then checks on the kept P
+    add_locked_start(gap);
     add_step("LOCKED, e = +P/2 + 1 ns", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
-    add_step("PROVISIONAL, e = +P/4 + 1 ns on kept P", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
-    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+    add_step("PROVISIONAL, e = +P/8 + 1 ns on kept P", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
+    add_locked_start(gap);
+    add_step("LOCKED, e = +P/2 + 1 ns", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e = +P/8 on kept P", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = 0", ANCHOR_ERROR, 0, LOOP_CONFIRMING, "agreed");
 
     // LOCKED early step beyond -P / 4
-    add_start(gap);
-    add_step("PROVISIONAL, e = -P/4", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "filtered");
+    add_locked_start(gap);
     add_step("LOCKED, e = -P/4 - 1 ns", ANCHOR_EARLY, 1, LOOP_LOCKED, "stepped");
-    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
 
-    // LOCKED with fractional bounds, each side of each bound
-    start.state = LOOP_PROVISIONAL;
-    start.f     = 0;
-    start.p     = 32 * longint'(gap);
-    late_error  = tight_error(start, 1'b1);
-    early_error = tight_error(start, 1'b0);
-    $display("bound: filtered errors of %0d ns and %0d ns lead to fractional bounds", late_error, early_error);
-    if (late_error == 0 || early_error == 0) begin
+    // fractional bounds, each side of each bound
+    start.state      = LOOP_LOCKED;
+    start.f          = 0;
+    start.p          = 32 * longint'(gap);
+    late_error       = tight_error(start, 1'b1, LOOP_LOCKED);
+    early_error      = tight_error(start, 1'b0, LOOP_LOCKED);
+    kept_late_error  = tight_error(start, 1'b1, LOOP_PROVISIONAL);
+    kept_early_error = tight_error(start, 1'b0, LOOP_PROVISIONAL);
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", late_error), ANCHOR_ERROR, late_error, LOOP_LOCKED, "filtered");
+    add_step("LOCKED, e last ns below +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", late_error), ANCHOR_ERROR, late_error, LOOP_LOCKED, "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e first ns above +P/8 on kept P", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", early_error), ANCHOR_ERROR, early_error, LOOP_LOCKED, "filtered");
+    add_step("LOCKED, e last ns above -P/4", ANCHOR_EARLY, 0, LOOP_LOCKED, "filtered");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", early_error), ANCHOR_ERROR, early_error, LOOP_LOCKED, "filtered");
+    add_step("LOCKED, e first ns below -P/4", ANCHOR_EARLY, 1, LOOP_LOCKED, "stepped");
+    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", kept_late_error), ANCHOR_ERROR, kept_late_error, LOOP_LOCKED,
+             "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e last ns below +P/8 on kept P", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", kept_late_error), ANCHOR_ERROR, kept_late_error, LOOP_LOCKED,
+             "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e first ns above +P/8 on kept P", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", kept_early_error), ANCHOR_ERROR, kept_early_error, LOOP_LOCKED,
+             "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e last ns above -P/8 on kept P", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", kept_early_error), ANCHOR_ERROR, kept_early_error, LOOP_LOCKED,
+             "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e first ns below -P/8 on kept P", ANCHOR_EARLY, 1, LOOP_PROVISIONAL, "stepped");
+  end
+
+  task automatic run_bound();
+    longint s;
+    $display("bound: filtered errors of %0d ns and %0d ns lead to fractional bounds in LOCKED", late_error,
+             early_error);
+    $display("bound: filtered errors of %0d ns and %0d ns lead to fractional bounds on a kept P", kept_late_error,
+             kept_early_error);
+    if (late_error == 0 || early_error == 0 || kept_late_error == 0 || kept_early_error == 0) begin
       $display("ERROR bound: no error found for a fractional bound");
       errors++;
     end
-    add_start(gap);
-    add_step($sformatf("PROVISIONAL, e = +%0d ns", late_error), ANCHOR_ERROR, late_error, LOOP_PROVISIONAL,
-             "filtered");
-    add_step("LOCKED, e last ns below +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
-    add_start(gap);
-    add_step($sformatf("PROVISIONAL, e = +%0d ns", late_error), ANCHOR_ERROR, late_error, LOOP_PROVISIONAL,
-             "filtered");
-    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
-    add_step("PROVISIONAL, e = +P/4 + 1 ns on kept P", ANCHOR_LATE, 1, LOOP_PROVISIONAL, "stepped");
-    add_start(gap);
-    add_step($sformatf("PROVISIONAL, e = +%0d ns", early_error), ANCHOR_ERROR, early_error, LOOP_PROVISIONAL,
-             "filtered");
-    add_step("LOCKED, e last ns above -P/4", ANCHOR_EARLY, 0, LOOP_LOCKED, "filtered");
-    add_start(gap);
-    add_step($sformatf("PROVISIONAL, e = +%0d ns", early_error), ANCHOR_ERROR, early_error, LOOP_PROVISIONAL,
-             "filtered");
-    add_step("LOCKED, e first ns below -P/4", ANCHOR_EARLY, 1, LOOP_LOCKED, "stepped");
-    add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "filtered");
 
     write_context(9, 64'd10_000 << 16, 0, 0);
     core_time_valid = 1'b1;
@@ -1233,6 +1371,7 @@ module r_tick_tb;
 
   localparam int ROUND_RANGE = 8;
   localparam int ROUND_DEPTH = 4;
+  localparam int ROUND_START = 4;
 
   // Loops with a wrong rounding, by rounding
   string       rounding_names [4] = '{"specified", "e/8 toward zero", "e/32 toward zero", "F rounded up"};
@@ -1382,7 +1521,7 @@ module r_tick_tb;
     end
   endtask
 
-  // Each case starts the loop afresh with two frames 20,480 ns apart, then
+  // Each case locks the loop afresh with four frames 20,480 ns apart, then
   // places the frames that round_search finds for it.
   task automatic round_case(input rounding_t rounding, input int sign);
     string       name;
@@ -1393,17 +1532,17 @@ module r_tick_tb;
 
     name        = $sformatf("%s, e %s 0", rounding_names[rounding], sign > 0 ? ">" : "<");
     model.state = LOOP_NONE;
-    times.push_back(longint'(core_time) + 5_000);
-    times.push_back(times[0] + 20_480);
-    model = loop_update(model, times[0], outcome);
-    model = loop_update(model, times[1], outcome);
+    for (int k = 0; k < ROUND_START; k++) begin
+      times.push_back(longint'(core_time) + 5_000 + 20_480 * longint'(k));
+      model = loop_update(model, times[k], outcome);
+    end
     if (!round_search(model, rounding, sign, steps)) begin
       $display("ERROR round: no frames found for %s", name);
       errors++;
     end
     foreach (steps[k]) begin
       times.push_back(error_time(model, steps[k]));
-      model = loop_update(model, times[k+2], outcome);
+      model = loop_update(model, times[k+ROUND_START], outcome);
     end
 
     flow_enable[9] = 1'b0;
@@ -1416,7 +1555,7 @@ module r_tick_tb;
     end
     foreach (times[k]) begin
       round_frame($sformatf("%s, frame %0d", name, k + 1), times[k],
-                  k == times.size() - 1 && k >= 2 ? rounding : ROUND_SPEC);
+                  k == times.size() - 1 && k >= ROUND_START ? rounding : ROUND_SPEC);
     end
   endtask
 

@@ -429,7 +429,8 @@ UNIT_SECONDS := 600
 
 # Named runs of a bench, each a simulation of its own; a bench not listed
 # runs its default test.
-UNIT_RUNS_r_tick_tb := drift guard skip early first period resume resume_first jitter bound round
+UNIT_RUNS_r_tick_tb := drift guard skip early first period resume resume_first jitter bound round early_cadence \
+                       late_after_skip
 
 .PHONY: unit-bench
 unit-bench:

@@ -1009,6 +1009,29 @@ module r_tick_tb;
         set_source(lead, 3, 20_000, 6);
       end
 
+      // Frame 5 completes 10 us before its tick, 6 us early, and steps
+      // early. Frames 6 and 7 step back to the cadence and must each be
+      // stamped in time for their own tick.
+      "early_cadence": begin
+        for (int k = 0; k < 10; k++) begin
+          lead.push_back(k == 5 ? 10_000 : 4_000);
+        end
+        set_source(lead, 9, 20_000);
+      end
+
+      // Frames complete 1.5 us before each tick. The source skips frame 4
+      // and completes frame 5 1.5 us after its own tick, so tick 5 repeats
+      // frame 3. At tick 6 frame 5 is the older READY frame and is dropped,
+      // and frame 6 is sent.
+      "late_after_skip": begin
+        for (int k = 0; k < 12; k++) begin
+          lead.push_back(k == 4 ? SKIPPED : k == 5 ? -1_500 : 1_500);
+        end
+        set_source(lead, 9, 20_000);
+        source_sent  = '{0, 1, 2, 3, 3, 3, 6, 7, 8, 9, 10, 11};
+        source_drops = 1;
+      end
+
       default: return 1'b0;
     endcase
     return 1'b1;

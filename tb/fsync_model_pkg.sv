@@ -36,6 +36,7 @@ package fsync_model_pkg;
     LOOP_NONE,
     LOOP_ONE,
     LOOP_PROVISIONAL,
+    LOOP_CONFIRMING,
     LOOP_LOCKED
   } loop_state_t;
 
@@ -564,21 +565,34 @@ package fsync_model_pkg;
           fl.loop_f = f_now;
           fl.loop_state = LOOP_PROVISIONAL;
         end
-        default: begin
+        LOOP_LOCKED: begin
           // multiples of e against P, so the strict bounds P / 4 and P / 2 are exact
-          late = fl.loop_state == LOOP_LOCKED ? 2 * error > fl.loop_p : 4 * error > fl.loop_p;
+          late = 2 * error > fl.loop_p;
           early = 4 * error < -fl.loop_p;
           if (!late && !early) begin
             fl.loop_f = ((f32 + fl.loop_p + (error >>> 3)) >>> (LOOP_P_FRACTION - LOOP_F_FRACTION)) & f_mask;
             fl.loop_p = fl.loop_p + (error >>> 5);
-            fl.loop_state = LOOP_LOCKED;
-          end else if (late && fl.loop_state == LOOP_LOCKED) begin
+          end else if (late) begin
             fl.loop_f = f_now;
             fl.loop_state = LOOP_PROVISIONAL;
           end else begin
             fl.loop_p = gap;
             fl.loop_f = f_now;
             fl.loop_state = LOOP_PROVISIONAL;
+          end
+        end
+        default: begin
+          // PROVISIONAL and CONFIRMING, bounds P / 8 on both sides
+          late = 8 * error > fl.loop_p;
+          early = 8 * error < -fl.loop_p;
+          fl.loop_p = gap;
+          fl.loop_f = f_now;
+          if (late || early) begin
+            fl.loop_state = LOOP_PROVISIONAL;
+          end else if (fl.loop_state == LOOP_PROVISIONAL) begin
+            fl.loop_state = LOOP_CONFIRMING;
+          end else begin
+            fl.loop_state = LOOP_LOCKED;
           end
         end
       endcase

@@ -672,7 +672,10 @@ Until the loop locks, every frame is stamped at its completion. The loop
 locks on the latest gap once two successive gaps have each agreed within P / 8
 with the gap before them, or with the period kept by a late step. A late step
 in LOCKED keeps P, because the gap since the last frame can span several
-skipped periods, and the next frame is checked against the kept period.
+skipped periods, and the next frame is checked against the kept period. The
+early bound is P / 4 in LOCKED, so a source that skipped every other frame
+long enough to lock on twice its period steps at its first frame back on its
+cadence (e = -P / 2).
 
 The following cases are relearned without a late stamp. Each frame is stamped
 at its completion from the first irregular frame until the loop locks again,

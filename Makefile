@@ -71,7 +71,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/eco_fast.tcl \
+                    flow/eco_fast.tcl flow/eco_hold_move.tcl \
                     flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
@@ -93,7 +93,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
-	$(call content_stamp,$(FINAL_INPUTS),$(ECO_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS))
+	$(call content_stamp,$(FINAL_INPUTS),$(ECO_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(HOLD_MOVE_UM))
 
 # ============================================================================
 # Synthesis
@@ -209,6 +209,7 @@ ECO_DB          ?= 6_1_fill.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	rm -f $@
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(MAKE) --no-print-directory eco-hold-move
 	$(MAKE) --no-print-directory eco-swaps
 	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
 	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
@@ -264,6 +265,32 @@ eco-clock:
 	  echo "$$pin" >> $(RESULTS)/6_1_clock.access; \
 	done; \
 	echo "eco-clock: no clean route in $(ECO_CLOCK_ATTEMPTS) attempts"; exit 1
+
+# Hold cells whose farthest load lies more than HOLD_MOVE_UM away are moved
+# beside that load on the filled database, with the touched nets routed
+# again (flow/eco_hold_move.tcl), before the threshold swaps. A pin named in
+# DRT-1231 is listed in 6_1_hold_move.access and the session runs again
+# from the filled database, as for eco-clock.
+HOLD_MOVE_UM       ?= 40
+HOLD_MOVE_ATTEMPTS ?= 3
+
+.PHONY: eco-hold-move
+eco-hold-move:
+	rm -f $(RESULTS)/6_1_hold_move.access
+	for attempt in $$(seq $(HOLD_MOVE_ATTEMPTS)); do \
+	  if $(call ORFS_RUN,flow/eco_hold_move.tcl,6_1_hold_move) FSYNC_HOLD_MOVE_UM=$(HOLD_MOVE_UM) > /dev/null; then \
+	    grep "^eco_hold_move:" $(LOGS)/6_1_hold_move.log | grep -v " moved by legalization"; exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/6_1_hold_move.log | head -1); \
+	  cp $(LOGS)/6_1_hold_move.log $(LOGS)/6_1_hold_move_attempt$$attempt.log; \
+	  if [ -z "$$pin" ]; then tail -5 $(LOGS)/6_1_hold_move.log; exit 1; fi; \
+	  if grep -qxF "$$pin" $(RESULTS)/6_1_hold_move.access 2>/dev/null; then \
+	    echo "eco-hold-move: DRT-1231 again on $$pin"; exit 1; \
+	  fi; \
+	  echo "eco-hold-move: attempt $$attempt stopped with DRT-1231 on $$pin"; \
+	  echo "$$pin" >> $(RESULTS)/6_1_hold_move.access; \
+	done; \
+	echo "eco-hold-move: no clean route in $(HOLD_MOVE_ATTEMPTS) attempts"; exit 1
 
 .PHONY: eco-slew
 eco-slew:

@@ -436,8 +436,9 @@ T1     One flow with a 20 us output period and     medium  Loop states NONE, ONE
        completes frame 6 300 ns late. Frame 5              more than P / 2 or early by more than       ``first`` and
        steps and takes P = s - F = 40 us, frame 6          P / 4. A late step in LOCKED keeps P, and   ``period``
        is filtered to 17.2 us after its                    every other step takes P = s - F (spec,
-       completion, tick 6 repeats frame 5 and              Eligibility and the TLL).
-       frame 6 is dropped at tick 7.
+       completion, tick 6 repeats frame 5 and              Eligibility and the TLL). The states
+       frame 6 is dropped at tick 7.                       before the lock and their bounds are now
+                                                           those of T6.
 T2     24 flows at a 40 us period, each with a     medium  The realigning visit stores its core copy   ``rst_cfg_ref``
        SENT frame, tick 150 + 250 i ns after               in the flow's ring row, the divider
        ``ref_rst_n`` rises from 110 ns of reset.           rebuilds the visit time from it, and the
@@ -453,9 +454,10 @@ T3     Flow 9 at 20 us, frames 4 us before each    medium  The early step bound 
        frame 9 (e = 0) locks the loop on 40 us.            Early jitter between P / 4 and P / 2 in
        Frame 10, back on cadence, has e = -P / 2,          LOCKED now steps, while a frame 0.2 P
        is filtered and stamped 17.5 us after its           early is still filtered (spec, Eligibility
-       completion, tick 10 repeats frame 9 and             and the TLL).
-       frame 10 is dropped at tick 11. After an
-       enable, frames 0, 1, 3 and 5 lose frame 6
+       completion, tick 10 repeats frame 9 and             and the TLL). Under the rule of T6 the
+       frame 10 is dropped at tick 11. After an            runs skip frames 4, 6, 8 and 10
+       enable, frames 0, 1, 3 and 5 lose frame 6           (``resume``) and 2, 4 and 6
+                                                           (``resume_first``) to lock on 40 us.
        in the same way.
 T4     Output period 25 us, guard band 39          low     The spec now gives the response to each     ``r_tick_tb`` run
        (4.99 us), frames complete 2 us before              size of period change. Growth by more than  ``period`` for

@@ -2727,50 +2727,63 @@ module fsync_tb;
     tll_skipped_frames();
   endtask
 
-  // Two flows tick together every 20 us. Flow 3 skips frame 4 and sends
+  // Four flows tick together every 20 us. Flow 3 skips frame 4 and sends
   // frame 6 300 ns late. Flow 4 skips frames 3 and 4 and sends frame 6 11 us
-  // ahead of its prediction. Station time is held at every completion and
-  // every tick, so each stamp is exact, and the frames that leave at each
-  // tick are compared with a fixed list.
+  // ahead of its prediction. Flow 5 sends frame 5 6 us early, so the loop
+  // steps early and must then stamp frames 6 and 7 at their completion. Flow 6
+  // skips frame 4 and completes frame 5 after its own tick, so the late step
+  // must not delay the stamps of frames 6 to 9. Station time is held at every
+  // completion and every tick, so each stamp is exact, and the frames that
+  // leave at each tick are compared with a fixed list.
   task automatic tll_skipped_frames();
-    localparam int     FLOWS = 2;
+    localparam int     FLOWS = 4;
     localparam int     TICKS = 10;
     localparam longint PERIOD = 20000;
-    int      flow_of[FLOWS] = '{3, 4};
+    int      flow_of[FLOWS] = '{3, 4, 5, 6};
 
-    // completion ahead of each tick in ns, 0 for a skipped frame, and the frame sent at each tick
-    longint  lead[FLOWS][TICKS] = '{'{4000, 4000, 4000, 4000, 0, 4000, 3700, 4000, 4000, 0},
-                                    '{4000, 4000, 4000, 0, 0, 4000, 15000, 4000, 4000, 4000}};
+    // A lead is the completion ahead of its tick in ns, 0 for a skipped
+    // frame. A negative lead completes the frame after its own tick.
+    longint  lead[FLOWS][TICKS] = '{'{4000, 4000, 4000, 4000,    0,  4000,  3700, 4000, 4000,    0},
+                                    '{4000, 4000, 4000,    0,    0,  4000, 15000, 4000, 4000, 4000},
+                                    '{4000, 4000, 4000, 4000, 4000, 10000,  4000, 4000, 4000, 4000},
+                                    '{1500, 1500, 1500, 1500,    0, -1500,  1500, 1500, 1500, 1500}};
     int      sends[FLOWS][TICKS] = '{'{0, 1, 2, 3, 3, 5, 6, 7, 8, 8},
-                                     '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9}};
+                                     '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9},
+                                     '{0, 1, 2, 3, 3, 3, 6, 7, 8, 9}};
     frame_t  frames[FLOWS][TICKS];
     int      sent_before[FLOWS];
+    int      order[$];
+    int      ready;
+    int      repeats;
+    int      dropped;
     longint  t0;
 
     start_up(14, 40'h07_0000_0000);
     t0 = next_multiple(station_now() + 30000, PERIOD);
     for (int i = 0; i < FLOWS; i++) flow_context(flow_of[i], period_of_ns(20000.0), t0 % PERIOD, 0);
     station_hold(t0 - 10000, 10);
-    flows_enable(32'h0000_0018);
+    flows_enable(32'h0000_0078);
     for (int i = 0; i < FLOWS; i++) egress_log_uid[flow_of[i]].delete();
     for (int i = 0; i < FLOWS; i++) egress_log_repeat[flow_of[i]].delete();
     egress_log_on = 1;
 
     for (int k = 0; k < TICKS; k++) begin
       longint tick_time = t0 + longint'(k) * PERIOD;
-      int     earliest = lead[0][k] >= lead[1][k] ? 0 : 1;
 
-      // completions, earliest first
-      for (int n = 0; n < FLOWS; n++) begin
-        int     i = n == 0 ? earliest : 1 - earliest;
-        longint deadline;
+      // completions in time order
+      order.delete();
+      for (int i = 0; i < FLOWS; i++) begin
+        int place = 0;
         if (lead[i][k] == 0) continue;
-        station_hold(tick_time - lead[i][k], 10);
-        send_frame(flow_of[i], '{96}, frames[i][k]);
-        deadline = core_cycle + 3000;
-        while (!frames[i][k].stored && core_cycle < deadline) @(posedge core_clk);
-        if (!frames[i][k].stored) fail($sformatf("skipped frames: frame %0d of flow %0d was not stored", k, flow_of[i]));
-        repeat (80) @(posedge core_clk);
+        while (place < order.size() && lead[order[place]][k] >= lead[i][k]) place++;
+        order.insert(place, i);
+      end
+
+      // completions ahead of the tick
+      foreach (order[n]) begin
+        int i = order[n];
+        if (lead[i][k] > 0) tll_complete(flow_of[i], k, tick_time - lead[i][k], frames[i][k]);
       end
 
       // tick
@@ -2798,13 +2811,56 @@ module fsync_tb;
                          want, want_mark));
         end
       end
+
+      // completions after the tick
+      foreach (order[n]) begin
+        int i = order[n];
+        if (lead[i][k] < 0) tll_complete(flow_of[i], k, tick_time - lead[i][k], frames[i][k]);
+      end
     end
 
     egress_log_on = 0;
     station_run = 1'b1;
     flows_enable(0);
     drain(10);
+
+    // A frame that completes and is never sent is freed unsent, at a later
+    // new decision or at the disable, and counts as dropped.
+    ready = 0;
+    repeats = 0;
+    dropped = 0;
+    for (int i = 0; i < FLOWS; i++) begin
+      for (int k = 0; k < TICKS; k++) begin
+        bit sent = 0;
+        foreach (sends[i][j]) if (sends[i][j] == k) sent = 1;
+        if (lead[i][k] != 0) ready++;
+        if (lead[i][k] != 0 && !sent) dropped++;
+        if (k > 0 && sends[i][k] == sends[i][k - 1]) repeats++;
+      end
+    end
+    if (model.counter[CNT_FRAMES_READY] != ready || model.counter[CNT_FRAMES_SENT] != FLOWS * TICKS
+        || model.counter[CNT_REPEATS] != repeats || model.counter[CNT_FRAMES_DROPPED] != dropped
+        || model.counter[CNT_TICKS_LATE] != 0) begin
+      fail($sformatf("skipped frames: model counts ready %0d, sent %0d, repeats %0d, dropped %0d, late %0d, the list gives %0d %0d %0d %0d 0",
+                     model.counter[CNT_FRAMES_READY], model.counter[CNT_FRAMES_SENT], model.counter[CNT_REPEATS],
+                     model.counter[CNT_FRAMES_DROPPED], model.counter[CNT_TICKS_LATE], ready, FLOWS * TICKS, repeats, dropped));
+    end
     counters_check("tll, skipped and early frames");
+  endtask
+
+  // Holds station time at the completion, sends a one-slice frame and waits
+  // until the TLL has stamped it.
+  task automatic tll_complete(int flow, int frame, longint completion, output frame_t fr);
+    longint deadline;
+    if (completion < station_now()) begin
+      fail($sformatf("skipped frames setup: frame %0d of flow %0d completes before the previous event", frame, flow));
+    end
+    station_hold(completion, 10);
+    send_frame(flow, '{96}, fr);
+    deadline = core_cycle + 3000;
+    while (!fr.stored && core_cycle < deadline) @(posedge core_clk);
+    if (!fr.stored) fail($sformatf("skipped frames: frame %0d of flow %0d was not stored", frame, flow));
+    repeat (80) @(posedge core_clk);
   endtask
 
   // Station time is held below the phase when the flow is enabled, so the

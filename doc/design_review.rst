@@ -495,8 +495,8 @@ T6     One flow at 20 us, guard band 0, frames 4   medium  Loop states NONE, ONE
        cadence with e = -6 us, is filtered in              locks on the latest gap after two
        PROVISIONAL and stamped 5.25 us after its           successive agreements. LOCKED is unchanged
        completion, so ticks 5 to 8 send 5, 6, 6,           (spec, Eligibility and the TLL).
-       8. With frames 1.5 us before each tick,
-       frame 4 skipped and frame 5 3 us late,
+       8. With frames 1.5 us before each tick,                                                         bench run ``tll``
+       frame 4 skipped and frame 5 3 us late,                                                          (flows 5 and 6)
        frames 6 to 8 are stamped up to 2.6 us
        late and ticks 6 to 9 send 5, 6, 7, 9.
 T7     After the enable, frames at 0, P, 2P - P /  medium  No RTL change. Any lock on a gap takes in   ``tll_cases.py``

@@ -53,7 +53,7 @@ fails on the RTL before it and passes after it. The following table gives them.
 | A core reset during a register request could acknowledge it twice and lose the next request | peer reset copies pass two more flops on the receiving clock, so every flop that decides on one sees it at the same edge, and the register block's clock gate enables come from registers; doc/interface.rst, Behaviour in Reset, gives the new window | unit bench `p_regs_tb` (150 ps of routed delay on the reset copy into `user_wait`) |
 | A protocol error after the first beat of a frame's first slice counted a dropped frame | the drop of the frame that the faulty slice opened frees its slot and returns wp without a count | bench run `errors` |
 | A one-cycle stall of `tx_tready` cost three idle egress cycles | a bank read is issued only while one of five beat places (two output and three skid entries) is free, so no beat is dropped and read again | bench run `collide` (1-, 2- and 4-cycle stalls) |
-| A frame back on the cadence after one frame 0.3 of a period early, or after a skip and a late frame, was filtered in PROVISIONAL against a period or completion taken from the irregular frame, stamped up to 7/24 of a period late and lost | until the loop locks every frame is stamped at its completion and takes its gap as the period, with bounds of P / 8, and the loop locks on the latest gap after two successive agreements (state CONFIRMING) | unit bench `r_tick_tb` runs `early_cadence` and `late_after_skip` |
+| A frame back on the cadence after one frame 0.3 of a period early, or after a skip and a late frame, was filtered in PROVISIONAL against a period or completion taken from the irregular frame, stamped up to 7/24 of a period late and lost | until the loop locks every frame is stamped at its completion and takes its gap as the period, with bounds of P / 8, and the loop locks on the latest gap after two successive agreements (state CONFIRMING) | bench run `tll` (flows 5 and 6), unit bench `r_tick_tb` runs `early_cadence` and `late_after_skip` |
 | A first slice of a disabled flow, or one that got no room, counted a dropped frame at its first beat, also when a protocol error later in the slice meant the frame was never stored | the count waits for the slice's last beat, and an abort entry or an rx flush clears it | bench run `errors` |
 
 The TLL and realignment changes are architecture changes, read against the requirements and the

@@ -149,8 +149,11 @@ if {[file readable $access_list]} {
       continue
     }
     set slash     [string last / $pin_name]
-    set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
     set inst      [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$slash < 1 || $inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
       puts "eco_hold_move: cannot find the pin $pin_name of $access_list"
       exit 1

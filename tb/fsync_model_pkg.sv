@@ -166,6 +166,7 @@ package fsync_model_pkg;
     longint      age[SLOTS];
     int          filling;
     bit          discarding;
+    bit          drop_pending;
     int          wp;
     int          slice_start;
     send_state_t send;
@@ -199,6 +200,7 @@ package fsync_model_pkg;
       end
       filling = -1;
       discarding = 0;
+      drop_pending = 0;
       wp = 0;
       slice_start = -1;
       send = SEND_NONE;
@@ -392,9 +394,11 @@ package fsync_model_pkg;
     // Write side
     // ------------------------------------------------------------------------
 
+    // A frame refused at its first slice has no start unit yet, so the
+    // write pointer stays where it was.
     function void drop_slot(flow_t fl, int slot, bit counted);
       if (slot == fl.filling) begin
-        fl.wp = fl.frame[slot].start_unit;
+        if (fl.frame[slot].start_unit >= 0) fl.wp = fl.frame[slot].start_unit;
         fl.filling = -1;
       end
       if (counted) counter[CNT_FRAMES_DROPPED]++;
@@ -429,11 +433,13 @@ package fsync_model_pkg;
       bit     others;
       bit     allowed;
 
+      fl.drop_pending = 0;
+
       // slices of a disabled flow are discarded, counted once a frame
       if (!fl.enabled) begin
         if (frame_first) begin
-          counter[CNT_FRAMES_DROPPED]++;
           fr.dropped = 1;
+          fl.drop_pending = 1;
         end
         return -1;
       end
@@ -444,8 +450,8 @@ package fsync_model_pkg;
         fl.discarding = 0;
         while (fl.free_slot() < 0) begin
           if (!make_room(fl)) begin
-            counter[CNT_FRAMES_DROPPED]++;
             fr.dropped = 1;
+            fl.drop_pending = 1;
             fl.discarding = 1;
             return -1;
           end
@@ -488,7 +494,8 @@ package fsync_model_pkg;
         end
         if (allowed) break;
         if (!make_room(fl)) begin
-          counter[CNT_FRAMES_DROPPED]++;
+          if (frame_first) fl.drop_pending = 1;
+          else counter[CNT_FRAMES_DROPPED]++;
           fr.dropped = 1;
           drop_slot(fl, fl.filling, 0);
           fl.discarding = 1;
@@ -528,6 +535,15 @@ package fsync_model_pkg;
         drop_slot(fl, fl.filling, !frame_first);
       end
       fl.discarding = 1;
+    endfunction
+
+    // End of a slice that was not stored. A frame dropped at its first slice
+    // is counted only when that slice ends without a protocol error.
+    function void slice_skipped(int flow, bit faulty);
+      flow_t fl = flows[flow];
+      if (faulty) counter[CNT_PROTOCOL_ERRORS]++;
+      else if (fl.drop_pending) counter[CNT_FRAMES_DROPPED]++;
+      fl.drop_pending = 0;
     endfunction
 
     // Protocol error counted without any frame state (flow not below NUM_FLOWS)

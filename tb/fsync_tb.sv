@@ -869,6 +869,7 @@ module fsync_tb;
     bit     last = item.slice == fr.slices() - 1;
     int     dest = fr.flow;
     int     start = -1;
+    bit     begun = 0;
     bit     accepted;
     wslice_t entry;
 
@@ -899,6 +900,7 @@ module fsync_tb;
           model.count_error();
         end else begin
           start = model.slice_begin(fr.flow, fr.uid, first);
+          begun = 1;
           if (start >= 0) begin
             entry.flow = fr.flow;
             entry.uid = fr.uid;
@@ -919,6 +921,8 @@ module fsync_tb;
     if (start >= 0) begin
       if (item.fault != FAULT_NONE) model.slice_error(fr.flow, fr.uid, first);
       else model.slice_end(fr.flow, fr.uid, bytes, last);
+    end else if (begun) begin
+      model.slice_skipped(fr.flow, item.fault != FAULT_NONE);
     end
   endtask
 

@@ -2080,6 +2080,7 @@ module fsync_tb;
     counters_check("errors, after core reset");
     errors_every_flow();
     errors_first_slice();
+    errors_unstored_frames();
   endtask
 
   // A protocol error past the first beat of a frame's only slice, alone and
@@ -2135,6 +2136,76 @@ module fsync_tb;
     if (errors_after - errors_before != 1) fail($sformatf("%s: CNT_PROTOCOL_ERRORS +%0d, expected +1", when, errors_after - errors_before));
     if (dropped_after - dropped_before != 32'(open)) fail($sformatf("%s: CNT_FRAMES_DROPPED +%0d, expected +%0d", when, dropped_after - dropped_before, open));
     reg_expect(A_FLOW_STATUS + 16'(4 * flow), 0, $sformatf("%s: FLOW_STATUS", when));
+  endtask
+
+  // A frame dropped at its first slice, on a disabled flow or for lack of
+  // room, counts as dropped only when that slice ends without a fault.
+  task automatic errors_unstored_frames();
+    frame_t a;
+    frame_t b;
+    longint t0;
+    int     disabled = 3;
+    int     flow = 7;
+    int     slot;
+
+    start_up(14, 40'h01_2340_0000);
+
+    // A fills units 0 to 12287 and is sent, then B is READY behind it
+    t0 = next_multiple(station_now() + 1000, 1000);
+    flow_context(flow, period_of_ns(100000.0), (t0 + 33000) % 100000, 2);
+    flows_enable(32'd1 << flow);
+    wait_station(t0);
+    send_frame(flow, '{MAX_BEATS * 32, MAX_BEATS * 32, MAX_BEATS * 32}, a);
+    wait_station(t0 + 33100);
+    send_frame(flow, '{100 * 32}, b);
+
+    // a disabled flow, while A is sent
+    unstored_slice(disabled, FAULT_KEEP, 8, 3, 0, "disabled flow, rx_tkeep 0x0000ffff on beat 4 of 8");
+    unstored_slice(disabled, FAULT_KEEP, 8, 0, 0, "disabled flow, rx_tkeep 0x0000ffff on beat 1 of 8");
+    unstored_slice(disabled, FAULT_NONE, 8, 0, 1, "disabled flow, no fault");
+    drain(40);
+    slot = model.flows[flow].slot_of(a.uid);
+    if (model.counter[CNT_FRAMES_SENT] != 1 || slot < 0 || model.flows[flow].state[slot] != SLOT_SENT
+        || model.flows[flow].newest_ready() != model.flows[flow].slot_of(b.uid) || model.flows[flow].live_slots() != 2
+        || model.flows[flow].wp != 12338) begin
+      fail("errors test setup: A is not the only SENT frame before B at unit 12288");
+    end
+    status_check("no room, A SENT and B READY", 32'd1 << flow);
+
+    // the next slice needs unit 0, where A still lies
+    unstored_slice(flow, FAULT_KEEP, 10, 3, 0, "no room, rx_tkeep 0x0000ffff on beat 4 of 10");
+    unstored_slice(flow, FAULT_KEEP, 10, 0, 0, "no room, rx_tkeep 0x0000ffff on beat 1 of 10");
+    unstored_slice(flow, FAULT_NONE, 10, 0, 1, "no room, no fault");
+    status_check("no room, after the dropped slices", 32'd1 << flow);
+    finish_check("frames dropped at their first slice");
+  endtask
+
+  // One slice that is both first and last of its frame, read against fixed counts
+  task automatic unstored_slice(int flow, fault_t fault, int beats, int beat, int dropped, string what);
+    frame_t      fr;
+    item_t       items[$];
+    item_t       item;
+    logic [31:0] errors_before;
+    logic [31:0] dropped_before;
+    logic [31:0] errors_after;
+    logic [31:0] dropped_after;
+    int          errors = fault != FAULT_NONE;
+
+    reg_read(A_COUNTERS + 16'(4 * CNT_PROTOCOL_ERRORS), errors_before);
+    reg_read(A_COUNTERS + 16'(4 * CNT_FRAMES_DROPPED), dropped_before);
+    fr = frame_create(flow, '{32 * beats});
+    fr.bad = 1;
+    item = item_of(fr, 0, fault);
+    item.fault_beat = beat;
+    item.fault_keep = 32'h0000_ffff;
+    items.push_back(item);
+    rx_items(items);
+    repeat (500) @(posedge core_clk);
+
+    reg_read(A_COUNTERS + 16'(4 * CNT_PROTOCOL_ERRORS), errors_after);
+    reg_read(A_COUNTERS + 16'(4 * CNT_FRAMES_DROPPED), dropped_after);
+    if (errors_after - errors_before != 32'(errors)) fail($sformatf("%s: CNT_PROTOCOL_ERRORS +%0d, expected +%0d", what, errors_after - errors_before, errors));
+    if (dropped_after - dropped_before != 32'(dropped)) fail($sformatf("%s: CNT_FRAMES_DROPPED +%0d, expected +%0d", what, dropped_after - dropped_before, dropped));
   endtask
 
   // Writes every flow's context with a tick far away, so that frames stay

@@ -757,6 +757,17 @@ module w_side_tb;
     settle();
     if (frames_dropped - dropped_before != 1) fail("a frame of a disabled flow must count as dropped once");
     if (frames_ready != ready_before) fail("frame of a disabled flow stored");
+    // a protocol error in the only slice of a frame of the disabled flow
+    for (int cut = 3; cut >= 0; cut -= 3) begin
+      dropped_before = frames_dropped;
+      errors_before  = proto_errors;
+      frame_bad[3 * 65536 + frame_counter[3]] = 1;
+      send_slice(3, frame_counter[3], 0, 256, 1, 1, cut);
+      frame_counter[3]++;
+      settle();
+      if (frames_dropped != dropped_before) fail($sformatf("disabled flow, fault on beat %0d of 8 counted a drop", cut + 1));
+      if (proto_errors - errors_before != 1) fail($sformatf("disabled flow, fault on beat %0d of 8 counted %0d protocol errors", cut + 1, proto_errors - errors_before));
+    end
     // enabled in the middle of a frame
     cr_flow_enable[3] = 1'b1;
     core_cycles(10);

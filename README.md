@@ -236,14 +236,20 @@ Main (release 1.1 and the functional mends):
   and clock_report.core_*_skew.
 - Setup at SS is +13.3 ps on pass 14 after 121 threshold swaps (-7.8 ps before them), against the +19.3 ps of
   release 1.0 that release 1.1 is to keep (pass 13: +20.2 ps). Its worst paths were not read.
-- Weaknesses of the mends, found by reasoning or by probes and not mended: in the writer, a frame counted
-  as dropped at its first slice for lack of room or a disable stays counted when that slice then has a
-  protocol error after its first beat; in the scheduler, with an output period shorter than the wait for the
-  divider, a flow can realign a second time after its late first tick and lose further ticks (4 ticks at
-  24 flows with a 1 us period in a probe); in the TLL, a growth of the source period between P/4 and about
-  0.27 P, or a frame between a quarter and half a period early in LOCKED, is not filtered as before
-  (doc/spec.rst, Eligibility and the TLL, gives each case); a receiver that stalls keeps the reader's skid
-  entries in use, which costs switching power that the workload, without stalls, does not show.
+- Weaknesses of the mends, found by reasoning or by probes and not mended: in the scheduler, with an output
+  period shorter than the wait for the divider, a flow can realign a second time after its late first tick
+  and lose further ticks (4 ticks at 24 flows with a 1 us period in a probe); in the TLL, a frame displaced
+  within P / 8 at one of the last two frames before the lock is taken into the period, and the frames after
+  it are stamped up to 0.24 P late while the filter corrects it (review row T7), and a source whose gaps
+  alternate by more than about 6% of P does not lock, so its stamps are not filtered; a receiver that stalls
+  keeps the reader's skid entries in use, which costs switching power that the workload, without stalls,
+  does not show.
+- The tests of the unstored-frame mend tell the mend apart only with the fault after the first beat: a
+  fault on the first beat turns the slice's start entry into its abort entry, so the writer before the mend
+  passed those cases too. A later slice without an open frame that has a fault of its own is counted as two
+  protocol errors by the writer and by the reference model, and the interface specification does not say
+  whether it is one or two. The bench's frame record counts each send twice (`frame_t.sends`), so the
+  `ring_min` check of fewer than 30 sends is half as strict as it reads.
 - The rtl check passed in the sign-off runs of pass 14 (722 outputs, 21,187 register next states and
   1,542 macro inputs proved). On pass 13 it failed inside the sign-off run, after 2,966 s with other jobs
   on the machine, with 391 RTL registers unpaired, most of them registers that synthesis merged, while

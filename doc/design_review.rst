@@ -376,6 +376,22 @@ S32    The final stage's hold sessions ran at      low     A hold swap session f
        FF only, and shift missed hold at SS by             as well as FF (flow/eco_fast.tcl, target    run ``pass14``
        1.26 ps on the routed pass 14.                      eco-swaps): one input buffer to RVT, +9.5
                                                            ps.
+S33    The shift session at global route of pass   medium  The final stage moves each hold cell whose  signoff slack on
+       15 put an HB4xp67 after the mem_awready             farthest load lies over 40 um away beside   run ``pass15``
+       port, 55.8 um from its load, for 17.9 ps            that load and routes the touched nets
+       of hold at FF on the port path to the               again (flow/eco_hold_move.tcl). Setup at
+       mem_awaddr gate enables. Driving the wire           SS before the swaps -8.7 ps, and no mode
+       it took 160 ps at SS, and func missed               needed a hold swap after the move.
+       setup by 48 ps at the global-route
+       estimate. The session times only shift.
+S34    On the routed pass 15 four register clock   medium  None yet. The leaf size follows the flop    signoff clocks on
+       pins on core_clock_leaf_17 read 66.3 ps of          count alone (flow/clock_leaves.tcl);        run ``pass15``
+       slew at TT against 60 ps                            sizing it for the flops' pin and wire       (fails)
+       (u_index.bank_addr[1][5] the worst). The            load, or an upsize of such a leaf in the
+       leaf, a BUFx3 sized for its 12 flops,               final stage with the touched nets routed
+       drives four of them 25.5 um east of it,             again, needs a new tree stage or a final-
+       within the 40 um diameter that the leaf             stage run, which were not made.
+       rule allows.
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

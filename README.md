@@ -156,7 +156,7 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   `scan_en` as its test enable. Synthesis gives 84,596 cells against 96,598. The rings of u_tll and u_sched
   (3,840 flops) shift every cycle and have no load condition to gate.
 - The design review of the change added rows G1 to G15 to doc/design_review.rst, and the layouts of 1.1
-  rows S24 to S32.
+  rows S24 to S33.
 - Placement: the writer's 512 data entry registers and the cells on their way to `mem_wdata` are moved to
   their pins after global placement, and the buffers of their select to their loads (S25); without their
   load multiplexers the placer had put them 150 um away.

@@ -54,7 +54,11 @@ commit 58d0565, and the pass13 rows the stages of that pass, the GDS row with th
 sign-off run. The ``grt`` rows are the global-route trials of runs/pass14.rst on
 pass 13's tree stage database, with the setup after the slew repair and before the hold
 sessions, and the pass14 rows the stages of that pass, the GDS row with the timing of its
-second sign-off run. The place_t rows are the placement snapshots of
+second sign-off run. The pass15 rows are those of runs/pass15.rst: the
+global route row gives the setup after the slew repair and before the hold
+sessions, whose shift session then cost func 35 ps (review row S33), and
+the GDS row the timing of its sign-off run after the hold cell move and the
+swaps. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -159,4 +163,7 @@ grt a0.8 res   24         global route         +3.1       not read  not run    0
 grt a0.95      24         global route         +0.8       not read  not run    0         not run  not read
 pass14         24         global route         +0.8       not read  +8.8       0         not run  not read
 pass14         24         GDS                  +13.3      not read  +2.3       0         0        14,180
+pass15         24         clock tree, hold     +34.4      not read  +11.0      not run   not run  not read
+pass15         24         global route         -14.4      not read  +10.0      0         not run  not read
+pass15         24         GDS                  +11.1      not read  +3.0       0         0        14,217
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

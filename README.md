@@ -8,10 +8,10 @@ time. The block is one flat ASAP7 hard macro, `hoopoe_fsync`, with twelve SRAM m
 at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed capture modes.
 
 Release 1.0 is signed off and is the released design. Main holds the clock gates and the clock network
-sized for power of release 1.1 and the mends of five functional faults found at the ports (section
-Functional mends on main). Main was laid out again as pass 14 and is not signed off: its sign-off run
-gave SIGNOFF PASS, but the core clock misses its insertion and skew limits at SS by 11.0 ps and 0.9 ps
-(section Release 1.1 on main).
+sized for power of release 1.1 and the mends of seven functional faults found at the ports (section
+Functional mends on main). Main was laid out again as pass 15 and is not signed off: its sign-off run
+gave SIGNOFF FAIL on four register clock pins of one leaf, 6.3 ps over the 60 ps slew limit at TT, and the
+core clock misses its insertion and skew limits at SS (section Release 1.1 on main).
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
@@ -27,7 +27,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates, flow changes and the five functional mends landed; pass 14 (section Release 1.1 on main) is the layout of main; not signed off |
+| 1.1 | main | RTL clock gates, flow changes and the seven functional mends landed; pass 15 (section Release 1.1 on main) is the layout of main; not signed off |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -175,67 +175,75 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   hold cells HB1xp67 to HB4xp67 free for repair and kept off setup-critical paths.
 - Global route gives the clock stage nets, whose loads are all tree buffers, a routing alpha of 0.95, so
   that their trees run close to shortest paths from the driver (S31).
-- The final stage has no clock ECO. Its hold swap sessions run in every mode at SS as well as FF (S32).
+- The final stage has no clock ECO. Before the threshold swaps it moves each hold cell whose farthest load
+  lies over 40 um away beside that load and routes the touched nets again (S33). Its hold swap sessions run
+  in every mode at SS as well as FF (S32).
 
-`make ci` with an empty HOME passed on a clean clone of commit 9c6016b (all ten steps, beside the layout's
-detailed routing); the commits after it add the TLL unit runs `bound` and `round` to `make unit-bench`
-(all 20 runs of the ten unit benches pass), the hold swap sessions at SS, the pending list and the run
-records.
+`make ci` with an empty HOME ran on a clean clone of commit 2b40150 (section Open items gives its result);
+the commits after it change the pending list, the run records and the documents.
 
-The following table gives 1.0 beside the thirteenth pass (runs/pass13.rst: flow, RTL and constraints of
-commit 05eb16c, judged at commit 9eab095) and the fourteenth pass, the layout of main (runs/pass14.rst). Pass
-14 has the RTL, synthesis, placement and tree stage of pass 13, built in main's checkout from an empty build
-folder at 8 threads, and the flow of commit a8d0e54 from global route on: `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` reran global route and every later stage, since the content stamps found the earlier
-ones unchanged. Its figures come from `make signoff-run SIGNOFF_ARGS=--record` at commit 7325616 (which wrote
-runs/signoff.csv) and the own checks named. Neither is the release build.
+The following table gives 1.0 beside the fourteenth pass (runs/pass14.rst: RTL of pass 13, flow of commit
+a8d0e54 from global route on) and the fifteenth pass, the layout of main (runs/pass15.rst). Pass 15 ran
+every stage from an empty build folder in a clone at commit e31dd1d with `make final NUM_CORES=8` up to
+the final stage, which ran at commit 602293a with the hold cell move (review row S33). Its figures come
+from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit ed2bfbf in the same clone, whose content
+stamps found every stage unchanged (it wrote runs/signoff.csv), and from the own checks of that command.
+Neither pass is the release build.
 
-| Item | Target | 1.0 (pass 10, 2b6018f) | pass 13 (05eb16c) | pass 14 (a8d0e54) |
+| Item | Target | 1.0 (pass 10, 2b6018f) | pass 14 (a8d0e54) | pass 15 (ed2bfbf) |
 |---|---|---|---|---|
-| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.1 mW: clock 11.1, sequential 15.3, combinational 3.7 (total 99.7 mW) | 30.1 mW: clock 11.0, sequential 15.3, combinational 3.7 (total 99.7 mW) |
-| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 80,774 | 80,774 |
-| cells after layout (no fill, taps) | | 109,994 | 86,462 | 86,393 |
-| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,672 | 3,599 |
-| clock gates (RTL, with copies) | | 2 (OCC) | 405 RTL gates, 986 gate cells | 405 RTL gates, 986 gate cells |
-| leaf buffers, dummy loads | | 1,735, 1,507 | 542, 72 | 542, 72 |
-| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +20.2 ps | +13.3 ps (met; under the 1.1 target, open) |
-| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.2 ps | +2.3 ps |
-| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 367.8 ps func and capture, 356.7 ps shift (open) | 361.0 ps func and capture, 350.0 ps shift (open) |
-| core skew | 80 ps | 38.6 ps | 89.6 ps at SS, 84.3 at TT, 83.6 at FF (open) | 80.9 ps at SS (open), 77.4 at TT, 79.3 at FF |
+| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.1 mW: clock 11.0, sequential 15.3, combinational 3.7 (total 99.7 mW) | 30.2 mW: clock 11.2, sequential 15.3, combinational 3.7 (total 99.8 mW) |
+| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 80,774 | 80,557 |
+| cells after layout (no fill, taps) | | 109,994 | 86,393 | 86,512 |
+| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,599 | 4,288 |
+| clock gates (RTL, with copies) | | 2 (OCC) | 405 RTL gates, 986 gate cells | 405 RTL gates, 1,000 gate cells |
+| leaf buffers, dummy loads | | 1,735, 1,507 | 542, 72 | 557, 72 |
+| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +13.3 ps (met; under the 1.1 target, open) | +11.1 ps (met; under the 1.1 target, open) |
+| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.3 ps | +3.0 ps |
+| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 361.0 ps func and capture, 350.0 ps shift (open) | 369.1 ps func and capture, 357.2 ps shift (open) |
+| core skew | 80 ps | 38.6 ps | 80.9 ps at SS (open), 77.4 at TT, 79.3 at FF | 97.7 ps at SS, 93.9 at TT, 95.1 at FF (open) |
+| clock pin slew at TT | 60 ps | no pin over | no pin over | 66.3 ps on 4 of 20,945 pins (open) |
 | OCC simulation, routed | all items | 24 of 24 | 33 of 33 | 33 of 33 |
 | scan shift | all chains | pass | 16 of 16 chains | 16 of 16 chains |
-| four-state simulation (synthesized netlist) | no control output unknown | pass | 8 of 10 items (the check's first register request came too early) | 11 of 11 items |
-| DRC | clean | clean | clean (134 of 667 windows, as on 1.0) | clean (134 of 667 windows) |
-| clocks, IR, LVS, equiv, gatesim | pass | pass | pass (IR 1.88% VDD, gatesim 24 of 24) | pass (IR 1.88% VDD, gatesim 24 of 24) |
-| crossings, rtl | pass | pass | crossings pass (14 of 14); rtl fails (391 registers unpaired) | pass (14 of 14; rtl 6 of 6 items) |
-| SLVT share | at most 35% | 1.77% | 2.43% | 2.49% |
+| four-state simulation (synthesized netlist) | no control output unknown | pass | 11 of 11 items | 11 of 11 items |
+| DRC | clean | clean | clean (134 of 667 windows) | clean (134 of 667 windows) |
+| IR, LVS, equiv, gatesim | pass | pass | pass (IR 1.88% VDD, gatesim 24 of 24) | pass (IR 1.88% VDD, gatesim 24 of 24) |
+| crossings, rtl | pass | pass | pass (14 of 14; rtl 6 of 6 items) | pass (14 of 14; rtl 6 of 6 items) |
+| SLVT share | at most 35% | 1.77% | 2.49% | 2.19% |
 | bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12 (19 of 19 items), 99.68%, 99.16% | 12 of 12 (19 of 19 items), 99.68%, 99.16% |
-| mutants, all and control | 85%, 70% | 96.7%, 85% | 96.7%, 85% (survivors 15, 92, 96, 104) | 100%, 90% (survivors 92, 96) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (rtl, crossings, drc) | SIGNOFF PASS (28 passed) |
+| mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% (survivors 92, 96) | 100%, 90% (survivors 92, 96) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF FAIL (26 passed; clocks failed on clock pin slew) |
 
-![Routed pass 14](runs/hoopoe_fsync_pass14.png)
+![Routed pass 15](runs/hoopoe_fsync_pass15.png)
 
-The picture shows the routed pass 14 (runs/hoopoe_fsync_pass13.png shows pass 13): beside the floorplan of
-1.0, the writer's output entries lie along the south edge under their pins.
+The picture shows the routed pass 15 (runs/hoopoe_fsync_pass14.png shows pass 14), on the floorplan of
+1.0.
 
 ## Open items
 
 Main (release 1.1 and the functional mends):
 
-- Main is not signed off. Pass 14 (runs/pass14.rst) is the layout of main. Its sign-off run gave
-  SIGNOFF PASS (28 checks passed), but the own clock report misses at SS (below), so the requirements'
-  condition, SIGNOFF PASS and every own script passing, is not met. No build of main ran as one command from a clean checkout:
-  pass 14 restarted at global route in a checkout whose earlier stages were built from an empty build
-  folder at the same commit of those stages' inputs.
-- Core insertion at SS is 361.0 ps in func and capture and 350.0 ps in shift (over by under 0.05 ps)
-  against the specification's 350 ps, and core skew is 80.9 ps at SS against 80 ps (77.4 ps at TT and
-  79.3 ps at FF pass). The late end is the north-west branch of the reader's entries below
-  `clkbuf_7_42__f_core_clock`, 94 um from its quadrant copy, with gate leaves about 10 ps slower than a
-  leaf buffer. The shortest-path trees of pass 14 took 6.8 ps off the latest register and 8.7 ps off the
-  skew; the four earlier attempts are listed in signoff/pending. Pending rows clock_report.core_*_insertion
-  and clock_report.core_*_skew.
-- Setup at SS is +13.3 ps on pass 14 after 121 threshold swaps (-7.8 ps before them), against the +19.3 ps of
-  release 1.0 that release 1.1 is to keep (pass 13: +20.2 ps). Its worst paths were not read.
+- Main is not signed off. Pass 15 (runs/pass15.rst) is the layout of main. Its sign-off run gave SIGNOFF
+  FAIL, 26 checks passed and clocks failed on clock pin slew (below, pending row
+  hoopoe_fsync:clocks:slew/*/TT), and the own clock report misses at SS (below). No build of main ran as one
+  command from a clean checkout: pass 15 ran every stage from an empty build folder in a clone, but in
+  three `make final` runs (the first stopped before its final stage so that the hold cell move could be
+  added, the second ended in that move on a pin name, and the third completed it) and a later
+  `make signoff` in the same clone.
+- Four register clock pins of `core_clock_leaf_17` read 66.3 ps of slew at TT against 60 ps. The leaf is a
+  BUFx3 sized for its 12 flops alone, and four of them lie 25.5 um east of it, inside the leaf rule's 40 um
+  (review row S34). A leaf sized for its pin and wire load, or an upsize in the final stage, was not run.
+- Core insertion at SS is 369.1 ps in func and capture and 357.2 ps in shift against the specification's
+  350 ps, and core skew is 97.7 ps at SS, 93.9 ps at TT and 95.1 ps at FF against 80 ps. The late end is
+  again the reader's north-west entries (`u_reader.entry_addr[247]`), whose branch at the global-route
+  estimate hangs below `clkbuf_7_40__f_core_clock`, 86 ps from its quadrant copy, with gate leaves about
+  10 ps slower than a leaf buffer. The same flow gave 361.0 ps and 80.9 ps on pass 14, so the placement of
+  the new RTL cost 8.1 ps and 16.8 ps. The earlier attempts are listed in signoff/pending. Pending rows
+  clock_report.core_*_insertion and clock_report.core_*_skew.
+- Setup at SS is +11.1 ps on pass 15 after 84 threshold swaps (-8.7 ps before them), against the +19.3 ps
+  of release 1.0 that release 1.1 is to keep (pass 14: +13.3 ps). The worst paths before the swaps were not
+  read; at the global-route estimate, past the hold cell of S33, they ended on `u_index.bank_ce`,
+  `u_writer.post_room` and `u_sched.div_rem` (-14.4 to -11.7 ps).
 - Weaknesses of the mends, found by reasoning or by probes and not mended: in the scheduler, with an output
   period shorter than the wait for the divider, a flow can realign a second time after its late first tick
   and lose further ticks (4 ticks at 24 flows with a 1 us period in a probe); in the TLL, a frame displaced
@@ -251,18 +259,18 @@ Main (release 1.1 and the functional mends):
   whether it is one or two. The bench's frame record counts each send twice (`frame_t.sends`), so the
   `ring_min` check of fewer than 30 sends is half as strict as it reads.
 - The rtl check passed in the sign-off runs of pass 14 (722 outputs, 21,187 register next states and
-  1,542 macro inputs proved). On pass 13 it failed inside the sign-off run, after 2,966 s with other jobs
+  1,542 macro inputs proved) and in that of pass 15, run alone (1,601 s). On pass 13 it failed inside the sign-off run, after 2,966 s with other jobs
   on the machine, with 391 RTL registers unpaired, most of them registers that synthesis merged, while
   `signoff run --only rtl` passed on the same databases run alone (335 to 420 s). It can fail again on a
   loaded machine, so the sign-off run is best run alone.
 - Two mutants survive on main, 92 (`u_writer.clear_path` stuck at 0 in the load of `view_bypass`, whose
   feeding stage is already empty whenever `clear_path` is high) and 96 (`u_regs.channel_done` inverted in the
   load of the enable shadow, which then takes the same data a few cfg cycles earlier, while no other
-  request can be accepted); both are arguments, not proofs, and no test catches them. The sign-off run of
-  pass 14 gave 30 of 30 and 18 of 20 (pass 13: 29 of 30 and 17 of 20, before the tests of commit d076430
-  for mutants 15 and 104).
-- The twelve bench runs take about 72 to 89 s together on main (signoff's note, 85 s in the sign-off run of
-  pass 14 on a loaded machine), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
+  request can be accepted); both are arguments, not proofs, and no test catches them. The sign-off runs of
+  passes 14 and 15 gave 30 of 30 and 18 of 20 (pass 13: 29 of 30 and 17 of 20, before the tests of commit
+  d076430 for mutants 15 and 104).
+- The twelve bench runs take about 57 to 89 s together on main (signoff's note, 61 s in the sign-off run of
+  pass 15), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
   F rounded up, run `round` of `r_tick_tb` fails and every other run of that bench passes. The top-level
   bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
@@ -335,7 +343,8 @@ self-tests of the two own checks.
 | `early`, `check-floorplan` | signoff's early run and the floorplan and scan check on the placed design |
 | `bench` | lock, design, bench, coverage and mutants checks of signoff |
 | `unit-bench` | each unit bench in tb/unit built by Verilator and run, failing unless it ends with BENCH PASS |
-| `cts`, `grt`, `route`, `final` | leaf level and clock trees with repair, global route with hold repair in every mode, detailed route, then the threshold swap ECO, final report and GDS |
+| `cts`, `grt`, `route`, `final` | leaf level and clock trees with repair, global route with hold repair in every mode, detailed route, then the hold cell move, the threshold swap ECO, final report and GDS |
+| `eco-hold-move` | hold cells with a load over 40 um away moved beside it on the filled database, the touched nets routed again, with a new attempt after DRT-1231 (part of `final`) |
 | `views` | hand-off views in build/views: GDS, netlist, abstract LEF, Liberty (latest and earliest arcs) and SPEF a corner, mode SDCs |
 | `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design (`xcheck` on the synthesized netlist) |
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |

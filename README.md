@@ -350,7 +350,7 @@ self-tests of the two own checks.
 | `clock-report`, `slvt-share`, `scan-shift`, `occ-sim`, `xcheck` | own checks on the routed design (`xcheck` on the synthesized netlist) |
 | `checks-selftest` | each own netlist check fed its bad inputs from tests/cases |
 | `views-check` | the views read back, and the Liberty model's port timing against the block's |
-| `eco-slew` | load split of the nets over the slew limit on the routed database (a trial, outside the final stage) |
+| `eco-slew` | load split of the nets over the slew limit on the routed database (a trial, outside the final stage; it ran on pass 6 at commit 91d934f) |
 | `eco-clock` | BUFx24 for the tree stages above the latest core registers on the filled database, routed again with a new attempt after DRT-1231 (a trial; in the final stage of release 1.0 only, whose database it runs on at commit 2b6018f) |
 | `bank-duty` | load-enable banks of the RTL and their duty in the bench's workload run (runs/clock_gating_banks.rst) |
 | `power-classes` | the sign-off power check's instance table summed by class (clock cells by kind and depth, registers, hold buffers, other buffers, logic) |

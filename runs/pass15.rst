@@ -138,7 +138,9 @@ the earliest ``u_reader.entry_tag[27]``. At the global-route estimate
 ``u_reader.gen_entry`` below ``clkbuf_7_40__f_core_clock``, whose input
 arrived 86 ps after that of its quadrant copy ``clkbuf_2_1_0_core_clock_copy1``.
 The report failed its six core rows, each beyond the figure of its pending
-row of pass 14; the rows now give pass 15's figures.
+row of pass 14. With the rows of pass 15 in signoff/pending, ``make
+clock-report`` ran again on the same database and passed, the six rows
+PENDING and the six rx rows passing.
 
 Own Checks
 ==========

@@ -172,7 +172,8 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   0 by case analysis (flow/clock_gate_case.tcl), since OpenSTA takes a gate held open for a constant.
 - Hold: tree-stage margin 11 ps derived from passes 8 to 10, hold repaired at global route in every mode,
   wide repair nets split beside their driver to 64 loads (flow/fanout_split.tcl, runs/hold_recovery.rst),
-  hold cells HB1xp67 to HB4xp67 free for repair and kept off setup-critical paths.
+  hold cells HB1xp67 to HB4xp67 free for repair and kept off paths that are setup-critical in the
+  session's own mode (the shift session sees only shift's setup, S33).
 - Global route gives the clock stage nets, whose loads are all tree buffers, a routing alpha of 0.95, so
   that their trees run close to shortest paths from the driver (S31).
 - The final stage has no clock ECO. Before the threshold swaps it moves each hold cell whose farthest load

@@ -151,7 +151,9 @@ ref and cfg flops), ``make xcheck`` 11 of 11 items on the synthesized
 netlist, ``make slvt-share`` 2.19% of 86,512 cells, and ``make
 power-classes``, the floorplan check on the final database, ``make views``
 and ``make views-check`` passed (views within 5.8 ps of the database at
-both corners).
+both corners). ``make checks-selftest`` rejected all 28 bad inputs of
+tests/cases. ``make signoff`` ended with ``signoff failed: signoff-run
+clock-report``, the second of them before the pending rows of pass 15.
 
 runs/hoopoe_fsync_pass15.png is the routed database of this pass, drawn by
 ``make picture PICTURE_PNG=runs/hoopoe_fsync_pass15.png``.

@@ -189,7 +189,8 @@ a8d0e54 from global route on) and the fifteenth pass, the layout of main (runs/p
 every stage from an empty build folder in a clone at commit e31dd1d with `make final NUM_CORES=8` up to
 the final stage, which ran at commit 602293a with the hold cell move (review row S33). Its figures come
 from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit ed2bfbf in the same clone, whose content
-stamps found every stage unchanged (it wrote runs/signoff.csv), and from the own checks of that command.
+stamps found every stage unchanged (it wrote runs/signoff.csv), and from the own checks of that command,
+whose self-tests rejected all 28 bad inputs.
 Neither pass is the release build.
 
 | Item | Target | 1.0 (pass 10, 2b6018f) | pass 14 (a8d0e54) | pass 15 (ed2bfbf) |

@@ -180,9 +180,9 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   lies over 40 um away beside that load and routes the touched nets again (S33). Its hold swap sessions run
   in every mode at SS as well as FF (S32).
 
-`.ci/run` (`make ci`) with an empty HOME passed on a clean clone of commit 2b40150 in 22 minutes, every
-step, with the 29 unit runs of the ten unit benches passing; the commits after it change the pending list,
-the run records and the documents.
+`.ci/run` (`make ci`) with an empty HOME passed on clean clones of commits 2b40150 (22 minutes) and
+4b67f1d (25 minutes), every step, with the 29 unit runs of the ten unit benches passing; the commit after
+4b67f1d changes this README only.
 
 The following table gives 1.0 beside the fourteenth pass (runs/pass14.rst: RTL of pass 13, flow of commit
 a8d0e54 from global route on) and the fifteenth pass, the layout of main (runs/pass15.rst). Pass 15 ran

@@ -630,7 +630,8 @@ Eligibility and the TLL
 
 The TLL is shared by all flows and handles one event per frame. It stamps the
 core copy of station time s in the cycle that it accepts a frame, and keeps for
-each flow a frame period P, a completion time F and a loop state. Once a frame
+each flow a frame period P, a completion time F, an earlier gap Q and a loop
+state. Once a frame
 has been seen, the predicted completion is F + P and the error is
 e = s - (F + P), with F and P as stored before the frame. The gap s - F is the
 time since the last frame while the loop is not locked. The filter of the
@@ -643,7 +644,8 @@ State          Meaning
 NONE           no frame since the flow was enabled
 ONE            one frame seen, F holds its time and P is unknown
 PROVISIONAL    P holds the latest gap, or was kept through a late step
-CONFIRMING     P holds a gap that agreed with the gap before it
+CONFIRMING     P holds a gap that agreed with the gap before it, Q holds
+               that earlier gap
 LOCKED         P is filtered
 =============  ==============================================================
 
@@ -659,9 +661,11 @@ State          Error                      Update                  Next state
 =============  =========================  ======================  =============
 NONE           any                        F = s                   ONE
 ONE            any                        P = s - F, F = s        PROVISIONAL
-PROVISIONAL    -P / 8 <= e <= P / 8       P = s - F, F = s        CONFIRMING
+PROVISIONAL    -P / 8 <= e <= P / 8       Q = P, P = s - F,       CONFIRMING
+                                          F = s
 PROVISIONAL    e > P / 8 or e < -P / 8    P = s - F, F = s        PROVISIONAL
-CONFIRMING     -P / 8 <= e <= P / 8       P = s - F, F = s        LOCKED
+CONFIRMING     -P / 8 <= e <= P / 8       P = median of Q, P      LOCKED
+                                          and s - F, F = s
 CONFIRMING     e > P / 8 or e < -P / 8    P = s - F, F = s        PROVISIONAL
 LOCKED         -P / 4 <= e <= P / 2       filter                  LOCKED
 LOCKED         e > P / 2                  F = s, P kept           PROVISIONAL
@@ -669,8 +673,9 @@ LOCKED         e < -P / 4                 P = s - F, F = s        PROVISIONAL
 =============  =========================  ======================  =============
 
 Until the loop locks, every frame is stamped at its completion. The loop
-locks on the latest gap once two successive gaps have each agreed within P / 8
-with the gap before them, or with the period kept by a late step. A late step
+locks once two successive gaps have each agreed within P / 8 with the gap
+before them, or with the period kept by a late step, and takes as P the median
+of those three gaps. A late step
 in LOCKED keeps P, because the gap since the last frame can span several
 skipped periods, and the next frame is checked against the kept period. The
 early bound is P / 4 in LOCKED, so a source that skipped every other frame
@@ -691,12 +696,13 @@ and the loop locks on the source's own period.
   and second frame delays the lock to the fifth frame, and an early second
   frame to the sixth at most.
 
-An irregular frame changes two gaps. At either of the last two frames before
-the lock it can be taken into P, when it is displaced by up to P / 8 at the
-frame that locks, or by -P / 17 to P / 15 at the frame that enters
-CONFIRMING. The filter then corrects P as it corrects a change of the source
-period, and frames on the cadence are stamped up to 0.24 P and 0.19 P after
-their completion in the two cases. In LOCKED a frame up to P / 4 early is
+A frame displaced by d changes two adjacent gaps, one by d and the next by
+-d, so the median of three gaps is one that it left alone, and the loop locks
+on the source's period when one frame up to the lock is displaced within the
+agreement bound. Displaced at the frame that locks, the frame leaves F off the
+cadence by d, and the filter stamps the frames after it at most 7 d / 8 after
+their completion, with an overshoot of up to 0.37 d the other way. In LOCKED
+a frame up to P / 4 early is
 filtered and stamped up to 7/32 of P after its completion, and the frames
 after it up to 0.011 P after theirs. A frame up to P / 2 late is filtered and
 stamped before its completion, and the frames after it up to 0.072 P after
@@ -744,7 +750,7 @@ keeps a frame that completes close to a tick, with jitter, on the same side of
 that tick at every period, so repeat and drop do not alternate.
 
 The TLL works in nanoseconds modulo 2^32 ns. It keeps F with 3 fraction bits
-and P with 5 fraction bits, and only the stamp of each flow's newest stamped
+and P and Q with 5 fraction bits, and only the stamp of each flow's newest stamped
 frame. The error e is formed with 5 fraction bits, and e / 8 and e / 32 shift
 it right with its sign, so both round toward minus infinity in steps of
 1/32 ns. The new F is then rounded down to its 3 fraction bits. An older READY frame completed earlier, so it is eligible whenever that

@@ -55,6 +55,7 @@ module fsync_tll #(
 
   logic [F_BITS-1:0]     ring_f    [32];
   logic [P_BITS-1:0]     ring_p    [32];
+  logic [P_BITS-1:0]     ring_q    [32];
   logic [2:0]            loop_seen [NUM_FLOWS];
   logic                  sticky    [NUM_FLOWS][4];
 
@@ -77,9 +78,11 @@ module fsync_tll #(
   logic                  stage1_load;
   logic                  stage1_clk;
 
-  // F and P circulate in a ring that turns once per cycle with the view
+  // F, P and Q circulate in a ring that turns once per cycle with the view
   // position: stage 0 holds the row of tll_view_flow, stage 1 the row read
-  // by stage 1 of the loop, and the loop's result enters at stage 3.
+  // by stage 1 of the loop, and the loop's result enters at stage 3. Q is
+  // the gap that P replaced when the loop entered CONFIRMING, and is read
+  // only at the frame that locks.
   assign f1 = ring_f[1];
   assign p1 = ring_p[1];
 
@@ -153,12 +156,14 @@ module fsync_tll #(
   logic                  stepped2;
   logic [F_BITS-1:0]     f2;
   logic [P_BITS-1:0]     p2;
+  logic [P_BITS-1:0]     q2;
   logic [P_BITS-1:0]     gap2;
   logic                  stage2_load;
   logic                  stage2_clk;
 
   assign f2 = ring_f[2];
   assign p2 = ring_p[2];
+  assign q2 = ring_q[2];
 
   assign loop_time  = {time1, 5'd0};
   assign loop_f     = {f1, 2'b00};
@@ -214,6 +219,11 @@ module fsync_tll #(
   logic [P_BITS-1:0]     new_p;
   logic [2:0]            new_seen;
   logic                  write_p;
+  logic                  write_q;
+  logic                  q_below_p;
+  logic                  p_below_gap;
+  logic                  q_below_gap;
+  logic [P_BITS-1:0]     median;
 
   // the prediction 4F + P and e / 8 in one carry chain
   assign {filter_carry, filter_sum} = carry_save({f2, 2'b00}, W_BITS'(p2), {{3{error2[W_BITS-1]}}, error2[W_BITS-1:3]},
@@ -222,6 +232,16 @@ module fsync_tll #(
   assign filtered     = F_BITS'(filtered_sum >> 2);
   assign period       = p2 + P_BITS'({{5{error2[W_BITS-1]}}, error2[W_BITS-1:5]});
   assign stepped      = stepped2;
+
+  // The loop locks on the median of its last three gaps: Q, the gap before
+  // the one that entered CONFIRMING, P, and the gap of the frame that locks.
+  // One frame displaced within the agreement bound changes at most two
+  // adjacent gaps, one up and one down, so the median is a gap that it left
+  // alone.
+  assign q_below_p   = q2 < p2;
+  assign p_below_gap = p2 < gap2;
+  assign q_below_gap = q2 < gap2;
+  assign median      = q_below_p == p_below_gap ? p2 : (q_below_p == q_below_gap ? gap2 : q2);
 
   // Until the loop locks, every frame is stamped at its completion and P
   // takes its latest gap, so one irregular frame can mislead only the check
@@ -232,6 +252,7 @@ module fsync_tll #(
     new_p    = gap2;
     new_seen = SEEN_PROVISIONAL;
     write_p  = 1'b1;
+    write_q  = 1'b0;
     if (seen2 == SEEN_NONE) begin
       new_seen = SEEN_ONE;
       write_p  = 1'b0;
@@ -243,7 +264,9 @@ module fsync_tll #(
       write_p = 1'b0;
     end else if (seen2 == SEEN_PROVISIONAL && !stepped) begin
       new_seen = SEEN_CONFIRMING;
+      write_q  = 1'b1;
     end else if (seen2 == SEEN_CONFIRMING && !stepped) begin
+      new_p    = median;
       new_seen = SEEN_LOCKED;
     end
   end
@@ -261,15 +284,20 @@ module fsync_tll #(
   always_ff @(posedge clk) begin
     ring_f[0] <= ring_f[31];
     ring_p[0] <= ring_p[31];
+    ring_q[0] <= ring_q[31];
     ring_f[1] <= ring_f[0];
     ring_p[1] <= ring_p[0];
+    ring_q[1] <= ring_q[0];
     ring_f[2] <= ring_f[1];
     ring_p[2] <= ring_p[1];
+    ring_q[2] <= ring_q[1];
     ring_f[3] <= v2 ? new_f : ring_f[2];
     ring_p[3] <= v2 && write_p ? new_p : ring_p[2];
+    ring_q[3] <= v2 && write_q ? p2 : ring_q[2];
     for (int k = 4; k < 32; k++) begin
       ring_f[k] <= ring_f[k-1];
       ring_p[k] <= ring_p[k-1];
+      ring_q[k] <= ring_q[k-1];
     end
   end
 

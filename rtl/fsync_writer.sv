@@ -502,6 +502,7 @@ module fsync_writer #(
   logic [21:0] slice_beat_addr;
   logic        slice_opened_frame;
   logic        slice_drop_pending;
+  logic        slice_proto_counted;
   logic        refused;
 
   // same-flow bypass
@@ -603,8 +604,9 @@ module fsync_writer #(
     d_mode           = slice_mode;
 
     if (e1.abort_mark) begin
-      // protocol error, the frame of the slice is dropped
-      d_proto = 1'b1;
+      // protocol error, the frame of the slice is dropped; a slice that its
+      // start entry already counted as a protocol error is not counted again
+      d_proto = e1.sof || !slice_proto_counted;
       d_mode  = SL_IDLE;
       if (flow_ok && flow_enabled) begin
         d_drop    = v.open;
@@ -769,18 +771,23 @@ module fsync_writer #(
 
   // A frame dropped at its first slice is counted when that slice ends
   // with its last beat. A protocol error in the slice ends it with an abort
-  // entry instead, and the frame, never stored, is not counted.
+  // entry instead, and the frame, never stored, is not counted. A slice
+  // counted as a protocol error at its start entry (a later slice with no
+  // frame open) is marked, so that a fault of its own later in the slice
+  // ends it without a second count.
   always_ff @(posedge clk) begin
     if (clear_path) begin
-      slice_mode         <= SL_IDLE;
-      slice_drop_pending <= 1'b0;
-      refused            <= 1'b0;
+      slice_mode          <= SL_IDLE;
+      slice_drop_pending  <= 1'b0;
+      slice_proto_counted <= 1'b0;
+      refused             <= 1'b0;
     end else begin
       if (e1_valid && !d_slow) begin
         slice_mode <= d_mode;
       end
       if (e1_valid && !d_slow && (e1.sof || e1.eof || e1.abort_mark)) begin
-        slice_drop_pending <= d_drop_later;
+        slice_drop_pending  <= d_drop_later;
+        slice_proto_counted <= d_proto && !e1.abort_mark && !e1.eof;
       end
       if (room_resp_valid) begin
         refused <= room_resp_refused;

@@ -644,8 +644,8 @@ State          Meaning
 NONE           no frame since the flow was enabled
 ONE            one frame seen, F holds its time and P is unknown
 PROVISIONAL    P holds the latest gap, or was kept through a late step
-CONFIRMING     P holds a gap that agreed with the gap before it, Q holds
-               that earlier gap
+CONFIRMING     P holds a gap that agreed with the gap or kept period before
+               it, and Q holds that gap or period
 LOCKED         P is filtered
 =============  ==============================================================
 
@@ -664,8 +664,11 @@ ONE            any                        P = s - F, F = s        PROVISIONAL
 PROVISIONAL    -P / 8 <= e <= P / 8       Q = P, P = s - F,       CONFIRMING
                                           F = s
 PROVISIONAL    e > P / 8 or e < -P / 8    P = s - F, F = s        PROVISIONAL
-CONFIRMING     -P / 8 <= e <= P / 8       P = median of Q, P      LOCKED
-                                          and s - F, F = s
+CONFIRMING     -P / 8 <= e <= P / 8,      P = median of Q, P      LOCKED
+               s - F - Q within the same  and s - F, F = s
+               bounds
+CONFIRMING     -P / 8 <= e <= P / 8,      Q = P, P = s - F,       CONFIRMING
+               s - F - Q outside them     F = s
 CONFIRMING     e > P / 8 or e < -P / 8    P = s - F, F = s        PROVISIONAL
 LOCKED         -P / 4 <= e <= P / 2       filter                  LOCKED
 LOCKED         e > P / 2                  F = s, P kept           PROVISIONAL
@@ -674,8 +677,8 @@ LOCKED         e < -P / 4                 P = s - F, F = s        PROVISIONAL
 
 Until the loop locks, every frame is stamped at its completion. The loop
 locks once two successive gaps have each agreed within P / 8 with the gap
-before them, or with the period kept by a late step, and takes as P the median
-of those three gaps. A late step
+before them, or with the period kept by a late step, and the second also with
+the first, and takes as P the median of those three. A late step
 in LOCKED keeps P, because the gap since the last frame can span several
 skipped periods, and the next frame is checked against the kept period. The
 early bound is P / 4 in LOCKED, so a source that skipped every other frame

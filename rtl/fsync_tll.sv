@@ -152,19 +152,8 @@ module fsync_tll #(
   logic [W_BITS-1:0]     error;
   logic [W_BITS-1:0]     above;
   logic [W_BITS-1:0]     below;
-  logic [W_BITS-1:0]     loop_q;
-  logic [W_BITS-1:0]     gap_sum;
-  logic [W_BITS-1:0]     gap_carry;
-  logic [W_BITS-1:0]     gap_above_sum;
-  logic [W_BITS-1:0]     gap_above_carry;
-  logic [W_BITS-1:0]     gap_below_sum;
-  logic [W_BITS-1:0]     gap_below_carry;
-  logic [W_BITS-1:0]     gap_error;
-  logic [W_BITS-1:0]     gap_above;
-  logic [W_BITS-1:0]     gap_below;
   logic [W_BITS-1:0]     error2;
   logic                  stepped2;
-  logic                  apart2;
   logic [F_BITS-1:0]     f2;
   logic [P_BITS-1:0]     p2;
   logic [P_BITS-1:0]     q2;
@@ -179,7 +168,6 @@ module fsync_tll #(
   assign loop_time  = {time1, 5'd0};
   assign loop_f     = {f1, 2'b00};
   assign loop_p     = W_BITS'(p1);
-  assign loop_q     = W_BITS'(ring_q[1]);
   assign late_bound  = seen1 == SEEN_LOCKED ? W_BITS'(p1[P_BITS-1:1]) : W_BITS'(p1[P_BITS-1:3]);
   assign early_bound = seen1 == SEEN_LOCKED ? W_BITS'(p1[P_BITS-1:2]) : W_BITS'(p1[P_BITS-1:3]);
 
@@ -190,15 +178,6 @@ module fsync_tll #(
   assign error   = W_BITS'(({error_sum, 1'b1} + {error_carry, 1'b1}) >> 1);
   assign above   = W_BITS'(({above_sum, 1'b1} + {above_carry, 1'b1}) >> 1);
   assign below   = W_BITS'(({below_sum, 1'b1} + {below_carry, 1'b1}) >> 1);
-
-  // The gap against Q, with the same bounds, for the lock's third agreement
-  assign {gap_carry, gap_sum}             = carry_save(loop_time, ~loop_f, ~loop_q, 1'b1);
-  assign {gap_above_carry, gap_above_sum} = carry_save(gap_sum, gap_carry, ~late_bound, 1'b0);
-  assign {gap_below_carry, gap_below_sum} = carry_save(gap_sum, gap_carry, early_bound, 1'b0);
-
-  assign gap_error = W_BITS'(({gap_sum, 1'b1} + {gap_carry, 1'b1}) >> 1);
-  assign gap_above = W_BITS'(({gap_above_sum, 1'b1} + {gap_above_carry, 1'b1}) >> 1);
-  assign gap_below = W_BITS'(({gap_below_sum, 1'b1} + {gap_below_carry, 1'b1}) >> 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,7 +202,6 @@ module fsync_tll #(
     time2    <= time1;
     error2   <= error;
     stepped2 <= error[W_BITS-1] ? below[W_BITS-1] : !above[W_BITS-1];
-    apart2   <= gap_error[W_BITS-1] ? gap_below[W_BITS-1] : !gap_above[W_BITS-1];
     gap2     <= P_BITS'(loop_time - loop_f);
   end
 
@@ -246,6 +224,10 @@ module fsync_tll #(
   logic                  p_below_gap;
   logic                  q_below_gap;
   logic [P_BITS-1:0]     median;
+  logic [W_BITS-1:0]     q_bound;
+  logic [W_BITS-1:0]     q_late;
+  logic [W_BITS-1:0]     q_early;
+  logic                  apart;
 
   // the prediction 4F + P and e / 8 in one carry chain
   assign {filter_carry, filter_sum} = carry_save({f2, 2'b00}, W_BITS'(p2), {{3{error2[W_BITS-1]}}, error2[W_BITS-1:3]},
@@ -265,6 +247,14 @@ module fsync_tll #(
   assign p_below_gap = p2 < gap2;
   assign q_below_gap = q2 < gap2;
   assign median      = q_below_p == p_below_gap ? p2 : (q_below_p == q_below_gap ? gap2 : q2);
+
+  // The gap against Q, with the unlocked bounds of P / 8, from the stage 2
+  // registers, which keeps the step check of stage 1 as it was. Both sums
+  // are sign-exact, since Q, P and the gap are below 2^35.
+  assign q_bound = W_BITS'(p2[P_BITS-1:3]);
+  assign q_late  = q_bound - W_BITS'(gap2) + W_BITS'(q2);
+  assign q_early = W_BITS'(gap2) - W_BITS'(q2) + q_bound;
+  assign apart   = q_late[W_BITS-1] || q_early[W_BITS-1];
 
   // Until the loop locks, every frame is stamped at its completion. A late
   // step keeps P, because the gap after skipped source frames spans several
@@ -287,7 +277,7 @@ module fsync_tll #(
     end else if (seen2 == SEEN_PROVISIONAL && !stepped) begin
       new_seen = SEEN_CONFIRMING;
       write_q  = 1'b1;
-    end else if (seen2 == SEEN_CONFIRMING && !stepped && apart2) begin
+    end else if (seen2 == SEEN_CONFIRMING && !stepped && apart) begin
       new_seen = SEEN_CONFIRMING;
       write_q  = 1'b1;
     end else if (seen2 == SEEN_CONFIRMING && !stepped) begin

@@ -66,24 +66,53 @@ proc leaf_place {inst points} {
 # Driver sizes
 # ============================================================================
 
-# Each driver is chosen for its leaf so that its delay at SS comes close to
-# that of a BUFx6f driving a full leaf (about 19 fF with its wire, 33 ps in
-# the Liberty tables, 37 ps at global route), which keeps small leaves from
-# running early without dummy loads. At global route with BUFx4f on 6 to 12
-# flops and BUFx3 below, those leaves were 9 to 17 ps early and set the core
-# skew. A gate copy is chosen for the same delays by its load, taken as
-# 0.5 fF a flop and 0.2 fF a micron of width and height. An ICGx1 on 5 flops
-# over 40 um took 65 ps with 110 ps of slew at SS, so the smallest copy is an
-# ICGx2.
-proc leaf_buffer {count} {
-  if {$count >= 18} {
+# Each driver is chosen for its leaf's load, its register clock pins and
+# its wire, so that its delay at SS comes close to that of a BUFx6f driving
+# a full leaf, which keeps small leaves from running early without dummy
+# loads. The wire is priced at 0.164 fF a micron of width plus height and
+# 0.076 fF a pin, the fit to the extracted leaf nets of pass 15, whose full
+# BUFx6f leaves took 32 ps at SS from driver input to the last register
+# (29.5 ps in the Liberty tables at 35 ps of input slew). The bounds below
+# are the loads at which each buffer takes those 29.5 ps in the tables.
+# Sized by register count alone, a BUFx3 drove 12 registers spread over
+# 40 um with 18 fF of pin and wire load, and its far pins read 66 ps of
+# slew at TT against the limit of 60. A gate copy is chosen for the same
+# delays by its load, taken as 0.5 fF a flop and 0.2 fF a micron of width
+# and height. An ICGx1 on 5 flops over 40 um took 65 ps with 110 ps of slew
+# at SS, so the smallest copy is an ICGx2.
+proc leaf_buffer {points} {
+  set load [leaf_wire_load $points]
+  if {$load > 10.5} {
     return BUFx6f_ASAP7_75t_SL
-  } elseif {$count >= 13} {
+  } elseif {$load > 7.7} {
     return BUFx4f_ASAP7_75t_SL
-  } elseif {$count >= 7} {
+  } elseif {$load > 4.9} {
     return BUFx3_ASAP7_75t_SL
   }
   return BUFx2_ASAP7_75t_SL
+}
+
+proc leaf_wire_load {points} {
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set pins 0.0
+  foreach point $points {
+    set pins [expr {$pins + [leaf_pin_cap [lindex $point 0]] + 0.076}]
+  }
+  return [expr {$pins + 0.164 * ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0])}]
+}
+
+set ::leaf_pin_caps [dict create]
+proc leaf_pin_cap {iterm} {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::leaf_pin_caps $key]} {
+    set pins [get_lib_pins -quiet */$key]
+    if {![llength $pins]} {
+      error "clock_leaves: no Liberty pin $key"
+    }
+    dict set ::leaf_pin_caps $key [get_property [lindex $pins 0] capacitance]
+  }
+  return [dict get $::leaf_pin_caps $key]
 }
 
 proc leaf_load {points} {
@@ -182,7 +211,7 @@ foreach root_name $::env(FSYNC_CLOCK_ROOTS) {
   set index 0
   foreach cluster [leaf_clusters [leaf_points $registers] $leaf_sinks $leaf_diameter] {
     set name   "${root_name}_leaf_$index"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [leaf_buffer [llength $cluster]]] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [leaf_buffer $cluster]] $name]
     set net    [odb::dbNet_create $block "${name}_out"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $root

@@ -11,7 +11,7 @@ BOUND_DIVISOR = 8
 
 
 def run_loop(times):
-    state, stored_f, stored_p, rows = "NONE", None, None, []
+    state, stored_f, stored_p, stored_q, rows = "NONE", None, None, None, []
     for stamp_time in times:
         if state == "NONE":
             stored_f, state = stamp_time, "ONE"
@@ -25,9 +25,9 @@ def run_loop(times):
                 if not agree:
                     state = "PROVISIONAL"
                 elif state == "PROVISIONAL":
-                    state = "CONFIRMING"
+                    state, stored_q = "CONFIRMING", stored_p
                 else:
-                    state = "LOCKED"
+                    state, gap = "LOCKED", sorted((stored_q, stored_p, gap))[1]
                 stored_p, stored_f = gap, stamp_time
             elif error > stored_p / 2:
                 stored_f, state = stamp_time, "PROVISIONAL"
@@ -77,6 +77,19 @@ def threshold(low, high):
     return (low + high) / 2
 
 
+def first_step_threshold(low, high):
+    def frame_two_steps(change):
+        return 2 in period_change(change * PERIOD, 40)[0][:1]
+    low_steps = frame_two_steps(low)
+    for _ in range(40):
+        middle = (low + high) / 2
+        if frame_two_steps(middle) == low_steps:
+            low = middle
+        else:
+            high = middle
+    return (low + high) / 2
+
+
 def main():
     # single early frame, loop locked
     worst_frames, worst_late = 0, 0.0
@@ -116,18 +129,21 @@ def main():
         frames.add(lock_index(run_loop(times), 0) + 1)
     print(f"early second frame: lock at frames {sorted(frames)}")
 
-    # displaced frame at the frame entering CONFIRMING (2) and at the lock (3)
-    for index, name in ((2, "entering CONFIRMING"), (3, "locking")):
-        wrong, worst = [], 0.0
-        for step in range(-1250, 1251):
-            times = cadence(80)
-            times[index] += step * PERIOD / 10000
+    # one frame up to the lock displaced by d within P/8, stamps in units of d
+    for index in range(4):
+        wrong, late, other, following = 0.0, 0.0, 0.0, 0.0
+        for step in list(range(-1250, 0)) + list(range(1, 1251)):
+            times = cadence(200)
+            displacement = step * PERIOD / 10000
+            times[index] += displacement
             rows = run_loop(times)
-            if abs(rows[lock_index(rows, 0)][3] - PERIOD) > 1e-9:
-                wrong.append(step / 10000)
-            worst = max(worst, latest_stamp(rows[index + 1:]) / PERIOD)
-        print(f"frame displaced at the frame {name}: taken into P from {min(wrong):.4f} P "
-              f"to {max(wrong):.4f} P, latest stamp {worst:.3f} P")
+            wrong = max(wrong, abs(rows[lock_index(rows, 0)][3] - PERIOD))
+            offsets = [(f - s) / displacement for s, f, _, _ in rows[index + 1:]]
+            late = max(late, max(offsets))
+            other = max(other, -min(offsets))
+            following = max(following, offsets[0])
+        print(f"frame {index} displaced by d: P at the lock off by {wrong:.4f} ns, later stamps up to "
+              f"{late:.4f} d after completion, next frame {following:.4f} d, overshoot {other:.4f} d")
 
     # single frame in LOCKED, early up to P/4 or late up to P/2
     worst = max(latest_stamp(run_loop(cadence(20) + [20 * PERIOD - step * PERIOD / 1000] +
@@ -148,6 +164,25 @@ def main():
     print(f"growth up to P/2: stamps up to {max(r[2] for r in growth):.3f} P early, "
           f"{max(r[1] for r in growth):.3f} P late")
     print(f"P within 1% after up to {max(r[3] for r in shrink[5:] + growth[5:])} frames")
+    print(f"frame 2 steps early below {first_step_threshold(-0.14, -0.13):.5f} P (-32 P / 237 = {-32 / 237:.5f} P), "
+          f"late above {first_step_threshold(0.27, 0.28):.5f} P (32 P / 117 = {32 / 117:.5f} P)")
+
+    # small growth g, figures in units of g
+    change = 0.001 * PERIOD
+    times = cadence(12)
+    for _ in range(600):
+        times.append(times[-1] + PERIOD + change)
+    rows = run_loop(times)
+    errors = [s - (rows[i - 1][1] + rows[i - 1][3]) for i, (s, _, _, _) in enumerate(rows) if i > 12]
+    peak = max(range(len(errors)), key=lambda i: errors[i])
+    # The error rings with a period of about 40 frames, so its envelope is
+    # taken as the largest error of each 40-frame span.
+    first = max(abs(e) for e in errors[peak:peak + 40])
+    second = max(abs(e) for e in errors[peak + 40:peak + 80])
+    decay = (second / first) ** (1 / 40)
+    offsets = [f - s for s, f, _, _ in rows[12:]]
+    print(f"growth g: error up to {errors[peak] / change:.2f} g, decay {decay:.3f} a frame, stamps up to "
+          f"{-min(offsets) / change:.2f} g early and {max(offsets) / change:.2f} g late")
     return 0
 
 

@@ -534,6 +534,8 @@ module r_tick_tb;
           run_bound();
         end else if (test == "round") begin
           run_round();
+        end else if (test == "displaced") begin
+          run_displaced();
         end else begin
           $display("ERROR unknown test %s", test);
           errors++;
@@ -810,11 +812,13 @@ module r_tick_tb;
   // Period in ns and loop state of flow 9, taken at its view, when ring
   // stage 0 holds its row
   longint     period_9 = -1;
+  longint     period_fine_9 = -1;
   logic [2:0] seen_9;
 
   always @(posedge clk) begin
     if (tll_view_flow == 5'd9) begin
-      period_9 = longint'(u_tll.ring_p[0]) >>> 5;
+      period_9      = longint'(u_tll.ring_p[0]) >>> 5;
+      period_fine_9 = longint'(u_tll.ring_p[0]);
       seen_9   = u_tll.loop_seen[9];
     end
   end
@@ -1032,6 +1036,26 @@ module r_tick_tb;
         source_drops = 1;
       end
 
+      // Frames complete 3 us before each tick, and frame 3, the frame that
+      // locks, 1 us later. The loop must lock on the source period, so that
+      // the stamps of the frames after it return to the cadence and each
+      // frame leaves at its own tick.
+      "lock_late": begin
+        for (int k = 0; k < 18; k++) begin
+          lead.push_back(k == 3 ? 2_000 : 3_000);
+        end
+        set_source(lead, 3, 20_000);
+      end
+
+      // Frames complete 2.5 us before each tick, and frame 2, the frame
+      // that enters CONFIRMING, 1 us earlier.
+      "confirm_early": begin
+        for (int k = 0; k < 18; k++) begin
+          lead.push_back(k == 2 ? 3_500 : 2_500);
+        end
+        set_source(lead, 3, 20_000);
+      end
+
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -1055,6 +1079,7 @@ module r_tick_tb;
     loop_state_t state;
     longint      f;
     longint      p;
+    longint      q;
   } loop_model_t;
 
   loop_model_t model_9;
@@ -1096,6 +1121,14 @@ module r_tick_tb;
     return (predicted(m) >>> 5) + longint'(error_ns);
   endfunction
 
+  function automatic longint median(input longint a, input longint b, input longint c);
+    longint low;
+    longint high;
+    low  = a < b ? a : b;
+    high = a < b ? b : a;
+    return c <= low ? low : c >= high ? high : c;
+  endfunction
+
   function automatic loop_model_t loop_update(input loop_model_t m, input longint s, output string outcome);
     loop_model_t next;
     longint      e;
@@ -1114,10 +1147,16 @@ module r_tick_tb;
       next.f     = (4 * m.f + m.p + (e >>> 3)) >>> 2;
       next.p     = m.p + (e >>> 5);
       outcome    = "filtered";
-    end else if (e <= late_bound(m) && e >= -early_bound(m)) begin
+    end else if (e <= late_bound(m) && e >= -early_bound(m) && m.state == LOOP_PROVISIONAL) begin
+      next.q     = m.p;
       next.p     = 32 * s - 4 * m.f;
       next.f     = 8 * s;
-      next.state = m.state == LOOP_PROVISIONAL ? LOOP_CONFIRMING : LOOP_LOCKED;
+      next.state = LOOP_CONFIRMING;
+      outcome    = "agreed";
+    end else if (e <= late_bound(m) && e >= -early_bound(m)) begin
+      next.p     = median(m.q, m.p, 32 * s - 4 * m.f);
+      next.f     = 8 * s;
+      next.state = LOOP_LOCKED;
       outcome    = "agreed";
     end else if (m.state == LOOP_LOCKED && e > 0) begin
       next.f     = 8 * s;
@@ -1597,6 +1636,93 @@ module r_tick_tb;
     $display("round: %0d checks, %0d failed, stamps told apart from e/8 %0d, e/32 %0d, F up %0d times",
              round_checks, round_failures, round_told[ROUND_E8_ZERO], round_told[ROUND_E32_ZERO],
              round_told[ROUND_F_UP]);
+  endtask
+
+  // ==========================================================================
+  // Displaced frame up to the lock
+  // ==========================================================================
+
+  localparam longint DISPLACED_PERIOD = 20_000;
+  localparam int     DISPLACED_FRAMES = 24;
+
+  // Frame and displacement in ns: P / 9 either way at each frame, and the
+  // largest displacements that let the loop lock without a step, rounded
+  // toward zero. These are P / 9 and -P / 7 at frame 0, P / 15 and -P / 17 at
+  // frames 1 and 2, and P / 8 either way at frame 3, the frame that locks.
+  int displaced_frame [15] = '{0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3};
+  int displacement    [15] = '{2_222, -2_222, -2_857, 2_222, -2_222, 1_333, -1_176, 2_222, -2_222, 1_333, -1_176,
+                               2_222, -2_222, 2_500, -2_500};
+  int displaced_checks   = 0;
+  int displaced_failures = 0;
+
+  // Frames 20 us apart, frame index displaced by d ns. The loop must lock on
+  // exactly 20 us. Every stamp must match the reference loop, and the stamps
+  // after the displaced frame may lie at most 7 d / 8 after their completion
+  // and 0.37 d the other way, each plus the 1 ns of the stamp's rounding.
+  task automatic displaced_case(input int index, input int d);
+    longint start;
+    logic   locked;
+    locked = 1'b0;
+    flow_enable[9] = 1'b0;
+    repeat (40) @(posedge clk);
+    flow_enable[9] = 1'b1;
+    repeat (100) @(posedge clk);
+    model_9.state = LOOP_NONE;
+    start = longint'(core_time) + 5_000;
+
+    for (int k = 0; k < DISPLACED_FRAMES; k++) begin
+      longint s;
+      longint offset;
+      longint along;
+      string  outcome;
+      logic   pass;
+      s       = start + DISPLACED_PERIOD * longint'(k) + (k == index ? longint'(d) : 0);
+      model_9 = loop_update(model_9, s, outcome);
+
+      accept_time_9 = -1;
+      alloc_time[9] = s - 2_000;
+      done_time[9]  = s;
+      while (longint'(core_time) < s) begin
+        advance_time(s - longint'(core_time) < 1_000 ? s - longint'(core_time) : 1_000);
+      end
+      repeat (96) @(posedge clk);
+
+      offset = stamp_offset(stamp_9, s);
+      along  = d > 0 ? offset : -offset;
+      pass   = !filling[9] && accept_time_9 == s && stamp_9 == stamp_of(model_9) &&
+               int'(seen_9) == int'(model_9.state);
+      if (k > index && (8 * along > 7 * (d > 0 ? d : -d) + 8 || 100 * -along > 37 * (d > 0 ? d : -d) + 100)) begin
+        pass = 1'b0;
+      end
+      if (!locked && model_9.state == LOOP_LOCKED) begin
+        locked = 1'b1;
+        if (model_9.p != 32 * DISPLACED_PERIOD || period_fine_9 != model_9.p) begin
+          $display("ERROR displaced: frame %0d displaced by %0d ns, locked at frame %0d on %0.5f ns, model %0.5f ns",
+                   index, d, k, real'(period_fine_9) / 32.0, real'(model_9.p) / 32.0);
+          pass = 1'b0;
+        end
+      end
+      displaced_checks++;
+      if (!pass) begin
+        displaced_failures++;
+        errors++;
+        $display("ERROR displaced: frame %0d displaced by %0d ns, frame %0d stamped %0d ns from completion, expected %0d ns, state %0d, model %s",
+                 index, d, k, offset, stamp_offset(stamp_of(model_9), s), seen_9, model_9.state.name());
+      end
+    end
+    if (!locked) begin
+      $display("ERROR displaced: frame %0d displaced by %0d ns, no lock in %0d frames", index, d, DISPLACED_FRAMES);
+      errors++;
+    end
+  endtask
+
+  task automatic run_displaced();
+    write_context(9, DISPLACED_PERIOD << 16, 0, 0);
+    core_time_valid = 1'b1;
+    foreach (displaced_frame[i]) begin
+      displaced_case(displaced_frame[i], displacement[i]);
+    end
+    $display("displaced: %0d checks, %0d failed", displaced_checks, displaced_failures);
   endtask
 
 endmodule

@@ -183,10 +183,11 @@ package fsync_model_pkg;
     bit          aligned;
     longint      next_fx;
 
-    // timestamp loop, F in eighths and P in 32nds of a nanosecond
+    // timestamp loop, F in eighths and P and Q in 32nds of a nanosecond
     loop_state_t loop_state;
     longint      loop_f;
     longint      loop_p;
+    longint      loop_q;
 
     function new(int flow_index);
       index = flow_index;
@@ -559,6 +560,14 @@ package fsync_model_pkg;
       return field;
     endfunction
 
+    function longint median(longint a, longint b, longint c);
+      longint low = a < b ? a : b;
+      longint high = a < b ? b : a;
+      if (c <= low) return low;
+      if (c >= high) return high;
+      return c;
+    endfunction
+
     // Loop update of one accepted frame at station time s. The error and
     // the sums are in 32nds of a nanosecond, and the divisions round down.
     function void loop_update(flow_t fl, longint station);
@@ -601,13 +610,16 @@ package fsync_model_pkg;
           // PROVISIONAL and CONFIRMING, bounds P / 8 on both sides
           late = 8 * error > fl.loop_p;
           early = 8 * error < -fl.loop_p;
-          fl.loop_p = gap;
           fl.loop_f = f_now;
           if (late || early) begin
+            fl.loop_p = gap;
             fl.loop_state = LOOP_PROVISIONAL;
           end else if (fl.loop_state == LOOP_PROVISIONAL) begin
+            fl.loop_q = fl.loop_p;
+            fl.loop_p = gap;
             fl.loop_state = LOOP_CONFIRMING;
           end else begin
+            fl.loop_p = median(fl.loop_q, fl.loop_p, gap);
             fl.loop_state = LOOP_LOCKED;
           end
         end

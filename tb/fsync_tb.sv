@@ -2802,30 +2802,45 @@ module fsync_tb;
     tll_skipped_frames();
   endtask
 
-  // Four flows tick together every 20 us. Flow 3 skips frame 4 and sends
-  // frame 6 300 ns late. Flow 4 skips frames 3 and 4 and sends frame 6 11 us
-  // ahead of its prediction. Flow 5 sends frame 5 6 us early, so the loop
-  // steps early and must then stamp frames 6 and 7 at their completion. Flow 6
-  // skips frame 4 and completes frame 5 after its own tick, so the late step
-  // must not delay the stamps of frames 6 to 9. Station time is held at every
-  // completion and every tick, so each stamp is exact, and the frames that
-  // leave at each tick are compared with a fixed list.
+  // Six flows tick together every 20 us. Flow 3 skips frame 4, sends frame 6
+  // 300 ns late and skips frame 9. Flow 4 skips frames 3 and 4 and sends
+  // frame 6 11 us ahead of its prediction. Flow 5 sends frame 5 6 us early,
+  // so the loop steps early and must then stamp frames 6 and 7 at their
+  // completion. Flow 6 skips frame 4 and completes frame 5 after its own
+  // tick, so the late step must not delay the stamps of frames 6 to 9.
+  // Flows 7 and 8 send frames of two slices. Flow 7 completes frame 3, the
+  // frame that locks, 1 us late, and flow 8 completes frame 2, the frame that
+  // enters CONFIRMING, 1 us early, and the loop must still lock on the
+  // source period. Station time is held at every completion and every tick,
+  // so each stamp is exact, and the frames that leave at each tick are
+  // compared with a fixed list.
   task automatic tll_skipped_frames();
-    localparam int     FLOWS = 4;
-    localparam int     TICKS = 10;
+    localparam int     FLOWS = 6;
+    localparam int     TICKS = 17;
     localparam longint PERIOD = 20000;
-    int      flow_of[FLOWS] = '{3, 4, 5, 6};
+    int      flow_of[FLOWS] = '{3, 4, 5, 6, 7, 8};
+    int      slices[FLOWS] = '{1, 1, 1, 1, 2, 2};
 
     // A lead is the completion ahead of its tick in ns, 0 for a skipped
     // frame. A negative lead completes the frame after its own tick.
-    longint  lead[FLOWS][TICKS] = '{'{4000, 4000, 4000, 4000,    0,  4000,  3700, 4000, 4000,    0},
-                                    '{4000, 4000, 4000,    0,    0,  4000, 15000, 4000, 4000, 4000},
-                                    '{4000, 4000, 4000, 4000, 4000, 10000,  4000, 4000, 4000, 4000},
-                                    '{1500, 1500, 1500, 1500,    0, -1500,  1500, 1500, 1500, 1500}};
-    int      sends[FLOWS][TICKS] = '{'{0, 1, 2, 3, 3, 5, 6, 7, 8, 8},
-                                     '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9},
-                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9},
-                                     '{0, 1, 2, 3, 3, 3, 6, 7, 8, 9}};
+    longint  lead[FLOWS][TICKS] = '{'{4000, 4000, 4000, 4000,    0,  4000,  3700, 4000, 4000,    0, 4000, 4000, 4000, 4000,
+                                      4000, 4000, 4000},
+                                    '{4000, 4000, 4000,    0,    0,  4000, 15000, 4000, 4000, 4000, 4000, 4000, 4000, 4000,
+                                      4000, 4000, 4000},
+                                    '{4000, 4000, 4000, 4000, 4000, 10000,  4000, 4000, 4000, 4000, 4000, 4000, 4000, 4000,
+                                      4000, 4000, 4000},
+                                    '{1500, 1500, 1500, 1500,    0, -1500,  1500, 1500, 1500, 1500, 1500, 1500, 1500, 1500,
+                                      1500, 1500, 1500},
+                                    '{3000, 3000, 3000, 2000, 3000,  3000,  3000, 3000, 3000, 3000, 3000, 3000, 3000, 3000,
+                                      3000, 3000, 3000},
+                                    '{2500, 2500, 3500, 2500, 2500,  2500,  2500, 2500, 2500, 2500, 2500, 2500, 2500, 2500,
+                                      2500, 2500, 2500}};
+    int      sends[FLOWS][TICKS] = '{'{0, 1, 2, 3, 3, 5, 6, 7, 8, 8, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 3, 3, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16}};
     frame_t  frames[FLOWS][TICKS];
     int      sent_before[FLOWS];
     int      order[$];
@@ -2838,7 +2853,7 @@ module fsync_tb;
     t0 = next_multiple(station_now() + 30000, PERIOD);
     for (int i = 0; i < FLOWS; i++) flow_context(flow_of[i], period_of_ns(20000.0), t0 % PERIOD, 0);
     station_hold(t0 - 10000, 10);
-    flows_enable(32'h0000_0078);
+    flows_enable(32'h0000_01f8);
     for (int i = 0; i < FLOWS; i++) egress_log_uid[flow_of[i]].delete();
     for (int i = 0; i < FLOWS; i++) egress_log_repeat[flow_of[i]].delete();
     egress_log_on = 1;
@@ -2858,7 +2873,7 @@ module fsync_tb;
       // completions ahead of the tick
       foreach (order[n]) begin
         int i = order[n];
-        if (lead[i][k] > 0) tll_complete(flow_of[i], k, tick_time - lead[i][k], frames[i][k]);
+        if (lead[i][k] > 0) tll_complete(flow_of[i], k, tick_time - lead[i][k], slices[i], frames[i][k]);
       end
 
       // tick
@@ -2890,7 +2905,7 @@ module fsync_tb;
       // completions after the tick
       foreach (order[n]) begin
         int i = order[n];
-        if (lead[i][k] < 0) tll_complete(flow_of[i], k, tick_time - lead[i][k], frames[i][k]);
+        if (lead[i][k] < 0) tll_complete(flow_of[i], k, tick_time - lead[i][k], slices[i], frames[i][k]);
       end
     end
 
@@ -2923,15 +2938,19 @@ module fsync_tb;
     counters_check("tll, skipped and early frames");
   endtask
 
-  // Holds station time at the completion, sends a one-slice frame and waits
-  // until the TLL has stamped it.
-  task automatic tll_complete(int flow, int frame, longint completion, output frame_t fr);
+  // Holds station time at the completion, sends a frame of one or two short
+  // slices and waits until the TLL has stamped it.
+  task automatic tll_complete(int flow, int frame, longint completion, int slices, output frame_t fr);
     longint deadline;
     if (completion < station_now()) begin
       fail($sformatf("skipped frames setup: frame %0d of flow %0d completes before the previous event", frame, flow));
     end
     station_hold(completion, 10);
-    send_frame(flow, '{96}, fr);
+    if (slices == 1) begin
+      send_frame(flow, '{96}, fr);
+    end else begin
+      send_frame(flow, '{64, 40}, fr);
+    end
     deadline = core_cycle + 3000;
     while (!fr.stored && core_cycle < deadline) @(posedge core_clk);
     if (!fr.stored) fail($sformatf("skipped frames: frame %0d of flow %0d was not stored", frame, flow));

@@ -629,14 +629,13 @@ Eligibility and the TLL
 =======================
 
 The TLL is shared by all flows and handles one event per frame. It stamps the
-core copy of station time s in the cycle that it accepts a frame, and keeps for
-each flow a frame period P, a completion time F, an earlier gap Q and a loop
-state. Once a frame
-has been seen, the predicted completion is F + P and the error is
-e = s - (F + P), with F and P as stored before the frame. The gap s - F is the
-time since the last frame while the loop is not locked. The filter of the
-LOCKED state sets F to F + P + e / 8 and P to P + e / 32. The following table
-gives the loop states.
+core copy of station time s in the cycle that it accepts a frame, and keeps
+for each flow a frame period P, a completion time F, an earlier gap Q and a
+loop state. Once a frame has been seen, the predicted completion is F + P and
+the error is e = s - (F + P), with F and P as stored before the frame. The gap
+s - F is the time since the last frame while the loop is not locked. The
+filter of the LOCKED state sets F to F + P + e / 8 and P to P + e / 32. The
+following table gives the loop states.
 
 =============  ==============================================================
 State          Meaning
@@ -672,15 +671,14 @@ LOCKED         e > P / 2                  F = s, P kept           PROVISIONAL
 LOCKED         e < -P / 4                 P = s - F, F = s        PROVISIONAL
 =============  =========================  ======================  =============
 
-Until the loop locks, every frame is stamped at its completion. The loop
-locks once two successive gaps have each agreed within P / 8 with the gap
-before them, or with the period kept by a late step, and takes as P the median
-of those three gaps. A late step
-in LOCKED keeps P, because the gap since the last frame can span several
-skipped periods, and the next frame is checked against the kept period. The
-early bound is P / 4 in LOCKED, so a source that skipped every other frame
-long enough to lock on twice its period steps at its first frame back on its
-cadence (e = -P / 2).
+Until the loop locks, every frame is stamped at its completion. The loop locks
+once two successive gaps have each agreed within P / 8 with the gap before
+them, or with the period kept by a late step, and takes as P the median of
+those three gaps. A late step in LOCKED keeps P, because the gap since the
+last frame can span several skipped periods, and the next frame is checked
+against the kept period. The early bound is P / 4 in LOCKED, so a source that
+skipped every other frame long enough to lock on twice its period steps at its
+first frame back on its cadence (e = -P / 2).
 
 The following cases are relearned without a late stamp. Each frame is stamped
 at its completion from the first irregular frame until the loop locks again,
@@ -696,17 +694,16 @@ and the loop locks on the source's own period.
   and second frame delays the lock to the fifth frame, and an early second
   frame to the sixth at most.
 
-A frame displaced by d changes two adjacent gaps, one by d and the next by
--d, so the median of three gaps is one that it left alone, and the loop locks
-on the source's period when one frame up to the lock is displaced within the
+A frame displaced by d changes two adjacent gaps, one by d and the next by -d,
+so the median of three gaps is one that it left alone, and the loop locks on
+the source's period when one frame up to the lock is displaced within the
 agreement bound. Displaced at the frame that locks, the frame leaves F off the
 cadence by d, and the filter stamps the frames after it at most 7 d / 8 after
-their completion, with an overshoot of up to 0.37 d the other way. In LOCKED
-a frame up to P / 4 early is
-filtered and stamped up to 7/32 of P after its completion, and the frames
-after it up to 0.011 P after theirs. A frame up to P / 2 late is filtered and
-stamped before its completion, and the frames after it up to 0.072 P after
-theirs.
+their completion, with an overshoot of up to 0.37 d the other way. In LOCKED a
+frame up to P / 4 early is filtered and stamped up to 7/32 of P after its
+completion, and the frames after it up to 0.011 P after theirs. A frame up to
+P / 2 late is filtered and stamped before its completion, and the frames after
+it up to 0.072 P after theirs.
 
 A change of the source period by g, with the loop locked on P and a source
 without jitter, is relearned as the following table gives. Frames are counted
@@ -750,17 +747,17 @@ keeps a frame that completes close to a tick, with jitter, on the same side of
 that tick at every period, so repeat and drop do not alternate.
 
 The TLL works in nanoseconds modulo 2^32 ns. It keeps F with 3 fraction bits
-and P and Q with 5 fraction bits, and only the stamp of each flow's newest stamped
-frame. The error e is formed with 5 fraction bits, and e / 8 and e / 32 shift
-it right with its sign, so both round toward minus infinity in steps of
-1/32 ns. The new F is then rounded down to its 3 fraction bits. An older READY frame completed earlier, so it is eligible whenever that
-stamp is. The stamp is F rounded up to a whole nanosecond, and the rule above
-is compared exactly in nanoseconds over a span of about 2 s either way. A
-frame found eligible at one visit stays eligible, so a READY frame that waits
-longer than that span is not lost. The TLL accepts a frame when the frame's
-flow comes to its visit position, once every 32 core cycles, and stamps it
-then. A frame accepted for the current visit is not yet eligible at that
-visit.
+and P and Q with 5 fraction bits, and only the stamp of each flow's newest
+stamped frame. An older READY frame completed earlier, so it is eligible
+whenever that stamp is. The error e is formed with 5 fraction bits, and e / 8
+and e / 32 shift it right with its sign, so both round toward minus infinity in
+steps of 1/32 ns. The new F is then rounded down to its 3 fraction bits. The
+stamp is F rounded up to a whole nanosecond, and the rule above is compared
+exactly in nanoseconds over a span of about 2 s either way. A frame found
+eligible at one visit stays eligible, so a READY frame that waits longer than
+that span is not lost. The TLL accepts a frame when the frame's flow comes to
+its visit position, once every 32 core cycles, and stamps it then. A frame
+accepted for the current visit is not yet eligible at that visit.
 
 ==============================================================================
 Send Queue and Egress

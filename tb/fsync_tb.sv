@@ -2802,24 +2802,24 @@ module fsync_tb;
     tll_skipped_frames();
   endtask
 
-  // Six flows tick together every 20 us. Flow 3 skips frame 4, sends frame 6
+  // Seven flows tick together every 20 us. Flow 3 skips frame 4, sends frame 6
   // 300 ns late and skips frame 9. Flow 4 skips frames 3 and 4 and sends
   // frame 6 11 us ahead of its prediction. Flow 5 sends frame 5 6 us early,
   // so the loop steps early and must then stamp frames 6 and 7 at their
   // completion. Flow 6 skips frame 4 and completes frame 5 after its own
   // tick, so the late step must not delay the stamps of frames 6 to 9.
-  // Flows 7 and 8 send frames of two slices. Flow 7 completes frame 3, the
-  // frame that locks, 1 us late, and flow 8 completes frame 2, the frame that
-  // enters CONFIRMING, 1 us early, and the loop must still lock on the
-  // source period. Station time is held at every completion and every tick,
-  // so each stamp is exact, and the frames that leave at each tick are
-  // compared with a fixed list.
+  // Flows 7 to 9 send frames of two slices. Flow 7 completes frame 3, the
+  // frame that locks, 1 us late. Flow 8 completes frame 2, the frame that
+  // enters CONFIRMING, 1 us early, and flow 9 completes it 1 us late. The
+  // loop must still lock on the source period. Station time is held at every
+  // completion and every tick, so each stamp is exact, and the frames that
+  // leave at each tick are compared with a fixed list.
   task automatic tll_skipped_frames();
-    localparam int     FLOWS = 6;
+    localparam int     FLOWS = 7;
     localparam int     TICKS = 17;
     localparam longint PERIOD = 20000;
-    int      flow_of[FLOWS] = '{3, 4, 5, 6, 7, 8};
-    int      slices[FLOWS] = '{1, 1, 1, 1, 2, 2};
+    int      flow_of[FLOWS] = '{3, 4, 5, 6, 7, 8, 9};
+    int      slices[FLOWS] = '{1, 1, 1, 1, 2, 2, 2};
 
     // A lead is the completion ahead of its tick in ns, 0 for a skipped
     // frame. A negative lead completes the frame after its own tick.
@@ -2834,11 +2834,14 @@ module fsync_tb;
                                     '{3000, 3000, 3000, 2000, 3000,  3000,  3000, 3000, 3000, 3000, 3000, 3000, 3000, 3000,
                                       3000, 3000, 3000},
                                     '{2500, 2500, 3500, 2500, 2500,  2500,  2500, 2500, 2500, 2500, 2500, 2500, 2500, 2500,
+                                      2500, 2500, 2500},
+                                    '{2500, 2500, 1500, 2500, 2500,  2500,  2500, 2500, 2500, 2500, 2500, 2500, 2500, 2500,
                                       2500, 2500, 2500}};
     int      sends[FLOWS][TICKS] = '{'{0, 1, 2, 3, 3, 5, 6, 7, 8, 8, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 3, 3, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16}};
     frame_t  frames[FLOWS][TICKS];
@@ -2853,7 +2856,7 @@ module fsync_tb;
     t0 = next_multiple(station_now() + 30000, PERIOD);
     for (int i = 0; i < FLOWS; i++) flow_context(flow_of[i], period_of_ns(20000.0), t0 % PERIOD, 0);
     station_hold(t0 - 10000, 10);
-    flows_enable(32'h0000_01f8);
+    flows_enable(32'h0000_03f8);
     for (int i = 0; i < FLOWS; i++) egress_log_uid[flow_of[i]].delete();
     for (int i = 0; i < FLOWS; i++) egress_log_repeat[flow_of[i]].delete();
     egress_log_on = 1;

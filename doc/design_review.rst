@@ -25,7 +25,9 @@ specification. T1 to T5 come from the review of the TLL step rule and of the
 scheduler realignment against the requirements and the specification, where
 T1 and T2 are the faults that those two changes mend. T6 is the pair of
 lost-frame cases that the second change of the TLL rule mends, and T7 to T9
-come from the review of that change.
+come from the review of that change. T10 is the lost-frame case that the third
+change mends, and T11 to T14 come from the review of that change and of its
+lock check against Q, which T11 led to.
 
 Severity ranks the consequence of the failing case, from high (normal
 operation or the floorplan fails) to low (a figure, a margin or a rare
@@ -515,13 +517,13 @@ T6     One flow at 20 us, guard band 0, frames 4   medium  Loop states NONE, ONE
        frame 4 skipped and frame 5 3 us late,                                                          (flows 5 and 6)
        frames 6 to 8 are stamped up to 2.6 us
        late and ticks 6 to 9 send 5, 6, 7, 9.
-T7     After the enable, frames at 0, P, 2P - P /  medium  No RTL change. Any lock on a gap takes in   ``tll_cases.py``
-       17, 3P, 4P. Frame 3 enters CONFIRMING with          a frame displaced within the agreement
-       P = 16/17 P, frame 4 agrees on the bound,           bound at one of the last two frames, and a
-       and the loop locks on 18/17 P. Frames on            narrower bound leaves jittery sources
-       the cadence are then stamped up to 0.19 P           unlocked (alternating gaps lock up to 5.8%
-       after their completion, where the spec              of P with P / 8). The spec gives both
-       said that one irregular frame misleads              cases and their late stamps.
+T7     After the enable, frames at 0, P, 2P - P /  medium  Mended by T10.                              see T10
+       17, 3P, 4P. Frame 3 enters CONFIRMING with
+       P = 16/17 P, frame 4 agrees on the bound,
+       and the loop locks on 18/17 P. Frames on
+       the cadence are then stamped up to 0.19 P
+       after their completion, where the spec
+       said that one irregular frame misleads
        only the check of the next.
 T8     The top-level reference model and the loop  medium  Both models follow the rule of T6.          bench,
        model of ``r_tick_tb`` still follow the                                                         ``r_tick_tb``
@@ -537,6 +539,60 @@ T9     The spec omitted the followers of a frame   low     Spec figures correcte
        lock after an early second frame as the
        fifth or sixth frame (the fourth to
        sixth).
+T10    One flow at 20 us, guard band 0, frames of  medium  The loop keeps Q, the gap that P replaced   ``r_tick_tb`` runs
+       two slices 3 us before each tick, frame 3           on entry to CONFIRMING, and locks on the    ``lock_late``,
+       1 us later. Frame 3 locks the loop on P =           median of Q, P and the new gap. One frame   ``confirm_early``
+       21 us with F 1 us off the cadence, and the          displaced within the agreement bound moves  and ``displaced``,
+       filter lags the stamps of frames 4 to 11            two adjacent gaps in opposite directions,   bench run ``tll``
+       by up to 3.3 us, so ticks 7 to 11 send 6            so the median is a gap that it left alone.  (flows 7 to 9)
+       (a repeat), 7, 8, 9, 10 and frame 11 is             Displaced at the locking frame, it leaves
+       dropped. With frames 2.5 us before each             F off by d, and the frames after it are
+       tick and frame 2 1 us early, frame 3 locks          stamped at most 7 d / 8 late.
+       on the 21 us gap after frame 2 and ticks 7
+       to 14 each send the frame before the
+       newest.
+T11    Locked at 20 us, frame 20 0.3 P early (it   medium  The lock also asks the new gap to agree     ``r_tick_tb`` run
+       steps) and frame 21 0.074 P early. The              with Q within P / 8, and a gap apart from   ``step_then_displaced``
+       gaps 1.226 P and 1.074 P agree in turn,             Q alone confirms again (Q = P, P = the
+       and the median lock of T10 takes 1.074 P            gap). Both cases lock one frame later on
+       (21,480 ns); the frames after it are                P. The check sums the registered gap, Q
+       stamped up to 0.22 P late, where the rule           and P / 8 in stage 3, beside the median
+       before T10 locked on P. After a skip, a             compares.
+       late step of 0.2 P and a frame 0.074 P
+       late, the median took 0.926 P.
+T12    Two successive displaced frames before the  medium  None. A median of three gaps cannot tell    not mended
+       lock that leave two equal gaps: after the           two displaced frames that leave two equal
+       enable, frames 0 and 1 early by 0.125 P             gaps from one displaced frame at the lock,
+       and 0.065 P (both within the bound) lock            and the rule before T10, which locked on
+       on 1.06 P, with stamps up to 0.19 P late.           the latest gap, lost frames after one
+       Frame 3 early by 0.216 P (it steps) and             displaced frame. README lists the
+       frame 4 by 0.108 P lock on 1.108 P, with            weakness.
+       stamps up to 0.24 P late. Over the
+       review's grid of frame 3 and 4
+       displacements, 8,273 of 150,400 cases lock
+       on a wrong P (17,176 with T10 alone, 45
+       with the rule before T10).
+T13    Rarer cases of T12's kind. An early step    low     None, as for T12. README lists them.        not mended
+       of 0.25 P to 0.284 P followed by a frame
+       0.112 P to 0.142 P early locks on up to
+       1.142 P, with stamps 0.229 P late. A
+       disagreement in CONFIRMING 0.13 P early
+       leaves Q at 1.13 P, which the lock takes
+       when the locking frame is 0.005 P to 0.13
+       P late. Of 60,000 random sequences with
+       three irregular frames, 15 lock later and
+       worse than with T10 alone. With 6% jitter
+       the lock comes at frame 3.71 on average,
+       against 3.49 before T11.
+T14    The top-level reference model and the loop  medium  Both models and the script follow the rule  bench,
+       model of ``r_tick_tb`` locked on the                of T11. The README and the RTL comments     ``r_tick_tb``,
+       latest gap after T10, so the bench's pass           were brought to it.                         scripts/tll_cases.py
+       said nothing of the median (335 of 1,996
+       random locks differ), and ``r_tick_tb``
+       run ``bound`` failed on the RTL of T10.
+       scripts/tll_cases.py modelled the rule
+       before T10 and printed figures that the
+       spec no longer gave.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================

@@ -168,6 +168,7 @@ package fsync_model_pkg;
     int          filling;
     bit          discarding;
     bit          drop_pending;
+    bit          error_counted;
     int          wp;
     int          slice_start;
     send_state_t send;
@@ -202,6 +203,7 @@ package fsync_model_pkg;
       filling = -1;
       discarding = 0;
       drop_pending = 0;
+      error_counted = 0;
       wp = 0;
       slice_start = -1;
       send = SEND_NONE;
@@ -435,6 +437,7 @@ package fsync_model_pkg;
       bit     allowed;
 
       fl.drop_pending = 0;
+      fl.error_counted = 0;
 
       // slices of a disabled flow are discarded, counted once a frame
       if (!fl.enabled) begin
@@ -466,6 +469,7 @@ package fsync_model_pkg;
         if (fl.discarding) return -1;
         if (fl.filling < 0) begin
           counter[CNT_PROTOCOL_ERRORS]++;
+          fl.error_counted = 1;
           fl.discarding = 1;
           return -1;
         end
@@ -539,12 +543,18 @@ package fsync_model_pkg;
     endfunction
 
     // End of a slice that was not stored. A frame dropped at its first slice
-    // is counted only when that slice ends without a protocol error.
+    // is counted only when that slice ends without a protocol error. A slice
+    // already counted at its start, a later slice with no frame open, is not
+    // counted again for a fault of its own.
     function void slice_skipped(int flow, bit faulty);
       flow_t fl = flows[flow];
-      if (faulty) counter[CNT_PROTOCOL_ERRORS]++;
-      else if (fl.drop_pending) counter[CNT_FRAMES_DROPPED]++;
+      if (faulty) begin
+        if (!fl.error_counted) counter[CNT_PROTOCOL_ERRORS]++;
+      end else if (fl.drop_pending) begin
+        counter[CNT_FRAMES_DROPPED]++;
+      end
       fl.drop_pending = 0;
+      fl.error_counted = 0;
     endfunction
 
     // Protocol error counted without any frame state (flow not below NUM_FLOWS)

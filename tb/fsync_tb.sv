@@ -2081,6 +2081,7 @@ module fsync_tb;
     errors_every_flow();
     errors_first_slice();
     errors_unstored_frames();
+    errors_later_slice();
   endtask
 
   // A protocol error past the first beat of a frame's only slice, alone and
@@ -2206,6 +2207,90 @@ module fsync_tb;
     reg_read(A_COUNTERS + 16'(4 * CNT_FRAMES_DROPPED), dropped_after);
     if (errors_after - errors_before != 32'(errors)) fail($sformatf("%s: CNT_PROTOCOL_ERRORS +%0d, expected +%0d", what, errors_after - errors_before, errors));
     if (dropped_after - dropped_before != 32'(dropped)) fail($sformatf("%s: CNT_FRAMES_DROPPED +%0d, expected +%0d", what, dropped_after - dropped_before, dropped));
+  endtask
+
+  // A later slice of a flow with no frame open is one protocol error,
+  // whatever faults of its own it carries. Each case has a flow of its own,
+  // and the frame that follows the slice must be the one sent at the tick.
+  task automatic errors_later_slice();
+    frame_t      good[MAX_FLOWS];
+    int          sent_before[MAX_FLOWS];
+    int          flows = 9;
+    logic [31:0] mask = '0;
+    longint      tick_time;
+
+    tick_time = next_multiple(station_now() + 50000, 1000);
+    for (int f = 1; f <= flows; f++) begin
+      flow_context(f, period_of_ns(1.0e9), tick_time % 1_000_000_000, 2);
+      mask[f] = 1'b1;
+    end
+    flows_enable(mask);
+
+    later_slice(1, FAULT_KEEP,     8, 3, 32'h0000_ffff, "rx_tkeep 0x0000ffff on beat 4 of 8", good[1]);
+    later_slice(2, FAULT_KEEP,     8, 1, 32'h0000_ffff, "rx_tkeep 0x0000ffff on beat 2 of 8", good[2]);
+    later_slice(3, FAULT_KEEP,     8, 7, 32'h0000_f0f0, "rx_tkeep 0x0000f0f0 on beat 8 of 8", good[3]);
+    later_slice(4, FAULT_KEEP,     8, 0, 32'h0000_ffff, "rx_tkeep 0x0000ffff on beat 1 of 8", good[4]);
+    later_slice(5, FAULT_TDEST,    8, 3, '0,            "rx_tdest change on beat 4 of 8", good[5]);
+    later_slice(6, FAULT_TDEST,    8, 7, '0,            "rx_tdest change on beat 8 of 8", good[6]);
+    later_slice(7, FAULT_KEEP,     1, 0, 32'h0000_f0f0, "rx_tkeep 0x0000f0f0 on beat 1 of 1", good[7]);
+    later_slice(8, FAULT_NONE,     1, 0, '0,            "one beat, no fault of its own", good[8]);
+    later_slice(9, FAULT_OVERSIZE, 3, 0, '0,            "8192nd beat", good[9]);
+    if (station_now() > tick_time - 2000) fail("errors test setup: the later slices ran into the tick");
+
+    for (int f = 1; f <= flows; f++) sent_before[f] = flow_frames[f];
+    wait_station(tick_time + 3000);
+    for (int f = 1; f <= flows; f++) begin
+      if (flow_frames[f] != sent_before[f] + 1 || last_uid[f] != good[f].uid) begin
+        fail($sformatf("later slice on flow %0d: %0d frames sent at the tick, the last uid %0d, expected one, uid %0d",
+                       f, flow_frames[f] - sent_before[f], last_uid[f], good[f].uid));
+      end
+    end
+    finish_check("later slices with no frame open");
+  endtask
+
+  // A complete frame of two slices, then one slice marked last only, read
+  // against fixed counts, then a good frame of the same flow
+  task automatic later_slice(int flow, fault_t fault, int beats, int beat, logic [31:0] keep, string what,
+                             output frame_t good);
+    frame_t      complete;
+    frame_t      fr;
+    item_t       items[$];
+    item_t       item;
+    logic [31:0] errors_before;
+    logic [31:0] dropped_before;
+    logic [31:0] slices_before;
+    logic [31:0] errors_after;
+    logic [31:0] dropped_after;
+    logic [31:0] slices_after;
+    string       when = {"later slice, ", what};
+
+    complete = frame_create(flow, '{100, 64});
+    frame_items(complete, items);
+    rx_items(items);
+    repeat (500) @(posedge core_clk);
+
+    reg_read(A_COUNTERS + 16'(4 * CNT_PROTOCOL_ERRORS), errors_before);
+    reg_read(A_COUNTERS + 16'(4 * CNT_FRAMES_DROPPED), dropped_before);
+    reg_read(A_COUNTERS + 16'(4 * CNT_SLICES), slices_before);
+    fr = frame_create(flow, '{64, 32 * beats});
+    fr.bad = 1;
+    item = item_of(fr, 1, fault);
+    item.fault_beat = beat;
+    item.fault_keep = keep;
+    items = {};
+    items.push_back(item);
+    rx_items(items);
+    repeat (500) @(posedge core_clk);
+
+    reg_read(A_COUNTERS + 16'(4 * CNT_PROTOCOL_ERRORS), errors_after);
+    reg_read(A_COUNTERS + 16'(4 * CNT_FRAMES_DROPPED), dropped_after);
+    reg_read(A_COUNTERS + 16'(4 * CNT_SLICES), slices_after);
+    if (errors_after - errors_before != 1) fail($sformatf("%s: CNT_PROTOCOL_ERRORS +%0d, expected +1", when, errors_after - errors_before));
+    if (dropped_after != dropped_before) fail($sformatf("%s: CNT_FRAMES_DROPPED +%0d, expected +0", when, dropped_after - dropped_before));
+    if (slices_after != slices_before) fail($sformatf("%s: CNT_SLICES +%0d, expected +0", when, slices_after - slices_before));
+    status_check(when, 32'd1 << flow);
+
+    send_frame(flow, '{70, 20}, good);
   endtask
 
   // Writes every flow's context with a tick far away, so that frames stay

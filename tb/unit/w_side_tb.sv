@@ -814,6 +814,67 @@ module w_side_tb;
     else if (int'(snap_entry[6][slot_with(6, SLOT_READY, 1)][0][38:18]) != start_before) fail("new frame does not take the cut frame's start");
   endtask
 
+  // one slice marked last only, with a keep or tdest fault on one beat
+  task automatic later_slice(input int flow, input int beats, input int fault_beat, input logic [31:0] fault_keep,
+                             input bit tdest_change);
+    for (int b = 0; b < beats; b++) begin
+      logic [255:0] data;
+      logic [31:0]  keep;
+      int           dest;
+      for (int i = 0; i < 32; i++) begin
+        data[8*i +: 8] = data_byte(flow, 4095, 1, 32 * b + i);
+      end
+      keep = 32'hffff_ffff;
+      dest = flow;
+      if (b == fault_beat && !tdest_change) keep = fault_keep;
+      if (b == fault_beat && tdest_change) dest = (flow + 1) % NUM_FLOWS;
+      beat(dest, 2'b10, b == beats - 1, keep, data);
+    end
+  endtask
+
+  // A later slice with no frame open is one protocol error, whatever faults
+  // of its own it carries, and the next frame of the flow is stored.
+  task automatic test_later_fault();
+    int flow;
+    int errors_before;
+    int dropped_before;
+    int slices_before;
+    int ready_before;
+    string what;
+
+    flow = 10;
+    for (int c = 0; c < 7; c++) begin
+      send_frame(flow, 2, 100, 300);
+      settle();
+      errors_before  = proto_errors;
+      dropped_before = frames_dropped;
+      slices_before  = slices_counted;
+      ready_before   = frames_ready;
+      case (c)
+        0: begin what = "keep 0x0000ffff on beat 4 of 8"; later_slice(flow, 8, 3, 32'h0000_ffff, 0); end
+        1: begin what = "keep 0x0000ffff on beat 2 of 8"; later_slice(flow, 8, 1, 32'h0000_ffff, 0); end
+        2: begin what = "keep 0x0000f0f0 on beat 8 of 8"; later_slice(flow, 8, 7, 32'h0000_f0f0, 0); end
+        3: begin what = "tdest change on beat 4 of 8"; later_slice(flow, 8, 3, '0, 1); end
+        4: begin what = "tdest change on beat 8 of 8"; later_slice(flow, 8, 7, '0, 1); end
+        5: begin what = "keep 0x0000f0f0 on beat 1 of 1"; later_slice(flow, 1, 0, 32'h0000_f0f0, 0); end
+        default: begin what = "one beat, no fault of its own"; later_slice(flow, 1, -1, '0, 0); end
+      endcase
+      settle();
+      if (proto_errors - errors_before != 1) fail($sformatf("later slice, %s: %0d protocol errors, expected 1", what, proto_errors - errors_before));
+      if (frames_dropped != dropped_before) fail($sformatf("later slice, %s: %0d drops, expected none", what, frames_dropped - dropped_before));
+      if (slices_counted != slices_before) fail($sformatf("later slice, %s: %0d slices counted, expected none", what, slices_counted - slices_before));
+      send_frame(flow, 2, 100, 300);
+      settle();
+      if (frames_ready != ready_before + 1) fail($sformatf("later slice, %s: the next frame was not stored", what));
+
+      // free the slots for the next case
+      cr_flow_enable[flow] = 1'b0;
+      core_cycles(50);
+      cr_flow_enable[flow] = 1'b1;
+      while (u_writer.disable_pending != '0) core_cycles(1);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     fork
@@ -838,6 +899,7 @@ module w_side_tb;
       "disable":      test_disable();
       "high_offset":  test_high_offset();
       "cut":          test_cut();
+      "later_fault":  test_later_fault();
       default:        fail("unknown test");
     endcase
     settle();

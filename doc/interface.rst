@@ -163,15 +163,16 @@ A slice with any of the following faults is a protocol error:
   being filled.
 
 A protocol error drops the slice and the frame it belongs to, and is counted in
-``CNT_PROTOCOL_ERRORS``. The rest of the packet is discarded through
-``rx_tlast``. Slices of the flow are then discarded up to the next slice marked
-as a frame's first, without a further count, except that a slice with a fault
-of its own among the first four of the list is counted. A flow enabled in the
-middle of a frame meets the last rule of the list with its next slice. A slice
-whose flow number is not below ``NUM_FLOWS`` belongs to no flow, so it is
-counted and discarded and changes nothing else. A frame whose first slice has a
-protocol error was never stored and is not counted as dropped, but a frame of
-the flow that it cuts short is.
+``CNT_PROTOCOL_ERRORS``. A slice counts once however many of these faults it
+has. The rest of the packet is discarded through ``rx_tlast``. Slices of the
+flow are then discarded up to the next slice marked as a frame's first, without
+a further count, except that a slice with a fault of its own among the first
+four of the list is counted. A flow enabled in the middle of a frame meets the
+last rule of the list with its next slice. A slice whose flow number is not
+below ``NUM_FLOWS`` belongs to no flow, so it is counted and discarded and
+changes nothing else. A frame whose first slice has a protocol error was never
+stored and is not counted as dropped, but a frame of the flow that it cuts
+short is.
 
 Slices of a flow whose bit in ``FLOW_ENABLE`` is clear are discarded, and no
 memory write is made for them. Each frame discarded in this way is counted once

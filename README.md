@@ -40,8 +40,9 @@ its final stage has no clock ECO. The sections Status, Open items of 1.0 and Rel
 
 ## Functional mends on main
 
-Five faults at the ports were found on the RTL of commit 58d0565, and two more on the mends of the first
-and fourth (the last two rows), found on commit 2108f4e. All are mended on main. Release 1.0 carries the
+Five faults at the ports were found on the RTL of commit 58d0565, two more on the mends of the first
+and fourth, found on commit 2108f4e, and two more on those mends, found on commit 2cc3c1c (the last four
+rows). All are mended on main. Release 1.0 carries the
 first five: its RTL has the same TLL step rule, the same divider load, peer reset copies used as data, the
 same drop entry in the writer and the same drop-and-reread path in the reader. Each mend has a test that
 fails on the RTL before it and passes after it. The following table gives them.
@@ -53,15 +54,18 @@ fails on the RTL before it and passes after it. The following table gives them.
 | A core reset during a register request could acknowledge it twice and lose the next request | peer reset copies pass two more flops on the receiving clock, so every flop that decides on one sees it at the same edge, and the register block's clock gate enables come from registers; doc/interface.rst, Behaviour in Reset, gives the new window | unit bench `p_regs_tb` (150 ps of routed delay on the reset copy into `user_wait`) |
 | A protocol error after the first beat of a frame's first slice counted a dropped frame | the drop of the frame that the faulty slice opened frees its slot and returns wp without a count | bench run `errors` |
 | A one-cycle stall of `tx_tready` cost three idle egress cycles | a bank read is issued only while one of five beat places (two output and three skid entries) is free, so no beat is dropped and read again | bench run `collide` (1-, 2- and 4-cycle stalls) |
-| A frame back on the cadence after one frame 0.3 of a period early, or after a skip and a late frame, was filtered in PROVISIONAL against a period or completion taken from the irregular frame, stamped up to 7/24 of a period late and lost | until the loop locks every frame is stamped at its completion and takes its gap as the period, with bounds of P / 8, and the loop locks on the latest gap after two successive agreements (state CONFIRMING) | bench run `tll` (flows 5 and 6), unit bench `r_tick_tb` runs `early_cadence` and `late_after_skip` |
+| A frame back on the cadence after one frame 0.3 of a period early, or after a skip and a late frame, was filtered in PROVISIONAL against a period or completion taken from the irregular frame, stamped up to 7/24 of a period late and lost | until the loop locks every frame is stamped at its completion and takes its gap as the period, with bounds of P / 8, and the loop locks after two successive agreements (state CONFIRMING) | bench run `tll` (flows 5 and 6), unit bench `r_tick_tb` runs `early_cadence` and `late_after_skip` |
 | A first slice of a disabled flow, or one that got no room, counted a dropped frame at its first beat, also when a protocol error later in the slice meant the frame was never stored | the count waits for the slice's last beat, and an abort entry or an rx flush clears it | bench run `errors` |
+| A frame displaced by 1 us of a 20 us period at the frame that locked the loop, or at the one before it, was taken into the period, and the filter stamped the frames after it on the cadence up to 3.3 us late, so that ticks repeated one frame and dropped another | the loop keeps the gap that the period replaced on entry to CONFIRMING, and locks on the median of the last three gaps once the new gap agrees with both others (review rows T10 and T11) | bench run `tll` (flows 7 to 9), unit bench `r_tick_tb` runs `lock_late`, `confirm_early`, `displaced` and `step_then_displaced` |
+| A later slice with no frame open and a fault of its own counted two protocol errors | the slice's start entry marks it, and its abort entry adds no count; doc/interface.rst says that a slice counts once | bench run `errors`, unit bench `w_side_tb` run `later_fault` |
 
 The TLL and realignment changes are architecture changes, read against the requirements and the
 specification by a reviewer who had no part in them: doc/design_review.rst rows T1 to T5, three of which
 led to the further mends above (the quarter-period early bound, the statement of period changes and the
 bound with abandoned divisions). The second change of the TLL rule had the same review, rows T6 to T9: it
-led to the statement of the frames that the lock can take into the period, corrected figures and reference
-models brought to the new rule. The reader's skid entries add about 850 flops: synthesis of main gives
+led to corrected figures and reference models brought to the new rule. The third, the median lock, had it
+too, rows T10 to T14: it led to the lock's agreement with Q (T11), and left the cases of two displaced
+frames of T12 and T13 unmended. The reader's skid entries add about 850 flops: synthesis of main gives
 80,786 cells and 21,324 sequential cells, against 77,658 and 20,464 for commit 58d0565 in the same flow.
 Twelve sentences of the specification, the interface and the integration notes were corrected in the same
 round. `make unit-bench` now builds and runs every unit bench, and `make ci` runs it.
@@ -154,7 +158,7 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   400 `fsync_clk_gate` cells now clock 8,777 flops (u_slots 3,104, u_reader 2,973, u_writer 1,300, u_index
   516, u_regs 449, u_sched 222, u_tll 149, u_time 64), each with the bank's load condition as its enable and
   `scan_en` as its test enable. Synthesis gives 84,596 cells against 96,598. The rings of u_tll and u_sched
-  (3,840 flops) shift every cycle and have no load condition to gate.
+  (4,960 flops) shift every cycle and have no load condition to gate.
 - The design review of the change added rows G1 to G15 to doc/design_review.rst, and the layouts of 1.1
   rows S24 to S33.
 - Placement: the writer's 512 data entry registers and the cells on their way to `mem_wdata` are moved to
@@ -249,17 +253,19 @@ Main (release 1.1 and the functional mends):
   `u_writer.post_room` and `u_sched.div_rem` (-14.4 to -11.7 ps).
 - Weaknesses of the mends, found by reasoning or by probes and not mended: in the scheduler, with an output
   period shorter than the wait for the divider, a flow can realign a second time after its late first tick
-  and lose further ticks (4 ticks at 24 flows with a 1 us period in a probe); in the TLL, a frame displaced
-  within P / 8 at one of the last two frames before the lock is taken into the period, and the frames after
-  it are stamped up to 0.24 P late while the filter corrects it (review row T7), and a source whose gaps
-  alternate by more than about 6% of P does not lock, so its stamps are not filtered; a receiver that stalls
+  and lose further ticks (4 ticks at 24 flows with a 1 us period in a probe); in the TLL, two successive
+  displaced frames before the lock that leave two equal gaps are taken into the period (after the enable,
+  frames 0 and 1 early by 0.125 P and 0.065 P lock on 1.06 P and the frames after them are stamped up to
+  0.19 P late, and a frame that steps early by 0.216 P followed by one early by 0.108 P, up to 0.24 P late),
+  with the rarer cases of review row T13, and a source whose gaps alternate by more than 1/17 of P does not
+  lock, so its stamps are not filtered; a receiver that stalls
   keeps the reader's skid entries in use, which costs switching power that the workload, without stalls,
   does not show.
 - The tests of the unstored-frame mend tell the mend apart only with the fault after the first beat: a
   fault on the first beat turns the slice's start entry into its abort entry, so the writer before the mend
-  passed those cases too. A later slice without an open frame that has a fault of its own is counted as two
-  protocol errors by the writer and by the reference model, and the interface specification does not say
-  whether it is one or two. The bench's frame record counts each send twice (`frame_t.sends`), so the
+  passed those cases too. Of the cases of a later slice with no frame open, a fault on the first beat and
+  the one-beat slices count once on the writer before that mend as well, since the slice's start and its
+  fault land on one entry. The bench's frame record counts each send twice (`frame_t.sends`), so the
   `ring_min` check of fewer than 30 sends is half as strict as it reads.
 - The rtl check passed in the sign-off runs of pass 14 (722 outputs, 21,187 register next states and
   1,542 macro inputs proved) and in that of pass 15, run alone (1,601 s). On pass 13 it failed inside the sign-off run, after 2,966 s with other jobs
@@ -277,7 +283,7 @@ Main (release 1.1 and the functional mends):
   F rounded up, run `round` of `r_tick_tb` fails and every other run of that bench passes. The top-level
   bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
-  crossing list names as a crossing source, and the TLL and scheduler rings (3,840 flops), which shift in
+  crossing list names as a crossing source, and the TLL and scheduler rings (4,960 flops), which shift in
   every cycle. `make eco-clock` stays as a trial target of release 1.0 and stops on a gate leaf (review row
   G3); it runs at commit 2b6018f.
 - The specification gives `tick_read_cycles` as 5 from the visit's edge 0, while the bench measures 7 at

@@ -702,11 +702,14 @@ so the median of three gaps is one that it left alone, and the loop locks on
 the source's period when one frame up to the lock is displaced within the
 agreement bound. Displaced at the frame that locks, the frame leaves F off the
 cadence by d, and the filter stamps the frames after it at most 7 d / 8 after
-their completion, with an overshoot of up to 0.37 d the other way. In LOCKED a
-frame up to P / 4 early is filtered and stamped up to 7/32 of P after its
-completion, and the frames after it up to 0.011 P after theirs. A frame up to
-P / 2 late is filtered and stamped before its completion, and the frames after
-it up to 0.072 P after theirs.
+their completion, with an overshoot of up to 0.37 d the other way. Two
+successive displaced frames can leave two equal gaps, and the median then
+takes them. After the enable, frames 0 and 1 early by 0.125 P and 0.065 P lock
+on 1.06 P, and the frames after them are stamped up to 0.19 P after their
+completion. In LOCKED a frame up to P / 4 early is filtered and stamped up to
+7/32 of P after its completion, and the frames after it up to 0.011 P after
+theirs. A frame up to P / 2 late is filtered and stamped before its
+completion, and the frames after it up to 0.072 P after theirs.
 
 A change of the source period by g, with the loop locked on P and a source
 without jitter, is relearned as the following table gives. Frames are counted

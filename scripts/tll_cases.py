@@ -9,8 +9,12 @@ import sys
 PERIOD = 20.0
 BOUND_DIVISOR = 8
 
+# Lock rules: the latest gap, the median of the last three gaps, and the
+# median once the latest gap also agrees with Q
+RULES = ("latest", "median", "agreed")
 
-def run_loop(times):
+
+def run_loop(times, rule="agreed"):
     state, stored_f, stored_p, stored_q, rows = "NONE", None, None, None, []
     for stamp_time in times:
         if state == "NONE":
@@ -26,6 +30,10 @@ def run_loop(times):
                     state = "PROVISIONAL"
                 elif state == "PROVISIONAL":
                     state, stored_q = "CONFIRMING", stored_p
+                elif rule == "latest":
+                    state = "LOCKED"
+                elif rule == "agreed" and not -stored_p / BOUND_DIVISOR <= gap - stored_q <= stored_p / BOUND_DIVISOR:
+                    stored_q = stored_p
                 else:
                     state, gap = "LOCKED", sorted((stored_q, stored_p, gap))[1]
                 stored_p, stored_f = gap, stamp_time
@@ -164,8 +172,19 @@ def main():
     print(f"growth up to P/2: stamps up to {max(r[2] for r in growth):.3f} P early, "
           f"{max(r[1] for r in growth):.3f} P late")
     print(f"P within 1% after up to {max(r[3] for r in shrink[5:] + growth[5:])} frames")
+    print(f"shrinkage and growth with a step: up to {max(len(r[0]) for r in shrink + growth)} frames unlocked")
     print(f"frame 2 steps early below {first_step_threshold(-0.14, -0.13):.5f} P (-32 P / 237 = {-32 / 237:.5f} P), "
           f"late above {first_step_threshold(0.27, 0.28):.5f} P (32 P / 117 = {32 / 117:.5f} P)")
+
+    # a frame that steps early, then one displaced early within the next check
+    for rule in RULES:
+        times = cadence(80)
+        times[20] -= 0.3 * PERIOD
+        times[21] -= 0.074 * PERIOD
+        rows = run_loop(times, rule)
+        lock = lock_index(rows, 21)
+        print(f"step 0.3 P early, next frame 0.074 P early, {rule} gap rule: lock at frame {lock} on "
+              f"{rows[lock][3] / PERIOD:.4f} P, later stamps up to {latest_stamp(rows[lock + 1:]) / PERIOD:.4f} P late")
 
     # small growth g, figures in units of g
     change = 0.001 * PERIOD

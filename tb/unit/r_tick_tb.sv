@@ -536,6 +536,8 @@ module r_tick_tb;
           run_round();
         end else if (test == "displaced") begin
           run_displaced();
+        end else if (test == "step_then_displaced") begin
+          run_step_then_displaced();
         end else begin
           $display("ERROR unknown test %s", test);
           errors++;
@@ -1129,6 +1131,25 @@ module r_tick_tb;
     return c <= low ? low : c >= high ? high : c;
   endfunction
 
+  // The gap of a frame in CONFIRMING against Q, within the bounds of P / 8
+  function automatic logic agrees_with_q(input loop_model_t m, input longint s);
+    longint gap;
+    gap = 32 * s - 4 * m.f;
+    return gap - m.q <= m.p >>> 3 && gap - m.q >= -(m.p >>> 3);
+  endfunction
+
+  // Whole-ns station time of the last frame whose gap lies inside Q + P / 8,
+  // plus beyond ns
+  function automatic longint q_late_time(input loop_model_t m, input int beyond);
+    return ((4 * m.f + m.q + (m.p >>> 3)) >>> 5) + longint'(beyond);
+  endfunction
+
+  // Whole-ns station time of the first frame whose gap lies inside
+  // Q - P / 8, less beyond ns
+  function automatic longint q_early_time(input loop_model_t m, input int beyond);
+    return ((4 * m.f + m.q - (m.p >>> 3) + 31) >>> 5) - longint'(beyond);
+  endfunction
+
   function automatic loop_model_t loop_update(input loop_model_t m, input longint s, output string outcome);
     loop_model_t next;
     longint      e;
@@ -1153,6 +1174,11 @@ module r_tick_tb;
       next.f     = 8 * s;
       next.state = LOOP_CONFIRMING;
       outcome    = "agreed";
+    end else if (e <= late_bound(m) && e >= -early_bound(m) && !agrees_with_q(m, s)) begin
+      next.q     = m.p;
+      next.p     = 32 * s - 4 * m.f;
+      next.f     = 8 * s;
+      outcome    = "agreed, apart from Q";
     end else if (e <= late_bound(m) && e >= -early_bound(m)) begin
       next.p     = median(m.q, m.p, 32 * s - 4 * m.f);
       next.f     = 8 * s;
@@ -1201,6 +1227,7 @@ module r_tick_tb;
   // stamp must be the model's F rounded up to a whole ns.
   task automatic bound_frame(input string name, input longint s, input loop_state_t state, input string outcome);
     loop_model_t next;
+    loop_model_t entry;
     string       model_outcome;
     longint      e;
     longint      bound;
@@ -1209,6 +1236,7 @@ module r_tick_tb;
 
     e     = 32 * s - predicted(model_9);
     bound = e > 0 ? late_bound(model_9) : -early_bound(model_9);
+    entry = model_9;
     next  = loop_update(model_9, s, model_outcome);
     if (model_9.state != state || model_outcome != outcome) begin
       $display("ERROR bound: %s is %s from %s in the model", name, model_outcome, model_9.state.name());
@@ -1232,10 +1260,15 @@ module r_tick_tb;
       errors++;
     end
     if (state == LOOP_NONE || state == LOOP_ONE) begin
-      $display("bound %s: %-44s %-16s stamp %0d, expected %0d, state %0d, %s", pass ? "pass" : "FAIL", name,
+      $display("bound %s: %-44s %-20s stamp %0d, expected %0d, state %0d, %s", pass ? "pass" : "FAIL", name,
                outcome, stamp_9, expected, seen_9, next.state.name());
+    end else if (state == LOOP_CONFIRMING) begin
+      $display("bound %s: %-44s %-20s e %11.5f ns, bound %11.5f ns, gap - Q %11.5f ns, bound %10.5f ns, stamp %0d, expected %0d, state %0d, %s",
+               pass ? "pass" : "FAIL", name, outcome, real'(e) / 32.0, real'(bound) / 32.0,
+               real'(32 * s - 4 * entry.f - entry.q) / 32.0, real'(entry.p >>> 3) / 32.0,
+               stamp_9, expected, seen_9, next.state.name());
     end else begin
-      $display("bound %s: %-44s %-16s e %11.5f ns, bound %11.5f ns, stamp %0d, expected %0d, state %0d, %s",
+      $display("bound %s: %-44s %-20s e %11.5f ns, bound %11.5f ns, stamp %0d, expected %0d, state %0d, %s",
                pass ? "pass" : "FAIL", name, outcome, real'(e) / 32.0, real'(bound) / 32.0, stamp_9, expected,
                seen_9, next.state.name());
     end
@@ -1247,8 +1280,10 @@ module r_tick_tb;
 
   // Frames of the run, each placed by its anchor. START disables and enables
   // the flow, which returns the loop to NONE, and GAP places a frame a
-  // number of ns after the previous one.
-  typedef enum int {ANCHOR_START, ANCHOR_GAP, ANCHOR_LATE, ANCHOR_EARLY, ANCHOR_ERROR} anchor_t;
+  // number of ns after the previous one. Q_LATE and Q_EARLY place the gap on
+  // the bounds of its agreement with Q.
+  typedef enum int {ANCHOR_START, ANCHOR_GAP, ANCHOR_LATE, ANCHOR_EARLY, ANCHOR_ERROR, ANCHOR_Q_LATE,
+                    ANCHOR_Q_EARLY} anchor_t;
 
   typedef struct {
     string       name;
@@ -1295,11 +1330,35 @@ module r_tick_tb;
     loop_model_t start;
     gap = 20_480;
 
-    // agreement at +P / 8, then filtered at +P / 2
+    // Agreement at +P / 8 twice leaves the gap apart from Q, so the loop
+    // confirms again. Then filtered at +P / 2.
     add_start(gap);
     add_step("PROVISIONAL, e = +P/8", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
-    add_step("CONFIRMING, e = +P/8", ANCHOR_LATE, 0, LOOP_CONFIRMING, "agreed");
+    add_step("CONFIRMING, e = +P/8", ANCHOR_LATE, 0, LOOP_CONFIRMING, "agreed, apart from Q");
+    add_step("CONFIRMING, e = 0", ANCHOR_ERROR, 0, LOOP_CONFIRMING, "agreed");
     add_step("LOCKED, e = +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
+
+    // agreement at +P / 8, then at -P / 8, which locks
+    add_start(gap);
+    add_step("PROVISIONAL, e = +P/8", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = -P/8", ANCHOR_EARLY, 0, LOOP_CONFIRMING, "agreed");
+    add_step("LOCKED, e = +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
+
+    // gap against Q on each side of each bound, with Q and P apart by P / 8
+    add_start(gap);
+    add_step("PROVISIONAL, e = +P/8", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap = Q + P/8", ANCHOR_Q_LATE, 0, LOOP_CONFIRMING, "agreed");
+    add_start(gap);
+    add_step("PROVISIONAL, e = +P/8", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap = Q + P/8 + 1 ns", ANCHOR_Q_LATE, 1, LOOP_CONFIRMING, "agreed, apart from Q");
+    add_step("CONFIRMING, e = 0", ANCHOR_ERROR, 0, LOOP_CONFIRMING, "agreed");
+    add_start(gap);
+    add_step("PROVISIONAL, e = -P/8", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap = Q - P/8", ANCHOR_Q_EARLY, 0, LOOP_CONFIRMING, "agreed");
+    add_start(gap);
+    add_step("PROVISIONAL, e = -P/8", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap = Q - P/8 - 1 ns", ANCHOR_Q_EARLY, 1, LOOP_CONFIRMING, "agreed, apart from Q");
+    add_step("CONFIRMING, e = 0", ANCHOR_ERROR, 0, LOOP_CONFIRMING, "agreed");
 
     // PROVISIONAL step beyond +P / 8
     add_start(gap);
@@ -1312,10 +1371,21 @@ module r_tick_tb;
     add_step("CONFIRMING, e = +P/8 + 1 ns", ANCHOR_LATE, 1, LOOP_CONFIRMING, "stepped");
     add_step("PROVISIONAL, small e on the new P", ANCHOR_ERROR, 8, LOOP_PROVISIONAL, "agreed");
 
-    // agreement at -P / 8, then filtered at -P / 4 and below +P / 2
+    // Agreement at -P / 8 twice leaves the gap apart from Q, and the next
+    // gap too, so the loop confirms twice more. Then filtered at -P / 4 and
+    // below +P / 2.
     add_start(gap);
     add_step("PROVISIONAL, e = -P/8", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
-    add_step("CONFIRMING, e = -P/8", ANCHOR_EARLY, 0, LOOP_CONFIRMING, "agreed");
+    add_step("CONFIRMING, e = -P/8", ANCHOR_EARLY, 0, LOOP_CONFIRMING, "agreed, apart from Q");
+    add_step("CONFIRMING, e = 0", ANCHOR_ERROR, 0, LOOP_CONFIRMING, "agreed, apart from Q");
+    add_step("CONFIRMING, e = 0", ANCHOR_ERROR, 0, LOOP_CONFIRMING, "agreed");
+    add_step("LOCKED, e = -P/4", ANCHOR_EARLY, 0, LOOP_LOCKED, "filtered");
+    add_step("LOCKED, e last ns below +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
+
+    // agreement at -P / 8, then at +P / 8, which locks
+    add_start(gap);
+    add_step("PROVISIONAL, e = -P/8", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, e = +P/8", ANCHOR_LATE, 0, LOOP_CONFIRMING, "agreed");
     add_step("LOCKED, e = -P/4", ANCHOR_EARLY, 0, LOOP_LOCKED, "filtered");
     add_step("LOCKED, e last ns below +P/2", ANCHOR_LATE, 0, LOOP_LOCKED, "filtered");
 
@@ -1372,6 +1442,14 @@ module r_tick_tb;
              "filtered");
     add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
     add_step("PROVISIONAL, e last ns below +P/8 on kept P", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap last ns below kept Q + P/8", ANCHOR_Q_LATE, 0, LOOP_CONFIRMING, "agreed");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", kept_late_error), ANCHOR_ERROR, kept_late_error, LOOP_LOCKED,
+             "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e last ns below +P/8 on kept P", ANCHOR_LATE, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap first ns above kept Q + P/8", ANCHOR_Q_LATE, 1, LOOP_CONFIRMING,
+             "agreed, apart from Q");
     add_locked_start(gap);
     add_step($sformatf("LOCKED, e = +%0d ns", kept_late_error), ANCHOR_ERROR, kept_late_error, LOOP_LOCKED,
              "filtered");
@@ -1382,6 +1460,14 @@ module r_tick_tb;
              "filtered");
     add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
     add_step("PROVISIONAL, e last ns above -P/8 on kept P", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap last ns above kept Q - P/8", ANCHOR_Q_EARLY, 0, LOOP_CONFIRMING, "agreed");
+    add_locked_start(gap);
+    add_step($sformatf("LOCKED, e = +%0d ns", kept_early_error), ANCHOR_ERROR, kept_early_error, LOOP_LOCKED,
+             "filtered");
+    add_step("LOCKED, e first ns above +P/2", ANCHOR_LATE, 1, LOOP_LOCKED, "stepped, P kept");
+    add_step("PROVISIONAL, e last ns above -P/8 on kept P", ANCHOR_EARLY, 0, LOOP_PROVISIONAL, "agreed");
+    add_step("CONFIRMING, gap first ns below kept Q - P/8", ANCHOR_Q_EARLY, 1, LOOP_CONFIRMING,
+             "agreed, apart from Q");
     add_locked_start(gap);
     add_step($sformatf("LOCKED, e = +%0d ns", kept_early_error), ANCHOR_ERROR, kept_early_error, LOOP_LOCKED,
              "filtered");
@@ -1416,6 +1502,8 @@ module r_tick_tb;
         ANCHOR_GAP:   s = s + longint'(bound_steps[i].offset);
         ANCHOR_LATE:  s = late_time(model_9, bound_steps[i].offset);
         ANCHOR_EARLY: s = early_time(model_9, bound_steps[i].offset);
+        ANCHOR_Q_LATE: s = q_late_time(model_9, bound_steps[i].offset);
+        ANCHOR_Q_EARLY: s = q_early_time(model_9, bound_steps[i].offset);
         default:      s = error_time(model_9, bound_steps[i].offset);
       endcase
       if (bound_steps[i].anchor != ANCHOR_START) begin
@@ -1723,6 +1811,122 @@ module r_tick_tb;
       displaced_case(displaced_frame[i], displacement[i]);
     end
     $display("displaced: %0d checks, %0d failed", displaced_checks, displaced_failures);
+  endtask
+
+  // ==========================================================================
+  // Early step followed by a displaced frame
+  // ==========================================================================
+
+  localparam int STEPPED_FRAMES = 19;
+  localparam int STEPPED_LEAD   = 2_000;
+
+  // Lead of each frame over its tick in ns. Frame 8 completes 6 us (0.3 P)
+  // early and steps early, and frame 9 completes 1,480 ns (0.074 P) early,
+  // inside the bound of the next check. The gaps of frames 9 and 10 then
+  // both lie above P on the same side, so a lock on the median of the last
+  // three gaps takes 21,480 ns and stamps the frames after it up to 4.4 us
+  // late, after their ticks.
+  function automatic int stepped_lead(input int k);
+    return k == 8 ? STEPPED_LEAD + 6_000 : k == 9 ? STEPPED_LEAD + 1_480 : STEPPED_LEAD;
+  endfunction
+
+  // Flow 9 ticks every 20 us with no guard band, and frame k completes
+  // stepped_lead(k) ns before tick k. The loop must lock on exactly 20 us,
+  // at the start and again after frame 9. Every frame must be stamped at its
+  // completion and as the reference loop stamps it, in the reference loop's
+  // state, and tick k must send frame k.
+  task automatic run_step_then_displaced();
+    longint      period;
+    longint      tick;
+    loop_state_t previous;
+    logic [2:0]  unit_previous;
+    int          relocked;
+    int          checks;
+    int          failures;
+    period   = 64'd20_000 << 16;
+    relocked = -1;
+    checks   = 0;
+    failures = 0;
+    write_context(9, period, 0, 0);
+    core_time_valid = 1'b1;
+    flow_enable[9]  = 1'b1;
+    model_9.state   = LOOP_NONE;
+    tick = first_tick_after(longint'(core_time) + 20_000, 0, period) >>> 16;
+    repeat (400) @(posedge clk);
+    sent_9.delete();
+
+    for (int k = 0; k < STEPPED_FRAMES; k++) begin
+      longint s;
+      longint offset;
+      string  outcome;
+      int     news;
+      logic   pass;
+      s       = tick - longint'(stepped_lead(k));
+      previous      = model_9.state;
+      unit_previous = seen_9;
+      model_9 = loop_update(model_9, s, outcome);
+
+      // completion
+      accept_time_9  = -1;
+      alloc_time[9]  = tick - 18_500;
+      alloc_frame[9] = k;
+      done_time[9]   = s;
+      news           = requests_new[9];
+      while (longint'(core_time) < s) begin
+        advance_time(s - longint'(core_time) < 1_000 ? s - longint'(core_time) : 1_000);
+      end
+      repeat (96) @(posedge clk);
+
+      offset = stamp_offset(stamp_9, s);
+      pass   = !filling[9] && accept_time_9 == s && offset == 0 && stamp_9 == stamp_of(model_9) &&
+               int'(seen_9) == int'(model_9.state);
+      if (!pass) begin
+        $display("ERROR step_then_displaced: frame %0d %s, stamped %0d ns from completion, model %0d ns, state %0d, model %s",
+                 k, outcome, offset, stamp_offset(stamp_of(model_9), s), seen_9, model_9.state.name());
+      end
+      if (previous != LOOP_LOCKED && model_9.state == LOOP_LOCKED) begin
+        if (k > 9) begin
+          relocked = k;
+        end
+        if (model_9.p != 32 * 64'd20_000) begin
+          $display("ERROR step_then_displaced: reference loop locked at frame %0d on %0.5f ns", k,
+                   real'(model_9.p) / 32.0);
+          pass = 1'b0;
+        end
+      end
+      if (unit_previous != u_tll.SEEN_LOCKED && seen_9 == u_tll.SEEN_LOCKED) begin
+        $display("step_then_displaced: locked at frame %0d on %0.5f ns", k, real'(period_fine_9) / 32.0);
+        if (period_fine_9 != 32 * 64'd20_000) begin
+          $display("ERROR step_then_displaced: lock at frame %0d on %0.5f ns, not on the source period", k,
+                   real'(period_fine_9) / 32.0);
+          pass = 1'b0;
+        end
+      end
+
+      // tick
+      while (longint'(core_time) < tick + 1_000) begin
+        advance_time(tick + 1_000 - longint'(core_time) < 1_000 ? tick + 1_000 - longint'(core_time) : 1_000);
+      end
+      if (sent_9.size() != 1 || sent_9[0] != k || requests_new[9] - news != 1) begin
+        $display("ERROR step_then_displaced: tick %0d sent %0d frames, the first frame %0d, %0d new, expected frame %0d",
+                 k, sent_9.size(), sent_9.size() != 0 ? sent_9[0] : -1, requests_new[9] - news, k);
+        pass = 1'b0;
+      end
+      sent_9.delete();
+
+      checks++;
+      if (!pass) begin
+        failures++;
+        errors++;
+      end
+      tick += 20_000;
+    end
+    if (relocked < 0) begin
+      $display("ERROR step_then_displaced: no lock after frame 9 in %0d frames", STEPPED_FRAMES);
+      errors++;
+    end
+    $display("step_then_displaced: %0d checks, %0d failed, %0d new, %0d repeat, %0d dropped", checks, failures,
+             requests_new[9], requests_repeat[9], dropped[9]);
   endtask
 
 endmodule

@@ -614,7 +614,9 @@ package fsync_model_pkg;
           if (late || early) begin
             fl.loop_p = gap;
             fl.loop_state = LOOP_PROVISIONAL;
-          end else if (fl.loop_state == LOOP_PROVISIONAL) begin
+          end else if (fl.loop_state == LOOP_PROVISIONAL || 8 * (gap - fl.loop_q) > fl.loop_p ||
+                       8 * (gap - fl.loop_q) < -fl.loop_p) begin
+            // a gap apart from Q confirms again
             fl.loop_q = fl.loop_p;
             fl.loop_p = gap;
             fl.loop_state = LOOP_CONFIRMING;

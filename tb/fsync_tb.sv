@@ -2811,15 +2811,20 @@ module fsync_tb;
   // Flows 7 to 9 send frames of two slices. Flow 7 completes frame 3, the
   // frame that locks, 1 us late. Flow 8 completes frame 2, the frame that
   // enters CONFIRMING, 1 us early, and flow 9 completes it 1 us late. The
-  // loop must still lock on the source period. Station time is held at every
+  // loop must still lock on the source period. Flow 10 completes its frames
+  // 2 us before each tick, frame 8 6 us earlier, which steps early, and
+  // frame 9 1,480 ns earlier. The gaps of frames 9 and 10 then lie on the
+  // same side of the period, and the loop must confirm again at frame 11
+  // and lock on the source period at frame 12, or frames 13 to 16 are
+  // stamped after their ticks. Station time is held at every
   // completion and every tick, so each stamp is exact, and the frames that
   // leave at each tick are compared with a fixed list.
   task automatic tll_skipped_frames();
-    localparam int     FLOWS = 7;
+    localparam int     FLOWS = 8;
     localparam int     TICKS = 17;
     localparam longint PERIOD = 20000;
-    int      flow_of[FLOWS] = '{3, 4, 5, 6, 7, 8, 9};
-    int      slices[FLOWS] = '{1, 1, 1, 1, 2, 2, 2};
+    int      flow_of[FLOWS] = '{3, 4, 5, 6, 7, 8, 9, 10};
+    int      slices[FLOWS] = '{1, 1, 1, 1, 2, 2, 2, 1};
 
     // A lead is the completion ahead of its tick in ns, 0 for a skipped
     // frame. A negative lead completes the frame after its own tick.
@@ -2836,11 +2841,14 @@ module fsync_tb;
                                     '{2500, 2500, 3500, 2500, 2500,  2500,  2500, 2500, 2500, 2500, 2500, 2500, 2500, 2500,
                                       2500, 2500, 2500},
                                     '{2500, 2500, 1500, 2500, 2500,  2500,  2500, 2500, 2500, 2500, 2500, 2500, 2500, 2500,
-                                      2500, 2500, 2500}};
+                                      2500, 2500, 2500},
+                                    '{2000, 2000, 2000, 2000, 2000,  2000,  2000, 2000, 8000, 3480, 2000, 2000, 2000, 2000,
+                                      2000, 2000, 2000}};
     int      sends[FLOWS][TICKS] = '{'{0, 1, 2, 3, 3, 5, 6, 7, 8, 8, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 3, 3, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16}};
@@ -2856,7 +2864,7 @@ module fsync_tb;
     t0 = next_multiple(station_now() + 30000, PERIOD);
     for (int i = 0; i < FLOWS; i++) flow_context(flow_of[i], period_of_ns(20000.0), t0 % PERIOD, 0);
     station_hold(t0 - 10000, 10);
-    flows_enable(32'h0000_03f8);
+    flows_enable(32'h0000_07f8);
     for (int i = 0; i < FLOWS; i++) egress_log_uid[flow_of[i]].delete();
     for (int i = 0; i < FLOWS; i++) egress_log_repeat[flow_of[i]].delete();
     egress_log_on = 1;

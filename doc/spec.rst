@@ -695,7 +695,9 @@ and the loop locks on the source's own period.
   fourth otherwise.
 * After the enable the loop locks at the fourth frame. A skip between the first
   and second frame delays the lock to the fifth frame, and an early second
-  frame to the sixth at most.
+  frame to the sixth at most. A first frame early by more than P / 8, up to
+  P / 7, leaves Q further than P / 8 from the later gaps and delays the lock to
+  the fifth frame.
 
 A frame displaced by d changes two adjacent gaps, one by d and the next by -d,
 so the median of three gaps is one that it left alone, and the loop locks on

@@ -285,3 +285,22 @@ checks-selftest: $(CELL_SOURCES)
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-selftest failed:$$failed"; exit 1; fi
+
+# ============================================================================
+# Leaf balance, a what-if report
+# ============================================================================
+
+# Threshold twins that would bring the earliest core leaves within 76 ps of
+# the latest register at SS in func (scripts/leaf_balance.tcl). It is no
+# check and no part of the flow: the swaps are not timed in the other modes
+# and corners, and nothing is written back.
+BALANCE_SPEF ?= $(abspath build/signoff/parasitics/SS.spef)
+BALANCE_OUT  ?= $(CHECKS)/leaf_balance
+
+.PHONY: leaf-balance
+leaf-balance:
+	@mkdir -p $(BALANCE_OUT)
+	$(call CHECK_ORFS_RUN,scripts/leaf_balance.tcl,leaf_balance) FSYNC_BALANCE_DB=$(ROUTED_DB) \
+	  FSYNC_BALANCE_SPEF=$(BALANCE_SPEF) FSYNC_BALANCE_SDC=$(abspath constraints)/hoopoe_fsync_func.sdc \
+	  FSYNC_BALANCE_LIST=$(BALANCE_OUT)/swaps.txt > $(BALANCE_OUT)/leaf_balance.log 2>&1
+	@grep "^leaf_balance: core\|^leaf_balance: [0-9]" $(BALANCE_OUT)/leaf_balance.log

@@ -165,7 +165,7 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   their pins after global placement, and the buffers of their select to their loads (S25); without their
   load multiplexers the placer had put them 150 um away.
 - Tree stage: the leaf level is built ahead of the tree (flow/clock_leaves.tcl), at most 24 flops within
-  40 um under a BUFx6f, BUFx4f, BUFx3 or BUFx2 SLVT chosen for the leaf's flop count, or under a copy of the
+  40 um under a BUFx6f, BUFx4f, BUFx3 or BUFx2 SLVT chosen for the leaf's pin and wire load (S34), or under a copy of the
   leaf's clock gate (ICGx2 to ICGx5 by load, within 60 um, cut until the load suits an ICGx5, so that no DC
   gate with its own M2 pins is used, S29), so that a gate takes the place of a leaf buffer. The tree builder
   joins the leaf drivers without dummy loads of its own accord. A two-load tree stage in a wide fan is taken
@@ -179,7 +179,8 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   hold cells HB1xp67 to HB4xp67 free for repair and kept off paths that are setup-critical in the
   session's own mode (the shift session sees only shift's setup, S33).
 - Global route gives the clock stage nets, whose loads are all tree buffers, a routing alpha of 0.95, so
-  that their trees run close to shortest paths from the driver (S31).
+  that their trees run close to shortest paths from the driver (S31), and repairs setup again on its own
+  parasitics, to 10 ps, before its hold sessions (S35).
 - The final stage has no clock ECO. Before the threshold swaps it moves each hold cell whose farthest load
   lies over 40 um away beside that load and routes the touched nets again (S33). Its hold swap sessions run
   in every mode at SS as well as FF (S32).

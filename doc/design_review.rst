@@ -386,14 +386,24 @@ S33    The shift session at global route of pass   medium  The final stage moves
        it took 160 ps at SS, and func missed               needed a hold swap after the move.
        setup by 48 ps at the global-route
        estimate. The session times only shift.
-S34    On the routed pass 15 four register clock   medium  None yet. The leaf size follows the flop    signoff clocks on
-       pins on core_clock_leaf_17 read 66.3 ps of          count alone (flow/clock_leaves.tcl);        run ``pass15``
-       slew at TT against 60 ps                            sizing it for the flops' pin and wire       (fails)
-       (u_index.bank_addr[1][5] the worst). The            load, or an upsize of such a leaf in the
-       leaf, a BUFx3 sized for its 12 flops,               final stage with the touched nets routed
-       drives four of them 25.5 um east of it,             again, needs a new tree stage or a final-
-       within the 40 um diameter that the leaf             stage run, which were not made.
-       rule allows.
+S34    On the routed pass 15 four register clock   medium  Each leaf buffer is sized for its load,     signoff clocks on
+       pins on core_clock_leaf_17 read 66.3 ps of          its Liberty clock pin caps plus 0.164 fF a  run ``pass16``
+       slew at TT against 60 ps                            micron of width and height and 0.076 fF a
+       (u_index.bank_addr[1][5] the worst). The            pin (the fit to pass 15's extracted leaf
+       leaf, a BUFx3 sized for its 12 flops,               nets), as the buffer whose SS delay at
+       drives four of them 25.5 um east of it,             that load comes closest to a full BUFx6f
+       within the 40 um diameter that the leaf             leaf's (flow/clock_leaves.tcl).
+       rule allows, on 12.3 fF of extracted wire.
+S35    On the trial tree of this RTL, global       medium  Global route repairs setup again on its     global route of run
+       route read -48.7 ps of setup at SS after            own parasitics, to 10 ps, LVT first and     ``pass16``
+       +30.3 ps at the tree stage (pass 15: -14.4          SLVT swaps after, before the hold sessions
+       ps). The writer's paths from                        (flow/grt_post.tcl). The trial then read
+       u_writer.bypass were launched 89 ps after           +10.3 ps, and +10.4 ps after the hold
+       their capture registers at the                      sessions.
+       global-route estimate, and the tree stage
+       had repaired them on the placement
+       estimate, whose clock arrivals differ by
+       branch.
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

@@ -119,6 +119,48 @@ foreach pin $slew_pins {
 }
 puts "eco: [llength $slew_pins] pins over the slew limit before, [llength [slew_violators]] after"
 
+# ============================================================================
+# LVT cells of the clock network
+# ============================================================================
+
+# The tree stage gives the OCC cells and the tree buffers SLVT, while the
+# multiplexers of cfg_clk and ref_clk with scan_clk keep the LVT of
+# synthesis. On pass 16 u_cfg_clock_mux.u_mux (AO22x2 LVT) took 32.9 ps at
+# FF in shift on the capture clock path of u_regs.wdata_q[19], whose path
+# from reg_wdata[19], every cell of it RVT, then missed hold by 0.3 ps; the
+# SLVT twin gave +2.1 ps. Each LVT cell that drives a clock net with loads
+# in func is a candidate SLVT swap, timed in every mode and corner like the
+# others. The tree builder's dummy loads drive nothing and keep their cell.
+set clock_cells 0
+foreach odb_inst [[ord::get_db_block] getInsts] {
+  set name [[$odb_inst getMaster] getName]
+  if {[$odb_inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t)_L$} $name -> stem]
+      || [regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+    continue
+  }
+  set sta_inst [sta::find_instance [$odb_inst getName]]
+  if {$sta_inst eq "NULL"} {
+    continue
+  }
+  set drives_clock 0
+  foreach pin [get_pins -quiet -of_objects $sta_inst -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[sta::is_clock $pin] && $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      set drives_clock 1
+    }
+  }
+  set faster [$db findMaster ${stem}_SL]
+  if {!$drives_clock || $faster eq "NULL"} {
+    continue
+  }
+  $odb_inst swapMaster $faster
+  lappend swaps [list [$odb_inst getName] ${stem}_SL]
+  incr swapped
+  incr clock_cells
+  puts "eco: clock cell [$odb_inst getName] $name -> ${stem}_SL"
+}
+puts "eco: $clock_cells LVT cells of the clock network to SLVT"
+
 puts "eco: $swapped candidate swaps to SLVT"
 puts "eco: after setup [slack_ps max] ps, hold [slack_ps min] ps at SS in func"
 

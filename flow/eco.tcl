@@ -161,6 +161,122 @@ foreach odb_inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $clock_cells LVT cells of the clock network to SLVT"
 
+# ============================================================================
+# Early core leaves
+# ============================================================================
+
+# The tree builder balances the inputs of the leaf drivers, not their
+# registers, so the smallest leaves near the root clock their registers
+# earliest. On pass 16 the core registers came from 269.9 to 355.3 ps at SS
+# in func (85.3 ps of skew against 80), the earliest behind ICGx2 copies of
+# one flop and BUFx2 leaves. Each core leaf driver whose registers all come
+# more than 76 ps before the latest core register (the specification's
+# 80 ps less 4 ps for the difference between this extraction and
+# sign-off's) takes the LVT twin of its SLVT cell, or the RVT twin where the
+# LVT one still leaves it early. The twins keep the outline and pins. A twin
+# that would clock one of its registers within 2 ps of the latest is not
+# taken. In what-if sessions on the routed pass 16 the eight swaps this
+# picked took the earliest core register to 279.5 ps at SS in func and
+# changed the worst setup and hold of no mode and corner. eco_check.tcl
+# times them with the others.
+proc core_leaf_sinks {block} {
+  set leaves [dict create]
+  set queue  [list [[[$block findInst u_occ_a.u_mux.u_mux] findITerm Y] getNet]]
+  set seen   [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && $driver ne ""} {
+          dict lappend leaves $driver "[$inst getName]/CLK"
+        }
+        continue
+      }
+      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc leaf_arrivals {pins} {
+  return [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+}
+
+set leaves  [core_leaf_sinks [ord::get_db_block]]
+set latest  -1e9
+set earliest 1e9
+dict for {driver pins} $leaves {
+  set arrivals [leaf_arrivals $pins]
+  set latest   [expr {max($latest, [lindex $arrivals end])}]
+  set earliest [expr {min($earliest, [lindex $arrivals 0])}]
+}
+set floor   [expr {$latest - 76.0}]
+set ceiling [expr {$latest - 2.0}]
+puts [format "eco: core registers from %.1f to %.1f ps at SS in func, leaves below %.1f ps slowed" \
+  $earliest $latest $floor]
+set slowed 0
+dict for {driver pins} $leaves {
+  set name [[$driver getMaster] getName]
+  if {[$driver isDoNotTouch] || [lindex [leaf_arrivals $pins] 0] >= $floor
+      || ![regexp {^(.*_ASAP7_75t)_SL$} $name -> stem]} {
+    continue
+  }
+  set kept $name
+  foreach twin [list ${stem}_L ${stem}_R] {
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} {
+      break
+    }
+    $driver swapMaster $master
+    set arrivals [leaf_arrivals $pins]
+    if {[lindex $arrivals end] > $ceiling} {
+      break
+    }
+    set kept $twin
+    if {[lindex $arrivals 0] >= $floor} {
+      break
+    }
+  }
+  $driver swapMaster [$db findMaster $kept]
+  if {$kept ne $name} {
+    lappend swaps [list [$driver getName] $kept]
+    incr slowed
+    set arrivals [leaf_arrivals $pins]
+    puts [format "eco: leaf %s %s -> %s, registers %.1f to %.1f ps" [$driver getName] $name $kept \
+      [lindex $arrivals 0] [lindex $arrivals end]]
+  }
+}
+set earliest 1e9
+dict for {driver pins} $leaves {
+  set earliest [expr {min($earliest, [lindex [leaf_arrivals $pins] 0])}]
+}
+puts [format "eco: %d early leaves slowed, core registers from %.1f ps at SS in func" $slowed $earliest]
+
 puts "eco: $swapped candidate swaps to SLVT"
 puts "eco: after setup [slack_ps max] ps, hold [slack_ps min] ps at SS in func"
 

@@ -77,8 +77,8 @@ output_ns = [0.0, 4.0]
 # Every crossing has core_clk on one side, and the SDC bounds each at 941 ps.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_xbuf.pub_gray*", "u_xbuf.pub_bin[7]", "u_xbuf.ack_rx*"]
-reason = "crossing-buffer write pointer in Gray code and flush acknowledge, rx to core; the top bit of the Gray code equals the top bit of the binary pointer, and synthesis keeps the one register under either name: pub_bin[7] in release 1.0 (pass 7) and in the mended RTL (pass 13), pub_gray[7] in the gated RTL of pass 12, where a pattern for pub_bin[7] matched no crossing and had to go"
+from   = ["u_xbuf.pub_gray*", "u_xbuf.ack_rx*"]
+reason = "crossing-buffer write pointer in Gray code and flush acknowledge, rx to core; the top bit of the Gray code equals the top bit of the binary pointer, and synthesis keeps the one register under either name: pub_bin[7] in release 1.0 (pass 7) and in the mended RTL (passes 13 to 15), pub_gray[7] in the gated RTL of pass 12 and in the RTL of pass 16, where a pattern for pub_bin[7] matches no crossing and fails"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -404,6 +404,22 @@ S35    On the trial tree of this RTL, global       medium  Global route repairs 
        had repaired them on the placement
        estimate, whose clock arrivals differ by
        branch.
+S36    The final stage of pass 16 left hold at     medium  The final stage lists every LVT cell that   signoff slack on
+       -0.3 ps at FF in shift on                           drives a loaded clock net as a candidate    run ``pass16``
+       u_regs.wdata_q[19], whose path from                 SLVT swap, timed in every mode and corner
+       reg_wdata[19] was RVT throughout after the          with the others (flow/eco.tcl). The cfg
+       hold swaps. Its capture clock passed                and ref multiplexers took it, and hold in
+       u_cfg_clock_mux.u_mux, an AO22x2 LVT from           shift at FF read +2.1 ps.
+       synthesis that took 32.9 ps there, while
+       the tree stage gives the OCC multiplexers
+       SLVT.
+S37    On the routed pass 16 the core registers    medium  The final stage gives each core leaf        ``clock-report`` on
+       came from 269.9 to 355.3 ps at SS in func,          driver whose registers all come more than   run ``pass16``
+       85.3 ps of skew against 80, the earliest            76 ps before the latest the LVT or RVT
+       behind ICGx2 copies of one flop and BUFx2           twin of its SLVT cell, keeping none that
+       leaves near the root, which the tree                clocks a register within 2 ps of the
+       builder balances by their inputs alone.             latest (flow/eco.tcl, and make
+                                                           leaf-balance as a what-if report).
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

@@ -1378,14 +1378,15 @@ Scan chains
 Scan flops are swapped in and stitched on the placed database by the project's
 own script, because the flow's scan commands do not serve ASAP7. There are 16
 chains (``scan_in[15:0]`` to ``scan_out[15:0]``). Chains 0 to 14 hold the core
-and rx registers, core chains first, split between the two domains so that the
-lengths come closest. Each of them stays in one domain, and together they are
-balanced within 10%, measured as the longest less the shortest over the
-longest. Chain 15 holds the ref and cfg registers, with a lockup latch
-(``DLLx1``) where it passes from one domain to the other. That chain holds too
-few flops to be balanced and is exempt from the balance rule. In the placed
-design of run ``pass2`` it holds 366 registers, while chains 0 to 14 hold 1285
-to 1311 (a spread of 2.0%).
+and rx registers, core chains first, split between the two domains so that no
+move of one chain from a domain to the other would shorten the longest chain.
+Each of them stays in one domain, and the chains of each domain are balanced
+within 10%, measured as the longest less the shortest over the longest.
+Chain 15 holds the ref and cfg registers, with a lockup latch (``DLLx1``)
+where it passes from one domain to the other. That chain holds too few flops
+to be balanced and is exempt from the balance rule. In the placed design of
+run ``pass16`` it holds 366 registers, the 13 core chains 1,468 or 1,469 and
+the two rx chains 1,285 each.
 
 Each domain is cut into vertical strips of equal flop count, west to east, and
 each strip is walked as a serpentine in 5 um bands. After the clock tree is

@@ -360,9 +360,39 @@ proc output_net {inst} {
   return NULL
 }
 
+# The clock domain of a flop, the root clock net found by walking its clock
+# pin back through buffers, inverters and clock gates
+proc flop_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] in {core_clock rx_clock ref_clock cfg_clock}} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 set on_chain [dict create]
 set chain_lengths {}
 set chain_latches {}
+set chain_domains {}
 for {set index 0} {$index < $::env(FSYNC_SCAN_CHAINS)} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -373,6 +403,7 @@ for {set index 0} {$index < $::env(FSYNC_SCAN_CHAINS)} {incr index} {
   set length 0
   set latches 0
   set end ""
+  set domain ""
   for {set step 0} {$step < 100000} {incr step} {
     set targets [chain_targets $net]
     if {[llength $targets] != 1} {
@@ -393,6 +424,9 @@ for {set index 0} {$index < $::env(FSYNC_SCAN_CHAINS)} {incr index} {
         break
       }
       dict set on_chain $name $index
+      if {$length == 0} {
+        set domain [flop_domain $object]
+      }
       incr length
     } else {
       incr latches
@@ -407,25 +441,59 @@ for {set index 0} {$index < $::env(FSYNC_SCAN_CHAINS)} {incr index} {
   }
   lappend chain_lengths $length
   lappend chain_latches $latches
+  lappend chain_domains $domain
 }
 puts "chains      $chain_lengths"
 puts "latches     $chain_latches"
 
-# Chains without a lockup latch stay in one domain and are balanced. The
-# ref and cfg chain holds the latch and is exempt.
-set balanced {}
-foreach length $chain_lengths latches $chain_latches {
-  if {$latches == 0} {
-    lappend balanced $length
+# Chains without a lockup latch stay in one domain. The chains of each
+# domain are balanced within 10%, and the chains are split between the
+# domains so that no move of one chain from a domain to another would
+# shorten the longest. The ref and cfg chain holds the latch and is exempt.
+set domains [dict create]
+foreach length $chain_lengths latches $chain_latches domain $chain_domains {
+  if {$latches != 0} {
+    continue
   }
+  if {$domain eq ""} {
+    fail "a chain of $length flops without a lockup latch starts on a flop of no clock root"
+    continue
+  }
+  dict lappend domains $domain $length
 }
-if {[llength $balanced] > 0} {
-  set longest  [tcl::mathfunc::max {*}$balanced]
-  set shortest [tcl::mathfunc::min {*}$balanced]
+dict for {domain lengths} $domains {
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
   if {$longest == 0 || $longest - $shortest > 0.10 * $longest} {
-    fail "balanced chains run from $shortest to $longest flops, beyond 10%"
+    fail "balanced chains of $domain run from $shortest to $longest flops, beyond 10%"
   }
 }
+set longest_now 0.0
+dict for {domain lengths} $domains {
+  set longest_now [expr {max($longest_now, double([tcl::mathop::+ {*}$lengths]) / [llength $lengths])}]
+}
+dict for {from from_lengths} $domains {
+  dict for {to to_lengths} $domains {
+    if {$from eq $to || [llength $from_lengths] < 2} {
+      continue
+    }
+    set longest_moved 0.0
+    dict for {domain lengths} $domains {
+      set count [llength $lengths]
+      if {$domain eq $from} {
+        incr count -1
+      } elseif {$domain eq $to} {
+        incr count
+      }
+      set longest_moved [expr {max($longest_moved, double([tcl::mathop::+ {*}$lengths]) / $count)}]
+    }
+    if {$longest_moved < $longest_now - 1.0} {
+      fail [format "balanced chains: one chain moved from %s to %s would shorten the longest from %.0f to %.0f flops" \
+        $from $to $longest_now $longest_moved]
+    }
+  }
+}
+puts "domains     [dict map {domain lengths} $domains {llength $lengths}]"
 
 set unscanned 0
 foreach inst [$block getInsts] {

@@ -181,9 +181,11 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
 - Global route gives the clock stage nets, whose loads are all tree buffers, a routing alpha of 0.95, so
   that their trees run close to shortest paths from the driver (S31), and repairs setup again on its own
   parasitics, to 10 ps, before its hold sessions (S35).
-- The final stage has no clock ECO. Before the threshold swaps it moves each hold cell whose farthest load
-  lies over 40 um away beside that load and routes the touched nets again (S33). Its hold swap sessions run
-  in every mode at SS as well as FF (S32).
+- The final stage has no clock ECO that moves cells. Before the threshold swaps it moves each hold cell whose
+  farthest load lies over 40 um away beside that load and routes the touched nets again (S33). Its swap list
+  takes the LVT cells that drive clock nets to SLVT (S36) and gives the earliest core leaf drivers their LVT
+  or RVT twins (S37), and its hold swap sessions run in every mode at SS as well as FF (S32). Every swap keeps
+  the cell's outline and pins and is timed in every mode and corner.
 
 `.ci/run` (`make ci`) with an empty HOME passed on clean clones of commits 2b40150 (22 minutes) and
 4b67f1d (25 minutes), every step, with the 29 unit runs of the ten unit benches passing; the commit after

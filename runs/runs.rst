@@ -58,7 +58,11 @@ second sign-off run. The pass15 rows are those of runs/pass15.rst: the
 global route row gives the setup after the slew repair and before the hold
 sessions, whose shift session then cost func 35 ps (review row S33), and
 the GDS row the timing of its sign-off run after the hold cell move and the
-swaps. The place_t rows are the placement snapshots of
+swaps. The trial 57f56a5 rows are the leaf sizing trial of runs/pass16.rst on
+the placement of that commit's RTL, the second global route row with the
+setup repair of review row S35, and the pass16 rows the stages of that pass,
+the global route row with the setup after that repair and before the hold
+sessions, and the GDS row the timing of its sign-off run. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -166,4 +170,10 @@ pass14         24         GDS                  +13.3      not read  +2.3       0
 pass15         24         clock tree, hold     +34.4      not read  +11.0      not run   not run  not read
 pass15         24         global route         -14.4      not read  +10.0      0         not run  not read
 pass15         24         GDS                  +11.1      not read  +3.0       0         0        14,217
+trial 57f56a5  24         clock tree, hold     +30.3      not read  +11.0      not run   not run  not read
+trial 57f56a5  24         global route         -48.7      not read  +10.0      0         not run  not read
+trial 57f56a5  24         grt, setup repair    +10.4      not read  +10.0      0         not run  not read
+pass16         24         clock tree, hold     +34.4      not read  +10.8      not run   not run  not read
+pass16         24         global route         +10.0      not read  +10.0      0         not run  not read
+pass16         24         GDS                  +15.6      not read  +1.0       0         0        14,865
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

@@ -8,10 +8,10 @@ time. The block is one flat ASAP7 hard macro, `hoopoe_fsync`, with twelve SRAM m
 at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed capture modes.
 
 Release 1.0 is signed off and is the released design. Main holds the clock gates and the clock network
-sized for power of release 1.1 and the mends of seven functional faults found at the ports (section
-Functional mends on main). Main was laid out again as pass 15 and is not signed off: its sign-off run
-gave SIGNOFF FAIL on four register clock pins of one leaf, 6.3 ps over the 60 ps slew limit at TT, and the
-core clock misses its insertion and skew limits at SS (section Release 1.1 on main).
+sized for power of release 1.1 and the mends of nine functional faults found at the ports (section
+Functional mends on main). Main was laid out again as pass 16 (runs/pass16.rst): its sign-off run gave SIGNOFF PASS, 27 checks passed.
+The core clock meets its skew limit and misses its insertion limit at SS by 5.3 ps (355.3 ps against
+350 ps; section Release 1.1 on main).
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
@@ -27,7 +27,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates, flow changes and the seven functional mends landed; pass 15 (section Release 1.1 on main) is the layout of main; not signed off |
+| 1.1 | main | RTL clock gates, flow changes and the nine functional mends landed; pass 16 (section Release 1.1 on main) is the layout of main; sign-off command passes; core insertion at SS open |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -187,73 +187,74 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   or RVT twins (S37), and its hold swap sessions run in every mode at SS as well as FF (S32). Every swap keeps
   the cell's outline and pins and is timed in every mode and corner.
 
-`.ci/run` (`make ci`) with an empty HOME passed on clean clones of commits 2b40150 (22 minutes) and
-4b67f1d (25 minutes), every step, with the 29 unit runs of the ten unit benches passing; the commit after
-4b67f1d changes this README only.
+`.ci/run` (`make ci`) with an empty HOME passed on clean clones of commits 2b40150 (22 minutes) and 4b67f1d (25 minutes) before this pass. On a clean clone of commit 0e04e39 every step passed but check-floorplan, which failed on the chain balance that commit 1e76110 mends; that commit's floorplan check and its self-test, with the new bad input, then passed on the same placed database. No full run of `.ci/run` at a later commit was made here.
 
-The following table gives 1.0 beside the fourteenth pass (runs/pass14.rst: RTL of pass 13, flow of commit
-a8d0e54 from global route on) and the fifteenth pass, the layout of main (runs/pass15.rst). Pass 15 ran
-every stage from an empty build folder in a clone at commit e31dd1d with `make final NUM_CORES=8` up to
-the final stage, which ran at commit 602293a with the hold cell move (review row S33). Its figures come
-from `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit ed2bfbf in the same clone, whose content
-stamps found every stage unchanged (it wrote runs/signoff.csv), and from the own checks of that command,
-whose self-tests rejected all 28 bad inputs.
-Neither pass is the release build.
+The following table gives 1.0 beside the fifteenth pass (runs/pass15.rst) and the sixteenth, the layout of
+main (runs/pass16.rst). Pass 16 ran every stage from an empty build folder in a clone at commit 9a6605c with
+`make cts NUM_CORES=8` and `make final NUM_CORES=8`, and its final stage twice more in the same clone, at
+commit 9812642 (the SLVT swaps of S36) and at commit 0e04e39 (the leaf twins of S37), the content stamps
+finding every earlier stage unchanged. No later commit changes an input of a stage. Its figures come from
+`make signoff-run NUM_CORES=8 SIGNOFF_ARGS=--record` at commit 0e04e39 in the same clone (it wrote
+runs/signoff.csv) and from the own checks run by `make signoff` with its steps after the sign-off run
+(`SIGNOFF_STEPS`), the clock report's verdict taken again with the pending rows of commit 7fa2adc.
+`make checks-selftest` was not run on this pass. Neither pass is the release build.
 
-| Item | Target | 1.0 (pass 10, 2b6018f) | pass 14 (a8d0e54) | pass 15 (ed2bfbf) |
+| Item | Target | 1.0 (pass 10, 2b6018f) | pass 15 (ed2bfbf) | pass 16 (0e04e39) |
 |---|---|---|---|---|
-| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.1 mW: clock 11.0, sequential 15.3, combinational 3.7 (total 99.7 mW) | 30.2 mW: clock 11.2, sequential 15.3, combinational 3.7 (total 99.8 mW) |
-| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 80,774 | 80,557 |
-| cells after layout (no fill, taps) | | 109,994 | 86,393 | 86,512 |
-| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 3,599 | 4,288 |
-| clock gates (RTL, with copies) | | 2 (OCC) | 405 RTL gates, 986 gate cells | 405 RTL gates, 1,000 gate cells |
-| leaf buffers, dummy loads | | 1,735, 1,507 | 542, 72 | 557, 72 |
-| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +13.3 ps (met; under the 1.1 target, open) | +11.1 ps (met; under the 1.1 target, open) |
-| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +2.3 ps | +3.0 ps |
-| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 361.0 ps func and capture, 350.0 ps shift (open) | 369.1 ps func and capture, 357.2 ps shift (open) |
-| core skew | 80 ps | 38.6 ps | 80.9 ps at SS (open), 77.4 at TT, 79.3 at FF | 97.7 ps at SS, 93.9 at TT, 95.1 at FF (open) |
-| clock pin slew at TT | 60 ps | no pin over | no pin over | 66.3 ps on 4 of 20,945 pins (open) |
+| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.2 mW: clock 11.2, sequential 15.3, combinational 3.7 (total 99.8 mW) | 32.4 mW: clock 11.8, sequential 16.8, combinational 3.8 (total 102.1 mW) |
+| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 80,557 | 83,921 |
+| cells after layout (no fill, taps) | | 109,994 | 86,512 | 90,777 |
+| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 4,288 | 3,876 |
+| clock gates (RTL, with copies) | | 2 (OCC) | 405 RTL gates, 1,000 gate cells | 405 RTL gates, 1,018 gate cells |
+| leaf buffers, dummy loads | | 1,735, 1,507 | 557, 72 | 594, 73 |
+| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +11.1 ps (met; under the 1.1 target, open) | +15.6 ps (met; under the 1.1 target, open) |
+| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +3.0 ps | +1.0 ps in shift (met; under the 1.1 target, open) |
+| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 369.1 ps func and capture, 357.2 ps shift (open) | 355.3 ps func and capture (open), 344.0 ps shift |
+| core skew | 80 ps | 38.6 ps | 97.7 ps at SS, 93.9 at TT, 95.1 at FF (open) | 75.8 ps at SS, 70.9 at TT, 70.3 at FF (met; 85.3 ps at SS before the leaf twins of S37) |
+| clock pin slew at TT | 60 ps | no pin over | 66.3 ps on 4 of 20,945 pins (open) | no pin over |
 | OCC simulation, routed | all items | 24 of 24 | 33 of 33 | 33 of 33 |
-| scan shift | all chains | pass | 16 of 16 chains | 16 of 16 chains |
+| scan shift | all chains | pass | 16 of 16 chains | 16 of 16 chains (1,285 to 1,469 flops, chain 15 366) |
 | four-state simulation (synthesized netlist) | no control output unknown | pass | 11 of 11 items | 11 of 11 items |
 | DRC | clean | clean | clean (134 of 667 windows) | clean (134 of 667 windows) |
-| IR, LVS, equiv, gatesim | pass | pass | pass (IR 1.88% VDD, gatesim 24 of 24) | pass (IR 1.88% VDD, gatesim 24 of 24) |
+| IR, LVS, equiv, gatesim | pass | pass | pass (IR 1.88% VDD, gatesim 24 of 24) | pass (IR 2.46% VDD, gatesim 24 of 24) |
 | crossings, rtl | pass | pass | pass (14 of 14; rtl 6 of 6 items) | pass (14 of 14; rtl 6 of 6 items) |
-| SLVT share | at most 35% | 1.77% | 2.49% | 2.19% |
-| bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12 (19 of 19 items), 99.68%, 99.16% | 12 of 12 (19 of 19 items), 99.68%, 99.16% |
+| SLVT share | at most 35% | 1.77% | 2.19% | 4.17% of 90,777 cells |
+| bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12 (19 of 19 items), 99.68%, 99.16% | 12 of 12 (19 of 19 items), 99.77%, 99.29% |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% (survivors 92, 96) | 100%, 90% (survivors 92, 96) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF FAIL (26 passed; clocks failed on clock pin slew) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (26 passed; clocks failed on clock pin slew) | SIGNOFF PASS (27 passed) |
 
-![Routed pass 15](runs/hoopoe_fsync_pass15.png)
+![Routed pass 16](runs/hoopoe_fsync_pass16.png)
 
-The picture shows the routed pass 15 (runs/hoopoe_fsync_pass14.png shows pass 14), on the floorplan of
+The picture shows the routed pass 16 (runs/hoopoe_fsync_pass15.png shows pass 15), on the floorplan of
 1.0.
 
 ## Open items
 
 Main (release 1.1 and the functional mends):
 
-- Main is not signed off. Pass 15 (runs/pass15.rst) is the layout of main. Its sign-off run gave SIGNOFF
-  FAIL, 26 checks passed and clocks failed on clock pin slew (below, pending row
-  hoopoe_fsync:clocks:slew/*/TT), and the own clock report misses at SS (below). No build of main ran as one
-  command from a clean checkout: pass 15 ran every stage from an empty build folder in a clone, but in
-  three `make final` runs (the first stopped before its final stage so that the hold cell move could be
-  added, the second ended in that move on a pin name, and the third completed it) and a later
-  `make signoff` in the same clone.
-- Four register clock pins of `core_clock_leaf_17` read 66.3 ps of slew at TT against 60 ps. The leaf is a
-  BUFx3 sized for its 12 flops alone, and four of them lie 25.5 um east of it, inside the leaf rule's 40 um
-  (review row S34). A leaf sized for its pin and wire load, or an upsize in the final stage, was not run.
-- Core insertion at SS is 369.1 ps in func and capture and 357.2 ps in shift against the specification's
-  350 ps, and core skew is 97.7 ps at SS, 93.9 ps at TT and 95.1 ps at FF against 80 ps. The late end is
-  again the reader's north-west entries (`u_reader.entry_addr[247]`), whose branch at the global-route
-  estimate hangs below `clkbuf_7_40__f_core_clock`, 86 ps from its quadrant copy, with gate leaves about
-  10 ps slower than a leaf buffer. The same flow gave 361.0 ps and 80.9 ps on pass 14, so the placement of
-  the new RTL cost 8.1 ps and 16.8 ps. The earlier attempts are listed in signoff/pending. Pending rows
-  clock_report.core_*_insertion and clock_report.core_*_skew.
-- Setup at SS is +11.1 ps on pass 15 after 84 threshold swaps (-8.7 ps before them), against the +19.3 ps
-  of release 1.0 that release 1.1 is to keep (pass 14: +13.3 ps). The worst paths before the swaps were not
-  read; at the global-route estimate, past the hold cell of S33, they ended on `u_index.bank_ce`,
-  `u_writer.post_room` and `u_sched.div_rem` (-14.4 to -11.7 ps).
+- Pass 16 (runs/pass16.rst) is the layout of main, and its sign-off run gave SIGNOFF PASS. It ran every
+  stage from an empty build folder in a clone, but not as one command: `make cts` and `make final`, the
+  final stage twice more after the changes of S36 and S37, and the sign-off run and the own checks as
+  separate commands (section Release 1.1 on main); `make checks-selftest` did not run on it. Hold at FF is
+  +1.0 ps in shift, under the +2.1 ps of release 1.0 that release 1.1 is to keep.
+- Core insertion at SS is 355.3 ps in func and capture against the specification's 350 ps (344.0 ps in
+  shift; 292.9 ps at TT and 263.2 ps at FF). The latest registers are the reader's gate leaves of 12 flops
+  below `clkbuf_7_66__f_core_clock`, a BUFx24 on 26 leaf drivers that took 50 ps at the global-route
+  estimate. Pass 15 gave 369.1 ps and pass 14 361.0 ps. Pending rows clock_report.core_func_insertion and
+  clock_report.core_capture_insertion; the earlier attempts are listed there.
+- The core skew meets 80 ps only through the final stage's threshold twins of eight early leaf drivers
+  (S37): before them the routed pass 16 read 85.3 ps at SS. The tree builder balances the leaf drivers'
+  inputs, not their registers. Wider trunk wires would cut the trunk's wire delay (a scaled SPEF took the
+  latest register 40 ps earlier), but the platform's extraction rules hold one width a layer and price a
+  0.160 um wire as a 0.032 um one, so sign-off would not see it (runs/pass16.rst).
+- Setup at SS is +15.6 ps on pass 16, against the +19.3 ps of release 1.0 that release 1.1 is to
+  keep. Global route repairs setup to 10 ps (S35), and the routed design read +15.6 ps before the final
+  swaps; the worst paths at global route end on the TLL's Q ring (`u_tll.ring_q[3]`, written through the
+  lock's agreement check), `u_writer.post_room` and `u_sched.s0_stamp_guard` (+10.0 to +10.1 ps).
+- The floorplan check holds the chains of each clock domain to 10% and the split between the domains to
+  the best one. With the Q ring the 13 core chains hold 1,468 or 1,469 flops and the two rx chains 1,285,
+  12.5% apart, which no split of 15 single-domain chains brings within 10%. The split clause of the check
+  has no bad input of its own; tests/cases/floorplan_bad_chain_domain.tcl fails the domain clause.
 - Weaknesses of the mends, found by reasoning or by probes and not mended: in the scheduler, with an output
   period shorter than the wait for the divider, a flow can realign a second time after its late first tick
   and lose further ticks (4 ticks at 24 flows with a 1 us period in a probe); in the TLL, two successive
@@ -271,7 +272,7 @@ Main (release 1.1 and the functional mends):
   fault land on one entry. The bench's frame record counts each send twice (`frame_t.sends`), so the
   `ring_min` check of fewer than 30 sends is half as strict as it reads.
 - The rtl check passed in the sign-off runs of pass 14 (722 outputs, 21,187 register next states and
-  1,542 macro inputs proved) and in that of pass 15, run alone (1,601 s). On pass 13 it failed inside the sign-off run, after 2,966 s with other jobs
+  1,542 macro inputs proved) and in those of passes 15 and 16, run alone (1,601 s and 2,214 s). On pass 13 it failed inside the sign-off run, after 2,966 s with other jobs
   on the machine, with 391 RTL registers unpaired, most of them registers that synthesis merged, while
   `signoff run --only rtl` passed on the same databases run alone (335 to 420 s). It can fail again on a
   loaded machine, so the sign-off run is best run alone.
@@ -279,10 +280,10 @@ Main (release 1.1 and the functional mends):
   feeding stage is already empty whenever `clear_path` is high) and 96 (`u_regs.channel_done` inverted in the
   load of the enable shadow, which then takes the same data a few cfg cycles earlier, while no other
   request can be accepted); both are arguments, not proofs, and no test catches them. The sign-off runs of
-  passes 14 and 15 gave 30 of 30 and 18 of 20 (pass 13: 29 of 30 and 17 of 20, before the tests of commit
+  passes 14 to 16 gave 30 of 30 and 18 of 20 (pass 13: 29 of 30 and 17 of 20, before the tests of commit
   d076430 for mutants 15 and 104).
-- The twelve bench runs take about 57 to 89 s together on main (signoff's note, 61 s in the sign-off run of
-  pass 15), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
+- The twelve bench runs take about 69 to 95 s together on main (signoff's note, 95 s in the sign-off run of
+  pass 16), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
   F rounded up, run `round` of `r_tick_tb` fails and every other run of that bench passes. The top-level
   bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the

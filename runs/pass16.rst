@@ -194,8 +194,8 @@ Own Checks
 ==========
 
 ``make occ-sim`` passed 33 of 33 items, ``make scan-shift`` all 16 chains,
-``make xcheck`` 11 of 11 items, and ``make slvt-share`` read 4.17% of 90,777
-cells, each run by hand into a folder of its own after ``make signoff`` had
+``make xcheck`` 11 of 11 items, ``make slvt-share`` read 4.17% of 90,777
+cells, and ``make power-classes`` passed after the sign-off run, each run by hand into a folder of its own after ``make signoff`` had
 run ``views`` and ``views-check`` (both passed). Two of those sessions first
 stopped when they built the shared cell models at the same time, and passed
 when run again. The floorplan check on the final database failed at commit

@@ -1305,7 +1305,8 @@ module fsync_tb;
   task automatic configure(int ring_log2, longint base);
     reg_write(A_BASE_LO, 32'(base));
     reg_write(A_BASE_HI, 32'(base >> 32));
-    reg_write(A_RING_SIZE, ring_log2);
+    // bits above [4:0] set: the ring in use must still follow bits [4:0]
+    reg_write(A_RING_SIZE, 32'(ring_log2) | 32'hffff_ffe0);
     model.set_ring_log2(ring_log2);
     model.ring_base = base & 64'h00ff_ffff_ffc0;
   endtask
@@ -1547,6 +1548,13 @@ module fsync_tb;
     reg_expect(A_RING_SIZE, 14, "RING_SIZE clamped low");
     reg_write(A_RING_SIZE, 30);
     reg_expect(A_RING_SIZE, 21, "RING_SIZE clamped high");
+    // a write keeps bits [4:0] only, so bits above them neither clamp nor add
+    reg_write(A_RING_SIZE, 32'h0000_0031);
+    reg_expect(A_RING_SIZE, 17, "RING_SIZE written with 0x31 keeps bits [4:0]");
+    reg_write(A_RING_SIZE, 32'hffff_ffef);
+    reg_expect(A_RING_SIZE, 15, "RING_SIZE written with 0xffffffef keeps bits [4:0]");
+    reg_write(A_RING_SIZE, 32'hffff_ffe5);
+    reg_expect(A_RING_SIZE, 14, "RING_SIZE written with 0xffffffe5 clamped low");
     reg_write(A_RING_SIZE, 14);
     reg_expect(A_RING_SIZE, 14, "RING_SIZE");
     reg_expect(A_BASE_LO, 32'h3456_7800 & 32'hffff_ffc0, "RING_BASE_LO");

@@ -430,6 +430,13 @@ module p_regs_tb;
     check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN), 1'b1);
     write(REG_RING_SIZE, 32'd13, 1'b1);
     check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN), 1'b1);
+    // a write keeps bits [4:0] only, so bits above them neither clamp nor add
+    write(REG_RING_SIZE, 32'h0000_0031, 1'b1);
+    check_read(REG_RING_SIZE, 32'd17, 1'b1);
+    write(REG_RING_SIZE, 32'hFFFF_FFEF, 1'b1);
+    check_read(REG_RING_SIZE, 32'd15, 1'b1);
+    write(REG_RING_SIZE, 32'hFFFF_FFE5, 1'b1);
+    check_read(REG_RING_SIZE, 32'(RING_LOG2_MIN), 1'b1);
     write(REG_RING_SIZE, 32'd16);
     check_read(REG_RING_SIZE, 32'd16);
     write(REG_RING_BASE_LO, 32'hFFFF_FFFF);

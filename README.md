@@ -70,6 +70,15 @@ frames of T12 and T13 unmended. The reader's skid entries add about 850 flops: s
 Twelve sentences of the specification, the interface and the integration notes were corrected in the same
 round. `make unit-bench` now builds and runs every unit bench, and `make ci` runs it.
 
+## Tests for faults that no test caught
+
+A one-line fault planted in the RTL that passes every test gets the test it lacked; the RTL is not changed
+for it. The following table gives the fault, the test and what was run.
+
+| Fault planted | Test | Run |
+|---|---|---|
+| The `RING_SIZE` clamp compares bits [5:0] of the write with 21 (rtl/fsync_regs.sv, `cr_ring_log2`), so a write with bit 5 set and bits [4:0] of 14 to 21 stores 21 | bench run `basic` writes 0x31, 0xffffffef and 0xffffffe5 and reads 17, 15 and 14 (doc/interface.rst: a write takes bits [4:0]); every bench run writes its ring size with bits 31 to 5 set, so the memory addresses of every run follow bits [4:0]; unit bench `p_regs_tb` reads back the same three writes | `signoff run --only design,bench` on a copy with the fault: all twelve runs fail (`basic` on the read-back, the others on write bursts outside every ring), and `p_regs_tb` fails on two reads; on main all pass |
+
 ## Status of release 1.0
 
 The sign-off command passes on the tenth pass, and so does every own check, the clock report among them:
@@ -282,8 +291,8 @@ Main (release 1.1 and the functional mends):
   request can be accepted); both are arguments, not proofs, and no test catches them. The sign-off runs of
   passes 14 to 16 gave 30 of 30 and 18 of 20 (pass 13: 29 of 30 and 17 of 20, before the tests of commit
   d076430 for mutants 15 and 104).
-- The twelve bench runs take about 69 to 95 s together on main (signoff's note, 95 s in the sign-off run of
-  pass 16), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
+- The twelve bench runs take about 69 to 99 s together on main (signoff's note, 95 s in the sign-off run of
+  pass 16, 99 s in a design and bench run with the read-back tests beside another bench run), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
   F rounded up, run `round` of `r_tick_tb` fails and every other run of that bench passes. The top-level
   bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the

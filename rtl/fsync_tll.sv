@@ -75,16 +75,21 @@ module fsync_tll #(
   logic [31:0]           time2;
   logic [F_BITS-1:0]     f1;
   logic [P_BITS-1:0]     p1;
+  logic                  view_locked;
   logic                  stage1_load;
   logic                  stage1_clk;
 
   // F, P and Q circulate in a ring that turns once per cycle with the view
   // position: stage 0 holds the row of tll_view_flow, stage 1 the row read
-  // by stage 1 of the loop, and the loop's result enters at stage 3. Q is
-  // the gap that P replaced when the loop entered CONFIRMING, and is read
-  // only at the frame that locks.
-  assign f1 = ring_f[1];
-  assign p1 = ring_p[1];
+  // by stage 1 of the loop, and the loop's result enters at stage 3. The F
+  // ring holds the stamp. In CONFIRMING, Q is the gap that P replaced when
+  // the loop entered that state, read at the frame that locks. In LOCKED,
+  // Q is the loop's filtered completion and the stamp the lesser of it and
+  // the frame's completion. In every other state the loop's completion is
+  // the stamp. Stage 1 takes the loop's completion into a register when it
+  // accepts the frame.
+  assign p1          = ring_p[1];
+  assign view_locked = loop_seen[tll_view_flow] == SEEN_LOCKED;
 
   // A completion is taken when its flow is at the view position, so the one
   // row select serves both the scheduler's view and the loop. A flow comes
@@ -116,6 +121,7 @@ module fsync_tll #(
     flow1 <= tll_view_flow;
     time1 <= core_time[31:0];
     seen1 <= loop_seen[tll_view_flow];
+    f1    <= view_locked ? ring_q[0] : ring_f[0];
   end
 
   // ==========================================================================
@@ -161,7 +167,8 @@ module fsync_tll #(
   logic                  stage2_load;
   logic                  stage2_clk;
 
-  assign f2 = ring_f[2];
+  // f2 is read only by the filter of LOCKED, which keeps its completion in Q
+  assign f2 = ring_q[2];
   assign p2 = ring_p[2];
   assign q2 = ring_q[2];
 
@@ -217,6 +224,7 @@ module fsync_tll #(
   logic                  stepped;
   logic [F_BITS-1:0]     new_f;
   logic [P_BITS-1:0]     new_p;
+  logic [P_BITS-1:0]     new_q;
   logic [2:0]            new_seen;
   logic                  write_p;
   logic                  write_q;
@@ -258,10 +266,15 @@ module fsync_tll #(
 
   // Until the loop locks, every frame is stamped at its completion. A late
   // step keeps P, because the gap after skipped source frames spans several
-  // periods.
+  // periods. In LOCKED the filtered completion goes to Q, and the stamp is
+  // the lesser of it and the frame's completion: the filtered completion
+  // lies after the frame's completion exactly when e < 0, so the stamp is
+  // the completion for an early frame and the filtered completion for one on
+  // time or late, and no stamp lies after its frame's completion.
   always_comb begin
     new_f    = {time2, 3'd0};
     new_p    = gap2;
+    new_q    = p2;
     new_seen = SEEN_PROVISIONAL;
     write_p  = 1'b1;
     write_q  = 1'b0;
@@ -269,9 +282,11 @@ module fsync_tll #(
       new_seen = SEEN_ONE;
       write_p  = 1'b0;
     end else if (seen2 == SEEN_LOCKED && !stepped) begin
-      new_f    = filtered;
+      new_f    = error2[W_BITS-1] ? {time2, 3'd0} : filtered;
       new_p    = period;
+      new_q    = filtered;
       new_seen = SEEN_LOCKED;
+      write_q  = 1'b1;
     end else if (seen2 == SEEN_LOCKED && !error2[W_BITS-1]) begin
       write_p = 1'b0;
     end else if (seen2 == SEEN_PROVISIONAL && !stepped) begin
@@ -282,7 +297,9 @@ module fsync_tll #(
       write_q  = 1'b1;
     end else if (seen2 == SEEN_CONFIRMING && !stepped) begin
       new_p    = median;
+      new_q    = {time2, 3'd0};
       new_seen = SEEN_LOCKED;
+      write_q  = 1'b1;
     end
   end
 
@@ -308,7 +325,7 @@ module fsync_tll #(
     ring_q[2] <= ring_q[1];
     ring_f[3] <= v2 ? new_f : ring_f[2];
     ring_p[3] <= v2 && write_p ? new_p : ring_p[2];
-    ring_q[3] <= v2 && write_q ? p2 : ring_q[2];
+    ring_q[3] <= v2 && write_q ? new_q : ring_q[2];
     for (int k = 4; k < 32; k++) begin
       ring_f[k] <= ring_f[k-1];
       ring_p[k] <= ring_p[k-1];

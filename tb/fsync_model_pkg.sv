@@ -184,9 +184,11 @@ package fsync_model_pkg;
     bit          aligned;
     longint      next_fx;
 
-    // timestamp loop, F in eighths and P and Q in 32nds of a nanosecond
+    // timestamp loop, F and the stamp in eighths and P and Q in 32nds of a
+    // nanosecond
     loop_state_t loop_state;
     longint      loop_f;
+    longint      loop_stamp;
     longint      loop_p;
     longint      loop_q;
 
@@ -607,6 +609,9 @@ package fsync_model_pkg;
           if (!late && !early) begin
             fl.loop_f = ((f32 + fl.loop_p + (error >>> 3)) >>> (LOOP_P_FRACTION - LOOP_F_FRACTION)) & f_mask;
             fl.loop_p = fl.loop_p + (error >>> 5);
+            // an early frame is stamped at its completion, where the filtered F lies after it
+            fl.loop_stamp = error < 0 ? f_now : fl.loop_f;
+            return;
           end else if (late) begin
             fl.loop_f = f_now;
             fl.loop_state = LOOP_PROVISIONAL;
@@ -636,6 +641,8 @@ package fsync_model_pkg;
           end
         end
       endcase
+      // every other update stamps the frame at its completion
+      fl.loop_stamp = fl.loop_f;
     endfunction
 
     // A completed frame becomes READY, stamped by the TLL at station time s.
@@ -649,8 +656,8 @@ package fsync_model_pkg;
       end
       loop_update(fl, station);
 
-      // stamp F rounded up to a whole nanosecond
-      fr.stamp = ((fl.loop_f + (64'sd1 <<< LOOP_F_FRACTION) - 1) >>> LOOP_F_FRACTION) & ((64'sd1 <<< LOOP_TIME_BITS) - 1);
+      // stamp rounded up to a whole nanosecond
+      fr.stamp = ((fl.loop_stamp + (64'sd1 <<< LOOP_F_FRACTION) - 1) >>> LOOP_F_FRACTION) & ((64'sd1 <<< LOOP_TIME_BITS) - 1);
       fr.stored = 1;
       fl.state[slot] = SLOT_READY;
       counter[CNT_FRAMES_READY]++;

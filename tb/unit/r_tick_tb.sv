@@ -852,8 +852,9 @@ module r_tick_tb;
   // stamped within 1 us of its completion. The loop must lock at frame
   // source_settled on source_ns within 1% and stay locked, and at frame
   // source_locked_tick on source_locked_ns.
-  // Frame source_filtered completes early within the step bound, so it is
-  // stamped 7/8 of its lead over the previous frame after its completion.
+  // Frame source_filtered is displaced within the step bound and filtered:
+  // early, it is stamped at its completion, and late, 7/8 of its delay
+  // before its completion.
   frame_list_t source_lead;
   frame_list_t source_sent;
   int          source_settled;
@@ -914,7 +915,8 @@ module r_tick_tb;
       if (!skipped) begin
         longint offset;
         longint expected;
-        expected = k == source_filtered ? longint'(source_lead[k] - source_lead[k-1]) * 7 / 8 : 0;
+        expected = k == source_filtered && source_lead[k] < source_lead[k-1] ?
+                   longint'(source_lead[k] - source_lead[k-1]) * 7 / 8 : 0;
         offset   = stamp_offset(stamp_9, done_time[9]);
         if (offset > expected + 1_000 || offset < expected - 1_000) begin
           $display("ERROR frame %0d stamped %0d ns from its completion", k, offset);
@@ -1007,7 +1009,8 @@ module r_tick_tb;
       end
 
       // Frame 6 completes 4 us (0.2 of a period) early, inside the early
-      // bound. It is filtered and the loop stays locked.
+      // bound. It is filtered, stamped at its completion, and the loop stays
+      // locked.
       "jitter": begin
         for (int k = 0; k < 12; k++) begin
           lead.push_back(k == 6 ? 8_000 : 4_000);
@@ -1067,8 +1070,10 @@ module r_tick_tb;
   // Errors on the step bounds
   // ==========================================================================
 
-  // Reference loop of flow 9, with F in 1/8 ns and P and e in 1/32 ns. The
-  // states take the values of the unit's loop state.
+  // Reference loop of flow 9, with F and the stamp in 1/8 ns and P and e in
+  // 1/32 ns. F is the loop's completion, and the stamp is F in every update
+  // but the filter of an early frame (e < 0), which stamps the frame at its
+  // completion. The states take the values of the unit's loop state.
   typedef enum int {
     LOOP_NONE        = 0,
     LOOP_ONE         = 1,
@@ -1082,6 +1087,7 @@ module r_tick_tb;
     longint      f;
     longint      p;
     longint      q;
+    longint      stamp;
   } loop_model_t;
 
   loop_model_t model_9;
@@ -1150,11 +1156,16 @@ module r_tick_tb;
     return ((4 * m.f + m.q - (m.p >>> 3) + 31) >>> 5) - longint'(beyond);
   endfunction
 
+  // Kept out of line, because Verilator splits an initial process that grows
+  // too large and then loses the join of its fork.
   function automatic loop_model_t loop_update(input loop_model_t m, input longint s, output string outcome);
+    /* verilator no_inline_task */
     loop_model_t next;
     longint      e;
-    next = m;
-    e    = 32 * s - predicted(m);
+    next       = m;
+    e          = 32 * s - predicted(m);
+    // every update but the filter stamps the frame at its completion
+    next.stamp = 8 * s;
     if (m.state == LOOP_NONE) begin
       next.f     = 8 * s;
       next.state = LOOP_ONE;
@@ -1167,6 +1178,7 @@ module r_tick_tb;
     end else if (e <= late_bound(m) && e >= -early_bound(m) && m.state == LOOP_LOCKED) begin
       next.f     = (4 * m.f + m.p + (e >>> 3)) >>> 2;
       next.p     = m.p + (e >>> 5);
+      next.stamp = e < 0 ? 8 * s : next.f;
       outcome    = "filtered";
     end else if (e <= late_bound(m) && e >= -early_bound(m) && m.state == LOOP_PROVISIONAL) begin
       next.q     = m.p;
@@ -1243,7 +1255,7 @@ module r_tick_tb;
       errors++;
     end
     model_9  = next;
-    expected = ((next.f + 7) >>> 3) % 64'd4294967296;
+    expected = stamp_of(next);
 
     accept_time_9 = -1;
     alloc_time[9] = s - 2_000;
@@ -1531,7 +1543,7 @@ module r_tick_tb;
   int          round_failures = 0;
 
   function automatic longint stamp_of(input loop_model_t m);
-    return ((m.f + 7) >>> 3) % 64'd4294967296;
+    return ((m.stamp + 7) >>> 3) % 64'd4294967296;
   endfunction
 
   // Reference loop with one rounding of the filter changed. This function
@@ -1560,17 +1572,23 @@ module r_tick_tb;
       e32++;
     end
     sum    = predicted(m) + e8;
-    next.f = rounding == ROUND_F_UP ? (sum + 3) >>> 2 : sum >>> 2;
-    next.p = m.p + e32;
+    next.f     = rounding == ROUND_F_UP ? (sum + 3) >>> 2 : sum >>> 2;
+    next.p     = m.p + e32;
+    next.stamp = e < 0 ? 8 * s : next.f;
     return next;
   endfunction
 
   // Finds errors in whole ns from the rounded-down prediction, at most
   // ROUND_DEPTH frames, all filtered. The loop with the wrong rounding
-  // stays equal to the specified one until the last frame, whose stamp then
-  // differs and whose error has the given sign. A wrong e / 32 reaches the
-  // stamp only through the next prediction, so that loop may differ in P
-  // alone before the last frame.
+  // stays equal to the specified one until the frame where the wrong
+  // rounding acts, whose error has the given sign, and the stamp of the
+  // last frame then differs. With a positive sign that is the last frame.
+  // A frame with e < 0 is stamped at its completion whatever the rounding,
+  // so with a negative sign the rounding acts at the frame before the last,
+  // leaving F or P apart with equal stamps, and the last frame's stamp
+  // differs through its prediction. A wrong e / 32 reaches the stamp only
+  // through the next prediction, so with a positive sign that loop may
+  // differ in P alone before the last frame.
   function automatic logic round_search(input loop_model_t start, input rounding_t rounding, input int sign,
                                         output int found [$]);
     /* verilator no_inline_task */
@@ -1590,6 +1608,9 @@ module r_tick_tb;
         code  = n;
         good  = 1'b1;
         found.delete();
+        if (sign < 0 && depth < 2) begin
+          good = 1'b0;
+        end
         for (int k = 0; k < depth && good; k++) begin
           int     x;
           longint s;
@@ -1604,10 +1625,12 @@ module r_tick_tb;
           found.push_back(x);
           if (outcome != "filtered") begin
             good = 1'b0;
+          end else if (sign < 0 && k == depth - 2) begin
+            good = e < 0 && stamp_of(right) == stamp_of(wrong) && (right.f != wrong.f || right.p != wrong.p);
           end else if (k < depth - 1) begin
             good = right.f == wrong.f && (right.p == wrong.p || (rounding == ROUND_E32_ZERO && k == depth - 2));
           end else begin
-            good = stamp_of(right) != stamp_of(wrong) && (sign > 0 ? e > 0 : e < 0);
+            good = stamp_of(right) != stamp_of(wrong) && (sign < 0 || e > 0);
           end
         end
         if (good) begin
@@ -1711,7 +1734,8 @@ module r_tick_tb;
 
   // A wrong e / 8 or e / 32 differs from the specified one only for a
   // negative e, and a wrong e / 32 shows in the frame after it, whose
-  // error has either sign.
+  // error has either sign. With a negative sign the wrong rounding acts at
+  // a frame with e < 0, stamped at its completion, and shows at the next.
   rounding_t round_roundings [5] = '{ROUND_F_UP, ROUND_F_UP, ROUND_E8_ZERO, ROUND_E32_ZERO, ROUND_E32_ZERO};
   int        round_signs     [5] = '{1, -1, -1, 1, -1};
 

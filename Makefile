@@ -457,7 +457,8 @@ UNIT_SECONDS := 600
 # Named runs of a bench, each a simulation of its own; a bench not listed
 # runs its default test.
 UNIT_RUNS_r_tick_tb := drift guard skip early first period resume resume_first jitter bound round early_cadence \
-                       late_after_skip lock_late confirm_early displaced step_then_displaced
+                       late_after_skip lock_late confirm_early displaced step_then_displaced two_early \
+                       step_two_early two_late late_then_early
 UNIT_RUNS_w_side_tb := random short_slices room abort rx_reset disable high_offset cut later_fault
 
 .PHONY: unit-bench

@@ -27,7 +27,8 @@ T1 and T2 are the faults that those two changes mend. T6 is the pair of
 lost-frame cases that the second change of the TLL rule mends, and T7 to T9
 come from the review of that change. T10 is the lost-frame case that the third
 change mends, and T11 to T14 come from the review of that change and of its
-lock check against Q, which T11 led to.
+lock check against Q, which T11 led to. T15 is the set of lost-frame cases
+that the fourth change, the stamp rule of LOCKED, mends.
 
 Severity ranks the consequence of the failing case, from high (normal
 operation or the floorplan fails) to low (a figure, a margin or a rare
@@ -586,30 +587,29 @@ T11    Locked at 20 us, frame 20 0.3 P early (it   medium  The lock also asks th
        before T10 locked on P. After a skip, a             compares.
        late step of 0.2 P and a frame 0.074 P
        late, the median took 0.926 P.
-T12    Two successive displaced frames before the  medium  None. A median of three gaps cannot tell    not mended
-       lock that leave two equal gaps: after the           two displaced frames that leave two equal
-       enable, frames 0 and 1 early by 0.125 P             gaps from one displaced frame at the lock,
-       and 0.065 P (both within the bound) lock            and the rule before T10, which locked on
-       on 1.06 P, with stamps up to 0.19 P late.           the latest gap, lost frames after one
-       Frame 3 early by 0.216 P (it steps) and             displaced frame. README lists the
-       frame 4 by 0.108 P lock on 1.108 P, with            weakness.
-       stamps up to 0.24 P late. Over the
-       review's grid of frame 3 and 4
-       displacements, 8,273 of 150,400 cases lock
-       on a wrong P (17,176 with T10 alone, 45
-       with the rule before T10).
-T13    Rarer cases of T12's kind. An early step    low     None, as for T12. README lists them.        not mended
-       of 0.25 P to 0.284 P followed by a frame
-       0.112 P to 0.142 P early locks on up to
-       1.142 P, with stamps 0.229 P late. A
-       disagreement in CONFIRMING 0.13 P early
-       leaves Q at 1.13 P, which the lock takes
-       when the locking frame is 0.005 P to 0.13
-       P late. Of 60,000 random sequences with
-       three irregular frames, 15 lock later and
-       worse than with T10 alone. With 6% jitter
-       the lock comes at frame 3.71 on average,
-       against 3.49 before T11.
+T12    Two successive displaced frames before the  medium  Mended by T15. The lock still takes the     see T15
+       lock that leave two equal gaps: after the           equal gaps, since a median of three gaps
+       enable, frames 0 and 1 early by 0.125 P             cannot tell two displaced frames that
+       and 0.065 P (both within the bound) lock            leave two equal gaps from one displaced
+       on 1.06 P, and frame 3 early by 0.216 P             frame at the lock. No stamp lies after its
+       (it steps) and frame 4 by 0.108 P lock on           frame's completion, and every tick sends
+       1.108 P. Over the review's grid of frame 3          its own frame.
+       and 4 displacements, 8,273 of 150,400
+       cases lock on a wrong P (17,176 with T10
+       alone, 45 with the rule before T10). The
+       filter then stamped the frames after them
+       up to 0.19 P and 0.24 P late.
+T13    Rarer cases of T12's kind. An early step    low     Mended by T15 as for T12, with the stamps   see T15
+       of 0.25 P to 0.284 P followed by a frame            at or before completion. The lock's period
+       0.112 P to 0.142 P early locks on up to             and timing are as listed.
+       1.142 P. A disagreement in CONFIRMING 0.13
+       P early leaves Q at 1.13 P, which the lock
+       takes when the locking frame is 0.005 P to
+       0.13 P late. Of 60,000 random sequences
+       with three irregular frames, 15 lock later
+       and worse than with T10 alone. With 6%
+       jitter the lock comes at frame 3.71 on
+       average, against 3.49 before T11.
 T14    The top-level reference model and the loop  medium  Both models and the script follow the rule  bench,
        model of ``r_tick_tb`` locked on the                of T11. The README and the RTL comments     ``r_tick_tb``,
        latest gap after T10, so the bench's pass           were brought to it.                         scripts/tll_cases.py
@@ -619,6 +619,23 @@ T14    The top-level reference model and the loop  medium  Both models and the s
        scripts/tll_cases.py modelled the rule
        before T10 and printed figures that the
        spec no longer gave.
+T15    One flow at 20 us, guard band 0, frames of  medium  In LOCKED the filter keeps F in Q, which    ``r_tick_tb`` runs
+       two slices. Frames 3 us before each tick,           that state does not otherwise use, and      ``two_early``,
+       frames 0 and 1 2.5 us and 1.3 us earlier:           stamps the frame at s when e < 0 and at     ``step_two_early``,
+       the loop locks on 21.2 us, ticks 7 to 14            the new F otherwise, which then lies at or  ``two_late``,
+       each send the frame before the newest and           before s. Every other update stamps at s,   ``late_then_early``,
+       frame 14 is dropped. Frames 4 us before             so no stamp lies after its frame's          bench run ``tll``
+       each tick, frame 3 4.32 us and frame 4              completion. The filter, the steps and the   (flows 11 to 14),
+       2.16 us earlier: locked on 22.16 us, frame          lock are unchanged. Over the grid of two    ``tll_cases.py``
+       9 is dropped. Frames 2 and 3 1.2 us and             successive displacements within P / 8
+       2.4 us late: locked on 21.2 us, frame 10            (frames k and k + 1, k = 0 to 7, 3,528
+       is dropped. Frames 2 us before each tick,           cases) no later frame is stamped after its
+       frame 1 0.7 us late and frame 2 0.7 us              completion, against 111 cases stamped more
+       early: locked on 20.7 us, frame 13 is               than the larger displacement after it
+       dropped. A period taken too long at the             before.
+       lock by d made the filter stamp later
+       frames up to about 3.2 d after their
+       completion.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================

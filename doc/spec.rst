@@ -628,14 +628,18 @@ order of frames nor fill the queue.
 Eligibility and the TLL
 =======================
 
-The TLL is shared by all flows and handles one event per frame. It stamps the
+The TLL is shared by all flows and handles one event per frame. It takes the
 core copy of station time s in the cycle that it accepts a frame, and keeps
-for each flow a frame period P, a completion time F, an earlier gap Q and a
-loop state. Once a frame has been seen, the predicted completion is F + P and
-the error is e = s - (F + P), with F and P as stored before the frame. The gap
-s - F is the time since the last frame while the loop is not locked. The
-filter of the LOCKED state sets F to F + P + e / 8 and P to P + e / 32. The
-following table gives the loop states.
+for each flow a frame period P, a completion time F, an earlier gap Q, a loop
+state and the stamp of the newest frame. Once a frame has been seen, the
+predicted completion is F + P and the error is e = s - (F + P), with F and P
+as stored before the frame. The gap s - F is the time since the last frame
+while the loop is not locked. The filter of the LOCKED state sets F to
+F + P + e / 8 and P to P + e / 32, and stamps the frame at s when e < 0 and
+at the new F otherwise. The new F lies after s exactly when e < 0, so the
+stamp is the earlier of the two. Every other update stamps the frame at s.
+No frame is therefore stamped after its completion, whatever period the loop
+holds. The following table gives the loop states.
 
 =============  ==============================================================
 State          Meaning
@@ -702,16 +706,19 @@ and the loop locks on the source's own period.
 A frame displaced by d changes two adjacent gaps, one by d and the next by -d,
 so the median of three gaps is one that it left alone, and the loop locks on
 the source's period when one frame up to the lock is displaced within the
-agreement bound. Displaced at the frame that locks, the frame leaves F off the
-cadence by d, and the filter stamps the frames after it at most 7 d / 8 after
-their completion, with an overshoot of up to 0.37 d the other way. Two
-successive displaced frames can leave two equal gaps, and the median then
-takes them. After the enable, frames 0 and 1 early by 0.125 P and 0.065 P lock
-on 1.06 P, and the frames after them are stamped up to 0.19 P after their
-completion. In LOCKED a frame up to P / 4 early is filtered and stamped up to
-7/32 of P after its completion, and the frames after it up to 0.011 P after
-theirs. A frame up to P / 2 late is filtered and stamped before its
-completion, and the frames after it up to 0.072 P after theirs.
+agreement bound. The frame that locks, displaced by d, leaves F off the
+cadence by d, and when it is early the frames after it are stamped up to
+7 d / 8 before their completion. Two successive displaced frames can leave
+two equal gaps, and the median then takes them, so the loop locks on a period
+off by up to P / 16. While that period is long the frames after them are
+stamped at their completion, and while it is short before it, by up to
+0.225 P over displacements within P / 8, in steps of P / 80, of frames k and
+k + 1 for k from 0 to 7 after the enable. Frames 0 and 1 early by 0.125 P and
+0.065 P lock on 1.06 P at frame 3, and the loop stays locked with P within 1%
+of the source period from frame 27. In LOCKED a frame up to P / 4
+early is stamped at its completion, and the frames after it up to 0.036 P
+before theirs. A frame up to P / 2 late is stamped up to 7/16 of P before its
+completion, and the frames after it up to 0.021 P before theirs.
 
 A change of the source period by g, with the loop locked on P and a source
 without jitter, is relearned as the following table gives. Frames are counted
@@ -727,7 +734,7 @@ g < -P / 4                 frame 1 steps to the new period, frame 2 confirms it,
 -P / 4 <= g < -0.066 P     filtered until one frame steps early (frame 2 below
                            -32 P / 237), the frames after it take, confirm and
                            lock the new period within three frames, stamps up
-                           to 0.22 P late
+                           to 0.061 P early
 -0.066 P <= g < 0          filtered, P follows by e / 32 a frame
 0 < g <= 0.146 P           filtered, P follows by e / 32 a frame
 0.146 P < g <= P / 2       filtered until one frame steps late with P kept
@@ -741,23 +748,26 @@ g > P / 2                  frame 1 steps late with P kept, frames 2 and 3 take
 
 While P follows by e / 32, a growth of g raises the error to about 3.7 g
 before it decays, by a factor of about 0.94 a frame, and stamps are up to
-3.2 g early and up to 0.93 g late. A shrinkage stamps its frames up to
--3.2 g late. The bounds -0.066 P and 0.146 P are rounded to 0.001 P. P comes
+3.2 g early. A shrinkage of g stamps its frames up to 0.93 g early. The
+bounds -0.066 P and 0.146 P are rounded to 0.001 P. P comes
 within 1% of the new period after up to 39 frames. An early stamp shortens the
 guard band by as much, so repeat and drop can alternate until P has settled.
 The figures of this section come from scripts/tll_cases.py, a model of the
 rule in real numbers.
 
-The frame's eligibility stamp is the F written when it is accepted. A READY frame is
-eligible at tick time T when its stamp plus the flow's guard band is not later
-than T. A frame is not eligible until its stamp is written. The guard band
-keeps a frame that completes close to a tick, with jitter, on the same side of
-that tick at every period, so repeat and drop do not alternate.
+A READY frame is eligible at tick time T when its stamp plus the flow's guard
+band is not later than T. A frame is not eligible until its stamp is written.
+The guard band keeps a frame that completes close to a tick, with jitter, on
+the same side of that tick at every period, so repeat and drop do not
+alternate. With completions jittered uniformly within -j to j about the
+cadence, the stamps of a locked loop lie 0.24 j before the cadence on average,
+with a standard deviation of 0.38 j, from j before to 0.81 j after it.
 
-The TLL works in nanoseconds modulo 2^32 ns. It keeps F with 3 fraction bits
-and P and Q with 5 fraction bits, and only the stamp of each flow's newest
-stamped frame. An older READY frame completed earlier, so it is eligible
-whenever that stamp is. The error e is formed with 5 fraction bits, and e / 8
+The TLL works in nanoseconds modulo 2^32 ns. It keeps F and the stamp with 3
+fraction bits and P and Q with 5 fraction bits, and only the stamp of each
+flow's newest stamped frame. In LOCKED, where Q is not used, Q's register
+holds F and F's register the stamp. An older READY frame completed earlier,
+so it is eligible whenever that stamp is. The error e is formed with 5 fraction bits, and e / 8
 and e / 32 shift it right with its sign, so both round toward minus infinity in
 steps of 1/32 ns. The new F is then rounded down to its 3 fraction bits. The
 stamp is F rounded up to a whole nanosecond, and the rule above is compared

@@ -2895,7 +2895,7 @@ module fsync_tb;
     tll_skipped_frames();
   endtask
 
-  // Seven flows tick together every 20 us. Flow 3 skips frame 4, sends frame 6
+  // Twelve flows tick together every 20 us. Flow 3 skips frame 4, sends frame 6
   // 300 ns late and skips frame 9. Flow 4 skips frames 3 and 4 and sends
   // frame 6 11 us ahead of its prediction. Flow 5 sends frame 5 6 us early,
   // so the loop steps early and must then stamp frames 6 and 7 at their
@@ -2909,15 +2909,25 @@ module fsync_tb;
   // frame 9 1,480 ns earlier. The gaps of frames 9 and 10 then lie on the
   // same side of the period, and the loop must confirm again at frame 11
   // and lock on the source period at frame 12, or frames 13 to 16 are
-  // stamped after their ticks. Station time is held at every
+  // stamped after their ticks. Flows 11 to 14 send frames of two slices,
+  // with two successive frames displaced before the lock, so that the loop
+  // locks on a period longer than the source's, and no later frame may be
+  // stamped after its completion. Flow 11 completes its frames 3 us before
+  // each tick, frames 0 and 1 2.5 us and 1.3 us earlier (locked on 21.2 us).
+  // Flow 12 completes its frames 4 us before each tick, frame 3 4.32 us
+  // earlier, which steps early, and frame 4 2.16 us earlier (locked on
+  // 22.16 us). Flow 13 completes its frames 4 us before each tick, frames 2
+  // and 3 1.2 us and 2.4 us later (locked on 21.2 us). Flow 14 completes its
+  // frames 2 us before each tick, frame 1 0.7 us later and frame 2 0.7 us
+  // earlier (locked on 20.7 us). Station time is held at every
   // completion and every tick, so each stamp is exact, and the frames that
   // leave at each tick are compared with a fixed list.
   task automatic tll_skipped_frames();
-    localparam int     FLOWS = 8;
+    localparam int     FLOWS = 12;
     localparam int     TICKS = 17;
     localparam longint PERIOD = 20000;
-    int      flow_of[FLOWS] = '{3, 4, 5, 6, 7, 8, 9, 10};
-    int      slices[FLOWS] = '{1, 1, 1, 1, 2, 2, 2, 1};
+    int      flow_of[FLOWS] = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14};
+    int      slices[FLOWS] = '{1, 1, 1, 1, 2, 2, 2, 1, 2, 2, 2, 2};
 
     // A lead is the completion ahead of its tick in ns, 0 for a skipped
     // frame. A negative lead completes the frame after its own tick.
@@ -2936,11 +2946,23 @@ module fsync_tb;
                                     '{2500, 2500, 1500, 2500, 2500,  2500,  2500, 2500, 2500, 2500, 2500, 2500, 2500, 2500,
                                       2500, 2500, 2500},
                                     '{2000, 2000, 2000, 2000, 2000,  2000,  2000, 2000, 8000, 3480, 2000, 2000, 2000, 2000,
+                                      2000, 2000, 2000},
+                                    '{5500, 4300, 3000, 3000, 3000,  3000,  3000, 3000, 3000, 3000, 3000, 3000, 3000, 3000,
+                                      3000, 3000, 3000},
+                                    '{4000, 4000, 4000, 8320, 6160,  4000,  4000, 4000, 4000, 4000, 4000, 4000, 4000, 4000,
+                                      4000, 4000, 4000},
+                                    '{4000, 4000, 2800, 1600, 4000,  4000,  4000, 4000, 4000, 4000, 4000, 4000, 4000, 4000,
+                                      4000, 4000, 4000},
+                                    '{2000, 1300, 2700, 2000, 2000,  2000,  2000, 2000, 2000, 2000, 2000, 2000, 2000, 2000,
                                       2000, 2000, 2000}};
     int      sends[FLOWS][TICKS] = '{'{0, 1, 2, 3, 3, 5, 6, 7, 8, 8, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 2, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 3, 3, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
+                                     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
                                      '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16},
@@ -2957,7 +2979,7 @@ module fsync_tb;
     t0 = next_multiple(station_now() + 30000, PERIOD);
     for (int i = 0; i < FLOWS; i++) flow_context(flow_of[i], period_of_ns(20000.0), t0 % PERIOD, 0);
     station_hold(t0 - 10000, 10);
-    flows_enable(32'h0000_07f8);
+    flows_enable(32'h0000_7ff8);
     for (int i = 0; i < FLOWS; i++) egress_log_uid[flow_of[i]].delete();
     for (int i = 0; i < FLOWS; i++) egress_log_repeat[flow_of[i]].delete();
     egress_log_on = 1;

@@ -849,9 +849,12 @@ module r_tick_tb;
   // source_lead[k] ns before tick k, or after it where that is negative.
   // Tick k must send frame source_sent[k], as a repeat where tick k - 1 sent
   // it too, and source_drops frames are dropped in all. Every frame must be
-  // stamped within 1 us of its completion. The loop must lock at frame
-  // source_settled on source_ns within 1% and stay locked, and at frame
-  // source_locked_tick on source_locked_ns.
+  // stamped within 1 us of its completion, or source_early_ns before it, and
+  // no frame after the station time at which the loop accepted it. The loop
+  // must lock at frame source_settled and stay locked, with its period
+  // within 1% of source_ns from frame source_within on (source_settled
+  // unless given), and at frame source_locked_tick within 1% of
+  // source_locked_ns.
   // Frame source_filtered is displaced within the step bound and filtered:
   // early, it is stamped at its completion, and late, 7/8 of its delay
   // before its completion.
@@ -863,6 +866,8 @@ module r_tick_tb;
   int          source_drops;
   int          source_locked_tick;
   longint      source_locked_ns;
+  int          source_within;
+  longint      source_early_ns;
 
   function automatic void set_source(input frame_list_t lead, input int settled, input longint period_ns,
                                      input int filtered = -1, input int locked_tick = -1,
@@ -875,6 +880,8 @@ module r_tick_tb;
     source_drops       = 0;
     source_locked_tick = locked_tick;
     source_locked_ns   = locked_ns;
+    source_within      = settled;
+    source_early_ns    = 1_000;
   endfunction
 
   // Each source run has a single call of run_source, because Verilator
@@ -908,6 +915,7 @@ module r_tick_tb;
       end
       news    = requests_new[9];
       repeats = requests_repeat[9];
+      accept_time_9 = -1;
       while (longint'(core_time) < tick + window) begin
         advance_time(250);
       end
@@ -918,8 +926,13 @@ module r_tick_tb;
         expected = k == source_filtered && source_lead[k] < source_lead[k-1] ?
                    longint'(source_lead[k] - source_lead[k-1]) * 7 / 8 : 0;
         offset   = stamp_offset(stamp_9, done_time[9]);
-        if (offset > expected + 1_000 || offset < expected - 1_000) begin
+        if (offset > expected + 1_000 || offset < expected - source_early_ns) begin
           $display("ERROR frame %0d stamped %0d ns from its completion", k, offset);
+          errors++;
+        end
+        if (accept_time_9 < 0 || stamp_offset(stamp_9, accept_time_9) > 0) begin
+          $display("ERROR frame %0d stamped %0d ns after its acceptance at %0d ns", k,
+                   stamp_offset(stamp_9, accept_time_9), accept_time_9);
           errors++;
         end
       end
@@ -936,7 +949,8 @@ module r_tick_tb;
 
       target_ns = k == source_locked_tick ? source_locked_ns : source_ns;
       if ((k >= source_settled || k == source_locked_tick) && (seen_9 != u_tll.SEEN_LOCKED ||
-          period_9 * 100 < target_ns * 99 || period_9 * 100 > target_ns * 101)) begin
+          ((k >= source_within || k == source_locked_tick) &&
+           (period_9 * 100 < target_ns * 99 || period_9 * 100 > target_ns * 101)))) begin
         $display("ERROR tick %0d: loop state %0d, period %0d ns", k, seen_9, period_9);
         errors++;
       end
@@ -1059,6 +1073,60 @@ module r_tick_tb;
           lead.push_back(k == 2 ? 3_500 : 2_500);
         end
         set_source(lead, 3, 20_000);
+      end
+
+      // Two successive frames displaced before the lock. The loop locks on a
+      // period longer than the source's, and the frames after them, on the
+      // cadence, must each be stamped at or before their completion and
+      // leave at their own tick. The locked periods and the frames from
+      // which the loop stays locked with P within 1% of the source period
+      // come from scripts/tll_cases.py. Frames complete 3 us before each
+      // tick, frames 0 and 1 2.5 us and 1.3 us earlier; locked on 21.2 us at
+      // frame 3, within 1% from frame 27 in the model and 28 here, where the
+      // divisions round down.
+      "two_early": begin
+        for (int k = 0; k < 32; k++) begin
+          lead.push_back(k == 0 ? 5_500 : k == 1 ? 4_300 : 3_000);
+        end
+        set_source(lead, 3, 20_000, -1, 3, 21_200);
+        source_within   = 28;
+        source_early_ns = 1_500;
+      end
+
+      // Frames complete 4 us before each tick, frame 3 4.32 us earlier,
+      // which steps early, and frame 4 2.16 us earlier; locked on 22.16 us
+      // at frame 6. The error of the frames after it grows until frame 10
+      // steps early, and the loop locks again at frame 13 on the source
+      // period.
+      "step_two_early": begin
+        for (int k = 0; k < 18; k++) begin
+          lead.push_back(k == 3 ? 8_320 : k == 4 ? 6_160 : 4_000);
+        end
+        set_source(lead, 13, 20_000, -1, 6, 22_160);
+        source_early_ns = 1_500;
+      end
+
+      // Frames complete 4 us before each tick, frames 2 and 3 1.2 us and
+      // 2.4 us later; locked on 21.2 us at frame 3, within 1% from frame 26.
+      "two_late": begin
+        for (int k = 0; k < 30; k++) begin
+          lead.push_back(k == 2 ? 2_800 : k == 3 ? 1_600 : 4_000);
+        end
+        set_source(lead, 3, 20_000, -1, 3, 21_200);
+        source_within   = 26;
+        source_early_ns = 1_500;
+      end
+
+      // Frames complete 2 us before each tick, frame 1 0.7 us later and
+      // frame 2 0.7 us earlier; locked on 20.7 us at frame 3, within 1% from
+      // frame 23.
+      "late_then_early": begin
+        for (int k = 0; k < 27; k++) begin
+          lead.push_back(k == 1 ? 1_300 : k == 2 ? 2_700 : 2_000);
+        end
+        set_source(lead, 3, 20_000, -1, 3, 20_700);
+        source_within   = 23;
+        source_early_ns = 1_500;
       end
 
       default: return 1'b0;

@@ -458,7 +458,7 @@ UNIT_SECONDS := 600
 # runs its default test.
 UNIT_RUNS_r_tick_tb := drift guard skip early first period resume resume_first jitter bound round early_cadence \
                        late_after_skip lock_late confirm_early displaced step_then_displaced two_early \
-                       step_two_early two_late late_then_early
+                       step_two_early two_late late_then_early guard_early
 UNIT_RUNS_w_side_tb := random short_slices room abort rx_reset disable high_offset cut later_fault
 
 .PHONY: unit-bench

@@ -759,23 +759,29 @@ A READY frame is eligible at tick time T when its stamp plus the flow's guard
 band is not later than T. A frame is not eligible until its stamp is written.
 The guard band keeps a frame that completes close to a tick, with jitter, on
 the same side of that tick at every period, so repeat and drop do not
-alternate. With completions jittered uniformly within -j to j about the
-cadence, the stamps of a locked loop lie 0.24 j before the cadence on average,
-with a standard deviation of 0.38 j, from j before to 0.81 j after it.
+alternate. A filtered early frame is stamped at its completion, so the guard
+band must keep the cadence clear of the tick less the guard band by more than
+the largest early displacement expected. Otherwise an early frame leaves one
+tick sooner than the frames around it, and the frame before it is dropped and
+the early one repeated. With completions jittered uniformly within -j to j
+about the cadence, the stamps of a locked loop lie 0.24 j before the cadence
+on average, with a standard deviation of 0.38 j, from j before to 0.81 j
+after it.
 
 The TLL works in nanoseconds modulo 2^32 ns. It keeps F and the stamp with 3
 fraction bits and P and Q with 5 fraction bits, and only the stamp of each
-flow's newest stamped frame. In LOCKED, where Q is not used, Q's register
-holds F and F's register the stamp. An older READY frame completed earlier,
-so it is eligible whenever that stamp is. The error e is formed with 5 fraction bits, and e / 8
-and e / 32 shift it right with its sign, so both round toward minus infinity in
-steps of 1/32 ns. The new F is then rounded down to its 3 fraction bits. The
-stamp is F rounded up to a whole nanosecond, and the rule above is compared
-exactly in nanoseconds over a span of about 2 s either way. A frame found
-eligible at one visit stays eligible, so a READY frame that waits longer than
-that span is not lost. The TLL accepts a frame when the frame's flow comes to
-its visit position, once every 32 core cycles, and stamps it then. A frame
-accepted for the current visit is not yet eligible at that visit.
+flow's newest stamped frame. In LOCKED, where Q is not otherwise used, Q
+holds the completion of an early frame, which is then the stamp. An older
+READY frame completed earlier, so it is eligible whenever that stamp is. The
+error e is formed with 5 fraction bits, and e / 8 and e / 32 shift it right
+with its sign, so both round toward minus infinity in steps of 1/32 ns. The
+new F is then rounded down to its 3 fraction bits. The stamp is rounded up to
+a whole nanosecond, and the rule above is compared exactly in nanoseconds
+over a span of about 2 s either way. A frame found eligible at one visit
+stays eligible, so a READY frame that waits longer than that span is not
+lost. The TLL accepts a frame when the frame's flow comes to its visit
+position, once every 32 core cycles, and stamps it then. A frame accepted for
+the current visit is not yet eligible at that visit.
 
 ==============================================================================
 Send Queue and Egress

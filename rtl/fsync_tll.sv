@@ -56,6 +56,7 @@ module fsync_tll #(
   logic [F_BITS-1:0]     ring_f    [32];
   logic [P_BITS-1:0]     ring_p    [32];
   logic [P_BITS-1:0]     ring_q    [32];
+  logic                  ring_s    [32];
   logic [2:0]            loop_seen [NUM_FLOWS];
   logic                  sticky    [NUM_FLOWS][4];
 
@@ -75,21 +76,17 @@ module fsync_tll #(
   logic [31:0]           time2;
   logic [F_BITS-1:0]     f1;
   logic [P_BITS-1:0]     p1;
-  logic                  view_locked;
   logic                  stage1_load;
   logic                  stage1_clk;
 
-  // F, P and Q circulate in a ring that turns once per cycle with the view
-  // position: stage 0 holds the row of tll_view_flow, stage 1 the row read
-  // by stage 1 of the loop, and the loop's result enters at stage 3. The F
-  // ring holds the stamp. In CONFIRMING, Q is the gap that P replaced when
-  // the loop entered that state, read at the frame that locks. In LOCKED,
-  // Q is the loop's filtered completion and the stamp the lesser of it and
-  // the frame's completion. In every other state the loop's completion is
-  // the stamp. Stage 1 takes the loop's completion into a register when it
-  // accepts the frame.
-  assign p1          = ring_p[1];
-  assign view_locked = loop_seen[tll_view_flow] == SEEN_LOCKED;
+  // F, P, Q and S circulate in a ring that turns once per cycle with the
+  // view position: stage 0 holds the row of tll_view_flow, stage 1 the row
+  // read by stage 1 of the loop, and the loop's result enters at stage 3. Q
+  // is the gap that P replaced when the loop entered CONFIRMING, and is read
+  // only at the frame that locks. In LOCKED, which reads no Q, an early
+  // frame's completion goes to Q and S marks Q as the stamp.
+  assign f1 = ring_f[1];
+  assign p1 = ring_p[1];
 
   // A completion is taken when its flow is at the view position, so the one
   // row select serves both the scheduler's view and the loop. A flow comes
@@ -121,7 +118,6 @@ module fsync_tll #(
     flow1 <= tll_view_flow;
     time1 <= core_time[31:0];
     seen1 <= loop_seen[tll_view_flow];
-    f1    <= view_locked ? ring_q[0] : ring_f[0];
   end
 
   // ==========================================================================
@@ -167,8 +163,7 @@ module fsync_tll #(
   logic                  stage2_load;
   logic                  stage2_clk;
 
-  // f2 is read only by the filter of LOCKED, which keeps its completion in Q
-  assign f2 = ring_q[2];
+  assign f2 = ring_f[2];
   assign p2 = ring_p[2];
   assign q2 = ring_q[2];
 
@@ -225,6 +220,7 @@ module fsync_tll #(
   logic [F_BITS-1:0]     new_f;
   logic [P_BITS-1:0]     new_p;
   logic [P_BITS-1:0]     new_q;
+  logic                  new_s;
   logic [2:0]            new_seen;
   logic                  write_p;
   logic                  write_q;
@@ -266,15 +262,14 @@ module fsync_tll #(
 
   // Until the loop locks, every frame is stamped at its completion. A late
   // step keeps P, because the gap after skipped source frames spans several
-  // periods. In LOCKED the filtered completion goes to Q, and the stamp is
-  // the lesser of it and the frame's completion: the filtered completion
-  // lies after the frame's completion exactly when e < 0, so the stamp is
-  // the completion for an early frame and the filtered completion for one on
-  // time or late, and no stamp lies after its frame's completion.
+  // periods. The filtered F lies after the frame's completion exactly when
+  // e < 0, so such a frame is stamped at its completion from Q instead, and
+  // no stamp lies after its frame's completion.
   always_comb begin
     new_f    = {time2, 3'd0};
     new_p    = gap2;
     new_q    = p2;
+    new_s    = 1'b0;
     new_seen = SEEN_PROVISIONAL;
     write_p  = 1'b1;
     write_q  = 1'b0;
@@ -282,9 +277,10 @@ module fsync_tll #(
       new_seen = SEEN_ONE;
       write_p  = 1'b0;
     end else if (seen2 == SEEN_LOCKED && !stepped) begin
-      new_f    = error2[W_BITS-1] ? {time2, 3'd0} : filtered;
+      new_f    = filtered;
       new_p    = period;
-      new_q    = filtered;
+      new_q    = {time2, 3'd0};
+      new_s    = error2[W_BITS-1];
       new_seen = SEEN_LOCKED;
       write_q  = 1'b1;
     end else if (seen2 == SEEN_LOCKED && !error2[W_BITS-1]) begin
@@ -297,9 +293,7 @@ module fsync_tll #(
       write_q  = 1'b1;
     end else if (seen2 == SEEN_CONFIRMING && !stepped) begin
       new_p    = median;
-      new_q    = {time2, 3'd0};
       new_seen = SEEN_LOCKED;
-      write_q  = 1'b1;
     end
   end
 
@@ -317,19 +311,24 @@ module fsync_tll #(
     ring_f[0] <= ring_f[31];
     ring_p[0] <= ring_p[31];
     ring_q[0] <= ring_q[31];
+    ring_s[0] <= ring_s[31];
     ring_f[1] <= ring_f[0];
     ring_p[1] <= ring_p[0];
     ring_q[1] <= ring_q[0];
+    ring_s[1] <= ring_s[0];
     ring_f[2] <= ring_f[1];
     ring_p[2] <= ring_p[1];
     ring_q[2] <= ring_q[1];
+    ring_s[2] <= ring_s[1];
     ring_f[3] <= v2 ? new_f : ring_f[2];
     ring_p[3] <= v2 && write_p ? new_p : ring_p[2];
     ring_q[3] <= v2 && write_q ? new_q : ring_q[2];
+    ring_s[3] <= v2 ? new_s : ring_s[2];
     for (int k = 4; k < 32; k++) begin
       ring_f[k] <= ring_f[k-1];
       ring_p[k] <= ring_p[k-1];
       ring_q[k] <= ring_q[k-1];
+      ring_s[k] <= ring_s[k-1];
     end
   end
 
@@ -393,8 +392,9 @@ module fsync_tll #(
   // Stamp view
   // ==========================================================================
 
-  // Completions are taken only at their flow's view, so F already holds the
-  // stamp of every READY frame of the flow except one taken for this view.
+  // Completions are taken only at their flow's view, so the row already
+  // holds the stamp of every READY frame of the flow except one taken for
+  // this view.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (rst || !cmp_live) begin
@@ -408,11 +408,11 @@ module fsync_tll #(
   end
 
   // The stamp is F rounded up to a whole nanosecond, so "stamp + guard <= T"
-  // with an integer tick time T holds exactly when it holds for F itself.
-  // It is formed from the row at stage 31, two cycles ahead of its view.
-  // The rounding carry is summed in two halves, the low half and the
-  // incremented high half from stage 30, since stage 31 holds that row one
-  // cycle later.
+  // with an integer tick time T holds exactly when it holds for F itself,
+  // or Q where S is set, a whole nanosecond already. It is formed from the
+  // row at stage 31, two cycles ahead of its view. The rounding carry is
+  // summed in two halves, the low half and the incremented high half from
+  // stage 30, since stage 31 holds that row one cycle later.
   localparam int STAMP_LOW  = STAMP_BITS / 2;
   localparam int STAMP_HIGH = STAMP_BITS - STAMP_LOW;
 
@@ -421,9 +421,11 @@ module fsync_tll #(
   logic [STAMP_BITS-1:0]   stamp_ahead;
 
   always_ff @(posedge clk) begin
-    stamp_low       <= (STAMP_LOW + 1)'(ring_f[30][3 +: STAMP_LOW]) + (STAMP_LOW + 1)'(|ring_f[30][2:0]);
+    stamp_low       <= ring_s[30] ? (STAMP_LOW + 1)'(ring_q[30][3 +: STAMP_LOW]) :
+                       (STAMP_LOW + 1)'(ring_f[30][3 +: STAMP_LOW]) + (STAMP_LOW + 1)'(|ring_f[30][2:0]);
     stamp_high_next <= ring_f[30][3 + STAMP_LOW +: STAMP_HIGH] + STAMP_HIGH'(1);
-    stamp_ahead     <= {stamp_low[STAMP_LOW] ? stamp_high_next : ring_f[31][3 + STAMP_LOW +: STAMP_HIGH],
+    stamp_ahead     <= {stamp_low[STAMP_LOW] ? stamp_high_next :
+                        ring_s[31] ? ring_q[31][3 + STAMP_LOW +: STAMP_HIGH] : ring_f[31][3 + STAMP_LOW +: STAMP_HIGH],
                         stamp_low[STAMP_LOW-1:0]};
     tll_elig_stamp  <= stamp_ahead;
   end

@@ -868,6 +868,7 @@ module r_tick_tb;
   longint      source_locked_ns;
   int          source_within;
   longint      source_early_ns;
+  int          source_guard;
 
   function automatic void set_source(input frame_list_t lead, input int settled, input longint period_ns,
                                      input int filtered = -1, input int locked_tick = -1,
@@ -882,6 +883,7 @@ module r_tick_tb;
     source_locked_ns   = locked_ns;
     source_within      = settled;
     source_early_ns    = 1_000;
+    source_guard       = 0;
   endfunction
 
   // Each source run has a single call of run_source, because Verilator
@@ -893,7 +895,7 @@ module r_tick_tb;
     int     news;
     int     repeats;
     period = 64'd20_000 << 16;
-    write_context(9, period, 0, 0);
+    write_context(9, period, 0, source_guard);
     core_time_valid = 1'b1;
     flow_enable[9]  = 1'b1;
     tick = first_tick_after(longint'(core_time) + 20_000, 0, period) >>> 16;
@@ -936,12 +938,17 @@ module r_tick_tb;
           errors++;
         end
       end
-      if (sent_9.size() != 1 || sent_9[0] != source_sent[k]) begin
+      if (source_sent[k] < 0 ? sent_9.size() != 0 : sent_9.size() != 1 || sent_9[0] != source_sent[k]) begin
         $display("ERROR tick %0d sent %0d frames, the first frame %0d, expected frame %0d", k, sent_9.size(),
                  sent_9.size() != 0 ? sent_9[0] : -1, source_sent[k]);
         errors++;
       end
-      if (requests_new[9] - news != (repeated ? 0 : 1) || requests_repeat[9] - repeats != (repeated ? 1 : 0)) begin
+      if (source_sent[k] < 0 && (requests_new[9] != news || requests_repeat[9] != repeats)) begin
+        $display("ERROR tick %0d: %0d new, %0d repeat, expected none", k, requests_new[9] - news,
+                 requests_repeat[9] - repeats);
+        errors++;
+      end else if (source_sent[k] >= 0 && (requests_new[9] - news != (repeated ? 0 : 1) ||
+                                            requests_repeat[9] - repeats != (repeated ? 1 : 0))) begin
         $display("ERROR tick %0d: %0d new, %0d repeat", k, requests_new[9] - news, requests_repeat[9] - repeats);
         errors++;
       end
@@ -1127,6 +1134,26 @@ module r_tick_tb;
         set_source(lead, 3, 20_000, -1, 3, 20_700);
         source_within   = 23;
         source_early_ns = 1_500;
+      end
+
+      // Guard band of 39 x 128 ns (4,992 ns), frames 4,892 ns before each
+      // tick, so each frame misses its own tick by 100 ns and leaves at the
+      // next. Frame 20 completes 200 ns earlier. Filtered with e < 0, it is
+      // stamped at its completion and leaves at its own tick, so frame 19 is
+      // never sent and tick 21 repeats frame 20. A guard band that keeps the
+      // cadence clear of the tick less the guard by more than the early
+      // displacement keeps every frame on one side.
+      "guard_early": begin
+        for (int k = 0; k < 26; k++) begin
+          lead.push_back(k == 20 ? 5_092 : 4_892);
+        end
+        set_source(lead, 3, 20_000);
+        source_guard = 39;
+        source_sent.delete();
+        for (int k = 0; k < 26; k++) begin
+          source_sent.push_back(k == 0 ? -1 : k < 20 ? k - 1 : k == 20 ? 20 : k - 1);
+        end
+        source_drops = 1;
       end
 
       default: return 1'b0;

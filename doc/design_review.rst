@@ -28,7 +28,8 @@ lost-frame cases that the second change of the TLL rule mends, and T7 to T9
 come from the review of that change. T10 is the lost-frame case that the third
 change mends, and T11 to T14 come from the review of that change and of its
 lock check against Q, which T11 led to. T15 is the set of lost-frame cases
-that the fourth change, the stamp rule of LOCKED, mends.
+that the fourth change, the stamp rule of LOCKED, mends, and T16 and T17 come
+from the review of that change.
 
 Severity ranks the consequence of the failing case, from high (normal
 operation or the floorplan fails) to low (a figure, a margin or a rare
@@ -619,23 +620,41 @@ T14    The top-level reference model and the loop  medium  Both models and the s
        scripts/tll_cases.py modelled the rule
        before T10 and printed figures that the
        spec no longer gave.
-T15    One flow at 20 us, guard band 0, frames of  medium  In LOCKED the filter keeps F in Q, which    ``r_tick_tb`` runs
-       two slices. Frames 3 us before each tick,           that state does not otherwise use, and      ``two_early``,
-       frames 0 and 1 2.5 us and 1.3 us earlier:           stamps the frame at s when e < 0 and at     ``step_two_early``,
-       the loop locks on 21.2 us, ticks 7 to 14            the new F otherwise, which then lies at or  ``two_late``,
-       each send the frame before the newest and           before s. Every other update stamps at s,   ``late_then_early``,
-       frame 14 is dropped. Frames 4 us before             so no stamp lies after its frame's          bench run ``tll``
-       each tick, frame 3 4.32 us and frame 4              completion. The filter, the steps and the   (flows 11 to 14),
-       2.16 us earlier: locked on 22.16 us, frame          lock are unchanged. Over the grid of two    ``tll_cases.py``
-       9 is dropped. Frames 2 and 3 1.2 us and             successive displacements within P / 8
-       2.4 us late: locked on 21.2 us, frame 10            (frames k and k + 1, k = 0 to 7, 3,528
-       is dropped. Frames 2 us before each tick,           cases) no later frame is stamped after its
-       frame 1 0.7 us late and frame 2 0.7 us              completion, against 111 cases stamped more
-       early: locked on 20.7 us, frame 13 is               than the larger displacement after it
-       dropped. A period taken too long at the             before.
-       lock by d made the filter stamp later
+T15    One flow at 20 us, guard band 0, frames of  medium  In LOCKED a filtered frame is stamped at s  ``r_tick_tb`` runs
+       two slices. Frames 3 us before each tick,           when e < 0 and at the new F otherwise,      ``two_early``,
+       frames 0 and 1 2.5 us and 1.3 us earlier:           which then lies at or before s. The         ``step_two_early``,
+       the loop locks on 21.2 us, ticks 7 to 14            completion goes to Q, which LOCKED does     ``two_late``,
+       each send the frame before the newest and           not read, and a one-bit ring S marks Q as   ``late_then_early``,
+       frame 14 is dropped. Frames 4 us before             the stamp. Every other update stamps at s,  bench run ``tll``
+       each tick, frame 3 4.32 us and frame 4              so no stamp lies after its frame's          (flows 11 to 14),
+       2.16 us earlier: locked on 22.16 us, frame          completion. The filter, the steps and the   ``tll_cases.py``
+       9 is dropped. Frames 2 and 3 1.2 us and             lock are unchanged. Over the grid of two
+       2.4 us late: locked on 21.2 us, frame 10            successive displacements within P / 8
+       is dropped. Frames 2 us before each tick,           (frames k and k + 1, k = 0 to 7, 3,528
+       frame 1 0.7 us late and frame 2 0.7 us              cases) no later frame is stamped after its
+       early: locked on 20.7 us, frame 13 is               completion, against 111 cases stamped more
+       dropped. A period taken too long at the             than the larger displacement after it
+       lock by d made the filter stamp later               before.
        frames up to about 3.2 d after their
        completion.
+T16    Guard band 5 us, loop locked at 20 us,      medium  None. A rule that never stamps after the    ``r_tick_tb`` run
+       frames 0.1 us after the tick less the               completion must stamp an early frame at it  ``guard_early``
+       guard band, so each leaves at the next              or before it, so early displacements are
+       tick. Frame 20 0.2 us early was filtered            no longer absorbed. The spec states that
+       and stamped 0.175 us after its completion,          the guard band must keep the cadence clear
+       still after the tick less the guard band.           of the tick less the guard band by more
+       It is now stamped at its completion and             than the largest early displacement
+       leaves at its own tick, so frame 19 is              expected, and gives the stamps' spread
+       dropped and frame 20 repeated. With                 under jitter.
+       completions jittered uniformly within j =
+       0.05 P and the cadence 0.4 j after the tick
+       less the guard band, 803 repeat and drop
+       pairs in 3,900 frames against 63 with the
+       filtered stamp.
+T17    The README's list of weaknesses still gave  low     README brought to the rule.                 README
+       the stamps up to 0.19 P and 0.24 P late
+       after two displaced frames, which the rule
+       of T15 no longer makes.
 =====  ==========================================  ======  ==========================================  ===================
 
 ==============================================================================
@@ -935,6 +954,23 @@ not in the tree. The sign-off design check passes 14 of 14 items on this RTL,
 and the bench check 18 of 19, where ``errors`` at seed 4 reads
 ``CNT_FRAMES_DROPPED`` 3 against 5 as before. The top-level reference model
 still steps at P / 2 on both sides without the PROVISIONAL state.
+
+T15 to T17 come from a review of the stamp rule of T15 in its first
+arrangement (commit 9207f55), in which Q held F in LOCKED and the F ring the
+stamp. An integer model of the specification's rule, written for the review,
+was run against ``fsync_tll`` over 32 flows, half of them starting near the
+2^32 ns wrap, with periods from 1 us to 20 ms, jitter up to P / 3, skips,
+period changes and one-cycle disables: about 3.45 million frames in six seeds
+with no difference in any stamp, loop state or row, and no stamp after its
+completion. Two mutated copies of the unit gave about 16,000 differences
+each, and ``r_tick_tb`` failed 7 to 18 of its 21 runs on each of four. The
+figures of the specification's TLL section were compared with
+scripts/tll_cases.py and agree. The arrangement of commit ec10188, with F
+kept as before and the early frame's completion in Q marked by the S ring,
+was then run against the same model (six seeds, 1.27 million frames, no
+difference; 26,331 differences with S held at 0). The top-level bench and
+the scheduler's RTL were not part of that review, whose figures for T16 come
+from a model of eligibility of its own.
 
 The following were worked through and found to hold without a change: the OCC
 sequence through shift, capture and back to shift, the crossing-buffer depth

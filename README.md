@@ -8,7 +8,7 @@ time. The block is one flat ASAP7 hard macro, `hoopoe_fsync`, with twelve SRAM m
 at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed capture modes.
 
 Release 1.0 is signed off and is the released design. Main holds the clock gates and the clock network
-sized for power of release 1.1 and the mends of nine functional faults found at the ports (section
+sized for power of release 1.1 and the mends of ten functional faults found at the ports (section
 Functional mends on main). Main was laid out again as pass 16 (runs/pass16.rst): its sign-off run gave SIGNOFF PASS, 27 checks passed.
 The core clock meets its skew limit and misses its insertion limit at SS by 5.3 ps (355.3 ps against
 350 ps; section Release 1.1 on main).
@@ -27,7 +27,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates, flow changes and the nine functional mends landed; pass 16 (section Release 1.1 on main) is the layout of main; sign-off command passes; core insertion at SS open |
+| 1.1 | main | RTL clock gates, flow changes and the ten functional mends landed; pass 16 (section Release 1.1 on main) is the layout of main; sign-off command passes; core insertion at SS open |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -41,8 +41,9 @@ its final stage has no clock ECO. The sections Status, Open items of 1.0 and Rel
 ## Functional mends on main
 
 Five faults at the ports were found on the RTL of commit 58d0565, two more on the mends of the first
-and fourth, found on commit 2108f4e, and two more on those mends, found on commit 2cc3c1c (the last four
-rows). All are mended on main. Release 1.0 carries the
+and fourth, found on commit 2108f4e, two more on those mends, found on commit 2cc3c1c (the sixth to
+ninth rows), and one more on the median lock, found on commit 836b180 (the last row). All are mended on
+main. Release 1.0 carries the
 first five: its RTL has the same TLL step rule, the same divider load, peer reset copies used as data, the
 same drop entry in the writer and the same drop-and-reread path in the reader. Each mend has a test that
 fails on the RTL before it and passes after it. The following table gives them.
@@ -58,14 +59,16 @@ fails on the RTL before it and passes after it. The following table gives them.
 | A first slice of a disabled flow, or one that got no room, counted a dropped frame at its first beat, also when a protocol error later in the slice meant the frame was never stored | the count waits for the slice's last beat, and an abort entry or an rx flush clears it | bench run `errors` |
 | A frame displaced by 1 us of a 20 us period at the frame that locked the loop, or at the one before it, was taken into the period, and the filter stamped the frames after it on the cadence up to 3.3 us late, so that ticks repeated one frame and dropped another | the loop keeps the gap that the period replaced on entry to CONFIRMING, and locks on the median of the last three gaps once the new gap agrees with both others (review rows T10 and T11) | bench run `tll` (flows 7 to 9), unit bench `r_tick_tb` runs `lock_late`, `confirm_early`, `displaced` and `step_then_displaced` |
 | A later slice with no frame open and a fault of its own counted two protocol errors | the slice's start entry marks it, and its abort entry adds no count; doc/interface.rst says that a slice counts once | bench run `errors`, unit bench `w_side_tb` run `later_fault` |
+| After two successive displaced frames before the lock (frames 0 and 1 early by 2.5 us and 1.3 us of a 20 us period, for one), the loop locked on a period up to P / 16 too long and the filter stamped the frames after them on the cadence up to about 3.2 times that error after their completion, so a tick repeated a frame and a later frame was dropped | in LOCKED a filtered frame is stamped at its completion when e < 0 and at the filtered F otherwise, which then lies at or before its completion, so no stamp lies after its frame's completion (review rows T15 to T17; the filter, steps and lock are unchanged) | bench run `tll` (flows 11 to 14), unit bench `r_tick_tb` runs `two_early`, `step_two_early`, `two_late`, `late_then_early` and `guard_early` |
 
 The TLL and realignment changes are architecture changes, read against the requirements and the
 specification by a reviewer who had no part in them: doc/design_review.rst rows T1 to T5, three of which
 led to the further mends above (the quarter-period early bound, the statement of period changes and the
 bound with abandoned divisions). The second change of the TLL rule had the same review, rows T6 to T9: it
 led to corrected figures and reference models brought to the new rule. The third, the median lock, had it
-too, rows T10 to T14: it led to the lock's agreement with Q (T11), and left the cases of two displaced
-frames of T12 and T13 unmended. The reader's skid entries add about 850 flops: synthesis of main gives
+too, rows T10 to T14: it led to the lock's agreement with Q (T11). The fourth, the stamp rule of LOCKED,
+mends the cases of two displaced frames of T12 and T13 (row T15), and its review found the cost of the rule
+for a frame early near the guard band (T16), which the specification now states. The reader's skid entries add about 850 flops: synthesis of main gives
 80,786 cells and 21,324 sequential cells, against 77,658 and 20,464 for commit 58d0565 in the same flow.
 Twelve sentences of the specification, the interface and the integration notes were corrected in the same
 round. `make unit-bench` now builds and runs every unit bench, and `make ci` runs it.
@@ -267,11 +270,12 @@ Main (release 1.1 and the functional mends):
 - Weaknesses of the mends, found by reasoning or by probes and not mended: in the scheduler, with an output
   period shorter than the wait for the divider, a flow can realign a second time after its late first tick
   and lose further ticks (4 ticks at 24 flows with a 1 us period in a probe); in the TLL, two successive
-  displaced frames before the lock that leave two equal gaps are taken into the period (after the enable,
-  frames 0 and 1 early by 0.125 P and 0.065 P lock on 1.06 P and the frames after them are stamped up to
-  0.19 P late, and a frame that steps early by 0.216 P followed by one early by 0.108 P, up to 0.24 P late),
-  with the rarer cases of review row T13, and a source whose gaps alternate by more than 1/17 of P does not
-  lock, so its stamps are not filtered; a receiver that stalls
+  displaced frames before the lock that leave two equal gaps are taken into the period, so the loop can
+  lock on a period up to P / 16 off (1.06 P after frames 0 and 1 early by 0.125 P and 0.065 P, with P within
+  1% from frame 27), and the frames after them are then stamped up to 0.225 P before their completion, never
+  after it; a filtered early frame is stamped at its completion, so a guard band closer to the cadence than
+  the early displacements drops the frame before an early one and repeats it (review row T16); and a source
+  whose gaps alternate by more than 1/17 of P does not lock, so its stamps are not filtered; a receiver that stalls
   keeps the reader's skid entries in use, which costs switching power that the workload, without stalls,
   does not show.
 - The tests of the unstored-frame mend tell the mend apart only with the fault after the first beat: a
@@ -293,8 +297,8 @@ Main (release 1.1 and the functional mends):
   d076430 for mutants 15 and 104).
 - The twelve bench runs take about 69 to 99 s together on main (signoff's note, 95 s in the sign-off run of
   pass 16, 99 s in a design and bench run with the read-back tests beside another bench run), over the 40 s that keeps gatesim and mutants quick. With the TLL's e / 8 or e / 32 rounded toward zero or its
-  F rounded up, run `round` of `r_tick_tb` fails and every other run of that bench passes. The top-level
-  bench was not run against those changes. No test abandons a division (review row T5).
+  F rounded up (one-line changes to the RTL of commit ec10188), runs `round` and `displaced` of `r_tick_tb`
+  fail and its other 20 runs pass. The top-level bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
   crossing list names as a crossing source, and the TLL and scheduler rings (4,960 flops), which shift in
   every cycle. `make eco-clock` stays as a trial target of release 1.0 and stops on a gate leaf (review row

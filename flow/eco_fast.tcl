@@ -236,8 +236,15 @@ proc fast_swap {odb_inst suffix} {
 
 set slew_pins [fast_slew_violators]
 set slew_nets [dict create]
+# The timer prints bus brackets bare, while the database keeps them escaped
+# in the names that synthesis gave its registers.
 foreach pin $slew_pins {
   set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set slash [string last / $pin]
+    set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$block findITerm $inst_name/[string range $pin [expr {$slash + 1}] end]]
+  }
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     puts "eco_fast: cannot find the net of $pin"
     exit 1

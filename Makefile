@@ -71,7 +71,7 @@ CTS_INPUTS       := $(STAMPS)/place.sum flow/cts.mk flow/cts_pre.tcl flow/cts_po
                     constraints/hoopoe_fsync_shift.sdc constraints/hoopoe_fsync_capture.sdc
 ROUTE_INPUTS     := $(STAMPS)/cts.sum flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     := $(STAMPS)/route.sum flow/eco.tcl flow/eco_load.tcl flow/eco_check.tcl flow/eco_apply.tcl \
-                    flow/eco_fast.tcl flow/eco_hold_move.tcl \
+                    flow/eco_fast.tcl flow/eco_hold_move.tcl flow/eco_slew.tcl \
                     flow/final_pre.tcl flow/final_post.tcl
 
 .PHONY: FORCE
@@ -212,7 +212,8 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(MAKE) --no-print-directory eco-hold-move
 	$(MAKE) --no-print-directory eco-swaps
 	$(call ORFS_RUN,flow/eco_apply.tcl,6_1_eco_apply)
-	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory eco-slew
+	cp $(RESULTS)/6_1_slew.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 	grep "^final_post:" -A8 $(LOGS)/6_report.log || true
 
@@ -232,9 +233,10 @@ ECO_SCENES  = $(foreach mode,$(MODES),$(mode)_slow $(mode)_fast)
 
 .PHONY: eco-swaps
 # Load split of the nets over the slew limit on the routed database, after
-# the threshold swaps, into 6_1_slew.odb. It is kept out of the final stage,
-# because its detailed route on pass 6 stopped with DRT-1231 on a scan
-# enable pin that it had not touched (runs/pass6.rst).
+# the threshold swaps, into 6_1_slew.odb, part of the final stage. Its
+# detailed route on pass 6 stopped with DRT-1231 on a scan enable pin that
+# it had not touched (runs/pass6.rst); with no net over the limit the
+# database is written unchanged.
 # Clock ECO on the filled database (flow/eco_clock_pick.tcl and
 # flow/eco_clock.tcl), a trial outside the final stage:
 # BUFx24 for the tree stages above the registers clocked later than 347 ps

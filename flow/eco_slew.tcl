@@ -11,7 +11,7 @@ read_db $::env(RESULTS_DIR)/6_1_eco.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(FSYNC_FLOW_SDC)
+read_sdc $::env(SDC_FILE)
 set spef $::env(RESULTS_DIR)/6_1_eco.spef
 if {![file readable $spef]} {
   puts "eco_slew: missing $spef"
@@ -53,9 +53,10 @@ if {[llength $nets] == 0} {
 # ============================================================================
 
 # The loads of each net are cut in halves along their longer spread until
-# a group holds at most 24 pins, and each group gets a buffer at its
-# middle. The driver then sees a few buffer inputs instead of the whole
-# wire tree. A stronger driver alone left 110 pins over the limit in the
+# a group holds at most 24 pins, and each group gets a buffer halfway
+# between the driver and the group's middle. The driver then sees a few
+# buffer inputs instead of the whole wire tree, and a long wire is cut in
+# two. A stronger driver alone left 110 pins over the limit in the
 # threshold swap ECO, because the wire itself is slow.
 set group_size 24
 
@@ -97,6 +98,9 @@ foreach name $nets {
     set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
     lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+  set driver_box [[[$odb_net getFirstOutput] getInst] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
   set groups [split_loads $loads $group_size]
   foreach group $groups {
     set x 0
@@ -105,8 +109,8 @@ foreach name $nets {
       set x [expr {$x + [lindex $load 1]}]
       set y [expr {$y + [lindex $load 2]}]
     }
-    set x [ord::dbu_to_microns [expr {$x / [llength $group]}]]
-    set y [ord::dbu_to_microns [expr {$y / [llength $group]}]]
+    set x [ord::dbu_to_microns [expr {($x / [llength $group] + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y / [llength $group] + $driver_y) / 2}]]
     incr added
     insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $group {lindex $load 0}] \
       -location [list $x $y] -buffer_name slew_buf_$added -net_name slew_net_$added

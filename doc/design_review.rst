@@ -422,6 +422,16 @@ S37    On the routed pass 16 the core registers    medium  The final stage gives
        leaves near the root, which the tree                clocks a register within 2 ps of the
        builder balances by their inputs alone.             latest (flow/eco.tcl, and make
                                                            leaf-balance as a what-if report).
+S38    On the routed pass 17 the final stage       medium  The lookup escapes the brackets of the      signoff electrical
+       stopped in its FF session of func: the one          instance name (flow/eco_fast.tcl). The      on run ``pass17``
+       data pin over the slew limit,                       final stage then runs the load split of
+       u_reader.bq_addr[4]$_DFF_P_/D, was named            flow/eco_slew.tcl after the swaps, with
+       with bare bus brackets, and the database            each buffer halfway between the driver and
+       lookup found no net. The net, from                  its load group, and routes the touched
+       place11771 (BUFx5) 142 um away to three             nets again.
+       loads, stayed 54 ps over the 320 ps limit
+       after the swaps, which cannot mend a slow
+       wire.
 G1     The gate wrapper fixes ICGx2_ASAP7_75t_L,   high    The tree stage gives each gate and each of  clock-report at the
        which the flow neither resizes nor swaps.           its copies the SLVT gate cell that suits    tree stage and
        At a leaf load of 16 fF it is 29 ps slower          its load, and a gate stands in the place    global route (runs/

@@ -62,7 +62,12 @@ swaps. The trial 57f56a5 rows are the leaf sizing trial of runs/pass16.rst on
 the placement of that commit's RTL, the second global route row with the
 setup repair of review row S35, and the pass16 rows the stages of that pass,
 the global route row with the setup after that repair and before the hold
-sessions, and the GDS row the timing of its sign-off run. The place_t rows are the placement snapshots of
+sessions, and the GDS row the timing of its sign-off run. The ``trial
+9207f55`` row is the tree stage of the first arrangement of the stamp rule
+and the ``ref 836b180`` row the same stage of commit 836b180 at 6 threads,
+both after the tree stage's repair and before its hold sessions, and the
+pass17 rows those of runs/pass17.rst, the GDS row with the final stage's
+check sessions and the slew ECO. The place_t rows are the placement snapshots of
 runs/place_timing.rst, timed at the legal placement with ideal clocks, with
 hold read with ideal clocks and the cell count in that record instead of an
 area.
@@ -176,4 +181,9 @@ trial 57f56a5  24         grt, setup repair    +10.4      not read  +10.0      0
 pass16         24         clock tree, hold     +34.4      not read  +10.8      not run   not run  not read
 pass16         24         global route         +10.0      not read  +10.0      0         not run  not read
 pass16         24         GDS                  +15.6      not read  +1.0       0         0        14,865
+trial 9207f55  24         clock tree           -87.3      -3.18     not run    not run   not run  not read
+ref 836b180    24         clock tree           +34.4      0         not run    not run   not run  not read
+pass17         24         clock tree, hold     +25.6      0         +11.0      not run   not run  not read
+pass17         24         global route         +10.4      0         +9.4       0         not run  not read
+pass17         24         GDS                  +11.1      not read  +3.1       0         0        not read
 =============  =========  ===================  =========  ========  =========  ========  =======  ===============

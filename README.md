@@ -9,9 +9,11 @@ at the slow corner (SS, 0.63 V, 100 C) in functional, scan shift and at-speed ca
 
 Release 1.0 is signed off and is the released design. Main holds the clock gates and the clock network
 sized for power of release 1.1 and the mends of ten functional faults found at the ports (section
-Functional mends on main). Main was laid out again as pass 16 (runs/pass16.rst): its sign-off run gave SIGNOFF PASS, 27 checks passed.
-The core clock meets its skew limit and misses its insertion limit at SS by 5.3 ps (355.3 ps against
-350 ps; section Release 1.1 on main).
+Functional mends on main). The layout of main's RTL is pass 17 (runs/pass17.rst, RTL of commit ec10188,
+final stage of commit b82ae26): its sign-off run gave SIGNOFF PASS, 27 checks passed. Its core clock misses both clock limits at SS, insertion
+361.0 ps against 350 ps and skew 81.9 ps against 80 ps (section Release 1.1 on main). The last layout
+that met the skew limit and passed every own check that ran on it is pass 16 (runs/pass16.rst), of the RTL
+of commit 836b180 with its stage inputs at commit 0e04e39 (SIGNOFF PASS, 27 checks, insertion 355.3 ps).
 
 ![Routed hoopoe_fsync](runs/hoopoe_fsync_route.png)
 
@@ -27,7 +29,7 @@ in doc/integration.rst and the design review table is doc/design_review.rst.
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | 2b6018f (layout of 651593a, sign-off steps of b9ada0e) | signed off, released |
-| 1.1 | main | RTL clock gates, flow changes and the ten functional mends landed; pass 16 (section Release 1.1 on main) is the layout of main; sign-off command passes; core insertion at SS open |
+| 1.1 | main | RTL clock gates, flow changes and the ten functional mends landed; pass 17 (section Release 1.1 on main) is the layout of main; core insertion and skew at SS open |
 
 Release 1.0 rebuilds from its own commit with the tools listed under Tools:
 
@@ -170,7 +172,7 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   400 `fsync_clk_gate` cells now clock 8,777 flops (u_slots 3,104, u_reader 2,973, u_writer 1,300, u_index
   516, u_regs 449, u_sched 222, u_tll 149, u_time 64), each with the bank's load condition as its enable and
   `scan_en` as its test enable. Synthesis gives 84,596 cells against 96,598. The rings of u_tll and u_sched
-  (4,960 flops) shift every cycle and have no load condition to gate.
+  (4,992 flops) shift every cycle and have no load condition to gate.
 - The design review of the change added rows G1 to G15 to doc/design_review.rst, and the layouts of 1.1
   rows S24 to S33.
 - Placement: the writer's 512 data entry registers and the cells on their way to `mem_wdata` are moved to
@@ -198,74 +200,74 @@ corner, a `[[goal]]` of signoff/hoopoe_fsync.toml, with every limit of 1.0 kept.
   takes the LVT cells that drive clock nets to SLVT (S36) and gives the earliest core leaf drivers their LVT
   or RVT twins (S37), and its hold swap sessions run in every mode at SS as well as FF (S32). Every swap keeps
   the cell's outline and pins and is timed in every mode and corner.
+- The final stage runs a slew ECO after the threshold swaps (flow/eco_slew.tcl): each net still over the
+  data slew limit gets buffers halfway between its driver and its load groups, with the touched nets routed
+  again. On pass 17 it cut one 142 um net.
 
-`.ci/run` (`make ci`) with an empty HOME passed on clean clones of commits 2b40150 (22 minutes) and 4b67f1d (25 minutes) before this pass. On a clean clone of commit 0e04e39 every step passed but check-floorplan, which failed on the chain balance that commit 1e76110 mends; that commit's floorplan check and its self-test, with the new bad input, then passed on the same placed database. No full run of `.ci/run` at a later commit was made here.
+`.ci/run` (`make ci`) with an empty HOME passed on a clean clone of commit b9c6651 (29.7 minutes: bench runs
+78 s, coverage, mutants 30 of 30 and 18 of 20 with survivors 92 and 96, the unit benches, both proofs,
+ci-flow, early, the floorplan check and the self-tests); the later commits change the final stage, the
+pending rows, the run records and the documents.
 
-The following table gives 1.0 beside the fifteenth pass (runs/pass15.rst) and the sixteenth, the layout of
-main (runs/pass16.rst). Pass 16 ran every stage from an empty build folder in a clone at commit 9a6605c with
-`make cts NUM_CORES=8` and `make final NUM_CORES=8`, and its final stage twice more in the same clone, at
-commit 9812642 (the SLVT swaps of S36) and at commit 0e04e39 (the leaf twins of S37), the content stamps
-finding every earlier stage unchanged. No later commit changes an input of a stage. Its figures come from
-`make signoff-run NUM_CORES=8 SIGNOFF_ARGS=--record` at commit 0e04e39 in the same clone (it wrote
-runs/signoff.csv) and from the own checks run by `make signoff` with its steps after the sign-off run
-(`SIGNOFF_STEPS`), the clock report's verdict taken again with the pending rows of commit 7fa2adc.
-`make checks-selftest` was not run on this pass. Neither pass is the release build.
+The following table gives 1.0 beside the sixteenth pass (runs/pass16.rst), the layout of commit 836b180's
+RTL, and the seventeenth (runs/pass17.rst), the layout of main. Pass 17 ran every stage from an empty build
+folder in a clone at commit ec10188 with `make final NUM_CORES=8`, its final stage again at commit 44ffe7f
+(the slew pin lookup) and the slew ECO of commit b82ae26 and the stage's last steps by hand with that
+commit's commands. Its sign-off figures come from `signoff run signoff/hoopoe_fsync.toml --record` at commit
+b82ae26 in the same clone (it wrote runs/signoff.csv), and its clock figures from `make clock-report` on
+the routed database before the slew ECO, which leaves the clock network as it was. The other own checks
+did not run on pass 17. Neither pass is the release build.
 
-| Item | Target | 1.0 (pass 10, 2b6018f) | pass 15 (ed2bfbf) | pass 16 (0e04e39) |
+| Item | Target | 1.0 (pass 10, 2b6018f) | pass 16 (0e04e39) | pass 17 (b82ae26) |
 |---|---|---|---|---|
-| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 30.2 mW: clock 11.2, sequential 15.3, combinational 3.7 (total 99.8 mW) | 32.4 mW: clock 11.8, sequential 16.8, combinational 3.8 (total 102.1 mW) |
-| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 80,557 | 83,921 |
-| cells after layout (no fill, taps) | | 109,994 | 86,512 | 90,777 |
-| hold buffers | at most 5,817 (half of 1.0) | 11,635 | 4,288 | 3,876 |
-| clock gates (RTL, with copies) | | 2 (OCC) | 405 RTL gates, 1,000 gate cells | 405 RTL gates, 1,018 gate cells |
-| leaf buffers, dummy loads | | 1,735, 1,507 | 557, 72 | 594, 73 |
-| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +11.1 ps (met; under the 1.1 target, open) | +15.6 ps (met; under the 1.1 target, open) |
-| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +3.0 ps | +1.0 ps in shift (met; under the 1.1 target, open) |
-| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 369.1 ps func and capture, 357.2 ps shift (open) | 355.3 ps func and capture (open), 344.0 ps shift |
-| core skew | 80 ps | 38.6 ps | 97.7 ps at SS, 93.9 at TT, 95.1 at FF (open) | 75.8 ps at SS, 70.9 at TT, 70.3 at FF (met; 85.3 ps at SS before the leaf twins of S37) |
-| clock pin slew at TT | 60 ps | no pin over | 66.3 ps on 4 of 20,945 pins (open) | no pin over |
-| OCC simulation, routed | all items | 24 of 24 | 33 of 33 | 33 of 33 |
-| scan shift | all chains | pass | 16 of 16 chains | 16 of 16 chains (1,285 to 1,469 flops, chain 15 366) |
-| four-state simulation (synthesized netlist) | no control output unknown | pass | 11 of 11 items | 11 of 11 items |
+| standard-cell power at TT | at most 41 mW (1.1) | 58.6 mW (runs/power_release10.rst) | 32.4 mW: clock 11.8, sequential 16.8, combinational 3.8 (total 102.1 mW) | 32.45 mW standard-cell (total 102.08 mW) |
+| cells at synthesis (signoff size) | at most 144,000 | 96,598 | 83,921 | 84,577 |
+| setup at SS | met, no worse than +19.3 ps | +19.3 ps | +15.6 ps (met; under the 1.1 target, open) | +11.1 ps (met; under the 1.1 target, open) |
+| hold at FF | met, no worse than +2.1 ps | +2.1 ps | +1.0 ps in shift (met; under the 1.1 target, open) | +3.1 ps (met) |
+| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 355.3 ps func and capture (open), 344.0 ps shift | 361.0 ps func and capture (open; 5.7 ps later than pass 16) |
+| core skew | 80 ps | 38.6 ps | 75.8 ps at SS, 70.9 at TT, 70.3 at FF (met) | 81.9 ps at SS in func and capture (open), 78.1 at TT, 79.0 at FF |
+| data pin slew | 320 ps | no pin over | no pin over | no pin over after the slew ECO (374.3 ps on 3 pins before it) |
 | DRC | clean | clean | clean (134 of 667 windows) | clean (134 of 667 windows) |
-| IR, LVS, equiv, gatesim | pass | pass | pass (IR 1.88% VDD, gatesim 24 of 24) | pass (IR 2.46% VDD, gatesim 24 of 24) |
+| IR, LVS, equiv, gatesim | pass | pass | pass (IR 2.46% VDD, gatesim 24 of 24) | pass (IR 2.34% VDD, gatesim 24 of 24) |
 | crossings, rtl | pass | pass | pass (14 of 14; rtl 6 of 6 items) | pass (14 of 14; rtl 6 of 6 items) |
-| SLVT share | at most 35% | 1.77% | 2.19% | 4.17% of 90,777 cells |
-| bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12 (19 of 19 items), 99.68%, 99.16% | 12 of 12 (19 of 19 items), 99.77%, 99.29% |
+| bench, coverage | all pass, 90% and 90% | 12 of 12, 99.67%, 99.29% | 12 of 12 (19 of 19 items), 99.77%, 99.29% | 12 of 12 (19 of 19 items), 99.77%, 99.29% |
 | mutants, all and control | 85%, 70% | 96.7%, 85% | 100%, 90% (survivors 92, 96) | 100%, 90% (survivors 92, 96) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (26 passed; clocks failed on clock pin slew) | SIGNOFF PASS (27 passed) |
+| scan shift, OCC, four-state, SLVT share, views | pass, at most 35% | pass | pass, 4.17% | not run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (27 passed) | SIGNOFF PASS (27 passed) |
 
-![Routed pass 16](runs/hoopoe_fsync_pass16.png)
+![Routed pass 17](runs/hoopoe_fsync_pass17.png)
 
-The picture shows the routed pass 16 (runs/hoopoe_fsync_pass15.png shows pass 15), on the floorplan of
+The picture shows the routed pass 17 (runs/hoopoe_fsync_pass16.png shows pass 16), on the floorplan of
 1.0.
 
 ## Open items
 
 Main (release 1.1 and the functional mends):
 
-- Pass 16 (runs/pass16.rst) is the layout of main, and its sign-off run gave SIGNOFF PASS. It ran every
-  stage from an empty build folder in a clone, but not as one command: `make cts` and `make final`, the
-  final stage twice more after the changes of S36 and S37, and the sign-off run and the own checks as
-  separate commands (section Release 1.1 on main); `make checks-selftest` did not run on it. Hold at FF is
-  +1.0 ps in shift, under the +2.1 ps of release 1.0 that release 1.1 is to keep.
-- Core insertion at SS is 355.3 ps in func and capture against the specification's 350 ps (344.0 ps in
-  shift; 292.9 ps at TT and 263.2 ps at FF). The latest registers are the reader's gate leaves of 12 flops
-  below `clkbuf_7_66__f_core_clock`, a BUFx24 on 26 leaf drivers that took 50 ps at the global-route
-  estimate. Pass 15 gave 369.1 ps and pass 14 361.0 ps. Pending rows clock_report.core_func_insertion and
-  clock_report.core_capture_insertion; the earlier attempts are listed there.
-- The core skew meets 80 ps only through the final stage's threshold twins of eight early leaf drivers
-  (S37): before them the routed pass 16 read 85.3 ps at SS. The tree builder balances the leaf drivers'
-  inputs, not their registers. Wider trunk wires would cut the trunk's wire delay (a scaled SPEF took the
-  latest register 40 ps earlier), but the platform's extraction rules hold one width a layer and price a
-  0.160 um wire as a 0.032 um one, so sign-off would not see it (runs/pass16.rst).
-- Setup at SS is +15.6 ps on pass 16, against the +19.3 ps of release 1.0 that release 1.1 is to
-  keep. Global route repairs setup to 10 ps (S35), and the routed design read +15.6 ps before the final
-  swaps; the worst paths at global route end on the TLL's Q ring (`u_tll.ring_q[3]`, written through the
-  lock's agreement check), `u_writer.post_room` and `u_sched.s0_stamp_guard` (+10.0 to +10.1 ps).
+- Pass 17 (runs/pass17.rst) is the layout of main's RTL (the stamp rule of review row T15). Its sign-off run gave SIGNOFF PASS, 27 checks passed, at commit b82ae26. It
+  did not run as one command: `make final` twice, the slew ECO and the stage's last steps by hand, the
+  sign-off command alone, and of the own checks only the clock report (before the slew ECO). Scan shift,
+  OCC and four-state simulations, the SLVT share, the power classes, the floorplan check on the routed
+  design, the views and `make checks-selftest` did not run on it. The slew ECO's detailed route took 43
+  minutes of the final stage.
+- Core insertion at SS is 361.0 ps in func and capture on pass 17 against the specification's 350 ps, 5.7
+  ps later than pass 16's 355.3 ps, which this layout was not to exceed (298.8 ps at TT, 269.9 ps at FF).
+  The latest register is `u_reader.meta[1463]`, among the reader's metadata registers as on pass 16. The
+  RTL change adds 32 flops (the S ring) and no clock structure, and the flow is that of pass 16; the
+  cause of the 5.7 ps in the new placement and tree was not traced, and no trial of the tree was made. Pending rows
+  clock_report.core_func_insertion and clock_report.core_capture_insertion list the earlier attempts.
+- Core skew at SS is 81.9 ps on pass 17 against 80 ps (pending rows clock_report.core_func_skew and
+  core_capture_skew), after the final stage's threshold twins of 36 early leaf drivers (S37) took the
+  earliest register from 268.4 to 279.1 ps. The tree builder balances the leaf drivers' inputs, not their
+  registers. Wider trunk wires would cut the trunk's wire delay (a scaled SPEF took the latest register 40
+  ps earlier on pass 15), but the platform's extraction rules hold one width a layer and price a 0.160 um
+  wire as a 0.032 um one, so sign-off would not see it (runs/pass16.rst).
+- Setup at SS is +11.1 ps on pass 17 after the final swaps (-6.1 ps before them; pass 16: +15.6 ps),
+  against the +19.3 ps of release 1.0 that release 1.1 is to keep, and hold at FF +3.1 ps. Global route
+  repaired setup to +10.4 ps (S35).
 - The floorplan check holds the chains of each clock domain to 10% and the split between the domains to
-  the best one. With the Q ring the 13 core chains hold 1,468 or 1,469 flops and the two rx chains 1,285,
-  12.5% apart, which no split of 15 single-domain chains brings within 10%. The split clause of the check
+  the best one. With the Q and S rings the 13 core chains hold 1,470 or 1,471 flops (placed design of commit
+  b9c6651 in CI) and the two rx chains 1,285, 12.6% apart, which no split of 15 single-domain chains brings within 10%. The split clause of the check
   has no bad input of its own; tests/cases/floorplan_bad_chain_domain.tcl fails the domain clause.
 - Weaknesses of the mends, found by reasoning or by probes and not mended: in the scheduler, with an output
   period shorter than the wait for the divider, a flow can realign a second time after its late first tick
@@ -300,7 +302,7 @@ Main (release 1.1 and the functional mends):
   F rounded up (one-line changes to the RTL of commit ec10188), runs `round` and `displaced` of `r_tick_tb`
   fail and its other 20 runs pass. The top-level bench was not run against those changes. No test abandons a division (review row T5).
 - Not gated: the crossing buffer's `held_side` sideband words (1,920 rx flops at a duty of 0.004), which the
-  crossing list names as a crossing source, and the TLL and scheduler rings (4,960 flops), which shift in
+  crossing list names as a crossing source, and the TLL and scheduler rings (4,992 flops), which shift in
   every cycle. `make eco-clock` stays as a trial target of release 1.0 and stops on a gate leaf (review row
   G3); it runs at commit 2b6018f.
 - The specification gives `tick_read_cycles` as 5 from the visit's edge 0, while the bench measures 7 at

@@ -108,6 +108,7 @@ func      SS      279.1     314.0     361.0     81.9
 func      TT      220.7     254.6     298.8     78.1
 func      FF      190.9     225.7     269.9     79.0
 capture   SS      279.1     314.0     361.0     81.9
+shift     SS      268.2     303.1     350.1     81.9
 shift     TT      211.8     245.8     289.9     78.1
 shift     FF      183.4     218.1     262.4     79.0
 ========  ======  ========  ========  ========  ========
@@ -117,8 +118,11 @@ Core insertion at SS is 361.0 ps in func and capture, 5.7 ps later than pass
 81.9 ps at SS against 80 ps. Both miss. The latest register is
 ``u_reader.meta[1463]``, among the reader's metadata registers as on pass 16
 (``u_reader.meta[1328]``), and the earliest ``u_index.bank_wdata[0][24]``
-after the final stage's 36 leaf twins (268.4 ps before them). The shift
-session at SS was not read for this record.
+after the final stage's 36 leaf twins (268.4 ps before them). In shift at
+SS insertion is 350.1 ps and skew 81.9 ps, both over their limits too
+(pass 16: 344.0 ps). The verdict of the clock report, with the pending rows
+of commit 2574f06 and the two rows of shift added after it, passed with the
+six misses pending.
 
 Sign-off
 ========

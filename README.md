@@ -11,7 +11,7 @@ Release 1.0 is signed off and is the released design. Main holds the clock gates
 sized for power of release 1.1 and the mends of ten functional faults found at the ports (section
 Functional mends on main). The layout of main's RTL is pass 17 (runs/pass17.rst, RTL of commit ec10188,
 final stage of commit b82ae26): its sign-off run gave SIGNOFF PASS, 27 checks passed. Its core clock misses both clock limits at SS, insertion
-361.0 ps against 350 ps and skew 81.9 ps against 80 ps (section Release 1.1 on main). The last layout
+361.0 ps against 350 ps and skew 81.9 ps against 80 ps in every mode (350.1 ps in shift) (section Release 1.1 on main). The last layout
 that met the skew limit and passed every own check that ran on it is pass 16 (runs/pass16.rst), of the RTL
 of commit 836b180 with its stage inputs at commit 0e04e39 (SIGNOFF PASS, 27 checks, insertion 355.3 ps).
 
@@ -224,8 +224,8 @@ did not run on pass 17. Neither pass is the release build.
 | cells at synthesis (signoff size) | at most 144,000 | 96,598 | 83,921 | 84,577 |
 | setup at SS | met, no worse than +19.3 ps | +19.3 ps | +15.6 ps (met; under the 1.1 target, open) | +11.1 ps (met; under the 1.1 target, open) |
 | hold at FF | met, no worse than +2.1 ps | +2.1 ps | +1.0 ps in shift (met; under the 1.1 target, open) | +3.1 ps (met) |
-| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 355.3 ps func and capture (open), 344.0 ps shift | 361.0 ps func and capture (open; 5.7 ps later than pass 16) |
-| core skew | 80 ps | 38.6 ps | 75.8 ps at SS, 70.9 at TT, 70.3 at FF (met) | 81.9 ps at SS in func and capture (open), 78.1 at TT, 79.0 at FF |
+| core insertion at SS | 350 ps (spec), at most 342 ps (1.1) | 348.5 ps | 355.3 ps func and capture (open), 344.0 ps shift | 361.0 ps func and capture, 350.1 ps shift (open; 5.7 ps later than pass 16) |
+| core skew | 80 ps | 38.6 ps | 75.8 ps at SS, 70.9 at TT, 70.3 at FF (met) | 81.9 ps at SS in every mode (open), 78.1 at TT, 79.0 at FF |
 | data pin slew | 320 ps | no pin over | no pin over | no pin over after the slew ECO (374.3 ps on 3 pins before it) |
 | DRC | clean | clean | clean (134 of 667 windows) | clean (134 of 667 windows) |
 | IR, LVS, equiv, gatesim | pass | pass | pass (IR 2.46% VDD, gatesim 24 of 24) | pass (IR 2.34% VDD, gatesim 24 of 24) |
@@ -250,14 +250,15 @@ Main (release 1.1 and the functional mends):
   OCC and four-state simulations, the SLVT share, the power classes, the floorplan check on the routed
   design, the views and `make checks-selftest` did not run on it. The slew ECO's detailed route took 43
   minutes of the final stage.
-- Core insertion at SS is 361.0 ps in func and capture on pass 17 against the specification's 350 ps, 5.7
-  ps later than pass 16's 355.3 ps, which this layout was not to exceed (298.8 ps at TT, 269.9 ps at FF).
+- Core insertion at SS is 361.0 ps in func and capture and 350.1 ps in shift on pass 17 against the
+  specification's 350 ps, 5.7 ps later than pass 16's 355.3 ps, which this layout was not to exceed (298.8
+  ps at TT, 269.9 ps at FF).
   The latest register is `u_reader.meta[1463]`, among the reader's metadata registers as on pass 16. The
   RTL change adds 32 flops (the S ring) and no clock structure, and the flow is that of pass 16; the
   cause of the 5.7 ps in the new placement and tree was not traced, and no trial of the tree was made. Pending rows
-  clock_report.core_func_insertion and clock_report.core_capture_insertion list the earlier attempts.
-- Core skew at SS is 81.9 ps on pass 17 against 80 ps (pending rows clock_report.core_func_skew and
-  core_capture_skew), after the final stage's threshold twins of 36 early leaf drivers (S37) took the
+  clock_report.core_func_insertion, core_capture_insertion and core_shift_insertion hold it; the first lists the earlier attempts.
+- Core skew at SS is 81.9 ps on pass 17 in every mode against 80 ps (pending rows
+  clock_report.core_func_skew, core_capture_skew and core_shift_skew), after the final stage's threshold twins of 36 early leaf drivers (S37) took the
   earliest register from 268.4 to 279.1 ps. The tree builder balances the leaf drivers' inputs, not their
   registers. Wider trunk wires would cut the trunk's wire delay (a scaled SPEF took the latest register 40
   ps earlier on pass 15), but the platform's extraction rules hold one width a layer and price a 0.160 um
